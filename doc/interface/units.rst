@@ -67,6 +67,7 @@ Tile units, all in ``rtl/tile``:
 
     module vq_fetch #(parameter LANE = 0) (
         input clk, input rst_n,
+        input clk_en, output busy,
         input pd_valid, input [9:0] pd_queue, output pd_ready,
         output rp_valid, output [9:0] rp_queue,
         output qc_valid, input qc_ready, output [9:0] qc_queue, output [3:0] qc_op, output [65:0] qc_arg,
@@ -86,6 +87,7 @@ Tile units, all in ``rtl/tile``:
 
     module vq_mover #(parameter LANE = 0) (      // LANE odd is RX
         input clk, input rst_n,
+        input clk_en, output busy,
         input wk_valid, output wk_ready, /* walk stream fields as in vq_fetch */
         output cp_valid, input cp_ready, output [9:0] cp_queue, output [15:0] cp_head,
         output [7:0] cp_seq, output [31:0] cp_len, output cp_error,
@@ -101,6 +103,7 @@ Tile units, all in ``rtl/tile``:
 
     module vq_cpl #(parameter LANE = 0) (
         input clk, input rst_n,
+        input clk_en, output busy,
         input cp_valid, output cp_ready, /* completion fields */
         /* context client port as in vq_fetch */
         /* memory requester port as in vq_fetch */
@@ -119,6 +122,14 @@ Tile units, all in ``rtl/tile``:
         output [7:0] rs_tag, output rs_ack, output rs_err, output [127:0] rs_data, output rs_last,
         /* tile memory port, mreq_* and mrsp_* */
     );
+
+Each lane's fetch slice, mover and reorderer run on the lane's gated clock.
+``clk_en`` is the enable of that clock gate, and every flop in these units
+changes only in a cycle where ``clk_en`` is high, so that the pass-through
+ECP5 model of the gate behaves exactly as the latch model. ``busy`` is high
+while the unit holds work that can progress without a new input. The tile
+computes a lane's gate enable as the OR of its three ``busy`` outputs and of
+every valid, ready, flush, stop and link-change input of the three units.
 
 A fetch slice's port on the arbiter carries two requester ids, ``LANE`` and
 ``12 + LANE``. Responses are routed by the requester id of the tag. The
@@ -151,3 +162,48 @@ one bit of data.
 
 Clock-domain crossing cells in ``rtl/common``: ``cdc_sync``,
 ``cdc_reset_sync``, ``cdc_pulse`` and ``cdc_async_fifo``.
+
+Prototype core, ``rtl/proto/core/capua_core.v``: everything of the image but
+the PLLs and the pads. The top-level testbench instantiates this module.
+
+.. code-block:: verilog
+
+    module capua_core (
+        input  clk_root, input clk_tx, input clk_tx90, input clk_rx0, input clk_rx1,
+        input  clk_sdram0, input clk_sdram1, input clk_usb,
+        output clk_core,
+        // asynchronous domain resets, active low
+        input  arst_core_n, input arst_tx_n, input arst_rx0_n, input arst_rx1_n,
+        input  arst_sdram0_n, input arst_sdram1_n, input arst_usb_n,
+        // SDRAM channel c, c = 0, 1 (shown for 0)
+        output sd0_cke, output sd0_cs_n, output sd0_ras_n, output sd0_cas_n, output sd0_we_n,
+        output [1:0] sd0_ba, output [11:0] sd0_a, output [3:0] sd0_dqm,
+        output [31:0] sd0_dq_o, output sd0_dq_oe, input [31:0] sd0_dq_i,
+        // RGMII port p, p = 0, 1 (shown for 0), eth0_rxc is clk_rx0
+        output eth0_txc, output eth0_tx_ctl, output [3:0] eth0_txd,
+        input  eth0_rx_ctl, input [3:0] eth0_rxd,
+        output eth0_mdc, output eth0_mdio_o, output eth0_mdio_oe, input eth0_mdio_i,
+        output eth0_phy_rst_n,
+        // USB FIFO, 245 synchronous mode, usb clock is clk_usb
+        output [31:0] usb_data_o, output usb_data_oe, input [31:0] usb_data_i,
+        output [3:0] usb_be_o, input [3:0] usb_be_i,
+        input  usb_txe_n, input usb_rxf_n, output usb_wr_n, output usb_rd_n, output usb_oe_n,
+        output usb_siwu_n, output usb_rst_n, input usb_wakeup_n,
+        // driver host port, core clock, rules of the tile memory port
+        input  drv_req_valid, output drv_req_ready, input drv_req_write, input [63:0] drv_req_addr,
+        input  [8:0] drv_req_len, input [7:0] drv_req_tag, input [127:0] drv_req_data, input drv_req_last,
+        output drv_rsp_valid, input drv_rsp_ready, output [7:0] drv_rsp_tag, output drv_rsp_ack,
+        output drv_rsp_err, output [127:0] drv_rsp_data, output drv_rsp_last,
+        // board
+        input  trig_in, output trig_out, output [3:0] led
+    );
+
+The driver host port is where the reposting agent attaches. In the
+top-level testbench it is driven by the driver reference model. Host-side
+tags 0x00 to 0x7F belong to the driver port and 0x80 to 0xFF to the bridge.
+
+Prototype unit modules (each in ``rtl/proto/<unit>``) and their owners of
+clock: ``hme_split`` and ``hme_channel`` (core and one SDRAM clock),
+``eth_port`` (core, tx, tx90 and one rx clock), ``trc_capture`` (core),
+``hb_bridge`` (usb and core) and ``hb_regbus`` (core). Their port lists are
+given in their own sections below.
