@@ -1,0 +1,160 @@
+// Gigabit transmit MAC on the 125 MHz TX clock. A frame starts only when its
+// first word is visible in the TX FIFO, which holds whole frames only, then
+// goes out as preamble, SFD, data padded to 60 bytes and FCS, followed by a
+// 12-byte gap. If the FIFO loses the frame mid-way (its read side was reset),
+// the bytes sent so far are closed with an inverted FCS and TX_ER, so the cut
+// frame can never pass an FCS check.
+
+module eth_tx_mac (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    input  wire        fifo_valid,
+    output wire        fifo_ready,
+    input  wire [35:0] fifo_data,
+
+    output reg  [7:0]  gmii_txd,
+    output reg         gmii_tx_en,
+    output reg         gmii_tx_er,
+
+    output reg         ev_frame,
+    output reg  [15:0] ev_bytes,
+    output reg         ev_cut
+);
+
+    localparam S_IDLE = 3'd0;
+    localparam S_PRE  = 3'd1;
+    localparam S_SFD  = 3'd2;
+    localparam S_DATA = 3'd3;
+    localparam S_PAD  = 3'd4;
+    localparam S_FCS  = 3'd5;
+    localparam S_GAP  = 3'd6;
+
+    reg  [2:0]  state;
+    reg  [3:0]  count;
+    reg  [1:0]  lane;
+    reg  [15:0] length;
+    reg  [31:0] crc;
+    reg         cut;
+
+    wire [31:0] crc_next;
+    reg  [7:0]  crc_in;
+    eth_crc32 u_crc (.crc(crc), .data(crc_in), .next(crc_next));
+
+    wire [1:0] word_bytes = fifo_data[34] ? fifo_data[33:32] : 2'd3;
+    wire       word_done  = (lane == word_bytes);
+    wire [7:0] data_byte  = fifo_data[8*lane +: 8];
+
+    assign fifo_ready = (state == S_DATA) && fifo_valid && word_done;
+
+    always @* begin
+        crc_in = 8'd0;
+        if (state == S_DATA)
+            crc_in = data_byte;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state      <= S_GAP;
+            count      <= 4'd0;
+            lane       <= 2'd0;
+            length     <= 16'd0;
+            crc        <= 32'hFFFF_FFFF;
+            cut        <= 1'b0;
+            gmii_txd   <= 8'd0;
+            gmii_tx_en <= 1'b0;
+            gmii_tx_er <= 1'b0;
+            ev_frame   <= 1'b0;
+            ev_bytes   <= 16'd0;
+            ev_cut     <= 1'b0;
+        end else begin
+            ev_frame   <= 1'b0;
+            ev_cut     <= 1'b0;
+            gmii_tx_er <= 1'b0;
+
+            case (state)
+            S_IDLE: begin
+                gmii_tx_en <= 1'b0;
+                gmii_txd   <= 8'd0;
+                if (fifo_valid) begin
+                    state <= S_PRE;
+                    count <= 4'd0;
+                end
+            end
+
+            S_PRE: begin
+                gmii_tx_en <= 1'b1;
+                gmii_txd   <= 8'h55;
+                count      <= count + 1'b1;
+                if (count == 4'd6)
+                    state <= S_SFD;
+            end
+
+            S_SFD: begin
+                gmii_txd <= 8'hD5;
+                state    <= S_DATA;
+                lane     <= 2'd0;
+                length   <= 16'd0;
+                crc      <= 32'hFFFF_FFFF;
+                cut      <= 1'b0;
+            end
+
+            S_DATA: begin
+                if (!fifo_valid) begin
+                    // FIFO was reset under us, close with a bad FCS
+                    cut   <= 1'b1;
+                    state <= S_FCS;
+                    count <= 4'd0;
+                    gmii_txd   <= crc[7:0];
+                    gmii_tx_er <= 1'b1;
+                end else begin
+                    gmii_txd <= data_byte;
+                    crc      <= crc_next;
+                    length   <= length + 1'b1;
+                    lane     <= word_done ? 2'd0 : lane + 1'b1;
+                    if (word_done && fifo_data[34]) begin
+                        state <= (length < 16'd59) ? S_PAD : S_FCS;
+                        count <= 4'd0;
+                    end
+                end
+            end
+
+            S_PAD: begin
+                gmii_txd <= 8'd0;
+                crc      <= crc_next;
+                length   <= length + 1'b1;
+                if (length == 16'd59)
+                    state <= S_FCS;
+            end
+
+            S_FCS: begin
+                // a cut frame sends the register uninverted, so its FCS is wrong
+                gmii_txd   <= cut ? crc[8*count[1:0] +: 8] : ~crc[8*count[1:0] +: 8];
+                gmii_tx_er <= cut;
+                count      <= count + 1'b1;
+                if (count == 4'd3) begin
+                    state    <= S_GAP;
+                    count    <= 4'd0;
+                    ev_frame <= ~cut;
+                    ev_cut   <= cut;
+                    ev_bytes <= length + 16'd4;
+                end
+            end
+
+            default: begin
+                gmii_tx_en <= 1'b0;
+                gmii_txd   <= 8'd0;
+                count      <= count + 1'b1;
+                if (count == 4'd11) begin
+                    state <= fifo_valid ? S_PRE : S_IDLE;
+                    count <= 4'd0;
+                end
+            end
+            endcase
+
+            if (state == S_DATA && !fifo_valid)
+                count <= 4'd1;
+        end
+    end
+
+endmodule
