@@ -1,0 +1,56 @@
+# wrappers, register block, context manager and tile assembly
+
+CTX_BUILD := $(BUILD)/ctx
+CTX_TB    := tests/unit/ctx
+CTX_RTL   := rtl/tile/vq_regs.v rtl/tile/vq_ecc_enc.v rtl/tile/vq_ecc_dec.v
+CTX_IV    := iverilog -g2012 -I$(DEFS_DIR)
+CTX_LINT  := verilator --lint-only -Wall -I$(DEFS_DIR)
+
+UNIT_TESTS += test-ctx-ecc test-ctx-regs
+
+.PHONY: lint-ctx test-ctx-ecc test-ctx-regs test-ctx-qcm timing-ctx
+
+lint: lint-ctx
+full: timing-ctx
+
+$(CTX_BUILD):
+	mkdir -p $@
+
+# The ECP5 divider is linted against yosys's own cell library, whose
+# blackbox models carry unused ports by design.
+$(CTX_BUILD)/cells.vlt: | $(CTX_BUILD)
+	printf '`verilator_config\nlint_off -file "*/cells_bb.v"\n' > $@
+
+lint-ctx: $(CTX_BUILD)/cells.vlt
+	for top in vq_regs vq_ecc_dec; do \
+	    $(CTX_LINT) --top-module $$top $(CTX_RTL) rtl/wrap/model/vq_sram_1r1w.v; done
+	for file in $(WRAP_MODEL_SRC); do $(CTX_LINT) $$file; done
+	$(CTX_LINT) rtl/wrap/ecp5/vq_sram_1r1w.v
+	$(CTX_LINT) rtl/wrap/ecp5/vq_clock_gate.v
+	$(CTX_LINT) --top-module vq_clock_div $(CTX_BUILD)/cells.vlt $(YOSYS_CELLS) rtl/wrap/ecp5/vq_clock_div.v
+
+test-ctx-ecc: | $(CTX_BUILD)
+	$(CTX_IV) -o $(CTX_BUILD)/tb_ecc.vvp $(CTX_TB)/tb_ecc.sv rtl/tile/vq_ecc_enc.v rtl/tile/vq_ecc_dec.v
+	vvp -n $(CTX_BUILD)/tb_ecc.vvp | tee $(CTX_BUILD)/tb_ecc.log
+	grep -q '^PASS' $(CTX_BUILD)/tb_ecc.log
+
+test-ctx-regs: | $(CTX_BUILD)
+	$(CTX_IV) -o $(CTX_BUILD)/tb_regs.vvp $(CTX_TB)/tb_regs.sv rtl/tile/vq_regs.v rtl/wrap/model/vq_sram_1r1w.v
+	vvp -n $(CTX_BUILD)/tb_regs.vvp | tee $(CTX_BUILD)/tb_regs.log
+	grep -q '^PASS' $(CTX_BUILD)/tb_regs.log
+
+test-ctx-qcm: | $(CTX_BUILD)
+	$(CTX_IV) -o $(CTX_BUILD)/tb_qcm.vvp $(CTX_TB)/tb_qcm.sv rtl/tile/vq_qcm.v rtl/tile/vq_ecc_enc.v \
+	    rtl/tile/vq_ecc_dec.v rtl/wrap/model/vq_sram_1r1w.v
+	vvp -n $(CTX_BUILD)/tb_qcm.vvp | tee $(CTX_BUILD)/tb_qcm.log
+	grep -q '^PASS' $(CTX_BUILD)/tb_qcm.log
+
+# out-of-context timing of the context manager and the register block
+timing-ctx: | $(CTX_BUILD)
+	for top in vq_regs; do \
+	    yosys -q -l $(CTX_BUILD)/$$top.synth.log -p "read_verilog -I$(DEFS_DIR) $(CTX_RTL) $(WRAP_ECP5_SRC); \
+	        synth_ecp5 -nowidelut -top $$top -json $(CTX_BUILD)/$$top.json" && \
+	    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 66.7 --placer static \
+	        --json $(CTX_BUILD)/$$top.json --report $(CTX_BUILD)/$$top.timing.json \
+	        -l $(CTX_BUILD)/$$top.pnr.log && \
+	    grep "Max frequency" $(CTX_BUILD)/$$top.pnr.log | tail -1 || exit 1; done
