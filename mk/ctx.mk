@@ -6,9 +6,9 @@ CTX_RTL   := rtl/tile/vq_regs.v rtl/tile/vq_ecc_enc.v rtl/tile/vq_ecc_dec.v
 CTX_IV    := iverilog -g2012 -I$(DEFS_DIR)
 CTX_LINT  := verilator --lint-only -Wall -I$(DEFS_DIR)
 
-UNIT_TESTS += test-ctx-ecc test-ctx-regs
+UNIT_TESTS += test-ctx-wrap test-ctx-ecc test-ctx-regs
 
-.PHONY: lint-ctx test-ctx-ecc test-ctx-regs test-ctx-qcm timing-ctx
+.PHONY: lint-ctx test-ctx-wrap test-ctx-ecc test-ctx-regs test-ctx-qcm timing-ctx
 
 lint: lint-ctx
 full: timing-ctx
@@ -28,6 +28,11 @@ lint-ctx: $(CTX_BUILD)/cells.vlt
 	$(CTX_LINT) rtl/wrap/ecp5/vq_sram_1r1w.v
 	$(CTX_LINT) rtl/wrap/ecp5/vq_clock_gate.v
 	$(CTX_LINT) --top-module vq_clock_div $(CTX_BUILD)/cells.vlt $(YOSYS_CELLS) rtl/wrap/ecp5/vq_clock_div.v
+
+test-ctx-wrap: | $(CTX_BUILD)
+	$(CTX_IV) -o $(CTX_BUILD)/tb_wrap.vvp $(CTX_TB)/tb_wrap.sv $(WRAP_MODEL_SRC)
+	vvp -n $(CTX_BUILD)/tb_wrap.vvp | tee $(CTX_BUILD)/tb_wrap.log
+	grep -q '^PASS' $(CTX_BUILD)/tb_wrap.log
 
 test-ctx-ecc: | $(CTX_BUILD)
 	$(CTX_IV) -o $(CTX_BUILD)/tb_ecc.vvp $(CTX_TB)/tb_ecc.sv rtl/tile/vq_ecc_enc.v rtl/tile/vq_ecc_dec.v
