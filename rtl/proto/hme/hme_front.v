@@ -1,0 +1,679 @@
+// Core side of one emulator channel. Every accepted request takes one of 32
+// read or 32 write entries, is timestamped, and is sent to the SDRAM domain
+// LEAD cycles before its target time; its response is released at the target
+// time from the entry's data slot. Entries stay until answered, so after an
+// SDRAM-domain reset the unanswered ones are sent again in issue order, using
+// the issue ring and the write data still held in the slot memory.
+
+module hme_front #(
+    parameter CHANNEL = 0,
+    parameter TW = 12
+) (
+    input  wire         clk,
+    input  wire         rst_n,
+
+    input  wire         treq_valid,
+    output wire         treq_ready,
+    input  wire         treq_write,
+    input  wire [63:0]  treq_addr,
+    input  wire [8:0]   treq_len,
+    input  wire [7:0]   treq_tag,
+    input  wire [127:0] treq_data,
+    input  wire         treq_last,
+    output wire         trsp_valid,
+    input  wire         trsp_ready,
+    output wire [7:0]   trsp_tag,
+    output wire         trsp_ack,
+    output wire         trsp_err,
+    output wire [127:0] trsp_data,
+    output wire         trsp_last,
+
+    input  wire         hreq_valid,
+    output wire         hreq_ready,
+    input  wire         hreq_write,
+    input  wire [63:0]  hreq_addr,
+    input  wire [8:0]   hreq_len,
+    input  wire [7:0]   hreq_tag,
+    input  wire [127:0] hreq_data,
+    input  wire         hreq_last,
+    output wire         hrsp_valid,
+    input  wire         hrsp_ready,
+    output wire [7:0]   hrsp_tag,
+    output wire         hrsp_ack,
+    output wire         hrsp_err,
+    output wire [127:0] hrsp_data,
+    output wire         hrsp_last,
+
+    input  wire         rb_req,
+    input  wire         rb_write,
+    input  wire [11:0]  rb_addr,
+    input  wire [31:0]  rb_wdata,
+    output reg          rb_ack,
+    output reg  [31:0]  rb_rdata,
+    output reg          rb_err,
+
+    // requests to the SDRAM domain {epoch, id, addr, len}
+    output wire         dq_valid,
+    input  wire         dq_ready,
+    output wire [41:0]  dq_data,
+    // completions from the SDRAM domain {epoch, id}
+    input  wire         cq_valid,
+    output wire         cq_ready,
+    input  wire [7:0]   cq_data,
+
+    // write data slots
+    output wire         wm_en,
+    output wire [8:0]   wm_addr,
+    output wire [127:0] wm_data,
+    // read data slots
+    output wire         rm_en,
+    output wire [8:0]   rm_addr,
+    input  wire [127:0] rm_data,
+
+    // SDRAM domain state, synchronized
+    input  wire         sd_alive,
+    input  wire         sd_ready,
+    input  wire [1:0]   sd_epoch,
+    input  wire [127:0] sd_counters_gray,
+    output reg          clear_counters
+);
+
+    localparam NE = 64;
+    localparam RING_LOG2 = 7;
+
+    // state of the SDRAM link
+    wire link_ok = sd_alive & sd_ready;
+    reg  replaying;
+
+    // registers
+    reg [TW-1:0] base_cycles;
+    reg [TW-1:0] jitter_range;
+    reg [TW-1:0] lead_cycles;
+    reg [31:0]   seed;
+    reg [31:0]   count_late;
+    reg [31:0]   count_requests;
+    reg [31:0]   count_replays;
+    reg [6:0]    in_use;
+
+    reg [TW-1:0] now;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            now <= {TW{1'b0}};
+        else
+            now <= now + 1'b1;
+    end
+
+    // entry state, id = {write, slot}
+    reg [NE-1:0]    e_wait;
+    reg [NE-1:0]    e_sent;
+    reg [NE-1:0]    e_done;
+    reg [NE-1:0]    e_out;
+    reg [NE-1:0]    e_host;
+    reg [NE-1:0]    e_err;
+    reg [NE-1:0]    e_disp_due;
+    reg [NE-1:0]    e_rel_due;
+    reg [NE-1:0]    e_late;
+    reg [NE-1:0]    e_replay;
+    reg [NE*TW-1:0] e_target;
+
+    wire [NE-1:0] e_busy = e_wait | e_sent | e_done | e_out;
+
+    // per-entry metadata, written at acceptance
+    reg [33:0] meta_addr [0:NE-1];
+    reg [11:0] meta_rsp  [0:NE-1];
+    reg [RING_LOG2-1:0] ring_pos [0:NE-1];
+
+    // issue ring
+    reg [5:0] ring [0:(1<<RING_LOG2)-1];
+    reg [RING_LOG2:0] ring_head;
+    reg [RING_LOG2:0] ring_tail;
+    reg [RING_LOG2:0] replay_ptr;
+    wire [RING_LOG2:0] ring_fill = ring_tail - ring_head;
+    wire ring_full = ring_fill[RING_LOG2];
+
+    // write order per port, tile then host
+    reg [4:0] wq_tile [0:31];
+    reg [4:0] wq_host [0:31];
+    reg [5:0] wqt_tail, wqt_disp, wqt_ack;
+    reg [5:0] wqh_tail, wqh_disp, wqh_ack;
+
+    function [4:0] first_set;
+        input [31:0] v;
+        integer k;
+        begin
+            first_set = 5'd0;
+            for (k = 31; k >= 0; k = k - 1)
+                if (v[k])
+                    first_set = k[4:0];
+        end
+    endfunction
+
+    // jitter samples
+    reg  [31:0] lfsr;
+    reg  [TW-1:0] jitter_mask;
+    reg  [TW-1:0] jit_store [0:3];
+    reg  [2:0] jit_wr, jit_rd;
+    wire [2:0] jit_fill = jit_wr - jit_rd;
+    wire jit_avail = (jit_fill != 3'd0);
+    wire [TW-1:0] jit_head = jit_store[jit_rd[1:0]];
+    wire [TW-1:0] jit_candidate = lfsr[TW-1:0] & jitter_mask;
+    reg  jit_flush;
+
+    function [31:0] lfsr_advance;
+        input [31:0] s;
+        integer k;
+        reg [31:0] v;
+        begin
+            v = s;
+            for (k = 0; k < 16; k = k + 1)
+                v = v[0] ? ((v >> 1) ^ 32'h80200003) : (v >> 1);
+            lfsr_advance = v;
+        end
+    endfunction
+
+    // acceptance, both ports
+    reg       in_req;
+    reg       in_port;
+    reg [4:0] in_slot;
+    reg [3:0] in_beat;
+    reg       prefer_host;
+
+    wire sel_host = in_req ? in_port : (hreq_valid & (prefer_host | ~treq_valid));
+
+    wire         q_valid = sel_host ? hreq_valid : treq_valid;
+    wire         q_write = sel_host ? hreq_write : treq_write;
+    wire [63:0]  q_addr  = sel_host ? hreq_addr  : treq_addr;
+    wire [8:0]   q_len   = sel_host ? hreq_len   : treq_len;
+    wire [7:0]   q_tag   = sel_host ? hreq_tag   : treq_tag;
+    wire [127:0] q_data  = sel_host ? hreq_data  : treq_data;
+    wire         q_last  = sel_host ? hreq_last  : treq_last;
+
+    wire [31:0] rd_free = ~e_busy[31:0];
+    wire [31:0] wr_free = ~e_busy[63:32];
+    wire slot_avail = q_write ? (|wr_free) : (|rd_free);
+    wire [4:0] new_slot = q_write ? first_set(wr_free) : first_set(rd_free);
+    wire [5:0] new_id = {q_write, new_slot};
+
+    wire open_new = link_ok & ~replaying & slot_avail & ~ring_full & (sel_host | jit_avail);
+    wire q_ready = in_req | open_new;
+    wire q_fire  = q_valid & q_ready;
+    wire q_first = q_fire & ~in_req;
+
+    assign treq_ready = ~sel_host & q_ready;
+    assign hreq_ready =  sel_host & q_ready;
+
+    // target time
+    reg  [TW-1:0] write_hold;
+    wire [TW:0]   delay_sum = {1'b0, base_cycles} + {1'b0, jit_head};
+    wire [TW-1:0] delay_raw = delay_sum[TW] ? {TW{1'b1}} : delay_sum[TW-1:0];
+    wire [TW-1:0] delay_tile = (q_write && write_hold > delay_raw) ? write_hold : delay_raw;
+    wire [TW-1:0] delay = sel_host ? {TW{1'b0}} : delay_tile;
+    wire [TW-1:0] target = now + delay;
+
+    wire       addr_err = |q_addr[63:26];
+    wire [8:0] last_byte = {5'd0, q_addr[3:0]} + q_len - 9'd1;
+    wire [24:0] local_addr = {q_addr[25:9], q_addr[7:0]};
+    /* verilator lint_off UNUSEDSIGNAL */
+    // bit 8 selects the channel and is dropped from the channel address,
+    // and a request inside one 256-byte block keeps last_byte below 256
+    wire       unused_addr = q_addr[8] ^ last_byte[8] ^ (^last_byte[3:0]) ^ (^rb_addr[1:0]);
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    wire [4:0] slot_now = in_req ? in_slot : new_slot;
+
+    assign wm_en   = q_fire & q_write;
+    assign wm_addr = {slot_now, in_req ? in_beat : 4'd0};
+    assign wm_data = q_data;
+
+    always @(posedge clk) begin
+        if (q_first) begin
+            meta_addr[new_id] <= {local_addr, q_len};
+            meta_rsp[new_id]  <= {q_tag, last_byte[7:4]};
+            ring_pos[new_id]  <= ring_tail[RING_LOG2-1:0];
+            ring[ring_tail[RING_LOG2-1:0]] <= new_id;
+            if (q_write && !sel_host)
+                wq_tile[wqt_tail[4:0]] <= new_slot;
+            if (q_write && sel_host)
+                wq_host[wqh_tail[4:0]] <= new_slot;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            in_req      <= 1'b0;
+            in_port     <= 1'b0;
+            in_slot     <= 5'd0;
+            in_beat     <= 4'd0;
+            prefer_host <= 1'b0;
+            write_hold  <= {TW{1'b0}};
+            ring_tail   <= {(RING_LOG2+1){1'b0}};
+            wqt_tail    <= 6'd0;
+            wqh_tail    <= 6'd0;
+        end else begin
+            if (write_hold != {TW{1'b0}})
+                write_hold <= write_hold - 1'b1;
+            if (q_fire) begin
+                in_req  <= ~q_last;
+                in_port <= sel_host;
+                in_slot <= slot_now;
+                in_beat <= (in_req ? in_beat : 4'd0) + 1'b1;
+            end
+            if (q_first) begin
+                prefer_host <= ~sel_host;
+                ring_tail   <= ring_tail + 1'b1;
+                if (q_write && !sel_host) begin
+                    wqt_tail   <= wqt_tail + 1'b1;
+                    write_hold <= (delay == {TW{1'b0}}) ? {TW{1'b0}} : delay - 1'b1;
+                end
+                if (q_write && sel_host)
+                    wqh_tail <= wqh_tail + 1'b1;
+            end
+        end
+    end
+
+    // jitter sample store
+    always @(posedge clk) begin
+        if (jit_fill != 3'd4 && jit_candidate <= jitter_range)
+            jit_store[jit_wr[1:0]] <= jit_candidate;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lfsr   <= 32'd1;
+            jit_wr <= 3'd0;
+            jit_rd <= 3'd0;
+        end else if (jit_flush) begin
+            lfsr   <= (seed == 32'd0) ? 32'd1 : seed;
+            jit_wr <= 3'd0;
+            jit_rd <= 3'd0;
+        end else begin
+            lfsr <= lfsr_advance(lfsr);
+            if (jit_fill != 3'd4 && jit_candidate <= jitter_range)
+                jit_wr <= jit_wr + 1'b1;
+            if (q_first && !sel_host)
+                jit_rd <= jit_rd + 1'b1;
+        end
+    end
+
+    // dispatch: replay walk, tile writes, host writes, reads
+    reg       d_valid;
+    reg [5:0] d_id;
+    wire      d_push = d_valid & dq_ready;
+    wire      d_free = ~d_valid | d_push;
+
+    wire [5:0] walk_id = ring[replay_ptr[RING_LOG2-1:0]];
+    wire walk_live = (ring_pos[walk_id] == replay_ptr[RING_LOG2-1:0]) & e_replay[walk_id];
+    wire walk_end  = (replay_ptr == ring_tail);
+
+    wire [5:0] twr_id = {1'b1, wq_tile[wqt_disp[4:0]]};
+    wire [5:0] hwr_id = {1'b1, wq_host[wqh_disp[4:0]]};
+    wire twr_ok = (wqt_disp != wqt_tail) & e_wait[twr_id] & e_disp_due[twr_id];
+    wire hwr_ok = (wqh_disp != wqh_tail) & e_wait[hwr_id];
+    wire [31:0] rd_due = e_wait[31:0] & e_disp_due[31:0];
+    wire [5:0] rd_id = {1'b0, first_set(rd_due)};
+
+    wire run_ok = link_ok & ~replaying & d_free;
+    wire pick_walk = link_ok & replaying & d_free & ~walk_end & walk_live;
+    wire pick_twr  = run_ok & twr_ok;
+    wire pick_hwr  = run_ok & ~twr_ok & hwr_ok;
+    wire pick_rd   = run_ok & ~twr_ok & ~hwr_ok & (|rd_due);
+    wire pick      = pick_walk | pick_twr | pick_hwr | pick_rd;
+    wire [5:0] pick_id = pick_walk ? walk_id : pick_twr ? twr_id : pick_hwr ? hwr_id : rd_id;
+    wire pick_err = e_err[pick_id] & ~pick_walk;
+
+    assign dq_valid = d_valid;
+    assign dq_data  = {sd_epoch, d_id, meta_addr[d_id]};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            d_valid    <= 1'b0;
+            d_id       <= 6'd0;
+            wqt_disp   <= 6'd0;
+            wqh_disp   <= 6'd0;
+            replaying  <= 1'b1;
+            replay_ptr <= {(RING_LOG2+1){1'b0}};
+        end else begin
+            if (!link_ok) begin
+                d_valid    <= 1'b0;
+                replaying  <= 1'b1;
+                replay_ptr <= ring_head;
+            end else begin
+                if (d_push)
+                    d_valid <= 1'b0;
+                if (pick && !pick_err) begin
+                    d_valid <= 1'b1;
+                    d_id    <= pick_id;
+                end
+                if (replaying && d_free && !walk_end)
+                    replay_ptr <= replay_ptr + 1'b1;
+                if (replaying && walk_end)
+                    replaying <= 1'b0;
+            end
+            if (pick_twr)
+                wqt_disp <= wqt_disp + 1'b1;
+            if (pick_hwr)
+                wqh_disp <= wqh_disp + 1'b1;
+        end
+    end
+
+    // completions
+    assign cq_ready = 1'b1;
+    wire [5:0] cq_id = cq_data[5:0];
+    wire cq_hit = cq_valid & (cq_data[7:6] == sd_epoch) & e_sent[cq_id];
+
+    // release engines, port 0 tile, port 1 host
+    reg  [1:0]  r_busy;
+    reg  [5:0]  r_id    [0:1];
+    reg  [3:0]  r_beat  [0:1];
+    reg  [3:0]  r_beats [0:1];
+    reg  [1:0]  r_ack;
+    reg  [1:0]  r_err;
+
+    wire [31:0] rd_ready_tile = e_done[31:0] & e_rel_due[31:0] & ~e_host[31:0];
+    wire [31:0] rd_ready_host = e_done[31:0] & e_host[31:0];
+    wire [5:0]  tack_id = {1'b1, wq_tile[wqt_ack[4:0]]};
+    wire [5:0]  hack_id = {1'b1, wq_host[wqh_ack[4:0]]};
+    wire tack_ok = (wqt_ack != wqt_disp) & e_done[tack_id] & e_rel_due[tack_id];
+    wire hack_ok = (wqh_ack != wqh_disp) & e_done[hack_id];
+
+    wire rel_tile = ~r_busy[0] & (tack_ok | (|rd_ready_tile));
+    wire rel_host = ~r_busy[1] & (hack_ok | (|rd_ready_host));
+    wire [5:0] rel_tile_id = tack_ok ? tack_id : {1'b0, first_set(rd_ready_tile)};
+    wire [5:0] rel_host_id = hack_ok ? hack_id : {1'b0, first_set(rd_ready_host)};
+
+    // beat fetch and output queues
+    wire [2:0]   oq_count [0:1];
+    wire [1:0]   oq_empty;
+    /* verilator lint_off UNUSEDSIGNAL */
+    // fetch is throttled by count, so full is never reached
+    wire [1:0]   oq_full;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [138:0] oq_head  [0:1];
+    reg          m_valid;
+    reg          m_port;
+    reg  [10:0]  m_info;
+    reg          m_use_data;
+    reg          fetch_prefer;
+
+    wire [1:0] fetch_want;
+    assign fetch_want[0] = r_busy[0] & ({1'b0, oq_count[0]} + {3'd0, m_valid & ~m_port} < 4'd4);
+    assign fetch_want[1] = r_busy[1] & ({1'b0, oq_count[1]} + {3'd0, m_valid &  m_port} < 4'd4);
+    wire fetch_port = (fetch_want[0] & fetch_want[1]) ? fetch_prefer : fetch_want[1];
+    wire fetch = |fetch_want;
+    wire fetch_last = (r_beat[fetch_port] == r_beats[fetch_port]);
+    wire [5:0] fetch_id = r_id[fetch_port];
+
+    assign rm_en   = fetch;
+    assign rm_addr = {fetch_id[4:0], r_beat[fetch_port]};
+
+    wire [138:0] oq_in = {m_info[10:3], m_info[2], m_info[1], m_use_data ? rm_data : 128'd0, m_info[0]};
+
+    hme_fifo #(.WIDTH(139), .DEPTH_LOG2(2)) u_oq_tile (
+        .clk(clk), .rst_n(rst_n),
+        .push(m_valid & ~m_port), .push_data(oq_in),
+        .pop(trsp_valid & trsp_ready), .head(oq_head[0]),
+        .empty(oq_empty[0]), .full(oq_full[0]), .count(oq_count[0])
+    );
+    hme_fifo #(.WIDTH(139), .DEPTH_LOG2(2)) u_oq_host (
+        .clk(clk), .rst_n(rst_n),
+        .push(m_valid & m_port), .push_data(oq_in),
+        .pop(hrsp_valid & hrsp_ready), .head(oq_head[1]),
+        .empty(oq_empty[1]), .full(oq_full[1]), .count(oq_count[1])
+    );
+
+    assign trsp_valid = ~oq_empty[0];
+    assign {trsp_tag, trsp_ack, trsp_err, trsp_data, trsp_last} = oq_head[0];
+    assign hrsp_valid = ~oq_empty[1];
+    assign {hrsp_tag, hrsp_ack, hrsp_err, hrsp_data, hrsp_last} = oq_head[1];
+
+    integer p;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            r_busy       <= 2'b00;
+            r_ack        <= 2'b00;
+            r_err        <= 2'b00;
+            wqt_ack      <= 6'd0;
+            wqh_ack      <= 6'd0;
+            m_valid      <= 1'b0;
+            m_port       <= 1'b0;
+            m_info       <= 11'd0;
+            m_use_data   <= 1'b0;
+            fetch_prefer <= 1'b0;
+            for (p = 0; p < 2; p = p + 1) begin
+                r_id[p]    <= 6'd0;
+                r_beat[p]  <= 4'd0;
+                r_beats[p] <= 4'd0;
+            end
+        end else begin
+            if (rel_tile) begin
+                r_busy[0]  <= 1'b1;
+                r_id[0]    <= rel_tile_id;
+                r_beat[0]  <= 4'd0;
+                r_beats[0] <= (rel_tile_id[5] | e_err[rel_tile_id]) ? 4'd0 : meta_rsp[rel_tile_id][3:0];
+                r_ack[0]   <= rel_tile_id[5];
+                r_err[0]   <= e_err[rel_tile_id];
+                if (tack_ok)
+                    wqt_ack <= wqt_ack + 1'b1;
+            end
+            if (rel_host) begin
+                r_busy[1]  <= 1'b1;
+                r_id[1]    <= rel_host_id;
+                r_beat[1]  <= 4'd0;
+                r_beats[1] <= (rel_host_id[5] | e_err[rel_host_id]) ? 4'd0 : meta_rsp[rel_host_id][3:0];
+                r_ack[1]   <= rel_host_id[5];
+                r_err[1]   <= e_err[rel_host_id];
+                if (hack_ok)
+                    wqh_ack <= wqh_ack + 1'b1;
+            end
+
+            m_valid <= fetch;
+            if (fetch) begin
+                fetch_prefer <= ~fetch_port;
+                m_port     <= fetch_port;
+                m_info     <= {meta_rsp[fetch_id][11:4], r_ack[fetch_port], r_err[fetch_port], fetch_last};
+                m_use_data <= ~r_ack[fetch_port] & ~r_err[fetch_port];
+                r_beat[fetch_port] <= r_beat[fetch_port] + 1'b1;
+                if (fetch_last)
+                    r_busy[fetch_port] <= 1'b0;
+            end
+        end
+    end
+
+    // entry state updates
+    wire [NE-1:0] alloc_mask = q_first ? ({{(NE-1){1'b0}}, 1'b1} << new_id) : {NE{1'b0}};
+    wire [NE-1:0] pick_mask  = pick ? ({{(NE-1){1'b0}}, 1'b1} << pick_id) : {NE{1'b0}};
+    wire [NE-1:0] cq_mask    = cq_hit ? ({{(NE-1){1'b0}}, 1'b1} << cq_id) : {NE{1'b0}};
+    wire [NE-1:0] rel_mask   = (rel_tile ? ({{(NE-1){1'b0}}, 1'b1} << rel_tile_id) : {NE{1'b0}}) |
+                               (rel_host ? ({{(NE-1){1'b0}}, 1'b1} << rel_host_id) : {NE{1'b0}});
+    wire [NE-1:0] free_mask  = (fetch && fetch_last) ? ({{(NE-1){1'b0}}, 1'b1} << fetch_id) : {NE{1'b0}};
+    wire pick_err_mark = pick & pick_err;
+
+    wire delay_zero = (delay == {TW{1'b0}});
+    wire delay_near = (delay <= lead_cycles);
+    wire [TW-1:0] lead_time = now + lead_cycles;
+
+    genvar i;
+    generate
+        for (i = 0; i < NE; i = i + 1) begin : g_entry
+            wire [TW-1:0] entry_target = e_target[i*TW +: TW];
+            wire hit_release  = (entry_target == now);
+            wire hit_dispatch = (entry_target == lead_time);
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    e_wait[i]     <= 1'b0;
+                    e_sent[i]     <= 1'b0;
+                    e_done[i]     <= 1'b0;
+                    e_out[i]      <= 1'b0;
+                    e_host[i]     <= 1'b0;
+                    e_err[i]      <= 1'b0;
+                    e_disp_due[i] <= 1'b0;
+                    e_rel_due[i]  <= 1'b0;
+                    e_late[i]     <= 1'b0;
+                    e_replay[i]   <= 1'b0;
+                    e_target[i*TW +: TW] <= {TW{1'b0}};
+                end else if (alloc_mask[i]) begin
+                    e_wait[i]     <= 1'b1;
+                    e_host[i]     <= sel_host;
+                    e_err[i]      <= addr_err;
+                    e_disp_due[i] <= delay_near;
+                    e_rel_due[i]  <= delay_zero;
+                    e_late[i]     <= delay_zero & ~sel_host & ~addr_err;
+                    e_replay[i]   <= 1'b0;
+                    e_target[i*TW +: TW] <= target;
+                end else begin
+                    if (e_busy[i] && (hit_dispatch || hit_release))
+                        e_disp_due[i] <= 1'b1;
+                    if (e_busy[i] && hit_release) begin
+                        e_rel_due[i] <= 1'b1;
+                        if (!e_done[i] && !e_out[i] && !e_host[i] && !e_err[i])
+                            e_late[i] <= 1'b1;
+                    end
+                    if (pick_mask[i]) begin
+                        e_wait[i]   <= 1'b0;
+                        e_sent[i]   <= ~pick_err_mark;
+                        e_done[i]   <= pick_err_mark;
+                        e_replay[i] <= 1'b0;
+                    end
+                    if (!link_ok && e_sent[i])
+                        e_replay[i] <= 1'b1;
+                    if (cq_mask[i]) begin
+                        e_sent[i] <= 1'b0;
+                        e_done[i] <= 1'b1;
+                    end
+                    if (rel_mask[i]) begin
+                        e_done[i] <= 1'b0;
+                        e_out[i]  <= 1'b1;
+                    end
+                    if (free_mask[i])
+                        e_out[i] <= 1'b0;
+                end
+            end
+        end
+    endgenerate
+
+    // issue ring head, skips answered entries
+    wire [5:0] head_id = ring[ring_head[RING_LOG2-1:0]];
+    wire head_dead = (ring_head != ring_tail) &
+                     (~e_busy[head_id] | (ring_pos[head_id] != ring_head[RING_LOG2-1:0]));
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            ring_head <= {(RING_LOG2+1){1'b0}};
+        else if (head_dead && !replaying)
+            ring_head <= ring_head + 1'b1;
+    end
+
+    // counters
+    wire late_release = (rel_tile && e_late[rel_tile_id]);
+    wire [6:0] use_up   = {6'd0, q_first};
+    wire [6:0] use_down = {6'd0, fetch & fetch_last};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            count_late     <= 32'd0;
+            count_requests <= 32'd0;
+            count_replays  <= 32'd0;
+            in_use         <= 7'd0;
+        end else begin
+            in_use <= in_use + use_up - use_down;
+            if (clear_counters) begin
+                count_late     <= 32'd0;
+                count_requests <= 32'd0;
+                count_replays  <= 32'd0;
+            end else begin
+                if (late_release)
+                    count_late <= count_late + 1'b1;
+                if (q_first)
+                    count_requests <= count_requests + 1'b1;
+                if (pick_walk)
+                    count_replays <= count_replays + 1'b1;
+            end
+        end
+    end
+
+    // register bus
+    function [31:0] gray_to_binary;
+        input [31:0] g;
+        integer k;
+        begin
+            for (k = 0; k < 32; k = k + 1)
+                gray_to_binary[k] = ^(g >> k);
+        end
+    endfunction
+
+    wire [9:0] rb_word = rb_addr[11:2];
+    reg  [31:0] rb_value;
+    reg         rb_known;
+    reg         rb_writable;
+
+    always @(*) begin
+        rb_value    = 32'd0;
+        rb_known    = 1'b1;
+        rb_writable = 1'b0;
+        case (rb_word)
+            10'h000: rb_value = 32'h484D4500 | CHANNEL;
+            10'h001: rb_value = {17'd0, in_use, 5'd0, replaying, ~link_ok, link_ok};
+            10'h002: rb_writable = 1'b1;
+            10'h004: begin rb_value = {{(32-TW){1'b0}}, base_cycles};  rb_writable = 1'b1; end
+            10'h005: begin rb_value = {{(32-TW){1'b0}}, jitter_range}; rb_writable = 1'b1; end
+            10'h006: begin rb_value = seed;                           rb_writable = 1'b1; end
+            10'h007: begin rb_value = {{(32-TW){1'b0}}, lead_cycles};  rb_writable = 1'b1; end
+            10'h008: rb_value = gray_to_binary(sd_counters_gray[31:0]);
+            10'h009: rb_value = gray_to_binary(sd_counters_gray[63:32]);
+            10'h00A: rb_value = gray_to_binary(sd_counters_gray[95:64]);
+            10'h00B: rb_value = count_late;
+            10'h00C: rb_value = count_requests;
+            10'h00D: rb_value = count_replays;
+            10'h00E: rb_value = gray_to_binary(sd_counters_gray[127:96]);
+            default: rb_known = 1'b0;
+        endcase
+    end
+
+    wire rb_take = rb_req & ~rb_ack;
+    wire rb_wr_ok = rb_take & rb_write & rb_known & rb_writable;
+
+    function [TW-1:0] smear;
+        input [TW-1:0] v;
+        integer k;
+        begin
+            smear = v;
+            for (k = 1; k < TW; k = k * 2)
+                smear = smear | (smear >> k);
+        end
+    endfunction
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rb_ack         <= 1'b0;
+            rb_rdata       <= 32'd0;
+            rb_err         <= 1'b0;
+            base_cycles    <= 12'd50;
+            jitter_range   <= 12'd150;
+            jitter_mask    <= smear(12'd150);
+            lead_cycles    <= 12'd48;
+            seed           <= 32'd1;
+            clear_counters <= 1'b0;
+            jit_flush      <= 1'b0;
+        end else begin
+            rb_ack         <= rb_take;
+            rb_rdata       <= (rb_take && !rb_write && rb_known) ? rb_value : 32'd0;
+            rb_err         <= rb_take & (~rb_known | (rb_write & ~rb_writable));
+            clear_counters <= rb_wr_ok & (rb_word == 10'h002) & rb_wdata[0];
+            jit_flush      <= rb_wr_ok & ((rb_word == 10'h005) | (rb_word == 10'h006));
+            if (rb_wr_ok) begin
+                case (rb_word)
+                    10'h004: base_cycles <= rb_wdata[TW-1:0];
+                    10'h005: begin
+                        jitter_range <= rb_wdata[TW-1:0];
+                        jitter_mask  <= smear(rb_wdata[TW-1:0]);
+                    end
+                    10'h006: seed <= rb_wdata;
+                    10'h007: lead_cycles <= rb_wdata[TW-1:0];
+                    default: ;
+                endcase
+            end
+        end
+    end
+
+endmodule
