@@ -920,8 +920,8 @@ module vq_fetch #(
                     end
                 end
 
-                // context read; the result is the first one after the read
-                // is accepted, because nothing else is outstanding then
+                // context read; the result is the first one from the cycle the
+                // read is accepted, because nothing else is outstanding then
                 S_CTX: begin
                     if (abort_now)
                         rs_state <= S_CLOSE;
@@ -934,7 +934,7 @@ module vq_fetch #(
                 S_CTXW: begin
                     if (qc_hs && qc_op_r == `QOP_READ)
                         rd_acc <= 1'b1;
-                    if (rd_acc && qr_valid) begin
+                    if ((rd_acc || qc_hs) && qr_valid) begin
                         cur_dbase <= qr_entry[`CTX_DESC_HI:`CTX_DESC_LO];
                         cur_slog <= qr_entry[`CTX_SIZE_HI:`CTX_SIZE_LO];
                         cur_fevt <= qr_entry[`CTX_F_EVIDX];
@@ -1249,9 +1249,12 @@ module vq_fetch #(
 
     wire visit_q = rs_state != S_IDLE && rs_state != S_RB && rs_state != S_RBOP &&
                    cur_q == stop_queue;
+    // An operation already accepted by the context manager is ordered ahead
+    // of the register block's own writes at the end of the stop.
     wire stop_hold = |(active & stop_match) || visit_q ||
                      (rs_state == S_RBOP && rb_q == stop_queue) ||
-                     outstanding != 6'd0 || qc_valid_r || err_any;
+                     (qc_valid_r && qc_queue_r == stop_queue) ||
+                     (ring_err_pend && ring_err_queue == stop_queue);
 
     always @(posedge clk or negedge rst_n) begin : stop_track
         integer k;
