@@ -4,15 +4,20 @@ UNIT_TESTS += test-hb check-pins
 
 .PHONY: test-hb check-pins
 
-# lint: the prototype core with behavioural models, then the top level with
-# the ECP5 models and yosys's cell library (its own warnings are not ours)
+# Lint: the prototype core with behavioural models, then the top level with
+# the ECP5 models and yosys's own cell library. That library declares its
+# flip-flop cells twice and uses specify blocks, so MODDUP and SPECIFYIGN are
+# off in the second pass only, and its files are exempt from our rules.
+YOSYS_ECP5 := $(dir $(YOSYS_CELLS))
+
 lint:
 	@mkdir -p $(BUILD)/top
 	test -f $(YOSYS_CELLS)
 	verilator --lint-only -Wall -I$(DEFS_DIR) --top-module capua_core $(CORE_SIM_SRC)
-	printf '`verilator_config\nlint_off -file "*/cells_bb.v"\n' > $(BUILD)/top/cells.vlt
-	verilator --lint-only -Wall -I$(DEFS_DIR) --top-module capua_top \
-	    $(BUILD)/top/cells.vlt $(YOSYS_CELLS) $(IMAGE_SRC)
+	printf '`verilator_config\nlint_off -file "%s*"\n' $(YOSYS_ECP5) > $(BUILD)/top/cells.vlt
+	verilator --lint-only -Wall -Wno-SPECIFYIGN -Wno-MODDUP -I$(DEFS_DIR) -I$(YOSYS_ECP5) \
+	    --top-module capua_top $(BUILD)/top/cells.vlt $(YOSYS_CELLS) $(YOSYS_ECP5)cells_sim.v \
+	    $(IMAGE_SRC)
 
 HB_TB_SRC := tests/unit/hb/tb_hb.sv $(sort $(wildcard rtl/proto/hb/*.v)) $(COMMON_SRC) $(IO_MODEL_SRC)
 
