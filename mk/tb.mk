@@ -26,3 +26,33 @@ test-tb-models: $(TB_DIR)/model_test/model_test
 	done
 
 TOP_TESTS += test-tb-models
+
+# top-level testbench of capua_core
+TB_TOP_SRC  := tb/tb_pkg.sv tb/models/sdram_model.sv tb/models/rgmii_phy.sv tb/models/usb_fifo.sv \
+               tb/host_port.sv tb/tb_top.sv
+TB_TOP_INC  := tb/vq_ref.svh tb/tile_snoop.svh tb/scenarios.svh
+TB_TOP_FLAGS := $(TB_VFLAGS) -Wno-lint -Wno-style -Wno-MULTIDRIVEN -I$(DEFS_DIR) -Itb \
+                --x-initial unique --x-assign unique --build-jobs 8 --top-module tb_top
+
+.PHONY: test-top-short test-top-full test-top-gate test-top-x
+
+$(TB_DIR)/top/tb_top: $(TB_TOP_SRC) $(TB_TOP_INC) $(CORE_SIM_SRC)
+	mkdir -p $(TB_DIR)
+	/usr/bin/time -f "tb_top build %e s" -o $(TB_DIR)/top.build.time \
+	    verilator $(TB_TOP_FLAGS) -Mdir $(TB_DIR)/top $(CORE_SIM_SRC) $(TB_TOP_SRC) -o tb_top \
+	    > $(TB_DIR)/top.build.log 2>&1 || { tail -30 $(TB_DIR)/top.build.log; exit 1; }
+	cat $(TB_DIR)/top.build.time
+
+# one scenario run: the log must end in PASS
+define tb_run
+	/usr/bin/time -f "$(2) run %e s" -o $(TB_DIR)/$(2).time \
+	    $(1) $$(cat tests/cases/tb/$(2).args) > $(TB_DIR)/$(2).log 2>&1 || true
+	cat $(TB_DIR)/$(2).time
+	grep -E "ERROR|tb: scenario" $(TB_DIR)/$(2).log | head -20
+	tail -1 $(TB_DIR)/$(2).log | grep -q . ; grep -q '^PASS' $(TB_DIR)/$(2).log
+endef
+
+test-top-short: $(TB_DIR)/top/tb_top
+	$(call tb_run,$<,short)
+
+TOP_TESTS += test-top-short

@@ -37,7 +37,7 @@ module host_port (
         int            len;
         bit [7:0]      tag;
         byte unsigned  data[$];
-        byte unsigned  rdata[$];
+        byte unsigned  rdata[];
         bit            done;
         bit            err;
         int            beats;
@@ -140,9 +140,10 @@ module host_port (
                     longint base;
                     base = (op.addr & ~64'd15) + 16 * op.beats_back;
                     for (int i = 0; i < 16; i++) begin
-                        longint offset = base + i - op.addr;
+                        int offset;
+                        offset = int'(base + i - op.addr);
                         if (offset >= 0 && offset < op.len)
-                            op.rdata[int'(offset)] = rsp_data[8*i +: 8];
+                            op.rdata[offset] = rsp_data[8*i +: 8];
                     end
                 end
                 op.beats_back++;
@@ -175,9 +176,7 @@ module host_port (
         op.data = data;
         op.tag = 8'(next_tag);
         op.beats = beats_of(addr, len);
-        op.rdata = {};
-        for (int i = 0; i < len; i++)
-            op.rdata.push_back(8'h00);
+        op.rdata = new[len];
         tag_busy[next_tag] = 1;
         outstanding[next_tag] = op;
         free_tags--;
@@ -213,7 +212,7 @@ module host_port (
             piece = 256 - int'(piece_addr & 255);
             if (piece > data.size() - offset)
                 piece = data.size() - offset;
-            issue(1, piece_addr, data[offset +: piece], piece, op);
+            issue(1, piece_addr, data[offset : offset + piece - 1], piece, op);
             ops.push_back(op);
             offset += piece;
         end
@@ -222,6 +221,7 @@ module host_port (
     endtask
 
     task automatic read_bytes(input longint addr, input int len, output byte unsigned data[$]);
+        byte unsigned none[$];
         mem_op ops[$];
         int offset;
         offset = 0;
@@ -233,7 +233,7 @@ module host_port (
             piece = 256 - int'(piece_addr & 255);
             if (piece > len - offset)
                 piece = len - offset;
-            issue(0, piece_addr, {}, piece, op);
+            issue(0, piece_addr, none, piece, op);
             ops.push_back(op);
             offset += piece;
         end

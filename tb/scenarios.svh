@@ -1,0 +1,312 @@
+// scenarios, chosen with +scenario=<name>
+
+string   scenario = "short";
+int      timeout_us = 3000;
+int      tx_frames = 100;         // per TX queue
+int      rx_frames = 200;         // per port
+int      rx_gap_ns = 1200;        // frame start to frame start, 0 for line rate
+int      frame_min = 60;
+int      frame_max = 60;
+bit      mixed = 0;
+int      queue_log2 = 6;
+bit      traffic_done;
+
+// bring-up
+task automatic release_resets();
+    #200ns arst_usb_n = 1;
+    #50ns arst_core_n = 1;
+    #30ns arst_sdram0_n = 1;
+    #20ns arst_sdram1_n = 1;
+    #40ns arst_tx_n = 1;
+    #10ns arst_rx0_n = 1;
+    #10ns arst_rx1_n = 1;
+endtask
+
+task automatic expect_reg(input bit [15:0] address, input bit [31:0] value, input bit [31:0] mask);
+    bit [31:0] read_value;
+    reg_rd(address, read_value);
+    if ((read_value & mask) != (value & mask))
+        fail("ref", $sformatf("register %h reads %h, expected %h under mask %h", address, read_value, value, mask));
+endtask
+
+task automatic poll_reg(input bit [15:0] address, input bit [31:0] mask, input int limit_us, input string what);
+    bit [31:0] value;
+    realtime t_start;
+    t_start = $realtime;
+    forever begin
+        reg_rd(address, value);
+        if ((value & mask) == mask)
+            return;
+        if ($realtime - t_start > limit_us * 1us) begin
+            fail("ref", $sformatf("%s: register %h still %h after %0d us", what, address, value, limit_us));
+            return;
+        end
+        #2us;
+    end
+endtask
+
+task automatic bring_up();
+    release_resets();
+    #2us;
+    expect_reg(R_TILE + 16'h000, 32'h5651_010A, 32'hFFFF_FFFF);
+    expect_reg(R_BRIDGE + 16'h000, 32'h4842_0100, 32'hFFFF_FFFF);
+    expect_reg(R_HME0 + 16'h000, 32'h484D_4500, 32'hFFFF_FFFF);
+    expect_reg(R_HME1 + 16'h000, 32'h484D_4501, 32'hFFFF_FFFF);
+    expect_reg(R_ETH0 + 16'h000, 32'h4554_0100, 32'hFFFF_FFFF);
+    expect_reg(R_ETH1 + 16'h000, 32'h4554_0101, 32'hFFFF_FFFF);
+
+    // worst-case round trip: 1 us base and 3 us of jitter
+    reg_wr(R_HME0 + 16'h010, 32'd50);
+    reg_wr(R_HME0 + 16'h014, 32'd150);
+    reg_wr(R_HME0 + 16'h018, 32'h1234_5677);
+    reg_wr(R_HME1 + 16'h010, 32'd50);
+    reg_wr(R_HME1 + 16'h014, 32'd150);
+    reg_wr(R_HME1 + 16'h018, 32'h0BAD_F00D);
+
+    // poll the PHY link bit every 4,096 core cycles
+    reg_wr(R_ETH0 + 16'h018, {16'd4, 16'd0});
+    reg_wr(R_ETH1 + 16'h018, {16'd4, 16'd1});
+    reg_wr(R_ETH0 + 16'h004, 32'h2);
+    reg_wr(R_ETH1 + 16'h004, 32'h2);
+
+    poll_reg(R_TILE + 16'h004, 32'h1, 100, "tile init_done");
+    poll_reg(R_HME0 + 16'h004, 32'h1, 300, "SDRAM 0 ready");
+    poll_reg(R_HME1 + 16'h004, 32'h1, 300, "SDRAM 1 ready");
+    poll_reg(R_ETH0 + 16'h008, 32'h1, 300, "port 0 link");
+    poll_reg(R_ETH1 + 16'h008, 32'h1, 300, "port 1 link");
+    note("ref", "bring-up complete");
+endtask
+
+// two queues per lane
+task automatic traffic_queues(output vq_queue list[$]);
+    for (int n = 0; n < 8; n++) begin
+        vq_queue q;
+        q = new_queue(n, n % 4, queue_log2, 64'h0040_0000 * (n + 1));
+        q.frame_min = frame_min;
+        q.frame_max = frame_max;
+        q.shapes_mixed = mixed;
+        q.to_post = q.lane[0] ? q.size / 4 : tx_frames;
+        snoop_register(q);
+        setup_queue(q);
+        list.push_back(q);
+    end
+endtask
+
+task automatic rx_generator(int port, int count);
+    for (int n = 0; n < count && !traffic_done; n++) begin
+        send_rx(port, urand_range(frame_min, frame_max), 0);
+        if (rx_gap_ns > 0)
+            #(rx_gap_ns * 1ns);
+        else
+            wait (port == 0 ? phy0.rx_queue.size() < 2 : phy1.rx_queue.size() < 2);
+    end
+endtask
+
+// done when every TX chain completed and every whole RX frame arrived
+function automatic bit drained(vq_queue list[$]);
+    foreach (list[i])
+        if (!list[i].lane[0] && (list[i].posted.size() > 0 || list[i].to_post > 0))
+            return 0;
+    if (phy0.rx_queue.size() > 0 || phy1.rx_queue.size() > 0)
+        return 0;
+    foreach (phy0.rx_sent[i])
+        if (!phy0.rx_sent[i].bad_fcs && !rx_received.exists(frame_key(phy0.rx_sent[i].data)) &&
+            !in_loss_window(0, phy0.rx_sent[i].t_start, phy0.rx_sent[i].t_end))
+            return 0;
+    foreach (phy1.rx_sent[i])
+        if (!phy1.rx_sent[i].bad_fcs && !rx_received.exists(frame_key(phy1.rx_sent[i].data)) &&
+            !in_loss_window(1, phy1.rx_sent[i].t_start, phy1.rx_sent[i].t_end))
+            return 0;
+    return 1;
+endfunction
+
+task automatic drain(vq_queue list[$], int limit_us);
+    realtime t_start;
+    t_start = $realtime;
+    while (!drained(list)) begin
+        #1us;
+        if ($realtime - t_start > limit_us * 1us) begin
+            fail("ref", $sformatf("traffic did not drain in %0d us", limit_us));
+            break;
+        end
+    end
+    #20us;
+    foreach (list[i])
+        list[i].stop = 1;
+    #5us;
+endtask
+
+// malformed chain on its own queue: descriptor 0 links to itself
+task automatic self_loop_queue(int id, int lane);
+    vq_queue bad;
+    byte unsigned table_bytes[$];
+    bad = new_queue(id, lane, 4, 64'h0300_0000 + 64'h10_0000 * id);
+    bad.broken = 1;
+    snoop_register(bad);
+    setup_queue(bad);
+    put_desc(table_bytes, bad.buf_base, 64, F_NEXT | (lane[0] ? F_WRITE : 16'h0), 16'd0);
+    host.write_bytes(bad.desc_addr, table_bytes);
+    host.write16(avail_ring(bad, 0), 16'd0);
+    host.write16(bad.avail_addr + 2, 16'd1);
+    reg_wr(R_TILE + 16'h080, id);
+endtask
+
+task automatic expect_queue_error(int id, int code);
+    bit [31:0] value;
+    poll_reg(R_TILE + 16'h100, 32'h2, 200, $sformatf("queue %0d error", id));
+    reg_rd(R_TILE + 16'h104, value);
+    if (value[9:0] != 10'(id) || value[19:16] != 4'(code))
+        fail("ref", $sformatf("ERR_QUEUE %h, expected queue %0d code %0d", value, id, code));
+    reg_wr(R_TILE + 16'h010, id);
+    expect_reg(R_TILE + 16'h040, 32'd3, 32'h7);
+    reg_wr(R_TILE + 16'h100, 32'h2);
+endtask
+
+// reset one domain for a while; frames on the port in that window may be lost
+task automatic pulse_reset(string domain, realtime hold);
+    realtime t0;
+    t0 = $realtime;
+    case (domain)
+        "rx0": arst_rx0_n = 0;
+        "rx1": arst_rx1_n = 0;
+        "tx": arst_tx_n = 0;
+        "sdram0": arst_sdram0_n = 0;
+        "sdram1": arst_sdram1_n = 0;
+        "core": arst_core_n = 0;
+    endcase
+    #(hold);
+    case (domain)
+        "rx0": arst_rx0_n = 1;
+        "rx1": arst_rx1_n = 1;
+        "tx": arst_tx_n = 1;
+        "sdram0": arst_sdram0_n = 1;
+        "sdram1": arst_sdram1_n = 1;
+        "core": arst_core_n = 1;
+    endcase
+    if (domain == "rx0" || domain == "tx") begin
+        loss_start[0].push_back(t0 - 2us);
+        loss_end[0].push_back($realtime + 2us);
+    end
+    if (domain == "rx1" || domain == "tx") begin
+        loss_start[1].push_back(t0 - 2us);
+        loss_end[1].push_back($realtime + 2us);
+    end
+    note("tb", $sformatf("%s reset released", domain));
+endtask
+
+task automatic report_counters();
+    bit [31:0] value;
+    reg_rd(R_HME0 + 16'h02C, value);
+    note("ref", $sformatf("hme0 LATE %0d", value));
+    if (value != 0)
+        fail("ref", $sformatf("host-memory emulator 0 released %0d responses late", value));
+    reg_rd(R_HME1 + 16'h02C, value);
+    note("ref", $sformatf("hme1 LATE %0d", value));
+    if (value != 0)
+        fail("ref", $sformatf("host-memory emulator 1 released %0d responses late", value));
+    reg_rd(R_ETH0 + 16'h054, value);
+    if (value != 0)
+        fail("ref", $sformatf("port 0 dropped %0d good RX frames for want of FIFO space", value));
+    reg_rd(R_ETH1 + 16'h054, value);
+    if (value != 0)
+        fail("ref", $sformatf("port 1 dropped %0d good RX frames for want of FIFO space", value));
+    foreach (queues[id])
+        note("ref", $sformatf("queue %0d lane %0d: used %0d, wraps %0d, doorbells %0d, skipped %0d, irq %0d, suppressed %0d",
+             id, queues[id].lane, queues[id].used_count, queues[id].wraps, queues[id].doorbells,
+             queues[id].doorbells_skipped, queues[id].irq_received, queues[id].irq_suppressed));
+endtask
+
+// short frames with stalls, errors, a domain reset and drifting clocks
+task automatic scenario_short();
+    vq_queue list[$];
+    bit [31:0] value;
+    realtime t_traffic;
+
+    bring_up();
+    usb.txe_stall_percent = 20;
+    usb.rxf_stall_percent = 20;
+    host.rsp_stall_percent = 20;
+    phy0.ppm = 100.0;
+    phy0.wander_ppm = 50.0;
+    phy1.ppm = -100.0;
+    phy1.wander_ppm = 50.0;
+    phy1.wander_period = 150.0e3;
+
+    traffic_queues(list);
+    self_loop_queue(8, 0);
+    foreach (list[i]) begin
+        automatic vq_queue q = list[i];
+        fork
+            service(q);
+        join_none
+    end
+    t_traffic = $realtime;
+    last_progress = $realtime;
+    traffic_on = 1;
+
+    fork
+        rx_generator(0, rx_frames);
+        rx_generator(1, rx_frames);
+        begin
+            #20us;
+            send_rx(0, 60, 1);
+            send_rx(1, 200, 1);
+        end
+        expect_queue_error(8, 1);
+        begin
+            // rx0 reset in mid-traffic, a frame right at its release
+            #60us;
+            pulse_reset("rx0", 2us);
+            send_rx(0, 60, 0);
+        end
+    join
+
+    drain(list, 400);
+    traffic_on = 0;
+    reg_rd(R_ETH0 + 16'h048, value);
+    if (value == 0)
+        fail("ref", "port 0 counted no bad-FCS frame");
+    report_counters();
+    final_checks();
+endtask
+
+task automatic watchdog();
+    realtime last;
+    forever begin
+        #50us;
+        if (traffic_on && $realtime - last_progress > 100us)
+            fail("ref", "no used entry or TX frame for 100 us");
+        if ($realtime > timeout_us * 1us) begin
+            fail("tb", $sformatf("time-out at %0d us", timeout_us));
+            finish_run();
+        end
+    end
+endtask
+
+initial begin
+    void'($value$plusargs("scenario=%s", scenario));
+    void'($value$plusargs("timeout_us=%d", timeout_us));
+    void'($value$plusargs("tx_frames=%d", tx_frames));
+    void'($value$plusargs("rx_frames=%d", rx_frames));
+    void'($value$plusargs("rx_gap_ns=%d", rx_gap_ns));
+    void'($value$plusargs("frame_min=%d", frame_min));
+    void'($value$plusargs("frame_max=%d", frame_max));
+    void'($value$plusargs("mixed=%d", mixed));
+    note("tb", $sformatf("scenario %s", scenario));
+    case (scenario)
+        "short": scenario_short();
+        default: fail("tb", {"unknown scenario ", scenario});
+    endcase
+    finish_run();
+end
+
+initial watchdog();
+
+task automatic finish_run();
+    $display("%0t tb: scenario %s finished, errors %0d", $time, scenario, errors);
+    if (errors == 0)
+        $display("PASS");
+    else
+        $display("FAIL");
+    $finish;
+endtask
