@@ -202,7 +202,7 @@ boundaries, zero-length and saturated lengths, every walk rule above,
 chains of 64 and 65 descriptors, the avail_event window with a post that
 races the write, link loss on TX and RX lanes, and a queue stop. It also
 checks that no output moves while ``clk_en`` is low and that no control
-output is unknown after reset. ``make test-fetch-faults`` plants eight
+output is unknown after reset. ``make test-fetch-faults`` plants ten
 faults in copies of the RTL and fails unless the smoke testbench catches
 each one. ``make timing-fetch`` places and routes the slice out of context
 for the LFE5U-85F at speed grade 8 against 66.7 MHz.

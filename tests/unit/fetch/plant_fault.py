@@ -18,6 +18,9 @@ FAULTS = {
     "rollback_one_late": (3, "rb_pos <= pos_mem[rb_c];", "rb_pos <= pos_mem[rb_c] + 16'd1;"),
     "later_walks_not_poisoned": (0, "later_than(ctx_snum_v[k*5 +: 5], pz_snum))",
                                  "later_than(ctx_snum_v[k*5 +: 5], pz_snum) && 1'b0)"),
+    "stop_tokens_missing": (1, "ho_tok_h = errf[ho_h] || poison[ho_h] || stop_match[ho_h];",
+                            "ho_tok_h = errf[ho_h] || poison[ho_h];"),
+    "stop_idle_early": (2, "stop_queue == stop_q_prev && !stop_hold;", "stop_queue == stop_q_prev;"),
 }
 
 
