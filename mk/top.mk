@@ -29,7 +29,18 @@ test-hb:
 	! grep -q FAIL $(BUILD)/top/tb_hb.log
 	grep '^PASS: tb_hb' $(BUILD)/top/tb_hb.log
 
+# the pin check must pass on the constraints, fail on the broken copy, and
+# print the expected error for each planted fault in mutations.txt
+PIN_CASES := tests/cases/pins
+
 check-pins:
+	@mkdir -p $(BUILD)/top/pins
 	python3 scripts/check_pins.py constraints/capua.lpf
-	! python3 scripts/check_pins.py tests/cases/pins/broken.lpf > $(BUILD)/top/check_pins_broken.log 2>&1
-	grep -c '^ERROR' $(BUILD)/top/check_pins_broken.log
+	! python3 scripts/check_pins.py $(PIN_CASES)/broken.lpf > $(BUILD)/top/pins/broken.log
+	test $$(grep -c '^ERROR' $(BUILD)/top/pins/broken.log) -eq 4
+	grep -v '^#' $(PIN_CASES)/mutations.txt | { n=0; while IFS=$$'\t' read -r expr expect; do \
+	    n=$$((n + 1)); sed -e "$$expr" constraints/capua.lpf > $(BUILD)/top/pins/mutant_$$n.lpf; \
+	    if python3 scripts/check_pins.py $(BUILD)/top/pins/mutant_$$n.lpf > $(BUILD)/top/pins/mutant_$$n.log; then \
+	        echo "mutant $$n passed: $$expr"; exit 1; fi; \
+	    grep -qF "ERROR: $$expect" $(BUILD)/top/pins/mutant_$$n.log || { echo "mutant $$n: no '$$expect'"; exit 1; }; \
+	    done; echo "$$n planted pin faults caught"; test $$n -ge 15; }

@@ -90,6 +90,7 @@ module capua_top (
     );
 
     wire clk_root;
+    wire clk_core;
     ECLKSYNCB u_root_eclk (.ECLKI(clk_pll_root), .STOP(1'b0), .ECLKO(clk_root));
 
     // SDRAM clocks, 25 MHz x16/3 at VCO 666.67 MHz. CLKOS lags CLKOP by 135
@@ -172,7 +173,7 @@ module capua_top (
         .clk_root(clk_root), .clk_tx(clk_tx), .clk_tx90(clk_tx90),
         .clk_rx0(eth0_rxc), .clk_rx1(eth1_rxc),
         .clk_sdram0(clk_sdram0), .clk_sdram1(clk_sdram1), .clk_usb(clk_usb),
-        .clk_core(),
+        .clk_core(clk_core),
         .arst_core_n(arst_core_n), .arst_tx_n(arst_tx_n),
         .arst_rx0_n(arst_rx0_n), .arst_rx1_n(arst_rx1_n),
         .arst_sdram0_n(arst_sdram0_n), .arst_sdram1_n(arst_sdram1_n), .arst_usb_n(arst_usb_n),
