@@ -56,3 +56,46 @@ test-top-short: $(TB_DIR)/top/tb_top
 	$(call tb_run,$<,short)
 
 TOP_TESTS += test-top-short
+
+# same run with the pass-through clock gate and the gate checker
+TB_GATE_SRC := $(filter-out rtl/wrap/model/vq_clock_gate.v,$(CORE_SIM_SRC)) rtl/wrap/ecp5/vq_clock_gate.v
+
+$(TB_DIR)/gate/gate_check.svh: tb/gen/gate_check.py $(TILE_SRC)
+	mkdir -p $(@D)
+	python3 tb/gen/gate_check.py $(TILE_SRC) $(WRAP_MODEL_SRC) > $@
+
+$(TB_DIR)/gate/tb_top: $(TB_TOP_SRC) $(TB_TOP_INC) $(TB_GATE_SRC) $(TB_DIR)/gate/gate_check.svh
+	verilator $(TB_TOP_FLAGS) +define+GATE_CHECK -I$(TB_DIR)/gate -Mdir $(TB_DIR)/gate \
+	    $(TB_GATE_SRC) $(TB_TOP_SRC) -o tb_top > $(TB_DIR)/gate.build.log 2>&1 || { tail -30 $(TB_DIR)/gate.build.log; exit 1; }
+
+# planted fault: one clk_en removed in a copy of the fetch slice
+$(TB_DIR)/gate_fault/tb_top: $(TB_TOP_SRC) $(TB_TOP_INC) $(TB_GATE_SRC) tests/cases/tb/gate_fault.patch tb/gen/gate_check.py
+	rm -rf $(TB_DIR)/gate_fault && mkdir -p $(TB_DIR)/gate_fault/rtl
+	cp -r rtl/tile $(TB_DIR)/gate_fault/rtl/
+	patch -d $(TB_DIR)/gate_fault -p1 < tests/cases/tb/gate_fault.patch
+	python3 tb/gen/gate_check.py $(TB_DIR)/gate_fault/rtl/tile/*.v $(WRAP_MODEL_SRC) > $(TB_DIR)/gate_fault/gate_check.svh
+	verilator $(TB_TOP_FLAGS) +define+GATE_CHECK -I$(TB_DIR)/gate_fault -Mdir $(TB_DIR)/gate_fault \
+	    $(patsubst rtl/tile/%,$(TB_DIR)/gate_fault/rtl/tile/%,$(TB_GATE_SRC)) $(TB_TOP_SRC) -o tb_top \
+	    > $(TB_DIR)/gate_fault.build.log 2>&1 || { tail -30 $(TB_DIR)/gate_fault.build.log; exit 1; }
+
+test-top-gate: $(TB_DIR)/gate/tb_top $(TB_DIR)/gate_fault/tb_top
+	$(call tb_run,$(TB_DIR)/gate/tb_top,short)
+	$(TB_DIR)/gate_fault/tb_top $$(cat tests/cases/tb/short.args) > $(TB_DIR)/gate_fault.log 2>&1 || true
+	grep -q 'ERROR gate:' $(TB_DIR)/gate_fault.log || { echo "gate checker missed the planted fault"; exit 1; }
+	grep -m1 'ERROR gate:' $(TB_DIR)/gate_fault.log
+
+# four-state run under Icarus
+$(TB_DIR)/x/x_check.vvp: tb/x_check.sv $(CORE_SIM_SRC)
+	mkdir -p $(@D)
+	iverilog -g2012 -I$(DEFS_DIR) -DTILE=dut.u_tile -s x_check -o $@ $(CORE_SIM_SRC) tb/x_check.sv \
+	    > $(TB_DIR)/x.build.log 2>&1 || { tail -30 $(TB_DIR)/x.build.log; exit 1; }
+
+test-top-x: $(TB_DIR)/x/x_check.vvp
+	vvp -n $< > $(TB_DIR)/x.log 2>&1 || true
+	tail -3 $(TB_DIR)/x.log
+	grep -q '^PASS' $(TB_DIR)/x.log
+
+# release run: both ports at line rate, 64-byte and mixed frames
+test-top-full: $(TB_DIR)/top/tb_top
+	$(call tb_run,$<,full64)
+	$(call tb_run,$<,fullmix)

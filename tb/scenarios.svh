@@ -194,6 +194,22 @@ task automatic pulse_reset(string domain, realtime hold);
     note("tb", $sformatf("%s reset released", domain));
 endtask
 
+// achieved packets per second per port, from the first post to the last progress
+task automatic report_rates(realtime t_start);
+    real seconds;
+    int tx_count [2];
+    int rx_count [2];
+    seconds = (last_progress - t_start) / 1s;
+    foreach (tx_wire[key])
+        tx_count[queues[int'(key >> 32)].lane / 2]++;
+    foreach (rx_received[key])
+        rx_count[int'((key >> 40) & 1)]++;
+    for (int port = 0; port < 2; port++)
+        note("ref", $sformatf("port %0d: TX %0d frames, RX %0d frames in %0.1f us: TX %0.3f Mpps, RX %0.3f Mpps",
+             port, tx_count[port], rx_count[port], seconds * 1.0e6,
+             tx_count[port] / seconds / 1.0e6, rx_count[port] / seconds / 1.0e6));
+endtask
+
 task automatic report_counters();
     bit [31:0] value;
     reg_rd(R_HME0 + 16'h02C, value);
@@ -261,8 +277,9 @@ task automatic scenario_short();
         end
     join
 
-    drain(list, 400);
+    drain(list, timeout_us);
     traffic_on = 0;
+    report_rates(t_traffic);
     reg_rd(R_ETH0 + 16'h048, value);
     if (value == 0)
         fail("ref", "port 0 counted no bad-FCS frame");

@@ -156,4 +156,8 @@ module tb_top;
     `include "tile_snoop.svh"
     `include "scenarios.svh"
 
+`ifdef GATE_CHECK
+    `include "gate_check.svh"
+`endif
+
 endmodule
