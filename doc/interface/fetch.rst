@@ -206,3 +206,22 @@ output is unknown after reset. ``make test-fetch-faults`` plants ten
 faults in copies of the RTL and fails unless the smoke testbench catches
 each one. ``make timing-fetch`` places and routes the slice out of context
 for the LFE5U-85F at speed grade 8 against 66.7 MHz.
+
+The figures below come from those targets run on the RTL as committed with
+this note.
+
+=========================== ===================================================
+Run                         Result
+=========================== ===================================================
+``make test-fetch``         PASS on lanes 0 to 3, 92 walks each
+``make test-fetch-faults``  all ten planted faults caught
+``make timing-fetch``       96.8 MHz routed against 66.7 MHz, 4,176 logic
+                            cells, 148 LUT-RAM cells, 1,589 flip-flops and
+                            4 block RAMs
+=========================== ===================================================
+
+The worst path in that run starts at the response register, reads the walk
+context, decodes the descriptor and ends at the address stage register
+(3.3 ns of logic and 7.0 ns of routing). The trace loss path, the
+``qr_dbe`` path and line-rate throughput at the 4 us round trip were not
+exercised by these runs.
