@@ -165,7 +165,8 @@ Bit Name          Reset Meaning
 0   IRQ_FWD       1     forward interrupt messages to the PC
 1   DEVERR_MSG    1     send a dev_error message on each rising edge of
                         ``dev_irq``
-8   USB_RESET     0     drive the controller's RESET_N low
+8   USB_RESET     0     write 1: drive the controller's RESET_N low for 2^16
+                        core cycles (1.31 ms). Reads 1 while RESET_N is low
 === ============= ===== ========================================================
 
 STATUS
@@ -203,3 +204,26 @@ domain also resets the bridge registers and the bridge command path, so
 SOFT_RESET then reads 0 again once the reset is over. The usb domain has no
 soft reset: only its pin interface and the soft-reset timers run on the usb
 clock, and the command path is reset with the core.
+
+Clock crossings
+^^^^^^^^^^^^^^^
+
+================================= ======== ======== ======================================
+Signal                            From     To       Crossing
+================================= ======== ======== ======================================
+words from the PC                 usb      core     ``cdc_async_fifo``, 16 x 33 bits
+reply and message words           core     usb      ``cdc_async_fifo``, 16 x 32 bits
+soft reset requests               core     usb      ``cdc_async_fifo``, 4 x 6 bits
+core reset, flushes the pin side  core     usb      ``cdc_sync``, 2 stages
+``soft_rst``                      usb      each     asynchronous reset input of the
+                                           domain   domain's ``cdc_reset_sync``
+``soft_rst`` and busy, read back  usb      core     ``cdc_sync``, status only
+``rst_state``                     each     core     ``cdc_sync``, status only
+WAKEUP_N                          usb      core     ``cdc_sync``, status only
+RESET_N pulse                     core     pin      none, the controller takes it as
+                                                    asynchronous
+================================= ======== ======== ======================================
+
+The status bits read back through ``cdc_sync`` are sampled independently,
+so a read in the cycle one of them changes can show a mix of old and new
+bits. Nothing acts on them inside the FPGA.
