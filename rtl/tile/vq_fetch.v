@@ -71,7 +71,7 @@ module vq_fetch #(
     localparam [3:0]  RID_RING   = `RID_RING0 + {2'd0, LANE_ID};
     localparam        IS_TX      = (LANE % 2) == 0;
 
-    // walk error codes beyond the shared set
+    // walk error codes not in capua_defs.vh
     localparam [3:0]  WERR_IND_FEAT = 4'd11;
     localparam [3:0]  WERR_ADDR     = 4'd12;
 

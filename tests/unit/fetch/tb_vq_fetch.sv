@@ -697,7 +697,7 @@ module tb_vq_fetch;
     end
 
     // ------------------------------------------------------------------
-    // scenario helpers
+    // scenario tasks
 
     integer quiet;
     integer k_i;
