@@ -374,7 +374,9 @@ task automatic check_used(vq_queue q, bit [31:0] id, bit [31:0] len);
         if (len != 0)
             fail("ref", $sformatf("queue %0d: TX used length %0d", q.id, len));
         tx_used[item.key] = 1;
-    end else if (len != 0) begin
+    end else if (len == 0) begin
+        fail("ref", $sformatf("queue %0d: RX used entry for head %0d with length 0", q.id, id));
+    end else begin
         byte unsigned data[$];
         byte unsigned piece[$];
         byte unsigned frame[$];
