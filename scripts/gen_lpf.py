@@ -76,12 +76,12 @@ def attributes(name, bank):
     if base in pulled:
         return f"IO_TYPE={iotype} PULLMODE=UP"
     if base in ("eth0_mdio", "eth1_mdio"):
-        return f"IO_TYPE={iotype} DRIVE=4 SLEW=SLOW PULLMODE=UP"
+        return f"IO_TYPE={iotype} DRIVE=4 SLEWRATE=SLOW PULLMODE=UP"
     if base in slow:
-        return f"IO_TYPE={iotype} DRIVE=4 SLEW=SLOW"
+        return f"IO_TYPE={iotype} DRIVE=4 SLEWRATE=SLOW"
     if base in ("usb_wr_n", "usb_rd_n", "usb_oe_n", "usb_siwu_n"):
-        return f"IO_TYPE={iotype} DRIVE=8 SLEW=FAST PULLMODE=UP"
-    return f"IO_TYPE={iotype} DRIVE=8 SLEW=FAST"
+        return f"IO_TYPE={iotype} DRIVE=8 SLEWRATE=FAST PULLMODE=UP"
+    return f"IO_TYPE={iotype} DRIVE=8 SLEWRATE=FAST"
 
 
 CLOCKS = [
