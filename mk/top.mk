@@ -43,4 +43,4 @@ check-pins:
 	    if python3 scripts/check_pins.py $(BUILD)/top/pins/mutant_$$n.lpf > $(BUILD)/top/pins/mutant_$$n.log; then \
 	        echo "mutant $$n passed: $$expr"; exit 1; fi; \
 	    grep -qF "ERROR: $$expect" $(BUILD)/top/pins/mutant_$$n.log || { echo "mutant $$n: no '$$expect'"; exit 1; }; \
-	    done; echo "$$n planted pin faults caught"; test $$n -ge 15; }
+	    done; echo "$$n planted pin faults caught"; test $$n -ge 17; }

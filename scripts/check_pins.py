@@ -17,6 +17,10 @@ DEFAULT_IODB = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json"
 BANK_VCCIO = {0: 3.3, 1: 3.3, 2: 3.3, 3: 3.3, 4: 3.3, 6: 2.5, 7: 2.5}
 IO_VOLTAGE = {"LVCMOS25": 2.5, "LVCMOS33": 3.3}
 
+# IOBUF attributes that nextpnr applies, and their allowed values
+ATTRIBUTES = {"IO_TYPE": set(IO_VOLTAGE), "DRIVE": {"4", "8", "12", "16"},
+              "SLEWRATE": {"FAST", "SLOW"}, "PULLMODE": {"UP", "DOWN", "NONE"}}
+
 # clocks deskewed by a PLL must enter on that PLL's true input pin
 PLL_INPUTS = {"clk_ref_25": ("LLC_GPLL0T_IN", "W2"), "usb_clk": ("URC_GPLL0T_IN", "C25")}
 
@@ -129,6 +133,12 @@ def main():
     for name in sorted(set(locate) | set(iobuf)):
         if name not in ports:
             error(f"{name}: constrained but not a port of capua_top")
+    for name, attrs in sorted(iobuf.items()):
+        for key, value in sorted(attrs.items()):
+            if value not in ATTRIBUTES.get(key, ()):
+                error(f"{name}: attribute {key}={value} is not one nextpnr applies")
+        if ports.get(name) == "input" and "DRIVE" in attrs:
+            error(f"{name}: DRIVE on an input")
 
     # pins exist, are used once, and sit in a bank of the right voltage
     owner = {}
