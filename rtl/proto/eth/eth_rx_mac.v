@@ -3,7 +3,8 @@
 // advance, and is packed into 32-bit words. One packed word is held back so
 // the final word can carry the last flag. The frame is committed to the RX
 // FIFO at its end only if it is whole and good, and rolled back otherwise.
-// Between frames the in-band status on RXD is latched.
+// Between frames the in-band status on RXD is latched once two idle bytes
+// agree, so the byte right after a frame is never taken as status.
 
 module eth_rx_mac (
     input  wire        clk,
@@ -54,6 +55,7 @@ module eth_rx_mac (
     reg         too_long;
     reg         no_space;
     reg         flushed;
+    reg  [7:0]  idle_prev;
 
     wire [31:0] crc_next;
     eth_crc32 u_crc (.crc(crc), .data(gmii_rxd), .next(crc_next));
@@ -101,6 +103,7 @@ module eth_rx_mac (
             too_long       <= 1'b0;
             no_space       <= 1'b0;
             flushed        <= 1'b0;
+            idle_prev      <= 8'd0;
             inband_link    <= 1'b0;
             inband_speed   <= 2'd0;
             inband_duplex  <= 1'b0;
@@ -109,6 +112,7 @@ module eth_rx_mac (
                 flushed <= 1'b1;
             if (fifo_valid && !fifo_ready)
                 no_space <= 1'b1;
+            idle_prev <= gmii_rx_dv ? 8'hFF : gmii_rxd;
 
             case (state)
             S_DISCARD: begin
@@ -119,7 +123,7 @@ module eth_rx_mac (
             S_IDLE: begin
                 if (gmii_rx_dv)
                     state <= (gmii_rxd == 8'h55) ? S_PRE : S_DISCARD;
-                else if (!gmii_rx_er && gmii_rxd[3:0] == gmii_rxd[7:4]) begin
+                else if (!gmii_rx_er && gmii_rxd[3:0] == gmii_rxd[7:4] && gmii_rxd == idle_prev) begin
                     inband_link   <= gmii_rxd[0];
                     inband_speed  <= gmii_rxd[2:1];
                     inband_duplex <= gmii_rxd[3];

@@ -1,0 +1,464 @@
+// Trace capture. Each of the 13 sources is stamped with the core cycle and
+// queued in its own two-entry buffer. Every cycle a picker takes up to two
+// events, favouring full buffers, and they are written to two 4,096 x 72
+// halves of the capture ring in the same cycle (even indexes in half 0, odd in
+// half 1). An event that meets a full buffer is lost, counted, and reported
+// by an EV_LOST event in the next slot, so a gap in the capture is visible.
+
+`include "capua_defs.vh"
+
+module trc_capture (
+    input  wire             clk,
+    input  wire             rst_n,
+    input  wire [12:0]      src_valid,
+    input  wire [13*48-1:0] src_event,
+    input  wire             trig_in,
+    output wire             trig_out,
+
+    input  wire             rb_req,
+    input  wire             rb_write,
+    input  wire [11:0]      rb_addr,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [31:0]      rb_wdata,       // bits 29:26 and 15:14 have no register
+    /* verilator lint_on UNUSEDSIGNAL */
+    output reg              rb_ack,
+    output reg  [31:0]      rb_rdata,
+    output reg              rb_err
+);
+
+    localparam SOURCES = 13;
+    localparam [13:0] RING = 14'd8192;
+
+    reg [23:0] now;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            now <= 24'd0;
+        else
+            now <= now + 1'b1;
+    end
+
+    // control state
+    reg        capturing;
+    reg        triggered;
+    reg        done;
+    reg [13:0] pre_count;
+    reg [13:0] post_count;
+    reg [5:0]  match_type;
+    reg [9:0]  match_queue;
+    reg        match_type_en;
+    reg        match_queue_en;
+    reg        trig_in_en;
+    reg        match_en;
+
+    // ------------------------------------------------------------------
+    // source buffers, 16 events each in distributed RAM
+
+    localparam GROUP_A = 7;                 // sources 0-6 feed slot 0, 7-12 slot 1
+
+    reg  [15:0] lost_pending;
+    reg  [12:0] lost_mask;
+    reg         marker_last;
+    // never two markers in a row, so a flooded group A still drains
+    wire        marker_due = capturing && (lost_pending != 16'd0) && !marker_last;
+
+
+    reg  [SOURCES-1:0] pop;
+    wire [SOURCES-1:0] lose;
+    wire [SOURCES-1:0] has_event;
+    wire [72*SOURCES-1:0] head;
+
+    genvar s;
+    generate
+        for (s = 0; s < SOURCES; s = s + 1) begin : g_src
+            reg  [71:0] buffer [0:15];
+            reg  [4:0]  wr_ptr;
+            reg  [4:0]  rd_ptr;
+            wire        full = (wr_ptr[4] != rd_ptr[4]) && (wr_ptr[3:0] == rd_ptr[3:0]);
+            wire        push = src_valid[s] && !full;
+
+            assign lose[s]      = src_valid[s] && full;
+            assign has_event[s] = (wr_ptr != rd_ptr);
+            assign head[72*s +: 72] = buffer[rd_ptr[3:0]];
+
+            always @(posedge clk) begin
+                if (push)
+                    buffer[wr_ptr[3:0]] <= {now, src_event[48*s +: 48]};
+            end
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    wr_ptr <= 5'd0;
+                    rd_ptr <= 5'd0;
+                end else begin
+                    if (push)
+                        wr_ptr <= wr_ptr + 1'b1;
+                    if (pop[s])
+                        rd_ptr <= rd_ptr + 1'b1;
+                end
+            end
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------
+    // round-robin pick, one event per group and cycle
+
+    integer k;
+    reg  [SOURCES-1:0] last_pick;
+    reg  [SOURCES-1:0] pick;
+    reg  [SOURCES-1:0] above_last;
+    reg  [SOURCES-1:0] masked;
+    reg                found_a;
+    reg                found_b;
+    reg  [71:0]        event_a;
+    reg  [71:0]        event_b;
+
+    always @* begin
+        // sources above the last pick of their group go first
+        above_last = {SOURCES{1'b0}};
+        for (k = 1; k < SOURCES; k = k + 1)
+            above_last[k] = (k != GROUP_A) && (above_last[k-1] | last_pick[k-1]);
+        masked = has_event & above_last;
+
+        pick    = {SOURCES{1'b0}};
+        found_a = 1'b0;
+        found_b = 1'b0;
+        for (k = 0; k < GROUP_A; k = k + 1)
+            if (masked[k] && !found_a) begin
+                pick[k] = 1'b1;
+                found_a = 1'b1;
+            end
+        for (k = 0; k < GROUP_A; k = k + 1)
+            if (has_event[k] && !found_a) begin
+                pick[k] = 1'b1;
+                found_a = 1'b1;
+            end
+        for (k = GROUP_A; k < SOURCES; k = k + 1)
+            if (masked[k] && !found_b) begin
+                pick[k] = 1'b1;
+                found_b = 1'b1;
+            end
+        for (k = GROUP_A; k < SOURCES; k = k + 1)
+            if (has_event[k] && !found_b) begin
+                pick[k] = 1'b1;
+                found_b = 1'b1;
+            end
+
+        event_a = 72'd0;
+        event_b = 72'd0;
+        for (k = 0; k < SOURCES; k = k + 1) begin
+            if (pick[k] && k < GROUP_A)
+                event_a = event_a | head[72*k +: 72];
+            if (pick[k] && k >= GROUP_A)
+                event_b = event_b | head[72*k +: 72];
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            last_pick   <= {SOURCES{1'b0}};
+            marker_last <= 1'b0;
+        end else begin
+            marker_last <= marker_due;
+            if (found_a && !marker_due)
+                last_pick[GROUP_A-1:0] <= pick[GROUP_A-1:0];
+            if (found_b)
+                last_pick[SOURCES-1:GROUP_A] <= pick[SOURCES-1:GROUP_A];
+        end
+    end
+
+    // a due EV_LOST marker takes slot 0 and holds group A back for a cycle
+    always @* begin
+        pop = pick;
+        if (marker_due)
+            pop[GROUP_A-1:0] = {GROUP_A{1'b0}};
+    end
+
+    wire [71:0] marker_event = {now, `EV_LOST, 2'd0, 10'd0, 1'b0, lost_mask, lost_pending};
+
+    // ------------------------------------------------------------------
+    // stage to the RAM
+
+    reg        stage_valid0;
+    reg        stage_valid1;
+    reg [71:0] stage_event0;
+    reg [71:0] stage_event1;
+
+    reg [3:0] lost_now;
+    always @* begin : count_lost
+        lost_now = 4'd0;
+        for (k = 0; k < SOURCES; k = k + 1)
+            lost_now = lost_now + {3'd0, lose[k]};
+    end
+
+    wire       lost_any = capturing && (lose != {SOURCES{1'b0}});
+    wire [16:0] lost_sum = {1'b0, lost_pending} + {13'd0, lost_now};
+
+    reg        arm_pulse;
+    reg        stop_pulse;
+    reg        soft_trigger;
+    reg [31:0] lost_total;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage_valid0 <= 1'b0;
+            stage_valid1 <= 1'b0;
+            stage_event0 <= 72'd0;
+            stage_event1 <= 72'd0;
+            lost_pending <= 16'd0;
+            lost_mask    <= 13'd0;
+            lost_total   <= 32'd0;
+        end else begin
+            stage_valid0 <= marker_due | found_a | found_b;
+            stage_valid1 <= (marker_due | found_a) & found_b;
+            stage_event0 <= marker_due ? marker_event : found_a ? event_a : event_b;
+            stage_event1 <= event_b;
+
+            if (arm_pulse) begin
+                lost_pending <= 16'd0;
+                lost_mask    <= 13'd0;
+                lost_total   <= 32'd0;
+            end else begin
+                if (marker_due) begin
+                    lost_pending <= lost_any ? {12'd0, lost_now} : 16'd0;
+                    lost_mask    <= lost_any ? lose : 13'd0;
+                end else if (lost_any) begin
+                    lost_pending <= lost_sum[16] ? 16'hFFFF : lost_sum[15:0];
+                    lost_mask    <= lost_mask | lose;
+                end
+                if (lost_any && lost_total != 32'hFFFF_FFFF)
+                    lost_total <= lost_total + {28'd0, lost_now};
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // capture ring and trigger
+
+    reg [12:0] write_ptr;
+    reg [13:0] stored;
+    reg [13:0] post_stored;
+    reg [12:0] trig_pos;
+
+    wire match0 = match_en && (match_type_en || match_queue_en) &&
+                  (!match_type_en  || stage_event0[47:42] == match_type) &&
+                  (!match_queue_en || stage_event0[39:30] == match_queue);
+    wire match1 = match_en && (match_type_en || match_queue_en) &&
+                  (!match_type_en  || stage_event1[47:42] == match_type) &&
+                  (!match_queue_en || stage_event1[39:30] == match_queue);
+
+    wire trig_pin;
+    reg  trig_pin_prev;
+    cdc_sync #(.WIDTH(1), .STAGES(2)) u_trig_in (
+        .clk(clk), .rst_n(rst_n), .d(trig_in), .q(trig_pin)
+    );
+    wire pin_trigger = trig_in_en && trig_pin && !trig_pin_prev;
+
+    // events this cycle, cut to what POST still allows
+    wire [13:0] post_limit = (post_count == 14'd0) ? 14'd1 : post_count;
+    wire [13:0] post_room  = post_limit - post_stored;
+    wire        keep0      = capturing && stage_valid0 && (!triggered || post_room != 14'd0);
+    wire        keep1      = capturing && stage_valid1 && stage_valid0 &&
+                             (triggered ? (post_room > 14'd1) :
+                                          !(keep0 && match0 && post_limit == 14'd1));
+    wire        hit0       = keep0 && match0;
+    wire        hit1       = keep1 && match1 && !hit0;
+    wire        trigger_now = capturing && !triggered && (soft_trigger || pin_trigger || hit0 || hit1);
+    wire [1:0]  kept       = {1'b0, keep0} + {1'b0, keep1};
+
+    // events counted from the trigger on, this cycle
+    wire [1:0]  from_trig  = triggered ? kept :
+                             hit0 ? kept :
+                             hit1 ? 2'd1 : 2'd0;
+    wire [13:0] post_next  = (triggered || trigger_now) ? post_stored + {12'd0, from_trig} : 14'd0;
+
+    // RAM write ports, one per half
+    wire        ev0_half   = write_ptr[0];
+    wire [11:0] next_row   = write_ptr[12:1] + 1'b1;
+    wire        we_half0   = ev0_half ? keep1 : keep0;
+    wire        we_half1   = ev0_half ? keep0 : keep1;
+    wire [11:0] addr_half0 = ev0_half ? next_row : write_ptr[12:1];
+    wire [11:0] addr_half1 = write_ptr[12:1];
+    wire [71:0] data_half0 = ev0_half ? stage_event1 : stage_event0;
+    wire [71:0] data_half1 = ev0_half ? stage_event0 : stage_event1;
+
+    reg [71:0] ring0 [0:4095];
+    reg [71:0] ring1 [0:4095];
+    reg [71:0] ring0_q;
+    reg [71:0] ring1_q;
+    reg [12:0] read_ptr;
+    reg        read_half;
+    reg        read_enable;
+
+    always @(posedge clk) begin
+        if (we_half0)
+            ring0[addr_half0] <= data_half0;
+        if (we_half1)
+            ring1[addr_half1] <= data_half1;
+        if (read_enable) begin
+            ring0_q <= ring0[read_ptr[12:1]];
+            ring1_q <= ring1[read_ptr[12:1]];
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            capturing     <= 1'b0;
+            triggered     <= 1'b0;
+            done          <= 1'b0;
+            write_ptr     <= 13'd0;
+            stored        <= 14'd0;
+            post_stored   <= 14'd0;
+            trig_pos      <= 13'd0;
+            trig_pin_prev <= 1'b0;
+        end else begin
+            trig_pin_prev <= trig_pin;
+            if (arm_pulse) begin
+                capturing   <= 1'b1;
+                triggered   <= 1'b0;
+                done        <= 1'b0;
+                write_ptr   <= 13'd0;
+                stored      <= 14'd0;
+                post_stored <= 14'd0;
+            end else if (capturing) begin
+                write_ptr <= write_ptr + {11'd0, kept};
+                if (stored < RING)
+                    stored <= stored + {12'd0, kept};
+                post_stored <= post_next;
+                if (trigger_now) begin
+                    triggered <= 1'b1;
+                    trig_pos  <= hit1 ? write_ptr + 1'b1 :
+                                 hit0 ? write_ptr : write_ptr + {11'd0, kept};
+                end
+                if (stop_pulse || ((triggered || trigger_now) && post_next >= post_limit)) begin
+                    capturing <= 1'b0;
+                    done      <= 1'b1;
+                end
+            end
+        end
+    end
+
+    assign trig_out = triggered;
+
+    // capture window
+    wire [14:0] stored_clip = (stored > RING) ? {1'b0, RING} : {1'b0, stored};
+    wire [14:0] pre_plus    = {1'b0, pre_count} + {1'b0, post_stored};
+    wire [14:0] window_a    = (pre_plus < stored_clip) ? pre_plus : stored_clip;
+    wire [14:0] window      = triggered ? window_a : stored_clip;
+    wire [12:0] start_index = write_ptr - window[12:0];
+    wire [12:0] trig_report = triggered ? trig_pos : write_ptr;
+
+    // ------------------------------------------------------------------
+    // register slave, DATA reads take one extra cycle for the RAM
+
+    reg  read_half_wait;
+    wire access = rb_req & ~rb_ack & ~read_enable & ~read_half_wait;
+    reg  [11:0] wait_addr;
+
+    reg  [31:0] read_value;
+    reg         read_miss;
+    wire [71:0] ring_word = read_half ? ring1_q : ring0_q;
+
+    always @* begin
+        read_value = 32'd0;
+        read_miss  = 1'b0;
+        case (rb_addr)
+        12'h000: read_value = 32'h5452_0100;
+        12'h004: read_value = {26'd0, match_en, trig_in_en, 4'd0};
+        12'h008: read_value = {29'd0, done, triggered, capturing};
+        12'h00C: read_value = {18'd0, pre_count};
+        12'h010: read_value = {18'd0, post_count};
+        12'h014: read_value = {match_queue_en, match_type_en, 4'd0, match_queue, 10'd0, match_type};
+        12'h018: read_value = {19'd0, start_index};
+        12'h01C: read_value = {17'd0, window};
+        12'h020: read_value = {19'd0, trig_report};
+        12'h024: read_value = lost_total;
+        12'h028: read_value = {19'd0, read_ptr};
+        12'h02C, 12'h030, 12'h034: read_value = 32'd0;
+        12'h038: read_value = {8'd0, now};
+        default: read_miss = 1'b1;
+        endcase
+    end
+
+    wire data_read = access && !rb_write &&
+                     (rb_addr == 12'h02C || rb_addr == 12'h030 || rb_addr == 12'h034);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rb_ack         <= 1'b0;
+            rb_rdata       <= 32'd0;
+            rb_err         <= 1'b0;
+            read_enable    <= 1'b0;
+            read_half_wait <= 1'b0;
+            read_half      <= 1'b0;
+            wait_addr      <= 12'd0;
+            read_ptr       <= 13'd0;
+            arm_pulse      <= 1'b0;
+            stop_pulse     <= 1'b0;
+            soft_trigger   <= 1'b0;
+            pre_count      <= 14'd0;
+            post_count     <= 14'd1;
+            match_type     <= 6'd0;
+            match_queue    <= 10'd0;
+            match_type_en  <= 1'b0;
+            match_queue_en <= 1'b0;
+            trig_in_en     <= 1'b0;
+            match_en       <= 1'b0;
+        end else begin
+            rb_ack       <= 1'b0;
+            rb_err       <= 1'b0;
+            rb_rdata     <= 32'd0;
+            arm_pulse    <= 1'b0;
+            stop_pulse   <= 1'b0;
+            soft_trigger <= 1'b0;
+            read_enable  <= 1'b0;
+
+            if (data_read) begin
+                read_enable <= 1'b1;
+                read_half   <= read_ptr[0];
+                wait_addr   <= rb_addr;
+            end else if (access) begin
+                rb_ack   <= 1'b1;
+                rb_err   <= read_miss;
+                rb_rdata <= (!rb_write && !read_miss) ? read_value : 32'd0;
+            end
+
+            // the RAM word is registered one cycle after read_enable
+            read_half_wait <= read_enable;
+            if (read_half_wait) begin
+                rb_ack <= 1'b1;
+                case (wait_addr)
+                12'h02C: rb_rdata <= ring_word[31:0];
+                12'h030: rb_rdata <= ring_word[63:32];
+                default: begin
+                    rb_rdata <= {24'd0, ring_word[71:64]};
+                    read_ptr <= read_ptr + 1'b1;
+                end
+                endcase
+            end
+
+            if (access && rb_write) begin
+                case (rb_addr)
+                12'h004: begin
+                    arm_pulse    <= rb_wdata[0];
+                    stop_pulse   <= rb_wdata[1];
+                    soft_trigger <= rb_wdata[2];
+                    trig_in_en   <= rb_wdata[4];
+                    match_en     <= rb_wdata[5];
+                end
+                12'h00C: pre_count  <= (rb_wdata[13:0] > RING) ? RING : rb_wdata[13:0];
+                12'h010: post_count <= (rb_wdata[13:0] > RING) ? RING : rb_wdata[13:0];
+                12'h014: begin
+                    match_type     <= rb_wdata[5:0];
+                    match_queue    <= rb_wdata[25:16];
+                    match_type_en  <= rb_wdata[30];
+                    match_queue_en <= rb_wdata[31];
+                end
+                12'h028: read_ptr <= rb_wdata[12:0];
+                default: ;
+                endcase
+            end
+        end
+    end
+
+endmodule
