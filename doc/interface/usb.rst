@@ -22,16 +22,18 @@ RD_N         1     out       low: take the word on DATA
 OE_N         1     out       low: the controller drives DATA and BE
 WR_N         1     out       low: the word on DATA is written
 SIWU_N       1     out       held high
-RESET_N      1     out       controller reset, from the bridge CTRL register
+RESET_N      1     out       controller reset, pulsed from the bridge CTRL
+                             register
 WAKEUP_N     1     in        read in the bridge STATUS register
 ============ ===== ========= =================================================
 
-Every pin is registered in its I/O cell on the usb clock, so the bridge
-decides each output one cycle ahead and sees each input one cycle late. A
-word moves from the controller at a rising edge where RD_N and RXF_N are both
-low, and the word on DATA at that edge is the one taken. A word moves to the
-controller at a rising edge where WR_N and TXE_N are both low. The pin
-sequences are these:
+Every pin but RESET_N is registered in its I/O cell on the usb clock. RESET_N
+is driven from the core clock instead, because the controller may stop its
+clock while it is in reset. The bridge decides each output one cycle ahead
+and sees each input one cycle late. A word moves from the controller at a
+rising edge where RD_N and RXF_N are both low, and the word on DATA at that
+edge is the one taken. A word moves to the controller at a rising edge where
+WR_N and TXE_N are both low. The pin sequences are these:
 
 * Read burst: OE_N falls one cycle before RD_N. RD_N stays low while the
   bridge has room and the controller had data at the last edge. RD_N and
@@ -143,8 +145,8 @@ Status Name        Meaning
 0x00   OK
 0x01   REG_ERR     at least one register access ended with ``rb_err``
 0x02   MEM_ERR     the memory returned ``mrsp_err``, no write took place
-0x03   MEM_TIMEOUT no response within 2^20 core cycles, a late response is
-                   dropped
+0x03   MEM_TIMEOUT no response within 2^20 core cycles of the acceptance of
+                   the last request beat, a late response is dropped
 0x04   BAD_ARG     an address word breaks a rule above, the command is consumed
                    whole and has no effect
 0x10   BAD_HEADER  the word is not a valid header
@@ -156,8 +158,8 @@ Malformed input
 
 A word that is expected as a header is a valid header when its sync byte is
 0xA5, its op is in the table, its group is zero for every op but REG_READ,
-its count is zero for NOP, REG_WRITE and RESYNC, and a RESYNC header is
-exactly 0xA5F05AA5. The bridge answers an invalid header with an error reply
+its count is zero for NOP and REG_WRITE, and a RESYNC header is exactly
+0xA5F05AA5. The bridge answers an invalid header with an error reply
 (op 14, no data words, status BAD_HEADER, ``seq`` from the word). It answers
 a word with bad byte enables at any position in the same way with BAD_BE, and
 abandons the command in progress. The command has no effect then.
