@@ -125,8 +125,9 @@ Bits  Field     Meaning
 
 Data words are ``count + 1`` register values for REG_READ and ``W`` memory
 words for MEM_READ, and none otherwise. The count does not depend on the
-outcome: a register read that ends in ``rb_err`` returns zero in its place,
-and a failed memory read returns ``W`` zero words.
+outcome of the accesses: a register read that ends in ``rb_err`` returns
+zero in its place, and a failed memory read returns ``W`` zero words. A
+command rejected with BAD_ARG, and every error reply, has no data words.
 
 Status word
 
