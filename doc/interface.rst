@@ -162,7 +162,11 @@ wk_err_code 4     ``WERR_*``, valid with ``wk_error``
 =========== ===== ==============================================================
 
 Walks are handed over whole (every segment of a walk before any segment of
-the next) and in avail-ring order of the lane. A chain with zero-length
+the next) and in avail-ring order of the lane. One exception to the stream
+rules applies on an RX lane while ``link_up`` is low: the slice withdraws
+``wk_valid`` of a walk whose first beat has not been taken, so that the walk
+can be rolled back. The RX mover therefore never takes the first beat of a
+walk other than an error token while ``link_up`` is low. A chain with zero-length
 descriptors keeps them as segments.
 
 Completion stream, payload mover to completion reorderer (one per lane)

@@ -83,6 +83,8 @@
 `define WERR_HEAD_RANGE  4'd8
 `define WERR_ECC         4'd9
 `define WERR_QSTATE      4'd10
+`define WERR_IND_FEAT    4'd11
+`define WERR_ADDR        4'd12
 
 // trace event types
 `define EV_DOORBELL      6'd1

@@ -72,8 +72,6 @@ module vq_fetch #(
     localparam        IS_TX      = (LANE % 2) == 0;
 
     // walk error codes not in capua_defs.vh
-    localparam [3:0]  WERR_IND_FEAT = 4'd11;
-    localparam [3:0]  WERR_ADDR     = 4'd12;
 
     localparam [6:0]  VISIT_MAX  = 7'd32;
     localparam [6:0]  DESC_LIMIT = `CHAIN_LIMIT;
@@ -258,6 +256,7 @@ module vq_fetch #(
     reg   [6:0] ho_segs;
     reg   [6:0] ho_k;
     reg         wk_valid_r;
+    reg         ho_taken;
     reg   [7:0] seq_r;
 
     reg  [15:0] lost;
@@ -365,18 +364,18 @@ module vq_fetch #(
             else if (ds_f_next)
                 ds_code = `WERR_IND_NEXT;
             else if (!d_find)
-                ds_code = WERR_IND_FEAT;
+                ds_code = `WERR_IND_FEAT;
             else if (ds_len == 32'd0 || ds_len[3:0] != 4'd0)
                 ds_code = `WERR_IND_LEN;
             else if (ds_addr_high || ds_addr[3:0] != 4'd0)
-                ds_code = WERR_ADDR;
+                ds_code = `WERR_ADDR;
             else if (ds_at_limit)
                 ds_code = `WERR_CHAIN_LONG;
             else
                 ds_kind = K_FOLLOW;
         end else begin
             if (ds_addr_high)
-                ds_code = WERR_ADDR;
+                ds_code = `WERR_ADDR;
             else if (ds_tx_over)
                 ds_code = `WERR_TX_BYTES;
             else if (ds_f_next && !ds_next_ok)
@@ -509,7 +508,11 @@ module vq_fetch #(
     wire        ho_start = ho_can && !drop[ho_h] && (IS_TX || link_q) && !ho_fifo_full;
     wire        ho_tok_h = errf[ho_h] || poison[ho_h] || stop_match[ho_h];
     wire        wk_fire = wk_valid_r && wk_ready;
-    wire        seg_re = ho_busy && !ho_token && ho_k != ho_segs && (!wk_valid_r || wk_ready);
+    // An RX walk offered to the mover but not yet taken is withdrawn when the
+    // link drops, because the mover takes no walk without a frame and the
+    // rollback must see it.
+    wire        ho_cancel = !IS_TX && !link_q && ho_busy && !ho_token && !ho_taken && !wk_fire;
+    wire        seg_re = ho_busy && !ho_cancel && !ho_token && ho_k != ho_segs && (!wk_valid_r || wk_ready);
     wire        ho_end = ho_busy && wk_fire && (ho_token || ho_k == ho_segs);
     wire        ho_free = ho_drop || ho_end;
     wire [3:0]  ho_free_ctx = ho_busy ? ho_ctx : ho_h;
@@ -531,6 +534,7 @@ module vq_fetch #(
             ho_segs <= 7'd0;
             ho_k <= 7'd0;
             wk_valid_r <= 1'b0;
+            ho_taken <= 1'b0;
             seq_r <= 8'd0;
         end else if (clk_en) begin
             if (ho_start) begin
@@ -554,6 +558,17 @@ module vq_fetch #(
             if (ho_end) begin
                 ho_busy <= 1'b0;
                 seq_r <= seq_r + 8'd1;
+            end
+
+            if (ho_start)
+                ho_taken <= 1'b0;
+            else if (wk_fire)
+                ho_taken <= 1'b1;
+
+            if (ho_cancel) begin
+                ho_busy <= 1'b0;
+                wk_valid_r <= 1'b0;
+                ho_k <= 7'd0;
             end
         end
     end
@@ -1163,8 +1178,9 @@ module vq_fetch #(
     wire [47:0] a_event = a_ev == 2'd2 ?
                           trace_word(`EV_WALK_ERROR, a_queue, {10'd0, a_ctx}, a_ev_index) :
                           trace_word(`EV_DESC, a_queue, {9'd0, a_ev_ind, a_ctx}, a_ev_index);
-    wire [47:0] ho_event = trace_word(`EV_WALK_END, queue_mem[ho_h],
-                                      {2'd0, ho_h, seq_r}, head_mem[ho_h]);
+    // The hand-over event is pushed when the walk has gone, into the slot
+    // that ho_start reserved, so a withdrawn RX walk leaves no event.
+    wire [47:0] ho_event = trace_word(`EV_WALK_END, ho_q, {2'd0, ho_ctx, seq_r}, ho_head);
 
     wire [47:0] a_fifo_head;
     wire [47:0] ring_fifo_head;
@@ -1208,7 +1224,7 @@ module vq_fetch #(
 
     vq_fetch_fifo #(.WIDTH(48), .DEPTH_LOG2(3)) handover_trace_fifo (
         .clk(clk), .rst_n(rst_n), .clk_en(clk_en),
-        .push(ho_start), .push_data(ho_event),
+        .push(ho_end), .push_data(ho_event),
         .pop(trc_any && trc_pick == 2'd2), .head(ho_fifo_head),
         .empty(ho_fifo_empty), .full(ho_fifo_full)
     );

@@ -84,7 +84,8 @@ module tb_vq_fetch;
     reg wk_ready_r = 1'b0;
     assign rq_ready = rq_ready_r && rq_valid;
     assign qc_ready = qc_ready_r && qc_valid;
-    assign wk_ready = wk_ready_r && wk_valid;
+    reg    rx_first_held;
+    assign wk_ready = wk_ready_r && wk_valid && !rx_first_held;
 
     // gate enable as the tile builds it
     reg link_seen = 1'b1;
@@ -565,6 +566,9 @@ module tb_vq_fetch;
 
     reg         sink_block = 1'b0;
     integer     seg_n = 0;
+
+    // the RX mover takes no walk but a token while the link is down
+    always @(seg_n or link_up or wk_error) rx_first_held = !IS_TX && !link_up && seg_n == 0 && !wk_error;
     reg [63:0]  seg_addr [0:63];
     reg [31:0]  seg_len [0:63];
     reg         seg_write [0:63];
@@ -978,7 +982,7 @@ module tb_vq_fetch;
             if (rollbacks[26] != 0)
                 fail("TX lane rolled back last_avail_idx");
         end else begin
-            if (walks_of[26] > 1 || handed_while_down > 1)
+            if (walks_of[26] != 0 || handed_while_down != 0)
                 fail("RX walks handed over while the link is down");
             if (rollbacks[26] != 1 || ev_count[`EV_ROLLBACK] != 1)
                 fail("RX held walks not rolled back once");
