@@ -1,0 +1,231 @@
+Ethernet ports and trace capture
+================================
+
+Each of the two ports (``eth_port``) is a 1000 Mb/s RGMII MAC with a 16 KB
+frame FIFO each way. The transmit MAC runs on the 125 MHz TX clock, the
+receive MAC on the PHY's RXC, and everything the tile sees is on core. The
+FIFOs are the speed bridge: the MAC side moves one byte per 8 ns cycle
+(125 MB/s) and the core side one 32-bit word per 20 ns cycle (200 MB/s), so
+the core side always has spare rate and the FIFOs only absorb the time the
+mover spends waiting on host memory or for buffers.
+
+Port ports and registers are given in the Ethernet port register section of
+the interface document.
+
+Transmit
+--------
+
+The mover writes a frame into the TX FIFO in the 32-bit stream format. The
+write pointer that the MAC side sees moves only when the last beat is
+accepted, so the MAC never sees part of a frame. ``tx_abort`` on the last beat,
+and a frame longer than 1,518 bytes without FCS, roll the write pointer back
+to the end of the previous frame and count in TX_ABORT. Once a word is
+visible, the MAC sends seven preamble bytes and the SFD, the data padded with
+zeros to 60 bytes, the FCS and a 12-byte gap. Back-to-back 60-byte frames
+therefore leave every 84 byte times, which is line rate.
+
+The pointer published to the MAC side is a Gray code, so it may only step by
+one per write clock even when a whole frame is committed at once. It catches
+up at one word per 20 ns, which is faster than the MAC reads words (one per
+32 ns), so a committed frame never runs dry on the wire.
+
+Receive
+-------
+
+After the SFD every byte goes through the CRC and a four-byte delay line, so
+the last four bytes (the FCS) never reach the packer and no frame length is
+needed in advance. One packed word is held back so that the final word can
+carry the last flag and byte count. At the end of the frame the MAC commits
+it if the FCS residue is right, RX_ER was never seen, the length is 64 to
+1,518 bytes (1,522 with a VLAN tag) and every word found room in the FIFO.
+Otherwise it rolls the write pointer back and counts the frame once, in the
+first of RX_RUNT, RX_OVERSIZE, RX_FCS_ERR and RX_NOSPACE that applies. Between
+frames the MAC latches the RGMII in-band status once two idle bytes agree.
+
+Frame FIFO sizing
+-----------------
+
+A FIFO word holds four bytes, the last flag and the byte count (36 bits), so
+16 KB is 4,096 words in eight 2,048 x 9 block RAMs. The smallest useful depth
+is two maximum frames for store and forward, one on the wire while the next
+is written (2 x 380 words). What sets the depth is how long the mover can
+stop draining the RX FIFO, or filling the TX FIFO, at the worst-case host round
+trip of 4 us.
+
+On receive, the longest stall is a lane that has run out of posted buffers.
+Refilling it takes the used idx write and its acknowledgement, the agent's
+repost, the avail idx read, the ring read and the descriptor read, about five
+round trips or 20 us. At line rate 20 us is 2,500 bytes on the wire. Counted
+in FIFO words, maximum frames store 1,514 of every 1,538 wire bytes (about
+2,460 bytes, 615 words) and 60-byte frames store 60 of every 84 (about 1,790
+bytes, 450 words). The 4,096 words hold 133 us of maximum frames or 183 us of
+60-byte frames, so the RX FIFO covers that stall more than six times over.
+
+On transmit, the mover reads a frame from host memory before the last beat
+can be written, which takes at least one round trip. To keep the wire busy,
+the FIFO must hold the frame on the wire plus what the wire sends during that
+round trip (500 bytes), about 2 KB for maximum frames. The 16 KB keep eight
+maximum frames queued, so up to eight frames' reads can be outstanding.
+
+An RX frame that does not fit is dropped whole and counted in RX_NOSPACE.
+
+Resets and flush
+----------------
+
+Each FIFO holds both of its sides in reset until both have seen a reset on
+either side. A reset of the far side therefore also resets the core side,
+which closes the stream (``tx_ready`` or ``rx_valid`` low) at once. Two cycles
+later the sticky ``tx_flush`` or ``rx_flush`` is set, and the stream stays
+closed until the mover pulses the acknowledge, so no beat of the cut frame can
+be joined to the next one. A reset of core alone sets neither flag, because
+the mover is reset with it.
+
+On the MAC side, the receive MAC drops a frame during which its FIFO side was
+in reset and waits for the next SFD. The transmit MAC ends a frame whose FIFO
+side was reset mid-frame with the uninverted CRC register as FCS and TX_ER
+asserted, counts it in TX_CUT, and continues with the next whole frame. A
+reset of the TX domain itself stops TX_CTL at once, so the PHY sees a frame
+cut short, which a receiver drops for its FCS. TXC keeps running through a TX
+reset.
+
+Link
+----
+
+``link_up`` is the AND of three things, registered on core: RXC is alive, the
+in-band status shows link at 1000 Mb/s, and (with POLL_EN) the last BMSR read
+showed link. The RXC monitor divides RXC by eight, synchronizes that bit into
+core and declares the clock lost after 32 core cycles (640 ns) without an
+edge. The divide by eight keeps the toggle below half the core rate, so it
+cannot alias to a still signal. Each fall of ``link_up`` counts in LINK_DOWN.
+
+Clock crossings
+---------------
+
+============================== ========= ========= ===========================
+Signal                         From      To        Method
+============================== ========= ========= ===========================
+TX FIFO write pointer          core      tx        Gray code, 2 flops
+TX FIFO read pointer           tx        core      Gray code, 2 flops
+RX FIFO write pointer          rx        core      Gray code, 2 flops
+RX FIFO read pointer           core      rx        Gray code, 2 flops
+FIFO side resets               any       both      ``cdc_reset_sync`` per side
+FIFO core-side reset (flush)   core      core      2 flops, fall detected
+RX counters                    rx        core      req/ack loop, shadow held
+TX counters                    tx        core      req/ack loop, shadow held
+RXC divided by eight           rx        core      2 flops
+in-band status (4 bits)        rx        core      2 flops, taken when stable
+MDIO input                     pad       core      2 flops
+============================== ========= ========= ===========================
+
+The Gray pointers and the counter shadows are multi-bit, so their routed
+skew must stay below one period of the receiving clock (8 ns into tx and rx,
+15 ns into core at 66.7 MHz). This is not yet checked in the routed image.
+
+RGMII timing budget
+-------------------
+
+Figures marked * are assumed and must be replaced by the PHY data sheet and
+the routed image's delays. The RGMII figures are those of the RGMII
+specification, version 2.0, timing section.
+
+On transmit the data leaves ODDRX1F cells on ``clk_tx`` and TXC leaves an
+ODDRX1F on ``clk_tx90``, 2 ns later, so TXC lands in the middle of each 4 ns
+data bit. The PHY's own TX clock delay must therefore be off.
+
+=========================================== ==========
+TX item                                     ns
+=========================================== ==========
+half bit at 125 MHz DDR                     4.0
+TXC shift (90 degrees)                      2.0
+skew between the two PLL outputs            0.2 *
+skew between ODDR outputs and pads          0.2 *
+board trace mismatch                        0.1 *
+PHY setup and hold needed (TsetupR, TholdR) 1.0 *
+margin each side (2.0 - 0.5 - 1.0)          0.5
+=========================================== ==========
+
+On receive, RXC reaches the IDDRX1F cells through a PCLK pin and a global
+clock, while data goes straight from the pad, so the sampling edge is late by
+the clock insertion delay. With the PHY's RX clock delay off, the data at the
+pins is valid from 0.5 ns* after each RXC edge (TskewT) to 0.5 ns before the
+next one, and the late edge falls inside that window.
+
+=========================================== ==========
+RX item                                     ns
+=========================================== ==========
+data valid window at the pins (4.0 - 2 x 0.5) 3.0 *
+clock insertion minus data path delay       1.7 *
+IDDR setup, hold                            0.1, 0.4 *
+setup margin (1.7 - 0.5 - 0.1)              1.1
+hold margin (3.5 - 1.7 - 0.4)               1.4
+=========================================== ==========
+
+If the routed insertion delay ends up above about 3 ns, or the PHY must keep
+its internal RX delay, the data inputs need an input delay cell, which the
+present ``pio_ddr_in`` does not have.
+
+Trace capture
+-------------
+
+``trc_capture`` stamps each source event with the core cycle it is presented
+in and puts it into that source's 16-entry buffer in distributed RAM. Sources
+0 to 6 (register block, fetch slices, movers of lanes 0 and 1) share slot 0 of
+the capture and sources 7 to 12 (movers of lanes 2 and 3, reorderers) share
+slot 1, each group with a round-robin pick, so two events are stored per core
+cycle in the two 4,096-entry halves. A source event that meets a full buffer
+is counted, and the next slot-0 cycle stores an ``EV_LOST`` with the count
+and the mask of sources that lost. Markers never take two cycles in a row, so a
+flooded group still drains.
+
+At the 64-byte full rate a packet arrives every 8.4 core cycles across the
+tile. Counting about 3.5 fetch events, 2 mover events and 1.3 reorderer
+events per packet (avail idx reads, used idx writes and interrupts are shared
+by a batch), group 0 carries about 4.6 events per packet (0.55 per cycle) and
+group 1 about 2.3 (0.27 per cycle), both well below one per cycle. The
+16-entry buffers cover bursts, such as a chain of descriptors returning
+together.
+
+``scripts/trace_rebuild.py`` reads the dump format of the trace register
+section and follows each walk start through the avail idx read before it, the
+walk end of the same walk context (which gives the sequence number and head),
+the move, the used entry of that sequence number, the used idx write that
+covers it and the interrupt decision after that. It also requires one
+interrupt decision per used idx write of a queue. A request may lack its
+beginning within 25,000 cycles of the capture start, or its end within 25,000
+cycles of the capture end (``--head``, ``--tail``), and is then reported as
+outside the window. An error token ends at the move, and a walk given back by
+``EV_ROLLBACK`` ends at the rollback. A doorbell is linked when one is in the
+capture, but a request without one is not broken, because the driver skips
+doorbells under VIRTIO_F_EVENT_IDX. The reorderer's events are assumed to
+carry the sequence number in ``seq`` bits 7:0 (``EV_USED_ENTRY``) and the used
+ring position or used idx in ``index``, like the mover's.
+
+Verification
+------------
+
+``make test-eth-loop`` runs ``tests/unit/eth/tb_eth_loop.sv`` under Icarus. The
+port's RGMII pins are looped back through a small model that inserts in-band
+status between frames and can flip one bit of a chosen byte, with an MDIO PHY
+model, a TX mover model that stalls at random and drops its frame on
+``tx_flush``, and an RX mover that stalls at random and checks every frame
+byte for byte, in order. It covers 24 frame lengths from 1 to 1,514 bytes
+(padding included), 60-byte frames back to back at an 84-byte period and a
+12-byte gap, a bad FCS, an aborted and two oversize TX frames, a TX reset at
+beat 40 of a 1,514-byte frame, a core reset alone while a frame is on the
+wire, an RX reset alone mid-frame, an RXC stop and restart, MDIO write, read
+and BMSR polling, register and stream access in the first cycle after reset,
+and an unlisted register.
+
+``make test-trc-capture`` runs ``tests/unit/trc/tb_trc_capture.sv``: two
+sources every cycle for 600 cycles with no loss, PRE and POST around a
+register trigger, an overload of eight sources every cycle in which every
+sequence gap must be covered by an ``EV_LOST`` naming the source and the
+marker counts must add up to LOST, a match trigger and a pin trigger.
+
+``make test-trace-rebuild`` runs the script on the captures in
+``tests/cases/trace`` (written by ``make_cases.py`` there). Both good captures
+must pass and each of the nine bad ones must fail.
+
+``make eth-timing`` places and routes ``eth_port`` and ``trc_capture`` out of
+context with the I/O cell models in the fabric, because an out-of-context run
+has no pads for the DDR cells.
