@@ -74,6 +74,7 @@ module eth_port #(
     // and to make the RX MAC drop a cut frame
     /* verilator lint_off SYNCASYNCNET */
     wire        txf_wr_up;
+    wire        txf_rd_up;
     /* verilator lint_on SYNCASYNCNET */
     wire        txf_wr_ready;
     reg         txf_wr_valid;
@@ -88,9 +89,7 @@ module eth_port #(
         .wr_valid(txf_wr_valid), .wr_ready(txf_wr_ready),
         .wr_data({1'b0, tx_last, tx_bytes, tx_data}),
         .wr_commit(txf_commit), .wr_rollback(txf_rollback),
-        /* verilator lint_off PINCONNECTEMPTY */
-        .rd_clk(clk_tx), .rd_rst_n(rst_tx_n), .rd_side_rst_n(),
-        /* verilator lint_on PINCONNECTEMPTY */
+        .rd_clk(clk_tx), .rd_rst_n(rst_tx_n), .rd_side_rst_n(txf_rd_up),
         .rd_valid(txf_rd_valid), .rd_ready(txf_rd_ready), .rd_data(txf_rd_data)
     );
 
@@ -171,7 +170,8 @@ module eth_port #(
 
     eth_tx_mac u_tx_mac (
         .clk(clk_tx), .rst_n(rst_tx_n),
-        .fifo_valid(txf_rd_valid), .fifo_ready(txf_rd_ready), .fifo_data(txf_rd_data),
+        .fifo_up(txf_rd_up), .fifo_valid(txf_rd_valid), .fifo_ready(txf_rd_ready),
+        .fifo_data(txf_rd_data),
         .gmii_txd(gmii_txd), .gmii_tx_en(gmii_tx_en), .gmii_tx_er(gmii_tx_er),
         .ev_frame(tx_ev_frame), .ev_bytes(tx_ev_bytes), .ev_cut(tx_ev_cut)
     );

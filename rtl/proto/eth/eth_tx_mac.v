@@ -3,12 +3,14 @@
 // goes out as preamble, SFD, data padded to 60 bytes and FCS, followed by a
 // 12-byte gap. If the FIFO loses the frame mid-way (its read side was reset),
 // the bytes sent so far are closed with an inverted FCS and TX_ER, so the cut
-// frame can never pass an FCS check.
+// frame can never pass an FCS check. The MAC works from its own copy of the
+// FIFO word, so the RAM output only has to reach one register.
 
 module eth_tx_mac (
     input  wire        clk,
     input  wire        rst_n,
 
+    input  wire        fifo_up,
     input  wire        fifo_valid,
     output wire        fifo_ready,
     input  wire [35:0] fifo_data,
@@ -36,16 +38,23 @@ module eth_tx_mac (
     reg  [15:0] length;
     reg  [31:0] crc;
     reg         cut;
+    reg  [35:0] word;
+    reg         fifo_lost;
 
     wire [31:0] crc_next;
     reg  [7:0]  crc_in;
     eth_crc32 u_crc (.crc(crc), .data(crc_in), .next(crc_next));
 
-    wire [1:0] word_bytes = fifo_data[34] ? fifo_data[33:32] : 2'd3;
+    wire [1:0] word_bytes = word[34] ? word[33:32] : 2'd3;
     wire       word_done  = (lane == word_bytes);
-    wire [7:0] data_byte  = fifo_data[8*lane +: 8];
+    wire [7:0] data_byte  = word[8*lane +: 8];
 
-    assign fifo_ready = (state == S_DATA) && fifo_valid && word_done;
+    // the next word of the frame is missing if the FIFO was reset meanwhile
+    wire       next_ok    = fifo_valid && !fifo_lost && fifo_up;
+    wire       word_start = (state == S_IDLE || (state == S_GAP && count == 4'd11)) && fifo_valid && fifo_up;
+    wire       word_next  = (state == S_DATA) && word_done && !word[34];
+
+    assign fifo_ready = word_start || (word_next && next_ok);
 
     always @* begin
         crc_in = 8'd0;
@@ -61,6 +70,8 @@ module eth_tx_mac (
             length     <= 16'd0;
             crc        <= 32'hFFFF_FFFF;
             cut        <= 1'b0;
+            word       <= 36'd0;
+            fifo_lost  <= 1'b0;
             gmii_txd   <= 8'd0;
             gmii_tx_en <= 1'b0;
             gmii_tx_er <= 1'b0;
@@ -71,12 +82,19 @@ module eth_tx_mac (
             ev_frame   <= 1'b0;
             ev_cut     <= 1'b0;
             gmii_tx_er <= 1'b0;
+            if (!fifo_up)
+                fifo_lost <= 1'b1;
+            if (fifo_ready) begin
+                word <= fifo_data;
+                if (word_start)
+                    fifo_lost <= 1'b0;
+            end
 
             case (state)
             S_IDLE: begin
                 gmii_tx_en <= 1'b0;
                 gmii_txd   <= 8'd0;
-                if (fifo_valid) begin
+                if (word_start) begin
                     state <= S_PRE;
                     count <= 4'd0;
                 end
@@ -100,22 +118,18 @@ module eth_tx_mac (
             end
 
             S_DATA: begin
-                if (!fifo_valid) begin
+                gmii_txd <= data_byte;
+                crc      <= crc_next;
+                length   <= length + 1'b1;
+                lane     <= word_done ? 2'd0 : lane + 1'b1;
+                if (word_done && word[34]) begin
+                    state <= (length < 16'd59) ? S_PAD : S_FCS;
+                    count <= 4'd0;
+                end else if (word_next && !next_ok) begin
                     // FIFO was reset under us, close with a bad FCS
                     cut   <= 1'b1;
                     state <= S_FCS;
                     count <= 4'd0;
-                    gmii_txd   <= crc[7:0];
-                    gmii_tx_er <= 1'b1;
-                end else begin
-                    gmii_txd <= data_byte;
-                    crc      <= crc_next;
-                    length   <= length + 1'b1;
-                    lane     <= word_done ? 2'd0 : lane + 1'b1;
-                    if (word_done && fifo_data[34]) begin
-                        state <= (length < 16'd59) ? S_PAD : S_FCS;
-                        count <= 4'd0;
-                    end
                 end
             end
 
@@ -146,14 +160,11 @@ module eth_tx_mac (
                 gmii_txd   <= 8'd0;
                 count      <= count + 1'b1;
                 if (count == 4'd11) begin
-                    state <= fifo_valid ? S_PRE : S_IDLE;
+                    state <= word_start ? S_PRE : S_IDLE;
                     count <= 4'd0;
                 end
             end
             endcase
-
-            if (state == S_DATA && !fifo_valid)
-                count <= 4'd1;
         end
     end
 
