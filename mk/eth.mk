@@ -8,6 +8,9 @@ UNIT_TESTS += test-eth-loop test-trc-capture test-trace-rebuild
 
 .PHONY: test-eth-loop test-trc-capture test-trace-rebuild eth-lint eth-timing
 
+lint: eth-lint
+full: eth-timing
+
 $(ETH_BUILD):
 	mkdir -p $@
 
@@ -37,6 +40,24 @@ eth-lint:
 	verilator --lint-only -Wall -I$(DEFS_DIR) --top-module eth_port $(ETH_SIM_SRC)
 	verilator --lint-only -Wall -I$(DEFS_DIR) --top-module trc_capture $(TRC_SIM_SRC)
 
-# out of context: synth_ecp5, then nextpnr with the MAC clocks at 125 MHz and core at 66.7 MHz
+# Out of context, with the I/O cell models in the fabric, because the DDR
+# cells of the image need pads that an out-of-context run does not have.
+ETH_OOC_SRC := $(sort $(wildcard rtl/proto/eth/*.v)) $(COMMON_SRC) $(IO_MODEL_SRC)
+
 eth-timing: | $(ETH_BUILD)
-	scripts/eth_timing.sh $(ETH_BUILD)
+	yosys -q -l $(ETH_BUILD)/eth_synth.log -p "read_verilog -I$(DEFS_DIR) $(ETH_OOC_SRC); \
+	    synth_ecp5 -nowidelut -top eth_port -json $(ETH_BUILD)/eth_port.json; stat"
+	printf '%s\n' 'ctx.addClock("clk", 66.7)' 'ctx.addClock("clk_tx", 125)' \
+	    'ctx.addClock("clk_tx90", 125)' 'ctx.addClock("clk_rx", 125)' > $(ETH_BUILD)/eth_clocks.py
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --seed 1 \
+	    --json $(ETH_BUILD)/eth_port.json --pre-pack $(ETH_BUILD)/eth_clocks.py \
+	    --report $(ETH_BUILD)/eth_timing.json -l $(ETH_BUILD)/eth_pnr.log
+	yosys -q -l $(ETH_BUILD)/trc_synth.log -p "read_verilog -I$(DEFS_DIR) $(TRC_SIM_SRC); \
+	    synth_ecp5 -nowidelut -top trc_capture -json $(ETH_BUILD)/trc_capture.json; stat"
+	printf '%s\n' 'ctx.addClock("clk", 66.7)' > $(ETH_BUILD)/trc_clocks.py
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --seed 1 \
+	    --json $(ETH_BUILD)/trc_capture.json --pre-pack $(ETH_BUILD)/trc_clocks.py \
+	    --report $(ETH_BUILD)/trc_timing.json -l $(ETH_BUILD)/trc_pnr.log
+	grep "Max frequency" $(ETH_BUILD)/eth_pnr.log $(ETH_BUILD)/trc_pnr.log | tee $(ETH_BUILD)/fmax.txt
+	! grep -q "FAIL at" $(ETH_BUILD)/fmax.txt
+	test $$(grep -c "PASS at" $(ETH_BUILD)/fmax.txt) -ge 5
