@@ -103,9 +103,9 @@ module hme_channel #(
 
     // request and completion crossings
     wire        dq_valid_core, dq_ready_core;
-    wire [41:0] dq_data_core;
+    wire [42:0] dq_data_core;
     wire        dq_valid_sd, dq_ready_sd;
-    wire [41:0] dq_data_sd;
+    wire [42:0] dq_data_sd;
     wire        cq_valid_sd;
     /* verilator lint_off UNUSEDSIGNAL */
     wire        cq_ready_sd;
@@ -114,7 +114,7 @@ module hme_channel #(
     wire        cq_valid_core, cq_ready_core;
     wire [7:0]  cq_data_core;
 
-    cdc_async_fifo #(.WIDTH(42), .DEPTH_LOG2(4)) u_request_fifo (
+    cdc_async_fifo #(.WIDTH(43), .DEPTH_LOG2(4)) u_request_fifo (
         .wr_clk(clk), .wr_rst_n(rst_n),
         .wr_valid(dq_valid_core), .wr_ready(dq_ready_core), .wr_data(dq_data_core),
         .rd_clk(sd_clk), .rd_rst_n(sd_rst_n),
@@ -192,9 +192,11 @@ module hme_channel #(
     );
 
     // I/O cell registers
-    // Control outputs are not reset in the cell: their inputs already show
-    // command inhibit and DQM high during reset, and a cleared cell would
-    // drive all-low, which the SDRAM takes as LOAD MODE REGISTER.
+    // Output cells are not reset: their inputs show command inhibit, DQM high
+    // and no drive during reset, so all pins change on the same edge. A
+    // cleared cell would drive all-low, which the SDRAM takes as LOAD MODE
+    // REGISTER, and an early release of DQ inside a write burst would let
+    // the SDRAM store an unmasked floating word.
     wire        sd_reset = ~sd_rst_n;
     wire [22:0] ctrl_d = {pad_cke, pad_cmd, pad_ba, pad_a, pad_dqm};
     wire [22:0] ctrl_q;
@@ -205,12 +207,12 @@ module hme_channel #(
             pio_reg_out u_out (.clk(sd_clk), .rst(1'b0), .d(ctrl_d[i]), .q(ctrl_q[i]));
         end
         for (i = 0; i < 32; i = i + 1) begin : g_dq
-            pio_reg_out u_out (.clk(sd_clk), .rst(sd_reset), .d(pad_dq_o[i]), .q(sd_dq_o[i]));
+            pio_reg_out u_out (.clk(sd_clk), .rst(1'b0), .d(pad_dq_o[i]), .q(sd_dq_o[i]));
             pio_reg_in  u_in  (.clk(sd_clk), .rst(sd_reset), .d(sd_dq_i[i]),  .q(pad_dq_i[i]));
         end
     endgenerate
 
-    pio_reg_out u_dq_oe (.clk(sd_clk), .rst(sd_reset), .d(pad_dq_oe), .q(sd_dq_oe));
+    pio_reg_out u_dq_oe (.clk(sd_clk), .rst(1'b0), .d(pad_dq_oe), .q(sd_dq_oe));
 
     assign {sd_cke, sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n, sd_ba, sd_a, sd_dqm} = ctrl_q;
 

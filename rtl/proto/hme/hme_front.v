@@ -55,7 +55,7 @@ module hme_front #(
     // requests to the SDRAM domain {epoch, id, addr, len}
     output wire         dq_valid,
     input  wire         dq_ready,
-    output wire [41:0]  dq_data,
+    output wire [42:0]  dq_data,
     // completions from the SDRAM domain {epoch, id}
     input  wire         cq_valid,
     output wire         cq_ready,
@@ -89,6 +89,7 @@ module hme_front #(
     reg [TW-1:0] base_cycles;
     reg [TW-1:0] jitter_range;
     reg [TW-1:0] lead_cycles;
+    reg [TW-1:0] urgent_cycles;
     reg [31:0]   seed;
     reg [31:0]   count_late;
     reg [31:0]   count_requests;
@@ -110,7 +111,6 @@ module hme_front #(
     reg [NE-1:0]    e_out;
     reg [NE-1:0]    e_host;
     reg [NE-1:0]    e_err;
-    reg [NE-1:0]    e_disp_due;
     reg [NE-1:0]    e_rel_due;
     reg [NE-1:0]    e_late;
     reg [NE-1:0]    e_replay;
@@ -122,6 +122,7 @@ module hme_front #(
     reg [33:0] meta_addr [0:NE-1];
     reg [11:0] meta_rsp  [0:NE-1];
     reg [RING_LOG2-1:0] ring_pos [0:NE-1];
+    reg [TW-1:0] target_copy [0:NE-1];
 
     // issue ring
     reg [5:0] ring [0:(1<<RING_LOG2)-1];
@@ -136,6 +137,10 @@ module hme_front #(
     reg [4:0] wq_host [0:31];
     reg [5:0] wqt_tail, wqt_disp, wqt_ack;
     reg [5:0] wqh_tail, wqh_disp, wqh_ack;
+
+    // reads in issue order, sent at once
+    reg [4:0] rdq [0:31];
+    reg [5:0] rdq_tail, rdq_head;
 
     function [4:0] first_set;
         input [31:0] v;
@@ -231,6 +236,9 @@ module hme_front #(
             meta_rsp[new_id]  <= {q_tag, last_byte[7:4]};
             ring_pos[new_id]  <= ring_tail[RING_LOG2-1:0];
             ring[ring_tail[RING_LOG2-1:0]] <= new_id;
+            target_copy[new_id] <= target;
+            if (!q_write)
+                rdq[rdq_tail[4:0]] <= new_slot;
             if (q_write && !sel_host)
                 wq_tile[wqt_tail[4:0]] <= new_slot;
             if (q_write && sel_host)
@@ -249,6 +257,7 @@ module hme_front #(
             ring_tail   <= {(RING_LOG2+1){1'b0}};
             wqt_tail    <= 6'd0;
             wqh_tail    <= 6'd0;
+            rdq_tail    <= 6'd0;
         end else begin
             if (write_hold != {TW{1'b0}})
                 write_hold <= write_hold - 1'b1;
@@ -267,6 +276,8 @@ module hme_front #(
                 end
                 if (q_write && sel_host)
                     wqh_tail <= wqh_tail + 1'b1;
+                if (!q_write)
+                    rdq_tail <= rdq_tail + 1'b1;
             end
         end
     end
@@ -307,22 +318,28 @@ module hme_front #(
 
     wire [5:0] twr_id = {1'b1, wq_tile[wqt_disp[4:0]]};
     wire [5:0] hwr_id = {1'b1, wq_host[wqh_disp[4:0]]};
-    wire twr_ok = (wqt_disp != wqt_tail) & e_wait[twr_id] & e_disp_due[twr_id];
+    wire [TW-1:0] twr_slack = target_copy[twr_id] - now;
+    wire twr_ok = (wqt_disp != wqt_tail) & e_wait[twr_id] & (e_rel_due[twr_id] | (twr_slack <= lead_cycles));
     wire hwr_ok = (wqh_disp != wqh_tail) & e_wait[hwr_id];
-    wire [31:0] rd_due = e_wait[31:0] & e_disp_due[31:0];
-    wire [5:0] rd_id = {1'b0, first_set(rd_due)};
+    wire [5:0] rd_id = {1'b0, rdq[rdq_head[4:0]]};
+    wire rd_ok = (rdq_head != rdq_tail);
 
     wire run_ok = link_ok & ~replaying & d_free;
     wire pick_walk = link_ok & replaying & d_free & ~walk_end & walk_live;
     wire pick_twr  = run_ok & twr_ok;
     wire pick_hwr  = run_ok & ~twr_ok & hwr_ok;
-    wire pick_rd   = run_ok & ~twr_ok & ~hwr_ok & (|rd_due);
+    wire pick_rd   = run_ok & ~twr_ok & ~hwr_ok & rd_ok;
     wire pick      = pick_walk | pick_twr | pick_hwr | pick_rd;
     wire [5:0] pick_id = pick_walk ? walk_id : pick_twr ? twr_id : pick_hwr ? hwr_id : rd_id;
     wire pick_err = e_err[pick_id] & ~pick_walk;
 
+    // A read with little time left before its target is marked urgent, and
+    // the SDRAM domain serves it ahead of queued reads and write runs.
+    wire [TW-1:0] d_slack = target_copy[d_id] - now;
+    wire d_urgent = ~d_id[5] & (e_host[d_id] | e_rel_due[d_id] | (d_slack < urgent_cycles));
+
     assign dq_valid = d_valid;
-    assign dq_data  = {sd_epoch, d_id, meta_addr[d_id]};
+    assign dq_data  = {sd_epoch, d_urgent, d_id, meta_addr[d_id]};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -330,6 +347,7 @@ module hme_front #(
             d_id       <= 6'd0;
             wqt_disp   <= 6'd0;
             wqh_disp   <= 6'd0;
+            rdq_head   <= 6'd0;
             replaying  <= 1'b1;
             replay_ptr <= {(RING_LOG2+1){1'b0}};
         end else begin
@@ -353,6 +371,8 @@ module hme_front #(
                 wqt_disp <= wqt_disp + 1'b1;
             if (pick_hwr)
                 wqh_disp <= wqh_disp + 1'b1;
+            if (pick_rd)
+                rdq_head <= rdq_head + 1'b1;
         end
     end
 
@@ -489,15 +509,12 @@ module hme_front #(
     wire pick_err_mark = pick & pick_err;
 
     wire delay_zero = (delay == {TW{1'b0}});
-    wire delay_near = (delay <= lead_cycles);
-    wire [TW-1:0] lead_time = now + lead_cycles;
 
     genvar i;
     generate
         for (i = 0; i < NE; i = i + 1) begin : g_entry
             wire [TW-1:0] entry_target = e_target[i*TW +: TW];
             wire hit_release  = (entry_target == now);
-            wire hit_dispatch = (entry_target == lead_time);
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
@@ -507,7 +524,6 @@ module hme_front #(
                     e_out[i]      <= 1'b0;
                     e_host[i]     <= 1'b0;
                     e_err[i]      <= 1'b0;
-                    e_disp_due[i] <= 1'b0;
                     e_rel_due[i]  <= 1'b0;
                     e_late[i]     <= 1'b0;
                     e_replay[i]   <= 1'b0;
@@ -516,14 +532,11 @@ module hme_front #(
                     e_wait[i]     <= 1'b1;
                     e_host[i]     <= sel_host;
                     e_err[i]      <= addr_err;
-                    e_disp_due[i] <= delay_near;
                     e_rel_due[i]  <= delay_zero;
                     e_late[i]     <= delay_zero & ~sel_host & ~addr_err;
                     e_replay[i]   <= 1'b0;
                     e_target[i*TW +: TW] <= target;
                 end else begin
-                    if (e_busy[i] && (hit_dispatch || hit_release))
-                        e_disp_due[i] <= 1'b1;
                     if (e_busy[i] && hit_release) begin
                         e_rel_due[i] <= 1'b1;
                         if (!e_done[i] && !e_out[i] && !e_host[i] && !e_err[i])
@@ -603,6 +616,8 @@ module hme_front #(
     endfunction
 
     wire [9:0] rb_word = rb_addr[11:2];
+    wire [31:0] counter_gray = sd_counters_gray[rb_word[1:0]*32 +: 32];
+    wire [31:0] counter_binary = gray_to_binary(counter_gray);
     reg  [31:0] rb_value;
     reg         rb_known;
     reg         rb_writable;
@@ -619,13 +634,14 @@ module hme_front #(
             10'h005: begin rb_value = {{(32-TW){1'b0}}, jitter_range}; rb_writable = 1'b1; end
             10'h006: begin rb_value = seed;                           rb_writable = 1'b1; end
             10'h007: begin rb_value = {{(32-TW){1'b0}}, lead_cycles};  rb_writable = 1'b1; end
-            10'h008: rb_value = gray_to_binary(sd_counters_gray[31:0]);
-            10'h009: rb_value = gray_to_binary(sd_counters_gray[63:32]);
-            10'h00A: rb_value = gray_to_binary(sd_counters_gray[95:64]);
-            10'h00B: rb_value = count_late;
-            10'h00C: rb_value = count_requests;
-            10'h00D: rb_value = count_replays;
-            10'h00E: rb_value = gray_to_binary(sd_counters_gray[127:96]);
+            10'h008: begin rb_value = {{(32-TW){1'b0}}, urgent_cycles}; rb_writable = 1'b1; end
+            10'h010: rb_value = counter_binary;
+            10'h011: rb_value = counter_binary;
+            10'h012: rb_value = counter_binary;
+            10'h014: rb_value = count_late;
+            10'h015: rb_value = count_requests;
+            10'h016: rb_value = count_replays;
+            10'h013: rb_value = counter_binary;
             default: rb_known = 1'b0;
         endcase
     end
@@ -651,7 +667,8 @@ module hme_front #(
             base_cycles    <= 12'd50;
             jitter_range   <= 12'd150;
             jitter_mask    <= smear(12'd150);
-            lead_cycles    <= 12'd48;
+            lead_cycles    <= 12'd160;
+            urgent_cycles  <= 12'd100;
             seed           <= 32'd1;
             clear_counters <= 1'b0;
             jit_flush      <= 1'b0;
@@ -670,6 +687,7 @@ module hme_front #(
                     end
                     10'h006: seed <= rb_wdata;
                     10'h007: lead_cycles <= rb_wdata[TW-1:0];
+                    10'h008: urgent_cycles <= rb_wdata[TW-1:0];
                     default: ;
                 endcase
             end

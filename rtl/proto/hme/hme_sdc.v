@@ -19,7 +19,7 @@ module hme_sdc #(
     parameter CAS_LATENCY   = 3,
     parameter RD_LAT        = 5,
     parameter WR_RUN        = 4,
-    parameter WR_RUN_MAX    = 8,
+    parameter WR_RUN_MAX    = 4,
     parameter WR_AGE        = 48
 ) (
     input  wire         clk,
@@ -33,7 +33,7 @@ module hme_sdc #(
     // requests {epoch, id, addr, len}
     input  wire         rq_valid,
     output wire         rq_ready,
-    input  wire [41:0]  rq_data,
+    input  wire [42:0]  rq_data,
     // completions {epoch, id}
     output wire         cq_valid,
     output wire [7:0]   cq_data,
@@ -83,7 +83,8 @@ module hme_sdc #(
     wire run = (init_state == S_RUN);
 
     // request intake
-    wire [1:0]  in_epoch = rq_data[41:40];
+    wire [1:0]  in_epoch = rq_data[42:41];
+    wire        in_urgent = rq_data[40];
     wire [5:0]  in_id    = rq_data[39:34];
     wire [24:0] in_addr  = rq_data[33:9];
     wire [8:0]  in_len   = rq_data[8:0];
@@ -97,19 +98,23 @@ module hme_sdc #(
     /* verilator lint_off UNUSEDSIGNAL */
     // read queue fill levels, kept for debug visibility only
     wire [23:0] rq_count;
+    wire [5:0]  uq_count;
     // a request never crosses a 256-byte block, so bit 8 of the last byte is zero
     wire unused_last = in_last[8];
     /* verilator lint_on UNUSEDSIGNAL */
     wire [3:0] rq_empty;
     wire [4:0] rq_head [0:3];
     wire       wq_full;
+    wire       uq_full;
+    wire       uq_empty;
+    wire [4:0] uq_head;
     wire       wq_empty;
     wire [4:0] wq_head;
     wire [5:0] wq_count;
 
     wire in_write = in_id[5];
     wire [1:0] in_bank = in_addr[9:8];
-    wire in_room = in_write ? ~wq_full : ~rq_full[in_bank];
+    wire in_room = in_write ? ~wq_full : in_urgent ? ~uq_full : ~rq_full[in_bank];
     assign rq_ready = run & in_room;
     wire in_take = rq_valid & rq_ready & (in_epoch == epoch);
 
@@ -137,8 +142,9 @@ module hme_sdc #(
     wire [1:0] rr2 = last_bank + 2'd3;
     wire [1:0] rr3 = last_bank;
     wire [1:0] pick_bank = ~rq_empty[rr0] ? rr0 : ~rq_empty[rr1] ? rr1 : ~rq_empty[rr2] ? rr2 : rr3;
-    wire [5:0] pick_id = wr_mode ? {1'b1, wq_head} : {1'b0, rq_head[pick_bank]};
-    wire pick_any = wr_mode ? ~wq_empty : reads_pending;
+    wire pick_urgent = ~uq_empty;
+    wire [5:0] pick_id = pick_urgent ? {1'b0, uq_head} : wr_mode ? {1'b1, wq_head} : {1'b0, rq_head[pick_bank]};
+    wire pick_any = pick_urgent | (wr_mode ? ~wq_empty : reads_pending);
     wire [AW-1:0] pick_record = table_mem[pick_id];
     wire pick_stale = (pick_record[AW-2:AW-3] != epoch);
 
@@ -146,20 +152,28 @@ module hme_sdc #(
     wire sel_move = sel_valid & (~nxt_valid | promote);
     wire sel_open = ~sel_valid | sel_move;
     wire pick = run & sel_open & pick_any;
-    wire [3:0] rq_pop = (pick & ~wr_mode) ? (4'b0001 << pick_bank) : 4'b0000;
-    wire wq_pop = pick & wr_mode;
+    wire [3:0] rq_pop = (pick & ~pick_urgent & ~wr_mode) ? (4'b0001 << pick_bank) : 4'b0000;
+    wire wq_pop = pick & ~pick_urgent & wr_mode;
+    wire uq_pop = pick & pick_urgent;
 
     genvar b;
     generate
         for (b = 0; b < 4; b = b + 1) begin : g_readq
             hme_fifo #(.WIDTH(5), .DEPTH_LOG2(5)) u_q (
                 .clk(clk), .rst_n(queue_rst_n),
-                .push(in_take & ~in_write & (in_bank == b)), .push_data(in_id[4:0]),
+                .push(in_take & ~in_write & ~in_urgent & (in_bank == b)), .push_data(in_id[4:0]),
                 .pop(rq_pop[b]), .head(rq_head[b]),
                 .empty(rq_empty[b]), .full(rq_full[b]), .count(rq_count[b*6 +: 6])
             );
         end
     endgenerate
+
+    hme_fifo #(.WIDTH(5), .DEPTH_LOG2(5)) u_urgentq (
+        .clk(clk), .rst_n(queue_rst_n),
+        .push(in_take & ~in_write & in_urgent), .push_data(in_id[4:0]),
+        .pop(uq_pop), .head(uq_head),
+        .empty(uq_empty), .full(uq_full), .count(uq_count)
+    );
 
     hme_fifo #(.WIDTH(5), .DEPTH_LOG2(5)) u_writeq (
         .clk(clk), .rst_n(queue_rst_n),

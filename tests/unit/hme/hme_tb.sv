@@ -426,6 +426,7 @@ module hme_tb;
 
     int sum_before, sum_after, count0, count1;
     int stale_tag;
+    int lead_mix;
 
     initial begin
         rb_req = 0;
@@ -451,7 +452,7 @@ module hme_tb;
         reg_expect(0, 12'h014, 150);
         rb(0, 0, 12'h0FC, 0, rd, er);
         if (!er) fail("unlisted register did not return an error");
-        rb(0, 1, 12'h020, 1, rd, er);
+        rb(0, 1, 12'h040, 1, rd, er);
         if (!er) fail("write to a read-only counter did not return an error");
         wait_ready(2000);
         $display("[%0t] channels initialised", $time);
@@ -473,8 +474,8 @@ module hme_tb;
                  $time, lat_min, lat_max, out_of_order);
         if (out_of_order == 0)
             fail("no read returned out of order");
-        rb(0, 0, 12'h030, 0, count0, er);
-        rb(1, 0, 12'h030, 0, count1, er);
+        rb(0, 0, 12'h054, 0, count0, er);
+        rb(1, 0, 12'h054, 0, count1, er);
         if (count0 + count1 != 160)
             fail($sformatf("request counters %0d + %0d, expected 160", count0, count1));
 
@@ -514,7 +515,7 @@ module hme_tb;
         random_request(TILE, 0, REGION_A, REGION_A + REGION_SIZE, 64);
         random_request(TILE, 1, REGION_B, REGION_B + REGION_SIZE, 64);
         wait_idle(20000);
-        rb(0, 0, 12'h034, 0, rd, er);
+        rb(0, 0, 12'h058, 0, rd, er);
         $display("[%0t] replays on channel 0: %0d", $time, rd);
         if (rd == 0)
             fail("no request replayed after the SDRAM reset");
@@ -554,6 +555,10 @@ module hme_tb;
         // 64-byte frame mix at the worst-case round trip: 2.75 accesses and
         // about 114 bytes per packet and channel, a packet every 16.8 core cycles
         wait_ready(2000);
+        if ($value$plusargs("lead=%d", lead_mix)) begin
+            reg_write(0, 12'h01C, lead_mix);
+            reg_write(1, 12'h01C, lead_mix);
+        end
         reg_write(0, 12'h008, 1);
         reg_write(1, 12'h008, 1);
         check_upper = 1;
@@ -577,12 +582,12 @@ module hme_tb;
         wait_idle(40000);
         for (int ch = 0; ch < 2; ch++) begin
             int busy, act, turn, late, req, refr;
-            rb(ch, 0, 12'h020, 0, busy, er);
-            rb(ch, 0, 12'h024, 0, act, er);
-            rb(ch, 0, 12'h028, 0, turn, er);
-            rb(ch, 0, 12'h02C, 0, late, er);
-            rb(ch, 0, 12'h030, 0, req, er);
-            rb(ch, 0, 12'h038, 0, refr, er);
+            rb(ch, 0, 12'h040, 0, busy, er);
+            rb(ch, 0, 12'h044, 0, act, er);
+            rb(ch, 0, 12'h048, 0, turn, er);
+            rb(ch, 0, 12'h050, 0, late, er);
+            rb(ch, 0, 12'h054, 0, req, er);
+            rb(ch, 0, 12'h04C, 0, refr, er);
             $display("[%0t] channel %0d mix: requests %0d busy %0d activates %0d turnarounds %0d refreshes %0d late %0d",
                      $time, ch, req, busy, act, turn, refr, late);
             if (late != 0)

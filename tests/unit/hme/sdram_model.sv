@@ -42,6 +42,7 @@ module sdram_model #(
     longint    t_mrs = -100;
     longint    t_first_ref_gap = 0;
     bit        mode_set = 0;
+    int        inhibit_run = 0;
     int        init_refs = 0;
 
     // scheduled read words by cycle, and the write burst under way
@@ -101,6 +102,11 @@ module sdram_model #(
         if (driving && dq_in_oe)
             fail("bus conflict: controller drives during read data");
 
+        // A long command inhibit is taken as a controller reset, and the
+        // refresh interval is checked again from the next mode register set.
+        inhibit_run = cs_n ? inhibit_run + 1 : 0;
+        if (inhibit_run > 16)
+            mode_set = 0;
         if (cke && mode_set && t_last_ref >= 0 && cycle - t_last_ref > REFRESH_GAP_MAX)
             fail("refresh interval exceeded");
 
@@ -164,8 +170,9 @@ module sdram_model #(
                     for (int b = 0; b < 4; b++)
                         if (open[b]) fail("MODE with a bank open");
                     if (init_refs < 2) fail("mode set before two refreshes");
+                    init_refs = 0;
                     if (a != 12'h032) fail("unexpected mode word");
-                    mode_set = 1; t_mrs = cycle;
+                    mode_set = 1; t_mrs = cycle; t_last_ref = cycle;
                 end
                 default: ;
             endcase
