@@ -29,7 +29,8 @@ a phase-shifted copy of ``sd_clk``.
 
     module hme_channel #(
         parameter CHANNEL   = 0,
-        parameter INIT_WAIT = 13334          // SDRAM power-up wait in sd_clk cycles
+        parameter INIT_WAIT = 13334,         // SDRAM power-up wait in sd_clk cycles
+        parameter RD_LAT    = 5              // READ decision to first word at the input cell
     ) (
         input  wire clk, input wire rst_n,         // core clock and synchronized core reset
         input  wire sd_clk, input wire sd_rst_n,   // 133.33 MHz and synchronized SDRAM reset
@@ -61,6 +62,11 @@ a phase-shifted copy of ``sd_clk``.
 ``sd_dq_oe`` is high while the channel drives ``sd_dq``, and the top level
 fans it out to the 32 tristate controls. ``sd_dq_i`` is captured by an input
 register in the I/O cell, so the top level connects the pad directly.
+``RD_LAT`` counts ``sd_clk`` cycles from the cycle in which
+the controller decides a READ to the cycle in which the first word leaves the
+input cell. It is 5 with a zero-delay SDRAM model and 6 in the image, where
+the SDRAM clock lags ``sd_clk`` by about 2.8 ns, as derived in the
+host-memory emulator design note.
 
 Behaviour at the ports
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -74,14 +80,20 @@ acknowledged in issue order. A response becomes eligible for release at its
 target time, and read responses are released in target-time order. Host-side
 requests have a target time equal to their acceptance cycle.
 
-The SDRAM access of a request is started ``LEAD`` core cycles before its
-target time (at once when the target time is nearer than that), so a write
-becomes visible to other requests between ``LEAD`` cycles before its target
-time and its target time. An acknowledgement is sent only after the write
-burst has completed in the SDRAM, so the write is then visible to every
-later read from either port. A response is counted in ``LATE`` when its data
-or completion was not back from the SDRAM at its target time. Waiting for a
-busy response port is not counted.
+A read is sent to the SDRAM domain at once, so it returns data as of some
+time between its acceptance and its target time. A tile-side write is sent
+``LEAD`` core cycles before its target time (at once when the target time is
+nearer than that), so it becomes visible to other requests between ``LEAD``
+cycles before its target time and its target time. An acknowledgement is
+sent only after the write burst has completed in the SDRAM, so the write is
+then visible to every later read from either port. A read whose target time
+is less than ``URGENT`` cycles away when it is sent, and every host-side
+read, is served by the SDRAM controller ahead of other queued reads and of
+write runs.
+
+A response is counted in ``LATE`` when its data or completion was not back
+from the SDRAM at its target time. Waiting for a busy response port is not
+counted.
 
 A request whose address is at or above ``2^26`` is answered with one beat
 with ``err`` and ``last`` high, and ``ack`` equal to ``write``, at its target
@@ -121,16 +133,18 @@ Offset Name        Access Reset        Meaning
 0x010  BASE        RW     50           base round trip, core cycles, bits 11:0
 0x014  JITTER      RW     150          jitter range, core cycles, bits 11:0
 0x018  SEED        RW     0x00000001   LFSR seed, loaded on write, 0 loads 1
-0x01C  LEAD        RW     48           SDRAM start lead, core cycles, 11:0
-0x020  BUSY        RO     0            SDRAM cycles with an access under way
-0x024  ACTIVATES   RO     0            ACTIVE commands issued
-0x028  TURNAROUNDS RO     0            bursts whose direction differs from
+0x01C  LEAD        RW     160          write start lead, core cycles, 11:0
+0x020  URGENT      RW     130          urgent read limit, core cycles, 11:0
+0x040  BUSY        RO     0            SDRAM cycles with an access under way
+                                       or a refresh pending
+0x044  ACTIVATES   RO     0            ACTIVE commands issued
+0x048  TURNAROUNDS RO     0            bursts whose direction differs from
                                        the previous burst
-0x02C  LATE        RO     0            responses late at their target time
-0x030  REQUESTS    RO     0            requests accepted on both ports
-0x034  REPLAYS     RO     0            requests sent again after SDRAM reset
-0x038  REFRESHES   RO     0            AUTO REFRESH commands after
+0x04C  REFRESHES   RO     0            AUTO REFRESH commands after
                                        initialisation
+0x050  LATE        RO     0            responses late at their target time
+0x054  REQUESTS    RO     0            requests accepted on both ports
+0x058  REPLAYS     RO     0            requests sent again after SDRAM reset
 ====== =========== ====== ============ ========================================
 
 STATUS
@@ -146,4 +160,7 @@ Bits  Name      Meaning
 
 Reserved bits read as zero and ignore writes. A write to a read-only
 register, or an access to an offset not listed, completes with ``rb_err``.
-``BASE``, ``JITTER`` and ``LEAD`` apply to requests accepted after the write.
+``BASE``, ``JITTER``, ``LEAD`` and ``URGENT`` apply to requests accepted
+after the write. Writing ``JITTER`` or ``SEED`` reloads the LFSR from
+``SEED`` and discards jitter values drawn earlier, so a run is repeatable
+from the seed.

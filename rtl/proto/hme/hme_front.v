@@ -668,7 +668,7 @@ module hme_front #(
             jitter_range   <= 12'd150;
             jitter_mask    <= smear(12'd150);
             lead_cycles    <= 12'd160;
-            urgent_cycles  <= 12'd100;
+            urgent_cycles  <= 12'd130;
             seed           <= 32'd1;
             clear_counters <= 1'b0;
             jit_flush      <= 1'b0;

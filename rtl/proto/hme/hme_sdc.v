@@ -538,20 +538,21 @@ module hme_sdc #(
     reg [95:0]       cap_data;
 
     // info {epoch, id, beat, last}
+    integer m;
     wire [12:0] issue_info = {cur_epoch, cur_id, cur_beat, cur_last};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             mark_read  <= {RD_LAT{1'b0}};
             mark_write <= {RD_LAT{1'b0}};
-            for (k = 0; k < RD_LAT; k = k + 1)
-                mark_info[k] <= 13'd0;
+            for (m = 0; m < RD_LAT; m = m + 1)
+                mark_info[m] <= 13'd0;
         end else begin
             mark_read  <= {mark_read[RD_LAT-2:0],  do_burst & ~cur_write};
             mark_write <= {mark_write[RD_LAT-2:0], do_burst & cur_write & cur_last};
             mark_info[0] <= issue_info;
-            for (k = 1; k < RD_LAT; k = k + 1)
-                mark_info[k] <= mark_info[k-1];
+            for (m = 1; m < RD_LAT; m = m + 1)
+                mark_info[m] <= mark_info[m-1];
         end
     end
 

@@ -559,6 +559,10 @@ module hme_tb;
             reg_write(0, 12'h01C, lead_mix);
             reg_write(1, 12'h01C, lead_mix);
         end
+        if ($value$plusargs("urgent=%d", lead_mix)) begin
+            reg_write(0, 12'h020, lead_mix);
+            reg_write(1, 12'h020, lead_mix);
+        end
         reg_write(0, 12'h008, 1);
         reg_write(1, 12'h008, 1);
         check_upper = 1;

@@ -1,0 +1,71 @@
+# host-memory emulator: lint, smoke testbench, planted faults, out-of-context timing
+
+HME_BUILD := $(BUILD)/hme
+HME_RTL   := $(sort $(wildcard rtl/proto/hme/*.v))
+HME_CDC   := rtl/common/cdc_async_fifo.v rtl/common/cdc_pulse.v rtl/common/cdc_reset_sync.v rtl/common/cdc_sync.v
+HME_TB    := tests/unit/hme/hme_tb.sv tests/unit/hme/sdram_model.sv
+HME_VL    := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -I$(DEFS_DIR) --top-module hme_tb
+HME_FREQ  := 66.7
+
+UNIT_TESTS += test-hme test-hme-faults
+
+.PHONY: lint-hme test-hme test-hme-faults timing-hme
+
+lint: lint-hme
+full: timing-hme
+
+$(HME_BUILD):
+	mkdir -p $@
+
+lint-hme:
+	verilator --lint-only -Wall -I$(DEFS_DIR) --top-module hme_channel $(HME_RTL) $(HME_CDC) $(IO_MODEL_SRC)
+	verilator --lint-only -Wall -I$(DEFS_DIR) --top-module hme_split rtl/proto/hme/hme_split.v
+	iverilog -g2012 -I$(DEFS_DIR) -s hme_channel -s hme_split -o /dev/null $(HME_RTL) $(HME_CDC) $(IO_MODEL_SRC)
+
+test-hme: | $(HME_BUILD)
+	$(HME_VL) -Mdir $(HME_BUILD)/tb -o hme_tb $(HME_TB) $(HME_RTL) $(HME_CDC) $(IO_MODEL_SRC) > $(HME_BUILD)/tb_build.log
+	timeout 600 $(HME_BUILD)/tb/hme_tb > $(HME_BUILD)/tb.log 2>&1 || true
+	grep 'mix:\|^PASS\|^FAIL' $(HME_BUILD)/tb.log
+	grep -q '^PASS' $(HME_BUILD)/tb.log
+
+# Each planted fault must turn the smoke testbench from PASS to FAIL:
+# replay bit never set, tRCD one cycle short, read capture one cycle early,
+# stale completions accepted and the SDRAM side keeping old-epoch requests.
+HME_FAULTS := replay trcd capture epoch
+
+test-hme-faults: | $(HME_BUILD)
+	for fault in $(HME_FAULTS); do \
+	    rm -rf $(HME_BUILD)/fault_$$fault && mkdir -p $(HME_BUILD)/fault_$$fault && \
+	    cp rtl/proto/hme/*.v $(HME_BUILD)/fault_$$fault/ && \
+	    case $$fault in \
+	        replay)  sed -i 's/e_replay\[i\] <= 1.b1;/e_replay[i] <= 1'"'"'b0;/' $(HME_BUILD)/fault_$$fault/hme_front.v ;; \
+	        trcd)    sed -i 's/parameter T_RCD         = 3,/parameter T_RCD = 2,/' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
+	        capture) sed -i 's/parameter RD_LAT    = 5/parameter RD_LAT = 4/' $(HME_BUILD)/fault_$$fault/hme_channel.v ;; \
+	        epoch)   sed -i 's/(cq_data\[7:6\] == sd_epoch) & //; s/& (in_epoch == epoch)//; s/wire pick_stale = .*/wire pick_stale = 1'"'"'b0;/; s/assign cq_valid = (read_done | write_done) & (done_tag\[7:6\] == epoch);/assign cq_valid = read_done | write_done;/' \
+	                     $(HME_BUILD)/fault_$$fault/hme_front.v $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
+	    esac; \
+	    if cmp -s rtl/proto/hme/hme_front.v $(HME_BUILD)/fault_$$fault/hme_front.v && \
+	       cmp -s rtl/proto/hme/hme_sdc.v $(HME_BUILD)/fault_$$fault/hme_sdc.v && \
+	       cmp -s rtl/proto/hme/hme_channel.v $(HME_BUILD)/fault_$$fault/hme_channel.v; \
+	    then echo "fault $$fault not planted"; exit 1; fi; \
+	    $(HME_VL) -Mdir $(HME_BUILD)/fault_$$fault/obj -o hme_tb $(HME_TB) $(HME_BUILD)/fault_$$fault/*.v \
+	        $(HME_CDC) $(IO_MODEL_SRC) > $(HME_BUILD)/fault_$$fault/build.log || exit 1; \
+	    timeout 600 $(HME_BUILD)/fault_$$fault/obj/hme_tb > $(HME_BUILD)/fault_$$fault/tb.log 2>&1 || true; \
+	    if grep -q '^PASS' $(HME_BUILD)/fault_$$fault/tb.log; then echo "fault $$fault not caught"; exit 1; fi; \
+	    echo "fault $$fault caught: $$(grep -m1 'ERROR\|FAIL' $(HME_BUILD)/fault_$$fault/tb.log)"; \
+	done
+
+# Core clock checked out of context at HME_FREQ; the SDRAM clock at 133.33 MHz.
+# The I/O cell models stand in for the ECP5 cells, which cannot be packed
+# without pads, so the pad registers are timed as fabric flip-flops here.
+timing-hme: | $(HME_BUILD)
+	yosys -q -l $(HME_BUILD)/synth.log -p "read_verilog -I$(DEFS_DIR) $(HME_RTL) $(HME_CDC) $(IO_MODEL_SRC); \
+	    synth_ecp5 -nowidelut -top hme_channel -json $(HME_BUILD)/hme_channel.json; stat"
+	! grep -qi '^ *[0-9]\+ *MULT18X18D\|conflicting drivers' $(HME_BUILD)/synth.log
+	grep -A40 '=== design hierarchy ===\|=== hme_channel ===' $(HME_BUILD)/synth.log | grep 'LUT4\|TRELLIS_FF\|DP16KD\|DPR16X4\|CCU2C' | tail -n 5
+	printf 'ctx.addClock("clk", $(HME_FREQ))\nctx.addClock("sd_clk", 133.33)\n' > $(HME_BUILD)/clocks.py
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --pre-pack $(HME_BUILD)/clocks.py \
+	    --json $(HME_BUILD)/hme_channel.json --report $(HME_BUILD)/timing.json -l $(HME_BUILD)/pnr.log
+	grep "TRELLIS_COMB\|TRELLIS_RAMW\|DP16KD" $(HME_BUILD)/pnr.log | tail -n 3
+	grep "Max frequency" $(HME_BUILD)/pnr.log | tail -n 2 | tee $(HME_BUILD)/fmax.txt
+	test $$(grep -c "PASS at" $(HME_BUILD)/fmax.txt) -eq 2
