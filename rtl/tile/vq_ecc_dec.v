@@ -3,7 +3,6 @@
 module vq_ecc_dec (
     input  wire [71:0] code,
     output wire [63:0] data,
-    output wire [7:0]  syndrome,
     output wire        sbe,
     output wire        dbe
 );
@@ -28,6 +27,7 @@ module vq_ecc_dec (
     endfunction
 
     wire [7:0] recomputed;
+    wire [7:0] syndrome;
 
     vq_ecc_enc u_enc (.data(code[63:0]), .check(recomputed));
 

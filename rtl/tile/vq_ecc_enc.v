@@ -8,32 +8,32 @@ module vq_ecc_enc (
     // H-matrix column of data bit j: the 56 weight-3 columns in
     // lexicographic order, then the eight rotations of 8'b00011111. Every
     // row then carries 26 ones, which keeps each check tree the same depth.
-    function [7:0] column;
-        input integer j;
+    function [7:0] data_column;
+        input integer index;
         integer a, b, c, n;
         begin
-            column = 8'd0;
+            data_column = 8'd0;
             n = 0;
             for (a = 0; a < 8; a = a + 1)
                 for (b = a + 1; b < 8; b = b + 1)
                     for (c = b + 1; c < 8; c = c + 1) begin
-                        if (n == j)
-                            column = (8'd1 << a) | (8'd1 << b) | (8'd1 << c);
+                        if (n == index)
+                            data_column = (8'd1 << a) | (8'd1 << b) | (8'd1 << c);
                         n = n + 1;
                     end
-            if (j >= 56)
-                column = (8'b00011111 << (j - 56)) | (8'b00011111 >> (8 - (j - 56)));
+            if (index >= 56)
+                data_column = (8'b00011111 << (index - 56)) | (8'b00011111 >> (8 - (index - 56)));
         end
     endfunction
 
     function [63:0] row_mask;
         input [2:0] r;
-        integer j;
+        integer bit_index;
         reg [7:0] col;
         begin
-            for (j = 0; j < 64; j = j + 1) begin
-                col = column(j);
-                row_mask[j] = col[r];
+            for (bit_index = 0; bit_index < 64; bit_index = bit_index + 1) begin
+                col = data_column(bit_index);
+                row_mask[bit_index] = col[r];
             end
         end
     endfunction

@@ -6,11 +6,10 @@ module tb_ecc;
     wire [7:0]  check;
     reg  [71:0] code;
     wire [63:0] corrected;
-    wire [7:0]  syndrome;
     wire        sbe, dbe;
 
     vq_ecc_enc u_enc (.data(data), .check(check));
-    vq_ecc_dec u_dec (.code(code), .data(corrected), .syndrome(syndrome), .sbe(sbe), .dbe(dbe));
+    vq_ecc_dec u_dec (.code(code), .data(corrected), .sbe(sbe), .dbe(dbe));
 
     integer errors = 0;
     integer checks = 0;
@@ -81,7 +80,7 @@ module tb_ecc;
         if (errors == 0)
             $display("PASS tb_ecc: %0d checks", checks);
         else
-            $display("FAIL tb_ecc: %0d of %0d checks failed", errors, checks);
+            $fatal(1, "FAIL tb_ecc: %0d of %0d checks failed", errors, checks);
         $finish;
     end
 

@@ -199,6 +199,7 @@ module tb_regs;
     endtask
 
     reg [255:0] e;
+    integer race_offset, race_rotate;
 
     initial begin
         repeat (4) @(posedge clk);
@@ -278,24 +279,34 @@ module tb_regs;
         repeat (10) @(posedge clk);
         check(pd_valid == 4'd0, "second doorbell while pending has no effect");
 
-        // doorbell that meets a take still being recorded
-        doorbell(10'd5);
-        @(negedge clk);
-        while (!pd_valid[2]) @(negedge clk);
-        pd_ready[2] = 1'b1;
-        @(negedge clk);
-        pd_ready[2] = 1'b0;
-        rb_req   <= 1'b1;
-        rb_write <= 1'b1;
-        rb_addr  <= 12'h080;
-        rb_wdata <= 32'd5;
-        @(posedge clk);
-        while (!rb_ack) @(posedge clk);
-        rb_req <= 1'b0;
-        take(2, 20);
-        check(taken == 10'd5, "doorbell racing a take pends the queue again");
-        repeat (10) @(posedge clk);
-        check(pd_valid == 4'd0, "no duplicate after the race");
+        // doorbell that meets a take still being recorded, at every offset
+        // and with the round-robin pointer before and after the lane
+        for (race_offset = 0; race_offset < 4; race_offset = race_offset + 1)
+            for (race_rotate = 0; race_rotate < 2; race_rotate = race_rotate + 1) begin
+                doorbell(10'd5);
+                @(negedge clk);
+                while (!pd_valid[2]) @(negedge clk);
+                if (race_rotate) begin
+                    rp_valid[3] = 1'b1;
+                    rp_queue[30 +: 10] = 10'd1000;
+                    @(negedge clk);
+                    rp_valid[3] = 1'b0;
+                end
+                repeat (race_offset) @(negedge clk);
+                pd_ready[2] = 1'b1;
+                rb_req   <= 1'b1;
+                rb_write <= 1'b1;
+                rb_addr  <= 12'h080;
+                rb_wdata <= 32'd5;
+                @(negedge clk);
+                pd_ready[2] = 1'b0;
+                while (!rb_ack) @(negedge clk);
+                rb_req <= 1'b0;
+                take(2, 20);
+                check(taken == 10'd5, "doorbell meeting a take pends the queue again");
+                repeat (10) @(posedge clk);
+                check(pd_valid == 4'd0, "no duplicate after the race");
+            end
 
         // re-queue from the slice
         @(negedge clk);
@@ -326,9 +337,9 @@ module tb_regs;
         take(2, 20);
         check(taken == 10'd5, "third pending queue third");
         rd(12'h188);
-        check(rdata == 32'd7, "lane 2 doorbell count");
+        check(rdata == 32'd21, "lane 2 doorbell count");
         rd(12'h198);
-        check(rdata == 32'd7, "lane 2 take count");
+        check(rdata == 32'd21, "lane 2 take count");
 
         // stop waits for every lane unit
         wr(12'h010, 32'd5);
