@@ -146,14 +146,15 @@ bytes. Its counters, from the committed test on the default seed:
 Channel  Requests Busy    Activates  Turnarounds Busy per Late
                                                  request
 ======== ======== ======= ========== =========== ======== =====
-0        1,513    19,611  1,456      654         13.0     0
-1        1,487    19,421  1,390      663         13.1     0
+0        1,531    19,898  1,449      662         13.0     1
+1        1,469    19,401  1,394      633         13.2     0
 ======== ======== ======= ========== =========== ======== =====
 
 Busy per request times 2.75 gives about 36 cycles per packet for this mix.
 The mix has fewer bytes per access than the specification's (38 against 41),
 so the figure is an estimate of the real load, not a measurement of it. The
-full-rate top-level runs are the measurement.
+full-rate top-level runs are the measurement. The one late release on
+channel 0 fails the test, as it must.
 
 SDRAM interface timing budget
 -----------------------------
@@ -226,8 +227,20 @@ TRELLIS_FF     3,332
 DP16KD         8
 ============== =======
 
-The place-and-route figures of that run were not available when this note was
-written, so neither clock is yet shown to meet its target.
+Place and route of the same run (default seed) reported:
+
+=========== ========= ============ =======
+Clock       Target    Achieved     Result
+=========== ========= ============ =======
+clk         66.7 MHz  51.26 MHz    fail
+sd_clk      133.33 MHz 80.31 MHz   fail
+=========== ========= ============ =======
+
+The core side meets the 50 MHz tile clock with little margin, and the SDRAM
+controller misses 133.33 MHz by a wide margin. The command choice (bank
+multiplexers, the 12-bit row compare and the timer flags feeding ``promote``
+and the ``cur``, ``nxt`` and ``sel`` loads) has to be pipelined before the
+image can close.
 
 Known weaknesses
 ----------------
@@ -235,10 +248,11 @@ Known weaknesses
 * The channel uses about twice the 2,800 LUTs of the plan, mostly in the core
   side: 64 target-time comparators, the per-entry state and the 64-way
   selections by entry number.
-* The late-release requirement is not met robustly. With ``LEAD`` 160 and
-  ``URGENT`` 130 the unit test's mix gives no late release on the default
-  seed and on seeds 1, 3, 4, 5, 7 and 23, but two on channel 1 with seed 2
-  (``+verilator+seed+2``). The top-level full-rate runs have not been made.
+* The late-release requirement is not met. With ``LEAD`` 160 and ``URGENT``
+  130 the unit test's mix gives one late release on the default seed and two
+  with seed 2, and none on seeds 1, 3, 4, 5, 7 and 23. The top-level
+  full-rate runs have not been made.
+* Neither clock meets its out-of-context target (see above).
 * Target times are 12 bits wide, so ``BASE`` plus ``JITTER`` saturates at
   4,095 core cycles (81.9 us).
 * While the SDRAM domain is held in reset the SDRAM gets no refresh. The
