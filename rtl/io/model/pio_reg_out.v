@@ -1,6 +1,8 @@
 // output register in the I/O cell, behavioural model
 
-module pio_reg_out (
+module pio_reg_out #(
+    parameter RESET_VALUE = 1'b0
+) (
     input  wire clk,
     input  wire rst,
     input  wire d,
@@ -9,7 +11,7 @@ module pio_reg_out (
 
     always @(posedge clk or posedge rst) begin
         if (rst)
-            q <= 1'b0;
+            q <= RESET_VALUE;
         else
             q <= d;
     end

@@ -241,8 +241,7 @@ module hb_usb_fifo (
         end
     end
 
-    // Output registers. The I/O-cell register only resets to zero, so the
-    // active-low strobes are forced high through D while in reset instead.
+    // output registers
     generate
         for (i = 0; i < 32; i = i + 1) begin : g_data_out
             pio_reg_out u_out (.clk(clk), .rst(1'b0), .d(data_next[i]), .q(usb_data_o[i]));
@@ -252,10 +251,12 @@ module hb_usb_fifo (
         end
     endgenerate
 
-    pio_reg_out u_rd_out   (.clk(clk), .rst(1'b0), .d(rd_n_next | !rst_n), .q(usb_rd_n));
-    pio_reg_out u_wr_out   (.clk(clk), .rst(1'b0), .d(wr_n_next | !rst_n), .q(usb_wr_n));
-    pio_reg_out u_oe_out   (.clk(clk), .rst(1'b0), .d(oe_n_next | !rst_n), .q(usb_oe_n));
-    pio_reg_out u_siwu_out (.clk(clk), .rst(1'b0), .d(1'b1),      .q(usb_siwu_n));
+    // The strobes are preset while in reset, so no read or write strobe
+    // reaches the controller between configuration and the first clock.
+    pio_reg_out #(.RESET_VALUE(1'b1)) u_rd_out   (.clk(clk), .rst(!rst_n), .d(rd_n_next), .q(usb_rd_n));
+    pio_reg_out #(.RESET_VALUE(1'b1)) u_wr_out   (.clk(clk), .rst(!rst_n), .d(wr_n_next), .q(usb_wr_n));
+    pio_reg_out #(.RESET_VALUE(1'b1)) u_oe_out   (.clk(clk), .rst(!rst_n), .d(oe_n_next), .q(usb_oe_n));
+    pio_reg_out #(.RESET_VALUE(1'b1)) u_siwu_out (.clk(clk), .rst(!rst_n), .d(1'b1),      .q(usb_siwu_n));
 
     assign usb_data_oe = data_oe;
 

@@ -212,7 +212,12 @@ module hme_channel #(
         end
     endgenerate
 
-    pio_reg_out u_dq_oe (.clk(sd_clk), .rst(1'b0), .d(pad_dq_oe), .q(sd_dq_oe));
+    // One fabric flop drives the 32 tristate controls, because an I/O-cell
+    // register can only drive its own pad.
+    reg dq_oe_q;
+    always @(posedge sd_clk)
+        dq_oe_q <= pad_dq_oe;
+    assign sd_dq_oe = dq_oe_q;
 
     assign {sd_cke, sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n, sd_ba, sd_a, sd_dqm} = ctrl_q;
 
