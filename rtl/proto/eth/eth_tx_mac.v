@@ -32,6 +32,8 @@ module eth_tx_mac (
     localparam S_FCS  = 3'd5;
     localparam S_GAP  = 3'd6;
 
+    localparam [3:0] GAP_LAST = 4'd11;      // 12 idle bytes between frames
+
     reg  [2:0]  state;
     reg  [3:0]  count;
     reg  [1:0]  lane;
@@ -51,7 +53,7 @@ module eth_tx_mac (
 
     // the next word of the frame is missing if the FIFO was reset meanwhile
     wire       next_ok    = fifo_valid && !fifo_lost && fifo_up;
-    wire       word_start = (state == S_IDLE || (state == S_GAP && count == 4'd11)) && fifo_valid && fifo_up;
+    wire       word_start = (state == S_IDLE || (state == S_GAP && count == GAP_LAST)) && fifo_valid && fifo_up;
     wire       word_next  = (state == S_DATA) && word_done && !word[34];
 
     assign fifo_ready = word_start || (word_next && next_ok);
@@ -159,7 +161,7 @@ module eth_tx_mac (
                 gmii_tx_en <= 1'b0;
                 gmii_txd   <= 8'd0;
                 count      <= count + 1'b1;
-                if (count == 4'd11) begin
+                if (count == GAP_LAST) begin
                     state <= word_start ? S_PRE : S_IDLE;
                     count <= 4'd0;
                 end

@@ -254,12 +254,17 @@ module trc_capture (
     );
     wire pin_trigger = trig_in_en && trig_pin && !trig_pin_prev;
 
-    // events this cycle, cut to what POST still allows
-    wire [13:0] post_limit = (post_count == 14'd0) ? 14'd1 : post_count;
-    wire [13:0] post_room  = post_limit - post_stored;
-    wire        keep0      = capturing && stage_valid0 && (!triggered || post_room != 14'd0);
+    // events this cycle, cut to what POST still allows; post_left counts down
+    // from the trigger so no subtraction sits behind the match
+    reg  [13:0] post_left;
+    reg  [13:0] post_limit;
+    reg  [13:0] post_limit_less1;
+    reg  [13:0] post_limit_less2;
+    wire        room_one   = (post_left != 14'd0);
+    wire        room_two   = (post_left[13:1] != 13'd0);
+    wire        keep0      = capturing && stage_valid0 && (!triggered || room_one);
     wire        keep1      = capturing && stage_valid1 && stage_valid0 &&
-                             (triggered ? (post_room > 14'd1) :
+                             (triggered ? room_two :
                                           !(keep0 && match0 && post_limit == 14'd1));
     wire        hit0       = keep0 && match0;
     wire        hit1       = keep1 && match1 && !hit0;
@@ -271,6 +276,9 @@ module trc_capture (
                              hit0 ? kept :
                              hit1 ? 2'd1 : 2'd0;
     wire [13:0] post_next  = (triggered || trigger_now) ? post_stored + {12'd0, from_trig} : 14'd0;
+    wire        post_full  = triggered ?
+                             (post_left[13:2] == 12'd0 && post_left[1:0] == kept) :
+                             (post_limit[13:2] == 12'd0 && post_limit[1:0] <= from_trig);
 
     // RAM write ports, one per half
     wire        ev0_half   = write_ptr[0];
@@ -311,8 +319,15 @@ module trc_capture (
             post_stored   <= 14'd0;
             trig_pos      <= 13'd0;
             trig_pin_prev <= 1'b0;
+            post_left     <= 14'd0;
+            post_limit       <= 14'd1;
+            post_limit_less1 <= 14'd0;
+            post_limit_less2 <= 14'd0;
         end else begin
-            trig_pin_prev <= trig_pin;
+            trig_pin_prev    <= trig_pin;
+            post_limit       <= (post_count == 14'd0) ? 14'd1 : post_count;
+            post_limit_less1 <= post_limit - 14'd1;
+            post_limit_less2 <= post_limit - 14'd2;
             if (arm_pulse) begin
                 capturing   <= 1'b1;
                 triggered   <= 1'b0;
@@ -330,7 +345,12 @@ module trc_capture (
                     trig_pos  <= hit1 ? write_ptr + 1'b1 :
                                  hit0 ? write_ptr : write_ptr + {11'd0, kept};
                 end
-                if (stop_pulse || ((triggered || trigger_now) && post_next >= post_limit)) begin
+                if (trigger_now)
+                    post_left <= (from_trig == 2'd2) ? post_limit_less2 :
+                                 (from_trig == 2'd1) ? post_limit_less1 : post_limit;
+                else if (triggered)
+                    post_left <= post_left - {12'd0, kept};
+                if (stop_pulse || ((triggered || trigger_now) && post_full)) begin
                     capturing <= 1'b0;
                     done      <= 1'b1;
                 end

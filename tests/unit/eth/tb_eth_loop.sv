@@ -281,6 +281,17 @@ module tb_eth_loop;
     integer cycle_tx = 0;
     integer min_gap_seen = 1000;
     reg     was_en = 1'b0;
+    reg [31:0] wire_crc = 32'hFFFF_FFFF;
+    integer wire_good = 0;
+
+    function automatic [31:0] crc_byte(input [31:0] crc, input [7:0] data);
+        integer b;
+        begin
+            crc_byte = crc ^ {24'd0, data};
+            for (b = 0; b < 8; b = b + 1)
+                crc_byte = crc_byte[0] ? ((crc_byte >> 1) ^ 32'hEDB8_8320) : (crc_byte >> 1);
+        end
+    endfunction
 
     always @(posedge clk_tx) begin
         cycle_tx = cycle_tx + 1;
@@ -292,6 +303,12 @@ module tb_eth_loop;
                 last_start = cycle_tx;
                 pre_count = 0;
             end
+            if (was_en && !dut.gmii_tx_en && wire_crc == 32'hDEBB_20E3)
+                wire_good = wire_good + 1;
+            if (dut.gmii_tx_en && pre_count >= 8)
+                wire_crc = crc_byte(wire_crc, dut.gmii_txd);
+            else
+                wire_crc = 32'hFFFF_FFFF;
             if (dut.gmii_tx_en) begin
                 gap = 0;
                 if (pre_count < 8) begin
@@ -337,6 +354,7 @@ module tb_eth_loop;
     reg [31:0] fcs_before;
     reg        fl;
     integer    t0;
+    integer    good_before;
 
     initial begin
         lengths[0] = 60;   lengths[1] = 61;   lengths[2] = 62;   lengths[3] = 63;
@@ -401,12 +419,14 @@ module tb_eth_loop;
 
         // abort and oversize are discarded at the TX FIFO
         send_frame(300, 310, 1'b1, 1'b0, fl);
+        run_frame(80, 314);
         send_frame(1519, 311, 1'b0, 1'b0, fl);
+        run_frame(70, 315);
         send_frame(1600, 312, 1'b0, 1'b0, fl);
         run_frame(1518 - 4, 313);
         wait_idle(50);
         expect_reg(12'h068, 32'd3, "TX_ABORT");
-        expect_reg(12'h060, 32'd33, "TX_FRAMES after aborts");
+        expect_reg(12'h060, 32'd35, "TX_FRAMES after aborts");
 
         // TX reset alone at beat 40 of a long frame: flush, nothing on the wire
         fork
@@ -427,6 +447,7 @@ module tb_eth_loop;
 
         // core reset alone while a frame is on the wire: cut with a bad FCS
         rb_read(12'h048, fcs_before);
+        good_before = wire_good;
         fork
             run_frame(1514, 410);
             begin
@@ -445,6 +466,25 @@ module tb_eth_loop;
         wait_idle(50);
         expect_reg(12'h048, fcs_before + 1, "RX_FCS_ERR after the cut frame");
         expect_reg(12'h06C, 32'd1, "TX_CUT");
+        if (wire_good != good_before + 1)
+            fail($sformatf("%0d frames with a good FCS on the wire, expected 1 (the cut one must be bad)",
+                           wire_good - good_before));
+
+        // a TX reset shorter than the flag's synchronizer, at beat 40
+        fork
+            begin
+                send_frame(1514, 402, 1'b0, 1'b0, fl);
+                if (!fl) fail("tx_flush not seen after a short TX reset");
+            end
+            begin
+                wait (dut.tx_words == 40);
+                #3 arst_tx_n = 1'b0;
+                #4 arst_tx_n = 1'b1;
+            end
+        join
+        run_frame(300, 403);
+        run_frame(64, 404);
+        wait_idle(50);
 
         // RX reset alone mid-frame: rx_flush, the frame is lost, no fragment
         rx_frames_before = received;
@@ -502,6 +542,11 @@ module tb_eth_loop;
         while (!rb_ack) @(posedge clk);
         if (!rb_err) fail("no rb_err for an unlisted register");
         #1 rb_req = 1'b0;
+
+        // every frame whole on the wire reached the RX stream, except the one
+        // corrupted by the loopback model and the one cut by the RX reset
+        if (wire_good != received + 2)
+            fail($sformatf("%0d frames with a good FCS on the wire, %0d received", wire_good, received));
 
         if (errors == 0)
             $display("PASS tb_eth_loop: %0d frames received", received);

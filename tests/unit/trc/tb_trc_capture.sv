@@ -167,7 +167,7 @@ module tb_trc_capture;
 
         // register trigger with two sources every cycle, one in each group
         rb_write_reg(12'h00C, 32'd100);
-        rb_write_reg(12'h010, 32'd200);
+        rb_write_reg(12'h010, 32'd201);
         rb_write_reg(12'h004, 32'h1);
         for (i = 0; i < 300; i = i + 1)
             drive(13'b0_0010_0000_0010, 6'd3);
@@ -180,7 +180,7 @@ module tb_trc_capture;
         if (!trig_out) fail("trig_out low after the trigger");
         read_capture;
         check_capture(1);
-        if (count != 300) fail($sformatf("COUNT %0d, expected 300", count));
+        if (count != 301) fail($sformatf("COUNT %0d, expected 301", count));
         if (lost_reg != 0 || markers != 0) fail("events lost at two per cycle");
         if (((trig_pos - start) & 8191) != 100) fail($sformatf("trigger %0d events after START", (trig_pos - start) & 8191));
 

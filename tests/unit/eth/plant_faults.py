@@ -1,0 +1,100 @@
+#!/usr/bin/env python3
+"""Plant one fault at a time in a copy of the Ethernet and trace RTL and
+check that the smoke testbench catches it. Exit status 1 if any fault
+survives or a fault no longer applies."""
+
+import os
+import shutil
+import subprocess
+import sys
+
+FAULTS = [
+    # (name, file, text, replacement, testbench)
+    ("rx accepts a bad FCS", "rtl/proto/eth/eth_rx_mac.v",
+     "end_fcs_ok     <= (crc == CRC_RESIDUE);", "end_fcs_ok     <= 1'b1;", "eth"),
+    ("rx keeps the FCS bytes", "rtl/proto/eth/eth_rx_mac.v",
+     "(delay_fill == 3'd4)", "(delay_fill == 3'd0)", "eth"),
+    ("tx pads to 59 bytes", "rtl/proto/eth/eth_tx_mac.v",
+     "(length < 16'd59) ? S_PAD", "(length < 16'd58) ? S_PAD", "eth"),
+    ("tx gap of 11 bytes", "rtl/proto/eth/eth_tx_mac.v",
+     "localparam [3:0] GAP_LAST = 4'd11;", "localparam [3:0] GAP_LAST = 4'd10;", "eth"),
+    ("cut frame sent with a good FCS", "rtl/proto/eth/eth_tx_mac.v",
+     "gmii_txd   <= cut ? crc[8*count[1:0] +: 8] : ~crc[8*count[1:0] +: 8];",
+     "gmii_txd   <= ~crc[8*count[1:0] +: 8];", "eth"),
+    ("tx stream open while flush is pending", "rtl/proto/eth/eth_port.v",
+     "wire       tx_open  = tx_up_sync & tx_up_prev & ~tx_flush_flag;",
+     "wire       tx_open  = 1'b1;", "eth"),
+    ("no tx flush flag", "rtl/proto/eth/eth_port.v",
+     "            if (tx_up_prev && !tx_up_sync)\n                tx_flush_flag <= 1'b1;",
+     "            if (1'b0)\n                tx_flush_flag <= 1'b1;", "eth"),
+    ("tx abort not rolled back", "rtl/proto/eth/eth_port.v",
+     "txf_rollback = tx_fire & (tx_oversize | (tx_last & tx_abort));",
+     "txf_rollback = tx_fire & tx_oversize;", "eth"),
+    ("fifo publishes before commit", "rtl/proto/eth/eth_frame_fifo.v",
+     "if (wr_commit && !wr_rollback)", "if (!wr_rollback)", "eth"),
+    ("rx clock monitor never times out", "rtl/proto/eth/eth_port.v",
+     "wire rxc_alive = (rxc_quiet != RXC_TIMEOUT);", "wire rxc_alive = 1'b1;", "eth"),
+    ("BMSR link bit ignored", "rtl/proto/eth/eth_port.v",
+     "(~ctrl_poll_en | mdio_link)", "1'b1", "eth"),
+    ("no EV_LOST marker", "rtl/proto/trc/trc_capture.v",
+     "wire        marker_due = capturing && (lost_pending != 16'd0) && !marker_last;",
+     "wire        marker_due = 1'b0;", "trc"),
+    ("timestamp one cycle late", "rtl/proto/trc/trc_capture.v",
+     "buffer[wr_ptr[3:0]] <= {now, src_event[48*s +: 48]};",
+     "buffer[wr_ptr[3:0]] <= {now + 24'd1, src_event[48*s +: 48]};", "trc"),
+    ("loss not counted", "rtl/proto/trc/trc_capture.v",
+     "assign lose[s]      = src_valid[s] && full;", "assign lose[s]      = 1'b0;", "trc"),
+    ("second event kept with one POST slot left", "rtl/proto/trc/trc_capture.v",
+     "wire        room_two   = (post_left[13:1] != 13'd0);",
+     "wire        room_two   = room_one;", "trc"),
+]
+
+BENCHES = {
+    "eth": ("tests/unit/eth/tb_eth_loop.sv", "tb_eth_loop",
+            ["rtl/proto/eth", "rtl/common", "rtl/io/model"]),
+    "trc": ("tests/unit/trc/tb_trc_capture.sv", "tb_trc_capture",
+            ["rtl/proto/trc", "rtl/common"]),
+}
+
+
+def sources(root, dirs):
+    return [os.path.join(root, d, f) for d in dirs
+            for f in sorted(os.listdir(os.path.join(root, d))) if f.endswith(".v")]
+
+
+def main():
+    build = sys.argv[1] if len(sys.argv) > 1 else "build/eth/faults"
+    survivors = 0
+    for number, (name, path, text, replacement, bench) in enumerate(FAULTS):
+        work = os.path.join(build, f"fault{number:02d}")
+        shutil.rmtree(work, ignore_errors=True)
+        for d in ("rtl/proto/eth", "rtl/proto/trc", "rtl/common", "rtl/io/model", "rtl/include"):
+            shutil.copytree(d, os.path.join(work, d))
+        target = os.path.join(work, path)
+        original = open(target).read()
+        if original.count(text) != 1:
+            print(f"fault {number} ({name}): text not found once in {path}")
+            survivors += 1
+            continue
+        open(target, "w").write(original.replace(text, replacement))
+
+        testbench, top, dirs = BENCHES[bench]
+        image = os.path.join(work, "tb.vvp")
+        compile_run = subprocess.run(
+            ["iverilog", "-g2012", "-I", os.path.join(work, "rtl/include"), "-o", image, "-s", top,
+             testbench] + sources(work, dirs), capture_output=True, text=True)
+        if compile_run.returncode != 0:
+            print(f"fault {number} ({name}): does not compile\n{compile_run.stderr}")
+            survivors += 1
+            continue
+        sim = subprocess.run(["vvp", "-n", image], capture_output=True, text=True, timeout=900)
+        passed = f"PASS {top}" in sim.stdout
+        first = next((l for l in sim.stdout.splitlines() if l.startswith("FAIL")), "no FAIL line")
+        print(f"fault {number} ({name}): {'SURVIVED' if passed else 'caught'}: {first}")
+        survivors += passed
+    print(f"{len(FAULTS) - survivors} of {len(FAULTS)} faults caught")
+    return 1 if survivors else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
