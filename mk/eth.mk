@@ -6,10 +6,10 @@ TRC_SIM_SRC := $(sort $(wildcard rtl/proto/trc/*.v)) $(COMMON_SRC)
 
 UNIT_TESTS += test-eth-loop test-trc-capture test-trace-rebuild
 
-.PHONY: test-eth-loop test-trc-capture test-trace-rebuild eth-lint eth-timing
+.PHONY: test-eth-loop test-trc-capture test-trace-rebuild eth-lint eth-timing test-eth-faults
 
 lint: eth-lint
-full: eth-timing
+full: eth-timing test-eth-faults
 
 $(ETH_BUILD):
 	mkdir -p $@
@@ -35,6 +35,10 @@ test-trace-rebuild:
 	    if python3 scripts/trace_rebuild.py $$f; then echo "FAIL accepted bad capture $$f"; exit 1; fi; \
 	done
 	echo "PASS test-trace-rebuild"
+
+# each planted fault must make its smoke testbench fail (about ten minutes)
+test-eth-faults: | $(ETH_BUILD)
+	python3 tests/unit/eth/plant_faults.py $(ETH_BUILD)/faults
 
 eth-lint:
 	verilator --lint-only -Wall -I$(DEFS_DIR) --top-module eth_port $(ETH_SIM_SRC)
