@@ -2,11 +2,11 @@
 
 CTX_BUILD := $(BUILD)/ctx
 CTX_TB    := tests/unit/ctx
-CTX_RTL   := rtl/tile/vq_regs.v rtl/tile/vq_ecc_enc.v rtl/tile/vq_ecc_dec.v
+CTX_RTL   := rtl/tile/vq_regs.v rtl/tile/vq_qcm.v rtl/tile/vq_ecc_enc.v rtl/tile/vq_ecc_dec.v
 CTX_IV    := iverilog -g2012 -I$(DEFS_DIR)
 CTX_LINT  := verilator --lint-only -Wall -I$(DEFS_DIR)
 
-UNIT_TESTS += test-ctx-wrap test-ctx-ecc test-ctx-regs
+UNIT_TESTS += test-ctx-wrap test-ctx-ecc test-ctx-regs test-ctx-qcm
 
 .PHONY: lint-ctx test-ctx-wrap test-ctx-ecc test-ctx-regs test-ctx-qcm timing-ctx
 
@@ -22,12 +22,13 @@ $(CTX_BUILD)/cells.vlt: | $(CTX_BUILD)
 	printf '`verilator_config\nlint_off -file "*/cells_bb.v"\n' > $@
 
 lint-ctx: $(CTX_BUILD)/cells.vlt
-	for top in vq_regs vq_ecc_dec; do \
+	for top in vq_regs vq_qcm vq_ecc_dec; do \
 	    $(CTX_LINT) --top-module $$top $(CTX_RTL) rtl/wrap/model/vq_sram_1r1w.v; done
 	for file in $(WRAP_MODEL_SRC); do $(CTX_LINT) $$file; done
 	$(CTX_LINT) rtl/wrap/ecp5/vq_sram_1r1w.v
 	$(CTX_LINT) rtl/wrap/ecp5/vq_clock_gate.v
 	$(CTX_LINT) --top-module vq_clock_div $(CTX_BUILD)/cells.vlt $(YOSYS_CELLS) rtl/wrap/ecp5/vq_clock_div.v
+	$(CTX_LINT) --top-module vq_tile $(TILE_SRC) $(WRAP_MODEL_SRC)
 
 test-ctx-wrap: | $(CTX_BUILD)
 	$(CTX_IV) -o $(CTX_BUILD)/tb_wrap.vvp $(CTX_TB)/tb_wrap.sv $(WRAP_MODEL_SRC)
@@ -52,7 +53,7 @@ test-ctx-qcm: | $(CTX_BUILD)
 
 # out-of-context timing of the context manager and the register block
 timing-ctx: | $(CTX_BUILD)
-	for top in vq_regs; do \
+	for top in vq_qcm vq_regs; do \
 	    yosys -q -l $(CTX_BUILD)/$$top.synth.log -p "read_verilog -I$(DEFS_DIR) $(CTX_RTL) $(WRAP_ECP5_SRC); \
 	        synth_ecp5 -nowidelut -top $$top -json $(CTX_BUILD)/$$top.json" && \
 	    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 66.7 --placer static \

@@ -52,7 +52,8 @@ Reason  Name              Cause
 A device reset stops every queue that is not disabled, one after another in
 queue order, each exactly as ``STOP`` does, and then clears ``ERR_CAUSE``,
 ``ERR_QUEUE``, ``ECC_LAST`` and every counter. It leaves the staging
-registers alone. With no queue enabled it takes about 7,000 core cycles.
+registers alone. With no queue enabled it takes about 8,200 core cycles,
+eight for each queue.
 
 Queue set-up and commands
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -178,6 +179,10 @@ Offset Name          Access Reset       Fields
 0x14C  INJ_MASK2     RW     0x00000000  [7:0] flip mask, code word bits [71:64]
 ====== ============= ====== =========== =======================================
 
+An operation that finds a double-bit error in any data word of an entry is
+not applied. The entry is written back as it was read, with the state
+``QS_ERROR`` and fresh check bits, so the next operation on the queue reads
+it without an error, and ``STOP`` followed by ``ENABLE`` recovers the queue.
 A double-bit error sets ``ERR_CAUSE[0]`` and records the queue in
 ``ERR_QUEUE`` with ``WERR_ECC``. A lane error report sets ``ERR_CAUSE[1]``
 and records the queue and code. When several reports arrive in one cycle the
