@@ -78,11 +78,13 @@ The first trigger after ARM (from SW_TRIG, a synchronized rising edge of
 ``trig_in`` or a stored event that matches MATCH) sets triggered and
 ``trig_out``. The event that matched, or the first event stored after a
 register or pin trigger, is at TRIG_POS. Storing stops after POST events from
-TRIG_POS, and done is set. START and COUNT then describe the capture: COUNT is
-the smaller of PRE + POST, 8,192 and the events stored since ARM, and the
-capture ends with the event before ``START + COUNT``. With MATCH_EN set and
-neither field compared, nothing matches. ``trig_out`` stays high from the
-trigger to the next ARM.
+TRIG_POS, and done is set. START and COUNT then describe the capture, which
+ends with the event before ``START + COUNT``. After a trigger, COUNT is the
+smallest of PRE plus the events stored from TRIG_POS on, 8,192 and the events
+stored since ARM. After STOP without a trigger, COUNT is the smaller of 8,192
+and the events stored since ARM, and TRIG_POS reads ``START + COUNT``. With
+MATCH_EN set and neither field compared, nothing matches. ``trig_out`` stays
+high from the trigger to the next ARM.
 
 Readout
 
@@ -92,13 +94,16 @@ capture is still storing returns whatever the slot holds at that moment.
 
 Lost events
 
-Each source has a two-event buffer in front of the capture. An event that
-arrives at a full buffer is lost and LOST is incremented. The next cycle with
-a free slot stores an event of type ``EV_LOST`` (63) in which lane and queue
-are zero, bits 12:0 of ``seq`` are the mask of sources that lost events and
+Each source has a 16-event buffer in front of the capture. Sources 0 to 6
+share the first of the two slots of a cycle and sources 7 to 12 the second,
+each group in round-robin order. An event that arrives at a full buffer is
+lost and LOST is incremented. A later cycle then stores, in the first slot, an
+event of type ``EV_LOST`` (63) in which lane and queue are zero, bits 12:0 of ``seq`` are the mask of sources that lost events and
 ``index`` is the number of events lost since the previous ``EV_LOST``,
 saturating at 0xFFFF. An ``EV_LOST`` counts towards PRE and POST like any
-other stored event.
+other stored event. Two ``EV_LOST`` events are never stored in consecutive
+cycles. Events are stored in the order they leave the buffers, which is not
+exactly timestamp order across sources.
 
 Dump format
 
