@@ -1,4 +1,4 @@
-// small single-clock FIFO, head shown combinationally
+// small single-clock FIFO, head shown combinationally, empty flag registered
 
 module hme_fifo #(
     parameter WIDTH = 8,
@@ -10,7 +10,7 @@ module hme_fifo #(
     input  wire [WIDTH-1:0] push_data,
     input  wire             pop,
     output wire [WIDTH-1:0] head,
-    output wire             empty,
+    output reg              empty,
     output wire             full,
     output wire [DEPTH_LOG2:0] count
 );
@@ -20,7 +20,6 @@ module hme_fifo #(
     reg [DEPTH_LOG2:0] rd_ptr;
 
     assign count = wr_ptr - rd_ptr;
-    assign empty = (wr_ptr == rd_ptr);
     assign full  = (count[DEPTH_LOG2] == 1'b1);
     assign head  = storage[rd_ptr[DEPTH_LOG2-1:0]];
 
@@ -33,7 +32,10 @@ module hme_fifo #(
         if (!rst_n) begin
             wr_ptr <= {(DEPTH_LOG2+1){1'b0}};
             rd_ptr <= {(DEPTH_LOG2+1){1'b0}};
+            empty  <= 1'b1;
         end else begin
+            empty <= (push && !full) ? 1'b0 :
+                     (pop && !empty) ? (count == {{DEPTH_LOG2{1'b0}}, 1'b1}) : empty;
             if (push && !full)
                 wr_ptr <= wr_ptr + 1'b1;
             if (pop && !empty)

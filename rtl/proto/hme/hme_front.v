@@ -1,9 +1,11 @@
 // Core side of one emulator channel. Every accepted request takes one of 32
-// read or 32 write entries, is timestamped, and is sent to the SDRAM domain
-// LEAD cycles before its target time; its response is released at the target
-// time from the entry's data slot. Entries stay until answered, so after an
-// SDRAM-domain reset the unanswered ones are sent again in issue order, using
-// the issue ring and the write data still held in the slot memory.
+// read or 32 write entries and gets a target time. Reads are sent to the
+// SDRAM domain at once and tile writes LEAD cycles before their target, and
+// responses leave at the target time from the entry's data slot. Tile reads
+// that fall due in one cycle form a release group, and groups leave in the
+// order they fell due; tile writes are acknowledged in issue order. Entries
+// stay until answered, so after an SDRAM-domain reset the unanswered ones are
+// sent again in issue order from the issue ring and the slot memory.
 
 module hme_front #(
     parameter CHANNEL = 0,
@@ -52,7 +54,7 @@ module hme_front #(
     output reg  [31:0]  rb_rdata,
     output reg          rb_err,
 
-    // requests to the SDRAM domain {epoch, id, addr, len}
+    // requests to the SDRAM domain {epoch, urgent, id, addr, len}
     output wire         dq_valid,
     input  wire         dq_ready,
     output wire [42:0]  dq_data,
@@ -80,6 +82,7 @@ module hme_front #(
 
     localparam NE = 64;
     localparam RING_LOG2 = 7;
+    localparam LW = 16;
 
     // state of the SDRAM link
     wire link_ok = sd_alive & sd_ready;
@@ -96,33 +99,28 @@ module hme_front #(
     reg [31:0]   count_replays;
     reg [6:0]    in_use;
 
-    reg [TW-1:0] now;
+    // Reads compare the low TW bits of the cycle count with their target.
+    // Write targets are kept LW bits wide so an overdue write still reads as
+    // due after an SDRAM reset that lasts longer than the target range.
+    reg [LW-1:0] now;
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
-            now <= {TW{1'b0}};
+            now <= {LW{1'b0}};
         else
             now <= now + 1'b1;
     end
 
     // entry state, id = {write, slot}
-    reg [NE-1:0]    e_wait;
-    reg [NE-1:0]    e_sent;
-    reg [NE-1:0]    e_done;
-    reg [NE-1:0]    e_out;
-    reg [NE-1:0]    e_host;
-    reg [NE-1:0]    e_err;
-    reg [NE-1:0]    e_rel_due;
-    reg [NE-1:0]    e_late;
-    reg [NE-1:0]    e_replay;
-    reg [NE*TW-1:0] e_target;
-
-    wire [NE-1:0] e_busy = e_wait | e_sent | e_done | e_out;
+    reg [NE-1:0] e_busy;
+    reg [NE-1:0] e_sent;
+    reg [NE-1:0] e_done;
+    reg [31:0]   e_host;
 
     // per-entry metadata, written at acceptance
-    reg [33:0] meta_addr [0:NE-1];
-    reg [11:0] meta_rsp  [0:NE-1];
+    reg [34:0] meta_addr [0:NE-1];
+    reg [12:0] meta_tile [0:NE-1];
+    reg [12:0] meta_host [0:NE-1];
     reg [RING_LOG2-1:0] ring_pos [0:NE-1];
-    reg [TW-1:0] target_copy [0:NE-1];
 
     // issue ring
     reg [5:0] ring [0:(1<<RING_LOG2)-1];
@@ -132,12 +130,14 @@ module hme_front #(
     wire [RING_LOG2:0] ring_fill = ring_tail - ring_head;
     wire ring_full = ring_fill[RING_LOG2];
 
-    // write order per port, tile then host
-    reg [4:0] wq_tile [0:31];
-    reg [4:0] wq_host [0:31];
-    reg [5:0] wqt_tail, wqt_disp, wqt_ack;
-    reg [5:0] wqh_tail, wqh_disp, wqh_ack;
-
+    // tile writes {slot, target}, read at the send and the acknowledgement pointer
+    reg [4+LW:0] wq_tile_send [0:31];
+    reg [4+LW:0] wq_tile_ack  [0:31];
+    reg [5:0] wqt_tail, wqt_send, wqt_ack;
+    // host writes, sent at once
+    reg [4:0] wq_host_send [0:31];
+    reg [4:0] wq_host_ack  [0:31];
+    reg [5:0] wqh_tail, wqh_send, wqh_ack;
     // reads in issue order, sent at once
     reg [4:0] rdq [0:31];
     reg [5:0] rdq_tail, rdq_head;
@@ -213,11 +213,13 @@ module hme_front #(
     wire [TW-1:0] delay_raw = delay_sum[TW] ? {TW{1'b1}} : delay_sum[TW-1:0];
     wire [TW-1:0] delay_tile = (q_write && write_hold > delay_raw) ? write_hold : delay_raw;
     wire [TW-1:0] delay = sel_host ? {TW{1'b0}} : delay_tile;
-    wire [TW-1:0] target = now + delay;
+    wire [LW-1:0] target = now + {{(LW-TW){1'b0}}, delay};
+    wire          delay_zero = (delay == {TW{1'b0}});
 
     wire       addr_err = |q_addr[63:26];
     wire [8:0] last_byte = {5'd0, q_addr[3:0]} + q_len - 9'd1;
     wire [24:0] local_addr = {q_addr[25:9], q_addr[7:0]};
+    wire       urgent = ~q_write & (sel_host | (delay < urgent_cycles));
     /* verilator lint_off UNUSEDSIGNAL */
     // bit 8 selects the channel and is dropped from the channel address,
     // and a request inside one 256-byte block keeps last_byte below 256
@@ -232,17 +234,21 @@ module hme_front #(
 
     always @(posedge clk) begin
         if (q_first) begin
-            meta_addr[new_id] <= {local_addr, q_len};
-            meta_rsp[new_id]  <= {q_tag, last_byte[7:4]};
+            meta_addr[new_id] <= {urgent, local_addr, q_len};
+            meta_tile[new_id] <= {q_tag, last_byte[7:4], addr_err};
+            meta_host[new_id] <= {q_tag, last_byte[7:4], addr_err};
             ring_pos[new_id]  <= ring_tail[RING_LOG2-1:0];
             ring[ring_tail[RING_LOG2-1:0]] <= new_id;
-            target_copy[new_id] <= target;
             if (!q_write)
                 rdq[rdq_tail[4:0]] <= new_slot;
-            if (q_write && !sel_host)
-                wq_tile[wqt_tail[4:0]] <= new_slot;
-            if (q_write && sel_host)
-                wq_host[wqh_tail[4:0]] <= new_slot;
+            if (q_write && !sel_host) begin
+                wq_tile_send[wqt_tail[4:0]] <= {new_slot, target};
+                wq_tile_ack[wqt_tail[4:0]]  <= {new_slot, target};
+            end
+            if (q_write && sel_host) begin
+                wq_host_send[wqh_tail[4:0]] <= new_slot;
+                wq_host_ack[wqh_tail[4:0]]  <= new_slot;
+            end
         end
     end
 
@@ -272,7 +278,7 @@ module hme_front #(
                 ring_tail   <= ring_tail + 1'b1;
                 if (q_write && !sel_host) begin
                     wqt_tail   <= wqt_tail + 1'b1;
-                    write_hold <= (delay == {TW{1'b0}}) ? {TW{1'b0}} : delay - 1'b1;
+                    write_hold <= delay_zero ? {TW{1'b0}} : delay - 1'b1;
                 end
                 if (q_write && sel_host)
                     wqh_tail <= wqh_tail + 1'b1;
@@ -306,50 +312,96 @@ module hme_front #(
         end
     end
 
-    // dispatch: replay walk, tile writes, host writes, reads
+    // read release groups
+    // Each tile read compares its target with the cycle count once. The reads
+    // that meet it in one cycle get the next group number, and groups leave
+    // in number order, so reads leave in target order even when the port is
+    // busy or a read is late.
+    reg [TW-1:0] r_target [0:31];
+    reg [31:0]   r_wait;
+    reg [31:0]   r_due;
+    reg [31:0]   r_late;
+    reg [5:0]    r_group [0:31];
+    reg [5:0]    group_fill;
+    reg [5:0]    group_out;
+
+    wire [31:0] alloc_read_due = (q_first && !q_write && !sel_host && delay_zero) ?
+                                 (32'd1 << new_slot) : 32'd0;
+    wire [31:0] group_here;
+    wire [31:0] hit;
+
+    genvar i;
+    generate
+        for (i = 0; i < 32; i = i + 1) begin : g_read
+            assign hit[i] = (r_wait[i] & (r_target[i] == now[TW-1:0])) | alloc_read_due[i];
+            assign group_here[i] = r_due[i] & (r_group[i] == group_out);
+
+            always @(posedge clk) begin
+                if (q_first && !q_write && new_slot == i)
+                    r_target[i] <= target[TW-1:0];
+                if (hit[i])
+                    r_group[i] <= group_fill;
+            end
+        end
+    endgenerate
+
+    // tile write heads
+    wire [4+LW:0] tw_send_head = wq_tile_send[wqt_send[4:0]];
+    wire [4+LW:0] tw_ack_head  = wq_tile_ack[wqt_ack[4:0]];
+    wire [5:0]    tw_send_id   = {1'b1, tw_send_head[4+LW:LW]};
+    wire [5:0]    tw_ack_id    = {1'b1, tw_ack_head[4+LW:LW]};
+    wire [LW-1:0] tw_send_slack = tw_send_head[LW-1:0] - now;
+    wire [LW-1:0] tw_ack_slack  = tw_ack_head[LW-1:0] - now;
+    wire tw_send_near = tw_send_slack[LW-1] | (tw_send_slack <= {{(LW-TW){1'b0}}, lead_cycles});
+    wire tw_ack_reach = tw_ack_slack[LW-1] | (tw_ack_slack == {LW{1'b0}});
+    reg  tw_send_due;
+    reg  tw_ack_due;
+    reg  tw_ack_late;
+
+    // dispatch: replay walk, reads, tile writes, host writes
     reg       d_valid;
     reg [5:0] d_id;
     wire      d_push = d_valid & dq_ready;
     wire      d_free = ~d_valid | d_push;
 
-    wire [5:0] walk_id = ring[replay_ptr[RING_LOG2-1:0]];
-    wire walk_live = (ring_pos[walk_id] == replay_ptr[RING_LOG2-1:0]) & e_replay[walk_id];
+    wire [RING_LOG2-1:0] ring_read = replaying ? replay_ptr[RING_LOG2-1:0] : ring_head[RING_LOG2-1:0];
+    wire [5:0] ring_id = ring[ring_read];
+    wire ring_current = (ring_pos[ring_id] == ring_read);
     wire walk_end  = (replay_ptr == ring_tail);
+    wire walk_live = ring_current & e_sent[ring_id];
 
-    wire [5:0] twr_id = {1'b1, wq_tile[wqt_disp[4:0]]};
-    wire [5:0] hwr_id = {1'b1, wq_host[wqh_disp[4:0]]};
-    wire [TW-1:0] twr_slack = target_copy[twr_id] - now;
-    wire twr_ok = (wqt_disp != wqt_tail) & e_wait[twr_id] & (e_rel_due[twr_id] | (twr_slack <= lead_cycles));
-    wire hwr_ok = (wqh_disp != wqh_tail) & e_wait[hwr_id];
+    wire [5:0] hw_send_id = {1'b1, wq_host_send[wqh_send[4:0]]};
     wire [5:0] rd_id = {1'b0, rdq[rdq_head[4:0]]};
-    wire rd_ok = (rdq_head != rdq_tail);
+    wire rd_ok  = (rdq_head != rdq_tail);
+    wire twr_ok = (wqt_send != wqt_tail) & (tw_send_due | tw_send_near);
+    wire hwr_ok = (wqh_send != wqh_tail);
 
-    wire run_ok = link_ok & ~replaying & d_free;
+    wire run_ok    = link_ok & ~replaying & d_free;
     wire pick_walk = link_ok & replaying & d_free & ~walk_end & walk_live;
-    wire pick_twr  = run_ok & twr_ok;
-    wire pick_hwr  = run_ok & ~twr_ok & hwr_ok;
-    wire pick_rd   = run_ok & ~twr_ok & ~hwr_ok & rd_ok;
-    wire pick      = pick_walk | pick_twr | pick_hwr | pick_rd;
-    wire [5:0] pick_id = pick_walk ? walk_id : pick_twr ? twr_id : pick_hwr ? hwr_id : rd_id;
-    wire pick_err = e_err[pick_id] & ~pick_walk;
+    wire pick_rd   = run_ok & rd_ok;
+    wire pick_twr  = run_ok & ~rd_ok & twr_ok;
+    wire pick_hwr  = run_ok & ~rd_ok & ~twr_ok & hwr_ok;
+    wire pick      = pick_walk | pick_rd | pick_twr | pick_hwr;
+    wire [5:0] pick_id = pick_walk ? ring_id : pick_rd ? rd_id : pick_twr ? tw_send_id : hw_send_id;
 
-    // A read with little time left before its target is marked urgent, and
-    // the SDRAM domain serves it ahead of queued reads and write runs.
-    wire [TW-1:0] d_slack = target_copy[d_id] - now;
-    wire d_urgent = ~d_id[5] & (e_host[d_id] | e_rel_due[d_id] | (d_slack < urgent_cycles));
+    // Requests outside the memory were marked done at acceptance and are
+    // taken off the send queues without going to the SDRAM.
+    wire pick_send = pick & ~e_done[pick_id];
 
+    wire [34:0] d_meta = meta_addr[d_id];
     assign dq_valid = d_valid;
-    assign dq_data  = {sd_epoch, d_urgent, d_id, meta_addr[d_id]};
+    assign dq_data  = {sd_epoch, d_meta[34], d_id, d_meta[33:0]};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            d_valid    <= 1'b0;
-            d_id       <= 6'd0;
-            wqt_disp   <= 6'd0;
-            wqh_disp   <= 6'd0;
-            rdq_head   <= 6'd0;
-            replaying  <= 1'b1;
-            replay_ptr <= {(RING_LOG2+1){1'b0}};
+            d_valid     <= 1'b0;
+            d_id        <= 6'd0;
+            wqt_send    <= 6'd0;
+            wqh_send    <= 6'd0;
+            rdq_head    <= 6'd0;
+            replaying   <= 1'b1;
+            replay_ptr  <= {(RING_LOG2+1){1'b0}};
+            tw_send_due <= 1'b0;
         end else begin
             if (!link_ok) begin
                 d_valid    <= 1'b0;
@@ -358,7 +410,7 @@ module hme_front #(
             end else begin
                 if (d_push)
                     d_valid <= 1'b0;
-                if (pick && !pick_err) begin
+                if (pick_send) begin
                     d_valid <= 1'b1;
                     d_id    <= pick_id;
                 end
@@ -367,10 +419,14 @@ module hme_front #(
                 if (replaying && walk_end)
                     replaying <= 1'b0;
             end
-            if (pick_twr)
-                wqt_disp <= wqt_disp + 1'b1;
+            if (pick_twr) begin
+                wqt_send    <= wqt_send + 1'b1;
+                tw_send_due <= 1'b0;
+            end else if (wqt_send != wqt_tail && tw_send_near) begin
+                tw_send_due <= 1'b1;
+            end
             if (pick_hwr)
-                wqh_disp <= wqh_disp + 1'b1;
+                wqh_send <= wqh_send + 1'b1;
             if (pick_rd)
                 rdq_head <= rdq_head + 1'b1;
         end
@@ -386,20 +442,47 @@ module hme_front #(
     reg  [5:0]  r_id    [0:1];
     reg  [3:0]  r_beat  [0:1];
     reg  [3:0]  r_beats [0:1];
+    reg  [7:0]  r_tag   [0:1];
     reg  [1:0]  r_ack;
     reg  [1:0]  r_err;
 
-    wire [31:0] rd_ready_tile = e_done[31:0] & e_rel_due[31:0] & ~e_host[31:0];
-    wire [31:0] rd_ready_host = e_done[31:0] & e_host[31:0];
-    wire [5:0]  tack_id = {1'b1, wq_tile[wqt_ack[4:0]]};
-    wire [5:0]  hack_id = {1'b1, wq_host[wqh_ack[4:0]]};
-    wire tack_ok = (wqt_ack != wqt_disp) & e_done[tack_id] & e_rel_due[tack_id];
-    wire hack_ok = (wqh_ack != wqh_disp) & e_done[hack_id];
+    wire [31:0] rd_ready_tile = group_here & e_done[31:0];
+    wire [31:0] rd_ready_host = e_done[31:0] & e_host & e_busy[31:0];
+    wire [5:0]  hw_ack_id = {1'b1, wq_host_ack[wqh_ack[4:0]]};
+    wire tack_ok = (wqt_ack != wqt_tail) & (tw_ack_due | tw_ack_reach) & e_done[tw_ack_id];
+    wire hack_ok = (wqh_ack != wqh_send) & e_done[hw_ack_id];
 
     wire rel_tile = ~r_busy[0] & (tack_ok | (|rd_ready_tile));
     wire rel_host = ~r_busy[1] & (hack_ok | (|rd_ready_host));
-    wire [5:0] rel_tile_id = tack_ok ? tack_id : {1'b0, first_set(rd_ready_tile)};
-    wire [5:0] rel_host_id = hack_ok ? hack_id : {1'b0, first_set(rd_ready_host)};
+    wire [5:0] rel_tile_id = tack_ok ? tw_ack_id : {1'b0, first_set(rd_ready_tile)};
+    wire [5:0] rel_host_id = hack_ok ? hw_ack_id : {1'b0, first_set(rd_ready_host)};
+    wire [12:0] rel_tile_meta = meta_tile[rel_tile_id];
+    wire [12:0] rel_host_meta = meta_host[rel_host_id];
+
+    // A group is finished when none of its reads is still due.
+    wire group_next = ~|group_here & (group_out != group_fill);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            group_fill  <= 6'd0;
+            group_out   <= 6'd0;
+            tw_ack_due  <= 1'b0;
+            tw_ack_late <= 1'b0;
+        end else begin
+            if (|hit)
+                group_fill <= group_fill + 1'b1;
+            if (group_next)
+                group_out <= group_out + 1'b1;
+
+            if (rel_tile && tack_ok) begin
+                tw_ack_due  <= 1'b0;
+                tw_ack_late <= 1'b0;
+            end else if (wqt_ack != wqt_tail && tw_ack_reach && !tw_ack_due) begin
+                tw_ack_due  <= 1'b1;
+                tw_ack_late <= ~e_done[tw_ack_id];
+            end
+        end
+    end
 
     // beat fetch and output queues
     wire [2:0]   oq_count [0:1];
@@ -463,15 +546,17 @@ module hme_front #(
                 r_id[p]    <= 6'd0;
                 r_beat[p]  <= 4'd0;
                 r_beats[p] <= 4'd0;
+                r_tag[p]   <= 8'd0;
             end
         end else begin
             if (rel_tile) begin
                 r_busy[0]  <= 1'b1;
                 r_id[0]    <= rel_tile_id;
                 r_beat[0]  <= 4'd0;
-                r_beats[0] <= (rel_tile_id[5] | e_err[rel_tile_id]) ? 4'd0 : meta_rsp[rel_tile_id][3:0];
+                r_beats[0] <= (rel_tile_id[5] | rel_tile_meta[0]) ? 4'd0 : rel_tile_meta[4:1];
+                r_tag[0]   <= rel_tile_meta[12:5];
                 r_ack[0]   <= rel_tile_id[5];
-                r_err[0]   <= e_err[rel_tile_id];
+                r_err[0]   <= rel_tile_meta[0];
                 if (tack_ok)
                     wqt_ack <= wqt_ack + 1'b1;
             end
@@ -479,9 +564,10 @@ module hme_front #(
                 r_busy[1]  <= 1'b1;
                 r_id[1]    <= rel_host_id;
                 r_beat[1]  <= 4'd0;
-                r_beats[1] <= (rel_host_id[5] | e_err[rel_host_id]) ? 4'd0 : meta_rsp[rel_host_id][3:0];
+                r_beats[1] <= (rel_host_id[5] | rel_host_meta[0]) ? 4'd0 : rel_host_meta[4:1];
+                r_tag[1]   <= rel_host_meta[12:5];
                 r_ack[1]   <= rel_host_id[5];
-                r_err[1]   <= e_err[rel_host_id];
+                r_err[1]   <= rel_host_meta[0];
                 if (hack_ok)
                     wqh_ack <= wqh_ack + 1'b1;
             end
@@ -490,7 +576,7 @@ module hme_front #(
             if (fetch) begin
                 fetch_prefer <= ~fetch_port;
                 m_port     <= fetch_port;
-                m_info     <= {meta_rsp[fetch_id][11:4], r_ack[fetch_port], r_err[fetch_port], fetch_last};
+                m_info     <= {r_tag[fetch_port], r_ack[fetch_port], r_err[fetch_port], fetch_last};
                 m_use_data <= ~r_ack[fetch_port] & ~r_err[fetch_port];
                 r_beat[fetch_port] <= r_beat[fetch_port] + 1'b1;
                 if (fetch_last)
@@ -501,74 +587,35 @@ module hme_front #(
 
     // entry state updates
     wire [NE-1:0] alloc_mask = q_first ? ({{(NE-1){1'b0}}, 1'b1} << new_id) : {NE{1'b0}};
-    wire [NE-1:0] pick_mask  = pick ? ({{(NE-1){1'b0}}, 1'b1} << pick_id) : {NE{1'b0}};
+    wire [NE-1:0] send_mask  = pick_send ? ({{(NE-1){1'b0}}, 1'b1} << pick_id) : {NE{1'b0}};
     wire [NE-1:0] cq_mask    = cq_hit ? ({{(NE-1){1'b0}}, 1'b1} << cq_id) : {NE{1'b0}};
     wire [NE-1:0] rel_mask   = (rel_tile ? ({{(NE-1){1'b0}}, 1'b1} << rel_tile_id) : {NE{1'b0}}) |
                                (rel_host ? ({{(NE-1){1'b0}}, 1'b1} << rel_host_id) : {NE{1'b0}});
     wire [NE-1:0] free_mask  = (fetch && fetch_last) ? ({{(NE-1){1'b0}}, 1'b1} << fetch_id) : {NE{1'b0}};
-    wire pick_err_mark = pick & pick_err;
 
-    wire delay_zero = (delay == {TW{1'b0}});
-
-    genvar i;
-    generate
-        for (i = 0; i < NE; i = i + 1) begin : g_entry
-            wire [TW-1:0] entry_target = e_target[i*TW +: TW];
-            wire hit_release  = (entry_target == now);
-
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    e_wait[i]     <= 1'b0;
-                    e_sent[i]     <= 1'b0;
-                    e_done[i]     <= 1'b0;
-                    e_out[i]      <= 1'b0;
-                    e_host[i]     <= 1'b0;
-                    e_err[i]      <= 1'b0;
-                    e_rel_due[i]  <= 1'b0;
-                    e_late[i]     <= 1'b0;
-                    e_replay[i]   <= 1'b0;
-                    e_target[i*TW +: TW] <= {TW{1'b0}};
-                end else if (alloc_mask[i]) begin
-                    e_wait[i]     <= 1'b1;
-                    e_host[i]     <= sel_host;
-                    e_err[i]      <= addr_err;
-                    e_rel_due[i]  <= delay_zero;
-                    e_late[i]     <= delay_zero & ~sel_host & ~addr_err;
-                    e_replay[i]   <= 1'b0;
-                    e_target[i*TW +: TW] <= target;
-                end else begin
-                    if (e_busy[i] && hit_release) begin
-                        e_rel_due[i] <= 1'b1;
-                        if (!e_done[i] && !e_out[i] && !e_host[i] && !e_err[i])
-                            e_late[i] <= 1'b1;
-                    end
-                    if (pick_mask[i]) begin
-                        e_wait[i]   <= 1'b0;
-                        e_sent[i]   <= ~pick_err_mark;
-                        e_done[i]   <= pick_err_mark;
-                        e_replay[i] <= 1'b0;
-                    end
-                    if (!link_ok && e_sent[i])
-                        e_replay[i] <= 1'b1;
-                    if (cq_mask[i]) begin
-                        e_sent[i] <= 1'b0;
-                        e_done[i] <= 1'b1;
-                    end
-                    if (rel_mask[i]) begin
-                        e_done[i] <= 1'b0;
-                        e_out[i]  <= 1'b1;
-                    end
-                    if (free_mask[i])
-                        e_out[i] <= 1'b0;
-                end
-            end
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            e_busy <= {NE{1'b0}};
+            e_sent <= {NE{1'b0}};
+            e_done <= {NE{1'b0}};
+            e_host <= 32'd0;
+            r_wait <= 32'd0;
+            r_due  <= 32'd0;
+            r_late <= 32'd0;
+        end else begin
+            e_busy <= (e_busy | alloc_mask) & ~free_mask;
+            e_sent <= (e_sent & ~alloc_mask & ~cq_mask) | send_mask;
+            e_done <= ((e_done & ~alloc_mask) | cq_mask | (addr_err ? alloc_mask : {NE{1'b0}})) & ~rel_mask;
+            if (q_first && !q_write)
+                e_host[new_slot] <= sel_host;
+            r_wait <= (r_wait | ((q_first && !q_write && !sel_host && !delay_zero) ? alloc_mask[31:0] : 32'd0)) & ~hit;
+            r_due  <= (r_due | hit) & ~rel_mask[31:0];
+            r_late <= (r_late & ~alloc_mask[31:0]) | (hit & ~e_done[31:0] & ~(addr_err ? alloc_mask[31:0] : 32'd0));
         end
-    endgenerate
+    end
 
     // issue ring head, skips answered entries
-    wire [5:0] head_id = ring[ring_head[RING_LOG2-1:0]];
-    wire head_dead = (ring_head != ring_tail) &
-                     (~e_busy[head_id] | (ring_pos[head_id] != ring_head[RING_LOG2-1:0]));
+    wire head_dead = (ring_head != ring_tail) & (~e_busy[ring_id] | ~ring_current);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -578,7 +625,7 @@ module hme_front #(
     end
 
     // counters
-    wire late_release = (rel_tile && e_late[rel_tile_id]);
+    wire late_release = rel_tile & (tack_ok ? tw_ack_late : r_late[rel_tile_id[4:0]]);
     wire [6:0] use_up   = {6'd0, q_first};
     wire [6:0] use_down = {6'd0, fetch & fetch_last};
 
@@ -638,10 +685,10 @@ module hme_front #(
             10'h010: rb_value = counter_binary;
             10'h011: rb_value = counter_binary;
             10'h012: rb_value = counter_binary;
+            10'h013: rb_value = counter_binary;
             10'h014: rb_value = count_late;
             10'h015: rb_value = count_requests;
             10'h016: rb_value = count_replays;
-            10'h013: rb_value = counter_binary;
             default: rb_known = 1'b0;
         endcase
     end

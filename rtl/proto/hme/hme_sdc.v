@@ -1,8 +1,9 @@
 // SDR SDRAM controller of one emulator channel, open page over four banks.
-// Reads wait in one queue per bank and writes in one queue in issue order,
-// which is drained in runs. Accesses move through three registers (sel, nxt,
-// cur): cur issues its bursts of four words while the bank of nxt is
-// precharged and activated in the command slots between bursts.
+// Reads wait in one queue per bank, urgent reads in their own queue, and
+// writes in one queue in issue order that is drained in runs. A picked access
+// moves through sel, nxt (its bank is prepared in the slots between bursts)
+// and cur (one burst of four words per beat). Every command is decided from
+// registered flags and leaves through a fabric register before the I/O cells.
 
 module hme_sdc #(
     parameter INIT_WAIT     = 13334,
@@ -30,7 +31,7 @@ module hme_sdc #(
     output reg          init_done,
     output reg          core_ok,
 
-    // requests {epoch, id, addr, len}
+    // requests {epoch, urgent, id, addr, len}
     input  wire         rq_valid,
     output wire         rq_ready,
     input  wire [42:0]  rq_data,
@@ -48,7 +49,7 @@ module hme_sdc #(
     input  wire         clear_counters,
     output wire [127:0] counters_gray,
 
-    // pad side, registered in the I/O cells by the caller
+    // pad side, registered again in the I/O cells by the caller
     output wire         pad_cke,
     output wire [3:0]   pad_cmd,
     output wire [1:0]   pad_ba,
@@ -72,96 +73,117 @@ module hme_sdc #(
     localparam [11:0] MODE_WORD = {5'd0, CAS_LATENCY[2:0], 4'b0010};
     localparam RD_TO_WR = CAS_LATENCY + 4 + 1;
 
-    // access record: write, epoch, bank, row, column beat, beats-1, first byte, last byte
+    // The command register sits between the decision and the output cell, so
+    // read data reaches the input cell one cycle later than RD_LAT counts.
+    localparam CAP_LAT = RD_LAT + 1;
+
+    // access record: write, epoch, bank, row, column beat, beats-1, first byte, last byte, id
     localparam AW = 1 + 2 + 2 + 12 + 7 + 4 + 4 + 4 + 6;
 
-    // initialisation
-    localparam [2:0] S_WAIT = 3'd0, S_PRE = 3'd1, S_REF = 3'd2, S_MRS = 3'd3, S_MRD = 3'd4, S_RUN = 3'd5;
-    reg [2:0]  init_state;
+    // initialisation, one-hot
+    localparam I_WAIT = 0, I_PRE = 1, I_REF = 2, I_MRS = 3, I_MRD = 4, I_RUN = 5;
+    reg [5:0]  init_state;
     reg [15:0] init_count;
+    reg        init_count_zero;
     reg [3:0]  init_refs;
-    wire run = (init_state == S_RUN);
+    wire run = init_state[I_RUN];
 
-    // request intake
-    wire [1:0]  in_epoch = rq_data[42:41];
-    wire        in_urgent = rq_data[40];
-    wire [5:0]  in_id    = rq_data[39:34];
-    wire [24:0] in_addr  = rq_data[33:9];
-    wire [8:0]  in_len   = rq_data[8:0];
-    wire [8:0]  in_last  = {5'd0, in_addr[3:0]} + in_len - 9'd1;
-    wire [AW-1:0] in_record = {in_id[5], in_epoch, in_addr[9:8], in_addr[24:13],
+    // intake
+    reg        in_valid;
+    reg [42:0] in_data;
+
+    // The front holds at most 32 reads and 32 writes with distinct ids, so no
+    // queue below can overflow and the intake never waits.
+    assign rq_ready = run;
+
+    always @(posedge clk or negedge queue_rst_n) begin
+        if (!queue_rst_n)
+            in_valid <= 1'b0;
+        else
+            in_valid <= rq_valid & run & (rq_data[42:41] == epoch);
+    end
+
+    always @(posedge clk) begin
+        if (rq_valid && run)
+            in_data <= rq_data;
+    end
+
+    wire [1:0]  in_epoch  = in_data[42:41];
+    wire        in_urgent = in_data[40];
+    wire [5:0]  in_id     = in_data[39:34];
+    wire [24:0] in_addr   = in_data[33:9];
+    wire [7:0]  in_len    = in_data[7:0];
+    wire [7:0]  in_last   = {4'd0, in_addr[3:0]} + in_len - 8'd1;
+    wire        in_write  = in_id[5];
+    wire [1:0]  in_bank   = in_addr[9:8];
+    wire [AW-1:0] in_record = {in_write, in_epoch, in_bank, in_addr[24:13],
                                in_addr[12:10], in_addr[7:4], in_last[7:4], in_addr[3:0],
                                in_last[3:0], in_id};
-
-    reg  [AW-1:0] table_mem [0:63];
-    wire [3:0] rq_full;
     /* verilator lint_off UNUSEDSIGNAL */
-    // read queue fill levels, kept for debug visibility only
-    wire [23:0] rq_count;
-    wire [5:0]  uq_count;
-    // a request never crosses a 256-byte block, so bit 8 of the last byte is zero
-    wire unused_last = in_last[8];
+    // bit 8 of the length only marks a whole 256-byte block, whose last byte
+    // offset is 255 either way
+    wire unused_len = in_data[8];
     /* verilator lint_on UNUSEDSIGNAL */
+
+    reg [AW-1:0] table_mem [0:63];
+    always @(posedge clk) begin
+        if (in_valid)
+            table_mem[in_id] <= in_record;
+    end
+
+    // queues
     wire [3:0] rq_empty;
     wire [4:0] rq_head [0:3];
-    wire       wq_full;
-    wire       uq_full;
     wire       uq_empty;
     wire [4:0] uq_head;
     wire       wq_empty;
     wire [4:0] wq_head;
     wire [5:0] wq_count;
+    /* verilator lint_off UNUSEDSIGNAL */
+    // ids are unique, so these queues never fill
+    wire [3:0]  rq_full;
+    wire [23:0] rq_count;
+    wire        uq_full;
+    wire [5:0]  uq_count;
+    wire        wq_full;
+    /* verilator lint_on UNUSEDSIGNAL */
 
-    wire in_write = in_id[5];
-    wire [1:0] in_bank = in_addr[9:8];
-    wire in_room = in_write ? ~wq_full : in_urgent ? ~uq_full : ~rq_full[in_bank];
-    assign rq_ready = run & in_room;
-    wire in_take = rq_valid & rq_ready & (in_epoch == epoch);
-
-    always @(posedge clk) begin
-        if (in_take)
-            table_mem[in_id] <= in_record;
-    end
-
-    // selection
-    reg  wr_mode;
+    reg  [1:0] last_bank;
+    reg        wr_mode;
     reg  [3:0] wr_run;
     reg  [7:0] wr_age;
-    reg  [1:0] last_bank;
-    reg  sel_valid;
-    reg  [AW-1:0] sel;
-    reg  nxt_valid;
-    reg  [AW-1:0] nxt;
-    reg  cur_valid;
-    reg  [AW-1:0] cur;
-    reg  [3:0] cur_beat;
+    reg        p_valid;
+    reg  [5:0] p_id;
+    reg        sel_valid;
+
+    // The queue is chosen one cycle ahead of its pop, from registered state.
+    // Queues only grow between the two cycles, so the chosen one is never empty.
+    reg        choice_valid;
+    reg  [5:0] choice;
 
     wire reads_pending = ~&rq_empty;
     wire [1:0] rr0 = last_bank + 2'd1;
     wire [1:0] rr1 = last_bank + 2'd2;
     wire [1:0] rr2 = last_bank + 2'd3;
-    wire [1:0] rr3 = last_bank;
-    wire [1:0] pick_bank = ~rq_empty[rr0] ? rr0 : ~rq_empty[rr1] ? rr1 : ~rq_empty[rr2] ? rr2 : rr3;
+    wire [1:0] pick_bank = ~rq_empty[rr0] ? rr0 : ~rq_empty[rr1] ? rr1 : ~rq_empty[rr2] ? rr2 : last_bank;
     wire pick_urgent = ~uq_empty;
-    wire [5:0] pick_id = pick_urgent ? {1'b0, uq_head} : wr_mode ? {1'b1, wq_head} : {1'b0, rq_head[pick_bank]};
     wire pick_any = pick_urgent | (wr_mode ? ~wq_empty : reads_pending);
-    wire [AW-1:0] pick_record = table_mem[pick_id];
-    wire pick_stale = (pick_record[AW-2:AW-3] != epoch);
+    wire pick = run & ~choice_valid & ~p_valid & ~sel_valid & pick_any;
+    wire [5:0] pick_choice = pick_urgent ? 6'b000001 : wr_mode ? 6'b000010 : {4'b0001 << pick_bank, 2'b00};
 
-    wire promote;
-    wire sel_move = sel_valid & (~nxt_valid | promote);
-    wire sel_open = ~sel_valid | sel_move;
-    wire pick = run & sel_open & pick_any;
-    wire [3:0] rq_pop = (pick & ~pick_urgent & ~wr_mode) ? (4'b0001 << pick_bank) : 4'b0000;
-    wire wq_pop = pick & ~pick_urgent & wr_mode;
-    wire uq_pop = pick & pick_urgent;
+    wire [3:0] rq_pop = choice_valid ? choice[5:2] : 4'b0000;
+    wire wq_pop = choice_valid & choice[1];
+    wire uq_pop = choice_valid & choice[0];
+    wire [4:0] choice_head = ({5{choice[0]}} & uq_head) | ({5{choice[1]}} & wq_head) |
+                             ({5{choice[2]}} & rq_head[0]) | ({5{choice[3]}} & rq_head[1]) |
+                             ({5{choice[4]}} & rq_head[2]) | ({5{choice[5]}} & rq_head[3]);
 
     genvar b;
     generate
         for (b = 0; b < 4; b = b + 1) begin : g_readq
             hme_fifo #(.WIDTH(5), .DEPTH_LOG2(5)) u_q (
                 .clk(clk), .rst_n(queue_rst_n),
-                .push(in_take & ~in_write & ~in_urgent & (in_bank == b)), .push_data(in_id[4:0]),
+                .push(in_valid & ~in_write & ~in_urgent & (in_bank == b)), .push_data(in_id[4:0]),
                 .pop(rq_pop[b]), .head(rq_head[b]),
                 .empty(rq_empty[b]), .full(rq_full[b]), .count(rq_count[b*6 +: 6])
             );
@@ -170,24 +192,29 @@ module hme_sdc #(
 
     hme_fifo #(.WIDTH(5), .DEPTH_LOG2(5)) u_urgentq (
         .clk(clk), .rst_n(queue_rst_n),
-        .push(in_take & ~in_write & in_urgent), .push_data(in_id[4:0]),
+        .push(in_valid & ~in_write & in_urgent), .push_data(in_id[4:0]),
         .pop(uq_pop), .head(uq_head),
         .empty(uq_empty), .full(uq_full), .count(uq_count)
     );
 
     hme_fifo #(.WIDTH(5), .DEPTH_LOG2(5)) u_writeq (
         .clk(clk), .rst_n(queue_rst_n),
-        .push(in_take & in_write), .push_data(in_id[4:0]),
+        .push(in_valid & in_write), .push_data(in_id[4:0]),
         .pop(wq_pop), .head(wq_head),
         .empty(wq_empty), .full(wq_full), .count(wq_count)
     );
 
+    // write runs
     always @(posedge clk or negedge queue_rst_n) begin
         if (!queue_rst_n) begin
             wr_mode   <= 1'b0;
             wr_run    <= 4'd0;
             wr_age    <= 8'd0;
             last_bank <= 2'd0;
+            choice_valid <= 1'b0;
+            choice    <= 6'd0;
+            p_valid   <= 1'b0;
+            p_id      <= 6'd0;
         end else begin
             if (wr_mode || wq_empty)
                 wr_age <= 8'd0;
@@ -205,142 +232,175 @@ module hme_sdc #(
             end
             if (wq_pop && wr_run != 4'hF)
                 wr_run <= wr_run + 1'b1;
-            if (|rq_pop)
-                last_bank <= pick_bank;
+            choice_valid <= pick;
+            if (pick) begin
+                choice <= pick_choice;
+                if (!pick_urgent && !wr_mode)
+                    last_bank <= pick_bank;
+            end
+
+            p_valid <= choice_valid;
+            if (choice_valid)
+                p_id <= {choice[1], choice_head};
         end
     end
 
-    // field access
+    // access stages
+    reg  [AW-1:0] sel;
+    reg           nxt_valid;
+    reg  [AW-1:0] nxt;
+    reg           nxt_stale;
+    reg           nxt_match;
+    reg           nxt_fresh;
+    reg           cur_valid;
+    reg  [AW-1:0] cur;
+    reg           cur_match;
+    reg           cur_fresh;
+    reg  [3:0]    cur_beat;
+    reg           cur_last;
+    reg  [6:0]    cur_col;
+    reg           ref_due;
+
+    wire [AW-1:0] p_record = table_mem[p_id];
+
+    wire [1:0]  sel_epoch = sel[AW-2:AW-3];
+    wire [1:0]  nxt_epoch = nxt[AW-2:AW-3];
+    wire [1:0]  nxt_bank  = nxt[AW-4:AW-5];
+    wire [11:0] nxt_row   = nxt[AW-6:AW-17];
+    wire [3:0]  nxt_nb1   = nxt[AW-25:AW-28];
     wire        cur_write = cur[AW-1];
     wire [1:0]  cur_epoch = cur[AW-2:AW-3];
     wire [1:0]  cur_bank  = cur[AW-4:AW-5];
     wire [11:0] cur_row   = cur[AW-6:AW-17];
-    wire [6:0]  cur_colb  = cur[AW-18:AW-24];
     wire [3:0]  cur_nb1   = cur[AW-25:AW-28];
     wire [3:0]  cur_first = cur[AW-29:AW-32];
     wire [3:0]  cur_lastb = cur[AW-33:AW-36];
     wire [5:0]  cur_id    = cur[5:0];
-    wire [1:0]  nxt_epoch = nxt[AW-2:AW-3];
-    wire [1:0]  nxt_bank  = nxt[AW-4:AW-5];
-    wire [11:0] nxt_row   = nxt[AW-6:AW-17];
-    wire [1:0]  sel_epoch = sel[AW-2:AW-3];
 
-    wire nxt_stale = nxt_valid & (nxt_epoch != epoch);
-    wire sel_stale = sel_valid & (sel_epoch != epoch);
-    wire cur_stale = cur_valid & (cur_epoch != epoch);
-
-    // bank state and timers
+    // bank state, one flag per timer
     reg [3:0]  bank_open;
     reg [11:0] bank_row [0:3];
-    reg [3:0]  t_rcd [0:3];
-    reg [3:0]  t_ras [0:3];
-    reg [3:0]  t_rc  [0:3];
-    reg [3:0]  t_rrd;
-    reg [3:0]  t_rd;
-    reg [3:0]  t_wr;
-    reg [15:0] t_refi;
-    reg        ref_due;
-
-    wire [3:0] rcd_ok = {t_rcd[3] == 0, t_rcd[2] == 0, t_rcd[1] == 0, t_rcd[0] == 0};
-    wire [3:0] ras_ok = {t_ras[3] == 0, t_ras[2] == 0, t_ras[1] == 0, t_ras[0] == 0};
-    wire [3:0] rc_ok  = {t_rc[3] == 0,  t_rc[2] == 0,  t_rc[1] == 0,  t_rc[0] == 0};
-    wire rrd_ok = (t_rrd == 0);
+    reg [3:0]  rcd_count [0:3];
+    reg [3:0]  ras_count [0:3];
+    reg [3:0]  rc_count  [0:3];
+    reg [3:0]  rcd_ok;
+    reg [3:0]  ras_ok;
+    reg [3:0]  rc_ok;
+    reg [1:0]  rrd_count;
+    reg        rrd_ok;
+    reg [3:0]  rd_count;
+    reg [3:0]  wr_count;
+    reg        rd_ok;
+    reg        wr_ok;
 
     // write data for the next write burst
     reg         wbuf_valid;
     reg         wfetch;
     reg [127:0] wbuf;
+    reg [15:0]  wmask;
 
     // command choice
-    wire cur_hit = bank_open[cur_bank] & (bank_row[cur_bank] == cur_row);
-    wire nxt_hit = bank_open[nxt_bank] & (bank_row[nxt_bank] == nxt_row);
-    wire ref_hold = ref_due & ~cur_valid;
-    wire cur_last = (cur_beat == cur_nb1);
+    wire cb_open   = bank_open[cur_bank];
+    wire cb_rcd_ok = rcd_ok[cur_bank];
+    wire cb_ras_ok = ras_ok[cur_bank];
+    wire cb_rc_ok  = rc_ok[cur_bank];
+    wire nb_open   = bank_open[nxt_bank];
+    wire nb_ras_ok = ras_ok[nxt_bank];
+    wire nb_rc_ok  = rc_ok[nxt_bank];
 
-    wire do_ref_pre = run & ref_hold & (|bank_open) & (&ras_ok);
-    wire do_ref     = run & ref_hold & ~(|bank_open) & (&rc_ok);
-    wire do_burst   = run & cur_valid & cur_hit & rcd_ok[cur_bank] &
-                      (cur_write ? (t_wr == 0 && wbuf_valid) : (t_rd == 0));
-    wire do_cur_pre = run & cur_valid & ~cur_hit & bank_open[cur_bank] & ras_ok[cur_bank];
-    wire do_cur_act = run & cur_valid & ~bank_open[cur_bank] & rc_ok[cur_bank] & rrd_ok;
-    wire nxt_prep   = run & ~ref_due & nxt_valid & ~nxt_stale & ~nxt_hit &
-                      ~(cur_valid & (nxt_bank == cur_bank)) &
-                      ~do_burst & ~do_cur_pre & ~do_cur_act;
-    wire do_nxt_pre = nxt_prep & bank_open[nxt_bank] & ras_ok[nxt_bank];
-    wire do_nxt_act = nxt_prep & ~bank_open[nxt_bank] & rc_ok[nxt_bank] & rrd_ok;
+    wire cur_live  = run & cur_valid & cur_fresh;
+    wire cur_ready = cur_match & cb_open;
+    wire do_burst  = cur_live & cur_ready & cb_rcd_ok &
+                     (cur_write ? (wr_ok & wbuf_valid) : rd_ok);
+    wire do_cur_pre = cur_live & ~cur_match & cb_open & cb_ras_ok;
+    wire do_cur_act = cur_live & ~cb_open & cb_rc_ok & rrd_ok;
+
+    // The next access may use a slot only where cur cannot command at all:
+    // a ready cur waits for its burst spacing, an unready cur owns the slot.
+    wire cur_may_cmd = cur_live & (~cur_ready | (cur_write ? wr_ok : rd_ok));
+    wire nxt_live = run & nxt_valid & nxt_fresh & ~nxt_stale & ~ref_due &
+                    ~(cur_valid & (nxt_bank == cur_bank)) & ~cur_may_cmd;
+    wire do_nxt_pre = nxt_live & ~nxt_match & nb_open & nb_ras_ok;
+    wire do_nxt_act = nxt_live & ~nb_open & nb_rc_ok & rrd_ok;
+
+    wire ref_hold   = ref_due & ~cur_valid;
+    wire all_ras_ok = &ras_ok;
+    wire all_rc_ok  = &rc_ok;
+    wire do_ref_pre = run & ref_hold & (|bank_open) & all_ras_ok;
+    wire do_ref     = run & ref_hold & ~(|bank_open) & all_rc_ok;
+
+    wire init_pre = init_state[I_PRE];
+    wire init_ref = init_state[I_REF] & all_rc_ok;
+    wire init_mrs = init_state[I_MRS] & all_rc_ok;
+    wire pre_all  = init_pre | do_ref_pre;
+    wire ref_any  = init_ref | do_ref;
 
     wire do_act = do_cur_act | do_nxt_act;
-    wire do_pre = do_cur_pre | do_nxt_pre;
-    wire [1:0]  cmd_bank = (do_cur_act | do_cur_pre | do_burst) ? cur_bank : nxt_bank;
-    wire [11:0] cmd_row  = (do_cur_act | do_cur_pre) ? cur_row : nxt_row;
+    wire [3:0] act_bank = (do_cur_act ? (4'b0001 << cur_bank) : 4'b0000) |
+                          (do_nxt_act ? (4'b0001 << nxt_bank) : 4'b0000);
+    wire [3:0] pre_bank = (do_cur_pre ? (4'b0001 << cur_bank) : 4'b0000) |
+                          (do_nxt_pre ? (4'b0001 << nxt_bank) : 4'b0000) |
+                          {4{pre_all}};
 
-    assign promote = nxt_valid & ~nxt_stale & ~ref_due & (~cur_valid | (do_burst & cur_last));
+    wire promote   = run & nxt_valid & ~nxt_stale & ~cur_valid & ~ref_due;
+    wire nxt_drop  = nxt_valid & nxt_stale;
+    wire nxt_open  = ~nxt_valid | promote | nxt_drop;
+    wire sel_move  = sel_valid & nxt_open;
 
-    // initialisation commands
-    wire all_rc_ok = &rc_ok;
-    wire init_pre = (init_state == S_PRE);
-    wire init_ref = (init_state == S_REF) & all_rc_ok;
-    wire init_mrs = (init_state == S_MRS) & all_rc_ok;
+    // command register
+    reg [3:0]  cmd_q;
+    reg [1:0]  ba_q;
+    reg [11:0] a_q;
 
-    reg [3:0]  cmd;
-    reg [1:0]  cmd_ba;
-    reg [11:0] cmd_a;
-    always @(*) begin
-        cmd    = (init_state == S_WAIT) ? CMD_INHIBIT : CMD_NOP;
-        cmd_ba = 2'd0;
-        cmd_a  = 12'd0;
-        if (init_pre || do_ref_pre) begin
-            cmd   = CMD_PRE;
-            cmd_a = 12'h400;
-        end else if (init_ref || do_ref) begin
-            cmd = CMD_REF;
-        end else if (init_mrs) begin
-            cmd   = CMD_MRS;
-            cmd_a = MODE_WORD;
-        end else if (do_burst) begin
-            cmd    = cur_write ? CMD_WRITE : CMD_READ;
-            cmd_ba = cur_bank;
-            cmd_a  = {3'd0, cur_colb, 2'b00};
-        end else if (do_act) begin
-            cmd    = CMD_ACT;
-            cmd_ba = cmd_bank;
-            cmd_a  = cmd_row;
-        end else if (do_pre) begin
-            cmd    = CMD_PRE;
-            cmd_ba = cmd_bank;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cmd_q <= CMD_INHIBIT;
+            ba_q  <= 2'd0;
+            a_q   <= 12'd0;
+        end else begin
+            cmd_q <= init_state[I_WAIT] ? CMD_INHIBIT : CMD_NOP;
+            ba_q  <= do_cur_act | do_cur_pre | do_burst ? cur_bank : nxt_bank;
+            a_q   <= do_burst ? {3'd0, cur_col, 2'b00} : (do_cur_act ? cur_row : nxt_row);
+            if (pre_all) begin
+                cmd_q <= CMD_PRE;
+                a_q   <= 12'h400;
+            end else if (ref_any) begin
+                cmd_q <= CMD_REF;
+            end else if (init_mrs) begin
+                cmd_q <= CMD_MRS;
+                a_q   <= MODE_WORD;
+            end else if (do_burst) begin
+                cmd_q <= cur_write ? CMD_WRITE : CMD_READ;
+            end else if (do_act) begin
+                cmd_q <= CMD_ACT;
+            end else if (do_cur_pre || do_nxt_pre) begin
+                cmd_q <= CMD_PRE;
+                a_q   <= 12'h000;
+            end
         end
     end
 
-    // write data shifter
+    // write data and masks, aligned with the command register
     reg [95:0] wshift;
     reg [11:0] wmask_shift;
     reg [1:0]  wwords;
-    reg [15:0] wmask;
+    reg [31:0] dq_q;
+    reg [3:0]  dqm_q;
+    reg        dq_oe_q;
 
     function [15:0] beat_mask;
-        input [3:0] beat;
-        input [3:0] last_beat;
+        input first_beat;
+        input last_beat;
         input [3:0] first;
         input [3:0] lastb;
         integer k;
         begin
             for (k = 0; k < 16; k = k + 1)
-                beat_mask[k] = (beat == 4'd0 && k < first) || (beat == last_beat && k > lastb);
+                beat_mask[k] = (first_beat && k < first) || (last_beat && k > lastb);
         end
     endfunction
 
-    wire        write_issue = do_burst & cur_write;
-    wire [31:0] dq_next   = write_issue ? wbuf[31:0] : wshift[31:0];
-    wire [3:0]  dqm_next  = !run ? 4'hF : write_issue ? wmask[3:0] : (wwords != 2'd0) ? wmask_shift[3:0] : 4'h0;
-    wire        dq_oe_next = write_issue | (wwords != 2'd0);
-
-    assign pad_cke   = 1'b1;
-    assign pad_cmd   = cmd;
-    assign pad_ba    = cmd_ba;
-    assign pad_a     = cmd_a;
-    assign pad_dqm   = dqm_next;
-    assign pad_dq_o  = dq_next;
-    assign pad_dq_oe = dq_oe_next;
+    wire write_issue = do_burst & cur_write;
 
     assign wm_en   = cur_valid & cur_write & ~wbuf_valid & ~wfetch;
     assign wm_addr = {cur_id[4:0], cur_beat};
@@ -354,173 +414,227 @@ module hme_sdc #(
             wshift      <= 96'd0;
             wmask_shift <= 12'd0;
             wwords      <= 2'd0;
+            dq_q        <= 32'd0;
+            dqm_q       <= 4'hF;
+            dq_oe_q     <= 1'b0;
         end else begin
             wfetch <= wm_en;
             if (wfetch) begin
                 wbuf_valid <= 1'b1;
                 wbuf       <= wm_data;
-                wmask      <= beat_mask(cur_beat, cur_nb1, cur_first, cur_lastb);
+                wmask      <= beat_mask(cur_beat == 4'd0, cur_last, cur_first, cur_lastb);
             end
-            if (write_issue) begin
-                wbuf_valid  <= 1'b0;
+            // The shifter follows wbuf while idle, so a WRITE only starts the count.
+            if (write_issue)
+                wbuf_valid <= 1'b0;
+            if (wwords == 2'd0) begin
                 wshift      <= wbuf[127:32];
                 wmask_shift <= wmask[15:4];
-                wwords      <= 2'd3;
-            end else if (wwords != 2'd0) begin
+                wwords      <= write_issue ? 2'd3 : 2'd0;
+            end else begin
                 wshift      <= {32'd0, wshift[95:32]};
                 wmask_shift <= {4'd0, wmask_shift[11:4]};
                 wwords      <= wwords - 1'b1;
             end
+
+            dq_q    <= (wwords != 2'd0) ? wshift[31:0] : wbuf[31:0];
+            dqm_q   <= !run ? 4'hF : (wwords != 2'd0) ? wmask_shift[3:0] : write_issue ? wmask[3:0] : 4'h0;
+            dq_oe_q <= write_issue | (wwords != 2'd0);
         end
     end
 
-    // access registers
+    // The reset reaches the pads around the registers, so the output cells
+    // take command inhibit, DQM high and no drive on the first edge in reset
+    // whatever the registers hold at power-up.
+    assign pad_cke   = 1'b1;
+    assign pad_cmd   = cmd_q | {4{~rst_n}};
+    assign pad_ba    = ba_q;
+    assign pad_a     = a_q;
+    assign pad_dqm   = dqm_q | {4{~rst_n}};
+    assign pad_dq_o  = dq_q;
+    assign pad_dq_oe = dq_oe_q & rst_n;
+
+    // access stages
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sel_valid <= 1'b0;
             sel       <= {AW{1'b0}};
             nxt_valid <= 1'b0;
             nxt       <= {AW{1'b0}};
+            nxt_stale <= 1'b0;
+            nxt_match <= 1'b0;
+            nxt_fresh <= 1'b0;
             cur_valid <= 1'b0;
             cur       <= {AW{1'b0}};
+            cur_match <= 1'b0;
+            cur_fresh <= 1'b0;
             cur_beat  <= 4'd0;
+            cur_last  <= 1'b0;
+            cur_col   <= 7'd0;
         end else begin
-            if (pick)
-                sel_valid <= ~pick_stale;
-            else if (sel_move || sel_stale)
+            if (p_valid) begin
+                sel_valid <= (p_record[AW-2:AW-3] == epoch);
+                sel       <= p_record;
+            end else if (sel_move) begin
                 sel_valid <= 1'b0;
-            if (pick)
-                sel <= pick_record;
+            end
 
-            if (sel_move && !sel_stale) begin
+            // Row matches are compared from registered state, so each is
+            // one cycle old; an access is held for the cycle after it loads
+            // and after an ACTIVE to its bank, when the match is not yet valid.
+            if (sel_move) begin
                 nxt_valid <= 1'b1;
                 nxt       <= sel;
-            end else if (promote || nxt_stale) begin
-                nxt_valid <= 1'b0;
+                nxt_stale <= (sel_epoch != epoch);
+            end else begin
+                if (promote || nxt_drop)
+                    nxt_valid <= 1'b0;
+                nxt_stale <= (nxt_epoch != epoch);
             end
+            nxt_match <= (bank_row[nxt_bank] == nxt_row);
+            nxt_fresh <= ~sel_move & ~act_bank[nxt_bank];
 
             if (promote) begin
                 cur_valid <= 1'b1;
                 cur       <= nxt;
                 cur_beat  <= 4'd0;
+                cur_last  <= (nxt_nb1 == 4'd0);
+                cur_col   <= nxt[AW-18:AW-24];
             end else if (do_burst) begin
                 cur_beat <= cur_beat + 1'b1;
-                cur[AW-18:AW-24] <= cur_colb + 1'b1;
+                cur_col  <= cur_col + 1'b1;
+                cur_last <= (cur_beat + 4'd1 == cur_nb1);
                 if (cur_last)
                     cur_valid <= 1'b0;
             end
+            cur_match <= (bank_row[cur_bank] == cur_row);
+            cur_fresh <= ~promote & ~act_bank[cur_bank];
         end
     end
 
     // timers
-    function [3:0] hold_at_least;
-        input [3:0] current;
-        input [3:0] value;
-        begin
-            hold_at_least = (current > value) ? current - 1'b1 : value;
-        end
-    endfunction
-
-    function [3:0] count_down;
-        input [3:0] current;
-        begin
-            count_down = (current == 4'd0) ? 4'd0 : current - 1'b1;
-        end
-    endfunction
-
+    wire [3:0] burst_hold = cur_write ? 4'd3 + T_WR[3:0] : 4'd4;
     integer k;
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bank_open <= 4'd0;
-            t_rrd     <= 4'd0;
-            t_rd      <= 4'd0;
-            t_wr      <= 4'd0;
+            rcd_ok    <= 4'hF;
+            ras_ok    <= 4'hF;
+            rc_ok     <= 4'hF;
+            rrd_count <= 2'd0;
+            rrd_ok    <= 1'b1;
+            rd_count  <= 4'd0;
+            wr_count  <= 4'd0;
+            rd_ok     <= 1'b1;
+            wr_ok     <= 1'b1;
             for (k = 0; k < 4; k = k + 1) begin
-                bank_row[k] <= 12'd0;
-                t_rcd[k]    <= 4'd0;
-                t_ras[k]    <= 4'd0;
-                t_rc[k]     <= 4'd0;
+                bank_row[k]  <= 12'd0;
+                rcd_count[k] <= 4'd0;
+                ras_count[k] <= 4'd0;
+                rc_count[k]  <= 4'd0;
             end
         end else begin
-            t_rrd <= do_act ? T_RRD[3:0] - 1'b1 : count_down(t_rrd);
-            if (do_burst && cur_write) begin
-                t_wr <= 4'd3;
-                t_rd <= 4'd3;
-            end else if (do_burst) begin
-                t_rd <= 4'd3;
-                t_wr <= RD_TO_WR[3:0] - 1'b1;
+            if (do_act) begin
+                rrd_count <= T_RRD[1:0] - 2'd1;
+                rrd_ok    <= (T_RRD <= 1);
             end else begin
-                t_rd <= count_down(t_rd);
-                t_wr <= count_down(t_wr);
+                rrd_count <= (rrd_count == 2'd0) ? 2'd0 : rrd_count - 1'b1;
+                rrd_ok    <= (rrd_count <= 2'd1);
             end
+
+            // burst spacing: four cycles after any burst, a read-to-write gap
+            if (do_burst) begin
+                rd_count <= 4'd3;
+                rd_ok    <= 1'b0;
+                wr_count <= cur_write ? 4'd3 : RD_TO_WR[3:0] - 4'd1;
+                wr_ok    <= 1'b0;
+            end else begin
+                rd_count <= (rd_count == 4'd0) ? 4'd0 : rd_count - 1'b1;
+                rd_ok    <= (rd_count <= 4'd1);
+                wr_count <= (wr_count == 4'd0) ? 4'd0 : wr_count - 1'b1;
+                wr_ok    <= (wr_count <= 4'd1);
+            end
+
             for (k = 0; k < 4; k = k + 1) begin
-                t_rcd[k] <= count_down(t_rcd[k]);
-                t_ras[k] <= count_down(t_ras[k]);
-                t_rc[k]  <= count_down(t_rc[k]);
-                if (do_act && cmd_bank == k[1:0]) begin
+                if (act_bank[k]) begin
                     bank_open[k] <= 1'b1;
-                    bank_row[k]  <= cmd_row;
-                    t_rcd[k]     <= T_RCD[3:0] - 1'b1;
-                    t_ras[k]     <= T_RAS[3:0] - 1'b1;
-                    t_rc[k]      <= T_RC[3:0] - 1'b1;
+                    bank_row[k]  <= do_cur_act ? cur_row : nxt_row;
+                    rcd_count[k] <= T_RCD[3:0] - 4'd1;
+                    rcd_ok[k]    <= 1'b0;
+                    ras_count[k] <= T_RAS[3:0] - 4'd1;
+                    ras_ok[k]    <= 1'b0;
+                    rc_count[k]  <= T_RC[3:0] - 4'd1;
+                    rc_ok[k]     <= 1'b0;
+                end else begin
+                    rcd_count[k] <= (rcd_count[k] == 4'd0) ? 4'd0 : rcd_count[k] - 1'b1;
+                    rcd_ok[k]    <= (rcd_count[k] <= 4'd1);
+
+                    // a burst holds its bank open for its four words, a write for tWR more
+                    if (do_burst && cur_bank == k[1:0] && ras_count[k] < burst_hold) begin
+                        ras_count[k] <= burst_hold - 4'd1;
+                        ras_ok[k]    <= 1'b0;
+                    end else begin
+                        ras_count[k] <= (ras_count[k] == 4'd0) ? 4'd0 : ras_count[k] - 1'b1;
+                        ras_ok[k]    <= (ras_count[k] <= 4'd1);
+                    end
+
+                    if (ref_any) begin
+                        rc_count[k] <= T_RFC[3:0] - 4'd1;
+                        rc_ok[k]    <= 1'b0;
+                    end else if (init_mrs) begin
+                        rc_count[k] <= T_MRD[3:0] - 4'd1;
+                        rc_ok[k]    <= 1'b0;
+                    end else if (pre_bank[k] && rc_count[k] < T_RP[3:0]) begin
+                        rc_count[k] <= T_RP[3:0] - 4'd1;
+                        rc_ok[k]    <= 1'b0;
+                    end else begin
+                        rc_count[k] <= (rc_count[k] == 4'd0) ? 4'd0 : rc_count[k] - 1'b1;
+                        rc_ok[k]    <= (rc_count[k] <= 4'd1);
+                    end
                 end
-                if (do_pre && cmd_bank == k[1:0]) begin
+                if (pre_bank[k])
                     bank_open[k] <= 1'b0;
-                    t_rc[k]      <= hold_at_least(t_rc[k], T_RP[3:0] - 1'b1);
-                end
-                if (init_pre || do_ref_pre) begin
-                    bank_open[k] <= 1'b0;
-                    t_rc[k]      <= hold_at_least(t_rc[k], T_RP[3:0] - 1'b1);
-                end
-                if (init_ref || do_ref)
-                    t_rc[k] <= T_RFC[3:0] - 1'b1;
-                if (init_mrs)
-                    t_rc[k] <= T_MRD[3:0] - 1'b1;
-                if (do_burst && cur_bank == k[1:0])
-                    t_ras[k] <= hold_at_least(t_ras[k], cur_write ? 4'd3 + T_WR[3:0] - 1'b1 : 4'd3);
             end
         end
     end
 
     // initialisation and refresh timing
+    reg [10:0] refi_count;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            init_state <= S_WAIT;
-            init_count <= INIT_WAIT[15:0];
-            init_refs  <= INIT_REFRESH[3:0];
-            init_done  <= 1'b0;
-            t_refi     <= T_REFI[15:0];
-            ref_due    <= 1'b0;
+            init_state      <= 6'b000001;
+            init_count      <= INIT_WAIT[15:0];
+            init_count_zero <= 1'b0;
+            init_refs       <= INIT_REFRESH[3:0];
+            init_done       <= 1'b0;
+            refi_count      <= T_REFI[10:0];
+            ref_due         <= 1'b0;
         end else begin
-            case (init_state)
-                S_WAIT: begin
-                    if (init_count == 16'd0)
-                        init_state <= S_PRE;
-                    else
-                        init_count <= init_count - 1'b1;
-                end
-                S_PRE: init_state <= S_REF;
-                S_REF: begin
-                    if (init_ref) begin
-                        init_refs <= init_refs - 1'b1;
-                        if (init_refs == 4'd1)
-                            init_state <= S_MRS;
-                    end
-                end
-                S_MRS: if (init_mrs) init_state <= S_MRD;
-                S_MRD: if (all_rc_ok) begin
-                    init_state <= S_RUN;
-                    init_done  <= 1'b1;
-                end
-                default: ;
-            endcase
+            init_count      <= (init_count == 16'd0) ? 16'd0 : init_count - 1'b1;
+            init_count_zero <= (init_count <= 16'd1);
+            if (init_state[I_WAIT] && init_count_zero)
+                init_state <= 6'b000010;
+            if (init_state[I_PRE])
+                init_state <= 6'b000100;
+            if (init_ref) begin
+                init_refs <= init_refs - 1'b1;
+                if (init_refs == 4'd1)
+                    init_state <= 6'b001000;
+            end
+            if (init_mrs)
+                init_state <= 6'b010000;
+            if (init_state[I_MRD] && all_rc_ok) begin
+                init_state <= 6'b100000;
+                init_done  <= 1'b1;
+            end
 
             if (run) begin
-                if (t_refi == 16'd0) begin
-                    t_refi  <= T_REFI[15:0];
-                    ref_due <= 1'b1;
+                if (refi_count == 11'd0) begin
+                    refi_count <= T_REFI[10:0];
+                    ref_due    <= 1'b1;
                 end else begin
-                    t_refi <= t_refi - 1'b1;
+                    refi_count <= refi_count - 1'b1;
                 end
                 if (do_ref)
                     ref_due <= 1'b0;
@@ -528,14 +642,14 @@ module hme_sdc #(
         end
     end
 
-    // read capture and completions
-    reg [RD_LAT-1:0] mark_read;
-    reg [RD_LAT-1:0] mark_write;
-    reg [12:0]       mark_info [0:RD_LAT-1];
-    reg [1:0]        cap_words;
-    reg              cap_busy;
-    reg [12:0]       cap_info;
-    reg [95:0]       cap_data;
+    // read capture and completions, timed from the command register
+    reg [CAP_LAT-1:0] mark_read;
+    reg [CAP_LAT-1:0] mark_write;
+    reg [12:0]        mark_info [0:CAP_LAT-1];
+    reg [1:0]         cap_words;
+    reg               cap_busy;
+    reg [12:0]        cap_info;
+    reg [95:0]        cap_data;
 
     // info {epoch, id, beat, last}
     integer m;
@@ -543,20 +657,20 @@ module hme_sdc #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            mark_read  <= {RD_LAT{1'b0}};
-            mark_write <= {RD_LAT{1'b0}};
-            for (m = 0; m < RD_LAT; m = m + 1)
+            mark_read  <= {CAP_LAT{1'b0}};
+            mark_write <= {CAP_LAT{1'b0}};
+            for (m = 0; m < CAP_LAT; m = m + 1)
                 mark_info[m] <= 13'd0;
         end else begin
-            mark_read  <= {mark_read[RD_LAT-2:0],  do_burst & ~cur_write};
-            mark_write <= {mark_write[RD_LAT-2:0], do_burst & cur_write & cur_last};
+            mark_read  <= {mark_read[CAP_LAT-2:0],  do_burst & ~cur_write};
+            mark_write <= {mark_write[CAP_LAT-2:0], do_burst & cur_write & cur_last};
             mark_info[0] <= issue_info;
-            for (m = 1; m < RD_LAT; m = m + 1)
+            for (m = 1; m < CAP_LAT; m = m + 1)
                 mark_info[m] <= mark_info[m-1];
         end
     end
 
-    wire cap_start = mark_read[RD_LAT-1];
+    wire cap_start = mark_read[CAP_LAT-1];
     wire cap_end   = cap_busy & (cap_words == 2'd3);
 
     always @(posedge clk or negedge rst_n) begin
@@ -569,7 +683,7 @@ module hme_sdc #(
             if (cap_start) begin
                 cap_busy  <= 1'b1;
                 cap_words <= 2'd1;
-                cap_info  <= mark_info[RD_LAT-1];
+                cap_info  <= mark_info[CAP_LAT-1];
                 cap_data  <= {64'd0, pad_dq_i};
             end else if (cap_busy) begin
                 cap_words <= cap_words + 1'b1;
@@ -588,23 +702,38 @@ module hme_sdc #(
     assign rm_data = {pad_dq_i, cap_data};
 
     wire read_done  = cap_end & cap_info[0];
-    wire write_done = mark_write[RD_LAT-1];
-    wire [7:0] done_tag = read_done ? cap_info[12:5] : mark_info[RD_LAT-1][12:5];
+    wire write_done = mark_write[CAP_LAT-1];
+    wire [7:0] done_tag = read_done ? cap_info[12:5] : mark_info[CAP_LAT-1][12:5];
     assign cq_valid = (read_done | write_done) & (done_tag[7:6] == epoch);
     assign cq_data  = done_tag;
 
     // core reset epoch and readiness
     reg core_alive_q;
+    reg cur_stale;
+    reg flight_stale;
+    integer f;
+    reg flight_old;
+    always @(*) begin
+        flight_old = cap_busy & (cap_info[12:11] != epoch);
+        for (f = 0; f < CAP_LAT; f = f + 1)
+            flight_old = flight_old | ((mark_read[f] | mark_write[f]) & (mark_info[f][12:11] != epoch));
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             core_alive_q <= 1'b0;
             epoch        <= 2'd0;
             core_ok      <= 1'b0;
+            cur_stale    <= 1'b0;
+            flight_stale <= 1'b0;
         end else begin
             core_alive_q <= core_alive;
             if (core_alive_q && !core_alive)
                 epoch <= {epoch[0], ~epoch[1]};
-            core_ok <= core_alive & init_done & ~cur_stale & ~nxt_stale & ~sel_stale;
+            cur_stale    <= cur_valid & (cur_epoch != epoch);
+            flight_stale <= flight_old;
+            core_ok <= core_alive & core_alive_q & init_done & ~cur_stale & ~(nxt_valid & nxt_stale) &
+                       ~(sel_valid & (sel_epoch != epoch)) & ~flight_stale;
         end
     end
 
