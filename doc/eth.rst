@@ -20,7 +20,9 @@ write pointer that the MAC side sees moves only when the last beat is
 accepted, so the MAC never sees part of a frame. ``tx_abort`` on the last beat,
 and a frame longer than 1,518 bytes without FCS, roll the write pointer back
 to the end of the previous frame and count in TX_ABORT. Once a word is
-visible, the MAC sends seven preamble bytes and the SFD, the data padded with
+visible, the MAC copies it into its own word register (the block RAM output
+is too slow to feed the byte select and CRC directly at 125 MHz) and sends
+seven preamble bytes and the SFD, the data padded with
 zeros to 60 bytes, the FCS and a 12-byte gap. Back-to-back 60-byte frames
 therefore leave every 84 byte times, which is line rate.
 
@@ -228,4 +230,37 @@ must pass and each of the nine bad ones must fail.
 
 ``make eth-timing`` places and routes ``eth_port`` and ``trc_capture`` out of
 context with the I/O cell models in the fabric, because an out-of-context run
-has no pads for the DDR cells.
+has no pads for the DDR cells. ``make test-eth-faults`` plants 15 faults, one
+at a time, in copies of the RTL and fails unless the smoke testbench of the
+unit catches each one.
+
+Results
+~~~~~~~
+
+The figures come from the targets above, run on the RTL as committed with
+this note (nextpnr seed 1, routed figures).
+
+======================= ========================================================
+Run                     Result
+======================= ========================================================
+``test-eth-loop``       pass, 40 frames received and checked
+``test-trc-capture``    pass; the overload run stored 734 of 3,200 events and
+                        marked the other 2,466 in 192 ``EV_LOST`` events
+``test-trace-rebuild``  2 good captures pass, 9 bad captures rejected
+``test-eth-faults``     15 of 15 faults caught
+``eth-timing``, port    clk_tx 168.7 MHz, clk_rx 168.6 MHz (target 125), core
+                        125.9 MHz (target 66.7); 2,018 TRELLIS_COMB (1,252 LUT4,
+                        312 CCU2C), 1,987 FF, 16 DP16KD
+``eth-timing``, trace   core 96.2 MHz (target 66.7); 4,311 TRELLIS_COMB (2,359
+                        LUT4, 193 CCU2C, 234 DPR16X4), 919 FF, 32 DP16KD
+======================= ========================================================
+
+The trace capture is over its planned 2,000 LUTs, mostly in the 13 source
+buffers and the two group pickers. A first version with two-entry buffers in
+flip-flops and one picker over all 13 sources took 6,716 LUT4.
+
+Not covered by these runs: the DDR I/O cells, TXC and the clock-to-pad timing
+(only the image flow places them), the routed skew of the Gray pointers and
+counter shadows, RXC drift against the core clock, line rate through the
+whole tile, and a capture from the real tile for the rebuild script. The
+script's rules for the reorderer's events follow the assumption stated above.
