@@ -21,7 +21,8 @@ module hme_sdc #(
     parameter RD_LAT        = 5,
     parameter WR_RUN        = 4,
     parameter WR_RUN_MAX    = 4,
-    parameter WR_AGE        = 48
+    parameter WR_AGE        = 48,
+    parameter READ_AGE      = 64
 ) (
     input  wire         clk,
     input  wire         rst_n,
@@ -134,6 +135,7 @@ module hme_sdc #(
     // queues
     wire [3:0] rq_empty;
     wire [4:0] rq_head [0:3];
+    wire [9:0] rq_stamp [0:3];
     wire       uq_empty;
     wire [4:0] uq_head;
     wire       wq_empty;
@@ -161,15 +163,22 @@ module hme_sdc #(
     reg        choice_valid;
     reg  [5:0] choice;
 
+    // A read that has waited READ_AGE cycles in its bank queue goes ahead of
+    // urgent reads, so a steady stream of urgent reads cannot starve it.
+    reg  [9:0] stamp_now;
+    reg  [3:0] rq_old;
     wire reads_pending = ~&rq_empty;
+    wire any_old = |rq_old;
+    wire [3:0] rq_want = any_old ? rq_old : ~rq_empty;
     wire [1:0] rr0 = last_bank + 2'd1;
     wire [1:0] rr1 = last_bank + 2'd2;
     wire [1:0] rr2 = last_bank + 2'd3;
-    wire [1:0] pick_bank = ~rq_empty[rr0] ? rr0 : ~rq_empty[rr1] ? rr1 : ~rq_empty[rr2] ? rr2 : last_bank;
+    wire [1:0] pick_bank = rq_want[rr0] ? rr0 : rq_want[rr1] ? rr1 : rq_want[rr2] ? rr2 : last_bank;
     wire pick_urgent = ~uq_empty;
-    wire pick_any = pick_urgent | (wr_mode ? ~wq_empty : reads_pending);
+    wire pick_any = pick_urgent | any_old | (wr_mode ? ~wq_empty : reads_pending);
     wire pick = run & ~choice_valid & ~p_valid & ~sel_valid & pick_any;
-    wire [5:0] pick_choice = pick_urgent ? 6'b000001 : wr_mode ? 6'b000010 : {4'b0001 << pick_bank, 2'b00};
+    wire [5:0] pick_choice = any_old ? {4'b0001 << pick_bank, 2'b00} : pick_urgent ? 6'b000001 :
+                             wr_mode ? 6'b000010 : {4'b0001 << pick_bank, 2'b00};
 
     wire [3:0] rq_pop = choice_valid ? choice[5:2] : 4'b0000;
     wire wq_pop = choice_valid & choice[1];
@@ -181,12 +190,21 @@ module hme_sdc #(
     genvar b;
     generate
         for (b = 0; b < 4; b = b + 1) begin : g_readq
-            hme_fifo #(.WIDTH(5), .DEPTH_LOG2(5)) u_q (
+            wire [9:0] age = stamp_now - rq_stamp[b];
+
+            hme_fifo #(.WIDTH(15), .DEPTH_LOG2(5)) u_q (
                 .clk(clk), .rst_n(queue_rst_n),
-                .push(in_valid & ~in_write & ~in_urgent & (in_bank == b)), .push_data(in_id[4:0]),
-                .pop(rq_pop[b]), .head(rq_head[b]),
+                .push(in_valid & ~in_write & ~in_urgent & (in_bank == b)), .push_data({stamp_now, in_id[4:0]}),
+                .pop(rq_pop[b]), .head({rq_stamp[b], rq_head[b]}),
                 .empty(rq_empty[b]), .full(rq_full[b]), .count(rq_count[b*6 +: 6])
             );
+
+            always @(posedge clk or negedge queue_rst_n) begin
+                if (!queue_rst_n)
+                    rq_old[b] <= 1'b0;
+                else
+                    rq_old[b] <= ~rq_empty[b] & ~rq_pop[b] & (age >= READ_AGE);
+            end
         end
     endgenerate
 
@@ -213,6 +231,7 @@ module hme_sdc #(
             last_bank <= 2'd0;
             choice_valid <= 1'b0;
             choice    <= 6'd0;
+            stamp_now <= 10'd0;
             p_valid   <= 1'b0;
             p_id      <= 6'd0;
         end else begin
@@ -233,9 +252,10 @@ module hme_sdc #(
             if (wq_pop && wr_run != 4'hF)
                 wr_run <= wr_run + 1'b1;
             choice_valid <= pick;
+            stamp_now <= stamp_now + 1'b1;
             if (pick) begin
                 choice <= pick_choice;
-                if (!pick_urgent && !wr_mode)
+                if (any_old || (!pick_urgent && !wr_mode))
                     last_bank <= pick_bank;
             end
 
