@@ -6,9 +6,9 @@ CTX_RTL   := rtl/tile/vq_regs.v rtl/tile/vq_qcm.v rtl/tile/vq_ecc_enc.v rtl/tile
 CTX_IV    := iverilog -g2012 -I$(DEFS_DIR)
 CTX_LINT  := verilator --lint-only -Wall -I$(DEFS_DIR)
 
-UNIT_TESTS += test-ctx-wrap test-ctx-ecc test-ctx-regs test-ctx-qcm
+UNIT_TESTS += test-ctx-wrap test-ctx-ecc test-ctx-regs test-ctx-qcm test-ctx-regs-qcm
 
-.PHONY: lint-ctx test-ctx-wrap test-ctx-ecc test-ctx-regs test-ctx-qcm timing-ctx
+.PHONY: lint-ctx test-ctx-wrap test-ctx-ecc test-ctx-regs test-ctx-qcm test-ctx-regs-qcm timing-ctx
 
 lint: lint-ctx
 full: timing-ctx
@@ -50,6 +50,11 @@ test-ctx-qcm: | $(CTX_BUILD)
 	    rtl/tile/vq_ecc_dec.v rtl/wrap/model/vq_sram_1r1w.v
 	vvp -n $(CTX_BUILD)/tb_qcm.vvp | tee $(CTX_BUILD)/tb_qcm.log
 	grep -q '^PASS' $(CTX_BUILD)/tb_qcm.log
+
+test-ctx-regs-qcm: | $(CTX_BUILD)
+	$(CTX_IV) -o $(CTX_BUILD)/tb_regs_qcm.vvp $(CTX_TB)/tb_regs_qcm.sv $(CTX_RTL) rtl/wrap/model/vq_sram_1r1w.v
+	vvp -n $(CTX_BUILD)/tb_regs_qcm.vvp | tee $(CTX_BUILD)/tb_regs_qcm.log
+	grep -q '^PASS' $(CTX_BUILD)/tb_regs_qcm.log
 
 # out-of-context timing of the context manager and the register block
 timing-ctx: | $(CTX_BUILD)

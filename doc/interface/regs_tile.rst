@@ -28,7 +28,8 @@ Offset Name      Access Reset       Fields
 ====== ========= ====== =========== ===========================================
 
 ``init_done`` rises once the context manager has written every entry and
-the lane table has been cleared, 1,026 core cycles after reset. Queue
+the lane table has been cleared, 1,025 core cycles after reset in the
+``test-ctx-regs-qcm`` unit test. Queue
 commands written before then wait, and doorbells are ignored. ``dev_err`` is
 the OR of ``ERR_CAUSE`` and is the ``dev_irq`` level. ``busy`` is high while
 a queue command or a device reset runs. ``cmd_fail`` and the fail reason
@@ -53,7 +54,7 @@ A device reset stops every queue that is not disabled, one after another in
 queue order, each exactly as ``STOP`` does, and then clears ``ERR_CAUSE``,
 ``ERR_QUEUE``, ``ECC_LAST`` and every counter. It leaves the staging
 registers alone. With no queue enabled it takes about 7,200 core cycles,
-seven for each queue.
+seven for each queue, in the same test.
 
 Queue set-up and commands
 ^^^^^^^^^^^^^^^^^^^^^^^^^
