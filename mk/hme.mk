@@ -7,9 +7,9 @@ HME_TB    := tests/unit/hme/hme_tb.sv tests/unit/hme/sdram_model.sv
 HME_VL    := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -I$(DEFS_DIR) --top-module hme_tb
 HME_FREQ  := 66.7
 
-UNIT_TESTS += test-hme test-hme-faults
+UNIT_TESTS += test-hme test-hme-seeds test-hme-faults
 
-.PHONY: lint-hme test-hme test-hme-faults timing-hme
+.PHONY: lint-hme test-hme test-hme-seeds test-hme-faults timing-hme
 
 lint: lint-hme
 full: timing-hme
@@ -28,9 +28,20 @@ test-hme: | $(HME_BUILD)
 	grep 'mix:\|^PASS\|^FAIL' $(HME_BUILD)/tb.log
 	grep -q '^PASS' $(HME_BUILD)/tb.log
 
+# The 64-byte mix again on eight testbench seeds, which also seed the jitter.
+HME_SEEDS := 1 2 3 4 5 6 7 8
+
+test-hme-seeds: test-hme
+	status=0; for seed in $(HME_SEEDS); do \
+	    timeout 600 $(HME_BUILD)/tb/hme_tb +verilator+seed+$$seed > $(HME_BUILD)/seed_$$seed.log 2>&1 || true; \
+	    echo "seed $$seed: $$(grep -h 'mix:' $(HME_BUILD)/seed_$$seed.log | sed 's/.*channel \([01]\) mix.*late \([0-9]*\)/channel \1 late \2/' | tr '\n' ' ')$$(grep -h '^PASS\|^FAIL' $(HME_BUILD)/seed_$$seed.log || echo 'no verdict')"; \
+	    grep -q '^PASS' $(HME_BUILD)/seed_$$seed.log || status=1; \
+	done; exit $$status
+
 # Each planted fault must turn the smoke testbench from PASS to FAIL:
-# replay bit never set, tRCD one cycle short, read capture one cycle early,
-# stale completions accepted and the SDRAM side keeping old-epoch requests.
+# replay walk never resending, tRCD one cycle short, read capture one cycle
+# early, and every core-epoch check removed (requests, picked accesses and
+# completions of an old epoch all kept).
 HME_FAULTS := replay trcd capture epoch
 
 test-hme-faults: | $(HME_BUILD)
@@ -38,11 +49,13 @@ test-hme-faults: | $(HME_BUILD)
 	    rm -rf $(HME_BUILD)/fault_$$fault && mkdir -p $(HME_BUILD)/fault_$$fault && \
 	    cp rtl/proto/hme/*.v $(HME_BUILD)/fault_$$fault/ && \
 	    case $$fault in \
-	        replay)  sed -i 's/e_replay\[i\] <= 1.b1;/e_replay[i] <= 1'"'"'b0;/' $(HME_BUILD)/fault_$$fault/hme_front.v ;; \
+	        replay)  sed -i 's/wire walk_live = ring_current & e_sent\[ring_id\];/wire walk_live = 1'"'"'b0;/' $(HME_BUILD)/fault_$$fault/hme_front.v ;; \
 	        trcd)    sed -i 's/parameter T_RCD         = 3,/parameter T_RCD = 2,/' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
 	        capture) sed -i 's/parameter RD_LAT    = 5/parameter RD_LAT = 4/' $(HME_BUILD)/fault_$$fault/hme_channel.v ;; \
-	        epoch)   sed -i 's/(cq_data\[7:6\] == sd_epoch) & //; s/& (in_epoch == epoch)//; s/wire pick_stale = .*/wire pick_stale = 1'"'"'b0;/; s/assign cq_valid = (read_done | write_done) & (done_tag\[7:6\] == epoch);/assign cq_valid = read_done | write_done;/' \
-	                     $(HME_BUILD)/fault_$$fault/hme_front.v $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
+	        epoch)   sed -i 's/wire cq_hit = cq_valid & (cq_data\[7:6\] == sd_epoch) & e_sent\[cq_id\];/wire cq_hit = cq_valid \& e_sent[cq_id];/' \
+	                     $(HME_BUILD)/fault_$$fault/hme_front.v && \
+	                 sed -i 's/ & (rq_data\[42:41\] == epoch);/;/; s/sel_valid <= (p_record\[AW-2:AW-3\] == epoch);/sel_valid <= 1'"'"'b1;/; s/nxt_stale <= (\(sel\|nxt\)_epoch != epoch);/nxt_stale <= 1'"'"'b0;/; s/assign cq_valid = (read_done | write_done) & (done_tag\[7:6\] == epoch);/assign cq_valid = read_done | write_done;/' \
+	                     $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
 	    esac; \
 	    if cmp -s rtl/proto/hme/hme_front.v $(HME_BUILD)/fault_$$fault/hme_front.v && \
 	       cmp -s rtl/proto/hme/hme_sdc.v $(HME_BUILD)/fault_$$fault/hme_sdc.v && \

@@ -752,8 +752,10 @@ module hme_sdc #(
                 epoch <= {epoch[0], ~epoch[1]};
             cur_stale    <= cur_valid & (cur_epoch != epoch);
             flight_stale <= flight_old;
-            core_ok <= core_alive & core_alive_q & init_done & ~cur_stale & ~(nxt_valid & nxt_stale) &
-                       ~(sel_valid & (sel_epoch != epoch)) & ~flight_stale;
+            // Only an access already under way is waited for, because it still
+            // reads a write slot or fills a read slot; older ones in sel and
+            // nxt are dropped by their epoch.
+            core_ok <= core_alive & core_alive_q & init_done & ~cur_stale & ~flight_stale;
         end
     end
 

@@ -8,6 +8,10 @@ module hme_tb;
     localparam TILE = 0;
     localparam HOST = 1;
 
+    // Only an access under way is finished after a core reset: 16 bursts and
+    // the capture (about 27 core cycles) and the synchronizers on both sides.
+    localparam READY_AFTER_RESET = 48;
+
     reg clk = 0;
     reg [1:0] sd_clk = 2'b00;
     always #10 clk = ~clk;
@@ -153,6 +157,7 @@ module hme_tb;
 
     req_t   txq [2][$];
     int     beat_now [2];
+    bit     eager [2];
 
     // outstanding state per port and tag
     bit     ost_active [2][256];
@@ -233,6 +238,7 @@ module hme_tb;
                     automatic bit hold = rq_valid[p] && !rq_ready[p];
                     if (fire) begin
                         automatic req_t r = txq[p][0];
+                        eager[p] = 0;
                         if (beat_now[p] == 0) begin
                             ost_active[p][r.tag] = 1;
                             ost_write[p][r.tag] = r.write;
@@ -253,7 +259,7 @@ module hme_tb;
                         end
                     end
                     if (!hold) begin
-                        if (txq[p].size() > 0 && ($urandom % 100) < 80) begin
+                        if (txq[p].size() > 0 && (eager[p] || ($urandom % 100) < 80)) begin
                             automatic req_t r = txq[p][0];
                             automatic int nb = r.write ? beats_of(r.addr, r.len) : 1;
                             automatic logic [127:0] d = '0;
@@ -415,6 +421,7 @@ module hme_tb;
     localparam longint REGION_A = 64'h0000_0000;
     localparam longint REGION_B = 64'h0010_0000;
     localparam longint REGION_C = 64'h0020_0000;
+    localparam longint REGION_D = 64'h0030_0000;
     localparam longint REGION_SIZE = 64'h0002_0000;
 
     // fixed-size request at a random aligned place that stays in its block
@@ -426,6 +433,8 @@ module hme_tb;
 
     int sum_before, sum_after, count0, count1;
     int stale_tag;
+    longint release_cycle;
+    int queued [2];
     int lead_mix;
 
     initial begin
@@ -525,16 +534,32 @@ module hme_tb;
             enqueue(HOST, 0, REGION_B + REGION_SIZE + 256 * n, 256);
         wait_idle(20000);
 
-        // core reset with reads queued, and the same tag in the first cycle after release
-        for (int n = 0; n < 40; n++)
-            random_request(TILE, 0, REGION_A, REGION_A + REGION_SIZE, 64);
-        repeat (70) @(posedge clk);
+        // known data for the reads after the core reset
+        for (int n = 0; n < 64; n++)
+            enqueue(TILE, 1, REGION_D + 256 * n, 256);
+        wait_idle(20000);
+
+        // core reset with the controller queues full, and a read with an
+        // outstanding tag in the first cycle after release
+        for (int n = 0; n < 64; n++)
+            enqueue(TILE, 0, REGION_A + 256 * n, 256);
+        for (int n = 0; n < 2000 && outstanding(TILE) < 56; n++)
+            @(posedge clk);
+        repeat (8) @(posedge clk);
+        queued[0] = g_chan[0].u_ch.u_sdc.rq_count[5:0] + g_chan[0].u_ch.u_sdc.rq_count[11:6] +
+                    g_chan[0].u_ch.u_sdc.rq_count[17:12] + g_chan[0].u_ch.u_sdc.rq_count[23:18] +
+                    g_chan[0].u_ch.u_sdc.uq_count;
+        queued[1] = g_chan[1].u_ch.u_sdc.rq_count[5:0] + g_chan[1].u_ch.u_sdc.rq_count[11:6] +
+                    g_chan[1].u_ch.u_sdc.rq_count[17:12] + g_chan[1].u_ch.u_sdc.rq_count[23:18] +
+                    g_chan[1].u_ch.u_sdc.uq_count;
         stale_tag = -1;
         for (int k = 0; k < 256; k++)
             if (ost_active[TILE][k] && stale_tag < 0)
                 stale_tag = k;
-        $display("[%0t] core reset with %0d requests outstanding, reusing tag %0d",
-                 $time, outstanding(TILE), stale_tag);
+        $display("[%0t] core reset with %0d requests outstanding, %0d and %0d reads queued in the controllers, reusing tag %0d",
+                 $time, outstanding(TILE), queued[0], queued[1], stale_tag);
+        if (queued[0] < 16 || queued[1] < 16 || stale_tag < 0)
+            fail("controller queues not full at the core reset");
         @(posedge clk) rst_n <= 1'b0;
         for (int q = 0; q < 2; q++) begin
             txq[q].delete();
@@ -545,12 +570,32 @@ module hme_tb;
             for (int ch = 0; ch < 2; ch++)
                 ack_order[q][ch].delete();
         end
+        answered = 0;
         repeat (4) @(posedge clk);
-        enqueue(TILE, 0, REGION_A + REGION_SIZE + 32, 48, stale_tag < 0 ? 5 : stale_tag);
-        rst_n <= 1'b1;
+        enqueue(TILE, 0, REGION_D + 256 * 5 + 32, 48, stale_tag);
+        for (int n = 0; n < 63; n++)
+            enqueue(TILE, 0, REGION_D + 256 * (n < 5 ? n : n + 1), 256);
+        eager[TILE] = 1;
+
+        // Released between edges, so the first edge that sees it is the one
+        // where the driver raises valid.
+        @(negedge clk) rst_n = 1'b1;
+        @(posedge clk);
+        #1;
+        if (!rq_valid[TILE] || rq_tag[TILE] != stale_tag[7:0])
+            fail("reused tag not offered in the first cycle after the core reset");
+        release_cycle = cycle;
+        while (!ost_active[TILE][stale_tag] && cycle - release_cycle < 2000)
+            @(posedge clk);
+        $display("[%0t] reused tag accepted %0d cycles after the core reset", $time, cycle - release_cycle);
+        if (cycle - release_cycle > READY_AFTER_RESET)
+            fail($sformatf("reused tag accepted %0d cycles after the core reset, limit %0d",
+                           cycle - release_cycle, READY_AFTER_RESET));
         wait_idle(20000);
+        if (answered != 64)
+            fail($sformatf("%0d responses after the core reset, expected 64", answered));
         repeat (400) @(posedge clk);
-        $display("[%0t] core reset done", $time);
+        $display("[%0t] core reset done, %0d responses matched", $time, answered);
 
         // 64-byte frame mix at the worst-case round trip: 2.75 accesses and
         // about 114 bytes per packet and channel, a packet every 16.8 core cycles
@@ -563,6 +608,8 @@ module hme_tb;
             reg_write(0, 12'h020, lead_mix);
             reg_write(1, 12'h020, lead_mix);
         end
+        reg_write(0, 12'h018, $urandom);
+        reg_write(1, 12'h018, $urandom);
         reg_write(0, 12'h008, 1);
         reg_write(1, 12'h008, 1);
         check_upper = 1;
