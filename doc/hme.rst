@@ -28,41 +28,53 @@ ready, so a request waits only when more than four arrive within a few
 cycles. Tile writes are raised to the target time of the previous tile write,
 so they become visible and are acknowledged in issue order.
 
-Reads are sent at once, in issue order. Tile writes are sent when their
-target time is ``LEAD`` cycles away, host writes at once. Each entry compares
-its target time with the free-running cycle count and keeps a sticky flag
-when they meet, so a read is released as soon as it is due and its data is
-back, and an acknowledgement when the oldest unacknowledged write is due and
-complete. For example, with ``BASE`` = 50 and ``JITTER`` = 150, a tile read
-accepted in cycle 1,000 with a jitter of 37 is sent in cycle 1,001, its data
-is back about 25 cycles later, and its first beat leaves at cycle 1,087 or
-within a few cycles after, when the port is busy.
+Reads are sent at once, in issue order. Tile writes wait in an issue-order
+queue that holds each write's slot and a 16-bit target, and the head is sent
+once its target is ``LEAD`` cycles away. Host writes are sent at once. A read
+whose delay is below ``URGENT`` (130 after reset), and every host read, is
+marked urgent when it is sent.
 
-A read whose target time is nearer than ``URGENT`` cycles (130 after reset)
-when it is sent is marked urgent, and the controller serves it before every other queued read
-and before a write run. Without this the low-jitter reads of the 64-byte mix
-queued behind reads and writes with later targets and came back late.
+Release needs no comparator per entry for writes, because the write queues
+are in target order and only their heads are compared with the cycle count.
+Each tile read keeps its 12-bit target and compares it with the cycle count
+until it meets it. The reads that meet their target in the same cycle form a
+release group with the next group number, and the tile port releases group
+after group, any order inside a group. Reads therefore leave in target order
+even when the port is busy, and a late read holds the reads due after it. For
+example, with ``BASE`` = 50 and ``JITTER`` = 150, a tile read accepted in
+cycle 1,000 with a jitter of 37 is sent in cycle 1,001, its data is back
+about 25 cycles later, and it falls due in cycle 1,087 in group 12, say. It
+leaves once group 11 has gone, normally in cycle 1,087 or a few cycles later.
 
 The issue ring (128 entry numbers) keeps issue order for replay. When the
-SDRAM domain is in reset or not initialised, every entry whose access was
-sent but not completed is marked for replay, ``ready`` is held low on both
+SDRAM domain is in reset or not initialised, ``ready`` is held low on both
 ports, and once the controller is back the ring is walked from its oldest
-live entry and every marked entry is sent again. Write data is still in its
-slot, so a write is replayed whole. An entry is answered only on a completion
-of the current SDRAM epoch, so a write is acknowledged only after a burst that
-completed.
+live entry and every entry that was sent and has no completion is sent
+again. Write data is still in its slot, so a write is replayed whole. An
+entry is answered only on a completion of the current SDRAM epoch, so a
+write is acknowledged only after a burst that completed.
 
 Core reset epoch
 ----------------
 
 The SDRAM domain counts core resets in a two-bit Gray epoch, and the core
 tags every request with the epoch it sees. On a core reset the SDRAM queues
-are flushed, requests and completions that carry an old epoch are dropped,
-and an access already under way is finished without a completion. The core
-side accepts no request after its reset until the SDRAM domain reports that
-it holds no access of an earlier epoch, because such an access could still
-read a write slot that the new core is filling. The controller is not reset
-by a core reset, so refresh and the SDRAM contents are kept.
+are flushed, requests, picked accesses and completions that carry an old
+epoch are dropped, and an access already under way is finished without a
+completion. The core side accepts no request after its reset until that
+access and its read capture are over, because it could still read a write
+slot that the new core is filling or fill a read slot. That takes at most one
+access of 16 bursts and the capture, about 27 core cycles, and the testbench
+allows 48 from the release to the first acceptance. The controller is not
+reset by a core reset, so refresh and the SDRAM contents are kept.
+
+Note that the completion checks of the epoch are a second line of defence.
+While the core waits for the access under way, no completion of an older
+epoch can meet a new request, so removing only those checks changes nothing
+that the unit testbench can see. The planted epoch fault removes every epoch
+check and is caught because the old accesses left in ``sel`` and ``nxt`` are
+then carried out and hold the core side not ready for longer (51 cycles
+against 27 in the committed run).
 
 SDRAM controller
 ----------------
@@ -83,13 +95,27 @@ and keeps every row open until another row of the bank is needed (open page).
 Reads wait in one queue per bank, urgent reads in their own queue, and writes
 in one queue in issue order. A write run starts when four writes are queued,
 when no read is waiting, or when the oldest write has waited 48 cycles, and
-ends after four writes when reads are waiting. Accesses move through three
-registers: ``sel`` is filled from the queues, ``nxt`` is the access whose
-bank is prepared, and ``cur`` issues its bursts. A burst takes one command
-slot in four, and the PRECHARGE and ACTIVE for ``nxt`` go into the free
-slots, so an access to another bank starts right after the last burst of the
-one before. Reads are chosen round-robin by bank starting after the last bank
-read, which favours a bank other than the one in use.
+ends after four writes when reads are waiting. Urgent reads go first, except
+that a read which has waited 64 cycles (``READ_AGE``) in its bank queue goes
+ahead of them. Bank queues are served round-robin, starting after the last
+bank read.
+
+An access moves through four registers. The queue is chosen from registered
+empty flags one cycle before its pop, the record is read from the access
+table into ``sel``, ``nxt`` holds the access whose bank is prepared, and
+``cur`` issues its bursts. A burst takes one command slot in four, and the
+PRECHARGE and ACTIVE for ``nxt`` go into slots where ``cur`` cannot issue, so
+an access to another bank starts right after the last burst of the one
+before. ``cur`` is loaded only when it is empty, so the load does not depend
+on the command choice.
+
+Every command is decided from registered flags: per bank an open flag and
+one flag per timer (tRCD, tRAS with tWR, tRC with tRP), and the row match of
+``nxt`` and ``cur`` against the open row, compared one cycle ahead. An access
+is held for the cycle after it loads and after an ACTIVE to its bank, while
+its row match is not yet valid. The decision goes into a command register
+and from there to the output cells, so the pins follow the decision by two
+cycles, and ``RD_LAT`` is counted from the command register.
 
 Refresh is requested every 2,000 cycles (15.0 us, against 15.625 us for 4,096
 refreshes in 64 ms). It waits for the current access to end, closes every
@@ -108,7 +134,7 @@ tRCD         18 ns    3       ACTIVE to READ or WRITE
 tRP          18 ns    3       PRECHARGE to ACTIVE or REFRESH
 tRAS         42 ns    6       ACTIVE to PRECHARGE
 tRC          60 ns    9       ACTIVE to ACTIVE, same bank
-tWR          12 ns    2       last write word to PRECHARGE
+tWR          15 ns    2       last write word to PRECHARGE
 tRFC         60 ns    9       REFRESH to any command
 tRRD         12 ns    2       ACTIVE to ACTIVE, other bank
 tMRD         2 clk    2       mode register set to any command
@@ -140,21 +166,26 @@ met at the rates above.
 The unit smoke test (``make test-hme``) runs a 64-byte mix of 3,000 requests
 at the worst-case round trip (``BASE`` 50, ``JITTER`` 150) with 2.75
 accesses per 16.8 core cycles per channel and an average access of about 38
-bytes. Its counters, from the committed test on the default seed:
+bytes. The testbench seed also seeds the jitter LFSR. Its counters, from
+``make test-hme`` at the commit that added the core reset test (default
+seed):
 
 ======== ======== ======= ========== =========== ======== =====
 Channel  Requests Busy    Activates  Turnarounds Busy per Late
                                                  request
 ======== ======== ======= ========== =========== ======== =====
-0        1,531    19,898  1,449      662         13.0     1
-1        1,469    19,401  1,394      633         13.2     0
+0        1,487    19,269  1,405      631         13.0     0
+1        1,513    18,866  1,432      669         12.5     0
 ======== ======== ======= ========== =========== ======== =====
 
-Busy per request times 2.75 gives about 36 cycles per packet for this mix.
+Busy per request times 2.75 gives about 35 cycles per packet for this mix.
 The mix has fewer bytes per access than the specification's (38 against 41),
 so the figure is an estimate of the real load, not a measurement of it. The
-full-rate top-level runs are the measurement. The one late release on
-channel 0 fails the test, as it must.
+full-rate top-level runs are the measurement.
+
+``make test-hme-seeds`` runs the same mix on seeds 1 to 8. At the same
+commit, seeds 3 and 8 each release one response late on channel 0 and fail,
+and the other six pass.
 
 SDRAM interface timing budget
 -----------------------------
@@ -214,50 +245,64 @@ Resources and timing
 -nowidelut and places and routes it out of context with nextpnr-ecp5, the
 core clock constrained to 66.7 MHz and ``sd_clk`` to 133.33 MHz. The ECP5 I/O
 cells cannot be packed without pads, so this run uses the I/O cell models and
-times the pad registers as fabric flip-flops. Synthesis of the committed
-design gave:
+times the pad registers as fabric flip-flops. ``sd_clk`` must meet 133.33 MHz
+in the full image, where routing to the pads is longer, so we aim for about
+170 MHz out of context. Synthesis at the commit that added the core reset
+test gave, against the first committed design:
 
-============== =======
-Cell           Count
-============== =======
-LUT4           6,086
-CCU2C          323
-TRELLIS_DPR16X4 294
-TRELLIS_FF     3,332
-DP16KD         8
-============== =======
+=============== ======= =======
+Cell            Before  Now
+=============== ======= =======
+LUT4            6,086   5,396
+CCU2C           323     365
+TRELLIS_DPR16X4 294     304
+TRELLIS_FF      3,332   3,084
+DP16KD          8       8
+=============== ======= =======
 
-Place and route of the same run (default seed) reported:
+Of the LUT4s, the core side takes about 3,800 and the controller about 1,260
+when each is synthesized alone.
 
-=========== ========= ============ =======
-Clock       Target    Achieved     Result
-=========== ========= ============ =======
-clk         66.7 MHz  51.26 MHz    fail
-sd_clk      133.33 MHz 80.31 MHz   fail
-=========== ========= ============ =======
+Place and route of the same commit, ``make timing-hme`` on the default seed
+and the same commands with ``--seed 2`` and ``--seed 3``, reported:
 
-The core side meets the 50 MHz tile clock with little margin, and the SDRAM
-controller misses 133.33 MHz by a wide margin. The command choice (bank
-multiplexers, the 12-bit row compare and the timer flags feeding ``promote``
-and the ``cur``, ``nxt`` and ``sel`` loads) has to be pipelined before the
-image can close.
+=========== ========== ====== ============ ============ ============ ======
+Clock       Target     Before Default seed Seed 2       Seed 3       Result
+=========== ========== ====== ============ ============ ============ ======
+clk         66.7 MHz   51.26  58.52 MHz    61.99 MHz    59.35 MHz    fail
+sd_clk      133.33 MHz 80.31  141.28 MHz   143.25 MHz   147.23 MHz   pass
+=========== ========== ====== ============ ============ ============ ======
+
+The controller alone (``hme_sdc`` with its FIFOs, same flow, constrained to
+170 MHz) reached 174.4 MHz and 162.2 MHz on seeds 1 and 2, so inside the
+channel its paths lose about 20 MHz to placement beside the core side. The
+worst ``sd_clk`` path now runs from a bank flag through the burst decision
+into the command register. The worst core path runs from the release group
+number through the 32 group compares to the group advance.
 
 Known weaknesses
 ----------------
 
-* The channel uses about twice the 2,800 LUTs of the plan, mostly in the core
-  side: 64 target-time comparators, the per-entry state and the 64-way
-  selections by entry number.
-* The late-release requirement is not met. With ``LEAD`` 160 and ``URGENT``
-  130 the unit test's mix gives one late release on the default seed and two
-  with seed 2, and none on seeds 1, 3, 4, 5, 7 and 23. The top-level
-  full-rate runs have not been made.
-* Neither clock meets its out-of-context target (see above).
-* Target times are 12 bits wide, so ``BASE`` plus ``JITTER`` saturates at
-  4,095 core cycles (81.9 us).
+* The late-release requirement is not met. ``make test-hme-seeds`` gives one
+  late release on channel 0 for seeds 3 and 8 out of 1 to 8. The cause is
+  scheduling, not bandwidth (the controller is busy about 71% of the mix):
+  reads are chosen by urgency class and age, not by target time, so a read
+  or write with little slack can still wait behind accesses with more. The
+  fix is a controller that picks by deadline, and it has not been built.
+  The top-level full-rate runs have not been made.
+* The channel uses about twice the 2,800 LUTs of the plan.
+* ``sd_clk`` passes 133.33 MHz out of context but not the 170 MHz aimed at,
+  and the core clock misses its 66.7 MHz target, though it is above the 50
+  MHz tile clock on every seed.
+* Read target times are 12 bits wide, so ``BASE`` plus ``JITTER`` saturates
+  at 4,095 core cycles (81.9 us). Write targets are 16 bits wide, so a write
+  held past its target for more than 32,767 core cycles (an SDRAM reset
+  longer than 655 us) reads as not yet due until the count wraps.
 * While the SDRAM domain is held in reset the SDRAM gets no refresh. The
   contents survive only if the reset and re-initialisation together last well
   under the 64 ms retention time.
+* The unit SDRAM model checks tRFC at 9 cycles, stricter than 60 ns, and does
+  not check the power-up wait, which the unit test shortens to 400 cycles.
 * The timing budget rests on the assumed figures above and on φ, which the
   top level sets. It has not been checked against a part's data sheet or a
   board.

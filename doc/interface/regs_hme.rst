@@ -63,8 +63,8 @@ a phase-shifted copy of ``sd_clk``.
 fans it out to the 32 tristate controls. ``sd_dq_i`` is captured by an input
 register in the I/O cell, so the top level connects the pad directly.
 ``RD_LAT`` counts ``sd_clk`` cycles from the cycle in which
-the controller decides a READ to the cycle in which the first word leaves the
-input cell. It is 5 with a zero-delay SDRAM model and 6 in the image, where
+a READ is presented to the command output cells to the cycle in which the
+first word leaves the input cell. It is 5 with a zero-delay SDRAM model and 6 in the image, where
 the SDRAM clock lags ``sd_clk`` by about 2.8 ns, as derived in the
 host-memory emulator design note.
 
@@ -89,7 +89,8 @@ sent only after the write burst has completed in the SDRAM, so the write is
 then visible to every later read from either port. A read whose target time
 is less than ``URGENT`` cycles away when it is sent, and every host-side
 read, is served by the SDRAM controller ahead of other queued reads and of
-write runs.
+write runs, except reads that have already waited 64 ``sd_clk`` cycles in the
+controller, which go first.
 
 A response is counted in ``LATE`` when its data or completion was not back
 from the SDRAM at its target time. Waiting for a busy response port is not
@@ -112,7 +113,8 @@ and a write is acknowledged only once its replayed burst has completed.
 Every request sent to the SDRAM domain carries the core reset epoch. The
 SDRAM domain drops queued requests and completions of an earlier epoch, and
 the core side accepts no request after its reset until the SDRAM domain has
-finished any access of the earlier epoch.
+finished the access of the earlier epoch that was under way, at most 48 core
+cycles after the release of the core reset.
 
 Registers
 ^^^^^^^^^
