@@ -264,17 +264,19 @@ Of the LUT4s, the core side takes about 3,800 and the controller about 1,260
 when each is synthesized alone.
 
 Place and route of the same commit, ``make timing-hme`` on the default seed
-and the same commands with ``--seed 2`` and ``--seed 3``, reported:
+and the same commands with ``--seed 1`` and ``--seed 2`` (sources read in
+another order), reported:
 
 =========== ========== ====== ============ ============ ============ ======
-Clock       Target     Before Default seed Seed 2       Seed 3       Result
+Clock       Target     Before Default seed Seed 1       Seed 2       Result
 =========== ========== ====== ============ ============ ============ ======
 clk         66.7 MHz   51.26  58.52 MHz    61.99 MHz    59.35 MHz    fail
 sd_clk      133.33 MHz 80.31  141.28 MHz   143.25 MHz   147.23 MHz   pass
 =========== ========== ====== ============ ============ ============ ======
 
 The controller alone (``hme_sdc`` with its FIFOs, same flow, constrained to
-170 MHz) reached 174.4 MHz and 162.2 MHz on seeds 1 and 2, so inside the
+170 MHz) reached 174.4 MHz and 162.2 MHz on seeds 1 and 2 at the commit that
+restructured it, before the read aging was added, so inside the
 channel its paths lose about 20 MHz to placement beside the core side. The
 worst ``sd_clk`` path now runs from a bank flag through the burst decision
 into the command register. The worst core path runs from the release group
