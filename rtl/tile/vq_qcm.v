@@ -116,7 +116,7 @@ module vq_qcm #(
             reg  [3:0]         issue_op;
             reg  [65:0]        issue_arg;
             wire               grant_valid = |eligible;
-            integer c, s, word_index;
+            integer c, s, stage, word_index;
 
             always @(*) begin
                 for (c = 0; c < CLIENTS; c = c + 1) begin
@@ -243,9 +243,9 @@ module vq_qcm #(
                 st_client[1] <= grant_index;
                 st_op[1]     <= issue_op;
                 st_arg[1]    <= issue_arg;
-                for (s = 2; s <= 5; s = s + 1) begin
-                    st_index[s]  <= st_index[s-1];
-                    st_client[s] <= st_client[s-1];
+                for (stage = 2; stage <= 5; stage = stage + 1) begin
+                    st_index[stage]  <= st_index[stage-1];
+                    st_client[stage] <= st_client[stage-1];
                 end
                 st_op[2]  <= st_op[1];
                 st_op[3]  <= st_op[2];

@@ -113,7 +113,7 @@ module vq_regs (
     localparam [15:0] DB_PENDING = 16'd1;
     localparam [15:0] DB_IGNORED = 16'd2;
 
-    integer i;
+    integer request_index, report_index, hold_index, count_index;
 
     // ------------------------------------------------------------------
     // sequencer state
@@ -622,8 +622,8 @@ module vq_regs (
     reg  [3:0]  position_sum;
 
     always @(*) begin
-        for (i = 0; i < 4; i = i + 1)
-            requests[i] = hold_valid[i] || rq_count[i] != 3'd0;
+        for (request_index = 0; request_index < 4; request_index = request_index + 1)
+            requests[request_index] = hold_valid[request_index] || rq_count[request_index] != 3'd0;
         requests[4] = tbl_req;
         requests[5] = db_hold_valid;
         if (sweep_active)
@@ -631,8 +631,8 @@ module vq_regs (
 
         grant       = 3'd0;
         grant_valid = 1'b0;
-        for (i = 5; i >= 0; i = i - 1) begin
-            position_sum = {1'b0, rr_next} + i[3:0];
+        for (request_index = 5; request_index >= 0; request_index = request_index - 1) begin
+            position_sum = {1'b0, rr_next} + request_index[3:0];
             position     = (position_sum >= 4'd6) ? position_sum[2:0] - 3'd6 : position_sum[2:0];
             if (requests[position]) begin
                 grant       = position;
@@ -787,35 +787,35 @@ module vq_regs (
             hold_valid  <= 4'd0;
             hold_keep   <= 4'd0;
             rp_overflow <= 4'd0;
-            for (i = 0; i < 4; i = i + 1) begin
-                hold_queue[i] <= 10'd0;
-                rq_head[i]    <= 2'd0;
-                rq_count[i]   <= 3'd0;
-                rq_entry[i][0] <= 10'd0;
-                rq_entry[i][1] <= 10'd0;
-                rq_entry[i][2] <= 10'd0;
-                rq_entry[i][3] <= 10'd0;
+            for (hold_index = 0; hold_index < 4; hold_index = hold_index + 1) begin
+                hold_queue[hold_index] <= 10'd0;
+                rq_head[hold_index]    <= 2'd0;
+                rq_count[hold_index]   <= 3'd0;
+                rq_entry[hold_index][0] <= 10'd0;
+                rq_entry[hold_index][1] <= 10'd0;
+                rq_entry[hold_index][2] <= 10'd0;
+                rq_entry[hold_index][3] <= 10'd0;
             end
         end else begin
-            for (i = 0; i < 4; i = i + 1) begin
-                if (keep_set[i])
-                    hold_keep[i] <= 1'b1;
-                if (grant_valid && grant == i[2:0] && hold_valid[i])
-                    hold_valid[i] <= 1'b0;
-                if (pd_take[i]) begin
-                    hold_valid[i] <= 1'b1;
-                    hold_queue[i] <= pd_queue[i*10 +: 10];
-                    hold_keep[i]  <= 1'b0;
+            for (hold_index = 0; hold_index < 4; hold_index = hold_index + 1) begin
+                if (keep_set[hold_index])
+                    hold_keep[hold_index] <= 1'b1;
+                if (grant_valid && grant == hold_index[2:0] && hold_valid[hold_index])
+                    hold_valid[hold_index] <= 1'b0;
+                if (pd_take[hold_index]) begin
+                    hold_valid[hold_index] <= 1'b1;
+                    hold_queue[hold_index] <= pd_queue[hold_index*10 +: 10];
+                    hold_keep[hold_index]  <= 1'b0;
                 end
 
-                rp_overflow[i] <= rp_valid[i] && rq_count[i] == 3'd4 && !rp_take[i];
-                if (rp_take[i])
-                    rq_head[i] <= rq_head[i] + 2'd1;
-                if (rp_valid[i] && (rq_count[i] != 3'd4 || rp_take[i]))
-                    rq_entry[i][rq_head[i] + rq_count[i][1:0]] <= rp_queue[i*10 +: 10];
-                case ({rp_valid[i] && (rq_count[i] != 3'd4 || rp_take[i]), rp_take[i]})
-                    2'b10:   rq_count[i] <= rq_count[i] + 3'd1;
-                    2'b01:   rq_count[i] <= rq_count[i] - 3'd1;
+                rp_overflow[hold_index] <= rp_valid[hold_index] && rq_count[hold_index] == 3'd4 && !rp_take[hold_index];
+                if (rp_take[hold_index])
+                    rq_head[hold_index] <= rq_head[hold_index] + 2'd1;
+                if (rp_valid[hold_index] && (rq_count[hold_index] != 3'd4 || rp_take[hold_index]))
+                    rq_entry[hold_index][rq_head[hold_index] + rq_count[hold_index][1:0]] <= rp_queue[hold_index*10 +: 10];
+                case ({rp_valid[hold_index] && (rq_count[hold_index] != 3'd4 || rp_take[hold_index]), rp_take[hold_index]})
+                    2'b10:   rq_count[hold_index] <= rq_count[hold_index] + 3'd1;
+                    2'b01:   rq_count[hold_index] <= rq_count[hold_index] - 3'd1;
                     default: ;
                 endcase
             end
@@ -879,9 +879,9 @@ module vq_regs (
 
     always @(*) begin
         lerr_first = 2'd0;
-        for (i = 3; i >= 0; i = i - 1)
-            if (lerr_valid[i])
-                lerr_first = i[1:0];
+        for (report_index = 3; report_index >= 0; report_index = report_index - 1)
+            if (lerr_valid[report_index])
+                lerr_first = report_index[1:0];
         db_push = 4'd0;
         if (push_ok)
             db_push[target_lane] = 1'b1;
@@ -916,10 +916,10 @@ module vq_regs (
             ecc_last_queue <= 10'd0;
             ecc_last_dbe   <= 1'b0;
             dev_irq        <= 1'b0;
-            for (i = 0; i < 4; i = i + 1) begin
-                lerr_count[i] <= 32'd0;
-                db_count[i]   <= 32'd0;
-                take_count[i] <= 32'd0;
+            for (count_index = 0; count_index < 4; count_index = count_index + 1) begin
+                lerr_count[count_index] <= 32'd0;
+                db_count[count_index]   <= 32'd0;
+                take_count[count_index] <= 32'd0;
             end
         end else begin
             if (cause_write)
@@ -953,19 +953,19 @@ module vq_regs (
             else if (ecc_dbe_event)
                 dbe_count <= dbe_count + 32'd1;
 
-            for (i = 0; i < 4; i = i + 1) begin
-                if (count_clear && rb_addr[11:4] == A_LERR0[11:4] && rb_addr[3:2] == i[1:0])
-                    lerr_count[i] <= 32'd0;
-                else if (lerr_valid[i])
-                    lerr_count[i] <= lerr_count[i] + 32'd1;
-                if (count_clear && rb_addr[11:4] == A_DB0[11:4] && rb_addr[3:2] == i[1:0])
-                    db_count[i] <= 32'd0;
-                else if (db_push_q[i])
-                    db_count[i] <= db_count[i] + 32'd1;
-                if (count_clear && rb_addr[11:4] == A_TAKE0[11:4] && rb_addr[3:2] == i[1:0])
-                    take_count[i] <= 32'd0;
-                else if (pd_take[i])
-                    take_count[i] <= take_count[i] + 32'd1;
+            for (count_index = 0; count_index < 4; count_index = count_index + 1) begin
+                if (count_clear && rb_addr[11:4] == A_LERR0[11:4] && rb_addr[3:2] == count_index[1:0])
+                    lerr_count[count_index] <= 32'd0;
+                else if (lerr_valid[count_index])
+                    lerr_count[count_index] <= lerr_count[count_index] + 32'd1;
+                if (count_clear && rb_addr[11:4] == A_DB0[11:4] && rb_addr[3:2] == count_index[1:0])
+                    db_count[count_index] <= 32'd0;
+                else if (db_push_q[count_index])
+                    db_count[count_index] <= db_count[count_index] + 32'd1;
+                if (count_clear && rb_addr[11:4] == A_TAKE0[11:4] && rb_addr[3:2] == count_index[1:0])
+                    take_count[count_index] <= 32'd0;
+                else if (pd_take[count_index])
+                    take_count[count_index] <= take_count[count_index] + 32'd1;
             end
 
             if (clear_errors) begin
@@ -976,10 +976,10 @@ module vq_regs (
                 dbe_count      <= 32'd0;
                 ecc_last_queue <= 10'd0;
                 ecc_last_dbe   <= 1'b0;
-                for (i = 0; i < 4; i = i + 1) begin
-                    lerr_count[i] <= 32'd0;
-                    db_count[i]   <= 32'd0;
-                    take_count[i] <= 32'd0;
+                for (count_index = 0; count_index < 4; count_index = count_index + 1) begin
+                    lerr_count[count_index] <= 32'd0;
+                    db_count[count_index]   <= 32'd0;
+                    take_count[count_index] <= 32'd0;
                 end
             end
 
