@@ -207,7 +207,8 @@ module hme_channel #(
             pio_reg_out u_out (.clk(sd_clk), .rst(1'b0), .d(ctrl_d[i]), .q(ctrl_q[i]));
         end
         for (i = 0; i < 32; i = i + 1) begin : g_dq
-            pio_reg_out u_out (.clk(sd_clk), .rst(1'b0), .d(pad_dq_o[i]), .q(sd_dq_o[i]));
+            // shares the input register's reset, as one I/O cell has one LSR
+            pio_reg_out u_out (.clk(sd_clk), .rst(sd_reset), .d(pad_dq_o[i]), .q(sd_dq_o[i]));
             pio_reg_in  u_in  (.clk(sd_clk), .rst(sd_reset), .d(sd_dq_i[i]),  .q(pad_dq_i[i]));
         end
     endgenerate
