@@ -2,15 +2,28 @@
 
 LANE_BUILD := $(BUILD)/lane
 LANE_TB    := tests/unit/lane
-LANE_IV    := iverilog -g2012 -Wall -I$(DEFS_DIR)
+LANE_IV    := iverilog -g2012 -I$(DEFS_DIR)
+LANE_SRAM  := rtl/wrap/model/vq_sram_1r1w.v
+LANE_MOVER := rtl/tile/vq_mover.v rtl/tile/vq_mover_tx.v rtl/tile/vq_mover_rx.v $(LANE_SRAM)
 
-.PHONY: test-lane-memarb
+# run a testbench and fail unless it prints PASS and no ERROR
+define lane_run
+	mkdir -p $(LANE_BUILD)
+	$(LANE_IV) -o $(LANE_BUILD)/$(1) $(2)
+	vvp -n $(LANE_BUILD)/$(1) | tee $(LANE_BUILD)/$(1).out
+	grep -q '^PASS' $(LANE_BUILD)/$(1).out
+	! grep -q 'ERROR' $(LANE_BUILD)/$(1).out
+endef
+
+.PHONY: test-lane-memarb test-lane-mover-tx test-lane-mover-rx
 
 test-lane-memarb:
-	mkdir -p $(LANE_BUILD)
-	$(LANE_IV) -o $(LANE_BUILD)/tb_memarb $(LANE_TB)/tb_memarb.sv rtl/tile/vq_memarb.v
-	vvp -n $(LANE_BUILD)/tb_memarb | tee $(LANE_BUILD)/tb_memarb.out
-	grep -q '^PASS' $(LANE_BUILD)/tb_memarb.out
-	! grep -q 'ERROR' $(LANE_BUILD)/tb_memarb.out
+	$(call lane_run,tb_memarb,$(LANE_TB)/tb_memarb.sv rtl/tile/vq_memarb.v)
 
-UNIT_TESTS += test-lane-memarb
+test-lane-mover-tx:
+	$(call lane_run,tb_mover_tx,$(LANE_TB)/tb_mover_tx.sv $(LANE_TB)/lane_mem.sv $(LANE_MOVER))
+
+test-lane-mover-rx:
+	$(call lane_run,tb_mover_rx,$(LANE_TB)/tb_mover_rx.sv $(LANE_TB)/lane_mem.sv $(LANE_MOVER))
+
+UNIT_TESTS += test-lane-memarb test-lane-mover-tx test-lane-mover-rx

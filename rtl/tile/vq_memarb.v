@@ -58,10 +58,7 @@ module vq_memarb #(
 
     // eligible requesters
 
-    reg          locked;
-    reg  [N-1:0] lock_sel;
     reg  [N-1:0] tag_busy;
-    wire [N-1:0] eligible;
 
     // Ports 0-3 carry two requester ids, the walk id and 12 above it, so
     // their outstanding bit is picked by bit 7 of the tag.
@@ -74,7 +71,31 @@ module vq_memarb #(
         end
     end
 
-    assign eligible = locked ? (rq_valid & lock_sel) : (rq_valid & ~tag_busy);
+    // The grant is registered one cycle ahead of the transfer, so the tag
+    // lookup and the round robin do not sit in front of the data mux. The
+    // requester being served is left out of the next pick because its next
+    // request is not known yet.
+    reg          grant_valid;
+    reg  [N-1:0] grant;
+    reg          locked;
+    reg          s_valid;
+    wire         space = !s_valid;
+    wire         serve = grant_valid && space && |(rq_valid & grant);
+    reg  [QW-1:0] grant_beat;
+
+    always @(*) begin
+        grant_beat = {QW{1'b0}};
+        for (i = 0; i < N; i = i + 1)
+            grant_beat = grant_beat | ({QW{grant[i]}} &
+                {rq_write[i], rq_addr[i*64 +: 64], rq_len[i*9 +: 9], rq_tag[i*8 +: 8],
+                 rq_data[i*128 +: 128], rq_last[i]});
+    end
+
+    wire       beat_write = grant_beat[QW-1];
+    wire [7:0] beat_tag   = grant_beat[129 +: 8];
+    wire       beat_last  = grant_beat[0];
+    wire       hold_grant = serve ? (beat_write && !beat_last) : grant_valid;
+    wire [N-1:0] eligible = rq_valid & ~tag_busy & ~(serve ? grant : {N{1'b0}});
 
     // round robin
 
@@ -83,44 +104,30 @@ module vq_memarb #(
     wire [N-1:0] pool   = (|masked) ? masked : eligible;
     wire [N-1:0] pick   = pool & (~pool + 1'b1);
 
+    assign rq_ready = serve ? grant : {N{1'b0}};
+
     // request skid
 
-    reg           q_valid, s_valid;
+    reg           q_valid;
     reg  [QW-1:0] q_beat, s_beat;
-    reg  [QW-1:0] pick_beat;
-    wire          space = !s_valid;
-    wire          take  = space && (|eligible);
-
-    assign rq_ready = space ? pick : {N{1'b0}};
-
-    always @(*) begin
-        pick_beat = {QW{1'b0}};
-        for (i = 0; i < N; i = i + 1)
-            pick_beat = pick_beat | ({QW{pick[i]}} &
-                {rq_write[i], rq_addr[i*64 +: 64], rq_len[i*9 +: 9], rq_tag[i*8 +: 8],
-                 rq_data[i*128 +: 128], rq_last[i]});
-    end
-
-    wire       pick_write = pick_beat[QW-1];
-    wire [7:0] pick_tag   = pick_beat[129 +: 8];
-    wire       pick_last  = pick_beat[0];
-    wire       q_pop      = q_valid && mreq_ready;
+    wire          q_pop = q_valid && mreq_ready;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            q_valid  <= 1'b0;
-            s_valid  <= 1'b0;
-            locked   <= 1'b0;
-            lock_sel <= {N{1'b0}};
-            rr_mask  <= {N{1'b1}};
+            q_valid     <= 1'b0;
+            s_valid     <= 1'b0;
+            grant_valid <= 1'b0;
+            grant       <= {N{1'b0}};
+            locked      <= 1'b0;
+            rr_mask     <= {N{1'b1}};
         end else begin
-            if (take) begin
+            if (serve) begin
                 if (!q_valid || q_pop) begin
                     q_valid <= 1'b1;
-                    q_beat  <= pick_beat;
+                    q_beat  <= grant_beat;
                 end else begin
                     s_valid <= 1'b1;
-                    s_beat  <= pick_beat;
+                    s_beat  <= grant_beat;
                 end
             end else if (q_pop) begin
                 q_valid <= s_valid;
@@ -128,11 +135,14 @@ module vq_memarb #(
                 s_valid <= 1'b0;
             end
 
-            if (take) begin
-                locked   <= pick_write && !pick_last;
-                lock_sel <= pick;
-                if (!locked)
-                    rr_mask <= ~((pick << 1) - 1'b1) & ~pick;
+            if (serve)
+                locked <= beat_write && !beat_last;
+
+            if (!hold_grant) begin
+                grant_valid <= |pick;
+                grant       <= pick;
+                if (|pick)
+                    rr_mask <= ~((pick << 1) - 1'b1);
             end
         end
     end
@@ -145,8 +155,8 @@ module vq_memarb #(
         else begin
             if (rsp_take && mrsp_last)
                 outstanding[mrsp_tag] <= 1'b0;
-            if (take && !locked)
-                outstanding[pick_tag] <= 1'b1;
+            if (serve && !locked)
+                outstanding[beat_tag] <= 1'b1;
         end
     end
 
