@@ -13,9 +13,9 @@ SPEC_FAULT ?=
 SPEC_OUT   ?= $(SPEC_BUILD)
 spec_src    = $(foreach f,$(1),$(if $(SPEC_FAULT),$(if $(filter $(notdir $(SPEC_FAULT)),$(notdir $(f))),$(SPEC_FAULT),$(f)),$(f)))
 
-UNIT_TESTS += test-spec-fieldmap test-spec-random-init
+UNIT_TESTS += test-spec-fieldmap test-spec-random-init test-spec-memarb
 
-.PHONY: test-spec-fieldmap test-spec-random-init test-spec-faults
+.PHONY: test-spec-fieldmap test-spec-random-init test-spec-memarb test-spec-faults
 
 test-spec-fieldmap:
 	mkdir -p $(SPEC_OUT)
@@ -39,11 +39,26 @@ test-spec-random-init:
 	    grep -q '^PASS' $(SPEC_OUT)/random_init_$$seed.log || status=1; \
 	done; exit $$status
 
+# The arbiter's own port checks are compiled out (SYNTHESIS), so only the
+# testbench decides.
+SPEC_ARB_SEEDS := 1 2 3
+
+test-spec-memarb:
+	mkdir -p $(SPEC_OUT)
+	$(SPEC_VL) -DSYNTHESIS --top-module tb_spec_memarb -Mdir $(SPEC_OUT)/memarb -o tb \
+	    $(SPEC_TB)/tb_spec_memarb.sv $(call spec_src,rtl/tile/vq_memarb.v) > $(SPEC_OUT)/memarb_build.log
+	status=0; for seed in $(SPEC_ARB_SEEDS); do \
+	    timeout 300 $(SPEC_OUT)/memarb/tb +seed=$$seed > $(SPEC_OUT)/memarb_$$seed.log 2>&1 || true; \
+	    grep -v '^- ' $(SPEC_OUT)/memarb_$$seed.log | tail -n 6; \
+	    grep -q '^PASS' $(SPEC_OUT)/memarb_$$seed.log || status=1; \
+	done; exit $$status
+
 # Every test against its planted faults. A fault counts as caught only when
 # the testbench ran and printed FAIL, so a copy that does not build is an
 # error here, not a catch.
 SPEC_FAULT_RUNS := fieldmap:qcm-last-shift fieldmap:qcm-reserved fieldmap:regs-range \
-                   fieldmap:regs-used-readback random-init:qcm-sweep-short random-init:qcm-early-accept
+                   fieldmap:regs-used-readback random-init:qcm-sweep-short random-init:qcm-early-accept \
+                   memarb:memarb-tag-hold memarb:memarb-write-lock memarb:memarb-ring-route
 
 test-spec-faults:
 	for run in $(SPEC_FAULT_RUNS); do \

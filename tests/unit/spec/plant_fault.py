@@ -40,6 +40,20 @@ FAULTS = {
         "rtl/tile/vq_qcm.v",
         "qc_queue[c*10] == bank_bit && !sweep_active;",
         "qc_queue[c*10] == bank_bit;"),
+
+    # memory port arbiter
+    "memarb-tag-hold": (
+        "rtl/tile/vq_memarb.v",
+        " & ~tag_busy",
+        ""),
+    "memarb-write-lock": (
+        "rtl/tile/vq_memarb.v",
+        "hold_grant = serve ? (beat_write && !beat_last) : grant_valid;",
+        "hold_grant = serve ? 1'b0 : grant_valid;"),
+    "memarb-ring-route": (
+        "rtl/tile/vq_memarb.v",
+        "(i < 4 && mrsp_tag[7:4] == 4'd12 + i[3:0])",
+        "(i < 4 && mrsp_tag[7:4] == 4'd13 + i[3:0])"),
 }
 
 
