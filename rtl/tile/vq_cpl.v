@@ -1,0 +1,625 @@
+// Completion reorderer. Completions of one queue that arrive back to back are
+// gathered into a group, and up to four groups of different queues are in
+// flight at once. A group reads its context, writes its used entries, waits
+// for their acknowledgements, writes used idx, waits again, records the new
+// used idx in the context and only then reads used_event (or the avail flags)
+// to decide on the interrupt. A group of a queue starts only when the
+// previous group of that queue has made its interrupt decision.
+
+`include "capua_defs.vh"
+
+module vq_cpl #(
+    parameter LANE = 0
+) (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         clk_en,
+    output wire         busy,
+
+    input  wire         cp_valid,
+    output wire         cp_ready,
+    input  wire [9:0]   cp_queue,
+    input  wire [15:0]  cp_head,
+    input  wire [7:0]   cp_seq,
+    input  wire [31:0]  cp_len,
+    input  wire         cp_error,
+
+    output reg          qc_valid,
+    input  wire         qc_ready,
+    output reg  [9:0]   qc_queue,
+    output reg  [3:0]   qc_op,
+    output reg  [65:0]  qc_arg,
+    input  wire         qr_valid,
+    input  wire [255:0] qr_entry,
+    input  wire         qr_sbe,
+    input  wire         qr_dbe,
+
+    output reg          rq_valid,
+    input  wire         rq_ready,
+    output reg          rq_write,
+    output reg  [63:0]  rq_addr,
+    output reg  [8:0]   rq_len,
+    output reg  [7:0]   rq_tag,
+    output wire [127:0] rq_data,
+    output wire         rq_last,
+    input  wire         rs_valid,
+    output wire         rs_ready,
+    input  wire [7:0]   rs_tag,
+    input  wire         rs_ack,
+    input  wire         rs_err,
+    input  wire [127:0] rs_data,
+    input  wire         rs_last,
+
+    output reg          irq_valid,
+    input  wire         irq_ready,
+    output reg  [9:0]   irq_queue,
+    output reg  [10:0]  irq_vector,
+
+    output reg          lerr_valid,
+    output reg  [9:0]   lerr_queue,
+    output reg  [3:0]   lerr_code,
+
+    input  wire         stop_valid,
+    input  wire [9:0]   stop_queue,
+    output wire         stop_idle,
+
+    output reg          trc_valid,
+    output reg  [47:0]  trc_event
+);
+
+    localparam G = 4;                       // groups in flight
+    localparam [3:0] RID = `RID_CPL0 + LANE;
+    localparam [1:0] LANE_ID = LANE;
+    localparam [5:0] GROUP_MAX = 6'd32;
+
+    // group phases
+    localparam [3:0] P_FREE    = 4'd0,
+                     P_FILL    = 4'd1,      // gathering, context read not sent
+                     P_RD      = 4'd2,      // context read sent
+                     P_TRACE   = 4'd3,      // used entry events
+                     P_WR      = 4'd4,      // used entry writes
+                     P_WR_WAIT = 4'd5,
+                     P_IDX     = 4'd6,      // used idx write
+                     P_IDX_WAIT = 4'd7,
+                     P_IDX_EV  = 4'd8,
+                     P_SU      = 4'd9,      // QOP_SET_USED
+                     P_SU_WAIT = 4'd10,
+                     P_EV      = 4'd11,     // used_event or flags read
+                     P_EV_WAIT = 4'd12,
+                     P_DEC     = 4'd13,
+                     P_BAD     = 4'd14;
+
+    integer i;
+
+    // group state
+
+    reg  [3:0]  ph       [0:G-1];
+    reg  [9:0]  g_queue  [0:G-1];
+    reg  [5:0]  g_n      [0:G-1];
+    reg  [15:0] g_old    [0:G-1];
+    reg  [45:0] g_used   [0:G-1];      // used ring address bits 47:2
+    reg  [46:0] g_avail  [0:G-1];      // avail ring address bits 47:1
+    reg  [3:0]  g_size   [0:G-1];
+    reg  [10:0] g_vector [0:G-1];
+    reg         g_evidx  [0:G-1];
+    reg  [6:0]  g_word   [0:G-1];      // next used-ring word to write
+    reg  [1:0]  g_piece  [0:G-1];
+    reg  [2:0]  g_acks   [0:G-1];
+    reg         g_err    [0:G-1];
+    reg  [3:0]  g_code   [0:G-1];
+    reg         g_notify [0:G-1];
+    reg  [3:0]  g_evoff  [0:G-1];
+    reg         g_dep    [0:G-1];      // an older group of the queue is live
+    reg  [1:0]  g_dep_on [0:G-1];
+    reg         g_newest [0:G-1];
+
+    reg  [15:0] g_new  [0:G-1];
+    always @(*)
+        for (i = 0; i < G; i = i + 1)
+            g_new[i] = g_old[i] + {10'd0, g_n[i]};
+
+    // intake
+
+    reg         open_valid;
+    reg  [1:0]  open_slot;
+    reg         have_free;
+    reg  [1:0]  free_slot;
+    reg         same_live;
+    reg  [1:0]  same_slot;
+
+    always @(*) begin
+        have_free = 1'b0;
+        free_slot = 2'd0;
+        same_live = 1'b0;
+        same_slot = 2'd0;
+        for (i = G - 1; i >= 0; i = i - 1) begin
+            if (ph[i] == P_FREE) begin
+                have_free = 1'b1;
+                free_slot = i[1:0];
+            end
+            if (ph[i] != P_FREE && g_newest[i] && g_queue[i] == cp_queue) begin
+                same_live = 1'b1;
+                same_slot = i[1:0];
+            end
+        end
+    end
+
+    wire join_open = open_valid && ph[open_slot] == P_FILL && g_queue[open_slot] == cp_queue &&
+                     g_n[open_slot] != GROUP_MAX;
+    assign cp_ready = cp_error || join_open || have_free;
+    wire cp_take  = cp_valid && cp_ready && !cp_error;
+    wire [1:0] cp_slot = join_open ? open_slot : free_slot;
+    wire [4:0] cp_index = join_open ? g_n[open_slot][4:0] : 5'd0;
+
+    // used entries, one 32-bit word per bank and group word w in bank w mod 4
+
+    reg  [7:0]  entry_seq [0:G*32-1];
+    reg  [5:0]  bank_waddr;
+    reg         bank_we [0:3];
+    wire [31:0] bank_rdata [0:3];
+    reg  [5:0]  bank_raddr [0:3];
+    reg         bank_re;
+
+    always @(*) begin
+        bank_waddr = {cp_slot, cp_index[4:1]};
+        for (i = 0; i < 4; i = i + 1)
+            bank_we[i] = cp_take && (i[1] == cp_index[0]);
+    end
+
+    genvar b;
+    generate
+        for (b = 0; b < 4; b = b + 1) begin : g_bank
+            vq_sram_1r1w #(.WIDTH(32), .DEPTH_LOG2(6)) bank (
+                .clk(clk), .ce(clk_en),
+                .we(bank_we[b]), .waddr(bank_waddr),
+                .wdata(b % 2 == 0 ? {16'd0, cp_head} : cp_len),
+                .re(bank_re), .raddr(bank_raddr[b]), .rdata(bank_rdata[b])
+            );
+        end
+    endgenerate
+
+    always @(posedge clk)
+        if (clk_en && cp_take)
+            entry_seq[{cp_slot, cp_index}] <= cp_seq;
+
+    // context operations, one slot at a time
+
+    reg  [2:0]  rf_slot [0:3];          // result order: slot and set-used flag
+    reg  [2:0]  rf_wr, rf_rd;
+    wire        qc_free = !qc_valid || qc_ready;
+    reg         qc_pick_v;
+    reg  [1:0]  qc_pick;
+    always @(*) begin
+        qc_pick_v = 1'b0;
+        qc_pick   = 2'd0;
+        for (i = G - 1; i >= 0; i = i - 1)
+            if ((ph[i] == P_FILL && !g_dep[i]) || ph[i] == P_SU) begin
+                qc_pick_v = 1'b1;
+                qc_pick   = i[1:0];
+            end
+    end
+    wire qc_go = qc_free && qc_pick_v && (rf_wr - rf_rd) != 3'd4;
+    wire [2:0] rf_head = rf_slot[rf_rd[1:0]];
+
+    wire [15:0] ctx_used_idx = qr_entry[`CTX_UIDX_HI:`CTX_UIDX_LO];
+    wire [2:0]  ctx_state    = qr_entry[`CTX_STATE_HI:`CTX_STATE_LO];
+    wire        ctx_ok       = !qr_dbe && (ctx_state == `QS_ENABLED || ctx_state == `QS_STOPPING);
+    wire unused_ctx = &{1'b0, qr_sbe, qr_entry[`CTX_DESC_HI:`CTX_DESC_LO], qr_entry[`CTX_LANE_HI:`CTX_LANE_LO],
+                        qr_entry[`CTX_F_INDIRECT], qr_entry[63], qr_entry[`CTX_LAST_HI:`CTX_LAST_LO],
+                        qr_entry[127], qr_entry[191:190], qr_entry[`CTX_SHADOW_HI:`CTX_SHADOW_LO],
+                        qr_entry[`CTX_SIGNAL_HI:`CTX_SIGNAL_LO], qr_entry[`CTX_MOD_HI:`CTX_MOD_LO]};
+
+    // memory engine
+
+    localparam [2:0] M_IDLE = 3'd0, M_CALC = 3'd1, M_ADDR = 3'd2, M_BEATS = 3'd3, M_ONE = 3'd4;
+    reg  [2:0]  ms;
+    reg  [1:0]  m_slot;
+    reg         m_pick_v;
+    reg  [1:0]  m_pick;
+    always @(*) begin
+        m_pick_v = 1'b0;
+        m_pick   = 2'd0;
+        for (i = G - 1; i >= 0; i = i - 1)
+            if ((ph[i] == P_WR && g_word[i] != {g_n[i], 1'b0}) || ph[i] == P_IDX || ph[i] == P_EV) begin
+                m_pick_v = 1'b1;
+                m_pick   = i[1:0];
+            end
+    end
+
+    // piece arithmetic, two register stages
+    reg  [15:0] c_pos;
+    reg         c_half;
+    reg  [6:0]  c_rem_group;
+    reg  [16:0] c_rem_ring;
+    reg  [5:0]  c_first;                // group word of the first beat word, mod 64
+    reg  [6:0]  m_words;
+    reg  [3:0]  m_beat, m_last;
+    reg  [1:0]  m_rot;
+    reg  [127:0] m_data;
+    reg         m_piece;
+
+    wire [6:0]  w_now   = g_word[m_slot];
+    wire [15:0] ring_size = 16'd1 << g_size[m_slot];
+    wire [47:0] used_base = {g_used[m_slot], 2'b00};
+    wire [47:0] word_addr = used_base + 48'd4 + {29'd0, c_pos, 3'b000} + {45'd0, c_half, 2'b00};
+    wire [6:0]  to_block  = 7'd64 - {1'b0, word_addr[7:2]};
+    reg  [6:0]  piece_words;
+    always @(*) begin
+        piece_words = c_rem_group;
+        if ({10'd0, piece_words} > c_rem_ring)
+            piece_words = c_rem_ring[6:0];
+        if (piece_words > to_block)
+            piece_words = to_block;
+    end
+    wire [7:0]  piece_end  = {4'd0, word_addr[3:0]} + {piece_words[5:0], 2'b00} - 8'd1;  // wraps for 256 bytes
+    wire        unused_end = &{1'b0, piece_end[3:0], stop_valid};
+
+    // bank rows for beat j: bank k holds group word 4*row + k
+    reg  [5:0]  beat_first;
+    always @(*) begin
+        for (i = 0; i < 4; i = i + 1)
+            bank_raddr[i] = {m_slot, 4'd0} | {2'd0, beat_row(beat_first, i[1:0])};
+    end
+
+    function [3:0] beat_row(input [5:0] first, input [1:0] bank);
+        beat_row = first[5:2] + {3'd0, bank < first[1:0]};
+    endfunction
+
+    wire beat_go = rq_valid && rq_ready;
+
+    always @(*) begin
+        beat_first = c_first;
+        bank_re    = 1'b0;
+        if (ms == M_ADDR) begin
+            bank_re = 1'b1;
+        end else if (ms == M_BEATS && beat_go && m_beat != m_last) begin
+            bank_re = 1'b1;
+            beat_first = c_first + 6'd4;
+        end
+    end
+
+    reg [31:0] beat_word [0:3];
+    always @(*)
+        for (i = 0; i < 4; i = i + 1)
+            beat_word[i] = bank_rdata[(i[1:0] + m_rot) & 2'd3];
+
+    assign rq_data = m_piece ? {beat_word[3], beat_word[2], beat_word[1], beat_word[0]} : m_data;
+    assign rq_last = m_beat == m_last;
+    assign rs_ready = 1'b1;
+
+    // responses
+
+    wire        rsp_take = rs_valid && rs_last;
+    wire [1:0]  rsp_slot = rs_tag[3:2];
+    reg  [15:0] ev_value;
+    reg         ev_valid;
+    reg  [1:0]  ev_slot;
+    reg  [15:0] ev_ahead, ev_span;
+    reg         ev_flags, ev_no_irq;
+    wire unused_rs = &{1'b0, rs_tag[7:4], rs_tag[1:0], rs_ack};
+
+    always @(*) begin
+        ev_value = 16'd0;
+        for (i = 0; i < 8; i = i + 1)
+            if (g_evoff[rsp_slot][3:1] == i[2:0])
+                ev_value = rs_data[i*16 +: 16];
+    end
+
+    // shared outputs: trace, interrupt, error report
+
+    reg         tr_busy;
+    reg  [1:0]  tr_slot;
+    reg  [4:0]  tr_k;
+    reg         dec_v, idxev_v, bad_v, trace_v;
+    reg  [1:0]  dec_s, idxev_s, bad_s, trace_s;
+    always @(*) begin
+        dec_v = 1'b0;   dec_s = 2'd0;
+        idxev_v = 1'b0; idxev_s = 2'd0;
+        bad_v = 1'b0;   bad_s = 2'd0;
+        trace_v = 1'b0; trace_s = 2'd0;
+        for (i = G - 1; i >= 0; i = i - 1) begin
+            if (ph[i] == P_DEC)    begin dec_v = 1'b1;   dec_s = i[1:0];   end
+            if (ph[i] == P_IDX_EV) begin idxev_v = 1'b1; idxev_s = i[1:0]; end
+            if (ph[i] == P_BAD)    begin bad_v = 1'b1;   bad_s = i[1:0];   end
+            if (ph[i] == P_TRACE)  begin trace_v = 1'b1; trace_s = i[1:0]; end
+        end
+    end
+    wire irq_free = !irq_valid || irq_ready;
+    wire dec_go   = dec_v && (irq_free || !g_notify[dec_s]);
+    wire idxev_go = idxev_v && !dec_go;
+    wire trace_go = (tr_busy || trace_v) && !dec_go && !idxev_go;
+    wire [1:0] tr_now = tr_busy ? tr_slot : trace_s;
+    wire [4:0] tr_idx = tr_busy ? tr_k : 5'd0;
+
+    // a group ends: dependants may start
+    reg [G-1:0] done_now;
+    always @(*) begin
+        for (i = 0; i < G; i = i + 1)
+            done_now[i] = (dec_go && dec_s == i[1:0]) || (bad_v && bad_s == i[1:0]);
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (i = 0; i < G; i = i + 1) begin
+                ph[i]       <= P_FREE;
+                g_n[i]      <= 6'd0;
+                g_dep[i]    <= 1'b0;
+                g_newest[i] <= 1'b0;
+                g_acks[i]   <= 3'd0;
+            end
+            open_valid <= 1'b0;
+            open_slot  <= 2'd0;
+            qc_valid   <= 1'b0;
+            rf_wr      <= 3'd0;
+            rf_rd      <= 3'd0;
+            ms         <= M_IDLE;
+            rq_valid   <= 1'b0;
+            m_piece    <= 1'b0;
+            ev_valid   <= 1'b0;
+            tr_busy    <= 1'b0;
+            irq_valid  <= 1'b0;
+            lerr_valid <= 1'b0;
+            trc_valid  <= 1'b0;
+        end else if (clk_en) begin
+
+            // take a completion
+            if (cp_take) begin
+                if (join_open)
+                    g_n[open_slot] <= g_n[open_slot] + 6'd1;
+                else begin
+                    ph[free_slot]       <= P_FILL;
+                    g_queue[free_slot]  <= cp_queue;
+                    g_n[free_slot]      <= 6'd1;
+                    g_err[free_slot]    <= 1'b0;
+                    g_newest[free_slot] <= 1'b1;
+                    g_dep[free_slot]    <= same_live && !done_now[same_slot];
+                    g_dep_on[free_slot] <= same_slot;
+                    if (same_live)
+                        g_newest[same_slot] <= 1'b0;
+                    open_valid <= 1'b1;
+                    open_slot  <= free_slot;
+                end
+            end
+
+            for (i = 0; i < G; i = i + 1)
+                if (g_dep[i] && done_now[g_dep_on[i]])
+                    g_dep[i] <= 1'b0;
+
+            // context operations
+            if (qc_valid && qc_ready)
+                qc_valid <= 1'b0;
+            if (qc_go) begin
+                qc_valid <= 1'b1;
+                qc_queue <= g_queue[qc_pick];
+                rf_slot[rf_wr[1:0]] <= {ph[qc_pick] == P_SU, qc_pick};
+                rf_wr    <= rf_wr + 3'd1;
+                if (ph[qc_pick] == P_SU) begin
+                    qc_op  <= `QOP_SET_USED;
+                    qc_arg <= {34'd0, g_new[qc_pick], g_new[qc_pick]};
+                    ph[qc_pick] <= P_SU_WAIT;
+                end else begin
+                    qc_op  <= `QOP_READ;
+                    qc_arg <= 66'd0;
+                    ph[qc_pick] <= P_RD;
+                    if (open_valid && open_slot == qc_pick && !(cp_take && join_open))
+                        open_valid <= 1'b0;
+                end
+            end
+            if (qr_valid) begin
+                rf_rd <= rf_rd + 3'd1;
+                if (rf_head[2])
+                    ph[rf_head[1:0]] <= P_EV;
+                else if (!ctx_ok) begin
+                    ph[rf_head[1:0]]     <= P_BAD;
+                    g_code[rf_head[1:0]] <= qr_dbe ? `WERR_ECC : `WERR_QSTATE;
+                end else begin
+                    ph[rf_head[1:0]]       <= P_TRACE;
+                    g_old[rf_head[1:0]]    <= ctx_used_idx;
+                    g_used[rf_head[1:0]]   <= qr_entry[`CTX_USED_HI:`CTX_USED_LO];
+                    g_avail[rf_head[1:0]]  <= qr_entry[`CTX_AVAIL_HI:`CTX_AVAIL_LO];
+                    g_size[rf_head[1:0]]   <= qr_entry[`CTX_SIZE_HI:`CTX_SIZE_LO];
+                    g_vector[rf_head[1:0]] <= qr_entry[`CTX_VEC_HI:`CTX_VEC_LO];
+                    g_evidx[rf_head[1:0]]  <= qr_entry[`CTX_F_EVIDX];
+                    g_word[rf_head[1:0]]   <= 7'd0;
+                    g_piece[rf_head[1:0]]  <= 2'd0;
+                end
+            end
+
+            // memory engine
+            case (ms)
+            M_IDLE:
+                if (m_pick_v) begin
+                    m_slot <= m_pick;
+                    if (ph[m_pick] == P_WR) begin
+                        // entry k = w / 2 sits at ring position (old + k) mod size
+                        c_pos       <= (g_old[m_pick] + {10'd0, g_word[m_pick][6:1]}) &
+                                       ((16'd1 << g_size[m_pick]) - 16'd1);
+                        c_half      <= g_word[m_pick][0];
+                        c_rem_group <= {g_n[m_pick], 1'b0} - g_word[m_pick];
+                        ms <= M_CALC;
+                    end else begin
+                        ms <= M_ONE;
+                        m_piece  <= 1'b0;
+                        m_beat   <= 4'd0;
+                        m_last   <= 4'd0;
+                        rq_valid <= 1'b1;
+                        rq_tag   <= {RID, m_pick, 2'd0};
+                        rq_len   <= 9'd2;
+                        if (ph[m_pick] == P_IDX) begin
+                            rq_write <= 1'b1;
+                            rq_addr  <= {16'd0, g_used[m_pick], 2'b10};
+                            m_data   <= {112'd0, g_new[m_pick]} << {g_used[m_pick][1:0], 5'b10000};
+                            ph[m_pick] <= P_IDX_WAIT;
+                        end else begin
+                            rq_write <= 1'b0;
+                            m_data   <= 128'd0;
+                            if (g_evidx[m_pick]) begin
+                                rq_addr <= {16'd0, g_avail[m_pick], 1'b0} + 64'd4 +
+                                           ({47'd0, 17'd2} << g_size[m_pick]);
+                                g_evoff[m_pick] <= {g_avail[m_pick][2:0], 1'b0} + 4'd4 +
+                                                   (g_size[m_pick] < 4'd3 ? (4'd2 << g_size[m_pick]) : 4'd0);
+                            end else begin
+                                rq_addr <= {16'd0, g_avail[m_pick], 1'b0};
+                                g_evoff[m_pick] <= {g_avail[m_pick][2:0], 1'b0};
+                            end
+                            ph[m_pick] <= P_EV_WAIT;
+                        end
+                    end
+                end
+
+            M_CALC: begin
+                c_rem_ring <= {ring_size - c_pos, 1'b0} - {16'd0, c_half};
+                ms <= M_ADDR;
+            end
+
+            M_ADDR: begin
+                // word_addr and piece_words are ready; bank rows of beat 0 are read now
+                rq_valid <= 1'b1;
+                rq_write <= 1'b1;
+                rq_addr  <= {16'd0, word_addr};
+                rq_len   <= {piece_words, 2'b00};
+                rq_tag   <= {RID, m_slot, g_piece[m_slot]};
+                m_words  <= piece_words;
+                m_piece  <= 1'b1;
+                m_beat   <= 4'd0;
+                m_last   <= piece_end[7:4];
+                m_rot    <= c_first[1:0];
+                ms       <= M_BEATS;
+            end
+
+            M_BEATS:
+                if (beat_go) begin
+                    if (m_beat == m_last) begin
+                        rq_valid <= 1'b0;
+                        g_word[m_slot]  <= w_now + m_words;
+                        g_piece[m_slot] <= g_piece[m_slot] + 2'd1;
+                        if (w_now + m_words == {g_n[m_slot], 1'b0})
+                            ph[m_slot] <= P_WR_WAIT;
+                        ms <= M_IDLE;
+                    end else begin
+                        m_beat  <= m_beat + 4'd1;
+                        c_first <= c_first + 6'd4;
+                    end
+                end
+
+            default:
+                if (beat_go) begin
+                    rq_valid <= 1'b0;
+                    ms <= M_IDLE;
+                end
+            endcase
+
+            if (ms == M_CALC)
+                c_first <= w_now[5:0] - {4'd0, word_addr_pad(g_used[m_slot][1:0], c_pos[0], c_half)};
+
+            // acknowledgements and reads
+            for (i = 0; i < G; i = i + 1)
+                g_acks[i] <= g_acks[i] + ((ms == M_BEATS && beat_go && m_beat == m_last && m_slot == i[1:0]) ? 3'd1 : 3'd0)
+                                       - ((rsp_take && rsp_slot == i[1:0] && (ph[i] == P_WR || ph[i] == P_WR_WAIT)) ? 3'd1 : 3'd0);
+            if (rsp_take) begin
+                if (rs_err) begin
+                    g_err[rsp_slot]  <= 1'b1;
+                    g_code[rsp_slot] <= `WERR_MEM;
+                end
+                if (ph[rsp_slot] == P_IDX_WAIT)
+                    ph[rsp_slot] <= rs_err ? P_BAD : P_IDX_EV;
+                if (ph[rsp_slot] == P_EV_WAIT) begin
+                    if (rs_err)
+                        ph[rsp_slot] <= P_BAD;
+                    else begin
+                        ev_valid <= 1'b1;
+                        ev_slot  <= rsp_slot;
+                        ev_flags <= !g_evidx[rsp_slot];
+                        ev_ahead <= g_new[rsp_slot] - ev_value - 16'd1;
+                        ev_span  <= g_new[rsp_slot] - g_old[rsp_slot];
+                        ev_no_irq <= ev_value[0];
+                    end
+                end
+            end
+            for (i = 0; i < G; i = i + 1)
+                if (ph[i] == P_WR_WAIT && g_acks[i] == 3'd0)
+                    ph[i] <= g_err[i] ? P_BAD : P_IDX;
+
+            // The event-index compare is registered on its own, behind the
+            // subtractions, to keep the response path short.
+            if (ev_valid) begin
+                ev_valid <= 1'b0;
+                g_notify[ev_slot] <= ev_flags ? !ev_no_irq : (ev_ahead < ev_span);
+                ph[ev_slot] <= P_DEC;
+            end
+
+            // outputs
+            trc_valid  <= 1'b0;
+            lerr_valid <= 1'b0;
+            if (irq_valid && irq_ready)
+                irq_valid <= 1'b0;
+
+            if (dec_go) begin
+                trc_valid <= 1'b1;
+                trc_event <= {g_notify[dec_s] ? `EV_IRQ_SENT : `EV_IRQ_SUPPR, LANE_ID, g_queue[dec_s],
+                              8'd0, g_n[dec_s], g_new[dec_s]};
+                if (g_notify[dec_s]) begin
+                    irq_valid  <= 1'b1;
+                    irq_queue  <= g_queue[dec_s];
+                    irq_vector <= g_vector[dec_s];
+                end
+                ph[dec_s] <= P_FREE;
+                g_newest[dec_s] <= 1'b0;
+            end else if (idxev_go) begin
+                trc_valid <= 1'b1;
+                trc_event <= {`EV_USED_IDX, LANE_ID, g_queue[idxev_s], 8'd0, g_n[idxev_s], g_new[idxev_s]};
+                ph[idxev_s] <= P_SU;
+            end else if (trace_go) begin
+                trc_valid <= 1'b1;
+                trc_event <= {`EV_USED_ENTRY, LANE_ID, g_queue[tr_now], 6'd0,
+                              entry_seq[{tr_now, tr_idx}], g_old[tr_now] + {11'd0, tr_idx}};
+                if ({1'b0, tr_idx} + 6'd1 == g_n[tr_now]) begin
+                    tr_busy <= 1'b0;
+                    ph[tr_now] <= P_WR;
+                end else begin
+                    tr_busy <= 1'b1;
+                    tr_slot <= tr_now;
+                    tr_k    <= tr_idx + 5'd1;
+                end
+            end
+
+            if (bad_v) begin
+                lerr_valid <= 1'b1;
+                lerr_queue <= g_queue[bad_s];
+                lerr_code  <= g_code[bad_s];
+                ph[bad_s]  <= P_FREE;
+                g_newest[bad_s] <= 1'b0;
+                if (open_valid && open_slot == bad_s)
+                    open_valid <= 1'b0;
+            end
+        end
+    end
+
+    // word offset of the used-ring address inside its 16-byte line, in words
+    function [1:0] word_addr_pad(input [1:0] used_low, input pos0, input half);
+        word_addr_pad = used_low + 2'd1 + {pos0, 1'b0} + {1'b0, half};
+    endfunction
+
+    // queue stop
+
+    reg stop_busy;
+    always @(*) begin
+        stop_busy = 1'b0;
+        for (i = 0; i < G; i = i + 1)
+            if (ph[i] != P_FREE && g_queue[i] == stop_queue)
+                stop_busy = 1'b1;
+    end
+    assign stop_idle = !stop_busy;
+
+    reg any_live;
+    always @(*) begin
+        any_live = 1'b0;
+        for (i = 0; i < G; i = i + 1)
+            if (ph[i] != P_FREE && !(ph[i] == P_FILL && g_dep[i]))
+                any_live = 1'b1;
+    end
+
+    assign busy = any_live || qc_valid || rq_valid || ms != M_IDLE || ev_valid || irq_valid ||
+                  trc_valid || lerr_valid || (rf_wr != rf_rd);
+
+endmodule
