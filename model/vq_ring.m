@@ -650,10 +650,13 @@ begin
     mem[l].n := 0;
     undefine mem[l].h;
   endfor;
-  mem[L_ARING0].h := 0;
-  mem[L_ARING1].h := 0;
-  mem[L_URING0].h := 0;
-  mem[L_URING1].h := 0;
+  -- ring slots look written one lap earlier, so a stale read is seen
+  for s : Slot do
+    mem[aring_loc(s)].n := s + NB;
+    mem[aring_loc(s)].h := s;
+    mem[uring_loc(s)].n := s + NB;
+    mem[uring_loc(s)].h := s;
+  endfor;
   undefine wr;
   undefine rd;
 
