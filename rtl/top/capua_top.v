@@ -90,7 +90,10 @@ module capua_top (
     );
 
     wire clk_root;
+    // the prototype logic gets core inside capua_core, so the copy at the top is unused
+    /* verilator lint_off UNUSEDSIGNAL */
     wire clk_core;
+    /* verilator lint_on UNUSEDSIGNAL */
     ECLKSYNCB u_root_eclk (.ECLKI(clk_pll_root), .STOP(1'b0), .ECLKO(clk_root));
 
     // SDRAM clocks, 25 MHz x16/3 at VCO 666.67 MHz. CLKOS lags CLKOP by 135
