@@ -4,6 +4,8 @@ UNIT_TESTS += test-hb check-pins
 
 .PHONY: test-hb check-pins
 
+TRELLIS_IODB ?= /usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json
+
 # Lint: the prototype core with behavioural models, then the top level with
 # the ECP5 models and yosys's own cell library. That library declares its
 # flip-flop cells twice and uses specify blocks, so MODDUP and SPECIFYIGN are
@@ -36,6 +38,8 @@ PIN_CASES := tests/cases/pins
 check-pins:
 	@mkdir -p $(BUILD)/top/pins
 	python3 scripts/check_pins.py constraints/capua.lpf
+	python3 scripts/gen_lpf.py $(TRELLIS_IODB) $(BUILD)/top/pins/regenerated.lpf
+	diff -u $(BUILD)/top/pins/regenerated.lpf constraints/capua.lpf
 	! python3 scripts/check_pins.py $(PIN_CASES)/broken.lpf > $(BUILD)/top/pins/broken.log
 	test $$(grep -c '^ERROR' $(BUILD)/top/pins/broken.log) -eq 4
 	grep -v '^#' $(PIN_CASES)/mutations.txt | { n=0; while IFS=$$'\t' read -r expr expect; do \
