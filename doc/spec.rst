@@ -1,0 +1,614 @@
+Tile specification
+==================
+
+``vq_tile`` is the host-emulation tile of the DPU: a ring engine for virtio
+split virtqueues with version 1 semantics, offering ``VIRTIO_F_EVENT_IDX`` and
+``VIRTIO_F_INDIRECT_DESC`` and no offloads. It serves up to 1,024 queues over
+four lanes, reads and writes host memory through one 128-bit memory port, and
+moves frames to and from two gigabit Ethernet ports. This document says what
+the tile does and the limits it holds to. What is seen at each port and
+register is fixed in the interface specification (sections "Tile memory
+port", "Lane streams", "Queue-context client port", "Tile registers" and
+"Fetch slice"), and the text below agrees with it.
+
+Normal operation
+----------------
+
+Lanes
+~~~~~
+
+A lane is one port and direction: lane 0 is port 0 TX, lane 1 port 0 RX,
+lane 2 port 1 TX and lane 3 port 1 RX. Every queue is bound to exactly one
+lane by its context entry. A lane owns a fetch slice (``vq_fetch``), a payload
+mover (``vq_mover``) and a completion reorderer (``vq_cpl``), which run on the
+lane's gated clock. The register block (``vq_regs``), the queue-context
+manager (``vq_qcm``) and the memory port arbiter (``vq_memarb``) are shared.
+
+Queue set-up
+~~~~~~~~~~~~
+
+The driver selects a queue in ``QSEL``, writes the ring addresses, the size
+and the lane into the staging registers and writes ``ENABLE`` to ``QCMD``. The
+register block rejects a ring address at or above 2^48 or misaligned, checks
+that the queue is disabled, and writes the whole context entry with every
+index zero and the state ``QS_ENABLED``. From then on the queue accepts
+doorbells. A queue is changed only by ``STOP`` and a new ``ENABLE``.
+
+Doorbell and pending sets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write of the queue number to ``DOORBELL`` puts the queue into its lane's
+pending set. A pending set is served in arrival order, so every pending queue
+of a lane is taken in turn. The fetch slice takes one queue at a time
+(``pd_*``), and gives it back with ``rp_valid`` whenever it leaves heads behind.
+
+Avail batch and chain walk
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On a taken queue the slice reads the context, then avail idx, and records it
+as the shadow avail idx. It then reads up to 32 avail entries in one request
+(never across a 256-byte boundary or the ring end), starts each head in a free
+walk context of 16, and writes the new last_avail_idx. When every known head
+is taken it reads avail idx again. When avail idx equals last_avail_idx the
+queue is dry: the slice writes avail_event (equal to last_avail_idx), waits
+for the acknowledgement and reads avail idx once more. It continues if the
+index moved and drops the queue if it did not.
+
+A walk reads one descriptor at a time, with the walk context number as the
+low four bits of its tag. A descriptor with NEXT gives the next index in the
+same table. A descriptor with INDIRECT gives a table of length / 16
+descriptors, which is read in requests of up to 256 bytes and walked from
+entry 0. Every buffer descriptor becomes a segment (address, length, write
+flag). Zero-length descriptors stay in the chain as segments. Walks finish in
+any order and are handed to the mover whole and in avail order, each with the
+next sequence number of the lane.
+
+Descriptor lengths are stored saturated to 2^22 - 1 in the segment store, and
+the chain's byte total saturates at 4,095. Both are below any length a valid
+chain can reach on a TX lane, and an RX frame never comes near them.
+
+TX and RX movement
+~~~~~~~~~~~~~~~~~~
+
+Every buffer starts with the 12-byte virtio-net header. The mover uses only
+the segments of its direction (readable on TX, device-writable on RX) and
+skips the others.
+
+On TX the mover reads the readable segments, drops the first 12 bytes (the
+header, which is not checked), and writes the rest as one frame into the
+port's TX FIFO. The port adds padding, FCS, preamble and gap. A TX used entry
+has length 0.
+
+On RX the mover takes a walk only once a whole frame is waiting in the RX
+FIFO. It writes a header that is zero except num_buffers = 1, then the frame
+without FCS, across the writable segments in order, and hands the completion
+over once every write is acknowledged. An RX used entry has length 12 + frame
+bytes.
+
+Used-ring groups
+~~~~~~~~~~~~~~~~
+
+The reorderer receives completions in walk order. Completions of one queue
+that arrive back to back form a group, which never crosses a 256-byte
+boundary or the ring end. For a group the reorderer writes the used entries,
+waits for every acknowledgement, writes used idx, waits for its
+acknowledgement, records the new used idx in the context, and only then reads
+used_event and decides on the interrupt. A used entry is therefore visible in
+host memory before its interrupt, whatever order reads and acknowledgements
+return in. A completion with ``cp_error`` writes no used entry.
+
+Event index
+~~~~~~~~~~~
+
+Both directions use the 16-bit wrapping test
+
+    notify = (new - event - 1) mod 2^16 < (new - old) mod 2^16
+
+For an interrupt, new is used idx after the group, old is used idx before the
+group and event is used_event as read after the used idx acknowledgement. For
+a doorbell, the driver (or the reposting agent) uses its avail idx after the
+post, its avail idx before the post and avail_event read after the avail idx
+acknowledgement. Old is always the index before the group. Taking it from the
+last interrupt sent loses an interrupt once 65,536 entries pass between two
+interrupts (the message model found this at its reduced modulus).
+
+Two rules close the races between a post and the avail_event write, and
+between a completion and the used_event write. The slice reads avail idx again
+after its avail_event write is acknowledged. The driver reads used idx again
+after its used_event write is acknowledged. Without either, the message model
+stops with a buffer posted and no doorbell, or a buffer used and no interrupt.
+
+Interrupts
+~~~~~~~~~~
+
+An interrupt is one message on ``irq_*`` with the queue and its vector. A
+queue with vector 0x7FF gets none. ``dev_irq`` is a level, high while any bit
+of ``ERR_CAUSE`` is set (context double-bit error, queue put into error by a
+lane, pending overflow).
+
+Queue context
+-------------
+
+Field map
+~~~~~~~~~
+
+An entry is four 72-bit Hsiao (72,64) code words, 256 data bits. Ring
+addresses are kept as 48-bit physical addresses without their alignment bits.
+The map is the one of the interface specification, repeated here with the
+proposed layout of the moderation field.
+
+================== ========= =================================================
+Field              Bits      Meaning
+================== ========= =================================================
+desc_addr          43:0      descriptor table address bits 47:4
+msi_vector         54:44     interrupt vector, 0x7FF for none
+size_log2          58:55     log2 of the queue size
+lane               60:59     lane
+feat_event_idx     61        ``VIRTIO_F_EVENT_IDX`` negotiated
+feat_indirect      62        ``VIRTIO_F_INDIRECT_DESC`` negotiated
+(reserved)         63        zero
+avail_addr         110:64    avail ring address bits 47:1
+last_avail_idx     126:111   next avail entry to take
+(reserved)         127       zero
+used_addr          173:128   used ring address bits 47:2
+used_idx           189:174   used idx last written to the host
+(reserved)         191:190   zero
+shadow_avail_idx   207:192   avail idx last read from the host
+signalled_used_idx 223:208   used idx at the last interrupt decision
+state              226:224   ``QS_*``
+mod_count_thresh   232:227   proposed: interrupt after this many entries,
+                             0 for moderation off
+mod_timer          240:233   proposed: interrupt at latest this many
+                             microseconds after the first held entry
+mod_pending        246:241   proposed: entries published since the last
+                             interrupt, saturating at 63
+mod_armed          247       proposed: the timer runs
+mod_start          255:248   proposed: microsecond stamp, modulo 256, at which
+                             the timer started
+================== ========= =================================================
+
+The moderation layout is a proposal for the later change. It fits 29 bits,
+needs no second context operation per group (the reorderer already reads the
+entry and writes ``QOP_SET_USED``), and keeps the timer as a start stamp so
+that no per-queue counter runs between groups. Until that change the field is
+written zero by ``ENABLE`` and not read.
+
+Read-modify-write pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Even queues live in bank 0 and odd queues in bank 1. Each bank has its own
+pipeline, and every operation reads and writes the whole entry:
+
+====== =================================================================
+Cycle  Step
+====== =================================================================
+t      issue: arbitration, in-flight check, SRAM read address
+t + 1  SRAM read data (registered in the memory)
+t + 2  correct: syndrome, single-bit correction, double-bit detection
+t + 3  apply the client operation
+t + 4  encode the check bits
+t + 5  write the whole entry
+====== =================================================================
+
+The result goes back to the client at the same latency from both banks, so a
+client's results return in its operation order. There is no bypass. The
+in-flight table of a bank holds the queues in cycles t + 1 to t + 5, the
+writing cycle included, and a client whose queue is in the table is not
+granted. A second operation on a queue is therefore granted at t + 6 at the
+earliest, reads the written entry, and sees the first one's effect. Leaving
+the writing cycle out of the table would read the address being written,
+which ``vq_sram_1r1w`` leaves undefined. One queue takes at most one operation
+per six cycles, and a bank one per cycle.
+
+Each bank arbitrates its eligible clients round robin from a pointer. The
+pointer moves past a client when that client is granted or is not asking for
+the bank, but it stays on a client that asks for the bank and is blocked by
+the in-flight table, so that client wins in the cycle after its queue is
+written. A pointer that simply follows the last grant lets one client starve:
+another client's grant on a different queue of the bank moves the pointer
+past it every time (pipeline model, ``tests/cases/model_qcm_starvation.txt``).
+With the sticky pointer a client waits at most 6 cycles for each client ahead
+of it and 6 for its own queue, so at most 54 cycles with nine clients. The
+pipeline model bounds the wait of three clients (regs, a fetch slice and a
+reorderer, the only clients that touch one queue) at 16 edges.
+
+A single-bit error is corrected, the corrected and updated entry is written
+back, and ``ECC_SBE_COUNT`` counts it. A double-bit error in any data word
+stops the operation: the entry is written back as read with the state
+``QS_ERROR`` and fresh check bits, the client sees ``qr_dbe``, the queue is
+recorded in ``ERR_QUEUE`` with ``WERR_ECC``, and ``dev_irq`` rises. ``STOP``
+and a new ``ENABLE`` recover the queue.
+
+SRAM powers up random, and about 71% of random 72-bit words decode as
+double-bit errors. After a core reset the manager therefore writes encoded
+zero to every entry, 512 cycles with both banks in parallel (10.24 us), and
+accepts no client until then. ``init_done`` in ``STATUS`` rises 1,025 cycles
+(20.5 us) after reset, because the register block also clears its lane table,
+as measured by the ``test-ctx-regs-qcm`` unit test.
+
+Limits and special cases
+------------------------
+
+Host round trip
+~~~~~~~~~~~~~~~
+
+The tile's own limit on host memory is a worst-case round trip of 4 us (1 us
+base plus up to 3 us of uniform jitter, 200 core cycles), measured at the
+tile memory port from the acceptance of a request to its last data beat or
+its acknowledgement. Every line-rate requirement below holds at this round
+trip, and the full-rate runs use it (``BASE`` 50, ``JITTER`` 150 in units of
+20 ns). The figure is never eased.
+
+Sizes and margins
+~~~~~~~~~~~~~~~~~
+
+At 64-byte frames a lane carries 1.488 Mpps (84 wire bytes per frame, 672 ns,
+33.6 core cycles), and the tile 5.95 Mpps, one packet every 8.4 core cycles.
+R is the 4 us round trip.
+
+Walks in flight follow from Little's law, walks = packet rate x walk time,
+where a walk takes one R per dependent read:
+
+============================================== ===== ========== ========
+Traffic on one lane                            Reads Walk time  Walks
+============================================== ===== ========== ========
+64-byte frames, one descriptor                 1     4 us       6.0
+64-byte frames, two descriptors (header apart) 2     8 us       11.9
+64-byte frames, indirect table of 2 to 4       2     8 us       11.9
+64-byte frames, chain of three                 3     12 us      17.9
+64-byte frames, chain of four                  4     16 us      23.8
+mixed 60 to 1,514 bytes (mean 787, 6.5 us per
+frame), chain of four                          4     16 us      2.5
+============================================== ===== ========== ========
+
+Against 16 walks per slice, 64-byte frames keep line rate for chains of one
+or two descriptors and for an indirect table, with margins of 2.7 and 1.3.
+A chain of three or four descriptors at 64 bytes is limited by the walk
+count to 89% and 67% of line rate, so the 64-byte full-rate run uses chains
+of at most two descriptors or one indirect table. A chain of four keeps line
+rate from 105-byte frames up (one frame per 1 us). The mixed-size run averages
+2.5 walks, and the 16 contexts absorb a run of short frames.
+
+A visit adds two round trips (avail idx, then the entries) before its first
+walk, so one lane with one queue reaches 32 heads per 8 us, 4 Mpps, against
+1.488 Mpps needed.
+
+Tags per requester are the low four bits of the tag, 16 per requester id:
+
+============================= ============ =============================
+Requester                     Tags used    Needed at 64 bytes and R
+============================= ============ =============================
+slice, descriptor reads       16 (walks)   see walks above
+slice, ring requests          3            1 at a time
+TX mover, payload reads       16           6 (one 72-byte read a frame)
+RX mover, payload writes      16           6
+reorderer                     up to 8      2 per group, 4 groups
+============================= ============ =============================
+
+The TX mover restores read order in a reorder buffer of 16 slots of 256
+bytes (4 KB). At line rate the bytes in flight are 125 MB/s x 4 us = 500
+bytes, so the buffer holds eight times that and its 16 tags cover the six
+64-byte frames in flight 2.7 times over.
+
+Each frame FIFO holds 16 KB. On RX the longest stall is a lane that has run
+out of posted buffers. Refilling it takes about five round trips (used idx,
+the agent's repost, avail idx, the entries, the descriptor), 20 us or 2,500
+wire bytes, against 133 us of maximum frames or 183 us of 60-byte frames held
+in the FIFO. On TX the FIFO must hold the frame on the wire and what the wire
+sends during one round trip (500 bytes), about 2 KB for maximum frames, and 16
+KB keeps eight maximum frames queued. The word format and sizing of the FIFO
+are in the Ethernet port design note.
+
+Trace events per packet, with one descriptor per walk, are six on the packet
+path (walk start, descriptor, walk end, move start, move done, used entry)
+plus the shared ones (avail idx, avail_event, used idx, interrupt decision,
+doorbell), from 7 at large batches to 8.5 at batches and groups of one. Each
+added descriptor adds one. The capture takes two events per core cycle, 16.8
+per packet at the tile's 8.4 cycles, so 64-byte traffic loads it to at most
+51%. The 8,192-event capture then holds about 960 packets, 160 us at full
+64-byte load.
+
+The context port carries about three operations per batch (context read,
+``QOP_SET_SHADOW``, ``QOP_SET_LAST``) and two per group (context read,
+``QOP_SET_USED``), plus regs. With batches and groups of one, that is five
+per packet, 30 M operations a second for the tile against 100 M for the two
+banks (30%, or 60% of one bank if every busy queue is even). One queue takes
+an operation every six cycles (8.3 M a second), so one queue at line rate
+(1.488 Mpps) relies on batching. At R a batch covers the packets of two round
+trips (about 12) and a group those of three (about 18), 0.36 operations per
+packet, 6% of the queue's limit.
+
+SDRAM cost per packet at 64-byte frames, averaged over the four lanes, in
+32-bit words:
+
+=========================================== ======= =========
+Transfer                                    Words   Accesses
+=========================================== ======= =========
+payload, 64 bytes plus the 12-byte header   19      1
+descriptor read                             4       1
+used entry, tile write and agent read       4       0.4
+avail entry, agent write and slice read     1       0.2
+indices and event fields                    0.5     0.15
+total                                       28.5    2.75
+=========================================== ======= =========
+
+The two channels give 2 x 133.33 MHz / 5.95 Mpps = 44.8 channel cycles per
+packet. Our target is 40 or fewer, which leaves 11.5 cycles beyond the 28.5
+data cycles for row activation, CAS latency, turnarounds and refresh, about
+4 per access. Refresh alone costs 0.2 (tRFC 60 ns every 15.625 us per
+channel). A controller that opens and closes a row around every access pays
+about 10 cycles per access, 56 in all, so the target needs the bank-aware
+controller to open the next bank during the current burst and drain writes in
+runs. The measured figure comes from the per-channel counters of the
+full-rate 64-byte run, which has not yet run.
+
+The requirements quote about 380 MB/s of payload and 230 MB/s of ring
+traffic, 610 MB/s, against about 745 MB/s of memory. Their arithmetic:
+64 bytes x 5.95 Mpps = 381 MB/s, ring traffic 38.6 bytes a packet, and
+2 x 133.33 MHz x 4 bytes x 70% = 747 MB/s. Counting the 12-byte header
+(71 MB/s) the load is 28.5 words x 4 bytes x 5.95 Mpps = 679 MB/s. The quoted
+610 MB/s stands as the requirements' figure, and the tile is sized to the 679
+MB/s, 9% below 745. The two agree on efficiency: 28.5 data cycles in 40 busy
+cycles is 71%, the requirements' 70%.
+
+Walk errors
+~~~~~~~~~~~
+
+A walk that breaks a rule ends in an error token instead of a segment list.
+The chain limit is 64 descriptors per walk, the indirect descriptor counted.
+The slice applies the checks in the order of the table, and the last two rows
+are the codes of a walk that ends for its queue's sake:
+
+======================= ==== ==================================================
+Code                    No.  Rule broken
+======================= ==== ==================================================
+``WERR_HEAD_RANGE``     8    head from the avail ring at or above the queue size
+``WERR_MEM``            3    a descriptor read returned an error status
+``WERR_NESTED``         4    an indirect descriptor inside an indirect table
+``WERR_IND_NEXT``       5    INDIRECT together with NEXT
+``WERR_IND_FEAT``       11   INDIRECT without ``VIRTIO_F_INDIRECT_DESC``
+``WERR_IND_LEN``        6    indirect length zero or not a multiple of 16
+``WERR_ADDR``           12   address at or above 2^48, or an indirect table not
+                             aligned to 16 bytes
+``WERR_TX_BYTES``       7    TX only: the chain's lengths sum to more than
+                             12 + 1,518 bytes
+``WERR_NEXT_RANGE``     2    next index at or above the queue size in the main
+                             table, or at or above length / 16 inside an
+                             indirect table
+``WERR_CHAIN_LONG``     1    the 64th descriptor asks for another one
+``WERR_QSTATE``         10   a later walk of a queue in error or being stopped
+``WERR_ECC``            9    the context read found a double-bit error
+======================= ==== ==================================================
+
+Codes 11 and 12 are the fetch slice's own and are not yet in
+``capua_defs.vh``. The queue size bounds only the main table and the heads
+read from the avail ring. Inside an indirect table, next is compared with the
+table's own length / 16.
+
+After a walk error the slice sets the queue to ``QS_ERROR`` (compared with
+``QS_ENABLED``) and reports the code on ``lerr_*``, which sets
+``ERR_CAUSE[1]``, records the queue and code in ``ERR_QUEUE`` and raises
+``dev_irq``. The token keeps its sequence number and passes through the mover
+and the reorderer with no memory traffic and no used entry. Every later walk
+of the queue becomes a ``WERR_QSTATE`` token, with no further reads, so a bad
+queue holds its lane for at most the chain limit times R, 256 us, and the
+other queues of the lane keep going. The head of a token is never returned.
+``STOP`` and a new ``ENABLE`` reset the queue.
+
+An RX frame larger than the writable space of its chain is dropped and
+counted, and the buffer is kept for the next frame. A TX chain larger than
+12 + 1,518 bytes is a ``WERR_TX_BYTES`` token.
+
+Queue stop and device reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``STOP`` in ``QCMD`` sets the queue to ``QS_STOPPING`` and stops accepting its
+doorbells. It then raises ``stop_valid`` with the queue until every one of the
+twelve lane units reports ``stop_idle`` in the same cycle. While it is
+raised, the slice starts no head of the queue, drops it when taken from the
+pending set and issues no more descriptor reads for it. Its walks, finished
+or not, are handed over as ``WERR_QSTATE`` tokens and complete with
+``cp_error`` and no used entry. Segments already handed to a mover finish
+their memory accesses before the mover reports ``stop_idle``. The register
+block then sets ``QS_DISABLED`` and reports the stop complete by clearing
+``busy``. Set-up of the queue is accepted only after that.
+
+A device reset (``CONTROL[0]``) stops every queue that is not disabled, one
+after another in queue order, each exactly as ``STOP`` does, then clears the
+error registers and counters.
+
+ECC injection
+~~~~~~~~~~~~~
+
+``INJ_CTRL`` arms the manager. The next client operation that writes the
+chosen data word of the chosen queue has the mask XORed into the stored code
+word, so a two-bit mask plants a double-bit error that the following
+operation finds. The sweep never takes the mask.
+
+Link loss
+~~~~~~~~~
+
+``link_up`` of a port is low when any of these says the link is down: the RX
+clock monitor in core (no RXC edge for 640 ns), the RGMII in-band status
+(link at 1000 Mb/s), or the PHY link bit read over MDIO.
+
+When a port goes down, its two slices take no pending queue. A visit in
+progress stops at its next step, writes last_avail_idx for the heads already
+started and sets the queue pending again. Pending bits are kept through the
+outage. Walks in flight finish.
+
+On the TX lane, finished walks are still handed over. The mover drops the
+frames for the dead port, and their buffers complete as used entries of
+length 0.
+
+On the RX lane the RX FIFO discards any partial frame, and hand-over stops
+after the walk being sent. The slice then passes once over its walks in
+launch order. For each queue with walks held it writes last_avail_idx back to
+the ring position of the oldest one and sets the queue pending again
+(``rp_valid``), and the walks are discarded. This is safe because the heads
+held by a lane are always the newest run of their queue in avail order, so no
+head is lost or taken twice (the message model checks this at every
+rollback). Without the new pending bit an idle queue whose driver has nothing
+more to post is never taken again, because its avail_event already lies past
+the rolled-back heads.
+
+When the link returns the slices take their pending queues again and read
+from the indices in the contexts. No host reset is needed.
+
+Domain resets
+~~~~~~~~~~~~~
+
+Each clock domain has its own reset, asserted asynchronously and released
+through a synchronizer in that domain. No port accepts a transfer while the
+logic behind it is in reset: it drives ready and valid low. The reset of each
+domain alone:
+
+======== ===============================================================
+Domain   Reset of that domain alone
+======== ===============================================================
+core     The whole tile restarts: the context sweep runs again and every
+         queue is disabled. Each frame FIFO resets both its sides and sets
+         the flush flag on its MAC side, so the RX MAC discards data until
+         the next start of frame and the TX MAC ends a frame it was sending
+         with a bad FCS. The emulator drops every request and response of
+         the old core reset epoch, so no response from before the reset
+         reaches the tile. The bridge's command engine runs on core and
+         restarts with it, and its USB side flushes the commands in
+         flight, so the lab PC repeats them.
+tx       The TX side of both ports restarts. Each TX FIFO resets both sides
+         and sets ``tx_flush``. The mover drops the frame it is moving and
+         its buffer completes with length 0. A frame on the wire is cut
+         short and the PHY receives a bad FCS, never a good fragment.
+rx0, rx1 The port's RX side restarts. Its RX FIFO resets both sides and
+         sets ``rx_flush``. The mover drops the frame it is moving and keeps
+         the buffer for the next whole frame. ``link_up`` falls while the RX
+         clock or status is gone, with the link loss handling above.
+sdram0,  The channel holds ready low through reset and SDRAM
+sdram1   re-initialisation, then replays every unanswered request in issue
+         order from its core-side log. No accepted request is lost and
+         only a completed write is acknowledged. The tile sees a longer
+         round trip, which can exceed 4 us, and the RX FIFO absorbs up to
+         133 us of frames.
+usb      The bridge restarts its USB side. Commands in flight are lost and
+         the lab PC repeats them. The register bus and the host-side ports
+         are idle in the meantime and the tile is not affected.
+======== ===============================================================
+
+The clock and reset plan gives the synchronizer of each reset and crossing.
+
+Protocol models
+---------------
+
+Two Murphi models were checked with Rumur before the RTL of the reorderer and
+the context manager was written (``make model``, outside CI, 300 s per run).
+The figures of the last run are in ``runs/model``.
+
+Message model of one queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``model/vq_ring.m`` has one RX queue of size 2 with two buffers, indices
+modulo 4 (the smallest modulus at which indices wrap while two buffers are
+out), and the reposting agent, the fetch slice, the mover, the reorderer and
+the emulator as actors. Every read samples memory at some point between its
+issue and its return, and returns in any order. Every write becomes visible
+at some point before its acknowledgement, independently of every other write,
+which covers any split of the ring fields over the two channels. Each actor
+asserts that a message arrives in a state that expects it. The link may go
+down and return once, with the rollback and the new pending bit.
+
+It checks that the slice takes only available buffers and reads only visible
+avail entries, that the mover writes only buffers the device holds, that the
+driver reads only visible used entries and payload, that used entries follow
+avail order, that each doorbell and interrupt decision equals the event test
+computed by walking the indices of its own group, that the rollback finds the
+held heads to be the newest run, and that no state is left with nothing to do
+(a deadlock, which covers a lost doorbell or interrupt). The last run:
+46,818,543 states, no error, 109 s.
+
+What the writer had to decide:
+
+* The agent reaps only on an interrupt and the slice fetches only on a
+  doorbell or pending bit, so that a lost notification shows as a deadlock
+  instead of being hidden by polling.
+* avail_event is written as last_avail_idx and used_event as the driver's
+  last seen used idx, so that the next entry always notifies.
+* The number of link losses is bounded at one. With unbounded toggling, a
+  state with nothing left to do still has the link rules enabled, and the
+  liveness check that would replace the deadlock check ran far past the
+  limit. With the bound, every cycle of the state graph either returns a
+  buffer or uses up a link event, so no livelock can hide behind the
+  deadlock check.
+* The rollback is one step, taken once every walk's reads have returned.
+* The ring slots start as if written one lap earlier, so a stale read of the
+  first entry is seen.
+
+It leaves out: the TX direction (RX covers the ordering, and TX differs only
+in reading instead of writing the payload), chains and indirect tables (the
+descriptor read is one response whose timing counts, not its content),
+several queues on one lane, walk errors and queue stop, the
+``VIRTIO_F_EVENT_IDX``-off case, frames that do not fit, more than one link
+loss, and the interrupt moderation to come.
+
+Each rule was taken out in turn, and the model stopped every time:
+
+=================================================== ===============================================
+Rule taken out                                      Found
+=================================================== ===============================================
+agent waits for entry acks before avail idx         stale avail entry read by the slice
+agent reads used idx again after used_event ack     deadlock (lost interrupt)
+slice reads avail idx again after avail_event ack   deadlock (lost doorbell)
+slice hands walks over in avail order               completion out of sequence
+mover waits for payload acks                        driver reads stale payload
+reorderer waits for entry acks before used idx      driver reads a stale used entry
+reorderer waits for used idx ack before used_event  deadlock (interrupt before used idx)
+old is used idx before the group                    lost interrupt at the index wrap
+pending bit set again after a rollback              deadlock (idle RX queue after link loss)
+=================================================== ===============================================
+
+Each counterexample is written out in ``tests/cases/model_*.txt`` with the
+testbench case that should reproduce it.
+
+Pipeline model of the context manager
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``model/vq_qcm.m`` is cycle by cycle: both banks with the five stages after
+issue, the in-flight table including the writing stage, no bypass, the
+initialisation sweep, three clients (regs, a fetch slice and a reorderer)
+that ask for any of three queues (two in bank 0, one in bank 1) at any time,
+and the sticky round-robin pointer. A read of an address in the cycle it is
+written is an error, as in ``vq_sram_1r1w``. A sequential reference applies
+every operation in acceptance order. The model checks that each written entry
+equals the reference (no lost update, and a second operation sees the
+first), that no entry is read before the sweep wrote it, that results never
+return two at once to one client, and that a client waits at most 16 edges.
+The last run: 12,482,192 states, no error, 24 s.
+
+What the writer had to decide: the depth (five stages after issue, as built),
+the table (queues of all five stages), the result latency (equal in both
+banks), and the arbiter. The model first ran with the planned round robin
+from the last grant and found the starvation above, which is why the pointer
+is sticky.
+
+It leaves out: ECC faults (a first version with them, four operations per
+client and every client's wait counted did not finish in 600 s), the data of
+queues other than queue 0 (every queue is treated alike, so queue 0 stands for
+each), the operation codes (each client changes its own field, so a lost
+update always shows), the nine clients of the tile, and the 512-entry sweep
+(two entries per bank).
+
+Taking out the writing stage from the table, the table itself, the sweep
+gate or the sticky pointer (plain round robin, or fixed priority) each made
+the model stop, and a wait bound of 16 fails where 17 passes.
+
+Open points
+-----------
+
+* The tile's context manager (commit 1b31557) arbitrates round robin from the
+  last grant, the arbiter that the pipeline model showed to starve. It must
+  change to the sticky pointer above.
+* ``WERR_IND_FEAT`` (11) and ``WERR_ADDR`` (12) are used by the fetch slice
+  but not defined in ``capua_defs.vh``, and ``QOP_SET_LAST_ST`` (6) is defined
+  there but not described in the interface specification.
+* The moderation layout above is a proposal.
+* The SDRAM cycles per packet, the walk counts and the trace load are derived
+  here and not yet measured. They come from the full-rate runs.
