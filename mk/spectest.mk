@@ -7,15 +7,15 @@ SPEC_VL    := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -
 SPEC_CTX   := rtl/tile/vq_regs.v rtl/tile/vq_qcm.v rtl/tile/vq_ecc_enc.v rtl/tile/vq_ecc_dec.v \
               rtl/wrap/model/vq_sram_1r1w.v
 
-# A planted-fault run passes SPEC_FAULT, a faulted copy of one RTL file that
-# replaces the file of the same name, and its own SPEC_OUT.
+# A planted-fault run passes SPEC_FAULT, faulted copies of RTL files that
+# replace the files of the same names, and its own SPEC_OUT.
 SPEC_FAULT ?=
 SPEC_OUT   ?= $(SPEC_BUILD)
-spec_src    = $(foreach f,$(1),$(if $(SPEC_FAULT),$(if $(filter $(notdir $(SPEC_FAULT)),$(notdir $(f))),$(SPEC_FAULT),$(f)),$(f)))
+spec_src    = $(foreach f,$(1),$(or $(filter %/$(notdir $(f)),$(SPEC_FAULT)),$(f)))
 
-UNIT_TESTS += test-spec-fieldmap test-spec-random-init test-spec-memarb
+UNIT_TESTS += test-spec-fieldmap test-spec-random-init test-spec-memarb test-spec-hme-reset
 
-.PHONY: test-spec-fieldmap test-spec-random-init test-spec-memarb test-spec-faults
+.PHONY: test-spec-fieldmap test-spec-random-init test-spec-memarb test-spec-hme-reset test-spec-faults
 
 test-spec-fieldmap:
 	mkdir -p $(SPEC_OUT)
@@ -53,19 +53,35 @@ test-spec-memarb:
 	    grep -q '^PASS' $(SPEC_OUT)/memarb_$$seed.log || status=1; \
 	done; exit $$status
 
+SPEC_HME := $(sort $(wildcard rtl/proto/hme/*.v)) rtl/common/cdc_async_fifo.v rtl/common/cdc_pulse.v \
+            rtl/common/cdc_reset_sync.v rtl/common/cdc_sync.v $(IO_MODEL_SRC)
+SPEC_HME_SEEDS := 1 2
+
+test-spec-hme-reset:
+	mkdir -p $(SPEC_OUT)
+	$(SPEC_VL) --top-module tb_spec_hme_reset -Mdir $(SPEC_OUT)/hme_reset -o tb tb/tb_pkg.sv \
+	    tb/models/sdram_model.sv $(SPEC_TB)/tb_spec_hme_reset.sv $(call spec_src,$(SPEC_HME)) \
+	    > $(SPEC_OUT)/hme_reset_build.log
+	status=0; for seed in $(SPEC_HME_SEEDS); do \
+	    timeout 300 $(SPEC_OUT)/hme_reset/tb +seed=$$seed > $(SPEC_OUT)/hme_reset_$$seed.log 2>&1 || true; \
+	    grep -v '^- \|initialisation complete' $(SPEC_OUT)/hme_reset_$$seed.log | tail -n 14; \
+	    grep -q '^PASS' $(SPEC_OUT)/hme_reset_$$seed.log || status=1; \
+	done; exit $$status
+
 # Every test against its planted faults. A fault counts as caught only when
 # the testbench ran and printed FAIL, so a copy that does not build is an
 # error here, not a catch.
 SPEC_FAULT_RUNS := fieldmap:qcm-last-shift fieldmap:qcm-reserved fieldmap:regs-range \
                    fieldmap:regs-used-readback random-init:qcm-sweep-short random-init:qcm-early-accept \
-                   memarb:memarb-tag-hold memarb:memarb-write-lock memarb:memarb-ring-route
+                   memarb:memarb-tag-hold memarb:memarb-write-lock memarb:memarb-ring-route \
+                   hme-reset:hme-replay hme-reset:hme-epoch hme-reset:hme-read-early hme-reset:hme-range
 
 test-spec-faults:
 	for run in $(SPEC_FAULT_RUNS); do \
 	    test=$${run%%:*}; fault=$${run#*:}; out=$(SPEC_BUILD)/fault_$$fault; \
 	    rm -rf $$out; \
-	    copy=$$(python3 $(SPEC_TB)/plant_fault.py $$fault $$out) || exit 1; \
-	    if $(MAKE) --no-print-directory test-spec-$$test SPEC_FAULT=$$copy SPEC_OUT=$$out > $$out/make.log 2>&1; then \
+	    copies=$$(python3 $(SPEC_TB)/plant_fault.py $$fault $$out) || exit 1; \
+	    if $(MAKE) --no-print-directory test-spec-$$test SPEC_FAULT="$$copies" SPEC_OUT=$$out > $$out/make.log 2>&1; then \
 	        echo "fault $$fault not caught by test-spec-$$test"; exit 1; fi; \
 	    if ! grep -q '^FAIL' $$out/*.log; then \
 	        echo "fault $$fault: test-spec-$$test did not run"; tail -n 5 $$out/make.log; exit 1; fi; \

@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
-"""Copy one RTL file into a build folder with a planted fault.
+"""Copy RTL files into a build folder with a planted fault.
 
 Usage: plant_fault.py FAULT OUTDIR
 
-Prints the path of the faulted copy. Fails if the text to replace is not
+Prints the paths of the faulted copies. Fails if a text to replace is not
 found exactly once, so a fault whose line has changed is never a silent
 pass.
 """
@@ -11,7 +11,7 @@ pass.
 import pathlib
 import sys
 
-# name: (file, text, replacement)
+# name: (file, text, replacement), or a list of them
 FAULTS = {
     # context field map
     "qcm-last-shift": (
@@ -54,6 +54,40 @@ FAULTS = {
         "rtl/tile/vq_memarb.v",
         "(i < 4 && mrsp_tag[7:4] == 4'd12 + i[3:0])",
         "(i < 4 && mrsp_tag[7:4] == 4'd13 + i[3:0])"),
+
+    # host-memory emulator
+    "hme-replay": (
+        "rtl/proto/hme/hme_front.v",
+        "wire walk_live = ring_current & e_sent[ring_id];",
+        "wire walk_live = 1'b0;"),
+    "hme-epoch": [
+        ("rtl/proto/hme/hme_front.v",
+         "wire cq_hit = cq_valid & (cq_data[7:6] == sd_epoch) & e_sent[cq_id];",
+         "wire cq_hit = cq_valid & e_sent[cq_id];"),
+        ("rtl/proto/hme/hme_sdc.v",
+         " & (rq_data[42:41] == epoch);",
+         ";"),
+        ("rtl/proto/hme/hme_sdc.v",
+         "sel_valid <= (p_record[AW-2:AW-3] == epoch);",
+         "sel_valid <= 1'b1;"),
+        ("rtl/proto/hme/hme_sdc.v",
+         "nxt_stale <= (sel_epoch != epoch);",
+         "nxt_stale <= 1'b0;"),
+        ("rtl/proto/hme/hme_sdc.v",
+         "nxt_stale <= (nxt_epoch != epoch);",
+         "nxt_stale <= 1'b0;"),
+        ("rtl/proto/hme/hme_sdc.v",
+         "assign cq_valid = (read_done | write_done) & (done_tag[7:6] == epoch);",
+         "assign cq_valid = read_done | write_done;"),
+    ],
+    "hme-read-early": (
+        "rtl/proto/hme/hme_front.v",
+        "assign hit[i] = (r_wait[i] & (r_target[i] == now[TW-1:0])) | alloc_read_due[i];",
+        "assign hit[i] = r_wait[i] | alloc_read_due[i];"),
+    "hme-range": (
+        "rtl/proto/hme/hme_front.v",
+        "wire       addr_err = |q_addr[63:26];",
+        "wire       addr_err = |q_addr[63:27];"),
 }
 
 
@@ -61,15 +95,23 @@ def main():
     if len(sys.argv) != 3 or sys.argv[1] not in FAULTS:
         sys.exit("usage: plant_fault.py {%s} OUTDIR" % ",".join(sorted(FAULTS)))
     name, outdir = sys.argv[1], pathlib.Path(sys.argv[2])
-    source, text, replacement = FAULTS[name]
-    original = pathlib.Path(source).read_text()
-    count = original.count(text)
-    if count != 1:
-        sys.exit("fault %s: expected text found %d times in %s" % (name, count, source))
+    edits = FAULTS[name]
+    if isinstance(edits, tuple):
+        edits = [edits]
+    copies = {}
+    for source, text, replacement in edits:
+        content = copies.get(source, pathlib.Path(source).read_text())
+        count = content.count(text)
+        if count != 1:
+            sys.exit("fault %s: expected text found %d times in %s" % (name, count, source))
+        copies[source] = content.replace(text, replacement)
     outdir.mkdir(parents=True, exist_ok=True)
-    target = outdir / pathlib.Path(source).name
-    target.write_text(original.replace(text, replacement))
-    print(target)
+    targets = []
+    for source, content in copies.items():
+        target = outdir / pathlib.Path(source).name
+        target.write_text(content)
+        targets.append(str(target))
+    print(" ".join(targets))
 
 
 if __name__ == "__main__":
