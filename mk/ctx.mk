@@ -6,7 +6,7 @@ CTX_RTL   := rtl/tile/vq_regs.v rtl/tile/vq_qcm.v rtl/tile/vq_ecc_enc.v rtl/tile
 CTX_IV    := iverilog -g2012 -I$(DEFS_DIR)
 CTX_LINT  := verilator --lint-only -Wall -I$(DEFS_DIR)
 
-UNIT_TESTS += test-ctx-wrap test-ctx-ecc test-ctx-regs test-ctx-qcm test-ctx-regs-qcm
+UNIT_TESTS += test-ctx-wrap test-ctx-ecc test-ctx-regs test-ctx-qcm test-ctx-regs-qcm test-ctx-qcm-starve
 
 .PHONY: lint-ctx test-ctx-wrap test-ctx-ecc test-ctx-regs test-ctx-qcm test-ctx-regs-qcm timing-ctx
 
@@ -65,3 +65,10 @@ timing-ctx: | $(CTX_BUILD)
 	        --json $(CTX_BUILD)/$$top.json --report $(CTX_BUILD)/$$top.timing.json \
 	        -l $(CTX_BUILD)/$$top.pnr.log && \
 	    grep "Max frequency" $(CTX_BUILD)/$$top.pnr.log | tail -1 || exit 1; done
+
+# arbitration bound, from the pipeline model's starvation counterexample
+test-ctx-qcm-starve: | $(CTX_BUILD)
+	$(CTX_IV) -o $(CTX_BUILD)/tb_qcm_starve.vvp $(CTX_TB)/tb_qcm_starve.sv rtl/tile/vq_qcm.v \
+	    rtl/tile/vq_ecc_enc.v rtl/tile/vq_ecc_dec.v rtl/wrap/model/vq_sram_1r1w.v
+	vvp -n $(CTX_BUILD)/tb_qcm_starve.vvp | tee $(CTX_BUILD)/tb_qcm_starve.log
+	grep -q '^PASS' $(CTX_BUILD)/tb_qcm_starve.log

@@ -69,7 +69,6 @@
 `define QOP_SET_SHADOW   4'd3
 `define QOP_SET_USED     4'd4
 `define QOP_SET_STATE    4'd5
-`define QOP_SET_LAST_ST  4'd6
 
 // walk error codes
 `define WERR_NONE        4'd0

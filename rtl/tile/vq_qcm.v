@@ -105,11 +105,13 @@ module vq_qcm #(
             reg  [3:0]      st_op     [1:3];
             reg  [65:0]     st_arg    [1:3];
 
-            // issue: eligible clients, then round robin from the last grant
+            // issue: eligible clients, then round robin from a sticky pointer
             // The grant is one-hot and the read address an AND-OR of the
             // client queues, to keep the issue path short.
             reg  [CLIENTS-1:0] eligible;
             reg  [CLIENTS-1:0] above_last;
+            reg  [CW-1:0]      pointer;
+            reg                pointer_asks;
             reg  [CLIENTS-1:0] masked, pick, grant;
             reg  [CW-1:0]      grant_index;
             reg  [8:0]         issue_index;
@@ -126,6 +128,8 @@ module vq_qcm #(
                             eligible[c] = 1'b0;
                 end
 
+                above_last = ~(({{(CLIENTS-1){1'b0}}, 1'b1} << pointer) - 1'b1);
+                pointer_asks = qc_valid[pointer] && qc_queue[pointer*10] == bank_bit;
                 masked = eligible & above_last;
                 pick   = (|masked) ? masked : eligible;
                 grant  = pick & ~(pick - 1'b1);
@@ -229,12 +233,17 @@ module vq_qcm #(
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    st_valid   <= 5'd0;
-                    above_last <= {CLIENTS{1'b1}};
+                    st_valid <= 5'd0;
+                    pointer  <= {CW{1'b0}};
                 end else begin
                     st_valid <= {st_valid[4:1], grant_valid};
-                    if (grant_valid)
-                        above_last <= ~((grant << 1) - 1'b1);
+
+                    // The pointer stays on a client that asks for this bank
+                    // but is blocked by the in-flight table. Following the
+                    // last grant instead lets grants on other queues of the
+                    // bank pass that client for ever.
+                    if (grant_valid && (grant_index == pointer || !pointer_asks))
+                        pointer <= (grant_index == CLIENTS - 1) ? {CW{1'b0}} : grant_index + 1'b1;
                 end
             end
 
