@@ -603,12 +603,12 @@ the model stop, and a wait bound of 16 fails where 17 passes.
 Open points
 -----------
 
-* The tile's context manager (commit 1b31557) arbitrates round robin from the
-  last grant, the arbiter that the pipeline model showed to starve. It must
-  change to the sticky pointer above.
-* ``WERR_IND_FEAT`` (11) and ``WERR_ADDR`` (12) are used by the fetch slice
-  but not defined in ``capua_defs.vh``, and ``QOP_SET_LAST_ST`` (6) is defined
-  there but not described in the interface specification.
+* The context manager first arbitrated round robin from the last grant
+  (commit 1b31557), the arbiter that the pipeline model showed to starve. It
+  now has the sticky pointer above (commit 9bb060d), and the unit test
+  ``test-ctx-qcm-starve`` replays the counterexample: with the old arbiter
+  the blocked client is never granted in 3,000 cycles, with the sticky
+  pointer it waits at most 11 cycles.
 * The moderation layout above is a proposal.
 * The SDRAM cycles per packet, the walk counts and the trace load are derived
   here and not yet measured. They come from the full-rate runs.
