@@ -1,0 +1,158 @@
+Unit tests from the specification
+=================================
+
+These tests drive a unit only through the ports and registers that the
+interface document specifies, and check only what it states. They were
+written from the interface document and the host-memory emulator design note,
+not from the units' RTL. The testbenches are in ``tests/unit/spec`` and the
+make targets in ``mk/spectest.mk``. Each prints ``PASS`` or ``FAIL`` and the
+target exits non-zero on a failure, a missing verdict or a time-out.
+
+Tests
+-----
+
+=========================== ========= ==========================================================
+Target                      Simulator What it checks
+=========================== ========= ==========================================================
+``test-spec-fieldmap``      Icarus    ``vq_regs`` on ``vq_qcm``, lane ports idle. Queues 0, 1,
+                                      1,022 and 1,023 are set up through ``QSEL``, the staging
+                                      registers and ``ENABLE`` with every field at its maximum
+                                      (ring addresses 2^48 - 16, - 2 and - 4, size_log2 15,
+                                      lane 3, both features, vector 0x7FE) next to queues 2 and
+                                      1,021 and the other pair set up with every field zero, and
+                                      again with the roles swapped and with random legal values.
+                                      Every field is read back through ``READBACK`` and through a
+                                      ``QOP_READ`` on a client port, decoded with the field map.
+                                      The running fields and the moderation field are set to
+                                      their maximum through ``QOP_SET_*`` and ``QOP_WRITE_WORD``
+                                      and read back through the registers. ``STOP`` keeps every
+                                      field but the state. A ring address at or above 2^48
+                                      (four values, each ring) fails with reason 1, every
+                                      misalignment with reason 2, ``ENABLE`` of an enabled queue
+                                      with reason 3, and the entry stays as it was. On the client
+                                      port, each ``QOP_SET_*`` with random upper argument bits
+                                      changes only its own bits (walking one over each field,
+                                      both outcomes of the conditional ``QOP_SET_STATE``), and
+                                      the reserved bits read as zero after ``QOP_WRITE_WORD``.
+``test-spec-random-init``   Verilator ``vq_regs`` on ``vq_qcm`` with every uninitialised bit random
+                                      (``+verilator+rand+reset+2``, seeds 1 to 3). Eight clients
+                                      hold a ``QOP_READ`` from reset, and an ``ENABLE`` is
+                                      written before ``init_done``. No client operation is
+                                      accepted before ``init_done`` and none during reset, the
+                                      early reads return a zero entry without error, the early
+                                      ``ENABLE`` completes, and after all 1,024 queues are set up
+                                      with random values and read back, ``ECC_SBE_COUNT``,
+                                      ``ECC_DBE_COUNT`` and ``ERR_CAUSE`` are zero and
+                                      ``dev_irq`` never rose.
+``test-spec-memarb``        Verilator ``vq_memarb`` with 12 random requesters (400 requests each,
+                                      seeds 1 to 3) and a memory model that answers in random
+                                      order, with random back-pressure on every stream. Port 5
+                                      always uses tag 0x50, and the others pick from four tags, so
+                                      requests are offered while their tag is outstanding. Every
+                                      memory beat is the next beat its requester handed over, no
+                                      tag is issued at the memory port between its first request
+                                      beat and its last response beat, no other beat falls inside
+                                      a write, every response beat reaches the port of its
+                                      requester id (``LANE`` and ``12 + LANE`` for ports 0 to 3)
+                                      unchanged and in order, and the arbiter's outputs never
+                                      withdraw or change a beat that waits. The arbiter's own
+                                      port checks are compiled out.
+``test-spec-hme-reset``     Verilator Two ``hme_split`` and two ``hme_channel`` with the top-level
+                                      SDRAM model (``INIT_WAIT`` 400, seeds 1 and 2). Every
+                                      response is checked against an outstanding request on its
+                                      port (type, beat count, data of every byte the testbench
+                                      knows), beats of a response are contiguous, and a tile
+                                      response never leaves before ``BASE`` cycles. With ``BASE``
+                                      80 and ``JITTER`` 300 set through the registers, tile reads
+                                      return out of order, tile writes are acknowledged in issue
+                                      order per channel, and a read issued after a write's
+                                      acknowledgement from either port sees the data. Requests
+                                      at or above 2^26 return one beat with ``err``, ``last`` and
+                                      ``ack`` equal to ``write``, and the alias below 2^26 is
+                                      untouched. Each SDRAM domain is reset alone for 20
+                                      ``sd_clk`` cycles at full rate with 20 or more requests
+                                      outstanding on it, and a host write to it is offered from
+                                      the release on. Every tag is answered once, no write is
+                                      lost (full readback of the 64 KB region) and at least one
+                                      request is replayed. The core is reset alone with 32 or
+                                      more requests held on channel 0, and a read reusing the tag
+                                      of an outstanding read is offered in the first cycle out of
+                                      reset. It is accepted within the 48 cycles that the
+                                      register map allows, and every later response matches a
+                                      request made after the reset.
+=========================== ========= ==========================================================
+
+``make test-spec-faults`` plants each fault of ``tests/unit/spec/plant_fault.py``
+into copies of the RTL under ``build/spectest``, runs the test named beside it
+and fails unless that test prints ``FAIL``. It takes about seven minutes and is
+not part of ``make unit``.
+
+Results
+-------
+
+All four targets pass at commit 531f823, in about one minute together.
+
+============================ ==========================================================
+Target                       Figures from the run at commit 531f823
+============================ ==========================================================
+``test-spec-fieldmap``       pass
+``test-spec-random-init``    pass on seeds 1 to 3, ``init_done`` 511 cycles after reset
+``test-spec-memarb``         pass on seeds 1 to 3, 4,800 requests, 1,605 to 1,646 offered
+                             with their tag outstanding, up to 36 tags outstanding
+``test-spec-hme-reset``      pass on seeds 1 and 2, 34 to 47 requests outstanding at each
+                             SDRAM reset, 25 to 33 replays, first request after an SDRAM
+                             reset accepted 231 to 240 cycles after release, same-tag read
+                             after the core reset accepted after 11 and 24 cycles
+============================ ==========================================================
+
+Planted faults, ``make test-spec-faults`` at the same commit:
+
+=================== ============================================== ========================= ===============================================
+Fault               Change                                         Test                      First failing check
+=================== ============================================== ========================= ===============================================
+qcm-last-shift      last_avail_idx written one bit higher          ``test-spec-fieldmap``    entry differs in bit 127 after the index ops
+qcm-reserved        bit 127 no longer cleared on write             ``test-spec-fieldmap``    ``QOP_WRITE_WORD`` result differs in bit 127
+regs-range          range check on bits 63:49 instead of 63:48     ``test-spec-fieldmap``    ``ENABLE`` at 2^48 did not fail with reason 1
+regs-used-readback  ``QUSED_HI`` read back one bit short           ``test-spec-fieldmap``    used address 0x7FFFFFFFFFFC read back
+qcm-sweep-short     initialisation sweep stops one row early       ``test-spec-random-init`` double-bit errors on queues 1,022 and 1,023
+qcm-early-accept    clients eligible during the sweep              ``test-spec-random-init`` operation accepted before ``init_done``
+memarb-tag-hold     requests no longer held on a busy tag          ``test-spec-memarb``      tag issued while outstanding
+memarb-write-lock   grant released inside a write                  ``test-spec-memarb``      beat of another tag inside a write
+memarb-ring-route   ring responses routed by requester id 13 + i   ``test-spec-memarb``      response at a port that did not request it
+hme-replay          replay walk never resends                      ``test-spec-hme-reset``   47 requests never answered after an SDRAM reset
+hme-epoch           every core-epoch check removed                 ``test-spec-hme-reset``   same-tag read accepted 61 cycles after release
+hme-read-early      tile reads released without waiting for target ``test-spec-hme-reset``   answered 33 cycles after acceptance, BASE 80
+hme-range           range check on bits 63:27                      ``test-spec-hme-reset``   write at 0x4100310 answered without ``err``
+=================== ============================================== ========================= ===============================================
+
+Limits and open points
+----------------------
+
+* The SDRAM reset reaches the core-side ports through a synchronizer, and the
+  register map gives no bound for it. On seed 1 the ports stayed ready for 7
+  core cycles after the assertion and took 7 requests, which were answered
+  correctly. The testbench allows 8 cycles, a figure of its own.
+* With every epoch check removed, no stale response reached a port in this
+  test. The fault is caught only by the 48-cycle readiness limit, as the
+  emulator design note describes.
+* ``LATE`` is read and printed but not checked. After the whole run it is 26
+  and 61 on seed 1, and 63 and 66 on seed 2, most of it from the full-rate
+  phases and the resets. The late-release weakness is listed in the emulator
+  design note.
+* The interface document does not say whether ``vq_memarb`` itself holds a
+  request whose tag is outstanding, or whether a requester must not offer
+  one. The test assumes the arbiter holds it.
+* ``QOP_SET_LAST_ST`` is defined in ``capua_defs.vh`` but has no entry in the
+  operation table, so it is not tested. Nor are the fail reason when a ring
+  address is both out of range and misaligned, ``ECC`` injection, doorbells,
+  ``STOP`` with busy lane units, or an upper bound on the emulator's response
+  time.
+* It is not specified whether a write outside the emulated memory takes its
+  place in the channel's write order, so those writes are left out of the
+  order check.
+* The SDRAM models get their clock four ``sd_clk`` cycles after time zero,
+  because the output cells are not reset and would otherwise show the
+  power-up value to the SDRAM as commands.
+* In Verilator 5.046, ``pop_front`` and ``delete(index)`` on an element of an
+  unpacked array of queues return nothing or empty the whole queue, so the
+  arbiter testbench keeps its per-port FIFOs as rings.
