@@ -90,10 +90,12 @@ not part of ``make unit``.
 Results
 -------
 
-All four targets pass at commit 531f823, in about one minute together.
+All four targets pass on a clean export of commit 99e954e, in about 75 seconds
+together. The figures are the same as at commit 531f823, before the context
+manager's arbiter changed.
 
 ============================ ==========================================================
-Target                       Figures from the run at commit 531f823
+Target                       Figures from the run at commit 99e954e
 ============================ ==========================================================
 ``test-spec-fieldmap``       pass
 ``test-spec-random-init``    pass on seeds 1 to 3, ``init_done`` 511 cycles after reset
@@ -105,7 +107,9 @@ Target                       Figures from the run at commit 531f823
                              after the core reset accepted after 11 and 24 cycles
 ============================ ==========================================================
 
-Planted faults, ``make test-spec-faults`` at the same commit:
+Planted faults, ``make test-spec-faults`` at commit 531f823. The context
+manager and arbiter faults were run again at commit 99e954e with the same
+result, and the files of the other faults have not changed since.
 
 =================== ============================================== ========================= ===============================================
 Fault               Change                                         Test                      First failing check
@@ -142,11 +146,10 @@ Limits and open points
 * The interface document does not say whether ``vq_memarb`` itself holds a
   request whose tag is outstanding, or whether a requester must not offer
   one. The test assumes the arbiter holds it.
-* ``QOP_SET_LAST_ST`` is defined in ``capua_defs.vh`` but has no entry in the
-  operation table, so it is not tested. Nor are the fail reason when a ring
-  address is both out of range and misaligned, ``ECC`` injection, doorbells,
-  ``STOP`` with busy lane units, or an upper bound on the emulator's response
-  time.
+* Not tested here: the fail reason when a ring address is both out of range
+  and misaligned, ECC injection, doorbells, ``STOP`` with busy lane units,
+  operations of several clients on one queue, and an upper bound on the
+  emulator's response time.
 * It is not specified whether a write outside the emulated memory takes its
   place in the channel's write order, so those writes are left out of the
   order check.
