@@ -1,4 +1,4 @@
-// vq_regs on vq_qcm, register and client helpers, included inside a
+// vq_regs on vq_qcm, register and client tasks, included inside a
 // testbench module
 
     reg clk = 1'b0;
@@ -145,7 +145,7 @@
         return e;
     endfunction
 
-    // register-side helpers
+    // register-side tasks
 
     task automatic wait_not_busy(output [31:0] status);
         integer polls;
@@ -234,7 +234,7 @@
               $sformatf("%s: queue %0d QMOD 0x%08h", label, queue, value));
     endtask
 
-    // client port helpers, on client 1
+    // client port tasks, on client 1
 
     task automatic qop(input [9:0] queue, input [3:0] op, input [65:0] arg, output [255:0] entry);
         integer wait_cycles;

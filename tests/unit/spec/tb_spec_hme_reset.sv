@@ -535,7 +535,7 @@ module tb_spec_hme_reset;
                             R_LATE = 12'h050, R_REQUESTS = 12'h054, R_REPLAYS = 12'h058;
 
     // ------------------------------------------------------------------
-    // sequence helpers
+    // sequence steps
 
     task automatic wait_ready(string what);
         logic [31:0] status;
