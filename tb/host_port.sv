@@ -75,12 +75,15 @@ module host_port (
     function automatic logic [127:0] beat_data(mem_op op, int beat);
         logic [127:0] value;
         longint base;
-        value = 128'($urandom) << 96 | 128'($urandom);
+        int offset;
+        byte unsigned data[$];
+        data = op.data;
+        value = {$urandom, $urandom, $urandom, $urandom};
         base = (op.addr & ~64'd15) + 16 * beat;
         for (int i = 0; i < 16; i++) begin
-            longint offset = base + i - op.addr;
+            offset = int'(base + i - op.addr);
             if (offset >= 0 && offset < op.len)
-                value[8*i +: 8] = op.data[int'(offset)];
+                value[8*i +: 8] = data[offset];
         end
         return value;
     endfunction

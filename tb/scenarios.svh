@@ -111,11 +111,11 @@ function automatic bit drained(vq_queue list[$]);
         return 0;
     foreach (phy0.rx_sent[i])
         if (!phy0.rx_sent[i].bad_fcs && !rx_received.exists(frame_key(phy0.rx_sent[i].data)) &&
-            !in_loss_window(0, phy0.rx_sent[i].t_start, phy0.rx_sent[i].t_end))
+            !rx_may_be_lost(0, phy0.rx_sent[i]))
             return 0;
     foreach (phy1.rx_sent[i])
         if (!phy1.rx_sent[i].bad_fcs && !rx_received.exists(frame_key(phy1.rx_sent[i].data)) &&
-            !in_loss_window(1, phy1.rx_sent[i].t_start, phy1.rx_sent[i].t_end))
+            !rx_may_be_lost(1, phy1.rx_sent[i]))
             return 0;
     return 1;
 endfunction
@@ -144,7 +144,9 @@ task automatic self_loop_queue(int id, int lane);
     bad.broken = 1;
     snoop_register(bad);
     setup_queue(bad);
-    put_desc(table_bytes, bad.buf_base, 64, F_NEXT | (lane[0] ? F_WRITE : 16'h0), 16'd0);
+    // 16 bytes a descriptor keep a TX chain of 64 under the 1,530-byte limit,
+    // so the chain limit is the rule that breaks.
+    put_desc(table_bytes, bad.buf_base, 16, F_NEXT | (lane[0] ? F_WRITE : 16'h0), 16'd0);
     host.write_bytes(bad.desc_addr, table_bytes);
     host.write16(avail_ring(bad, 0), 16'd0);
     host.write16(bad.avail_addr + 2, 16'd1);
@@ -157,8 +159,9 @@ task automatic expect_queue_error(int id, int code);
     reg_rd(R_TILE + 16'h104, value);
     if (value[9:0] != 10'(id) || value[19:16] != 4'(code))
         fail("ref", $sformatf("ERR_QUEUE %h, expected queue %0d code %0d", value, id, code));
-    reg_wr(R_TILE + 16'h010, id);
-    expect_reg(R_TILE + 16'h040, 32'd3, 32'h7);
+    read_state(id, value);
+    if (value[2:0] != 3'd3)
+        fail("ref", $sformatf("queue %0d state %0d after its walk error", id, value[2:0]));
     reg_wr(R_TILE + 16'h100, 32'h2);
 endtask
 
@@ -166,6 +169,10 @@ endtask
 task automatic pulse_reset(string domain, realtime hold);
     realtime t0;
     t0 = $realtime;
+    if (domain == "rx0")
+        mark_rx_flushed(0);
+    if (domain == "rx1")
+        mark_rx_flushed(1);
     case (domain)
         "rx0": arst_rx0_n = 0;
         "rx1": arst_rx1_n = 0;
@@ -212,11 +219,11 @@ endtask
 
 task automatic report_counters();
     bit [31:0] value;
-    reg_rd(R_HME0 + 16'h02C, value);
+    reg_rd(R_HME0 + 16'h050, value);
     note("ref", $sformatf("hme0 LATE %0d", value));
     if (value != 0)
         fail("ref", $sformatf("host-memory emulator 0 released %0d responses late", value));
-    reg_rd(R_HME1 + 16'h02C, value);
+    reg_rd(R_HME1 + 16'h050, value);
     note("ref", $sformatf("hme1 LATE %0d", value));
     if (value != 0)
         fail("ref", $sformatf("host-memory emulator 1 released %0d responses late", value));
@@ -264,7 +271,8 @@ task automatic scenario_short();
         rx_generator(0, rx_frames);
         rx_generator(1, rx_frames);
         begin
-            #20us;
+            // after the rx0 reset, which clears the MAC counters
+            #80us;
             send_rx(0, 60, 1);
             send_rx(1, 200, 1);
         end
@@ -281,11 +289,28 @@ task automatic scenario_short();
     traffic_on = 0;
     report_rates(t_traffic);
     reg_rd(R_ETH0 + 16'h048, value);
-    if (value == 0)
-        fail("ref", "port 0 counted no bad-FCS frame");
+    if (value != 1)
+        fail("ref", $sformatf("port 0 counted %0d bad-FCS frames, sent 1", value));
+    reg_rd(R_ETH1 + 16'h048, value);
+    if (value != 1)
+        fail("ref", $sformatf("port 1 counted %0d bad-FCS frames, sent 1", value));
     report_counters();
     final_checks();
 endtask
+
+// where each queue and port stands, for a run that stops early
+function automatic void report_state();
+    foreach (queues[id])
+        note("ref", $sformatf("queue %0d lane %0d: posted %0d avail idx %0d, used %0d seen %0d, to post %0d, irq %0d expected %0d",
+             id, queues[id].lane, queues[id].posted.size(), queues[id].avail_idx, queues[id].used_count,
+             queues[id].used_seen, queues[id].to_post, queues[id].irq_received, queues[id].irq_expected.size()));
+    note("ref", $sformatf("phy0: RX sent %0d waiting %0d, TX good %0d bad %0d", phy0.rx_frames_sent,
+         phy0.rx_queue.size(), phy0.tx_frames_good, phy0.tx_frames_bad));
+    note("ref", $sformatf("phy1: RX sent %0d waiting %0d, TX good %0d bad %0d", phy1.rx_frames_sent,
+         phy1.rx_queue.size(), phy1.tx_frames_good, phy1.tx_frames_bad));
+    note("ref", $sformatf("host port: %0d requests, %0d responses, %0d in flight", host.requests,
+         host.responses, host.in_flight));
+endfunction
 
 task automatic watchdog();
     realtime last;
@@ -295,6 +320,7 @@ task automatic watchdog();
             fail("ref", "no used entry or TX frame for 100 us");
         if ($realtime > timeout_us * 1us) begin
             fail("tb", $sformatf("time-out at %0d us", timeout_us));
+            report_state();
             finish_run();
         end
     end

@@ -44,8 +44,16 @@ module tb_top;
     end
 
     // resets
-    logic arst_core_n = 0, arst_tx_n = 0, arst_rx0_n = 0, arst_rx1_n = 0;
-    logic arst_sdram0_n = 0, arst_sdram1_n = 0, arst_usb_n = 0;
+    // Assert every reset with a falling edge before the first clock edge.
+    // A reset that starts low never triggers an asynchronous reset in
+    // two-state simulation, so the pins would carry random commands.
+    logic arst_core_n = 1, arst_tx_n = 1, arst_rx0_n = 1, arst_rx1_n = 1;
+    logic arst_sdram0_n = 1, arst_sdram1_n = 1, arst_usb_n = 1;
+
+    initial begin
+        #1ps;
+        {arst_core_n, arst_tx_n, arst_rx0_n, arst_rx1_n, arst_sdram0_n, arst_sdram1_n, arst_usb_n} = '0;
+    end
 
     // pads
     wire        sd0_cke, sd0_cs_n, sd0_ras_n, sd0_cas_n, sd0_we_n, sd0_dq_oe;

@@ -124,3 +124,30 @@ initial begin
         end
     end
 end
+
+// RX streams into the tile: the key of every frame taken whole. A flush
+// closes the stream, and the mover drops a frame it had begun.
+int          rx_beat [2];
+longint      rx_key_bytes [2];
+
+always @(posedge clk_core) begin
+    for (int p = 0; p < 2; p++) begin
+        if (dut.rx_flush[p])
+            rx_beat[p] = 0;
+        else if (dut.rx_valid[p] && dut.rx_ready[p]) begin
+            bit [31:0] word;
+            word = dut.rx_data[32 * p +: 32];
+            for (int b = 0; b < 4; b++) begin
+                int index;
+                index = 4 * rx_beat[p] + b;
+                if (index >= 14 && index < 22)
+                    rx_key_bytes[p][8 * (index - 14) +: 8] = word[8 * b +: 8];
+            end
+            rx_beat[p]++;
+            if (dut.rx_last[p]) begin
+                rx_taken_time[rx_key_bytes[p]] = $realtime;
+                rx_beat[p] = 0;
+            end
+        end
+    end
+end

@@ -75,6 +75,11 @@ longint       tx_wire_last [int];
 realtime      loss_start [2][$];
 realtime      loss_end [2][$];
 
+// RX frames taken whole by the tile, and frames that an RX reset flushed
+// out of the port FIFO before the tile had them
+realtime      rx_taken_time [longint];
+bit           rx_flushed [longint];
+
 int           used_total;
 realtime      last_progress;
 bit           traffic_on;
@@ -97,6 +102,24 @@ function automatic bit in_loss_window(int port, realtime t_start, realtime t_end
         if (t_end >= loss_start[port][i] && t_start <= loss_end[port][i])
             return 1;
     return 0;
+endfunction
+
+function automatic bit rx_may_be_lost(int port, eth_frame frame);
+    return in_loss_window(port, frame.t_start, frame.t_end) || rx_flushed.exists(frame_key(frame.data));
+endfunction
+
+// An RX reset empties the port FIFO, so every frame sent whole that the
+// tile has not taken may be lost. A frame taken in the last 200 ns may
+// still be moving when the flush reaches the mover, which then drops it.
+function automatic void mark_rx_flushed(int port);
+    eth_frame sent[$];
+    sent = port == 0 ? phy0.rx_sent : phy1.rx_sent;
+    foreach (sent[i]) begin
+        longint key;
+        key = frame_key(sent[i].data);
+        if (!sent[i].bad_fcs && (!rx_taken_time.exists(key) || $realtime - rx_taken_time[key] < 200ns))
+            rx_flushed[key] = 1;
+    end
 endfunction
 
 // ring layout
@@ -156,10 +179,21 @@ task automatic setup_queue(vq_queue q, input bit expect_fail = 0);
     if (value[3] && !expect_fail)
         fail("ref", $sformatf("ENABLE of queue %0d failed, STATUS %h", q.id, value));
     if (!expect_fail) begin
-        reg_rd(R_TILE + 16'h040, value);
+        read_state(q.id, value);
         if (value[2:0] != 3'd1)
             fail("ref", $sformatf("queue %0d state %0d after ENABLE", q.id, value[2:0]));
     end
+endtask
+
+// QSTATE shows the context only after a READBACK of the selected queue
+task automatic read_state(input int id, output bit [31:0] state);
+    bit [31:0] status;
+    reg_wr(R_TILE + 16'h010, id);
+    reg_wr(R_TILE + 16'h014, 32'd3);
+    wait_not_busy(status);
+    if (status[3])
+        fail("ref", $sformatf("READBACK of queue %0d failed, STATUS %h", id, status));
+    reg_rd(R_TILE + 16'h040, state);
 endtask
 
 task automatic wait_not_busy(output bit [31:0] status);
@@ -565,7 +599,8 @@ task automatic final_checks();
         if (!q.lane[0] && q.posted.size() > 0)
             fail("ref", $sformatf("queue %0d: %0d TX chains never completed", id, q.posted.size()));
     end
-    note("ref", $sformatf("RX frames lost inside reset or link-loss windows: %0d", lost_allowed));
+    note("ref", $sformatf("RX frames lost in a reset or link-loss window or a flushed port FIFO: %0d (%0d marked as in a FIFO at an RX reset)",
+         lost_allowed, rx_flushed.size()));
 endtask
 
 // a whole RX frame not received is an error outside the loss windows
@@ -574,7 +609,7 @@ function automatic bit check_rx_sent(int port, eth_frame frame, ref int lost_all
     key = frame_key(frame.data);
     if (frame.bad_fcs || rx_received.exists(key))
         return 1;
-    if (in_loss_window(port, frame.t_start, frame.t_end)) begin
+    if (rx_may_be_lost(port, frame)) begin
         lost_allowed++;
         return 1;
     end

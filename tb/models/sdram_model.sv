@@ -94,6 +94,11 @@ module sdram_model #(
     bit [31:0] pipe_data  [CAS_LATENCY + 1];
     bit [3:0]  dqm_hist   [3];
 
+    // A command is registered only when CKE was high at the edge before, and
+    // the part powers up with CKE taken as low. The pins hold their
+    // power-on state until the first clock edge loads them.
+    bit        cke_prev;
+
     bit        drive_next;
     bit [3:0]  next_mask;
     bit [31:0] next_word;
@@ -155,7 +160,8 @@ module sdram_model #(
         bit [2:0] command;
         cycle++;
         bank = int'(ba);
-        command = cs_n ? CMD_NOP : {ras_n, cas_n, we_n};
+        command = (cs_n || !cke_prev) ? CMD_NOP : {ras_n, cas_n, we_n};
+        cke_prev = cke;
 
         // read pipeline shifts one edge
         for (int k = 0; k < CAS_LATENCY; k++) begin
