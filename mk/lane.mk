@@ -15,7 +15,7 @@ define lane_run
 	! grep -q 'ERROR' $(LANE_BUILD)/$(1).out
 endef
 
-.PHONY: test-lane-memarb test-lane-mover-tx test-lane-mover-rx
+.PHONY: test-lane-memarb test-lane-mover-tx test-lane-mover-rx test-lane-cpl
 
 test-lane-memarb:
 	$(call lane_run,tb_memarb,$(LANE_TB)/tb_memarb.sv rtl/tile/vq_memarb.v)
@@ -26,4 +26,7 @@ test-lane-mover-tx:
 test-lane-mover-rx:
 	$(call lane_run,tb_mover_rx,$(LANE_TB)/tb_mover_rx.sv $(LANE_TB)/lane_mem.sv $(LANE_MOVER))
 
-UNIT_TESTS += test-lane-memarb test-lane-mover-tx test-lane-mover-rx
+test-lane-cpl:
+	$(call lane_run,tb_cpl,$(LANE_TB)/tb_cpl.sv $(LANE_TB)/lane_mem.sv rtl/tile/vq_cpl.v $(LANE_SRAM))
+
+UNIT_TESTS += test-lane-memarb test-lane-mover-tx test-lane-mover-rx test-lane-cpl

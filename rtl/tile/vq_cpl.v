@@ -90,6 +90,7 @@ module vq_cpl #(
                      P_BAD     = 4'd14;
 
     integer i;
+    integer k;
 
     // group state
 
@@ -340,12 +341,12 @@ module vq_cpl #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (i = 0; i < G; i = i + 1) begin
-                ph[i]       <= P_FREE;
-                g_n[i]      <= 6'd0;
-                g_dep[i]    <= 1'b0;
-                g_newest[i] <= 1'b0;
-                g_acks[i]   <= 3'd0;
+            for (k = 0; k < G; k = k + 1) begin
+                ph[k]       <= P_FREE;
+                g_n[k]      <= 6'd0;
+                g_dep[k]    <= 1'b0;
+                g_newest[k] <= 1'b0;
+                g_acks[k]   <= 3'd0;
             end
             open_valid <= 1'b0;
             open_slot  <= 2'd0;
@@ -381,9 +382,9 @@ module vq_cpl #(
                 end
             end
 
-            for (i = 0; i < G; i = i + 1)
-                if (g_dep[i] && done_now[g_dep_on[i]])
-                    g_dep[i] <= 1'b0;
+            for (k = 0; k < G; k = k + 1)
+                if (g_dep[k] && done_now[g_dep_on[k]])
+                    g_dep[k] <= 1'b0;
 
             // context operations
             if (qc_valid && qc_ready)
@@ -512,10 +513,19 @@ module vq_cpl #(
             if (ms == M_CALC)
                 c_first <= w_now[5:0] - {4'd0, word_addr_pad(g_used[m_slot][1:0], c_pos[0], c_half)};
 
+            // The event-index compare is registered on its own, behind the
+            // subtractions, to keep the response path short.
+            // It comes before the response below, which may load the next compare.
+            if (ev_valid) begin
+                ev_valid <= 1'b0;
+                g_notify[ev_slot] <= ev_flags ? !ev_no_irq : (ev_ahead < ev_span);
+                ph[ev_slot] <= P_DEC;
+            end
+
             // acknowledgements and reads
-            for (i = 0; i < G; i = i + 1)
-                g_acks[i] <= g_acks[i] + ((ms == M_BEATS && beat_go && m_beat == m_last && m_slot == i[1:0]) ? 3'd1 : 3'd0)
-                                       - ((rsp_take && rsp_slot == i[1:0] && (ph[i] == P_WR || ph[i] == P_WR_WAIT)) ? 3'd1 : 3'd0);
+            for (k = 0; k < G; k = k + 1)
+                g_acks[k] <= g_acks[k] + ((ms == M_BEATS && beat_go && m_beat == m_last && m_slot == k[1:0]) ? 3'd1 : 3'd0)
+                                       - ((rsp_take && rsp_slot == k[1:0] && (ph[k] == P_WR || ph[k] == P_WR_WAIT)) ? 3'd1 : 3'd0);
             if (rsp_take) begin
                 if (rs_err) begin
                     g_err[rsp_slot]  <= 1'b1;
@@ -536,17 +546,9 @@ module vq_cpl #(
                     end
                 end
             end
-            for (i = 0; i < G; i = i + 1)
-                if (ph[i] == P_WR_WAIT && g_acks[i] == 3'd0)
-                    ph[i] <= g_err[i] ? P_BAD : P_IDX;
-
-            // The event-index compare is registered on its own, behind the
-            // subtractions, to keep the response path short.
-            if (ev_valid) begin
-                ev_valid <= 1'b0;
-                g_notify[ev_slot] <= ev_flags ? !ev_no_irq : (ev_ahead < ev_span);
-                ph[ev_slot] <= P_DEC;
-            end
+            for (k = 0; k < G; k = k + 1)
+                if (ph[k] == P_WR_WAIT && g_acks[k] == 3'd0)
+                    ph[k] <= g_err[k] ? P_BAD : P_IDX;
 
             // outputs
             trc_valid  <= 1'b0;

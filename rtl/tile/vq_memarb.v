@@ -212,6 +212,7 @@ module vq_memarb #(
 `ifndef SYNTHESIS
     // port checks
 
+    integer     j;
     reg [255:0] port_open;
     reg         port_first;
 
@@ -235,11 +236,11 @@ module vq_memarb #(
             if (mreq_valid && mreq_ready && port_first)
                 port_open[mreq_tag] <= 1'b1;
 
-            for (i = 0; i < N; i = i + 1)
-                if (rq_valid[i] && !(rq_tag[i*8+4 +: 4] == i[3:0] ||
-                                     (i < 4 && rq_tag[i*8+4 +: 4] == 4'd12 + i[3:0])))
+            for (j = 0; j < N; j = j + 1)
+                if (rq_valid[j] && !(rq_tag[j*8+4 +: 4] == j[3:0] ||
+                                     (j < 4 && rq_tag[j*8+4 +: 4] == 4'd12 + j[3:0])))
                     $error("vq_memarb: port %0d presents tag %02h of another requester",
-                           i, rq_tag[i*8 +: 8]);
+                           j, rq_tag[j*8 +: 8]);
         end
     end
 

@@ -73,6 +73,7 @@ module vq_mover_rx #(
     localparam [10:0] LEN_CAP = 11'd2047;   // above the largest header plus frame
 
     integer i;
+    integer k;
 
     // walk slots, in walk order
 
@@ -274,8 +275,8 @@ module vq_mover_rx #(
             done_pend    <= 1'b0;
             drop_pend    <= 1'b0;
             trc_valid    <= 1'b0;
-            for (i = 0; i < 8; i = i + 1)
-                ws_pend[i] <= 5'd0;
+            for (k = 0; k < 8; k = k + 1)
+                ws_pend[k] <= 5'd0;
         end else if (clk_en) begin
             rx_flush_ack <= flush_seen;
 
@@ -431,9 +432,9 @@ module vq_mover_rx #(
                 if (rs_err)
                     ws_bad[ack_slot] <= 1'b1;
             end
-            for (i = 0; i < 8; i = i + 1)
-                ws_pend[i] <= ws_pend[i] + ((chunk_end && !drop_frame && walk_slot == i[2:0]) ? 5'd1 : 5'd0)
-                                         - ((ack_take && ack_slot == i[2:0]) ? 5'd1 : 5'd0);
+            for (k = 0; k < 8; k = k + 1)
+                ws_pend[k] <= ws_pend[k] + ((chunk_end && !drop_frame && walk_slot == k[2:0]) ? 5'd1 : 5'd0)
+                                         - ((ack_take && ack_slot == k[2:0]) ? 5'd1 : 5'd0);
 
             // completion
             if (cp_valid && cp_ready)

@@ -278,13 +278,14 @@ module vq_mover_tx #(
     wire         line_done = line_room <= {2'd0, want};
     wire         frame_end = line_done && line_is_last && ring_final[rd_slot];
     reg  [31:0]  word;
+    wire [31:0]  acc_word = {8'd0, acc};
     reg  [3:0]   pick;
 
     always @(*) begin
         for (i = 0; i < 4; i = i + 1) begin
             pick = line_pos + i[3:0] - {2'd0, acc_n};
             if (i < acc_n)
-                word[i*8 +: 8] = acc[i*8 +: 8];
+                word[i*8 +: 8] = acc_word[i*8 +: 8];
             else
                 word[i*8 +: 8] = line_data[pick*8 +: 8];
         end
