@@ -30,3 +30,27 @@ test-lane-cpl:
 	$(call lane_run,tb_cpl,$(LANE_TB)/tb_cpl.sv $(LANE_TB)/lane_mem.sv rtl/tile/vq_cpl.v $(LANE_SRAM))
 
 UNIT_TESTS += test-lane-memarb test-lane-mover-tx test-lane-mover-rx test-lane-cpl
+
+# planted faults, each must make its smoke test fail (about 10 minutes)
+.PHONY: test-lane-planted
+test-lane-planted:
+	bash $(LANE_TB)/planted.sh $(LANE_BUILD)
+
+# out-of-context synthesis and place and route of each unit at 66.7 MHz
+LANE_UNITS := memarb:vq_memarb:0 mover_tx:vq_mover:0 mover_rx:vq_mover:1 cpl:vq_cpl:0
+LANE_RTL   := rtl/tile/vq_memarb.v rtl/tile/vq_mover.v rtl/tile/vq_mover_tx.v rtl/tile/vq_mover_rx.v \
+              rtl/tile/vq_cpl.v rtl/wrap/ecp5/vq_sram_1r1w.v
+
+.PHONY: lane-timing
+lane-timing:
+	mkdir -p $(LANE_BUILD)/ooc
+	for unit in $(LANE_UNITS); do \
+	    name=$${unit%%:*}; rest=$${unit#*:}; top=$${rest%%:*}; lane=$${rest#*:}; \
+	    param=""; [ $$top = vq_memarb ] || param="chparam -set LANE $$lane $$top;"; \
+	    yosys -q -l $(LANE_BUILD)/ooc/$$name.synth.log -p "read_verilog -I$(DEFS_DIR) -DSYNTHESIS $(LANE_RTL); $$param synth_ecp5 -nowidelut -top $$top -json $(LANE_BUILD)/ooc/$$name.json"; \
+	    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 66.7 --placer static \
+	        --json $(LANE_BUILD)/ooc/$$name.json -l $(LANE_BUILD)/ooc/$$name.pnr.log > /dev/null 2>&1; \
+	    echo "$$name: $$(grep 'Max frequency' $(LANE_BUILD)/ooc/$$name.pnr.log | tail -1)"; \
+	done | tee $(LANE_BUILD)/ooc/summary.txt
+	! grep -q FAIL $(LANE_BUILD)/ooc/summary.txt
+	[ $$(grep -c PASS $(LANE_BUILD)/ooc/summary.txt) -eq 4 ]
