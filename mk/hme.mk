@@ -28,8 +28,8 @@ test-hme: | $(HME_BUILD)
 	grep 'mix:\|^PASS\|^FAIL' $(HME_BUILD)/tb.log
 	grep -q '^PASS' $(HME_BUILD)/tb.log
 
-# The 64-byte mix again on eight testbench seeds, which also seed the jitter.
-HME_SEEDS := 1 2 3 4 5 6 7 8
+# The 64-byte mix again on sixteen testbench seeds, which also seed the jitter.
+HME_SEEDS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
 
 test-hme-seeds: test-hme
 	status=0; for seed in $(HME_SEEDS); do \
@@ -40,9 +40,10 @@ test-hme-seeds: test-hme
 
 # Each planted fault must turn the smoke testbench from PASS to FAIL:
 # replay walk never resending, tRCD one cycle short, read capture one cycle
-# early, and every core-epoch check removed (requests, picked accesses and
-# completions of an old epoch all kept).
-HME_FAULTS := replay trcd capture epoch
+# early, every core-epoch check removed (requests, picked accesses and
+# completions of an old epoch all kept), no hold after a read pick (the tree
+# output is stale for three cycles), and refresh postponed two past the limit.
+HME_FAULTS := replay trcd capture epoch hold refresh
 
 test-hme-faults: | $(HME_BUILD)
 	for fault in $(HME_FAULTS); do \
@@ -56,6 +57,8 @@ test-hme-faults: | $(HME_BUILD)
 	                     $(HME_BUILD)/fault_$$fault/hme_front.v && \
 	                 sed -i 's/ & (rq_data\[42:41\] == epoch);/;/; s/sel_valid <= (p_record\[AW-2:AW-3\] == epoch);/sel_valid <= 1'"'"'b1;/; s/nxt_stale <= (\(sel\|nxt\)_epoch != epoch);/nxt_stale <= 1'"'"'b0;/; s/assign cq_valid = (read_done | write_done) & (done_tag\[7:6\] == epoch);/assign cq_valid = read_done | write_done;/' \
 	                     $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
+	        hold)    sed -i 's/read_hold <= 2'"'"'d3;/read_hold <= 2'"'"'d0;/' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
+	        refresh) sed -i 's/(ref_quiet || ref_owed >= REF_POSTPONE)/(ref_owed >= REF_POSTPONE + 2)/' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
 	    esac; \
 	    if cmp -s rtl/proto/hme/hme_front.v $(HME_BUILD)/fault_$$fault/hme_front.v && \
 	       cmp -s rtl/proto/hme/hme_sdc.v $(HME_BUILD)/fault_$$fault/hme_sdc.v && \

@@ -103,9 +103,9 @@ module hme_channel #(
 
     // request and completion crossings
     wire        dq_valid_core, dq_ready_core;
-    wire [42:0] dq_data_core;
+    wire [50:0] dq_data_core;
     wire        dq_valid_sd, dq_ready_sd;
-    wire [42:0] dq_data_sd;
+    wire [50:0] dq_data_sd;
     wire        cq_valid_sd;
     /* verilator lint_off UNUSEDSIGNAL */
     wire        cq_ready_sd;
@@ -114,7 +114,7 @@ module hme_channel #(
     wire        cq_valid_core, cq_ready_core;
     wire [7:0]  cq_data_core;
 
-    cdc_async_fifo #(.WIDTH(43), .DEPTH_LOG2(4)) u_request_fifo (
+    cdc_async_fifo #(.WIDTH(51), .DEPTH_LOG2(4)) u_request_fifo (
         .wr_clk(clk), .wr_rst_n(rst_n),
         .wr_valid(dq_valid_core), .wr_ready(dq_ready_core), .wr_data(dq_data_core),
         .rd_clk(sd_clk), .rd_rst_n(sd_rst_n),

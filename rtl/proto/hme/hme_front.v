@@ -54,10 +54,10 @@ module hme_front #(
     output reg  [31:0]  rb_rdata,
     output reg          rb_err,
 
-    // requests to the SDRAM domain {epoch, urgent, id, addr, len}
+    // requests to the SDRAM domain {slack, epoch, due, id, addr, len}
     output wire         dq_valid,
     input  wire         dq_ready,
-    output wire [42:0]  dq_data,
+    output wire [50:0]  dq_data,
     // completions from the SDRAM domain {epoch, id}
     input  wire         cq_valid,
     output wire         cq_ready,
@@ -92,7 +92,6 @@ module hme_front #(
     reg [TW-1:0] base_cycles;
     reg [TW-1:0] jitter_range;
     reg [TW-1:0] lead_cycles;
-    reg [TW-1:0] urgent_cycles;
     reg [31:0]   seed;
     reg [31:0]   count_late;
     reg [31:0]   count_requests;
@@ -117,7 +116,7 @@ module hme_front #(
     reg [31:0]   e_host;
 
     // per-entry metadata, written at acceptance
-    reg [34:0] meta_addr [0:NE-1];
+    reg [33:0] meta_addr [0:NE-1];
     reg [12:0] meta_tile [0:NE-1];
     reg [12:0] meta_host [0:NE-1];
     reg [RING_LOG2-1:0] ring_pos [0:NE-1];
@@ -133,13 +132,13 @@ module hme_front #(
     // tile writes {slot, target}, read at the send and the acknowledgement pointer
     reg [4+LW:0] wq_tile_send [0:31];
     reg [4+LW:0] wq_tile_ack  [0:31];
-    reg [5:0] wqt_tail, wqt_send, wqt_ack;
+    reg [5:0] wqt_tail, wqt_whole, wqt_send, wqt_ack;
     // host writes, sent at once
     reg [4:0] wq_host_send [0:31];
     reg [4:0] wq_host_ack  [0:31];
-    reg [5:0] wqh_tail, wqh_send, wqh_ack;
-    // reads in issue order, sent at once
-    reg [4:0] rdq [0:31];
+    reg [5:0] wqh_tail, wqh_whole, wqh_send, wqh_ack;
+    // reads in issue order {slot, target}, sent at once
+    reg [4+LW:0] rdq [0:31];
     reg [5:0] rdq_tail, rdq_head;
 
     function [4:0] first_set;
@@ -219,7 +218,6 @@ module hme_front #(
     wire       addr_err = |q_addr[63:26];
     wire [8:0] last_byte = {5'd0, q_addr[3:0]} + q_len - 9'd1;
     wire [24:0] local_addr = {q_addr[25:9], q_addr[7:0]};
-    wire       urgent = ~q_write & (sel_host | (delay < urgent_cycles));
     /* verilator lint_off UNUSEDSIGNAL */
     // bit 8 selects the channel and is dropped from the channel address,
     // and a request inside one 256-byte block keeps last_byte below 256
@@ -234,13 +232,13 @@ module hme_front #(
 
     always @(posedge clk) begin
         if (q_first) begin
-            meta_addr[new_id] <= {urgent, local_addr, q_len};
+            meta_addr[new_id] <= {local_addr, q_len};
             meta_tile[new_id] <= {q_tag, last_byte[7:4], addr_err};
             meta_host[new_id] <= {q_tag, last_byte[7:4], addr_err};
             ring_pos[new_id]  <= ring_tail[RING_LOG2-1:0];
             ring[ring_tail[RING_LOG2-1:0]] <= new_id;
             if (!q_write)
-                rdq[rdq_tail[4:0]] <= new_slot;
+                rdq[rdq_tail[4:0]] <= {new_slot, target};
             if (q_write && !sel_host) begin
                 wq_tile_send[wqt_tail[4:0]] <= {new_slot, target};
                 wq_tile_ack[wqt_tail[4:0]]  <= {new_slot, target};
@@ -263,6 +261,8 @@ module hme_front #(
             ring_tail   <= {(RING_LOG2+1){1'b0}};
             wqt_tail    <= 6'd0;
             wqh_tail    <= 6'd0;
+            wqt_whole   <= 6'd0;
+            wqh_whole   <= 6'd0;
             rdq_tail    <= 6'd0;
         end else begin
             if (write_hold != {TW{1'b0}})
@@ -272,6 +272,14 @@ module hme_front #(
                 in_port <= sel_host;
                 in_slot <= slot_now;
                 in_beat <= (in_req ? in_beat : 4'd0) + 1'b1;
+            end
+            // A write may be sent only once its last beat is in the slot,
+            // because the controller can fetch any beat as soon as it is sent.
+            if (q_fire && q_write && q_last) begin
+                if (sel_host)
+                    wqh_whole <= wqh_whole + 1'b1;
+                else
+                    wqt_whole <= wqt_whole + 1'b1;
             end
             if (q_first) begin
                 prefer_host <= ~sel_host;
@@ -371,10 +379,11 @@ module hme_front #(
     wire walk_live = ring_current & e_sent[ring_id];
 
     wire [5:0] hw_send_id = {1'b1, wq_host_send[wqh_send[4:0]]};
-    wire [5:0] rd_id = {1'b0, rdq[rdq_head[4:0]]};
+    wire [4+LW:0] rd_head = rdq[rdq_head[4:0]];
+    wire [5:0] rd_id = {1'b0, rd_head[4+LW:LW]};
     wire rd_ok  = (rdq_head != rdq_tail);
-    wire twr_ok = (wqt_send != wqt_tail) & (tw_send_due | tw_send_near);
-    wire hwr_ok = (wqh_send != wqh_tail);
+    wire twr_ok = (wqt_send != wqt_whole) & (tw_send_due | tw_send_near);
+    wire hwr_ok = (wqh_send != wqh_whole);
 
     wire run_ok    = link_ok & ~replaying & d_free;
     wire pick_walk = link_ok & replaying & d_free & ~walk_end & walk_live;
@@ -388,14 +397,24 @@ module hme_front #(
     // taken off the send queues without going to the SDRAM.
     wire pick_send = pick & ~e_done[pick_id];
 
-    wire [34:0] d_meta = meta_addr[d_id];
+    // Slack to the target goes with the request, saturated at 255 cycles.
+    // Host requests and replays are due at once.
+    wire [LW-1:0] pick_left = pick_rd ? rd_head[LW-1:0] - now : tw_send_slack;
+    wire pick_due = pick_walk | pick_hwr | pick_left[LW-1] | (pick_left == {LW{1'b0}});
+    wire [7:0] pick_slack = (|pick_left[LW-2:8]) ? 8'hFF : pick_left[7:0];
+    reg        d_due;
+    reg  [7:0] d_slack;
+
+    wire [33:0] d_meta = meta_addr[d_id];
     assign dq_valid = d_valid;
-    assign dq_data  = {sd_epoch, d_meta[34], d_id, d_meta[33:0]};
+    assign dq_data  = {d_slack, sd_epoch, d_due, d_id, d_meta};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             d_valid     <= 1'b0;
             d_id        <= 6'd0;
+            d_due       <= 1'b0;
+            d_slack     <= 8'd0;
             wqt_send    <= 6'd0;
             wqh_send    <= 6'd0;
             rdq_head    <= 6'd0;
@@ -413,6 +432,8 @@ module hme_front #(
                 if (pick_send) begin
                     d_valid <= 1'b1;
                     d_id    <= pick_id;
+                    d_due   <= pick_due;
+                    d_slack <= pick_slack;
                 end
                 if (replaying && d_free && !walk_end)
                     replay_ptr <= replay_ptr + 1'b1;
@@ -681,7 +702,6 @@ module hme_front #(
             10'h005: begin rb_value = {{(32-TW){1'b0}}, jitter_range}; rb_writable = 1'b1; end
             10'h006: begin rb_value = seed;                           rb_writable = 1'b1; end
             10'h007: begin rb_value = {{(32-TW){1'b0}}, lead_cycles};  rb_writable = 1'b1; end
-            10'h008: begin rb_value = {{(32-TW){1'b0}}, urgent_cycles}; rb_writable = 1'b1; end
             10'h010: rb_value = counter_binary;
             10'h011: rb_value = counter_binary;
             10'h012: rb_value = counter_binary;
@@ -715,7 +735,6 @@ module hme_front #(
             jitter_range   <= 12'd150;
             jitter_mask    <= smear(12'd150);
             lead_cycles    <= 12'd160;
-            urgent_cycles  <= 12'd130;
             seed           <= 32'd1;
             clear_counters <= 1'b0;
             jit_flush      <= 1'b0;
@@ -734,7 +753,6 @@ module hme_front #(
                     end
                     10'h006: seed <= rb_wdata;
                     10'h007: lead_cycles <= rb_wdata[TW-1:0];
-                    10'h008: urgent_cycles <= rb_wdata[TW-1:0];
                     default: ;
                 endcase
             end

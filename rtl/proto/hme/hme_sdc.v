@@ -1,9 +1,10 @@
 // SDR SDRAM controller of one emulator channel, open page over four banks.
-// Reads wait in one queue per bank, urgent reads in their own queue, and
-// writes in one queue in issue order that is drained in runs. A picked access
-// moves through sel, nxt (its bank is prepared in the slots between bursts)
-// and cur (one burst of four words per beat). Every command is decided from
-// registered flags and leaves through a fabric register before the I/O cells.
+// Every queued access carries its slack, the time left to its release
+// deadline less the latency still ahead of it, counted down in units of two
+// core cycles. Reads wait in a pool and a pipelined minimum tree finds the one
+// with the least slack; writes wait in one queue in issue order and are
+// drained in runs. A picked access moves through sel, nxt (its bank is
+// prepared in the slots between bursts) and cur (one burst per beat).
 
 module hme_sdc #(
     parameter INIT_WAIT     = 13334,
@@ -17,12 +18,13 @@ module hme_sdc #(
     parameter T_RRD         = 2,
     parameter T_MRD         = 2,
     parameter T_REFI        = 2000,
+    parameter REF_POSTPONE  = 8,
     parameter CAS_LATENCY   = 3,
     parameter RD_LAT        = 5,
     parameter WR_RUN        = 4,
-    parameter WR_RUN_MAX    = 4,
-    parameter WR_AGE        = 48,
-    parameter READ_AGE      = 64
+    parameter SLACK_FIXED   = 7,
+    parameter RUN_SLACK     = 24,
+    parameter REF_SLACK     = 12
 ) (
     input  wire         clk,
     input  wire         rst_n,
@@ -32,10 +34,10 @@ module hme_sdc #(
     output reg          init_done,
     output reg          core_ok,
 
-    // requests {epoch, urgent, id, addr, len}
+    // requests {slack, epoch, due, id, addr, len}
     input  wire         rq_valid,
     output wire         rq_ready,
-    input  wire [42:0]  rq_data,
+    input  wire [50:0]  rq_data,
     // completions {epoch, id}
     output wire         cq_valid,
     output wire [7:0]   cq_data,
@@ -89,9 +91,27 @@ module hme_sdc #(
     reg [3:0]  init_refs;
     wire run = init_state[I_RUN];
 
+    // Slack unit of two core cycles: the phase gains 3 every cycle and the
+    // unit ticks when it passes 16, so 16/3 sd_clk cycles per unit.
+    reg [3:0] unit_phase;
+    reg       unit_tick;
+    reg [9:0] unit_now;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            unit_phase <= 4'd0;
+            unit_tick  <= 1'b0;
+            unit_now   <= 10'd0;
+        end else begin
+            {unit_tick, unit_phase} <= {1'b0, unit_phase} + 5'd3;
+            if (unit_tick)
+                unit_now <= unit_now + 1'b1;
+        end
+    end
+
     // intake
     reg        in_valid;
-    reg [42:0] in_data;
+    reg [50:0] in_data;
 
     // The front holds at most 32 reads and 32 writes with distinct ids, so no
     // queue below can overflow and the intake never waits.
@@ -109,8 +129,9 @@ module hme_sdc #(
             in_data <= rq_data;
     end
 
+    wire [7:0]  in_slack  = in_data[50:43];
     wire [1:0]  in_epoch  = in_data[42:41];
-    wire        in_urgent = in_data[40];
+    wire        in_due    = in_data[40];
     wire [5:0]  in_id     = in_data[39:34];
     wire [24:0] in_addr   = in_data[33:9];
     wire [7:0]  in_len    = in_data[7:0];
@@ -122,9 +143,16 @@ module hme_sdc #(
                                in_last[3:0], in_id};
     /* verilator lint_off UNUSEDSIGNAL */
     // bit 8 of the length only marks a whole 256-byte block, whose last byte
-    // offset is 255 either way
-    wire unused_len = in_data[8];
+    // offset is 255 either way; the front sends slack in core cycles
+    wire unused_len = in_data[8] ^ in_slack[0];
     /* verilator lint_on UNUSEDSIGNAL */
+
+    // Slack on arrival: the front's figure less the fixed latency around the
+    // access and three quarters of a unit per burst, zero when already due.
+    wire [4:0] in_beats = {1'b0, in_last[7:4]} + 5'd1;
+    wire [4:0] in_cost  = in_beats - {2'b00, in_beats[4:2]} + SLACK_FIXED[4:0];
+    wire [7:0] in_left  = {1'b0, in_slack[7:1]} - {3'b000, in_cost};
+    wire [6:0] in_units = (in_due | in_left[7]) ? 7'd0 : in_left[6:0];
 
     reg [AW-1:0] table_mem [0:63];
     always @(posedge clk) begin
@@ -132,142 +160,166 @@ module hme_sdc #(
             table_mem[in_id] <= in_record;
     end
 
-    // queues
-    wire [3:0] rq_empty;
-    wire [4:0] rq_head [0:3];
-    wire [9:0] rq_stamp [0:3];
-    wire       uq_empty;
-    wire [4:0] uq_head;
-    wire       wq_empty;
-    wire [4:0] wq_head;
-    wire [5:0] wq_count;
-    /* verilator lint_off UNUSEDSIGNAL */
-    // ids are unique, so these queues never fill
-    wire [3:0]  rq_full;
-    wire [23:0] rq_count;
-    wire        uq_full;
-    wire [5:0]  uq_count;
-    wire        wq_full;
-    /* verilator lint_on UNUSEDSIGNAL */
+    // read pool
+    reg  [31:0] pool_valid;
+    reg  [6:0]  pool_slack [0:31];
+    reg  [1:0]  pool_bank  [0:31];
+    reg  [31:0] pool_aside;
+    reg  [1:0]  last_bank;
+    reg         p_valid;
+    reg  [5:0]  p_id;
+    reg         sel_valid;
+    reg         nxt_valid;
+    reg  [13:0] best;
+    wire        pick_next_read;
 
-    reg  [1:0] last_bank;
-    reg        wr_mode;
-    reg  [3:0] wr_run;
-    reg  [7:0] wr_age;
-    reg        p_valid;
-    reg  [5:0] p_id;
-    reg        sel_valid;
+    wire [4:0]  best_id = best[4:0];
+    wire [31:0] pool_take = pick_next_read ? (32'd1 << best_id) : 32'd0;
+    wire [AW-1:0] p_record = table_mem[p_id];
 
-    // The queue is chosen one cycle ahead of its pop, from registered state.
-    // Queues only grow between the two cycles, so the chosen one is never empty.
-    reg        choice_valid;
-    reg  [5:0] choice;
+    integer r;
+    always @(posedge clk or negedge queue_rst_n) begin
+        if (!queue_rst_n) begin
+            pool_valid <= 32'd0;
+            pool_aside <= 32'd0;
+        end else begin
+            pool_valid <= (pool_valid | ((in_valid && !in_write) ? (32'd1 << in_id[4:0]) : 32'd0)) & ~pool_take;
+            // A read to the bank of the last pick cannot be prepared under
+            // it, so it waits while another bank has work and it has slack.
+            // Only reads with RUN_SLACK or more are set aside, so the tree
+            // never hides a read that would end a write run.
+            for (r = 0; r < 32; r = r + 1)
+                pool_aside[r] <= (pool_bank[r] == last_bank) & (pool_slack[r] >= RUN_SLACK);
+        end
+    end
 
-    // A read that has waited READ_AGE cycles in its bank queue goes ahead of
-    // urgent reads, so a steady stream of urgent reads cannot starve it.
-    reg  [9:0] stamp_now;
-    reg  [3:0] rq_old;
-    wire reads_pending = ~&rq_empty;
-    wire any_old = |rq_old;
-    wire [3:0] rq_want = any_old ? rq_old : ~rq_empty;
-    wire [1:0] rr0 = last_bank + 2'd1;
-    wire [1:0] rr1 = last_bank + 2'd2;
-    wire [1:0] rr2 = last_bank + 2'd3;
-    wire [1:0] pick_bank = rq_want[rr0] ? rr0 : rq_want[rr1] ? rr1 : rq_want[rr2] ? rr2 : last_bank;
-    wire pick_urgent = ~uq_empty;
-    wire pick_any = pick_urgent | any_old | (wr_mode ? ~wq_empty : reads_pending);
-    wire pick = run & ~choice_valid & ~p_valid & ~sel_valid & pick_any;
-    wire [5:0] pick_choice = any_old ? {4'b0001 << pick_bank, 2'b00} : pick_urgent ? 6'b000001 :
-                             wr_mode ? 6'b000010 : {4'b0001 << pick_bank, 2'b00};
-
-    wire [3:0] rq_pop = choice_valid ? choice[5:2] : 4'b0000;
-    wire wq_pop = choice_valid & choice[1];
-    wire uq_pop = choice_valid & choice[0];
-    wire [4:0] choice_head = ({5{choice[0]}} & uq_head) | ({5{choice[1]}} & wq_head) |
-                             ({5{choice[2]}} & rq_head[0]) | ({5{choice[3]}} & rq_head[1]) |
-                             ({5{choice[4]}} & rq_head[2]) | ({5{choice[5]}} & rq_head[3]);
-
-    genvar b;
-    generate
-        for (b = 0; b < 4; b = b + 1) begin : g_readq
-            wire [9:0] age = stamp_now - rq_stamp[b];
-
-            hme_fifo #(.WIDTH(15), .DEPTH_LOG2(5)) u_q (
-                .clk(clk), .rst_n(queue_rst_n),
-                .push(in_valid & ~in_write & ~in_urgent & (in_bank == b)), .push_data({stamp_now, in_id[4:0]}),
-                .pop(rq_pop[b]), .head({rq_stamp[b], rq_head[b]}),
-                .empty(rq_empty[b]), .full(rq_full[b]), .count(rq_count[b*6 +: 6])
-            );
-
-            always @(posedge clk or negedge queue_rst_n) begin
-                if (!queue_rst_n)
-                    rq_old[b] <= 1'b0;
-                else
-                    rq_old[b] <= ~rq_empty[b] & ~rq_pop[b] & (age >= READ_AGE);
+    always @(posedge clk) begin
+        for (r = 0; r < 32; r = r + 1) begin
+            if (in_valid && !in_write && in_id[4:0] == r[4:0]) begin
+                pool_slack[r] <= in_units;
+                pool_bank[r]  <= in_bank;
+            end else if (unit_tick && pool_slack[r] != 7'd0) begin
+                pool_slack[r] <= pool_slack[r] - 1'b1;
             end
+        end
+    end
+
+    // minimum tree, {absent, aside, slack, id}, two levels per stage
+    function [13:0] lesser;
+        input [13:0] a;
+        input [13:0] b;
+        begin
+            lesser = (b[13:5] < a[13:5]) ? b : a;
+        end
+    endfunction
+
+    wire [13:0] leaf [0:31];
+    reg  [13:0] level1 [0:7];
+    reg  [13:0] level2 [0:1];
+
+    genvar g;
+    generate
+        for (g = 0; g < 32; g = g + 1) begin : g_leaf
+            assign leaf[g] = {~pool_valid[g], pool_aside[g], pool_slack[g], g[4:0]};
         end
     endgenerate
 
-    hme_fifo #(.WIDTH(5), .DEPTH_LOG2(5)) u_urgentq (
-        .clk(clk), .rst_n(queue_rst_n),
-        .push(in_valid & ~in_write & in_urgent), .push_data(in_id[4:0]),
-        .pop(uq_pop), .head(uq_head),
-        .empty(uq_empty), .full(uq_full), .count(uq_count)
-    );
+    integer t;
+    always @(posedge clk or negedge queue_rst_n) begin
+        if (!queue_rst_n) begin
+            for (t = 0; t < 8; t = t + 1)
+                level1[t] <= 14'h3FFF;
+            level2[0] <= 14'h3FFF;
+            level2[1] <= 14'h3FFF;
+            best      <= 14'h3FFF;
+        end else begin
+            for (t = 0; t < 8; t = t + 1)
+                level1[t] <= lesser(lesser(leaf[4*t], leaf[4*t+1]), lesser(leaf[4*t+2], leaf[4*t+3]));
+            level2[0] <= lesser(lesser(level1[0], level1[1]), lesser(level1[2], level1[3]));
+            level2[1] <= lesser(lesser(level1[4], level1[5]), lesser(level1[6], level1[7]));
+            best      <= lesser(level2[0], level2[1]);
+        end
+    end
 
-    hme_fifo #(.WIDTH(5), .DEPTH_LOG2(5)) u_writeq (
+    // write queue {deadline, id}
+    wire       wq_empty;
+    wire [14:0] wq_head;
+    wire [5:0] wq_count;
+    /* verilator lint_off UNUSEDSIGNAL */
+    // ids are unique, so the queue never fills
+    wire       wq_full;
+    // the aside bit only orders the tree
+    wire       unused_aside = best[12];
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [9:0] wq_deadline = wq_head[14:5];
+    wire [9:0] wq_left     = wq_deadline - unit_now;
+    reg  [6:0] wq_slack;
+    wire       pick_write;
+
+    hme_fifo #(.WIDTH(15), .DEPTH_LOG2(5)) u_writeq (
         .clk(clk), .rst_n(queue_rst_n),
-        .push(in_valid & in_write), .push_data(in_id[4:0]),
-        .pop(wq_pop), .head(wq_head),
+        .push(in_valid & in_write), .push_data({unit_now + {3'd0, in_units}, in_id[4:0]}),
+        .pop(pick_write), .head(wq_head),
         .empty(wq_empty), .full(wq_full), .count(wq_count)
     );
 
-    // write runs
+    // pick
+    // A read pick shows in the tree output three cycles later, so reads are
+    // held that long after one. Writes start a run when the head is due no
+    // later than the best read, when no read waits, or when WR_RUN are queued
+    // and the reads have RUN_SLACK. A run ends after WR_RUN writes, or
+    // earlier for a read under RUN_SLACK, once that read is due first.
+    reg        wr_mode;
+    reg  [3:0] wr_run;
+    reg  [1:0] read_hold;
+
+    wire       reads_pending = ~best[13];
+    wire [6:0] read_slack    = best[11:5];
+    wire       read_pressed  = reads_pending & (read_slack < RUN_SLACK);
+    wire       write_first   = wq_slack <= read_slack;
+    wire       run_start = ~wq_empty & (~reads_pending | write_first |
+                                        ((wq_count >= WR_RUN) & (read_slack >= RUN_SLACK)));
+    wire       run_end   = wq_empty | (reads_pending & ~write_first &
+                                       ((wr_run >= WR_RUN) | read_pressed));
+    wire       pick_free = run & ~p_valid & ~sel_valid;
+    assign     pick_next_read = pick_free & ~wr_mode & reads_pending & (read_hold == 2'd0);
+    assign     pick_write = pick_free & wr_mode & ~wq_empty;
+
     always @(posedge clk or negedge queue_rst_n) begin
         if (!queue_rst_n) begin
             wr_mode   <= 1'b0;
             wr_run    <= 4'd0;
-            wr_age    <= 8'd0;
+            wq_slack  <= 7'd0;
+            read_hold <= 2'd0;
             last_bank <= 2'd0;
-            choice_valid <= 1'b0;
-            choice    <= 6'd0;
-            stamp_now <= 10'd0;
             p_valid   <= 1'b0;
             p_id      <= 6'd0;
         end else begin
-            if (wr_mode || wq_empty)
-                wr_age <= 8'd0;
-            else if (wr_age != 8'hFF)
-                wr_age <= wr_age + 1'b1;
+            wq_slack <= wq_left[9] ? 7'd0 : (|wq_left[8:7]) ? 7'd127 : wq_left[6:0];
 
-            if (!wr_mode) begin
-                if (!wq_empty && (wq_count >= WR_RUN || !reads_pending || wr_age >= WR_AGE)) begin
-                    wr_mode <= 1'b1;
-                    wr_run  <= 4'd0;
-                end
-            end else if (wq_empty || (wr_run >= WR_RUN_MAX && reads_pending) ||
-                         (wq_pop && wq_count == 6'd1)) begin
+            if (!wr_mode && run_start) begin
+                wr_mode <= 1'b1;
+                wr_run  <= 4'd0;
+            end else if (wr_mode && run_end) begin
                 wr_mode <= 1'b0;
             end
-            if (wq_pop && wr_run != 4'hF)
+            if (pick_write && wr_run != 4'hF)
                 wr_run <= wr_run + 1'b1;
-            choice_valid <= pick;
-            stamp_now <= stamp_now + 1'b1;
-            if (pick) begin
-                choice <= pick_choice;
-                if (any_old || (!pick_urgent && !wr_mode))
-                    last_bank <= pick_bank;
-            end
 
-            p_valid <= choice_valid;
-            if (choice_valid)
-                p_id <= {choice[1], choice_head};
+            if (pick_next_read)
+                read_hold <= 2'd3;
+            else if (read_hold != 2'd0)
+                read_hold <= read_hold - 1'b1;
+
+            p_valid <= pick_next_read | pick_write;
+            p_id    <= pick_write ? {1'b1, wq_head[4:0]} : {1'b0, best_id};
+            if (p_valid)
+                last_bank <= p_record[AW-4:AW-5];
         end
     end
 
     // access stages
     reg  [AW-1:0] sel;
-    reg           nxt_valid;
     reg  [AW-1:0] nxt;
     reg           nxt_stale;
     reg           nxt_match;
@@ -280,8 +332,6 @@ module hme_sdc #(
     reg           cur_last;
     reg  [6:0]    cur_col;
     reg           ref_due;
-
-    wire [AW-1:0] p_record = table_mem[p_id];
 
     wire [1:0]  sel_epoch = sel[AW-2:AW-3];
     wire [1:0]  nxt_epoch = nxt[AW-2:AW-3];
@@ -619,7 +669,13 @@ module hme_sdc #(
     end
 
     // initialisation and refresh timing
+    // A refresh falls due every T_REFI cycles and is issued when the queued
+    // accesses can spare it, or at once when REF_POSTPONE are owed.
     reg [10:0] refi_count;
+    reg [3:0]  ref_owed;
+    wire ref_quiet = (~reads_pending | (read_slack >= REF_SLACK)) &
+                     (wq_empty | (wq_slack >= REF_SLACK)) & ~p_valid & ~sel_valid & ~nxt_valid;
+    wire ref_tick  = run & (refi_count == 11'd0);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -629,6 +685,7 @@ module hme_sdc #(
             init_refs       <= INIT_REFRESH[3:0];
             init_done       <= 1'b0;
             refi_count      <= T_REFI[10:0];
+            ref_owed        <= 4'd0;
             ref_due         <= 1'b0;
         end else begin
             init_count      <= (init_count == 16'd0) ? 16'd0 : init_count - 1'b1;
@@ -649,16 +706,13 @@ module hme_sdc #(
                 init_done  <= 1'b1;
             end
 
-            if (run) begin
-                if (refi_count == 11'd0) begin
-                    refi_count <= T_REFI[10:0];
-                    ref_due    <= 1'b1;
-                end else begin
-                    refi_count <= refi_count - 1'b1;
-                end
-                if (do_ref)
-                    ref_due <= 1'b0;
-            end
+            if (run)
+                refi_count <= ref_tick ? T_REFI[10:0] : refi_count - 1'b1;
+            ref_owed <= ref_owed + {3'd0, ref_tick} - {3'd0, do_ref};
+            if (do_ref)
+                ref_due <= 1'b0;
+            else if (ref_owed != 4'd0 && (ref_quiet || ref_owed >= REF_POSTPONE))
+                ref_due <= 1'b1;
         end
     end
 

@@ -133,6 +133,18 @@ module hme_tb;
         end
     endgenerate
 
+    // The controller picks a read only while it is in the pool.
+    generate
+        for (c = 0; c < 2; c = c + 1) begin : g_pick_check
+            always @(posedge sd_clk[c]) begin
+                if (g_chan[c].u_ch.u_sdc.pick_next_read &&
+                    !g_chan[c].u_ch.u_sdc.pool_valid[g_chan[c].u_ch.u_sdc.best_id])
+                    fail($sformatf("channel %0d picked read %0d that is not queued", c,
+                                   g_chan[c].u_ch.u_sdc.best_id));
+            end
+        end
+    endgenerate
+
     // reference memory, bytes written by the test
     localparam MEM_BYTES = 4 * 1024 * 1024;
     byte unsigned ref_mem [0:MEM_BYTES-1];
@@ -546,12 +558,8 @@ module hme_tb;
         for (int n = 0; n < 2000 && outstanding(TILE) < 56; n++)
             @(posedge clk);
         repeat (8) @(posedge clk);
-        queued[0] = g_chan[0].u_ch.u_sdc.rq_count[5:0] + g_chan[0].u_ch.u_sdc.rq_count[11:6] +
-                    g_chan[0].u_ch.u_sdc.rq_count[17:12] + g_chan[0].u_ch.u_sdc.rq_count[23:18] +
-                    g_chan[0].u_ch.u_sdc.uq_count;
-        queued[1] = g_chan[1].u_ch.u_sdc.rq_count[5:0] + g_chan[1].u_ch.u_sdc.rq_count[11:6] +
-                    g_chan[1].u_ch.u_sdc.rq_count[17:12] + g_chan[1].u_ch.u_sdc.rq_count[23:18] +
-                    g_chan[1].u_ch.u_sdc.uq_count;
+        queued[0] = $countones(g_chan[0].u_ch.u_sdc.pool_valid);
+        queued[1] = $countones(g_chan[1].u_ch.u_sdc.pool_valid);
         stale_tag = -1;
         for (int k = 0; k < 256; k++)
             if (ost_active[TILE][k] && stale_tag < 0)
@@ -603,10 +611,6 @@ module hme_tb;
         if ($value$plusargs("lead=%d", lead_mix)) begin
             reg_write(0, 12'h01C, lead_mix);
             reg_write(1, 12'h01C, lead_mix);
-        end
-        if ($value$plusargs("urgent=%d", lead_mix)) begin
-            reg_write(0, 12'h020, lead_mix);
-            reg_write(1, 12'h020, lead_mix);
         end
         reg_write(0, 12'h018, $urandom);
         reg_write(1, 12'h018, $urandom);

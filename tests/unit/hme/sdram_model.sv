@@ -11,7 +11,8 @@ module sdram_model #(
     parameter T_WR  = 2,
     parameter T_RFC = 9,
     parameter T_MRD = 2,
-    parameter REFRESH_GAP_MAX = 2083
+    parameter T_REFI = 2083,
+    parameter REF_POSTPONE = 8
 ) (
     input  wire        clk,
     input  wire        cke,
@@ -40,6 +41,7 @@ module sdram_model #(
     longint    t_last_act = -100;
     longint    t_last_ref = -100;
     longint    t_mrs = -100;
+    longint    refs_run = 0;
     longint    t_first_ref_gap = 0;
     bit        mode_set = 0;
     int        inhibit_run = 0;
@@ -107,7 +109,8 @@ module sdram_model #(
         inhibit_run = cs_n ? inhibit_run + 1 : 0;
         if (inhibit_run > 16)
             mode_set = 0;
-        if (cke && mode_set && t_last_ref >= 0 && cycle - t_last_ref > REFRESH_GAP_MAX)
+        // At most REF_POSTPONE refreshes may be owed at tREFI (15.625 us).
+        if (cke && mode_set && (cycle - t_mrs) / T_REFI - refs_run > REF_POSTPONE)
             fail("refresh interval exceeded");
 
         if (cke && !cs_n) begin
@@ -165,6 +168,7 @@ module sdram_model #(
                         if (cycle - t_pre[b] < T_RP) fail("tRP before REFRESH violated");
                     t_last_ref = cycle;
                     if (!mode_set) init_refs++;
+                    else refs_run++;
                 end
                 4'b0000: begin
                     for (int b = 0; b < 4; b++)
@@ -172,7 +176,7 @@ module sdram_model #(
                     if (init_refs < 2) fail("mode set before two refreshes");
                     init_refs = 0;
                     if (a != 12'h032) fail("unexpected mode word");
-                    mode_set = 1; t_mrs = cycle; t_last_ref = cycle;
+                    mode_set = 1; t_mrs = cycle; t_last_ref = cycle; refs_run = 0;
                 end
                 default: ;
             endcase
