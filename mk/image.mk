@@ -50,7 +50,7 @@ pnr: $$(IMAGE_DIR)/synth-$$(SYNTH_HASH).done
 	@mkdir -p $(SEED_DIR)
 	nextpnr-ecp5 $(DEVICE) --json $(IMAGE_DIR)/capua.json --lpf $(LPF) --placer static \
 	    --seed $(SEED) --textcfg $(SEED_DIR)/capua.config --report $(SEED_DIR)/report.json \
-	    --log $(SEED_DIR)/nextpnr.log
+	    --placed-svg $(SEED_DIR)/placed.svg --log $(SEED_DIR)/nextpnr.log
 
 # bitstream from the routed seed
 bit:
