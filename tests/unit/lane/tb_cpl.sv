@@ -201,6 +201,12 @@ module tb_cpl;
         end
     end
 
+    always @(posedge clk)
+        if (errors > 20) begin
+            $display("FAIL after %0d errors", errors);
+            $finish;
+        end
+
     // trace decisions and interrupt messages
 
     integer got_n [0:NQ-1];

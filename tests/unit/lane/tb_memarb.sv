@@ -194,6 +194,12 @@ module tb_memarb;
         mrsp_last = tag_wr[mrsp_tag] ? 1'b1 : (out_beat == beats_of(tag_addr[mrsp_tag], tag_len[mrsp_tag]) - 1);
     end
 
+    always @(posedge clk)
+        if (errors > 20) begin
+            $display("FAIL after %0d errors", errors);
+            $finish;
+        end
+
     // requester clocking
 
     integer total_sent, total_got, p;

@@ -207,6 +207,12 @@ module tb_mover_rx;
         cp_ready = ({$random} % 100) < cp_pct;
     end
 
+    always @(posedge clk)
+        if (errors > 20) begin
+            $display("FAIL after %0d errors", errors);
+            $finish;
+        end
+
     integer drop_events = 0;
     always @(posedge clk) if (clk_en && trc_valid && trc_event[47:42] == 6'd16) drop_events = drop_events + 1;
 

@@ -212,6 +212,12 @@ module tb_mover_tx;
         if (tx_flush_ack) tx_flush = 0;
     end
 
+    always @(posedge clk)
+        if (errors > 20) begin
+            $display("FAIL after %0d errors", errors);
+            $finish;
+        end
+
     // trace: every start has a done
     integer ev_start = 0, ev_done = 0;
     always @(posedge clk) if (clk_en && trc_valid) begin
