@@ -162,12 +162,14 @@ out of context at 66.7 MHz, static placer, default seed).
 ============== ======================= ========== ===== ===== ==========
 Unit           64-byte frame interval  Fmax       LUTs  FFs   Block RAM
 ============== ======================= ========== ===== ===== ==========
-vq_memarb      \-                      89.8 MHz   3,261 1,010 0
-vq_mover TX    23.1 cycles             97.5 MHz   1,529 725   4
-vq_mover RX    29.3 cycles             73.2 MHz   1,393 907   4
-vq_cpl         \-                      79.7 MHz   2,905 1,064 4
+vq_memarb      \-                      91.7 MHz   3,271 1,010 0
+vq_mover TX    23.1 cycles             105.3 MHz  1,547 725   4
+vq_mover RX    29.3 cycles             69.4 MHz   1,397 907   4
+vq_cpl         \-                      78.0 MHz   2,905 1,064 4
 ============== ======================= ========== ===== ===== ==========
 
 Both movers meet the 33.6-cycle interval of one lane, the RX mover with 13%
-to spare. The reorderer is above its plan of 2,500 LUTs. The reorderer's
-group throughput under many queues has not been measured.
+to spare. The RX mover closes with only 4% margin over 66.7 MHz, on one seed.
+The reorderer is above its plan of 2,500 LUTs. The reorderer's group
+throughput under many queues has not been measured, and none of the rates
+include contention at the arbiter.
