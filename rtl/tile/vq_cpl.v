@@ -68,8 +68,8 @@ module vq_cpl #(
 );
 
     localparam G = 4;                       // groups in flight
-    localparam [3:0] RID = `RID_CPL0 + LANE;
-    localparam [1:0] LANE_ID = LANE;
+    localparam [3:0] RID = `RID_CPL0 + LANE[3:0];
+    localparam [1:0] LANE_ID = LANE[1:0];
     localparam [5:0] GROUP_MAX = 6'd32;
 
     // group phases

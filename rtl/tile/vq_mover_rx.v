@@ -63,8 +63,8 @@ module vq_mover_rx #(
     output reg  [47:0]  trc_event
 );
 
-    localparam [3:0] RID = `RID_MOVER0 + LANE;
-    localparam [1:0] LANE_ID = LANE;
+    localparam [3:0] RID = `RID_MOVER0 + LANE[3:0];
+    localparam [1:0] LANE_ID = LANE[1:0];
 
     // Dropped frames are traced with a type of our own until the shared
     // event list has one for them.
