@@ -334,6 +334,12 @@ Unit ports
 
 .. include:: interface/units.rst
 
+Unit behaviour at the ports
+---------------------------
+
+.. include:: interface/fetch.rst
+.. include:: interface/lane.rst
+
 Register maps
 -------------
 

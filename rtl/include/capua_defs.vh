@@ -101,6 +101,7 @@
 `define EV_AVAIL_EVENT   6'd13
 `define EV_ROLLBACK      6'd14
 `define EV_QSTATE        6'd15
+`define EV_MOVE_DROP     6'd16
 `define EV_LOST          6'd63
 
 // register windows, rb_addr[15:12]

@@ -68,7 +68,6 @@ module vq_mover_rx #(
 
     // Dropped frames are traced with a type of our own until the shared
     // event list has one for them.
-    localparam [5:0] EV_MOVE_DROP = 6'd16;
 
     localparam [10:0] LEN_CAP = 11'd2047;   // above the largest header plus frame
 
@@ -399,7 +398,7 @@ module vq_mover_rx #(
                 if (chunk_open)
                     tag_free[chunk_tag] <= 1'b1;
                 drop_pend  <= 1'b1;
-                drop_event <= {EV_MOVE_DROP, LANE_ID, walk_queue, 6'd0, walk_seq, walk_head};
+                drop_event <= {`EV_MOVE_DROP, LANE_ID, walk_queue, 6'd0, walk_seq, walk_head};
             end
             if (fs == F_DRAIN && rx_valid && rx_last && !flush_seen)
                 fs <= F_IDLE;
