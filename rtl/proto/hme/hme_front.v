@@ -54,7 +54,7 @@ module hme_front #(
     output reg  [31:0]  rb_rdata,
     output reg          rb_err,
 
-    // requests to the SDRAM domain {slack, epoch, due, id, addr, len}
+    // requests to the SDRAM domain {slack, epoch, due, id, addr, last byte}
     output wire         dq_valid,
     input  wire         dq_ready,
     output wire [50:0]  dq_data,
@@ -221,7 +221,7 @@ module hme_front #(
     /* verilator lint_off UNUSEDSIGNAL */
     // bit 8 selects the channel and is dropped from the channel address,
     // and a request inside one 256-byte block keeps last_byte below 256
-    wire       unused_addr = q_addr[8] ^ last_byte[8] ^ (^last_byte[3:0]) ^ (^rb_addr[1:0]);
+    wire       unused_addr = q_addr[8] ^ last_byte[8] ^ (^rb_addr[1:0]);
     /* verilator lint_on UNUSEDSIGNAL */
 
     wire [4:0] slot_now = in_req ? in_slot : new_slot;
@@ -232,7 +232,7 @@ module hme_front #(
 
     always @(posedge clk) begin
         if (q_first) begin
-            meta_addr[new_id] <= {local_addr, q_len};
+            meta_addr[new_id] <= {local_addr, 1'b0, last_byte[7:0]};
             meta_tile[new_id] <= {q_tag, last_byte[7:4], addr_err};
             meta_host[new_id] <= {q_tag, last_byte[7:4], addr_err};
             ring_pos[new_id]  <= ring_tail[RING_LOG2-1:0];
@@ -330,8 +330,11 @@ module hme_front #(
     reg [31:0]   r_due;
     reg [31:0]   r_late;
     reg [5:0]    r_group [0:31];
+    reg [31:0]   r_out;
     reg [5:0]    group_fill;
     reg [5:0]    group_out;
+    reg          fill_at_out;
+    reg          fill_at_next;
 
     wire [31:0] alloc_read_due = (q_first && !q_write && !sel_host && delay_zero) ?
                                  (32'd1 << new_slot) : 32'd0;
@@ -342,7 +345,7 @@ module hme_front #(
     generate
         for (i = 0; i < 32; i = i + 1) begin : g_read
             assign hit[i] = (r_wait[i] & (r_target[i] == now[TW-1:0])) | alloc_read_due[i];
-            assign group_here[i] = r_due[i] & (r_group[i] == group_out);
+            assign group_here[i] = r_due[i] & r_out[i];
 
             always @(posedge clk) begin
                 if (q_first && !q_write && new_slot == i)
@@ -395,7 +398,10 @@ module hme_front #(
 
     // Requests outside the memory were marked done at acceptance and are
     // taken off the send queues without going to the SDRAM.
-    wire pick_send = pick & ~e_done[pick_id];
+    // A replayed entry was sent before, so it is never one of these. The
+    // other heads are looked up in parallel, off the path through the pick.
+    wire pick_send = pick_walk | (pick_rd & ~e_done[rd_id]) | (pick_twr & ~e_done[tw_send_id]) |
+                     (pick_hwr & ~e_done[hw_send_id]);
 
     // Slack to the target goes with the request, saturated at 255 cycles.
     // Host requests and replays are due at once.
@@ -429,8 +435,11 @@ module hme_front #(
             end else begin
                 if (d_push)
                     d_valid <= 1'b0;
-                if (pick_send) begin
+                // d is free whenever a pick is made, so its fields load on
+                // every pick and only d_valid waits for the outside check.
+                if (pick_send)
                     d_valid <= 1'b1;
+                if (pick) begin
                     d_id    <= pick_id;
                     d_due   <= pick_due;
                     d_slack <= pick_slack;
@@ -482,6 +491,31 @@ module hme_front #(
 
     // A group is finished when none of its reads is still due.
     wire group_next = ~|group_here & (group_out != group_fill);
+
+    // Group compares, registered a cycle ahead
+    // r_out marks the reads of the group now leaving. It is worked out from
+    // next-cycle values with both outcomes of group_next compared in
+    // parallel, so the group advance no longer waits for 32 compares.
+    wire [5:0] group_after = group_out + 1'b1;
+    wire [5:0] fill_after  = group_fill + {5'd0, |hit};
+    wire [5:0] out_after   = group_next ? group_after : group_out;
+    integer j;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            r_out        <= 32'd0;
+            fill_at_out  <= 1'b1;
+            fill_at_next <= 1'b0;
+        end else begin
+            for (j = 0; j < 32; j = j + 1) begin
+                if (hit[j])
+                    r_out[j] <= group_next ? fill_at_next : fill_at_out;
+                else if (group_next)
+                    r_out[j] <= (r_group[j] == group_after);
+            end
+            fill_at_out  <= (fill_after == out_after);
+            fill_at_next <= (fill_after == out_after + 1'b1);
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

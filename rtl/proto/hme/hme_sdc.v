@@ -34,7 +34,7 @@ module hme_sdc #(
     output reg          init_done,
     output reg          core_ok,
 
-    // requests {slack, epoch, due, id, addr, len}
+    // requests {slack, epoch, due, id, addr, last byte}
     input  wire         rq_valid,
     output wire         rq_ready,
     input  wire [50:0]  rq_data,
@@ -134,25 +134,51 @@ module hme_sdc #(
     wire        in_due    = in_data[40];
     wire [5:0]  in_id     = in_data[39:34];
     wire [24:0] in_addr   = in_data[33:9];
-    wire [7:0]  in_len    = in_data[7:0];
-    wire [7:0]  in_last   = {4'd0, in_addr[3:0]} + in_len - 8'd1;
+    wire [7:0]  in_last   = in_data[7:0];
     wire        in_write  = in_id[5];
     wire [1:0]  in_bank   = in_addr[9:8];
     wire [AW-1:0] in_record = {in_write, in_epoch, in_bank, in_addr[24:13],
                                in_addr[12:10], in_addr[7:4], in_last[7:4], in_addr[3:0],
                                in_last[3:0], in_id};
     /* verilator lint_off UNUSEDSIGNAL */
-    // bit 8 of the length only marks a whole 256-byte block, whose last byte
-    // offset is 255 either way; the front sends slack in core cycles
-    wire unused_len = in_data[8] ^ in_slack[0];
+    // a request stays inside one 256-byte block, so bit 8 of its last byte
+    // is clear; the front sends slack in core cycles
+    wire unused_last = in_data[8] ^ in_slack[0];
     /* verilator lint_on UNUSEDSIGNAL */
 
     // Slack on arrival: the front's figure less the fixed latency around the
     // access and three quarters of a unit per burst, zero when already due.
-    wire [4:0] in_beats = {1'b0, in_last[7:4]} + 5'd1;
-    wire [4:0] in_cost  = in_beats - {2'b00, in_beats[4:2]} + SLACK_FIXED[4:0];
-    wire [7:0] in_left  = {1'b0, in_slack[7:1]} - {3'b000, in_cost};
-    wire [6:0] in_units = (in_due | in_left[7]) ? 7'd0 : in_left[6:0];
+    // It is worked out over two cycles, so the pool and the write queue take
+    // an access one cycle after its record is written.
+    function [4:0] burst_cost;
+        input [3:0] beats_less_one;
+        reg [4:0] beats;
+        begin
+            beats = {1'b0, beats_less_one} + 5'd1;
+            burst_cost = beats - {2'b00, beats[4:2]} + SLACK_FIXED[4:0];
+        end
+    endfunction
+
+    reg        add_valid;
+    reg        add_write;
+    reg  [4:0] add_slot;
+    reg  [1:0] add_bank;
+    reg  [7:0] add_left;
+    wire [6:0] add_units = add_left[7] ? 7'd0 : add_left[6:0];
+
+    always @(posedge clk or negedge queue_rst_n) begin
+        if (!queue_rst_n)
+            add_valid <= 1'b0;
+        else
+            add_valid <= in_valid;
+    end
+
+    always @(posedge clk) begin
+        add_write <= in_write;
+        add_slot  <= in_id[4:0];
+        add_bank  <= in_bank;
+        add_left  <= in_due ? 8'h80 : {1'b0, in_slack[7:1]} - {3'b000, burst_cost(in_last[7:4])};
+    end
 
     reg [AW-1:0] table_mem [0:63];
     always @(posedge clk) begin
@@ -183,7 +209,7 @@ module hme_sdc #(
             pool_valid <= 32'd0;
             pool_aside <= 32'd0;
         end else begin
-            pool_valid <= (pool_valid | ((in_valid && !in_write) ? (32'd1 << in_id[4:0]) : 32'd0)) & ~pool_take;
+            pool_valid <= (pool_valid | ((add_valid && !add_write) ? (32'd1 << add_slot) : 32'd0)) & ~pool_take;
             // A read to the bank of the last pick cannot be prepared under
             // it, so it waits while another bank has work and it has slack.
             // Only reads with RUN_SLACK or more are set aside, so the tree
@@ -193,13 +219,14 @@ module hme_sdc #(
         end
     end
 
+    integer n;
     always @(posedge clk) begin
-        for (r = 0; r < 32; r = r + 1) begin
-            if (in_valid && !in_write && in_id[4:0] == r[4:0]) begin
-                pool_slack[r] <= in_units;
-                pool_bank[r]  <= in_bank;
-            end else if (unit_tick && pool_slack[r] != 7'd0) begin
-                pool_slack[r] <= pool_slack[r] - 1'b1;
+        for (n = 0; n < 32; n = n + 1) begin
+            if (add_valid && !add_write && add_slot == n[4:0]) begin
+                pool_slack[n] <= add_units;
+                pool_bank[n]  <= add_bank;
+            end else if (unit_tick && pool_slack[n] != 7'd0) begin
+                pool_slack[n] <= pool_slack[n] - 1'b1;
             end
         end
     end
@@ -258,7 +285,7 @@ module hme_sdc #(
 
     hme_fifo #(.WIDTH(15), .DEPTH_LOG2(5)) u_writeq (
         .clk(clk), .rst_n(queue_rst_n),
-        .push(in_valid & in_write), .push_data({unit_now + {3'd0, in_units}, in_id[4:0]}),
+        .push(add_valid & add_write), .push_data({unit_now + {3'd0, add_units}, add_slot}),
         .pop(pick_write), .head(wq_head),
         .empty(wq_empty), .full(wq_full), .count(wq_count)
     );
