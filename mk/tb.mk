@@ -34,7 +34,7 @@ TB_TOP_INC  := tb/vq_ref.svh tb/tile_snoop.svh tb/scenarios.svh
 TB_TOP_FLAGS := $(TB_VFLAGS) -Wno-lint -Wno-style -Wno-MULTIDRIVEN -I$(DEFS_DIR) -Itb \
                 --x-initial unique --x-assign unique --build-jobs 8 --top-module tb_top
 
-.PHONY: test-top-short test-top-full test-top-gate test-top-x
+.PHONY: test-top-short test-top-dry test-top-full test-top-gate test-top-x
 
 $(TB_DIR)/top/tb_top: $(TB_TOP_SRC) $(TB_TOP_INC) $(CORE_SIM_SRC)
 	mkdir -p $(TB_DIR)
@@ -43,19 +43,26 @@ $(TB_DIR)/top/tb_top: $(TB_TOP_SRC) $(TB_TOP_INC) $(CORE_SIM_SRC)
 	    > $(TB_DIR)/top.build.log 2>&1 || { tail -30 $(TB_DIR)/top.build.log; exit 1; }
 	cat $(TB_DIR)/top.build.time
 
-# one scenario run: the log must end in PASS
+# one scenario run, logged under the third argument or the scenario name:
+# the log must end in PASS
 define tb_run
-	/usr/bin/time -f "$(2) run %e s" -o $(TB_DIR)/$(2).time \
-	    $(1) $$(cat tests/cases/tb/$(2).args) > $(TB_DIR)/$(2).log 2>&1 || true
-	cat $(TB_DIR)/$(2).time
-	grep -E "ERROR|tb: scenario" $(TB_DIR)/$(2).log | head -20
-	tail -1 $(TB_DIR)/$(2).log | grep -q . ; grep -q '^PASS' $(TB_DIR)/$(2).log
+	/usr/bin/time -f "$(or $(3),$(2)) run %e s" -o $(TB_DIR)/$(or $(3),$(2)).time \
+	    $(1) $$(cat tests/cases/tb/$(2).args) > $(TB_DIR)/$(or $(3),$(2)).log 2>&1 || true
+	cat $(TB_DIR)/$(or $(3),$(2)).time
+	grep -E "ERROR|tb: scenario" $(TB_DIR)/$(or $(3),$(2)).log | head -20
+	tail -1 $(TB_DIR)/$(or $(3),$(2)).log | grep -q . ; grep -q '^PASS' $(TB_DIR)/$(or $(3),$(2)).log
 endef
 
 test-top-short: $(TB_DIR)/top/tb_top
 	$(call tb_run,$<,short)
 
 TOP_TESTS += test-top-short
+
+# cable pull on an idle dry RX queue
+test-top-dry: $(TB_DIR)/top/tb_top
+	$(call tb_run,$<,dry)
+
+TOP_TESTS += test-top-dry
 
 # same run with the pass-through clock gate and the gate checker
 TB_GATE_SRC := $(filter-out rtl/wrap/model/vq_clock_gate.v,$(CORE_SIM_SRC)) rtl/wrap/ecp5/vq_clock_gate.v
@@ -68,21 +75,26 @@ $(TB_DIR)/gate/tb_top: $(TB_TOP_SRC) $(TB_TOP_INC) $(TB_GATE_SRC) $(TB_DIR)/gate
 	verilator $(TB_TOP_FLAGS) +define+GATE_CHECK -I$(TB_DIR)/gate -Mdir $(TB_DIR)/gate \
 	    $(TB_GATE_SRC) $(TB_TOP_SRC) -o tb_top > $(TB_DIR)/gate.build.log 2>&1 || { tail -30 $(TB_DIR)/gate.build.log; exit 1; }
 
-# planted fault: one clk_en removed in a copy of the fetch slice
-$(TB_DIR)/gate_fault/tb_top: $(TB_TOP_SRC) $(TB_TOP_INC) $(TB_GATE_SRC) tests/cases/tb/gate_fault.patch tb/gen/gate_check.py
+# Planted fault: the clk_en of the fetch slice's stop tracking removed in a
+# copy. The decode-stage fault in gate_fault_decode.patch is equivalent (no
+# flop it frees can change while the gate is closed) and is not run.
+GATE_FAULT_PATCH := tests/cases/tb/gate_fault_stop.patch
+
+$(TB_DIR)/gate_fault/tb_top: $(TB_TOP_SRC) $(TB_TOP_INC) $(TB_GATE_SRC) $(GATE_FAULT_PATCH) tb/gen/gate_check.py
 	rm -rf $(TB_DIR)/gate_fault && mkdir -p $(TB_DIR)/gate_fault/rtl
 	cp -r rtl/tile $(TB_DIR)/gate_fault/rtl/
-	patch -d $(TB_DIR)/gate_fault -p1 < tests/cases/tb/gate_fault.patch
+	patch -d $(TB_DIR)/gate_fault -p1 < $(GATE_FAULT_PATCH)
 	python3 tb/gen/gate_check.py $(TB_DIR)/gate_fault/rtl/tile/*.v $(WRAP_MODEL_SRC) > $(TB_DIR)/gate_fault/gate_check.svh
 	verilator $(TB_TOP_FLAGS) +define+GATE_CHECK -I$(TB_DIR)/gate_fault -Mdir $(TB_DIR)/gate_fault \
 	    $(patsubst rtl/tile/%,$(TB_DIR)/gate_fault/rtl/tile/%,$(TB_GATE_SRC)) $(TB_TOP_SRC) -o tb_top \
 	    > $(TB_DIR)/gate_fault.build.log 2>&1 || { tail -30 $(TB_DIR)/gate_fault.build.log; exit 1; }
 
 test-top-gate: $(TB_DIR)/gate/tb_top $(TB_DIR)/gate_fault/tb_top
-	$(call tb_run,$(TB_DIR)/gate/tb_top,short)
 	$(TB_DIR)/gate_fault/tb_top $$(cat tests/cases/tb/short.args) > $(TB_DIR)/gate_fault.log 2>&1 || true
 	grep -q 'ERROR gate:' $(TB_DIR)/gate_fault.log || { echo "gate checker missed the planted fault"; exit 1; }
 	grep -m1 'ERROR gate:' $(TB_DIR)/gate_fault.log
+	$(call tb_run,$(TB_DIR)/gate/tb_top,short,gate_short)
+	! grep -q 'ERROR gate:' $(TB_DIR)/gate_short.log
 
 # four-state run under Icarus
 $(TB_DIR)/x/x_check.vvp: tb/x_check.sv $(CORE_SIM_SRC)

@@ -10,6 +10,7 @@ int      frame_max = 60;
 bit      mixed = 0;
 int      queue_log2 = 6;
 bit      traffic_done;
+vq_queue traffic_list[$];
 
 // bring-up
 task automatic release_resets();
@@ -153,9 +154,83 @@ task automatic self_loop_queue(int id, int lane);
     reg_wr(R_TILE + 16'h080, id);
 endtask
 
+// one malformed chain on its own queue of 16 entries, then a doorbell
+typedef enum {BAD_NEXT_RANGE, BAD_NESTED, BAD_IND_NEXT, BAD_IND_LEN, BAD_IND_NEXT_RANGE,
+              BAD_TX_BYTES, BAD_HEAD_RANGE} malformation_t;
+
+task automatic malformed_queue(int id, int lane, malformation_t kind);
+    vq_queue bad;
+    byte unsigned table_bytes[$];
+    byte unsigned inner[$];
+    longint table_addr;
+    bit [15:0] write_flag;
+    int head;
+    bad = new_queue(id, lane, 4, 64'h0280_0000 + 64'h8_0000 * (id - 9));
+    bad.broken = 1;
+    snoop_register(bad);
+    setup_queue(bad);
+    write_flag = lane[0] ? F_WRITE : 16'h0;
+    table_addr = bad.buf_base + TABLE_OFFSET;
+    head = 0;
+    case (kind)
+        BAD_NEXT_RANGE:
+            put_desc(table_bytes, bad.buf_base, 64, F_NEXT | write_flag, 16'd20);
+        BAD_NESTED: begin
+            put_desc(inner, bad.buf_base, 64, F_INDIRECT, 16'd0);
+            put_desc(inner, bad.buf_base + 256, 64, write_flag, 16'd0);
+            host.write_bytes(table_addr, inner);
+            put_desc(table_bytes, table_addr, 32, F_INDIRECT, 16'd0);
+        end
+        BAD_IND_NEXT:
+            put_desc(table_bytes, table_addr, 32, F_INDIRECT | F_NEXT, 16'd1);
+        BAD_IND_LEN:
+            put_desc(table_bytes, table_addr, 0, F_INDIRECT, 16'd0);
+        BAD_IND_NEXT_RANGE: begin
+            put_desc(inner, bad.buf_base, 64, F_NEXT | write_flag, 16'd5);
+            put_desc(inner, bad.buf_base + 256, 64, write_flag, 16'd0);
+            host.write_bytes(table_addr, inner);
+            put_desc(table_bytes, table_addr, 32, F_INDIRECT, 16'd0);
+        end
+        BAD_TX_BYTES:
+            put_desc(table_bytes, bad.buf_base, 1600, 16'h0, 16'd0);
+        BAD_HEAD_RANGE: begin
+            put_desc(table_bytes, bad.buf_base, 64, write_flag, 16'd0);
+            head = 40;
+        end
+    endcase
+    host.write_bytes(bad.desc_addr, table_bytes);
+    host.write16(avail_ring(bad, 0), 16'(head));
+    host.write16(bad.avail_addr + 2, 16'd1);
+    reg_wr(R_TILE + 16'h080, id);
+endtask
+
+// every malformation on its own queue, one at a time because ERR_QUEUE
+// holds only the last report. The RX lanes go first, while frames still
+// arrive, because an RX walk context stays held until a frame fills its
+// buffer and a new head launches only into a free context.
+task automatic malformed_queues();
+    malformed_queue(10, 3, BAD_NESTED);
+    expect_queue_error(10, 4);
+    malformed_queue(13, 1, BAD_IND_NEXT_RANGE);
+    expect_queue_error(13, 2);
+    malformed_queue(15, 3, BAD_HEAD_RANGE);
+    expect_queue_error(15, 8);
+    self_loop_queue(8, 0);
+    expect_queue_error(8, 1);
+    malformed_queue(9, 2, BAD_NEXT_RANGE);
+    expect_queue_error(9, 2);
+    malformed_queue(11, 0, BAD_IND_NEXT);
+    expect_queue_error(11, 5);
+    malformed_queue(12, 2, BAD_IND_LEN);
+    expect_queue_error(12, 6);
+    malformed_queue(14, 0, BAD_TX_BYTES);
+    expect_queue_error(14, 7);
+endtask
+
 task automatic expect_queue_error(int id, int code);
     bit [31:0] value;
-    poll_reg(R_TILE + 16'h100, 32'h2, 200, $sformatf("queue %0d error", id));
+    // the self-loop takes 64 dependent reads of up to 4 us each
+    poll_reg(R_TILE + 16'h100, 32'h2, 400, $sformatf("queue %0d error", id));
     reg_rd(R_TILE + 16'h104, value);
     if (value[9:0] != 10'(id) || value[19:16] != 4'(code))
         fail("ref", $sformatf("ERR_QUEUE %h, expected queue %0d code %0d", value, id, code));
@@ -200,6 +275,64 @@ task automatic pulse_reset(string domain, realtime hold);
     end
     note("tb", $sformatf("%s reset released", domain));
 endtask
+
+// An rx0 reset with the port FIFO empty, and a frame whose first preamble
+// byte is on the pins in the first RXC cycle after the rx domain leaves
+// reset. The frame must be delivered, although it falls in the loss window.
+task automatic rx0_reset_first_cycle();
+    eth_frame frame;
+    longint key;
+    realtime t0;
+    realtime t_start;
+
+    t_start = $realtime;
+    while (!port_taken_all(0) && $realtime - t_start < 400us)
+        #1us;
+    if (!port_taken_all(0))
+        fail("tb", "port 0 frames still in the FIFO 400 us after the last was sent");
+    #2us;
+
+    // the reset clears the MAC counters
+    expect_fcs_errors(0, 1);
+    t0 = $realtime;
+    arst_rx0_n = 0;
+    #2us;
+    frame = new();
+    key = (longint'(2'b10) << 40) | rx_seq[0]++;
+    make_frame(0, key, 60, frame.data);
+    rx_expect[key] = frame.data;
+    rx_required[key] = 1;
+    arst_rx0_n = 1;
+
+    // the PHY starts the frame at its next byte, on the next RXC edge
+    @(posedge dut.rst_rx0_n);
+    #1ns;
+    phy0.send_frame(frame);
+    @(posedge clk_rx0);
+    if (!(phy0.rx_ctl && phy0.rxd == 4'h5))
+        fail("tb", "the frame after the rx0 reset does not start in the first RXC cycle");
+    loss_start[0].push_back(t0 - 2us);
+    loss_end[0].push_back($realtime + 2us);
+    note("tb", "rx0 reset released with a frame starting in the first cycle");
+endtask
+
+task automatic expect_fcs_errors(int port, int count);
+    bit [31:0] value;
+    reg_rd(port == 0 ? R_ETH0 + 16'h048 : R_ETH1 + 16'h048, value);
+    if (value != count)
+        fail("ref", $sformatf("port %0d counted %0d bad-FCS frames, sent %0d", port, value, count));
+endtask
+
+function automatic bit port_taken_all(int port);
+    eth_frame sent[$];
+    sent = port == 0 ? phy0.rx_sent : phy1.rx_sent;
+    if ((port == 0 ? phy0.rx_queue.size() : phy1.rx_queue.size()) > 0)
+        return 0;
+    foreach (sent[i])
+        if (!sent[i].bad_fcs && !rx_taken_time.exists(frame_key(sent[i].data)) && !rx_may_be_lost(port, sent[i]))
+            return 0;
+    return 1;
+endfunction
 
 // achieved packets per second per port, from the first post to the last progress
 task automatic report_rates(realtime t_start);
@@ -256,7 +389,7 @@ task automatic scenario_short();
     phy1.wander_period = 150.0e3;
 
     traffic_queues(list);
-    self_loop_queue(8, 0);
+    traffic_list = list;
     foreach (list[i]) begin
         automatic vq_queue q = list[i];
         fork
@@ -268,7 +401,10 @@ task automatic scenario_short();
     traffic_on = 1;
 
     fork
-        rx_generator(0, rx_frames);
+        begin
+            rx_generator(0, rx_frames);
+            rx0_reset_first_cycle();
+        end
         rx_generator(1, rx_frames);
         begin
             // after the rx0 reset, which clears the MAC counters
@@ -276,7 +412,7 @@ task automatic scenario_short();
             send_rx(0, 60, 1);
             send_rx(1, 200, 1);
         end
-        expect_queue_error(8, 1);
+        malformed_queues();
         begin
             // rx0 reset in mid-traffic, a frame right at its release
             #60us;
@@ -288,12 +424,7 @@ task automatic scenario_short();
     drain(list, timeout_us);
     traffic_on = 0;
     report_rates(t_traffic);
-    reg_rd(R_ETH0 + 16'h048, value);
-    if (value != 1)
-        fail("ref", $sformatf("port 0 counted %0d bad-FCS frames, sent 1", value));
-    reg_rd(R_ETH1 + 16'h048, value);
-    if (value != 1)
-        fail("ref", $sformatf("port 1 counted %0d bad-FCS frames, sent 1", value));
+    expect_fcs_errors(1, 1);
     report_counters();
     final_checks();
 endtask
@@ -312,11 +443,94 @@ function automatic void report_state();
          host.responses, host.in_flight));
 endfunction
 
+// Cable pull on an idle dry RX queue. Eight buffers are posted with one
+// doorbell and no frame arrives, so their walks are held. The pull takes the
+// link down and the slice must give the heads back, and after the link
+// returns eight frames must land in those buffers with no new doorbell.
+task automatic scenario_dry();
+    vq_queue q;
+    bit [31:0] value;
+    realtime t_pull;
+    realtime t_start;
+    int reaped;
+
+    bring_up();
+    q = new_queue(0, 1, 4, 64'h0040_0000);
+    q.to_post = 8;
+    snoop_register(q);
+    setup_queue(q);
+    post_batch(q, 8);
+    if (q.doorbells != 1)
+        fail("ref", $sformatf("%0d doorbells for the first post, expected 1", q.doorbells));
+    #20us;
+    read_last_avail(q.id, value);
+    if (value[15:0] != 16'd8)
+        fail("ref", $sformatf("queue 0: last_avail_idx %0d with eight walks held, expected 8", value[15:0]));
+
+    // the slice gives the held heads back while the link is down
+    t_pull = $realtime;
+    phy0.cable_pulled = 1;
+    poll_reg_clear(R_ETH0 + 16'h008, 32'h1, 20, "port 0 link down after the cable pull");
+    #10us;
+    read_last_avail(q.id, value);
+    if (value[15:0] != 16'd0)
+        fail("ref", $sformatf("queue 0: last_avail_idx %0d while the link is down, expected 0", value[15:0]));
+    #10us;
+    phy0.cable_pulled = 0;
+    poll_reg(R_ETH0 + 16'h008, 32'h1, 300, "port 0 link after the cable returned");
+    loss_start[0].push_back(t_pull);
+    loss_end[0].push_back($realtime);
+    note("tb", "cable returned, link up");
+
+    for (int n = 0; n < 8; n++) begin
+        send_rx(0, 60, 0);
+        #1us;
+    end
+
+    t_start = $realtime;
+    while (q.used_count < 8 && $realtime - t_start < 500us) begin
+        reap(q, reaped);
+        #2us;
+    end
+    if (q.used_count != 8)
+        fail("ref", $sformatf("queue 0: %0d of 8 frames received after the cable returned", q.used_count));
+    if (q.doorbells != 1)
+        fail("ref", $sformatf("queue 0: %0d doorbells, expected 1", q.doorbells));
+    reg_rd(R_ETH0 + 16'h070, value);
+    note("ref", $sformatf("port 0 LINK_DOWN %0d", value));
+    report_counters();
+    final_checks();
+endtask
+
+task automatic read_last_avail(input int id, output bit [31:0] value);
+    bit [31:0] status;
+    reg_wr(R_TILE + 16'h010, id);
+    reg_wr(R_TILE + 16'h014, 32'd3);
+    wait_not_busy(status);
+    reg_rd(R_TILE + 16'h044, value);
+endtask
+
+task automatic poll_reg_clear(input bit [15:0] address, input bit [31:0] mask, input int limit_us, input string what);
+    bit [31:0] value;
+    realtime t_start;
+    t_start = $realtime;
+    forever begin
+        reg_rd(address, value);
+        if ((value & mask) == 0)
+            return;
+        if ($realtime - t_start > limit_us * 1us) begin
+            fail("ref", $sformatf("%s: register %h still %h after %0d us", what, address, value, limit_us));
+            return;
+        end
+        #1us;
+    end
+endtask
+
 task automatic watchdog();
     realtime last;
     forever begin
         #50us;
-        if (traffic_on && $realtime - last_progress > 100us)
+        if (traffic_on && !drained(traffic_list) && $realtime - last_progress > 100us)
             fail("ref", "no used entry or TX frame for 100 us");
         if ($realtime > timeout_us * 1us) begin
             fail("tb", $sformatf("time-out at %0d us", timeout_us));
@@ -338,6 +552,7 @@ initial begin
     note("tb", $sformatf("scenario %s", scenario));
     case (scenario)
         "short": scenario_short();
+        "dry": scenario_dry();
         default: fail("tb", {"unknown scenario ", scenario});
     endcase
     finish_run();

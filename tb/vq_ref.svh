@@ -65,6 +65,7 @@ byte unsigned tx_expect [longint][$];
 bit           tx_used [longint];
 bit           tx_wire [longint];
 realtime      tx_post_time [longint];
+realtime      tx_used_time [longint];
 byte unsigned rx_expect [longint][$];
 bit           rx_received [longint];
 bit           rx_bad [longint];
@@ -79,6 +80,7 @@ realtime      loss_end [2][$];
 // out of the port FIFO before the tile had them
 realtime      rx_taken_time [longint];
 bit           rx_flushed [longint];
+bit           rx_required [longint];    // delivered even inside a loss window
 
 int           used_total;
 realtime      last_progress;
@@ -105,7 +107,11 @@ function automatic bit in_loss_window(int port, realtime t_start, realtime t_end
 endfunction
 
 function automatic bit rx_may_be_lost(int port, eth_frame frame);
-    return in_loss_window(port, frame.t_start, frame.t_end) || rx_flushed.exists(frame_key(frame.data));
+    longint key;
+    key = frame_key(frame.data);
+    if (rx_required.exists(key))
+        return 0;
+    return in_loss_window(port, frame.t_start, frame.t_end) || rx_flushed.exists(key);
 endfunction
 
 // An RX reset empties the port FIFO, so every frame sent whole that the
@@ -408,6 +414,7 @@ task automatic check_used(vq_queue q, bit [31:0] id, bit [31:0] len);
         if (len != 0)
             fail("ref", $sformatf("queue %0d: TX used length %0d", q.id, len));
         tx_used[item.key] = 1;
+        tx_used_time[item.key] = $realtime;
     end else if (len == 0) begin
         fail("ref", $sformatf("queue %0d: RX used entry for head %0d with length 0", q.id, id));
     end else begin
@@ -571,16 +578,21 @@ end
 
 // end-of-run accounting
 task automatic final_checks();
-    int missing_rx, missing_tx, unsent_tx, lost_allowed;
+    int missing_rx, missing_tx, unsent_tx, lost_allowed, tx_dropped;
     foreach (phy0.rx_sent[i]) void'(check_rx_sent(0, phy0.rx_sent[i], lost_allowed, missing_rx));
     foreach (phy1.rx_sent[i]) void'(check_rx_sent(1, phy1.rx_sent[i], lost_allowed, missing_rx));
 
+    // A TX frame may be dropped only while its port is down, so only a frame
+    // whose time from post to used entry meets a loss window is excused.
     foreach (tx_expect[key]) begin
         int port;
         port = queues[int'(key >> 32)].lane / 2;
-        if (tx_used.exists(key) && !tx_wire.exists(key) &&
-            !in_loss_window(port, tx_post_time[key], $realtime))
-            missing_tx++;
+        if (tx_used.exists(key) && !tx_wire.exists(key)) begin
+            if (!in_loss_window(port, tx_post_time[key], tx_used_time[key]))
+                missing_tx++;
+            else
+                tx_dropped++;
+        end
         if (tx_wire.exists(key) && !tx_used.exists(key))
             unsent_tx++;
     end
@@ -591,14 +603,20 @@ task automatic final_checks();
 
     foreach (queues[id]) begin
         vq_queue q = queues[id];
-        if (q.broken)
+        bit [15:0] used_idx;
+        if (q.broken) begin
+            host.read16(q.used_addr + 2, used_idx);
+            if (used_idx != 0)
+                fail("ref", $sformatf("queue %0d with a malformed chain has used idx %0d", id, used_idx));
             continue;
+        end
         if (q.irq_expected.size() > 0)
             fail("ref", $sformatf("queue %0d: %0d interrupts required by the event-index rule never arrived",
                  id, q.irq_expected.size()));
         if (!q.lane[0] && q.posted.size() > 0)
             fail("ref", $sformatf("queue %0d: %0d TX chains never completed", id, q.posted.size()));
     end
+    note("ref", $sformatf("TX frames completed but dropped in a reset or link-loss window: %0d", tx_dropped));
     note("ref", $sformatf("RX frames lost in a reset or link-loss window or a flushed port FIFO: %0d (%0d marked as in a FIFO at an RX reset)",
          lost_allowed, rx_flushed.size()));
 endtask

@@ -38,10 +38,10 @@ module x_check;
     );
 
     // tile control outputs
-    wire [31:0] control = {
+    wire [25:0] control = {
         `TILE.mreq_valid, `TILE.mrsp_ready, `TILE.irq_valid, `TILE.dev_irq,
         `TILE.rb_ack, `TILE.tx_valid, `TILE.rx_ready, `TILE.tx_flush_ack, `TILE.rx_flush_ack,
-        `TILE.trc_valid, 9'd0
+        `TILE.trc_valid
     };
 
     always @(posedge clk_core) begin
