@@ -30,9 +30,12 @@ so they become visible and are acknowledged in issue order.
 
 Reads are sent at once, in issue order. Tile writes wait in an issue-order
 queue that holds each write's slot and a 16-bit target, and the head is sent
-once its target is ``LEAD`` cycles away. Host writes are sent at once. A read
-whose delay is below ``URGENT`` (130 after reset), and every host read, is
-marked urgent when it is sent.
+once its target is ``LEAD`` cycles away. Host writes are sent at once. A
+write is sent only after its last beat has been written into its slot,
+because the controller may fetch any beat of it as soon as it arrives. Every
+request carries its slack, the target time less the cycle count when it is
+sent, saturated at 255 core cycles. Host requests and replayed requests are
+sent as due, with no slack.
 
 Release needs no comparator per entry for writes, because the write queues
 are in target order and only their heads are compared with the cycle count.
@@ -45,6 +48,11 @@ example, with ``BASE`` = 50 and ``JITTER`` = 150, a tile read accepted in
 cycle 1,000 with a jitter of 37 is sent in cycle 1,001, its data is back
 about 25 cycles later, and it falls due in cycle 1,087 in group 12, say. It
 leaves once group 11 has gone, normally in cycle 1,087 or a few cycles later.
+
+Each tile read keeps a registered flag that says whether its group number is
+the one now leaving. The flag is computed a cycle ahead from the next group
+numbers, with both outcomes of the group advance compared in parallel, so
+the advance itself only needs an OR of the 32 due-and-leaving flags.
 
 The issue ring (128 entry numbers) keeps issue order for replay. When the
 SDRAM domain is in reset or not initialised, ``ready`` is held low on both
@@ -92,18 +100,64 @@ row       24:13          4,096 rows
 
 The controller uses burst length 4, so one burst carries one 16-byte beat,
 and keeps every row open until another row of the bank is needed (open page).
-Reads wait in one queue per bank, urgent reads in their own queue, and writes
-in one queue in issue order. A write run starts when four writes are queued,
-when no read is waiting, or when the oldest write has waited 48 cycles, and
-ends after four writes when reads are waiting. Urgent reads go first, except
-that a read which has waited 64 cycles (``READ_AGE``) in its bank queue goes
-ahead of them. Bank queues are served round-robin, starting after the last
-bank read.
 
-An access moves through four registers. The queue is chosen from registered
-empty flags one cycle before its pop, the record is read from the access
-table into ``sel``, ``nxt`` holds the access whose bank is prepared, and
-``cur`` issues its bursts. A burst takes one command slot in four, and the
+The controller serves the access with the earliest release deadline first.
+Each queued access holds its slack, the time left until it must start if its
+response is to be back at the core side by its target time. Slack is counted
+in units of two core cycles (16/3 ``sd_clk`` cycles), which the controller
+keeps by adding 3 to a four-bit phase every cycle and ticking when it
+overflows. On arrival the front's slack, halved, is reduced by the latency
+that is not spent waiting and the access's own bursts:
+
+========================================== ======= ======================
+Part of the round trip                     Core    Units
+                                           cycles
+========================================== ======= ======================
+request crossing and intake                about 4
+sel, nxt and cur with no wait              about 2
+read capture (``RD_LAT`` + 1, four words)  about 4
+completion crossing and the done flag      about 4
+fixed part (``SLACK_FIXED``)               14      7
+one burst of four ``sd_clk`` cycles        1.5     3/4, rounded up per
+                                                   access
+========================================== ======= ======================
+
+A 76-byte read with 90 core cycles of slack at the front therefore arrives
+with 45 - 7 - 4 = 34 units. Host requests, replays and requests already past
+their target arrive with 0.
+
+Reads wait in a pool of 32, one place per read slot, where every slack
+counts down on each unit tick and stops at 0. A minimum tree finds the read
+with the least slack in three registered stages (32 to 8, 8 to 2, 2 to 1),
+so the pool is read three cycles late, and after a read is picked no other
+read is picked for three cycles. The tree key is the slack with two bits
+above it: the first marks an empty place, the second sets a read aside when
+its bank is the bank of the last picked access and it has ``RUN_SLACK`` (24
+units) or more. Such a read could not be prepared during the access before
+it, so it waits while reads to other banks are pending, and it is never
+held back once it is pressed. Row hits need no rule of their own, because
+every row stays open and a read that finds its row open is a hit.
+
+Writes wait in one queue in issue order, each with its deadline in units,
+and the slack of the head is compared with the best read. A write run starts
+when the head is due no later than the best read, when no read is pending,
+or when four writes (``WR_RUN``) are queued and the best read has
+``RUN_SLACK``. A run ends when the queue is empty, or when the best read is
+due before the head and either four writes have gone or the read has less
+than ``RUN_SLACK``. So writes are drained in runs while the reads can wait,
+and a pressed read stops a run after the write under way. Tile writes are
+sent ``LEAD`` (160) core cycles before their target and arrive with about 70
+units, so they usually go in the runs that start when four are queued.
+
+Note that the tree compares slack saturated at 127 units and the front
+saturates at 255 core cycles, so reads with ``BASE`` plus ``JITTER`` above
+about 270 core cycles look more urgent than they are. That only moves them
+earlier and cannot make a read late.
+
+An access moves through four registers. The pick is made from the tree
+output and the write-queue head, both registered, the record is read from
+the access table into ``sel``, ``nxt`` holds the access whose bank is
+prepared, and ``cur`` issues its bursts. A burst takes one command slot in four, and the
 PRECHARGE and ACTIVE for ``nxt`` go into slots where ``cur`` cannot issue, so
 an access to another bank starts right after the last burst of the one
 before. ``cur`` is loaded only when it is empty, so the load does not depend
@@ -117,9 +171,17 @@ its row match is not yet valid. The decision goes into a command register
 and from there to the output cells, so the pins follow the decision by two
 cycles, and ``RD_LAT`` is counted from the command register.
 
-Refresh is requested every 2,000 cycles (15.0 us, against 15.625 us for 4,096
-refreshes in 64 ms). It waits for the current access to end, closes every
-bank and issues AUTO REFRESH. After reset the controller waits ``INIT_WAIT``
+A refresh falls due every 2,000 cycles (15.0 us, against 15.625 us for 4,096
+refreshes in 64 ms) and adds one to a count of refreshes owed. While any are
+owed, a refresh is started when nothing is picked or waiting in ``sel`` and
+``nxt`` and the best read and the write head both have at least
+``REF_SLACK`` (12 units), or at once when eight (``REF_POSTPONE``) are owed.
+It waits for the current access to end, closes every bank and issues AUTO
+REFRESH. Eight postponed refreshes follow the JEDEC rule for DDR devices and
+the burst-refresh allowance of SDR data sheets. With refreshes at most eight
+behind a 15.0 us schedule, the 4,096 refreshes that cover every row take at
+most 4,104 x 15.0 us = 61.6 ms, inside 64 ms. The unit SDRAM model fails a
+run when more than eight are owed at 15.625 us. After reset the controller waits ``INIT_WAIT``
 cycles with command inhibit, precharges all banks, issues eight refreshes and
 loads the mode register (``0x032``: burst length 4, sequential, CAS latency
 3, burst writes).
@@ -167,25 +229,45 @@ The unit smoke test (``make test-hme``) runs a 64-byte mix of 3,000 requests
 at the worst-case round trip (``BASE`` 50, ``JITTER`` 150) with 2.75
 accesses per 16.8 core cycles per channel and an average access of about 38
 bytes. The testbench seed also seeds the jitter LFSR. Its counters, from
-``make test-hme`` at the commit that added the core reset test (default
-seed):
+``make test-hme`` (default seed) at the commit that added the core reset test
+(before) and at commit 759aabd with the deadline scheduler (now):
 
-======== ======== ======= ========== =========== ======== =====
-Channel  Requests Busy    Activates  Turnarounds Busy per Late
-                                                 request
-======== ======== ======= ========== =========== ======== =====
-0        1,487    19,269  1,405      631         13.0     0
-1        1,513    18,866  1,432      669         12.5     0
-======== ======== ======= ========== =========== ======== =====
+======== ======= ======== ======= ========== =========== ======== =====
+Channel  Run     Requests Busy    Activates  Turnarounds Busy per Late
+                                                         request
+======== ======= ======== ======= ========== =========== ======== =====
+0        before  1,487    19,269  1,405      631         13.0     0
+1        before  1,513    18,866  1,432      669         12.5     0
+0        now     1,487    19,001  1,409      651         12.8     0
+1        now     1,513    18,948  1,424      640         12.5     0
+======== ======= ======== ======= ========== =========== ======== =====
 
 Busy per request times 2.75 gives about 35 cycles per packet for this mix.
 The mix has fewer bytes per access than the specification's (38 against 41),
 so the figure is an estimate of the real load, not a measurement of it. The
 full-rate top-level runs are the measurement.
 
-``make test-hme-seeds`` runs the same mix on seeds 1 to 8. At the same
-commit, seeds 3 and 8 each release one response late on channel 0 and fail,
-and the other six pass.
+``make test-hme-seeds`` runs the same mix on seeds 1 to 16. With the older
+scheduler, seeds 3 and 8 each released one response late on channel 0. At
+commit 759aabd every seed passes with no late release on either channel.
+
+Two faults showed up while the deadline scheduler was brought up. The first
+version corrupted two beats of a 256-byte read after the core reset test.
+The trace showed that the write before it had been sent to the controller
+after its first beat, and the controller, now quick to serve a write when no
+read waits, fetched beats 12 and 13 from the slot before the core had
+written them. The older scheduler let writes wait long enough to hide this.
+Writes are now sent only after their last beat.
+
+The same version left one late read on channel 1 of the default seed. We
+recorded for every access its slack on arrival, the slack and cycle of its
+pick and the cycle of its completion. The late read arrived with 21 units
+and was picked at 0, and in between four tile writes with about 65 units
+each were served. The tree had set the read aside, since it was for the
+bank of the last pick, and showed a read with 57 units instead, so the run
+rules saw no pressed read and started a run because four writes were
+queued. Setting aside only reads with ``RUN_SLACK`` or more, and ending a run
+for any read under ``RUN_SLACK`` that is due first, removed it.
 
 SDRAM interface timing budget
 -----------------------------
@@ -247,55 +329,73 @@ core clock constrained to 66.7 MHz and ``sd_clk`` to 133.33 MHz. The ECP5 I/O
 cells cannot be packed without pads, so this run uses the I/O cell models and
 times the pad registers as fabric flip-flops. ``sd_clk`` must meet 133.33 MHz
 in the full image, where routing to the pads is longer, so we aim for about
-170 MHz out of context. Synthesis at the commit that added the core reset
-test gave, against the first committed design:
+170 MHz out of context. Synthesis gave, for the first committed design, the
+commit that added the core reset test, and commit 759aabd with the deadline
+scheduler:
 
-=============== ======= =======
-Cell            Before  Now
-=============== ======= =======
-LUT4            6,086   5,396
-CCU2C           323     365
-TRELLIS_DPR16X4 294     304
-TRELLIS_FF      3,332   3,084
-DP16KD          8       8
-=============== ======= =======
+=============== ======= =========== =======
+Cell            First   Core reset  759aabd
+=============== ======= =========== =======
+LUT4            6,086   5,396       6,232
+CCU2C           323     365         587
+TRELLIS_DPR16X4 294     304         282
+TRELLIS_FF      3,332   3,084       3,566
+DP16KD          8       8           8
+=============== ======= =========== =======
 
-Of the LUT4s, the core side takes about 3,800 and the controller about 1,260
-when each is synthesized alone.
+The read pool with its slack counters and the minimum tree account for most
+of the growth of about 840 LUT4s and 480 flip-flops.
 
-Place and route of the same commit, ``make timing-hme`` on the default seed
-and the same commands with ``--seed 1`` and ``--seed 2`` (sources read in
-another order), reported:
+Place and route ran the commands of ``make timing-hme`` on the default seed
+and with ``--seed 1`` and ``--seed 2``, at the core reset commit and at
+commit 759aabd:
 
-=========== ========== ====== ============ ============ ============ ======
-Clock       Target     Before Default seed Seed 1       Seed 2       Result
-=========== ========== ====== ============ ============ ============ ======
-clk         66.7 MHz   51.26  58.52 MHz    61.99 MHz    59.35 MHz    fail
-sd_clk      133.33 MHz 80.31  141.28 MHz   143.25 MHz   147.23 MHz   pass
-=========== ========== ====== ============ ============ ============ ======
+======= ========== =========== ============ ========== ========== ======
+Clock   Target     Commit      Default seed Seed 1     Seed 2     Result
+======= ========== =========== ============ ========== ========== ======
+clk     66.7 MHz   core reset  58.52 MHz    61.99 MHz  59.35 MHz  fail
+clk     66.7 MHz   759aabd     55.57 MHz    60.39 MHz  55.77 MHz  fail
+sd_clk  133.33 MHz core reset  141.28 MHz   143.25 MHz 147.23 MHz pass
+sd_clk  133.33 MHz 759aabd     130.86 MHz   134.64 MHz 135.46 MHz fail
+======= ========== =========== ============ ========== ========== ======
 
-The controller alone (``hme_sdc`` with its FIFOs, same flow, constrained to
-170 MHz) reached 174.4 MHz and 162.2 MHz on seeds 1 and 2 at the commit that
-restructured it, before the read aging was added, so inside the
-channel its paths lose about 20 MHz to placement beside the core side. The
-worst ``sd_clk`` path now runs from a bank flag through the burst decision
-into the command register. The worst core path runs from the release group
-number through the 32 group compares to the group advance.
+The release-group path is no longer among the worst core paths. The group
+compares are now registered a cycle ahead, and the outside-memory check of
+the dispatch is looked up per queue head in parallel with the pick. The
+worst core path on the default seed now runs from the jitter store through
+the ``BASE`` addition, the saturation and the write-order compare into the
+target time, about 18 ns. A run made before the dispatch change had the
+path from the replay ring through two distributed-RAM reads into the
+dispatch registers as its worst, at 18.2 ns. The worst ``sd_clk`` path is the one it
+was before, from a bank flag through the burst decision into the command
+register, 7.6 ns. The controller is larger, so it is placed less tightly
+beside the core side. The minimum tree and the slack intake are not on the
+worst paths. Before the slack intake was split over two cycles, it limited
+``sd_clk`` to about 73 MHz.
 
 Known weaknesses
 ----------------
 
-* The late-release requirement is not met. ``make test-hme-seeds`` gives one
-  late release on channel 0 for seeds 3 and 8 out of 1 to 8. The cause is
-  scheduling, not bandwidth (the controller is busy about 71% of the mix):
-  reads are chosen by urgency class and age, not by target time, so a read
-  or write with little slack can still wait behind accesses with more. The
-  fix is a controller that picks by deadline, and it has not been built.
-  The top-level full-rate runs have not been made.
-* The channel uses about twice the 2,800 LUTs of the plan.
-* ``sd_clk`` passes 133.33 MHz out of context but not the 170 MHz aimed at,
-  and the core clock misses its 66.7 MHz target, though it is above the 50
-  MHz tile clock on every seed.
+* The late-release count is 0 for the 64-byte mix on seeds 1 to 16, but
+  only in this unit mix. The top-level full-rate runs have not been made.
+* Under overload the deadline scheduler leaves more responses late than the
+  older one did. The core and SDRAM reset test of the specification offers
+  random requests of up to 256 bytes on every cycle, several times what a
+  channel can carry, and its ``LATE`` counts after the core reset were 101
+  and 115 (seed 1) and 118 and 108 (seed 2) at commit 759aabd, against 26
+  and 61, and 63 and 66, before. Earliest deadline first is known to let
+  lateness spread once the load cannot be met. That test checks no limit on
+  ``LATE`` and passes.
+* ``sd_clk`` misses 133.33 MHz out of context on the default seed (130.86
+  MHz) and passes on seeds 1 and 2, so it has lost its margin for the full
+  image. The core clock still misses 66.7 MHz on every seed, though it is
+  above the 50 MHz tile clock. The worst paths are given above.
+* The channel uses more than twice the 2,800 LUTs of the plan.
+* The tree is read three cycles late, so reads are picked at most once in
+  four cycles. A string of one-beat reads may then leave gaps on the bus,
+  which we have not measured.
+* Row hits are not preferred. A read that finds its row open is served
+  without PRECHARGE and ACTIVE, but the tree does not look for one.
 * Read target times are 12 bits wide, so ``BASE`` plus ``JITTER`` saturates
   at 4,095 core cycles (81.9 us). Write targets are 16 bits wide, so a write
   held past its target for more than 32,767 core cycles (an SDRAM reset

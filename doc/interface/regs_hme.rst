@@ -86,11 +86,13 @@ time between its acceptance and its target time. A tile-side write is sent
 nearer than that), so it becomes visible to other requests between ``LEAD``
 cycles before its target time and its target time. An acknowledgement is
 sent only after the write burst has completed in the SDRAM, so the write is
-then visible to every later read from either port. A read whose target time
-is less than ``URGENT`` cycles away when it is sent, and every host-side
-read, is served by the SDRAM controller ahead of other queued reads and of
-write runs, except reads that have already waited 64 ``sd_clk`` cycles in the
-controller, which go first.
+then visible to every later read from either port. A write is sent only
+after its last beat has been accepted. The SDRAM controller serves queued
+accesses in the order of their target times, less the latency left after the
+access, except that writes go in runs and a read to the bank of the access
+before it may wait for reads to other banks while it has slack. Host-side
+requests count as due when they are sent and go ahead of tile-side requests
+that still have slack.
 
 A response is counted in ``LATE`` when its data or completion was not back
 from the SDRAM at its target time. Waiting for a busy response port is not
@@ -136,7 +138,6 @@ Offset Name        Access Reset        Meaning
 0x014  JITTER      RW     150          jitter range, core cycles, bits 11:0
 0x018  SEED        RW     0x00000001   LFSR seed, loaded on write, 0 loads 1
 0x01C  LEAD        RW     160          write start lead, core cycles, 11:0
-0x020  URGENT      RW     130          urgent read limit, core cycles, 11:0
 0x040  BUSY        RO     0            SDRAM cycles with an access under way
                                        or a refresh pending
 0x044  ACTIVATES   RO     0            ACTIVE commands issued
@@ -162,7 +163,7 @@ Bits  Name      Meaning
 
 Reserved bits read as zero and ignore writes. A write to a read-only
 register, or an access to an offset not listed, completes with ``rb_err``.
-``BASE``, ``JITTER``, ``LEAD`` and ``URGENT`` apply to requests accepted
-after the write. Writing ``JITTER`` or ``SEED`` reloads the LFSR from
+``BASE``, ``JITTER`` and ``LEAD`` apply to requests accepted after the
+write. Writing ``JITTER`` or ``SEED`` reloads the LFSR from
 ``SEED`` and discards jitter values drawn earlier, so a run is repeatable
 from the seed.
