@@ -10,6 +10,7 @@ int      frame_max = 60;
 bit      mixed = 0;
 int      queue_log2 = 6;
 bit      traffic_done;
+bit      rx_keep_sending;
 vq_queue traffic_list[$];
 
 // bring-up
@@ -94,7 +95,7 @@ task automatic traffic_queues(output vq_queue list[$]);
 endtask
 
 task automatic rx_generator(int port, int count);
-    for (int n = 0; n < count && !traffic_done; n++) begin
+    for (int n = 0; (n < count || rx_keep_sending) && !traffic_done; n++) begin
         send_rx(port, urand_range(frame_min, frame_max), 0);
         if (rx_gap_ns > 0)
             #(rx_gap_ns * 1ns);
@@ -205,16 +206,18 @@ task automatic malformed_queue(int id, int lane, malformation_t kind);
 endtask
 
 // every malformation on its own queue, one at a time because ERR_QUEUE
-// holds only the last report. The RX lanes go first, while frames still
-// arrive, because an RX walk context stays held until a frame fills its
-// buffer and a new head launches only into a free context.
+// holds only the last report. The RX lanes go first, and frames keep
+// arriving until they are done, because an RX walk context stays held until
+// a frame fills its buffer and a new head launches only into a free context.
 task automatic malformed_queues();
+    rx_keep_sending = 1;
     malformed_queue(10, 3, BAD_NESTED);
     expect_queue_error(10, 4);
     malformed_queue(13, 1, BAD_IND_NEXT_RANGE);
     expect_queue_error(13, 2);
     malformed_queue(15, 3, BAD_HEAD_RANGE);
     expect_queue_error(15, 8);
+    rx_keep_sending = 0;
     self_loop_queue(8, 0);
     expect_queue_error(8, 1);
     malformed_queue(9, 2, BAD_NEXT_RANGE);
