@@ -6,10 +6,10 @@ TRC_SIM_SRC := $(sort $(wildcard rtl/proto/trc/*.v)) $(COMMON_SRC)
 
 UNIT_TESTS += test-eth-loop test-trc-capture test-trace-rebuild
 
-.PHONY: test-eth-loop test-trc-capture test-trace-rebuild eth-lint eth-timing test-eth-faults
+.PHONY: test-eth-loop test-trc-capture test-trace-rebuild eth-lint eth-timing test-eth-faults eth-netlist
 
 lint: eth-lint
-full: eth-timing test-eth-faults
+full: eth-timing eth-netlist test-eth-faults
 
 $(ETH_BUILD):
 	mkdir -p $@
@@ -65,3 +65,11 @@ eth-timing: | $(ETH_BUILD)
 	grep "Max frequency" $(ETH_BUILD)/eth_pnr.log $(ETH_BUILD)/trc_pnr.log | tee $(ETH_BUILD)/fmax.txt
 	! grep -q "FAIL at" $(ETH_BUILD)/fmax.txt
 	test $$(grep -c "PASS at" $(ETH_BUILD)/fmax.txt) -ge 5
+
+# Two ports synthesized together, as in the image: every block-RAM control
+# and address pin comes from a flop, and no port uses the other's reset
+# synchronizers.
+eth-netlist: | $(ETH_BUILD)
+	yosys -q -l $(ETH_BUILD)/pair_synth.log -p "read_verilog -I$(DEFS_DIR) tests/unit/eth/eth_pair.v $(ETH_OOC_SRC); \
+	    synth_ecp5 -nowidelut -top eth_pair -json $(ETH_BUILD)/eth_pair.json; stat"
+	python3 tests/unit/eth/check_netlist.py $(ETH_BUILD)/eth_pair.json

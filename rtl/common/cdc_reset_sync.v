@@ -8,9 +8,12 @@ module cdc_reset_sync #(
     output wire rst_n
 );
 
-    reg [STAGES-1:0] chain;
+    // Keep each instance's flops, because synthesis otherwise merges two
+    // synchronizers with the same clock and reset into one, and the merged
+    // one then drives logic in blocks that sit far apart.
+    (* keep *) reg [STAGES-1:0] chain;
 
-    always @(posedge clk or negedge arst_n) begin
+    (* keep *) always @(posedge clk or negedge arst_n) begin
         if (!arst_n)
             chain <= {STAGES{1'b0}};
         else

@@ -32,6 +32,8 @@ FAULTS = [
      "txf_rollback = tx_fire & tx_oversize;", "eth"),
     ("fifo publishes before commit", "rtl/proto/eth/eth_frame_fifo.v",
      "if (wr_commit && !wr_rollback)", "if (!wr_rollback)", "eth"),
+    ("fifo reads ahead into a full output pipeline", "rtl/proto/eth/eth_frame_fifo.v",
+     "wire issue     = words_ready & ~(pipe_full & ~pop);", "wire issue     = words_ready;", "eth"),
     ("rx clock monitor never times out", "rtl/proto/eth/eth_port.v",
      "wire rxc_alive = (rxc_quiet != RXC_TIMEOUT);", "wire rxc_alive = 1'b1;", "eth"),
     ("BMSR link bit ignored", "rtl/proto/eth/eth_port.v",
