@@ -20,8 +20,7 @@ write pointer that the MAC side sees moves only when the last beat is
 accepted, so the MAC never sees part of a frame. ``tx_abort`` on the last beat,
 and a frame longer than 1,518 bytes without FCS, roll the write pointer back
 to the end of the previous frame and count in TX_ABORT. Once a word is
-visible, the MAC copies it into its own word register (the block RAM output
-is too slow to feed the byte select and CRC directly at 125 MHz) and sends
+visible, the MAC copies it into its own word register and sends
 seven preamble bytes and the SFD, the data padded with
 zeros to 60 bytes, the FCS and a 12-byte gap. Back-to-back 60-byte frames
 therefore leave every 84 byte times, which is line rate.
@@ -48,7 +47,8 @@ Frame FIFO sizing
 -----------------
 
 A FIFO word holds four bytes, the last flag and the byte count (36 bits), so
-16 KB is 4,096 words in eight 2,048 x 9 block RAMs. The smallest useful depth
+16 KB is 4,096 words in nine 4,096 x 4 block RAMs (see the pipeline section
+below for why not eight 2,048 x 9). The smallest useful depth
 is two maximum frames for store and forward, one on the wire while the next
 is written (2 x 380 words). What sets the depth is how long the mover can
 stop draining the RX FIFO, or filling the TX FIFO, at the worst-case host round
@@ -70,6 +70,45 @@ round trip (500 bytes), about 2 KB for maximum frames. The 16 KB keep eight
 maximum frames queued, so up to eight frames' reads can be outstanding.
 
 An RX frame that does not fit is dropped whole and counted in RX_NOSPACE.
+
+Frame FIFO pipeline
+-------------------
+
+In the full image the block RAMs end up far from the logic that drives
+them, and a trial place and route failed on the RAM pins: a LUT in front of
+a write enable, read enable or address, plus 3 to 4 ns of route, does not fit
+in 8 ns. So every control and address pin of the FIFO RAMs now comes straight
+from a flop.
+
+The write side registers the enable, the address and the data, so a word
+reaches the RAM one write clock after it is accepted. The commit point is
+copied into a second register a cycle later, and the published pointer
+follows that copy, so it moves only after the last word of a frame is in the
+RAM. Commit, rollback and the full test are unchanged.
+
+The read side decides one cycle ahead whether to read: the read enable and
+address are flops, the word lands in the RAM output a cycle later and then
+moves into a spare register and a head register, which is what the port
+sees. A read is issued only if the RAM output word can move on at the next
+edge even without a pop, so at most three words are held or in flight. With
+a pop every cycle, this still moves one word per read clock. The pointer sent
+back to the write side counts words already read out of the RAM, so a slot is
+never rewritten before it has been read. A word needs two more read clocks
+than before to reach the head, which only delays the start of a frame.
+
+A 36-bit word in 2,048 x 9 blocks needs two blocks in depth, with the write
+enable decoded from the top address bit and a select on the output, which is
+logic on the pins again. Nine 4,096 x 4 blocks need none, for one more block
+per FIFO (36 for the two ports instead of 32).
+
+Synthesis of the whole image used to merge the reset synchronizers of the two
+ports' TX FIFOs, which see the same clocks and resets, so one port's RAM
+enables hung off the other port's synchronizer across the die. The
+synchronizer flops now carry a keep attribute. ``make eth-netlist``
+synthesizes two ports side by side and checks the netlist: every block-RAM
+control and address pin is a constant or a flop output, each RAM enable flop
+is reset by a three-flop synchronizer of its own port, and no enable flop
+depends on the other port's synchronizers.
 
 Resets and flush
 ----------------
@@ -107,9 +146,9 @@ Clock crossings
 Signal                         From      To        Method
 ============================== ========= ========= ===========================
 TX FIFO write pointer          core      tx        Gray code, 2 flops
-TX FIFO read pointer           tx        core      Gray code, 2 flops
+TX FIFO read pointer           tx        core      Gray code, 2 flops, words read out
 RX FIFO write pointer          rx        core      Gray code, 2 flops
-RX FIFO read pointer           core      rx        Gray code, 2 flops
+RX FIFO read pointer           core      rx        Gray code, 2 flops, words read out
 FIFO side resets               any       both      ``cdc_reset_sync`` per side
 FIFO core-side reset (flush)   core      core      2 flops, fall detected
 RX counters                    rx        core      req/ack loop, shadow held
@@ -230,15 +269,18 @@ must pass and each of the nine bad ones must fail.
 
 ``make eth-timing`` places and routes ``eth_port`` and ``trc_capture`` out of
 context with the I/O cell models in the fabric, because an out-of-context run
-has no pads for the DDR cells. ``make test-eth-faults`` plants 15 faults, one
-at a time, in copies of the RTL and fails unless the smoke testbench of the
-unit catches each one.
+has no pads for the DDR cells. ``make eth-netlist`` runs the two-port
+netlist check described under the frame FIFO pipeline. ``make
+test-eth-faults`` plants 16 faults, one at a time, in copies of the RTL and
+fails unless the smoke testbench of the unit catches each one.
 
 Results
 ~~~~~~~
 
-The figures come from the targets above, run on the RTL as committed with
-this note (nextpnr seed 1, routed figures).
+The figures come from the targets above, run on the RTL of commit fbf0655
+(nextpnr seed 1, routed figures). ``test-trc-capture`` and
+``test-trace-rebuild`` were not rerun there; their rows are from the earlier
+version of this note, and ``test-trc-capture`` still passed at fbf0655.
 
 ======================= ========================================================
 Run                     Result
@@ -247,19 +289,38 @@ Run                     Result
 ``test-trc-capture``    pass; the overload run stored 734 of 3,200 events and
                         marked the other 2,466 in 192 ``EV_LOST`` events
 ``test-trace-rebuild``  2 good captures pass, 9 bad captures rejected
-``test-eth-faults``     15 of 15 faults caught
-``eth-timing``, port    clk_tx 168.7 MHz, clk_rx 168.6 MHz (target 125), core
-                        125.9 MHz (target 66.7); 2,018 TRELLIS_COMB (1,252 LUT4,
-                        312 CCU2C), 1,987 FF, 16 DP16KD
+``test-eth-faults``     16 of 16 faults caught
+``eth-netlist``         pass: 36 DP16KD, all 1,512 control and address pins
+                        from flops or constants, 72 RAM enables reset by their
+                        own port's synchronizers
+``eth-timing``, port    clk_tx 171.5 MHz, clk_rx 144.6 MHz (target 125), core
+                        127.2 MHz (target 66.7); 2,104 TRELLIS_COMB (1,302 LUT4,
+                        326 CCU2C), 2,327 FF, 18 DP16KD
 ``eth-timing``, trace   core 96.2 MHz (target 66.7); 4,311 TRELLIS_COMB (2,359
                         LUT4, 193 CCU2C, 234 DPR16X4), 919 FF, 32 DP16KD
 ======================= ========================================================
+
+Before this change the port took 2,018 TRELLIS_COMB, 1,987 FF and 16 DP16KD
+and ran at clk_tx 168.7 MHz, clk_rx 168.6 MHz and core 125.9 MHz. The lower
+clk_rx figure now comes from a path inside the receive MAC (the error checks
+into the packer's word enable, 6.9 ns), which this change did not touch. The
+worst clk_tx path is now the RAM output into the head register, 5.8 ns, of
+which 4.3 ns is the block RAM's clock to output. That path has no flop
+between the RAM and the head register, so it stays exposed to a long route in
+the full image.
+
+On the netlist of the previous FIFO, ``check_netlist.py`` reports 66
+violations: 32 DP16KD instead of 36, read and write enables driven by LUTs,
+and the TX FIFOs of both ports on the same synchronizer flops. With the new
+FIFO but without the keep attribute it still reports 38, all from the shared
+TX synchronizers.
 
 The trace capture is over its planned 2,000 LUTs, mostly in the 13 source
 buffers and the two group pickers. A first version with two-entry buffers in
 flip-flops and one picker over all 13 sources took 6,716 LUT4.
 
-Not covered by these runs: the DDR I/O cells, TXC and the clock-to-pad timing
+Not covered by these runs: the full image with this change (its place and
+route is a separate run), the DDR I/O cells, TXC and the clock-to-pad timing
 (only the image flow places them), the routed skew of the Gray pointers and
 counter shadows, RXC drift against the core clock, line rate through the
 whole tile, and a capture from the real tile for the rebuild script. The
