@@ -191,15 +191,15 @@ the clock insertion delay. With the PHY's RX clock delay off, the data at the
 pins is valid from 0.5 ns* after each RXC edge (TskewT) to 0.5 ns before the
 next one, and the late edge falls inside that window.
 
-=========================================== ==========
-RX item                                     ns
-=========================================== ==========
-data valid window at the pins (4.0 - 2 x 0.5) 3.0 *
-clock insertion minus data path delay       1.7 *
-IDDR setup, hold                            0.1, 0.4 *
-setup margin (1.7 - 0.5 - 0.1)              1.1
-hold margin (3.5 - 1.7 - 0.4)               1.4
-=========================================== ==========
+=============================================== ==========
+RX item                                         ns
+=============================================== ==========
+data valid window at the pins (4.0 - 2 x 0.5)   3.0 *
+clock insertion minus data path delay           1.7 *
+IDDR setup, hold                                0.1, 0.4 *
+setup margin (1.7 - 0.5 - 0.1)                  1.1
+hold margin (3.5 - 1.7 - 0.4)                   1.4
+=============================================== ==========
 
 If the routed insertion delay ends up above about 3 ns, or the PHY must keep
 its internal RX delay, the data inputs need an input delay cell, which the
