@@ -28,6 +28,22 @@ ready, so a request waits only when more than four arrive within a few
 cycles. Tile writes are raised to the target time of the previous tile write,
 so they become visible and are acknowledged in issue order.
 
+Tile requests pass through an input stage before the core side sees them,
+so no tile-side input reaches the acceptance logic in the cycle it arrives.
+The stage is a register and a skid register, and ``treq_ready`` comes from
+flip-flops only: it is high while the skid register is empty, the SDRAM
+domain is up and no replay is under way. A request that meets no wait is
+taken from the stage in the cycle after its acceptance at the port. The
+jitter store therefore keeps ``BASE`` plus the jitter value, saturated, less
+one, so the target is still acceptance at the port plus ``BASE`` plus the
+jitter, and the sum and saturation are done when the value is drawn, not
+when a request takes it. The stored delay is at least one, so a tile read
+never falls due in its acceptance cycle and reaches the release groups only
+through its target compare. A request that waits in the stage, because the
+channel is full, the host port has the turn or no jitter value is ready,
+gets its target counted from when it leaves the stage. A write to ``BASE``
+discards the values drawn so far.
+
 Reads are sent at once, in issue order. Tile writes wait in an issue-order
 queue that holds each write's slot and a 16-bit target, and the head is sent
 once its target is ``LEAD`` cycles away. Host writes are sent at once. A
@@ -44,9 +60,9 @@ until it meets it. The reads that meet their target in the same cycle form a
 release group with the next group number, and the tile port releases group
 after group, any order inside a group. Reads therefore leave in target order
 even when the port is busy, and a late read holds the reads due after it. For
-example, with ``BASE`` = 50 and ``JITTER`` = 150, a tile read accepted in
-cycle 1,000 with a jitter of 37 is sent in cycle 1,001, its data is back
-about 25 cycles later, and it falls due in cycle 1,087 in group 12, say. It
+example, with ``BASE`` = 50 and ``JITTER`` = 150, a tile read accepted at
+the port in cycle 1,000 with a jitter of 37 is taken from the input stage in
+cycle 1,001 and sent in cycle 1,002, its data is back about 25 cycles later, and it falls due in cycle 1,087 in group 12, say. It
 leaves once group 11 has gone, normally in cycle 1,087 or a few cycles later.
 
 Each tile read keeps a registered flag that says whether its group number is
@@ -170,6 +186,16 @@ is held for the cycle after it loads and after an ACTIVE to its bank, while
 its row match is not yet valid. The decision goes into a command register
 and from there to the output cells, so the pins follow the decision by two
 cycles, and ``RD_LAT`` is counted from the command register.
+
+Whether ``cur`` bursts, and whether it owns the command slot, is decided a
+cycle ahead into two registers. While ``cur`` stays valid no other access
+commands its bank, and an ACTIVE or PRECHARGE from ``cur`` leaves its bank
+closed or its row unmatched in the next cycle. The flags of this cycle then
+stand for those of the next, and only the burst spacing and the write
+buffer need their next values, which come from the counters and from the
+burst just decided. In simulation both decisions and the last word of a
+read capture, which is flagged a cycle ahead too, are compared every cycle
+with their direct forms, and a mismatch stops the run.
 
 A refresh falls due every 2,000 cycles (15.0 us, against 15.625 us for 4,096
 refreshes in 64 ms) and adds one to a count of refreshes owed. While any are

@@ -42,8 +42,10 @@ test-hme-seeds: test-hme
 # replay walk never resending, tRCD one cycle short, read capture one cycle
 # early, every core-epoch check removed (requests, picked accesses and
 # completions of an old epoch all kept), no hold after a read pick (the tree
-# output is stale for three cycles), and refresh postponed two past the limit.
-HME_FAULTS := replay trcd capture epoch hold refresh
+# output is stale for three cycles), refresh postponed two past the limit, the
+# registered burst decision blind to a burst in the cycle before, and the
+# registered write reach blind to a write pushed into an empty queue.
+HME_FAULTS := replay trcd capture epoch hold refresh ahead reach
 
 test-hme-faults: | $(HME_BUILD)
 	for fault in $(HME_FAULTS); do \
@@ -59,6 +61,8 @@ test-hme-faults: | $(HME_BUILD)
 	                     $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
 	        hold)    sed -i 's/read_hold <= 2'"'"'d3;/read_hold <= 2'"'"'d0;/' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
 	        refresh) sed -i 's/(ref_quiet || ref_owed >= REF_POSTPONE)/(ref_owed >= REF_POSTPONE + 2)/' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
+	        ahead)   sed -i 's/wire rd_ahead    = ~do_burst & /wire rd_ahead    = /' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
+	        reach)   sed -i 's/(tile_push && wqt_tail == wqt_ack) ? push_reach : head_reach;/head_reach;/' $(HME_BUILD)/fault_$$fault/hme_front.v ;; \
 	    esac; \
 	    if cmp -s rtl/proto/hme/hme_front.v $(HME_BUILD)/fault_$$fault/hme_front.v && \
 	       cmp -s rtl/proto/hme/hme_sdc.v $(HME_BUILD)/fault_$$fault/hme_sdc.v && \

@@ -74,7 +74,9 @@ Behaviour at the ports
 A tile-side request is timestamped on acceptance of its first beat. Its
 target time is the acceptance cycle plus ``BASE`` plus a jitter drawn
 uniformly from 0 to ``JITTER`` (both in core cycles, the sum saturating at
-4,095). A write's target time is raised, when needed, to the target time of
+4,095), and at least two cycles after acceptance. Tile-side beats enter a
+two-beat input stage, and a first beat that waits there because the channel
+cannot yet take it adds its wait to the target time. A write's target time is raised, when needed, to the target time of
 the previous tile-side write, so writes on one channel are made visible and
 acknowledged in issue order. A response becomes eligible for release at its
 target time, and read responses are released in target-time order. Host-side
@@ -103,12 +105,17 @@ with ``err`` and ``last`` high, and ``ack`` equal to ``write``, at its target
 time. It does not touch the SDRAM.
 
 Each channel holds at most 32 reads and 32 writes, counted from acceptance of
-the first request beat to the release of the last response beat. A request
-that finds no free place waits with ``ready`` low.
+the first request beat to the release of the last response beat. A host-side
+request that finds no free place waits with ``hreq_ready`` low. On the tile
+side the input stage takes up to two beats while the channel is full or busy
+with the host port, and ``treq_ready`` then drops until the first of them
+moves on. ``treq_ready`` is driven from registers and does not depend on any
+tile-side input in the same cycle.
 
 ``treq_ready`` and ``hreq_ready`` are low while the core or SDRAM domain is in
 reset, while the SDRAM is being initialised and while unanswered requests are
-replayed after an SDRAM reset. Replay sends every request whose SDRAM access
+replayed after an SDRAM reset. Beats already in the tile-side input stage
+stay there and are taken once the channel is ready again. Replay sends every request whose SDRAM access
 was started but not completed again, in issue order. A read is answered once,
 and a write is acknowledged only once its replayed burst has completed.
 
@@ -163,7 +170,8 @@ Bits  Name      Meaning
 
 Reserved bits read as zero and ignore writes. A write to a read-only
 register, or an access to an offset not listed, completes with ``rb_err``.
-``BASE``, ``JITTER`` and ``LEAD`` apply to requests accepted after the
-write. Writing ``JITTER`` or ``SEED`` reloads the LFSR from
-``SEED`` and discards jitter values drawn earlier, so a run is repeatable
-from the seed.
+``BASE``, ``JITTER`` and ``LEAD`` apply to requests that the core side takes
+more than one cycle after the write. Writing ``JITTER`` or ``SEED`` reloads
+the LFSR from ``SEED`` and discards jitter values drawn earlier, so a run is
+repeatable from the seed. Writing ``BASE`` discards the values drawn earlier
+without reloading the LFSR.

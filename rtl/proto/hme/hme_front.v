@@ -132,6 +132,7 @@ module hme_front #(
     // tile writes {slot, target}, read at the send and the acknowledgement pointer
     reg [4+LW:0] wq_tile_send [0:31];
     reg [4+LW:0] wq_tile_ack  [0:31];
+    reg [LW-1:0] wq_tile_after [0:31];
     reg [5:0] wqt_tail, wqt_whole, wqt_send, wqt_ack;
     // host writes, sent at once
     reg [4:0] wq_host_send [0:31];
@@ -161,7 +162,19 @@ module hme_front #(
     wire jit_avail = (jit_fill != 3'd0);
     wire [TW-1:0] jit_head = jit_store[jit_rd[1:0]];
     wire [TW-1:0] jit_candidate = lfsr[TW-1:0] & jitter_mask;
+    wire jit_take = (jit_fill != 3'd4) && (jit_candidate <= jitter_range);
+
+    // The store keeps BASE plus the sample, saturated, less the cycle that a
+    // tile request spends in the input stage, so the target is still counted
+    // from acceptance at the port. The delay is at least one cycle, so a tile
+    // read is never due in its acceptance cycle and reaches the release
+    // groups only through its target compare.
+    wire [TW:0]   jit_sum = {1'b0, base_cycles} + {1'b0, jit_candidate};
+    wire [TW-1:0] jit_delay = jit_sum[TW] ? {TW{1'b1}} :
+                              (jit_sum[TW-1:1] == {(TW-1){1'b0}}) ? {{(TW-1){1'b0}}, 1'b1} :
+                              jit_sum[TW-1:0] - 1'b1;
     reg  jit_flush;
+    reg  jit_clear;
 
     function [31:0] lfsr_advance;
         input [31:0] s;
@@ -175,6 +188,27 @@ module hme_front #(
         end
     endfunction
 
+    // tile request input stage
+    // Every tile request is registered here before the acceptance logic, so
+    // nothing from the tile port reaches it in the same cycle. treq_ready is
+    // a register term gated by the link state: the skid register takes the
+    // request that arrives while the stage is held, and ready drops until it
+    // moves on.
+    reg          tin_valid;
+    reg          tin_write;
+    reg [63:0]   tin_addr;
+    reg [8:0]    tin_len;
+    reg [7:0]    tin_tag;
+    reg [127:0]  tin_data;
+    reg          tin_last;
+    reg          skid_valid;
+    reg          skid_write;
+    reg [63:0]   skid_addr;
+    reg [8:0]    skid_len;
+    reg [7:0]    skid_tag;
+    reg [127:0]  skid_data;
+    reg          skid_last;
+
     // acceptance, both ports
     reg       in_req;
     reg       in_port;
@@ -182,15 +216,15 @@ module hme_front #(
     reg [3:0] in_beat;
     reg       prefer_host;
 
-    wire sel_host = in_req ? in_port : (hreq_valid & (prefer_host | ~treq_valid));
+    wire sel_host = in_req ? in_port : (hreq_valid & (prefer_host | ~tin_valid));
 
-    wire         q_valid = sel_host ? hreq_valid : treq_valid;
-    wire         q_write = sel_host ? hreq_write : treq_write;
-    wire [63:0]  q_addr  = sel_host ? hreq_addr  : treq_addr;
-    wire [8:0]   q_len   = sel_host ? hreq_len   : treq_len;
-    wire [7:0]   q_tag   = sel_host ? hreq_tag   : treq_tag;
-    wire [127:0] q_data  = sel_host ? hreq_data  : treq_data;
-    wire         q_last  = sel_host ? hreq_last  : treq_last;
+    wire         q_valid = sel_host ? hreq_valid : tin_valid;
+    wire         q_write = sel_host ? hreq_write : tin_write;
+    wire [63:0]  q_addr  = sel_host ? hreq_addr  : tin_addr;
+    wire [8:0]   q_len   = sel_host ? hreq_len   : tin_len;
+    wire [7:0]   q_tag   = sel_host ? hreq_tag   : tin_tag;
+    wire [127:0] q_data  = sel_host ? hreq_data  : tin_data;
+    wire         q_last  = sel_host ? hreq_last  : tin_last;
 
     wire [31:0] rd_free = ~e_busy[31:0];
     wire [31:0] wr_free = ~e_busy[63:32];
@@ -203,17 +237,42 @@ module hme_front #(
     wire q_fire  = q_valid & q_ready;
     wire q_first = q_fire & ~in_req;
 
-    assign treq_ready = ~sel_host & q_ready;
-    assign hreq_ready =  sel_host & q_ready;
+    wire tin_take = tin_valid & ~sel_host & q_ready;
+    wire tin_push = treq_valid & treq_ready;
+    assign treq_ready = link_ok & ~replaying & ~skid_valid;
+    assign hreq_ready = sel_host & q_ready;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tin_valid  <= 1'b0;
+            skid_valid <= 1'b0;
+        end else if (!tin_valid || tin_take) begin
+            tin_valid  <= skid_valid | tin_push;
+            skid_valid <= 1'b0;
+        end else if (tin_push) begin
+            skid_valid <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!tin_valid || tin_take) begin
+            if (skid_valid)
+                {tin_write, tin_addr, tin_len, tin_tag, tin_data, tin_last} <=
+                    {skid_write, skid_addr, skid_len, skid_tag, skid_data, skid_last};
+            else
+                {tin_write, tin_addr, tin_len, tin_tag, tin_data, tin_last} <=
+                    {treq_write, treq_addr, treq_len, treq_tag, treq_data, treq_last};
+        end else if (tin_push) begin
+            {skid_write, skid_addr, skid_len, skid_tag, skid_data, skid_last} <=
+                {treq_write, treq_addr, treq_len, treq_tag, treq_data, treq_last};
+        end
+    end
 
     // target time
     reg  [TW-1:0] write_hold;
-    wire [TW:0]   delay_sum = {1'b0, base_cycles} + {1'b0, jit_head};
-    wire [TW-1:0] delay_raw = delay_sum[TW] ? {TW{1'b1}} : delay_sum[TW-1:0];
-    wire [TW-1:0] delay_tile = (q_write && write_hold > delay_raw) ? write_hold : delay_raw;
+    wire [TW-1:0] delay_tile = (tin_write && write_hold > jit_head) ? write_hold : jit_head;
     wire [TW-1:0] delay = sel_host ? {TW{1'b0}} : delay_tile;
     wire [LW-1:0] target = now + {{(LW-TW){1'b0}}, delay};
-    wire          delay_zero = (delay == {TW{1'b0}});
 
     wire       addr_err = |q_addr[63:26];
     wire [8:0] last_byte = {5'd0, q_addr[3:0]} + q_len - 9'd1;
@@ -242,6 +301,7 @@ module hme_front #(
             if (q_write && !sel_host) begin
                 wq_tile_send[wqt_tail[4:0]] <= {new_slot, target};
                 wq_tile_ack[wqt_tail[4:0]]  <= {new_slot, target};
+                wq_tile_after[wqt_tail[4:0]] <= target;
             end
             if (q_write && sel_host) begin
                 wq_host_send[wqh_tail[4:0]] <= new_slot;
@@ -286,7 +346,7 @@ module hme_front #(
                 ring_tail   <= ring_tail + 1'b1;
                 if (q_write && !sel_host) begin
                     wqt_tail   <= wqt_tail + 1'b1;
-                    write_hold <= delay_zero ? {TW{1'b0}} : delay - 1'b1;
+                    write_hold <= delay_tile - 1'b1;
                 end
                 if (q_write && sel_host)
                     wqh_tail <= wqh_tail + 1'b1;
@@ -298,8 +358,8 @@ module hme_front #(
 
     // jitter sample store
     always @(posedge clk) begin
-        if (jit_fill != 3'd4 && jit_candidate <= jitter_range)
-            jit_store[jit_wr[1:0]] <= jit_candidate;
+        if (jit_take)
+            jit_store[jit_wr[1:0]] <= jit_delay;
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -311,9 +371,12 @@ module hme_front #(
             lfsr   <= (seed == 32'd0) ? 32'd1 : seed;
             jit_wr <= 3'd0;
             jit_rd <= 3'd0;
+        end else if (jit_clear) begin
+            lfsr   <= lfsr_advance(lfsr);
+            jit_wr <= jit_rd;
         end else begin
             lfsr <= lfsr_advance(lfsr);
-            if (jit_fill != 3'd4 && jit_candidate <= jitter_range)
+            if (jit_take)
                 jit_wr <= jit_wr + 1'b1;
             if (q_first && !sel_host)
                 jit_rd <= jit_rd + 1'b1;
@@ -336,15 +399,13 @@ module hme_front #(
     reg          fill_at_out;
     reg          fill_at_next;
 
-    wire [31:0] alloc_read_due = (q_first && !q_write && !sel_host && delay_zero) ?
-                                 (32'd1 << new_slot) : 32'd0;
     wire [31:0] group_here;
     wire [31:0] hit;
 
     genvar i;
     generate
         for (i = 0; i < 32; i = i + 1) begin : g_read
-            assign hit[i] = (r_wait[i] & (r_target[i] == now[TW-1:0])) | alloc_read_due[i];
+            assign hit[i] = r_wait[i] & (r_target[i] == now[TW-1:0]);
             assign group_here[i] = r_due[i] & r_out[i];
 
             always @(posedge clk) begin
@@ -362,9 +423,21 @@ module hme_front #(
     wire [5:0]    tw_send_id   = {1'b1, tw_send_head[4+LW:LW]};
     wire [5:0]    tw_ack_id    = {1'b1, tw_ack_head[4+LW:LW]};
     wire [LW-1:0] tw_send_slack = tw_send_head[LW-1:0] - now;
-    wire [LW-1:0] tw_ack_slack  = tw_ack_head[LW-1:0] - now;
     wire tw_send_near = tw_send_slack[LW-1] | (tw_send_slack <= {{(LW-TW){1'b0}}, lead_cycles});
-    wire tw_ack_reach = tw_ack_slack[LW-1] | (tw_ack_slack == {LW{1'b0}});
+
+    // Acknowledgement reach, registered a cycle ahead
+    // The head's slack is taken against the next cycle count (now + ~now is
+    // -1) for the head as it stands, for the entry after it in case the
+    // head leaves this cycle, and for a write pushed into either place.
+    reg  tw_ack_reach;
+    wire [5:0]    wqt_ack_after = wqt_ack + 1'b1;
+    wire [LW-1:0] tw_after_head = wq_tile_after[wqt_ack_after[4:0]];
+    wire [LW-1:0] head_left  = tw_ack_head[LW-1:0] + ~now;
+    wire [LW-1:0] after_left = tw_after_head + ~now;
+    wire head_reach  = head_left[LW-1] | (head_left == {LW{1'b0}});
+    wire after_reach = after_left[LW-1] | (after_left == {LW{1'b0}});
+    wire push_reach  = (delay_tile <= {{(TW-1){1'b0}}, 1'b1});
+    wire tile_push   = q_first & q_write & ~sel_host;
     reg  tw_send_due;
     reg  tw_ack_due;
     reg  tw_ack_late;
@@ -523,7 +596,12 @@ module hme_front #(
             group_out   <= 6'd0;
             tw_ack_due  <= 1'b0;
             tw_ack_late <= 1'b0;
+            tw_ack_reach <= 1'b0;
         end else begin
+            if (rel_tile && tack_ok)
+                tw_ack_reach <= (tile_push && wqt_tail == wqt_ack_after) ? push_reach : after_reach;
+            else
+                tw_ack_reach <= (tile_push && wqt_tail == wqt_ack) ? push_reach : head_reach;
             if (|hit)
                 group_fill <= group_fill + 1'b1;
             if (group_next)
@@ -640,6 +718,16 @@ module hme_front #(
         end
     end
 
+`ifndef SYNTHESIS
+    // direct form of the acknowledgement reach, checked every cycle
+    wire [LW-1:0] ack_slack_direct = tw_ack_head[LW-1:0] - now;
+    wire ack_reach_direct = ack_slack_direct[LW-1] | (ack_slack_direct == {LW{1'b0}});
+    always @(posedge clk or negedge rst_n) begin
+        if (rst_n && wqt_ack != wqt_tail && tw_ack_reach != ack_reach_direct)
+            $fatal(1, "ERROR hme_front: registered write reach %0d, direct %0d", tw_ack_reach, ack_reach_direct);
+    end
+`endif
+
     // entry state updates
     wire [NE-1:0] alloc_mask = q_first ? ({{(NE-1){1'b0}}, 1'b1} << new_id) : {NE{1'b0}};
     wire [NE-1:0] send_mask  = pick_send ? ({{(NE-1){1'b0}}, 1'b1} << pick_id) : {NE{1'b0}};
@@ -663,9 +751,9 @@ module hme_front #(
             e_done <= ((e_done & ~alloc_mask) | cq_mask | (addr_err ? alloc_mask : {NE{1'b0}})) & ~rel_mask;
             if (q_first && !q_write)
                 e_host[new_slot] <= sel_host;
-            r_wait <= (r_wait | ((q_first && !q_write && !sel_host && !delay_zero) ? alloc_mask[31:0] : 32'd0)) & ~hit;
+            r_wait <= (r_wait | ((q_first && !q_write && !sel_host) ? alloc_mask[31:0] : 32'd0)) & ~hit;
             r_due  <= (r_due | hit) & ~rel_mask[31:0];
-            r_late <= (r_late & ~alloc_mask[31:0]) | (hit & ~e_done[31:0] & ~(addr_err ? alloc_mask[31:0] : 32'd0));
+            r_late <= (r_late & ~alloc_mask[31:0]) | (hit & ~e_done[31:0]);
         end
     end
 
@@ -772,12 +860,14 @@ module hme_front #(
             seed           <= 32'd1;
             clear_counters <= 1'b0;
             jit_flush      <= 1'b0;
+            jit_clear      <= 1'b0;
         end else begin
             rb_ack         <= rb_take;
             rb_rdata       <= (rb_take && !rb_write && rb_known) ? rb_value : 32'd0;
             rb_err         <= rb_take & (~rb_known | (rb_write & ~rb_writable));
             clear_counters <= rb_wr_ok & (rb_word == 10'h002) & rb_wdata[0];
             jit_flush      <= rb_wr_ok & ((rb_word == 10'h005) | (rb_word == 10'h006));
+            jit_clear      <= rb_wr_ok & (rb_word == 10'h004);
             if (rb_wr_ok) begin
                 case (rb_word)
                     10'h004: base_cycles <= rb_wdata[TW-1:0];

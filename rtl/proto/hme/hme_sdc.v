@@ -407,14 +407,44 @@ module hme_sdc #(
 
     wire cur_live  = run & cur_valid & cur_fresh;
     wire cur_ready = cur_match & cb_open;
-    wire do_burst  = cur_live & cur_ready & cb_rcd_ok &
-                     (cur_write ? (wr_ok & wbuf_valid) : rd_ok);
     wire do_cur_pre = cur_live & ~cur_match & cb_open & cb_ras_ok;
     wire do_cur_act = cur_live & ~cb_open & cb_rc_ok & rrd_ok;
+    wire cur_cmd    = do_cur_pre | do_cur_act;
+
+    // Burst decision, registered a cycle ahead
+    // The burst and the slot ownership of cur are worked out from the bank
+    // timers and flags as they will stand next cycle. While cur stays valid
+    // only cur itself commands its bank, and an ACTIVE or a PRECHARGE from cur
+    // leaves the bank closed or the row unmatched for the next cycle, so the
+    // present flags stand in for the next ones. A promote holds cur for a
+    // cycle, so nothing is decided for it ahead.
+    reg  burst_go;
+    reg  may_cmd_go;
+    wire do_burst    = burst_go;
+    wire cur_may_cmd = may_cmd_go;
+
+    wire cur_stays   = run & cur_valid & ~(do_burst & cur_last);
+    wire match_ahead = (bank_row[cur_bank] == cur_row) & cb_open;
+    wire rd_ahead    = ~do_burst & (rd_count <= 4'd1);
+    wire wr_ahead    = ~do_burst & (wr_count <= 4'd1);
+    wire ok_ahead    = cur_write ? wr_ahead : rd_ahead;
+    wire wbuf_ahead  = wbuf_valid | wfetch;
+    wire burst_ahead = cur_stays & match_ahead & (rcd_count[cur_bank] <= 4'd1) &
+                       ok_ahead & (~cur_write | wbuf_ahead);
+    wire may_cmd_ahead = cur_stays & ~do_cur_act & (~match_ahead | ok_ahead);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            burst_go   <= 1'b0;
+            may_cmd_go <= 1'b0;
+        end else begin
+            burst_go   <= burst_ahead;
+            may_cmd_go <= may_cmd_ahead;
+        end
+    end
 
     // The next access may use a slot only where cur cannot command at all:
     // a ready cur waits for its burst spacing, an unready cur owns the slot.
-    wire cur_may_cmd = cur_live & (~cur_ready | (cur_write ? wr_ok : rd_ok));
     wire nxt_live = run & nxt_valid & nxt_fresh & ~nxt_stale & ~ref_due &
                     ~(cur_valid & (nxt_bank == cur_bank)) & ~cur_may_cmd;
     wire do_nxt_pre = nxt_live & ~nxt_match & nb_open & nb_ras_ok;
@@ -456,8 +486,12 @@ module hme_sdc #(
             a_q   <= 12'd0;
         end else begin
             cmd_q <= init_state[I_WAIT] ? CMD_INHIBIT : CMD_NOP;
-            ba_q  <= do_cur_act | do_cur_pre | do_burst ? cur_bank : nxt_bank;
-            a_q   <= do_burst ? {3'd0, cur_col, 2'b00} : (do_cur_act ? cur_row : nxt_row);
+            ba_q  <= cur_cmd | do_burst ? cur_bank : nxt_bank;
+            a_q   <= do_burst ? {3'd0, cur_col, 2'b00} : (cur_cmd ? cur_row : nxt_row);
+            // A PRECHARGE reads only A10, so A10 is cleared where the bank
+            // is open and the row bits are left as they are, which keeps the
+            // slot decision of nxt out of the address path.
+            a_q[10] <= ~do_burst & (cur_cmd ? cur_row[10] & ~cb_open : nxt_row[10] & ~nb_open);
             if (pre_all) begin
                 cmd_q <= CMD_PRE;
                 a_q   <= 12'h400;
@@ -472,7 +506,6 @@ module hme_sdc #(
                 cmd_q <= CMD_ACT;
             end else if (do_cur_pre || do_nxt_pre) begin
                 cmd_q <= CMD_PRE;
-                a_q   <= 12'h000;
             end
         end
     end
@@ -771,16 +804,20 @@ module hme_sdc #(
         end
     end
 
+    // The last word is flagged a cycle ahead, so the completion FIFO's write
+    // side starts one LUT level from a flop.
     wire cap_start = mark_read[CAP_LAT-1];
-    wire cap_end   = cap_busy & (cap_words == 2'd3);
+    reg  cap_end;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cap_busy  <= 1'b0;
+            cap_end   <= 1'b0;
             cap_words <= 2'd0;
             cap_info  <= 13'd0;
             cap_data  <= 96'd0;
         end else begin
+            cap_end <= ~cap_start & cap_busy & (cap_words == 2'd2);
             if (cap_start) begin
                 cap_busy  <= 1'b1;
                 cap_words <= 2'd1;
@@ -807,6 +844,20 @@ module hme_sdc #(
     wire [7:0] done_tag = read_done ? cap_info[12:5] : mark_info[CAP_LAT-1][12:5];
     assign cq_valid = (read_done | write_done) & (done_tag[7:6] == epoch);
     assign cq_data  = done_tag;
+
+`ifndef SYNTHESIS
+    // direct forms, checked against the registered ones every cycle
+    wire burst_direct = cur_live & cur_ready & cb_rcd_ok &
+                        (cur_write ? (wr_ok & wbuf_valid) : rd_ok);
+    wire may_cmd_direct = cur_live & (~cur_ready | (cur_write ? wr_ok : rd_ok));
+    wire cap_end_direct = cap_busy & (cap_words == 2'd3);
+    always @(posedge clk or negedge rst_n) begin
+        if (rst_n && (burst_go != burst_direct || may_cmd_go != may_cmd_direct ||
+                      cap_end != cap_end_direct))
+            $fatal(1, "ERROR hme_sdc: registered burst %0d slot %0d end %0d, direct %0d %0d %0d",
+                   burst_go, may_cmd_go, cap_end, burst_direct, may_cmd_direct, cap_end_direct);
+    end
+`endif
 
     // core reset epoch and readiness
     reg core_alive_q;
