@@ -94,8 +94,12 @@ task automatic traffic_queues(output vq_queue list[$]);
     end
 endtask
 
+// Frames past the count are sent only once the tile has taken every frame
+// before them, so the port FIFO does not fill at the driver's repost rate.
 task automatic rx_generator(int port, int count);
     for (int n = 0; (n < count || rx_keep_sending) && !traffic_done; n++) begin
+        while (n >= count && !port_taken_all(port) && rx_keep_sending)
+            #1us;
         send_rx(port, urand_range(frame_min, frame_max), 0);
         if (rx_gap_ns > 0)
             #(rx_gap_ns * 1ns);
