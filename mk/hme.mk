@@ -52,7 +52,7 @@ test-hme-faults: | $(HME_BUILD)
 	    rm -rf $(HME_BUILD)/fault_$$fault && mkdir -p $(HME_BUILD)/fault_$$fault && \
 	    cp rtl/proto/hme/*.v $(HME_BUILD)/fault_$$fault/ && \
 	    case $$fault in \
-	        replay)  sed -i 's/wire walk_live = ring_current & e_sent\[ring_id\];/wire walk_live = 1'"'"'b0;/' $(HME_BUILD)/fault_$$fault/hme_front.v ;; \
+	        replay)  sed -i 's/wire walk_live = walk_current & e_sent\[walk_id\];/wire walk_live = 1'"'"'b0;/' $(HME_BUILD)/fault_$$fault/hme_front.v ;; \
 	        trcd)    sed -i 's/parameter T_RCD         = 3,/parameter T_RCD = 2,/' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
 	        capture) sed -i 's/parameter RD_LAT    = 5/parameter RD_LAT = 4/' $(HME_BUILD)/fault_$$fault/hme_channel.v ;; \
 	        epoch)   sed -i 's/wire cq_hit = cq_valid & (cq_data\[7:6\] == sd_epoch) & e_sent\[cq_id\];/wire cq_hit = cq_valid \& e_sent[cq_id];/' \

@@ -451,8 +451,18 @@ module hme_front #(
     wire [RING_LOG2-1:0] ring_read = replaying ? replay_ptr[RING_LOG2-1:0] : ring_head[RING_LOG2-1:0];
     wire [5:0] ring_id = ring[ring_read];
     wire ring_current = (ring_pos[ring_id] == ring_read);
+
+    // Replay walk lookup, registered
+    // The ring and position reads for the entry at replay_ptr are made a
+    // cycle before the entry is used, so the walk takes two cycles an entry
+    // and its two chained RAM reads stay off the pick. No entry is accepted
+    // during a replay, so a loaded lookup cannot go stale.
+    reg       walk_ready;
+    reg [5:0] walk_id;
+    reg       walk_current;
     wire walk_end  = (replay_ptr == ring_tail);
-    wire walk_live = ring_current & e_sent[ring_id];
+    wire walk_live = walk_current & e_sent[walk_id];
+    wire walk_step = link_ok & replaying & walk_ready & d_free & ~walk_end;
 
     wire [5:0] hw_send_id = {1'b1, wq_host_send[wqh_send[4:0]]};
     wire [4+LW:0] rd_head = rdq[rdq_head[4:0]];
@@ -462,12 +472,12 @@ module hme_front #(
     wire hwr_ok = (wqh_send != wqh_whole);
 
     wire run_ok    = link_ok & ~replaying & d_free;
-    wire pick_walk = link_ok & replaying & d_free & ~walk_end & walk_live;
+    wire pick_walk = walk_step & walk_live;
     wire pick_rd   = run_ok & rd_ok;
     wire pick_twr  = run_ok & ~rd_ok & twr_ok;
     wire pick_hwr  = run_ok & ~rd_ok & ~twr_ok & hwr_ok;
     wire pick      = pick_walk | pick_rd | pick_twr | pick_hwr;
-    wire [5:0] pick_id = pick_walk ? ring_id : pick_rd ? rd_id : pick_twr ? tw_send_id : hw_send_id;
+    wire [5:0] pick_id = pick_walk ? walk_id : pick_rd ? rd_id : pick_twr ? tw_send_id : hw_send_id;
 
     // Requests outside the memory were marked done at acceptance and are
     // taken off the send queues without going to the SDRAM.
@@ -500,7 +510,13 @@ module hme_front #(
             replaying   <= 1'b1;
             replay_ptr  <= {(RING_LOG2+1){1'b0}};
             tw_send_due <= 1'b0;
+            walk_ready   <= 1'b0;
+            walk_id      <= 6'd0;
+            walk_current <= 1'b0;
         end else begin
+            walk_ready   <= link_ok & replaying & ~walk_step;
+            walk_id      <= ring_id;
+            walk_current <= ring_current;
             if (!link_ok) begin
                 d_valid    <= 1'b0;
                 replaying  <= 1'b1;
@@ -517,7 +533,7 @@ module hme_front #(
                     d_due   <= pick_due;
                     d_slack <= pick_slack;
                 end
-                if (replaying && d_free && !walk_end)
+                if (walk_step)
                     replay_ptr <= replay_ptr + 1'b1;
                 if (replaying && walk_end)
                     replaying <= 1'b0;
