@@ -74,7 +74,9 @@ The issue ring (128 entry numbers) keeps issue order for replay. When the
 SDRAM domain is in reset or not initialised, ``ready`` is held low on both
 ports, and once the controller is back the ring is walked from its oldest
 live entry and every entry that was sent and has no completion is sent
-again. Write data is still in its slot, so a write is replayed whole. An
+again. Write data is still in its slot, so a write is replayed whole. The
+walk reads the ring entry and its position a cycle before it uses them, so
+it takes two cycles an entry. An
 entry is answered only on a completion of the current SDRAM epoch, so a
 write is acknowledged only after a burst that completed.
 
@@ -195,7 +197,12 @@ stand for those of the next, and only the burst spacing and the write
 buffer need their next values, which come from the counters and from the
 burst just decided. In simulation both decisions and the last word of a
 read capture, which is flagged a cycle ahead too, are compared every cycle
-with their direct forms, and a mismatch stops the run.
+with their direct forms, and a mismatch stops the run. The write
+acknowledgement reach of the core side is registered and checked the same
+way. ``make test-hme-faults`` plants one fault in each of the two checks (the
+burst decision blind to the burst before it, and the reach blind to a write
+pushed into an empty queue), and at commit 5054376 both stop the smoke test
+at their check, at 24.9 us and 4.1 us.
 
 A refresh falls due every 2,000 cycles (15.0 us, against 15.625 us for 4,096
 refreshes in 64 ms) and adds one to a count of refreshes owed. While any are
@@ -275,7 +282,8 @@ full-rate top-level runs are the measurement.
 
 ``make test-hme-seeds`` runs the same mix on seeds 1 to 16. With the older
 scheduler, seeds 3 and 8 each released one response late on channel 0. At
-commit 759aabd every seed passes with no late release on either channel.
+commit 759aabd, and again at commits 5751b64 and 5054376, every seed passes
+with no late release on either channel.
 
 Two faults showed up while the deadline scheduler was brought up. The first
 version corrupted two beats of a 256-byte read after the core reset test.
@@ -356,48 +364,84 @@ cells cannot be packed without pads, so this run uses the I/O cell models and
 times the pad registers as fabric flip-flops. ``sd_clk`` must meet 133.33 MHz
 in the full image, where routing to the pads is longer, so we aim for about
 170 MHz out of context. Synthesis gave, for the first committed design, the
-commit that added the core reset test, and commit 759aabd with the deadline
-scheduler:
+commit that added the core reset test, commit 759aabd with the deadline
+scheduler, commit 5751b64 with the input stage and the decisions taken a
+cycle ahead, and commit 5054376 with the replay walk lookup registered:
 
-=============== ======= =========== =======
-Cell            First   Core reset  759aabd
-=============== ======= =========== =======
-LUT4            6,086   5,396       6,232
-CCU2C           323     365         587
-TRELLIS_DPR16X4 294     304         282
-TRELLIS_FF      3,332   3,084       3,566
-DP16KD          8       8           8
-=============== ======= =========== =======
+=============== ======= =========== ======= ======= =======
+Cell            First   Core reset  759aabd 5751b64 5054376
+=============== ======= =========== ======= ======= =======
+LUT4            6,086   5,396       6,232   6,334   6,324
+CCU2C           323     365         587     601     601
+TRELLIS_DPR16X4 294     304         282     290     290
+TRELLIS_FF      3,332   3,084       3,566   3,991   3,999
+DP16KD          8       8           8       8       8
+=============== ======= =========== ======= ======= =======
 
 The read pool with its slack counters and the minimum tree account for most
-of the growth of about 840 LUT4s and 480 flip-flops.
+of the growth of about 840 LUT4s and 480 flip-flops at 759aabd. The tile
+input stage and its skid register hold two requests of 212 bits, which is
+most of the 425 flip-flops added at 5751b64.
 
 Place and route ran the commands of ``make timing-hme`` on the default seed
-and with ``--seed 1`` and ``--seed 2``, at the core reset commit and at
-commit 759aabd:
+and with ``--seed 1`` and ``--seed 2`` on the same netlist, at the core
+reset commit, at commit 759aabd, at commit 5751b64 (the input stage and the
+decisions taken a cycle ahead) and at 5054376 (the replay walk lookup
+registered as well):
 
-======= ========== =========== ============ ========== ========== ======
-Clock   Target     Commit      Default seed Seed 1     Seed 2     Result
-======= ========== =========== ============ ========== ========== ======
-clk     66.7 MHz   core reset  58.52 MHz    61.99 MHz  59.35 MHz  fail
-clk     66.7 MHz   759aabd     55.57 MHz    60.39 MHz  55.77 MHz  fail
-sd_clk  133.33 MHz core reset  141.28 MHz   143.25 MHz 147.23 MHz pass
-sd_clk  133.33 MHz 759aabd     130.86 MHz   134.64 MHz 135.46 MHz fail
-======= ========== =========== ============ ========== ========== ======
+======= ========== ============ ============ ========== ========== ======
+Clock   Target     Commit       Default seed Seed 1     Seed 2     Result
+======= ========== ============ ============ ========== ========== ======
+clk     66.7 MHz   core reset   58.52 MHz    61.99 MHz  59.35 MHz  fail
+clk     66.7 MHz   759aabd      55.57 MHz    60.39 MHz  55.77 MHz  fail
+clk     66.7 MHz   5751b64      68.24 MHz    63.76 MHz  67.40 MHz  fail
+clk     66.7 MHz   5054376      72.56 MHz    70.72 MHz  68.62 MHz  pass
+sd_clk  133.33 MHz core reset   141.28 MHz   143.25 MHz 147.23 MHz pass
+sd_clk  133.33 MHz 759aabd      130.86 MHz   134.64 MHz 135.46 MHz fail
+sd_clk  133.33 MHz 5751b64      148.15 MHz   137.02 MHz 135.21 MHz pass
+sd_clk  133.33 MHz 5054376      137.21 MHz   142.37 MHz 134.25 MHz pass
+======= ========== ============ ============ ========== ========== ======
 
-The release-group path is no longer among the worst core paths. The group
-compares are now registered a cycle ahead, and the outside-memory check of
-the dispatch is looked up per queue head in parallel with the pick. The
-worst core path on the default seed now runs from the jitter store through
-the ``BASE`` addition, the saturation and the write-order compare into the
-target time, about 18 ns. A run made before the dispatch change had the
-path from the replay ring through two distributed-RAM reads into the
-dispatch registers as its worst, at 18.2 ns. The worst ``sd_clk`` path is the one it
-was before, from a bank flag through the burst decision into the command
-register, 7.6 ns. The controller is larger, so it is placed less tightly
-beside the core side. The minimum tree and the slack intake are not on the
-worst paths. Before the slack intake was split over two cycles, it limited
-``sd_clk`` to about 73 MHz.
+At 759aabd the worst core path ran from the jitter store through the
+``BASE`` addition, the saturation and the write-order compare into the
+target time and on into the release groups, about 18 ns, and the worst
+``sd_clk`` path from a bank flag through the burst decision into the command
+register, 7.6 ns. In a trial place and route of the whole design the worst
+core path ran from the tile's memory arbiter through ``hme_split`` into the
+acceptance logic, which the input stage now cuts.
+
+We moved the ``BASE`` addition and the saturation to the jitter store, so a
+request only compares the stored delay with the write hold and adds the
+cycle count. A run of that working version before 5751b64 (default seed,
+65.48 MHz) then had
+the zero-delay shortcut of a tile read into the release groups as its worst
+core path, and the completion FIFO's write pointer behind the read capture
+as its worst ``sd_clk`` path (130.41 MHz). The minimum delay of one removed
+the first, and the capture end flagged a cycle ahead the second. The next
+worst were the write acknowledgement reach (a distributed-RAM read, a
+subtraction and the release choice, 16.0 ns) and the slot decision of
+``nxt`` through the command priority into the address register (8.0 ns),
+which the registered reach and the A10 rule removed, giving 5751b64.
+
+At 5751b64 the worst core path on seed 1 and the default seed runs from the
+link state through the replay ring and the position RAM, two chained
+distributed-RAM reads, into the pick and the entry state (15.7 ns on seed
+1). With the walk lookup registered at 5054376, every seed meets 66.7 MHz.
+Its worst core paths are the tile release choice into the entry state
+(13.8 ns, default seed), the link state into the acceptance (14.1 ns, seed
+1) and the tile write send slack through the pick into the entry state
+(14.6 ns, seed 2). The worst ``sd_clk`` paths are in the read pool's first
+minimum-tree level, from a slack counter through two compares into the
+level register (7.3 ns on the default seed, 7.0 ns on seed 1), and on seed
+2 the slot decision of ``nxt`` into the ``ACTIVATES`` counter (7.45 ns).
+
+We also tried registering the completion output of the controller, which
+shortens the same FIFO path by one more level. That version failed the
+specification's SDRAM reset test on its seed 2, with one byte of channel 1
+left holding older data around the SDRAM reset of that channel, and passed
+once the register was taken out with nothing else changed. We have not
+found the cause, so the completion timing may hide an ordering fault that
+this test only reaches with the extra cycle.
 
 Known weaknesses
 ----------------
@@ -409,13 +453,26 @@ Known weaknesses
   random requests of up to 256 bytes on every cycle, several times what a
   channel can carry, and its ``LATE`` counts after the core reset were 101
   and 115 (seed 1) and 118 and 108 (seed 2) at commit 759aabd, against 26
-  and 61, and 63 and 66, before. Earliest deadline first is known to let
+  and 61, and 63 and 66, before. At commit 5054376 they were 96 and 110
+  (seed 1) and 112 and 120 (seed 2). Earliest deadline first is known to let
   lateness spread once the load cannot be met. That test checks no limit on
   ``LATE`` and passes.
-* ``sd_clk`` misses 133.33 MHz out of context on the default seed (130.86
-  MHz) and passes on seeds 1 and 2, so it has lost its margin for the full
-  image. The core clock still misses 66.7 MHz on every seed, though it is
-  above the 50 MHz tile clock. The worst paths are given above.
+* ``sd_clk`` passes 133.33 MHz out of context on the three seeds but stays
+  well short of the 160 to 170 MHz we aim for before the pads are added.
+  The core clock meets 66.7 MHz on the three seeds with 2.9% to 8.8% to
+  spare. Neither has been checked in the full image. The worst paths are
+  given above.
+* A tile request that waits in the input stage, because the channel is full,
+  the host port has the turn or no jitter value is ready, has its target
+  counted from when it leaves the stage, so its round trip at the port is
+  longer than ``BASE`` plus its jitter by that wait. The unit mix and the
+  specification's tests allow for it, but we have not measured how often it
+  happens at line rate.
+* The replay walk takes two cycles an entry. In the specification's SDRAM
+  reset test the first request after the reset was accepted 237 to 332 core
+  cycles after it, against 210 to 232 before.
+* The cause of the failure with the registered completion output, described
+  above, is not known.
 * The channel uses more than twice the 2,800 LUTs of the plan.
 * The tree is read three cycles late, so reads are picked at most once in
   four cycles. A string of one-beat reads may then leave gaps on the bus,
