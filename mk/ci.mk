@@ -7,7 +7,5 @@ build-check:
 	verilator --lint-only -Wno-fatal -Wno-lint -Wno-style -I$(DEFS_DIR) \
 	    --top-module capua_core $(CORE_SIM_SRC)
 
-MUTATE_CHECKS ?= lint unit test-top-short
-
 mutate:
-	python3 scripts/mutate.py run --jobs 4 $(MUTATE_CHECKS)
+	python3 scripts/mutate.py run --jobs 4

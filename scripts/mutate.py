@@ -28,6 +28,26 @@ FIELDS = ["id", "file", "line", "operator", "original", "mutated", "status", "no
 RTL_GLOBS = ["rtl/tile", "rtl/proto/hme", "rtl/proto/eth", "rtl/proto/hb", "rtl/proto/trc"]
 CONSTRAINTS = "constraints/capua.lpf"
 
+# CI checks run on a planted fault, by the folder it sits in; every fault
+# also gets lint, and every RTL fault the short top-level run
+CHECKS = [
+    ("constraints/", ["check-pins"]),
+    ("rtl/proto/trc/", ["test-trc-capture", "test-trace-rebuild", "test-top-short"]),
+    ("rtl/proto/hb/", ["test-hb", "test-top-short"]),
+    ("rtl/proto/hme/", ["test-hme", "test-spec-hme-reset", "test-top-short"]),
+    ("rtl/proto/eth/", ["test-eth-loop", "test-top-short"]),
+    ("rtl/tile/", ["test-ctx-regs", "test-ctx-qcm", "test-fetch", "test-lane-memarb",
+                   "test-lane-mover-tx", "test-lane-mover-rx", "test-lane-cpl",
+                   "test-spec-fieldmap", "test-spec-memarb", "test-top-short"]),
+]
+
+
+def checks_for(name):
+    for prefix, checks in CHECKS:
+        if name.startswith(prefix):
+            return ["lint"] + checks
+    sys.exit("mutate: no checks are listed for %s" % name)
+
 
 # operators
 def op_eq_swap(line):
@@ -219,7 +239,8 @@ def apply_row(tree, row):
     return None
 
 
-def run_row(row, checks, timeout):
+def run_row(row, timeout):
+    checks = checks_for(row["file"])
     tree = os.path.join(ROOT, "build", "mutate", row["id"])
     copy_tree(tree)
     problem = apply_row(tree, row)
@@ -234,7 +255,7 @@ def run_row(row, checks, timeout):
         return row["id"], "dropped", "does not build"
     started = time.time()
     try:
-        result = subprocess.run(["make", "-k"] + checks, cwd=tree, capture_output=True, text=True, timeout=timeout)
+        result = subprocess.run(["make", "-k", "-j4"] + checks, cwd=tree, capture_output=True, text=True, timeout=timeout)
     except subprocess.TimeoutExpired:
         return row["id"], "timeout", "checks did not finish in %d s" % timeout
     with open(log_path, "w") as log:
@@ -246,7 +267,7 @@ def run_row(row, checks, timeout):
     return row["id"], "survived", "all checks passed in %.0f s" % elapsed
 
 
-def run(checks, jobs, timeout):
+def run(jobs, timeout):
     rows = read_table()
     live = [row for row in rows if row["status"] == "live"]
     if len(live) < 3:
@@ -254,7 +275,7 @@ def run(checks, jobs, timeout):
     if not any(row["file"] == CONSTRAINTS for row in live):
         sys.exit("mutate: no live fault in the constraints")
     with ThreadPoolExecutor(max_workers=jobs) as pool:
-        results = list(pool.map(lambda row: run_row(row, checks, timeout), live))
+        results = list(pool.map(lambda row: run_row(row, timeout), live))
     bad = 0
     for identifier, verdict, detail in results:
         row = next(r for r in rows if r["id"] == identifier)
@@ -278,13 +299,12 @@ def main():
     draw_parser.add_argument("--seed", type=int, required=True)
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--jobs", type=int, default=4)
-    run_parser.add_argument("--timeout", type=int, default=900)
-    run_parser.add_argument("checks", nargs="+")
+    run_parser.add_argument("--timeout", type=int, default=1200)
     arguments = parser.parse_args()
     if arguments.command == "draw":
         draw(arguments.count, arguments.kind, arguments.seed)
     else:
-        run(arguments.checks, arguments.jobs, arguments.timeout)
+        run(arguments.jobs, arguments.timeout)
 
 
 if __name__ == "__main__":
