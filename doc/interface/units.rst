@@ -128,8 +128,11 @@ Each lane's fetch slice, mover and reorderer run on the lane's gated clock.
 changes only in a cycle where ``clk_en`` is high, so that the pass-through
 ECP5 model of the gate behaves exactly as the latch model. ``busy`` is high
 while the unit holds work that can progress without a new input. The tile
-computes a lane's gate enable as the OR of its three ``busy`` outputs and of
-every valid, ready, flush, stop and link-change input of the three units.
+computes a lane's gate enable as the OR of its three ``busy`` outputs, of
+every valid, flush, stop and link-change input of the three units, and of
+every ready input while the valid it answers is high. A ready alone does not
+open the gate, because the walk, completion, TX and interrupt readies are
+high in an idle lane.
 
 A fetch slice's port on the arbiter carries two requester ids, ``LANE`` and
 ``12 + LANE``. Responses are routed by the requester id of the tag. The

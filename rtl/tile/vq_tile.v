@@ -230,15 +230,21 @@ module vq_tile (
             wire        lane_rx_last  = RX ? rx_last[PORT] : 1'b0;
             wire        lane_rx_flush = RX ? rx_flush[PORT] : 1'b0;
 
-            // Gate enable: the OR of the three units' busy outputs and of every
-            // valid, ready, flush, stop and link-change input they have.
+            // Gate enable: the OR of the three units' busy outputs, of every
+            // valid, flush, stop and link-change input they have, and of every
+            // ready input while the valid it answers is high. A ready counts
+            // only with its valid, because the walk, completion, TX and
+            // interrupt readies are high in an idle lane and would hold the
+            // gate open for good. The context and memory readies are grants
+            // and come only with a valid.
             assign clk_en = fetch_busy | mover_busy | cpl_busy |
                             pd_valid[lane] | qc_ready[1 + lane] | qr_valid[1 + lane] |
-                            rq_ready[lane] | rs_valid[lane] | wk_ready |
-                            wk_valid | cp_ready | rq_ready[4 + lane] | rs_valid[4 + lane] |
-                            lane_tx_ready | lane_tx_flush | lane_rx_valid | lane_rx_flush |
+                            rq_ready[lane] | rs_valid[lane] |
+                            wk_valid | rq_ready[4 + lane] | rs_valid[4 + lane] |
+                            (lane_tx_ready & lane_tx_valid) | lane_tx_flush | lane_rx_valid | lane_rx_flush |
                             cp_valid | qc_ready[5 + lane] | qr_valid[5 + lane] |
-                            rq_ready[8 + lane] | rs_valid[8 + lane] | cpl_irq_ready[lane] |
+                            rq_ready[8 + lane] | rs_valid[8 + lane] |
+                            (cpl_irq_ready[lane] & cpl_irq_valid[lane]) |
                             stop_valid | link_change[PORT];
 
             vq_clock_gate u_gate (.clk(clk), .en(clk_en), .test_en(scan_en), .gclk(gclk));
