@@ -10,6 +10,7 @@ TB_FAULTS   := init trp trcd twr tras contention refresh fcs ifg mdc
 
 # model self-test: clean run passes, every planted fault fails
 $(TB_DIR)/model_test/model_test: tb/model_test.sv $(TB_MODELS)
+	mkdir -p $(TB_DIR)
 	verilator $(TB_VFLAGS) --top-module model_test -Mdir $(TB_DIR)/model_test \
 	    tb/tb_pkg.sv tb/models/sdram_model.sv tb/models/rgmii_phy.sv tb/model_test.sv -o model_test \
 	    > $(TB_DIR)/model_test.build.log 2>&1
