@@ -105,6 +105,10 @@ other stored event. Two ``EV_LOST`` events are never stored in consecutive
 cycles. Events are stored in the order they leave the buffers, which is not
 exactly timestamp order across sources.
 
+The timestamp counts core cycles from the release of the core reset. It is
+0 in the first cycle after the release and wraps at 2^24. An event is
+stamped with the cycle in which its source presented it.
+
 Dump format
 
 ``scripts/trace_rebuild.py`` reads a text dump of a capture. Each line holds

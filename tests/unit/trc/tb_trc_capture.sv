@@ -65,6 +65,16 @@ module tb_trc_capture;
     integer sent [0:12];
     integer i;
 
+    // core cycles since reset release, counted here and not taken from the
+    // capture unit, so an offset in its timestamp counter shows
+    reg [23:0] cycles_since_reset;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            cycles_since_reset <= 24'd0;
+        else
+            cycles_since_reset <= cycles_since_reset + 1'b1;
+    end
+
     // one cycle of source activity; index holds the timestamp it must get
     task automatic drive(input [12:0] mask, input [5:0] type_code);
         integer s;
@@ -72,7 +82,7 @@ module tb_trc_capture;
             @(posedge clk); #1;
             src_valid = mask;
             for (s = 0; s < 13; s = s + 1) begin
-                src_event[48*s +: 48] = {type_code, 2'(s % 4), 10'(s), 14'(sent[s]), dut.now[15:0]};
+                src_event[48*s +: 48] = {type_code, 2'(s % 4), 10'(s), 14'(sent[s]), cycles_since_reset[15:0]};
                 if (mask[s]) sent[s] = sent[s] + 1;
             end
         end
