@@ -41,26 +41,31 @@ random word is driven at every other time, so a controller that captures on
 the wrong edge reads garbage and the reference model sees it. A violation of
 any parameter below fails the run.
 
-=============== =========== =====================================================
-Parameter       Value       Check
-=============== =========== =====================================================
-tCK             7.5 ns      clock of the part
+=============== ============ =====================================================
+Parameter       Value        Check
+=============== ============ =====================================================
+tCK             7.5 ns       clock of the part
 tAC / tOH       5.4 / 2.5 ns read data window
-tRCD            18 ns       ACTIVE to READ or WRITE, per bank
-tRP             18 ns       PRECHARGE to ACTIVE or AUTO REFRESH
-tRAS            42 ns       ACTIVE to PRECHARGE (100 us maximum)
-tRC             60 ns       ACTIVE to ACTIVE, same bank
-tRRD            12 ns       ACTIVE to ACTIVE, any bank
-tWR             15 ns       last write data to PRECHARGE
-tRFC            60 ns       AUTO REFRESH to any command
-tMRD            2 clocks    MODE REGISTER SET to any command
-power-up        100 us      only NOP before the first PRECHARGE ALL, then at
-                            least two AUTO REFRESH and a MODE REGISTER SET in
-                            either order before the first ACTIVE
-refresh         64 ms       every row (the internal row counter) refreshed
-                            within 64 ms, and never more than 8 refreshes owed
-                            against tREFI = 15.625 us
-=============== =========== =====================================================
+tRCD            18 ns        ACTIVE to READ or WRITE, per bank
+tRP             18 ns        PRECHARGE to ACTIVE or AUTO REFRESH
+tRAS            42 ns        ACTIVE to PRECHARGE (100 us maximum)
+tRC             60 ns        ACTIVE to ACTIVE, same bank
+tRRD            12 ns        ACTIVE to ACTIVE, any bank
+tWR             15 ns        last write data to PRECHARGE
+tRFC            60 ns        AUTO REFRESH to any command
+tMRD            2 clocks     MODE REGISTER SET to any command
+power-up        100 us       only NOP before the first PRECHARGE ALL, then at
+                             least two AUTO REFRESH and a MODE REGISTER SET in
+                             either order before the first ACTIVE
+refresh         64 ms        every row (the internal row counter) refreshed
+                             within 64 ms, and never more than 8 refreshes owed
+                             against tREFI = 15.625 us
+=============== ============ =====================================================
+
+A command is registered only when CKE was high at the edge before, as in
+the part, and the model takes CKE as low before its first edge. The pins
+hold their power-on state until the first clock edge loads the output
+cells, so without this rule that state would count as a command.
 
 The model also fails on DQ driven by the controller while read data is due,
 on a write beat without DQ driven, on a CAS latency other than 3 in the mode
@@ -97,7 +102,8 @@ buffers in emulated host memory through the driver host port with tags 0x00
 to 0x7F (``tb/host_port.sv``), and reaches the registers over USB. Every
 response on the host port must match an outstanding tag, be of its request's
 kind and carry the right number of beats. Queues are set up with ``QSEL``,
-the staging registers and ``ENABLE``, and ``QSTATE`` must then read
+the staging registers and ``ENABLE``. ``QSTATE`` shows the context only after
+a ``READBACK``, so the model issues one and ``QSTATE`` must then read
 ``QS_ENABLED``.
 
 Posting follows the publishing order of the plan. The model writes the
@@ -127,42 +133,98 @@ queue and carry the queue's vector, so a spurious interrupt fails at once and
 a missing one fails at the end of the run. The used_event value read must be
 one the driver wrote.
 
+Frames may be lost only where the specification lets a port lose them.
+Every RX frame sent whole must be delivered, except a frame on the wire
+within 2 us of a reset or link loss of its port and a frame that an RX reset
+flushed out of the port FIFO. The testbench snoops the RX streams into the
+tile and records the key of every frame taken whole. When an RX reset
+starts, every frame sent whole and not yet taken may be lost, and so may one
+taken in the last 200 ns, which the mover can still be moving when the
+flush reaches it. A TX frame that completed but never reached the wire is
+excused only when the time from its post to its used entry meets a loss
+window of its port, because the port drops TX frames only while it is
+down. The frame that an RX scenario requires at a reset release is never
+excused.
+
 A run fails on any error above, on a used idx that runs past the posted
-chains, on 100 us without a used entry or TX frame while traffic is on, on
-traffic that does not drain, and on the time-out of the scenario.
+chains, on 100 us without a used entry or TX frame while traffic has not
+drained, on traffic that does not drain, and on the time-out of the
+scenario.
 
 Scenarios
 ---------
 
 Scenario inputs are plusarg files in ``tests/cases/tb``.
 
-================ ===== ===================================================== ==============
-Target           CI    What it runs and checks                              Review findings
-================ ===== ===================================================== ==============
-test-tb-models   yes   model self-test: a clean sequence must pass and ten  (testbench)
-                       planted faults (power-up wait, tRP, tRCD, tWR, tRAS,
-                       DQ contention, refresh starvation, bad FCS, short
-                       gap, fast MDC) must each fail
-test-top-short   yes   bring-up, worst-case round trip (BASE 50, JITTER     10 (self-loop
-                       150), eight queues (two per lane), 60 TX frames per   only), 9 (rx
-                       TX queue and 120 RX frames per port of 64 bytes,      reset only)
-                       TXE/RXF stalls of 20%, host-port back-pressure of
-                       20%, RX clocks at +100 and -100 ppm with 50 ppm
-                       wander, one bad-FCS frame per port, a self-loop
-                       queue beside the good ones (``ERR_QUEUE`` must name
-                       it with ``WERR_CHAIN_LONG``), an rx0 reset in
-                       mid-traffic with a frame at its release, then drain,
-                       ``LATE`` of both channels 0 and ``RX_NOSPACE`` 0
-test-top-gate    no    the short run with the ECP5 clock gate and the gate  11
-                       checker, then a copy of the fetch slice with one
-                       ``clk_en`` removed, which must fail
-test-top-x       no    Icarus four-state run, 40 us after reset with idle   14 (four-state
-                       inputs, no unknown on the tile's control outputs     part only)
-test-top-full    no    both ports at line rate, 64-byte frames, then mixed  1, 4, 12
-                       sizes 60 to 1,514 with chains and indirect tables,   (rates only)
-                       worst-case round trip; reports packets per second
-                       per port and fails on ``LATE`` other than 0
-================ ===== ===================================================== ==============
+================ ===== ======================================================== ===============
+Target           CI    What it runs and checks                                  Review findings
+================ ===== ======================================================== ===============
+test-tb-models   yes   model self-test: a clean sequence must pass and ten      (testbench)
+                       planted faults (power-up wait, tRP, tRCD, tWR, tRAS, DQ
+                       contention, refresh starvation, bad FCS, short gap, fast
+                       MDC) must each fail
+test-top-short   yes   bring-up, worst-case round trip (BASE 50, JITTER 150),   10 (not the ECC
+                       eight queues (two per lane), 60 TX frames per TX queue   case), 9 (rx0
+                       and at least 120 RX frames per port of 64 bytes, TXE/RXF reset only)
+                       stalls of 20%, host-port back-pressure of 20%, RX clocks
+                       at +100 and -100 ppm with 50 ppm wander, eight
+                       malformation queues beside the good ones (below), an rx0
+                       reset in mid-traffic, one bad-FCS frame per port after
+                       it, a second rx0 reset with the port FIFO empty and a
+                       frame starting in the first RXC cycle after it, which
+                       must be delivered, then drain, ``LATE`` of both channels
+                       0 and ``RX_NOSPACE`` 0
+test-top-dry     yes   cable pull on an idle dry RX queue: eight buffers and    9 (dry queue
+                       one doorbell, no frame for 20 us, then the cable is      case)
+                       pulled for 20 us and returned, and eight frames must
+                       fill the buffers with no new doorbell.
+                       ``last_avail_idx`` must read 8 before the pull and 0
+                       while the link is down
+test-top-gate    no    the short run with the ECP5 clock gate and the gate      11
+                       checker, which must report nothing, and a copy of the
+                       fetch slice with one ``clk_en`` removed, which the
+                       checker must catch
+test-top-x       no    Icarus four-state run, 40 us after reset with idle       14 (four-state
+                       inputs, no unknown on any of the 26 control bits of the  part only)
+                       tile's outputs
+test-top-full    no    both ports at line rate, 64-byte frames, then mixed      1, 4, 12 (rates
+                       sizes 60 to 1,514 with chains and indirect tables,       only)
+                       worst-case round trip; reports packets per second per
+                       port and fails on ``LATE`` other than 0
+================ ===== ======================================================== ===============
+
+Each malformation queue has 16 entries, one chain and one doorbell. The
+model waits for ``ERR_CAUSE[1]``, then ``ERR_QUEUE`` must name the queue with
+the code below, ``QSTATE`` must read ``QS_ERROR`` after a ``READBACK``, and at
+the end of the run the queue's used idx must still be 0. The queues run one
+at a time, because ``ERR_QUEUE`` keeps only the last report, and the RX-lane
+cases go first while RX frames keep arriving. A head on an RX lane launches
+only into a free walk context, and the walks of the good RX queues hold
+their contexts until frames fill their buffers.
+
+===== ==== =========================================================== =================
+Queue Lane Chain                                                       Expected code
+===== ==== =========================================================== =================
+10    3    indirect table whose first entry is INDIRECT again          WERR_NESTED
+13    1    indirect table of two whose first entry links to index 5    WERR_NEXT_RANGE
+15    3    avail entry naming head 40 in a queue of 16                 WERR_HEAD_RANGE
+8     0    descriptor 0 of 16 bytes linking to itself                  WERR_CHAIN_LONG
+9     2    descriptor 0 linking to index 20                            WERR_NEXT_RANGE
+11    0    INDIRECT together with NEXT                                 WERR_IND_NEXT
+12    2    INDIRECT of length 0                                        WERR_IND_LEN
+14    0    one TX descriptor of 1,600 bytes                            WERR_TX_BYTES
+===== ==== =========================================================== =================
+
+The self-loop uses 16-byte descriptors so that 64 of them stay under the
+1,530-byte TX limit, which would otherwise break first. Its 64 dependent reads
+take up to 256 us at the worst-case round trip, so the model waits up to
+400 us for each report.
+
+The first-cycle frame after the second rx0 reset is placed by the testbench.
+It waits for the synchronized rx0 reset inside ``capua_core`` to rise, hands
+the frame to the PHY model, and checks that RX_CTL is high with the first
+preamble nibble at the next rising edge of RXC, so a misplaced frame fails
+the run instead of testing something else.
 
 The gate checker is generated at build time by ``tb/gen/gate_check.py``. It
 watches every flop (a ``reg`` given a non-blocking assignment) of
@@ -171,29 +233,88 @@ modules instantiated inside them, and fails when one changes after a rising
 edge of the ungated core clock at which the lane's ``clk_en`` was low, outside
 reset. It does not watch registers with an unpacked dimension, registers
 declared inside generate blocks, or SRAM contents. The planted fault
-(``tests/cases/tb/gate_fault.patch``) makes the decode stage of the fetch
-slice load on every cycle and is applied to a copy under ``build/tb``.
+(``tests/cases/tb/gate_fault_stop.patch``) removes the ``clk_en`` of the
+fetch slice's stop tracking in a copy under ``build/tb``. Its flops then
+follow ``stop_queue``, which the register block changes with every queue
+command while the lanes are idle, so the checker must report them during
+set-up. The first planted fault (``tests/cases/tb/gate_fault_decode.patch``,
+the decode stage loading on every cycle) is equivalent. With the gate
+closed, its free-running branch reloads the same values from the launch
+registers, and its other branches need a response or a poisoned walk, which
+open the gate. The short run with it on 53e8d31, where idle lanes do gate,
+passed with no gate error, so it is kept on file and not run.
 
 Results
 -------
 
-================ =================== ========================================================
-Target           Commit              Result
-================ =================== ========================================================
-test-tb-models   ca0cf80             pass: clean run passes and all ten planted faults are
-                                     caught, 34 s including the build
-test-top-short   c2fca31             not run: ``capua_core`` does not elaborate yet
-                                     (``vq_qcm``, ``vq_cpl``, ``vq_mover_rx`` and
-                                     ``trc_capture`` are missing), so the target fails
-test-top-gate    c2fca31             not run, same cause
-test-top-x       c2fca31             not run, same cause (Icarus reports the same four
-                                     missing modules)
-test-top-full    c2fca31             not run, same cause
-================ =================== ========================================================
+The runs below were made on clean exports (``git archive``) of the commits
+named, on the 15-core machine shared with other builds. The top-level build
+took 58 to 78 s when it was the only full-design build running, and 380 to
+480 s in these runs, where two or three full-design builds ran at once
+(load average 7 to 13). With the build alone, the build and the short and
+dry runs together take about 90 s, inside the 5 to 6 minutes that CI allows
+for them.
 
-The results were produced with ``make test-tb-models`` and ``make
-test-top-short test-top-x`` in the commits named. Build and run times of the
-full design are not yet measured.
+================ ======= =======================================================
+Target           Commit  Result
+================ ======= =======================================================
+test-tb-models   f988a78 pass: clean run passes and all ten planted faults are
+                         caught, 41 s including the build
+test-top-short   53e8d31 pass: 8.5 s run, 768 us simulated, no error
+test-top-dry     53e8d31 pass: 2.5 s run, 235 us simulated, no error
+test-top-gate    53e8d31 pass: the planted fault is caught at 145 us
+                         (``lane 0: g_lane[0].u_fetch.stop_q_prev changed with
+                         clk_en low``), and the short run with the ECP5 gate
+                         and the checker passes with no gate error, 8.9 s;
+                         13 min 50 s for the target including both builds
+test-top-x       53e8d31 pass: 1,950 core cycles checked with no unknown
+                         control bit, 23 s including the Icarus build
+test-top-full    none    not run
+================ ======= =======================================================
+
+The short and dry runs gave the same figures on f988a78, before the gate
+enable was changed.
+
+On f988a78 ``test-top-gate`` failed. The short run with the ECP5 gate passed
+with no gate error, but the checker missed the planted fault, because no
+lane's gate ever closed. The completion ready of every lane, and the walk and
+TX readies of the TX lanes, are high whenever the lane is idle, and the
+enable counted them alone, so ``clk_en`` was high in all 1,950 idle cycles of
+the four-state run on every lane. 53e8d31 counts a ready only with the valid
+it answers, and the same idle cycles are then gated on all four lanes.
+
+Figures of the short run:
+
+========================================= ========== ==========
+Figure                                    Port 0     Port 1
+========================================= ========== ==========
+TX frames on the wire                     117 of 120 120 of 120
+RX frames delivered                       74         121
+RX frames lost in a flushed FIFO or reset 51         0
+========================================= ========== ==========
+
+The three TX frames of port 0 that never reached the wire completed with
+length-0 used entries while an rx0 reset held the link down. Of the 51 RX
+frames lost, 49 were marked as left in the port FIFO when the first rx0
+reset emptied it, and the others were on the wire during a reset. All eight
+malformation queues were reported with their codes, 435 used entries were
+checked, 58 interrupts were required by the event-index rule and each
+arrived once, 55 were suppressed, and ``LATE`` read 0 on both channels. The
+dry-queue run read ``last_avail_idx`` 8 before the pull and 0 during it, and
+its eight frames arrived after one doorbell.
+
+The checks added with these scenarios were each seen to fail once, in
+throwaway copies with switches or faults added for the purpose. On the RTL
+of de696aa with the final testbench, the dry run without the slice's
+rollback failed on ``last_avail_idx 8 while the link is down`` (its frames
+still arrived, so this read is what catches a missing rollback), a good
+queue flagged as malformed failed on ``used idx 60``, and a run that did not
+mark the flushed frames and a run whose required frame was sent inside the
+reset both failed and never drained. On f988a78 with the reset of the
+arbiter's ``q_valid`` removed, the four-state check failed on an unknown
+``mreq_valid``. The four-state check as first written declared its vector 3
+bits too narrow, dropped ``mreq_valid``, ``mrsp_ready`` and ``irq_valid``,
+and passed on that fault.
 
 Known gaps
 ----------
@@ -208,15 +329,42 @@ The following are not covered, and each is a miss until a scenario runs it:
 * Random initial memory with all 1,024 queues set up and no error interrupt
   (finding 14). The testbench is built with ``--x-initial unique``, so
   ``+verilator+rand+reset+2`` can be given, but the scenario is not written.
-* Malformation queues other than the self-loop (next out of range, nested
-  indirect, INDIRECT with NEXT, zero-length table, indirect next beyond the
-  table, TX chain over 12 + 1,518 bytes) and the double-bit error between a
-  walk and its completion (finding 10).
+* The double-bit error injected into a context between a walk and its
+  completion (finding 10).
 * SDRAM-domain reset alone with requests outstanding (finding 7), core reset
-  alone with traffic in flight (finding 8), tx reset alone, a cable pull with
-  RX walks held and the idle dry RX queue case (finding 9). The reset task and
+  alone with traffic in flight (finding 8), tx and rx1 resets alone, and a
+  cable pull in mid-traffic with RX walks held (finding 9). The reset task and
   loss windows exist, the scenarios do not.
-* The first-cycle access after a reset is covered for rx0 only, as a frame
-  started within one byte time of the release.
+* The first-cycle access after a reset is covered for rx0 only.
+* The rate of a good queue beside the malformation queues (finding 10). The
+  short run is far below line rate, because the model posts chains one
+  acknowledged write at a time.
 * The per-channel busy balance at 2,048 and 1,792 byte strides (finding 2)
   and the trace rebuild (finding 12) are not checked by this testbench.
+* ``test-top-full`` has not been run.
+
+Observations
+------------
+
+These came out of the first runs on the whole design and are not checked by
+any scenario yet.
+
+* A malformed chain holds up its lane. Walks are handed over in launch
+  order, so the 64 dependent reads of the self-loop walk hold back every
+  later walk of lane 0 for up to 256 us at the worst-case round trip. In the
+  first short runs port 0 put its first TX frame on the wire about 160 us
+  after port 1. Finding 10 asks that a good queue keep its rate beside a
+  malformation, and on the same lane it does not for that time.
+* On an RX lane, walks that wait for frames keep their walk contexts. Once
+  16 heads of the lane's queues are held, a newly notified queue of that
+  lane launches nothing until frames arrive. This is why the RX-lane
+  malformation cases need frames flowing.
+* An RX reset empties the port FIFO, so frames already received whole are
+  lost, and it clears the in-band status, so the link drops and TX frames of
+  that port are dropped for the length of the reset. Both follow the
+  specification. The number lost is large in the short run because the RX
+  lane of port 0 had fallen behind, and why that lane runs slower than the
+  RX lane of port 1 before the reset has not been looked into.
+* The mover can drop a frame whose last beat it has taken when the flush
+  arrives a few cycles later. The model allows this for a frame taken in
+  the last 200 ns before an RX reset, which is a small leniency.
