@@ -1,4 +1,4 @@
-// top-level testbench support: error count, CRC-32, random helpers
+// top-level testbench support: error count, CRC-32, random ranges
 
 `timescale 1ns / 1ps
 
