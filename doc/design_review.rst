@@ -100,8 +100,10 @@ its result, is in the verification plan.
      - Sticky flush flag on the core side of each frame FIFO, the mover drops
        the frame (TX length 0, RX buffer kept), held RX heads released by
        moving last_avail_idx back.
-     - ``test-top-short`` (rx0 reset in mid-traffic). tx reset, RXC stop and
-       cable pull with 16 walks held: not built yet.
+     - ``test-top-short`` (rx0 reset in mid-traffic, and a frame starting in
+       the first RXC cycle after a second rx0 reset); ``test-top-dry`` (cable
+       pull with RX walks held); ``test-eth-loop`` (tx reset at beat 40).
+       tx reset and RXC stop in mid-traffic at the top level: not built yet.
    * - 10
      - A descriptor whose next points to itself is read forever, and later
        walks fill the 16 contexts. Out-of-range indices, nested and
@@ -110,16 +112,22 @@ its result, is in the verification plan.
      - Chain limit of 64 and error tokens that keep their sequence number,
        put the queue in error and pass the mover and reorderer with no
        memory traffic.
-     - ``test-fetch`` and ``test-fetch-faults``; ``test-top-short`` (self-loop
-       queue, ``WERR_CHAIN_LONG``). Other malformations at line rate and a
-       double-bit error between walk and completion: not built yet.
+     - ``test-fetch`` and ``test-fetch-faults``; ``test-top-short`` (eight
+       malformation queues beside the traffic, each reporting its code and
+       left in ``QS_ERROR`` with used idx 0). A self-loop holds its own lane
+       for up to 256 us at the worst-case round trip, so a good queue on the
+       same lane loses rate meanwhile (listed). Line rate beside the
+       malformations and a double-bit error between walk and completion:
+       not built yet.
    * - 11
      - With the latch model of the clock gate a flop behind a closed gate
        gets no edge, so a missing enable passes every test.
      - medium
      - Both gate models in the testbench, a checker sampled on the ungated
        clock, a clock enable on the SRAM wrapper.
-     - ``test-top-gate`` and the planted fault that drops one enable.
+     - ``test-top-gate`` and the planted fault that drops one enable (the
+       fetch slice's stop tracking). This run found that the lane gates
+       never closed, and the gate enable was fixed (commit 53e8d31).
    * - 12
      - Trace capture writes one event a cycle, below the 7 to 8.5 events per
        packet at 8.4 cycles per packet, so the rebuild fails.
@@ -152,8 +160,9 @@ its result, is in the verification plan.
        queue pending again. Pending bits survive the outage, and no queue is
        taken while the port is down.
      - Message model (mutant ``ring_link_repend``); ``test-fetch`` (link loss
-       on RX lanes). Cable pull on an idle RX queue in the top-level
-       testbench: not built yet.
+       on RX lanes); ``test-top-dry`` (eight buffers, one doorbell, cable
+       pulled and returned, last_avail_idx read as 8 then 0, frames then
+       received with no new doorbell).
    * - 16
      - A TX chain longer than a frame fills the TX FIFO with no end, and an
        RX frame longer than its buffer has nowhere to go.
@@ -161,8 +170,10 @@ its result, is in the verification plan.
      - The walk sums the chain, and a TX chain above 12 + 1,518 bytes is a
        ``WERR_TX_BYTES`` token. An RX frame that does not fit is dropped and
        counted, and the buffer kept.
-     - ``test-fetch`` (byte total). Oversized chain beside good traffic and
-       an RX frame larger than its buffer: not built yet.
+     - ``test-fetch`` (byte total); ``test-top-short`` (TX chain over the
+       limit beside good traffic); ``test-lane-mover-rx`` (frames larger
+       than their walk). An RX frame larger than its buffer at the top
+       level: not built yet.
    * - 17
      - A queue stopped with walks in flight can be set up again while old
        walks still complete into the new rings.
@@ -191,12 +202,16 @@ its result, is in the verification plan.
      - Next is compared with length / 16 inside an indirect table
        (``WERR_NEXT_RANGE``), the queue size only in the main table and for
        heads from the avail ring (``WERR_HEAD_RANGE``).
-     - ``test-fetch`` (every walk rule). At line rate: not built yet.
+     - ``test-fetch`` (every walk rule); ``test-top-short`` (indirect next
+       out of range and head out of range on RX lanes). At line rate: not
+       built yet.
    * - 20
      - The context pipeline's round robin follows the last grant. A client
        blocked by the in-flight table is passed over every time another
        client is granted on a different queue of the bank.
      - high
      - The pointer stays on a client that asks for the bank and is blocked.
-     - Pipeline model (mutants ``qcm_plain_rr``, ``qcm_fixed_prio``). The
-       RTL still has the plain round robin: open.
+     - Pipeline model (mutants ``qcm_plain_rr``, ``qcm_fixed_prio``);
+       ``test-ctx-qcm-starve`` replays the counterexample on the RTL (the
+       old arbiter never grants the blocked client in 3,000 cycles, the
+       sticky pointer of commit 9bb060d grants it within 11).
