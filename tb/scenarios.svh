@@ -11,6 +11,7 @@ bit      mixed = 0;
 int      queue_log2 = 6;
 bit      traffic_done;
 bit      rx_keep_sending;
+bit      rx_pause [2];
 vq_queue traffic_list[$];
 
 // bring-up
@@ -99,6 +100,8 @@ endtask
 task automatic rx_generator(int port, int count);
     for (int n = 0; (n < count || rx_keep_sending) && !traffic_done; n++) begin
         while (n >= count && !port_taken_all(port) && rx_keep_sending)
+            #1us;
+        while (rx_pause[port] && !traffic_done)
             #1us;
         send_rx(port, urand_range(frame_min, frame_max), 0);
         if (rx_gap_ns > 0)
@@ -560,6 +563,7 @@ initial begin
     case (scenario)
         "short": scenario_short();
         "dry": scenario_dry();
+        "resets": scenario_resets();
         default: fail("tb", {"unknown scenario ", scenario});
     endcase
     finish_run();

@@ -163,6 +163,7 @@ module tb_top;
     `include "vq_ref.svh"
     `include "tile_snoop.svh"
     `include "scenarios.svh"
+    `include "reset_cases.svh"
 
 `ifdef GATE_CHECK
     `include "gate_check.svh"

@@ -86,12 +86,16 @@ int           used_total;
 realtime      last_progress;
 bit           traffic_on;
 
-// register access
+// register access, held off while the USB side is reset
+bit           usb_hold;
+
 task automatic reg_wr(input bit [15:0] address, input bit [31:0] value);
+    wait (!usb_hold);
     usb.reg_write(address, value);
 endtask
 
 task automatic reg_rd(input bit [15:0] address, output bit [31:0] value);
+    wait (!usb_hold);
     usb.reg_read(address, value);
 endtask
 
