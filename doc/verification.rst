@@ -191,6 +191,11 @@ test-top-full    no    both ports at line rate, 64-byte frames, then mixed      
                        sizes 60 to 1,514 with chains and indirect tables,       only)
                        worst-case round trip; reports packets per second per
                        port and fails on ``LATE`` other than 0
+test-top-resets  no    each domain reset alone in mid-traffic, both ports       7, 8, 9 (tx,
+                       moving frames: sdram0, tx, rx1, usb and core in turn,    rx1, usb and
+                       each with an access on that domain's port in the first   core resets)
+                       cycle after its reset ends (below). Fails on the
+                       sdram0 case, listed under misses
 ================ ===== ======================================================== ===============
 
 Each malformation queue has 16 entries, one chain and one doorbell. The
@@ -225,6 +230,60 @@ It waits for the synchronized rx0 reset inside ``capua_core`` to rise, hands
 the frame to the PHY model, and checks that RX_CTL is high with the first
 preamble nibble at the next rising edge of RXC, so a misplaced frame fails
 the run instead of testing something else.
+
+Domain resets alone
+~~~~~~~~~~~~~~~~~~~
+
+``test-top-resets`` (``tb/reset_cases.svh``) starts the eight traffic queues
+of the short run and frames on both ports, 1 us apart, then resets one
+domain at a time for 2 us. Every used entry, frame and interrupt goes
+through the reference model as in the short run, and after each case the
+run waits for new TX and RX used entries and new good TX frames on both
+ports, or fails after 300 us. After the last case the TX queues stop
+posting and the run must drain, with no tile request left unanswered.
+
+A core-side port learns of another domain's reset through a synchronizer,
+so the checks that it accepts nothing in reset start 4 core cycles after
+the assertion. The driver port is checked from the assertion.
+
+======== ================================================================
+Domain   What the case does and checks
+======== ================================================================
+sdram0   Reset with tile requests outstanding on channel 0 (at least one is
+         required). Channel 0 ready must stay low. A driver read of a
+         pattern on channel 0, queued during the reset, waits at the port
+         and must return the pattern. Every tile tag outstanding at the
+         reset must be answered within 400 us, and the tile and host ports
+         fail on an answer with no request outstanding. The watchdog is
+         held for the re-initialisation, which the specification allows.
+tx       ``tx_ready`` of both ports must stay low. Cut frames are accepted
+         only with a bad FCS: a short frame with a good FCS fails its
+         compare with the posted buffers. Buffers the mover dropped must
+         complete with length 0. The first TX transfer after the release
+         is logged.
+rx1      Reset in mid-traffic, frames in the port FIFO may be flushed. Port
+         1 ``rx_valid`` must stay low. A frame starts in the first RXC
+         cycle after the synchronized reset rises and must be delivered,
+         as in the rx0 case of the short run.
+usb      The register path is held quiet first, because the lab PC model
+         does not repeat lost commands. RD_N, WR_N and the data enable must
+         stay inactive in reset. A register read queued during the reset
+         must be offered in the first USB cycle after it ends and return
+         the bridge identifier.
+core     The driver stops posting, reaps what is done and waits for its
+         accesses. Every frame not yet delivered may then be lost, and the
+         chains in flight are given up. Tile tags open at the reset are
+         forgotten, so an old-epoch response fails the snoop. The driver
+         port must show neither ready nor valid in reset, and a driver read
+         queued during the reset must be valid in the first core cycle
+         after it and return its pattern. The driver then waits for
+         ``init_done``, writes the channel and port settings again, sets
+         the queues up again from index 0 and resumes.
+======== ================================================================
+
+The first-cycle access on the tx domain cannot be placed by the
+testbench, because the tile decides when to offer a frame. The case logs
+how many core cycles after the release the first transfer happens.
 
 The gate checker is generated at build time by ``tb/gen/gate_check.py``. It
 watches every flop (a ``reg`` given a non-blocking assignment) of
@@ -270,10 +329,15 @@ test-top-gate    53e8d31 pass: the planted fault is caught at 145 us
 test-top-x       53e8d31 pass: 1,950 core cycles checked with no unknown
                          control bit, 23 s including the Icarus build
 test-top-full    none    not run
+test-top-resets  9b30786 fail, 2 errors, both the sdram0 miss below: 9.8 s
+                         run, 861 us simulated. Every other check of the
+                         five cases passed
 ================ ======= =======================================================
 
 The short and dry runs gave the same figures on f988a78, before the gate
-enable was changed.
+enable was changed. On 9b30786 the short run (8.5 s) and the dry run (3.0 s)
+still passed. The runs of 9b30786 were made in the working tree with the
+same files as that commit, not on a clean export.
 
 On f988a78 ``test-top-gate`` failed. The short run with the ECP5 gate passed
 with no gate error, but the checker missed the planted fault, because no
@@ -316,6 +380,28 @@ arbiter's ``q_valid`` removed, the four-state check failed on an unknown
 bits too narrow, dropped ``mreq_valid``, ``mrsp_ready`` and ``irq_valid``,
 and passed on that fault.
 
+Listed misses
+-------------
+
+* ``test-top-resets``, sdram0 case: ``tRAS max exceeded on sdram0 bank 3``
+  at 342 us and on bank 2 at 345 us, for an sdram0 reset at 246 us. The
+  channel was reset with rows open in banks 2 and 3, and after the reset
+  ``hme_sdc`` starts again from its power-up wait (``INIT_WAIT``, 13,334
+  cycles, 100 us of COMMAND INHIBIT) before the PRECHARGE ALL, so those rows
+  stay open for more than the 100 us tRAS maximum. The cause is in the
+  design: a channel reset does not close the open rows first. The requests
+  outstanding at the reset were all answered, the driver read waiting at
+  the port returned its pattern, and traffic resumed 6 us after the
+  re-initialisation. The target is therefore not in ``TOP_TESTS``.
+
+Figures of the resets run: the sdram0 reset came with 16 tile requests
+outstanding on channel 0. The first TX transfer came 275 core cycles after
+the tx reset ended, and the one cut TX frame had a bad FCS. Traffic resumed
+on both ports 6, 14, 16, 10 and 38 us after the sdram0, tx, rx1, usb and
+core cases. 8 TX frames completed with length 0 inside reset windows, 302
+RX frames were allowed as lost (nearly all undelivered at the core reset),
+``LATE`` read 0 on both channels, and every required interrupt arrived.
+
 Known gaps
 ----------
 
@@ -331,11 +417,12 @@ The following are not covered, and each is a miss until a scenario runs it:
   ``+verilator+rand+reset+2`` can be given, but the scenario is not written.
 * The double-bit error injected into a context between a walk and its
   completion (finding 10).
-* SDRAM-domain reset alone with requests outstanding (finding 7), core reset
-  alone with traffic in flight (finding 8), tx and rx1 resets alone, and a
-  cable pull in mid-traffic with RX walks held (finding 9). The reset task and
-  loss windows exist, the scenarios do not.
-* The first-cycle access after a reset is covered for rx0 only.
+* A cable pull in mid-traffic with RX walks held (finding 9), and the
+  sdram1 reset alone.
+* A TX frame placed in the first cycle after a tx reset (see above).
+* The reset checks of ``test-top-resets`` have not yet been seen to fail on
+  a planted fault in a copy of the RTL, apart from the SDRAM model's tRAS
+  check, which caught the miss below.
 * The rate of a good queue beside the malformation queues (finding 10). The
   short run is far below line rate, because the model posts chains one
   acknowledged write at a time.
