@@ -422,7 +422,12 @@ The following are not covered, and each is a miss until a scenario runs it:
 * A TX frame placed in the first cycle after a tx reset (see above).
 * The reset checks of ``test-top-resets`` have not yet been seen to fail on
   a planted fault in a copy of the RTL, apart from the SDRAM model's tRAS
-  check, which caught the miss below.
+  check, which caught the miss above. One fault was tried on 9b30786: the
+  frame FIFO's ``wr_ready`` without its write-side reset term, in a copy
+  under ``build/tb``. The run failed only on the tRAS miss, because
+  ``tx_ready`` is also gated by ``tx_open``, which the flush flag holds low
+  through the tx reset, so that fault is masked at the port and the
+  ``tx_ready`` check was not exercised.
 * The rate of a good queue beside the malformation queues (finding 10). The
   short run is far below line rate, because the model posts chains one
   acknowledged write at a time.
