@@ -66,10 +66,10 @@ CI are recorded under `runs/`.
 
 | What | State |
 |---|---|
-| Full image fits and routes | Not met. The image needs 97% of the logic cells (81,499 of 83,640) against a plan of 64%, and routing did not converge on any seed (`runs/2026-12-20-pnr-full`, commit 56d015f). No clock has a routed figure, hold is unchecked and no bitstream exists. |
+| Full image fits and routes | Not met. The image needs 97% to 98% of the logic cells (81,499 and 82,464 of 83,640, commits 56d015f and 0169a2b) against a plan of 64%, and routing converged on no seed with either router (`runs/2026-12-20-pnr-full`, `runs/2026-12-20-pnr-full-2`). No clock has a routed figure, hold is unchecked and no bitstream exists. |
 | Full-rate runs at line rate (64-byte and mixed sizes, both ports, both directions) | `make test-top-full` has not been run. The testbench driver posts one acknowledged write at a time, which limits RX to about 0.2 to 0.35 Mpps per port. |
 | Index wrap through 65,535 to 0 at the top level | Covered in the reorderer's unit test only. Set-up always starts a queue at index 0, so the short run cannot reach the wrap. |
-| Resets of sdram, core, tx and rx1 alone at the top level, with an access in the first cycle after each | Unit level only (`test-spec-hme-reset`, `test-hme`, `test-eth-loop`); the top-level run covers rx0. |
+| Each domain reset alone in mid-traffic at the top level, with an access in the first cycle after it | `make test-top-resets` (sdram0, tx, rx1, usb and core) fails on the sdram0 case: after a channel reset the controller waits its 100 us power-up time before closing the rows left open, so they stay open past the SDRAM's 100 us tRAS maximum. Every other check of the five cases passed (commit 9b30786, `doc/verification.rst`). Not in CI for that reason. sdram1 alone and a TX frame in the first cycle after a tx reset are not covered. |
 | Trace rebuild from a real top-level capture | The rebuild script is tested on its own cases only. |
 | Prototype clocks timed alone with a third of margin | SDRAM controller 134 to 142 MHz against 177, Ethernet RX 144.6 MHz against 167 (`runs/2026-12-20-ooc`). |
 | Line coverage of 90% and the netlist smoke test | Not built. |
@@ -95,6 +95,9 @@ CI are recorded under `runs/`.
   margin for the full image.
 * The RX mover closes alone at 69.4 MHz, 4% over its target.
 * nextpnr-ecp5 0.11.1 reports no hold analysis, so hold is unchecked.
+* A reset of an SDRAM domain alone leaves open rows open through the
+  controller's 100 us power-up wait, past the SDRAM's tRAS maximum. The
+  controller should close the rows first when the part is already powered.
 * A memory error seen by the mover completes the buffer with length 0 and is
   not reported.
 * Trace events of the reorderer are sent after its context read, before the
