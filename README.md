@@ -51,6 +51,7 @@ CI are recorded under `runs/`.
 
 | What | Evidence |
 |---|---|
+| CI on a clean clone with an empty HOME | `.ci/run` passed at commit 9442fec in 1,075 s, with other jobs sharing the machine |
 | Murphi models of the virtqueue protocol and of the context pipeline pass | `make model`: 46,818,543 and 12,482,192 states, no error, 109 s and 24 s; 15 broken copies each stop on their expected error (`runs/model`) |
 | Short top-level run with the reference model checking every used entry, payload, index and notification, at the 4 us jittered round trip, with stalls, malformed queues, an rx0 reset and drifting RX clocks | `make test-top-short`: 435 used entries checked, 58 interrupts required and received, 55 suppressed, late releases 0, commit 53e8d31 (`runs/tb_top`) |
 | Cable pull on an idle dry RX queue, resumed with no new doorbell | `make test-top-dry`, commit 53e8d31 |
