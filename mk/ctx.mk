@@ -8,7 +8,7 @@ CTX_LINT  := verilator --lint-only -Wall -I$(DEFS_DIR)
 
 UNIT_TESTS += test-ctx-wrap test-ctx-ecc test-ctx-regs test-ctx-qcm test-ctx-regs-qcm test-ctx-qcm-starve
 
-.PHONY: lint-ctx test-ctx-wrap test-ctx-ecc test-ctx-regs test-ctx-qcm test-ctx-regs-qcm timing-ctx
+.PHONY: lint-ctx test-ctx-wrap test-ctx-ecc test-ctx-regs test-ctx-qcm test-ctx-regs-qcm test-ctx-qcm-starve timing-ctx
 
 lint: lint-ctx
 full: timing-ctx

@@ -11,7 +11,6 @@ runs the checks that CI runs on it, and fails unless every live row is caught.
 
 import argparse
 import csv
-import hashlib
 import os
 import random
 import re
@@ -187,10 +186,7 @@ def draw(count, kind, seed):
         line = lines[number]
         if (name, str(number + 1)) in taken or not code_part(line).strip():
             continue
-        if kind != "constraints" and code_part(line) != line:
-            line_code = code_part(line)
-        else:
-            line_code = line
+        line_code = line if kind == "constraints" else code_part(line)
         operator = rng.choice(sorted(operators))
         mutated = operators[operator](line_code)
         if mutated is None or mutated == line_code:
