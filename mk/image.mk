@@ -56,3 +56,17 @@ pnr: $$(IMAGE_DIR)/synth-$$(SYNTH_HASH).done
 bit:
 	test -s $(SEED_DIR)/capua.config
 	ecppack --compress $(SEED_DIR)/capua.config $(SEED_DIR)/capua.bit
+
+# logic cells per instance, from a synthesis that keeps the hierarchy
+AREA_TOP ?= capua_top
+AREA_DIR := $(BUILD)/area/$(AREA_TOP)
+AREA_DEPTH ?= 3
+AREA_SCRIPT = read_verilog -I$(DEFS_DIR) $(IMAGE_SRC); \
+              synth_ecp5 -nowidelut -noflatten -top $(AREA_TOP); \
+              tee -q -o $(AREA_DIR)/stat.txt stat
+
+.PHONY: area
+area:
+	@mkdir -p $(AREA_DIR)
+	yosys -q -l $(AREA_DIR)/synth.log -p '$(AREA_SCRIPT)'
+	python3 scripts/area_report.py $(AREA_DIR)/stat.txt $(AREA_TOP) $(AREA_DEPTH) | tee $(AREA_DIR)/area.txt
