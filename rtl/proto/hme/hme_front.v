@@ -116,9 +116,12 @@ module hme_front #(
     reg [31:0]   e_host;
 
     // per-entry metadata, written at acceptance
-    reg [33:0] meta_addr [0:NE-1];
-    reg [12:0] meta_tile [0:NE-1];
-    reg [12:0] meta_host [0:NE-1];
+    // The three tables sit in block RAM with registered reads. An entry is
+    // written only while it is free and read only while it is held, so a
+    // read never meets a write to the same entry and no bypass is needed.
+    (* ram_style = "block", no_rw_check *) reg [32:0] meta_addr [0:NE-1];
+    (* ram_style = "block", no_rw_check *) reg [12:0] meta_tile [0:NE-1];
+    (* ram_style = "block", no_rw_check *) reg [12:0] meta_host [0:NE-1];
     reg [RING_LOG2-1:0] ring_pos [0:NE-1];
 
     // issue ring
@@ -291,7 +294,7 @@ module hme_front #(
 
     always @(posedge clk) begin
         if (q_first) begin
-            meta_addr[new_id] <= {local_addr, 1'b0, last_byte[7:0]};
+            meta_addr[new_id] <= {local_addr, last_byte[7:0]};
             meta_tile[new_id] <= {q_tag, last_byte[7:4], addr_err};
             meta_host[new_id] <= {q_tag, last_byte[7:4], addr_err};
             ring_pos[new_id]  <= ring_tail[RING_LOG2-1:0];
@@ -494,7 +497,13 @@ module hme_front #(
     reg        d_due;
     reg  [7:0] d_slack;
 
-    wire [33:0] d_meta = meta_addr[d_id];
+    // read with the pick, so it holds the entry in d_id
+    reg  [32:0] d_meta_q;
+    always @(posedge clk) begin
+        if (pick)
+            d_meta_q <= meta_addr[pick_id];
+    end
+    wire [33:0] d_meta = {d_meta_q[32:8], 1'b0, d_meta_q[7:0]};
     assign dq_valid = d_valid;
     assign dq_data  = {d_slack, sd_epoch, d_due, d_id, d_meta};
 
@@ -560,10 +569,11 @@ module hme_front #(
     reg  [1:0]  r_busy;
     reg  [5:0]  r_id    [0:1];
     reg  [3:0]  r_beat  [0:1];
-    reg  [3:0]  r_beats [0:1];
-    reg  [7:0]  r_tag   [0:1];
+    reg  [12:0] r_meta  [0:1];
+    wire [3:0]  r_beats [0:1];
+    wire [7:0]  r_tag   [0:1];
     reg  [1:0]  r_ack;
-    reg  [1:0]  r_err;
+    wire [1:0]  r_err = {r_meta[1][0], r_meta[0][0]};
 
     wire [31:0] rd_ready_tile = group_here & e_done[31:0];
     wire [31:0] rd_ready_host = e_done[31:0] & e_host & e_busy[31:0];
@@ -575,8 +585,19 @@ module hme_front #(
     wire rel_host = ~r_busy[1] & (hack_ok | (|rd_ready_host));
     wire [5:0] rel_tile_id = tack_ok ? tw_ack_id : {1'b0, first_set(rd_ready_tile)};
     wire [5:0] rel_host_id = hack_ok ? hw_ack_id : {1'b0, first_set(rd_ready_host)};
-    wire [12:0] rel_tile_meta = meta_tile[rel_tile_id];
-    wire [12:0] rel_host_meta = meta_host[rel_host_id];
+
+    // The metadata read at the release is the engine's tag, length and
+    // error for as long as the engine is busy.
+    always @(posedge clk) begin
+        if (rel_tile)
+            r_meta[0] <= meta_tile[rel_tile_id];
+        if (rel_host)
+            r_meta[1] <= meta_host[rel_host_id];
+    end
+    assign r_tag[0]   = r_meta[0][12:5];
+    assign r_tag[1]   = r_meta[1][12:5];
+    assign r_beats[0] = (r_ack[0] | r_meta[0][0]) ? 4'd0 : r_meta[0][4:1];
+    assign r_beats[1] = (r_ack[1] | r_meta[1][0]) ? 4'd0 : r_meta[1][4:1];
 
     // A group is finished when none of its reads is still due.
     wire group_next = ~|group_here & (group_out != group_fill);
@@ -683,7 +704,6 @@ module hme_front #(
         if (!rst_n) begin
             r_busy       <= 2'b00;
             r_ack        <= 2'b00;
-            r_err        <= 2'b00;
             wqt_ack      <= 6'd0;
             wqh_ack      <= 6'd0;
             m_valid      <= 1'b0;
@@ -694,18 +714,13 @@ module hme_front #(
             for (p = 0; p < 2; p = p + 1) begin
                 r_id[p]    <= 6'd0;
                 r_beat[p]  <= 4'd0;
-                r_beats[p] <= 4'd0;
-                r_tag[p]   <= 8'd0;
             end
         end else begin
             if (rel_tile) begin
                 r_busy[0]  <= 1'b1;
                 r_id[0]    <= rel_tile_id;
                 r_beat[0]  <= 4'd0;
-                r_beats[0] <= (rel_tile_id[5] | rel_tile_meta[0]) ? 4'd0 : rel_tile_meta[4:1];
-                r_tag[0]   <= rel_tile_meta[12:5];
                 r_ack[0]   <= rel_tile_id[5];
-                r_err[0]   <= rel_tile_meta[0];
                 if (tack_ok)
                     wqt_ack <= wqt_ack + 1'b1;
             end
@@ -713,10 +728,7 @@ module hme_front #(
                 r_busy[1]  <= 1'b1;
                 r_id[1]    <= rel_host_id;
                 r_beat[1]  <= 4'd0;
-                r_beats[1] <= (rel_host_id[5] | rel_host_meta[0]) ? 4'd0 : rel_host_meta[4:1];
-                r_tag[1]   <= rel_host_meta[12:5];
                 r_ack[1]   <= rel_host_id[5];
-                r_err[1]   <= rel_host_meta[0];
                 if (hack_ok)
                     wqh_ack <= wqh_ack + 1'b1;
             end
@@ -789,25 +801,36 @@ module hme_front #(
     wire [6:0] use_down = {6'd0, fetch & fetch_last};
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
+            in_use <= 7'd0;
+        else
+            in_use <= in_use + use_up - use_down;
+    end
+
+    // The counters are cleared synchronously, by the clear or by a flag that
+    // the reset sets, so the clear takes the flip-flops' reset input and
+    // costs no logic per bit. No counter can step in the first cycle after
+    // the reset, which the flag still clears.
+    reg counter_zero;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            counter_zero <= 1'b1;
+        else
+            counter_zero <= 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (counter_zero || clear_counters) begin
             count_late     <= 32'd0;
             count_requests <= 32'd0;
             count_replays  <= 32'd0;
-            in_use         <= 7'd0;
         end else begin
-            in_use <= in_use + use_up - use_down;
-            if (clear_counters) begin
-                count_late     <= 32'd0;
-                count_requests <= 32'd0;
-                count_replays  <= 32'd0;
-            end else begin
-                if (late_release)
-                    count_late <= count_late + 1'b1;
-                if (q_first)
-                    count_requests <= count_requests + 1'b1;
-                if (pick_walk)
-                    count_replays <= count_replays + 1'b1;
-            end
+            if (late_release)
+                count_late <= count_late + 1'b1;
+            if (q_first)
+                count_requests <= count_requests + 1'b1;
+            if (pick_walk)
+                count_replays <= count_replays + 1'b1;
         end
     end
 

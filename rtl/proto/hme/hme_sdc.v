@@ -180,7 +180,7 @@ module hme_sdc #(
         add_left  <= in_due ? 8'h80 : {1'b0, in_slack[7:1]} - {3'b000, burst_cost(in_last[7:4])};
     end
 
-    reg [AW-1:0] table_mem [0:63];
+    (* ram_style = "block", no_rw_check *) reg [AW-1:0] table_mem [0:63];
     always @(posedge clk) begin
         if (in_valid)
             table_mem[in_id] <= in_record;
@@ -193,7 +193,6 @@ module hme_sdc #(
     reg  [31:0] pool_aside;
     reg  [1:0]  last_bank;
     reg         p_valid;
-    reg  [5:0]  p_id;
     reg         sel_valid;
     reg         nxt_valid;
     reg  [13:0] best;
@@ -201,7 +200,13 @@ module hme_sdc #(
 
     wire [4:0]  best_id = best[4:0];
     wire [31:0] pool_take = pick_next_read ? (32'd1 << best_id) : 32'd0;
-    wire [AW-1:0] p_record = table_mem[p_id];
+    // The record is read in the cycle of the pick.
+    // An access is picked no earlier than two cycles after its record is
+    // written, so the read never meets that write.
+    reg  [AW-1:0] p_record;
+    wire [5:0]    p_id_next;
+    always @(posedge clk)
+        p_record <= table_mem[p_id_next];
 
     integer r;
     always @(posedge clk or negedge queue_rst_n) begin
@@ -309,6 +314,7 @@ module hme_sdc #(
     wire       run_end   = wq_empty | (reads_pending & ~write_first &
                                        ((wr_run >= WR_RUN) | read_pressed));
     wire       pick_free = run & ~p_valid & ~sel_valid;
+    assign     p_id_next = pick_write ? {1'b1, wq_head[4:0]} : {1'b0, best_id};
     assign     pick_next_read = pick_free & ~wr_mode & reads_pending & (read_hold == 2'd0);
     assign     pick_write = pick_free & wr_mode & ~wq_empty;
 
@@ -320,7 +326,6 @@ module hme_sdc #(
             read_hold <= 2'd0;
             last_bank <= 2'd0;
             p_valid   <= 1'b0;
-            p_id      <= 6'd0;
         end else begin
             wq_slack <= wq_left[9] ? 7'd0 : (|wq_left[8:7]) ? 7'd127 : wq_left[6:0];
 
@@ -339,7 +344,6 @@ module hme_sdc #(
                 read_hold <= read_hold - 1'b1;
 
             p_valid <= pick_next_read | pick_write;
-            p_id    <= pick_write ? {1'b1, wq_head[4:0]} : {1'b0, best_id};
             if (p_valid)
                 last_bank <= p_record[AW-4:AW-5];
         end
@@ -822,7 +826,7 @@ module hme_sdc #(
                 cap_busy  <= 1'b1;
                 cap_words <= 2'd1;
                 cap_info  <= mark_info[CAP_LAT-1];
-                cap_data  <= {64'd0, pad_dq_i};
+                cap_data[31:0] <= pad_dq_i;
             end else if (cap_busy) begin
                 cap_words <= cap_words + 1'b1;
                 if (cap_words == 2'd1)
@@ -898,10 +902,6 @@ module hme_sdc #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            count_busy     <= 32'd0;
-            count_act      <= 32'd0;
-            count_turn     <= 32'd0;
-            count_ref      <= 32'd0;
             gray_busy      <= 32'd0;
             gray_act       <= 32'd0;
             gray_turn      <= 32'd0;
@@ -910,25 +910,38 @@ module hme_sdc #(
         end else begin
             if (do_burst)
                 last_dir_write <= cur_write;
-            if (clear_counters) begin
-                count_busy <= 32'd0;
-                count_act  <= 32'd0;
-                count_turn <= 32'd0;
-                count_ref  <= 32'd0;
-            end else begin
-                if (cur_valid || ref_hold)
-                    count_busy <= count_busy + 1'b1;
-                if (do_act)
-                    count_act <= count_act + 1'b1;
-                if (do_burst && cur_write != last_dir_write)
-                    count_turn <= count_turn + 1'b1;
-                if (do_ref)
-                    count_ref <= count_ref + 1'b1;
-            end
             gray_busy <= count_busy ^ (count_busy >> 1);
             gray_act  <= count_act  ^ (count_act  >> 1);
             gray_turn <= count_turn ^ (count_turn >> 1);
             gray_ref  <= count_ref  ^ (count_ref  >> 1);
+        end
+    end
+
+    // Cleared synchronously, as on the core side, by the clear or by a flag
+    // that the reset sets.
+    reg counter_zero;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            counter_zero <= 1'b1;
+        else
+            counter_zero <= 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (counter_zero || clear_counters) begin
+            count_busy <= 32'd0;
+            count_act  <= 32'd0;
+            count_turn <= 32'd0;
+            count_ref  <= 32'd0;
+        end else begin
+            if (cur_valid || ref_hold)
+                count_busy <= count_busy + 1'b1;
+            if (do_act)
+                count_act <= count_act + 1'b1;
+            if (do_burst && cur_write != last_dir_write)
+                count_turn <= count_turn + 1'b1;
+            if (do_ref)
+                count_ref <= count_ref + 1'b1;
         end
     end
 
