@@ -134,17 +134,17 @@ module hme_channel #(
     wire         wm_wr_en, wm_rd_en;
     wire [8:0]   wm_wr_addr, wm_rd_addr;
     wire [127:0] wm_wr_data, wm_rd_data;
-    wire         rm_wr_en, rm_rd_en;
+    wire         rm_wr_en, rm_rd_en, rm_rd_zero;
     wire [8:0]   rm_wr_addr, rm_rd_addr;
     wire [127:0] rm_wr_data, rm_rd_data;
 
     hme_ram #(.WIDTH(128), .DEPTH_LOG2(9)) u_write_slots (
         .wr_clk(clk), .wr_en(wm_wr_en), .wr_addr(wm_wr_addr), .wr_data(wm_wr_data),
-        .rd_clk(sd_clk), .rd_en(wm_rd_en), .rd_addr(wm_rd_addr), .rd_data(wm_rd_data)
+        .rd_clk(sd_clk), .rd_en(wm_rd_en), .rd_zero(1'b0), .rd_addr(wm_rd_addr), .rd_data(wm_rd_data)
     );
     hme_ram #(.WIDTH(128), .DEPTH_LOG2(9)) u_read_slots (
         .wr_clk(sd_clk), .wr_en(rm_wr_en), .wr_addr(rm_wr_addr), .wr_data(rm_wr_data),
-        .rd_clk(clk), .rd_en(rm_rd_en), .rd_addr(rm_rd_addr), .rd_data(rm_rd_data)
+        .rd_clk(clk), .rd_en(rm_rd_en), .rd_zero(rm_rd_zero), .rd_addr(rm_rd_addr), .rd_data(rm_rd_data)
     );
 
     hme_front #(.CHANNEL(CHANNEL)) u_front (
@@ -164,7 +164,7 @@ module hme_channel #(
         .dq_valid(dq_valid_core), .dq_ready(dq_ready_core), .dq_data(dq_data_core),
         .cq_valid(cq_valid_core), .cq_ready(cq_ready_core), .cq_data(cq_data_core),
         .wm_en(wm_wr_en), .wm_addr(wm_wr_addr), .wm_data(wm_wr_data),
-        .rm_en(rm_rd_en), .rm_addr(rm_rd_addr), .rm_data(rm_rd_data),
+        .rm_en(rm_rd_en), .rm_zero(rm_rd_zero), .rm_addr(rm_rd_addr), .rm_data(rm_rd_data),
         .sd_alive(sd_alive), .sd_ready(core_sd_ok), .sd_epoch(core_epoch),
         .sd_counters_gray(core_counters_gray), .clear_counters(clear_core)
     );

@@ -69,6 +69,7 @@ module hme_front #(
     output wire [127:0] wm_data,
     // read data slots
     output wire         rm_en,
+    output wire         rm_zero,
     output wire [8:0]   rm_addr,
     input  wire [127:0] rm_data,
 
@@ -229,10 +230,9 @@ module hme_front #(
     wire [127:0] q_data  = sel_host ? hreq_data  : tin_data;
     wire         q_last  = sel_host ? hreq_last  : tin_last;
 
-    wire [31:0] rd_free = ~e_busy[31:0];
-    wire [31:0] wr_free = ~e_busy[63:32];
-    wire slot_avail = q_write ? (|wr_free) : (|rd_free);
-    wire [4:0] new_slot = q_write ? first_set(wr_free) : first_set(rd_free);
+    wire [31:0] slot_free = q_write ? ~e_busy[63:32] : ~e_busy[31:0];
+    wire slot_avail = |slot_free;
+    wire [4:0] new_slot = first_set(slot_free);
     wire [5:0] new_id = {q_write, new_slot};
 
     wire open_new = link_ok & ~replaying & slot_avail & ~ring_full & (sel_host | jit_avail);
@@ -665,7 +665,6 @@ module hme_front #(
     reg          m_valid;
     reg          m_port;
     reg  [10:0]  m_info;
-    reg          m_use_data;
     reg          fetch_prefer;
 
     wire [1:0] fetch_want;
@@ -679,7 +678,9 @@ module hme_front #(
     assign rm_en   = fetch;
     assign rm_addr = {fetch_id[4:0], r_beat[fetch_port]};
 
-    wire [138:0] oq_in = {m_info[10:3], m_info[2], m_info[1], m_use_data ? rm_data : 128'd0, m_info[0]};
+    // acknowledgements and errors carry zero data, cleared by the slot read
+    assign rm_zero = r_ack[fetch_port] | r_err[fetch_port];
+    wire [138:0] oq_in = {m_info[10:3], m_info[2], m_info[1], rm_data, m_info[0]};
 
     hme_fifo #(.WIDTH(139), .DEPTH_LOG2(2)) u_oq_tile (
         .clk(clk), .rst_n(rst_n),
@@ -709,7 +710,6 @@ module hme_front #(
             m_valid      <= 1'b0;
             m_port       <= 1'b0;
             m_info       <= 11'd0;
-            m_use_data   <= 1'b0;
             fetch_prefer <= 1'b0;
             for (p = 0; p < 2; p = p + 1) begin
                 r_id[p]    <= 6'd0;
@@ -738,7 +738,6 @@ module hme_front #(
                 fetch_prefer <= ~fetch_port;
                 m_port     <= fetch_port;
                 m_info     <= {r_tag[fetch_port], r_ack[fetch_port], r_err[fetch_port], fetch_last};
-                m_use_data <= ~r_ack[fetch_port] & ~r_err[fetch_port];
                 r_beat[fetch_port] <= r_beat[fetch_port] + 1'b1;
                 if (fetch_last)
                     r_busy[fetch_port] <= 1'b0;
@@ -839,8 +838,9 @@ module hme_front #(
         input [31:0] g;
         integer k;
         begin
-            for (k = 0; k < 32; k = k + 1)
-                gray_to_binary[k] = ^(g >> k);
+            gray_to_binary[31] = g[31];
+            for (k = 30; k >= 0; k = k - 1)
+                gray_to_binary[k] = gray_to_binary[k+1] ^ g[k];
         end
     endfunction
 
@@ -851,27 +851,31 @@ module hme_front #(
     reg         rb_known;
     reg         rb_writable;
 
+    // Every register sits below word 0x20, so the value is chosen from the
+    // low five bits and the upper ones only decide whether the word exists.
     always @(*) begin
         rb_value    = 32'd0;
         rb_known    = 1'b1;
         rb_writable = 1'b0;
-        case (rb_word)
-            10'h000: rb_value = 32'h484D4500 | CHANNEL;
-            10'h001: rb_value = {17'd0, in_use, 5'd0, replaying, ~link_ok, link_ok};
-            10'h002: rb_writable = 1'b1;
-            10'h004: begin rb_value = {{(32-TW){1'b0}}, base_cycles};  rb_writable = 1'b1; end
-            10'h005: begin rb_value = {{(32-TW){1'b0}}, jitter_range}; rb_writable = 1'b1; end
-            10'h006: begin rb_value = seed;                           rb_writable = 1'b1; end
-            10'h007: begin rb_value = {{(32-TW){1'b0}}, lead_cycles};  rb_writable = 1'b1; end
-            10'h010: rb_value = counter_binary;
-            10'h011: rb_value = counter_binary;
-            10'h012: rb_value = counter_binary;
-            10'h013: rb_value = counter_binary;
-            10'h014: rb_value = count_late;
-            10'h015: rb_value = count_requests;
-            10'h016: rb_value = count_replays;
+        case (rb_word[4:0])
+            5'h00: rb_value = 32'h484D4500 | CHANNEL;
+            5'h01: rb_value = {17'd0, in_use, 5'd0, replaying, ~link_ok, link_ok};
+            5'h02: rb_writable = 1'b1;
+            5'h04: begin rb_value = {{(32-TW){1'b0}}, base_cycles};  rb_writable = 1'b1; end
+            5'h05: begin rb_value = {{(32-TW){1'b0}}, jitter_range}; rb_writable = 1'b1; end
+            5'h06: begin rb_value = seed;                           rb_writable = 1'b1; end
+            5'h07: begin rb_value = {{(32-TW){1'b0}}, lead_cycles};  rb_writable = 1'b1; end
+            5'h10: rb_value = counter_binary;
+            5'h11: rb_value = counter_binary;
+            5'h12: rb_value = counter_binary;
+            5'h13: rb_value = counter_binary;
+            5'h14: rb_value = count_late;
+            5'h15: rb_value = count_requests;
+            5'h16: rb_value = count_replays;
             default: rb_known = 1'b0;
         endcase
+        if (rb_word[9:5] != 5'd0)
+            rb_known = 1'b0;
     end
 
     wire rb_take = rb_req & ~rb_ack;

@@ -10,6 +10,7 @@ module hme_ram #(
     input  wire [WIDTH-1:0]      wr_data,
     input  wire                  rd_clk,
     input  wire                  rd_en,
+    input  wire                  rd_zero,
     input  wire [DEPTH_LOG2-1:0] rd_addr,
     output reg  [WIDTH-1:0]      rd_data
 );
@@ -23,7 +24,7 @@ module hme_ram #(
 
     always @(posedge rd_clk) begin
         if (rd_en)
-            rd_data <= storage[rd_addr];
+            rd_data <= rd_zero ? {WIDTH{1'b0}} : storage[rd_addr];
     end
 
 endmodule
