@@ -230,9 +230,10 @@ module hme_front #(
     wire [127:0] q_data  = sel_host ? hreq_data  : tin_data;
     wire         q_last  = sel_host ? hreq_last  : tin_last;
 
-    wire [31:0] slot_free = q_write ? ~e_busy[63:32] : ~e_busy[31:0];
-    wire slot_avail = |slot_free;
-    wire [4:0] new_slot = first_set(slot_free);
+    wire [31:0] rd_free = ~e_busy[31:0];
+    wire [31:0] wr_free = ~e_busy[63:32];
+    wire slot_avail = q_write ? (|wr_free) : (|rd_free);
+    wire [4:0] new_slot = q_write ? first_set(wr_free) : first_set(rd_free);
     wire [5:0] new_id = {q_write, new_slot};
 
     wire open_new = link_ok & ~replaying & slot_avail & ~ring_full & (sel_host | jit_avail);
@@ -753,6 +754,14 @@ module hme_front #(
         if (rst_n && wqt_ack != wqt_tail && tw_ack_reach != ack_reach_direct)
             $fatal(1, "ERROR hme_front: registered write reach %0d, direct %0d", tw_ack_reach, ack_reach_direct);
     end
+
+    // the metadata tables have no bypass, so a used read must never meet a write
+    always @(posedge clk or negedge rst_n) begin
+        if (rst_n && q_first && ((pick_send && pick_id == new_id) ||
+                                 (rel_tile && rel_tile_id == new_id) ||
+                                 (rel_host && rel_host_id == new_id)))
+            $fatal(1, "ERROR hme_front: metadata of entry %0d read as it is written", new_id);
+    end
 `endif
 
     // entry state updates
@@ -818,13 +827,24 @@ module hme_front #(
             counter_zero <= 1'b0;
     end
 
+    // A late release is counted a cycle after it, to keep the release
+    // choice off the counter enables. One that meets a clear is dropped, as
+    // it was when it was counted at once.
+    reg late_counted;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            late_counted <= 1'b0;
+        else
+            late_counted <= late_release & ~clear_counters;
+    end
+
     always @(posedge clk) begin
         if (counter_zero || clear_counters) begin
             count_late     <= 32'd0;
             count_requests <= 32'd0;
             count_replays  <= 32'd0;
         end else begin
-            if (late_release)
+            if (late_counted)
                 count_late <= count_late + 1'b1;
             if (q_first)
                 count_requests <= count_requests + 1'b1;

@@ -861,6 +861,12 @@ module hme_sdc #(
             $fatal(1, "ERROR hme_sdc: registered burst %0d slot %0d end %0d, direct %0d %0d %0d",
                    burst_go, may_cmd_go, cap_end, burst_direct, may_cmd_direct, cap_end_direct);
     end
+
+    // the access table has no bypass, so a picked record must not be written
+    always @(posedge clk or negedge rst_n) begin
+        if (rst_n && in_valid && (pick_next_read || pick_write) && in_id == p_id_next)
+            $fatal(1, "ERROR hme_sdc: record %0d picked as it is written", in_id);
+    end
 `endif
 
     // core reset epoch and readiness
