@@ -200,14 +200,14 @@ module hme_front #(
     // moves on.
     reg          tin_valid;
     reg          tin_write;
-    reg [63:0]   tin_addr;
+    reg [26:0]   tin_addr;
     reg [8:0]    tin_len;
     reg [7:0]    tin_tag;
     reg [127:0]  tin_data;
     reg          tin_last;
     reg          skid_valid;
     reg          skid_write;
-    reg [63:0]   skid_addr;
+    reg [26:0]   skid_addr;
     reg [8:0]    skid_len;
     reg [7:0]    skid_tag;
     reg [127:0]  skid_data;
@@ -224,7 +224,10 @@ module hme_front #(
 
     wire         q_valid = sel_host ? hreq_valid : tin_valid;
     wire         q_write = sel_host ? hreq_write : tin_write;
-    wire [63:0]  q_addr  = sel_host ? hreq_addr  : tin_addr;
+    // A tile address keeps bits 25:0 and, in bit 26, whether any bit above
+    // the memory is set, which is all that the channel uses of it.
+    wire [26:0]  treq_addr_kept = {|treq_addr[63:26], treq_addr[25:0]};
+    wire [63:0]  q_addr  = sel_host ? hreq_addr  : {37'd0, tin_addr};
     wire [8:0]   q_len   = sel_host ? hreq_len   : tin_len;
     wire [7:0]   q_tag   = sel_host ? hreq_tag   : tin_tag;
     wire [127:0] q_data  = sel_host ? hreq_data  : tin_data;
@@ -265,10 +268,10 @@ module hme_front #(
                     {skid_write, skid_addr, skid_len, skid_tag, skid_data, skid_last};
             else
                 {tin_write, tin_addr, tin_len, tin_tag, tin_data, tin_last} <=
-                    {treq_write, treq_addr, treq_len, treq_tag, treq_data, treq_last};
+                    {treq_write, treq_addr_kept, treq_len, treq_tag, treq_data, treq_last};
         end else if (tin_push) begin
             {skid_write, skid_addr, skid_len, skid_tag, skid_data, skid_last} <=
-                {treq_write, treq_addr, treq_len, treq_tag, treq_data, treq_last};
+                {treq_write, treq_addr_kept, treq_len, treq_tag, treq_data, treq_last};
         end
     end
 
