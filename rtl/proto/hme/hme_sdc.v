@@ -460,10 +460,28 @@ module hme_sdc #(
     wire do_ref_pre = run & ref_hold & (|bank_open) & all_ras_ok;
     wire do_ref     = run & ref_hold & ~(|bank_open) & all_rc_ok;
 
+    // Warm start
+    // warm is set once the SDRAM has been initialised and has no reset, so it
+    // survives a reset of this domain alone. The rows left open by the
+    // traffic that the reset cut are then closed in the first cycle after
+    // the release, because the power-up wait that follows is as long as
+    // tRAS max. A first start is unchanged.
+    reg  warm;
+    reg  warm_closed;
+    wire warm_pre = init_state[I_WAIT] & warm & ~warm_closed;
+
+    // power-up value of the flip-flop
+    initial warm = 1'b0;
+
+    always @(posedge clk) begin
+        if (init_done)
+            warm <= 1'b1;
+    end
+
     wire init_pre = init_state[I_PRE];
     wire init_ref = init_state[I_REF] & all_rc_ok;
     wire init_mrs = init_state[I_MRS] & all_rc_ok;
-    wire pre_all  = init_pre | do_ref_pre;
+    wire pre_all  = init_pre | do_ref_pre | warm_pre;
     wire ref_any  = init_ref | do_ref;
 
     wire do_act = do_cur_act | do_nxt_act;
@@ -748,6 +766,7 @@ module hme_sdc #(
             init_count_zero <= 1'b0;
             init_refs       <= INIT_REFRESH[3:0];
             init_done       <= 1'b0;
+            warm_closed     <= 1'b0;
             refi_count      <= T_REFI[10:0];
             ref_owed        <= 4'd0;
             ref_due         <= 1'b0;
@@ -756,6 +775,8 @@ module hme_sdc #(
             init_count_zero <= (init_count <= 16'd1);
             if (init_state[I_WAIT] && init_count_zero)
                 init_state <= 6'b000010;
+            if (warm_pre)
+                warm_closed <= 1'b1;
             if (init_state[I_PRE])
                 init_state <= 6'b000100;
             if (init_ref) begin
