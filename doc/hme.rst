@@ -20,6 +20,16 @@ domain, through a 16-deep ``cdc_async_fifo``, and only the entry number comes
 back, through a 64-deep one. The slot is always written before the FIFO entry
 that hands it over, so the two-flop pointer synchronizer orders the data too.
 
+The per-entry metadata is kept in three more block RAMs of 64 entries. One
+holds the channel address and last byte and is read when the entry is
+picked for sending, so its output register stands for the entry in the send
+register. The other two hold the same tag, length and error bit, one for
+each release engine, and each is read in the cycle that releases the entry,
+so its output register is the engine's own copy for as long as the engine is
+busy. An entry is written only while it is free and read only while it is
+held, so a read never meets a write to the same entry and the tables need
+no bypass. A simulation check stops the run if one does.
+
 A tile-side request gets a target time of acceptance plus ``BASE`` plus a
 jitter value. Jitter values are drawn from a 32-bit LFSR stepped 16 times per
 cycle, masked to the next power of two above ``JITTER`` and rejected when
@@ -219,6 +229,16 @@ cycles with command inhibit, precharges all banks, issues eight refreshes and
 loads the mode register (``0x032``: burst length 4, sequential, CAS latency
 3, burst writes).
 
+A reset of the SDRAM domain alone can cut traffic with rows open, and the
+power-up wait that follows is as long as tRAS max (100 us). The controller
+therefore keeps a flag with no reset that is set once the SDRAM has been
+initialised, and when it is set, a PRECHARGE ALL goes out in the first cycle
+after the release, before the wait. The reset lasts at least the two cycles
+of its synchronizer, and command inhibit is shown from its first edge, so
+the PRECHARGE cannot fall inside tRAS or tWR of a command issued before it
+unless a reset pulse is shorter than about four cycles. The first start after
+power-up is unchanged.
+
 Timing parameters, all assumed for a 166 MHz-grade 8M x 32 part and rounded
 up to whole 7.5 ns cycles:
 
@@ -366,28 +386,76 @@ in the full image, where routing to the pads is longer, so we aim for about
 170 MHz out of context. Synthesis gave, for the first committed design, the
 commit that added the core reset test, commit 759aabd with the deadline
 scheduler, commit 5751b64 with the input stage and the decisions taken a
-cycle ahead, and commit 5054376 with the replay walk lookup registered:
+cycle ahead, commit 5054376 with the replay walk lookup registered, and
+commit fb703eb with the tables in block RAM described below:
 
-=============== ======= =========== ======= ======= =======
-Cell            First   Core reset  759aabd 5751b64 5054376
-=============== ======= =========== ======= ======= =======
-LUT4            6,086   5,396       6,232   6,334   6,324
-CCU2C           323     365         587     601     601
-TRELLIS_DPR16X4 294     304         282     290     290
-TRELLIS_FF      3,332   3,084       3,566   3,991   3,999
-DP16KD          8       8           8       8       8
-=============== ======= =========== ======= ======= =======
+=============== ======= =========== ======= ======= ======= =======
+Cell            First   Core reset  759aabd 5751b64 5054376 fb703eb
+=============== ======= =========== ======= ======= ======= =======
+LUT4            6,086   5,396       6,232   6,334   6,324   5,677
+CCU2C           323     365         587     601     601     601
+TRELLIS_DPR16X4 294     304         282     290     290     178
+TRELLIS_FF      3,332   3,084       3,566   3,991   3,999   3,897
+DP16KD          8       8           8       8       8       13
+=============== ======= =========== ======= ======= ======= =======
 
 The read pool with its slack counters and the minimum tree account for most
 of the growth of about 840 LUT4s and 480 flip-flops at 759aabd. The tile
 input stage and its skid register hold two requests of 212 bits, which is
 most of the 425 flip-flops added at 5751b64.
 
+``make area AREA_TOP=hme_channel`` counts logic cells per instance from a
+synthesis that keeps the hierarchy (one cell per LUT4, two per CCU2C and
+six per TRELLIS_DPR16X4). At commit 0bc4a67 and at commit fb703eb it gave:
+
+=================== ======= =======
+Instance            0bc4a67 fb703eb
+=================== ======= =======
+``hme_channel``     9,246   7,818
+``hme_front``       5,880   5,009
+``hme_sdc``         3,105   2,546
+=================== ======= =======
+
+The savings came from these changes, none of which changes what is seen at
+the ports:
+
+* The three metadata tables of the core side and the controller's access
+  table moved from distributed RAM to five DP16KD with registered reads, as
+  described above. The access table is read in the cycle of the pick, with
+  the entry number that goes into ``p_id``, so its output stands for the
+  record of the picked access. An access is picked at least two cycles
+  after its record is written, and a simulation check in the controller
+  stops the run if a pick meets that write.
+* The 32-bit counters on both sides are cleared through the reset input of
+  their flip-flops, by ``CONTROL.CLEAR`` or by a flag that the domain reset
+  sets, instead of through a multiplexer on every bit. No counter can step
+  in the first cycle after a reset.
+* Acknowledgements and errors get their zero data from the output reset of
+  the read-slot RAM, and the unused capture words are no longer cleared.
+* The Gray-to-binary conversion of the SDRAM counters is a chain, the
+  register value is chosen from the low five bits of the word address, and
+  the tile input stage keeps only address bits 25 to 0 and one flag for the
+  bits above the memory.
+
+A late release is now counted in ``LATE`` one cycle after it, to keep the
+release choice off the counter enables, so a read of ``LATE`` may miss a
+release of the cycle before.
+
+Most of the remaining cells sit in per-entry logic that a block RAM cannot
+take: the 32 target compares and release groups of the tile reads (about
+1,000 cells with their priority encoders), the read pool's slack counters,
+set-aside flags and minimum tree (about 1,000), the seven 32-bit counters
+with their Gray registers and read multiplexers (about 420), the two output
+queues of 139 bits (454), the write queues and the issue ring in
+distributed RAM (about 530) and the 64-entry state vectors with their
+decoders. These figures come from synthesis runs with one part of the logic
+cut out, so they overlap a little.
+
 Place and route ran the commands of ``make timing-hme`` on the default seed
 and with ``--seed 1`` and ``--seed 2`` on the same netlist, at the core
 reset commit, at commit 759aabd, at commit 5751b64 (the input stage and the
-decisions taken a cycle ahead) and at 5054376 (the replay walk lookup
-registered as well):
+decisions taken a cycle ahead), at 5054376 (the replay walk lookup
+registered as well) and at fb703eb (the tables in block RAM):
 
 ======= ========== ============ ============ ========== ========== ======
 Clock   Target     Commit       Default seed Seed 1     Seed 2     Result
@@ -396,10 +464,12 @@ clk     66.7 MHz   core reset   58.52 MHz    61.99 MHz  59.35 MHz  fail
 clk     66.7 MHz   759aabd      55.57 MHz    60.39 MHz  55.77 MHz  fail
 clk     66.7 MHz   5751b64      68.24 MHz    63.76 MHz  67.40 MHz  fail
 clk     66.7 MHz   5054376      72.56 MHz    70.72 MHz  68.62 MHz  pass
+clk     66.7 MHz   fb703eb      68.25 MHz    69.87 MHz  67.96 MHz  pass
 sd_clk  133.33 MHz core reset   141.28 MHz   143.25 MHz 147.23 MHz pass
 sd_clk  133.33 MHz 759aabd      130.86 MHz   134.64 MHz 135.46 MHz fail
 sd_clk  133.33 MHz 5751b64      148.15 MHz   137.02 MHz 135.21 MHz pass
 sd_clk  133.33 MHz 5054376      137.21 MHz   142.37 MHz 134.25 MHz pass
+sd_clk  133.33 MHz fb703eb      140.15 MHz   139.41 MHz 140.94 MHz pass
 ======= ========== ============ ============ ========== ========== ======
 
 At 759aabd the worst core path ran from the jitter store through the
@@ -435,6 +505,18 @@ minimum-tree level, from a slack counter through two compares into the
 level register (7.3 ns on the default seed, 7.0 ns on seed 1), and on seed
 2 the slot decision of ``nxt`` into the ``ACTIVATES`` counter (7.45 ns).
 
+At fb703eb the worst core path on every seed starts at the send pointer of
+the tile write queue and runs through the queue read, the send slack and
+the pick (14.3 to 14.7 ns, of which 10.2 to 10.7 ns is routing). The
+worst ``sd_clk`` paths are of the same kinds as before, from a bank flag
+into the command register and from a slack counter into the first tree
+level. A version that searched the read and write slots
+with one encoder after a multiplexer on ``q_write`` put that multiplexer
+ahead of the encoder and ran at 60.8 MHz on the default seed, so the two
+encoders were kept. The block RAM clock-to-output delay (4.3 ns) shows only
+on the release engine's path into the read-slot output reset, 7.5 ns in
+all.
+
 We also tried registering the completion output of the controller, which
 shortens the same FIFO path by one more level. That version failed the
 specification's SDRAM reset test on its seed 2, with one byte of channel 1
@@ -459,9 +541,9 @@ Known weaknesses
   ``LATE`` and passes.
 * ``sd_clk`` passes 133.33 MHz out of context on the three seeds but stays
   well short of the 160 to 170 MHz we aim for before the pads are added.
-  The core clock meets 66.7 MHz on the three seeds with 2.9% to 8.8% to
-  spare. Neither has been checked in the full image. The worst paths are
-  given above.
+  The core clock meets 66.7 MHz on the three seeds with only 1.9% to 4.8%
+  to spare at fb703eb. Neither has been checked in the full image. The
+  worst paths are given above.
 * A tile request that waits in the input stage, because the channel is full,
   the host port has the turn or no jitter value is ready, has its target
   counted from when it leaves the stage, so its round trip at the port is
@@ -473,7 +555,18 @@ Known weaknesses
   cycles after it, against 210 to 232 before.
 * The cause of the failure with the registered completion output, described
   above, is not known.
-* The channel uses more than twice the 2,800 LUTs of the plan.
+* The channel takes 7,818 logic cells, against 5,500 that the image budget
+  now allows it and the 2,800 LUTs of the plan. The largest remaining parts
+  are listed under "Resources and timing".
+* The block RAM tables rely on an entry never being read in the cycle it is
+  written. This is checked in simulation only, and only on the traffic
+  that the tests generate.
+* A tile read whose address is outside the memory is answered at its target
+  time even while the SDRAM domain is down, so its slot can be freed while
+  its entry still waits in the issue-order read queue. After the replay
+  that queue entry is picked and, since the freed entry is not marked done,
+  sent to the SDRAM as a read. We found this by reading the RTL and have
+  not run a case for it.
 * The tree is read three cycles late, so reads are picked at most once in
   four cycles. A string of one-beat reads may then leave gaps on the bus,
   which we have not measured.
