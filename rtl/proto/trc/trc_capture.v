@@ -1,9 +1,9 @@
 // Trace capture. Each of the 13 sources is stamped with the core cycle and
-// queued in its own two-entry buffer. Every cycle a picker takes up to two
-// events, favouring full buffers, and they are written to two 4,096 x 72
-// halves of the capture ring in the same cycle (even indexes in half 0, odd in
-// half 1). An event that meets a full buffer is lost, counted, and reported
-// by an EV_LOST event in the next slot, so a gap in the capture is visible.
+// queued in its own 16-entry buffer. Every cycle a round-robin picker takes
+// one event from each of two source groups, and they are written to two
+// 4,096 x 72 halves of the capture ring in the same cycle (even indexes in
+// half 0, odd in half 1). An event that meets a full buffer is lost, counted,
+// and reported by an EV_LOST event in the next slot, so a gap is visible.
 
 `include "capua_defs.vh"
 
@@ -54,6 +54,11 @@ module trc_capture (
     // ------------------------------------------------------------------
     // source buffers, 16 events each in distributed RAM
 
+    // Only the low eight bits of the timestamp are buffered. An event waits
+    // at most 16 x 7 group turns of two cycles (224 cycles) for its slot, so
+    // the upper bits are rebuilt from the cycle it leaves in.
+    localparam STAMP   = 8;
+    localparam ENTRY   = 48 + STAMP;
     localparam GROUP_A = 7;                 // sources 0-6 feed slot 0, 7-12 slot 1
 
     reg  [15:0] lost_pending;
@@ -62,28 +67,35 @@ module trc_capture (
     // never two markers in a row, so a flooded group A still drains
     wire        marker_due = capturing && (lost_pending != 16'd0) && !marker_last;
 
-
     reg  [SOURCES-1:0] pop;
     wire [SOURCES-1:0] lose;
     wire [SOURCES-1:0] has_event;
-    wire [72*SOURCES-1:0] head;
+    wire [ENTRY*SOURCES-1:0] taken;
 
     genvar s;
     generate
         for (s = 0; s < SOURCES; s = s + 1) begin : g_src
-            reg  [71:0] buffer [0:15];
-            reg  [4:0]  wr_ptr;
-            reg  [4:0]  rd_ptr;
-            wire        full = (wr_ptr[4] != rd_ptr[4]) && (wr_ptr[3:0] == rd_ptr[3:0]);
-            wire        push = src_valid[s] && !full;
+            reg  [ENTRY-1:0] buffer [0:15];
+            reg  [ENTRY-1:0] head;
+            reg  [4:0]       wr_ptr;
+            reg  [4:0]       rd_ptr;
+            wire             full = (wr_ptr[4] != rd_ptr[4]) && (wr_ptr[3:0] == rd_ptr[3:0]);
+            wire             push = src_valid[s] && !full;
 
             assign lose[s]      = src_valid[s] && full;
             assign has_event[s] = (wr_ptr != rd_ptr);
-            assign head[72*s +: 72] = buffer[rd_ptr[3:0]];
+            assign taken[ENTRY*s +: ENTRY] = head;
 
             always @(posedge clk) begin
                 if (push)
-                    buffer[wr_ptr[3:0]] <= {now, src_event[48*s +: 48]};
+                    buffer[wr_ptr[3:0]] <= {now[STAMP-1:0], src_event[48*s +: 48]};
+            end
+
+            // Clear the head register of every source that is not popped,
+            // so the slot data below is a plain OR and the select sits in the
+            // flop's synchronous reset.
+            always @(posedge clk) begin
+                head <= pop[s] ? buffer[rd_ptr[3:0]] : {ENTRY{1'b0}};
             end
 
             always @(posedge clk or negedge rst_n) begin
@@ -110,8 +122,6 @@ module trc_capture (
     reg  [SOURCES-1:0] masked;
     reg                found_a;
     reg                found_b;
-    reg  [71:0]        event_a;
-    reg  [71:0]        event_b;
 
     always @* begin
         // sources above the last pick of their group go first
@@ -143,15 +153,6 @@ module trc_capture (
                 pick[k] = 1'b1;
                 found_b = 1'b1;
             end
-
-        event_a = 72'd0;
-        event_b = 72'd0;
-        for (k = 0; k < SOURCES; k = k + 1) begin
-            if (pick[k] && k < GROUP_A)
-                event_a = event_a | head[72*k +: 72];
-            if (pick[k] && k >= GROUP_A)
-                event_b = event_b | head[72*k +: 72];
-        end
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -174,15 +175,38 @@ module trc_capture (
             pop[GROUP_A-1:0] = {GROUP_A{1'b0}};
     end
 
-    wire [71:0] marker_event = {now, `EV_LOST, 2'd0, 10'd0, 1'b0, lost_mask, lost_pending};
+    // marker, cleared like a source head
+    reg [ENTRY-1:0] marker;
+    always @(posedge clk) begin
+        marker <= marker_due ? {now[STAMP-1:0], `EV_LOST, 2'd0, 10'd0, 1'b0, lost_mask, lost_pending}
+                             : {ENTRY{1'b0}};
+    end
 
     // ------------------------------------------------------------------
     // stage to the RAM
 
     reg        stage_valid0;
     reg        stage_valid1;
-    reg [71:0] stage_event0;
-    reg [71:0] stage_event1;
+    reg        stage_first_a;
+    reg [23:0]       pop_time;
+    reg [23-STAMP:0] pop_time_less;
+    reg [23-STAMP:0] now_high_less;
+
+    // slot data, group A and the marker on one side, group B on the other
+    reg [ENTRY-1:0] group_a;
+    reg [ENTRY-1:0] group_b;
+    always @* begin
+        group_a = marker;
+        group_b = {ENTRY{1'b0}};
+        for (k = 0; k < GROUP_A; k = k + 1)
+            group_a = group_a | taken[ENTRY*k +: ENTRY];
+        for (k = GROUP_A; k < SOURCES; k = k + 1)
+            group_b = group_b | taken[ENTRY*k +: ENTRY];
+    end
+
+    wire [15:0] stage_key0 = stage_first_a ? {group_a[47:42], group_a[39:30]}
+                                           : {group_b[47:42], group_b[39:30]};
+    wire [15:0] stage_key1 = {group_b[47:42], group_b[39:30]};
 
     reg [3:0] lost_now;
     always @* begin : count_lost
@@ -199,20 +223,31 @@ module trc_capture (
     reg        soft_trigger;
     reg [31:0] lost_total;
 
+    // upper timestamp bits less one, kept as the value before the last carry
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            now_high_less <= {(24-STAMP){1'b1}};
+        else if (&now[STAMP-1:0])
+            now_high_less <= now[23:STAMP];
+    end
+
+    always @(posedge clk) begin
+        pop_time      <= now;
+        pop_time_less <= now_high_less;
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            stage_valid0 <= 1'b0;
-            stage_valid1 <= 1'b0;
-            stage_event0 <= 72'd0;
-            stage_event1 <= 72'd0;
-            lost_pending <= 16'd0;
-            lost_mask    <= 13'd0;
-            lost_total   <= 32'd0;
+            stage_valid0  <= 1'b0;
+            stage_valid1  <= 1'b0;
+            stage_first_a <= 1'b0;
+            lost_pending  <= 16'd0;
+            lost_mask     <= 13'd0;
+            lost_total    <= 32'd0;
         end else begin
-            stage_valid0 <= marker_due | found_a | found_b;
-            stage_valid1 <= (marker_due | found_a) & found_b;
-            stage_event0 <= marker_due ? marker_event : found_a ? event_a : event_b;
-            stage_event1 <= event_b;
+            stage_valid0  <= marker_due | found_a | found_b;
+            stage_valid1  <= (marker_due | found_a) & found_b;
+            stage_first_a <= marker_due | found_a;
 
             if (arm_pulse) begin
                 lost_pending <= 16'd0;
@@ -241,11 +276,11 @@ module trc_capture (
     reg [12:0] trig_pos;
 
     wire match0 = match_en && (match_type_en || match_queue_en) &&
-                  (!match_type_en  || stage_event0[47:42] == match_type) &&
-                  (!match_queue_en || stage_event0[39:30] == match_queue);
+                  (!match_type_en  || stage_key0[15:10] == match_type) &&
+                  (!match_queue_en || stage_key0[9:0] == match_queue);
     wire match1 = match_en && (match_type_en || match_queue_en) &&
-                  (!match_type_en  || stage_event1[47:42] == match_type) &&
-                  (!match_queue_en || stage_event1[39:30] == match_queue);
+                  (!match_type_en  || stage_key1[15:10] == match_type) &&
+                  (!match_queue_en || stage_key1[9:0] == match_queue);
 
     wire trig_pin;
     reg  trig_pin_prev;
@@ -287,8 +322,17 @@ module trc_capture (
     wire        we_half1   = ev0_half ? keep0 : keep1;
     wire [11:0] addr_half0 = ev0_half ? next_row : write_ptr[12:1];
     wire [11:0] addr_half1 = write_ptr[12:1];
-    wire [71:0] data_half0 = ev0_half ? stage_event1 : stage_event0;
-    wire [71:0] data_half1 = ev0_half ? stage_event0 : stage_event1;
+
+    // Half 0 takes group B unless it holds the first event of the cycle and
+    // that is from group A, and half 1 the other way round.
+    wire [ENTRY-1:0] entry_half0 = (ev0_half || !stage_first_a) ? group_b : group_a;
+    wire [ENTRY-1:0] entry_half1 = (ev0_half && stage_first_a) ? group_a : group_b;
+
+    // rebuild the timestamp from the cycle the events left their buffers
+    wire        borrow0    = entry_half0[ENTRY-1:48] > pop_time[STAMP-1:0];
+    wire        borrow1    = entry_half1[ENTRY-1:48] > pop_time[STAMP-1:0];
+    wire [71:0] data_half0 = {borrow0 ? pop_time_less : pop_time[23:STAMP], entry_half0};
+    wire [71:0] data_half1 = {borrow1 ? pop_time_less : pop_time[23:STAMP], entry_half1};
 
     reg [71:0] ring0 [0:4095];
     reg [71:0] ring1 [0:4095];
