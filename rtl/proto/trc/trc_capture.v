@@ -77,36 +77,44 @@ module trc_capture (
         for (s = 0; s < SOURCES; s = s + 1) begin : g_src
             reg  [ENTRY-1:0] buffer [0:15];
             reg  [ENTRY-1:0] head;
-            reg  [4:0]       wr_ptr;
-            reg  [4:0]       rd_ptr;
-            wire             full = (wr_ptr[4] != rd_ptr[4]) && (wr_ptr[3:0] == rd_ptr[3:0]);
-            wire             push = src_valid[s] && !full;
+            reg  [3:0]       wr_ptr;
+            reg  [3:0]       rd_ptr;
+            reg              last_push;
+            wire             level = (wr_ptr == rd_ptr);
+            wire             full  = level && last_push;
+            wire             push  = src_valid[s] && !full;
 
             assign lose[s]      = src_valid[s] && full;
-            assign has_event[s] = (wr_ptr != rd_ptr);
+            assign has_event[s] = !(level && !last_push);
             assign taken[ENTRY*s +: ENTRY] = head;
 
             always @(posedge clk) begin
                 if (push)
-                    buffer[wr_ptr[3:0]] <= {now[STAMP-1:0], src_event[48*s +: 48]};
+                    buffer[wr_ptr] <= {now[STAMP-1:0], src_event[48*s +: 48]};
             end
 
             // Clear the head register of every source that is not popped,
             // so the slot data below is a plain OR and the select sits in the
             // flop's synchronous reset.
             always @(posedge clk) begin
-                head <= pop[s] ? buffer[rd_ptr[3:0]] : {ENTRY{1'b0}};
+                head <= pop[s] ? buffer[rd_ptr] : {ENTRY{1'b0}};
             end
 
+            // Both pointers step through the same 16-state shift sequence,
+            // which costs one LUT per pointer against a binary adder. Equal
+            // pointers mean full if the last change of the count was a push.
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    wr_ptr <= 5'd0;
-                    rd_ptr <= 5'd0;
+                    wr_ptr    <= 4'd0;
+                    rd_ptr    <= 4'd0;
+                    last_push <= 1'b0;
                 end else begin
                     if (push)
-                        wr_ptr <= wr_ptr + 1'b1;
+                        wr_ptr <= {wr_ptr[2:0], wr_ptr[3] ^ wr_ptr[2] ^ (wr_ptr[2:0] == 3'd0)};
                     if (pop[s])
-                        rd_ptr <= rd_ptr + 1'b1;
+                        rd_ptr <= {rd_ptr[2:0], rd_ptr[3] ^ rd_ptr[2] ^ (rd_ptr[2:0] == 3'd0)};
+                    if (push != pop[s])
+                        last_push <= push;
                 end
             end
         end
@@ -195,27 +203,25 @@ module trc_capture (
     // slot data, group A and the marker on one side, group B on the other
     reg [ENTRY-1:0] group_a;
     reg [ENTRY-1:0] group_b;
-    always @* begin
+    always @* begin : merge
+        integer source;
         group_a = marker;
         group_b = {ENTRY{1'b0}};
-        for (k = 0; k < GROUP_A; k = k + 1)
-            group_a = group_a | taken[ENTRY*k +: ENTRY];
-        for (k = GROUP_A; k < SOURCES; k = k + 1)
-            group_b = group_b | taken[ENTRY*k +: ENTRY];
+        for (source = 0; source < GROUP_A; source = source + 1)
+            group_a = group_a | taken[ENTRY*source +: ENTRY];
+        for (source = GROUP_A; source < SOURCES; source = source + 1)
+            group_b = group_b | taken[ENTRY*source +: ENTRY];
     end
 
     wire [15:0] stage_key0 = stage_first_a ? {group_a[47:42], group_a[39:30]}
                                            : {group_b[47:42], group_b[39:30]};
     wire [15:0] stage_key1 = {group_b[47:42], group_b[39:30]};
 
-    reg [3:0] lost_now;
-    always @* begin : count_lost
-        lost_now = 4'd0;
-        for (k = 0; k < SOURCES; k = k + 1)
-            lost_now = lost_now + {3'd0, lose[k]};
-    end
+    wire [3:0] lost_now = {3'd0, lose[0]} + {3'd0, lose[1]} + {3'd0, lose[2]} + {3'd0, lose[3]} +
+                          {3'd0, lose[4]} + {3'd0, lose[5]} + {3'd0, lose[6]} + {3'd0, lose[7]} +
+                          {3'd0, lose[8]} + {3'd0, lose[9]} + {3'd0, lose[10]} + {3'd0, lose[11]} +
+                          {3'd0, lose[12]};
 
-    wire       lost_any = capturing && (lose != {SOURCES{1'b0}});
     wire [16:0] lost_sum = {1'b0, lost_pending} + {13'd0, lost_now};
 
     reg        arm_pulse;
@@ -254,14 +260,16 @@ module trc_capture (
                 lost_mask    <= 13'd0;
                 lost_total   <= 32'd0;
             end else begin
+                // a marker is only due while capturing, and a cycle without
+                // losses adds zero
                 if (marker_due) begin
-                    lost_pending <= lost_any ? {12'd0, lost_now} : 16'd0;
-                    lost_mask    <= lost_any ? lose : 13'd0;
-                end else if (lost_any) begin
+                    lost_pending <= {12'd0, lost_now};
+                    lost_mask    <= lose;
+                end else if (capturing) begin
                     lost_pending <= lost_sum[16] ? 16'hFFFF : lost_sum[15:0];
                     lost_mask    <= lost_mask | lose;
                 end
-                if (lost_any && lost_total != 32'hFFFF_FFFF)
+                if (capturing && lost_total != 32'hFFFF_FFFF)
                     lost_total <= lost_total + {28'd0, lost_now};
             end
         end
@@ -273,7 +281,6 @@ module trc_capture (
     reg [12:0] write_ptr;
     reg [13:0] stored;
     reg [13:0] post_stored;
-    reg [12:0] trig_pos;
 
     wire match0 = match_en && (match_type_en || match_queue_en) &&
                   (!match_type_en  || stage_key0[15:10] == match_type) &&
@@ -290,11 +297,9 @@ module trc_capture (
     wire pin_trigger = trig_in_en && trig_pin && !trig_pin_prev;
 
     // events this cycle, cut to what POST still allows; post_left counts down
-    // from the trigger so no subtraction sits behind the match
+    // from the trigger
     reg  [13:0] post_left;
     reg  [13:0] post_limit;
-    reg  [13:0] post_limit_less1;
-    reg  [13:0] post_limit_less2;
     wire        room_one   = (post_left != 14'd0);
     wire        room_two   = (post_left[13:1] != 13'd0);
     wire        keep0      = capturing && stage_valid0 && (!triggered || room_one);
@@ -305,6 +310,7 @@ module trc_capture (
     wire        hit1       = keep1 && match1 && !hit0;
     wire        trigger_now = capturing && !triggered && (soft_trigger || pin_trigger || hit0 || hit1);
     wire [1:0]  kept       = {1'b0, keep0} + {1'b0, keep1};
+    wire [13:0] stored_sum = stored + {12'd0, kept};
 
     // events counted from the trigger on, this cycle
     wire [1:0]  from_trig  = triggered ? kept :
@@ -334,24 +340,36 @@ module trc_capture (
     wire [71:0] data_half0 = {borrow0 ? pop_time_less : pop_time[23:STAMP], entry_half0};
     wire [71:0] data_half1 = {borrow1 ? pop_time_less : pop_time[23:STAMP], entry_half1};
 
-    reg [71:0] ring0 [0:4095];
-    reg [71:0] ring1 [0:4095];
-    reg [71:0] ring0_q;
-    reg [71:0] ring1_q;
     reg [12:0] read_ptr;
-    reg        read_half;
     reg        read_enable;
+    reg  [2:0] read_word;
+    wire [4*72-1:0] bank_word;
 
-    always @(posedge clk) begin
-        if (we_half0)
-            ring0[addr_half0] <= data_half0;
-        if (we_half1)
-            ring1[addr_half1] <= data_half1;
-        if (read_enable) begin
-            ring0_q <= ring0[read_ptr[12:1]];
-            ring1_q <= ring1[read_ptr[12:1]];
+    // Each half is split into two banks of 2,048 rows. A bank's read register
+    // is cleared unless that bank is read, so the readout is an OR of four.
+    genvar half, bank;
+    generate
+        for (half = 0; half < 2; half = half + 1) begin : g_half
+            for (bank = 0; bank < 2; bank = bank + 1) begin : g_bank
+                wire        write_enable = (half == 0) ? we_half0 && addr_half0[11] == bank
+                                                       : we_half1 && addr_half1[11] == bank;
+                wire [10:0] write_row    = (half == 0) ? addr_half0[10:0] : addr_half1[10:0];
+                wire [71:0] write_data   = (half == 0) ? data_half0 : data_half1;
+                wire        read_select  = read_enable && read_ptr[0] == half && read_ptr[12] == bank;
+
+                reg  [71:0] rows [0:2047];
+                reg  [71:0] rows_q;
+
+                always @(posedge clk) begin
+                    if (write_enable)
+                        rows[write_row] <= write_data;
+                    rows_q <= read_select ? rows[read_ptr[11:1]] : 72'd0;
+                end
+
+                assign bank_word[72*(2*half+bank) +: 72] = rows_q;
+            end
         end
-    end
+    endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -361,17 +379,12 @@ module trc_capture (
             write_ptr     <= 13'd0;
             stored        <= 14'd0;
             post_stored   <= 14'd0;
-            trig_pos      <= 13'd0;
             trig_pin_prev <= 1'b0;
             post_left     <= 14'd0;
-            post_limit       <= 14'd1;
-            post_limit_less1 <= 14'd0;
-            post_limit_less2 <= 14'd0;
+            post_limit    <= 14'd1;
         end else begin
-            trig_pin_prev    <= trig_pin;
-            post_limit       <= (post_count == 14'd0) ? 14'd1 : post_count;
-            post_limit_less1 <= post_limit - 14'd1;
-            post_limit_less2 <= post_limit - 14'd2;
+            trig_pin_prev <= trig_pin;
+            post_limit    <= (post_count == 14'd0) ? 14'd1 : post_count;
             if (arm_pulse) begin
                 capturing   <= 1'b1;
                 triggered   <= 1'b0;
@@ -381,17 +394,13 @@ module trc_capture (
                 post_stored <= 14'd0;
             end else if (capturing) begin
                 write_ptr <= write_ptr + {11'd0, kept};
-                if (stored < RING)
-                    stored <= stored + {12'd0, kept};
+                if (!stored[13])
+                    stored <= stored_sum[13] ? RING : stored_sum;
                 post_stored <= post_next;
                 if (trigger_now) begin
                     triggered <= 1'b1;
-                    trig_pos  <= hit1 ? write_ptr + 1'b1 :
-                                 hit0 ? write_ptr : write_ptr + {11'd0, kept};
+                    post_left <= post_limit - {12'd0, from_trig};
                 end
-                if (trigger_now)
-                    post_left <= (from_trig == 2'd2) ? post_limit_less2 :
-                                 (from_trig == 2'd1) ? post_limit_less1 : post_limit;
                 else if (triggered)
                     post_left <= post_left - {12'd0, kept};
                 if (stop_pulse || ((triggered || trigger_now) && post_full)) begin
@@ -404,48 +413,51 @@ module trc_capture (
 
     assign trig_out = triggered;
 
-    // capture window
-    wire [14:0] stored_clip = (stored > RING) ? {1'b0, RING} : {1'b0, stored};
+    // Capture window. POST_STORED is zero until the trigger and then grows
+    // with WRITE_PTR, so the trigger position is their difference.
     wire [14:0] pre_plus    = {1'b0, pre_count} + {1'b0, post_stored};
-    wire [14:0] window_a    = (pre_plus < stored_clip) ? pre_plus : stored_clip;
-    wire [14:0] window      = triggered ? window_a : stored_clip;
+    wire [14:0] window      = (triggered && pre_plus < {1'b0, stored}) ? pre_plus : {1'b0, stored};
     wire [12:0] start_index = write_ptr - window[12:0];
-    wire [12:0] trig_report = triggered ? trig_pos : write_ptr;
+    wire [12:0] trig_report = write_ptr - post_stored[12:0];
 
     // ------------------------------------------------------------------
     // register slave, DATA reads take one extra cycle for the RAM
 
     reg  read_half_wait;
     wire access = rb_req & ~rb_ack & ~read_enable & ~read_half_wait;
-    reg  [11:0] wait_addr;
 
     reg  [31:0] read_value;
     reg         read_miss;
-    wire [71:0] ring_word = read_half ? ring1_q : ring0_q;
+    wire [71:0] ring_word  = bank_word[0 +: 72] | bank_word[72 +: 72] |
+                             bank_word[144 +: 72] | bank_word[216 +: 72];
+    wire [31:0] ring_read  = ({32{read_word[0]}} & ring_word[31:0]) |
+                             ({32{read_word[1]}} & ring_word[63:32]) |
+                             ({32{read_word[2]}} & {24'd0, ring_word[71:64]});
+
+    // Register read data as an AND-OR of the decoded offset. It is zero
+    // unless a register is read, so it can be ORed with the RAM word.
+    wire       page      = (rb_addr[11:6] == 6'd0) && (rb_addr[1:0] == 2'd0);
+    wire [3:0] offset    = rb_addr[5:2];
+    wire       data_word = (offset == 4'hB) || (offset == 4'hC) || (offset == 4'hD);
+    wire       data_read = access && !rb_write && page && data_word;
+    wire       reg_read  = access && !rb_write && page;
 
     always @* begin
-        read_value = 32'd0;
-        read_miss  = 1'b0;
-        case (rb_addr)
-        12'h000: read_value = 32'h5452_0100;
-        12'h004: read_value = {26'd0, match_en, trig_in_en, 4'd0};
-        12'h008: read_value = {29'd0, done, triggered, capturing};
-        12'h00C: read_value = {18'd0, pre_count};
-        12'h010: read_value = {18'd0, post_count};
-        12'h014: read_value = {match_queue_en, match_type_en, 4'd0, match_queue, 10'd0, match_type};
-        12'h018: read_value = {19'd0, start_index};
-        12'h01C: read_value = {17'd0, window};
-        12'h020: read_value = {19'd0, trig_report};
-        12'h024: read_value = lost_total;
-        12'h028: read_value = {19'd0, read_ptr};
-        12'h02C, 12'h030, 12'h034: read_value = 32'd0;
-        12'h038: read_value = {8'd0, now};
-        default: read_miss = 1'b1;
-        endcase
+        read_miss  = !page || offset == 4'hF;
+        read_value = ({32{reg_read && offset == 4'h0}} & 32'h5452_0100) |
+                     ({32{reg_read && offset == 4'h1}} & {26'd0, match_en, trig_in_en, 4'd0}) |
+                     ({32{reg_read && offset == 4'h2}} & {29'd0, done, triggered, capturing}) |
+                     ({32{reg_read && offset == 4'h3}} & {18'd0, pre_count}) |
+                     ({32{reg_read && offset == 4'h4}} & {18'd0, post_count}) |
+                     ({32{reg_read && offset == 4'h5}} & {match_queue_en, match_type_en, 4'd0,
+                                                           match_queue, 10'd0, match_type}) |
+                     ({32{reg_read && offset == 4'h6}} & {19'd0, start_index}) |
+                     ({32{reg_read && offset == 4'h7}} & {17'd0, window}) |
+                     ({32{reg_read && offset == 4'h8}} & {19'd0, trig_report}) |
+                     ({32{reg_read && offset == 4'h9}} & lost_total) |
+                     ({32{reg_read && offset == 4'hA}} & {19'd0, read_ptr}) |
+                     ({32{reg_read && offset == 4'hE}} & {8'd0, now});
     end
-
-    wire data_read = access && !rb_write &&
-                     (rb_addr == 12'h02C || rb_addr == 12'h030 || rb_addr == 12'h034);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -454,8 +466,7 @@ module trc_capture (
             rb_err         <= 1'b0;
             read_enable    <= 1'b0;
             read_half_wait <= 1'b0;
-            read_half      <= 1'b0;
-            wait_addr      <= 12'd0;
+            read_word      <= 3'd0;
             read_ptr       <= 13'd0;
             arm_pulse      <= 1'b0;
             stop_pulse     <= 1'b0;
@@ -469,37 +480,21 @@ module trc_capture (
             trig_in_en     <= 1'b0;
             match_en       <= 1'b0;
         end else begin
-            rb_ack       <= 1'b0;
-            rb_err       <= 1'b0;
-            rb_rdata     <= 32'd0;
+            rb_ack       <= (access && !data_read) || read_half_wait;
+            rb_err       <= access && !data_read && read_miss;
+            rb_rdata     <= ring_read | read_value;
             arm_pulse    <= 1'b0;
             stop_pulse   <= 1'b0;
             soft_trigger <= 1'b0;
-            read_enable  <= 1'b0;
+            read_enable  <= data_read;
 
-            if (data_read) begin
-                read_enable <= 1'b1;
-                read_half   <= read_ptr[0];
-                wait_addr   <= rb_addr;
-            end else if (access) begin
-                rb_ack   <= 1'b1;
-                rb_err   <= read_miss;
-                rb_rdata <= (!rb_write && !read_miss) ? read_value : 32'd0;
-            end
+            if (data_read)
+                read_word <= {offset == 4'hD, offset == 4'hC, offset == 4'hB};
 
             // the RAM word is registered one cycle after read_enable
             read_half_wait <= read_enable;
-            if (read_half_wait) begin
-                rb_ack <= 1'b1;
-                case (wait_addr)
-                12'h02C: rb_rdata <= ring_word[31:0];
-                12'h030: rb_rdata <= ring_word[63:32];
-                default: begin
-                    rb_rdata <= {24'd0, ring_word[71:64]};
-                    read_ptr <= read_ptr + 1'b1;
-                end
-                endcase
-            end
+            if (read_half_wait && read_word[2])
+                read_ptr <= read_ptr + 1'b1;
 
             if (access && rb_write) begin
                 case (rb_addr)
