@@ -9,7 +9,9 @@
 
 module trc_capture (
     input  wire             clk,
-    input  wire             rst_n,
+    /* verilator lint_off SYNCASYNCNET */
+    input  wire             rst_n,          // also a synchronous clear of the counters
+    /* verilator lint_on SYNCASYNCNET */
     input  wire [12:0]      src_valid,
     input  wire [13*48-1:0] src_event,
     input  wire             trig_in,
@@ -61,11 +63,13 @@ module trc_capture (
     localparam ENTRY   = 48 + STAMP;
     localparam GROUP_A = 7;                 // sources 0-6 feed slot 0, 7-12 slot 1
 
-    reg  [15:0] lost_pending;
+    // A marker is due every other cycle while losses are pending, so at
+    // most two cycles of losses (26) are ever pending.
+    reg  [4:0]  lost_pending;
     reg  [12:0] lost_mask;
     reg         marker_last;
     // never two markers in a row, so a flooded group A still drains
-    wire        marker_due = capturing && (lost_pending != 16'd0) && !marker_last;
+    wire        marker_due = capturing && (lost_pending != 5'd0) && !marker_last;
 
     reg  [SOURCES-1:0] pop;
     wire [SOURCES-1:0] lose;
@@ -186,7 +190,7 @@ module trc_capture (
     // marker, cleared like a source head
     reg [ENTRY-1:0] marker;
     always @(posedge clk) begin
-        marker <= marker_due ? {now[STAMP-1:0], `EV_LOST, 2'd0, 10'd0, 1'b0, lost_mask, lost_pending}
+        marker <= marker_due ? {now[STAMP-1:0], `EV_LOST, 2'd0, 10'd0, 1'b0, lost_mask, 11'd0, lost_pending}
                              : {ENTRY{1'b0}};
     end
 
@@ -213,16 +217,13 @@ module trc_capture (
             group_b = group_b | taken[ENTRY*source +: ENTRY];
     end
 
-    wire [15:0] stage_key0 = stage_first_a ? {group_a[47:42], group_a[39:30]}
-                                           : {group_b[47:42], group_b[39:30]};
-    wire [15:0] stage_key1 = {group_b[47:42], group_b[39:30]};
 
     wire [3:0] lost_now = {3'd0, lose[0]} + {3'd0, lose[1]} + {3'd0, lose[2]} + {3'd0, lose[3]} +
                           {3'd0, lose[4]} + {3'd0, lose[5]} + {3'd0, lose[6]} + {3'd0, lose[7]} +
                           {3'd0, lose[8]} + {3'd0, lose[9]} + {3'd0, lose[10]} + {3'd0, lose[11]} +
                           {3'd0, lose[12]};
 
-    wire [16:0] lost_sum = {1'b0, lost_pending} + {13'd0, lost_now};
+    wire [4:0] lost_sum = lost_pending + {1'b0, lost_now};
 
     reg        arm_pulse;
     reg        stop_pulse;
@@ -242,36 +243,37 @@ module trc_capture (
         pop_time_less <= now_high_less;
     end
 
+    // loss counters, cleared like the write counters below
+    always @(posedge clk) begin
+        if (!rst_n || arm_pulse) begin
+            lost_pending <= 5'd0;
+            lost_mask    <= 13'd0;
+            lost_total   <= 32'd0;
+        end else begin
+            // a marker is only due while capturing, and a cycle without
+            // losses adds zero
+            if (marker_due) begin
+                lost_pending <= {1'b0, lost_now};
+                lost_mask    <= lose;
+            end else if (capturing) begin
+                lost_pending <= lost_sum;
+                lost_mask    <= lost_mask | lose;
+            end
+            if (capturing && lost_total != 32'hFFFF_FFFF)
+                lost_total <= lost_total + {28'd0, lost_now};
+        end
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stage_valid0  <= 1'b0;
             stage_valid1  <= 1'b0;
             stage_first_a <= 1'b0;
-            lost_pending  <= 16'd0;
-            lost_mask     <= 13'd0;
-            lost_total    <= 32'd0;
         end else begin
             stage_valid0  <= marker_due | found_a | found_b;
             stage_valid1  <= (marker_due | found_a) & found_b;
             stage_first_a <= marker_due | found_a;
 
-            if (arm_pulse) begin
-                lost_pending <= 16'd0;
-                lost_mask    <= 13'd0;
-                lost_total   <= 32'd0;
-            end else begin
-                // a marker is only due while capturing, and a cycle without
-                // losses adds zero
-                if (marker_due) begin
-                    lost_pending <= {12'd0, lost_now};
-                    lost_mask    <= lose;
-                end else if (capturing) begin
-                    lost_pending <= lost_sum[16] ? 16'hFFFF : lost_sum[15:0];
-                    lost_mask    <= lost_mask | lose;
-                end
-                if (capturing && lost_total != 32'hFFFF_FFFF)
-                    lost_total <= lost_total + {28'd0, lost_now};
-            end
         end
     end
 
@@ -279,15 +281,17 @@ module trc_capture (
     // capture ring and trigger
 
     reg [12:0] write_ptr;
-    reg [13:0] stored;
+    reg        wrapped;
     reg [13:0] post_stored;
 
-    wire match0 = match_en && (match_type_en || match_queue_en) &&
-                  (!match_type_en  || stage_key0[15:10] == match_type) &&
-                  (!match_queue_en || stage_key0[9:0] == match_queue);
-    wire match1 = match_en && (match_type_en || match_queue_en) &&
-                  (!match_type_en  || stage_key1[15:10] == match_type) &&
-                  (!match_queue_en || stage_key1[9:0] == match_queue);
+    wire match_a = match_en && (match_type_en || match_queue_en) &&
+                   (!match_type_en  || group_a[47:42] == match_type) &&
+                   (!match_queue_en || group_a[39:30] == match_queue);
+    wire match_b = match_en && (match_type_en || match_queue_en) &&
+                   (!match_type_en  || group_b[47:42] == match_type) &&
+                   (!match_queue_en || group_b[39:30] == match_queue);
+    wire match0  = stage_first_a ? match_a : match_b;
+    wire match1  = match_b;
 
     wire trig_pin;
     reg  trig_pin_prev;
@@ -296,10 +300,12 @@ module trc_capture (
     );
     wire pin_trigger = trig_in_en && trig_pin && !trig_pin_prev;
 
-    // events this cycle, cut to what POST still allows; post_left counts down
-    // from the trigger
-    reg  [13:0] post_left;
+    // Events this cycle, cut to what POST still allows. The limit is held
+    // from the trigger, and what is left of it is the limit less the events
+    // stored from the trigger on.
     reg  [13:0] post_limit;
+    reg  [13:0] post_held;
+    wire [13:0] post_left  = post_held - post_stored;
     wire        room_one   = (post_left != 14'd0);
     wire        room_two   = (post_left[13:1] != 13'd0);
     wire        keep0      = capturing && stage_valid0 && (!triggered || room_one);
@@ -310,13 +316,13 @@ module trc_capture (
     wire        hit1       = keep1 && match1 && !hit0;
     wire        trigger_now = capturing && !triggered && (soft_trigger || pin_trigger || hit0 || hit1);
     wire [1:0]  kept       = {1'b0, keep0} + {1'b0, keep1};
-    wire [13:0] stored_sum = stored + {12'd0, kept};
+    wire [13:0] write_sum  = {1'b0, write_ptr} + {12'd0, kept};
 
     // events counted from the trigger on, this cycle
     wire [1:0]  from_trig  = triggered ? kept :
                              hit0 ? kept :
                              hit1 ? 2'd1 : 2'd0;
-    wire [13:0] post_next  = (triggered || trigger_now) ? post_stored + {12'd0, from_trig} : 14'd0;
+    wire [13:0] post_next  = post_stored + {12'd0, from_trig};
     wire        post_full  = triggered ?
                              (post_left[13:2] == 12'd0 && post_left[1:0] == kept) :
                              (post_limit[13:2] == 12'd0 && post_limit[1:0] <= from_trig);
@@ -343,30 +349,30 @@ module trc_capture (
     reg [12:0] read_ptr;
     reg        read_enable;
     reg  [2:0] read_word;
-    wire [4*72-1:0] bank_word;
+    wire [2*72-1:0] half_word;
 
-    // Each half is split into two banks of 2,048 rows. A bank's read register
-    // is cleared unless that bank is read, so the readout is an OR of four.
-    genvar half, bank;
+    // Each half is built from 4,096 x 4 slices, one block RAM each, so no
+    // RAM needs an output mux. A slice's read register is cleared unless its
+    // half and its data word are read, so the readout is a plain OR.
+    genvar half, slice;
     generate
         for (half = 0; half < 2; half = half + 1) begin : g_half
-            for (bank = 0; bank < 2; bank = bank + 1) begin : g_bank
-                wire        write_enable = (half == 0) ? we_half0 && addr_half0[11] == bank
-                                                       : we_half1 && addr_half1[11] == bank;
-                wire [10:0] write_row    = (half == 0) ? addr_half0[10:0] : addr_half1[10:0];
-                wire [71:0] write_data   = (half == 0) ? data_half0 : data_half1;
-                wire        read_select  = read_enable && read_ptr[0] == half && read_ptr[12] == bank;
+            wire        write_enable = (half == 0) ? we_half0 : we_half1;
+            wire [11:0] write_row    = (half == 0) ? addr_half0 : addr_half1;
+            wire [71:0] write_data   = (half == 0) ? data_half0 : data_half1;
 
-                reg  [71:0] rows [0:2047];
-                reg  [71:0] rows_q;
+            for (slice = 0; slice < 18; slice = slice + 1) begin : g_slice
+                wire      read_select = read_enable && read_ptr[0] == half && read_word[slice/8];
+                reg [3:0] rows [0:4095];
+                reg [3:0] rows_q;
 
                 always @(posedge clk) begin
                     if (write_enable)
-                        rows[write_row] <= write_data;
-                    rows_q <= read_select ? rows[read_ptr[11:1]] : 72'd0;
+                        rows[write_row] <= write_data[4*slice +: 4];
+                    rows_q <= read_select ? rows[read_ptr[12:1]] : 4'd0;
                 end
 
-                assign bank_word[72*(2*half+bank) +: 72] = rows_q;
+                assign half_word[72*half + 4*slice +: 4] = rows_q;
             end
         end
     endgenerate
@@ -376,11 +382,9 @@ module trc_capture (
             capturing     <= 1'b0;
             triggered     <= 1'b0;
             done          <= 1'b0;
-            write_ptr     <= 13'd0;
-            stored        <= 14'd0;
-            post_stored   <= 14'd0;
+            wrapped       <= 1'b0;
             trig_pin_prev <= 1'b0;
-            post_left     <= 14'd0;
+            post_held     <= 14'd0;
             post_limit    <= 14'd1;
         end else begin
             trig_pin_prev <= trig_pin;
@@ -389,20 +393,14 @@ module trc_capture (
                 capturing   <= 1'b1;
                 triggered   <= 1'b0;
                 done        <= 1'b0;
-                write_ptr   <= 13'd0;
-                stored      <= 14'd0;
-                post_stored <= 14'd0;
+                wrapped     <= 1'b0;
             end else if (capturing) begin
-                write_ptr <= write_ptr + {11'd0, kept};
-                if (!stored[13])
-                    stored <= stored_sum[13] ? RING : stored_sum;
-                post_stored <= post_next;
+                if (write_sum[13])
+                    wrapped <= 1'b1;
                 if (trigger_now) begin
                     triggered <= 1'b1;
-                    post_left <= post_limit - {12'd0, from_trig};
+                    post_held <= post_limit;
                 end
-                else if (triggered)
-                    post_left <= post_left - {12'd0, kept};
                 if (stop_pulse || ((triggered || trigger_now) && post_full)) begin
                     capturing <= 1'b0;
                     done      <= 1'b1;
@@ -413,10 +411,25 @@ module trc_capture (
 
     assign trig_out = triggered;
 
+    // Clear the write and post counters synchronously, on reset or ARM, so
+    // the clear goes to the flops' own reset pin. The core reset is released
+    // through a synchronizer, so they are always clear by the time it ends.
+    always @(posedge clk) begin
+        if (!rst_n || arm_pulse) begin
+            write_ptr   <= 13'd0;
+            post_stored <= 14'd0;
+        end else if (capturing) begin
+            write_ptr   <= write_sum[12:0];
+            post_stored <= post_next;
+        end
+    end
+
     // Capture window. POST_STORED is zero until the trigger and then grows
     // with WRITE_PTR, so the trigger position is their difference.
+    wire [14:0] stored      = wrapped ? {1'b0, RING} : {2'd0, write_ptr};
     wire [14:0] pre_plus    = {1'b0, pre_count} + {1'b0, post_stored};
-    wire [14:0] window      = (triggered && pre_plus < {1'b0, stored}) ? pre_plus : {1'b0, stored};
+    wire        pre_less    = wrapped ? (pre_plus[14:13] == 2'd0) : (pre_plus < {2'd0, write_ptr});
+    wire [14:0] window      = (triggered && pre_less) ? pre_plus : stored;
     wire [12:0] start_index = write_ptr - window[12:0];
     wire [12:0] trig_report = write_ptr - post_stored[12:0];
 
@@ -428,11 +441,8 @@ module trc_capture (
 
     reg  [31:0] read_value;
     reg         read_miss;
-    wire [71:0] ring_word  = bank_word[0 +: 72] | bank_word[72 +: 72] |
-                             bank_word[144 +: 72] | bank_word[216 +: 72];
-    wire [31:0] ring_read  = ({32{read_word[0]}} & ring_word[31:0]) |
-                             ({32{read_word[1]}} & ring_word[63:32]) |
-                             ({32{read_word[2]}} & {24'd0, ring_word[71:64]});
+    wire [71:0] ring_word  = half_word[0 +: 72] | half_word[72 +: 72];
+    wire [31:0] ring_read  = ring_word[31:0] | ring_word[63:32] | {24'd0, ring_word[71:64]};
 
     // Register read data as an AND-OR of the decoded offset. It is zero
     // unless a register is read, so it can be ORed with the RAM word.

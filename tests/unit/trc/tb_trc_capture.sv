@@ -220,6 +220,32 @@ module tb_trc_capture;
             fail($sformatf("%0d stored + %0d lost != %0d sent", count - markers, lost_reg, total_sent));
         $display("overload: %0d sent, %0d stored, %0d lost in %0d EV_LOST events", total_sent, count - markers, lost_reg, markers);
 
+        // Every source every cycle. Group A then waits longest for its slot,
+        // which bounds how long an event stays buffered, and every stored
+        // event is checked against the cycle it was presented in.
+        for (i = 0; i < 13; i = i + 1) sent[i] = 0;
+        rb_write_reg(12'h00C, 32'd0);
+        rb_write_reg(12'h010, 32'd8000);
+        rb_write_reg(12'h004, 32'h1);
+        rb_write_reg(12'h004, 32'h4);
+        for (i = 0; i < 600; i = i + 1)
+            drive(13'h1FFF, 6'd7);
+        idle(300);
+        rb_write_reg(12'h004, 32'h2);
+        read_capture;
+        check_capture(0);
+        total_sent = 0;
+        total_gap = 0;
+        for (i = 0; i < 13; i = i + 1) begin
+            total_sent = total_sent + sent[i];
+            total_gap = total_gap + gap[i] + (sent[i] - 1 - got[i]) * (got[i] >= 0 && sent[i] > 0);
+        end
+        if (marker_lost != lost_reg) fail($sformatf("flood: EV_LOST counts add to %0d, LOST is %0d", marker_lost, lost_reg));
+        if (total_gap != lost_reg) fail($sformatf("flood: sequence gaps add to %0d, LOST is %0d", total_gap, lost_reg));
+        if (count - markers + lost_reg != total_sent)
+            fail($sformatf("flood: %0d stored + %0d lost != %0d sent", count - markers, lost_reg, total_sent));
+        $display("flood: %0d sent, %0d stored, %0d lost in %0d EV_LOST events", total_sent, count - markers, lost_reg, markers);
+
         // trigger on a matching event
         rb_write_reg(12'h00C, 32'd8);
         rb_write_reg(12'h010, 32'd8);
