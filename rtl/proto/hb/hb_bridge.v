@@ -260,28 +260,26 @@ module hb_bridge (
     assign led       = led_reg;
     assign usb_rst_n = !usb_reset_active;
 
-    reg        reg_hit;
-    reg [31:0] reg_value;
+    // read data as an AND-OR of the decoded offset
+    wire       page    = (win_addr[11:6] == 6'd0) && (win_addr[1:0] == 2'd0);
+    wire [3:0] offset  = win_addr[5:2];
+    wire       reg_hit = page && (offset <= 4'h5 || (offset >= 4'h8 && offset <= 4'hD));
+    wire       reading = win_fire && !win_write && page;
 
-    always @(*) begin
-        reg_hit   = 1'b1;
-        reg_value = 32'd0;
-        case (win_addr)
-            12'h000: reg_value = 32'h4842_0100;
-            12'h004: reg_value = {23'd0, usb_reset_active, 6'd0, deverr_msg, irq_fwd};
-            12'h008: reg_value = {15'd0, soft_busy_core, 3'd0, rst_state_core, 6'd0, wakeup_n_core, dev_irq};
-            12'h00C: reg_value = {26'd0, soft_rst_core};
-            12'h010: reg_value = {28'd0, led_reg};
-            12'h014: reg_value = scratch;
-            12'h020: reg_value = cmd_count;
-            12'h024: reg_value = err_count;
-            12'h028: reg_value = discard_count;
-            12'h02C: reg_value = irq_sent_count;
-            12'h030: reg_value = irq_drop_count;
-            12'h034: reg_value = stale_count;
-            default: reg_hit = 1'b0;
-        endcase
-    end
+    wire [31:0] read_data =
+        ({32{reading && offset == 4'h0}} & 32'h4842_0100) |
+        ({32{reading && offset == 4'h1}} & {23'd0, usb_reset_active, 6'd0, deverr_msg, irq_fwd}) |
+        ({32{reading && offset == 4'h2}} & {15'd0, soft_busy_core, 3'd0, rst_state_core, 6'd0,
+                                            wakeup_n_core, dev_irq}) |
+        ({32{reading && offset == 4'h3}} & {26'd0, soft_rst_core}) |
+        ({32{reading && offset == 4'h4}} & {28'd0, led_reg}) |
+        ({32{reading && offset == 4'h5}} & scratch) |
+        ({32{reading && offset == 4'h8}} & cmd_count) |
+        ({32{reading && offset == 4'h9}} & err_count) |
+        ({32{reading && offset == 4'hA}} & discard_count) |
+        ({32{reading && offset == 4'hB}} & irq_sent_count) |
+        ({32{reading && offset == 4'hC}} & irq_drop_count) |
+        ({32{reading && offset == 4'hD}} & stale_count);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -304,7 +302,7 @@ module hb_bridge (
         end else begin
             win_ack   <= win_fire;
             win_err   <= win_fire && !reg_hit;
-            win_rdata <= (win_fire && !win_write && reg_hit) ? reg_value : 32'd0;
+            win_rdata <= read_data;
 
             if (win_wr) begin
                 case (win_addr)

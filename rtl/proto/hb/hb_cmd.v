@@ -148,9 +148,15 @@ module hb_cmd (
     /* verilator lint_on UNUSEDSIGNAL */
     wire [3:0] last_beat    = end_low[7:4];
 
+    // next word position, also the read address of the word registers below
+    wire       pos_load = pop && (state == S_ARG1);
+    wire       pos_step = (pop && (state == S_WDATA) && !word_be) || ((state == S_MDATA) && up_ready);
+    wire [5:0] pos_next = pos_load ? {4'd0, arg0[3:2]} : pos_step ? pos + 6'd1 : pos;
+
     // memory buffer, one 16 x 32 RAM per word lane
-    wire [3:0]   buffer_raddr = (state == S_MREQ) ? req_beat : pos[5:2];
+    wire [3:0]   buffer_raddr = (state == S_MREQ) ? req_beat : pos_next[5:2];
     wire [127:0] buffer_rdata;
+    wire [127:0] lane_word;
     wire         rsp_match    = hrsp_valid && (state == S_MWAIT) && (hrsp_tag == {1'b1, tag_low});
     wire         rsp_fill     = rsp_match && !hrsp_ack && !hrsp_err && (op == OP_MEM_READ);
     wire         word_fill    = pop && (state == S_WDATA) && !word_be && !bad_arg;
@@ -166,6 +172,16 @@ module hb_cmd (
                     ram[pos[5:2]] <= word;
             end
             assign buffer_rdata[32*lane +: 32] = ram[buffer_raddr];
+
+            // The word for the next position is registered ahead and kept
+            // only in its own lane, so the word read out is an OR of four.
+            // Nothing writes the buffer in S_HDR or S_MDATA, so the
+            // registered word is current whenever S_MDATA sends it.
+            reg [31:0] word_q;
+            always @(posedge clk) begin
+                word_q <= (pos_next[1:0] == lane) ? buffer_rdata[32*lane +: 32] : 32'd0;
+            end
+            assign lane_word[32*lane +: 32] = word_q;
         end
     endgenerate
 
@@ -173,11 +189,11 @@ module hb_cmd (
     reg [31:0] mem_word;
     integer b;
     always @(*) begin
-        mem_word = buffer_rdata[32*pos[1:0] +: 32];
+        mem_word = lane_word[31:0] | lane_word[63:32] | lane_word[95:64] | lane_word[127:96];
         for (b = 0; b < 4; b = b + 1) begin
             if (mem_fail ||
                 (index == 9'd0 && b < arg0[1:0]) ||
-                (index == {2'd0, mem_words} - 9'd1 && b > end_offset[1:0]))
+                (index == {2'd0, end_offset[8:2]} && b > end_offset[1:0]))
                 mem_word[8*b +: 8] = 8'd0;
         end
     end
@@ -292,6 +308,8 @@ module hb_cmd (
             reply_open  <= 1'b0;
             rb_req      <= 1'b0;
         end else begin
+            pos <= pos_next;
+
             if (up_fire && state == S_HDR)
                 reply_open <= 1'b1;
             else if (status_sent)
@@ -351,7 +369,6 @@ module hb_cmd (
 
                 S_ARG1: if (pop) begin
                     arg1 <= word;
-                    pos  <= {4'd0, arg0[3:2]};
                     if (word_be) begin
                         discard  <= 1'b1;
                         reply_op <= OP_ERROR;
@@ -390,8 +407,7 @@ module hb_cmd (
                         state    <= S_HDR;
                     end else begin
                         index <= index + 9'd1;
-                        pos   <= pos + 6'd1;
-                        if (index == {2'd0, mem_words} - 9'd1) begin
+                        if (index == {2'd0, end_offset[8:2]}) begin
                             index <= 9'd0;
                             if (bad_arg) begin
                                 status <= ST_BAD_ARG;
@@ -470,7 +486,6 @@ module hb_cmd (
 
                 S_MDATA: if (up_ready) begin
                     index <= index + 9'd1;
-                    pos   <= pos + 6'd1;
                     if (index == hdr_words - 9'd1)
                         state <= S_STAT;
                 end

@@ -72,7 +72,6 @@ module hb_usb_fifo (
     reg         wr_n_drv;
     reg         oe_n_drv;
     reg         data_oe;
-    reg  [31:0] data_drv;
     reg         rd_n_at_edge;
     reg         wr_n_at_edge;
 
@@ -117,7 +116,8 @@ module hb_usb_fifo (
         end
     end
 
-    // word held for the controller
+    // Word held for the controller. It is also the word last driven, so it
+    // stands for the data output register when no new word is offered.
     reg  [31:0] held_word;
     reg         held;
 
@@ -138,7 +138,7 @@ module hb_usb_fifo (
         wr_n_next    = 1'b1;
         oe_n_next    = oe_n_drv;
         data_oe_next = data_oe;
-        data_next    = data_drv;
+        data_next    = held_word;
         take_up      = 1'b0;
 
         case (state)
@@ -187,7 +187,6 @@ module hb_usb_fifo (
             wr_n_drv       <= 1'b1;
             oe_n_drv       <= 1'b1;
             data_oe        <= 1'b0;
-            data_drv       <= 32'd0;
             rd_n_at_edge   <= 1'b1;
             wr_n_at_edge   <= 1'b1;
             held           <= 1'b0;
@@ -197,7 +196,6 @@ module hb_usb_fifo (
             wr_n_drv     <= wr_n_next;
             oe_n_drv     <= oe_n_next;
             data_oe      <= data_oe_next;
-            data_drv     <= data_next;
             rd_n_at_edge <= rd_n_drv;
             wr_n_at_edge <= wr_n_drv;
 
