@@ -97,27 +97,15 @@ module vq_cpl #(
     reg  [3:0]  ph       [0:G-1];
     reg  [9:0]  g_queue  [0:G-1];
     reg  [5:0]  g_n      [0:G-1];
-    reg  [15:0] g_old    [0:G-1];
-    reg  [45:0] g_used   [0:G-1];      // used ring address bits 47:2
-    reg  [46:0] g_avail  [0:G-1];      // avail ring address bits 47:1
-    reg  [3:0]  g_size   [0:G-1];
-    reg  [10:0] g_vector [0:G-1];
-    reg         g_evidx  [0:G-1];
     reg  [6:0]  g_word   [0:G-1];      // next used-ring word to write
     reg  [1:0]  g_piece  [0:G-1];
     reg  [2:0]  g_acks   [0:G-1];
     reg         g_err    [0:G-1];
     reg  [3:0]  g_code   [0:G-1];
     reg         g_notify [0:G-1];
-    reg  [3:0]  g_evoff  [0:G-1];
     reg         g_dep    [0:G-1];      // an older group of the queue is live
     reg  [1:0]  g_dep_on [0:G-1];
     reg         g_newest [0:G-1];
-
-    reg  [15:0] g_new  [0:G-1];
-    always @(*)
-        for (i = 0; i < G; i = i + 1)
-            g_new[i] = g_old[i] + {10'd0, g_n[i]};
 
     // intake
 
@@ -145,43 +133,59 @@ module vq_cpl #(
         end
     end
 
-    wire join_open = open_valid && ph[open_slot] == P_FILL && g_queue[open_slot] == cp_queue &&
+    // The open group is always the newest live group of its queue, so the
+    // queue match found above stands in for a compare against its queue.
+    wire join_open = open_valid && ph[open_slot] == P_FILL && same_live && same_slot == open_slot &&
                      g_n[open_slot] != GROUP_MAX;
     assign cp_ready = cp_error || join_open || have_free;
     wire cp_take  = cp_valid && cp_ready && !cp_error;
     wire [1:0] cp_slot = join_open ? open_slot : free_slot;
     wire [4:0] cp_index = join_open ? g_n[open_slot][4:0] : 5'd0;
 
-    // used entries, one 32-bit word per bank and group word w in bank w mod 4
+    // Used entries. Heads and lengths are each kept twice, one row per entry,
+    // so that a beat reads the two entries it touches from separate copies and
+    // each data lane picks a head or a length without rotating words.
 
-    reg  [7:0]  entry_seq [0:G*32-1];
-    reg  [5:0]  bank_waddr;
-    reg         bank_we [0:3];
-    wire [31:0] bank_rdata [0:3];
-    reg  [5:0]  bank_raddr [0:3];
+    wire [6:0]  entry_waddr = {cp_slot, cp_index};
     reg         bank_re;
+    reg  [5:0]  beat_first;             // group word in data lane 0, mod 64
+    reg  [1:0]  m_slot;
+    wire [4:0]  beat_entry = beat_first[5:1];
+    wire [4:0]  beat_next  = beat_first[5:1] + 5'd1;
+    wire [15:0] head_a, head_b;
+    wire [31:0] len_a, len_b;
+    wire [7:0]  seq_rdata;
+    reg  [6:0]  seq_raddr;
 
-    always @(*) begin
-        bank_waddr = {cp_slot, cp_index[4:1]};
-        for (i = 0; i < 4; i = i + 1)
-            bank_we[i] = cp_take && (i[1] == cp_index[0]);
-    end
+    vq_sram_1r1w #(.WIDTH(16), .DEPTH_LOG2(7)) head_bank_a (
+        .clk(clk), .ce(clk_en),
+        .we(cp_take), .waddr(entry_waddr), .wdata(cp_head),
+        .re(bank_re), .raddr({m_slot, beat_entry + {4'd0, beat_first[0]}}), .rdata(head_a)
+    );
 
-    genvar b;
-    generate
-        for (b = 0; b < 4; b = b + 1) begin : g_bank
-            vq_sram_1r1w #(.WIDTH(32), .DEPTH_LOG2(6)) bank (
-                .clk(clk), .ce(clk_en),
-                .we(bank_we[b]), .waddr(bank_waddr),
-                .wdata(b % 2 == 0 ? {16'd0, cp_head} : cp_len),
-                .re(bank_re), .raddr(bank_raddr[b]), .rdata(bank_rdata[b])
-            );
-        end
-    endgenerate
+    vq_sram_1r1w #(.WIDTH(16), .DEPTH_LOG2(7)) head_bank_b (
+        .clk(clk), .ce(clk_en),
+        .we(cp_take), .waddr(entry_waddr), .wdata(cp_head),
+        .re(bank_re), .raddr({m_slot, beat_next + {4'd0, beat_first[0]}}), .rdata(head_b)
+    );
 
-    always @(posedge clk)
-        if (clk_en && cp_take)
-            entry_seq[{cp_slot, cp_index}] <= cp_seq;
+    vq_sram_1r1w #(.WIDTH(32), .DEPTH_LOG2(7)) len_bank_a (
+        .clk(clk), .ce(clk_en),
+        .we(cp_take), .waddr(entry_waddr), .wdata(cp_len),
+        .re(bank_re), .raddr({m_slot, beat_entry}), .rdata(len_a)
+    );
+
+    vq_sram_1r1w #(.WIDTH(32), .DEPTH_LOG2(7)) len_bank_b (
+        .clk(clk), .ce(clk_en),
+        .we(cp_take), .waddr(entry_waddr), .wdata(cp_len),
+        .re(bank_re), .raddr({m_slot, beat_next}), .rdata(len_b)
+    );
+
+    vq_sram_1r1w #(.WIDTH(8), .DEPTH_LOG2(7)) seq_bank (
+        .clk(clk), .ce(clk_en),
+        .we(cp_take), .waddr(entry_waddr), .wdata(cp_seq),
+        .re(1'b1), .raddr(seq_raddr), .rdata(seq_rdata)
+    );
 
     // context operations, one slot at a time
 
@@ -205,16 +209,42 @@ module vq_cpl #(
     wire [15:0] ctx_used_idx = qr_entry[`CTX_UIDX_HI:`CTX_UIDX_LO];
     wire [2:0]  ctx_state    = qr_entry[`CTX_STATE_HI:`CTX_STATE_LO];
     wire        ctx_ok       = !qr_dbe && (ctx_state == `QS_ENABLED || ctx_state == `QS_STOPPING);
+    wire [3:0]  ctx_size     = qr_entry[`CTX_SIZE_HI:`CTX_SIZE_LO];
+    wire        ctx_evidx    = qr_entry[`CTX_F_EVIDX];
     wire unused_ctx = &{1'b0, qr_sbe, qr_entry[`CTX_DESC_HI:`CTX_DESC_LO], qr_entry[`CTX_LANE_HI:`CTX_LANE_LO],
                         qr_entry[`CTX_F_INDIRECT], qr_entry[63], qr_entry[`CTX_LAST_HI:`CTX_LAST_LO],
                         qr_entry[127], qr_entry[191:190], qr_entry[`CTX_SHADOW_HI:`CTX_SHADOW_LO],
                         qr_entry[`CTX_SIGNAL_HI:`CTX_SIGNAL_LO], qr_entry[`CTX_MOD_HI:`CTX_MOD_LO]};
 
+    // group fields taken from the context
+
+    wire        ctx_load = qr_valid && !rf_head[2] && ctx_ok;
+    wire [15:0] ctx_new  = ctx_used_idx + {10'd0, g_n[rf_head[1:0]]};
+
+    // used_event (or the avail flags) in 2-byte units
+    wire [46:0] ctx_event = qr_entry[`CTX_AVAIL_HI:`CTX_AVAIL_LO] +
+                            (ctx_evidx ? 47'd2 + (47'd1 << ctx_size) : 47'd0);
+
+    // Static fields sit in small memories written once per group, one copy per
+    // reader, because a copy costs less than a four-way select of the bits.
+    reg  [128:0] grp_engine [0:G-1];    // used ring, event address, size, old, new
+    reg  [26:0]  grp_out    [0:G-1];    // old, vector
+    reg  [19:0]  grp_rsp    [0:G-1];    // new, event-index flag, event halfword
+    reg  [15:0]  grp_ctx    [0:G-1];    // new
+
+    always @(posedge clk)
+        if (clk_en && ctx_load) begin
+            grp_engine[rf_head[1:0]] <= {qr_entry[`CTX_USED_HI:`CTX_USED_LO], ctx_event, ctx_size,
+                                         ctx_used_idx, ctx_new};
+            grp_out[rf_head[1:0]]    <= {ctx_used_idx, qr_entry[`CTX_VEC_HI:`CTX_VEC_LO]};
+            grp_rsp[rf_head[1:0]]    <= {ctx_new, ctx_evidx, ctx_event[2:0]};
+            grp_ctx[rf_head[1:0]]    <= ctx_new;
+        end
+
     // memory engine
 
     localparam [2:0] M_IDLE = 3'd0, M_CALC = 3'd1, M_ADDR = 3'd2, M_BEATS = 3'd3, M_ONE = 3'd4;
     reg  [2:0]  ms;
-    reg  [1:0]  m_slot;
     reg         m_pick_v;
     reg  [1:0]  m_pick;
     always @(*) begin
@@ -227,23 +257,30 @@ module vq_cpl #(
             end
     end
 
+    wire [1:0]  m_read = ms == M_IDLE ? m_pick : m_slot;
+    wire [45:0] m_used;
+    wire [46:0] m_event;
+    wire [3:0]  m_size;
+    wire [15:0] m_old, m_new;
+    assign {m_used, m_event, m_size, m_old, m_new} = grp_engine[m_read];
+
     // piece arithmetic, two register stages
     reg  [15:0] c_pos;
     reg         c_half;
     reg  [6:0]  c_rem_group;
     reg  [16:0] c_rem_ring;
-    reg  [5:0]  c_first;                // group word of the first beat word, mod 64
+    reg  [5:0]  c_first;
+    reg  [45:0] c_word;                 // used ring address of the piece, in words
     reg  [6:0]  m_words;
     reg  [3:0]  m_beat, m_last;
-    reg  [1:0]  m_rot;
-    reg  [127:0] m_data;
+    reg         m_odd;
+    reg  [15:0] m_idx;
     reg         m_piece;
 
-    wire [6:0]  w_now   = g_word[m_slot];
-    wire [15:0] ring_size = 16'd1 << g_size[m_slot];
-    wire [47:0] used_base = {g_used[m_slot], 2'b00};
-    wire [47:0] word_addr = used_base + 48'd4 + {29'd0, c_pos, 3'b000} + {45'd0, c_half, 2'b00};
-    wire [6:0]  to_block  = 7'd64 - {1'b0, word_addr[7:2]};
+    wire [6:0]  w_now     = g_word[m_read];
+    wire [15:0] ring_size = 16'd1 << m_size;
+    wire [45:0] word_next = m_used + {29'd0, c_pos, c_half} + 46'd1;
+    wire [6:0]  to_block  = 7'd64 - {1'b0, c_word[5:0]};
     reg  [6:0]  piece_words;
     always @(*) begin
         piece_words = c_rem_group;
@@ -252,19 +289,8 @@ module vq_cpl #(
         if (piece_words > to_block)
             piece_words = to_block;
     end
-    wire [7:0]  piece_end  = {4'd0, word_addr[3:0]} + {piece_words[5:0], 2'b00} - 8'd1;  // wraps for 256 bytes
+    wire [7:0]  piece_end  = {4'd0, c_word[1:0], 2'b00} + {piece_words[5:0], 2'b00} - 8'd1;  // wraps for 256 bytes
     wire        unused_end = &{1'b0, piece_end[3:0], stop_valid};
-
-    // bank rows for beat j: bank k holds group word 4*row + k
-    reg  [5:0]  beat_first;
-    always @(*) begin
-        for (i = 0; i < 4; i = i + 1)
-            bank_raddr[i] = {m_slot, 4'd0} | {2'd0, beat_row(beat_first, i[1:0])};
-    end
-
-    function [3:0] beat_row(input [5:0] first, input [1:0] bank);
-        beat_row = first[5:2] + {3'd0, bank < first[1:0]};
-    endfunction
 
     wire beat_go = rq_valid && rq_ready;
 
@@ -279,12 +305,17 @@ module vq_cpl #(
         end
     end
 
-    reg [31:0] beat_word [0:3];
-    always @(*)
-        for (i = 0; i < 4; i = i + 1)
-            beat_word[i] = bank_rdata[(i[1:0] + m_rot) & 2'd3];
-
-    assign rq_data = m_piece ? {beat_word[3], beat_word[2], beat_word[1], beat_word[0]} : m_data;
+    // Lane 0 and 2 carry heads when the first word is even and lengths when it
+    // is odd. The used idx rides in the upper half of every lane, because
+    // bytes outside the request are ignored.
+    wire [15:0] lane_hi_a = m_piece ? (len_a[31:16] & {16{m_odd}}) : m_idx;
+    wire [15:0] lane_hi_b = m_piece ? (len_b[31:16] & {16{m_odd}}) : m_idx;
+    wire [15:0] lane_hi_c = m_piece ? (len_a[31:16] & {16{!m_odd}}) : m_idx;
+    wire [15:0] lane_hi_d = m_piece ? (len_b[31:16] & {16{!m_odd}}) : m_idx;
+    assign rq_data = {lane_hi_d, m_odd ? head_b : len_b[15:0],
+                      lane_hi_b, m_odd ? len_b[15:0] : head_b,
+                      lane_hi_c, m_odd ? head_a : len_a[15:0],
+                      lane_hi_a, m_odd ? len_a[15:0] : head_a};
     assign rq_last = m_beat == m_last;
     assign rs_ready = 1'b1;
 
@@ -292,6 +323,10 @@ module vq_cpl #(
 
     wire        rsp_take = rs_valid && rs_last;
     wire [1:0]  rsp_slot = rs_tag[3:2];
+    wire [15:0] rsp_new;
+    wire        rsp_evidx;
+    wire [2:0]  rsp_half;
+    assign {rsp_new, rsp_evidx, rsp_half} = grp_rsp[rsp_slot];
     reg  [15:0] ev_value;
     reg         ev_valid;
     reg  [1:0]  ev_slot;
@@ -302,7 +337,7 @@ module vq_cpl #(
     always @(*) begin
         ev_value = 16'd0;
         for (i = 0; i < 8; i = i + 1)
-            if (g_evoff[rsp_slot][3:1] == i[2:0])
+            if (rsp_half == i[2:0])
                 ev_value = rs_data[i*16 +: 16];
     end
 
@@ -322,21 +357,46 @@ module vq_cpl #(
             if (ph[i] == P_DEC)    begin dec_v = 1'b1;   dec_s = i[1:0];   end
             if (ph[i] == P_IDX_EV) begin idxev_v = 1'b1; idxev_s = i[1:0]; end
             if (ph[i] == P_BAD)    begin bad_v = 1'b1;   bad_s = i[1:0];   end
-            if (ph[i] == P_TRACE)  begin trace_v = 1'b1; trace_s = i[1:0]; end
+            if (ph[i] == P_TRACE && !(tr_busy && tr_slot == i[1:0])) begin
+                trace_v = 1'b1;
+                trace_s = i[1:0];
+            end
         end
     end
     wire irq_free = !irq_valid || irq_ready;
     wire dec_go   = dec_v && (irq_free || !g_notify[dec_s]);
     wire idxev_go = idxev_v && !dec_go;
-    wire trace_go = (tr_busy || trace_v) && !dec_go && !idxev_go;
-    wire [1:0] tr_now = tr_busy ? tr_slot : trace_s;
-    wire [4:0] tr_idx = tr_busy ? tr_k : 5'd0;
+    wire bad_go   = bad_v && !dec_go && !idxev_go;
+    wire trace_go = tr_busy && !dec_go && !idxev_go && !bad_go;
+
+    // one slot feeds every output in a cycle
+    wire [1:0]  out_slot = dec_go ? dec_s : idxev_go ? idxev_s : bad_go ? bad_s : tr_slot;
+    wire [15:0] out_old;
+    wire [10:0] out_vector;
+    assign {out_old, out_vector} = grp_out[out_slot];
+    wire [9:0]  out_queue = g_queue[out_slot];
+    wire [5:0]  out_n     = g_n[out_slot];
+    wire [15:0] out_index = out_old + {10'd0, trace_go ? {1'b0, tr_k} : out_n};
+
+    wire tr_last  = trace_go && {1'b0, tr_k} + 6'd1 == out_n;
+
+    // A group is taken for tracing as its context result arrives when nothing
+    // else waits, so that its first event can go out in the next cycle.
+    wire       tr_claim = (!tr_busy || tr_last) && (trace_v || ctx_load);
+    wire [1:0] tr_next  = trace_v ? trace_s : rf_head[1:0];
+
+    // The sequence memory is read one cycle ahead of the event that needs it.
+    always @(*)
+        if (tr_busy && !tr_last)
+            seq_raddr = {tr_slot, trace_go ? tr_k + 5'd1 : tr_k};
+        else
+            seq_raddr = {tr_next, 5'd0};
 
     // a group ends: dependants may start
     reg [G-1:0] done_now;
     always @(*) begin
         for (i = 0; i < G; i = i + 1)
-            done_now[i] = (dec_go && dec_s == i[1:0]) || (bad_v && bad_s == i[1:0]);
+            done_now[i] = (dec_go && dec_s == i[1:0]) || (bad_go && bad_s == i[1:0]);
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -396,7 +456,7 @@ module vq_cpl #(
                 rf_wr    <= rf_wr + 3'd1;
                 if (ph[qc_pick] == P_SU) begin
                     qc_op  <= `QOP_SET_USED;
-                    qc_arg <= {34'd0, g_new[qc_pick], g_new[qc_pick]};
+                    qc_arg <= {34'd0, grp_ctx[qc_pick], grp_ctx[qc_pick]};
                     ph[qc_pick] <= P_SU_WAIT;
                 end else begin
                     qc_op  <= `QOP_READ;
@@ -415,12 +475,6 @@ module vq_cpl #(
                     g_code[rf_head[1:0]] <= qr_dbe ? `WERR_ECC : `WERR_QSTATE;
                 end else begin
                     ph[rf_head[1:0]]       <= P_TRACE;
-                    g_old[rf_head[1:0]]    <= ctx_used_idx;
-                    g_used[rf_head[1:0]]   <= qr_entry[`CTX_USED_HI:`CTX_USED_LO];
-                    g_avail[rf_head[1:0]]  <= qr_entry[`CTX_AVAIL_HI:`CTX_AVAIL_LO];
-                    g_size[rf_head[1:0]]   <= qr_entry[`CTX_SIZE_HI:`CTX_SIZE_LO];
-                    g_vector[rf_head[1:0]] <= qr_entry[`CTX_VEC_HI:`CTX_VEC_LO];
-                    g_evidx[rf_head[1:0]]  <= qr_entry[`CTX_F_EVIDX];
                     g_word[rf_head[1:0]]   <= 7'd0;
                     g_piece[rf_head[1:0]]  <= 2'd0;
                 end
@@ -433,10 +487,9 @@ module vq_cpl #(
                     m_slot <= m_pick;
                     if (ph[m_pick] == P_WR) begin
                         // entry k = w / 2 sits at ring position (old + k) mod size
-                        c_pos       <= (g_old[m_pick] + {10'd0, g_word[m_pick][6:1]}) &
-                                       ((16'd1 << g_size[m_pick]) - 16'd1);
-                        c_half      <= g_word[m_pick][0];
-                        c_rem_group <= {g_n[m_pick], 1'b0} - g_word[m_pick];
+                        c_pos       <= (m_old + {10'd0, w_now[6:1]}) & (ring_size - 16'd1);
+                        c_half      <= w_now[0];
+                        c_rem_group <= {g_n[m_pick], 1'b0} - w_now;
                         ms <= M_CALC;
                     end else begin
                         ms <= M_ONE;
@@ -448,21 +501,12 @@ module vq_cpl #(
                         rq_len   <= 9'd2;
                         if (ph[m_pick] == P_IDX) begin
                             rq_write <= 1'b1;
-                            rq_addr  <= {16'd0, g_used[m_pick], 2'b10};
-                            m_data   <= {112'd0, g_new[m_pick]} << {g_used[m_pick][1:0], 5'b10000};
+                            rq_addr  <= {16'd0, m_used, 2'b10};
+                            m_idx    <= m_new;
                             ph[m_pick] <= P_IDX_WAIT;
                         end else begin
                             rq_write <= 1'b0;
-                            m_data   <= 128'd0;
-                            if (g_evidx[m_pick]) begin
-                                rq_addr <= {16'd0, g_avail[m_pick], 1'b0} + 64'd4 +
-                                           ({47'd0, 17'd2} << g_size[m_pick]);
-                                g_evoff[m_pick] <= {g_avail[m_pick][2:0], 1'b0} + 4'd4 +
-                                                   (g_size[m_pick] < 4'd3 ? (4'd2 << g_size[m_pick]) : 4'd0);
-                            end else begin
-                                rq_addr <= {16'd0, g_avail[m_pick], 1'b0};
-                                g_evoff[m_pick] <= {g_avail[m_pick][2:0], 1'b0};
-                            end
+                            rq_addr  <= {16'd0, m_event, 1'b0};
                             ph[m_pick] <= P_EV_WAIT;
                         end
                     end
@@ -470,21 +514,23 @@ module vq_cpl #(
 
             M_CALC: begin
                 c_rem_ring <= {ring_size - c_pos, 1'b0} - {16'd0, c_half};
+                c_word     <= word_next;
+                c_first    <= w_now[5:0] - {4'd0, word_next[1:0]};
                 ms <= M_ADDR;
             end
 
             M_ADDR: begin
-                // word_addr and piece_words are ready; bank rows of beat 0 are read now
+                // piece_words is ready; bank rows of beat 0 are read now
                 rq_valid <= 1'b1;
                 rq_write <= 1'b1;
-                rq_addr  <= {16'd0, word_addr};
+                rq_addr  <= {16'd0, c_word, 2'b00};
                 rq_len   <= {piece_words, 2'b00};
                 rq_tag   <= {RID, m_slot, g_piece[m_slot]};
                 m_words  <= piece_words;
                 m_piece  <= 1'b1;
                 m_beat   <= 4'd0;
                 m_last   <= piece_end[7:4];
-                m_rot    <= c_first[1:0];
+                m_odd    <= c_first[0];
                 ms       <= M_BEATS;
             end
 
@@ -510,9 +556,6 @@ module vq_cpl #(
                 end
             endcase
 
-            if (ms == M_CALC)
-                c_first <= w_now[5:0] - {4'd0, word_addr_pad(g_used[m_slot][1:0], c_pos[0], c_half)};
-
             // The event-index compare is registered on its own, behind the
             // subtractions, to keep the response path short.
             // It comes before the response below, which may load the next compare.
@@ -537,11 +580,12 @@ module vq_cpl #(
                     if (rs_err)
                         ph[rsp_slot] <= P_BAD;
                     else begin
+                        // new - old is the group size
                         ev_valid <= 1'b1;
                         ev_slot  <= rsp_slot;
-                        ev_flags <= !g_evidx[rsp_slot];
-                        ev_ahead <= g_new[rsp_slot] - ev_value - 16'd1;
-                        ev_span  <= g_new[rsp_slot] - g_old[rsp_slot];
+                        ev_flags <= !rsp_evidx;
+                        ev_ahead <= rsp_new - ev_value - 16'd1;
+                        ev_span  <= {10'd0, g_n[rsp_slot]};
                         ev_no_irq <= ev_value[0];
                     end
                 end
@@ -558,49 +602,44 @@ module vq_cpl #(
 
             if (dec_go) begin
                 trc_valid <= 1'b1;
-                trc_event <= {g_notify[dec_s] ? `EV_IRQ_SENT : `EV_IRQ_SUPPR, LANE_ID, g_queue[dec_s],
-                              8'd0, g_n[dec_s], g_new[dec_s]};
+                trc_event <= {g_notify[dec_s] ? `EV_IRQ_SENT : `EV_IRQ_SUPPR, LANE_ID, out_queue,
+                              8'd0, out_n, out_index};
                 if (g_notify[dec_s]) begin
                     irq_valid  <= 1'b1;
-                    irq_queue  <= g_queue[dec_s];
-                    irq_vector <= g_vector[dec_s];
+                    irq_queue  <= out_queue;
+                    irq_vector <= out_vector;
                 end
                 ph[dec_s] <= P_FREE;
                 g_newest[dec_s] <= 1'b0;
             end else if (idxev_go) begin
                 trc_valid <= 1'b1;
-                trc_event <= {`EV_USED_IDX, LANE_ID, g_queue[idxev_s], 8'd0, g_n[idxev_s], g_new[idxev_s]};
+                trc_event <= {`EV_USED_IDX, LANE_ID, out_queue, 8'd0, out_n, out_index};
                 ph[idxev_s] <= P_SU;
-            end else if (trace_go) begin
-                trc_valid <= 1'b1;
-                trc_event <= {`EV_USED_ENTRY, LANE_ID, g_queue[tr_now], 6'd0,
-                              entry_seq[{tr_now, tr_idx}], g_old[tr_now] + {11'd0, tr_idx}};
-                if ({1'b0, tr_idx} + 6'd1 == g_n[tr_now]) begin
-                    tr_busy <= 1'b0;
-                    ph[tr_now] <= P_WR;
-                end else begin
-                    tr_busy <= 1'b1;
-                    tr_slot <= tr_now;
-                    tr_k    <= tr_idx + 5'd1;
-                end
-            end
-
-            if (bad_v) begin
+            end else if (bad_go) begin
                 lerr_valid <= 1'b1;
-                lerr_queue <= g_queue[bad_s];
+                lerr_queue <= out_queue;
                 lerr_code  <= g_code[bad_s];
                 ph[bad_s]  <= P_FREE;
                 g_newest[bad_s] <= 1'b0;
                 if (open_valid && open_slot == bad_s)
                     open_valid <= 1'b0;
+            end else if (trace_go) begin
+                trc_valid <= 1'b1;
+                trc_event <= {`EV_USED_ENTRY, LANE_ID, out_queue, 6'd0, seq_rdata, out_index};
+                if (tr_last) begin
+                    tr_busy <= 1'b0;
+                    ph[tr_slot] <= P_WR;
+                end else
+                    tr_k <= tr_k + 5'd1;
+            end
+
+            if (tr_claim) begin
+                tr_busy <= 1'b1;
+                tr_slot <= tr_next;
+                tr_k    <= 5'd0;
             end
         end
     end
-
-    // word offset of the used-ring address inside its 16-byte line, in words
-    function [1:0] word_addr_pad(input [1:0] used_low, input pos0, input half);
-        word_addr_pad = used_low + 2'd1 + {pos0, 1'b0} + {1'b0, half};
-    endfunction
 
     // queue stop
 

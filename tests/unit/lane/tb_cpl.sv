@@ -64,6 +64,9 @@ module tb_cpl;
     integer    q_seen [0:NQ-1];          // entries checked in host memory
     reg [15:0] q_head_of [0:NQ-1][0:PER_Q-1];
     reg [31:0] q_len_of  [0:NQ-1][0:PER_Q-1];
+    reg [7:0]  q_seq_of  [0:NQ-1][0:PER_Q-1];
+    reg [15:0] q_first [0:NQ-1];         // used idx before the first group
+    integer    q_traced [0:NQ-1];        // used entry events seen
 
     function automatic [255:0] ctx(input integer q);
         reg [255:0] e;
@@ -217,6 +220,25 @@ module tb_cpl;
         s_irq = irq_valid && irq_ready; s_iq = irq_queue; s_iv = irq_vector;
         s_tv = trc_valid && clk_en; s_te = trc_event; s_le = lerr_valid && clk_en; s_lq = lerr_queue; s_lc = lerr_code;
         #1;
+        // used entry events carry the walk sequence number and ring index of each entry in turn
+        if (s_tv && s_te[47:42] == `EV_USED_ENTRY) begin
+            qq = s_te[39:30];
+            k = q_traced[qq];
+            if (qq >= NQ || k >= q_sent[qq] || s_te[29:16] !== {6'd0, q_seq_of[qq][k]} ||
+                s_te[15:0] !== q_first[qq] + k[15:0]) begin
+                $display("ERROR: used entry event %0d of queue %0d has seq %h index %h", k, qq, s_te[29:16], s_te[15:0]);
+                errors = errors + 1;
+            end
+            q_traced[qq] = k + 1;
+        end
+        // used idx and decision events carry the acknowledged used idx
+        if (s_tv && (s_te[47:42] == `EV_USED_IDX || s_te[47:42] == `EV_IRQ_SENT || s_te[47:42] == `EV_IRQ_SUPPR)) begin
+            qq = s_te[39:30];
+            if (qq >= NQ || s_te[15:0] !== q_pub[qq]) begin
+                $display("ERROR: event %0d of queue %0d has index %h, used idx is %h", s_te[47:42], qq, s_te[15:0], q_pub[qq]);
+                errors = errors + 1;
+            end
+        end
         if (s_tv && (s_te[47:42] == `EV_IRQ_SENT || s_te[47:42] == `EV_IRQ_SUPPR)) begin
             qq = s_te[39:30];
             decisions = decisions + 1;
@@ -261,7 +283,10 @@ module tb_cpl;
         s_cp = cp_valid && cp_ready;
         #1;
         if (s_cp) begin
-            if (!cp_error) q_sent[cp_queue] = q_sent[cp_queue] + 1;
+            if (!cp_error) begin
+                q_seq_of[cp_queue][q_sent[cp_queue]] = cp_seq;
+                q_sent[cp_queue] = q_sent[cp_queue] + 1;
+            end
             cp_n = cp_n + 1;
             cp_valid = 0;
         end
@@ -288,7 +313,7 @@ module tb_cpl;
             q_state[i] = (i == 5) ? `QS_DISABLED : `QS_ENABLED;
             // queue 2 starts just below the 16-bit wrap
             q_used[i] = (i == 2) ? 16'hfff0 : (i == 4) ? 16'h7ffe : 16'd0;
-            q_signal[i] = q_used[i]; q_start[i] = q_used[i]; q_pub[i] = q_used[i];
+            q_signal[i] = q_used[i]; q_start[i] = q_used[i]; q_pub[i] = q_used[i]; q_first[i] = q_used[i]; q_traced[i] = 0;
             q_sent[i] = 0; q_seen[i] = 0; exp_n[i] = 0; got_n[i] = 0; irq_owed[i] = 0; q_ack_groups[i] = 0;
             for (j = 0; j < PER_Q; j = j + 1) begin
                 q_head_of[i][j] = $random; q_len_of[i][j] = $random;
@@ -327,6 +352,11 @@ module tb_cpl;
         if (busy) begin $display("ERROR: busy with nothing to do"); errors = errors + 1; end
         for (i = 0; i < NQ; i = i + 1)
             if (irq_owed[i] != 0) begin $display("ERROR: queue %0d owed %0d interrupts", i, irq_owed[i]); errors = errors + 1; end
+        for (i = 0; i < NQ; i = i + 1)
+            if (q_traced[i] != (q_state[i] == `QS_ENABLED ? q_sent[i] : 0)) begin
+                $display("ERROR: queue %0d has %0d used entry events for %0d completions", i, q_traced[i], q_sent[i]);
+                errors = errors + 1;
+            end
         if (q_used[2] >= 16'hfff0) begin $display("ERROR: queue 2 used idx did not wrap"); errors = errors + 1; end
         if (lerrs == 0) begin $display("ERROR: no error report for the disabled queue"); errors = errors + 1; end
         errors = errors + mem.errors;
