@@ -107,6 +107,10 @@ module vq_cpl #(
     reg  [1:0]  g_dep_on [0:G-1];
     reg         g_newest [0:G-1];
 
+    // queue of each group, kept again for the context and output selects
+    reg  [9:0]  queue_ctx [0:G-1];
+    reg  [9:0]  queue_out [0:G-1];
+
     // intake
 
     reg         open_valid;
@@ -141,6 +145,12 @@ module vq_cpl #(
     wire cp_take  = cp_valid && cp_ready && !cp_error;
     wire [1:0] cp_slot = join_open ? open_slot : free_slot;
     wire [4:0] cp_index = join_open ? g_n[open_slot][4:0] : 5'd0;
+
+    always @(posedge clk)
+        if (clk_en && cp_take && !join_open) begin
+            queue_ctx[free_slot] <= cp_queue;
+            queue_out[free_slot] <= cp_queue;
+        end
 
     // Used entries. Heads and lengths are each kept twice, one row per entry,
     // so that a beat reads the two entries it touches from separate copies and
@@ -194,13 +204,16 @@ module vq_cpl #(
     wire        qc_free = !qc_valid || qc_ready;
     reg         qc_pick_v;
     reg  [1:0]  qc_pick;
+    reg         qc_pick_su;
     always @(*) begin
-        qc_pick_v = 1'b0;
-        qc_pick   = 2'd0;
+        qc_pick_v  = 1'b0;
+        qc_pick    = 2'd0;
+        qc_pick_su = 1'b0;
         for (i = G - 1; i >= 0; i = i - 1)
             if ((ph[i] == P_FILL && !g_dep[i]) || ph[i] == P_SU) begin
-                qc_pick_v = 1'b1;
-                qc_pick   = i[1:0];
+                qc_pick_v  = 1'b1;
+                qc_pick    = i[1:0];
+                qc_pick_su = ph[i] == P_SU;
             end
     end
     wire qc_go = qc_free && qc_pick_v && (rf_wr - rf_rd) != 3'd4;
@@ -219,7 +232,8 @@ module vq_cpl #(
     // group fields taken from the context
 
     wire        ctx_load = qr_valid && !rf_head[2] && ctx_ok;
-    wire [15:0] ctx_new  = ctx_used_idx + {10'd0, g_n[rf_head[1:0]]};
+    wire [5:0]  ctx_n    = g_n[rf_head[1:0]];
+    wire [15:0] ctx_new  = ctx_used_idx + {10'd0, ctx_n};
 
     // used_event (or the avail flags) in 2-byte units
     wire [46:0] ctx_event = qr_entry[`CTX_AVAIL_HI:`CTX_AVAIL_LO] +
@@ -227,17 +241,17 @@ module vq_cpl #(
 
     // Static fields sit in small memories written once per group, one copy per
     // reader, because a copy costs less than a four-way select of the bits.
-    reg  [128:0] grp_engine [0:G-1];    // used ring, event address, size, old, new
-    reg  [26:0]  grp_out    [0:G-1];    // old, vector
-    reg  [19:0]  grp_rsp    [0:G-1];    // new, event-index flag, event halfword
+    reg  [134:0] grp_engine [0:G-1];    // used ring, event address, size, old, new, entries
+    reg  [32:0]  grp_out    [0:G-1];    // old, vector, entries
+    reg  [25:0]  grp_rsp    [0:G-1];    // new, event-index flag, event halfword, entries
     reg  [15:0]  grp_ctx    [0:G-1];    // new
 
     always @(posedge clk)
         if (clk_en && ctx_load) begin
             grp_engine[rf_head[1:0]] <= {qr_entry[`CTX_USED_HI:`CTX_USED_LO], ctx_event, ctx_size,
-                                         ctx_used_idx, ctx_new};
-            grp_out[rf_head[1:0]]    <= {ctx_used_idx, qr_entry[`CTX_VEC_HI:`CTX_VEC_LO]};
-            grp_rsp[rf_head[1:0]]    <= {ctx_new, ctx_evidx, ctx_event[2:0]};
+                                         ctx_used_idx, ctx_new, ctx_n};
+            grp_out[rf_head[1:0]]    <= {ctx_used_idx, qr_entry[`CTX_VEC_HI:`CTX_VEC_LO], ctx_n};
+            grp_rsp[rf_head[1:0]]    <= {ctx_new, ctx_evidx, ctx_event[2:0], ctx_n};
             grp_ctx[rf_head[1:0]]    <= ctx_new;
         end
 
@@ -247,13 +261,18 @@ module vq_cpl #(
     reg  [2:0]  ms;
     reg         m_pick_v;
     reg  [1:0]  m_pick;
+    reg         m_pick_wr, m_pick_idx;
     always @(*) begin
-        m_pick_v = 1'b0;
-        m_pick   = 2'd0;
+        m_pick_v   = 1'b0;
+        m_pick     = 2'd0;
+        m_pick_wr  = 1'b0;
+        m_pick_idx = 1'b0;
         for (i = G - 1; i >= 0; i = i - 1)
             if ((ph[i] == P_WR && g_word[i] != {g_n[i], 1'b0}) || ph[i] == P_IDX || ph[i] == P_EV) begin
-                m_pick_v = 1'b1;
-                m_pick   = i[1:0];
+                m_pick_v   = 1'b1;
+                m_pick     = i[1:0];
+                m_pick_wr  = ph[i] == P_WR;
+                m_pick_idx = ph[i] == P_IDX;
             end
     end
 
@@ -262,7 +281,8 @@ module vq_cpl #(
     wire [46:0] m_event;
     wire [3:0]  m_size;
     wire [15:0] m_old, m_new;
-    assign {m_used, m_event, m_size, m_old, m_new} = grp_engine[m_read];
+    wire [5:0]  m_n;
+    assign {m_used, m_event, m_size, m_old, m_new, m_n} = grp_engine[m_read];
 
     // piece arithmetic, two register stages
     reg  [15:0] c_pos;
@@ -271,6 +291,12 @@ module vq_cpl #(
     reg  [16:0] c_rem_ring;
     reg  [5:0]  c_first;
     reg  [45:0] c_word;                 // used ring address of the piece, in words
+
+    // The later stages work from copies taken at the pick, so that no timing
+    // path runs from the pick through the group memory into them.
+    reg  [45:0] c_used;
+    reg  [3:0]  c_size;
+    reg  [5:0]  c_n;
     reg  [6:0]  m_words;
     reg  [3:0]  m_beat, m_last;
     reg         m_odd;
@@ -278,8 +304,9 @@ module vq_cpl #(
     reg         m_piece;
 
     wire [6:0]  w_now     = g_word[m_read];
-    wire [15:0] ring_size = 16'd1 << m_size;
-    wire [45:0] word_next = m_used + {29'd0, c_pos, c_half} + 46'd1;
+    wire [15:0] ring_size = 16'd1 << c_size;
+    wire [15:0] ring_pos  = c_pos & (ring_size - 16'd1);
+    wire [45:0] word_next = c_used + {29'd0, ring_pos, c_half} + 46'd1;
     wire [6:0]  to_block  = 7'd64 - {1'b0, c_word[5:0]};
     reg  [6:0]  piece_words;
     always @(*) begin
@@ -326,7 +353,8 @@ module vq_cpl #(
     wire [15:0] rsp_new;
     wire        rsp_evidx;
     wire [2:0]  rsp_half;
-    assign {rsp_new, rsp_evidx, rsp_half} = grp_rsp[rsp_slot];
+    wire [5:0]  rsp_n;
+    assign {rsp_new, rsp_evidx, rsp_half, rsp_n} = grp_rsp[rsp_slot];
     reg  [15:0] ev_value;
     reg         ev_valid;
     reg  [1:0]  ev_slot;
@@ -346,6 +374,7 @@ module vq_cpl #(
     reg         tr_busy;
     reg  [1:0]  tr_slot;
     reg  [4:0]  tr_k;
+    reg  [5:0]  tr_n;
     reg         dec_v, idxev_v, bad_v, trace_v;
     reg  [1:0]  dec_s, idxev_s, bad_s, trace_s;
     always @(*) begin
@@ -373,12 +402,12 @@ module vq_cpl #(
     wire [1:0]  out_slot = dec_go ? dec_s : idxev_go ? idxev_s : bad_go ? bad_s : tr_slot;
     wire [15:0] out_old;
     wire [10:0] out_vector;
-    assign {out_old, out_vector} = grp_out[out_slot];
-    wire [9:0]  out_queue = g_queue[out_slot];
-    wire [5:0]  out_n     = g_n[out_slot];
+    wire [5:0]  out_n;
+    assign {out_old, out_vector, out_n} = grp_out[out_slot];
+    wire [9:0]  out_queue = queue_out[out_slot];
     wire [15:0] out_index = out_old + {10'd0, trace_go ? {1'b0, tr_k} : out_n};
 
-    wire tr_last  = trace_go && {1'b0, tr_k} + 6'd1 == out_n;
+    wire tr_last  = trace_go && {1'b0, tr_k} + 6'd1 == tr_n;
 
     // A group is taken for tracing as its context result arrives when nothing
     // else waits, so that its first event can go out in the next cycle.
@@ -451,10 +480,10 @@ module vq_cpl #(
                 qc_valid <= 1'b0;
             if (qc_go) begin
                 qc_valid <= 1'b1;
-                qc_queue <= g_queue[qc_pick];
-                rf_slot[rf_wr[1:0]] <= {ph[qc_pick] == P_SU, qc_pick};
+                qc_queue <= queue_ctx[qc_pick];
+                rf_slot[rf_wr[1:0]] <= {qc_pick_su, qc_pick};
                 rf_wr    <= rf_wr + 3'd1;
-                if (ph[qc_pick] == P_SU) begin
+                if (qc_pick_su) begin
                     qc_op  <= `QOP_SET_USED;
                     qc_arg <= {34'd0, grp_ctx[qc_pick], grp_ctx[qc_pick]};
                     ph[qc_pick] <= P_SU_WAIT;
@@ -485,11 +514,14 @@ module vq_cpl #(
             M_IDLE:
                 if (m_pick_v) begin
                     m_slot <= m_pick;
-                    if (ph[m_pick] == P_WR) begin
+                    if (m_pick_wr) begin
                         // entry k = w / 2 sits at ring position (old + k) mod size
-                        c_pos       <= (m_old + {10'd0, w_now[6:1]}) & (ring_size - 16'd1);
+                        c_pos       <= m_old + {10'd0, w_now[6:1]};
+                        c_used      <= m_used;
+                        c_size      <= m_size;
+                        c_n         <= m_n;
                         c_half      <= w_now[0];
-                        c_rem_group <= {g_n[m_pick], 1'b0} - w_now;
+                        c_rem_group <= {m_n, 1'b0} - w_now;
                         ms <= M_CALC;
                     end else begin
                         ms <= M_ONE;
@@ -499,7 +531,7 @@ module vq_cpl #(
                         rq_valid <= 1'b1;
                         rq_tag   <= {RID, m_pick, 2'd0};
                         rq_len   <= 9'd2;
-                        if (ph[m_pick] == P_IDX) begin
+                        if (m_pick_idx) begin
                             rq_write <= 1'b1;
                             rq_addr  <= {16'd0, m_used, 2'b10};
                             m_idx    <= m_new;
@@ -513,7 +545,7 @@ module vq_cpl #(
                 end
 
             M_CALC: begin
-                c_rem_ring <= {ring_size - c_pos, 1'b0} - {16'd0, c_half};
+                c_rem_ring <= {ring_size - ring_pos, 1'b0} - {16'd0, c_half};
                 c_word     <= word_next;
                 c_first    <= w_now[5:0] - {4'd0, word_next[1:0]};
                 ms <= M_ADDR;
@@ -540,7 +572,7 @@ module vq_cpl #(
                         rq_valid <= 1'b0;
                         g_word[m_slot]  <= w_now + m_words;
                         g_piece[m_slot] <= g_piece[m_slot] + 2'd1;
-                        if (w_now + m_words == {g_n[m_slot], 1'b0})
+                        if (w_now + m_words == {c_n, 1'b0})
                             ph[m_slot] <= P_WR_WAIT;
                         ms <= M_IDLE;
                     end else begin
@@ -585,7 +617,7 @@ module vq_cpl #(
                         ev_slot  <= rsp_slot;
                         ev_flags <= !rsp_evidx;
                         ev_ahead <= rsp_new - ev_value - 16'd1;
-                        ev_span  <= {10'd0, g_n[rsp_slot]};
+                        ev_span  <= {10'd0, rsp_n};
                         ev_no_irq <= ev_value[0];
                     end
                 end
@@ -636,6 +668,7 @@ module vq_cpl #(
             if (tr_claim) begin
                 tr_busy <= 1'b1;
                 tr_slot <= tr_next;
+                tr_n    <= g_n[tr_next];
                 tr_k    <= 5'd0;
             end
         end
