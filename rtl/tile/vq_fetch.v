@@ -161,14 +161,15 @@ module vq_fetch #(
 
     reg  [15:0] head_mem [0:15];
     reg  [15:0] pos_mem [0:15];
-    reg  [48:0] stat_mem [0:15];
-    reg [103:0] dyn_mem [0:15];
+    reg [104:0] walk_mem [0:15];
     reg   [6:0] segs_mem [0:15];
 
     reg         start_valid;
     reg   [3:0] start_ctx;
     reg  [15:0] start_head;
     reg  [43:0] start_dbase;
+    reg  [16:0] start_limit;
+    reg         start_find;
     reg         start_bad;
 
     reg         a_valid;
@@ -178,7 +179,7 @@ module vq_fetch #(
     reg         a_report;
     reg  [43:0] a_base;
     reg  [15:0] a_idx;
-    reg [103:0] a_dyn;
+    reg  [44:0] a_walk;
     reg   [5:0] a_seg_idx;
     reg  [71:0] a_seg;
     reg   [1:0] a_ev;
@@ -318,18 +319,18 @@ module vq_fetch #(
     // descriptor decode
 
     wire [3:0]   d_ctx = r_low;
-    wire [103:0] d_dyn = dyn_mem[d_ctx];
-    wire [48:0]  d_stat = stat_mem[d_ctx];
-    wire         d_in_ind = d_dyn[103];
-    wire [43:0]  d_ind_base = d_dyn[102:59];
-    wire [16:0]  d_ind_lim = d_dyn[58:42];
-    wire [6:0]   d_count = d_dyn[41:35];
-    wire [6:0]   d_segs = d_dyn[34:28];
-    wire [11:0]  d_txsum = d_dyn[27:16];
-    wire [15:0]  d_cur = d_dyn[15:0];
-    wire         d_find = d_stat[48];
-    wire [3:0]   d_slog = d_stat[47:44];
-    wire [43:0]  d_dbase = d_stat[43:0];
+    // Walk context: the table base and index limit are those of the main
+    // table until the walk follows an indirect descriptor, then those of the
+    // indirect table.
+    wire [104:0] d_walk = walk_mem[d_ctx];
+    wire         d_in_ind = d_walk[104];
+    wire         d_find = d_walk[103];
+    wire [16:0]  d_limit = d_walk[102:86];
+    wire [6:0]   d_count = d_walk[85:79];
+    wire [6:0]   d_segs = d_walk[78:72];
+    wire [11:0]  d_txsum = d_walk[71:60];
+    wire [43:0]  d_tbase = d_walk[59:16];
+    wire [15:0]  d_cur = d_walk[15:0];
 
     wire [63:0]  ds_addr = r_data[63:0];
     wire [31:0]  ds_len = r_data[95:64];
@@ -340,9 +341,7 @@ module vq_fetch #(
 
     wire [6:0]   ds_count = d_count + 7'd1;
     wire         ds_at_limit = ds_count >= DESC_LIMIT;
-    wire [16:0]  ds_size = 17'd1 << d_slog;
-    wire [16:0]  ds_limit = d_in_ind ? d_ind_lim : ds_size;
-    wire         ds_next_ok = {1'b0, ds_next} < ds_limit;
+    wire         ds_next_ok = {1'b0, ds_next} < d_limit;
     wire         ds_addr_high = |ds_addr[63:48];
     wire [12:0]  ds_sum = {1'b0, d_txsum} + {1'b0, ds_len[11:0]};
     wire [11:0]  ds_txsum = (|ds_len[31:12] || ds_sum[12]) ? 12'hFFF : ds_sum[11:0];
@@ -439,15 +438,14 @@ module vq_fetch #(
                 a_ctx <= d_ctx;
                 a_code <= ds_code;
                 a_report <= 1'b1;
-                a_base <= ds_f_ind ? ds_addr[47:4] : (d_in_ind ? d_ind_base : d_dbase);
+                a_base <= ds_f_ind ? ds_addr[47:4] : d_tbase;
                 a_idx <= ds_f_ind ? 16'd0 : ds_next;
-                a_dyn <= {d_in_ind | ds_f_ind,
-                          ds_f_ind ? ds_addr[47:4] : d_ind_base,
-                          ds_f_ind ? ds_ind_lim : d_ind_lim,
-                          ds_count,
-                          d_segs + {6'd0, !ds_f_ind},
-                          ds_f_ind ? d_txsum : ds_txsum,
-                          ds_f_ind ? 16'd0 : ds_next};
+                a_walk <= {d_in_ind | ds_f_ind,
+                           d_find,
+                           ds_f_ind ? ds_ind_lim : d_limit,
+                           ds_count,
+                           d_segs + {6'd0, !ds_f_ind},
+                           ds_f_ind ? d_txsum : ds_txsum};
                 a_seg_idx <= d_segs[5:0];
                 a_seg <= {!ds_f_next, ds_f_write, ds_len22, ds_addr[47:0]};
                 a_ev <= ds_kind == K_ERR ? 2'd2 : 2'd1;
@@ -468,7 +466,7 @@ module vq_fetch #(
                 a_report <= 1'b1;
                 a_base <= start_dbase;
                 a_idx <= start_head;
-                a_dyn <= {1'b0, 44'd0, 17'd0, 7'd0, 7'd0, 12'd0, start_head};
+                a_walk <= {1'b0, start_find, start_limit, 7'd0, 7'd0, 12'd0};
                 a_ev <= start_bad ? 2'd2 : 2'd0;
                 a_ev_index <= {12'd0, `WERR_HEAD_RANGE};
                 a_ev_ind <= 1'b0;
@@ -478,8 +476,8 @@ module vq_fetch #(
 
     always @(posedge clk) begin
         if (clk_en && a_dyn_we) begin
-            dyn_mem[a_ctx] <= a_dyn;
-            segs_mem[a_ctx] <= a_dyn[34:28];
+            walk_mem[a_ctx] <= {a_walk, a_base, a_idx};
+            segs_mem[a_ctx] <= a_walk[18:12];
         end
     end
 
@@ -696,7 +694,6 @@ module vq_fetch #(
             ord_mem[ord_wp[3:0]] <= free_ctx;
             head_mem[free_ctx] <= launch_head;
             pos_mem[free_ctx] <= launch_pos;
-            stat_mem[free_ctx] <= {cur_find, cur_slog, cur_dbase};
         end
     end
 
@@ -711,6 +708,8 @@ module vq_fetch #(
             start_ctx <= 4'd0;
             start_head <= 16'd0;
             start_dbase <= 44'd0;
+            start_limit <= 17'd0;
+            start_find <= 1'b0;
             start_bad <= 1'b0;
         end else if (clk_en) begin
             if (launch_fire) begin
@@ -718,6 +717,8 @@ module vq_fetch #(
                 start_ctx <= free_ctx;
                 start_head <= launch_head;
                 start_dbase <= cur_dbase;
+                start_limit <= cur_size;
+                start_find <= cur_find;
                 start_bad <= launch_bad;
             end else if (start_take) begin
                 start_valid <= 1'b0;
