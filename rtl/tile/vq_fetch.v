@@ -83,22 +83,23 @@ module vq_fetch #(
     localparam [1:0]  K_FOLLOW = 2'd2;
     localparam [1:0]  K_ERR    = 2'd3;
 
-    localparam [3:0]  S_IDLE   = 4'd0;
-    localparam [3:0]  S_CTX    = 4'd1;
-    localparam [3:0]  S_CTXW   = 4'd2;
-    localparam [3:0]  S_IDX    = 4'd3;
-    localparam [3:0]  S_IDXW   = 4'd4;
-    localparam [3:0]  S_SHADOW = 4'd5;
-    localparam [3:0]  S_EVT    = 4'd6;
-    localparam [3:0]  S_EVTW   = 4'd7;
-    localparam [3:0]  S_RING   = 4'd8;
-    localparam [3:0]  S_RING2  = 4'd9;
-    localparam [3:0]  S_RINGW  = 4'd10;
-    localparam [3:0]  S_LAUNCH = 4'd11;
-    localparam [3:0]  S_LAST   = 4'd12;
-    localparam [3:0]  S_CLOSE  = 4'd13;
-    localparam [3:0]  S_RB     = 4'd14;
-    localparam [3:0]  S_RBOP   = 4'd15;
+    localparam [4:0]  S_IDLE   = 5'd0;
+    localparam [4:0]  S_CTX    = 5'd1;
+    localparam [4:0]  S_CTXW   = 5'd2;
+    localparam [4:0]  S_IDX    = 5'd3;
+    localparam [4:0]  S_IDXW   = 5'd4;
+    localparam [4:0]  S_SHADOW = 5'd5;
+    localparam [4:0]  S_EVT    = 5'd6;
+    localparam [4:0]  S_EVTW   = 5'd7;
+    localparam [4:0]  S_RING   = 5'd8;
+    localparam [4:0]  S_RING2  = 5'd9;
+    localparam [4:0]  S_RINGW  = 5'd10;
+    localparam [4:0]  S_LAUNCH = 5'd11;
+    localparam [4:0]  S_LAST   = 5'd12;
+    localparam [4:0]  S_CLOSE  = 5'd13;
+    localparam [4:0]  S_RB     = 5'd14;
+    localparam [4:0]  S_RBOP   = 5'd15;
+    localparam [4:0]  S_IDXR   = 5'd16;
 
     function [47:0] trace_word;
         input [5:0]  kind;
@@ -206,7 +207,7 @@ module vq_fetch #(
     reg   [9:0] lerr_queue_r;
     reg   [3:0] lerr_code_r;
 
-    reg   [3:0] rs_state;
+    reg   [4:0] rs_state;
     reg   [9:0] cur_q;
     reg  [43:0] cur_dbase;
     reg   [3:0] cur_slog;
@@ -223,7 +224,6 @@ module vq_fetch #(
     reg   [2:0] bat_hoff;
     reg   [2:0] bat_beat;
     reg [127:0] beat_mem [0:7];
-    reg  [47:0] rg_addr;
     reg  [16:0] rg_to_end;
     reg  [15:0] rg_rem;
     reg         rd_acc;
@@ -847,11 +847,14 @@ module vq_fetch #(
     // ------------------------------------------------------------------
     // ring engine
 
-    wire [47:0] idx_addr = {cur_avail_a, 1'b0} + 48'd2;
-    wire [47:0] evt_addr = {cur_used_a, 2'b00} + 48'd4 + {28'd0, cur_size, 3'd0};
+    // avail idx and avail entries share one adder, in halfwords
     wire [15:0] ring_p = cur_last & (cur_size[15:0] - 16'd1);
-    wire [47:0] entry_addr = {cur_avail_a, 1'b0} + 48'd4 + {31'd0, ring_p, 1'b0};
-    wire [8:0]  to_bound = (9'd256 - {1'b0, rg_addr[7:0]}) >> 1;
+    wire [16:0] ring_off = rs_state == S_RING ? {1'b0, ring_p} + 17'd2 : 17'd1;
+    wire [46:0] ring_sum = cur_avail_a + {30'd0, ring_off};
+    wire [47:0] ring_addr = {ring_sum, 1'b0};
+    wire [45:0] evt_sum = cur_used_a + {28'd0, cur_size, 1'b1};
+    wire [47:0] evt_addr = {evt_sum, 2'b00};
+    wire [8:0]  to_bound = (9'd256 - {1'b0, ring_rq_addr[7:0]}) >> 1;
     wire [6:0]  ring_n = min_count(min_count(budget, clamp32({1'b0, rg_rem})),
                                    min_count(clamp32(rg_to_end), clamp32({8'd0, to_bound})));
     wire        pd_ready_w = ready_on && rs_state == S_IDLE && link_q;
@@ -878,7 +881,6 @@ module vq_fetch #(
             bat_i <= 7'd0;
             bat_hoff <= 3'd0;
             bat_beat <= 3'd0;
-            rg_addr <= 48'd0;
             rg_to_end <= 17'd0;
             rg_rem <= 16'd0;
             rd_acc <= 1'b0;
@@ -975,23 +977,32 @@ module vq_fetch #(
                     else if (!ring_ev_full) begin
                         ring_rq_valid <= 1'b1;
                         ring_rq_write <= 1'b0;
-                        ring_rq_addr <= idx_addr;
+                        ring_rq_addr <= ring_addr;
                         ring_rq_len <= 9'd2;
                         ring_rq_low <= 4'd0;
+                        bat_i <= 7'd0;
+                        bat_beat <= 3'd0;
+                        bat_hoff <= ring_addr[3:1];
                         rs_state <= S_IDXW;
                     end
                 end
 
+                // The avail idx beat goes through the batch buffer so that
+                // its halfword is picked by the same select as a head.
                 S_IDXW: begin
                     if (ring_rsp) begin
                         if (r_err) begin
                             close_err <= 1'b1;
                             rs_state <= S_CLOSE;
                         end else begin
-                            cur_avail <= r_data[{ring_rq_addr[3:1], 4'd0} +: 16];
-                            rs_state <= S_SHADOW;
+                            rs_state <= S_IDXR;
                         end
                     end
+                end
+
+                S_IDXR: begin
+                    cur_avail <= launch_head;
+                    rs_state <= S_SHADOW;
                 end
 
                 S_SHADOW: begin
@@ -1037,7 +1048,7 @@ module vq_fetch #(
                     if (abort_now)
                         rs_state <= S_CLOSE;
                     else begin
-                        rg_addr <= entry_addr;
+                        ring_rq_addr <= ring_addr;
                         rg_to_end <= cur_size - {1'b0, ring_p};
                         rg_rem <= cur_avail - cur_last;
                         rs_state <= S_RING2;
@@ -1048,10 +1059,9 @@ module vq_fetch #(
                     bat_n <= ring_n;
                     bat_i <= 7'd0;
                     bat_beat <= 3'd0;
-                    bat_hoff <= rg_addr[3:1];
+                    bat_hoff <= ring_rq_addr[3:1];
                     ring_rq_valid <= 1'b1;
                     ring_rq_write <= 1'b0;
-                    ring_rq_addr <= rg_addr;
                     ring_rq_len <= {1'b0, ring_n, 1'b0};
                     ring_rq_low <= 4'd1;
                     rs_state <= S_RINGW;
@@ -1143,7 +1153,7 @@ module vq_fetch #(
     end
 
     always @(posedge clk) begin
-        if (clk_en && rs_state == S_RINGW && ring_rsp && !r_err)
+        if (clk_en && (rs_state == S_RINGW || rs_state == S_IDXW) && ring_rsp && !r_err)
             beat_mem[bat_beat] <= r_data;
     end
 
@@ -1162,9 +1172,9 @@ module vq_fetch #(
         if (launch_fire) begin
             ring_ev_push = 1'b1;
             ring_ev = trace_word(`EV_WALK_START, cur_q, {10'd0, free_ctx}, launch_pos);
-        end else if (rs_state == S_IDXW && ring_rsp && !r_err) begin
+        end else if (rs_state == S_IDXR) begin
             ring_ev_push = 1'b1;
-            ring_ev = trace_word(`EV_AVAIL_IDX, cur_q, 14'd0, r_data[{ring_rq_addr[3:1], 4'd0} +: 16]);
+            ring_ev = trace_word(`EV_AVAIL_IDX, cur_q, 14'd0, launch_head);
         end else if (rs_state == S_EVTW && ring_rsp && r_ack && !r_err) begin
             ring_ev_push = 1'b1;
             ring_ev = trace_word(`EV_AVAIL_EVENT, cur_q, 14'd0, cur_avail);
