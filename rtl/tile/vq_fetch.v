@@ -847,13 +847,16 @@ module vq_fetch #(
     // ------------------------------------------------------------------
     // ring engine
 
-    // avail idx and avail entries share one adder, in halfwords
+    // every ring address comes from one adder, in halfwords
     wire [15:0] ring_p = cur_last & (cur_size[15:0] - 16'd1);
-    wire [16:0] ring_off = rs_state == S_RING ? {1'b0, ring_p} + 17'd2 : 17'd1;
-    wire [46:0] ring_sum = cur_avail_a + {30'd0, ring_off};
+    wire        ring_evt = rs_state == S_EVT;
+    wire [46:0] ring_base = ring_evt ? {cur_used_a, 1'b0} : cur_avail_a;
+    wire [18:0] ring_off = ring_evt ? {cur_size, 2'b10} :
+                           rs_state == S_RING ? {2'b00, ring_p} + 19'd2 : 19'd1;
+    wire [46:0] ring_sum = ring_base + {28'd0, ring_off};
     wire [47:0] ring_addr = {ring_sum, 1'b0};
-    wire [45:0] evt_sum = cur_used_a + {28'd0, cur_size, 1'b1};
-    wire [47:0] evt_addr = {evt_sum, 2'b00};
+    wire        ring_addr_load = (rs_state == S_IDX || rs_state == S_EVT) && !abort_now && !ring_ev_full ||
+                                 rs_state == S_RING && !abort_now;
     wire [8:0]  to_bound = (9'd256 - {1'b0, ring_rq_addr[7:0]}) >> 1;
     wire [6:0]  ring_n = min_count(min_count(budget, clamp32({1'b0, rg_rem})),
                                    min_count(clamp32(rg_to_end), clamp32({8'd0, to_bound})));
@@ -893,7 +896,6 @@ module vq_fetch #(
             ring_err_queue <= 10'd0;
             ring_rq_valid <= 1'b0;
             ring_rq_write <= 1'b0;
-            ring_rq_addr <= 48'd0;
             ring_rq_len <= 9'd0;
             ring_rq_low <= 4'd0;
             ring_rq_val <= 16'd0;
@@ -977,7 +979,6 @@ module vq_fetch #(
                     else if (!ring_ev_full) begin
                         ring_rq_valid <= 1'b1;
                         ring_rq_write <= 1'b0;
-                        ring_rq_addr <= ring_addr;
                         ring_rq_len <= 9'd2;
                         ring_rq_low <= 4'd0;
                         bat_i <= 7'd0;
@@ -1023,7 +1024,6 @@ module vq_fetch #(
                     else if (!ring_ev_full) begin
                         ring_rq_valid <= 1'b1;
                         ring_rq_write <= 1'b1;
-                        ring_rq_addr <= evt_addr;
                         ring_rq_len <= 9'd2;
                         ring_rq_low <= 4'd2;
                         ring_rq_val <= cur_avail;
@@ -1048,7 +1048,6 @@ module vq_fetch #(
                     if (abort_now)
                         rs_state <= S_CLOSE;
                     else begin
-                        ring_rq_addr <= ring_addr;
                         rg_to_end <= cur_size - {1'b0, ring_p};
                         rg_rem <= cur_avail - cur_last;
                         rs_state <= S_RING2;
@@ -1153,6 +1152,11 @@ module vq_fetch #(
     end
 
     always @(posedge clk) begin
+        if (clk_en && ring_addr_load)
+            ring_rq_addr <= ring_addr;
+    end
+
+    always @(posedge clk) begin
         if (clk_en && (rs_state == S_RINGW || rs_state == S_IDXW) && ring_rsp && !r_err)
             beat_mem[bat_beat] <= r_data;
     end
@@ -1163,39 +1167,44 @@ module vq_fetch #(
     // ------------------------------------------------------------------
     // trace
 
+    // The queues hold only the fields that vary. A ring event keeps a 2-bit
+    // kind, and the hand-over queue drops the sequence number because its
+    // entries leave in sequence order; a counter of its pops restores it.
+    localparam [1:0] R_START = 2'd0;
+    localparam [1:0] R_IDX   = 2'd1;
+    localparam [1:0] R_EVENT = 2'd2;
+    localparam [1:0] R_BACK  = 2'd3;
+
     reg        ring_ev_push;
-    reg [47:0] ring_ev;
+    reg [31:0] ring_ev;
 
     always @* begin
         ring_ev_push = 1'b0;
-        ring_ev = 48'd0;
+        ring_ev = {R_START, cur_q, free_ctx, launch_pos};
         if (launch_fire) begin
             ring_ev_push = 1'b1;
-            ring_ev = trace_word(`EV_WALK_START, cur_q, {10'd0, free_ctx}, launch_pos);
         end else if (rs_state == S_IDXR) begin
             ring_ev_push = 1'b1;
-            ring_ev = trace_word(`EV_AVAIL_IDX, cur_q, 14'd0, launch_head);
+            ring_ev = {R_IDX, cur_q, 4'd0, launch_head};
         end else if (rs_state == S_EVTW && ring_rsp && r_ack && !r_err) begin
             ring_ev_push = 1'b1;
-            ring_ev = trace_word(`EV_AVAIL_EVENT, cur_q, 14'd0, cur_avail);
+            ring_ev = {R_EVENT, cur_q, 4'd0, cur_avail};
         end else if (rb_mark) begin
             ring_ev_push = 1'b1;
-            ring_ev = trace_word(`EV_ROLLBACK, rb_q, {10'd0, rb_ctx}, rb_pos);
+            ring_ev = {R_BACK, rb_q, rb_ctx, rb_pos};
         end
     end
 
     wire        a_ev_push = a_valid && a_ev != 2'd0;
     wire [9:0]  a_queue = queue_mem[a_ctx];
-    wire [47:0] a_event = a_ev == 2'd2 ?
-                          trace_word(`EV_WALK_ERROR, a_queue, {10'd0, a_ctx}, a_ev_index) :
-                          trace_word(`EV_DESC, a_queue, {9'd0, a_ev_ind, a_ctx}, a_ev_index);
+    wire [31:0] a_event = {a_ev == 2'd2, a_queue, a_ev_ind && a_ev != 2'd2, a_ctx, a_ev_index};
     // The hand-over event is pushed when the walk has gone, into the slot
     // that ho_start reserved, so a withdrawn RX walk leaves no event.
-    wire [47:0] ho_event = trace_word(`EV_WALK_END, ho_q, {2'd0, ho_ctx, seq_r}, ho_head);
+    wire [29:0] ho_event = {ho_q, ho_ctx, ho_head};
 
-    wire [47:0] a_fifo_head;
-    wire [47:0] ring_fifo_head;
-    wire [47:0] ho_fifo_head;
+    wire [31:0] a_fifo_head;
+    wire [31:0] ring_fifo_head;
+    wire [29:0] ho_fifo_head;
     wire        a_fifo_empty;
     wire        a_fifo_full;
     wire        ring_fifo_empty;
@@ -1204,6 +1213,7 @@ module vq_fetch #(
     reg  [1:0]  trc_pick;
     reg         trc_any;
     reg  [1:0]  trc_slot;
+    reg  [7:0]  trc_seq;
 
     always @* begin : trace_pick
         integer k;
@@ -1219,26 +1229,66 @@ module vq_fetch #(
         end
     end
 
-    vq_fetch_fifo #(.WIDTH(48), .DEPTH_LOG2(3)) walk_trace_fifo (
+    vq_fetch_fifo #(.WIDTH(32), .DEPTH_LOG2(3)) walk_trace_fifo (
         .clk(clk), .rst_n(rst_n), .clk_en(clk_en),
         .push(a_ev_push), .push_data(a_event),
         .pop(trc_any && trc_pick == 2'd0), .head(a_fifo_head),
         .empty(a_fifo_empty), .full(a_fifo_full)
     );
 
-    vq_fetch_fifo #(.WIDTH(48), .DEPTH_LOG2(3)) ring_trace_fifo (
+    vq_fetch_fifo #(.WIDTH(32), .DEPTH_LOG2(3)) ring_trace_fifo (
         .clk(clk), .rst_n(rst_n), .clk_en(clk_en),
         .push(ring_ev_push), .push_data(ring_ev),
         .pop(trc_any && trc_pick == 2'd1), .head(ring_fifo_head),
         .empty(ring_fifo_empty), .full(ring_ev_full)
     );
 
-    vq_fetch_fifo #(.WIDTH(48), .DEPTH_LOG2(3)) handover_trace_fifo (
+    vq_fetch_fifo #(.WIDTH(30), .DEPTH_LOG2(3)) handover_trace_fifo (
         .clk(clk), .rst_n(rst_n), .clk_en(clk_en),
         .push(ho_end), .push_data(ho_event),
         .pop(trc_any && trc_pick == 2'd2), .head(ho_fifo_head),
         .empty(ho_fifo_empty), .full(ho_fifo_full)
     );
+
+    // trace word of the picked queue
+    reg [5:0]  trc_kind;
+    reg [9:0]  trc_queue;
+    reg [13:0] trc_seq_field;
+    reg [15:0] trc_index;
+
+    always @* begin
+        case (trc_pick)
+            2'd0: begin
+                trc_kind = a_fifo_head[31] ? `EV_WALK_ERROR : `EV_DESC;
+                trc_queue = a_fifo_head[30:21];
+                trc_seq_field = {9'd0, a_fifo_head[20:16]};
+                trc_index = a_fifo_head[15:0];
+            end
+            2'd1: begin
+                case (ring_fifo_head[31:30])
+                    R_START: trc_kind = `EV_WALK_START;
+                    R_IDX:   trc_kind = `EV_AVAIL_IDX;
+                    R_EVENT: trc_kind = `EV_AVAIL_EVENT;
+                    default: trc_kind = `EV_ROLLBACK;
+                endcase
+                trc_queue = ring_fifo_head[29:20];
+                trc_seq_field = {10'd0, ring_fifo_head[19:16]};
+                trc_index = ring_fifo_head[15:0];
+            end
+            2'd2: begin
+                trc_kind = `EV_WALK_END;
+                trc_queue = ho_fifo_head[29:20];
+                trc_seq_field = {2'd0, ho_fifo_head[19:16], trc_seq};
+                trc_index = ho_fifo_head[15:0];
+            end
+            default: begin
+                trc_kind = `EV_LOST;
+                trc_queue = 10'd0;
+                trc_seq_field = 14'd0;
+                trc_index = lost;
+            end
+        endcase
+    end
 
     // Only decode events can be lost, since the ring engine and the
     // hand-over wait for room; a loss is marked with EV_LOST and its count.
@@ -1250,17 +1300,15 @@ module vq_fetch #(
             trc_rr <= 2'd0;
             trc_valid_r <= 1'b0;
             trc_event_r <= 48'd0;
+            trc_seq <= 8'd0;
         end else if (clk_en) begin
             trc_valid_r <= trc_any;
             if (trc_any) begin
                 trc_rr <= trc_pick + 2'd1;
-                case (trc_pick)
-                    2'd0: trc_event_r <= a_fifo_head;
-                    2'd1: trc_event_r <= ring_fifo_head;
-                    2'd2: trc_event_r <= ho_fifo_head;
-                    default: trc_event_r <= trace_word(`EV_LOST, 10'd0, 14'd0, lost);
-                endcase
+                trc_event_r <= trace_word(trc_kind, trc_queue, trc_seq_field, trc_index);
             end
+            if (trc_any && trc_pick == 2'd2)
+                trc_seq <= trc_seq + 8'd1;
             if (trc_any && trc_pick == 2'd3)
                 lost <= {15'd0, a_lost};
             else if (a_lost && lost != 16'hFFFF)
