@@ -152,7 +152,6 @@ module vq_fetch #(
     reg  [15:0] err_pend;
     reg  [15:0] stop_match;
     reg [159:0] ctx_queue_v;
-    reg  [79:0] ctx_snum_v;
     reg   [9:0] queue_mem [0:15];
     reg   [4:0] snum_mem [0:15];
     reg   [3:0] code_mem [0:15];
@@ -189,7 +188,12 @@ module vq_fetch #(
 
     reg         pz_valid;
     reg   [9:0] pz_queue;
-    reg   [4:0] pz_snum;
+    reg  [15:0] pz_pend;
+    reg         scan_busy;
+    reg   [3:0] scan_j;
+    reg   [3:0] scan_e;
+    reg   [9:0] scan_q;
+    reg   [4:0] scan_snum;
 
     reg         rq_valid_r;
     reg         rq_write_r;
@@ -400,8 +404,9 @@ module vq_fetch #(
 
     wire rq_free = !rq_valid_r || rq_ready;
     wire ring_rq_take = ring_rq_valid && rq_free;
-    wire issue_walk = !rqf_empty && !iq_pz && rq_free && !ring_rq_valid;
-    wire issue_poison = !rqf_empty && iq_pz && !d_in;
+    wire scan_hold = |pz_pend;
+    wire issue_walk = !rqf_empty && !iq_pz && rq_free && !ring_rq_valid && !scan_hold;
+    wire issue_poison = !rqf_empty && iq_pz && !d_in && !scan_hold;
     wire start_take = start_valid && !d_in && !issue_poison;
 
     // ------------------------------------------------------------------
@@ -485,11 +490,9 @@ module vq_fetch #(
         if (!rst_n) begin
             pz_valid <= 1'b0;
             pz_queue <= 10'd0;
-            pz_snum <= 5'd0;
         end else if (clk_en) begin
             pz_valid <= a_rep;
             pz_queue <= queue_mem[a_ctx];
-            pz_snum <= snum_mem[a_ctx];
         end
     end
 
@@ -500,7 +503,7 @@ module vq_fetch #(
     wire [3:0]  ho_h = ord_mem[ord_rp[3:0]];
     wire        ord_nonempty = ord_wp != ord_rp;
     wire        ho_fifo_full;
-    wire        ho_can = !ho_busy && ord_nonempty && done[ho_h] && !err_pend[ho_h] &&
+    wire        ho_can = !ho_busy && ord_nonempty && done[ho_h] && !err_pend[ho_h] && !scan_hold &&
                          rs_state != S_RB && rs_state != S_RBOP;
     wire        ho_drop = ho_can && drop[ho_h];
     wire        ho_start = ho_can && !drop[ho_h] && (IS_TX || link_q) && !ho_fifo_full;
@@ -632,6 +635,52 @@ module vq_fetch #(
     wire        ring_qc_take;
     wire        rb_mark = rs_state == S_RBOP && ring_qc_take;
 
+    // Poisoning of later walks after a reported error. The walk contexts are
+    // scanned one per cycle against the bad walk's queue and sequence
+    // number, and no descriptor read is issued and no walk handed over until
+    // every pending scan is done, so the result is that of a parallel check.
+    reg  [3:0]  scan_first;
+
+    always @* begin : find_scan
+        integer k;
+        scan_first = 4'd0;
+        for (k = 15; k >= 0; k = k - 1)
+            if (pz_pend[k])
+                scan_first = k[3:0];
+    end
+
+    wire [3:0]  scan_addr = scan_busy ? scan_j : scan_first;
+    wire [9:0]  scan_queue_j = queue_mem[scan_addr];
+    wire [4:0]  scan_snum_j = snum_mem[scan_addr];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pz_pend <= 16'd0;
+            scan_busy <= 1'b0;
+            scan_j <= 4'd0;
+            scan_e <= 4'd0;
+            scan_q <= 10'd0;
+            scan_snum <= 5'd0;
+        end else if (clk_en) begin
+            if (!scan_busy && scan_hold) begin
+                scan_busy <= 1'b1;
+                scan_j <= 4'd0;
+                scan_e <= scan_first;
+                scan_q <= scan_queue_j;
+                scan_snum <= scan_snum_j;
+            end
+            if (scan_busy) begin
+                scan_j <= scan_j + 4'd1;
+                if (scan_j == 4'd15) begin
+                    scan_busy <= 1'b0;
+                    pz_pend[scan_e] <= 1'b0;
+                end
+            end
+            if (a_rep)
+                pz_pend[a_ctx] <= 1'b1;
+        end
+    end
+
     always @(posedge clk or negedge rst_n) begin : context_flags
         integer k;
         if (!rst_n) begin
@@ -645,12 +694,12 @@ module vq_fetch #(
             ord_rp <= 5'd0;
         end else if (clk_en) begin
             for (k = 0; k < 16; k = k + 1) begin
-                if (pz_valid && active[k] && ctx_queue_v[k*10 +: 10] == pz_queue &&
-                    later_than(ctx_snum_v[k*5 +: 5], pz_snum))
-                    poison[k] <= 1'b1;
                 if (rb_mark && active[k] && ctx_queue_v[k*10 +: 10] == rb_q)
                     drop[k] <= 1'b1;
             end
+            if (scan_busy && active[scan_j] && scan_queue_j == scan_q &&
+                later_than(scan_snum_j, scan_snum))
+                poison[scan_j] <= 1'b1;
             if (a_done)
                 done[a_ctx] <= 1'b1;
             if (a_err)
@@ -679,10 +728,8 @@ module vq_fetch #(
         integer k;
         if (clk_en && launch_fire) begin
             for (k = 0; k < 16; k = k + 1) begin
-                if (free_ctx == k[3:0]) begin
+                if (free_ctx == k[3:0])
                     ctx_queue_v[k*10 +: 10] <= cur_q;
-                    ctx_snum_v[k*5 +: 5] <= ord_wp;
-                end
             end
         end
     end
@@ -738,7 +785,7 @@ module vq_fetch #(
             rq_tag_r <= 8'd0;
             rq_wval_r <= 16'd0;
         end else if (clk_en && rq_free) begin
-            rq_valid_r <= ring_rq_valid || (!rqf_empty && !iq_pz);
+            rq_valid_r <= ring_rq_valid || (!rqf_empty && !iq_pz && !scan_hold);
             if (ring_rq_valid) begin
                 rq_write_r <= ring_rq_write;
                 rq_addr_r <= {1'b0, ring_rq_addr};
@@ -1356,7 +1403,7 @@ module vq_fetch #(
     // clock-gate request
 
     assign busy = !ready_on || rs_state != S_IDLE || |active || r_valid || a_valid ||
-                  start_valid || pz_valid || !rqf_empty || rq_valid_r || ring_rq_valid ||
+                  start_valid || pz_valid || scan_hold || !rqf_empty || rq_valid_r || ring_rq_valid ||
                   qc_valid_r || outstanding != 6'd0 || err_any || ho_busy || wk_valid_r ||
                   !a_fifo_empty || !ring_fifo_empty || !ho_fifo_empty || trc_valid_r ||
                   lost != 16'd0 || rp_valid_r || lerr_valid_r || stop_age != 2'd0 ||
