@@ -189,6 +189,8 @@ module vq_fetch #(
     reg         pz_valid;
     reg   [9:0] pz_queue;
     reg  [15:0] pz_pend;
+    reg         drop_req;
+    reg         scan_drop;
     reg         scan_busy;
     reg   [3:0] scan_j;
     reg   [3:0] scan_e;
@@ -404,7 +406,7 @@ module vq_fetch #(
 
     wire rq_free = !rq_valid_r || rq_ready;
     wire ring_rq_take = ring_rq_valid && rq_free;
-    wire scan_hold = |pz_pend;
+    wire scan_hold = |pz_pend || drop_req;
     wire issue_walk = !rqf_empty && !iq_pz && rq_free && !ring_rq_valid && !scan_hold;
     wire issue_poison = !rqf_empty && iq_pz && !d_in && !scan_hold;
     wire start_take = start_valid && !d_in && !issue_poison;
@@ -633,12 +635,14 @@ module vq_fetch #(
                               have_free && start_room && !ring_ev_full;
 
     wire        ring_qc_take;
-    wire        rb_mark = rs_state == S_RBOP && ring_qc_take;
+    wire        rb_mark = !IS_TX && rs_state == S_RBOP && ring_qc_take;
 
-    // Poisoning of later walks after a reported error. The walk contexts are
-    // scanned one per cycle against the bad walk's queue and sequence
-    // number, and no descriptor read is issued and no walk handed over until
-    // every pending scan is done, so the result is that of a parallel check.
+    // Poisoning of later walks after a reported error, and dropping of a
+    // rolled-back queue's walks. The walk contexts are scanned one per cycle
+    // against the queue (and for poisoning the bad walk's sequence number).
+    // No descriptor read is issued, no walk handed over and the rollback
+    // pass does not move on until every pending scan is done, so the result
+    // is that of a parallel check.
     reg  [3:0]  scan_first;
 
     always @* begin : find_scan
@@ -656,6 +660,8 @@ module vq_fetch #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pz_pend <= 16'd0;
+            drop_req <= 1'b0;
+            scan_drop <= 1'b0;
             scan_busy <= 1'b0;
             scan_j <= 4'd0;
             scan_e <= 4'd0;
@@ -666,23 +672,28 @@ module vq_fetch #(
                 scan_busy <= 1'b1;
                 scan_j <= 4'd0;
                 scan_e <= scan_first;
-                scan_q <= scan_queue_j;
+                scan_drop <= !IS_TX && !(|pz_pend);
+                scan_q <= |pz_pend ? scan_queue_j : rb_q;
                 scan_snum <= scan_snum_j;
             end
             if (scan_busy) begin
                 scan_j <= scan_j + 4'd1;
                 if (scan_j == 4'd15) begin
                     scan_busy <= 1'b0;
-                    pz_pend[scan_e] <= 1'b0;
+                    if (scan_drop)
+                        drop_req <= 1'b0;
+                    else
+                        pz_pend[scan_e] <= 1'b0;
                 end
             end
             if (a_rep)
                 pz_pend[a_ctx] <= 1'b1;
+            if (rb_mark)
+                drop_req <= 1'b1;
         end
     end
 
     always @(posedge clk or negedge rst_n) begin : context_flags
-        integer k;
         if (!rst_n) begin
             active <= 16'd0;
             done <= 16'd0;
@@ -693,13 +704,12 @@ module vq_fetch #(
             ord_wp <= 5'd0;
             ord_rp <= 5'd0;
         end else if (clk_en) begin
-            for (k = 0; k < 16; k = k + 1) begin
-                if (rb_mark && active[k] && ctx_queue_v[k*10 +: 10] == rb_q)
-                    drop[k] <= 1'b1;
+            if (scan_busy && active[scan_j] && scan_queue_j == scan_q) begin
+                if (!scan_drop && later_than(scan_snum_j, scan_snum))
+                    poison[scan_j] <= 1'b1;
+                if (scan_drop)
+                    drop[scan_j] <= 1'b1;
             end
-            if (scan_busy && active[scan_j] && scan_queue_j == scan_q &&
-                later_than(scan_snum_j, scan_snum))
-                poison[scan_j] <= 1'b1;
             if (a_done)
                 done[a_ctx] <= 1'b1;
             if (a_err)
@@ -1171,7 +1181,9 @@ module vq_fetch #(
 
                 // RX link loss: give back every held head, oldest first per queue
                 S_RB: begin
-                    if (link_q || rb_s == ord_wp)
+                    if (drop_req)
+                        rs_state <= S_RB;
+                    else if (link_q || rb_s == ord_wp)
                         rs_state <= S_IDLE;
                     else if (drop[rb_c])
                         rb_s <= rb_s + 5'd1;
