@@ -266,7 +266,7 @@ module vq_fetch #(
     reg         ho_taken;
     reg   [7:0] seq_r;
 
-    reg  [15:0] lost;
+    reg   [3:0] lost;
     reg   [1:0] trc_rr;
     reg         trc_valid_r;
     reg  [47:0] trc_event_r;
@@ -1268,7 +1268,7 @@ module vq_fetch #(
     wire        a_fifo_full;
     wire        ring_fifo_empty;
     wire        ho_fifo_empty;
-    wire [3:0]  trc_cand = {lost != 16'd0, !ho_fifo_empty, !ring_fifo_empty, !a_fifo_empty};
+    wire [3:0]  trc_cand = {lost != 4'd0, !ho_fifo_empty, !ring_fifo_empty, !a_fifo_empty};
     reg  [1:0]  trc_pick;
     reg         trc_any;
     reg  [1:0]  trc_slot;
@@ -1344,18 +1344,21 @@ module vq_fetch #(
                 trc_kind = `EV_LOST;
                 trc_queue = 10'd0;
                 trc_seq_field = 14'd0;
-                trc_index = lost;
+                trc_index = {12'd0, lost};
             end
         endcase
     end
 
     // Only decode events can be lost, since the ring engine and the
     // hand-over wait for room; a loss is marked with EV_LOST and its count.
+    // The round robin reaches a waiting count within four cycles and at
+    // most one event is lost per cycle, so the count never passes 5 and
+    // four bits saturating at 15 give the same value as sixteen.
     wire a_lost = a_ev_push && a_fifo_full;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            lost <= 16'd0;
+            lost <= 4'd0;
             trc_rr <= 2'd0;
             trc_valid_r <= 1'b0;
             trc_event_r <= 48'd0;
@@ -1369,9 +1372,9 @@ module vq_fetch #(
             if (trc_any && trc_pick == 2'd2)
                 trc_seq <= trc_seq + 8'd1;
             if (trc_any && trc_pick == 2'd3)
-                lost <= {15'd0, a_lost};
-            else if (a_lost && lost != 16'hFFFF)
-                lost <= lost + 16'd1;
+                lost <= {3'd0, a_lost};
+            else if (a_lost && lost != 4'hF)
+                lost <= lost + 4'd1;
         end
     end
 
@@ -1418,7 +1421,7 @@ module vq_fetch #(
                   start_valid || pz_valid || scan_hold || !rqf_empty || rq_valid_r || ring_rq_valid ||
                   qc_valid_r || outstanding != 6'd0 || err_any || ho_busy || wk_valid_r ||
                   !a_fifo_empty || !ring_fifo_empty || !ho_fifo_empty || trc_valid_r ||
-                  lost != 16'd0 || rp_valid_r || lerr_valid_r || stop_age != 2'd0 ||
+                  lost != 4'd0 || rp_valid_r || lerr_valid_r || stop_age != 2'd0 ||
                   stop_idle_r || link_q != link_up;
 
     // The request queue holds one entry per walk context at most, so it never
