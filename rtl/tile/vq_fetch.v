@@ -161,7 +161,7 @@ module vq_fetch #(
 
     reg  [15:0] head_mem [0:15];
     reg  [15:0] pos_mem [0:15];
-    reg [104:0] walk_mem [0:15];
+    reg  [97:0] walk_mem [0:15];
     reg   [6:0] segs_mem [0:15];
 
     reg         start_valid;
@@ -179,7 +179,7 @@ module vq_fetch #(
     reg         a_report;
     reg  [43:0] a_base;
     reg  [15:0] a_idx;
-    reg  [44:0] a_walk;
+    reg  [37:0] a_walk;
     reg   [5:0] a_seg_idx;
     reg  [71:0] a_seg;
     reg   [1:0] a_ev;
@@ -328,11 +328,10 @@ module vq_fetch #(
     // Walk context: the table base and index limit are those of the main
     // table until the walk follows an indirect descriptor, then those of the
     // indirect table.
-    wire [104:0] d_walk = walk_mem[d_ctx];
-    wire         d_in_ind = d_walk[104];
-    wire         d_find = d_walk[103];
-    wire [16:0]  d_limit = d_walk[102:86];
-    wire [6:0]   d_count = d_walk[85:79];
+    wire [97:0]  d_walk = walk_mem[d_ctx];
+    wire         d_in_ind = d_walk[97];
+    wire         d_find = d_walk[96];
+    wire [16:0]  d_limit = d_walk[95:79];
     wire [6:0]   d_segs = d_walk[78:72];
     wire [11:0]  d_txsum = d_walk[71:60];
     wire [43:0]  d_tbase = d_walk[59:16];
@@ -345,7 +344,8 @@ module vq_fetch #(
     wire         ds_f_ind = r_data[98];
     wire [15:0]  ds_next = r_data[127:112];
 
-    wire [6:0]   ds_count = d_count + 7'd1;
+    // descriptors read so far, the indirect one included
+    wire [6:0]   ds_count = d_segs + {6'd0, d_in_ind} + 7'd1;
     wire         ds_at_limit = ds_count >= DESC_LIMIT;
     wire         ds_next_ok = {1'b0, ds_next} < d_limit;
     wire         ds_addr_high = |ds_addr[63:48];
@@ -450,7 +450,6 @@ module vq_fetch #(
                 a_walk <= {d_in_ind | ds_f_ind,
                            d_find,
                            ds_f_ind ? ds_ind_lim : d_limit,
-                           ds_count,
                            d_segs + {6'd0, !ds_f_ind},
                            ds_f_ind ? d_txsum : ds_txsum};
                 a_seg_idx <= d_segs[5:0];
@@ -473,7 +472,7 @@ module vq_fetch #(
                 a_report <= 1'b1;
                 a_base <= start_dbase;
                 a_idx <= start_head;
-                a_walk <= {1'b0, start_find, start_limit, 7'd0, 7'd0, 12'd0};
+                a_walk <= {1'b0, start_find, start_limit, 7'd0, 12'd0};
                 a_ev <= start_bad ? 2'd2 : 2'd0;
                 a_ev_index <= {12'd0, `WERR_HEAD_RANGE};
                 a_ev_ind <= 1'b0;
