@@ -161,7 +161,7 @@ module vq_fetch #(
 
     reg  [15:0] head_mem [0:15];
     reg  [15:0] pos_mem [0:15];
-    reg  [97:0] walk_mem [0:15];
+    reg  [25:0] walk_mem [0:15];
     reg   [6:0] segs_mem [0:15];
 
     reg         start_valid;
@@ -328,7 +328,8 @@ module vq_fetch #(
     // Walk context: the table base and index limit are those of the main
     // table until the walk follows an indirect descriptor, then those of the
     // indirect table.
-    wire [97:0]  d_walk = walk_mem[d_ctx];
+    wire [71:0]  walk_rdata;
+    wire [97:0]  d_walk = {walk_mem[d_ctx], walk_rdata};
     wire         d_in_ind = d_walk[97];
     wire         d_find = d_walk[96];
     wire [16:0]  d_limit = d_walk[95:79];
@@ -422,6 +423,16 @@ module vq_fetch #(
     wire a_err = a_valid && a_kind == K_ERR;
     wire a_rep = a_err && a_report;
 
+    // The wide part of the walk context is read as the response arrives, so
+    // it is ready with the response register. Only 16 words of the block
+    // RAM are used. A context is never read in the cycle it is written,
+    // because its next response comes after the read that the write queues.
+    vq_sram_1r1w #(.WIDTH(72), .DEPTH_LOG2(9)) walk_ram (
+        .clk(clk), .ce(clk_en),
+        .we(a_dyn_we), .waddr({5'd0, a_ctx}), .wdata({a_walk[11:0], a_base, a_idx}),
+        .re(rs_fire), .raddr({5'd0, rs_tag[3:0]}), .rdata(walk_rdata)
+    );
+
     vq_fetch_fifo #(.WIDTH(49), .DEPTH_LOG2(4)) request_fifo (
         .clk(clk), .rst_n(rst_n), .clk_en(clk_en),
         .push(a_push), .push_data({a_ctx, a_next}),
@@ -482,7 +493,7 @@ module vq_fetch #(
 
     always @(posedge clk) begin
         if (clk_en && a_dyn_we) begin
-            walk_mem[a_ctx] <= {a_walk, a_base, a_idx};
+            walk_mem[a_ctx] <= a_walk[37:12];
             segs_mem[a_ctx] <= a_walk[18:12];
         end
     end
@@ -613,7 +624,11 @@ module vq_fetch #(
     end
 
     wire qc_free = !qc_valid_r || qc_ready;
-    wire eis_take = err_any && qc_free;
+    // A walk's error report reads the queue through the scan port, so it
+    // waits while a scan runs.
+    wire walk_err_ready = |err_pend && !scan_busy;
+    wire err_ready = ring_err_pend || walk_err_ready;
+    wire eis_take = err_ready && qc_free;
     wire eis_ring = eis_take && ring_err_pend;
     wire eis_walk = eis_take && !ring_err_pend;
 
@@ -641,18 +656,13 @@ module vq_fetch #(
     // against the queue (and for poisoning the bad walk's sequence number).
     // No descriptor read is issued, no walk handed over and the rollback
     // pass does not move on until every pending scan is done, so the result
-    // is that of a parallel check.
-    reg  [3:0]  scan_first;
-
-    always @* begin : find_scan
-        integer k;
-        scan_first = 4'd0;
-        for (k = 15; k >= 0; k = k - 1)
-            if (pz_pend[k])
-                scan_first = k[3:0];
-    end
-
-    wire [3:0]  scan_addr = scan_busy ? scan_j : scan_first;
+    // is that of a parallel check. Errors are scanned in the order they are
+    // reported, lowest walk context first, and the port that reads the bad
+    // walk's queue for the scan also serves its report and the rollback pass.
+    wire        scan_poison = pz_pend[eis_ctx];
+    wire        rb_read = !scan_busy && !(|err_pend);
+    wire [3:0]  rb_c = ord_mem[rb_s[3:0]];
+    wire [3:0]  scan_addr = scan_busy ? scan_j : (rb_read ? rb_c : eis_ctx);
     wire [9:0]  scan_queue_j = queue_mem[scan_addr];
     wire [4:0]  scan_snum_j = snum_mem[scan_addr];
 
@@ -667,12 +677,12 @@ module vq_fetch #(
             scan_q <= 10'd0;
             scan_snum <= 5'd0;
         end else if (clk_en) begin
-            if (!scan_busy && scan_hold) begin
+            if (!scan_busy && (scan_poison || drop_req && !(|pz_pend))) begin
                 scan_busy <= 1'b1;
                 scan_j <= 4'd0;
-                scan_e <= scan_first;
-                scan_drop <= !IS_TX && !(|pz_pend);
-                scan_q <= |pz_pend ? scan_queue_j : rb_q;
+                scan_e <= eis_ctx;
+                scan_drop <= !IS_TX && !scan_poison;
+                scan_q <= scan_poison ? scan_queue_j : rb_q;
                 scan_snum <= scan_snum_j;
             end
             if (scan_busy) begin
@@ -858,7 +868,7 @@ module vq_fetch #(
     assign ring_qc_take = ring_qc_req && qc_free && !err_any;
     wire qc_hs = qc_valid_r && qc_ready;
 
-    wire [9:0] eis_queue = ring_err_pend ? ring_err_queue : queue_mem[eis_ctx];
+    wire [9:0] eis_queue = ring_err_pend ? ring_err_queue : scan_queue_j;
     wire [3:0] eis_code = ring_err_pend ? `WERR_MEM : code_mem[eis_ctx];
 
     always @(posedge clk or negedge rst_n) begin
@@ -874,8 +884,8 @@ module vq_fetch #(
         end else if (clk_en) begin
             lerr_valid_r <= 1'b0;
             if (qc_free) begin
-                qc_valid_r <= err_any || ring_qc_req;
-                if (err_any) begin
+                qc_valid_r <= err_ready || ring_qc_req && !err_any;
+                if (err_ready) begin
                     qc_queue_r <= eis_queue;
                     qc_op_r <= `QOP_SET_STATE;
                     qc_arg_r <= {58'd0, 1'b1, `QS_ENABLED, 1'b0, `QS_ERROR};
@@ -918,7 +928,6 @@ module vq_fetch #(
                                    min_count(clamp32(rg_to_end), clamp32({8'd0, to_bound})));
     wire        pd_ready_w = ready_on && rs_state == S_IDLE && link_q;
     wire        rb_need = !IS_TX && !link_q && |(active & ~drop) && !ho_busy;
-    wire [3:0]  rb_c = ord_mem[rb_s[3:0]];
 
     assign pd_ready = pd_ready_w;
 
@@ -1180,7 +1189,7 @@ module vq_fetch #(
 
                 // RX link loss: give back every held head, oldest first per queue
                 S_RB: begin
-                    if (drop_req)
+                    if (drop_req || !rb_read)
                         rs_state <= S_RB;
                     else if (link_q || rb_s == ord_wp)
                         rs_state <= S_IDLE;
@@ -1188,7 +1197,7 @@ module vq_fetch #(
                         rb_s <= rb_s + 5'd1;
                     else begin
                         rb_ctx <= rb_c;
-                        rb_q <= queue_mem[rb_c];
+                        rb_q <= scan_queue_j;
                         rb_pos <= pos_mem[rb_c];
                         rs_state <= S_RBOP;
                     end
