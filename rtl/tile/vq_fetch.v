@@ -229,7 +229,7 @@ module vq_fetch #(
     reg   [6:0] bat_i;
     reg   [2:0] bat_hoff;
     reg   [2:0] bat_beat;
-    reg [127:0] beat_mem [0:7];
+    reg         beat_wait;
     reg  [16:0] rg_to_end;
     reg  [15:0] rg_rem;
     reg         rd_acc;
@@ -639,14 +639,27 @@ module vq_fetch #(
 
     wire        ring_ev_full;
     wire        start_room = !start_valid || start_take;
+    // Batch buffer in block RAM. Its read address follows the head the next
+    // cycle will take, so the beat is ready when that head is launched. A
+    // beat is readable the second cycle after its write, because the read in
+    // the write cycle itself is undefined; beat_wait covers that cycle.
     wire [5:0]  launch_hw = {3'd0, bat_hoff} + {1'b0, bat_i[4:0]};
-    wire [127:0] launch_beat = beat_mem[launch_hw[5:3]];
+    wire [2:0]  launch_beat_next = launch_hw[5:3] + {2'd0, &launch_hw[2:0]};
+    wire [127:0] launch_beat;
     wire [15:0] launch_head = launch_beat[{launch_hw[2:0], 4'd0} +: 16];
+    wire        beat_we = (rs_state == S_RINGW || rs_state == S_IDXW) && ring_rsp && !r_err;
     wire [15:0] launch_pos = cur_last + {9'd0, bat_i};
     wire [16:0] cur_size = 17'd1 << cur_slog;
     wire        launch_bad = {1'b0, launch_head} >= cur_size;
     wire        launch_fire = rs_state == S_LAUNCH && bat_i != bat_n && !abort_now &&
-                              have_free && start_room && !ring_ev_full;
+                              have_free && start_room && !ring_ev_full && !beat_wait;
+
+    vq_sram_1r1w #(.WIDTH(128), .DEPTH_LOG2(9)) beat_ram (
+        .clk(clk), .ce(clk_en),
+        .we(beat_we), .waddr({6'd0, bat_beat}), .wdata(r_data),
+        .re(1'b1), .raddr({6'd0, launch_fire ? launch_beat_next : launch_hw[5:3]}),
+        .rdata(launch_beat)
+    );
 
     wire        ring_qc_take;
     wire        rb_mark = !IS_TX && rs_state == S_RBOP && ring_qc_take;
@@ -1067,8 +1080,10 @@ module vq_fetch #(
                 end
 
                 S_IDXR: begin
-                    cur_avail <= launch_head;
-                    rs_state <= S_SHADOW;
+                    if (!beat_wait) begin
+                        cur_avail <= launch_head;
+                        rs_state <= S_SHADOW;
+                    end
                 end
 
                 S_SHADOW: begin
@@ -1223,9 +1238,11 @@ module vq_fetch #(
             ring_rq_addr <= ring_addr;
     end
 
-    always @(posedge clk) begin
-        if (clk_en && (rs_state == S_RINGW || rs_state == S_IDXW) && ring_rsp && !r_err)
-            beat_mem[bat_beat] <= r_data;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            beat_wait <= 1'b0;
+        else if (clk_en)
+            beat_wait <= beat_we;
     end
 
     assign rp_valid = rp_valid_r;
@@ -1250,7 +1267,7 @@ module vq_fetch #(
         ring_ev = {R_START, cur_q, free_ctx, launch_pos};
         if (launch_fire) begin
             ring_ev_push = 1'b1;
-        end else if (rs_state == S_IDXR) begin
+        end else if (rs_state == S_IDXR && !beat_wait) begin
             ring_ev_push = 1'b1;
             ring_ev = {R_IDX, cur_q, 4'd0, launch_head};
         end else if (rs_state == S_EVTW && ring_rsp && r_ack && !r_err) begin
