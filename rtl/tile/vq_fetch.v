@@ -188,12 +188,10 @@ module vq_fetch #(
 
     reg         pz_valid;
     reg   [9:0] pz_queue;
-    reg  [15:0] pz_pend;
     reg         drop_req;
     reg         scan_drop;
     reg         scan_busy;
     reg   [3:0] scan_j;
-    reg   [3:0] scan_e;
     reg   [9:0] scan_q;
     reg   [4:0] scan_snum;
 
@@ -407,7 +405,7 @@ module vq_fetch #(
 
     wire rq_free = !rq_valid_r || rq_ready;
     wire ring_rq_take = ring_rq_valid && rq_free;
-    wire scan_hold = |pz_pend || drop_req;
+    wire scan_hold = |err_pend || scan_busy || drop_req;
     wire issue_walk = !rqf_empty && !iq_pz && rq_free && !ring_rq_valid && !scan_hold;
     wire issue_poison = !rqf_empty && iq_pz && !d_in && !scan_hold;
     wire start_take = start_valid && !d_in && !issue_poison;
@@ -668,11 +666,10 @@ module vq_fetch #(
     // rolled-back queue's walks. The walk contexts are scanned one per cycle
     // against the queue (and for poisoning the bad walk's sequence number).
     // No descriptor read is issued, no walk handed over and the rollback
-    // pass does not move on until every pending scan is done, so the result
-    // is that of a parallel check. Errors are scanned in the order they are
-    // reported, lowest walk context first, and the port that reads the bad
-    // walk's queue for the scan also serves its report and the rollback pass.
-    wire        scan_poison = pz_pend[eis_ctx];
+    // pass does not move on from an error's detection until its scan is
+    // done, so the result is that of a parallel check. A bad walk is scanned
+    // from the cycle its error report is taken, and the port that reads its
+    // queue for the report and the scan also serves the rollback pass.
     wire        rb_read = !scan_busy && !(|err_pend);
     wire [3:0]  rb_c = ord_mem[rb_s[3:0]];
     wire [3:0]  scan_addr = scan_busy ? scan_j : (rb_read ? rb_c : eis_ctx);
@@ -681,21 +678,18 @@ module vq_fetch #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pz_pend <= 16'd0;
             drop_req <= 1'b0;
             scan_drop <= 1'b0;
             scan_busy <= 1'b0;
             scan_j <= 4'd0;
-            scan_e <= 4'd0;
             scan_q <= 10'd0;
             scan_snum <= 5'd0;
         end else if (clk_en) begin
-            if (!scan_busy && (scan_poison || drop_req && !(|pz_pend))) begin
+            if (eis_walk || !scan_busy && drop_req) begin
                 scan_busy <= 1'b1;
                 scan_j <= 4'd0;
-                scan_e <= eis_ctx;
-                scan_drop <= !IS_TX && !scan_poison;
-                scan_q <= scan_poison ? scan_queue_j : rb_q;
+                scan_drop <= !IS_TX && !eis_walk;
+                scan_q <= eis_walk ? scan_queue_j : rb_q;
                 scan_snum <= scan_snum_j;
             end
             if (scan_busy) begin
@@ -704,12 +698,8 @@ module vq_fetch #(
                     scan_busy <= 1'b0;
                     if (scan_drop)
                         drop_req <= 1'b0;
-                    else
-                        pz_pend[scan_e] <= 1'b0;
                 end
             end
-            if (a_rep)
-                pz_pend[a_ctx] <= 1'b1;
             if (rb_mark)
                 drop_req <= 1'b1;
         end
