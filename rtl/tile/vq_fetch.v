@@ -1271,7 +1271,7 @@ module vq_fetch #(
 
     wire        a_ev_push = a_valid && a_ev != 2'd0;
     wire [9:0]  a_queue = queue_mem[a_ctx];
-    wire [31:0] a_event = {a_ev == 2'd2, a_queue, a_ev_ind && a_ev != 2'd2, a_ctx, a_ev_index};
+    wire [31:0] a_event = {a_ev == 2'd2, a_ev_ind && a_ev != 2'd2, a_queue, a_ctx, a_ev_index};
     // The hand-over event is pushed when the walk has gone, into the slot
     // that ho_start reserved, so a withdrawn RX walk leaves no event.
     wire [29:0] ho_event = {ho_q, ho_ctx, ho_head};
@@ -1324,45 +1324,35 @@ module vq_fetch #(
         .empty(ho_fifo_empty), .full(ho_fifo_full)
     );
 
-    // trace word of the picked queue
-    reg [5:0]  trc_kind;
-    reg [9:0]  trc_queue;
-    reg [13:0] trc_seq_field;
-    reg [15:0] trc_index;
+    // trace word of the picked queue; queue, walk context and index sit at
+    // the same place in every queue entry
+    reg  [29:0] trc_body;
+    reg  [5:0]  trc_kind;
 
     always @* begin
         case (trc_pick)
-            2'd0: begin
-                trc_kind = a_fifo_head[31] ? `EV_WALK_ERROR : `EV_DESC;
-                trc_queue = a_fifo_head[30:21];
-                trc_seq_field = {9'd0, a_fifo_head[20:16]};
-                trc_index = a_fifo_head[15:0];
-            end
-            2'd1: begin
+            2'd0:    trc_body = a_fifo_head[29:0];
+            2'd1:    trc_body = ring_fifo_head[29:0];
+            2'd2:    trc_body = ho_fifo_head;
+            default: trc_body = {26'd0, lost};
+        endcase
+        case (trc_pick)
+            2'd0:    trc_kind = a_fifo_head[31] ? `EV_WALK_ERROR : `EV_DESC;
+            2'd2:    trc_kind = `EV_WALK_END;
+            2'd3:    trc_kind = `EV_LOST;
+            default:
                 case (ring_fifo_head[31:30])
                     R_START: trc_kind = `EV_WALK_START;
                     R_IDX:   trc_kind = `EV_AVAIL_IDX;
                     R_EVENT: trc_kind = `EV_AVAIL_EVENT;
                     default: trc_kind = `EV_ROLLBACK;
                 endcase
-                trc_queue = ring_fifo_head[29:20];
-                trc_seq_field = {10'd0, ring_fifo_head[19:16]};
-                trc_index = ring_fifo_head[15:0];
-            end
-            2'd2: begin
-                trc_kind = `EV_WALK_END;
-                trc_queue = ho_fifo_head[29:20];
-                trc_seq_field = {2'd0, ho_fifo_head[19:16], trc_seq};
-                trc_index = ho_fifo_head[15:0];
-            end
-            default: begin
-                trc_kind = `EV_LOST;
-                trc_queue = 10'd0;
-                trc_seq_field = 14'd0;
-                trc_index = {12'd0, lost};
-            end
         endcase
     end
+
+    wire        trc_end = trc_pick == 2'd2;
+    wire [13:0] trc_seq_field = trc_end ? {2'd0, trc_body[19:16], trc_seq} :
+                                {9'd0, trc_pick == 2'd0 && a_fifo_head[30], trc_body[19:16]};
 
     // Only decode events can be lost, since the ring engine and the
     // hand-over wait for room; a loss is marked with EV_LOST and its count.
@@ -1382,7 +1372,7 @@ module vq_fetch #(
             trc_valid_r <= trc_any;
             if (trc_any) begin
                 trc_rr <= trc_pick + 2'd1;
-                trc_event_r <= trace_word(trc_kind, trc_queue, trc_seq_field, trc_index);
+                trc_event_r <= trace_word(trc_kind, trc_body[29:20], trc_seq_field, trc_body[15:0]);
             end
             if (trc_any && trc_pick == 2'd2)
                 trc_seq <= trc_seq + 8'd1;
