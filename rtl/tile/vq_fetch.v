@@ -161,7 +161,7 @@ module vq_fetch #(
 
     reg  [15:0] head_mem [0:15];
     reg  [15:0] pos_mem [0:15];
-    reg  [25:0] walk_mem [0:15];
+    reg  [62:0] walk_mem [0:15];
     reg   [6:0] segs_mem [0:15];
 
     reg         start_valid;
@@ -326,15 +326,15 @@ module vq_fetch #(
     // Walk context: the table base and index limit are those of the main
     // table until the walk follows an indirect descriptor, then those of the
     // indirect table.
-    wire [71:0]  walk_rdata;
-    wire [97:0]  d_walk = {walk_mem[d_ctx], walk_rdata};
-    wire         d_in_ind = d_walk[97];
-    wire         d_find = d_walk[96];
-    wire [16:0]  d_limit = d_walk[95:79];
-    wire [6:0]   d_segs = d_walk[78:72];
-    wire [11:0]  d_txsum = d_walk[71:60];
-    wire [43:0]  d_tbase = d_walk[59:16];
-    wire [15:0]  d_cur = d_walk[15:0];
+    wire [34:0]  walk_rdata;
+    wire [62:0]  walk_word = walk_mem[d_ctx];
+    wire         d_in_ind = walk_rdata[34];
+    wire         d_find = walk_rdata[33];
+    wire [16:0]  d_limit = walk_rdata[32:16];
+    wire [15:0]  d_cur = walk_rdata[15:0];
+    wire [6:0]   d_segs = walk_word[62:56];
+    wire [11:0]  d_txsum = walk_word[55:44];
+    wire [43:0]  d_tbase = walk_word[43:0];
 
     wire [63:0]  ds_addr = r_data[63:0];
     wire [31:0]  ds_len = r_data[95:64];
@@ -421,13 +421,13 @@ module vq_fetch #(
     wire a_err = a_valid && a_kind == K_ERR;
     wire a_rep = a_err && a_report;
 
-    // The wide part of the walk context is read as the response arrives, so
-    // it is ready with the response register. Only 16 words of the block
-    // RAM are used. A context is never read in the cycle it is written,
-    // because its next response comes after the read that the write queues.
-    vq_sram_1r1w #(.WIDTH(72), .DEPTH_LOG2(9)) walk_ram (
+    // Part of the walk context is read as the response arrives, so it is
+    // ready with the response register. Only 16 words of the block RAM are
+    // used. A context is never read in the cycle it is written, because its
+    // next response comes after the read that the write queues.
+    vq_sram_1r1w #(.WIDTH(35), .DEPTH_LOG2(9)) walk_ram (
         .clk(clk), .ce(clk_en),
-        .we(a_dyn_we), .waddr({5'd0, a_ctx}), .wdata({a_walk[11:0], a_base, a_idx}),
+        .we(a_dyn_we), .waddr({5'd0, a_ctx}), .wdata({a_walk[37:19], a_idx}),
         .re(rs_fire), .raddr({5'd0, rs_tag[3:0]}), .rdata(walk_rdata)
     );
 
@@ -491,7 +491,7 @@ module vq_fetch #(
 
     always @(posedge clk) begin
         if (clk_en && a_dyn_we) begin
-            walk_mem[a_ctx] <= a_walk[37:12];
+            walk_mem[a_ctx] <= {a_walk[18:0], a_base};
             segs_mem[a_ctx] <= a_walk[18:12];
         end
     end
