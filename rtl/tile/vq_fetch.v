@@ -83,22 +83,23 @@ module vq_fetch #(
     localparam [1:0]  K_FOLLOW = 2'd2;
     localparam [1:0]  K_ERR    = 2'd3;
 
-    localparam [3:0]  S_IDLE   = 4'd0;
-    localparam [3:0]  S_CTX    = 4'd1;
-    localparam [3:0]  S_CTXW   = 4'd2;
-    localparam [3:0]  S_IDX    = 4'd3;
-    localparam [3:0]  S_IDXW   = 4'd4;
-    localparam [3:0]  S_SHADOW = 4'd5;
-    localparam [3:0]  S_EVT    = 4'd6;
-    localparam [3:0]  S_EVTW   = 4'd7;
-    localparam [3:0]  S_RING   = 4'd8;
-    localparam [3:0]  S_RING2  = 4'd9;
-    localparam [3:0]  S_RINGW  = 4'd10;
-    localparam [3:0]  S_LAUNCH = 4'd11;
-    localparam [3:0]  S_LAST   = 4'd12;
-    localparam [3:0]  S_CLOSE  = 4'd13;
-    localparam [3:0]  S_RB     = 4'd14;
-    localparam [3:0]  S_RBOP   = 4'd15;
+    localparam [4:0]  S_IDLE   = 5'd0;
+    localparam [4:0]  S_CTX    = 5'd1;
+    localparam [4:0]  S_CTXW   = 5'd2;
+    localparam [4:0]  S_IDX    = 5'd3;
+    localparam [4:0]  S_IDXW   = 5'd4;
+    localparam [4:0]  S_SHADOW = 5'd5;
+    localparam [4:0]  S_EVT    = 5'd6;
+    localparam [4:0]  S_EVTW   = 5'd7;
+    localparam [4:0]  S_RING   = 5'd8;
+    localparam [4:0]  S_RING2  = 5'd9;
+    localparam [4:0]  S_RINGW  = 5'd10;
+    localparam [4:0]  S_LAUNCH = 5'd11;
+    localparam [4:0]  S_LAST   = 5'd12;
+    localparam [4:0]  S_CLOSE  = 5'd13;
+    localparam [4:0]  S_RB     = 5'd14;
+    localparam [4:0]  S_RBOP   = 5'd15;
+    localparam [4:0]  S_IDXR   = 5'd16;
 
     function [47:0] trace_word;
         input [5:0]  kind;
@@ -126,7 +127,7 @@ module vq_fetch #(
 
     function [6:0] clamp32;
         input [16:0] a;
-        clamp32 = a > 17'd32 ? 7'd32 : a[6:0];
+        clamp32 = |a[16:5] ? 7'd32 : {2'b00, a[4:0]};
     endfunction
 
     // ------------------------------------------------------------------
@@ -151,7 +152,6 @@ module vq_fetch #(
     reg  [15:0] err_pend;
     reg  [15:0] stop_match;
     reg [159:0] ctx_queue_v;
-    reg  [79:0] ctx_snum_v;
     reg   [9:0] queue_mem [0:15];
     reg   [4:0] snum_mem [0:15];
     reg   [3:0] code_mem [0:15];
@@ -161,14 +161,15 @@ module vq_fetch #(
 
     reg  [15:0] head_mem [0:15];
     reg  [15:0] pos_mem [0:15];
-    reg  [48:0] stat_mem [0:15];
-    reg [103:0] dyn_mem [0:15];
+    reg  [62:0] walk_mem [0:15];
     reg   [6:0] segs_mem [0:15];
 
     reg         start_valid;
     reg   [3:0] start_ctx;
     reg  [15:0] start_head;
     reg  [43:0] start_dbase;
+    reg  [16:0] start_limit;
+    reg         start_find;
     reg         start_bad;
 
     reg         a_valid;
@@ -178,7 +179,7 @@ module vq_fetch #(
     reg         a_report;
     reg  [43:0] a_base;
     reg  [15:0] a_idx;
-    reg [103:0] a_dyn;
+    reg  [37:0] a_walk;
     reg   [5:0] a_seg_idx;
     reg  [71:0] a_seg;
     reg   [1:0] a_ev;
@@ -187,7 +188,12 @@ module vq_fetch #(
 
     reg         pz_valid;
     reg   [9:0] pz_queue;
-    reg   [4:0] pz_snum;
+    reg         drop_req;
+    reg         scan_drop;
+    reg         scan_busy;
+    reg   [3:0] scan_j;
+    reg   [9:0] scan_q;
+    reg   [4:0] scan_snum;
 
     reg         rq_valid_r;
     reg         rq_write_r;
@@ -205,7 +211,7 @@ module vq_fetch #(
     reg   [9:0] lerr_queue_r;
     reg   [3:0] lerr_code_r;
 
-    reg   [3:0] rs_state;
+    reg   [4:0] rs_state;
     reg   [9:0] cur_q;
     reg  [43:0] cur_dbase;
     reg   [3:0] cur_slog;
@@ -221,8 +227,7 @@ module vq_fetch #(
     reg   [6:0] bat_i;
     reg   [2:0] bat_hoff;
     reg   [2:0] bat_beat;
-    reg [127:0] beat_mem [0:7];
-    reg  [47:0] rg_addr;
+    reg         beat_wait;
     reg  [16:0] rg_to_end;
     reg  [15:0] rg_rem;
     reg         rd_acc;
@@ -259,7 +264,7 @@ module vq_fetch #(
     reg         ho_taken;
     reg   [7:0] seq_r;
 
-    reg  [15:0] lost;
+    reg   [3:0] lost;
     reg   [1:0] trc_rr;
     reg         trc_valid_r;
     reg  [47:0] trc_event_r;
@@ -318,18 +323,18 @@ module vq_fetch #(
     // descriptor decode
 
     wire [3:0]   d_ctx = r_low;
-    wire [103:0] d_dyn = dyn_mem[d_ctx];
-    wire [48:0]  d_stat = stat_mem[d_ctx];
-    wire         d_in_ind = d_dyn[103];
-    wire [43:0]  d_ind_base = d_dyn[102:59];
-    wire [16:0]  d_ind_lim = d_dyn[58:42];
-    wire [6:0]   d_count = d_dyn[41:35];
-    wire [6:0]   d_segs = d_dyn[34:28];
-    wire [11:0]  d_txsum = d_dyn[27:16];
-    wire [15:0]  d_cur = d_dyn[15:0];
-    wire         d_find = d_stat[48];
-    wire [3:0]   d_slog = d_stat[47:44];
-    wire [43:0]  d_dbase = d_stat[43:0];
+    // Walk context: the table base and index limit are those of the main
+    // table until the walk follows an indirect descriptor, then those of the
+    // indirect table.
+    wire [34:0]  walk_rdata;
+    wire [62:0]  walk_word = walk_mem[d_ctx];
+    wire         d_in_ind = walk_rdata[34];
+    wire         d_find = walk_rdata[33];
+    wire [16:0]  d_limit = walk_rdata[32:16];
+    wire [15:0]  d_cur = walk_rdata[15:0];
+    wire [6:0]   d_segs = walk_word[62:56];
+    wire [11:0]  d_txsum = walk_word[55:44];
+    wire [43:0]  d_tbase = walk_word[43:0];
 
     wire [63:0]  ds_addr = r_data[63:0];
     wire [31:0]  ds_len = r_data[95:64];
@@ -338,11 +343,10 @@ module vq_fetch #(
     wire         ds_f_ind = r_data[98];
     wire [15:0]  ds_next = r_data[127:112];
 
-    wire [6:0]   ds_count = d_count + 7'd1;
+    // descriptors read so far, the indirect one included
+    wire [6:0]   ds_count = d_segs + {6'd0, d_in_ind} + 7'd1;
     wire         ds_at_limit = ds_count >= DESC_LIMIT;
-    wire [16:0]  ds_size = 17'd1 << d_slog;
-    wire [16:0]  ds_limit = d_in_ind ? d_ind_lim : ds_size;
-    wire         ds_next_ok = {1'b0, ds_next} < ds_limit;
+    wire         ds_next_ok = {1'b0, ds_next} < d_limit;
     wire         ds_addr_high = |ds_addr[63:48];
     wire [12:0]  ds_sum = {1'b0, d_txsum} + {1'b0, ds_len[11:0]};
     wire [11:0]  ds_txsum = (|ds_len[31:12] || ds_sum[12]) ? 12'hFFF : ds_sum[11:0];
@@ -401,8 +405,9 @@ module vq_fetch #(
 
     wire rq_free = !rq_valid_r || rq_ready;
     wire ring_rq_take = ring_rq_valid && rq_free;
-    wire issue_walk = !rqf_empty && !iq_pz && rq_free && !ring_rq_valid;
-    wire issue_poison = !rqf_empty && iq_pz && !d_in;
+    wire scan_hold = |err_pend || scan_busy || drop_req;
+    wire issue_walk = !rqf_empty && !iq_pz && rq_free && !ring_rq_valid && !scan_hold;
+    wire issue_poison = !rqf_empty && iq_pz && !d_in && !scan_hold;
     wire start_take = start_valid && !d_in && !issue_poison;
 
     // ------------------------------------------------------------------
@@ -415,6 +420,16 @@ module vq_fetch #(
     wire a_done = a_valid && (a_kind == K_END || a_kind == K_ERR);
     wire a_err = a_valid && a_kind == K_ERR;
     wire a_rep = a_err && a_report;
+
+    // Part of the walk context is read as the response arrives, so it is
+    // ready with the response register. Only 16 words of the block RAM are
+    // used. A context is never read in the cycle it is written, because its
+    // next response comes after the read that the write queues.
+    vq_sram_1r1w #(.WIDTH(35), .DEPTH_LOG2(9)) walk_ram (
+        .clk(clk), .ce(clk_en),
+        .we(a_dyn_we), .waddr({5'd0, a_ctx}), .wdata({a_walk[37:19], a_idx}),
+        .re(rs_fire), .raddr({5'd0, rs_tag[3:0]}), .rdata(walk_rdata)
+    );
 
     vq_fetch_fifo #(.WIDTH(49), .DEPTH_LOG2(4)) request_fifo (
         .clk(clk), .rst_n(rst_n), .clk_en(clk_en),
@@ -439,15 +454,13 @@ module vq_fetch #(
                 a_ctx <= d_ctx;
                 a_code <= ds_code;
                 a_report <= 1'b1;
-                a_base <= ds_f_ind ? ds_addr[47:4] : (d_in_ind ? d_ind_base : d_dbase);
+                a_base <= ds_f_ind ? ds_addr[47:4] : d_tbase;
                 a_idx <= ds_f_ind ? 16'd0 : ds_next;
-                a_dyn <= {d_in_ind | ds_f_ind,
-                          ds_f_ind ? ds_addr[47:4] : d_ind_base,
-                          ds_f_ind ? ds_ind_lim : d_ind_lim,
-                          ds_count,
-                          d_segs + {6'd0, !ds_f_ind},
-                          ds_f_ind ? d_txsum : ds_txsum,
-                          ds_f_ind ? 16'd0 : ds_next};
+                a_walk <= {d_in_ind | ds_f_ind,
+                           d_find,
+                           ds_f_ind ? ds_ind_lim : d_limit,
+                           d_segs + {6'd0, !ds_f_ind},
+                           ds_f_ind ? d_txsum : ds_txsum};
                 a_seg_idx <= d_segs[5:0];
                 a_seg <= {!ds_f_next, ds_f_write, ds_len22, ds_addr[47:0]};
                 a_ev <= ds_kind == K_ERR ? 2'd2 : 2'd1;
@@ -468,7 +481,7 @@ module vq_fetch #(
                 a_report <= 1'b1;
                 a_base <= start_dbase;
                 a_idx <= start_head;
-                a_dyn <= {1'b0, 44'd0, 17'd0, 7'd0, 7'd0, 12'd0, start_head};
+                a_walk <= {1'b0, start_find, start_limit, 7'd0, 12'd0};
                 a_ev <= start_bad ? 2'd2 : 2'd0;
                 a_ev_index <= {12'd0, `WERR_HEAD_RANGE};
                 a_ev_ind <= 1'b0;
@@ -478,8 +491,8 @@ module vq_fetch #(
 
     always @(posedge clk) begin
         if (clk_en && a_dyn_we) begin
-            dyn_mem[a_ctx] <= a_dyn;
-            segs_mem[a_ctx] <= a_dyn[34:28];
+            walk_mem[a_ctx] <= {a_walk[18:0], a_base};
+            segs_mem[a_ctx] <= a_walk[18:12];
         end
     end
 
@@ -487,11 +500,9 @@ module vq_fetch #(
         if (!rst_n) begin
             pz_valid <= 1'b0;
             pz_queue <= 10'd0;
-            pz_snum <= 5'd0;
         end else if (clk_en) begin
             pz_valid <= a_rep;
             pz_queue <= queue_mem[a_ctx];
-            pz_snum <= snum_mem[a_ctx];
         end
     end
 
@@ -502,7 +513,7 @@ module vq_fetch #(
     wire [3:0]  ho_h = ord_mem[ord_rp[3:0]];
     wire        ord_nonempty = ord_wp != ord_rp;
     wire        ho_fifo_full;
-    wire        ho_can = !ho_busy && ord_nonempty && done[ho_h] && !err_pend[ho_h] &&
+    wire        ho_can = !ho_busy && ord_nonempty && done[ho_h] && !err_pend[ho_h] && !scan_hold &&
                          rs_state != S_RB && rs_state != S_RBOP;
     wire        ho_drop = ho_can && drop[ho_h];
     wire        ho_start = ho_can && !drop[ho_h] && (IS_TX || link_q) && !ho_fifo_full;
@@ -611,7 +622,11 @@ module vq_fetch #(
     end
 
     wire qc_free = !qc_valid_r || qc_ready;
-    wire eis_take = err_any && qc_free;
+    // A walk's error report reads the queue through the scan port, so it
+    // waits while a scan runs.
+    wire walk_err_ready = |err_pend && !scan_busy;
+    wire err_ready = ring_err_pend || walk_err_ready;
+    wire eis_take = err_ready && qc_free;
     wire eis_ring = eis_take && ring_err_pend;
     wire eis_walk = eis_take && !ring_err_pend;
 
@@ -622,20 +637,75 @@ module vq_fetch #(
 
     wire        ring_ev_full;
     wire        start_room = !start_valid || start_take;
+    // Batch buffer in block RAM. Its read address follows the head the next
+    // cycle will take, so the beat is ready when that head is launched. A
+    // beat is readable the second cycle after its write, because the read in
+    // the write cycle itself is undefined; beat_wait covers that cycle.
     wire [5:0]  launch_hw = {3'd0, bat_hoff} + {1'b0, bat_i[4:0]};
-    wire [127:0] launch_beat = beat_mem[launch_hw[5:3]];
+    wire [2:0]  launch_beat_next = launch_hw[5:3] + {2'd0, &launch_hw[2:0]};
+    wire [127:0] launch_beat;
     wire [15:0] launch_head = launch_beat[{launch_hw[2:0], 4'd0} +: 16];
+    wire        beat_we = (rs_state == S_RINGW || rs_state == S_IDXW) && ring_rsp && !r_err;
     wire [15:0] launch_pos = cur_last + {9'd0, bat_i};
     wire [16:0] cur_size = 17'd1 << cur_slog;
     wire        launch_bad = {1'b0, launch_head} >= cur_size;
     wire        launch_fire = rs_state == S_LAUNCH && bat_i != bat_n && !abort_now &&
-                              have_free && start_room && !ring_ev_full;
+                              have_free && start_room && !ring_ev_full && !beat_wait;
+
+    vq_sram_1r1w #(.WIDTH(128), .DEPTH_LOG2(9)) beat_ram (
+        .clk(clk), .ce(clk_en),
+        .we(beat_we), .waddr({6'd0, bat_beat}), .wdata(r_data),
+        .re(1'b1), .raddr({6'd0, launch_fire ? launch_beat_next : launch_hw[5:3]}),
+        .rdata(launch_beat)
+    );
 
     wire        ring_qc_take;
-    wire        rb_mark = rs_state == S_RBOP && ring_qc_take;
+    wire        rb_mark = !IS_TX && rs_state == S_RBOP && ring_qc_take;
+
+    // Poisoning of later walks after a reported error, and dropping of a
+    // rolled-back queue's walks. The walk contexts are scanned one per cycle
+    // against the queue (and for poisoning the bad walk's sequence number).
+    // No descriptor read is issued, no walk handed over and the rollback
+    // pass does not move on from an error's detection until its scan is
+    // done, so the result is that of a parallel check. A bad walk is scanned
+    // from the cycle its error report is taken, and the port that reads its
+    // queue for the report and the scan also serves the rollback pass.
+    wire        rb_read = !scan_busy && !(|err_pend);
+    wire [3:0]  rb_c = ord_mem[rb_s[3:0]];
+    wire [3:0]  scan_addr = scan_busy ? scan_j : (rb_read ? rb_c : eis_ctx);
+    wire [9:0]  scan_queue_j = queue_mem[scan_addr];
+    wire [4:0]  scan_snum_j = snum_mem[scan_addr];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drop_req <= 1'b0;
+            scan_drop <= 1'b0;
+            scan_busy <= 1'b0;
+            scan_j <= 4'd0;
+            scan_q <= 10'd0;
+            scan_snum <= 5'd0;
+        end else if (clk_en) begin
+            if (eis_walk || !scan_busy && drop_req) begin
+                scan_busy <= 1'b1;
+                scan_j <= 4'd0;
+                scan_drop <= !IS_TX && !eis_walk;
+                scan_q <= eis_walk ? scan_queue_j : rb_q;
+                scan_snum <= scan_snum_j;
+            end
+            if (scan_busy) begin
+                scan_j <= scan_j + 4'd1;
+                if (scan_j == 4'd15) begin
+                    scan_busy <= 1'b0;
+                    if (scan_drop)
+                        drop_req <= 1'b0;
+                end
+            end
+            if (rb_mark)
+                drop_req <= 1'b1;
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin : context_flags
-        integer k;
         if (!rst_n) begin
             active <= 16'd0;
             done <= 16'd0;
@@ -646,12 +716,11 @@ module vq_fetch #(
             ord_wp <= 5'd0;
             ord_rp <= 5'd0;
         end else if (clk_en) begin
-            for (k = 0; k < 16; k = k + 1) begin
-                if (pz_valid && active[k] && ctx_queue_v[k*10 +: 10] == pz_queue &&
-                    later_than(ctx_snum_v[k*5 +: 5], pz_snum))
-                    poison[k] <= 1'b1;
-                if (rb_mark && active[k] && ctx_queue_v[k*10 +: 10] == rb_q)
-                    drop[k] <= 1'b1;
+            if (scan_busy && active[scan_j] && scan_queue_j == scan_q) begin
+                if (!scan_drop && later_than(scan_snum_j, scan_snum))
+                    poison[scan_j] <= 1'b1;
+                if (scan_drop)
+                    drop[scan_j] <= 1'b1;
             end
             if (a_done)
                 done[a_ctx] <= 1'b1;
@@ -681,10 +750,8 @@ module vq_fetch #(
         integer k;
         if (clk_en && launch_fire) begin
             for (k = 0; k < 16; k = k + 1) begin
-                if (free_ctx == k[3:0]) begin
+                if (free_ctx == k[3:0])
                     ctx_queue_v[k*10 +: 10] <= cur_q;
-                    ctx_snum_v[k*5 +: 5] <= ord_wp;
-                end
             end
         end
     end
@@ -696,7 +763,6 @@ module vq_fetch #(
             ord_mem[ord_wp[3:0]] <= free_ctx;
             head_mem[free_ctx] <= launch_head;
             pos_mem[free_ctx] <= launch_pos;
-            stat_mem[free_ctx] <= {cur_find, cur_slog, cur_dbase};
         end
     end
 
@@ -711,6 +777,8 @@ module vq_fetch #(
             start_ctx <= 4'd0;
             start_head <= 16'd0;
             start_dbase <= 44'd0;
+            start_limit <= 17'd0;
+            start_find <= 1'b0;
             start_bad <= 1'b0;
         end else if (clk_en) begin
             if (launch_fire) begin
@@ -718,6 +786,8 @@ module vq_fetch #(
                 start_ctx <= free_ctx;
                 start_head <= launch_head;
                 start_dbase <= cur_dbase;
+                start_limit <= cur_size;
+                start_find <= cur_find;
                 start_bad <= launch_bad;
             end else if (start_take) begin
                 start_valid <= 1'b0;
@@ -737,7 +807,7 @@ module vq_fetch #(
             rq_tag_r <= 8'd0;
             rq_wval_r <= 16'd0;
         end else if (clk_en && rq_free) begin
-            rq_valid_r <= ring_rq_valid || (!rqf_empty && !iq_pz);
+            rq_valid_r <= ring_rq_valid || (!rqf_empty && !iq_pz && !scan_hold);
             if (ring_rq_valid) begin
                 rq_write_r <= ring_rq_write;
                 rq_addr_r <= {1'b0, ring_rq_addr};
@@ -801,7 +871,7 @@ module vq_fetch #(
     assign ring_qc_take = ring_qc_req && qc_free && !err_any;
     wire qc_hs = qc_valid_r && qc_ready;
 
-    wire [9:0] eis_queue = ring_err_pend ? ring_err_queue : queue_mem[eis_ctx];
+    wire [9:0] eis_queue = ring_err_pend ? ring_err_queue : scan_queue_j;
     wire [3:0] eis_code = ring_err_pend ? `WERR_MEM : code_mem[eis_ctx];
 
     always @(posedge clk or negedge rst_n) begin
@@ -817,8 +887,8 @@ module vq_fetch #(
         end else if (clk_en) begin
             lerr_valid_r <= 1'b0;
             if (qc_free) begin
-                qc_valid_r <= err_any || ring_qc_req;
-                if (err_any) begin
+                qc_valid_r <= err_ready || ring_qc_req && !err_any;
+                if (err_ready) begin
                     qc_queue_r <= eis_queue;
                     qc_op_r <= `QOP_SET_STATE;
                     qc_arg_r <= {58'd0, 1'b1, `QS_ENABLED, 1'b0, `QS_ERROR};
@@ -846,16 +916,21 @@ module vq_fetch #(
     // ------------------------------------------------------------------
     // ring engine
 
-    wire [47:0] idx_addr = {cur_avail_a, 1'b0} + 48'd2;
-    wire [47:0] evt_addr = {cur_used_a, 2'b00} + 48'd4 + {28'd0, cur_size, 3'd0};
+    // every ring address comes from one adder, in halfwords
     wire [15:0] ring_p = cur_last & (cur_size[15:0] - 16'd1);
-    wire [47:0] entry_addr = {cur_avail_a, 1'b0} + 48'd4 + {31'd0, ring_p, 1'b0};
-    wire [8:0]  to_bound = (9'd256 - {1'b0, rg_addr[7:0]}) >> 1;
+    wire        ring_evt = rs_state == S_EVT;
+    wire [46:0] ring_base = ring_evt ? {cur_used_a, 1'b0} : cur_avail_a;
+    wire [18:0] ring_off = ring_evt ? {cur_size, 2'b10} :
+                           rs_state == S_RING ? {2'b00, ring_p} + 19'd2 : 19'd1;
+    wire [46:0] ring_sum = ring_base + {28'd0, ring_off};
+    wire [47:0] ring_addr = {ring_sum, 1'b0};
+    wire        ring_addr_load = (rs_state == S_IDX || rs_state == S_EVT) && !abort_now && !ring_ev_full ||
+                                 rs_state == S_RING && !abort_now;
+    wire [8:0]  to_bound = (9'd256 - {1'b0, ring_rq_addr[7:0]}) >> 1;
     wire [6:0]  ring_n = min_count(min_count(budget, clamp32({1'b0, rg_rem})),
                                    min_count(clamp32(rg_to_end), clamp32({8'd0, to_bound})));
     wire        pd_ready_w = ready_on && rs_state == S_IDLE && link_q;
     wire        rb_need = !IS_TX && !link_q && |(active & ~drop) && !ho_busy;
-    wire [3:0]  rb_c = ord_mem[rb_s[3:0]];
 
     assign pd_ready = pd_ready_w;
 
@@ -877,7 +952,6 @@ module vq_fetch #(
             bat_i <= 7'd0;
             bat_hoff <= 3'd0;
             bat_beat <= 3'd0;
-            rg_addr <= 48'd0;
             rg_to_end <= 17'd0;
             rg_rem <= 16'd0;
             rd_acc <= 1'b0;
@@ -890,7 +964,6 @@ module vq_fetch #(
             ring_err_queue <= 10'd0;
             ring_rq_valid <= 1'b0;
             ring_rq_write <= 1'b0;
-            ring_rq_addr <= 48'd0;
             ring_rq_len <= 9'd0;
             ring_rq_low <= 4'd0;
             ring_rq_val <= 16'd0;
@@ -974,22 +1047,32 @@ module vq_fetch #(
                     else if (!ring_ev_full) begin
                         ring_rq_valid <= 1'b1;
                         ring_rq_write <= 1'b0;
-                        ring_rq_addr <= idx_addr;
                         ring_rq_len <= 9'd2;
                         ring_rq_low <= 4'd0;
+                        bat_i <= 7'd0;
+                        bat_beat <= 3'd0;
+                        bat_hoff <= ring_addr[3:1];
                         rs_state <= S_IDXW;
                     end
                 end
 
+                // The avail idx beat goes through the batch buffer so that
+                // its halfword is picked by the same select as a head.
                 S_IDXW: begin
                     if (ring_rsp) begin
                         if (r_err) begin
                             close_err <= 1'b1;
                             rs_state <= S_CLOSE;
                         end else begin
-                            cur_avail <= r_data[{ring_rq_addr[3:1], 4'd0} +: 16];
-                            rs_state <= S_SHADOW;
+                            rs_state <= S_IDXR;
                         end
+                    end
+                end
+
+                S_IDXR: begin
+                    if (!beat_wait) begin
+                        cur_avail <= launch_head;
+                        rs_state <= S_SHADOW;
                     end
                 end
 
@@ -1011,7 +1094,6 @@ module vq_fetch #(
                     else if (!ring_ev_full) begin
                         ring_rq_valid <= 1'b1;
                         ring_rq_write <= 1'b1;
-                        ring_rq_addr <= evt_addr;
                         ring_rq_len <= 9'd2;
                         ring_rq_low <= 4'd2;
                         ring_rq_val <= cur_avail;
@@ -1036,7 +1118,6 @@ module vq_fetch #(
                     if (abort_now)
                         rs_state <= S_CLOSE;
                     else begin
-                        rg_addr <= entry_addr;
                         rg_to_end <= cur_size - {1'b0, ring_p};
                         rg_rem <= cur_avail - cur_last;
                         rs_state <= S_RING2;
@@ -1047,10 +1128,9 @@ module vq_fetch #(
                     bat_n <= ring_n;
                     bat_i <= 7'd0;
                     bat_beat <= 3'd0;
-                    bat_hoff <= rg_addr[3:1];
+                    bat_hoff <= ring_rq_addr[3:1];
                     ring_rq_valid <= 1'b1;
                     ring_rq_write <= 1'b0;
-                    ring_rq_addr <= rg_addr;
                     ring_rq_len <= {1'b0, ring_n, 1'b0};
                     ring_rq_low <= 4'd1;
                     rs_state <= S_RINGW;
@@ -1114,13 +1194,15 @@ module vq_fetch #(
 
                 // RX link loss: give back every held head, oldest first per queue
                 S_RB: begin
-                    if (link_q || rb_s == ord_wp)
+                    if (drop_req || !rb_read)
+                        rs_state <= S_RB;
+                    else if (link_q || rb_s == ord_wp)
                         rs_state <= S_IDLE;
                     else if (drop[rb_c])
                         rb_s <= rb_s + 5'd1;
                     else begin
                         rb_ctx <= rb_c;
-                        rb_q <= queue_mem[rb_c];
+                        rb_q <= scan_queue_j;
                         rb_pos <= pos_mem[rb_c];
                         rs_state <= S_RBOP;
                     end
@@ -1142,8 +1224,15 @@ module vq_fetch #(
     end
 
     always @(posedge clk) begin
-        if (clk_en && rs_state == S_RINGW && ring_rsp && !r_err)
-            beat_mem[bat_beat] <= r_data;
+        if (clk_en && ring_addr_load)
+            ring_rq_addr <= ring_addr;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            beat_wait <= 1'b0;
+        else if (clk_en)
+            beat_wait <= beat_we;
     end
 
     assign rp_valid = rp_valid_r;
@@ -1152,47 +1241,53 @@ module vq_fetch #(
     // ------------------------------------------------------------------
     // trace
 
+    // The queues hold only the fields that vary. A ring event keeps a 2-bit
+    // kind, and the hand-over queue drops the sequence number because its
+    // entries leave in sequence order; a counter of its pops restores it.
+    localparam [1:0] R_START = 2'd0;
+    localparam [1:0] R_IDX   = 2'd1;
+    localparam [1:0] R_EVENT = 2'd2;
+    localparam [1:0] R_BACK  = 2'd3;
+
     reg        ring_ev_push;
-    reg [47:0] ring_ev;
+    reg [31:0] ring_ev;
 
     always @* begin
         ring_ev_push = 1'b0;
-        ring_ev = 48'd0;
+        ring_ev = {R_START, cur_q, free_ctx, launch_pos};
         if (launch_fire) begin
             ring_ev_push = 1'b1;
-            ring_ev = trace_word(`EV_WALK_START, cur_q, {10'd0, free_ctx}, launch_pos);
-        end else if (rs_state == S_IDXW && ring_rsp && !r_err) begin
+        end else if (rs_state == S_IDXR && !beat_wait) begin
             ring_ev_push = 1'b1;
-            ring_ev = trace_word(`EV_AVAIL_IDX, cur_q, 14'd0, r_data[{ring_rq_addr[3:1], 4'd0} +: 16]);
+            ring_ev = {R_IDX, cur_q, 4'd0, launch_head};
         end else if (rs_state == S_EVTW && ring_rsp && r_ack && !r_err) begin
             ring_ev_push = 1'b1;
-            ring_ev = trace_word(`EV_AVAIL_EVENT, cur_q, 14'd0, cur_avail);
+            ring_ev = {R_EVENT, cur_q, 4'd0, cur_avail};
         end else if (rb_mark) begin
             ring_ev_push = 1'b1;
-            ring_ev = trace_word(`EV_ROLLBACK, rb_q, {10'd0, rb_ctx}, rb_pos);
+            ring_ev = {R_BACK, rb_q, rb_ctx, rb_pos};
         end
     end
 
     wire        a_ev_push = a_valid && a_ev != 2'd0;
     wire [9:0]  a_queue = queue_mem[a_ctx];
-    wire [47:0] a_event = a_ev == 2'd2 ?
-                          trace_word(`EV_WALK_ERROR, a_queue, {10'd0, a_ctx}, a_ev_index) :
-                          trace_word(`EV_DESC, a_queue, {9'd0, a_ev_ind, a_ctx}, a_ev_index);
+    wire [31:0] a_event = {a_ev == 2'd2, a_ev_ind && a_ev != 2'd2, a_queue, a_ctx, a_ev_index};
     // The hand-over event is pushed when the walk has gone, into the slot
     // that ho_start reserved, so a withdrawn RX walk leaves no event.
-    wire [47:0] ho_event = trace_word(`EV_WALK_END, ho_q, {2'd0, ho_ctx, seq_r}, ho_head);
+    wire [29:0] ho_event = {ho_q, ho_ctx, ho_head};
 
-    wire [47:0] a_fifo_head;
-    wire [47:0] ring_fifo_head;
-    wire [47:0] ho_fifo_head;
+    wire [31:0] a_fifo_head;
+    wire [31:0] ring_fifo_head;
+    wire [29:0] ho_fifo_head;
     wire        a_fifo_empty;
     wire        a_fifo_full;
     wire        ring_fifo_empty;
     wire        ho_fifo_empty;
-    wire [3:0]  trc_cand = {lost != 16'd0, !ho_fifo_empty, !ring_fifo_empty, !a_fifo_empty};
+    wire [3:0]  trc_cand = {lost != 4'd0, !ho_fifo_empty, !ring_fifo_empty, !a_fifo_empty};
     reg  [1:0]  trc_pick;
     reg         trc_any;
     reg  [1:0]  trc_slot;
+    reg  [7:0]  trc_seq;
 
     always @* begin : trace_pick
         integer k;
@@ -1208,52 +1303,83 @@ module vq_fetch #(
         end
     end
 
-    vq_fetch_fifo #(.WIDTH(48), .DEPTH_LOG2(3)) walk_trace_fifo (
+    vq_fetch_fifo #(.WIDTH(32), .DEPTH_LOG2(3)) walk_trace_fifo (
         .clk(clk), .rst_n(rst_n), .clk_en(clk_en),
         .push(a_ev_push), .push_data(a_event),
         .pop(trc_any && trc_pick == 2'd0), .head(a_fifo_head),
         .empty(a_fifo_empty), .full(a_fifo_full)
     );
 
-    vq_fetch_fifo #(.WIDTH(48), .DEPTH_LOG2(3)) ring_trace_fifo (
+    vq_fetch_fifo #(.WIDTH(32), .DEPTH_LOG2(3)) ring_trace_fifo (
         .clk(clk), .rst_n(rst_n), .clk_en(clk_en),
         .push(ring_ev_push), .push_data(ring_ev),
         .pop(trc_any && trc_pick == 2'd1), .head(ring_fifo_head),
         .empty(ring_fifo_empty), .full(ring_ev_full)
     );
 
-    vq_fetch_fifo #(.WIDTH(48), .DEPTH_LOG2(3)) handover_trace_fifo (
+    vq_fetch_fifo #(.WIDTH(30), .DEPTH_LOG2(3)) handover_trace_fifo (
         .clk(clk), .rst_n(rst_n), .clk_en(clk_en),
         .push(ho_end), .push_data(ho_event),
         .pop(trc_any && trc_pick == 2'd2), .head(ho_fifo_head),
         .empty(ho_fifo_empty), .full(ho_fifo_full)
     );
 
+    // trace word of the picked queue; queue, walk context and index sit at
+    // the same place in every queue entry
+    reg  [29:0] trc_body;
+    reg  [5:0]  trc_kind;
+
+    always @* begin
+        case (trc_pick)
+            2'd0:    trc_body = a_fifo_head[29:0];
+            2'd1:    trc_body = ring_fifo_head[29:0];
+            2'd2:    trc_body = ho_fifo_head;
+            default: trc_body = {26'd0, lost};
+        endcase
+        case (trc_pick)
+            2'd0:    trc_kind = a_fifo_head[31] ? `EV_WALK_ERROR : `EV_DESC;
+            2'd2:    trc_kind = `EV_WALK_END;
+            2'd3:    trc_kind = `EV_LOST;
+            default:
+                case (ring_fifo_head[31:30])
+                    R_START: trc_kind = `EV_WALK_START;
+                    R_IDX:   trc_kind = `EV_AVAIL_IDX;
+                    R_EVENT: trc_kind = `EV_AVAIL_EVENT;
+                    default: trc_kind = `EV_ROLLBACK;
+                endcase
+        endcase
+    end
+
+    wire        trc_end = trc_pick == 2'd2;
+    wire [13:0] trc_seq_field = trc_end ? {2'd0, trc_body[19:16], trc_seq} :
+                                {9'd0, trc_pick == 2'd0 && a_fifo_head[30], trc_body[19:16]};
+
     // Only decode events can be lost, since the ring engine and the
     // hand-over wait for room; a loss is marked with EV_LOST and its count.
+    // The round robin reaches a waiting count within four cycles and at
+    // most one event is lost per cycle, so the count never passes 5 and
+    // four bits saturating at 15 give the same value as sixteen.
     wire a_lost = a_ev_push && a_fifo_full;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            lost <= 16'd0;
+            lost <= 4'd0;
             trc_rr <= 2'd0;
             trc_valid_r <= 1'b0;
             trc_event_r <= 48'd0;
+            trc_seq <= 8'd0;
         end else if (clk_en) begin
             trc_valid_r <= trc_any;
             if (trc_any) begin
                 trc_rr <= trc_pick + 2'd1;
-                case (trc_pick)
-                    2'd0: trc_event_r <= a_fifo_head;
-                    2'd1: trc_event_r <= ring_fifo_head;
-                    2'd2: trc_event_r <= ho_fifo_head;
-                    default: trc_event_r <= trace_word(`EV_LOST, 10'd0, 14'd0, lost);
-                endcase
+                trc_event_r <= trace_word(trc_kind, trc_body[29:20], trc_seq_field, trc_body[15:0]);
             end
+            if (trc_any && trc_pick == 2'd2)
+                trc_seq <= trc_seq + 8'd1;
             if (trc_any && trc_pick == 2'd3)
-                lost <= {15'd0, a_lost};
-            else if (a_lost && lost != 16'hFFFF)
-                lost <= lost + 16'd1;
+                lost <= {3'd0, a_lost};
+            else if (a_lost && lost != 4'hF)
+                lost <= lost + 4'd1;
         end
     end
 
@@ -1297,10 +1423,10 @@ module vq_fetch #(
     // clock-gate request
 
     assign busy = !ready_on || rs_state != S_IDLE || |active || r_valid || a_valid ||
-                  start_valid || pz_valid || !rqf_empty || rq_valid_r || ring_rq_valid ||
+                  start_valid || pz_valid || scan_hold || !rqf_empty || rq_valid_r || ring_rq_valid ||
                   qc_valid_r || outstanding != 6'd0 || err_any || ho_busy || wk_valid_r ||
                   !a_fifo_empty || !ring_fifo_empty || !ho_fifo_empty || trc_valid_r ||
-                  lost != 16'd0 || rp_valid_r || lerr_valid_r || stop_age != 2'd0 ||
+                  lost != 4'd0 || rp_valid_r || lerr_valid_r || stop_age != 2'd0 ||
                   stop_idle_r || link_q != link_up;
 
     // The request queue holds one entry per walk context at most, so it never
