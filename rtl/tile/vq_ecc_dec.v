@@ -26,6 +26,23 @@ module vq_ecc_dec (
         end
     endfunction
 
+    // Syndromes that a single flip gives: a data column or a check-bit
+    // position. An odd syndrome outside this set is three or more flips and
+    // is reported as a double-bit error, so nothing miscorrected is used.
+    function [255:0] single_table;
+        input integer unused;
+        integer j;
+        begin
+            single_table = 256'd0;
+            for (j = 0; j < 64; j = j + 1)
+                single_table[column(j)] = 1'b1;
+            for (j = 0; j < 8; j = j + 1)
+                single_table[1 << j] = 1'b1;
+        end
+    endfunction
+
+    localparam [255:0] SINGLE = single_table(0);
+
     wire [7:0] recomputed;
     wire [7:0] syndrome;
 
@@ -33,24 +50,24 @@ module vq_ecc_dec (
 
     assign syndrome = recomputed ^ code[71:64];
 
-    // correction, one comparator per data bit
+    // correction: each nibble of the syndrome decoded once, one AND per bit
+    wire [15:0] low_hit, high_hit;
     wire [63:0] flip;
 
-    genvar j;
+    genvar v, j;
     generate
+        for (v = 0; v < 16; v = v + 1) begin : g_nibble
+            assign low_hit[v]  = (syndrome[3:0] == v);
+            assign high_hit[v] = (syndrome[7:4] == v);
+        end
         for (j = 0; j < 64; j = j + 1) begin : g_bit
             localparam [7:0] COLUMN = column(j);
-            assign flip[j] = (syndrome == COLUMN);
+            assign flip[j] = low_hit[COLUMN[3:0]] & high_hit[COLUMN[7:4]];
         end
     endgenerate
 
     assign data = code[63:0] ^ flip;
-
-    // An odd syndrome that matches no column is three or more flips; it is
-    // reported as a double-bit error so that nothing miscorrected is ever used.
-    wire check_bit = (syndrome != 8'd0) && ((syndrome & (syndrome - 8'd1)) == 8'd0);
-
-    assign sbe = (|flip) || check_bit;
-    assign dbe = (syndrome != 8'd0) && !sbe;
+    assign sbe  = SINGLE[syndrome];
+    assign dbe  = (syndrome != 8'd0) && !SINGLE[syndrome];
 
 endmodule

@@ -186,13 +186,20 @@ module vq_qcm #(
             reg          st4_sbe, st4_dbe;
             wire [2:0]   cur_state = st3_entry[`CTX_STATE_HI:`CTX_STATE_LO];
 
+            // A whole-word write is decoded once per word, so each bit is a
+            // two-way select before the field updates.
+            wire         apply_op   = !st3_dbe;
+            wire [3:0]   word_write = (apply_op && st_op[3] == `QOP_WRITE_WORD) ?
+                                      (4'd1 << st_arg[3][65:64]) : 4'd0;
+
             always @(*) begin
-                applied = st3_entry;
+                for (word_index = 0; word_index < 4; word_index = word_index + 1)
+                    applied[word_index*64 +: 64] = word_write[word_index] ? st_arg[3][63:0] :
+                                                                           st3_entry[word_index*64 +: 64];
                 if (st3_dbe)
                     applied[`CTX_STATE_HI:`CTX_STATE_LO] = `QS_ERROR;
                 else begin
                     case (st_op[3])
-                        `QOP_WRITE_WORD: applied[st_arg[3][65:64]*64 +: 64] = st_arg[3][63:0];
                         `QOP_SET_LAST:   applied[`CTX_LAST_HI:`CTX_LAST_LO] = st_arg[3][15:0];
                         `QOP_SET_SHADOW: applied[`CTX_SHADOW_HI:`CTX_SHADOW_LO] = st_arg[3][15:0];
                         `QOP_SET_USED: begin
