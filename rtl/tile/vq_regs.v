@@ -19,7 +19,7 @@ module vq_regs (
     input  wire [11:0]  rb_addr,
     input  wire [31:0]  rb_wdata,
     output reg          rb_ack,
-    output reg  [31:0]  rb_rdata,
+    output wire [31:0]  rb_rdata,
     output reg          rb_err,
 
     output reg          qc_valid,
@@ -157,12 +157,8 @@ module vq_regs (
     reg  [2:0]  err_cause;
     reg  [9:0]  err_queue;
     reg  [3:0]  err_code;
-    reg  [31:0] sbe_count, dbe_count;
     reg  [9:0]  ecc_last_queue;
     reg         ecc_last_dbe;
-    reg  [31:0] lerr_count [0:3];
-    reg  [31:0] db_count [0:3];
-    reg  [31:0] take_count [0:3];
 
     reg  [9:0]  inj_queue;
     reg  [1:0]  inj_word;
@@ -228,32 +224,28 @@ module vq_regs (
             A_DOORBELL:  read_data = 32'd0;
             A_ERR_CAUSE: read_data = {29'd0, err_cause};
             A_ERR_QUEUE: read_data = {12'd0, err_code, 6'd0, err_queue};
-            A_ECC_SBE:   read_data = sbe_count;
-            A_ECC_DBE:   read_data = dbe_count;
+            A_ECC_SBE:   read_data = 32'd0;
+            A_ECC_DBE:   read_data = 32'd0;
             A_ECC_LAST:  read_data = {15'd0, ecc_last_dbe, 6'd0, ecc_last_queue};
             A_INJ_CTRL:  read_data = {14'd0, inj_word, 6'd0, inj_queue};
             A_INJ_MASK0: read_data = inj_mask[31:0];
             A_INJ_MASK1: read_data = inj_mask[63:32];
             A_INJ_MASK2: read_data = {24'd0, inj_mask[71:64]};
-            A_LERR0, A_LERR0 + 12'h4, A_LERR0 + 12'h8, A_LERR0 + 12'hC:
-                         read_data = lerr_count[rb_addr[3:2]];
-            A_DB0, A_DB0 + 12'h4, A_DB0 + 12'h8, A_DB0 + 12'hC:
-                         read_data = db_count[rb_addr[3:2]];
+            A_LERR0, A_LERR0 + 12'h4, A_LERR0 + 12'h8, A_LERR0 + 12'hC,
+            A_DB0, A_DB0 + 12'h4, A_DB0 + 12'h8, A_DB0 + 12'hC,
             A_TAKE0, A_TAKE0 + 12'h4, A_TAKE0 + 12'h8, A_TAKE0 + 12'hC:
-                         read_data = take_count[rb_addr[3:2]];
+                         read_data = 32'd0;
             default:     read_hit = 1'b0;
         endcase
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            rb_ack   <= 1'b0;
-            rb_rdata <= 32'd0;
-            rb_err   <= 1'b0;
+            rb_ack <= 1'b0;
+            rb_err <= 1'b0;
         end else begin
-            rb_ack   <= rb_do;
-            rb_err   <= rb_do && !read_hit;
-            rb_rdata <= (rb_do && !rb_write && read_hit) ? read_data : 32'd0;
+            rb_ack <= rb_do;
+            rb_err <= rb_do && !read_hit;
         end
     end
 
@@ -608,10 +600,27 @@ module vq_regs (
     reg  [9:0]  hold_queue [0:3];
     reg  [3:0]  hold_keep;
 
-    // re-queues, four per lane
-    reg  [9:0]  rq_entry [0:3][0:3];
-    reg  [1:0]  rq_head [0:3];
-    reg  [2:0]  rq_count [0:3];
+    // re-queues, four per lane, slot s of lane l in rq_entry[l*40 + s*10 +: 10]
+    reg  [159:0] rq_entry;
+    reg  [1:0]   rq_head [0:3];
+    reg  [2:0]   rq_count [0:3];
+    wire [3:0]   rp_take;
+    reg  [9:0]   rq_front [0:3];
+    reg  [3:0]   rq_write [0:3];
+    integer      front_index, slot_index;
+
+    always @(*)
+        for (front_index = 0; front_index < 4; front_index = front_index + 1) begin
+            rq_front[front_index] = 10'd0;
+            rq_write[front_index] = 4'd0;
+            for (slot_index = 0; slot_index < 4; slot_index = slot_index + 1) begin
+                if (rq_head[front_index] == slot_index[1:0])
+                    rq_front[front_index] = rq_entry[front_index*40 + slot_index*10 +: 10];
+                if (rp_valid[front_index] && (rq_count[front_index] != 3'd4 || rp_take[front_index]) &&
+                    rq_head[front_index] + rq_count[front_index][1:0] == slot_index[1:0])
+                    rq_write[front_index][slot_index] = 1'b1;
+            end
+        end
 
     // round-robin over lanes 0-3, command and doorbell
     reg  [2:0]  rr_next;
@@ -672,7 +681,7 @@ module vq_regs (
                     a_queue = hold_queue[grant[1:0]];
                     a_keep  = hold_keep[grant[1:0]] | keep_set[grant[1:0]];
                 end else begin
-                    a_queue = rq_entry[grant[1:0]][rq_head[grant[1:0]]];
+                    a_queue = rq_front[grant[1:0]];
                 end
             end
         endcase
@@ -732,7 +741,6 @@ module vq_regs (
             keep_set[target_lane] = 1'b1;
     end
 
-    wire [3:0]  rp_take;
     assign rp_take[0] = grant_valid && grant == 3'd0 && !hold_valid[0];
     assign rp_take[1] = grant_valid && grant == 3'd1 && !hold_valid[1];
     assign rp_take[2] = grant_valid && grant == 3'd2 && !hold_valid[2];
@@ -791,10 +799,7 @@ module vq_regs (
                 hold_queue[hold_index] <= 10'd0;
                 rq_head[hold_index]    <= 2'd0;
                 rq_count[hold_index]   <= 3'd0;
-                rq_entry[hold_index][0] <= 10'd0;
-                rq_entry[hold_index][1] <= 10'd0;
-                rq_entry[hold_index][2] <= 10'd0;
-                rq_entry[hold_index][3] <= 10'd0;
+                rq_entry[hold_index*40 +: 40] <= 40'd0;
             end
         end else begin
             for (hold_index = 0; hold_index < 4; hold_index = hold_index + 1) begin
@@ -811,8 +816,9 @@ module vq_regs (
                 rp_overflow[hold_index] <= rp_valid[hold_index] && rq_count[hold_index] == 3'd4 && !rp_take[hold_index];
                 if (rp_take[hold_index])
                     rq_head[hold_index] <= rq_head[hold_index] + 2'd1;
-                if (rp_valid[hold_index] && (rq_count[hold_index] != 3'd4 || rp_take[hold_index]))
-                    rq_entry[hold_index][rq_head[hold_index] + rq_count[hold_index][1:0]] <= rp_queue[hold_index*10 +: 10];
+                for (slot_index = 0; slot_index < 4; slot_index = slot_index + 1)
+                    if (rq_write[hold_index][slot_index])
+                        rq_entry[hold_index*40 + slot_index*10 +: 10] <= rp_queue[hold_index*10 +: 10];
                 case ({rp_valid[hold_index] && (rq_count[hold_index] != 3'd4 || rp_take[hold_index]), rp_take[hold_index]})
                     2'b10:   rq_count[hold_index] <= rq_count[hold_index] + 3'd1;
                     2'b01:   rq_count[hold_index] <= rq_count[hold_index] - 3'd1;
@@ -833,11 +839,12 @@ module vq_regs (
             reg  [9:0]  out_queue;
             reg         read_busy;
             wire [9:0]  mem_rdata;
-            wire [10:0] fill   = wptr - rptr;
+            wire        same   = wptr[9:0] == rptr[9:0];
             wire        push   = push_ok && target_lane == lane_index;
-            wire        refill = !out_valid && !read_busy && !hold_valid[lane_index] && fill != 11'd0;
+            wire        refill = !out_valid && !read_busy && !hold_valid[lane_index] &&
+                                 !(same && wptr[10] == rptr[10]);
 
-            assign fifo_full[lane_index] = fill[10];
+            assign fifo_full[lane_index] = same && wptr[10] != rptr[10];
 
             vq_sram_1r1w #(.WIDTH(10), .DEPTH_LOG2(10)) u_fifo (
                 .clk(clk), .ce(1'b1),
@@ -888,7 +895,6 @@ module vq_regs (
     end
 
     wire        cause_write = rb_do && rb_write && rb_addr == A_ERR_CAUSE;
-    wire        count_clear = rb_do && rb_write && rb_addr[1:0] == 2'd0;
 
     // Pushes are counted a cycle late to keep the table read out of the
     // counter enables.
@@ -911,16 +917,9 @@ module vq_regs (
             err_cause      <= 3'd0;
             err_queue      <= 10'd0;
             err_code       <= 4'd0;
-            sbe_count      <= 32'd0;
-            dbe_count      <= 32'd0;
             ecc_last_queue <= 10'd0;
             ecc_last_dbe   <= 1'b0;
             dev_irq        <= 1'b0;
-            for (count_index = 0; count_index < 4; count_index = count_index + 1) begin
-                lerr_count[count_index] <= 32'd0;
-                db_count[count_index]   <= 32'd0;
-                take_count[count_index] <= 32'd0;
-            end
         end else begin
             if (cause_write)
                 err_cause <= err_cause & ~rb_wdata[2:0];
@@ -944,48 +943,145 @@ module vq_regs (
                 ecc_last_dbe   <= ecc_dbe_event;
             end
 
-            if (rb_do && rb_write && rb_addr == A_ECC_SBE)
-                sbe_count <= 32'd0;
-            else if (ecc_sbe_event)
-                sbe_count <= sbe_count + 32'd1;
-            if (rb_do && rb_write && rb_addr == A_ECC_DBE)
-                dbe_count <= 32'd0;
-            else if (ecc_dbe_event)
-                dbe_count <= dbe_count + 32'd1;
-
-            for (count_index = 0; count_index < 4; count_index = count_index + 1) begin
-                if (count_clear && rb_addr[11:4] == A_LERR0[11:4] && rb_addr[3:2] == count_index[1:0])
-                    lerr_count[count_index] <= 32'd0;
-                else if (lerr_valid[count_index])
-                    lerr_count[count_index] <= lerr_count[count_index] + 32'd1;
-                if (count_clear && rb_addr[11:4] == A_DB0[11:4] && rb_addr[3:2] == count_index[1:0])
-                    db_count[count_index] <= 32'd0;
-                else if (db_push_q[count_index])
-                    db_count[count_index] <= db_count[count_index] + 32'd1;
-                if (count_clear && rb_addr[11:4] == A_TAKE0[11:4] && rb_addr[3:2] == count_index[1:0])
-                    take_count[count_index] <= 32'd0;
-                else if (pd_take[count_index])
-                    take_count[count_index] <= take_count[count_index] + 32'd1;
-            end
-
             if (clear_errors) begin
                 err_cause      <= 3'd0;
                 err_queue      <= 10'd0;
                 err_code       <= 4'd0;
-                sbe_count      <= 32'd0;
-                dbe_count      <= 32'd0;
                 ecc_last_queue <= 10'd0;
                 ecc_last_dbe   <= 1'b0;
-                for (count_index = 0; count_index < 4; count_index = count_index + 1) begin
-                    lerr_count[count_index] <= 32'd0;
-                    db_count[count_index]   <= 32'd0;
-                    take_count[count_index] <= 32'd0;
-                end
             end
 
             dev_irq <= |err_cause;
         end
     end
+
+    // ------------------------------------------------------------------
+    // event counters
+    // The fourteen 32-bit counters live in a small SRAM. Each counter keeps
+    // its recent events in a 4-bit pending count, and a fold visits one
+    // counter per cycle and adds its pending count into the SRAM, so a
+    // counter is folded every 14 cycles and never has more than 14 events
+    // pending. A second copy of the SRAM serves the register bus, and a read
+    // returns the stored value plus the pending count. A cleared counter is
+    // marked empty instead of written, because a device reset clears all of
+    // them in one cycle.
+
+    localparam [3:0] C_LERR0 = 4'd0;
+    localparam [3:0] C_DB0   = 4'd4;
+    localparam [3:0] C_TAKE0 = 4'd8;
+    localparam [3:0] C_SBE   = 4'd12;
+    localparam [3:0] C_DBE   = 4'd13;
+    localparam [3:0] C_NONE  = 4'd15;
+
+    reg  [3:0]  bus_counter;
+
+    always @(*) begin
+        case (rb_addr)
+            A_LERR0, A_LERR0 + 12'h4, A_LERR0 + 12'h8, A_LERR0 + 12'hC:
+                         bus_counter = C_LERR0 + {2'd0, rb_addr[3:2]};
+            A_DB0, A_DB0 + 12'h4, A_DB0 + 12'h8, A_DB0 + 12'hC:
+                         bus_counter = C_DB0 + {2'd0, rb_addr[3:2]};
+            A_TAKE0, A_TAKE0 + 12'h4, A_TAKE0 + 12'h8, A_TAKE0 + 12'hC:
+                         bus_counter = C_TAKE0 + {2'd0, rb_addr[3:2]};
+            A_ECC_SBE:   bus_counter = C_SBE;
+            A_ECC_DBE:   bus_counter = C_DBE;
+            default:     bus_counter = C_NONE;
+        endcase
+    end
+
+    wire [13:0] count_event = {ecc_dbe_event, ecc_sbe_event, pd_take, db_push_q, lerr_valid};
+    reg  [13:0] count_clear;
+
+    always @(*) begin
+        count_clear = {14{clear_errors}};
+        if (rb_do && rb_write && bus_counter != C_NONE)
+            count_clear[bus_counter] = 1'b1;
+    end
+
+    reg  [3:0]  pending_count [0:13];
+    reg  [13:0] count_stored;
+    reg  [3:0]  fold_slot;
+    reg         fold_valid;
+    reg  [3:0]  fold_target;
+    reg  [3:0]  fold_amount;
+    wire [31:0] fold_base;
+    wire [31:0] fold_sum = (count_stored[fold_target] ? fold_base : 32'd0) + {28'd0, fold_amount};
+    wire        bus_count_read = rb_do && !rb_write && bus_counter != C_NONE;
+    wire [31:0] bus_base;
+
+    // Fold copy and bus copy, written together. They are sized as 512-entry
+    // memories so that they map to block RAM and not to distributed RAM.
+    vq_sram_1r1w #(.WIDTH(32), .DEPTH_LOG2(9)) u_count_fold (
+        .clk(clk), .ce(1'b1),
+        .we(fold_valid), .waddr({5'd0, fold_target}), .wdata(fold_sum),
+        .re(1'b1), .raddr({5'd0, fold_slot}), .rdata(fold_base)
+    );
+
+    vq_sram_1r1w #(.WIDTH(32), .DEPTH_LOG2(9)) u_count_bus (
+        .clk(clk), .ce(1'b1),
+        .we(fold_valid), .waddr({5'd0, fold_target}), .wdata(fold_sum),
+        .re(bus_count_read), .raddr({5'd0, bus_counter}), .rdata(bus_base)
+    );
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fold_slot    <= 4'd0;
+            fold_valid   <= 1'b0;
+            fold_target  <= 4'd0;
+            fold_amount  <= 4'd0;
+            count_stored <= 14'd0;
+            for (count_index = 0; count_index < 14; count_index = count_index + 1)
+                pending_count[count_index] <= 4'd0;
+        end else begin
+            fold_slot   <= (fold_slot == 4'd13) ? 4'd0 : fold_slot + 4'd1;
+            fold_valid  <= !count_clear[fold_slot];
+            fold_target <= fold_slot;
+            fold_amount <= pending_count[fold_slot];
+
+            for (count_index = 0; count_index < 14; count_index = count_index + 1) begin
+                if (count_clear[count_index]) begin
+                    pending_count[count_index] <= 4'd0;
+                    count_stored[count_index]  <= 1'b0;
+                end else begin
+                    if (fold_slot == count_index[3:0])
+                        pending_count[count_index] <= {3'd0, count_event[count_index]};
+                    else
+                        pending_count[count_index] <= pending_count[count_index] + {3'd0, count_event[count_index]};
+                    if (fold_valid && fold_target == count_index[3:0])
+                        count_stored[count_index] <= 1'b1;
+                end
+            end
+        end
+    end
+
+    // Read data leaves through the counter adder. A counter read adds its
+    // pending count to the SRAM copy, or to the sum being written when it
+    // meets the fold of its own counter, because the SRAM read of that
+    // address is undefined. Any other read adds zero to the register value.
+    reg         read_from_sram;
+    reg  [3:0]  read_pending;
+    reg  [31:0] read_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_from_sram <= 1'b0;
+            read_pending   <= 4'd0;
+            read_q         <= 32'd0;
+        end else begin
+            read_from_sram <= 1'b0;
+            read_pending   <= 4'd0;
+            read_q         <= (rb_do && !rb_write && read_hit) ? read_data : 32'd0;
+            if (bus_count_read) begin
+                read_pending <= pending_count[bus_counter];
+                if (fold_valid && fold_target == bus_counter)
+                    read_q <= fold_sum;
+                else
+                    read_from_sram <= count_stored[bus_counter];
+            end
+        end
+    end
+
+    assign rb_rdata = (read_from_sram ? bus_base : read_q) + {28'd0, read_pending};
 
     // ------------------------------------------------------------------
     // trace source

@@ -127,6 +127,40 @@ module tb_regs;
     reg [31:0] rdata;
     reg        rerr;
 
+    // reference for the lane error and ECC counters
+    reg         stress = 1'b0;
+    reg  [31:0] ref_count [0:5];
+    reg  [31:0] expect_read;
+    integer     counter_index;
+
+    initial for (counter_index = 0; counter_index < 6; counter_index = counter_index + 1)
+        ref_count[counter_index] = 32'd0;
+
+    function [11:0] counter_address(input integer index);
+        counter_address = (index < 4) ? 12'h120 + 4 * index : (index == 4) ? 12'h108 : 12'h10C;
+    endfunction
+
+    always @(posedge clk) begin
+        for (counter_index = 0; counter_index < 6; counter_index = counter_index + 1) begin
+            if (rb_req && !rb_ack && !rb_write && rb_addr == counter_address(counter_index))
+                expect_read = ref_count[counter_index];
+            if (rb_req && !rb_ack && rb_write && rb_addr == counter_address(counter_index))
+                ref_count[counter_index] = 32'd0;
+            else if (counter_index < 4 ? lerr_valid[counter_index] :
+                     counter_index == 4 ? ecc_sbe_event : ecc_dbe_event)
+                ref_count[counter_index] = ref_count[counter_index] + 32'd1;
+        end
+    end
+
+    always @(negedge clk)
+        if (stress) begin
+            lerr_valid    = $urandom;
+            lerr_queue    = {$urandom, $urandom};
+            ecc_sbe_event = $urandom % 3 != 0;
+            ecc_dbe_event = $urandom % 3 == 0;
+            ecc_queue     = $urandom;
+        end
+
     task access(input write, input [11:0] addr, input [31:0] wdata);
         begin
             @(posedge clk);
@@ -462,6 +496,35 @@ module tb_regs;
                   events[first_db][15:0] == 16'd0, "first doorbell traced as queued");
             check(outcomes == 7, "queued, pending and ignored doorbells traced");
             check(found_stop == 1, "stopping state traced");
+        end
+
+        // counters under load: lane errors and ECC events in most cycles,
+        // reads and clears at every phase against a reference count
+        begin : counter_load
+            integer n, pick, wait_cycles;
+            for (n = 0; n < 6; n = n + 1)
+                wr(counter_address(n), 32'd0);
+            stress = 1'b1;
+            for (n = 0; n < 400; n = n + 1) begin
+                pick = $urandom % 6;
+                wait_cycles = $urandom % 17;
+                repeat (wait_cycles) @(posedge clk);
+                if ($urandom % 8 == 0)
+                    wr(counter_address(pick), 32'd0);
+                else begin
+                    rd(counter_address(pick));
+                    check(rdata === expect_read, "counter under load");
+                end
+            end
+            stress = 1'b0;
+            @(negedge clk);
+            lerr_valid = 4'd0;
+            ecc_sbe_event = 1'b0;
+            ecc_dbe_event = 1'b0;
+            for (n = 0; n < 6; n = n + 1) begin
+                rd(counter_address(n));
+                check(rdata === ref_count[n] && ref_count[n] != 32'd0, "counter at rest");
+            end
         end
 
         if (errors == 0)
