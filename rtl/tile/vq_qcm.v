@@ -112,7 +112,7 @@ module vq_qcm #(
             reg  [CLIENTS-1:0] above_last;
             reg  [CW-1:0]      pointer;
             reg                pointer_asks;
-            reg  [CLIENTS-1:0] masked, pick, grant;
+            reg  [CLIENTS-1:0] masked, grant;
             reg  [CW-1:0]      grant_index;
             reg  [8:0]         issue_index;
             reg  [3:0]         issue_op;
@@ -131,8 +131,10 @@ module vq_qcm #(
                 above_last = ~(({{(CLIENTS-1){1'b0}}, 1'b1} << pointer) - 1'b1);
                 pointer_asks = qc_valid[pointer] && qc_queue[pointer*10] == bank_bit;
                 masked = eligible & above_last;
-                pick   = (|masked) ? masked : eligible;
-                grant  = pick & ~(pick - 1'b1);
+
+                // The first client at or above the pointer and the first one
+                // overall are found side by side, to keep the issue path short.
+                grant  = (|masked) ? (masked & ~(masked - 1'b1)) : (eligible & ~(eligible - 1'b1));
 
                 issue_index = 9'd0;
                 issue_op    = 4'd0;
