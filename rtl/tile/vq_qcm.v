@@ -112,7 +112,7 @@ module vq_qcm #(
             reg  [CLIENTS-1:0] above_last;
             reg  [CW-1:0]      pointer;
             reg                pointer_asks;
-            reg  [CLIENTS-1:0] masked, pick, grant;
+            reg  [CLIENTS-1:0] masked, grant;
             reg  [CW-1:0]      grant_index;
             reg  [8:0]         issue_index;
             reg  [3:0]         issue_op;
@@ -131,8 +131,10 @@ module vq_qcm #(
                 above_last = ~(({{(CLIENTS-1){1'b0}}, 1'b1} << pointer) - 1'b1);
                 pointer_asks = qc_valid[pointer] && qc_queue[pointer*10] == bank_bit;
                 masked = eligible & above_last;
-                pick   = (|masked) ? masked : eligible;
-                grant  = pick & ~(pick - 1'b1);
+
+                // The first client at or above the pointer and the first one
+                // overall are found side by side, to keep the issue path short.
+                grant  = (|masked) ? (masked & ~(masked - 1'b1)) : (eligible & ~(eligible - 1'b1));
 
                 issue_index = 9'd0;
                 issue_op    = 4'd0;
@@ -186,13 +188,20 @@ module vq_qcm #(
             reg          st4_sbe, st4_dbe;
             wire [2:0]   cur_state = st3_entry[`CTX_STATE_HI:`CTX_STATE_LO];
 
+            // A whole-word write is decoded once per word, so each bit is a
+            // two-way select before the field updates.
+            wire         apply_op   = !st3_dbe;
+            wire [3:0]   word_write = (apply_op && st_op[3] == `QOP_WRITE_WORD) ?
+                                      (4'd1 << st_arg[3][65:64]) : 4'd0;
+
             always @(*) begin
-                applied = st3_entry;
+                for (word_index = 0; word_index < 4; word_index = word_index + 1)
+                    applied[word_index*64 +: 64] = word_write[word_index] ? st_arg[3][63:0] :
+                                                                           st3_entry[word_index*64 +: 64];
                 if (st3_dbe)
                     applied[`CTX_STATE_HI:`CTX_STATE_LO] = `QS_ERROR;
                 else begin
                     case (st_op[3])
-                        `QOP_WRITE_WORD: applied[st_arg[3][65:64]*64 +: 64] = st_arg[3][63:0];
                         `QOP_SET_LAST:   applied[`CTX_LAST_HI:`CTX_LAST_LO] = st_arg[3][15:0];
                         `QOP_SET_SHADOW: applied[`CTX_SHADOW_HI:`CTX_SHADOW_LO] = st_arg[3][15:0];
                         `QOP_SET_USED: begin
