@@ -61,13 +61,14 @@ module vq_memarb #(
     reg  [N-1:0] tag_busy;
 
     // Ports 0-3 carry two requester ids, the walk id and 12 above it, so
-    // their outstanding bit is picked by bit 7 of the tag.
+    // their outstanding row is picked by bit 7 of the tag.
     always @(*) begin
         for (i = 0; i < N; i = i + 1) begin
             if (i < 4)
-                tag_busy[i] = outstanding[{rq_tag[i*8+7] ? 4'd12 + i[3:0] : i[3:0], rq_tag[i*8 +: 4]}];
+                tag_busy[i] = rq_tag[i*8+7] ? outstanding[(12 + i)*16 + {28'd0, rq_tag[i*8 +: 4]}]
+                                            : outstanding[i*16 + {28'd0, rq_tag[i*8 +: 4]}];
             else
-                tag_busy[i] = outstanding[{i[3:0], rq_tag[i*8 +: 4]}];
+                tag_busy[i] = outstanding[i*16 + {28'd0, rq_tag[i*8 +: 4]}];
         end
     end
 
@@ -149,14 +150,31 @@ module vq_memarb #(
 
     // Outstanding bits are set at the grant and cleared when the last response
     // beat is taken from memory, so a freed tag can be granted next cycle.
+    // Every bit loads its row's set line, which is only right while a set and
+    // a clear never meet in one row. A clear that would meet the set of its
+    // row therefore waits one cycle, and mrsp is held for that cycle.
+    reg         clear_wait;
+    reg  [7:0]  wait_tag;
+    wire        tag_set    = serve && !locked;
+    wire        clear_want = clear_wait || (rsp_take && mrsp_last);
+    wire [7:0]  clear_tag  = clear_wait ? wait_tag : mrsp_tag;
+    wire        clear_meet = tag_set && beat_tag[7:4] == clear_tag[7:4];
+    wire        tag_clear  = clear_want && !clear_meet;
+    wire [15:0] set_row    = tag_set ? 16'd1 << beat_tag[7:4] : 16'd0;
+    wire [15:0] set_col    = 16'd1 << beat_tag[3:0];
+    wire [15:0] clear_row  = tag_clear ? 16'd1 << clear_tag[7:4] : 16'd0;
+    wire [15:0] clear_col  = 16'd1 << clear_tag[3:0];
+
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
+        if (!rst_n) begin
+            clear_wait  <= 1'b0;
             outstanding <= 256'd0;
-        else begin
-            if (rsp_take && mrsp_last)
-                outstanding[mrsp_tag] <= 1'b0;
-            if (serve && !locked)
-                outstanding[beat_tag] <= 1'b1;
+        end else begin
+            clear_wait <= clear_want && clear_meet;
+            wait_tag   <= clear_tag;
+            for (i = 0; i < 256; i = i + 1)
+                if ((set_row[i/16] && set_col[i%16]) || (clear_row[i/16] && clear_col[i%16]))
+                    outstanding[i] <= set_row[i/16];
         end
     end
 
@@ -179,7 +197,7 @@ module vq_memarb #(
                 in_port[i] = 1'b1;
     end
 
-    assign mrsp_ready = !t_valid;
+    assign mrsp_ready = !t_valid && !clear_wait;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
