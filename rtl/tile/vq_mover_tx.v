@@ -115,9 +115,11 @@ module vq_mover_tx #(
     wire   wk_take  = wk_valid && wk_ready;
 
     wire [8:0]  block_room = 9'd256 - {1'b0, seg_addr[7:0]};
-    wire        chunk_all  = seg_left <= {23'd0, block_room};
+    wire        left_high  = |seg_left[31:9];
+    wire        chunk_all  = !left_high && seg_left[8:0] <= block_room;
     wire [8:0]  chunk_len  = chunk_all ? seg_left[8:0] : block_room;
-    wire [3:0]  hdr_step   = (seg_left < {28'd0, hdr_left}) ? seg_left[3:0] : hdr_left;
+    wire        hdr_short  = !left_high && seg_left[8:4] == 5'd0 && seg_left[3:0] < hdr_left;
+    wire [3:0]  hdr_step   = hdr_short ? seg_left[3:0] : hdr_left;
     wire        rq_free    = !rq_valid || rq_ready;
 
     wire        seg_drop   = seg_valid && (walk_skip || seg_write || seg_left == 32'd0);
@@ -128,6 +130,12 @@ module vq_mover_tx #(
     wire        push_nodata = seg_drop && seg_last && !walk_pushed;
     wire        end_stall  = push_nodata && wf_full;
     wire        push_data  = chunk_go && !walk_pushed;
+
+    // One adder serves the header skip and the reads. Only the low byte of
+    // the address takes the step, and the rest counts the block carry.
+    wire [8:0]  seg_step   = seg_hdr ? {5'd0, hdr_step} : chunk_len;
+    wire [8:0]  low_sum    = {1'b0, seg_addr[7:0]} + seg_step;
+    wire [63:0] seg_next   = {seg_addr[63:8] + {55'd0, low_sum[8]}, low_sum[7:0]};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -171,11 +179,12 @@ module vq_mover_tx #(
             end
 
             // skip the header
-            if (seg_hdr) begin
-                seg_addr <= seg_addr + {60'd0, hdr_step};
-                seg_left <= seg_left - {28'd0, hdr_step};
-                hdr_left <= hdr_left - hdr_step;
+            if (seg_hdr || chunk_go) begin
+                seg_addr <= seg_next;
+                seg_left <= seg_left - {23'd0, seg_step};
             end
+            if (seg_hdr)
+                hdr_left <= hdr_left - hdr_step;
 
             // issue one read
             if (chunk_go) begin
@@ -184,8 +193,6 @@ module vq_mover_tx #(
                 rq_len   <= chunk_len;
                 rq_tag   <= {RID, ring_wr[3:0]};
                 ring_wr  <= ring_wr + 5'd1;
-                seg_addr <= seg_addr + {55'd0, chunk_len};
-                seg_left <= seg_left - {23'd0, chunk_len};
                 if (chunk_all)
                     seg_valid <= 1'b0;
                 open_valid <= chunk_all && !seg_last;
@@ -279,16 +286,26 @@ module vq_mover_tx #(
     wire         frame_end = line_done && line_is_last && ring_final[rd_slot];
     reg  [31:0]  word;
     wire [31:0]  acc_word = {8'd0, acc};
-    reg  [3:0]   pick;
+
+    // Byte i of the beat is line byte (line_pos - acc_n + i) mod 16. One
+    // rotator keeps only the bytes that the later stages can still reach.
+    wire [3:0]   base = line_pos - {2'd0, acc_n};
+    reg  [87:0]  rot8;
+    reg  [55:0]  rot4;
+    reg  [39:0]  rot2;
+    reg  [31:0]  rot1;
 
     always @(*) begin
-        for (i = 0; i < 4; i = i + 1) begin
-            pick = line_pos + i[3:0] - {2'd0, acc_n};
-            if (i < acc_n)
-                word[i*8 +: 8] = acc_word[i*8 +: 8];
-            else
-                word[i*8 +: 8] = line_data[pick*8 +: 8];
-        end
+        for (i = 0; i < 11; i = i + 1)
+            rot8[i*8 +: 8] = line_data[((i + (base[3] ? 8 : 0)) % 16)*8 +: 8];
+        for (i = 0; i < 7; i = i + 1)
+            rot4[i*8 +: 8] = rot8[(i + (base[2] ? 4 : 0))*8 +: 8];
+        for (i = 0; i < 5; i = i + 1)
+            rot2[i*8 +: 8] = rot4[(i + (base[1] ? 2 : 0))*8 +: 8];
+        for (i = 0; i < 4; i = i + 1)
+            rot1[i*8 +: 8] = rot2[(i + (base[0] ? 1 : 0))*8 +: 8];
+        for (i = 0; i < 4; i = i + 1)
+            word[i*8 +: 8] = (i < acc_n) ? acc_word[i*8 +: 8] : rot1[i*8 +: 8];
     end
 
     wire link_drop  = !link_up && !frame_ended;
