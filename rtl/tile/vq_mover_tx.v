@@ -76,7 +76,10 @@ module vq_mover_tx #(
 
     // walk records, one per walk in flight, in walk order
 
+    // The stop check compares the queue of every record, so wf_queue stays in
+    // flops. Completions read the same field from a copy that maps to LUT RAM.
     reg  [9:0]  wf_queue  [0:15];
+    reg  [9:0]  wf_cpl_queue [0:15];
     reg  [15:0] wf_head   [0:15];
     reg  [7:0]  wf_seq    [0:15];
     reg  [15:0] wf_nodata;
@@ -223,6 +226,7 @@ module vq_mover_tx #(
     always @(posedge clk) begin
         if (clk_en && (push_data || (push_nodata && !wf_full))) begin
             wf_queue[wf_wr[3:0]] <= walk_queue;
+            wf_cpl_queue[wf_wr[3:0]] <= walk_queue;
             wf_head[wf_wr[3:0]]  <= walk_head;
             wf_seq[wf_wr[3:0]]   <= walk_seq;
         end
@@ -423,13 +427,13 @@ module vq_mover_tx #(
             default:
                 if (cpl_go) begin
                     cp_valid  <= 1'b1;
-                    cp_queue  <= wf_queue[wf_rd[3:0]];
+                    cp_queue  <= wf_cpl_queue[wf_rd[3:0]];
                     cp_head   <= wf_head[wf_rd[3:0]];
                     cp_seq    <= wf_seq[wf_rd[3:0]];
                     cp_error  <= wf_err[wf_rd[3:0]];
                     wf_rd     <= wf_rd + 5'd1;
                     done_pend <= 1'b1;
-                    done_event <= {`EV_MOVE_DONE, LANE_ID, wf_queue[wf_rd[3:0]], 6'd0,
+                    done_event <= {`EV_MOVE_DONE, LANE_ID, wf_cpl_queue[wf_rd[3:0]], 6'd0,
                                    wf_seq[wf_rd[3:0]], wf_head[wf_rd[3:0]]};
                     st <= S_IDLE;
                 end
