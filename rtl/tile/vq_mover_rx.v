@@ -76,7 +76,10 @@ module vq_mover_rx #(
 
     // walk slots, in walk order
 
+    // The stop check compares the queue of every slot, so ws_queue stays in
+    // flops. Completions read the same field from a copy that maps to LUT RAM.
     reg  [9:0]  ws_queue [0:7];
+    reg  [9:0]  ws_cpl_queue [0:7];
     reg  [15:0] ws_head  [0:7];
     reg  [7:0]  ws_seq   [0:7];
     reg  [10:0] ws_len   [0:7];
@@ -88,9 +91,9 @@ module vq_mover_rx #(
 
     // held walk and its writable segments
 
-    reg  [63:0] seg_addr [0:63];
-    reg  [10:0] seg_len  [0:63];
     reg  [6:0]  seg_count;
+    reg         seg_ready;
+    wire [74:0] seg_word;
     reg         walk_held, walk_all, discard;
     reg  [9:0]  walk_queue;
     reg  [15:0] walk_head;
@@ -206,6 +209,7 @@ module vq_mover_rx #(
     assign rx_ready = rx_take || (fs == F_DRAIN && !flush_seen);
 
     wire drop_frame = (fs != F_IDLE && flush_seen) || overflow;
+    wire seg_load   = need_seg && seg_there && seg_ready && !drop_frame;
 
     // write queue and issue
 
@@ -334,10 +338,10 @@ module vq_mover_rx #(
             end
 
             // next segment
-            if (need_seg && seg_there && !drop_frame) begin
+            if (seg_load) begin
                 dst_valid <= 1'b1;
-                dst_addr  <= seg_addr[dst_index[5:0]];
-                dst_left  <= seg_len[dst_index[5:0]];
+                dst_addr  <= seg_word[74:11];
+                dst_left  <= seg_word[10:0];
                 dst_index <= dst_index + 7'd1;
             end
 
@@ -440,7 +444,7 @@ module vq_mover_rx #(
                 cp_valid <= 1'b0;
             if (cpl_go) begin
                 cp_valid  <= 1'b1;
-                cp_queue  <= ws_queue[head_slot];
+                cp_queue  <= ws_cpl_queue[head_slot];
                 cp_head   <= ws_head[head_slot];
                 cp_seq    <= ws_seq[head_slot];
                 cp_len    <= (ws_err[head_slot] || ws_bad[head_slot]) ? 32'd0 : {21'd0, ws_len[head_slot]};
@@ -448,7 +452,7 @@ module vq_mover_rx #(
                 ws_used[head_slot] <= 1'b0;
                 ws_rd     <= ws_rd + 4'd1;
                 done_pend <= 1'b1;
-                done_event <= {`EV_MOVE_DONE, LANE_ID, ws_queue[head_slot], 6'd0,
+                done_event <= {`EV_MOVE_DONE, LANE_ID, ws_cpl_queue[head_slot], 6'd0,
                                ws_seq[head_slot], ws_head[head_slot]};
             end
 
@@ -471,12 +475,9 @@ module vq_mover_rx #(
 
     always @(posedge clk) begin
         if (clk_en) begin
-            if (wk_take && !discard && (taking || take_good) && seg_keep) begin
-                seg_addr[taking ? seg_count[5:0] : 6'd0] <= wk_addr;
-                seg_len[taking ? seg_count[5:0] : 6'd0]  <= wk_len > {21'd0, LEN_CAP} ? LEN_CAP : wk_len[10:0];
-            end
             if (wk_take && !discard && !taking) begin
                 ws_queue[ws_wr[2:0]] <= wk_queue;
+                ws_cpl_queue[ws_wr[2:0]] <= wk_queue;
                 ws_head[ws_wr[2:0]]  <= wk_head;
                 ws_seq[ws_wr[2:0]]   <= wk_seq;
             end
@@ -488,6 +489,29 @@ module vq_mover_rx #(
             end
         end
     end
+
+    // Segment store. The word at the next segment index is read every cycle,
+    // and seg_ready says that the word now on seg_word was read after it
+    // was written. A segment that arrives just as the frame needs it is
+    // therefore taken one cycle later than from flops.
+
+    wire        seg_we    = wk_take && !discard && (taking || take_good) && seg_keep;
+    wire [5:0]  seg_waddr = taking ? seg_count[5:0] : 6'd0;
+    wire [10:0] seg_wlen  = wk_len > {21'd0, LEN_CAP} ? LEN_CAP : wk_len[10:0];
+    wire [6:0]  seg_next  = frame_go ? 7'd0 : seg_load ? dst_index + 7'd1 : dst_index;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            seg_ready <= 1'b0;
+        else if (clk_en)
+            seg_ready <= seg_next < seg_count;
+    end
+
+    vq_sram_1r1w #(.WIDTH(75), .DEPTH_LOG2(6)) segs (
+        .clk(clk), .ce(clk_en),
+        .we(seg_we), .waddr(seg_waddr), .wdata({wk_addr, seg_wlen}),
+        .re(1'b1), .raddr(seg_next[5:0]), .rdata(seg_word)
+    );
 
     // staging buffer
 
