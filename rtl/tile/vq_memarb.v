@@ -83,12 +83,39 @@ module vq_memarb #(
     wire         serve = grant_valid && space && |(rq_valid & grant);
     reg  [QW-1:0] grant_beat;
 
+    // The select is gated by serve, so the beat is zero in a cycle without a
+    // transfer and the skid entry can be folded into the same OR.
+    wire [N-1:0] take = serve ? grant : {N{1'b0}};
+
+    // Ports are taken in pairs, with a pair enable and one odd select, so that
+    // one LUT covers two ports of a bit. An odd N gets an idle last port.
+    localparam NP = (N + 1) / 2;
+
+    wire [2*NP-1:0] take_all = {{(2*NP-N){1'b0}}, take};
+    wire [NP-1:0]   pair_take;
+    wire            odd_take;
+    reg  [QW-1:0]   port_beat [0:2*NP-1];
+
+    genvar k;
+    generate
+        for (k = 0; k < NP; k = k + 1) begin : g_pair
+            assign pair_take[k] = take_all[2*k] | take_all[2*k+1];
+        end
+    endgenerate
+
+    assign odd_take = |(take_all & {NP{2'b10}});
+
     always @(*) begin
+        for (i = 0; i < 2*NP; i = i + 1)
+            if (i < N)
+                port_beat[i] = {rq_write[i], rq_addr[i*64 +: 64], rq_len[i*9 +: 9], rq_tag[i*8 +: 8],
+                                rq_data[i*128 +: 128], rq_last[i]};
+            else
+                port_beat[i] = {QW{1'b0}};
         grant_beat = {QW{1'b0}};
-        for (i = 0; i < N; i = i + 1)
-            grant_beat = grant_beat | ({QW{grant[i]}} &
-                {rq_write[i], rq_addr[i*64 +: 64], rq_len[i*9 +: 9], rq_tag[i*8 +: 8],
-                 rq_data[i*128 +: 128], rq_last[i]});
+        for (i = 0; i < NP; i = i + 1)
+            grant_beat = grant_beat |
+                ({QW{pair_take[i]}} & (odd_take ? port_beat[2*i+1] : port_beat[2*i]));
     end
 
     wire       beat_write = grant_beat[QW-1];
@@ -105,7 +132,7 @@ module vq_memarb #(
     wire [N-1:0] pool   = (|masked) ? masked : eligible;
     wire [N-1:0] pick   = pool & (~pool + 1'b1);
 
-    assign rq_ready = serve ? grant : {N{1'b0}};
+    assign rq_ready = take;
 
     // request skid
 
@@ -113,26 +140,32 @@ module vq_memarb #(
     reg  [QW-1:0] q_beat, s_beat;
     wire          q_pop = q_valid && mreq_ready;
 
+    // The skid entry is zero whenever it is empty. It is loaded with the
+    // gated beat, which is zero when it drains into q without a transfer,
+    // so q can take the OR of both.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             q_valid     <= 1'b0;
             s_valid     <= 1'b0;
+            s_beat      <= {QW{1'b0}};
             grant_valid <= 1'b0;
             grant       <= {N{1'b0}};
             locked      <= 1'b0;
             rr_mask     <= {N{1'b1}};
         end else begin
+            if (serve || q_pop) begin
+                if (!q_valid || q_pop)
+                    q_beat <= grant_beat | s_beat;
+                if ((q_valid && !q_pop) || s_valid)
+                    s_beat <= grant_beat;
+            end
             if (serve) begin
-                if (!q_valid || q_pop) begin
+                if (!q_valid || q_pop)
                     q_valid <= 1'b1;
-                    q_beat  <= grant_beat;
-                end else begin
+                else
                     s_valid <= 1'b1;
-                    s_beat  <= grant_beat;
-                end
             end else if (q_pop) begin
                 q_valid <= s_valid;
-                q_beat  <= s_beat;
                 s_valid <= 1'b0;
             end
 
