@@ -53,21 +53,21 @@ module vq_memarb #(
 
     // outstanding tags
 
-    reg  [255:0] outstanding;
     wire         rsp_take = mrsp_valid && mrsp_ready;
+    wire [15:0]  row_hit;
 
     // eligible requesters
 
     reg  [N-1:0] tag_busy;
 
     // Ports 0-3 carry two requester ids, the walk id and 12 above it, so
-    // their outstanding bit is picked by bit 7 of the tag.
+    // their outstanding row is picked by bit 7 of the tag.
     always @(*) begin
         for (i = 0; i < N; i = i + 1) begin
-            if (i < 4)
-                tag_busy[i] = outstanding[{rq_tag[i*8+7] ? 4'd12 + i[3:0] : i[3:0], rq_tag[i*8 +: 4]}];
+            if (i < 4 && rq_tag[i*8+7])
+                tag_busy[i] = row_hit[12 + i];
             else
-                tag_busy[i] = outstanding[{i[3:0], rq_tag[i*8 +: 4]}];
+                tag_busy[i] = row_hit[i];
         end
     end
 
@@ -83,19 +83,47 @@ module vq_memarb #(
     wire         serve = grant_valid && space && |(rq_valid & grant);
     reg  [QW-1:0] grant_beat;
 
+    // The select is gated by serve, so the beat is zero in a cycle without a
+    // transfer and the skid entry can be folded into the same OR.
+    wire [N-1:0] take = serve ? grant : {N{1'b0}};
+
+    // Ports are taken in pairs, with a pair enable and one odd select, so that
+    // one LUT covers two ports of a bit. An odd N gets an idle last port.
+    localparam NP = (N + 1) / 2;
+
+    wire [2*NP-1:0] take_all = {{(2*NP-N){1'b0}}, take};
+    wire [NP-1:0]   pair_take;
+    wire            odd_take;
+    reg  [QW-1:0]   port_beat [0:2*NP-1];
+
+    genvar k;
+    generate
+        for (k = 0; k < NP; k = k + 1) begin : g_pair
+            assign pair_take[k] = take_all[2*k] | take_all[2*k+1];
+        end
+    endgenerate
+
+    assign odd_take = |(take_all & {NP{2'b10}});
+
     always @(*) begin
+        for (i = 0; i < 2*NP; i = i + 1)
+            if (i < N)
+                port_beat[i] = {rq_write[i], rq_addr[i*64 +: 64], rq_len[i*9 +: 9], rq_tag[i*8 +: 8],
+                                rq_data[i*128 +: 128], rq_last[i]};
+            else
+                port_beat[i] = {QW{1'b0}};
         grant_beat = {QW{1'b0}};
-        for (i = 0; i < N; i = i + 1)
-            grant_beat = grant_beat | ({QW{grant[i]}} &
-                {rq_write[i], rq_addr[i*64 +: 64], rq_len[i*9 +: 9], rq_tag[i*8 +: 8],
-                 rq_data[i*128 +: 128], rq_last[i]});
+        for (i = 0; i < NP; i = i + 1)
+            grant_beat = grant_beat |
+                ({QW{pair_take[i]}} & (odd_take ? port_beat[2*i+1] : port_beat[2*i]));
     end
 
     wire       beat_write = grant_beat[QW-1];
     wire [7:0] beat_tag   = grant_beat[129 +: 8];
     wire       beat_last  = grant_beat[0];
     wire       hold_grant = serve ? (beat_write && !beat_last) : grant_valid;
-    wire [N-1:0] eligible = rq_valid & ~tag_busy & ~(serve ? grant : {N{1'b0}});
+    reg          sweep;
+    wire [N-1:0] eligible = rq_valid & ~tag_busy & ~(serve ? grant : {N{1'b0}}) & {N{!sweep}};
 
     // round robin
 
@@ -104,7 +132,7 @@ module vq_memarb #(
     wire [N-1:0] pool   = (|masked) ? masked : eligible;
     wire [N-1:0] pick   = pool & (~pool + 1'b1);
 
-    assign rq_ready = serve ? grant : {N{1'b0}};
+    assign rq_ready = take;
 
     // request skid
 
@@ -112,26 +140,32 @@ module vq_memarb #(
     reg  [QW-1:0] q_beat, s_beat;
     wire          q_pop = q_valid && mreq_ready;
 
+    // The skid entry is zero whenever it is empty. It is loaded with the
+    // gated beat, which is zero when it drains into q without a transfer,
+    // so q can take the OR of both.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             q_valid     <= 1'b0;
             s_valid     <= 1'b0;
+            s_beat      <= {QW{1'b0}};
             grant_valid <= 1'b0;
             grant       <= {N{1'b0}};
             locked      <= 1'b0;
             rr_mask     <= {N{1'b1}};
         end else begin
+            if (serve || q_pop) begin
+                if (!q_valid || q_pop)
+                    q_beat <= grant_beat | s_beat;
+                if ((q_valid && !q_pop) || s_valid)
+                    s_beat <= grant_beat;
+            end
             if (serve) begin
-                if (!q_valid || q_pop) begin
+                if (!q_valid || q_pop)
                     q_valid <= 1'b1;
-                    q_beat  <= grant_beat;
-                end else begin
+                else
                     s_valid <= 1'b1;
-                    s_beat  <= grant_beat;
-                end
             end else if (q_pop) begin
                 q_valid <= s_valid;
-                q_beat  <= s_beat;
                 s_valid <= 1'b0;
             end
 
@@ -149,16 +183,50 @@ module vq_memarb #(
 
     // Outstanding bits are set at the grant and cleared when the last response
     // beat is taken from memory, so a freed tag can be granted next cycle.
+    // Each requester id has a row of 16 bits in its own LUT RAM, whose read
+    // port is the lookup of the port that owns the id. A row takes one write
+    // a cycle, so a clear that meets a set in its row waits one cycle with
+    // mrsp held. The rows have no reset and are swept to zero after reset,
+    // with no request or response taken meanwhile.
+    reg         clear_wait;
+    reg  [7:0]  wait_tag;
+    reg  [3:0]  sweep_col;
+    wire        tag_set    = serve && !locked;
+    wire        clear_want = clear_wait || (rsp_take && mrsp_last);
+    wire [7:0]  clear_tag  = clear_wait ? wait_tag : mrsp_tag;
+    wire        clear_meet = tag_set && beat_tag[7:4] == clear_tag[7:4];
+    wire        tag_clear  = clear_want && !clear_meet;
+    wire [15:0] set_row    = tag_set ? 16'd1 << beat_tag[7:4] : 16'd0;
+    wire [15:0] clear_row  = tag_clear ? 16'd1 << clear_tag[7:4] : 16'd0;
+
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            outstanding <= 256'd0;
-        else begin
-            if (rsp_take && mrsp_last)
-                outstanding[mrsp_tag] <= 1'b0;
-            if (serve && !locked)
-                outstanding[beat_tag] <= 1'b1;
+        if (!rst_n) begin
+            clear_wait <= 1'b0;
+            sweep      <= 1'b1;
+            sweep_col  <= 4'd0;
+        end else begin
+            clear_wait <= clear_want && clear_meet;
+            wait_tag   <= clear_tag;
+            sweep_col  <= sweep_col + 4'd1;
+            if (sweep_col == 4'd15)
+                sweep <= 1'b0;
         end
     end
+
+    genvar row;
+    generate
+        for (row = 0; row < 16; row = row + 1) begin : g_row
+            reg        bits [0:15];
+            wire       row_we    = sweep || set_row[row] || clear_row[row];
+            wire [3:0] row_waddr = sweep ? sweep_col : set_row[row] ? beat_tag[3:0] : clear_tag[3:0];
+
+            always @(posedge clk)
+                if (row_we)
+                    bits[row_waddr] <= set_row[row];
+
+            assign row_hit[row] = bits[rq_tag[(row % 12)*8 +: 4]];
+        end
+    endgenerate
 
     assign mreq_valid = q_valid;
     assign {mreq_write, mreq_addr, mreq_len, mreq_tag, mreq_data, mreq_last} = q_beat;
@@ -179,7 +247,7 @@ module vq_memarb #(
                 in_port[i] = 1'b1;
     end
 
-    assign mrsp_ready = !t_valid;
+    assign mrsp_ready = !t_valid && !clear_wait && !sweep;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
