@@ -25,6 +25,7 @@ $(IMAGE_DIR)/synth-%.done:
 	rm -f $(IMAGE_DIR)/synth-*.done $(IMAGE_DIR)/pack-*.done
 	yosys -q -l $(IMAGE_DIR)/synth.log -p '$(SYNTH_SCRIPT)'
 	test -s $(IMAGE_DIR)/capua.json
+	! grep -A2 'Drivers conflicting' $(IMAGE_DIR)/synth.log
 	grep -E 'LUT4|TRELLIS_DPR16X4|DP16KD|EHXPLLL|TRELLIS_IO|MULT18X18D|CCU2C|TRELLIS_FF' \
 	    $(IMAGE_DIR)/utilisation.txt | tail -n 8
 	touch $@

@@ -113,7 +113,7 @@ module vq_regs (
     localparam [15:0] DB_PENDING = 16'd1;
     localparam [15:0] DB_IGNORED = 16'd2;
 
-    integer request_index, report_index, hold_index, count_index;
+    integer request_index, report_index, hold_index, entry_index, count_index;
 
     // ------------------------------------------------------------------
     // sequencer state
@@ -816,9 +816,9 @@ module vq_regs (
                 rp_overflow[hold_index] <= rp_valid[hold_index] && rq_count[hold_index] == 3'd4 && !rp_take[hold_index];
                 if (rp_take[hold_index])
                     rq_head[hold_index] <= rq_head[hold_index] + 2'd1;
-                for (slot_index = 0; slot_index < 4; slot_index = slot_index + 1)
-                    if (rq_write[hold_index][slot_index])
-                        rq_entry[hold_index*40 + slot_index*10 +: 10] <= rp_queue[hold_index*10 +: 10];
+                for (entry_index = 0; entry_index < 4; entry_index = entry_index + 1)
+                    if (rq_write[hold_index][entry_index])
+                        rq_entry[hold_index*40 + entry_index*10 +: 10] <= rp_queue[hold_index*10 +: 10];
                 case ({rp_valid[hold_index] && (rq_count[hold_index] != 3'd4 || rp_take[hold_index]), rp_take[hold_index]})
                     2'b10:   rq_count[hold_index] <= rq_count[hold_index] + 3'd1;
                     2'b01:   rq_count[hold_index] <= rq_count[hold_index] - 3'd1;
