@@ -44,14 +44,16 @@ $(IMAGE_DIR)/pack-%.done: $$(IMAGE_DIR)/synth-$$(SYNTH_HASH).done
 	    --log $(IMAGE_DIR)/pack.log
 	touch $@
 
-# place and route, one directory per seed; nextpnr's exit status is the result
-SEED_DIR := $(IMAGE_DIR)/seed_$(SEED)
+# place and route, one directory per seed and router; nextpnr's exit status is the result
+ROUTER   ?= router1
+SEED_DIR := $(IMAGE_DIR)/seed_$(SEED)$(if $(filter router2,$(ROUTER)),_router2)
 
 pnr: $$(IMAGE_DIR)/synth-$$(SYNTH_HASH).done
 	@mkdir -p $(SEED_DIR)
 	nextpnr-ecp5 $(DEVICE) --json $(IMAGE_DIR)/capua.json --lpf $(LPF) --placer static \
-	    --seed $(SEED) --textcfg $(SEED_DIR)/capua.config --report $(SEED_DIR)/report.json \
-	    --placed-svg $(SEED_DIR)/placed.svg --log $(SEED_DIR)/nextpnr.log
+	    --router $(ROUTER) --seed $(SEED) --textcfg $(SEED_DIR)/capua.config \
+	    --report $(SEED_DIR)/report.json --placed-svg $(SEED_DIR)/placed.svg \
+	    --log $(SEED_DIR)/nextpnr.log
 
 # bitstream from the routed seed
 bit:
