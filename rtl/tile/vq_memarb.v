@@ -54,7 +54,7 @@ module vq_memarb #(
     // outstanding tags
 
     wire         rsp_take = mrsp_valid && mrsp_ready;
-    wire [15:0]  row_hit;
+    reg  [255:0] outstanding;
 
     // eligible requesters
 
@@ -64,10 +64,11 @@ module vq_memarb #(
     // their outstanding row is picked by bit 7 of the tag.
     always @(*) begin
         for (i = 0; i < N; i = i + 1) begin
-            if (i < 4 && rq_tag[i*8+7])
-                tag_busy[i] = row_hit[12 + i];
+            if (i < 4)
+                tag_busy[i] = rq_tag[i*8+7] ? outstanding[(12 + i)*16 + {28'd0, rq_tag[i*8 +: 4]}]
+                                            : outstanding[i*16 + {28'd0, rq_tag[i*8 +: 4]}];
             else
-                tag_busy[i] = row_hit[i];
+                tag_busy[i] = outstanding[i*16 + {28'd0, rq_tag[i*8 +: 4]}];
         end
     end
 
@@ -122,8 +123,7 @@ module vq_memarb #(
     wire [7:0] beat_tag   = grant_beat[129 +: 8];
     wire       beat_last  = grant_beat[0];
     wire       hold_grant = serve ? (beat_write && !beat_last) : grant_valid;
-    reg          sweep;
-    wire [N-1:0] eligible = rq_valid & ~tag_busy & ~(serve ? grant : {N{1'b0}}) & {N{!sweep}};
+    wire [N-1:0] eligible = rq_valid & ~tag_busy & ~(serve ? grant : {N{1'b0}});
 
     // round robin
 
@@ -183,50 +183,23 @@ module vq_memarb #(
 
     // Outstanding bits are set at the grant and cleared when the last response
     // beat is taken from memory, so a freed tag can be granted next cycle.
-    // Each requester id has a row of 16 bits in its own LUT RAM, whose read
-    // port is the lookup of the port that owns the id. A row takes one write
-    // a cycle, so a clear that meets a set in its row waits one cycle with
-    // mrsp held. The rows have no reset and are swept to zero after reset,
-    // with no request or response taken meanwhile.
-    reg         clear_wait;
-    reg  [7:0]  wait_tag;
-    reg  [3:0]  sweep_col;
-    wire        tag_set    = serve && !locked;
-    wire        clear_want = clear_wait || (rsp_take && mrsp_last);
-    wire [7:0]  clear_tag  = clear_wait ? wait_tag : mrsp_tag;
-    wire        clear_meet = tag_set && beat_tag[7:4] == clear_tag[7:4];
-    wire        tag_clear  = clear_want && !clear_meet;
-    wire [15:0] set_row    = tag_set ? 16'd1 << beat_tag[7:4] : 16'd0;
-    wire [15:0] clear_row  = tag_clear ? 16'd1 << clear_tag[7:4] : 16'd0;
+    wire        tag_set   = serve && !locked;
+    wire        tag_clear = rsp_take && mrsp_last;
+    wire [15:0] set_row   = tag_set ? 16'd1 << beat_tag[7:4] : 16'd0;
+    wire [15:0] set_col   = 16'd1 << beat_tag[3:0];
+    wire [15:0] clear_row = tag_clear ? 16'd1 << mrsp_tag[7:4] : 16'd0;
+    wire [15:0] clear_col = 16'd1 << mrsp_tag[3:0];
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            clear_wait <= 1'b0;
-            sweep      <= 1'b1;
-            sweep_col  <= 4'd0;
-        end else begin
-            clear_wait <= clear_want && clear_meet;
-            wait_tag   <= clear_tag;
-            sweep_col  <= sweep_col + 4'd1;
-            if (sweep_col == 4'd15)
-                sweep <= 1'b0;
-        end
+        if (!rst_n)
+            outstanding <= 256'd0;
+        else
+            for (i = 0; i < 256; i = i + 1)
+                if (set_row[i/16] && set_col[i%16])
+                    outstanding[i] <= 1'b1;
+                else if (clear_row[i/16] && clear_col[i%16])
+                    outstanding[i] <= 1'b0;
     end
-
-    genvar row;
-    generate
-        for (row = 0; row < 16; row = row + 1) begin : g_row
-            reg        bits [0:15];
-            wire       row_we    = sweep || set_row[row] || clear_row[row];
-            wire [3:0] row_waddr = sweep ? sweep_col : set_row[row] ? beat_tag[3:0] : clear_tag[3:0];
-
-            always @(posedge clk)
-                if (row_we)
-                    bits[row_waddr] <= set_row[row];
-
-            assign row_hit[row] = bits[rq_tag[(row % 12)*8 +: 4]];
-        end
-    endgenerate
 
     assign mreq_valid = q_valid;
     assign {mreq_write, mreq_addr, mreq_len, mreq_tag, mreq_data, mreq_last} = q_beat;
@@ -247,7 +220,7 @@ module vq_memarb #(
                 in_port[i] = 1'b1;
     end
 
-    assign mrsp_ready = !t_valid && !clear_wait && !sweep;
+    assign mrsp_ready = !t_valid;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
