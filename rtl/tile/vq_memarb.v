@@ -49,7 +49,7 @@ module vq_memarb #(
     localparam QW = 1 + 64 + 9 + 8 + 128 + 1;   // write, addr, len, tag, data, last
     localparam SW = 8 + 1 + 1 + 128 + 1;        // tag, ack, err, data, last
 
-    integer i;
+    integer i, bit_index;
 
     // outstanding tags
 
@@ -194,11 +194,11 @@ module vq_memarb #(
         if (!rst_n)
             outstanding <= 256'd0;
         else
-            for (i = 0; i < 256; i = i + 1)
-                if (set_row[i/16] && set_col[i%16])
-                    outstanding[i] <= 1'b1;
-                else if (clear_row[i/16] && clear_col[i%16])
-                    outstanding[i] <= 1'b0;
+            for (bit_index = 0; bit_index < 256; bit_index = bit_index + 1)
+                if (set_row[bit_index/16] && set_col[bit_index%16])
+                    outstanding[bit_index] <= 1'b1;
+                else if (clear_row[bit_index/16] && clear_col[bit_index%16])
+                    outstanding[bit_index] <= 1'b0;
     end
 
     assign mreq_valid = q_valid;
