@@ -25,7 +25,7 @@ lint-hme:
 test-hme: | $(HME_BUILD)
 	$(HME_VL) -Mdir $(HME_BUILD)/tb -o hme_tb $(HME_TB) $(HME_RTL) $(HME_CDC) $(IO_MODEL_SRC) > $(HME_BUILD)/tb_build.log
 	timeout 600 $(HME_BUILD)/tb/hme_tb > $(HME_BUILD)/tb.log 2>&1 || true
-	grep 'mix:\|^PASS\|^FAIL' $(HME_BUILD)/tb.log
+	grep 'mix:\|burst:\|^PASS\|^FAIL' $(HME_BUILD)/tb.log
 	grep -q '^PASS' $(HME_BUILD)/tb.log
 
 # The 64-byte mix again on sixteen testbench seeds, which also seed the jitter.
@@ -43,9 +43,10 @@ test-hme-seeds: test-hme
 # early, every core-epoch check removed (requests, picked accesses and
 # completions of an old epoch all kept), no hold after a read pick (the tree
 # output is stale for three cycles), refresh postponed two past the limit, the
-# registered burst decision blind to a burst in the cycle before, and the
-# registered write reach blind to a write pushed into an empty queue.
-HME_FAULTS := replay trcd capture epoch hold refresh ahead reach
+# registered burst decision blind to a burst in the cycle before, the
+# registered write reach blind to a write pushed into an empty queue, and
+# due accesses scheduled at slack 0 instead of RUN_SLACK.
+HME_FAULTS := replay trcd capture epoch hold refresh ahead reach hostdue
 
 test-hme-faults: | $(HME_BUILD)
 	for fault in $(HME_FAULTS); do \
@@ -63,6 +64,7 @@ test-hme-faults: | $(HME_BUILD)
 	        refresh) sed -i 's/(ref_quiet || ref_owed >= REF_POSTPONE)/(ref_owed >= REF_POSTPONE + 2)/' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
 	        ahead)   sed -i 's/wire rd_ahead    = ~do_burst & /wire rd_ahead    = /' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
 	        reach)   sed -i 's/(tile_push && wqt_tail == wqt_ack) ? push_reach : head_reach;/head_reach;/' $(HME_BUILD)/fault_$$fault/hme_front.v ;; \
+	        hostdue) sed -i 's/? RUN_SLACK\[6:0\] :/? 7'"'"'d0 :/' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
 	    esac; \
 	    if cmp -s rtl/proto/hme/hme_front.v $(HME_BUILD)/fault_$$fault/hme_front.v && \
 	       cmp -s rtl/proto/hme/hme_sdc.v $(HME_BUILD)/fault_$$fault/hme_sdc.v && \

@@ -164,7 +164,13 @@ module hme_sdc #(
     reg  [4:0] add_slot;
     reg  [1:0] add_bank;
     reg  [7:0] add_left;
-    wire [6:0] add_units = add_left[7] ? 7'd0 : add_left[6:0];
+    reg        add_due;
+
+    // Host requests, replays and requests past their target come in due.
+    // They keep RUN_SLACK and never count down, so a tile access that runs
+    // out of slack goes ahead of them. At slack 0 they would tie with that
+    // access and win, and a burst of them would hold it past its target.
+    wire [6:0] add_units = add_due ? RUN_SLACK[6:0] : add_left[7] ? 7'd0 : add_left[6:0];
 
     always @(posedge clk or negedge queue_rst_n) begin
         if (!queue_rst_n)
@@ -177,7 +183,8 @@ module hme_sdc #(
         add_write <= in_write;
         add_slot  <= in_id[4:0];
         add_bank  <= in_bank;
-        add_left  <= in_due ? 8'h80 : {1'b0, in_slack[7:1]} - {3'b000, burst_cost(in_last[7:4])};
+        add_due   <= in_due;
+        add_left  <= {1'b0, in_slack[7:1]} - {3'b000, burst_cost(in_last[7:4])};
     end
 
     (* ram_style = "block", no_rw_check *) reg [AW-1:0] table_mem [0:63];
@@ -191,6 +198,7 @@ module hme_sdc #(
     reg  [6:0]  pool_slack [0:31];
     reg  [1:0]  pool_bank  [0:31];
     reg  [31:0] pool_aside;
+    reg  [31:0] pool_fixed;
     reg  [1:0]  last_bank;
     reg         p_valid;
     reg         sel_valid;
@@ -230,7 +238,8 @@ module hme_sdc #(
             if (add_valid && !add_write && add_slot == n[4:0]) begin
                 pool_slack[n] <= add_units;
                 pool_bank[n]  <= add_bank;
-            end else if (unit_tick && pool_slack[n] != 7'd0) begin
+                pool_fixed[n] <= add_due;
+            end else if (unit_tick && pool_slack[n] != 7'd0 && !pool_fixed[n]) begin
                 pool_slack[n] <= pool_slack[n] - 1'b1;
             end
         end
@@ -273,9 +282,9 @@ module hme_sdc #(
         end
     end
 
-    // write queue {deadline, id}
+    // write queue {due, deadline, id}
     wire       wq_empty;
-    wire [14:0] wq_head;
+    wire [15:0] wq_head;
     wire [5:0] wq_count;
     /* verilator lint_off UNUSEDSIGNAL */
     // ids are unique, so the queue never fills
@@ -288,9 +297,9 @@ module hme_sdc #(
     reg  [6:0] wq_slack;
     wire       pick_write;
 
-    hme_fifo #(.WIDTH(15), .DEPTH_LOG2(5)) u_writeq (
+    hme_fifo #(.WIDTH(16), .DEPTH_LOG2(5)) u_writeq (
         .clk(clk), .rst_n(queue_rst_n),
-        .push(add_valid & add_write), .push_data({unit_now + {3'd0, add_units}, add_slot}),
+        .push(add_valid & add_write), .push_data({add_due, unit_now + {3'd0, add_units}, add_slot}),
         .pop(pick_write), .head(wq_head),
         .empty(wq_empty), .full(wq_full), .count(wq_count)
     );
@@ -327,7 +336,8 @@ module hme_sdc #(
             last_bank <= 2'd0;
             p_valid   <= 1'b0;
         end else begin
-            wq_slack <= wq_left[9] ? 7'd0 : (|wq_left[8:7]) ? 7'd127 : wq_left[6:0];
+            wq_slack <= wq_head[15] ? RUN_SLACK[6:0] :
+                        wq_left[9] ? 7'd0 : (|wq_left[8:7]) ? 7'd127 : wq_left[6:0];
 
             if (!wr_mode && run_start) begin
                 wr_mode <= 1'b1;

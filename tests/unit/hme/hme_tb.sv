@@ -651,6 +651,40 @@ module hme_tb;
                 fail($sformatf("channel %0d counters did not move", ch));
         end
 
+        // A burst of host writes to one bank of channel 0, each to a new
+        // row, with short-slack tile reads in among them. The burst takes
+        // the channel several times longer to write than to send, and no
+        // tile read may be late because of it.
+        reg_write(0, 12'h010, 50);
+        reg_write(0, 12'h014, 0);
+        wait_idle(2000);
+        reg_write(0, 12'h008, 1);
+        for (int n = 0; n < 28; n++) begin
+            longint a;
+            a = REGION_B + 64'h4000 * n;
+            if (channel_of(a) != 0)
+                a = a ^ 64'h100;
+            enqueue(HOST, 1, a, 64);
+            if (n % 4 == 3) begin
+                a = REGION_A + 256 * ($urandom % 512) + 16 * ($urandom % 16);
+                if (channel_of(a) != 0)
+                    a = a ^ 64'h100;
+                enqueue(TILE, 0, a, 16);
+            end
+            repeat (3) @(posedge clk);
+        end
+        wait_idle(20000);
+        begin
+            int late, req;
+            rb(0, 0, 12'h050, 0, late, er);
+            rb(0, 0, 12'h054, 0, req, er);
+            $display("[%0t] channel 0 host burst: requests %0d late %0d", $time, req, late);
+            if (req != 35)
+                fail($sformatf("host burst sent %0d requests to channel 0, expected 35", req));
+            if (late != 0)
+                fail($sformatf("channel 0 released %0d responses late under the host burst", late));
+        end
+
         if (model_errors[0] != 0 || model_errors[1] != 0)
             fail($sformatf("SDRAM model reported %0d and %0d errors", model_errors[0], model_errors[1]));
         $display("[%0t] %0d responses checked, %0d errors", $time, answered, errors);
