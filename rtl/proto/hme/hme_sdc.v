@@ -518,12 +518,15 @@ module hme_sdc #(
             a_q   <= 12'd0;
         end else begin
             cmd_q <= init_state[I_WAIT] ? CMD_INHIBIT : CMD_NOP;
-            ba_q  <= cur_cmd | do_burst ? cur_bank : nxt_bank;
-            a_q   <= do_burst ? {3'd0, cur_col, 2'b00} : (cur_cmd ? cur_row : nxt_row);
+            // The bank and row follow the registered slot owner, not the
+            // command itself. cur commands only in a slot that it owns, and
+            // nxt never does, so the address differs only under a NOP.
+            ba_q  <= cur_may_cmd ? cur_bank : nxt_bank;
+            a_q   <= do_burst ? {3'd0, cur_col, 2'b00} : (cur_may_cmd ? cur_row : nxt_row);
             // A PRECHARGE reads only A10, so A10 is cleared where the bank
             // is open and the row bits are left as they are, which keeps the
             // slot decision of nxt out of the address path.
-            a_q[10] <= ~do_burst & (cur_cmd ? cur_row[10] & ~cb_open : nxt_row[10] & ~nb_open);
+            a_q[10] <= ~do_burst & (cur_may_cmd ? cur_row[10] & ~cb_open : nxt_row[10] & ~nb_open);
             if (pre_all) begin
                 cmd_q <= CMD_PRE;
                 a_q   <= 12'h400;
@@ -886,6 +889,12 @@ module hme_sdc #(
                         (cur_write ? (wr_ok & wbuf_valid) : rd_ok);
     wire may_cmd_direct = cur_live & (~cur_ready | (cur_write ? wr_ok : rd_ok));
     wire cap_end_direct = cap_busy & (cap_words == 2'd3);
+    // the address takes the slot owner, so a command must come from it
+    always @(posedge clk or negedge rst_n) begin
+        if (rst_n && ((cur_cmd || do_burst) && !cur_may_cmd || (do_nxt_pre || do_nxt_act) && cur_may_cmd))
+            $fatal(1, "ERROR hme_sdc: command from an access that does not own the slot");
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (rst_n && (burst_go != burst_direct || may_cmd_go != may_cmd_direct ||
                       cap_end != cap_end_direct))
