@@ -152,10 +152,13 @@ one burst of four ``sd_clk`` cycles        1.5     3/4, rounded up per
 
 A 76-byte read with 90 core cycles of slack at the front therefore arrives
 with 45 - 7 - 4 = 34 units. Host requests, replays and requests already past
-their target arrive with 0.
+their target arrive due. They take ``RUN_SLACK`` (24 units) and keep it, so a
+tile access with less slack left goes ahead of them and one with more waits
+for them.
 
-Reads wait in a pool of 32, one place per read slot, where every slack
-counts down on each unit tick and stops at 0. A minimum tree finds the read
+Reads wait in a pool of 32, one place per read slot, where the slack of
+every read that did not arrive due counts down on each unit tick and stops
+at 0. A minimum tree finds the read
 with the least slack in three registered stages (32 to 8, 8 to 2, 2 to 1),
 so the pool is read three cycles late, and after a read is picked no other
 read is picked for three cycles. The tree key is the slack with two bits
@@ -166,8 +169,9 @@ it, so it waits while reads to other banks are pending, and it is never
 held back once it is pressed. Row hits need no rule of their own, because
 every row stays open and a read that finds its row open is a hit.
 
-Writes wait in one queue in issue order, each with its deadline in units,
-and the slack of the head is compared with the best read. A write run starts
+Writes wait in one queue in issue order, each with its deadline in units
+or, when it arrived due, a flag that holds it at ``RUN_SLACK``, and the
+slack of the head is compared with the best read. A write run starts
 when the head is due no later than the best read, when no read is pending,
 or when four writes (``WR_RUN``) are queued and the best read has
 ``RUN_SLACK``. A run ends when the queue is empty, or when the best read is
@@ -302,8 +306,8 @@ full-rate top-level runs are the measurement.
 
 ``make test-hme-seeds`` runs the same mix on seeds 1 to 16. With the older
 scheduler, seeds 3 and 8 each released one response late on channel 0. At
-commit 759aabd, and again at commits 5751b64 and 5054376, every seed passes
-with no late release on either channel.
+commit 759aabd, and again at commits 5751b64, 5054376 and 517f8c0, every
+seed passes with no late release on either channel.
 
 Two faults showed up while the deadline scheduler was brought up. The first
 version corrupted two beats of a 256-byte read after the core reset test.
@@ -322,6 +326,88 @@ bank of the last pick, and showed a read with 57 units instead, so the run
 rules saw no pressed read and started a run because four writes were
 queued. Setting aside only reads with ``RUN_SLACK`` or more, and ending a run
 for any read under ``RUN_SLACK`` that is due first, removed it.
+
+Late releases behind host requests
+----------------------------------
+
+The top-level short run (``make test-top-short``) failed on some seeds with
+a non-zero ``LATE``. We added prints to copies of ``hme_front`` and
+``hme_sdc`` that log, for every access, its acceptance and target, its
+arrival in the controller with its slack in units, its pick, its bursts and
+its completion, and ran the testbench built from commit 6d547cb with them.
+On seed 7 a 2-byte tile read of tag 0x80 at 0x0400484 (bank 2 of channel 0)
+was accepted in core cycle 20,970 with target 21,026 and arrived with 19
+units. It was picked 915 ns later, at 0 units, once the write queue had
+emptied, and completed in cycle 21,030. In between, the controller served 13
+writes, nearly all host writes of the reposting agent, and several host
+reads (pick lines of the controller, some fields left out)::
+
+    PICK id=32 wr=1 best=1 bslack=13 wqslack=0 wqcount=2 wrmode=1
+    PICK id=38 wr=1 best=1 bslack=5 wqslack=0 wqcount=2 wrmode=1
+    RUNSTART bslack=0 rp=1 wqslack=0 wqcount=1
+    PICK id=0 wr=0 best=0 bslack=0 wqslack=0 wqcount=0 wrmode=0
+
+Host requests arrived with slack 0. A write run starts when the head is due
+no later than the best read, so a host write at the head started a run at
+once and no run ended while host writes were queued, whatever the reads had
+left. Host reads at 0 went ahead of tile reads in the pool in the same way.
+A tile read therefore reached the front of the order only at 0 units, and
+the accesses already in ``sel``, ``nxt`` and ``cur`` then held it past its
+target. Every late release on seeds 3, 6, 7 and 14 followed this pattern,
+with the late access picked at 0 to 4 units behind host accesses. On seed 3
+most accesses of the window went to bank 0 in different rows, so each paid
+PRECHARGE and ACTIVE in full, and two tile writes that had been sent at once
+(their target was nearer than ``LEAD``) were late as well. No refresh was
+issued in any of these windows. Each late read left in the cycle after its
+completion and each late write within five cycles of it, and every counted
+response had its completion at or after its target cycle, so neither
+refresh, the release groups nor the delayed count played a part.
+
+Due accesses now take ``RUN_SLACK`` and keep it. A host burst is still
+served ahead of tile accesses with 24 units or more, but a tile access under
+that goes first, and once it is due before the head a write run ends after
+the write under way. Host requests are still answered as soon as their
+access completes. ``make test-hme`` has a case for this: 28 host writes of
+64 bytes to one bank of channel 0, each to a new row, with tile reads at
+``BASE`` 50 and ``JITTER`` 0 among them. Before the change it released 5 of
+the 7 tile reads late, and after it none, and the planted fault ``hostdue``
+of ``make test-hme-faults`` puts the slack of due accesses back to 0.
+
+The table gives the short run on seeds 1 to 16, from the same testbench
+with the prints, before the change (commit 6d547cb) and after it. The
+margin is the least target time less completion cycle over every tile
+request of the run, in core cycles:
+
+==== ========== ======= ========== =======
+Seed Before                After
+---- ------------------ ------------------
+\    LATE 0 / 1 Margin  LATE 0 / 1 Margin
+==== ========== ======= ========== =======
+1    0 / 0      3       0 / 0      13
+2    0 / 0      5       0 / 0      20
+3    0 / 4      -10     0 / 0      22
+4    0 / 0      15      0 / 0      13
+5    0 / 0      1       0 / 0      13
+6    1 / 2      -3      0 / 0      12
+7    1 / 0      -4      0 / 0      23
+8    0 / 0      8       0 / 0      16
+9    0 / 0      2       0 / 0      15
+10   0 / 0      7       0 / 0      16
+11   0 / 0      9       0 / 0      16
+12   0 / 0      12      0 / 0      18
+13   0 / 0      4       0 / 0      18
+14   1 / 0      -7      0 / 0      18
+15   0 / 0      4       0 / 0      21
+16   0 / 0      3       0 / 0      15
+==== ========== ======= ========== =======
+
+The testbench built from commit 517f8c0 without the prints gives the same
+``LATE`` counts and ends the run at the same time on every seed, and
+``make test-top-short`` (seed 7), ``test-top-dry`` and ``test-top-resets``
+pass with it. The host side pays for the change in its longest round
+trips. Its mean from acceptance to completion stayed at 17.5 to 18.9 core
+cycles on every seed, but its maximum went from 64 to 108 cycles before to
+65 to 226 after.
 
 SDRAM interface timing budget
 -----------------------------
@@ -386,18 +472,20 @@ in the full image, where routing to the pads is longer, so we aim for about
 170 MHz out of context. Synthesis gave, for the first committed design, the
 commit that added the core reset test, commit 759aabd with the deadline
 scheduler, commit 5751b64 with the input stage and the decisions taken a
-cycle ahead, commit 5054376 with the replay walk lookup registered, and
-commit fb703eb with the tables in block RAM described below:
+cycle ahead, commit 5054376 with the replay walk lookup registered,
+commit fb703eb with the tables in block RAM described below, and commit
+517f8c0 with due accesses held at ``RUN_SLACK`` and the address taken from
+the slot owner:
 
-=============== ======= =========== ======= ======= ======= =======
-Cell            First   Core reset  759aabd 5751b64 5054376 fb703eb
-=============== ======= =========== ======= ======= ======= =======
-LUT4            6,086   5,396       6,232   6,334   6,324   5,677
-CCU2C           323     365         587     601     601     601
-TRELLIS_DPR16X4 294     304         282     290     290     178
-TRELLIS_FF      3,332   3,084       3,566   3,991   3,999   3,897
-DP16KD          8       8           8       8       8       13
-=============== ======= =========== ======= ======= ======= =======
+=============== ======= =========== ======= ======= ======= ======= =======
+Cell            First   Core reset  759aabd 5751b64 5054376 fb703eb 517f8c0
+=============== ======= =========== ======= ======= ======= ======= =======
+LUT4            6,086   5,396       6,232   6,334   6,324   5,677   5,615
+CCU2C           323     365         587     601     601     601     601
+TRELLIS_DPR16X4 294     304         282     290     290     178     178
+TRELLIS_FF      3,332   3,084       3,566   3,991   3,999   3,897   3,930
+DP16KD          8       8           8       8       8       13      13
+=============== ======= =========== ======= ======= ======= ======= =======
 
 The read pool with its slack counters and the minimum tree account for most
 of the growth of about 840 LUT4s and 480 flip-flops at 759aabd. The tile
@@ -406,15 +494,17 @@ most of the 425 flip-flops added at 5751b64.
 
 ``make area AREA_TOP=hme_channel`` counts logic cells per instance from a
 synthesis that keeps the hierarchy (one cell per LUT4, two per CCU2C and
-six per TRELLIS_DPR16X4). At commit 0bc4a67 and at commit fb703eb it gave:
+six per TRELLIS_DPR16X4). At commits 0bc4a67, fb703eb, a9669a7 (due
+accesses held at ``RUN_SLACK``) and 517f8c0 (the address from the slot
+owner as well) it gave:
 
-=================== ======= =======
-Instance            0bc4a67 fb703eb
-=================== ======= =======
-``hme_channel``     9,246   7,818
-``hme_front``       5,880   5,009
-``hme_sdc``         3,105   2,546
-=================== ======= =======
+=================== ======= ======= ======= =======
+Instance            0bc4a67 fb703eb a9669a7 517f8c0
+=================== ======= ======= ======= =======
+``hme_channel``     9,246   7,818   7,838   7,834
+``hme_front``       5,880   5,009   5,009   5,009
+``hme_sdc``         3,105   2,546   2,566   2,562
+=================== ======= ======= ======= =======
 
 The savings came from these changes, none of which changes what is seen at
 the ports:
@@ -455,7 +545,9 @@ Place and route ran the commands of ``make timing-hme`` on the default seed
 and with ``--seed 1`` and ``--seed 2`` on the same netlist, at the core
 reset commit, at commit 759aabd, at commit 5751b64 (the input stage and the
 decisions taken a cycle ahead), at 5054376 (the replay walk lookup
-registered as well) and at fb703eb (the tables in block RAM):
+registered as well), at fb703eb (the tables in block RAM) and at 517f8c0.
+Commit 6d547cb has the same emulator RTL as fb703eb and gave the same
+default-seed figures again. Commit a9669a7 was run on the default seed only:
 
 ======= ========== ============ ============ ========== ========== ======
 Clock   Target     Commit       Default seed Seed 1     Seed 2     Result
@@ -465,11 +557,15 @@ clk     66.7 MHz   759aabd      55.57 MHz    60.39 MHz  55.77 MHz  fail
 clk     66.7 MHz   5751b64      68.24 MHz    63.76 MHz  67.40 MHz  fail
 clk     66.7 MHz   5054376      72.56 MHz    70.72 MHz  68.62 MHz  pass
 clk     66.7 MHz   fb703eb      68.25 MHz    69.87 MHz  67.96 MHz  pass
+clk     66.7 MHz   a9669a7      67.76 MHz    not run    not run    pass
+clk     66.7 MHz   517f8c0      71.88 MHz    70.43 MHz  70.39 MHz  pass
 sd_clk  133.33 MHz core reset   141.28 MHz   143.25 MHz 147.23 MHz pass
 sd_clk  133.33 MHz 759aabd      130.86 MHz   134.64 MHz 135.46 MHz fail
 sd_clk  133.33 MHz 5751b64      148.15 MHz   137.02 MHz 135.21 MHz pass
 sd_clk  133.33 MHz 5054376      137.21 MHz   142.37 MHz 134.25 MHz pass
 sd_clk  133.33 MHz fb703eb      140.15 MHz   139.41 MHz 140.94 MHz pass
+sd_clk  133.33 MHz a9669a7      127.49 MHz   not run    not run    fail
+sd_clk  133.33 MHz 517f8c0      142.17 MHz   138.22 MHz 138.62 MHz pass
 ======= ========== ============ ============ ========== ========== ======
 
 At 759aabd the worst core path ran from the jitter store through the
@@ -517,6 +613,21 @@ encoders were kept. The block RAM clock-to-output delay (4.3 ns) shows only
 on the release engine's path into the read-slot output reset, 7.5 ns in
 all.
 
+Holding due accesses at ``RUN_SLACK`` (a9669a7) added a flag per pool place
+and a bit to the write queue, off the command logic, yet the default seed
+then gave 127.49 MHz on ``sd_clk``. Its worst path ended at an address bit
+of the command register after eight LUT levels of the PRECHARGE and ACTIVE
+logic of ``cur`` (7.84 ns, 5.8 ns of it routing).
+The address register chose ``cur``'s bank and row on that command choice.
+Since ``cur`` commands only in a slot that it owns and ``nxt`` only in one
+that ``cur`` does not own, 517f8c0 selects the address with the registered
+slot owner (``may_cmd_go``) instead, and a simulation check stops the run
+if a command comes from the other access. The address then differs only
+under a NOP. At 517f8c0 the worst ``sd_clk`` path on the default seed is
+the slack on arrival, from the request word through the burst cost and the
+subtraction into ``add_left`` (7.03 ns, 11 LUT levels), and the worst core
+path runs from the replay ring lookup into the acceptance slot (13.91 ns).
+
 We also tried registering the completion output of the controller, which
 shortens the same FIFO path by one more level. That version failed the
 specification's SDRAM reset test on its seed 2, with one byte of channel 1
@@ -528,28 +639,39 @@ this test only reaches with the extra cycle.
 Known weaknesses
 ----------------
 
-* The late-release count is 0 for the 64-byte mix on seeds 1 to 16, but
-  only in this unit mix. The top-level full-rate runs have not been made.
+* The late-release count is 0 for the 64-byte mix on seeds 1 to 16 and for
+  the top-level short run on seeds 1 to 16. The top-level full-rate runs
+  have not been made.
+* A host request waits while any tile access has less than ``RUN_SLACK``
+  left. Under a tile load that always keeps one access below it, a host
+  request has no bound on its wait. We have not measured the host round
+  trip at line rate, where the reposting agent depends on it.
 * Under overload the deadline scheduler leaves more responses late than the
   older one did. The core and SDRAM reset test of the specification offers
   random requests of up to 256 bytes on every cycle, several times what a
   channel can carry, and its ``LATE`` counts after the core reset were 101
   and 115 (seed 1) and 118 and 108 (seed 2) at commit 759aabd, against 26
   and 61, and 63 and 66, before. At commit 5054376 they were 96 and 110
-  (seed 1) and 112 and 120 (seed 2). Earliest deadline first is known to let
+  (seed 1) and 112 and 120 (seed 2), at commit 6d547cb the same, and at
+  commit 517f8c0 59 and 66 (seed 1) and 71 and 32 (seed 2). Earliest
+  deadline first is known to let
   lateness spread once the load cannot be met. That test checks no limit on
   ``LATE`` and passes.
-* ``sd_clk`` passes 133.33 MHz out of context on the three seeds but stays
-  well short of the 160 to 170 MHz we aim for before the pads are added.
-  The core clock meets 66.7 MHz on the three seeds with only 1.9% to 4.8%
-  to spare at fb703eb. Neither has been checked in the full image. The
+* ``sd_clk`` passes 133.33 MHz out of context on the three seeds (138.2 to
+  142.2 MHz at 517f8c0) but stays well short of the 160 to 170 MHz we aim
+  for before the pads are added. The core clock meets 66.7 MHz on the three
+  seeds with 5.5% to 7.8% to spare at 517f8c0. Neither has been checked in the full image. The
   worst paths are given above.
 * A tile request that waits in the input stage, because the channel is full,
   the host port has the turn or no jitter value is ready, has its target
   counted from when it leaves the stage, so its round trip at the port is
   longer than ``BASE`` plus its jitter by that wait. The unit mix and the
   specification's tests allow for it, but we have not measured how often it
-  happens at line rate.
+  happens at line rate. Note that a host request that waits for a free
+  entry holds the tile request behind it while the host port has the turn,
+  even when a read entry is free for the tile. A trial of the host burst
+  case with 64 host writes instead of 28 filled the write entries, and tile
+  reads were answered up to 500 core cycles after acceptance at the port.
 * The replay walk takes two cycles an entry. In the specification's SDRAM
   reset test the first request after the reset was accepted 237 to 332 core
   cycles after it, against 210 to 232 before.
