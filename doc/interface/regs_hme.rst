@@ -93,8 +93,9 @@ after its last beat has been accepted. The SDRAM controller serves queued
 accesses in the order of their target times, less the latency left after the
 access, except that writes go in runs and a read to the bank of the access
 before it may wait for reads to other banks while it has slack. Host-side
-requests count as due when they are sent and go ahead of tile-side requests
-that still have slack.
+requests are sent as due and are then held at a fixed slack of 24 units of
+two core cycles, so they go ahead of tile-side requests with more slack than
+that and after those with less.
 
 A response is counted in ``LATE`` when its data or completion was not back
 from the SDRAM at its target time. Waiting for a busy response port is not
