@@ -108,10 +108,15 @@ test-top-x: $(TB_DIR)/x/x_check.vvp
 	tail -3 $(TB_DIR)/x.log
 	grep -q '^PASS' $(TB_DIR)/x.log
 
-# release run: both ports at line rate, 64-byte and mixed frames
+# release runs: both ports at line rate, 64-byte and mixed frames, and one
+# queue a lane through index 65,535 to 0
+.PHONY: test-top-wrap
 test-top-full: $(TB_DIR)/top/tb_top
 	$(call tb_run,$<,full64)
 	$(call tb_run,$<,fullmix)
+
+test-top-wrap: $(TB_DIR)/top/tb_top
+	$(call tb_run,$<,fullwrap)
 
 # each domain reset alone in mid-traffic
 .PHONY: test-top-resets

@@ -31,20 +31,6 @@ module host_port (
     bit  expect_errors = 0;
     int  timeout_cycles = 100000;
 
-    class mem_op;
-        bit            write;
-        longint        addr;
-        int            len;
-        bit [7:0]      tag;
-        byte unsigned  data[$];
-        byte unsigned  rdata[];
-        bit            done;
-        bit            err;
-        int            beats;
-        int            beats_back;
-        longint        issue_cycle;
-    endclass
-
     mem_op   send_queue[$];
     mem_op   sending;
     int      send_beat;
@@ -202,9 +188,8 @@ module host_port (
         end
     endtask
 
-    // write and wait for every acknowledgement
-    task automatic write_bytes(input longint addr, input byte unsigned data[$]);
-        mem_op ops[$];
+    // posted write: the pieces join ops and are not waited for here
+    task automatic post_bytes(input longint addr, input byte unsigned data[$], ref mem_op ops[$]);
         int offset;
         offset = 0;
         while (offset < data.size()) begin
@@ -219,8 +204,19 @@ module host_port (
             ops.push_back(op);
             offset += piece;
         end
+    endtask
+
+    task automatic wait_all(ref mem_op ops[$]);
         foreach (ops[i])
             wait_done(ops[i]);
+        ops = {};
+    endtask
+
+    // write and wait for every acknowledgement
+    task automatic write_bytes(input longint addr, input byte unsigned data[$]);
+        mem_op ops[$];
+        post_bytes(addr, data, ops);
+        wait_all(ops);
     endtask
 
     task automatic read_bytes(input longint addr, input int len, output byte unsigned data[$]);

@@ -9,6 +9,10 @@ int      frame_min = 60;
 int      frame_max = 60;
 bit      mixed = 0;
 int      queue_log2 = 6;
+int      queues_per_lane = 2;
+int      event_ahead = 3;
+int      rate_min_percent = 99;
+bit      wrap_required;
 bit      traffic_done;
 bit      rx_keep_sending;
 bit      rx_pause [2];
@@ -439,6 +443,114 @@ task automatic scenario_short();
     final_checks();
 endtask
 
+// Rate over the middle 80% of one port's frames in one direction, against
+// the line rate of those same frames with 24 bytes of FCS, preamble and gap.
+function automatic void check_line_rate(string what, realtime times[$], int lengths[$]);
+    int first;
+    int last;
+    real ideal_ns;
+    real achieved_ns;
+    real percent;
+    if (times.size() < 100) begin
+        fail("ref", $sformatf("%s: %0d frames, too few to measure a rate", what, times.size()));
+        return;
+    end
+    first = times.size() / 10;
+    last = times.size() - 1 - times.size() / 10;
+    ideal_ns = 0.0;
+    for (int i = first + 1; i <= last; i++)
+        ideal_ns += 8.0 * (lengths[i] + 24);
+    achieved_ns = (times[last] - times[first]) / 1ns;
+    percent = 100.0 * ideal_ns / achieved_ns;
+    note("ref", $sformatf("%s: frames %0d to %0d of %0d, %0.1f to %0.1f us: %0.4f Mpps, line rate %0.4f Mpps, %0.2f%%",
+         what, first, last, times.size(), times[first] / 1us, times[last] / 1us,
+         (last - first) / achieved_ns * 1.0e3, (last - first) / ideal_ns * 1.0e3, percent));
+    if (percent < rate_min_percent)
+        fail("ref", $sformatf("%s at %0.2f%% of line rate, below %0d%%", what, percent, rate_min_percent));
+endfunction
+
+function automatic void check_line_rates();
+    for (int port = 0; port < 2; port++) begin
+        int lengths[$];
+        check_line_rate($sformatf("port %0d TX", port), tx_wire_time[port], tx_wire_length[port]);
+        foreach (rx_taken_key[port][i])
+            lengths.push_back(rx_expect.exists(rx_taken_key[port][i]) ? rx_expect[rx_taken_key[port][i]].size() : 0);
+        check_line_rate($sformatf("port %0d RX", port), rx_taken_at[port], lengths);
+    end
+endfunction
+
+// Both ports at line rate in both directions with no injected stalls and the
+// RX clocks 50 ppm either side of nominal. RX payload is checked from the
+// mover's writes, so the driver's own traffic stays small.
+task automatic scenario_full();
+    vq_queue list[$];
+    realtime t_traffic;
+
+    bring_up();
+    phy0.ppm = 50.0;
+    phy1.ppm = -50.0;
+    capture_rx = 1;
+
+    for (int n = 0; n < 4 * queues_per_lane; n++) begin
+        vq_queue q;
+        q = new_queue(n, n % 4, queue_log2, 64'h0040_0000 * (n + 1));
+        q.frame_min = frame_min;
+        q.frame_max = frame_max;
+        q.shapes_mixed = mixed;
+        q.event_ahead = event_ahead;
+        q.to_post = q.lane[0] ? 0 : tx_frames;
+        snoop_register(q);
+        setup_queue(q);
+        layout_queue(q);
+        list.push_back(q);
+    end
+    note("ref", "queues laid out");
+
+    traffic_list = list;
+    t_traffic = $realtime;
+    last_progress = $realtime;
+    traffic_on = 1;
+    foreach (list[i]) begin
+        automatic vq_queue q = list[i];
+        fork
+            service_line_rate(q);
+        join_none
+    end
+    fork
+        rx_generator(0, rx_frames);
+        rx_generator(1, rx_frames);
+        begin
+            #100us;
+            profile_on = 1;
+        end
+    join
+    profile_on = 0;
+
+    // A lost frame never drains, so the run stops once nothing moves and
+    // reports what it has.
+    while (!drained(list) && $realtime - last_progress < 100us)
+        #1us;
+    if (!drained(list))
+        fail("ref", "traffic stopped before it drained");
+    #20us;
+    foreach (list[i])
+        list[i].stop = 1;
+    #5us;
+    traffic_on = 0;
+    report_rates(t_traffic);
+    check_line_rates();
+    report_profile();
+    report_counters();
+    note("ref", $sformatf("RX frames read back through the host port: %0d", rx_readbacks));
+    foreach (list[i]) begin
+        note("ref", $sformatf("queue %0d lane %0d: avail idx %0d, avail wraps %0d, used idx %0d, used wraps %0d",
+             list[i].id, list[i].lane, list[i].avail_idx, list[i].avail_wraps, list[i].used_seen, list[i].wraps));
+        if (wrap_required && (list[i].wraps == 0 || list[i].avail_wraps == 0))
+            fail("ref", $sformatf("queue %0d: avail or used idx never passed 65,535", list[i].id));
+    end
+    final_checks();
+endtask
+
 // where each queue and port stands, for a run that stops early
 function automatic void report_state();
     foreach (queues[id])
@@ -540,7 +652,7 @@ task automatic watchdog();
     realtime last;
     forever begin
         #50us;
-        if (traffic_on && !drained(traffic_list) && $realtime - last_progress > 100us)
+        if (traffic_on && $realtime - last_progress > 100us && !drained(traffic_list))
             fail("ref", "no used entry or TX frame for 100 us");
         if ($realtime > timeout_us * 1us) begin
             fail("tb", $sformatf("time-out at %0d us", timeout_us));
@@ -559,11 +671,18 @@ initial begin
     void'($value$plusargs("frame_min=%d", frame_min));
     void'($value$plusargs("frame_max=%d", frame_max));
     void'($value$plusargs("mixed=%d", mixed));
+    void'($value$plusargs("queue_log2=%d", queue_log2));
+    void'($value$plusargs("queues_per_lane=%d", queues_per_lane));
+    void'($value$plusargs("event_ahead=%d", event_ahead));
+    void'($value$plusargs("rate_min_percent=%d", rate_min_percent));
+    void'($value$plusargs("rx_sample=%d", rx_sample));
+    void'($value$plusargs("wrap=%d", wrap_required));
     note("tb", $sformatf("scenario %s", scenario));
     case (scenario)
         "short": scenario_short();
         "dry": scenario_dry();
         "resets": scenario_resets();
+        "full": scenario_full();
         default: fail("tb", {"unknown scenario ", scenario});
     endcase
     finish_run();

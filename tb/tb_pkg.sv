@@ -48,4 +48,19 @@ package tb_pkg;
         realtime t_end;
     endclass
 
+    // one host-port request, with its response
+    class mem_op;
+        bit            write;
+        longint        addr;
+        int            len;
+        bit [7:0]      tag;
+        byte unsigned  data[$];
+        byte unsigned  rdata[];
+        bit            done;
+        bit            err;
+        int            beats;
+        int            beats_back;
+        longint        issue_cycle;
+    endclass
+
 endpackage

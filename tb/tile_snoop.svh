@@ -20,10 +20,28 @@ longint      irq_spurious;
 longint      irq_sent_total;
 longint      irq_suppressed_total;
 
+// RX payload bytes as the movers wrote them, by host address, kept once the
+// write is acknowledged
+bit [127:0]  mover_beats [256][$];
+byte unsigned rx_shadow [longint];
+bit          capture_rx;
+
 function automatic void snoop_register(vq_queue q);
     used_idx_queue[q.used_addr + 2] = q.id;
     used_event_queue[used_event_addr(q)] = q.id;
     device_used[q.id] = 0;
+endfunction
+
+function automatic void keep_mover_write(longint addr, int len, bit [127:0] beats[$]);
+    longint base;
+    base = addr & ~longint'(15);
+    foreach (beats[b])
+        for (int i = 0; i < 16; i++) begin
+            longint byte_addr;
+            byte_addr = base + 16 * b + i;
+            if (byte_addr >= addr && byte_addr < addr + len)
+                rx_shadow[byte_addr] = beats[b][8 * i +: 8];
+        end
 endfunction
 
 function automatic bit [15:0] snoop_halfword(bit [127:0] beat, longint addr);
@@ -42,7 +60,10 @@ always @(posedge clk_core) begin
             snoop_addr[tag] = longint'(`TILE.mreq_addr);
             snoop_len[tag] = int'(`TILE.mreq_len);
             snoop_data[tag] = `TILE.mreq_data;
+            mover_beats[tag] = {};
         end
+        if (capture_rx && `TILE.mreq_write && (tag >> 4) >= 4 && (tag >> 4) < 8)
+            mover_beats[tag].push_back(`TILE.mreq_data);
     end
 
     if (`TILE.mrsp_valid && `TILE.mrsp_ready && `TILE.mrsp_last) begin
@@ -55,6 +76,9 @@ always @(posedge clk_core) begin
         if (!snoop_open[tag])
             fail("snoop", $sformatf("tile response for tag %02x with no request outstanding", tag));
         snoop_open[tag] = 0;
+
+        if (capture_rx && rid >= 4 && rid < 8 && snoop_write[tag] && `TILE.mrsp_ack && !`TILE.mrsp_err)
+            keep_mover_write(addr, snoop_len[tag], mover_beats[tag]);
 
         if (rid >= 8 && rid < 12 && !`TILE.mrsp_err) begin
             // used idx write acknowledged: a group opens
@@ -129,6 +153,8 @@ end
 // closes the stream, and the mover drops a frame it had begun.
 int          rx_beat [2];
 longint      rx_key_bytes [2];
+realtime     rx_taken_at [2][$];
+longint      rx_taken_key [2][$];
 
 always @(posedge clk_core) begin
     for (int p = 0; p < 2; p++) begin
@@ -146,8 +172,72 @@ always @(posedge clk_core) begin
             rx_beat[p]++;
             if (dut.rx_last[p]) begin
                 rx_taken_time[rx_key_bytes[p]] = $realtime;
+                rx_taken_at[p].push_back($realtime);
+                rx_taken_key[p].push_back(rx_key_bytes[p]);
                 rx_beat[p] = 0;
             end
         end
     end
 end
+
+// Where a line-rate run waits: per lane, the cycles in which each stream
+// holds a beat that is not taken, and the tile tags open per requester,
+// counted while profile_on is set.
+bit          profile_on;
+longint      profile_cycles;
+longint      walk_idle [4];        // no walk offered to the mover
+longint      walk_held [4];        // walk offered, mover not ready
+longint      cpl_held [4];         // completion offered, reorderer not ready
+longint      port_held [12];       // request offered, arbiter not ready
+longint      mreq_held;            // tile request offered, emulator not ready
+longint      rx_held [2];          // RX beat offered, tile not ready
+longint      tx_idle [2];          // TX port ready, no beat from the tile
+longint      open_sum [16];        // open tags per requester id, summed over cycles
+
+`define PROFILE_LANE(n) \
+    if (!`TILE.g_lane[n].wk_valid) walk_idle[n]++; \
+    else if (!`TILE.g_lane[n].wk_ready) walk_held[n]++; \
+    if (`TILE.g_lane[n].cp_valid && !`TILE.g_lane[n].cp_ready) cpl_held[n]++;
+
+always @(posedge clk_core) begin
+    if (profile_on) begin
+        profile_cycles++;
+        `PROFILE_LANE(0)
+        `PROFILE_LANE(1)
+        `PROFILE_LANE(2)
+        `PROFILE_LANE(3)
+        for (int i = 0; i < 12; i++)
+            if (`TILE.rq_valid[i] && !`TILE.rq_ready[i])
+                port_held[i]++;
+        if (`TILE.mreq_valid && !`TILE.mreq_ready)
+            mreq_held++;
+        for (int p = 0; p < 2; p++) begin
+            if (dut.rx_valid[p] && !dut.rx_ready[p])
+                rx_held[p]++;
+            if (`TILE.tx_ready[p] && !`TILE.tx_valid[p])
+                tx_idle[p]++;
+        end
+        for (int t = 0; t < 256; t++)
+            if (snoop_open[t])
+                open_sum[t >> 4]++;
+    end
+end
+
+function automatic void report_profile();
+    real cycles;
+    cycles = profile_cycles > 0 ? real'(profile_cycles) : 1.0;
+    note("profile", $sformatf("%0d core cycles profiled", profile_cycles));
+    for (int lane = 0; lane < 4; lane++)
+        note("profile", $sformatf({"lane %0d: no walk %0.1f%%, walk held by mover %0.1f%%, completion held %0.1f%%, ",
+             "held at arbiter fetch %0.1f%% mover %0.1f%% reorderer %0.1f%%, open tags walks %0.2f ring %0.2f ",
+             "mover %0.2f reorderer %0.2f"},
+             lane, 100.0 * walk_idle[lane] / cycles, 100.0 * walk_held[lane] / cycles,
+             100.0 * cpl_held[lane] / cycles, 100.0 * port_held[lane] / cycles,
+             100.0 * port_held[4 + lane] / cycles, 100.0 * port_held[8 + lane] / cycles,
+             open_sum[lane] / cycles, open_sum[12 + lane] / cycles, open_sum[4 + lane] / cycles,
+             open_sum[8 + lane] / cycles));
+    note("profile", $sformatf("tile request held by the emulator %0.1f%%", 100.0 * mreq_held / cycles));
+    for (int p = 0; p < 2; p++)
+        note("profile", $sformatf("port %0d: RX beat held by the tile %0.1f%%, TX ready with no beat %0.1f%%",
+             p, 100.0 * rx_held[p] / cycles, 100.0 * tx_idle[p] / cycles));
+endfunction

@@ -22,6 +22,7 @@ class vq_item;
     int           seg_len[$];
     longint       key;             // TX frame key
     bit           expect_error;    // malformed chain, no used entry
+    byte unsigned frame[$];        // TX frame as laid out, key bytes aside
 endclass
 
 class vq_queue;
@@ -46,6 +47,7 @@ class vq_queue;
     int           tx_seq;
     int           used_count;
     int           wraps;
+    int           avail_wraps;
     int           doorbells;
     int           doorbells_skipped;
     int           irq_expected[$];
@@ -56,6 +58,9 @@ class vq_queue;
     bit           running;
     longint       last_rx_seq = -1;
     bit           broken;          // error queue, no service
+    bit           fixed_layout;    // chains laid out once, reposted as they are
+    vq_item       ready[$];        // laid-out chains waiting to be posted
+    int           event_ahead = 3;
 endclass
 
 vq_queue queues [int];
@@ -71,6 +76,8 @@ bit           rx_received [longint];
 bit           rx_bad [longint];
 longint       rx_seq [2];
 longint       tx_wire_last [int];
+realtime      tx_wire_time [2][$];
+int           tx_wire_length [2][$];
 
 // windows where frames may be lost, per port
 realtime      loss_start [2][$];
@@ -81,6 +88,11 @@ realtime      loss_end [2][$];
 realtime      rx_taken_time [longint];
 bit           rx_flushed [longint];
 bit           rx_required [longint];    // delivered even inside a loss window
+
+// RX frames of the fixed-layout queues are compared with the bytes the
+// movers wrote, and one in rx_sample is also read back through the host port
+int           rx_sample = 16;
+longint       rx_readbacks;
 
 int           used_total;
 realtime      last_progress;
@@ -428,7 +440,9 @@ task automatic check_used(vq_queue q, bit [31:0] id, bit [31:0] len);
         longint key;
         int left;
         left = int'(len);
-        foreach (item.seg_addr[i]) begin
+        if (q.fixed_layout)
+            rx_written_bytes(q, item, int'(len), data);
+        else foreach (item.seg_addr[i]) begin
             int take;
             take = left < item.seg_len[i] ? left : item.seg_len[i];
             if (take > 0) begin
@@ -464,12 +478,69 @@ task automatic check_used(vq_queue q, bit [31:0] id, bit [31:0] len);
             end
         end
     end
-    foreach (item.descs[i])
-        q.free_desc.push_back(item.descs[i]);
-    q.to_post += item.rx ? 1 : 0;
+    if (q.fixed_layout)
+        q.ready.push_back(item);
+    else begin
+        foreach (item.descs[i])
+            q.free_desc.push_back(item.descs[i]);
+        q.to_post += item.rx ? 1 : 0;
+    end
     q.used_count++;
     used_total++;
     last_progress = $realtime;
+endtask
+
+// RX bytes of a used entry as the mover wrote them, and for a sample of
+// entries the same bytes read back through the host port
+task automatic rx_written_bytes(vq_queue q, vq_item item, int len, ref byte unsigned data[$]);
+    int left;
+    int missing;
+    bit sample;
+    byte unsigned piece[$];
+    data = {};
+    left = len;
+    missing = 0;
+    foreach (item.seg_addr[i]) begin
+        int take;
+        take = left < item.seg_len[i] ? left : item.seg_len[i];
+        for (int k = 0; k < take; k++) begin
+            longint addr;
+            addr = item.seg_addr[i] + k;
+            if (rx_shadow.exists(addr)) begin
+                data.push_back(rx_shadow[addr]);
+                rx_shadow.delete(addr);
+            end else begin
+                data.push_back(8'h00);
+                missing++;
+            end
+        end
+        left -= take;
+    end
+    if (missing > 0)
+        fail("ref", $sformatf("queue %0d: %0d of the %0d bytes of RX head %0d were never written by the mover",
+             q.id, missing, len, item.head));
+
+    sample = urand_range(1, rx_sample) == 1;
+    if (!sample)
+        return;
+    rx_readbacks++;
+    left = len;
+    foreach (item.seg_addr[i]) begin
+        int take;
+        int base;
+        take = left < item.seg_len[i] ? left : item.seg_len[i];
+        base = len - left;
+        if (take > 0) begin
+            host.read_bytes(item.seg_addr[i], take, piece);
+            foreach (piece[k])
+                if (piece[k] != data[base + k]) begin
+                    fail("ref", $sformatf("queue %0d: RX head %0d byte %0d reads %02x through the host port, the mover wrote %02x",
+                         q.id, item.head, base + k, piece[k], data[base + k]));
+                    break;
+                end
+        end
+        left -= take;
+    end
 endtask
 
 // read the new used entries: used idx first, entries after it
@@ -528,6 +599,245 @@ task automatic service(vq_queue q);
     q.running = 0;
 endtask
 
+// Line-rate driver. Chains are laid out once, and a repost rewrites only a
+// TX frame's key. Host-port writes are posted and waited for as a group, so
+// each step of the publishing order still starts after the acknowledgements
+// of the step before.
+task automatic lay_chain(vq_queue q, vq_item item, input byte unsigned payload[$], input int capacity,
+                         ref mem_op ops[$]);
+    int lengths[$];
+    int pieces;
+    bit indirect;
+    bit header_alone;
+    longint slot;
+    int offset;
+    byte unsigned table_bytes[$];
+    bit [15:0] seg_flags;
+
+    // 64-byte frames keep to two descriptors or one indirect table of two
+    if (q.shapes_mixed) begin
+        pieces = urand_range(2, 4);
+        indirect = urand_range(0, 3) == 0;
+        header_alone = urand_range(0, 4) != 0;
+        if (!header_alone && pieces > 3)
+            pieces = 3;
+    end else begin
+        pieces = 2;
+        indirect = urand_range(0, 3) == 0;
+        header_alone = 1;
+    end
+    split_lengths(capacity, pieces, header_alone, lengths);
+
+    for (int i = 0; i < (indirect ? 1 : lengths.size()); i++)
+        item.descs.push_back(q.free_desc.pop_front());
+    item.head = item.descs[0];
+    slot = q.buf_base + longint'(item.head) * SLOT_BYTES;
+    seg_flags = item.rx ? F_WRITE : 16'h0;
+
+    offset = 0;
+    foreach (lengths[i]) begin
+        item.seg_addr.push_back(slot + offset);
+        item.seg_len.push_back(lengths[i]);
+        offset += (lengths[i] + 16 + 15) & ~15;
+    end
+    if (!item.rx) begin
+        int taken;
+        taken = 0;
+        foreach (lengths[i]) begin
+            host.post_bytes(item.seg_addr[i], payload[taken : taken + lengths[i] - 1], ops);
+            taken += lengths[i];
+        end
+    end
+
+    if (indirect) begin
+        foreach (lengths[i])
+            put_desc(table_bytes, item.seg_addr[i], lengths[i],
+                     seg_flags | (i < lengths.size() - 1 ? F_NEXT : 16'h0), 16'(i + 1));
+        host.post_bytes(slot + TABLE_OFFSET, table_bytes, ops);
+        table_bytes = {};
+        put_desc(table_bytes, slot + TABLE_OFFSET, 16 * lengths.size(), F_INDIRECT, 16'd0);
+        host.post_bytes(q.desc_addr + 16 * item.head, table_bytes, ops);
+    end else begin
+        foreach (lengths[i]) begin
+            table_bytes = {};
+            put_desc(table_bytes, item.seg_addr[i], lengths[i],
+                     seg_flags | (i < lengths.size() - 1 ? F_NEXT : 16'h0),
+                     16'(i < lengths.size() - 1 ? item.descs[i + 1] : 0));
+            host.post_bytes(q.desc_addr + 16 * item.descs[i], table_bytes, ops);
+        end
+    end
+endtask
+
+// every descriptor of the queue goes into a chain, each TX chain with a frame
+// of its own length
+task automatic layout_queue(vq_queue q);
+    mem_op ops[$];
+    q.fixed_layout = 1;
+    while (q.free_desc.size() >= (q.shapes_mixed ? 4 : 2)) begin
+        vq_item item;
+        byte unsigned bytes[$];
+        item = new();
+        item.rx = q.lane[0];
+        if (item.rx)
+            lay_chain(q, item, bytes, RX_CAPACITY, ops);
+        else begin
+            make_frame(q.lane / 2, 0, urand_range(q.frame_min, q.frame_max), item.frame);
+            for (int i = 0; i < 12; i++)
+                bytes.push_back(8'h00);
+            foreach (item.frame[i])
+                bytes.push_back(item.frame[i]);
+            lay_chain(q, item, bytes, bytes.size(), ops);
+        end
+        q.ready.push_back(item);
+    end
+    host.wait_all(ops);
+endtask
+
+// bytes at an offset into a chain's buffers, split across its segments
+task automatic post_buffer_bytes(vq_item item, int offset, byte unsigned data[$], ref mem_op ops[$]);
+    int start;
+    start = 0;
+    foreach (item.seg_addr[i]) begin
+        int seg_end;
+        int low;
+        int high;
+        seg_end = start + item.seg_len[i];
+        low = offset > start ? offset : start;
+        high = offset + data.size() < seg_end ? offset + data.size() : seg_end;
+        if (low < high)
+            host.post_bytes(item.seg_addr[i] + (low - start), data[low - offset : high - offset - 1], ops);
+        start = seg_end;
+    end
+endtask
+
+// post every ready chain: keys, then avail entries, then avail idx
+task automatic post_ready(vq_queue q);
+    vq_item batch[$];
+    mem_op ops[$];
+    byte unsigned ring_bytes[$];
+    bit [15:0] old_idx;
+    bit [15:0] new_idx;
+    bit [15:0] avail_event;
+    int run_start;
+
+    while (q.ready.size() > 0 && (q.lane[0] || q.to_post > 0)) begin
+        vq_item item;
+        item = q.ready.pop_front();
+        if (!item.rx) begin
+            longint key;
+            byte unsigned frame[$];
+            byte unsigned key_bytes[$];
+            key = (longint'(q.id) << 32) | q.tx_seq++;
+            frame = item.frame;
+            for (int i = 0; i < 8; i++) begin
+                frame[14 + i] = 8'(key >> (8 * i));
+                key_bytes.push_back(frame[14 + i]);
+            end
+            item.key = key;
+            tx_expect[key] = frame;
+            tx_post_time[key] = $realtime;
+            post_buffer_bytes(item, 12 + 14, key_bytes, ops);
+            q.to_post--;
+        end
+        batch.push_back(item);
+    end
+    if (batch.size() == 0)
+        return;
+    host.wait_all(ops);
+
+    // entries in one run, or two where the ring ends
+    old_idx = q.avail_idx;
+    run_start = int'(old_idx) % q.size;
+    foreach (batch[i]) begin
+        int slot;
+        slot = int'(16'(old_idx + 16'(i))) % q.size;
+        ring_bytes.push_back(8'(batch[i].head));
+        ring_bytes.push_back(8'(batch[i].head >> 8));
+        if (slot == q.size - 1 || i == batch.size() - 1) begin
+            host.post_bytes(avail_ring(q, run_start), ring_bytes, ops);
+            ring_bytes = {};
+            run_start = 0;
+        end
+        q.posted.push_back(batch[i]);
+    end
+    host.wait_all(ops);
+
+    new_idx = 16'(old_idx + 16'(batch.size()));
+    if (new_idx < old_idx)
+        q.avail_wraps++;
+    q.avail_idx = new_idx;
+    host.write16(q.avail_addr + 2, new_idx);
+
+    host.read16(avail_event_addr(q), avail_event);
+    if (notify_needed(new_idx, avail_event, old_idx)) begin
+        reg_wr(R_TILE + 16'h080, q.id);
+        q.doorbells++;
+    end else
+        q.doorbells_skipped++;
+endtask
+
+// used entries read as one block, or two where the ring ends
+task automatic reap_block(vq_queue q, output int reaped);
+    bit [15:0] used_idx;
+    reaped = 0;
+    host.read16(q.used_addr + 2, used_idx);
+    while (used_idx != q.used_seen) begin
+        int count;
+        int first;
+        byte unsigned entries[$];
+        byte unsigned more[$];
+        count = int'(16'(used_idx - q.used_seen));
+        if (count > q.posted.size()) begin
+            fail("ref", $sformatf("queue %0d: used idx %0d runs %0d past the %0d posted chains",
+                 q.id, used_idx, count, q.posted.size()));
+            q.used_seen = used_idx;
+            return;
+        end
+        first = int'(q.used_seen) % q.size;
+        if (first + count <= q.size)
+            host.read_bytes(q.used_addr + 4 + 8 * first, 8 * count, entries);
+        else begin
+            host.read_bytes(q.used_addr + 4 + 8 * first, 8 * (q.size - first), entries);
+            host.read_bytes(q.used_addr + 4, 8 * (first + count - q.size), more);
+            foreach (more[k])
+                entries.push_back(more[k]);
+        end
+        for (int i = 0; i < count; i++)
+            check_used(q, {entries[8 * i + 3], entries[8 * i + 2], entries[8 * i + 1], entries[8 * i]},
+                       {entries[8 * i + 7], entries[8 * i + 6], entries[8 * i + 5], entries[8 * i + 4]});
+        if (16'(q.used_seen + 16'(count)) < q.used_seen)
+            q.wraps++;
+        q.used_seen = used_idx;
+        reaped += count;
+
+        q.used_event = 16'(q.used_seen + 16'(urand_range(0, q.event_ahead)));
+        q.event_history.push_back(q.used_event);
+        if (q.event_history.size() > 8)
+            void'(q.event_history.pop_front());
+        host.write16(used_event_addr(q), q.used_event);
+        host.read16(q.used_addr + 2, used_idx);
+    end
+endtask
+
+task automatic service_line_rate(vq_queue q);
+    int reaped;
+    q.running = 1;
+    while (!q.stop) begin
+        post_ready(q);
+        reap_block(q, reaped);
+        if (reaped == 0) begin
+            int waited;
+            waited = 0;
+            while (!q.irq_flag && waited < 25 && !q.stop) begin
+                @(posedge clk_core);
+                waited++;
+            end
+            q.irq_flag = 0;
+        end
+    end
+    q.running = 0;
+endtask
+
 // RX frames from a PHY, key {1, port, sequence}
 task automatic send_rx(int port, int length, bit bad_fcs);
     eth_frame frame = new();
@@ -567,6 +877,8 @@ task automatic check_wire(int port, eth_frame frame);
         fail("ref", $sformatf("port %0d: TX frame %h out of queue order", port, key));
     tx_wire_last[int'(key >> 32)] = key;
     tx_wire[key] = 1;
+    tx_wire_time[port].push_back(frame.t_end);
+    tx_wire_length[port].push_back(frame.data.size());
     last_progress = $realtime;
 endtask
 
