@@ -479,6 +479,46 @@ function automatic void check_line_rates();
     end
 endfunction
 
+// a TX frame can still be in the port FIFO after its used entry
+function automatic bit tx_all_on_wire();
+    return tx_wire.size() == tx_expect.size();
+endfunction
+
+// SDRAM channel counters over the traffic, against the frames moved
+bit [31:0] counters_before [2][4];
+longint    host_requests_before;
+
+task automatic read_channel_counters(output bit [31:0] values [2][4]);
+    for (int channel = 0; channel < 2; channel++)
+        for (int i = 0; i < 4; i++)
+            reg_rd((channel == 0 ? R_HME0 : R_HME1) + (i == 3 ? 16'h054 : 16'h040 + 16'(4 * i)), values[channel][i]);
+endtask
+
+task automatic report_channels();
+    bit [31:0] after [2][4];
+    real frames;
+    longint requests;
+    longint busy;
+    read_channel_counters(after);
+    frames = 0.0;
+    for (int port = 0; port < 2; port++)
+        frames += tx_wire_time[port].size() + rx_taken_at[port].size();
+    requests = 0;
+    busy = 0;
+    for (int channel = 0; channel < 2; channel++) begin
+        bit [31:0] delta [4];
+        for (int i = 0; i < 4; i++)
+            delta[i] = after[channel][i] - counters_before[channel][i];
+        requests += delta[3];
+        busy += delta[0];
+        note("ref", $sformatf("sdram%0d: busy %0d, activates %0d, turnarounds %0d, requests %0d, per frame moved: busy %0.1f, requests %0.2f",
+             channel, delta[0], delta[1], delta[2], delta[3], delta[0] / frames, delta[3] / frames));
+    end
+    note("ref", $sformatf("both channels: %0.1f busy cycles per frame moved", busy / frames));
+    note("ref", $sformatf("driver host-port requests %0d of %0d, %0.2f per frame moved",
+         host.requests - host_requests_before, requests, (host.requests - host_requests_before) / frames));
+endtask
+
 // Both ports at line rate in both directions with no injected stalls and the
 // RX clocks 50 ppm either side of nominal. RX payload is checked from the
 // mover's writes, so the driver's own traffic stays small.
@@ -506,6 +546,8 @@ task automatic scenario_full();
     end
     note("ref", "queues laid out");
 
+    read_channel_counters(counters_before);
+    host_requests_before = host.requests;
     traffic_list = list;
     t_traffic = $realtime;
     last_progress = $realtime;
@@ -528,9 +570,9 @@ task automatic scenario_full();
 
     // A lost frame never drains, so the run stops once nothing moves and
     // reports what it has.
-    while (!drained(list) && $realtime - last_progress < 100us)
+    while (!(drained(list) && tx_all_on_wire()) && $realtime - last_progress < 100us)
         #1us;
-    if (!drained(list))
+    if (!(drained(list) && tx_all_on_wire()))
         fail("ref", "traffic stopped before it drained");
     #20us;
     foreach (list[i])
@@ -540,6 +582,7 @@ task automatic scenario_full();
     report_rates(t_traffic);
     check_line_rates();
     report_profile();
+    report_channels();
     report_counters();
     note("ref", $sformatf("RX frames read back through the host port: %0d", rx_readbacks));
     foreach (list[i]) begin
@@ -676,6 +719,8 @@ initial begin
     void'($value$plusargs("event_ahead=%d", event_ahead));
     void'($value$plusargs("rate_min_percent=%d", rate_min_percent));
     void'($value$plusargs("rx_sample=%d", rx_sample));
+    void'($value$plusargs("poll_cycles=%d", poll_cycles));
+    void'($value$plusargs("single_desc=%d", single_desc));
     void'($value$plusargs("wrap=%d", wrap_required));
     note("tb", $sformatf("scenario %s", scenario));
     case (scenario)

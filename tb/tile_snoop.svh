@@ -227,15 +227,16 @@ function automatic void report_profile();
     real cycles;
     cycles = profile_cycles > 0 ? real'(profile_cycles) : 1.0;
     note("profile", $sformatf("%0d core cycles profiled", profile_cycles));
-    for (int lane = 0; lane < 4; lane++)
-        note("profile", $sformatf({"lane %0d: no walk %0.1f%%, walk held by mover %0.1f%%, completion held %0.1f%%, ",
-             "held at arbiter fetch %0.1f%% mover %0.1f%% reorderer %0.1f%%, open tags walks %0.2f ring %0.2f ",
-             "mover %0.2f reorderer %0.2f"},
-             lane, 100.0 * walk_idle[lane] / cycles, 100.0 * walk_held[lane] / cycles,
-             100.0 * cpl_held[lane] / cycles, 100.0 * port_held[lane] / cycles,
-             100.0 * port_held[4 + lane] / cycles, 100.0 * port_held[8 + lane] / cycles,
-             open_sum[lane] / cycles, open_sum[12 + lane] / cycles, open_sum[4 + lane] / cycles,
+    for (int lane = 0; lane < 4; lane++) begin
+        note("profile", $sformatf("lane %0d: no walk offered %0.1f%%, walk held by the mover %0.1f%%, completion held by the reorderer %0.1f%%",
+             lane, 100.0 * walk_idle[lane] / cycles, 100.0 * walk_held[lane] / cycles, 100.0 * cpl_held[lane] / cycles));
+        note("profile", $sformatf("lane %0d: held at the arbiter: fetch %0.1f%%, mover %0.1f%%, reorderer %0.1f%%",
+             lane, 100.0 * port_held[lane] / cycles, 100.0 * port_held[4 + lane] / cycles,
+             100.0 * port_held[8 + lane] / cycles));
+        note("profile", $sformatf("lane %0d: mean open tags: walks %0.2f, ring %0.2f, mover %0.2f, reorderer %0.2f",
+             lane, open_sum[lane] / cycles, open_sum[12 + lane] / cycles, open_sum[4 + lane] / cycles,
              open_sum[8 + lane] / cycles));
+    end
     note("profile", $sformatf("tile request held by the emulator %0.1f%%", 100.0 * mreq_held / cycles));
     for (int p = 0; p < 2; p++)
         note("profile", $sformatf("port %0d: RX beat held by the tile %0.1f%%, TX ready with no beat %0.1f%%",

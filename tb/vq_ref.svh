@@ -92,6 +92,8 @@ bit           rx_required [longint];    // delivered even inside a loss window
 // RX frames of the fixed-layout queues are compared with the bytes the
 // movers wrote, and one in rx_sample is also read back through the host port
 int           rx_sample = 16;
+int           poll_cycles = 500;
+bit           single_desc;
 longint       rx_readbacks;
 
 int           used_total;
@@ -614,13 +616,18 @@ task automatic lay_chain(vq_queue q, vq_item item, input byte unsigned payload[$
     byte unsigned table_bytes[$];
     bit [15:0] seg_flags;
 
-    // 64-byte frames keep to two descriptors or one indirect table of two
+    // 64-byte frames keep to two descriptors or one indirect table of two,
+    // or to one descriptor with the header in the frame's buffer
     if (q.shapes_mixed) begin
         pieces = urand_range(2, 4);
         indirect = urand_range(0, 3) == 0;
         header_alone = urand_range(0, 4) != 0;
         if (!header_alone && pieces > 3)
             pieces = 3;
+    end else if (single_desc) begin
+        pieces = 1;
+        indirect = 0;
+        header_alone = 0;
     end else begin
         pieces = 2;
         indirect = urand_range(0, 3) == 0;
@@ -825,10 +832,11 @@ task automatic service_line_rate(vq_queue q);
     while (!q.stop) begin
         post_ready(q);
         reap_block(q, reaped);
-        if (reaped == 0) begin
+        // wait for the interrupt that used_event asks for, or poll
+        begin
             int waited;
             waited = 0;
-            while (!q.irq_flag && waited < 25 && !q.stop) begin
+            while (!q.irq_flag && waited < poll_cycles && !q.stop) begin
                 @(posedge clk_core);
                 waited++;
             end
