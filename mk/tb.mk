@@ -108,12 +108,19 @@ test-top-x: $(TB_DIR)/x/x_check.vvp
 	tail -3 $(TB_DIR)/x.log
 	grep -q '^PASS' $(TB_DIR)/x.log
 
-# release runs: both ports at line rate, 64-byte and mixed frames, and one
-# queue a lane through index 65,535 to 0
+# release runs: both ports at line rate, 64-byte frames in chains of two and
+# of one descriptor, mixed frames, and one queue a lane through index 65,535
+# to 0. Every run is made before the target fails.
 .PHONY: test-top-wrap
 test-top-full: $(TB_DIR)/top/tb_top
-	$(call tb_run,$<,full64)
-	$(call tb_run,$<,fullmix)
+	status=0; \
+	for run in full64 full64one fullmix; do \
+	    $(MAKE) --no-print-directory tb-run-$$run || status=1; \
+	done; \
+	exit $$status
+
+tb-run-%: $(TB_DIR)/top/tb_top
+	$(call tb_run,$<,$*)
 
 test-top-wrap: $(TB_DIR)/top/tb_top
 	$(call tb_run,$<,fullwrap)
