@@ -187,10 +187,17 @@ test-top-gate    no    the short run with the ECP5 clock gate and the gate      
 test-top-x       no    Icarus four-state run, 40 us after reset with idle       14 (four-state
                        inputs, no unknown on any of the 26 control bits of the  part only)
                        tile's outputs
-test-top-full    no    both ports at line rate, 64-byte frames, then mixed      1, 4, 12 (rates
-                       sizes 60 to 1,514 with chains and indirect tables,       only)
-                       worst-case round trip; reports packets per second per
-                       port and fails on ``LATE`` other than 0
+test-top-full    no    both ports at line rate in both directions at the        1, 4, 12 (rates
+                       worst-case round trip: 64-byte frames in chains of two   only)
+                       or an indirect table (full64), 64-byte frames in one
+                       descriptor (full64one), and sizes 60 to 1,514 with
+                       chains and indirect tables (fullmix), below. Fails on a
+                       rate under 99% of line rate, on ``RX_NOSPACE`` or
+                       ``LATE`` other than 0, and on every check of the short
+                       run
+test-top-wrap    no    one queue a lane, 65,800 frames each, until avail and    (testbench)
+                       used idx of every queue have passed 65,535, every
+                       entry checked
 test-top-resets  no    each domain reset alone in mid-traffic, both ports       7, 8, 9 (tx,
                        moving frames: sdram0, tx, rx1, usb and core in turn,    rx1, usb and
                        each with an access on that domain's port in the first   core resets)
@@ -303,6 +310,75 @@ registers, and its other branches need a response or a poisoned walk, which
 open the gate. The short run with it on 53e8d31, where idle lanes do gate,
 passed with no gate error, so it is kept on file and not run.
 
+Line-rate runs
+~~~~~~~~~~~~~~
+
+``test-top-full`` runs the ``full`` scenario three times, twice with 64-byte
+frames (``full64.args`` and ``full64one.args``) and once with frames of 60
+to 1,514 bytes (``fullmix.args``), and fails at the end if any run failed.
+``test-top-wrap`` runs it with one queue a lane until every index has passed
+65,535 (``fullwrap.args``). Bring-up is that of the short run, with the
+worst-case round trip, and nothing is stalled on purpose. The RX clock of
+port 0 runs 50 ppm fast and that of port 1 50 ppm slow. Each lane has two
+queues of 256 entries (one in the wrap run), and each PHY sends its frames
+back to back with the 12-byte gap.
+
+The driver of the short run posts one acknowledged write at a time and
+reads every RX buffer back, which holds RX to about 0.3 Mpps a port, and
+the SDRAM could not carry a second copy of the payload traffic anyway. The
+line-rate driver therefore works differently:
+
+* Every descriptor of a queue is put into a chain at set-up, and the chains
+  and their TX frames are written once. A 64-byte chain of full64 is the
+  header and the frame in two descriptors, or in one case out of four an
+  indirect table of those two. In full64one the header and frame share one
+  descriptor, which is the shape the SDRAM cost per packet in the
+  specification counts. A mixed chain follows the shapes of the short run.
+  Each TX chain keeps the frame length it was given at set-up.
+* A repost of a TX chain rewrites only the 8 key bytes of its frame (bytes
+  14 to 21), so the frame expected on the wire is known exactly.
+* Host-port writes are posted without waiting, and each step of the
+  publishing order waits for the acknowledgements of the step before: keys,
+  then avail entries, then avail idx, then the avail_event read and the
+  doorbell if the event-index rule asks for it.
+* Used entries are read as one block (two at the ring end). The driver then
+  writes used_event 0 to 16 entries ahead, waits for the acknowledgement
+  and reads used idx again, as before. Between passes it waits for an
+  interrupt or for its poll interval (``+poll_cycles``), 25 us in the
+  64-byte runs, 50 us in the mixed run and 10 us in the wrap run. Shorter
+  intervals give smaller batches and more host-port requests per frame.
+
+RX payload is checked from the tile's own writes. The snoop keeps the bytes
+of every write of the RX movers (requesters 4 to 7) once its acknowledgement
+is seen, by host address. When the used entry is checked, the model takes
+the header and frame from those bytes and checks them exactly as the short
+run checks a buffer read back, and deletes them, so a byte that the mover
+did not write for this frame fails as never written. One RX entry in 16
+(``+rx_sample``) is also read back through the host port and must match the
+bytes the mover wrote, so the emulator's data path is still in the check.
+Every used entry's id and length, every TX frame on the wire and every
+interrupt decision are checked as in the short run.
+
+A rate is measured over the middle 80% of a port's frames in one direction,
+from the end of each TX frame at the PHY model, and from the tile's intake
+of the last beat of each RX frame. It is compared with the line rate of the
+same frames, with 24 bytes of FCS, preamble and gap added to each. The run
+fails when any of the four rates is below 99% (``+rate_min_percent``), when
+a port drops a good RX frame for want of FIFO space (``RX_NOSPACE``), when
+either emulator counts a late release (``LATE``), on anything the short run
+fails on, and when the wrap run ends with an index of a queue that never
+passed 65,535. The wrap run feeds RX at 1 Mpps a port and sets the rate
+bound to 0, since its purpose is the wrap and not the rate.
+
+Each run also prints where the tile waits, counted over the RX traffic from
+100 us after its start: for each lane, the cycles with no walk offered to
+the mover, with a walk held by the mover, with a completion held by the
+reorderer and with a request of the slice, mover or reorderer held at the
+arbiter, and the mean number of open tags of each requester. The SDRAM
+counters (``BUSY``, ``ACTIVATES``, ``TURNAROUNDS``, ``REQUESTS``) are read
+before and after the traffic and divided by the frames moved, and the
+driver's own share of the requests is given.
+
 Results
 -------
 
@@ -328,7 +404,8 @@ test-top-gate    53e8d31 pass: the planted fault is caught at 145 us
                          13 min 50 s for the target including both builds
 test-top-x       53e8d31 pass: 1,950 core cycles checked with no unknown
                          control bit, 23 s including the Icarus build
-test-top-full    none    not run
+test-top-full    b80cb1c fail: full64, full64one and fullmix all fail, see
+                         line-rate results below (106, 107 and 288 s)
 test-top-resets  9b30786 fail, 2 errors, both the sdram0 miss below: 9.8 s
                          run, 861 us simulated. Every other check of the
                          five cases passed
@@ -380,6 +457,92 @@ arbiter's ``q_valid`` removed, the four-state check failed on an unknown
 bits too narrow, dropped ``mreq_valid``, ``mrsp_ready`` and ``irq_valid``,
 and passed on that fault.
 
+Line-rate results
+~~~~~~~~~~~~~~~~~
+
+The line-rate runs were made in the working tree with the testbench of
+d4f42ce and the inputs of b80cb1c, on the shared machine with three to five
+simulations and one or two full-design builds running at once. Verilator
+ran the full scenario at 50 to 75 us of simulated time a second, and the
+short run at 80 to 110. The short and dry runs on the same build give the
+same log as before the line-rate driver was added, apart from the wall
+time, and pass.
+
+============ ====== ======= ======= ======= ======= ====== ====== =========
+Run          Wall   Port 0  Port 0  Port 1  Port 1  LATE   RX     Result
+             time   TX      RX      TX      RX      0 / 1  drops
+============ ====== ======= ======= ======= ======= ====== ====== =========
+full64       106 s  80.73%  74.03%  82.12%  73.05%  11,404 1,326  fail
+                                                    10,201 1,374
+full64one    107 s  98.55%  84.49%  99.92%  83.01%  13,260 693    fail
+                                                    10,789 765
+fullmix      288 s  100.00% 99.99%  100.00% 100.01% 710    0      fail
+                                                    736
+============ ====== ======= ======= ======= ======= ====== ====== =========
+
+Rates are the share of line rate over the middle 80% of each port's frames
+in one direction. Line rate is 1.4881 Mpps at 64 bytes, and 0.146 to 0.156
+Mpps for the mixed frames of each port and direction. RX drops are
+``RX_NOSPACE`` of ports 0 and 1, and every dropped frame is also reported as
+never delivered. In fullmix every other check passed: 12,000 frames, every
+used entry, every RX frame compared with the mover's writes, 382 of them
+also read back through the host port, and every interrupt decision.
+
+SDRAM figures of the same runs, over the traffic:
+
+============ ============ ============== ============== ==================
+Run          Busy cycles  Requests per   Driver         Activates per
+             per frame,   frame, both    requests per   request
+             both         channels       frame
+             channels
+============ ============ ============== ============== ==================
+full64       51.1         5.29           1.14           0.79
+full64one    44.0         3.36           0.98           0.74
+fullmix      278.0        12.56          2.16           0.87
+============ ============ ============== ============== ==================
+
+At 64-byte line rate on both ports and both directions the two channels
+give 44.8 cycles per frame. Both 64-byte runs need more, so the SDRAM
+emulator is the unit that limits them, and the stall profile agrees. In
+full64 the fetch slices' requests wait at the arbiter in 43 to 47% of
+cycles and the movers' in 21 to 37%, the emulator holds the tile's request
+in 28%, the TX lanes offer the mover no walk in 83% of cycles although
+about 9 walks are open, and the RX lanes hold a walk at the mover in 42%
+while frames wait in the RX FIFO, because the RX movers' writes wait at
+the arbiter (36% of cycles) and for their acknowledgements (7.3 tags open
+on average). The reorderer is never the holdup.
+Two things add to the specification's figure of 2.75 requests a packet.
+The tile itself makes about 4.1 requests a frame in full64 (two descriptor
+reads and two payload accesses, header and frame, against one each in the
+budget) and about 2.4 in full64one. The driver adds 1.0 to 1.1, mostly the
+TX key rewrite, against about 0.3 for the reposting agent in the budget.
+A request costs 9.7 busy cycles in full64 and 13.1 in full64one, with an
+ACTIVE for three requests in four. In full64one the TX ports reach 98.6 and 99.9%, but RX stays at 83 to 84%.
+TX is flow-controlled and only slows, while RX frames arrive at line rate
+and are dropped once the 16 KB FIFO is full.
+
+``LATE`` is not 0 in fullmix either, with each channel busy about 60% of
+the time. A
+run of 400 mixed frames a port and direction with no host-port readback
+(``+rx_sample=1000000``) still released 99 and 107 responses late, so the
+driver's sampled reads are not the cause. At 1 us ``BASE`` a request drawn
+with little jitter must be served within about 133 channel cycles, and a
+few 256-byte transfers of 64 cycles each ahead of it on the same channel
+use that up.
+
+The new checks were each seen to fail once. The rate check failed on all
+four rates of a run of 400 mixed frames a port and direction with the bound
+raised to 101% (``+rate_min_percent=101``), where every rate was 99.99 to
+100.00%. The RX payload check failed on a throwaway copy of the testbench whose
+snoop flips bit 2 of byte 40 of the first RX mover write of
+more than 40 bytes after the 1,000th: the full64 inputs then failed at
+642 us with ``queue 7: RX frame 00000300000000f4 differs from the frame
+sent``. The same copy with every RX entry read back (``+rx_sample=1``, 800
+frames a port) failed at 727 us with ``queue 5: RX head 204 byte 52 reads fc
+through the host port, the mover wrote f8`` before the frame compare of the
+same entry. The 64-byte runs fail the rate check on the design as it is, which
+is the listed miss below.
+
 Listed misses
 -------------
 
@@ -393,6 +556,16 @@ Listed misses
   outstanding at the reset were all answered, the driver read waiting at
   the port returned its pattern, and traffic resumed 6 us after the
   re-initialisation. The target is therefore not in ``TOP_TESTS``.
+
+* ``test-top-full``, full64 and full64one: below line rate, with ``LATE``
+  and ``RX_NOSPACE`` other than 0 (figures and cause under line-rate
+  results). The SDRAM emulator cannot carry 64-byte line rate on both ports
+  and both directions with this driver: 51.1 and 44.0 busy cycles per frame
+  against 44.8 available. The checks of the tile's behaviour (entries,
+  frames, interrupts) found no fault on the frames that were delivered, and
+  the dropped frames are all counted by ``RX_NOSPACE``.
+* ``test-top-full``, fullmix: every rate at line rate and no frame dropped,
+  but 710 and 736 responses released late.
 
 Figures of the resets run: the sdram0 reset came with 16 tile requests
 outstanding on channel 0. The first TX transfer came 275 core cycles after
@@ -433,7 +606,13 @@ The following are not covered, and each is a miss until a scenario runs it:
   acknowledged write at a time.
 * The per-channel busy balance at 2,048 and 1,792 byte strides (finding 2)
   and the trace rebuild (finding 12) are not checked by this testbench.
-* ``test-top-full`` has not been run.
+* The line-rate runs do not check the per-channel balance, the trace
+  capture or the good-queue rate beside malformations, and run one seed
+  each. Their driver rewrites each TX key with its own host-port write,
+  which costs about 0.5 requests a frame that a driver without the check
+  would not spend.
+* The RX payload check's path for a byte never written by the mover has
+  not yet been seen to fail.
 
 Observations
 ------------

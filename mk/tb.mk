@@ -45,12 +45,13 @@ $(TB_DIR)/top/tb_top: $(TB_TOP_SRC) $(TB_TOP_INC) $(CORE_SIM_SRC)
 	cat $(TB_DIR)/top.build.time
 
 # one scenario run, logged under the third argument or the scenario name:
-# the log must end in PASS
+# the log must end in PASS. grep -m limits the error lines, because a pipe
+# into head fails the recipe under pipefail when grep has more to print.
 define tb_run
 	/usr/bin/time -f "$(or $(3),$(2)) run %e s" -o $(TB_DIR)/$(or $(3),$(2)).time \
 	    $(1) $$(cat tests/cases/tb/$(2).args) > $(TB_DIR)/$(or $(3),$(2)).log 2>&1 || true
 	cat $(TB_DIR)/$(or $(3),$(2)).time
-	grep -E "ERROR|tb: scenario" $(TB_DIR)/$(or $(3),$(2)).log | head -20
+	grep -m 20 -E "ERROR|tb: scenario" $(TB_DIR)/$(or $(3),$(2)).log
 	tail -1 $(TB_DIR)/$(or $(3),$(2)).log | grep -q . ; grep -q '^PASS' $(TB_DIR)/$(or $(3),$(2)).log
 endef
 
