@@ -405,7 +405,7 @@ test-top-gate    53e8d31 pass: the planted fault is caught at 145 us
 test-top-x       53e8d31 pass: 1,950 core cycles checked with no unknown
                          control bit, 23 s including the Icarus build
 test-top-full    b80cb1c fail: full64, full64one and fullmix all fail, see
-                         line-rate results below (106, 107 and 288 s)
+                         line-rate results below (106, 107 and 357 s)
 test-top-resets  9b30786 fail, 2 errors, both the sdram0 miss below: 9.8 s
                          run, 861 us simulated. Every other check of the
                          five cases passed
@@ -476,7 +476,7 @@ full64       106 s  80.73%  74.03%  82.12%  73.05%  11,404 1,326  fail
                                                     10,201 1,374
 full64one    107 s  98.55%  84.49%  99.92%  83.01%  13,260 693    fail
                                                     10,789 765
-fullmix      288 s  100.00% 99.99%  100.00% 100.01% 710    0      fail
+fullmix      357 s  100.00% 99.99%  100.00% 100.01% 710    0      fail
                                                     736
 ============ ====== ======= ======= ======= ======= ====== ====== =========
 
@@ -485,8 +485,9 @@ in one direction. Line rate is 1.4881 Mpps at 64 bytes, and 0.146 to 0.156
 Mpps for the mixed frames of each port and direction. RX drops are
 ``RX_NOSPACE`` of ports 0 and 1, and every dropped frame is also reported as
 never delivered. In fullmix every other check passed: 12,000 frames, every
-used entry, every RX frame compared with the mover's writes, 382 of them
-also read back through the host port, and every interrupt decision.
+used entry, every RX frame compared with the mover's writes, 412 of them
+also read back through the host port, and every interrupt decision (773
+interrupts required and received, 7,552 suppressed).
 
 SDRAM figures of the same runs, over the traffic:
 
