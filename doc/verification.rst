@@ -541,7 +541,9 @@ more than 40 bytes after the 1,000th: the full64 inputs then failed at
 sent``. The same copy with every RX entry read back (``+rx_sample=1``, 800
 frames a port) failed at 727 us with ``queue 5: RX head 204 byte 52 reads fc
 through the host port, the mover wrote f8`` before the frame compare of the
-same entry. The 64-byte runs fail the rate check on the design as it is, which
+same entry. A second copy whose snoop leaves out the last byte of the
+1,000th RX mover write failed at 630 us with ``queue 5: 1 of the 72 bytes of
+RX head 211 were never written by the mover``. The 64-byte runs fail the rate check on the design as it is, which
 is the listed miss below.
 
 Listed misses
@@ -612,8 +614,6 @@ The following are not covered, and each is a miss until a scenario runs it:
   each. Their driver rewrites each TX key with its own host-port write,
   which costs about 0.5 requests a frame that a driver without the check
   would not spend.
-* The RX payload check's path for a byte never written by the mover has
-  not yet been seen to fail.
 
 Observations
 ------------
