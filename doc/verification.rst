@@ -497,54 +497,53 @@ Run          Busy cycles  Requests per   Driver         Activates per
              both         channels       frame
              channels
 ============ ============ ============== ============== ==================
-full64       51.1         5.29           1.14           0.79
+full64       51.1         5.29           1.14           0.78
 full64one    44.0         3.36           0.98           0.74
 fullmix      278.0        12.56          2.16           0.87
 ============ ============ ============== ============== ==================
 
-At 64-byte line rate on both ports and both directions the two channels
-give 44.8 cycles per frame. Both 64-byte runs need more, so the SDRAM
-emulator is the unit that limits them, and the stall profile agrees. In
-full64 the fetch slices' requests wait at the arbiter in 43 to 47% of
-cycles and the movers' in 21 to 37%, the emulator holds the tile's request
-in 28%, the TX lanes offer the mover no walk in 83% of cycles although
-about 9 walks are open, and the RX lanes hold a walk at the mover in 42%
-while frames wait in the RX FIFO, because the RX movers' writes wait at
-the arbiter (36% of cycles) and for their acknowledgements (7.3 tags open
-on average). The reorderer is never the holdup.
-Two things add to the specification's figure of 2.75 requests a packet.
-The tile itself makes about 4.1 requests a frame in full64 (two descriptor
-reads and two payload accesses, header and frame, against one each in the
-budget) and about 2.4 in full64one. The driver adds 1.0 to 1.1, mostly the
-TX key rewrite, against about 0.3 for the reposting agent in the budget.
-A request costs 9.7 busy cycles in full64 and 13.1 in full64one, with an
-ACTIVE for three requests in four. In full64one the TX ports reach 98.6 and 99.9%, but RX stays at 83 to 84%.
-TX is flow-controlled and only slows, while RX frames arrive at line rate
-and are dropped once the 16 KB FIFO is full.
+At 64-byte line rate on both ports and both directions the two channels give
+44.8 cycles per frame. Both 64-byte runs need more, so the SDRAM emulator is
+the unit that limits them, and the stall profile agrees. In full64 the fetch
+slices' requests wait at the arbiter in 43 to 47% of cycles and the movers'
+in 21 to 37%, the emulator holds the tile's request in 28%, the TX lanes
+offer the mover no walk in 83% of cycles although about 9 walks are open,
+and the RX lanes hold a walk at the mover in 42% while frames wait in the RX
+FIFO, because the RX movers' writes wait at the arbiter (36% of cycles) and
+for their acknowledgements (7.3 tags open on average). The reorderer is
+never the holdup. Two things add to the specification's figure of 2.75
+requests a packet. The tile itself makes about 4.1 requests a frame in
+full64 (two descriptor reads and two payload accesses, header and frame,
+against one each in the budget) and about 2.4 in full64one. The driver adds
+1.0 to 1.1, mostly the TX key rewrite, against a few tenths for the
+reposting agent in the budget. A request costs 9.7 busy cycles in full64 and
+13.1 in full64one, with an ACTIVE for three requests in four. In full64one
+the TX ports reach 98.6 and 99.9%, but RX stays at 83 to 84%. TX is
+flow-controlled and only slows, while RX frames arrive at line rate and are
+dropped once the 16 KB FIFO is full.
 
-``LATE`` is not 0 in fullmix either, with each channel busy about 60% of
-the time. A
-run of 400 mixed frames a port and direction with no host-port readback
-(``+rx_sample=1000000``) still released 99 and 107 responses late, so the
-driver's sampled reads are not the cause. At 1 us ``BASE`` a request drawn
-with little jitter must be served within about 133 channel cycles, and a
-few 256-byte transfers of 64 cycles each ahead of it on the same channel
-use that up.
+``LATE`` is not 0 in fullmix either, with each channel busy about 60% of the
+time. A run of 400 mixed frames a port and direction with no host-port
+readback (``+rx_sample=1000000``) still released 99 and 107 responses late,
+so the driver's sampled reads are not the cause. At 1 us ``BASE`` a request
+drawn with little jitter must be served within about 133 channel cycles, and
+a few 256-byte transfers of 64 cycles each ahead of it on the same channel
+use that up. This cause is reasoned from the figures and was not traced.
 
 The new checks were each seen to fail once. The rate check failed on all
 four rates of a run of 400 mixed frames a port and direction with the bound
 raised to 101% (``+rate_min_percent=101``), where every rate was 99.99 to
-100.00%. The RX payload check failed on a throwaway copy of the testbench whose
-snoop flips bit 2 of byte 40 of the first RX mover write of
-more than 40 bytes after the 1,000th: the full64 inputs then failed at
-642 us with ``queue 7: RX frame 00000300000000f4 differs from the frame
-sent``. The same copy with every RX entry read back (``+rx_sample=1``, 800
-frames a port) failed at 727 us with ``queue 5: RX head 204 byte 52 reads fc
-through the host port, the mover wrote f8`` before the frame compare of the
-same entry. A second copy whose snoop leaves out the last byte of the
-1,000th RX mover write failed at 630 us with ``queue 5: 1 of the 72 bytes of
-RX head 211 were never written by the mover``. The 64-byte runs fail the rate check on the design as it is, which
-is the listed miss below.
+100.00%. The RX payload check failed on a throwaway copy of the testbench
+whose snoop flips bit 2 of byte 40 of the first RX mover write of more than
+40 bytes after the 1,000th: the full64 inputs then failed at 642 us with
+``queue 7: RX frame 00000300000000f4 differs from the frame sent``. The same
+copy with every RX entry read back (``+rx_sample=1``, 800 frames a port)
+failed at 727 us with ``queue 5: RX head 204 byte 52 reads fc through the
+host port, the mover wrote f8`` before the frame compare of the same entry.
+A second copy whose snoop leaves out the last byte of the 1,000th RX mover
+write failed at 630 us with ``queue 5: 1 of the 72 bytes of RX head 211 were
+never written by the mover``. The 64-byte runs fail the rate check on the
+design as it is, which is the listed miss below.
 
 Listed misses
 -------------
