@@ -103,8 +103,14 @@ endtask
 // before them, so the port FIFO does not fill at the driver's repost rate.
 task automatic rx_generator(int port, int count);
     for (int n = 0; (n < count || rx_keep_sending) && !traffic_done; n++) begin
-        while (n >= count && !port_taken_all(port) && rx_keep_sending)
+        // Keep the scan of every sent frame out of a condition that runs on
+        // each frame. The simulator calls a function in a condition before
+        // the terms ahead of it are known, which made this loop quadratic.
+        while (n >= count && rx_keep_sending) begin
+            if (port_taken_all(port))
+                break;
             #1us;
+        end
         while (rx_pause[port] && !traffic_done)
             #1us;
         send_rx(port, urand_range(frame_min, frame_max), 0);
@@ -695,8 +701,9 @@ task automatic watchdog();
     realtime last;
     forever begin
         #50us;
-        if (traffic_on && $realtime - last_progress > 100us && !drained(traffic_list))
-            fail("ref", "no used entry or TX frame for 100 us");
+        if (traffic_on && $realtime - last_progress > 100us)
+            if (!drained(traffic_list))
+                fail("ref", "no used entry or TX frame for 100 us");
         if ($realtime > timeout_us * 1us) begin
             fail("tb", $sformatf("time-out at %0d us", timeout_us));
             report_state();
