@@ -406,6 +406,8 @@ test-top-x       53e8d31 pass: 1,950 core cycles checked with no unknown
                          control bit, 23 s including the Icarus build
 test-top-full    b80cb1c fail: full64, full64one and fullmix all fail, see
                          line-rate results below (106, 107 and 357 s)
+test-top-wrap    1e353c3 fail on ``LATE`` only: every index of the four queues
+                         passed 65,535, 263,200 used entries checked, 958 s
 test-top-resets  9b30786 fail, 2 errors, both the sdram0 miss below: 9.8 s
                          run, 861 us simulated. Every other check of the
                          five cases passed
@@ -530,6 +532,24 @@ drawn with little jitter must be served within about 133 channel cycles, and
 a few 256-byte transfers of 64 cycles each ahead of it on the same channel
 use that up. This cause is reasoned from the figures and was not traced.
 
+The wrap run (1e353c3, 958 s, 66 ms simulated) put 65,800 frames through
+one queue of each lane. Avail idx and used idx of all four queues passed
+65,535 to 0 and ended at 264 (TX) and 406 or 414 (RX avail), and every one of
+the 263,200 used entries, 131,600 frames on the wire and 131,600 RX frames
+was checked with no error, 8,405 RX entries also read back through the host
+port. 12,488 interrupts were required and arrived, 8,568 were suppressed. RX
+ran at the 1 Mpps fed with no frame dropped, and TX at 86.3 and 88.3% of
+line rate. The run fails only on ``LATE``, 141,694 and 62,324, with both
+channels busy 50.3 cycles per frame moved.
+
+The first wrap run, on d4f42ce, had not finished after 30 minutes and was
+stopped. Its profile showed the time spent scanning the sent RX frames. The
+RX generator's wait for the tile to take every earlier frame had the scan
+as the second term of a condition that is false for every frame up to the
+count, but the simulator called it on each frame anyway, so the cost grew
+with the square of the frame count. 1e353c3 moves the scan into the loop,
+and the short, dry and full64 logs are the same before and after.
+
 The new checks were each seen to fail once. The rate check failed on all
 four rates of a run of 400 mixed frames a port and direction with the bound
 raised to 101% (``+rate_min_percent=101``), where every rate was 99.99 to
@@ -568,6 +588,8 @@ Listed misses
   the dropped frames are all counted by ``RX_NOSPACE``.
 * ``test-top-full``, fullmix: every rate at line rate and no frame dropped,
   but 710 and 736 responses released late.
+* ``test-top-wrap``: every index wrapped and every entry checked, but
+  141,694 and 62,324 responses released late.
 
 Figures of the resets run: the sdram0 reset came with 16 tile requests
 outstanding on channel 0. The first TX transfer came 275 core cycles after
@@ -582,11 +604,9 @@ Known gaps
 
 The following are not covered, and each is a miss until a scenario runs it:
 
-* Index wrap through 65,535 to 0. ``ENABLE`` always starts a queue at index
-  zero, so the short run cannot reach the wrap, and the release runs as set up
-  (4,000 and 2,000 TX frames per queue) do not reach it either. The model
-  counts wraps per queue and checks the 16-bit arithmetic, but no run yet
-  drives 65,536 completions through one queue.
+* Index wrap is reached only through 65,536 completions of one queue,
+  because ``ENABLE`` always starts at index zero, so it runs in
+  ``test-top-wrap`` (16 minutes) and not in CI.
 * Random initial memory with all 1,024 queues set up and no error interrupt
   (finding 14). The testbench is built with ``--x-initial unique``, so
   ``+verilator+rand+reset+2`` can be given, but the scenario is not written.
