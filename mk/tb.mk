@@ -45,12 +45,13 @@ $(TB_DIR)/top/tb_top: $(TB_TOP_SRC) $(TB_TOP_INC) $(CORE_SIM_SRC)
 	cat $(TB_DIR)/top.build.time
 
 # one scenario run, logged under the third argument or the scenario name:
-# the log must end in PASS
+# the log must end in PASS. grep -m limits the error lines, because a pipe
+# into head fails the recipe under pipefail when grep has more to print.
 define tb_run
 	/usr/bin/time -f "$(or $(3),$(2)) run %e s" -o $(TB_DIR)/$(or $(3),$(2)).time \
 	    $(1) $$(cat tests/cases/tb/$(2).args) > $(TB_DIR)/$(or $(3),$(2)).log 2>&1 || true
 	cat $(TB_DIR)/$(or $(3),$(2)).time
-	grep -E "ERROR|tb: scenario" $(TB_DIR)/$(or $(3),$(2)).log | head -20
+	grep -m 20 -E "ERROR|tb: scenario" $(TB_DIR)/$(or $(3),$(2)).log
 	tail -1 $(TB_DIR)/$(or $(3),$(2)).log | grep -q . ; grep -q '^PASS' $(TB_DIR)/$(or $(3),$(2)).log
 endef
 
@@ -108,10 +109,22 @@ test-top-x: $(TB_DIR)/x/x_check.vvp
 	tail -3 $(TB_DIR)/x.log
 	grep -q '^PASS' $(TB_DIR)/x.log
 
-# release run: both ports at line rate, 64-byte and mixed frames
+# release runs: both ports at line rate, 64-byte frames in chains of two and
+# of one descriptor, mixed frames, and one queue a lane through index 65,535
+# to 0. Every run is made before the target fails.
+.PHONY: test-top-wrap
 test-top-full: $(TB_DIR)/top/tb_top
-	$(call tb_run,$<,full64)
-	$(call tb_run,$<,fullmix)
+	status=0; \
+	for run in full64 full64one fullmix; do \
+	    $(MAKE) --no-print-directory tb-run-$$run || status=1; \
+	done; \
+	exit $$status
+
+tb-run-%: $(TB_DIR)/top/tb_top
+	$(call tb_run,$<,$*)
+
+test-top-wrap: $(TB_DIR)/top/tb_top
+	$(call tb_run,$<,fullwrap)
 
 # each domain reset alone in mid-traffic
 .PHONY: test-top-resets
