@@ -58,7 +58,7 @@ FAULTS = {
     # host-memory emulator
     "hme-replay": (
         "rtl/proto/hme/hme_front.v",
-        "wire walk_live = ring_current & e_sent[ring_id];",
+        "wire walk_live = walk_current & e_sent[walk_id];",
         "wire walk_live = 1'b0;"),
     "hme-epoch": [
         ("rtl/proto/hme/hme_front.v",
@@ -82,8 +82,8 @@ FAULTS = {
     ],
     "hme-read-early": (
         "rtl/proto/hme/hme_front.v",
-        "assign hit[i] = (r_wait[i] & (r_target[i] == now[TW-1:0])) | alloc_read_due[i];",
-        "assign hit[i] = r_wait[i] | alloc_read_due[i];"),
+        "assign hit[i] = r_wait[i] & (r_target[i] == now[TW-1:0]);",
+        "assign hit[i] = r_wait[i];"),
     "hme-range": (
         "rtl/proto/hme/hme_front.v",
         "wire       addr_err = |q_addr[63:26];",
