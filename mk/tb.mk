@@ -130,3 +130,5 @@ test-top-wrap: $(TB_DIR)/top/tb_top
 .PHONY: test-top-resets
 test-top-resets: $(TB_DIR)/top/tb_top
 	$(call tb_run,$<,resets)
+
+TOP_TESTS += test-top-resets
