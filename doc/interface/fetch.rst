@@ -215,13 +215,13 @@ Run                         Result
 =========================== ===================================================
 ``make test-fetch``         PASS on lanes 0 to 3, 92 walks each
 ``make test-fetch-faults``  all ten planted faults caught
-``make timing-fetch``       96.8 MHz routed against 66.7 MHz, 4,176 logic
-                            cells, 148 LUT-RAM cells, 1,589 flip-flops and
-                            4 block RAMs
+``make timing-fetch``       93.3 MHz routed against 66.7 MHz, 2,897 logic
+                            cells, 78 LUT-RAM cells, 1,430 flip-flops and
+                            9 block RAMs (at 58d3b65)
 =========================== ===================================================
 
-The worst path in that run starts at the response register, reads the walk
-context, decodes the descriptor and ends at the address stage register
-(3.3 ns of logic and 7.0 ns of routing). The trace loss path, the
+The worst path in that run starts at the walk context's block RAM output
+(4.26 ns clock to output), runs through the descriptor count adder and ends
+at the address stage register. The trace loss path, the
 ``qr_dbe`` path and line-rate throughput at the 4 us round trip were not
 exercised by these runs.

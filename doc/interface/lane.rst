@@ -159,17 +159,19 @@ Rates come from ``make test-lane-mover-tx`` and ``make test-lane-mover-rx``
 Timing comes from ``make lane-timing`` (synth_ecp5 -nowidelut, nextpnr-ecp5
 out of context at 66.7 MHz, static placer, default seed).
 
-============== ======================= ========== ===== ===== ==========
-Unit           64-byte frame interval  Fmax       LUTs  FFs   Block RAM
-============== ======================= ========== ===== ===== ==========
-vq_memarb      \-                      91.7 MHz   3,271 1,010 0
-vq_mover TX    23.1 cycles             105.3 MHz  1,547 725   4
-vq_mover RX    29.3 cycles             69.4 MHz   1,397 907   4
-vq_cpl         \-                      78.0 MHz   2,905 1,064 4
-============== ======================= ========== ===== ===== ==========
+============== ======================= ========== ====== ===== ==========
+Unit           64-byte frame interval  Fmax       Cells  FFs   Block RAM
+============== ======================= ========== ====== ===== ==========
+vq_memarb      \-                      79.7 MHz   3,027  1,010 0
+vq_mover TX    23.1 cycles             91.0 MHz   1,486  725   4
+vq_mover RX    29.3 cycles             73.0 MHz   1,673  908   7
+vq_cpl         \-                      79.7 MHz   2,077  588   4
+============== ======================= ========== ====== ===== ==========
 
-Both movers meet the 33.6-cycle interval of one lane, the RX mover with 13%
-to spare. The RX mover closes with only 4% margin over 66.7 MHz, on one seed.
-The reorderer is above its plan of 2,500 LUTs. The reorderer's group
-throughput under many queues has not been measured, and none of the rates
-include contention at the arbiter.
+Cells are logic cells from ``make area`` (a LUT4 counts one, a CCU2C two
+and a distributed-RAM cell six), at 7244335 for the arbiter and movers and
+at 5332224 for the reorderer. Both movers meet the 33.6-cycle interval of
+one lane, the RX mover with 13% to spare. The RX mover closes with 9%
+margin over 66.7 MHz, on one seed. The reorderer's group throughput under
+many queues has not been measured here, and none of the rates include
+contention at the arbiter (the full-rate top-level runs measure that).
