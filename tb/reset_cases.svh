@@ -202,9 +202,16 @@ endtask
 // usb: register path quiet, a register read waiting from the first cycle
 task automatic usb_reset_case();
     bit [31:0] value;
+    int stall_percent;
     usb_hold = 1;
     wait (usb.expect_seq.size() == 0);
     #200ns;
+
+    // The controller model's random RXF# stall would otherwise decide
+    // whether the word is offered in the first cycle after the release.
+    stall_percent = usb.rxf_stall_percent;
+    usb.rxf_stall_percent = 0;
+    usb.rxf_stall_left = 0;
     arst_usb_n = 0;
     #2us;
     fork
@@ -219,6 +226,7 @@ task automatic usb_reset_case();
                 fail("tb", "no command word offered in the first cycle after the usb reset");
         end
     join
+    usb.rxf_stall_percent = stall_percent;
     if (value != 32'h4842_0100)
         fail("tb", $sformatf("first register read after the usb reset: %h", value));
     usb_hold = 0;

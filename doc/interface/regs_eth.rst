@@ -117,7 +117,8 @@ Bit   Name          Meaning
 6     MDIO_LINK     BMSR link bit from the last poll
 7     TX_FLUSH      ``tx_flush``
 8     RX_FLUSH      ``rx_flush``
-9     MDIO_BUSY     a management transaction is running
+9     MDIO_BUSY     a management transaction is running, or the line is held
+                    released for 32 MDC cycles after a core reset
 ===== ============= ===========================================================
 
 ``link_up`` is high when RXC is alive, the in-band status shows link at

@@ -70,19 +70,24 @@ module eth_mdio (
     reg         is_write;
     reg         is_poll;
     reg  [15:0] shift_in;
+    reg         settled;
 
     wire start_cmd  = !busy && cmd_valid;
     wire start_poll = !busy && !cmd_valid && poll_due;
 
+    // After a reset the line stays released for 32 MDC cycles before the
+    // first frame, so a PHY still sending the data of a read cut by the
+    // reset finishes before the preamble is driven.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            busy       <= 1'b0;
+            busy       <= 1'b1;
+            settled    <= 1'b0;
             read_data  <= 16'd0;
             link       <= 1'b0;
             mdc        <= 1'b0;
             mdio_o     <= 1'b1;
             mdio_oe    <= 1'b0;
-            frame      <= 63'd0;
+            frame      <= {63{1'b1}};
             bit_index  <= 6'd0;
             half_count <= 8'd0;
             is_write   <= 1'b0;
@@ -106,7 +111,7 @@ module eth_mdio (
                 half_count <= 8'd0;
                 if (!mdc) begin
                     mdc <= 1'b1;
-                    if (bit_index >= 6'd48)
+                    if (settled && bit_index >= 6'd48)
                         shift_in <= {shift_in[14:0], mdio_in};
                 end else begin
                     mdc       <= 1'b0;
@@ -114,8 +119,12 @@ module eth_mdio (
                     bit_index <= bit_index + 1'b1;
                     mdio_o    <= frame[62];
                     // a read releases the line for turnaround and data
-                    mdio_oe   <= is_write || (bit_index < 6'd45);
-                    if (bit_index == 6'd63) begin
+                    mdio_oe   <= settled && (is_write || (bit_index < 6'd45));
+                    if (!settled && bit_index == 6'd31) begin
+                        busy    <= 1'b0;
+                        settled <= 1'b1;
+                        mdio_o  <= 1'b1;
+                    end else if (bit_index == 6'd63) begin
                         busy    <= 1'b0;
                         mdio_o  <= 1'b1;
                         mdio_oe <= 1'b0;
