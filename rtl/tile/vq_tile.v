@@ -235,15 +235,17 @@ module vq_tile (
             // ready input while the valid it answers is high. A ready counts
             // only with its valid, because the walk, completion, TX and
             // interrupt readies are high in an idle lane and would hold the
-            // gate open for good. The context and memory readies are grants
-            // and come only with a valid.
+            // gate open for good. The context and memory grants are covered
+            // by the lane's own request valids instead of the grants, so the
+            // arbiters' issue logic stays out of the enable, which reaches
+            // every flop of the lane.
             assign clk_en = fetch_busy | mover_busy | cpl_busy |
-                            pd_valid[lane] | qc_ready[1 + lane] | qr_valid[1 + lane] |
-                            rq_ready[lane] | rs_valid[lane] |
-                            wk_valid | rq_ready[4 + lane] | rs_valid[4 + lane] |
+                            pd_valid[lane] | qc_valid[1 + lane] | qr_valid[1 + lane] |
+                            rq_valid[lane] | rs_valid[lane] |
+                            wk_valid | rq_valid[4 + lane] | rs_valid[4 + lane] |
                             (lane_tx_ready & lane_tx_valid) | lane_tx_flush | lane_rx_valid | lane_rx_flush |
-                            cp_valid | qc_ready[5 + lane] | qr_valid[5 + lane] |
-                            rq_ready[8 + lane] | rs_valid[8 + lane] |
+                            cp_valid | qc_valid[5 + lane] | qr_valid[5 + lane] |
+                            rq_valid[8 + lane] | rs_valid[8 + lane] |
                             (cpl_irq_ready[lane] & cpl_irq_valid[lane]) |
                             stop_valid | link_change[PORT];
 
