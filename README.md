@@ -51,57 +51,77 @@ CI are recorded under `runs/`.
 
 | What | Evidence |
 |---|---|
-| CI on a clean clone with an empty HOME | `.ci/run` passed at commit 9442fec in 1,075 s, with other jobs sharing the machine |
+| CI on a clean clone with an empty HOME | `.ci/run` at commit 3e1a0c6 ran every check in 1,404 s on the shared machine (P&R jobs beside it) and failed only on the usb case of `test-top-resets`, a testbench fault fixed in 559a30d (see `doc/verification.rst`); the final clean-clone run is recorded in `runs/2026-12-21-ci` |
 | Murphi models of the virtqueue protocol and of the context pipeline pass | `make model`: 46,818,543 and 12,482,192 states, no error, 109 s and 24 s; 15 broken copies each stop on their expected error (`runs/model`) |
-| Short top-level run with the reference model checking every used entry, payload, index and notification, at the 4 us jittered round trip, with stalls, malformed queues, an rx0 reset and drifting RX clocks | `make test-top-short`: 435 used entries checked, 58 interrupts required and received, 55 suppressed, late releases 0, commit 53e8d31 (`runs/tb_top`) |
-| Cable pull on an idle dry RX queue, resumed with no new doorbell | `make test-top-dry`, commit 53e8d31 |
+| Short top-level run with the reference model checking every used entry, payload, index and notification, at the 4 us jittered round trip, with stalls, malformed queues, an rx0 reset and drifting RX clocks | `make test-top-short` passes on the area-reduced design (commit 559a30d, 0 errors, late releases 0); on 517f8c0 it passed on all 16 Verilator seeds, where 4 of 16 had failed on late releases before the emulator fix (`doc/hme.rst`) |
+| Each domain reset alone in mid-traffic at the top level (sdram0, tx, rx1, usb, core), with an access in the first cycle after it | `make test-top-resets`, commit 559a30d, 0 errors; now in CI |
+| Cable pull on an idle dry RX queue, resumed with no new doorbell | `make test-top-dry`, commit 559a30d |
+| Index wrap through 65,535 to 0 at the top level | `make test-top-wrap` (fullwrap, one queue per lane): every avail and used index of the four queues passed 65,535, and all 263,200 used entries were checked without a reference-model error, commit 1e353c3; the run as a whole fails on late releases, see Open |
 | Both clock-gate models, and a planted missing enable caught | `make test-top-gate`, commit 53e8d31 |
 | No unknown tile control output after reset in a four-state run | `make test-top-x` (Icarus), commit 53e8d31 |
-| Unit tests of every unit and specification-based tests by a second hand (field map at maximum widths, random-initial-memory set-up of all 1,024 queues, one outstanding request per tag, SDRAM reset replay, core reset epoch) | `make unit`; `doc/verification_units.rst` |
+| Unit tests of every unit and specification-based tests by a second hand (field map at maximum widths, random-initial-memory set-up of all 1,024 queues, one outstanding request per tag, SDRAM reset replay, core reset epoch) | `make unit`; `doc/verification_units.rst`; `make test-spec-faults` catches all 13 planted faults, commit 8d71398 |
 | Pin plan checked against the Trellis database, every port with LOCATE and IO_TYPE, the LPF regenerated from its generator | `make check-pins` |
-| Planted faults in the design and the constraints are caught by CI's checks | `make mutate` on `tests/mutations.tsv` |
-| Emulator late releases 0 at 1 us base plus up to 3 us jitter over 16 seeds | `make test-hme-seeds`, commit 5054376 (`doc/hme.rst`) |
-| Tile units and the emulator's core side timed alone at 66.7 MHz or better (the 50 MHz tile clock plus a third) | `runs/2026-12-20-ooc` |
+| Planted faults in the design and the constraints are caught by CI's checks | `make mutate` on `tests/mutations.tsv`: all 4 live faults caught at 3e1a0c6 (m002 dropped when its line was rewritten, m005 drawn in its place) |
+| Emulator late releases 0 at 1 us base plus up to 3 us jitter over 16 seeds | `make test-hme-seeds`, commit 517f8c0 (`doc/hme.rst`) |
+| Tile units and the emulator's core side timed alone at 66.7 MHz or better (the 50 MHz tile clock plus a third) | fetch 93.3 MHz (58d3b65), context manager 78.9 and registers 80.2 MHz (b923e73), arbiter 79.7, mover TX 91.0 and RX 73.0 MHz (7244335), reorderer 79.7 MHz (5332224), emulator core 71.9 MHz (517f8c0), trace 96.8 MHz (3785eb5); unit records and `runs/2026-12-20-ooc` |
+| Image reduced to 75% of the logic cells | `make pack` at 8d71398: 63,486 of 83,640 TRELLIS_COMB, 195 of 208 DP16KD (82,464 before); per-instance figures in `runs/2026-12-20-area` |
+| Full image placed and routed with the pin constraints and no allow-fail option | `make pnr SEED=3` at 8d71398 routed in 2,875 s after a 24-minute placement (`runs/2026-12-21-pnr-full-3`, with picture and report excerpts); router2 on seeds 1 and 2 did not converge |
 
 ### Open
 
 | What | State |
 |---|---|
-| Full image fits and routes | Not met. The image needs 97% to 98% of the logic cells (81,499 and 82,464 of 83,640, commits 56d015f and 0169a2b) against a plan of 64%, and routing converged on no seed with either router (`runs/2026-12-20-pnr-full`, `runs/2026-12-20-pnr-full-2`). No clock has a routed figure, hold is unchecked and no bitstream exists. |
-| Full-rate runs at line rate (64-byte and mixed sizes, both ports, both directions) | `make test-top-full` has not been run. The testbench driver posts one acknowledged write at a time, which limits RX to about 0.2 to 0.35 Mpps per port. |
-| Index wrap through 65,535 to 0 at the top level | Covered in the reorderer's unit test only. Set-up always starts a queue at index 0, so the short run cannot reach the wrap. |
-| Each domain reset alone in mid-traffic at the top level, with an access in the first cycle after it | `make test-top-resets` (sdram0, tx, rx1, usb and core) fails on the sdram0 case: after a channel reset the controller waits its 100 us power-up time before closing the rows left open, so they stay open past the SDRAM's 100 us tRAS maximum. Every other check of the five cases passed (commit 9b30786, `doc/verification.rst`). Not in CI for that reason. sdram1 alone and a TX frame in the first cycle after a tx reset are not covered. |
+| Full image meets every clock | Not met. The routed image (`runs/2026-12-21-pnr-full-3`, 8d71398, seed 3) closes usb (131.2 MHz) and rx0 (141.3 MHz) and misses core (49.94 against 50 MHz), tx (110.2 against 125), rx1 (118.4 against 125), sdram0 (132.2 against 133.3) and sdram1 (122.7 against 133.3); the critical path of each is in the record. Hold is unchecked and no bitstream was made. The clock-gate enable was changed afterwards (dd71a1e) to use the lanes' own request valids instead of the arbiters' grants; that netlist has not been routed yet. |
+| Full-rate runs at line rate (64-byte and mixed sizes, both ports, both directions) | `make test-top-full` fails, on the RTL before the area work (b80cb1c): 64-byte frames in two-descriptor chains reach 73% to 82% of line rate, in one descriptor 98.6% to 99.9% TX and 83% to 84.5% RX, with RX frames dropped for want of FIFO space; the two SDRAM channels need 51.1 and 44.0 busy cycles per frame against 44.8 available. Mixed sizes reach line rate but report late releases. Cause and figures in `doc/verification.rst`. |
+| Late releases under load | fullmix and fullwrap count late releases with the channels about 60% busy; not traced. |
 | Trace rebuild from a real top-level capture | The rebuild script is tested on its own cases only. |
-| Prototype clocks timed alone with a third of margin | SDRAM controller 134 to 142 MHz against 177, Ethernet RX 144.6 MHz against 167 (`runs/2026-12-20-ooc`). |
+| Prototype clocks timed alone with a third of margin | SDRAM controller 138 to 142 MHz against 177 (517f8c0), Ethernet RX 144.6 MHz against 167 (`runs/2026-12-20-ooc`). |
 | Line coverage of 90% and the netlist smoke test | Not built. |
 | Reposting agent | Not built; the driver host port is tied idle in `capua_top` and driven by the reference model in the testbench. |
 | Interrupt moderation | Not built; the context keeps 29 bits for it (`doc/spec.rst`). |
 
 ### Known issues
 
-* The image does not fit: see above. The context manager (8,796 LUT4 against
-  3,500), the emulator channels (6,324 against 2,800 each), trace capture
-  (4,311 against 2,000) and the unplanned arbiter and register block carry
-  most of the excess.
+* Routing is slow at 75%: router1 needed 48 minutes and router2 did not
+  converge. The congestion report of router2 names high-fanout nets first:
+  a reset in the bridge, the memory arbiter's beat select, the context
+  manager's client queue inputs and its initialisation flag. The arbiter's
+  twelve 211-bit inputs and the context manager's nine clients meet in one
+  place each.
+* Post-placement timing estimates are far below the routed figures (core
+  35 to 39 MHz estimated, 49.94 MHz routed), so they are no guide.
+* Block RAM is at 93% after the area work, which pulls memories away from
+  their logic.
+* At 64-byte line rate the SDRAM channels are short of time, and the
+  specification's cost per packet assumes one descriptor per chain.
+* Host-side emulator requests are held at a fixed slack of 24 units, so a
+  sustained tile load can hold them off; the worst host round trip in the
+  short run grew from 108 to 226 core cycles. A host request waiting for a
+  free entry also holds the tile input stage while the host has the turn.
+* The emulator's warm-start PRECHARGE ALL assumes a reset pulse of about
+  four SDRAM clocks or more.
+* A tile read with an out-of-range address can be released and freed while
+  the SDRAM domain is down and its read-queue entry still waits; after the
+  replay that entry is sent to the SDRAM as a real read (found by reading
+  hme_front, not run).
 * A self-loop or other long malformed chain holds its own lane for up to the
   chain limit times the round trip (256 us), so a good queue on the same lane
   loses rate meanwhile.
 * A queue stopped while its walk waits behind a held RX walk of another queue
   completes its stop only when a frame arrives or that queue is stopped too.
-* The emulator's worst-case round trip grows by the time a tile request waits
-  in its input stage when the channel is full; how often that happens at
-  line rate is not measured. Under overload the spec test sees late releases
-  (it sets no limit there).
-* The emulator's SDRAM clock closes alone at 134 to 142 MHz, with little
-  margin for the full image.
-* The RX mover closes alone at 69.4 MHz, 4% over its target.
+* The fetch slice holds issue and hand-over for the 16-cycle scan that
+  follows a walk error; the trace-loss path of the slice and the reorderer's
+  memory-error and double-bit endings are exercised by no test.
+* The register block's bus read data now passes through a 32-bit adder from
+  a block RAM output; it was timed only through a registering wrapper.
+* The ``check`` tasks of tb_regs and tb_qcm pass when a condition is unknown;
+  the checks added this session use ``===``.
+* The short top-level run's pass was sensitive to one-cycle shifts in other
+  units before the emulator fix, through late releases; it passed on 16
+  seeds afterwards.
+* The reorderer's trace events are sent after its context read, before the
+  used entries are written. A memory error seen by the mover completes the
+  buffer with length 0 and is not reported.
 * nextpnr-ecp5 0.11.1 reports no hold analysis, so hold is unchecked.
-* A reset of an SDRAM domain alone leaves open rows open through the
-  controller's 100 us power-up wait, past the SDRAM's tRAS maximum. The
-  controller should close the rows first when the part is already powered.
-* A memory error seen by the mover completes the buffer with length 0 and is
-  not reported.
-* Trace events of the reorderer are sent after its context read, before the
-  used entries are written.
-* `test-spec-faults`, `test-lane-planted` and `test-eth-faults` take several
-  minutes each and run outside CI.
+* `test-spec-faults`, `test-lane-planted`, `test-eth-faults` and
+  `test-hme-faults` take several minutes each and run outside CI.
