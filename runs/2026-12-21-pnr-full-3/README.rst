@@ -39,6 +39,21 @@ Routed clocks (``scripts/pnr_summary.py``)::
     rx0        7.08 ns (4.70 routing)   u_eth0.u_rx_mac.vlan -> fifo_data
     usb        7.62 ns (5.94 routing)   usb_rxf_n input -> usb_data output
 
+Setup slack of the worst path, from the same report (target period less
+the routed path delay):
+
+======= ========== ========== ==========
+Clock   Target MHz Routed MHz Slack ns
+======= ========== ========== ==========
+core    50.00      49.94      -0.02
+tx      125.00     110.20     -1.07
+rx0     125.00     141.28     0.92
+rx1     125.00     118.40     -0.45
+sdram0  133.33     132.24     -0.06
+sdram1  133.33     122.73     -0.65
+usb     100.00     131.18     2.38
+======= ========== ========== ==========
+
 Five of the seven clocks miss, and each one is a listed miss:
 
 * core misses by 24 ps. The path runs inside the RX mover of lane 1 from

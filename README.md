@@ -33,14 +33,17 @@ uses. It runs, in parallel:
 | Target | What it does |
 |---|---|
 | `make lint` | Verilator lint of all RTL, the core with behavioural models and the top level with the ECP5 models |
-| `make test` | unit tests of every unit, the specification-based unit tests, the testbench model self-test and the short top-level run |
+| `make test` | unit tests of every unit, the specification-based unit tests, the testbench model self-test and the short, dry and per-domain reset top-level runs |
 | `make synth` | `synth_ecp5 -nowidelut` of the whole image |
 | `make pack` | `nextpnr-ecp5 --pack-only` for LFE5U-85F CABGA554 with the pin constraints |
 | `make mutate` | the planted faults of `tests/mutations.tsv`, each of which CI's checks must catch |
 
-Outside CI, `make model` runs the Murphi models (rumur), and `make full` runs
-the release set: the long simulations, the models, place and route on four
-seeds with their summary, and the bitstream. Build outputs go to `build/`.
+Outside CI, `make model` runs the Murphi models (rumur), `make area` reports
+the logic cells of every instance, and `make full` runs the release set: the
+long simulations (line rate and index wrap), the models, place and route on
+four seeds with their summary, and the bitstream. `make pnr SEED=n` places and
+routes one seed (`ROUTER=router2` for the other router). Build outputs go to
+`build/`.
 
 ## Status
 
