@@ -54,7 +54,7 @@ CI are recorded under `runs/`.
 
 | What | Evidence |
 |---|---|
-| CI on a clean clone with an empty HOME | `.ci/run` at commit 3e1a0c6 ran every check in 1,404 s on the shared machine (P&R jobs beside it) and failed only on the usb case of `test-top-resets`, a testbench fault fixed in 559a30d (see `doc/verification.rst`); the final clean-clone run is recorded in `runs/2026-12-21-ci` |
+| CI on a clean clone with an empty HOME | `.ci/run` passed at commit dd066bd in 1,010 s with place-and-route jobs beside it; the run at 3e1a0c6 had failed only on a testbench fault of the usb reset case (`runs/2026-12-21-ci`) |
 | Murphi models of the virtqueue protocol and of the context pipeline pass | `make model`: 46,818,543 and 12,482,192 states, no error, 109 s and 24 s; 15 broken copies each stop on their expected error (`runs/model`) |
 | Short top-level run with the reference model checking every used entry, payload, index and notification, at the 4 us jittered round trip, with stalls, malformed queues, an rx0 reset and drifting RX clocks | `make test-top-short` passes on the area-reduced design (commit 559a30d, 0 errors, late releases 0); on 517f8c0 it passed on all 16 Verilator seeds, where 4 of 16 had failed on late releases before the emulator fix (`doc/hme.rst`) |
 | Each domain reset alone in mid-traffic at the top level (sdram0, tx, rx1, usb, core), with an access in the first cycle after it | `make test-top-resets`, commit 559a30d, 0 errors; now in CI |
