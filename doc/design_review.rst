@@ -102,8 +102,9 @@ its result, is in the verification plan.
        moving last_avail_idx back.
      - ``test-top-short`` (rx0 reset in mid-traffic, and a frame starting in
        the first RXC cycle after a second rx0 reset); ``test-top-dry`` (cable
-       pull with RX walks held); ``test-eth-loop`` (tx reset at beat 40).
-       tx reset and RXC stop in mid-traffic at the top level: not built yet.
+       pull with RX walks held); ``test-eth-loop`` (tx reset at beat 40);
+       ``test-top-resets`` (tx and rx1 resets alone in mid-traffic, traffic
+       resumed). RXC stop in mid-traffic at the top level: not built yet.
    * - 10
      - A descriptor whose next points to itself is read forever, and later
        walks fill the 16 contexts. Out-of-range indices, nested and
