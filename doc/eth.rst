@@ -298,6 +298,9 @@ Run                     Result
                         326 CCU2C), 2,327 FF, 18 DP16KD
 ``eth-timing``, trace   core 96.2 MHz (target 66.7); 4,311 TRELLIS_COMB (2,359
                         LUT4, 193 CCU2C, 234 DPR16X4), 919 FF, 32 DP16KD
+``eth-timing``, trace   at 3785eb5, after the area work: core 96.8 MHz; 2,481
+                        cells by ``make area`` (1,185 LUT4, 102 CCU2C, 182
+                        DPR16X4), 36 DP16KD
 ======================= ========================================================
 
 Before this change the port took 2,018 TRELLIS_COMB, 1,987 FF and 16 DP16KD
@@ -315,9 +318,22 @@ and the TX FIFOs of both ports on the same synchronizer flops. With the new
 FIFO but without the keep attribute it still reports 38, all from the shared
 TX synchronizers.
 
-The trace capture is over its planned 2,000 LUTs, mostly in the 13 source
+The trace capture was over its planned 2,000 LUTs, mostly in the 13 source
 buffers and the two group pickers. A first version with two-entry buffers in
-flip-flops and one picker over all 13 sources took 6,716 LUT4.
+flip-flops and one picker over all 13 sources took 6,716 LUT4. The source
+buffers now keep only the low 8 timestamp bits and the rest is rebuilt on the
+way out, which is exact because an event waits at most 224 cycles, and the
+picks are AND-OR merges of cleared head registers. The capture RAM is four
+4,096 x 18 slices per half (36 block RAMs) read through cleared registers.
+
+In the routed full image (``runs/2026-12-21-pnr-full-3``) the TX frame
+FIFO's block RAM read is the worst tx path (9.1 ns against 8 ns), as
+expected above, and the receive MAC's VLAN flag into the FIFO data register
+is the worst rx path (7.1 ns on port 0, 8.4 ns on port 1).
+
+After a core reset the MDIO master keeps the line released for 32 MDC
+cycles before its first frame (``MDIO_BUSY`` is set meanwhile), because a
+PHY may still be sending the data of a read the reset cut.
 
 Not covered by these runs: the full image with this change (its place and
 route is a separate run), the DDR I/O cells, TXC and the clock-to-pad timing
