@@ -339,7 +339,7 @@ On seed 7 a 2-byte tile read of tag 0x80 at 0x0400484 (bank 2 of channel 0)
 was accepted in core cycle 20,970 with target 21,026 and arrived with 19
 units. It was picked 915 ns later, at 0 units, once the write queue had
 emptied, and completed in cycle 21,030. In between, the controller served 13
-writes, nearly all host writes of the reposting agent, and several host
+writes, nearly all host writes of the testbench driver, and several host
 reads (pick lines of the controller, some fields left out)::
 
     PICK id=32 wr=1 best=1 bslack=13 wqslack=0 wqcount=2 wrmode=1
