@@ -56,15 +56,15 @@ CI are recorded under `runs/`.
 |---|---|
 | CI on a clean clone with an empty HOME | `.ci/run` passed at commit dd066bd in 1,010 s with place-and-route jobs beside it; the run at 3e1a0c6 had failed only on a testbench fault of the usb reset case (`runs/2026-12-21-ci`) |
 | Murphi models of the virtqueue protocol and of the context pipeline pass | `make model`: 46,818,543 and 12,482,192 states, no error, 109 s and 24 s; 15 broken copies each stop on their expected error (`runs/model`) |
-| Short top-level run with the reference model checking every used entry, payload, index and notification, at the 4 us jittered round trip, with stalls, malformed queues, an rx0 reset and drifting RX clocks | `make test-top-short` passes on the area-reduced design (commit 559a30d, 0 errors, late releases 0); on 517f8c0 it passed on all 16 Verilator seeds, where 4 of 16 had failed on late releases before the emulator fix (`doc/hme.rst`) |
-| Each domain reset alone in mid-traffic at the top level (sdram0, tx, rx1, usb, core), with an access in the first cycle after it | `make test-top-resets`, commit 559a30d, 0 errors; now in CI |
-| Cable pull on an idle dry RX queue, resumed with no new doorbell | `make test-top-dry`, commit 559a30d |
+| Short top-level run with the reference model checking every used entry, payload, index and notification, at the 4 us jittered round trip, with stalls, malformed queues, an rx0 reset and drifting RX clocks | `make test-top-short` passes on the area-reduced design (clean-clone CI at dd066bd, 0 errors, late releases 0); on 517f8c0 it passed on all 16 Verilator seeds, where 4 of 16 had failed on late releases before the emulator fix (`doc/hme.rst`) |
+| Each domain reset alone in mid-traffic at the top level (sdram0, tx, rx1, usb, core), with an access in the first cycle after it | `make test-top-resets`, clean-clone CI at dd066bd, 0 errors; now in CI |
+| Cable pull on an idle dry RX queue, resumed with no new doorbell | `make test-top-dry`, clean-clone CI at dd066bd |
 | Index wrap through 65,535 to 0 at the top level | `make test-top-wrap` (fullwrap, one queue per lane): every avail and used index of the four queues passed 65,535, and all 263,200 used entries were checked without a reference-model error, commit 1e353c3; the run as a whole fails on late releases, see Open |
-| Both clock-gate models, and a planted missing enable caught | `make test-top-gate`, commit 53e8d31 |
-| No unknown tile control output after reset in a four-state run | `make test-top-x` (Icarus), commit 53e8d31 |
+| Both clock-gate models, and a planted missing enable caught | `make test-top-gate`, commit dd71a1e (fault caught at 145 us) |
+| No unknown tile control output after reset in a four-state run | `make test-top-x` (Icarus), commit dd71a1e |
 | Unit tests of every unit and specification-based tests by a second hand (field map at maximum widths, random-initial-memory set-up of all 1,024 queues, one outstanding request per tag, SDRAM reset replay, core reset epoch) | `make unit`; `doc/verification_units.rst`; `make test-spec-faults` catches all 13 planted faults, commit 8d71398 |
 | Pin plan checked against the Trellis database, every port with LOCATE and IO_TYPE, the LPF regenerated from its generator | `make check-pins` |
-| Planted faults in the design and the constraints are caught by CI's checks | `make mutate` on `tests/mutations.tsv`: all 4 live faults caught at 3e1a0c6 (m002 dropped when its line was rewritten, m005 drawn in its place) |
+| Planted faults in the design and the constraints are caught by CI's checks | `make mutate` on `tests/mutations.tsv`: all 4 live faults caught at dd066bd (m002 dropped when its line was rewritten, m005 drawn in its place) |
 | Emulator late releases 0 at 1 us base plus up to 3 us jitter over 16 seeds | `make test-hme-seeds`, commit 517f8c0 (`doc/hme.rst`) |
 | Tile units and the emulator's core side timed alone at 66.7 MHz or better (the 50 MHz tile clock plus a third) | fetch 93.3 MHz (58d3b65), context manager 78.9 and registers 80.2 MHz (b923e73), arbiter 79.7, mover TX 91.0 and RX 73.0 MHz (7244335), reorderer 79.7 MHz (5332224), emulator core 71.9 MHz (517f8c0), trace 96.8 MHz (3785eb5); unit records and `runs/2026-12-20-ooc` |
 | Image reduced to 75% of the logic cells | `make pack` at 8d71398: 63,486 of 83,640 TRELLIS_COMB, 195 of 208 DP16KD (82,464 before); per-instance figures in `runs/2026-12-20-area` |
@@ -118,7 +118,7 @@ CI are recorded under `runs/`.
 * The register block's bus read data now passes through a 32-bit adder from
   a block RAM output; it was timed only through a registering wrapper.
 * The ``check`` tasks of tb_regs and tb_qcm pass when a condition is unknown;
-  the checks added this session use ``===``.
+  the counter checks that came with the block RAM counters use ``===``.
 * The short top-level run's pass was sensitive to one-cycle shifts in other
   units before the emulator fix, through late releases; it passed on 16
   seeds afterwards.
@@ -126,5 +126,5 @@ CI are recorded under `runs/`.
   used entries are written. A memory error seen by the mover completes the
   buffer with length 0 and is not reported.
 * nextpnr-ecp5 0.11.1 reports no hold analysis, so hold is unchecked.
-* `test-spec-faults`, `test-lane-planted`, `test-eth-faults` and
-  `test-hme-faults` take several minutes each and run outside CI.
+* `test-spec-faults`, `test-lane-planted` and `test-eth-faults` take several
+  minutes each and run outside CI.
