@@ -198,6 +198,30 @@ module vq_regs (
     wire        rb_stall = db_write && status_init && db_hold_valid;
     wire        rb_do    = rb_take && !rb_stall;
 
+    // event counter addressed by the bus, read from the counter SRAM below
+    localparam [3:0] C_LERR0 = 4'd0;
+    localparam [3:0] C_DB0   = 4'd4;
+    localparam [3:0] C_TAKE0 = 4'd8;
+    localparam [3:0] C_SBE   = 4'd12;
+    localparam [3:0] C_DBE   = 4'd13;
+    localparam [3:0] C_NONE  = 4'd15;
+
+    reg  [3:0]  bus_counter;
+
+    always @(*) begin
+        case (rb_addr)
+            A_LERR0, A_LERR0 + 12'h4, A_LERR0 + 12'h8, A_LERR0 + 12'hC:
+                         bus_counter = C_LERR0 + {2'd0, rb_addr[3:2]};
+            A_DB0, A_DB0 + 12'h4, A_DB0 + 12'h8, A_DB0 + 12'hC:
+                         bus_counter = C_DB0 + {2'd0, rb_addr[3:2]};
+            A_TAKE0, A_TAKE0 + 12'h4, A_TAKE0 + 12'h8, A_TAKE0 + 12'hC:
+                         bus_counter = C_TAKE0 + {2'd0, rb_addr[3:2]};
+            A_ECC_SBE:   bus_counter = C_SBE;
+            A_ECC_DBE:   bus_counter = C_DBE;
+            default:     bus_counter = C_NONE;
+        endcase
+    end
+
     reg  [31:0] read_data;
     reg         read_hit;
 
@@ -224,18 +248,12 @@ module vq_regs (
             A_DOORBELL:  read_data = 32'd0;
             A_ERR_CAUSE: read_data = {29'd0, err_cause};
             A_ERR_QUEUE: read_data = {12'd0, err_code, 6'd0, err_queue};
-            A_ECC_SBE:   read_data = 32'd0;
-            A_ECC_DBE:   read_data = 32'd0;
             A_ECC_LAST:  read_data = {15'd0, ecc_last_dbe, 6'd0, ecc_last_queue};
             A_INJ_CTRL:  read_data = {14'd0, inj_word, 6'd0, inj_queue};
             A_INJ_MASK0: read_data = inj_mask[31:0];
             A_INJ_MASK1: read_data = inj_mask[63:32];
             A_INJ_MASK2: read_data = {24'd0, inj_mask[71:64]};
-            A_LERR0, A_LERR0 + 12'h4, A_LERR0 + 12'h8, A_LERR0 + 12'hC,
-            A_DB0, A_DB0 + 12'h4, A_DB0 + 12'h8, A_DB0 + 12'hC,
-            A_TAKE0, A_TAKE0 + 12'h4, A_TAKE0 + 12'h8, A_TAKE0 + 12'hC:
-                         read_data = 32'd0;
-            default:     read_hit = 1'b0;
+            default:     read_hit = bus_counter != C_NONE;
         endcase
     end
 
@@ -965,29 +983,6 @@ module vq_regs (
     // returns the stored value plus the pending count. A cleared counter is
     // marked empty instead of written, because a device reset clears all of
     // them in one cycle.
-
-    localparam [3:0] C_LERR0 = 4'd0;
-    localparam [3:0] C_DB0   = 4'd4;
-    localparam [3:0] C_TAKE0 = 4'd8;
-    localparam [3:0] C_SBE   = 4'd12;
-    localparam [3:0] C_DBE   = 4'd13;
-    localparam [3:0] C_NONE  = 4'd15;
-
-    reg  [3:0]  bus_counter;
-
-    always @(*) begin
-        case (rb_addr)
-            A_LERR0, A_LERR0 + 12'h4, A_LERR0 + 12'h8, A_LERR0 + 12'hC:
-                         bus_counter = C_LERR0 + {2'd0, rb_addr[3:2]};
-            A_DB0, A_DB0 + 12'h4, A_DB0 + 12'h8, A_DB0 + 12'hC:
-                         bus_counter = C_DB0 + {2'd0, rb_addr[3:2]};
-            A_TAKE0, A_TAKE0 + 12'h4, A_TAKE0 + 12'h8, A_TAKE0 + 12'hC:
-                         bus_counter = C_TAKE0 + {2'd0, rb_addr[3:2]};
-            A_ECC_SBE:   bus_counter = C_SBE;
-            A_ECC_DBE:   bus_counter = C_DBE;
-            default:     bus_counter = C_NONE;
-        endcase
-    end
 
     wire [13:0] count_event = {ecc_dbe_event, ecc_sbe_event, pd_take, db_push_q, lerr_valid};
     reg  [13:0] count_clear;
