@@ -52,8 +52,8 @@ pnr: $$(IMAGE_DIR)/synth-$$(SYNTH_HASH).done
 	@mkdir -p $(SEED_DIR)
 	nextpnr-ecp5 $(DEVICE) --json $(IMAGE_DIR)/capua.json --lpf $(LPF) --placer static \
 	    --router $(ROUTER) --seed $(SEED) --textcfg $(SEED_DIR)/capua.config \
-	    --report $(SEED_DIR)/report.json --placed-svg $(SEED_DIR)/placed.svg \
-	    --log $(SEED_DIR)/nextpnr.log
+	    --report $(SEED_DIR)/report.json --detailed-timing-report --sdf $(SEED_DIR)/capua.sdf \
+	    --placed-svg $(SEED_DIR)/placed.svg --log $(SEED_DIR)/nextpnr.log
 
 # bitstream from the routed seed
 bit:
