@@ -1,6 +1,7 @@
 # top-level testbench and its models
 
 TB_DIR      := $(BUILD)/tb
+TB_JOBS     ?= 8
 TB_VFLAGS   := --binary --timing -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
                -Wno-INITIALDLY -Wno-ZERODLY -Wno-TIMESCALEMOD
 TB_MODELS   := tb/tb_pkg.sv tb/models/sdram_model.sv tb/models/rgmii_phy.sv tb/models/usb_fifo.sv
@@ -33,7 +34,7 @@ TB_TOP_SRC  := tb/tb_pkg.sv tb/models/sdram_model.sv tb/models/rgmii_phy.sv tb/m
                tb/host_port.sv tb/tb_top.sv
 TB_TOP_INC  := tb/vq_ref.svh tb/tile_snoop.svh tb/scenarios.svh tb/reset_cases.svh
 TB_TOP_FLAGS := $(TB_VFLAGS) -Wno-lint -Wno-style -Wno-MULTIDRIVEN -I$(DEFS_DIR) -Itb \
-                --x-initial unique --x-assign unique --build-jobs 8 --top-module tb_top
+                --x-initial unique --x-assign unique --build-jobs $(TB_JOBS) --top-module tb_top
 
 .PHONY: test-top-short test-top-dry test-top-full test-top-gate test-top-x
 
