@@ -1,18 +1,30 @@
 # Ethernet port and trace capture: unit tests, rebuild script cases, out-of-context timing
 
 ETH_BUILD   := $(BUILD)/eth
-ETH_SIM_SRC := $(sort $(wildcard rtl/proto/eth/*.v)) $(COMMON_SRC) $(IO_MODEL_SRC)
+ETH_SIM_SRC := $(sort $(wildcard rtl/proto/eth/*.v rtl/proto/eth/model/*.v)) $(COMMON_SRC) $(IO_MODEL_SRC)
 TRC_SIM_SRC := $(sort $(wildcard rtl/proto/trc/*.v)) $(COMMON_SRC)
 
-UNIT_TESTS += test-eth-loop test-trc-capture test-trace-rebuild
+UNIT_TESTS += test-eth-fifo test-eth-loop test-trc-capture test-trace-rebuild
 
-.PHONY: test-eth-loop test-trc-capture test-trace-rebuild eth-lint eth-timing test-eth-faults eth-netlist
+.PHONY: test-eth-fifo test-eth-loop test-trc-capture test-trace-rebuild eth-lint eth-timing test-eth-faults eth-netlist
 
 lint: eth-lint
 full: eth-timing eth-netlist test-eth-faults
 
 $(ETH_BUILD):
 	mkdir -p $@
+
+# the frame FIFO with a slow writer and a fast reader (TX), then the reverse (RX)
+ETH_FIFO_SRC := rtl/proto/eth/eth_frame_fifo.v rtl/proto/eth/model/eth_fifo_ram.v \
+                rtl/common/cdc_reset_sync.v rtl/common/cdc_sync.v
+
+test-eth-fifo: | $(ETH_BUILD)
+	iverilog -g2012 -I$(DEFS_DIR) -o $(ETH_BUILD)/tb_eth_fifo.vvp -s tb_eth_fifo \
+	    tests/unit/eth/tb_eth_fifo.sv $(ETH_FIFO_SRC)
+	vvp -n $(ETH_BUILD)/tb_eth_fifo.vvp +wr_half=10000 +rd_half=4000 | tee $(ETH_BUILD)/tb_eth_fifo_tx.log
+	vvp -n $(ETH_BUILD)/tb_eth_fifo.vvp +wr_half=4000 +rd_half=10000 | tee $(ETH_BUILD)/tb_eth_fifo_rx.log
+	grep -q '^PASS tb_eth_fifo' $(ETH_BUILD)/tb_eth_fifo_tx.log
+	grep -q '^PASS tb_eth_fifo' $(ETH_BUILD)/tb_eth_fifo_rx.log
 
 test-eth-loop: | $(ETH_BUILD)
 	iverilog -g2012 -I$(DEFS_DIR) -o $(ETH_BUILD)/tb_eth_loop.vvp -s tb_eth_loop \
@@ -45,26 +57,33 @@ eth-lint:
 	verilator --lint-only -Wall -I$(DEFS_DIR) --top-module trc_capture $(TRC_SIM_SRC)
 
 # Out of context, with the I/O cell models in the fabric, because the DDR
-# cells of the image need pads that an out-of-context run does not have.
-ETH_OOC_SRC := $(sort $(wildcard rtl/proto/eth/*.v)) $(COMMON_SRC) $(IO_MODEL_SRC)
+# cells of the image need pads that an out-of-context run does not have. The
+# FIFO RAMs are the image's block RAMs with their output registers.
+ETH_OOC_SRC := $(sort $(wildcard rtl/proto/eth/*.v rtl/proto/eth/ecp5/*.v)) $(COMMON_SRC) $(IO_MODEL_SRC)
+
+# Each clock is constrained a third above its own rate (125 MHz tx and rx,
+# 50 MHz core), so that the port keeps that margin for the full image.
+ETH_SEED ?= 1
 
 eth-timing: | $(ETH_BUILD)
 	yosys -q -l $(ETH_BUILD)/eth_synth.log -p "read_verilog -I$(DEFS_DIR) $(ETH_OOC_SRC); \
 	    synth_ecp5 -nowidelut -top eth_port -json $(ETH_BUILD)/eth_port.json; stat"
-	printf '%s\n' 'ctx.addClock("clk", 66.7)' 'ctx.addClock("clk_tx", 125)' \
-	    'ctx.addClock("clk_tx90", 125)' 'ctx.addClock("clk_rx", 125)' > $(ETH_BUILD)/eth_clocks.py
-	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --seed 1 \
+	printf '%s\n' 'ctx.addClock("clk", 66.7)' 'ctx.addClock("clk_tx", 166.7)' \
+	    'ctx.addClock("clk_tx90", 166.7)' 'ctx.addClock("clk_rx", 166.7)' > $(ETH_BUILD)/eth_clocks.py
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --seed $(ETH_SEED) \
 	    --json $(ETH_BUILD)/eth_port.json --pre-pack $(ETH_BUILD)/eth_clocks.py \
 	    --report $(ETH_BUILD)/eth_timing.json -l $(ETH_BUILD)/eth_pnr.log
 	yosys -q -l $(ETH_BUILD)/trc_synth.log -p "read_verilog -I$(DEFS_DIR) $(TRC_SIM_SRC); \
 	    synth_ecp5 -nowidelut -top trc_capture -json $(ETH_BUILD)/trc_capture.json; stat"
 	printf '%s\n' 'ctx.addClock("clk", 66.7)' > $(ETH_BUILD)/trc_clocks.py
-	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --seed 1 \
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --seed $(ETH_SEED) \
 	    --json $(ETH_BUILD)/trc_capture.json --pre-pack $(ETH_BUILD)/trc_clocks.py \
 	    --report $(ETH_BUILD)/trc_timing.json -l $(ETH_BUILD)/trc_pnr.log
-	grep "Max frequency" $(ETH_BUILD)/eth_pnr.log $(ETH_BUILD)/trc_pnr.log | tee $(ETH_BUILD)/fmax.txt
+	grep "Max frequency" $(ETH_BUILD)/eth_pnr.log | tail -n 3 > $(ETH_BUILD)/fmax.txt
+	grep "Max frequency" $(ETH_BUILD)/trc_pnr.log | tail -n 1 >> $(ETH_BUILD)/fmax.txt
+	cat $(ETH_BUILD)/fmax.txt
 	! grep -q "FAIL at" $(ETH_BUILD)/fmax.txt
-	test $$(grep -c "PASS at" $(ETH_BUILD)/fmax.txt) -ge 5
+	test $$(grep -c "PASS at" $(ETH_BUILD)/fmax.txt) -eq 4
 
 # Two ports synthesized together, as in the image: every block-RAM control
 # and address pin comes from a flop, and no port uses the other's reset

@@ -6,33 +6,40 @@
 // held in reset until both have seen a reset on either side.
 //
 // Every block-RAM control and address pin is driven straight from a flop,
-// because in the full image the RAMs sit far from the logic and a route plus
-// any LUT in front of a RAM pin does not fit in 8 ns. Writes go through a
-// register stage, and the read side issues reads a cycle ahead into a
-// three-word pipeline (RAM output, spare and head).
+// and the RAM output goes through the block's own output register, because
+// in the full image the RAMs sit far from the logic. Reads are issued ahead
+// into a pipeline of RAM array, RAM output register, two spares and the head
+// register. The head register and wr_ready are flops, so the user sees no
+// logic of the FIFO on its valid, data or ready.
 
 module eth_frame_fifo #(
-    parameter WIDTH = 36,
-    parameter DEPTH_LOG2 = 12
+    parameter WIDTH = 36
 ) (
     input  wire             wr_clk,
     input  wire             wr_rst_n,
+    // the side resets are also read as data by the MACs and the flush flags
+    /* verilator lint_off SYNCASYNCNET */
     output wire             wr_side_rst_n,
+    /* verilator lint_on SYNCASYNCNET */
+    input  wire             wr_open,
     input  wire             wr_valid,
-    output wire             wr_ready,
+    output reg              wr_ready,
     input  wire [WIDTH-1:0] wr_data,
     input  wire             wr_commit,
     input  wire             wr_rollback,
 
     input  wire             rd_clk,
     input  wire             rd_rst_n,
+    /* verilator lint_off SYNCASYNCNET */
     output wire             rd_side_rst_n,
+    /* verilator lint_on SYNCASYNCNET */
+    input  wire             rd_open,
     output wire             rd_valid,
     input  wire             rd_ready,
     output wire [WIDTH-1:0] rd_data
 );
 
-    localparam AW    = DEPTH_LOG2;
+    localparam AW    = 12;              // depth of eth_fifo_ram
     localparam LANES = (WIDTH + 3) / 4;
 
     // combined reset, released per side
@@ -53,9 +60,11 @@ module eth_frame_fifo #(
     reg  [AW-1:0]   ram_waddr;
     reg  [WIDTH-1:0] ram_wdata;
 
-    wire wr_full = (wr_ptr[AW] != rd_ptr_at_wr[AW]) &&
-                   (wr_ptr[AW-1:0] == rd_ptr_at_wr[AW-1:0]);
-    assign wr_ready = wr_side_rst_n & ~wr_full;
+    // Ready is a flop set from the count of the cycle before, so it must
+    // leave room for a write in that cycle as well. The FIFO still fills to
+    // its last word.
+    wire [AW:0] wr_used = wr_ptr - rd_ptr_at_wr;
+    wire wr_room = (wr_used < (1 << AW) - 1);
     wire wr_fire = wr_valid & wr_ready;
     wire [AW:0] wr_ptr_step = wr_ptr + {{AW{1'b0}}, wr_fire};
 
@@ -78,8 +87,10 @@ module eth_frame_fifo #(
             pub_gray     <= {(AW+1){1'b0}};
             rd_ptr_at_wr <= {(AW+1){1'b0}};
             ram_we       <= 1'b0;
+            wr_ready     <= 1'b0;
         end else begin
-            ram_we <= wr_fire;
+            ram_we   <= wr_fire;
+            wr_ready <= wr_open & wr_room;
             if (wr_rollback)
                 wr_ptr <= commit_ptr;
             else
@@ -101,36 +112,50 @@ module eth_frame_fifo #(
     reg              ram_re;
     reg  [AW-1:0]    ram_raddr;
     wire [4*LANES-1:0] ram_q;
-    reg              ram_q_valid;
-    reg              spare_valid;
-    reg  [WIDTH-1:0] spare_data;
+    reg              array_new;
+    reg              out_valid;
+    reg  [2:0]       owned;
+    reg  [1:0]       spare_count;
+    reg  [WIDTH-1:0] spare0;
+    reg  [WIDTH-1:0] spare1;
     reg              head_valid;
     reg  [WIDTH-1:0] head_data;
     wire [AW:0]      pub_gray_at_rd;
 
+    // Words issued and not yet popped are counted in owned. Four fill the
+    // pipeline at one word per clock, and the head, two spares and a word
+    // left standing in the RAM output register hold them when the user
+    // stalls. While rd_open is low the head cannot take a word, so only
+    // three are issued. rd_open may fall only while the read side is in
+    // reset, when nothing is owned.
     wire words_ready = (issue_gray != pub_gray_at_rd);
     wire pop         = head_valid & rd_ready;
-    wire take_head   = ~head_valid | pop;
-    wire spare_load  = ram_q_valid & (take_head ? spare_valid : ~spare_valid);
-    wire q_taken     = ram_q_valid & ((take_head & ~spare_valid) | spare_load);
-
-    // A new read may land only if the RAM output word can move on at the
-    // next edge even without a pop, so at most three words are held or in
-    // flight after this edge.
-    wire pipe_full = (head_valid & spare_valid & (ram_q_valid | ram_re)) |
-                     (head_valid & ram_q_valid & ram_re) |
-                     (spare_valid & ram_q_valid & ram_re);
-    wire issue     = words_ready & ~(pipe_full & ~pop);
+    wire issue_room  = rd_open ? (owned != 3'd4) | pop : (owned < 3'd3);
+    wire issue       = words_ready & issue_room;
     wire [AW:0] issue_next = issue_ptr + 1'b1;
     wire [AW:0] done_next  = done_ptr + 1'b1;
+
+    // The output register loads the array on every clock, so its word must
+    // move on when the array took a new one (array_new), and may stay
+    // otherwise.
+    wire       from_spare   = (spare_count != 2'd0);
+    wire       head_load    = rd_open & (~head_valid | pop) & (from_spare | out_valid);
+    wire [1:0] spare_left   = spare_count - {1'b0, head_load & from_spare};
+    wire       out_to_head  = head_load & ~from_spare;
+    wire       out_to_spare = out_valid & ~out_to_head & (spare_left != 2'd2);
+    wire       out_taken    = out_to_head | out_to_spare;
 
     always @(posedge rd_clk) begin
         if (issue)
             ram_raddr <= issue_ptr[AW-1:0];
-        if (take_head)
-            head_data <= spare_valid ? spare_data : ram_q[WIDTH-1:0];
-        if (spare_load)
-            spare_data <= ram_q[WIDTH-1:0];
+        if (head_load)
+            head_data <= from_spare ? spare0 : ram_q[WIDTH-1:0];
+        if (out_to_spare && spare_left == 2'd0)
+            spare0 <= ram_q[WIDTH-1:0];
+        else if (head_load && from_spare)
+            spare0 <= spare1;
+        if (out_to_spare && spare_left == 2'd1)
+            spare1 <= ram_q[WIDTH-1:0];
     end
 
     always @(posedge rd_clk or negedge rd_side_rst_n) begin
@@ -140,8 +165,10 @@ module eth_frame_fifo #(
             done_ptr    <= {(AW+1){1'b0}};
             done_gray   <= {(AW+1){1'b0}};
             ram_re      <= 1'b0;
-            ram_q_valid <= 1'b0;
-            spare_valid <= 1'b0;
+            array_new   <= 1'b0;
+            out_valid   <= 1'b0;
+            owned       <= 3'd0;
+            spare_count <= 2'd0;
             head_valid  <= 1'b0;
         end else begin
             ram_re <= issue;
@@ -153,14 +180,15 @@ module eth_frame_fifo #(
                 done_ptr  <= done_next;
                 done_gray <= done_next ^ (done_next >> 1);
             end
-            ram_q_valid <= ram_re | (ram_q_valid & ~q_taken);
-            if (take_head)
-                head_valid <= spare_valid | ram_q_valid;
-            spare_valid <= take_head ? (spare_valid & ram_q_valid) : (spare_valid | ram_q_valid);
+            array_new   <= ram_re;
+            out_valid   <= array_new | (out_valid & ~out_taken);
+            owned       <= owned + {2'd0, issue} - {2'd0, pop};
+            spare_count <= spare_left + {1'b0, out_to_spare};
+            head_valid  <= head_load | (head_valid & ~pop);
         end
     end
 
-    assign rd_valid = head_valid & rd_side_rst_n;
+    assign rd_valid = head_valid;
     assign rd_data  = head_data;
 
     // One 4096 x 4 block per four bits, because the 2048 x 9 shape splits
@@ -170,20 +198,12 @@ module eth_frame_fifo #(
     genvar lane;
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
-            reg [3:0] storage [0:(1<<AW)-1];
-            reg [3:0] lane_q;
-
-            always @(posedge wr_clk) begin
-                if (ram_we)
-                    storage[ram_waddr] <= ram_wdata_lanes[4*lane +: 4];
-            end
-
-            always @(posedge rd_clk) begin
-                if (ram_re)
-                    lane_q <= storage[ram_raddr];
-            end
-
-            assign ram_q[4*lane +: 4] = lane_q;
+            eth_fifo_ram u_ram (
+                .wr_clk(wr_clk), .wr_en(ram_we), .wr_addr(ram_waddr),
+                .wr_data(ram_wdata_lanes[4*lane +: 4]),
+                .rd_clk(rd_clk), .rd_en(ram_re), .rd_addr(ram_raddr),
+                .rd_data(ram_q[4*lane +: 4])
+            );
         end
     endgenerate
 

@@ -3,7 +3,8 @@
 // management, link detection, counters and registers. A reset of the far
 // side of a frame FIFO sets a sticky flush flag on the core side, and the
 // stream stays closed until the mover has acknowledged it, so no beat of a
-// cut frame can be joined to the next one.
+// cut frame can be joined to the next one. Every output to the tile comes
+// straight from a flop, so no logic of the port sits in front of the tile's.
 
 `include "capua_defs.vh"
 
@@ -56,7 +57,10 @@ module eth_port #(
     output reg         rb_err
 );
 
-    localparam [11:0] TX_MAX_BYTES = `MAX_FRAME;
+    localparam [11:0] TX_MAX_BYTES  = `MAX_FRAME;
+    localparam [11:0] TX_LAST_BYTE  = TX_MAX_BYTES - 12'd1;
+    localparam [8:0]  TX_LAST_WORD  = TX_LAST_BYTE[10:2];
+    localparam [1:0]  TX_LAST_BYTES = TX_LAST_BYTE[1:0];
     localparam [5:0]  RXC_TIMEOUT  = 6'd32;
 
     // registers written by software
@@ -76,7 +80,6 @@ module eth_port #(
     wire        txf_wr_up;
     wire        txf_rd_up;
     /* verilator lint_on SYNCASYNCNET */
-    wire        txf_wr_ready;
     reg         txf_wr_valid;
     reg         txf_commit;
     reg         txf_rollback;
@@ -84,13 +87,15 @@ module eth_port #(
     wire        txf_rd_ready;
     wire [35:0] txf_rd_data;
 
-    eth_frame_fifo #(.WIDTH(36), .DEPTH_LOG2(12)) u_tx_fifo (
+    wire        tx_open;
+
+    eth_frame_fifo #(.WIDTH(36)) u_tx_fifo (
         .wr_clk(clk), .wr_rst_n(rst_n), .wr_side_rst_n(txf_wr_up),
-        .wr_valid(txf_wr_valid), .wr_ready(txf_wr_ready),
+        .wr_open(tx_open), .wr_valid(txf_wr_valid), .wr_ready(tx_ready),
         .wr_data({1'b0, tx_last, tx_bytes, tx_data}),
         .wr_commit(txf_commit), .wr_rollback(txf_rollback),
         .rd_clk(clk_tx), .rd_rst_n(rst_tx_n), .rd_side_rst_n(txf_rd_up),
-        .rd_valid(txf_rd_valid), .rd_ready(txf_rd_ready), .rd_data(txf_rd_data)
+        .rd_open(1'b1), .rd_valid(txf_rd_valid), .rd_ready(txf_rd_ready), .rd_data(txf_rd_data)
     );
 
     // flush flag, set when the core side of the FIFO goes back into reset
@@ -116,16 +121,22 @@ module eth_port #(
 
     assign tx_flush = tx_flush_flag;
 
-    // TX writer, store and forward with an oversize guard
+    // TX writer, store and forward with an oversize guard. tx_ready is the
+    // FIFO's registered ready, which follows tx_open a cycle late. That is
+    // safe because tx_open falls only after the FIFO reset has cleared it.
     reg  [8:0] tx_words;
+    reg        tx_at_last_word;
+    reg        tx_past_last_word;
     reg        tx_discard;
-    wire       tx_open  = tx_up_sync & tx_up_prev & ~tx_flush_flag;
-    assign     tx_ready = tx_open & (tx_discard ? txf_wr_up : txf_wr_ready);
+    assign     tx_open  = tx_up_sync & tx_up_prev & ~tx_flush_flag;
     wire       tx_fire  = tx_valid & tx_ready;
-    wire [11:0] tx_length = {1'b0, tx_words, 2'b00} + {10'd0, tx_bytes} + 12'd1;
+
+    // The length limit is kept as two flags on the word count, so that the
+    // mover's tx_last and tx_bytes meet no adder on their way in.
     wire       tx_oversize = tx_discard ||
-                             (!tx_last && tx_words >= 9'd379) ||
-                             (tx_last && tx_length > TX_MAX_BYTES);
+                             (!tx_last && tx_at_last_word) ||
+                             (tx_last && (tx_past_last_word ||
+                                          (tx_at_last_word && tx_bytes > TX_LAST_BYTES)));
 
     always @* begin
         txf_wr_valid = tx_fire & ~tx_oversize;
@@ -137,21 +148,29 @@ module eth_port #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            tx_words       <= 9'd0;
-            tx_discard     <= 1'b0;
-            tx_abort_count <= 32'd0;
+            tx_words          <= 9'd0;
+            tx_at_last_word   <= 1'b0;
+            tx_past_last_word <= 1'b0;
+            tx_discard        <= 1'b0;
+            tx_abort_count    <= 32'd0;
         end else if (!tx_up_sync) begin
-            tx_words   <= 9'd0;
-            tx_discard <= 1'b0;
+            tx_words          <= 9'd0;
+            tx_at_last_word   <= 1'b0;
+            tx_past_last_word <= 1'b0;
+            tx_discard        <= 1'b0;
         end else if (tx_fire) begin
             if (tx_last) begin
-                tx_words   <= 9'd0;
-                tx_discard <= 1'b0;
+                tx_words          <= 9'd0;
+                tx_at_last_word   <= 1'b0;
+                tx_past_last_word <= 1'b0;
+                tx_discard        <= 1'b0;
                 if (tx_abort || tx_oversize)
                     tx_abort_count <= tx_abort_count + 1'b1;
             end else begin
                 if (tx_words != 9'h1FF)
                     tx_words <= tx_words + 1'b1;
+                tx_at_last_word   <= (tx_words >= TX_LAST_WORD - 9'd1);
+                tx_past_last_word <= tx_at_last_word;
                 if (tx_oversize)
                     tx_discard <= 1'b1;
             end
@@ -268,19 +287,19 @@ module eth_port #(
     /* verilator lint_off SYNCASYNCNET */
     wire        rxf_rd_up;
     /* verilator lint_on SYNCASYNCNET */
-    wire        rxf_rd_valid;
-    wire        rxf_rd_ready;
     // bit 35 is spare in the RX direction
     /* verilator lint_off UNUSEDSIGNAL */
     wire [35:0] rxf_rd_data;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    eth_frame_fifo #(.WIDTH(36), .DEPTH_LOG2(12)) u_rx_fifo (
+    wire        rx_open;
+
+    eth_frame_fifo #(.WIDTH(36)) u_rx_fifo (
         .wr_clk(clk_rx), .wr_rst_n(rst_rx_n), .wr_side_rst_n(rxf_wr_up),
-        .wr_valid(rxf_wr_valid), .wr_ready(rxf_wr_ready), .wr_data(rxf_wr_data),
+        .wr_open(1'b1), .wr_valid(rxf_wr_valid), .wr_ready(rxf_wr_ready), .wr_data(rxf_wr_data),
         .wr_commit(rxf_commit), .wr_rollback(rxf_rollback),
         .rd_clk(clk), .rd_rst_n(rst_n), .rd_side_rst_n(rxf_rd_up),
-        .rd_valid(rxf_rd_valid), .rd_ready(rxf_rd_ready), .rd_data(rxf_rd_data)
+        .rd_open(rx_open), .rd_valid(rx_valid), .rd_ready(rx_ready), .rd_data(rxf_rd_data)
     );
 
     wire rx_up_sync;
@@ -303,13 +322,14 @@ module eth_port #(
         end
     end
 
-    assign rx_flush     = rx_flush_flag;
-    wire   rx_open      = rx_up_sync & rx_up_prev & ~rx_flush_flag;
-    assign rx_valid     = rxf_rd_valid & rx_open;
-    assign rxf_rd_ready = rx_ready & rx_open;
-    assign rx_data      = rxf_rd_data[31:0];
-    assign rx_bytes     = rxf_rd_data[33:32];
-    assign rx_last      = rxf_rd_data[34];
+    // The head register of the FIFO loads only while the stream is open, and
+    // it is cleared by the FIFO reset before rx_open can fall, so rx_valid is
+    // the FIFO's own head flag.
+    assign rx_flush = rx_flush_flag;
+    assign rx_open  = rx_up_sync & rx_up_prev & ~rx_flush_flag;
+    assign rx_data  = rxf_rd_data[31:0];
+    assign rx_bytes = rxf_rd_data[33:32];
+    assign rx_last  = rxf_rd_data[34];
 
     // ------------------------------------------------------------------
     // link: RXC monitor, in-band status and BMSR

@@ -68,8 +68,10 @@ module eth_rx_mac (
     reg  [1:0]  end_lane;
     reg  [11:0] end_length;
     reg         end_fcs_ok;
-    reg         end_vlan;
     reg         end_error;
+    reg         end_runt;
+    reg         end_long;
+    reg         end_good;
     reg         end_drop;
     reg         end_flushed;
 
@@ -78,10 +80,12 @@ module eth_rx_mac (
     wire        word_full = byte_out && (lane == 2'd3);
     wire        word_push = word_full && hold_valid && writing;
 
-    wire [11:0] max_length = end_vlan ? 12'd1522 : 12'd1518;
-    wire        end_runt   = end_length < 12'd64;
-    wire        end_long   = end_length > max_length;
-    wire        end_good   = end_fcs_ok && !end_error && !end_runt && !end_long;
+    // The frame checks are taken at the snapshot, so the write-out reads
+    // them from flops.
+    wire [11:0] max_length = vlan ? 12'd1522 : 12'd1518;
+    wire        frame_fcs_ok = (crc == CRC_RESIDUE);
+    wire        frame_runt   = length < 12'd64;
+    wire        frame_long   = length > max_length;
     wire        drop_now   = end_drop | (fifo_valid & ~fifo_ready) | ~fifo_up;
     wire        end_push   = ((end_phase == 2'd1) && end_hold_valid) ||
                              ((end_phase == 2'd2) && (end_lane != 2'd0));
@@ -192,8 +196,10 @@ module eth_rx_mac (
             end_lane       <= 2'd0;
             end_length     <= 12'd0;
             end_fcs_ok     <= 1'b0;
-            end_vlan       <= 1'b0;
             end_error      <= 1'b0;
+            end_runt       <= 1'b0;
+            end_long       <= 1'b0;
+            end_good       <= 1'b0;
             end_drop       <= 1'b0;
             end_flushed    <= 1'b0;
             fifo_valid     <= 1'b0;
@@ -228,9 +234,11 @@ module eth_rx_mac (
                 end_pack       <= pack;
                 end_lane       <= lane;
                 end_length     <= length;
-                end_fcs_ok     <= (crc == CRC_RESIDUE);
-                end_vlan       <= vlan;
+                end_fcs_ok     <= frame_fcs_ok;
                 end_error      <= code_error;
+                end_runt       <= frame_runt;
+                end_long       <= frame_long;
+                end_good       <= frame_fcs_ok && !code_error && !frame_runt && !frame_long;
                 end_drop       <= too_long | no_space | flushed | (fifo_valid & ~fifo_ready);
                 end_flushed    <= flushed;
             end else if (end_phase != 2'd0) begin

@@ -42,6 +42,8 @@ module eth_tx_mac (
     reg         cut;
     reg  [35:0] word;
     reg         fifo_lost;
+    reg         gap_end;
+    reg         word_take;
 
     wire [31:0] crc_next;
     reg  [7:0]  crc_in;
@@ -53,10 +55,13 @@ module eth_tx_mac (
 
     // the next word of the frame is missing if the FIFO was reset meanwhile
     wire       next_ok    = fifo_valid && !fifo_lost && fifo_up;
-    wire       word_start = (state == S_IDLE || (state == S_GAP && count == GAP_LAST)) && fifo_valid && fifo_up;
+    wire       word_start = gap_end && fifo_valid && fifo_up;
     wire       word_next  = (state == S_DATA) && word_done && !word[34];
 
-    assign fifo_ready = word_start || (word_next && next_ok);
+    // The two moments a word is taken are decided a clock early in gap_end
+    // and word_take, so that fifo_ready is one gate from flops. It reaches
+    // the FIFO's whole read pipeline within the same clock.
+    assign fifo_ready = fifo_valid && fifo_up && (gap_end || word_take);
 
     always @* begin
         crc_in = 8'd0;
@@ -74,6 +79,8 @@ module eth_tx_mac (
             cut        <= 1'b0;
             word       <= 36'd0;
             fifo_lost  <= 1'b0;
+            gap_end    <= 1'b0;
+            word_take  <= 1'b0;
             gmii_txd   <= 8'd0;
             gmii_tx_en <= 1'b0;
             gmii_tx_er <= 1'b0;
@@ -91,6 +98,11 @@ module eth_tx_mac (
                 if (word_start)
                     fifo_lost <= 1'b0;
             end
+
+            // idle, or the last gap byte; the last byte of a word that is
+            // not the frame's last, with its FIFO still whole
+            gap_end   <= (gap_end && !word_start) || (state == S_GAP && count == GAP_LAST - 4'd1);
+            word_take <= (state == S_DATA) && (lane == 2'd2) && !word[34] && !fifo_lost && fifo_up;
 
             case (state)
             S_IDLE: begin
@@ -169,5 +181,15 @@ module eth_tx_mac (
             endcase
         end
     end
+
+`ifndef SYNTHESIS
+    // the early decisions must match the state they stand for
+    always @(posedge clk or negedge rst_n) begin
+        if (rst_n && gap_end != (state == S_IDLE || (state == S_GAP && count == GAP_LAST)))
+            $fatal(1, "ERROR eth_tx_mac: gap_end %b in state %0d at gap byte %0d", gap_end, state, count);
+        if (rst_n && word_take != (word_next && !fifo_lost))
+            $fatal(1, "ERROR eth_tx_mac: word_take %b in state %0d at lane %0d", word_take, state, lane);
+    end
+`endif
 
 endmodule

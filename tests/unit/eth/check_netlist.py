@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 """Check the synthesized two-port netlist (yosys JSON, top eth_pair): every
-block-RAM control and address pin is a constant or a flop output, and the
-RAM enables of each port's FIFOs are reset by that port's own reset
-synchronizers. Exit status 1 on any violation or on a netlist that lacks
-what the check looks for."""
+block-RAM control and address pin is a constant or a flop output, each RAM
+reads through its output register with the word address on address bits 13:2,
+the RAM enables of each port's FIFOs are reset by that port's own reset
+synchronizers, and every output of a port towards the tile comes straight
+from a flop. Exit status 1 on any violation or on a netlist that lacks what
+the check looks for."""
 
 import json
 import sys
@@ -12,6 +14,9 @@ RAM_COUNT = 36
 CONTROL_PINS = (["CEA", "CEB", "WEA", "WEB", "OCEA", "OCEB", "RSTA", "RSTB"] +
                 [f"CS{s}{i}" for s in "AB" for i in range(3)] +
                 [f"AD{s}{i}" for s in "AB" for i in range(14)])
+# outputs of eth_pair that reach the tile in the image
+TILE_OUTPUTS = ["tx_ready", "tx_flush", "rx_valid", "rx_data", "rx_bytes", "rx_last",
+                "rx_flush", "link_up"]
 
 
 def main():
@@ -57,9 +62,44 @@ def main():
                     todo.extend(bits)
         return found
 
+    names = {}
+    for name, net in nets.items():
+        for index, bit in enumerate(net["bits"]):
+            names.setdefault(bit, set()).add((name, index))
+
+    def carries(bit, suffix, index):
+        return any(n.endswith(suffix) and i == index for n, i in names.get(bit, ()))
+
     rams = {n: c for n, c in cells.items() if c["type"] == "DP16KD"}
     if len(rams) != RAM_COUNT:
         errors.append(f"{len(rams)} DP16KD, expected {RAM_COUNT}")
+
+    # read through the output register, word address on bits 13:2
+    for name, cell in sorted(rams.items()):
+        if cell["parameters"].get("REGMODE_B") != "OUTREG":
+            errors.append(f"{name}: REGMODE_B is {cell['parameters'].get('REGMODE_B')}, not OUTREG")
+        for width in ("DATA_WIDTH_A", "DATA_WIDTH_B"):
+            if parameter_value(cell["parameters"].get(width, "0")) != 4:
+                errors.append(f"{name}: {width} is not 4")
+        for side, suffix in (("A", ".ram_waddr"), ("B", ".ram_raddr")):
+            for pin in (f"AD{side}0", f"AD{side}1"):
+                if cell["connections"].get(pin) != ["0"]:
+                    errors.append(f"{name}: {pin} is not tied low")
+            for k in range(12):
+                bit = cell["connections"].get(f"AD{side}{k + 2}", [None])[0]
+                if not carries(bit, suffix, k):
+                    errors.append(f"{name}: AD{side}{k + 2} is not {suffix[1:]}[{k}]")
+
+    # outputs towards the tile
+    ports = module["ports"]
+    for port in TILE_OUTPUTS:
+        if port not in ports:
+            errors.append(f"output {port} missing")
+            continue
+        for index, bit in enumerate(ports[port]["bits"]):
+            if flop_driving(bit) is None:
+                kind = cells[driver[bit][0]]["type"] if bit in driver else f"constant {bit}"
+                errors.append(f"output {port}[{index}] driven by {kind}, not a flop")
     for name, cell in sorted(rams.items()):
         for pin in CONTROL_PINS:
             bits = cell["connections"].get(pin)
@@ -132,9 +172,18 @@ def main():
     if errors:
         print(f"FAIL check_netlist: {len(errors)} violations")
         return 1
-    print(f"PASS check_netlist: {len(rams)} DP16KD, {len(rams) * len(CONTROL_PINS)} control and "
-          f"address pins from flops or constants, {checked} enables reset by their own port")
+    outputs = sum(len(ports[p]["bits"]) for p in TILE_OUTPUTS)
+    print(f"PASS check_netlist: {len(rams)} DP16KD read through their output registers, "
+          f"{len(rams) * len(CONTROL_PINS)} control and address pins from flops or constants, "
+          f"{checked} enables reset by their own port, {outputs} outputs to the tile from flops")
     return 0
+
+
+def parameter_value(value):
+    """An integer parameter as yosys writes it: a 32-bit binary string."""
+    if isinstance(value, int):
+        return value
+    return int(value, 2) if set(value) <= {"0", "1"} else int(value)
 
 
 def cell_bit(cell, port):

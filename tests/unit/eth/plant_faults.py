@@ -11,7 +11,7 @@ import sys
 FAULTS = [
     # (name, file, text, replacement, testbench)
     ("rx accepts a bad FCS", "rtl/proto/eth/eth_rx_mac.v",
-     "end_fcs_ok     <= (crc == CRC_RESIDUE);", "end_fcs_ok     <= 1'b1;", "eth"),
+     "wire        frame_fcs_ok = (crc == CRC_RESIDUE);", "wire        frame_fcs_ok = 1'b1;", "eth"),
     ("rx keeps the FCS bytes", "rtl/proto/eth/eth_rx_mac.v",
      "(delay_fill == 3'd4)", "(delay_fill == 3'd0)", "eth"),
     ("tx pads to 59 bytes", "rtl/proto/eth/eth_tx_mac.v",
@@ -22,8 +22,8 @@ FAULTS = [
      "gmii_txd   <= cut ? crc[8*count[1:0] +: 8] : ~crc[8*count[1:0] +: 8];",
      "gmii_txd   <= ~crc[8*count[1:0] +: 8];", "eth"),
     ("tx stream open while flush is pending", "rtl/proto/eth/eth_port.v",
-     "wire       tx_open  = tx_up_sync & tx_up_prev & ~tx_flush_flag;",
-     "wire       tx_open  = 1'b1;", "eth"),
+     "assign     tx_open  = tx_up_sync & tx_up_prev & ~tx_flush_flag;",
+     "assign     tx_open  = 1'b1;", "eth"),
     ("no tx flush flag", "rtl/proto/eth/eth_port.v",
      "            if (tx_up_prev && !tx_up_sync)\n                tx_flush_flag <= 1'b1;",
      "            if (1'b0)\n                tx_flush_flag <= 1'b1;", "eth"),
@@ -33,17 +33,34 @@ FAULTS = [
     ("fifo publishes before commit", "rtl/proto/eth/eth_frame_fifo.v",
      "if (wr_commit && !wr_rollback)", "if (!wr_rollback)", "eth"),
     ("fifo reads ahead into a full output pipeline", "rtl/proto/eth/eth_frame_fifo.v",
-     "wire issue     = words_ready & ~(pipe_full & ~pop);", "wire issue     = words_ready;", "eth"),
+     "wire issue       = words_ready & issue_room;", "wire issue       = words_ready;", "eth"),
+    ("fifo reads a fifth word ahead", "rtl/proto/eth/eth_frame_fifo.v",
+     "(owned != 3'd4) | pop", "(owned != 3'd5) | pop", "fifo"),
+    ("fifo read rate below one word a clock", "rtl/proto/eth/eth_frame_fifo.v",
+     "(owned != 3'd4) | pop", "(owned != 3'd4)", "eth"),
+    ("fifo head loads while closed", "rtl/proto/eth/eth_frame_fifo.v",
+     "wire       head_load    = rd_open & (~head_valid | pop)",
+     "wire       head_load    = (~head_valid | pop)", "eth"),
+    ("fifo spares shift out of order", "rtl/proto/eth/eth_frame_fifo.v",
+     "            spare0 <= spare1;", "            spare0 <= ram_q[WIDTH-1:0];", "fifo"),
+    ("fifo ready counts the last word free", "rtl/proto/eth/eth_frame_fifo.v",
+     "wire wr_room = (wr_used < (1 << AW) - 1);", "wire wr_room = (wr_used < (1 << AW));", "fifo"),
+    ("tx MAC takes the first word a byte early", "rtl/proto/eth/eth_tx_mac.v",
+     "count == GAP_LAST - 4'd1", "count == GAP_LAST - 4'd2", "eth"),
+    ("tx MAC takes the next word a byte early", "rtl/proto/eth/eth_tx_mac.v",
+     "(state == S_DATA) && (lane == 2'd2)", "(state == S_DATA) && (lane == 2'd1)", "eth"),
+    ("tx length limit one word late", "rtl/proto/eth/eth_port.v",
+     "(tx_words >= TX_LAST_WORD - 9'd1)", "(tx_words >= TX_LAST_WORD)", "eth"),
     ("rx clock monitor never times out", "rtl/proto/eth/eth_port.v",
      "wire rxc_alive = (rxc_quiet != RXC_TIMEOUT);", "wire rxc_alive = 1'b1;", "eth"),
     ("BMSR link bit ignored", "rtl/proto/eth/eth_port.v",
      "(~ctrl_poll_en | mdio_link)", "1'b1", "eth"),
     ("no EV_LOST marker", "rtl/proto/trc/trc_capture.v",
-     "wire        marker_due = capturing && (lost_pending != 16'd0) && !marker_last;",
+     "wire        marker_due = capturing && (lost_pending != 5'd0) && !marker_last;",
      "wire        marker_due = 1'b0;", "trc"),
     ("timestamp one cycle late", "rtl/proto/trc/trc_capture.v",
-     "buffer[wr_ptr[3:0]] <= {now, src_event[48*s +: 48]};",
-     "buffer[wr_ptr[3:0]] <= {now + 24'd1, src_event[48*s +: 48]};", "trc"),
+     "buffer[wr_ptr] <= {now[STAMP-1:0], src_event[48*s +: 48]};",
+     "buffer[wr_ptr] <= {now[STAMP-1:0] + 1'b1, src_event[48*s +: 48]};", "trc"),
     ("loss not counted", "rtl/proto/trc/trc_capture.v",
      "assign lose[s]      = src_valid[s] && full;", "assign lose[s]      = 1'b0;", "trc"),
     ("second event kept with one POST slot left", "rtl/proto/trc/trc_capture.v",
@@ -53,7 +70,9 @@ FAULTS = [
 
 BENCHES = {
     "eth": ("tests/unit/eth/tb_eth_loop.sv", "tb_eth_loop",
-            ["rtl/proto/eth", "rtl/common", "rtl/io/model"]),
+            ["rtl/proto/eth", "rtl/proto/eth/model", "rtl/common", "rtl/io/model"]),
+    "fifo": ("tests/unit/eth/tb_eth_fifo.sv", "tb_eth_fifo",
+             ["rtl/proto/eth", "rtl/proto/eth/model", "rtl/common"]),
     "trc": ("tests/unit/trc/tb_trc_capture.sv", "tb_trc_capture",
             ["rtl/proto/trc", "rtl/common"]),
 }
@@ -62,6 +81,24 @@ BENCHES = {
 def sources(root, dirs):
     return [os.path.join(root, d, f) for d in dirs
             for f in sorted(os.listdir(os.path.join(root, d))) if f.endswith(".v")]
+
+
+def simulate(image, top):
+    """Run one testbench. The run stops at its first FAIL, ERROR or FATAL line,
+    because a caught fault often leaves the bench waiting for its time-out."""
+    sim = subprocess.Popen(["stdbuf", "-oL", "vvp", "-n", image], stdout=subprocess.PIPE,
+                           stderr=subprocess.STDOUT, text=True)
+    passed, first = False, "no FAIL line"
+    for line in sim.stdout:
+        if line.startswith(f"PASS {top}"):
+            passed = True
+        if line.startswith(("FAIL", "ERROR", "FATAL")):
+            first = line.strip()
+            sim.kill()
+            break
+    sim.stdout.close()
+    sim.wait()
+    return passed and first == "no FAIL line", first
 
 
 def main():
@@ -89,9 +126,7 @@ def main():
             print(f"fault {number} ({name}): does not compile\n{compile_run.stderr}")
             survivors += 1
             continue
-        sim = subprocess.run(["vvp", "-n", image], capture_output=True, text=True, timeout=900)
-        passed = f"PASS {top}" in sim.stdout
-        first = next((l for l in sim.stdout.splitlines() if l.startswith("FAIL")), "no FAIL line")
+        passed, first = simulate(image, top)
         print(f"fault {number} ({name}): {'SURVIVED' if passed else 'caught'}: {first}")
         survivors += passed
     print(f"{len(FAULTS) - survivors} of {len(FAULTS)} faults caught")

@@ -186,8 +186,10 @@ module tb_eth_loop;
     integer missing = 0;
     reg     loss_allowed = 1'b0;
 
-    // TX mover model
+    // TX mover model. It takes 40 cycles to acknowledge a flush, so the
+    // flag is still up when the FIFO comes out of its reset.
     reg stall_tx = 1'b1;
+    localparam TX_ACK_DELAY = 40;
 
     task automatic send_frame(input integer len, input integer seed, input reg abort,
                               input reg expect_rx, output reg flushed);
@@ -216,6 +218,7 @@ module tb_eth_loop;
                 while (!tx_ready && !tx_flush) @(posedge clk);
                 if (tx_flush && !tx_ready) begin
                     flushed = 1'b1;
+                    repeat (TX_ACK_DELAY) @(posedge clk);
                     #1 tx_flush_ack = 1'b1;
                     @(posedge clk); #1 tx_flush_ack = 1'b0;
                 end
@@ -226,16 +229,32 @@ module tb_eth_loop;
         end
     endtask
 
-    // RX mover model
+    // RX mover model, ready at random, held low or always high
     reg [7:0] rx_buf [0:2047];
     integer   rx_count = 0;
     integer   rx_flushes = 0;
+    integer   rx_mode = 0;
+    reg       rx_ack_hold = 1'b0;
+    integer   rx_beats = 0;
+    integer   rx_first_beat = 0;
+    integer   rx_last_beat = 0;
+    integer   cycle = 0;
 
     always @(posedge clk) begin
+        cycle <= cycle + 1;
+        if (rx_valid && rx_ready) begin
+            if (rx_beats == 0) rx_first_beat <= cycle;
+            rx_last_beat <= cycle;
+            rx_beats <= rx_beats + 1;
+        end
         #1;
-        rx_ready = ($urandom % 4 != 0);
+        case (rx_mode)
+            0: rx_ready = ($urandom % 4 != 0);
+            1: rx_ready = 1'b0;
+            default: rx_ready = 1'b1;
+        endcase
         rx_flush_ack = 1'b0;
-        if (rx_flush) begin
+        if (rx_flush && !rx_ack_hold) begin
             rx_count = 0;
             rx_flushes = rx_flushes + 1;
             rx_flush_ack = 1'b1;
@@ -270,6 +289,15 @@ module tb_eth_loop;
                 received = received + 1;
                 rx_count = 0;
             end
+        end
+    end
+
+    // A closed stream never offers or takes a beat: nothing while a flush
+    // flag is up, and nothing in the cycle the mover acknowledges it.
+    always @(posedge clk) begin
+        if (rst_n) begin
+            if (rx_valid && (rx_flush || rx_flush_ack)) fail("rx_valid while rx_flush is set");
+            if (tx_ready && (tx_flush || tx_flush_ack)) fail("tx_ready while tx_flush is set");
         end
     end
 
@@ -352,6 +380,7 @@ module tb_eth_loop;
     reg [31:0] value;
     reg [31:0] rx_frames_before;
     reg [31:0] fcs_before;
+    reg [31:0] frames_at_mac;
     reg        fl;
     integer    t0;
     integer    good_before;
@@ -407,6 +436,30 @@ module tb_eth_loop;
         if (min_gap_seen != 12) fail($sformatf("smallest gap %0d bytes, expected 12", min_gap_seen));
         stall_tx = 1'b1;
 
+        // Frames stored while the mover holds off leave at one beat per core
+        // clock: four 200-byte frames are 200 beats in 200 cycles.
+        rx_mode = 1;
+        rb_read(12'h040, rx_frames_before);
+        for (i = 0; i < 4; i = i + 1)
+            run_frame(200, 210 + i);
+        t0 = 0;
+        do begin
+            rb_read(12'h040, value);
+            t0 = t0 + 1;
+        end while (value != rx_frames_before + 4 && t0 < 2000);
+        repeat (20) @(posedge clk);
+        @(posedge clk);
+        rx_beats = 0;
+        #1 rx_mode = 2;
+        rx_ready = 1'b1;
+        wait_idle(20);
+        if (rx_beats != 200)
+            fail($sformatf("%0d RX beats from four stored 200-byte frames, expected 200", rx_beats));
+        else if (rx_last_beat - rx_first_beat != 199)
+            fail($sformatf("200 stored RX beats took %0d cycles, expected 200",
+                           rx_last_beat - rx_first_beat + 1));
+        rx_mode = 0;
+
         // a bad FCS is dropped and counted
         rb_read(12'h048, fcs_before);
         corrupt_at = 40;
@@ -416,7 +469,7 @@ module tb_eth_loop;
         run_frame(200, 301);
         wait_idle(50);
         expect_reg(12'h048, fcs_before + 1, "RX_FCS_ERR");
-        expect_reg(12'h040, 32'd31, "RX_FRAMES after bad FCS");
+        expect_reg(12'h040, 32'd35, "RX_FRAMES after bad FCS");
 
         // abort and oversize are discarded at the TX FIFO
         send_frame(300, 310, 1'b1, 1'b0, fl);
@@ -427,7 +480,7 @@ module tb_eth_loop;
         run_frame(1518 - 4, 313);
         wait_idle(50);
         expect_reg(12'h068, 32'd3, "TX_ABORT");
-        expect_reg(12'h060, 32'd35, "TX_FRAMES after aborts");
+        expect_reg(12'h060, 32'd39, "TX_FRAMES after aborts");
 
         // TX reset alone at beat 40 of a long frame: flush, nothing on the wire
         fork
@@ -487,9 +540,12 @@ module tb_eth_loop;
         run_frame(64, 404);
         wait_idle(50);
 
-        // RX reset alone mid-frame: rx_flush, the frame is lost, no fragment
+        // RX reset alone mid-frame: rx_flush, the frame is lost, no fragment.
+        // The mover holds off its acknowledge until the next frame is in the
+        // FIFO, which must stay behind the flag until then.
         rx_frames_before = received;
         loss_allowed = 1'b1;
+        rx_ack_hold = 1'b1;
         fork
             run_frame(1400, 420);
             begin
@@ -503,9 +559,19 @@ module tb_eth_loop;
         void'(exp_seed.pop_back());
         wait_idle(50);
         loss_allowed = 1'b0;
-        if (rx_flushes == 0) fail("rx_flush not seen after an RX reset");
+        if (!rx_flush) fail("rx_flush not set after an RX reset");
+        rb_read(12'h040, frames_at_mac);
         run_frame(700, 421);
+        t0 = 0;
+        do begin
+            rb_read(12'h040, value);
+            t0 = t0 + 1;
+        end while (value == frames_at_mac && t0 < 2000);
+        repeat (100) @(posedge clk);
+        if (received != rx_frames_before) fail("frame delivered while rx_flush was set");
+        rx_ack_hold = 1'b0;
         wait_idle(50);
+        if (rx_flushes == 0) fail("rx_flush not seen after an RX reset");
         if (received != rx_frames_before + 1) fail("frames after the RX reset");
 
         // RXC stops and restarts
