@@ -86,15 +86,29 @@ copied into a second register a cycle later, and the published pointer
 follows that copy, so it moves only after the last word of a frame is in the
 RAM. Commit, rollback and the full test are unchanged.
 
-The read side decides one cycle ahead whether to read: the read enable and
-address are flops, the word lands in the RAM output a cycle later and then
-moves into a spare register and a head register, which is what the port
-sees. A read is issued only if the RAM output word can move on at the next
-edge even without a pop, so at most three words are held or in flight. With
-a pop every cycle, this still moves one word per read clock. The pointer sent
-back to the write side counts words already read out of the RAM, so a slot is
-never rewritten before it has been read. A word needs two more read clocks
-than before to reach the head, which only delays the start of a frame.
+The read side decides one cycle ahead whether to read, so the read enable
+and address are flops. A word is latched in the RAM array one read clock
+later, passes through the block's own output register on the next, and then
+moves into one of two spare registers or straight into the head register,
+which is what the user of the FIFO sees. The output register cuts the RAM's
+clock-to-output from 4.3 ns to 0.7 ns, so the route from a RAM to the head
+logic can cross the die. It loads on every clock, so its word must move on
+when the array has taken a new one, and may stay there otherwise.
+
+A counter (``owned``) holds the words issued and not yet popped. A read is
+issued while fewer than four are owned, or in the cycle the head is popped.
+Four words fill the pipeline at one word per read clock, and when the user
+stops, the head, the two spares and the output register hold them. The head
+is valid four read clocks after the read side first sees a word, one more
+than without the output register, which only delays the start of a frame.
+With a pop in every cycle the FIFO still moves one word per read clock. The
+pointer sent back to the write side counts words already read out of the
+RAM, so a slot is never rewritten before it has been read.
+
+``wr_ready`` is a flop as well. It is set from the fill of the cycle before,
+so it must leave room for a write in that cycle. The FIFO still fills to its
+last word, and ready is low with one word free only in the cycle after a
+write that left exactly one free.
 
 A 36-bit word in 2,048 x 9 blocks needs two blocks in depth, with the write
 enable decoded from the top address bit and a select on the output, which is
@@ -106,9 +120,52 @@ ports' TX FIFOs, which see the same clocks and resets, so one port's RAM
 enables hung off the other port's synchronizer across the die. The
 synchronizer flops now carry a keep attribute. ``make eth-netlist``
 synthesizes two ports side by side and checks the netlist: every block-RAM
-control and address pin is a constant or a flop output, each RAM enable flop
-is reset by a three-flop synchronizer of its own port, and no enable flop
-depends on the other port's synchronizers.
+control and address pin is a constant or a flop output, every RAM reads
+through its output register with the word address on address bits 13:2,
+each RAM enable flop is reset by a three-flop synchronizer of its own port,
+no enable flop depends on the other port's synchronizers, and every output
+towards the tile (listed below) is a flop output.
+
+Outputs to the tile
+-------------------
+
+In the first routed image the worst core path ran from a mover through the
+port's ``rx_valid`` and ``rx_last`` gates and back into the mover, across the
+die twice. So every output of the port that the tile reads now comes straight
+from a flop, and the tile's logic starts at the port's flop with no gate of
+the port in front of it.
+
+=========================================== ====================================
+Output                                      Flop
+=========================================== ====================================
+``rx_valid``                                RX FIFO head valid
+``rx_data``, ``rx_bytes``, ``rx_last``      RX FIFO head register
+``tx_ready``                                TX FIFO registered ready
+``tx_flush``, ``rx_flush``                  flush flags
+``link_up``                                 link state
+=========================================== ====================================
+
+The stream is closed without a gate because the FIFO takes an open input on
+each of its user sides. The RX FIFO loads its head only while ``rx_open`` is
+high (the side is up and no flush is pending), and reads only three words
+ahead meanwhile, because the head cannot take one. The TX FIFO's registered
+ready includes ``tx_open``, a cycle late. Both open terms fall only two cycles
+after the FIFO reset has already cleared the head and the ready flop, so the
+stream closes at once as before. After the mover's acknowledge the stream
+opens one core cycle later than it used to.
+
+The inputs from the tile still reach the port's logic within the cycle:
+``rx_ready`` pops the head and decides the next read, and a TX beat moves the
+FIFO's write pointer and commit point. The TX length limit is kept as two
+flags on the word count, so that ``tx_last`` and ``tx_bytes`` at least meet
+no adder.
+
+The receive MAC takes its FCS, runt and length checks (with the VLAN limit)
+into flops when a frame ends, so the enable of its FIFO data register reads
+a flop and not the length compare. The transmit MAC decides a clock early
+whether it will take a word, so its ``fifo_ready`` is one gate from flops,
+and a simulation assertion compares that decision with the direct form every
+cycle.
 
 Resets and flush
 ----------------
@@ -255,7 +312,23 @@ byte for byte, in order. It covers 24 frame lengths from 1 to 1,514 bytes
 beat 40 of a 1,514-byte frame, a core reset alone while a frame is on the
 wire, an RX reset alone mid-frame, an RXC stop and restart, MDIO write, read
 and BMSR polling, register and stream access in the first cycle after reset,
-and an unlisted register.
+and an unlisted register. Four 200-byte frames stored while the RX mover
+holds off must then leave as 200 beats in 200 core cycles. The TX mover
+takes 40 cycles to acknowledge a flush, and after the RX reset the RX mover
+holds its acknowledge until the next frame is in the FIFO, so the stream is
+seen to stay closed with a frame waiting. A monitor fails the run on any
+beat offered or taken while a flush flag is up.
+
+``make test-eth-fifo`` runs ``tests/unit/eth/tb_eth_fifo.sv``, the frame FIFO
+alone, once with a 50 MHz writer and a 125 MHz reader and once the other way
+round. It checks every word in order through 150 random frames with
+rollbacks and stalls on both sides, the head valid four read clocks after
+the read side sees a word, 300 stored words popped in 300 read clocks, an
+undrained fill of exactly 4,100 words (4,096 in the RAM and four read ahead),
+the read side closed by ``rd_open`` with three words read ahead, and a
+write-side reset that drops ``rd_valid`` at once. Every cycle it checks that
+the word in the RAM output register is never overwritten and that the owned
+count matches the words held.
 
 ``make test-trc-capture`` runs ``tests/unit/trc/tb_trc_capture.sv``: two
 sources every cycle for 600 cycles with no loss, PRE and POST around a
@@ -269,54 +342,72 @@ must pass and each of the nine bad ones must fail.
 
 ``make eth-timing`` places and routes ``eth_port`` and ``trc_capture`` out of
 context with the I/O cell models in the fabric, because an out-of-context run
-has no pads for the DDR cells. ``make eth-netlist`` runs the two-port
-netlist check described under the frame FIFO pipeline. ``make
-test-eth-faults`` plants 16 faults, one at a time, in copies of the RTL and
-fails unless the smoke testbench of the unit catches each one.
+has no pads for the DDR cells. The FIFO RAMs are the image's block RAM cells.
+The tx and rx clocks are constrained at 166.7 MHz and core at 66.7 MHz, a
+third above their own rates, and the target fails on any routed clock below
+that. ``ETH_SEED`` picks the nextpnr seed (1 by default). ``make eth-netlist``
+runs the two-port netlist check described under the frame FIFO pipeline.
+``make test-eth-faults`` plants 24 faults, one at a time, in copies of the RTL
+and fails unless the unit's testbench (loop, FIFO or trace) catches each one.
+A run stops at its first FAIL, ERROR or FATAL line.
 
 Results
 ~~~~~~~
 
-The figures come from the targets above, run on the RTL of commit fbf0655
-(nextpnr seed 1, routed figures). ``test-trc-capture`` and
-``test-trace-rebuild`` were not rerun there; their rows are from the earlier
-version of this note, and ``test-trc-capture`` still passed at fbf0655.
+The figures come from the targets above, run on the RTL and tests of commit
+356d9df. The routed figures are from nextpnr seeds 1 and 2
+(``make eth-timing ETH_SEED=2``).
 
 ======================= ========================================================
 Run                     Result
 ======================= ========================================================
-``test-eth-loop``       pass, 40 frames received and checked
+``test-eth-fifo``       pass at both clock ratios, 6,863 and 6,887 words read in
+                        order
+``test-eth-loop``       pass, 44 frames received and checked, 200 stored RX
+                        beats in 200 core cycles
 ``test-trc-capture``    pass; the overload run stored 734 of 3,200 events and
                         marked the other 2,466 in 192 ``EV_LOST`` events
 ``test-trace-rebuild``  2 good captures pass, 9 bad captures rejected
-``test-eth-faults``     16 of 16 faults caught
-``eth-netlist``         pass: 36 DP16KD, all 1,512 control and address pins
-                        from flops or constants, 72 RAM enables reset by their
-                        own port's synchronizers
-``eth-timing``, port    clk_tx 171.5 MHz, clk_rx 144.6 MHz (target 125), core
-                        127.2 MHz (target 66.7); 2,104 TRELLIS_COMB (1,302 LUT4,
-                        326 CCU2C), 2,327 FF, 18 DP16KD
-``eth-timing``, trace   core 96.2 MHz (target 66.7); 4,311 TRELLIS_COMB (2,359
-                        LUT4, 193 CCU2C, 234 DPR16X4), 919 FF, 32 DP16KD
-``eth-timing``, trace   at 3785eb5, after the area work: core 96.8 MHz; 2,481
-                        cells by ``make area`` (1,185 LUT4, 102 CCU2C, 182
-                        DPR16X4), 36 DP16KD
+``test-eth-faults``     24 of 24 faults caught
+``eth-netlist``         pass: 36 DP16KD read through their output registers,
+                        all 1,512 control and address pins from flops or
+                        constants, 72 RAM enables reset by their own port's
+                        synchronizers, 80 output bits to the tile from flops
+``eth-timing``, port    seed 1: clk_tx 192.1 MHz, clk_rx 185.3 MHz (target
+                        166.7), core 175.1 MHz (target 66.7); seed 2: 178.2,
+                        177.4 and 175.1 MHz; 2,217 TRELLIS_COMB (1,377 LUT4,
+                        341 CCU2C), 2,416 FF, 18 DP16KD
+``eth-timing``, trace   core 96.8 MHz (seed 1), 92.1 MHz (seed 2), target 66.7
 ======================= ========================================================
 
-Before this change the port took 2,018 TRELLIS_COMB, 1,987 FF and 16 DP16KD
-and ran at clk_tx 168.7 MHz, clk_rx 168.6 MHz and core 125.9 MHz. The lower
-clk_rx figure now comes from a path inside the receive MAC (the error checks
-into the packer's word enable, 6.9 ns), which this change did not touch. The
-worst clk_tx path is now the RAM output into the head register, 5.8 ns, of
-which 4.3 ns is the block RAM's clock to output. That path has no flop
-between the RAM and the head register, so it stays exposed to a long route in
-the full image.
+Against the RTL of 1cdbef5 on the same target and seed 1 (then constrained
+at 125 MHz for tx and rx, which gives the same placement here):
 
-On the netlist of the previous FIFO, ``check_netlist.py`` reports 66
-violations: 32 DP16KD instead of 36, read and write enables driven by LUTs,
-and the TX FIFOs of both ports on the same synchronizer flops. With the new
-FIFO but without the keep attribute it still reports 38, all from the shared
-TX synchronizers.
+=========== ========== ==========
+Figure      1cdbef5    356d9df
+=========== ========== ==========
+clk_tx      168.5 MHz  192.1 MHz
+clk_rx      160.8 MHz  185.3 MHz
+core        125.8 MHz  175.1 MHz
+LUT4        1,304      1,377
+CCU2C       326        341
+FF          2,328      2,416
+=========== ========== ==========
+
+The worst paths at seed 1 are now inside the transmit MAC's state machine
+(5.2 ns), the RX FIFO's published-pointer step (5.4 ns) and the register
+write decode on core (5.7 ns). The extra flops are mostly the second spare
+register of each FIFO. On the netlist of 1cdbef5 ``check_netlist.py`` reports
+40 violations (36 RAMs without the output register, ``tx_ready`` and
+``rx_valid`` of both ports from LUTs), and with address bits 0 and 1 of the
+read port swapped in the ECP5 RAM cell it reports 72.
+
+In the routed full image of 8d71398 (``runs/2026-12-21-pnr-full-3``) the TX
+frame FIFO's block RAM read was the worst tx path (9.1 ns against 8 ns), and
+the receive MAC's VLAN flag into the FIFO data register the worst rx path
+(7.1 ns on port 0, 8.4 ns on port 1). Both are the paths changed above. The
+RAM output register leaves about 7 ns of the 8 ns tx period for the route
+from a RAM to the head logic.
 
 The trace capture was over its planned 2,000 LUTs, mostly in the 13 source
 buffers and the two group pickers. A first version with two-entry buffers in
@@ -341,3 +432,8 @@ route is a separate run), the DDR I/O cells, TXC and the clock-to-pad timing
 counter shadows, RXC drift against the core clock, line rate through the
 whole tile, and a capture from the real tile for the rebuild script. The
 script's rules for the reorderer's events follow the assumption stated above.
+The ECP5 RAM cell (``rtl/proto/eth/ecp5/eth_fifo_ram.v``) is never simulated,
+because the tool's cell library has only a black box for DP16KD. Every
+simulation runs the model, ``eth-netlist`` checks the cell's wiring against
+the shape that synthesis uses for an inferred 4,096 x 4 RAM, and its read
+latency of two clocks is that of the output register mode.
