@@ -42,7 +42,7 @@ module tb_qcm;
     task check(input cond, input [8*64-1:0] what);
         begin
             checks = checks + 1;
-            if (!cond) begin
+            if (cond !== 1'b1) begin
                 errors = errors + 1;
                 if (errors < 20)
                     $display("FAIL %0s at %0t", what, $time);

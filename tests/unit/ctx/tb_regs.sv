@@ -66,7 +66,7 @@ module tb_regs;
     task check(input cond, input [8*64-1:0] what);
         begin
             checks = checks + 1;
-            if (!cond) begin
+            if (cond !== 1'b1) begin
                 errors = errors + 1;
                 $display("FAIL %0s at %0t", what, $time);
             end
