@@ -515,14 +515,18 @@ module vq_fetch #(
     wire        ho_fifo_full;
     wire        ho_can = !ho_busy && ord_nonempty && done[ho_h] && !err_pend[ho_h] && !scan_hold &&
                          rs_state != S_RB && rs_state != S_RBOP;
-    wire        ho_drop = ho_can && drop[ho_h];
-    wire        ho_start = ho_can && !drop[ho_h] && (IS_TX || link_q) && !ho_fifo_full;
-    wire        ho_tok_h = errf[ho_h] || poison[ho_h] || stop_match[ho_h];
+    wire        ho_drop = ho_can && (drop[ho_h] || stop_match[ho_h]);
+    wire        ho_start = ho_can && !drop[ho_h] && !stop_match[ho_h] && (IS_TX || link_q) && !ho_fifo_full;
+    wire        ho_tok_h = errf[ho_h] || poison[ho_h];
     wire        wk_fire = wk_valid_r && wk_ready;
     // An RX walk offered to the mover but not yet taken is withdrawn when the
     // link drops, because the mover takes no walk without a frame and the
-    // rollback must see it.
-    wire        ho_cancel = !IS_TX && !link_q && ho_busy && !ho_token && !ho_taken && !wk_fire;
+    // rollback must see it. A walk of a queue being stopped is withdrawn too,
+    // because an RX mover holding another queue's walk may not take it until
+    // a frame arrives, and the stop must not wait for one.
+    wire        stop_cancel = ho_busy && !ho_taken && !wk_fire && stop_match[ho_ctx];
+    wire        ho_cancel = !IS_TX && !link_q && ho_busy && !ho_token && !ho_taken && !wk_fire ||
+                            stop_cancel;
     wire        seg_re = ho_busy && !ho_cancel && !ho_token && ho_k != ho_segs && (!wk_valid_r || wk_ready);
     wire        ho_end = ho_busy && wk_fire && (ho_token || ho_k == ho_segs);
     wire        ho_free = ho_drop || ho_end;
@@ -706,6 +710,7 @@ module vq_fetch #(
     end
 
     always @(posedge clk or negedge rst_n) begin : context_flags
+        integer k;
         if (!rst_n) begin
             active <= 16'd0;
             done <= 16'd0;
@@ -734,6 +739,13 @@ module vq_fetch #(
                 active[ho_free_ctx] <= 1'b0;
                 ord_rp <= ord_rp + 5'd1;
             end
+            // A stopped queue's walks that the mover has not begun to take are
+            // discarded where they stand, so the stop never waits for the walks
+            // ahead of them in the hand-over.
+            for (k = 0; k < 16; k = k + 1)
+                if (stop_valid && active[k] && stop_match[k] &&
+                    !(ho_busy && ho_ctx == k[3:0] && (ho_taken || wk_fire)))
+                    drop[k] <= 1'b1;
             if (launch_fire) begin
                 active[free_ctx] <= 1'b1;
                 done[free_ctx] <= 1'b0;
@@ -1393,7 +1405,8 @@ module vq_fetch #(
                    cur_q == stop_queue;
     // An operation already accepted by the context manager is ordered ahead
     // of the register block's own writes at the end of the stop.
-    wire stop_hold = |(active & stop_match) || visit_q ||
+    wire stop_hold = |(active & stop_match & ~(drop & done & ~err_pend)) ||
+                     (ho_busy && ho_q == stop_queue) || visit_q ||
                      (rs_state == S_RBOP && rb_q == stop_queue) ||
                      (qc_valid_r && qc_queue_r == stop_queue) ||
                      (ring_err_pend && ring_err_queue == stop_queue);

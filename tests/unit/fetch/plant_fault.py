@@ -18,8 +18,10 @@ FAULTS = {
     "rollback_one_late": (3, "rb_pos <= pos_mem[rb_c];", "rb_pos <= pos_mem[rb_c] + 16'd1;"),
     "later_walks_not_poisoned": (0, "later_than(scan_snum_j, scan_snum))",
                                  "later_than(scan_snum_j, scan_snum) && 1'b0)"),
-    "stop_tokens_missing": (1, "ho_tok_h = errf[ho_h] || poison[ho_h] || stop_match[ho_h];",
-                            "ho_tok_h = errf[ho_h] || poison[ho_h];"),
+    "stop_walks_kept": (1, "if (stop_valid && active[k] && stop_match[k] &&",
+                        "if (1'b0 && stop_valid && active[k] && stop_match[k] &&"),
+    "stop_walk_not_withdrawn": (2, "stop_cancel = ho_busy && !ho_taken && !wk_fire && stop_match[ho_ctx];",
+                                "stop_cancel = 1'b0;"),
     "stop_idle_early": (2, "stop_queue == stop_q_prev && !stop_hold;", "stop_queue == stop_q_prev;"),
 }
 

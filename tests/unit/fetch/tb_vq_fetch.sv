@@ -772,6 +772,48 @@ module tb_vq_fetch;
         end
     endtask
 
+    // Queue stop with the sink blocked: stop_idle must rise within the
+    // slice's share of the stop bound, R plus 2 us (300 cycles), and stay up.
+    localparam STOP_BOUND = 300;
+    integer stop_cycles;
+
+    task stop_and_wait(input integer q, output integer cycles);
+        integer n;
+        begin
+            ctxm[q][`CTX_STATE_HI:`CTX_STATE_LO] = `QS_STOPPING;
+            q_stopping[q] = 1'b1;
+            stop_queue = q;
+            stop_valid = 1'b1;
+            cycles = 0;
+            @(negedge clk);
+            while (!stop_idle && cycles < 5000) begin
+                @(negedge clk);
+                cycles = cycles + 1;
+            end
+            for (n = 0; n < 64; n = n + 1)
+                if (stop_idle && sl_used[n] && sl_addr[n] >= 64'h1000 * q && sl_addr[n] < 64'h1000 * (q + 1))
+                    fail("stop_idle high with a read of the queue outstanding");
+            if (!stop_idle)
+                fail("stop_idle never rose with the hand-over blocked");
+            else if (cycles > STOP_BOUND)
+                fail("stop_idle later than the stop bound allows");
+            for (n = 0; n < 300 && stop_idle; n = n + 1)
+                @(negedge clk);
+            if (!stop_idle && cycles < 5000)
+                fail("stop_idle fell again during the stop");
+        end
+    endtask
+
+    task stop_end(input integer q);
+        begin
+            if (lerr_count[q] != 0 || ctxm[q][`CTX_STATE_HI:`CTX_STATE_LO] != `QS_STOPPING)
+                fail("stop treated as a walk error");
+            stop_valid = 1'b0;
+            ctxm[q][`CTX_STATE_HI:`CTX_STATE_LO] = `QS_DISABLED;
+            run_quiet(40000);
+        end
+    endtask
+
     // ------------------------------------------------------------------
     // scenarios
 
@@ -996,7 +1038,9 @@ module tb_vq_fetch;
         check_good(26);
         $display("link loss: %0d rollbacks, %0d walks handed while down", rollbacks[26], handed_while_down);
 
-        // ---- queue stop with finished walks held
+        // ---- queue stop with finished walks held at a blocked hand-over
+        // The sink stands for a mover that takes nothing, as an RX mover
+        // holding another queue's walk does while no frame arrives.
         setup_queue(27, 4, 0, 1, 0);
         for (k = 0; k < 6; k = k + 1) begin
             desc(27, k, 64'h6A000 + 64'h100 * k, 20, 0, 0);
@@ -1011,32 +1055,55 @@ module tb_vq_fetch;
             k = k + 1;
         end
         repeat (400) @(negedge clk);
-        ctxm[27][`CTX_STATE_HI:`CTX_STATE_LO] = `QS_STOPPING;
-        q_stopping[27] = 1'b1;
-        stop_queue = 10'd27;
-        stop_valid = 1'b1;
-        repeat (2) @(negedge clk);
-        for (k = 0; k < 50; k = k + 1) begin
-            if (stop_idle)
-                fail("stop_idle high while walks of the queue are held");
-            @(negedge clk);
-        end
+        if (!wk_valid || wk_queue != 10'd27)
+            fail("no walk of the queue offered before the stop");
+        stop_and_wait(27, stop_cycles);
+        if (wk_valid)
+            fail("walk of the stopped queue still offered");
         sink_block = 1'b0;
+        stop_end(27);
+        if (walks_of[27] != 0)
+            fail("walk of the stopped queue handed over");
+        $display("stop at a blocked hand-over: stop_idle after %0d cycles", stop_cycles);
+
+        // ---- stop of a queue whose walks wait behind another queue's walk,
+        // at the 4 us round trip, with walks of the queue still walking
+        lat_span = 200;
+        setup_queue(28, 4, 0, 1, 0);
+        desc(28, 0, 64'h6B000, 40, IS_TX ? 16'd0 : F_WRITE, 0);
+        post(28, 0);
+        setup_queue(29, 4, 0, 1, 0);
+        for (k = 0; k < 5; k = k + 1) begin
+            desc(29, 3 * k, 64'h6C000 + 64'h100 * k, 20, F_NEXT, 3 * k + 1);
+            desc(29, 3 * k + 1, 64'h6C800 + 64'h100 * k, 20, F_NEXT, 3 * k + 2);
+            desc(29, 3 * k + 2, 64'h6D000 + 64'h100 * k, 20, IS_TX ? 16'd0 : F_WRITE, 0);
+            post(29, 3 * k);
+        end
+        sink_block = 1'b1;
+        @(negedge clk);
+        doorbell(28);
         k = 0;
-        while (!stop_idle && k < 5000) begin
+        while (!(wk_valid && wk_queue == 10'd28) && k < 20000) begin
             @(negedge clk);
             k = k + 1;
         end
-        if (!stop_idle)
-            fail("stop_idle never rose");
-        if (walks_of[27] != 6 || tokens_of[27] < 5)
-            fail("stopped queue's held walks not handed as tokens");
-        if (lerr_count[27] != 0 || ctxm[27][`CTX_STATE_HI:`CTX_STATE_LO] != `QS_STOPPING)
-            fail("stop treated as a walk error");
-        stop_valid = 1'b0;
-        ctxm[27][`CTX_STATE_HI:`CTX_STATE_LO] = `QS_DISABLED;
-        run_quiet(20000);
-        $display("stop: %0d walks, %0d tokens", walks_of[27], tokens_of[27]);
+        doorbell(29);
+        k = 0;
+        while (walk_starts[29] < 5 && k < 20000) begin
+            @(negedge clk);
+            k = k + 1;
+        end
+        repeat (150) @(negedge clk);
+        stop_and_wait(29, stop_cycles);
+        if (!wk_valid || wk_queue != 10'd28)
+            fail("the other queue's walk was withdrawn");
+        sink_block = 1'b0;
+        stop_end(29);
+        lat_span = 60;
+        if (walks_of[29] != 0)
+            fail("walk of the stopped queue handed over");
+        check_good(28);
+        $display("stop behind a held walk: stop_idle after %0d cycles", stop_cycles);
 
         // ---- trace against hand-over
         if (we_n != ho_n)
