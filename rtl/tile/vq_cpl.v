@@ -23,6 +23,7 @@ module vq_cpl #(
     input  wire [7:0]   cp_seq,
     input  wire [31:0]  cp_len,
     input  wire         cp_error,
+    input  wire [3:0]   cp_err_code,
 
     output reg          qc_valid,
     input  wire         qc_ready,
@@ -141,7 +142,11 @@ module vq_cpl #(
     // queue match found above stands in for a compare against its queue.
     wire join_open = open_valid && ph[open_slot] == P_FILL && same_live && same_slot == open_slot &&
                      g_n[open_slot] != GROUP_MAX;
-    assign cp_ready = cp_error || join_open || have_free;
+    // An error completion that carries a code waits while an earlier report
+    // is still being made.
+    reg         rep_valid;
+    wire        cp_report = cp_error && cp_err_code != `WERR_NONE;
+    assign cp_ready = cp_error ? !(cp_report && rep_valid) : (join_open || have_free);
     wire cp_take  = cp_valid && cp_ready && !cp_error;
     wire [1:0] cp_slot = join_open ? open_slot : free_slot;
     wire [4:0] cp_index = join_open ? g_n[open_slot][4:0] : 5'd0;
@@ -199,7 +204,7 @@ module vq_cpl #(
 
     // context operations, one slot at a time
 
-    reg  [2:0]  rf_slot [0:3];          // result order: slot and set-used flag
+    reg  [3:0]  rf_slot [0:3];          // result order: slot, set-used and report flags
     reg  [2:0]  rf_wr, rf_rd;
     wire        qc_free = !qc_valid || qc_ready;
     reg         qc_pick_v;
@@ -216,8 +221,13 @@ module vq_cpl #(
                 qc_pick_su = ph[i] == P_SU;
             end
     end
-    wire qc_go = qc_free && qc_pick_v && (rf_wr - rf_rd) != 3'd4;
-    wire [2:0] rf_head = rf_slot[rf_rd[1:0]];
+    // mover error report: the queue is put into error, then reported on lerr
+    reg         rep_sent, rep_done;
+    reg  [9:0]  rep_queue;
+    reg  [3:0]  rep_code;
+    wire rep_go = rep_valid && !rep_sent && qc_free && (rf_wr - rf_rd) != 3'd4;
+    wire qc_go = qc_free && qc_pick_v && (rf_wr - rf_rd) != 3'd4 && !rep_go;
+    wire [3:0] rf_head = rf_slot[rf_rd[1:0]];
 
     wire [15:0] ctx_used_idx = qr_entry[`CTX_UIDX_HI:`CTX_UIDX_LO];
     wire [2:0]  ctx_state    = qr_entry[`CTX_STATE_HI:`CTX_STATE_LO];
@@ -231,7 +241,7 @@ module vq_cpl #(
 
     // group fields taken from the context
 
-    wire        ctx_load = qr_valid && !rf_head[2] && ctx_ok;
+    wire        ctx_load = qr_valid && !rf_head[3] && !rf_head[2] && ctx_ok;
     wire [5:0]  ctx_n    = g_n[rf_head[1:0]];
     wire [15:0] ctx_new  = ctx_used_idx + {10'd0, ctx_n};
 
@@ -439,6 +449,9 @@ module vq_cpl #(
             end
             open_valid <= 1'b0;
             open_slot  <= 2'd0;
+            rep_valid  <= 1'b0;
+            rep_sent   <= 1'b0;
+            rep_done   <= 1'b0;
             qc_valid   <= 1'b0;
             rf_wr      <= 3'd0;
             rf_rd      <= 3'd0;
@@ -475,13 +488,19 @@ module vq_cpl #(
                 if (g_dep[k] && done_now[g_dep_on[k]])
                     g_dep[k] <= 1'b0;
 
+            if (cp_valid && cp_ready && cp_report) begin
+                rep_valid <= 1'b1;
+                rep_queue <= cp_queue;
+                rep_code  <= cp_err_code;
+            end
+
             // context operations
             if (qc_valid && qc_ready)
                 qc_valid <= 1'b0;
             if (qc_go) begin
                 qc_valid <= 1'b1;
                 qc_queue <= queue_ctx[qc_pick];
-                rf_slot[rf_wr[1:0]] <= {qc_pick_su, qc_pick};
+                rf_slot[rf_wr[1:0]] <= {1'b0, qc_pick_su, qc_pick};
                 rf_wr    <= rf_wr + 3'd1;
                 if (qc_pick_su) begin
                     qc_op  <= `QOP_SET_USED;
@@ -495,13 +514,28 @@ module vq_cpl #(
                         open_valid <= 1'b0;
                 end
             end
+            if (rep_go) begin
+                qc_valid <= 1'b1;
+                qc_queue <= rep_queue;
+                qc_op    <= `QOP_SET_STATE;
+                qc_arg   <= {58'd0, 1'b1, `QS_ENABLED, 1'b0, `QS_ERROR};
+                rf_slot[rf_wr[1:0]] <= 4'b1000;
+                rf_wr    <= rf_wr + 3'd1;
+                rep_sent <= 1'b1;
+            end
             if (qr_valid) begin
                 rf_rd <= rf_rd + 3'd1;
-                if (rf_head[2])
+                if (rf_head[3])
+                    rep_done <= 1'b1;
+                else if (rf_head[2])
                     ph[rf_head[1:0]] <= P_EV;
                 else if (!ctx_ok) begin
                     ph[rf_head[1:0]]     <= P_BAD;
-                    g_code[rf_head[1:0]] <= qr_dbe ? `WERR_ECC : `WERR_QSTATE;
+                    // A queue already in error was reported when it was put
+                    // there, and a second report would hide that code in
+                    // ERR_QUEUE, so the group ends quietly.
+                    g_code[rf_head[1:0]] <= qr_dbe ? `WERR_ECC :
+                                            ctx_state == `QS_ERROR ? `WERR_NONE : `WERR_QSTATE;
                 end else begin
                     ph[rf_head[1:0]]       <= P_TRACE;
                     g_word[rf_head[1:0]]   <= 7'd0;
@@ -648,7 +682,7 @@ module vq_cpl #(
                 trc_event <= {`EV_USED_IDX, LANE_ID, out_queue, 8'd0, out_n, out_index};
                 ph[idxev_s] <= P_SU;
             end else if (bad_go) begin
-                lerr_valid <= 1'b1;
+                lerr_valid <= g_code[bad_s] != `WERR_NONE;
                 lerr_queue <= out_queue;
                 lerr_code  <= g_code[bad_s];
                 ph[bad_s]  <= P_FREE;
@@ -665,6 +699,15 @@ module vq_cpl #(
                     tr_k <= tr_k + 5'd1;
             end
 
+            if (rep_done && !bad_go) begin
+                lerr_valid <= 1'b1;
+                lerr_queue <= rep_queue;
+                lerr_code  <= rep_code;
+                rep_valid  <= 1'b0;
+                rep_sent   <= 1'b0;
+                rep_done   <= 1'b0;
+            end
+
             if (tr_claim) begin
                 tr_busy <= 1'b1;
                 tr_slot <= tr_next;
@@ -678,7 +721,7 @@ module vq_cpl #(
 
     reg stop_busy;
     always @(*) begin
-        stop_busy = 1'b0;
+        stop_busy = rep_valid && rep_queue == stop_queue;
         for (i = 0; i < G; i = i + 1)
             if (ph[i] != P_FREE && g_queue[i] == stop_queue)
                 stop_busy = 1'b1;
@@ -694,6 +737,6 @@ module vq_cpl #(
     end
 
     assign busy = any_live || qc_valid || rq_valid || ms != M_IDLE || ev_valid || irq_valid ||
-                  trc_valid || lerr_valid || (rf_wr != rf_rd);
+                  trc_valid || lerr_valid || (rf_wr != rf_rd) || rep_valid;
 
 endmodule

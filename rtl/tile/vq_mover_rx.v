@@ -33,6 +33,7 @@ module vq_mover_rx #(
     output reg  [7:0]   cp_seq,
     output reg  [31:0]  cp_len,
     output reg          cp_error,
+    output reg  [3:0]   cp_err_code,
 
     output reg          rq_valid,
     input  wire         rq_ready,
@@ -448,7 +449,8 @@ module vq_mover_rx #(
                 cp_head   <= ws_head[head_slot];
                 cp_seq    <= ws_seq[head_slot];
                 cp_len    <= (ws_err[head_slot] || ws_bad[head_slot]) ? 32'd0 : {21'd0, ws_len[head_slot]};
-                cp_error  <= ws_err[head_slot];
+                cp_error  <= ws_err[head_slot] || ws_bad[head_slot];
+                cp_err_code <= (ws_bad[head_slot] && !ws_err[head_slot]) ? `WERR_MEM : `WERR_NONE;
                 ws_used[head_slot] <= 1'b0;
                 ws_rd     <= ws_rd + 4'd1;
                 done_pend <= 1'b1;

@@ -33,6 +33,7 @@ module vq_mover_tx #(
     output reg  [7:0]   cp_seq,
     output wire [31:0]  cp_len,
     output reg          cp_error,
+    output reg  [3:0]   cp_err_code,
 
     output reg          rq_valid,
     input  wire         rq_ready,
@@ -263,6 +264,7 @@ module vq_mover_tx #(
 
     reg  [2:0]   st;
     reg          frame_started, frame_ended;
+    reg          frame_mem_err;
     reg          entry_active;
     reg  [3:0]   entry_next;        // next line of the entry to read
     reg  [3:0]   entry_lines;       // lines in the entry minus one
@@ -332,6 +334,7 @@ module vq_mover_tx #(
             st            <= S_IDLE;
             frame_started <= 1'b0;
             frame_ended   <= 1'b0;
+            frame_mem_err <= 1'b0;
             entry_active  <= 1'b0;
             line_valid    <= 1'b0;
             acc_n         <= 2'd0;
@@ -356,6 +359,7 @@ module vq_mover_tx #(
                 if (!wf_empty) begin
                     frame_started <= 1'b0;
                     frame_ended   <= 1'b0;
+                    frame_mem_err <= 1'b0;
                     acc_n         <= 2'd0;
                     if (wf_rec_nodata)
                         st <= S_CPL;
@@ -420,9 +424,13 @@ module vq_mover_tx #(
                     st          <= S_DRAIN;
                 end
 
-            S_DRAIN:
+            // A read that failed is never streamed, so every one is seen here.
+            S_DRAIN: begin
+                if (entry_ready && ring_err[rd_slot])
+                    frame_mem_err <= 1'b1;
                 if (drain_last)
                     st <= S_CPL;
+            end
 
             default:
                 if (cpl_go) begin
@@ -430,7 +438,8 @@ module vq_mover_tx #(
                     cp_queue  <= wf_cpl_queue[wf_rd[3:0]];
                     cp_head   <= wf_head[wf_rd[3:0]];
                     cp_seq    <= wf_seq[wf_rd[3:0]];
-                    cp_error  <= wf_err[wf_rd[3:0]];
+                    cp_error  <= wf_err[wf_rd[3:0]] || frame_mem_err;
+                    cp_err_code <= frame_mem_err ? `WERR_MEM : `WERR_NONE;
                     wf_rd     <= wf_rd + 5'd1;
                     done_pend <= 1'b1;
                     done_event <= {`EV_MOVE_DONE, LANE_ID, wf_cpl_queue[wf_rd[3:0]], 6'd0,

@@ -214,6 +214,7 @@ module vq_tile (
             wire [7:0]  cp_seq;
             wire [31:0] cp_len;
             wire        cp_error;
+            wire [3:0]  cp_err_code;
 
             // frame streams, the unused direction tied off and left open
             /* verilator lint_off UNUSEDSIGNAL */
@@ -281,7 +282,7 @@ module vq_tile (
                 .wk_seq(wk_seq), .wk_addr(wk_addr), .wk_len(wk_len), .wk_write(wk_write),
                 .wk_last(wk_last), .wk_error(wk_error), .wk_err_code(wk_err_code),
                 .cp_valid(cp_valid), .cp_ready(cp_ready), .cp_queue(cp_queue), .cp_head(cp_head),
-                .cp_seq(cp_seq), .cp_len(cp_len), .cp_error(cp_error),
+                .cp_seq(cp_seq), .cp_len(cp_len), .cp_error(cp_error), .cp_err_code(cp_err_code),
                 .rq_valid(rq_valid[4 + lane]), .rq_ready(rq_ready[4 + lane]), .rq_write(rq_write[4 + lane]),
                 .rq_addr(rq_addr[(4 + lane)*64 +: 64]), .rq_len(rq_len[(4 + lane)*9 +: 9]),
                 .rq_tag(rq_tag[(4 + lane)*8 +: 8]), .rq_data(rq_data[(4 + lane)*128 +: 128]),
@@ -302,7 +303,7 @@ module vq_tile (
             vq_cpl #(.LANE(lane)) u_cpl (
                 .clk(gclk), .rst_n(rst_n), .clk_en(clk_en), .busy(cpl_busy),
                 .cp_valid(cp_valid), .cp_ready(cp_ready), .cp_queue(cp_queue), .cp_head(cp_head),
-                .cp_seq(cp_seq), .cp_len(cp_len), .cp_error(cp_error),
+                .cp_seq(cp_seq), .cp_len(cp_len), .cp_error(cp_error), .cp_err_code(cp_err_code),
                 .qc_valid(qc_valid[5 + lane]), .qc_ready(qc_ready[5 + lane]),
                 .qc_queue(qc_queue[(5 + lane)*10 +: 10]), .qc_op(qc_op[(5 + lane)*4 +: 4]),
                 .qc_arg(qc_arg[(5 + lane)*66 +: 66]),

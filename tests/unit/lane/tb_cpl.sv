@@ -11,7 +11,7 @@ module tb_cpl;
     always #10 clk = ~clk;
 
     reg cp_valid = 0, cp_error = 0; reg [9:0] cp_queue = 0; reg [15:0] cp_head = 0; reg [7:0] cp_seq = 0;
-    reg [31:0] cp_len = 0; wire cp_ready;
+    reg [31:0] cp_len = 0; reg [3:0] cp_err_code = 0; wire cp_ready;
     wire qc_valid; reg qc_ready = 0; wire [9:0] qc_queue; wire [3:0] qc_op; wire [65:0] qc_arg;
     reg qr_valid = 0; reg [255:0] qr_entry = 0; reg qr_sbe = 0, qr_dbe = 0;
     wire rq_valid, rq_write, rq_last; wire rq_ready;
@@ -27,7 +27,7 @@ module tb_cpl;
     vq_cpl #(.LANE(1)) dut (
         .clk(clk), .rst_n(rst_n), .clk_en(clk_en), .busy(busy),
         .cp_valid(cp_valid), .cp_ready(cp_ready), .cp_queue(cp_queue), .cp_head(cp_head), .cp_seq(cp_seq),
-        .cp_len(cp_len), .cp_error(cp_error),
+        .cp_len(cp_len), .cp_error(cp_error), .cp_err_code(cp_err_code),
         .qc_valid(qc_valid), .qc_ready(qc_ready), .qc_queue(qc_queue), .qc_op(qc_op), .qc_arg(qc_arg),
         .qr_valid(qr_valid), .qr_entry(qr_entry), .qr_sbe(qr_sbe), .qr_dbe(qr_dbe),
         .rq_valid(rq_valid), .rq_ready(rq_ready), .rq_write(rq_write), .rq_addr(rq_addr), .rq_len(rq_len),
@@ -96,7 +96,7 @@ module tb_cpl;
 
     reg [255:0] res_entry [0:63];
     integer     res_due [0:63];
-    integer     res_wr = 0, res_rd = 0, now = 0, qc_pct = 80;
+    integer     res_wr = 0, res_rd = 0, now = 0, qc_pct = 80, state_ops = 0;
     reg s_qc; reg [9:0] s_qq; reg [3:0] s_qop; reg [65:0] s_qarg;
     always @(posedge clk) begin
         s_qc = qc_valid && qc_ready; s_qq = qc_queue; s_qop = qc_op; s_qarg = qc_arg;
@@ -108,6 +108,12 @@ module tb_cpl;
             else begin
                 if (s_qop == `QOP_SET_USED) begin
                     q_used[s_qq] = s_qarg[15:0]; q_signal[s_qq] = s_qarg[31:16];
+                end else if (s_qop == `QOP_SET_STATE) begin
+                    state_ops = state_ops + 1;
+                    if (s_qarg[7:0] !== {1'b1, `QS_ENABLED, 1'b0, `QS_ERROR}) begin
+                        $display("ERROR: state change %h on queue %0d", s_qarg[7:0], s_qq); errors = errors + 1;
+                    end
+                    if (q_state[s_qq] == `QS_ENABLED) q_state[s_qq] = `QS_ERROR;
                 end else if (s_qop != `QOP_READ) begin
                     $display("ERROR: unexpected context operation %0d", s_qop); errors = errors + 1;
                 end
@@ -213,6 +219,8 @@ module tb_cpl;
     // trace decisions and interrupt messages
 
     integer got_n [0:NQ-1];
+    integer mem_owed [0:NQ-1];
+    integer mem_reports = 0;
     integer irq_owed [0:NQ-1];
     reg s_irq; reg [9:0] s_iq; reg [10:0] s_iv; reg s_tv; reg [47:0] s_te; reg s_le; reg [9:0] s_lq; reg [3:0] s_lc;
     integer irq_pct = 70;
@@ -258,7 +266,15 @@ module tb_cpl;
                 $display("ERROR: interrupt for queue %0d vector %h not owed", s_iq, s_iv); errors = errors + 1;
             end else irq_owed[s_iq] = irq_owed[s_iq] - 1;
         end
-        if (s_le) begin
+        // a memory error from the mover is reported once its state change is in
+        if (s_le && s_lc == `WERR_MEM && s_lq < NQ && mem_owed[s_lq] > 0) begin
+            mem_reports = mem_reports + 1;
+            mem_owed[s_lq] = mem_owed[s_lq] - 1;
+            if (q_state[s_lq] == `QS_ENABLED) begin
+                $display("ERROR: memory error of queue %0d reported before its state change", s_lq);
+                errors = errors + 1;
+            end
+        end else if (s_le) begin
             lerrs = lerrs + 1;
             if (s_lq >= NQ || q_state[s_lq] == `QS_ENABLED || s_lc != `WERR_QSTATE) begin
                 $display("ERROR: error report for queue %0d code %0d", s_lq, s_lc); errors = errors + 1;
@@ -302,7 +318,17 @@ module tb_cpl;
         end
     end
 
-    integer i, j, done_q;
+    task send_error(input integer q, input [3:0] code);
+        integer n;
+        begin
+            cp_valid = 1; cp_queue = q; cp_error = 1; cp_err_code = code; cp_seq = cp_n;
+            n = 0;
+            while (cp_valid && n < 1000) begin @(posedge clk); #2; n = n + 1; end
+            if (cp_valid) begin $display("ERROR: error completion of queue %0d not taken", q); errors = errors + 1; end
+        end
+    endtask
+
+    integer i, j, done_q, reads_before;
     initial begin
         for (i = 0; i < (1 << MEM_BITS); i = i + 1) mem.bytes[i] = 8'h00;
         for (i = 0; i < NQ; i = i + 1) begin
@@ -314,7 +340,7 @@ module tb_cpl;
             // queue 2 starts just below the 16-bit wrap
             q_used[i] = (i == 2) ? 16'hfff0 : (i == 4) ? 16'h7ffe : 16'd0;
             q_signal[i] = q_used[i]; q_start[i] = q_used[i]; q_pub[i] = q_used[i]; q_first[i] = q_used[i]; q_traced[i] = 0;
-            q_sent[i] = 0; q_seen[i] = 0; exp_n[i] = 0; got_n[i] = 0; irq_owed[i] = 0; q_ack_groups[i] = 0;
+            q_sent[i] = 0; q_seen[i] = 0; exp_n[i] = 0; mem_owed[i] = 0; got_n[i] = 0; irq_owed[i] = 0; q_ack_groups[i] = 0;
             for (j = 0; j < PER_Q; j = j + 1) begin
                 q_head_of[i][j] = $random; q_len_of[i][j] = $random;
             end
@@ -359,9 +385,56 @@ module tb_cpl;
             end
         if (q_used[2] >= 16'hfff0) begin $display("ERROR: queue 2 used idx did not wrap"); errors = errors + 1; end
         if (lerrs == 0) begin $display("ERROR: no error report for the disabled queue"); errors = errors + 1; end
+
+        // Error completions with WERR_MEM: the queue goes to the error state and
+        // is reported, no used entry is written, a second report waits for the
+        // first, and a stop of the queue waits for its report.
+        cp_target = cp_n;
+        reads_before = ev_reads;
+        @(posedge clk); #2;
+        stop_queue = 4; stop_valid = 1;
+        send_error(4, `WERR_MEM);
+        mem_owed[4] = 1;
+        @(posedge clk); #2;
+        if (stop_idle) begin $display("ERROR: stop_idle high with a report of the queue pending"); errors = errors + 1; end
+        i = 0;
+        while (mem_owed[4] != 0 && i < 1000) begin @(posedge clk); #2; i = i + 1; end
+        repeat (3) @(posedge clk); #2;
+        if (!stop_idle) begin $display("ERROR: stop_idle low after the report"); errors = errors + 1; end
+        stop_valid = 0;
+        mem_owed[3] = 1; mem_owed[1] = 1;
+        send_error(3, `WERR_MEM);
+        @(posedge clk); #2;
+        cp_valid = 1; cp_queue = 1; cp_error = 1; cp_err_code = `WERR_MEM; cp_seq = cp_n;
+        @(posedge clk); #0;
+        if (cp_ready) begin $display("ERROR: second report taken while the first is pending"); errors = errors + 1; end
+        i = 0;
+        while ((mem_owed[3] != 0 || mem_owed[1] != 0) && i < 2000) begin @(posedge clk); #2; i = i + 1; end
+        repeat (20) @(posedge clk);
+        for (i = 0; i < NQ; i = i + 1)
+            if (mem_owed[i] != 0) begin $display("ERROR: memory error of queue %0d not reported", i); errors = errors + 1; end
+        if (q_state[4] != `QS_ERROR || q_state[3] != `QS_ERROR || q_state[1] != `QS_ERROR) begin
+            $display("ERROR: a queue with a memory error is not in the error state"); errors = errors + 1;
+        end
+        if (ev_reads != reads_before) begin $display("ERROR: ring traffic for an error completion"); errors = errors + 1; end
+        if (state_ops != 3 || mem_reports != 3) begin
+            $display("ERROR: %0d state changes and %0d reports for 3 memory errors", state_ops, mem_reports);
+            errors = errors + 1;
+        end
+        if (busy) begin $display("ERROR: busy after the reports"); errors = errors + 1; end
+        // a later completion of a queue in error writes nothing and is not reported again
+        i = lerrs;
+        @(posedge clk); #2;
+        cp_valid = 1; cp_queue = 4; cp_error = 0; cp_err_code = 0; cp_seq = cp_n;
+        cp_head = q_head_of[4][q_sent[4]]; cp_len = q_len_of[4][q_sent[4]];
+        repeat (200) @(posedge clk);
+        if (cp_valid) begin $display("ERROR: completion of a queue in error not taken"); errors = errors + 1; end
+        if (lerrs != i || mem_reports != 3) begin $display("ERROR: queue in error reported again"); errors = errors + 1; end
+        if (ev_reads != reads_before) begin $display("ERROR: ring traffic for a queue in error"); errors = errors + 1; end
+
         errors = errors + mem.errors;
-        $display("cpl: %0d completions, %0d used idx writes, %0d decisions (%0d interrupts, %0d suppressed), %0d error reports, %0d writes, max %0d open, %0d errors",
-                 cp_n, ev_reads, decisions, irqs, supps, lerrs, mem.writes, mem.max_open, errors);
+        $display("cpl: %0d completions, %0d used idx writes, %0d decisions (%0d interrupts, %0d suppressed), %0d error reports, %0d memory error reports, %0d writes, max %0d open, %0d errors",
+                 cp_n, ev_reads, decisions, irqs, supps, lerrs, mem_reports, mem.writes, mem.max_open, errors);
         if (errors == 0) $display("PASS"); else $display("FAIL");
         $finish;
     end

@@ -17,7 +17,7 @@ module tb_mover_rx;
     reg [63:0] wk_addr = 0; reg [31:0] wk_len = 0;
     wire wk_ready;
     wire cp_valid, cp_error; reg cp_ready = 0;
-    wire [9:0] cp_queue; wire [15:0] cp_head; wire [7:0] cp_seq; wire [31:0] cp_len;
+    wire [9:0] cp_queue; wire [15:0] cp_head; wire [7:0] cp_seq; wire [31:0] cp_len; wire [3:0] cp_err_code;
     wire rq_valid, rq_write, rq_last; wire rq_ready;
     wire [63:0] rq_addr; wire [8:0] rq_len; wire [7:0] rq_tag; wire [127:0] rq_data;
     wire rs_valid, rs_ack, rs_err, rs_last, rs_ready; wire [7:0] rs_tag; wire [127:0] rs_data;
@@ -35,7 +35,7 @@ module tb_mover_rx;
         .wk_addr(wk_addr), .wk_len(wk_len), .wk_write(wk_write), .wk_last(wk_last), .wk_error(wk_error),
         .wk_err_code(4'd0),
         .cp_valid(cp_valid), .cp_ready(cp_ready), .cp_queue(cp_queue), .cp_head(cp_head), .cp_seq(cp_seq),
-        .cp_len(cp_len), .cp_error(cp_error),
+        .cp_len(cp_len), .cp_error(cp_error), .cp_err_code(cp_err_code),
         .rq_valid(rq_valid), .rq_ready(rq_ready), .rq_write(rq_write), .rq_addr(rq_addr), .rq_len(rq_len),
         .rq_tag(rq_tag), .rq_data(rq_data), .rq_last(rq_last),
         .rs_valid(rs_valid), .rs_ready(rs_ready), .rs_tag(rs_tag), .rs_ack(rs_ack), .rs_err(rs_err),
@@ -64,6 +64,7 @@ module tb_mover_rx;
     reg [9:0]  w_queue [0:WALKS-1];
     reg [15:0] w_head  [0:WALKS-1];
     reg        w_err   [0:WALKS-1];
+    reg        w_mem   [0:WALKS-1];      // a payload write fails
     integer    w_nseg  [0:WALKS-1];
     integer    w_cap   [0:WALKS-1];
     reg [63:0] w_addr  [0:WALKS-1][0:MAXSEG-1];
@@ -75,7 +76,7 @@ module tb_mover_rx;
         integer s, left, l, base, at;
         begin
             w_queue[nwalks] = {$random} % 4; w_head[nwalks] = $random;
-            w_err[nwalks] = cap == 0; w_nseg[nwalks] = 0; w_cap[nwalks] = cap;
+            w_err[nwalks] = cap == 0; w_mem[nwalks] = 0; w_nseg[nwalks] = 0; w_cap[nwalks] = cap;
             base = (nwalks % 32) * 8192; at = base + {$random} % 64;
             if (cap == 0) begin
                 w_nseg[nwalks] = 1; w_addr[nwalks][0] = 0; w_len[nwalks][0] = 0; w_wr[nwalks][0] = 0;
@@ -165,17 +166,33 @@ module tb_mover_rx;
 
     integer cp_n = 0, pair_f = 0, drops = 0, cp_pct = 90, fr, ws, off, at, hb;
     reg [7:0] c_seq; reg [9:0] c_queue; reg [15:0] c_head; reg [31:0] c_len; reg c_err, s_cp;
+    reg [3:0] c_code;
+    integer mem_errs = 0;
     reg [7:0] want;
     always @(posedge clk) begin
         s_cp = cp_valid && cp_ready;
-        c_seq = cp_seq; c_queue = cp_queue; c_head = cp_head; c_len = cp_len; c_err = cp_error;
+        c_seq = cp_seq; c_queue = cp_queue; c_head = cp_head; c_len = cp_len; c_err = cp_error; c_code = cp_err_code;
         #1;
         if (s_cp) begin
+            // a failed payload write completes with an error, WERR_MEM and length 0
             if (c_seq !== cp_n[7:0] || c_queue !== w_queue[cp_n] || c_head !== w_head[cp_n] ||
-                c_err !== w_err[cp_n]) begin
-                $display("ERROR: completion %0d: seq %0d queue %0d head %h err %b, expected queue %0d head %h err %b",
-                         cp_n, c_seq, c_queue, c_head, c_err, w_queue[cp_n], w_head[cp_n], w_err[cp_n]);
+                c_err !== (w_err[cp_n] || w_mem[cp_n]) ||
+                (c_err && c_code !== (w_mem[cp_n] ? `WERR_MEM : `WERR_NONE))) begin
+                $display("ERROR: completion %0d: seq %0d queue %0d head %h err %b code %0d, expected queue %0d head %h err %b memory error %b",
+                         cp_n, c_seq, c_queue, c_head, c_err, c_code, w_queue[cp_n], w_head[cp_n], w_err[cp_n],
+                         w_mem[cp_n]);
                 errors = errors + 1;
+            end else if (w_mem[cp_n]) begin
+                mem_errs = mem_errs + 1;
+                if (c_len !== 0) begin
+                    $display("ERROR: walk %0d with a failed write completed with %0d bytes", cp_n, c_len);
+                    errors = errors + 1;
+                end
+                while (pair_f < nframes && (f_cut[pair_f] || f_len[pair_f] + 12 > w_cap[cp_n])) begin
+                    if (!f_cut[pair_f]) drops = drops + 1;
+                    pair_f = pair_f + 1;
+                end
+                pair_f = pair_f + 1;
             end else if (!w_err[cp_n]) begin
                 // skip frames that were flushed or did not fit this walk
                 while (pair_f < nframes && (f_cut[pair_f] || f_len[pair_f] + 12 > w_cap[cp_n])) begin
@@ -283,12 +300,38 @@ module tb_mover_rx;
         if (!stop_idle) begin $display("ERROR: stop_idle low after the stop"); errors = errors + 1; end
         stop_valid = 0;
 
+        // a frame left over from the filling above gets a walk of its own
+        if (src_f < nframes) begin
+            add_walk(2048, 0);
+            wait (cp_n == nwalks);
+        end
+        // Writes that fail: a header into a buffer outside memory, a frame
+        // that runs from a good segment into one outside memory, and a frame
+        // that ends before the bad segment and completes normally.
+        add_frame(100);
+        add_walk(200, 0);
+        w_addr[nwalks-1][0] = 64'h4_0000 + 64'h100;
+        w_mem[nwalks-1] = 1;
+        add_frame(100);
+        add_walk(600, 0);
+        w_nseg[nwalks-1] = 2;
+        w_len[nwalks-1][0] = 40;
+        w_addr[nwalks-1][1] = 64'h4_0000 + 64'h1000; w_len[nwalks-1][1] = 560; w_wr[nwalks-1][1] = 1;
+        w_mem[nwalks-1] = 1;
+        add_frame(20);
+        add_walk(600, 0);
+        w_nseg[nwalks-1] = 2;
+        w_len[nwalks-1][0] = 40;
+        w_addr[nwalks-1][1] = 64'h4_0000 + 64'h2000; w_len[nwalks-1][1] = 560; w_wr[nwalks-1][1] = 1;
+        wait (cp_n == nwalks);
+
         repeat (50) @(posedge clk);
         if (busy) begin $display("ERROR: busy with nothing to do"); errors = errors + 1; end
         errors = errors + mem.errors;
-        $display("mover rx: %0d walks, %0d frames, %0d dropped for space, %0d drop events, %0d writes, max %0d open, %0d errors",
-                 nwalks, nframes, drops, drop_events, mem.writes, mem.max_open, errors);
+        $display("mover rx: %0d walks, %0d frames, %0d dropped for space, %0d drop events, %0d memory errors, %0d writes, max %0d open, %0d errors",
+                 nwalks, nframes, drops, drop_events, mem_errs, mem.writes, mem.max_open, errors);
         if (drops == 0) begin $display("ERROR: no frame overflowed its walk"); errors = errors + 1; end
+        if (mem_errs != 2) begin $display("ERROR: %0d of 2 failed writes reported", mem_errs); errors = errors + 1; end
         if (errors == 0) $display("PASS"); else $display("FAIL");
         $finish;
     end

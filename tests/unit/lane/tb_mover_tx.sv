@@ -15,7 +15,7 @@ module tb_mover_tx;
     reg [63:0] wk_addr = 0; reg [31:0] wk_len = 0;
     wire wk_ready;
     wire cp_valid, cp_error; reg cp_ready = 0;
-    wire [9:0] cp_queue; wire [15:0] cp_head; wire [7:0] cp_seq; wire [31:0] cp_len;
+    wire [9:0] cp_queue; wire [15:0] cp_head; wire [7:0] cp_seq; wire [31:0] cp_len; wire [3:0] cp_err_code;
     wire rq_valid, rq_write, rq_last; wire rq_ready;
     wire [63:0] rq_addr; wire [8:0] rq_len; wire [7:0] rq_tag; wire [127:0] rq_data;
     wire rs_valid, rs_ack, rs_err, rs_last, rs_ready; wire [7:0] rs_tag; wire [127:0] rs_data;
@@ -36,7 +36,7 @@ module tb_mover_tx;
         .wk_addr(wk_addr), .wk_len(wk_len), .wk_write(wk_write), .wk_last(wk_last), .wk_error(wk_error),
         .wk_err_code(4'd0),
         .cp_valid(cp_valid), .cp_ready(cp_ready), .cp_queue(cp_queue), .cp_head(cp_head), .cp_seq(cp_seq),
-        .cp_len(cp_len), .cp_error(cp_error),
+        .cp_len(cp_len), .cp_error(cp_error), .cp_err_code(cp_err_code),
         .rq_valid(rq_valid), .rq_ready(rq_ready), .rq_write(rq_write), .rq_addr(rq_addr), .rq_len(rq_len),
         .rq_tag(rq_tag), .rq_data(rq_data), .rq_last(rq_last),
         .rs_valid(rs_valid), .rs_ready(rs_ready), .rs_tag(rs_tag), .rs_ack(rs_ack), .rs_err(rs_err),
@@ -67,6 +67,7 @@ module tb_mover_tx;
     reg [15:0] w_head  [0:WALKS-1];
     reg        w_err   [0:WALKS-1];
     reg        w_drop  [0:WALKS-1];      // may be dropped
+    reg        w_mem   [0:WALKS-1];      // a payload read fails
     integer    w_nseg  [0:WALKS-1];
     reg [63:0] w_addr  [0:WALKS-1][0:MAXSEG-1];
     reg [31:0] w_len   [0:WALKS-1][0:MAXSEG-1];
@@ -76,7 +77,7 @@ module tb_mover_tx;
     task automatic add_walk(input integer frame_len, input integer style, input reg may_drop);
         integer s, left, hdr, a, l, k;
         begin
-            w_queue[nwalks] = {$random} % 4; w_head[nwalks] = $random; w_err[nwalks] = 0;
+            w_queue[nwalks] = {$random} % 4; w_head[nwalks] = $random; w_err[nwalks] = 0; w_mem[nwalks] = 0;
             w_drop[nwalks] = may_drop; w_nseg[nwalks] = 0;
             if (style == 3) begin
                 w_err[nwalks] = 1; w_nseg[nwalks] = 1; w_flen[nwalks] = 0;
@@ -97,9 +98,11 @@ module tb_mover_tx;
                     left = left - l; s = s + 1;
                 end
                 if (style == 4) begin
-                    // the buffer lies outside memory
+                    // The last buffer lies outside memory, and its read fails
+                    // whenever the frame reaches past the header.
                     w_addr[nwalks][s-1] = 64'h1_0000_0000 + w_addr[nwalks][s-1];
                     w_drop[nwalks] = 1;
+                    w_mem[nwalks] = frame_len > 0;
                 end
                 w_nseg[nwalks] = s;
                 w_flen[nwalks] = frame_len;
@@ -148,14 +151,15 @@ module tb_mover_tx;
     integer cp_n = 0, fr_n = 0, fr_w = 0, fr_bytes = 0, aborted = 0, dropped = 0, delivered = 0;
     integer ready_pct = 85, cp_pct = 90;
     reg [7:0] fr_buf [0:2047];
-    reg [7:0] c_seq; reg [9:0] c_queue; reg [15:0] c_head; reg [31:0] c_len; reg c_err;
+    reg [7:0] c_seq; reg [9:0] c_queue; reg [15:0] c_head; reg [31:0] c_len; reg c_err; reg [3:0] c_code;
+    integer mem_errs = 0;
     reg s_tx, s_cp, s_txl, s_txa; reg [31:0] s_txd; reg [1:0] s_txb;
     integer k, want, nb;
     reg match;
     always @(posedge clk) begin
         s_tx = tx_valid && tx_ready; s_txl = tx_last; s_txa = tx_abort; s_txd = tx_data; s_txb = tx_bytes;
         s_cp = cp_valid && cp_ready;
-        c_seq = cp_seq; c_queue = cp_queue; c_head = cp_head; c_len = cp_len; c_err = cp_error;
+        c_seq = cp_seq; c_queue = cp_queue; c_head = cp_head; c_len = cp_len; c_err = cp_error; c_code = cp_err_code;
         #1;
         if (s_tx) begin
             nb = s_txl ? s_txb + 1 : 4;
@@ -198,13 +202,17 @@ module tb_mover_tx;
             end
         end
         if (s_cp) begin
+            // a failed payload read completes with an error and WERR_MEM
             if (c_seq !== cp_n[7:0] || c_queue !== w_queue[cp_n] || c_head !== w_head[cp_n] ||
-                c_len !== 0 || c_err !== w_err[cp_n]) begin
-                $display("ERROR: completion %0d: seq %0d queue %0d head %h len %0d err %b", cp_n,
-                         c_seq, c_queue, c_head, c_len, c_err);
-                $display("  expected queue %0d head %h err %b", w_queue[cp_n], w_head[cp_n], w_err[cp_n]);
+                c_len !== 0 || c_err !== (w_err[cp_n] || w_mem[cp_n]) ||
+                (c_err && c_code !== (w_mem[cp_n] ? `WERR_MEM : `WERR_NONE))) begin
+                $display("ERROR: completion %0d: seq %0d queue %0d head %h len %0d err %b code %0d", cp_n,
+                         c_seq, c_queue, c_head, c_len, c_err, c_code);
+                $display("  expected queue %0d head %h err %b memory error %b", w_queue[cp_n], w_head[cp_n],
+                         w_err[cp_n], w_mem[cp_n]);
                 errors = errors + 1;
             end
+            if (c_err && c_code == `WERR_MEM) mem_errs = mem_errs + 1;
             cp_n = cp_n + 1;
         end
         tx_ready = ({$random} % 100) < ready_pct;
@@ -285,10 +293,11 @@ module tb_mover_tx;
         if (busy) begin $display("ERROR: busy with nothing to do"); errors = errors + 1; end
         if (ev_start != ev_done - 1 - (nwalks - 1 - 0) + ev_start && 0) ;
         errors = errors + mem.errors;
-        $display("mover tx: %0d walks, %0d frames delivered, %0d aborted, %0d dropped, %0d reads, max %0d open, %0d trace starts, %0d dones, %0d errors",
-                 nwalks, delivered, aborted, dropped, mem.reads, mem.max_open, ev_start, ev_done, errors);
+        $display("mover tx: %0d walks, %0d frames delivered, %0d aborted, %0d dropped, %0d memory errors, %0d reads, max %0d open, %0d trace starts, %0d dones, %0d errors",
+                 nwalks, delivered, aborted, dropped, mem_errs, mem.reads, mem.max_open, ev_start, ev_done, errors);
         if (ev_done != nwalks) begin $display("ERROR: %0d done events for %0d walks", ev_done, nwalks); errors = errors + 1; end
         if (aborted == 0) begin $display("ERROR: no frame was aborted"); errors = errors + 1; end
+        if (mem_errs == 0) begin $display("ERROR: no payload read failed"); errors = errors + 1; end
         if (errors == 0) $display("PASS"); else $display("FAIL");
         $finish;
     end
