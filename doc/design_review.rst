@@ -179,13 +179,14 @@ its result, is in the verification plan.
      - A queue stopped with walks in flight can be set up again while old
        walks still complete into the new rings.
      - high
-     - Stop sets ``QS_STOPPING``, blocks fetching, turns held walks into
-       tokens with no used entry, waits for ``stop_idle`` of all twelve lane
-       units, then disables. Set-up is accepted only after that. A device
-       reset stops every queue the same way.
-     - ``test-fetch`` (queue stop at the slice) and ``test-ctx-regs-qcm``
-       (device reset). Stop under traffic across all three lane units: not
-       built yet.
+     - Stop sets ``QS_STOPPING``, blocks fetching, discards the queue's
+       walks in the slice wherever they wait, waits for ``stop_idle`` of all
+       twelve lane units, then disables. Set-up is accepted only after that.
+       A device reset stops every queue the same way.
+     - ``test-fetch`` (queue stop at the slice, also behind another queue's
+       walk that the mover does not take) and ``test-ctx-regs-qcm`` (device
+       reset). Stop under traffic across all three lane units: not built
+       yet.
    * - 18
      - A core reset alone during a frame resets the core side of a FIFO
        while the MAC side keeps a half frame, which it could send with a good

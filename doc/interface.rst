@@ -162,12 +162,14 @@ wk_err_code 4     ``WERR_*``, valid with ``wk_error``
 =========== ===== ==============================================================
 
 Walks are handed over whole (every segment of a walk before any segment of
-the next) and in avail-ring order of the lane. One exception to the stream
-rules applies on an RX lane while ``link_up`` is low: the slice withdraws
-``wk_valid`` of a walk whose first beat has not been taken, so that the walk
-can be rolled back. The RX mover therefore never takes the first beat of a
-walk other than an error token while ``link_up`` is low. A chain with zero-length
-descriptors keeps them as segments.
+the next) and in avail-ring order of the lane. Two exceptions to the stream
+rules apply to a walk whose first beat has not been taken. On an RX lane
+while ``link_up`` is low the slice withdraws ``wk_valid``, so that the walk
+can be rolled back, and the RX mover therefore never takes the first beat of
+a walk other than an error token while ``link_up`` is low. On any lane while
+``stop_valid`` is high the slice withdraws a walk of ``stop_queue`` and
+discards it, so a stop never waits for the mover to take it. A chain with
+zero-length descriptors keeps them as segments.
 
 Completion stream, payload mover to completion reorderer (one per lane)
 
@@ -180,11 +182,17 @@ cp_queue    10    queue
 cp_head     16    head descriptor index
 cp_seq      8     sequence number of the walk
 cp_len      32    bytes written into the buffer (RX), 0 for TX
-cp_error    1     no used entry is written: error token or discarded walk
+cp_error    1     no used entry is written: error token, discarded walk or
+                  payload memory error
+cp_err_code 4     ``WERR_MEM`` when a payload read or write returned an error
+                  status, else ``WERR_NONE``; valid with ``cp_error``
 =========== ===== ==============================================================
 
 Completions leave the mover in walk order. A completion is sent only after
-every payload write of its walk has been acknowledged.
+every payload write of its walk has been acknowledged. A completion with
+``cp_err_code`` other than ``WERR_NONE`` puts its queue in ``QS_ERROR`` and is
+reported by the reorderer on the lane's error report, as a walk error is by
+the slice.
 
 Frame streams, payload mover to and from an Ethernet port (core clock)
 

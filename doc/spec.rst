@@ -376,7 +376,7 @@ Code                    No.  Rule broken
                              table, or at or above length / 16 inside an
                              indirect table
 ``WERR_CHAIN_LONG``     1    the 64th descriptor asks for another one
-``WERR_QSTATE``         10   a later walk of a queue in error or being stopped
+``WERR_QSTATE``         10   a later walk of a queue in error
 ``WERR_ECC``            9    the context read found a double-bit error
 ======================= ==== ==================================================
 
@@ -399,6 +399,26 @@ An RX frame larger than the writable space of its chain is dropped and
 counted, and the buffer is kept for the next frame. A TX chain larger than
 12 + 1,518 bytes is a ``WERR_TX_BYTES`` token.
 
+Payload memory errors
+~~~~~~~~~~~~~~~~~~~~~
+
+A payload read (TX) or write (RX) that returns an error status means that
+the driver posted a buffer outside host memory. The mover finishes the walk
+as it finishes a dropped frame: a TX frame already started ends with an
+abort beat, and an RX frame is written to the end and its writes
+acknowledged. The completion then carries ``cp_error`` with ``WERR_MEM``, so
+no used entry is written and the buffer is not returned. The reorderer sets
+the queue to ``QS_ERROR`` (compared with ``QS_ENABLED``) and reports
+``WERR_MEM`` on ``lerr_*``, which sets ``ERR_CAUSE[1]``, records the queue
+and code in ``ERR_QUEUE`` and raises ``dev_irq``, as for a walk error. The driver recovers the queue with ``STOP`` and a new ``ENABLE``.
+
+Unlike a walk error, a payload error is found after the later walks of the
+queue have been handed over, so they are not turned into tokens. They still
+move their payload, and their completions find the queue in ``QS_ERROR`` at
+the reorderer and write no used entry. The reorderer does not report a queue
+that is already in ``QS_ERROR``, so ``ERR_QUEUE`` keeps the code of the error
+that put the queue there.
+
 Queue stop and device reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -406,16 +426,55 @@ Queue stop and device reset
 doorbells. It then raises ``stop_valid`` with the queue until every one of the
 twelve lane units reports ``stop_idle`` in the same cycle. While it is
 raised, the slice starts no head of the queue, drops it when taken from the
-pending set and issues no more descriptor reads for it. Its walks, finished
-or not, are handed over as ``WERR_QSTATE`` tokens and complete with
-``cp_error`` and no used entry. Segments already handed to a mover finish
-their memory accesses before the mover reports ``stop_idle``. The register
-block then sets ``QS_DISABLED`` and reports the stop complete by clearing
-``busy``. Set-up of the queue is accepted only after that.
+pending set and issues no more descriptor reads for it. Walks of the queue
+that the mover has not begun to take are discarded in the slice wherever
+they stand in the hand-over order, and one already offered to the mover is
+withdrawn. They get no sequence number and never reach the mover or the
+reorderer. A walk whose hand-over has begun is sent whole, and segments
+already handed to a mover finish their memory accesses before the mover
+reports ``stop_idle``. The register block then sets ``QS_DISABLED`` and
+reports the stop complete by clearing ``busy``. Set-up of the queue is
+accepted only after that.
+
+The walks are discarded in place because an RX mover that holds a walk of
+another queue takes nothing until a frame arrives. Walks waiting behind it
+in the hand-over would otherwise hold the stop for as long as the link
+stays idle.
+
+A stop completes within 320 us, and within 90 us on an RX lane. The bound
+assumes that every host access returns within R and that the bridge accepts
+interrupt messages. The lane units retire the queue's work side by side, and
+the mover's last completion of the queue then passes through the
+reorderer, so the bound of a lane is its mover's time plus the reorderer's:
+
+======= ======= =============================================================
+RX lane TX lane Part
+======= ======= =============================================================
+6 us    6 us    fetch slice: the queue's last descriptor or ring access (R),
+                then two context operations
+6 us    235 us  mover: on RX the rest of a frame already whole in the RX FIFO
+                and its last acknowledgement (R). On TX the frames ahead of
+                the queue's last walk at 1 Gb/s, at most 16 KB in the TX FIFO
+                (183 us as 60-byte frames) and the mover's 4 KB of slots plus
+                the walk's own 1,518 bytes (48 us), and the walk's reads (R)
+75 us   75 us   reorderer: a free group for that completion, then at most
+                four groups of the queue one after another, each 3R plus
+                three context operations (15 us)
+81 us   310 us  slowest lane unit, mover plus reorderer
+======= ======= =============================================================
+
+The context operations are counted at the 54-cycle worst-case wait of the
+context manager. On a TX lane with its link down the frames ahead are
+dropped instead of sent, and the stop takes about as long as on an RX lane.
+The register block adds its own three context operations. The slice's part
+is checked by ``test-fetch`` with the walk sink blocked, as an RX mover
+holding a walk blocks it with no RX traffic (``stop_idle`` within 300
+cycles at a 200-cycle round trip). The whole bound has not been measured.
 
 A device reset (``CONTROL[0]``) stops every queue that is not disabled, one
 after another in queue order, each exactly as ``STOP`` does, then clears the
-error registers and counters.
+error registers and counters. It therefore takes at most the stop bound
+for each such queue.
 
 ECC injection
 ~~~~~~~~~~~~~

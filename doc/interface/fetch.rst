@@ -81,8 +81,8 @@ Code                    No.  Rule broken
                              table
 ``WERR_CHAIN_LONG``     1    the 64th descriptor (the indirect descriptor
                              counts) asks for another one
-``WERR_QSTATE``         10   token made by the slice for a queue in error or
-                             being stopped
+``WERR_QSTATE``         10   token made by the slice for a later walk of a
+                             queue in error
 ======================= ==== ==================================================
 
 Checks on an indirect descriptor come before the address check, and on a
@@ -107,8 +107,8 @@ Hand-over
 
 Walks go to the mover in launch order, which is avail order within each
 queue. ``wk_seq`` is 0 for the first walk after reset and one more for each
-walk or token handed over, modulo 256. A walk discarded on RX link loss is
-never handed over and uses no sequence number.
+walk or token handed over, modulo 256. A walk discarded on RX link loss or
+by a queue stop is never handed over and uses no sequence number.
 
 Each segment is stored as a 48-bit address, a length saturated to
 2^22 - 1 bytes, the write flag and a last flag, so ``wk_addr[63:48]`` and
@@ -140,13 +140,23 @@ Queue stop
 
 While ``stop_valid`` is high the slice launches no head of ``stop_queue``,
 drops it when it is taken from ``pd_*``, and issues no further descriptor
-read for its walks. Its walks that are finished or still walking are handed
-over as ``WERR_QSTATE`` tokens, which the mover and reorderer pass through
-with no used entry. A walk whose hand-over had already begun is sent whole.
+read for its walks. Its walks that the mover has not begun to take are
+discarded where they stand in the launch order, with no token, no sequence
+number and no ``EV_WALK_END``. A walk of the queue that is offered on
+``wk_*`` but not yet taken is withdrawn, which is the second exception to the
+stream rules besides RX link loss. A walk whose first beat has been taken is
+sent whole. The discarded walks keep their contexts until they reach the
+head of the launch order, but they no longer count for the stop.
+
 ``stop_idle`` is registered. It is low in the first two cycles of
 ``stop_valid`` and from the third cycle on is high once the slice holds no
-walk context, visit, unaccepted context operation or error report for
-the queue.
+visit, unaccepted context operation, error report, walk being handed over or
+walk with a read outstanding for the queue. It therefore rises at most one
+round trip and two context operations after ``stop_valid``, whatever the
+mover does. The discard is what bounds it. An RX mover that holds another
+queue's walk takes nothing until a frame arrives, so walks handed over in
+launch order behind that walk would hold the stop for as long as the link
+stays idle.
 
 Trace events
 ^^^^^^^^^^^^
@@ -200,9 +210,15 @@ checks every walk against a reference walk in the testbench, covering plain
 chains, an indirect table, a batch across the ring end and 256-byte
 boundaries, zero-length and saturated lengths, every walk rule above,
 chains of 64 and 65 descriptors, the avail_event window with a post that
-races the write, link loss on TX and RX lanes, and a queue stop. It also
+races the write, link loss on TX and RX lanes, and two queue stops with
+the walk sink blocked, as an RX mover holding a walk blocks it with no RX
+traffic. In the first the queue's walks are finished and one is offered, in
+the second five walks of the queue (chains of three at a 200-cycle round
+trip, some still walking) wait behind another queue's offered walk. Each
+stop must raise ``stop_idle`` within 300 cycles (R plus 2 us), not while a
+read of the queue is outstanding, and hand over no walk of the queue. It also
 checks that no output moves while ``clk_en`` is low and that no control
-output is unknown after reset. ``make test-fetch-faults`` plants ten
+output is unknown after reset. ``make test-fetch-faults`` plants eleven
 faults in copies of the RTL and fails unless the smoke testbench catches
 each one. ``make timing-fetch`` places and routes the slice out of context
 for the LFE5U-85F at speed grade 8 against 66.7 MHz.
@@ -213,15 +229,17 @@ this note.
 =========================== ===================================================
 Run                         Result
 =========================== ===================================================
-``make test-fetch``         PASS on lanes 0 to 3, 92 walks each
-``make test-fetch-faults``  all ten planted faults caught
-``make timing-fetch``       93.3 MHz routed against 66.7 MHz, 2,897 logic
-                            cells, 78 LUT-RAM cells, 1,430 flip-flops and
-                            9 block RAMs (at 58d3b65)
+``make test-fetch``         PASS on lanes 0 to 3, 87 walks each (dcc9a06)
+``make test-fetch-faults``  all eleven planted faults caught (dcc9a06)
+``make timing-fetch``       89.6 MHz routed against 66.7 MHz, 2,978 logic
+                            cells, 78 LUT-RAM cells, 1,431 flip-flops and
+                            9 block RAMs (at dcc9a06); the same flow gave
+                            93.3 MHz, 2,897 logic cells and 1,430 flip-flops
+                            on the slice before the stop discard (1cdbef5)
 =========================== ===================================================
 
-The worst path in that run starts at the walk context's block RAM output
-(4.26 ns clock to output), runs through the descriptor count adder and ends
-at the address stage register. The trace loss path, the
+The worst path in both runs starts at the walk context's block RAM output
+(4.1 to 4.3 ns clock to output) and runs through the descriptor compare and
+count carry chains into the address stage. The trace loss path, the
 ``qr_dbe`` path and line-rate throughput at the 4 us round trip were not
 exercised by these runs.

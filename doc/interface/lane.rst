@@ -59,8 +59,9 @@ Case                         Behaviour
                              length 0
 ``tx_flush`` mid-frame       the same, and ``tx_flush_ack`` for one cycle
 ``tx_flush`` between frames  ``tx_flush_ack`` only, nothing is dropped
-read with ``rs_err``         treated as a drop, completion length 0 with
-                             ``cp_error`` low, so the buffer goes back
+read with ``rs_err``         treated as a drop (abort beat if the frame has
+                             started), completion with ``cp_error`` and
+                             ``cp_err_code`` ``WERR_MEM``
 nothing after the header     no beats, completion length 0
 error token                  completion with ``cp_error``, no traffic
 walk of ``stop_queue``       completion with ``cp_error`` if the stop is
@@ -90,12 +91,13 @@ when every write of the dropped one has been acknowledged, so no late write
 lands on the new data. ``rx_flush`` in mid-frame drops the frame the same way
 without taking more beats, and pulses ``rx_flush_ack``. A dropped frame is
 traced with event type 16, which is not yet in the shared event list; we
-propose adding it as ``EV_MOVE_DROP``. A write that returns ``rs_err``
-completes the walk with length 0.
+propose adding it as ``EV_MOVE_DROP``. A walk with a write acknowledged
+with ``rs_err`` completes with ``cp_error``, ``cp_err_code`` ``WERR_MEM`` and
+``cp_len`` 0, once all its writes are acknowledged.
 
-A held walk whose queue is stopped completes with ``cp_error``. A stop of a
-queue whose walk sits behind a held walk of another queue completes only when
-a frame arrives or that other queue is stopped too.
+A held walk whose queue is stopped completes with ``cp_error`` and
+``WERR_NONE``. Walks of a stopped queue behind a held walk of another queue
+never reach the mover, because the fetch slice discards them.
 
 Trace events
 """"""""""""
@@ -110,7 +112,13 @@ Completion reorderer
 
 Completions without ``cp_error`` of one queue that arrive back to back form a
 group of up to 32. Error completions are taken and dropped and do not end a
-group. Four groups can be live, and a group of a queue reads its context only
+group. An error completion whose ``cp_err_code`` is not ``WERR_NONE`` (a
+payload memory error) is also reported. It is held in a one-entry report
+register, which issues ``QOP_SET_STATE`` to ``QS_ERROR`` with compare to
+``QS_ENABLED`` and pulses ``lerr`` with the queue and code when the result
+returns. A second such completion waits with ``cp_ready`` low until the
+first has been reported, and ``stop_idle`` is low while a report of
+``stop_queue`` is held. Four groups can be live, and a group of a queue reads its context only
 after the previous group of that queue has made its interrupt decision, as in
 the message model. A group with no older group of its queue reads its
 context at once, so under light load groups are small.
@@ -118,8 +126,9 @@ context at once, so under light load groups are small.
 A group then runs these steps, in this order:
 
 1. ``QOP_READ``. A state other than ``QS_ENABLED`` or ``QS_STOPPING`` ends the
-   group with ``lerr`` code ``WERR_QSTATE`` (``WERR_ECC`` on ``qr_dbe``) and no
-   memory traffic.
+   group with no memory traffic and ``lerr`` code ``WERR_QSTATE`` (``WERR_ECC``
+   on ``qr_dbe``). A queue found in ``QS_ERROR`` is not reported again, so
+   ``ERR_QUEUE`` keeps the code of the error that put it there.
 2. Used entry writes at ``used_addr + 4 + 8 * ((old + k) mod size)``, split at
    the ring end and at 256-byte blocks. An 8-byte entry can straddle a block
    when ``used_addr`` is a multiple of 8, and is then split between two
@@ -175,3 +184,15 @@ one lane, the RX mover with 13% to spare. The RX mover closes with 9%
 margin over 66.7 MHz, on one seed. The reorderer's group throughput under
 many queues has not been measured here, and none of the rates include
 contention at the arbiter (the full-rate top-level runs measure that).
+
+The payload error report changed the movers and the reorderer after those
+figures. ``make lane-timing`` on ec0b55f against the same flow on 1cdbef5
+before it, each pair as before / after:
+
+============== ================= =================== ===================
+Unit           Fmax              TRELLIS_COMB        TRELLIS_FF
+============== ================= =================== ===================
+vq_mover TX    88.1 / 89.2 MHz   1,550 / 1,551       725 / 727
+vq_mover RX    76.6 / 77.4 MHz   1,831 / 1,827       908 / 909
+vq_cpl         78.8 / 76.4 MHz   2,162 / 2,261       588 / 614
+============== ================= =================== ===================

@@ -99,8 +99,11 @@ in one cycle, sampled from the third cycle of ``stop_valid`` on, so a lane
 unit must pull its ``stop_idle`` low within two cycles if it holds work of
 the queue. It then sets the state to ``QS_DISABLED`` and drops
 ``stop_valid``. Both state writes are unconditional, so ``STOP`` also
-retires a queue in ``QS_ERROR``. It can take as long as the lane units need
-to retire their walks of the queue.
+retires a queue in ``QS_ERROR``. ``busy`` falls within 320 us of the
+``QCMD`` write, and within 90 us for a queue on an RX lane, whether or not
+frames arrive. This is the stop bound of the tile specification (section
+"Queue stop and device reset"), which derives it and states what it
+assumes.
 
 ``READBACK`` reads the context and loads the staging registers and
 ``QSTATE`` to ``QMOD`` from it. A ring address is returned with its
@@ -169,7 +172,7 @@ Offset Name          Access Reset       Fields
 0x10C  ECC_DBE_COUNT WC     0x00000000  double-bit errors
 0x110  ECC_LAST      RO     0x00000000  [9:0] queue of the last ECC event,
                                         [16] it was a double-bit error
-0x120  LERR_COUNT0   WC     0x00000000  walk errors reported by lane 0
+0x120  LERR_COUNT0   WC     0x00000000  errors reported by lane 0
 0x124  LERR_COUNT1   WC     0x00000000  lane 1
 0x128  LERR_COUNT2   WC     0x00000000  lane 2
 0x12C  LERR_COUNT3   WC     0x00000000  lane 3
@@ -186,8 +189,14 @@ not applied. The entry is written back as it was read, with the state
 it without an error, and ``STOP`` followed by ``ENABLE`` recovers the queue.
 A double-bit error sets ``ERR_CAUSE[0]`` and records the queue in
 ``ERR_QUEUE`` with ``WERR_ECC``. A lane error report sets ``ERR_CAUSE[1]``
-and records the queue and code. When several reports arrive in one cycle the
-double-bit error is recorded, then the lowest lane. A pending overflow means
+and records the queue and code. A lane reports a walk error from its fetch
+slice, an error status on a ring access of the slice or the reorderer, and a
+payload read or write of the mover that returned an error status, the last
+as ``WERR_MEM`` from the reorderer once it has put the queue in
+``QS_ERROR``. The reorderer does not report a group that finds its queue
+already in ``QS_ERROR``, so that ``ERR_QUEUE`` keeps the first code. When
+several reports arrive in one cycle the double-bit error is recorded, then
+the lowest lane. A pending overflow means
 a re-queue or a stale pending entry found its buffer full and was lost, which
 only happens when a slice breaks the re-queue spacing above. ``dev_irq`` is
 high while any ``ERR_CAUSE`` bit is set. The counters are 32 bits and wrap.

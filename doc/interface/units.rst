@@ -90,7 +90,7 @@ Tile units, all in ``rtl/tile``:
         input clk_en, output busy,
         input wk_valid, output wk_ready, /* walk stream fields as in vq_fetch */
         output cp_valid, input cp_ready, output [9:0] cp_queue, output [15:0] cp_head,
-        output [7:0] cp_seq, output [31:0] cp_len, output cp_error,
+        output [7:0] cp_seq, output [31:0] cp_len, output cp_error, output [3:0] cp_err_code,
         /* memory requester port as in vq_fetch */
         output tx_valid, input tx_ready, output [31:0] tx_data, output [1:0] tx_bytes,
         output tx_last, output tx_abort, input tx_flush, output tx_flush_ack,
