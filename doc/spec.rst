@@ -441,35 +441,44 @@ another queue takes nothing until a frame arrives. Walks waiting behind it
 in the hand-over would otherwise hold the stop for as long as the link
 stays idle.
 
-A stop completes within 320 us, and within 90 us on an RX lane. The bound
+A stop completes within 560 us, and within 200 us on an RX lane. The bound
 assumes that every host access returns within R and that the bridge accepts
 interrupt messages. The lane units retire the queue's work side by side, and
 the mover's last completion of the queue then passes through the
-reorderer, so the bound of a lane is its mover's time plus the reorderer's:
+reorderer, so the bound of a lane is its mover's time plus the reorderer's.
+G is the time of one group of the reorderer at R, three host accesses (3R)
+plus its context read, its ``QOP_SET_USED`` and its own steps, 16 us. The
+oldest live group never waits for another, so the reorderer frees a group
+at least every G.
 
 ======= ======= =============================================================
 RX lane TX lane Part
 ======= ======= =============================================================
 6 us    6 us    fetch slice: the queue's last descriptor or ring access (R),
                 then two context operations
-6 us    235 us  mover: on RX the rest of a frame already whole in the RX FIFO
-                and its last acknowledgement (R). On TX the frames ahead of
-                the queue's last walk at 1 Gb/s, at most 16 KB in the TX FIFO
-                (183 us as 60-byte frames) and the mover's 4 KB of slots plus
-                the walk's own 1,518 bytes (48 us), and the walk's reads (R)
-75 us   75 us   reorderer: a free group for that completion, then at most
-                four groups of the queue one after another, each 3R plus
-                three context operations (15 us)
-81 us   310 us  slowest lane unit, mover plus reorderer
+6 us    235 us  mover, data: on RX the rest of a frame already whole in the
+                RX FIFO and its last acknowledgement (R). On TX the frames
+                ahead of the queue's last walk at 1 Gb/s, at most 16 KB in
+                the TX FIFO (183 us as 60-byte frames) and the mover's 4 KB
+                of slots plus the walk's own 1,518 bytes (48 us), and the
+                walk's reads (R)
+128 us  256 us  mover, completions: the queue's last completion and those
+                ahead of it in the mover, at most 8 on RX and 16 on TX, each
+                waiting at most G for a free group
+64 us   64 us   reorderer: at most four groups of the queue, one finishing
+                at least every G
+198 us  555 us  slowest lane unit, mover plus reorderer
 ======= ======= =============================================================
 
-The context operations are counted at the 54-cycle worst-case wait of the
-context manager. On a TX lane with its link down the frames ahead are
-dropped instead of sent, and the stop takes about as long as on an RX lane.
-The register block adds its own three context operations. The slice's part
-is checked by ``test-fetch`` with the walk sink blocked, as an RX mover
-holding a walk blocks it with no RX traffic (``stop_idle`` within 300
-cycles at a 200-cycle round trip). The whole bound has not been measured.
+Context operations are counted at the 54-cycle worst-case wait of the
+context manager. The TX figure is dominated by frames that must still be
+sent and by a reorderer that meets one new queue per completion, and a
+typical stop is far shorter. On a TX lane with its link down the frames
+ahead are dropped instead of sent. The register block adds its own three
+context operations. The slice's part is checked by ``test-fetch`` with the
+walk sink blocked, as an RX mover holding a walk blocks it with no RX
+traffic (``stop_idle`` within 300 cycles at a 200-cycle round trip). The
+whole bound has not been measured.
 
 A device reset (``CONTROL[0]``) stops every queue that is not disabled, one
 after another in queue order, each exactly as ``STOP`` does, then clears the

@@ -99,8 +99,8 @@ in one cycle, sampled from the third cycle of ``stop_valid`` on, so a lane
 unit must pull its ``stop_idle`` low within two cycles if it holds work of
 the queue. It then sets the state to ``QS_DISABLED`` and drops
 ``stop_valid``. Both state writes are unconditional, so ``STOP`` also
-retires a queue in ``QS_ERROR``. ``busy`` falls within 320 us of the
-``QCMD`` write, and within 90 us for a queue on an RX lane, whether or not
+retires a queue in ``QS_ERROR``. ``busy`` falls within 560 us of the
+``QCMD`` write, and within 200 us for a queue on an RX lane, whether or not
 frames arrive. This is the stop bound of the tile specification (section
 "Queue stop and device reset"), which derives it and states what it
 assumes.
