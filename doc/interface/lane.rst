@@ -147,9 +147,11 @@ EV_IRQ_SENT     entries in the group           new used idx
 EV_IRQ_SUPPR    entries in the group           new used idx
 =============== ============================== ===============================
 
-``EV_USED_ENTRY`` events of a group are sent after its context read, before
-its entries are written. ``stop_idle`` is low while any live group belongs to
-``stop_queue``.
+``EV_USED_ENTRY`` events of a group are sent once every used entry write of
+the group has been acknowledged, one a cycle in ring order, and before its
+used idx write. A capture therefore shows each entry visible in host memory
+before the used idx write and the interrupt decision that cover it.
+``stop_idle`` is low while any live group belongs to ``stop_queue``.
 
 Measured figures
 ^^^^^^^^^^^^^^^^
@@ -170,7 +172,12 @@ vq_cpl         \-                      79.7 MHz   2,077  588   4
 
 Cells are logic cells from ``make area`` (a LUT4 counts one, a CCU2C two
 and a distributed-RAM cell six), at 7244335 for the arbiter and movers and
-at 5332224 for the reorderer. Both movers meet the 33.6-cycle interval of
+at 5332224 for the reorderer. Since its used entry events wait for the
+write acknowledgements, the reorderer reaches 71.3 to 76.0 MHz in four runs
+of the same out-of-context flow (two seeds and two ``make lane-timing``
+runs), against 79.0 to 81.1 MHz for the code before, with 1,312 LUT4 against
+1,303. The critical path is the memory engine's pick into the piece
+arithmetic in both. Both movers meet the 33.6-cycle interval of
 one lane, the RX mover with 13% to spare. The RX mover closes with 9%
 margin over 66.7 MHz, on one seed. The reorderer's group throughput under
 many queues has not been measured here, and none of the rates include

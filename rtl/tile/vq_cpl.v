@@ -76,9 +76,9 @@ module vq_cpl #(
     localparam [3:0] P_FREE    = 4'd0,
                      P_FILL    = 4'd1,      // gathering, context read not sent
                      P_RD      = 4'd2,      // context read sent
-                     P_TRACE   = 4'd3,      // used entry events
                      P_WR      = 4'd4,      // used entry writes
                      P_WR_WAIT = 4'd5,
+                     P_TRACE   = 4'd3,      // used entry events, once the writes are acknowledged
                      P_IDX     = 4'd6,      // used idx write
                      P_IDX_WAIT = 4'd7,
                      P_IDX_EV  = 4'd8,
@@ -409,10 +409,10 @@ module vq_cpl #(
 
     wire tr_last  = trace_go && {1'b0, tr_k} + 6'd1 == tr_n;
 
-    // A group is taken for tracing as its context result arrives when nothing
-    // else waits, so that its first event can go out in the next cycle.
-    wire       tr_claim = (!tr_busy || tr_last) && (trace_v || ctx_load);
-    wire [1:0] tr_next  = trace_v ? trace_s : rf_head[1:0];
+    // Used entry events go out once every entry write of the group is
+    // acknowledged, so a capture shows each entry visible before its used idx.
+    wire       tr_claim = (!tr_busy || tr_last) && trace_v;
+    wire [1:0] tr_next  = trace_s;
 
     // The sequence memory is read one cycle ahead of the event that needs it.
     always @(*)
@@ -503,7 +503,7 @@ module vq_cpl #(
                     ph[rf_head[1:0]]     <= P_BAD;
                     g_code[rf_head[1:0]] <= qr_dbe ? `WERR_ECC : `WERR_QSTATE;
                 end else begin
-                    ph[rf_head[1:0]]       <= P_TRACE;
+                    ph[rf_head[1:0]]       <= P_WR;
                     g_word[rf_head[1:0]]   <= 7'd0;
                     g_piece[rf_head[1:0]]  <= 2'd0;
                 end
@@ -624,7 +624,7 @@ module vq_cpl #(
             end
             for (k = 0; k < G; k = k + 1)
                 if (ph[k] == P_WR_WAIT && g_acks[k] == 3'd0)
-                    ph[k] <= g_err[k] ? P_BAD : P_IDX;
+                    ph[k] <= g_err[k] ? P_BAD : P_TRACE;
 
             // outputs
             trc_valid  <= 1'b0;
@@ -660,7 +660,7 @@ module vq_cpl #(
                 trc_event <= {`EV_USED_ENTRY, LANE_ID, out_queue, 6'd0, seq_rdata, out_index};
                 if (tr_last) begin
                     tr_busy <= 1'b0;
-                    ph[tr_slot] <= P_WR;
+                    ph[tr_slot] <= P_IDX;
                 end else
                     tr_k <= tr_k + 5'd1;
             end

@@ -125,6 +125,9 @@ module tb_cpl;
     // memory snoop: used idx acknowledgements and used_event reads
 
     reg [63:0] tag_addr [0:255];
+    reg [8:0]  tag_len  [0:255];
+    reg        tag_entry [0:255];
+    reg        entry_acked [0:(1 << MEM_BITS) - 1];   // used ring bytes written and acknowledged
     reg        tag_idx  [0:255];
     reg        tag_ev   [0:255];
     integer    tag_q    [0:255];
@@ -142,7 +145,7 @@ module tb_cpl;
         s_rs = rs_valid && rs_ready; s_rtag = rs_tag; s_rdata = rs_data; s_rlast = rs_last; s_rerr = rs_err;
         #1;
         if (s_rq && s_rq_first) begin
-            tag_addr[s_tag] = s_addr; tag_idx[s_tag] = 0; tag_ev[s_tag] = 0; tag_q[s_tag] = -1;
+            tag_addr[s_tag] = s_addr; tag_len[s_tag] = s_len; tag_idx[s_tag] = 0; tag_ev[s_tag] = 0; tag_q[s_tag] = -1;
             for (qq = 0; qq < NQ; qq = qq + 1) begin
                 if (s_wr && s_addr == q_used_base[qq] + 2) begin
                     tag_idx[s_tag] = 1; tag_q[s_tag] = qq;
@@ -163,9 +166,13 @@ module tb_cpl;
                         k = 1;
                 if (!k) begin $display("ERROR: write at %h outside every used ring", s_addr); errors = errors + 1; end
             end
+            tag_entry[s_tag] = s_wr && tag_q[s_tag] < 0;
         end
         if (s_rq) s_rq_first = rq_last;
         if (s_rs && s_rlast) begin
+            if (tag_entry[s_rtag] && !s_rerr)
+                for (k = 0; k < tag_len[s_rtag]; k = k + 1)
+                    entry_acked[tag_addr[s_rtag] + k] = 1'b1;
             if (tag_idx[s_rtag]) begin
                 qq = tag_q[s_rtag];
                 new_v = tag_new[s_rtag];
@@ -216,6 +223,7 @@ module tb_cpl;
     integer irq_owed [0:NQ-1];
     reg s_irq; reg [9:0] s_iq; reg [10:0] s_iv; reg s_tv; reg [47:0] s_te; reg s_le; reg [9:0] s_lq; reg [3:0] s_lc;
     integer irq_pct = 70;
+    integer entry_byte;
     always @(posedge clk) begin
         s_irq = irq_valid && irq_ready; s_iq = irq_queue; s_iv = irq_vector;
         s_tv = trc_valid && clk_en; s_te = trc_event; s_le = lerr_valid && clk_en; s_lq = lerr_queue; s_lc = lerr_code;
@@ -227,6 +235,23 @@ module tb_cpl;
             if (qq >= NQ || k >= q_sent[qq] || s_te[29:16] !== {6'd0, q_seq_of[qq][k]} ||
                 s_te[15:0] !== q_first[qq] + k[15:0]) begin
                 $display("ERROR: used entry event %0d of queue %0d has seq %h index %h", k, qq, s_te[29:16], s_te[15:0]);
+                errors = errors + 1;
+            end
+            // the entry must already be written and acknowledged
+            pos = s_te[15:0] & ((1 << q_size_log2[qq]) - 1);
+            for (entry_byte = 0; entry_byte < 8; entry_byte = entry_byte + 1) begin
+                if (!entry_acked[q_used_base[qq] + 4 + 8 * pos + entry_byte]) begin
+                    $display("ERROR: used entry event %0d of queue %0d before byte %0d of its entry was acknowledged", k, qq, entry_byte);
+                    errors = errors + 1;
+                    entry_byte = 8;
+                end
+            end
+            for (entry_byte = 0; entry_byte < 8; entry_byte = entry_byte + 1)
+                entry_acked[q_used_base[qq] + 4 + 8 * pos + entry_byte] = 1'b0;
+            if (k < q_sent[qq] && (mem32(q_used_base[qq] + 4 + 8 * pos) !== {16'd0, q_head_of[qq][k]} ||
+                                   mem32(q_used_base[qq] + 8 + 8 * pos) !== q_len_of[qq][k])) begin
+                $display("ERROR: used entry event %0d of queue %0d, the ring holds %h/%0d", k, qq,
+                         mem32(q_used_base[qq] + 4 + 8 * pos), mem32(q_used_base[qq] + 8 + 8 * pos));
                 errors = errors + 1;
             end
             q_traced[qq] = k + 1;
@@ -304,7 +329,10 @@ module tb_cpl;
 
     integer i, j, done_q;
     initial begin
-        for (i = 0; i < (1 << MEM_BITS); i = i + 1) mem.bytes[i] = 8'h00;
+        for (i = 0; i < (1 << MEM_BITS); i = i + 1) begin
+            mem.bytes[i] = 8'h00;
+            entry_acked[i] = 1'b0;
+        end
         for (i = 0; i < NQ; i = i + 1) begin
             q_avail_base[i] = 64'h4000 * i + 64'h2002 * (i % 2) + 64'h100;
             q_used_base[i]  = 64'h4000 * i + 64'h1000 + 4 * (i % 2);
