@@ -227,19 +227,63 @@ group 1 about 2.3 (0.27 per cycle), both well below one per cycle. The
 together.
 
 ``scripts/trace_rebuild.py`` reads the dump format of the trace register
-section and follows each walk start through the avail idx read before it, the
-walk end of the same walk context (which gives the sequence number and head),
-the move, the used entry of that sequence number, the used idx write that
-covers it and the interrupt decision after that. It also requires one
-interrupt decision per used idx write of a queue. A request may lack its
-beginning within 25,000 cycles of the capture start, or its end within 25,000
-cycles of the capture end (``--head``, ``--tail``), and is then reported as
-outside the window. An error token ends at the move, and a walk given back by
-``EV_ROLLBACK`` ends at the rollback. A doorbell is linked when one is in the
-capture, but a request without one is not broken, because the driver skips
-doorbells under VIRTIO_F_EVENT_IDX. The reorderer's events are assumed to
-carry the sequence number in ``seq`` bits 7:0 (``EV_USED_ENTRY``) and the used
-ring position or used idx in ``index``, like the mover's.
+section and rebuilds each request as a path of ten steps, in this order:
+
+==== ===================== ====================================================
+Step Event                 Linked by
+==== ===================== ====================================================
+1    ``EV_DOORBELL``       queue, between the read before and the read below
+2    ``EV_AVAIL_IDX``      the first read of the queue whose index is past the
+                           head's avail position
+3    ``EV_WALK_START``     avail position, and the walk context for steps 4, 5
+4    ``EV_DESC``           first descriptor of the walk context, must be the head
+5    ``EV_WALK_END``       walk context, gives the sequence number and head
+6    ``EV_MOVE_START``     lane and sequence number
+7    ``EV_MOVE_DONE``      lane and sequence number
+8    ``EV_USED_ENTRY``     queue and sequence number, gives the used ring index
+9    ``EV_USED_IDX``       queue, the first write past that index
+10   ``EV_IRQ_SENT`` or    queue, the decision for that write
+     ``EV_IRQ_SUPPR``
+==== ===================== ====================================================
+
+A request is whole when every step is in the capture, in this order. Each
+step must be stamped no earlier than the one before it, except that a fetch
+slice event may be stamped up to 64 cycles late, because the slice holds its
+events in its own queues for up to 32 cycles. The used entry must come before
+the used idx write that covers it, and that write before its decision. An
+error token (``EV_WALK_ERROR`` before its walk end) ends at its move done,
+and a walk given back by ``EV_ROLLBACK`` ends there.
+
+Step 2 is known only when the capture also holds an earlier read of the queue
+that did not yet show the head, or the queue's ``ENABLE`` (``EV_QSTATE`` 1).
+A queue is taken only once a doorbell has made it pending, so after an
+``ENABLE`` the first read must have a doorbell before it. Later doorbells are
+linked when present but are not required, because the driver skips them
+under VIRTIO_F_EVENT_IDX.
+
+A request whose first steps or last steps are outside the capture is counted
+and named as cut at the start or at the end. Any other gap breaks the
+request. To tell a cut from a lost event, these streams must have no gaps
+inside the capture, and a step missing at either end of a request is a loss
+when the neighbouring request in the same stream has that step:
+
+* the walk ends and the move dones of a lane, whose sequence numbers step by
+  one;
+* the walk starts of a queue, whose avail positions step by one, restarting
+  at the position an ``EV_ROLLBACK`` writes;
+* the groups of a queue: used entries at consecutive ring indexes, then one
+  used idx write equal to the next index, then one decision for that value.
+
+An ``EV_LOST``, a ``# lost`` header other than 0 or a broken request fails
+the rebuild, and so does a capture with no request rebuilt from its walk
+start to its interrupt decision. ``--min-whole`` sets a number of whole
+requests below which it fails.
+
+The trace alone cannot show three kinds of loss: a doorbell other than the
+first one after ``ENABLE``, a descriptor after the head of a chain, and an
+avail idx read when a later read also shows the head before its walk. Only
+the capture's ``EV_LOST`` reports them. A ``WERR_QSTATE`` token has no walk
+error event and is counted as cut at the end.
 
 Verification
 ------------
@@ -264,8 +308,15 @@ sequence gap must be covered by an ``EV_LOST`` naming the source and the
 marker counts must add up to LOST, a match trigger and a pin trigger.
 
 ``make test-trace-rebuild`` runs the script on the captures in
-``tests/cases/trace`` (written by ``make_cases.py`` there). Both good captures
-must pass and each of the nine bad ones must fail.
+``tests/cases/trace``, written by ``make_cases.py`` there. The three made-up
+good captures and the first 2,500 events of a real capture must pass. Each
+of the 23 bad captures must fail with its own verdict (exit status 1 and a
+``FAIL`` line, so a crash does not count), and each of the two unreadable
+ones with exit status 2. ``tests/unit/trc/rebuild_faults.py`` then plants
+faults one at a time in a made-up capture and in the real one: each path
+step removed from the request nearest the middle, an ``EV_LOST`` inserted, a
+``# lost 1`` header and a used idx write stamped before its last entry, and
+the rebuild must reject every copy.
 
 ``make eth-timing`` places and routes ``eth_port`` and ``trc_capture`` out of
 context with the I/O cell models in the fabric, because an out-of-context run

@@ -26,14 +26,30 @@ test-trc-capture: | $(ETH_BUILD)
 	vvp -n $(ETH_BUILD)/tb_trc_capture.vvp | tee $(ETH_BUILD)/tb_trc_capture.log
 	grep -q '^PASS tb_trc_capture' $(ETH_BUILD)/tb_trc_capture.log
 
-# every good case must pass, every bad case must be rejected
-test-trace-rebuild:
-	for f in tests/cases/trace/good_*.txt; do \
-	    python3 scripts/trace_rebuild.py $$f || { echo "FAIL rejected good capture $$f"; exit 1; }; \
+# Every good case must pass, every bad case must be rejected with its own
+# verdict (exit status 1 and a FAIL line, so a crash does not count) and every
+# unreadable case with exit status 2. The planted faults then run on a
+# made-up capture and on the start of a real one.
+TRACE_CASES := tests/cases/trace
+
+test-trace-rebuild: | $(ETH_BUILD)
+	for f in $(TRACE_CASES)/good_*.txt $(TRACE_CASES)/real_*.txt; do \
+	    python3 scripts/trace_rebuild.py --quiet $$f > $(ETH_BUILD)/rebuild.log || { cat $(ETH_BUILD)/rebuild.log; \
+	        echo "FAIL rejected good capture $$f"; exit 1; }; \
+	    echo "$$f: $$(grep '^requests' $(ETH_BUILD)/rebuild.log)"; \
 	done
-	for f in tests/cases/trace/bad_*.txt; do \
-	    if python3 scripts/trace_rebuild.py $$f; then echo "FAIL accepted bad capture $$f"; exit 1; fi; \
+	for f in $(TRACE_CASES)/bad_*.txt; do \
+	    status=0; python3 scripts/trace_rebuild.py --quiet $$f > $(ETH_BUILD)/rebuild.log || status=$$?; \
+	    if [ $$status -ne 1 ] || ! grep -q '^FAIL' $(ETH_BUILD)/rebuild.log; then \
+	        cat $(ETH_BUILD)/rebuild.log; echo "FAIL bad capture $$f: exit status $$status"; exit 1; fi; \
+	    echo "$$f: $$(grep -m1 -E '^(broken|lost):' $(ETH_BUILD)/rebuild.log)"; \
 	done
+	for f in $(TRACE_CASES)/unreadable_*.txt; do \
+	    status=0; python3 scripts/trace_rebuild.py $$f 2> $(ETH_BUILD)/rebuild.log || status=$$?; \
+	    [ $$status -eq 2 ] || { echo "FAIL unreadable capture $$f: exit status $$status"; exit 1; }; \
+	done
+	python3 tests/unit/trc/rebuild_faults.py $(TRACE_CASES)/good_start.txt
+	python3 tests/unit/trc/rebuild_faults.py $(TRACE_CASES)/real_start.txt
 	echo "PASS test-trace-rebuild"
 
 # each planted fault must make its smoke testbench fail (about ten minutes)

@@ -1,80 +1,110 @@
 #!/usr/bin/env python3
 """Write the trace rebuild test captures in this directory.
 
-The good captures follow every request on three lanes from doorbell to
-interrupt, with the capture window cutting requests at both ends, index,
-sequence and timestamp wraps, an error token and an RX rollback. Each bad
-capture is the first good one with one fault put in the middle of the window.
-Run from anywhere; the files are written next to this script.
+The made-up captures follow requests on three lanes the way the tile traces
+them: a doorbell after ENABLE, avail idx reads, walks launched and handed
+over in order, moves, and groups of used entries written and acknowledged
+before their used idx write and interrupt decision. They include an error
+token, an RX walk given back by a rollback, and index, sequence and
+timestamp wraps, and the window cuts requests at both ends. Each bad capture
+is good_basic.txt with one fault put in the middle of the window.
+
+With --real DUMP, the first 2,500 events of a capture read out by
+make test-top-trace are written as real_start.txt, and the same with one
+used entry removed as bad_real_no_used_entry.txt.
 """
 
+import argparse
 import os
 import random
 
 EV = dict(DOORBELL=1, AVAIL_IDX=2, WALK_START=3, DESC=4, WALK_END=5, WALK_ERROR=6,
           MOVE_START=7, MOVE_DONE=8, USED_ENTRY=9, USED_IDX=10, IRQ_SENT=11,
-          IRQ_SUPPR=12, AVAIL_EVENT=13, ROLLBACK=14, LOST=63)
+          IRQ_SUPPR=12, AVAIL_EVENT=13, ROLLBACK=14, QSTATE=15, LOST=63)
+HERE = os.path.dirname(os.path.abspath(__file__))
 
 
 def word(time, kind, lane, queue, seq, index):
     return ((time & 0xFFFFFF) << 48) | (EV[kind] << 42) | (lane << 40) | (queue << 30) | (seq << 16) | index
 
 
+def lane_events(rng, lane, queues, start_time, start_index, start_seq, span, error_at=None, held_at=None):
+    """Events of one lane as (time, kind, lane, queue, seq, index)."""
+    out = []
+    position = {q: start_index for q in queues}
+    used = {q: start_index for q in queues}
+    shown = {q: start_index for q in queues}
+    free_after = {q: start_time for q in queues}     # a group may start after the last decision
+    seq = start_seq
+    context = 0
+    time = start_time
+    last_end = last_done = start_time
+
+    for n, q in enumerate(queues):
+        out.append((start_time - 400 + n, "QSTATE", lane, q, 0, 1))
+        out.append((start_time - 300 + 7 * n, "DOORBELL", lane, q, 0, 0))
+
+    batch_number = 0
+    while time < start_time + span:
+        queue = queues[batch_number % len(queues)]
+        count = rng.randrange(1, 5)
+        # a read that shows the batch and a few heads more
+        if shown[queue] == position[queue] or rng.random() < 0.3:
+            shown[queue] = (position[queue] + count + rng.randrange(0, 6)) & 0xFFFF
+            out.append((time, "AVAIL_IDX", lane, queue, 0, shown[queue]))
+        elif ((shown[queue] - position[queue]) & 0xFFFF) < count:
+            count = (shown[queue] - position[queue]) & 0xFFFF
+        walks = []
+        for n in range(count):
+            launch = time + 20 + 9 * n
+            head = rng.randrange(0, 256)
+            out.append((launch, "WALK_START", lane, queue, context, position[queue]))
+            out.append((launch + 180 + rng.randrange(0, 60), "DESC", lane, queue, context, head))
+            error = error_at == (batch_number, n)
+            if error:
+                out.append((launch + 250, "WALK_ERROR", lane, queue, context, 2))
+            if held_at == (batch_number, n):
+                # an RX walk held at link loss and given back: never handed over
+                out.append((launch + 700, "ROLLBACK", lane, queue, context, position[queue]))
+                out.append((launch + 701, "AVAIL_EVENT", lane, queue, 0, position[queue]))
+                context = (context + 1) & 0xF
+                time = launch + 710
+                break
+            end = max(last_end + 2, launch + 300 + rng.randrange(0, 40))
+            last_end = end
+            out.append((end, "WALK_END", lane, queue, (context << 8) | seq, head))
+            done = max(last_done + 20, end + 200 + rng.randrange(0, 40))
+            last_done = done
+            if not error:
+                out.append((end + 3, "MOVE_START", lane, queue, seq, head))
+            out.append((done, "MOVE_DONE", lane, queue, seq, head))
+            if not error:
+                walks.append((done, seq))
+            position[queue] = (position[queue] + 1) & 0xFFFF
+            seq = (seq + 1) & 0xFF
+            context = (context + 1) & 0xF
+
+        # one group per batch: entries acknowledged, used idx, decision
+        if walks:
+            group_time = max(walks[-1][0] + 300, free_after[queue] + 40)
+            for n, (_, walk_seq) in enumerate(walks):
+                out.append((group_time + n, "USED_ENTRY", lane, queue, walk_seq, used[queue]))
+                used[queue] = (used[queue] + 1) & 0xFFFF
+            out.append((group_time + 240, "USED_IDX", lane, queue, len(walks), used[queue]))
+            kind = "IRQ_SENT" if batch_number % 3 else "IRQ_SUPPR"
+            out.append((group_time + 470, kind, lane, queue, len(walks), used[queue]))
+            free_after[queue] = group_time + 470
+        time += rng.randrange(150, 400)
+        batch_number += 1
+    return out
+
+
 def tile(seed, start_time, start_index, span):
-    """Events of a tile run as (time, kind, lane, queue, seq, index, request tag)."""
     rng = random.Random(seed)
     events = []
-    for lane, queue in ((0, 5), (1, 6), (2, 700)):
-        position = start_index
-        used = start_index
-        seq = rng.randrange(200, 256)
-        context = 0
-        time = start_time + rng.randrange(0, 400)
-        batch = 0
-        while time < start_time + span:
-            count = rng.randrange(1, 5)
-            events.append((time, "DOORBELL", lane, queue, 0, 0, None))
-            read = time + rng.randrange(180, 260)
-            held = 1 if (lane == 1 and batch == 12) else 0
-            events.append((read, "AVAIL_IDX", lane, queue, 0, (position + count + held) & 0xFFFF, None))
-            group_end = read
-            for n in range(count):
-                tag = (lane, batch, n)
-                walk = read + 220 + 15 * n
-                head = rng.randrange(0, 256)
-                events.append((walk, "WALK_START", lane, queue, context, position & 0xFFFF, tag))
-                events.append((walk + 200, "DESC", lane, queue, context, head, tag))
-                error = (lane == 2 and batch == 7 and n == 0)
-                if error:
-                    events.append((walk + 210, "WALK_ERROR", lane, queue, context, 2, tag))
-                end = walk + 420
-                events.append((end, "WALK_END", lane, queue, (context << 8) | seq, head, tag))
-                events.append((end + 6, "MOVE_START", lane, queue, seq, head, tag))
-                events.append((end + 300, "MOVE_DONE", lane, queue, seq, head, tag))
-                if not error:
-                    entry = end + 540 + 3 * n
-                    events.append((entry, "USED_ENTRY", lane, queue, seq, used & 0xFFFF, tag))
-                    used += 1
-                    group_end = max(group_end, entry)
-                position += 1
-                seq = (seq + 1) & 0xFF
-                context = (context + 1) & 0xF
-            if group_end > read:
-                events.append((group_end + 230, "USED_IDX", lane, queue, 0, used & 0xFFFF, None))
-                kind = "IRQ_SENT" if batch % 3 else "IRQ_SUPPR"
-                events.append((group_end + 480, kind, lane, queue, 0, used & 0xFFFF, None))
-            # an RX walk held at link loss and given back
-            if held:
-                walk = read + 700
-                events.append((walk, "WALK_START", lane, queue, context, position & 0xFFFF, None))
-                events.append((walk + 200, "DESC", lane, queue, context, 9, None))
-                events.append((walk + 420, "WALK_END", lane, queue, (context << 8) | seq, 9, None))
-                events.append((walk + 900, "ROLLBACK", lane, queue, context, position & 0xFFFF, None))
-                events.append((walk + 901, "AVAIL_EVENT", lane, queue, 0, position & 0xFFFF, None))
-                seq = (seq + 1) & 0xFF
-                context = (context + 1) & 0xF
-            time += rng.randrange(1300, 1900)
-            batch += 1
+    events += lane_events(rng, 0, (5, 9), start_time, start_index, rng.randrange(200, 256), span)
+    events += lane_events(rng, 1, (6,), start_time, start_index, rng.randrange(200, 256), span, held_at=(20, 0))
+    events += lane_events(rng, 2, (700,), start_time, start_index, rng.randrange(200, 256), span, error_at=(15, 0))
     return sorted(events, key=lambda e: e[0])
 
 
@@ -82,47 +112,155 @@ def window(events, start, end):
     return [e for e in events if start <= e[0] < end]
 
 
-def write(name, events, note, lines=None):
-    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), name)
-    with open(path, "w") as dump:
+def write(name, events, note, extra=None, header=None):
+    with open(os.path.join(HERE, name), "w") as dump:
         dump.write(f"# generated by make_cases.py: {note}\n")
+        for line in header or []:
+            dump.write(line + "\n")
         for e in events:
-            dump.write(f"{word(e[0], *e[1:6]):018x}\n")
-        for line in lines or []:
+            dump.write(f"{word(*e):018x}\n")
+        for line in extra or []:
             dump.write(line + "\n")
 
 
-def without(events, kind, tag_lane, after):
-    """Drop the first `kind` event of a tagged request on `tag_lane` after time `after`."""
+def without(events, kind, lane, after):
+    """Drop the first `kind` event of `lane` after time `after`."""
     out = list(events)
     for n, e in enumerate(out):
-        if e[1] == kind and e[2] == tag_lane and e[0] > after and (e[6] is not None or kind in ("USED_IDX", "IRQ_SENT", "AVAIL_IDX")):
+        if e[1] == kind and e[2] == lane and e[0] > after:
             del out[n]
             return out
     raise SystemExit(f"no {kind} to remove")
 
 
-def main():
-    base = tile(1, 100000, 100, 110000)
-    good = window(base, 105000, 205000)
+def restamp(events, kind, lane, after, shift):
+    """Move the first `kind` event of `lane` after `after` by `shift` cycles."""
+    out = list(events)
+    for n, e in enumerate(out):
+        if e[1] == kind and e[2] == lane and e[0] > after:
+            out[n] = (e[0] + shift,) + e[1:]
+            return sorted(out, key=lambda x: x[0])
+    raise SystemExit(f"no {kind} to move")
+
+
+def altered(events, kind, lane, after, field, value):
+    """Change one field (3 queue, 4 seq, 5 index) of the first `kind` event of `lane` after `after`."""
+    out = list(events)
+    for n, e in enumerate(out):
+        if e[1] == kind and e[2] == lane and e[0] > after:
+            out[n] = e[:field] + (value,) + e[field + 1:]
+            return out
+    raise SystemExit(f"no {kind} to alter")
+
+
+def synthetic():
+    base = tile(1, 100000, 100, 16000)
+    whole = window(base, 99000, 112000)
+    write("good_start.txt", whole, "three lanes from ENABLE and doorbell, error token, RX rollback, cut at the end")
+    good = window(base, 103000, 112000)
     write("good_basic.txt", good, "three lanes, error token, RX rollback, cut at both ends")
 
-    wrapped = tile(2, (1 << 24) - 50000, 65500, 110000)
-    write("good_wrap.txt", window(wrapped, (1 << 24) - 45000, (1 << 24) + 55000),
+    wrapped = tile(2, (1 << 24) - 8000, 65520, 16000)
+    write("good_wrap.txt", window(wrapped, (1 << 24) - 6000, (1 << 24) + 6000),
           "timestamp, ring index and sequence wraps")
 
-    middle = 150000
-    lost = list(good)
-    lost.insert(len(lost) // 2, (middle, "LOST", 0, 0, 0, 3, None))
-    write("bad_lost.txt", sorted(lost, key=lambda e: e[0]), "an EV_LOST in the middle")
-    write("bad_no_avail_idx.txt", without(good, "AVAIL_IDX", 0, middle), "one avail idx read missing")
+    middle = 107500
+    lost = sorted(good + [(middle, "LOST", 0, 0, 1, 3)], key=lambda e: e[0])
+    write("bad_lost.txt", lost, "an EV_LOST in the middle")
+    write("bad_lost_register.txt", good, "the LOST register counted a loss", header=["# lost 3"])
+    write("bad_no_walk_start.txt", without(good, "WALK_START", 0, middle), "one walk start missing")
+    write("bad_no_desc.txt", without(good, "DESC", 0, middle), "one head descriptor missing")
     write("bad_no_walk_end.txt", without(good, "WALK_END", 1, middle), "one walk end missing")
+    write("bad_no_move_start.txt", without(good, "MOVE_START", 2, middle), "one move start missing")
     write("bad_no_move_done.txt", without(good, "MOVE_DONE", 2, middle), "one move done missing")
     write("bad_no_used_entry.txt", without(good, "USED_ENTRY", 0, middle), "one used entry missing")
     write("bad_no_used_idx.txt", without(good, "USED_IDX", 1, middle), "one used idx write missing")
     write("bad_no_irq.txt", without(good, "IRQ_SENT", 2, middle), "one interrupt decision missing")
-    write("bad_short_line.txt", good[:50], "a line of 17 digits", ["00000000000000001"])
-    write("bad_unknown_type.txt", good[:50], "an event type that no unit emits", ["%018x" % ((1 << 48) | (40 << 42))])
+    write("bad_start_no_doorbell.txt", without(whole, "DOORBELL", 1, 0),
+          "the doorbell after ENABLE missing")
+    write("bad_start_no_avail_idx.txt", without(whole, "AVAIL_IDX", 2, 0),
+          "the first avail idx read after ENABLE missing")
+    write("bad_idx_before_entry.txt", restamp(good, "USED_IDX", 0, middle, -300),
+          "a used idx write stamped before the used entries it covers")
+    write("bad_decision_before_idx.txt", restamp(good, "IRQ_SENT", 1, middle, -260),
+          "an interrupt decision stamped before its used idx write")
+    write("bad_walk_end_queue.txt", altered(good, "WALK_END", 0, middle, 3, 123),
+          "a walk end naming another queue")
+    write("bad_move_head.txt", altered(good, "MOVE_DONE", 1, middle, 5, 999), "a move done naming another head")
+    write("bad_desc_head.txt", altered(good, "DESC", 2, middle, 5, 999),
+          "a head descriptor other than the head the walk end names")
+    write("unreadable_short_line.txt", good[:50], "a line of 17 digits", ["00000000000000001"])
+    write("unreadable_unknown_type.txt", good[:50], "an event type that no unit emits", ["%018x" % ((1 << 48) | (40 << 42))])
+
+
+def request(lane, queue, position, context, seq, head, time, steps, slot=None):
+    """One single-descriptor request from its walk start, keeping only `steps`."""
+    slot = position if slot is None else slot
+    all_steps = [
+        ("START", (time, "WALK_START", lane, queue, context, position)),
+        ("DESC", (time + 200, "DESC", lane, queue, context, head)),
+        ("END", (time + 400, "WALK_END", lane, queue, (context << 8) | seq, head)),
+        ("MSTART", (time + 402, "MOVE_START", lane, queue, seq, head)),
+        ("MDONE", (time + 600, "MOVE_DONE", lane, queue, seq, head)),
+        ("ENTRY", (time + 900, "USED_ENTRY", lane, queue, seq, slot)),
+        ("UIDX", (time + 1100, "USED_IDX", lane, queue, 1, slot + 1)),
+        ("DECIDE", (time + 1300, "IRQ_SENT", lane, queue, 1, slot + 1)),
+    ]
+    return [event for name, event in all_steps if name in steps]
+
+
+def edges():
+    """Small captures in which only a neighbour shows that a step at a request's edge was lost."""
+    full = ("START", "DESC", "END", "MSTART", "MDONE", "ENTRY", "UIDX", "DECIDE")
+    cases = {
+        "bad_edge_walk_start.txt": ("a walk start lost, the walk before it has one",
+                                    request(0, 5, 20, 0, 10, 7, 1000, full)
+                                    + request(0, 6, 40, 1, 11, 8, 1040, full[1:])),
+        "bad_edge_walk_end.txt": ("a walk end lost at the end, the walk launched after it has one",
+                                  request(0, 5, 20, 0, 10, 7, 1000, ("START", "DESC"))
+                                  + request(0, 6, 40, 1, 11, 8, 1040, full)),
+        "bad_edge_move_done.txt": ("a move done lost at the end, the next walk has one",
+                                   request(0, 5, 20, 0, 10, 7, 1000, full[:4])
+                                   + request(0, 6, 40, 1, 11, 8, 1040, full)),
+        "bad_edge_used_entry.txt": ("a used entry lost at the end, a later walk of the queue has one",
+                                    request(0, 5, 20, 0, 10, 7, 1000, full[:5])
+                                    + request(0, 5, 21, 1, 11, 8, 1040, full[:4])
+                                    + [e for e in request(0, 5, 21, 1, 11, 8, 1040, full[4:], slot=21)]),
+        "bad_decision_value.txt": ("an interrupt decision for another used idx",
+                                   request(0, 5, 20, 0, 10, 7, 1000, full[:7])
+                                   + [(2300, "IRQ_SENT", 0, 5, 1, 30)]),
+    }
+    for name, (note, events) in cases.items():
+        write(name, sorted(events, key=lambda e: e[0]), note)
+
+
+def real(path):
+    with open(path) as dump:
+        lines = [line.strip() for line in dump if line.strip() and not line.startswith("#")]
+    part = lines[:2500]
+    note = (f"first 2,500 events of {os.path.basename(path)}, capture 1 of make test-top-trace "
+            "(full64one_trace), which triggers on the first doorbell after the queues are enabled")
+    with open(os.path.join(HERE, "real_start.txt"), "w") as out:
+        out.write(f"# generated by make_cases.py --real: {note}\n")
+        out.write("\n".join(part) + "\n")
+    # the used entry nearest the middle of the part
+    entries = [n for n, text in enumerate(part) if (int(text, 16) >> 42) & 0x3F == EV["USED_ENTRY"]]
+    drop = min(entries, key=lambda n: abs(n - len(part) // 2))
+    with open(os.path.join(HERE, "bad_real_no_used_entry.txt"), "w") as out:
+        out.write(f"# generated by make_cases.py --real: real_start.txt without its used entry "
+                  f"at event {drop + 1}\n")
+        out.write("\n".join(part[:drop] + part[drop + 1:]) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--real", metavar="DUMP", help="cut the real cases from this capture instead")
+    args = parser.parse_args()
+    if args.real:
+        real(args.real)
+    else:
+        synthetic()
+        edges()
 
 
 if __name__ == "__main__":
