@@ -533,6 +533,7 @@ task automatic scenario_full();
     realtime t_traffic;
 
     bring_up();
+    trace_start();
     phy0.ppm = 50.0;
     phy1.ppm = -50.0;
     capture_rx = 1;
@@ -585,6 +586,7 @@ task automatic scenario_full();
         list[i].stop = 1;
     #5us;
     traffic_on = 0;
+    trace_readout();
     report_rates(t_traffic);
     check_line_rates();
     report_profile();

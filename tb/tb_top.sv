@@ -163,6 +163,7 @@ module tb_top;
     `include "vq_ref.svh"
     `include "tile_snoop.svh"
     `include "scenarios.svh"
+    `include "trace_readout.svh"
     `include "reset_cases.svh"
 
 `ifdef GATE_CHECK

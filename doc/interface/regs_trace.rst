@@ -91,6 +91,10 @@ Readout
 Software writes START to RD_PTR and then reads DATA0, DATA1 and DATA2 for each
 of COUNT events. Each DATA read is served from the RAM, so reading while the
 capture is still storing returns whatever the slot holds at that moment.
+Over USB a REG_READ at DATA0 with group 3 and count 254 returns 85 whole
+events in 255 data words, and RD_PTR then reads START + COUNT once the last
+one is in. To fill PRE before the trigger, software writes CTRL with ARM
+alone, waits, and then writes CTRL with MATCH_EN.
 
 Lost events
 
@@ -114,4 +118,5 @@ Dump format
 ``scripts/trace_rebuild.py`` reads a text dump of a capture. Each line holds
 one stored event as 18 hexadecimal digits (bit 71 first), in capture order
 from START. Blank lines and lines starting with ``#`` are ignored. A line
-``# trigger N`` may give the position of TRIG_POS in the dump.
+``# trigger N`` may give the position of TRIG_POS in the dump, and a line
+``# lost N`` the LOST register read with the capture, which must be 0.
