@@ -329,9 +329,9 @@ Results
 ~~~~~~~
 
 The figures come from the targets above, run on the RTL of commit fbf0655
-(nextpnr seed 1, routed figures). ``test-trc-capture`` and
-``test-trace-rebuild`` were not rerun there; their rows are from the earlier
-version of this note, and ``test-trc-capture`` still passed at fbf0655.
+(nextpnr seed 1, routed figures). ``test-trc-capture`` was not rerun there;
+its row is from the earlier version of this note, and it still passed at
+fbf0655. The ``test-trace-rebuild`` row is from 69a4264.
 
 ======================= ========================================================
 Run                     Result
@@ -339,7 +339,10 @@ Run                     Result
 ``test-eth-loop``       pass, 40 frames received and checked
 ``test-trc-capture``    pass; the overload run stored 734 of 3,200 events and
                         marked the other 2,466 in 192 ``EV_LOST`` events
-``test-trace-rebuild``  2 good captures pass, 9 bad captures rejected
+``test-trace-rebuild``  4 good captures pass (one cut from a real capture), 23
+                        bad ones rejected with their verdicts, 2 unreadable
+                        ones with exit status 2, 13 of 13 planted faults caught
+                        in each of two captures
 ``test-eth-faults``     16 of 16 faults caught
 ``eth-netlist``         pass: 36 DP16KD, all 1,512 control and address pins
                         from flops or constants, 72 RAM enables reset by their

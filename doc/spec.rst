@@ -308,6 +308,15 @@ per packet at the tile's 8.4 cycles, so 64-byte traffic loads it to at most
 51%. The 8,192-event capture then holds about 960 packets, 160 us at full
 64-byte load.
 
+The line-rate runs measure 6.2 events per walk at 64 bytes in one descriptor
+and 9.6 with the mixed chains, whose descriptors add 3.1 a walk
+(``make test-top-trace`` at c9645bc). In the 64-byte capture taken in
+steady state the tile moved a packet every 9.1 cycles, because RX ran at 84
+to 86% of line rate, and the capture stored 0.69 events a cycle, 34% of its
+two. Slot 0 carried 0.45 and slot 1 0.24 events a cycle, and no event was
+lost. At 8.4 cycles a packet the same mix would be 0.74 events a cycle, so
+8,192 events hold about 1,300 packets, 220 us.
+
 The context port carries about three operations per batch (context read,
 ``QOP_SET_SHADOW``, ``QOP_SET_LAST``) and two per group (context read,
 ``QOP_SET_USED``), plus regs. With batches and groups of one, that is five
@@ -610,5 +619,6 @@ Open points
   the blocked client is never granted in 3,000 cycles, with the sticky
   pointer it waits at most 11 cycles.
 * The moderation layout above is a proposal.
-* The SDRAM cycles per packet, the walk counts and the trace load are derived
-  here and not yet measured. They come from the full-rate runs.
+* The SDRAM cycles per packet and the walk counts are derived here and not
+  yet measured. They come from the full-rate runs. The trace load is
+  measured above.

@@ -198,6 +198,10 @@ test-top-full    no    both ports at line rate in both directions at the        
 test-top-wrap    no    one queue a lane, 65,800 frames each, until avail and    (testbench)
                        used idx of every queue have passed 65,535, every
                        entry checked
+test-top-trace   no    the full64one and fullmix inputs with two trace          12
+                       captures each, read out over USB (below); the rebuild
+                       must pass on every capture and reject every planted
+                       fault
 test-top-resets  no    each domain reset alone in mid-traffic, both ports       7, 8, 9 (tx,
                        moving frames: sdram0, tx, rx1, usb and core in turn,    rx1, usb and
                        each with an access on that domain's port in the first   core resets)
@@ -378,6 +382,43 @@ arbiter, and the mean number of open tags of each requester. The SDRAM
 counters (``BUSY``, ``ACTIVATES``, ``TURNAROUNDS``, ``REQUESTS``) are read
 before and after the traffic and divided by the frames moved, and the
 driver's own share of the requests is given.
+
+Trace captures
+~~~~~~~~~~~~~~
+
+``test-top-trace`` runs the full scenario on the full64one and fullmix
+inputs with ``+trace=1`` (``full64one_trace.args`` and
+``fullmix_trace.args``, which also allow time for the readout). The
+testbench (``tb/trace_readout.svh``) drives the trace registers over USB as
+the lab PC would and takes two captures in each run:
+
+* The first is armed after bring-up, before the queues are enabled, with
+  PRE 64 and POST 8,128, and triggers on the first ``EV_DOORBELL``. It holds
+  the ``ENABLE`` of every queue and the start of traffic, so its requests can
+  be followed from their doorbell. It is read out while traffic goes on.
+* The second is armed once that readout is done, with ARM alone, and left to
+  fill for 150 us (1 ms in the mixed run, whose events come slower). Then
+  MATCH_EN is set, the next ``EV_IRQ_SENT`` triggers, and 4,096 events are
+  kept on each side. It is read out after the traffic has stopped.
+
+Each readout must find STATUS triggered and done. It reads START, COUNT,
+TRIG_POS and LOST, writes START to RD_PTR, reads the events 85 at a time
+with REG_READ at DATA0 in group 3, and RD_PTR must then read START + COUNT.
+The dump goes to ``build/tb/<run>.<n>.trace``. The target requires each run
+to finish with no trace error and both dumps. Each dump must pass
+``scripts/trace_rebuild.py``, the first with at least one whole request, and
+``tests/unit/trc/rebuild_faults.py`` must catch every fault it plants in
+each dump. The second capture holds no request from a doorbell after an
+``ENABLE``, so the doorbell and avail idx read faults are planted in the
+first only. The target does not judge the runs' rate, ``LATE`` and
+``RX_NOSPACE`` checks, which belong to ``test-top-full``, and reports them
+as they are.
+
+At line rate the driver keeps every ring nearly full, so a head waits about
+256 x 2 x 33.6 = 17,000 cycles in a 64-byte ring before its walk, and far
+longer in the mixed run. A capture of 8,192 events covers about 12,000
+cycles at 64 bytes. A request in the second capture is therefore seen from
+its walk start at best and is counted as cut at the start.
 
 Results
 -------
@@ -579,6 +620,75 @@ write failed at 630 us with ``queue 5: 1 of the 72 bytes of RX head 211 were
 never written by the mover``. The 64-byte runs fail the rate check on the
 design as it is, which is the listed miss below.
 
+Trace results
+~~~~~~~~~~~~~
+
+``make test-top-trace`` on c9645bc passes. Every capture was read out
+whole over USB with LOST 0 and no ``EV_LOST``, and the rebuild found no
+broken request.
+
+========================== ========== ========== ========== ==========
+Figure                     full64one  full64one  fullmix    fullmix
+                           capture 1  capture 2  capture 1  capture 2
+========================== ========== ========== ========== ==========
+events                     8,136      8,192      8,136      8,192
+core cycles covered        24,445     11,919     95,169     72,388
+walks (walk ends)          1,321      1,314      841        856
+core cycles per walk       18.5       9.1        113.2      84.6
+events per walk            6.16       6.23       9.67       9.57
+events per cycle, all      0.333      0.687      0.085      0.113
+events per cycle, slot 0   0.224      0.447      0.057      0.073
+events per cycle, slot 1   0.109      0.241      0.029      0.040
+most events in 100 cycles  151        162        57         25
+requests in the capture    1,385      1,470      905        937
+whole, doorbell to         1,157      8          826        0
+interrupt decision
+from walk start to         1,157      1,112      826        774
+interrupt decision
+cut at the start           0          1,243      0          855
+cut at the end             228        91         79         20
+cut at both edges          0          128        0          62
+planted faults caught      13 of 13   11 of 11   13 of 13   11 of 11
+USB readout                2,470 us   2,482 us   2,465 us   2,482 us
+========================== ========== ========== ========== ==========
+
+Whole requests of the first captures are linked to a doorbell in 1,157 of
+1,157 and 790 of 826 cases; the others start at an avail idx read that is
+known to be the first to show the head. The 8 whole requests of the second
+64-byte capture start at such a read, with no doorbell. Slot 0 takes
+sources 0 to 6 and slot 1 sources 7 to 12, each at most one event a cycle.
+
+The second 64-byte capture was taken 3.27 ms into the run, inside the
+middle 80% over which the rates are measured, with TX at line rate and RX
+at 84 to 86%, one walk every 9.1 core cycles across the tile against 8.4 at
+full line rate. It stores 0.69 events a cycle, 34% of the capture's two, and
+its busiest 100 cycles 81%. The first captures cover the start of traffic,
+where the driver posts whole rings and the lanes ramp up, so their average
+load is lower.
+
+The runs' other results are as in ``test-top-full``: full64one_trace
+reaches 100.00% of line rate on TX of both ports and 83.73% and 85.60% on
+RX, with ``LATE`` 4,808 and 4,186 and 749 and 644 RX frames dropped
+(``RX_NOSPACE``), 1,401 errors in all. fullmix_trace reaches line rate in
+all four directions (99.99 to 100.00%) and fails only on ``LATE``, 618 and
+595. The first readout runs during traffic and delays interrupt messages
+behind its replies, which the rates above include. The runs took 103.9 and
+477.9 s of wall time, with up to two other simulations and a synthesis
+beside them.
+
+The checks were seen to fail. The rebuild rejects every bad capture of
+``tests/cases/trace`` and every fault that ``rebuild_faults.py`` plants in
+the four captures above (each path step removed from the request nearest the
+middle, an ``EV_LOST`` inserted, a LOST register of 1, a used idx write
+stamped before its last entry). Before the reorderer change of 8a0939e,
+``tb_cpl`` fails on its first used entry event, which then came before the
+entry's write was acknowledged. The full64one_trace run with the second
+capture's MATCH_EN set only at 4.52 ms (``+trace_fill_us=1400``), after the
+last interrupt, failed with ``ERROR trace: capture 2: STATUS 00000003, the
+capture did not trigger and finish``, which the target reports. The other
+readout checks (COUNT, the status of each REG_READ, RD_PTR at the end) were
+not run against a planted fault.
+
 Listed misses
 -------------
 
@@ -641,12 +751,15 @@ The following are not covered, and each is a miss until a scenario runs it:
   short run is far below line rate, because the model posts chains one
   acknowledged write at a time.
 * The per-channel busy balance at 2,048 and 1,792 byte strides (finding 2)
-  and the trace rebuild (finding 12) are not checked by this testbench.
-* The line-rate runs do not check the per-channel balance, the trace
-  capture or the good-queue rate beside malformations, and run one seed
-  each. Their driver rewrites each TX key with its own host-port write,
-  which costs about 0.5 requests a frame that a driver without the check
-  would not spend.
+  is not checked by this testbench.
+* The line-rate runs do not check the per-channel balance or the good-queue
+  rate beside malformations, and run one seed each. Their driver rewrites
+  each TX key with its own host-port write, which costs about 0.5 requests a
+  frame that a driver without the check would not spend.
+* The trace captures run only in ``test-top-trace``. A request of a
+  steady-state capture is seen from its walk start at most, because it waits
+  longer in its ring than the capture lasts, so whole requests from a
+  doorbell come from the first capture of each run, at the start of traffic.
 
 Observations
 ------------

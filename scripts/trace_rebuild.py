@@ -111,11 +111,6 @@ def after16(later, earlier):
     return 0 < ((later - earlier) & 0xFFFF) < 0x8000
 
 
-def seq_after(later, earlier):
-    """True when 8-bit sequence number `later` is past `earlier`."""
-    return 0 < ((later - earlier) & 0xFF) < 0x80
-
-
 class Request:
     def __init__(self, lane):
         self.lane = lane
