@@ -73,3 +73,60 @@ area:
 	@mkdir -p $(AREA_DIR)
 	yosys -q -l $(AREA_DIR)/synth.log -p '$(AREA_SCRIPT)'
 	python3 scripts/area_report.py $(AREA_DIR)/stat.txt $(AREA_TOP) $(AREA_DEPTH) | tee $(AREA_DIR)/area.txt
+
+# crossings of the synthesized image against the table in the clock plan
+.PHONY: test-cdc-netlist cdc-check test-pnr-checks
+UNIT_TESTS += test-cdc-netlist test-pnr-checks
+
+test-cdc-netlist: synth
+	python3 scripts/cdc_check.py netlist doc/clocks_resets.rst $(IMAGE_DIR)/capua.json
+
+# hold and routed crossing delays of one routed seed
+cdc-check:
+	python3 scripts/pnr_summary.py $(SEED_DIR)
+	python3 scripts/cdc_check.py routed doc/clocks_resets.rst $(IMAGE_DIR)/capua.json \
+	    $(SEED_DIR)/capua.sdf --report $(SEED_DIR)/report.json
+
+# Both checks on their own cases. The summary must read hold from a real
+# post-route log, and fail on a copy with a violation block inserted and on
+# one cut before its clock lines. The crossing check must pass a small
+# two-clock design, then fail on it with a flop planted on the far clock, with
+# two bounds tightened below the routed figures and with a row that is not built.
+PNR_CASES := tests/cases/pnr
+CDC_CASES := tests/cases/cdc
+CDC_TEST  := $(BUILD)/cdc-test
+CDC_SMALL := $(COMMON_SRC) $(CDC_CASES)/cdc_small.v
+
+test-pnr-checks:
+	@mkdir -p $(CDC_TEST)/seed_1
+	! python3 scripts/pnr_summary.py $(PNR_CASES)/clean/seed_3 > $(CDC_TEST)/clean.txt
+	grep -q '^hold   violations  0 ' $(CDC_TEST)/clean.txt
+	test "$$(grep -c '^pnr_summary:' $(CDC_TEST)/clean.txt)" = 1
+	grep -q '^pnr_summary: 5 clock result' $(CDC_TEST)/clean.txt
+	! python3 scripts/pnr_summary.py $(PNR_CASES)/hold/seed_3 > $(CDC_TEST)/hold.txt
+	grep -q 'seed 3: 1 hold violation(s), worst listed slack -0.39 ns' $(CDC_TEST)/hold.txt
+	! python3 scripts/pnr_summary.py $(PNR_CASES)/cut/seed_3 > $(CDC_TEST)/cut.txt
+	grep -q 'seed 3: no per-clock lines in the post-route timing report' $(CDC_TEST)/cut.txt
+	yosys -q -l $(CDC_TEST)/small.log -p "read_verilog $(CDC_SMALL); \
+	    synth_ecp5 -nowidelut -top cdc_small -json $(CDC_TEST)/small.json"
+	yosys -q -l $(CDC_TEST)/planted.log -p "read_verilog -DPLANT_UNSYNC $(CDC_SMALL); \
+	    synth_ecp5 -nowidelut -top cdc_small -json $(CDC_TEST)/planted.json"
+	python3 scripts/cdc_check.py netlist $(CDC_CASES)/small_crossings.rst $(CDC_TEST)/small.json
+	! python3 scripts/cdc_check.py netlist $(CDC_CASES)/small_crossings.rst $(CDC_TEST)/planted.json \
+	    > $(CDC_TEST)/planted.txt
+	grep -q '^FAIL unlisted crossing into clk_b: 1 pin(s) like raw_b_TRELLIS_FF_Q.DI from clk_a' \
+	    $(CDC_TEST)/planted.txt
+	nextpnr-ecp5 $(DEVICE) --json $(CDC_TEST)/small.json --lpf $(CDC_CASES)/cdc_small.lpf --seed 1 \
+	    --report $(CDC_TEST)/seed_1/report.json --detailed-timing-report \
+	    --sdf $(CDC_TEST)/seed_1/capua.sdf --log $(CDC_TEST)/seed_1/nextpnr.log -q
+	python3 scripts/pnr_summary.py $(CDC_TEST)/seed_1
+	python3 scripts/cdc_check.py routed $(CDC_CASES)/small_crossings.rst $(CDC_TEST)/small.json \
+	    $(CDC_TEST)/seed_1/capua.sdf --report $(CDC_TEST)/seed_1/report.json
+	! python3 scripts/cdc_check.py routed $(CDC_CASES)/small_tight.rst $(CDC_TEST)/small.json \
+	    $(CDC_TEST)/seed_1/capua.sdf > $(CDC_TEST)/tight.txt
+	grep -q "^FAIL row 'word write pointer' at u_fifo.u_wr2rd: bit skew is" $(CDC_TEST)/tight.txt
+	grep -q "^FAIL row 'flag' at u_flag: delay is" $(CDC_TEST)/tight.txt
+	! python3 scripts/cdc_check.py routed $(CDC_CASES)/small_missing.rst $(CDC_TEST)/small.json \
+	    $(CDC_TEST)/seed_1/capua.sdf > $(CDC_TEST)/missing.txt
+	grep -q "^FAIL row 'echo': no crossing found at u_echo" $(CDC_TEST)/missing.txt
+	echo "PASS test-pnr-checks"

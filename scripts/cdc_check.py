@@ -518,6 +518,7 @@ class Routed:
                 else:
                     self.inputs[(cell, sink)].append((source, low, high))
         self.memo = {}
+        self.memories = {name for name, cell in netlist.cells.items() if cell["type"] == "TRELLIS_DPR16X4"}
 
     def source_domain(self, cell, port):
         """Launch tag of a routed cell output, from the netlist cell it came from."""
@@ -648,29 +649,34 @@ def short(instance):
     return instance if len(instance) <= 26 else ".." + instance[-24:]
 
 
-def compare_report(routed_crossings, path):
-    """Largest difference between the SDF arrival and the nextpnr report's arrival."""
+def compare_report(pairs, path):
+    """Check each routed figure against nextpnr's own arrival at the same pin.
+
+    The report lists one arrival per launch domain without naming it, so the
+    figure must equal one of them. Paths out of a distributed RAM have no
+    counterpart there, because nextpnr has no write-clock arc for it."""
     report = json.load(open(path))
     timings = report.get("detailed_net_timings")
     if not timings:
         fail("%s has no detailed net timings" % path)
         return
-    arrival = {}
+    arrivals = collections.defaultdict(list)
     for net in timings:
         for endpoint in net["endpoints"]:
-            key = (endpoint["cell"], endpoint["port"])
-            arrival[key] = max(arrival.get(key, 0.0), endpoint["delay"][1])
-    worst, compared = 0.0, 0
-    for crossing, pin in routed_crossings:
-        if pin in arrival:
-            compared += 1
-            worst = max(worst, abs(arrival[pin] - crossing.delay[1]))
+            arrivals[(endpoint["cell"], endpoint["port"])].append(endpoint["delay"][1])
+    compared, missed = 0, []
+    for crossing, pin in pairs:
+        compared += 1
+        if not any(abs(value - crossing.delay[1]) < 0.0015 for value in arrivals.get(pin, ())):
+            missed.append((crossing, pin))
     if not compared:
-        fail("%s: none of the crossing pins has a detailed timing entry" % path)
+        fail("%s: no crossing pin to compare" % path)
         return
-    print("report.json: %d crossing pins compared, largest difference %.3f ns" % (compared, worst))
-    if worst > 0.002:
-        fail("SDF and report.json arrivals differ by %.3f ns" % worst)
+    print("report.json: %d of %d crossing pins have the same arrival in nextpnr's own report" % (
+        compared - len(missed), compared))
+    for crossing, pin in missed[:5]:
+        fail("%s.%s: %.3f ns here, %s in the report" % (
+            pin[0], pin[1], crossing.delay[1], ", ".join("%.3f" % v for v in arrivals.get(pin, ())) or "none"))
 
 
 def main():
@@ -710,7 +716,7 @@ def main():
         measure(netlist, table, routed)
         if args.report:
             pairs = [(c, routed.sink_pin(c.cell, c.pin)) for row in table for c in row.endpoints
-                     if c.delay is not None and len(c.sources) == 1]
+                     if c.delay is not None and not any(s in routed.memories for s in c.sources)]
             compare_report(pairs, args.report)
 
     if failures:

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""Summarise nextpnr runs: clock table per seed, utilisation, worst paths.
+"""Summarise nextpnr runs: clock and hold table per seed, utilisation, worst paths.
 
 Usage: pnr_summary.py SEED_DIR [SEED_DIR ...]
 Each SEED_DIR holds report.json and nextpnr.log from one place and route.
-Exits non-zero if a report is missing or unparsable, or if any clock of any
-seed misses its constraint.
+Exits non-zero if a report is missing or unparsable, if the post-route
+timing analysis is not in the log, or if any clock of any seed misses its
+constraint or has a hold violation.
 """
 
 import json
@@ -23,6 +24,17 @@ CLOCK_NAMES = {
 }
 
 
+# Post-route report of nextpnr 0.11.1. The hold count line appears only when
+# there is a violation, so a clean seed is told apart from a cut log by the
+# per-clock lines of the same report.
+ROUTED_RE = re.compile(r"^Info: Router[12] time ")
+FMAX_RE = re.compile(r"^(?:Info|Warning|ERROR): Max frequency for clock +'([^']+)': "
+                     r"([\d.]+) MHz \((?:PASS|FAIL) at ([\d.]+) MHz\)$")
+HOLD_COUNT_RE = re.compile(r"^Info: (\d+) Hold/min time violations \(showing \d+ worst paths\):$")
+HOLD_PATH_RE = re.compile(r"^(?:Warning|ERROR): Hold/min time violation for (clock|path) (.*):$")
+HOLD_END_RE = re.compile(r"^Info: +hold +(-?[\d.]+) +(-?[\d.]+) Source (\S+)$")
+
+
 def clock_name(net):
     return CLOCK_NAMES.get(net, net)
 
@@ -35,11 +47,40 @@ def load(seed_dir):
     report = json.load(open(report_path))
     if "fmax" not in report or "utilization" not in report:
         sys.exit("pnr_summary: %s report lacks fmax or utilization" % seed_dir)
-    log = open(log_path).read()
-    if "Routing complete" not in log and "Router1 time" not in log and "Router2 time" not in log:
+    log = open(log_path).read().splitlines()
+    ends = [index for index, line in enumerate(log) if ROUTED_RE.match(line)]
+    if not ends:
         sys.exit("pnr_summary: %s did not finish routing" % seed_dir)
     seed = re.search(r"seed_(\d+)", seed_dir)
-    return (seed.group(1) if seed else seed_dir), report, log
+    return (seed.group(1) if seed else seed_dir), report, log[ends[-1]:]
+
+
+def hold(seed, report, final):
+    """Hold result of the post-route analysis: (count, worst listed slack, problems)."""
+    problems = []
+    clocks = {match.group(1) for match in map(FMAX_RE.match, final) if match}
+    if not clocks:
+        problems.append("seed %s: no per-clock lines in the post-route timing report" % seed)
+    for net in report["fmax"]:
+        if net not in clocks:
+            problems.append("seed %s: %s has no line in the post-route timing report" % (seed, clock_name(net)))
+    counts = [int(match.group(1)) for match in map(HOLD_COUNT_RE.match, final) if match]
+    paths = [line for line in final if HOLD_PATH_RE.match(line)]
+    stray = [line for line in final if "Hold/min" in line and not HOLD_COUNT_RE.match(line)
+             and not HOLD_PATH_RE.match(line)]
+    if len(counts) > 1 or stray or (paths and not counts):
+        problems.append("seed %s: hold report not understood: %s" % (seed, (stray or paths or ["two counts"])[0]))
+    count = counts[0] if counts else 0
+    if count and not paths:
+        problems.append("seed %s: %d hold violations counted but none listed" % (seed, count))
+    worst = None
+    for line in final:
+        match = HOLD_END_RE.match(line)
+        if match:
+            worst = float(match.group(2)) if worst is None else min(worst, float(match.group(2)))
+    if count and worst is None:
+        problems.append("seed %s: hold violations listed without their slack" % seed)
+    return count, worst, problems
 
 
 def main():
@@ -67,6 +108,20 @@ def main():
             cells.append("%-11s" % ("%.2f%s" % (achieved, mark)))
         print("%-6s %-11s " % (clock_name(net), "%.2f" % target if target else "?") + " ".join(cells))
 
+    problems = []
+    cells = []
+    for seed, report, final in runs:
+        count, worst, found = hold(seed, report, final)
+        problems += found
+        if found:
+            cells.append("%-11s" % "unread")
+        elif count:
+            cells.append("%-11s" % ("%d FAIL" % count))
+            problems.append("seed %s: %d hold violation(s), worst listed slack %.2f ns" % (seed, count, worst))
+        else:
+            cells.append("%-11s" % "0")
+    print("%-6s %-11s " % ("hold", "violations") + " ".join(cells))
+
     print()
     seed, report, log = runs[0]
     print("Utilisation, seed %s" % seed)
@@ -87,8 +142,11 @@ def main():
             clock_name(path["from"].split(" ")[-1]), total, routing,
             steps[0]["from"]["cell"][:60], steps[-1]["to"]["cell"][:60]))
 
+    for problem in problems:
+        print("pnr_summary: " + problem)
     if failed:
-        print("\npnr_summary: %d clock result(s) below constraint or absent" % failed)
+        print("pnr_summary: %d clock result(s) below constraint or absent" % failed)
+    if failed or problems:
         sys.exit(1)
 
 
