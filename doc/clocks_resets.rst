@@ -37,61 +37,142 @@ Clock-domain crossings
 The cells are in ``rtl/common``: ``cdc_sync`` (flop chain per bit, two
 stages), ``cdc_pulse`` (toggle through ``cdc_sync``), ``cdc_reset_sync``
 (asynchronous assertion, release through three flops) and
-``cdc_async_fifo`` (Gray pointers through two flops, both sides held in reset
-until both have seen a reset). The bound in the last column is what the full
-place-and-route must show for the routed path between the last source flop
-and the first destination flop.
+``cdc_async_fifo`` (Gray pointers through two flops, entries in distributed
+RAM, both sides held in reset until both have seen a reset). The table lists
+every crossing of the image. The Cells column gives the instances (or, for
+held data, the source register) that carry it, and the last column the bound
+that the routed image must meet.
 
-============================== ========== ====== ============================================== ==================================================
-Crossing                       From       To     Method                                         Routed bound
-============================== ========== ====== ============================================== ==================================================
-TX frame FIFO write pointer    core       tx     Gray, two flops                                bit skew below 8 ns
-TX frame FIFO read pointer     tx         core   Gray, two flops                                bit skew below 20 ns
-RX frame FIFO write pointer    rx         core   Gray, two flops                                bit skew below 20 ns
-RX frame FIFO read pointer     core       rx     Gray, two flops                                bit skew below 8 ns
-frame FIFO data (block RAM)    either     either written before its pointer moves               below two receiving periods less the pointer delay
-frame FIFO side resets         any        both   ``cdc_reset_sync`` a side                      recovery in each domain (STA)
-FIFO core side up (flush flag) FIFO reset core   ``cdc_sync``, fall sets the sticky flush       delay below 20 ns
-RX, TX counters                rx, tx     core   req/ack loop, shadow held                      delay below 20 ns
-RXC divided by eight           rx         core   ``cdc_sync``                                   delay below 20 ns
-RGMII in-band status, 4 bits   rx         core   ``cdc_sync``, taken when two samples agree     delay below 20 ns
-MDIO input                     pad        core   ``cdc_sync``                                   delay below 20 ns
-request log entry (43 bits)    core       sdram  ``cdc_async_fifo``, 16 deep                    bit skew below 7.5 ns
-completion entry (8 bits)      sdram      core   ``cdc_async_fifo``, 64 deep                    bit skew below 20 ns
-request and read data slots    either     either dual-clock block RAM, written before the entry below two receiving periods less the pointer delay
-epoch and init done (3 bits)   sdram      core   ``cdc_sync``, epoch Gray                       bit skew below 20 ns
-channel counters (128 bits)    sdram      core   ``cdc_sync``, each Gray                        bit skew below 20 ns
-counter clear                  core       sdram  ``cdc_pulse``                                  delay below 7.5 ns
-core and SDRAM alive           either     either ``cdc_reset_sync``                             recovery in each domain (STA)
-words from the PC (33 bits)    usb        core   ``cdc_async_fifo``, 16 deep                    bit skew below 20 ns
-reply and message words        core       usb    ``cdc_async_fifo``, 16 deep                    bit skew below 10 ns
-soft reset requests (6 bits)   core       usb    ``cdc_async_fifo``, 4 deep                     bit skew below 10 ns
-core reset seen on usb         core       usb    ``cdc_sync``                                   delay below 10 ns
-soft resets                    usb        each   asynchronous reset input of ``cdc_reset_sync`` none, asserted asynchronously
-soft reset state, wake-up      usb, each  core   ``cdc_sync``, status only                      delay below 20 ns
-trigger input                  pad        core   ``cdc_sync``                                   delay below 20 ns
-============================== ========== ====== ============================================== ==================================================
+============================ ========= ====== ============================================== =============================================== =============================
+Crossing                     From      To     Method                                         Cells                                           Routed bound
+============================ ========= ====== ============================================== =============================================== =============================
+TX frame FIFO write pointer  core      tx     Gray, two flops                                ``u_core.u_eth?.u_tx_fifo.u_pub_to_rd``         bit skew below 8 ns
+TX frame FIFO read pointer   tx        core   Gray, two flops                                ``u_core.u_eth?.u_tx_fifo.u_rd_to_wr``          bit skew below 20 ns
+RX frame FIFO write pointer  rx        core   Gray, two flops                                ``u_core.u_eth?.u_rx_fifo.u_pub_to_rd``         bit skew below 20 ns
+RX frame FIFO read pointer   core      rx     Gray, two flops                                ``u_core.u_eth?.u_rx_fifo.u_rd_to_wr``          bit skew below 8 ns
+frame FIFO data              either    either block RAM, written before its pointer moves    ``u_core.u_eth?.u_?x_fifo.g_lane*``             inside the block RAM
+FIFO side resets             any       both   ``cdc_reset_sync`` a side                      ``u_core.u_eth?.u_?x_fifo.u_??_rst``,           none, asserted asynchronously
+                                                                                             ``u_core.u_channel?.u_*_fifo.u_??_rst``,
+                                                                                             ``u_core.u_bridge.u_*_fifo.u_??_rst``
+RX, TX counter request       rx, tx    core   ``cdc_sync`` of the request toggle             ``u_core.u_eth?.u_?x_stats.u_req``              delay below 20 ns
+RX, TX counter acknowledge   core      rx, tx ``cdc_sync`` of the request copy               ``u_core.u_eth?.u_?x_stats.u_ack``              delay below 8 ns
+RX, TX counter values        rx, tx    core   shadow held from request to acknowledge        ``u_core.u_eth?.u_?x_stats.shadow``             delay below 40 ns
+RXC divided by eight         rx        core   ``cdc_sync``                                   ``u_core.u_eth?.u_rxc_beat``                    delay below 20 ns
+RGMII in-band status, 4 bits rx        core   ``cdc_sync``, taken when two samples agree     ``u_core.u_eth?.u_inband``                      delay below 20 ns
+MDIO input                   pad       core   ``cdc_sync``                                   ``u_core.u_eth?.u_mdio.u_mdio_sync``            delay below 20 ns
+request log write pointer    core      sdram  ``cdc_async_fifo``, 16 deep                    ``u_core.u_channel?.u_request_fifo.u_wr2rd``    bit skew below 7.5 ns
+request log read pointer     sdram     core   ``cdc_async_fifo``                             ``u_core.u_channel?.u_request_fifo.u_rd2wr``    bit skew below 20 ns
+request log entry (51 bits)  core      sdram  distributed RAM, written with the pointer      ``u_core.u_channel?.u_request_fifo.storage``    delay below 15 ns
+completion write pointer     sdram     core   ``cdc_async_fifo``, 64 deep                    ``u_core.u_channel?.u_completion_fifo.u_wr2rd`` bit skew below 20 ns
+completion read pointer      core      sdram  ``cdc_async_fifo``                             ``u_core.u_channel?.u_completion_fifo.u_rd2wr`` bit skew below 7.5 ns
+completion entry (8 bits)    sdram     core   distributed RAM, written with the pointer      ``u_core.u_channel?.u_completion_fifo.storage`` delay below 40 ns
+request and read data slots  either    either block RAM, written before the entry            ``u_core.u_channel?.u_write_slots``,            inside the block RAM
+                                                                                             ``u_core.u_channel?.u_read_slots``
+epoch and init done (3 bits) sdram     core   ``cdc_sync``, epoch Gray                       ``u_core.u_channel?.u_state_sync``              bit skew below 20 ns
+channel counters (128 bits)  sdram     core   ``cdc_sync``, each Gray                        ``u_core.u_channel?.u_counter_sync``            bit skew below 20 ns
+counter clear                core      sdram  ``cdc_pulse``                                  ``u_core.u_channel?.u_clear``                   delay below 7.5 ns
+core and SDRAM alive         either    either ``cdc_reset_sync``                             ``u_core.u_channel?.u_sd_alive``,               none, asserted asynchronously
+                                                                                             ``u_core.u_channel?.u_core_alive``
+PC words write pointer       usb       core   ``cdc_async_fifo``, 16 deep                    ``u_core.u_bridge.u_dn_fifo.u_wr2rd``           bit skew below 20 ns
+PC words read pointer        core      usb    ``cdc_async_fifo``                             ``u_core.u_bridge.u_dn_fifo.u_rd2wr``           bit skew below 10 ns
+words from the PC (33 bits)  usb       core   distributed RAM, written with the pointer      ``u_core.u_bridge.u_dn_fifo.storage``           delay below 40 ns
+reply words write pointer    core      usb    ``cdc_async_fifo``, 16 deep                    ``u_core.u_bridge.u_up_fifo.u_wr2rd``           bit skew below 10 ns
+reply words read pointer     usb       core   ``cdc_async_fifo``                             ``u_core.u_bridge.u_up_fifo.u_rd2wr``           bit skew below 20 ns
+reply and message words      core      usb    distributed RAM, written with the pointer      ``u_core.u_bridge.u_up_fifo.storage``           delay below 20 ns
+soft reset write pointer     core      usb    ``cdc_async_fifo``, 4 deep                     ``u_core.u_bridge.u_soft_fifo.u_wr2rd``         bit skew below 10 ns
+soft reset read pointer      usb       core   ``cdc_async_fifo``                             ``u_core.u_bridge.u_soft_fifo.u_rd2wr``         bit skew below 20 ns
+soft reset requests (6 bits) core      usb    distributed RAM, written with the pointer      ``u_core.u_bridge.u_soft_fifo.storage``         delay below 20 ns
+core reset seen on usb       core      usb    ``cdc_sync``                                   ``u_core.u_bridge.u_core_rst_usb``              delay below 10 ns
+domain resets                usb, pad  each   asynchronous reset input of ``cdc_reset_sync`` ``u_core.u_rst_*``                              none, asserted asynchronously
+soft reset state, wake-up    usb, each core   ``cdc_sync``, status only                      ``u_core.u_bridge.u_soft_core``,                delay below 20 ns
+                                                                                             ``u_core.u_bridge.u_busy_core``,
+                                                                                             ``u_core.u_bridge.u_state_core``,
+                                                                                             ``u_core.u_bridge.u_wake_core``
+trigger input                pad       core   ``cdc_sync``                                   ``u_core.u_trace.u_trig_in``                    delay below 20 ns
+============================ ========= ====== ============================================== =============================================== =============================
 
 A Gray pointer or Gray counter tolerates one bit arriving a cycle late, not
 two bits arriving in different cycles out of order, so its bits must arrive
 within one period of the receiving clock of each other. The single-bit
 synchronizers need a delay below one receiving period so that the second
-flop gets its full settling time. The data of a FIFO or slot memory is written
-before the pointer or entry that hands it over, and is read no earlier than
-two receiving cycles after the pointer arrives, so its path only has to be
-shorter than that. The status bits read back through ``cdc_sync`` may show a
-mix of old and new values in the cycle they change, and nothing inside the
+flop gets its full settling time. An entry of ``cdc_async_fifo`` is written on
+the same write edge that moves the pointer, and the read side uses it two
+receiving edges after the pointer has arrived at the earliest, so its path
+from the distributed RAM only has to be shorter than two receiving periods.
+The counter shadows are held from the request toggle until the acknowledge
+comes back and are taken two receiving edges after the request arrives, so
+the same bound applies to them. The frame FIFOs and the emulator's slot
+memories cross inside a dual-clock block RAM, which is written a write cycle
+or more before the pointer or entry that hands the data over, so no routed
+path crosses there. The status bits read back through ``cdc_sync`` may show
+a mix of old and new values in the cycle they change, and nothing inside the
 FPGA acts on them.
 
-The constraints exclude these paths from single-clock timing and bound them
-with maximum-delay constraints. The routed figures for each bound come from
-the full place-and-route run, which has not yet been done, so none of the
-bounds above is shown yet.
+The flush flag of a frame FIFO's core side is taken from the core side's own
+reset synchronizer, which the far side's reset asserts, so it crosses only
+through the FIFO side resets. The register bus, the driver host port and
+every tile port run on core, the host bridge's core side and the emulator's
+core side included, so they have no crossing of their own.
 
-The register bus, the driver host port and every tile port run on core, the
-host bridge's core side and the emulator's core side included, so they have
-no crossing of their own. The crossings into and out of the bridge and the
-emulator are the ones listed.
+How the crossings are timed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints bound none of these paths. ``constraints/capua.lpf`` holds
+only clock frequencies, pin locations and I/O settings, which is all that
+nextpnr's LPF reader takes, and nextpnr has no false-path or maximum-delay
+constraint for ECP5. In nextpnr-ecp5 0.11.1 every path is timed in the pair
+of clock domains of its launching and capturing flops. A clock's Fmax and
+its slack come from the paths that start and end on that clock only. Paths
+between two clocks are kept apart as cross-domain paths: for each pair the
+post-route report prints the longest one ("Critical path report for
+cross-domain path") and a "Max delay" line with its length, and nothing
+compares that length with a limit. Paths from an input pin or a PLL lock
+output appear the same way under ``<async>``. Only clocks that nextpnr finds
+to come from one common driver through combinational cells are treated as
+related and checked against the faster clock ("Max frequency for A -> B"),
+and the image has no path between two such clocks, so its log holds no line
+of that kind. Hold is checked for paths within one clock and between related
+clocks only, never for a crossing.
+
+The crossings are therefore bounded by ``scripts/cdc_check.py``, outside the
+router. It reads this table, the synthesized netlist and the SDF that the
+routed seed writes. For every destination flop it adds up the routed arcs
+backwards to each source flop of the far domain: the source's clock-to-output
+time, every interconnect delay and every LUT or carry delay, up to the D pin
+(DI or M) or, for a reset, the LSR pin of the first destination flop. The
+destination's setup time is left out, because the capture is asynchronous
+anyway and what the bound protects is the settling time of the second flop
+and the order of the bits. For the same reason the clock insertion of the two
+domains does not enter. The delay of a row is the largest maximum arrival,
+and the bit skew of a Gray group is the latest maximum arrival less the
+earliest minimum arrival among the bits of one instance, taking the SDF's
+minimum delays for the second. Every flop-to-flop figure is compared with the
+arrival at the same pin in nextpnr's detailed timing report and must agree to
+within 2 ps.
+
+Three parts of a path are not in nextpnr's delay model and so not in the
+figures. The global clock nets carry no delay, so clock skew between the
+flops of one Gray group is not counted. A distributed RAM has no arc from its
+write clock to its output, so the entry rows count from the RAM output. The
+flop model puts no setup time on DI and M and a hold time of about 0.2 ns.
+
+``make test-cdc-netlist`` runs the same script on the synthesized netlist
+alone and shows that the table is complete. It follows every input pin of a
+flop, block RAM, distributed RAM and I/O register back through LUTs and carry
+chains to the flops, RAM outputs, pins and PLL lock outputs that launch it,
+and flags each pin reached from a domain other than its own. Only core and
+root, and tx and tx90, count as one domain. Pins of the synchronous
+interfaces (USB FIFO, SDRAM data and RGMII receive) count as their own
+domain's. A dual-clock block RAM is a crossing in itself. Each flagged pin
+must belong to a row: by the name of its flop, by the RTL names of the flop's
+output net (names that synthesis made up from a neighbouring net, and input
+ports of other instances, are left out), or, for held data, by the names of
+all its source cells. The domains must match the From and To columns, where
+rx, sdram, each, either, any and both stand for several. A row that matches
+nothing fails as well. ``make test-pnr-checks`` shows both modes failing on
+a small design in ``tests/cases/cdc``: on a flop planted on the far clock
+without a synchronizer, on two bounds tightened below the routed figures and
+on a row for a synchronizer that is not built.
 
 Resets
 ------

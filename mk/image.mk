@@ -92,6 +92,7 @@ cdc-check:
 # one cut before its clock lines. The crossing check must pass a small
 # two-clock design, then fail on it with a flop planted on the far clock, with
 # two bounds tightened below the routed figures and with a row that is not built.
+# Both must fail when nextpnr's report disagrees with their sums of the SDF.
 PNR_CASES := tests/cases/pnr
 CDC_CASES := tests/cases/cdc
 CDC_TEST  := $(BUILD)/cdc-test
@@ -129,4 +130,12 @@ test-pnr-checks:
 	! python3 scripts/cdc_check.py routed $(CDC_CASES)/small_missing.rst $(CDC_TEST)/small.json \
 	    $(CDC_TEST)/seed_1/capua.sdf > $(CDC_TEST)/missing.txt
 	grep -q "^FAIL row 'echo': no crossing found at u_echo" $(CDC_TEST)/missing.txt
+	@mkdir -p $(CDC_TEST)/seed_2
+	cp $(CDC_TEST)/seed_1/nextpnr.log $(CDC_TEST)/seed_1/capua.sdf $(CDC_TEST)/seed_2/
+	python3 $(CDC_CASES)/shift_report.py $(CDC_TEST)/seed_1/report.json $(CDC_TEST)/seed_2/report.json
+	! python3 scripts/pnr_summary.py $(CDC_TEST)/seed_2 > $(CDC_TEST)/shifted.txt
+	grep -q '^pnr_summary: seed 2: hold arrival differs from report.json' $(CDC_TEST)/shifted.txt
+	! python3 scripts/cdc_check.py routed $(CDC_CASES)/small_crossings.rst $(CDC_TEST)/small.json \
+	    $(CDC_TEST)/seed_2/capua.sdf --report $(CDC_TEST)/seed_2/report.json > $(CDC_TEST)/shifted_cdc.txt
+	grep -q 'ns here, .* in the report' $(CDC_TEST)/shifted_cdc.txt
 	echo "PASS test-pnr-checks"

@@ -7,10 +7,19 @@ RELEASE_SEEDS ?= 1 2 3 4
 pnr-seed-%: synth
 	-$(MAKE) --no-print-directory pnr SEED=$*
 
-# every seed is reported, and the summary fails on any clock below target
+# Every seed is reported, clocks and hold in the summary and the crossing
+# delays of each seed after it, and the target fails at the end if any of
+# them failed.
 pnr-all: $(addprefix pnr-seed-,$(RELEASE_SEEDS))
+	status=0; \
 	python3 scripts/pnr_summary.py $(addprefix $(IMAGE_DIR)/seed_,$(RELEASE_SEEDS)) \
-	    | tee $(IMAGE_DIR)/pnr_summary.txt
+	    | tee $(IMAGE_DIR)/pnr_summary.txt || status=1; \
+	for seed in $(RELEASE_SEEDS); do \
+	    python3 scripts/cdc_check.py routed doc/clocks_resets.rst $(IMAGE_DIR)/capua.json \
+	        $(IMAGE_DIR)/seed_$$seed/capua.sdf --report $(IMAGE_DIR)/seed_$$seed/report.json \
+	        | tee $(IMAGE_DIR)/seed_$$seed/cdc_check.txt || status=1; \
+	done; \
+	exit $$status
 
 release-sims: test-top-full test-top-wrap test-top-gate test-top-x
 

@@ -465,14 +465,17 @@ def unescape(name):
     return re.sub(r"\\(.)", r"\1", name)
 
 
-def read_sdf(path):
-    """Interconnect arcs by sink pin, and cell arcs by cell, from an SDF file."""
+def read_sdf(path, checks=None):
+    """Interconnect arcs by sink pin, and cell arcs by cell, from an SDF file.
+    With a dict for checks, also the hold time of each register input pin."""
     wires = {}
     arcs = collections.defaultdict(list)
     instance = None
     number = r"\(([-\d.]+):[-\d.]+:([-\d.]+)\)"
     wire_re = re.compile(r"\(INTERCONNECT (\S+) (\S+) %s %s\)" % (number, number))
     path_re = re.compile(r"\(IOPATH (\S+) (\S+) %s %s\)" % (number, number))
+    check_re = re.compile(r"\(SETUPHOLD \((?:pos|neg)edge (\S+)\) \((?:pos|neg)edge (\S+)\) %s %s\)"
+                          % (number, number))
     count = 0
     with open(path) as sdf:
         for line in sdf:
@@ -496,9 +499,68 @@ def read_sdf(path):
                 low = min(float(match.group(3)), float(match.group(5))) / 1000
                 high = max(float(match.group(4)), float(match.group(6))) / 1000
                 arcs[instance].append((match.group(1), match.group(2), low, high))
+            elif line.startswith("(SETUPHOLD") and checks is not None:
+                match = check_re.match(line)
+                if not match:
+                    raise ValueError("%s: unparsed line %r" % (path, line))
+                key = (instance, unescape(match.group(1)))
+                hold = float(match.group(6)) / 1000
+                checks[key] = (unescape(match.group(2)), max(hold, checks.get(key, ("", hold))[1]))
     if not count:
         raise ValueError("%s: no interconnect delays" % path)
     return wires, arcs
+
+
+def hold_arrivals(wires, arcs, checks, route):
+    """Earliest arrival at every register input from flops on its own clock.
+
+    Cell arcs take their minimum, interconnect its minimum or, as nextpnr's
+    own hold analysis does, its maximum (route "max"). A clock is known by the
+    cell that drives the clock pin, which is the global buffer for each clock
+    of the image. Returns {pin: (arrival, hold time)} for pins that such a
+    path reaches."""
+    launches, inputs = {}, collections.defaultdict(list)
+    for cell, cell_arcs in arcs.items():
+        for source, sink, low, high in cell_arcs:
+            if source in CLOCK_PINS:
+                clock = wires.get((cell, source))
+                launches[(cell, sink)] = (clock[0][0] if clock else None, low)
+            else:
+                inputs[(cell, sink)].append((source, low))
+    memo = {}
+    sys.setrecursionlimit(max(sys.getrecursionlimit(), 20000))
+
+    def at_pin(pin, clock):
+        key = (pin, clock)
+        if key not in memo:
+            memo[key] = None
+            wire = wires.get(pin)
+            if wire is not None:
+                start = at_output(wire[0], clock)
+                if start is not None:
+                    memo[key] = start + (wire[1] if route == "min" else wire[2])
+        return memo[key]
+
+    def at_output(output, clock):
+        if output in launches:
+            launch_clock, delay = launches[output]
+            return delay if launch_clock == clock else None
+        best = None
+        for source, delay in inputs.get(output, ()):
+            arrival = at_pin((output[0], source), clock)
+            if arrival is not None and (best is None or arrival + delay < best):
+                best = arrival + delay
+        return best
+
+    result = {}
+    for pin, (clock_pin, hold) in checks.items():
+        clock = wires.get((pin[0], clock_pin))
+        if clock is None:
+            continue
+        arrival = at_pin(pin, clock[0][0])
+        if arrival is not None:
+            result[pin] = (arrival, hold)
+    return result
 
 
 CLOCK_PINS = {"CLK", "WCK", "CLKA", "CLKB", "SCLK"}

@@ -13,6 +13,8 @@ import os
 import re
 import sys
 
+from cdc_check import hold_arrivals, read_sdf
+
 CLOCK_NAMES = {
     "$glbnet$clk_core": "core",
     "$glbnet$clk_tx": "tx",
@@ -83,10 +85,34 @@ def hold(seed, report, final):
     return count, worst, problems
 
 
+def compare_hold(seed, report, arrivals):
+    """Check the SDF sums against nextpnr's earliest arrivals, on nets with one
+    timed endpoint, where the report's launch clock is that endpoint's."""
+    nets = report.get("detailed_net_timings")
+    if not nets:
+        return ["seed %s: report.json has no detailed net timings" % seed]
+    compared, missed = 0, []
+    for net in nets:
+        if len(net["endpoints"]) != 1 or net["event"] != net["endpoints"][0]["event"]:
+            continue
+        endpoint = net["endpoints"][0]
+        pin = (endpoint["cell"], endpoint["port"])
+        if pin in arrivals:
+            compared += 1
+            if abs(arrivals[pin][0] - endpoint["delay"][0]) > 0.002:
+                missed.append("%s.%s %.3f against %.3f" % (pin[0], pin[1], arrivals[pin][0], endpoint["delay"][0]))
+    print("hold arrivals, seed %s: %d of %d single-endpoint nets agree with report.json"
+          % (seed, compared - len(missed), compared))
+    if not compared:
+        return ["seed %s: no net to compare hold arrivals on" % seed]
+    return ["seed %s: hold arrival differs from report.json at %s" % (seed, text) for text in missed[:5]]
+
+
 def main():
     if len(sys.argv) < 2:
         sys.exit(__doc__)
     runs = [load(path) for path in sys.argv[1:]]
+    seed_dirs = {seed: path for (seed, _, _), path in zip(runs, sys.argv[1:])}
     clocks = sorted({net for _, report, _ in runs for net in report["fmax"]},
                     key=lambda net: list(CLOCK_NAMES).index(net) if net in CLOCK_NAMES else 99)
     failed = 0
@@ -121,6 +147,26 @@ def main():
         else:
             cells.append("%-11s" % "0")
     print("%-6s %-11s " % ("hold", "violations") + " ".join(cells))
+
+    # Worst hold slack from the SDF's minimum delays, for the record only: it is
+    # below nextpnr's own figure, because nextpnr times hold with the maximum
+    # routing delays, and nextpnr's check above is the one that counts. The
+    # same sums with maximum routing must reproduce nextpnr's arrivals.
+    for seed, report, _ in runs:
+        sdf = os.path.join(seed_dirs[seed], "capua.sdf")
+        if not os.path.exists(sdf):
+            print("hold slack, seed %s: none given, no SDF" % seed)
+            continue
+        checks = {}
+        wires, arcs = read_sdf(sdf, checks)
+        earliest = hold_arrivals(wires, arcs, checks, "min")
+        if not earliest:
+            problems.append("seed %s: no register input in the SDF has a path from its own clock" % seed)
+            continue
+        pin, (arrival, hold_time) = min(earliest.items(), key=lambda item: item[1][0] - item[1][1])
+        print("hold slack, seed %s: %.3f ns worst over %d register inputs (%.3f ns arrival, %.3f ns hold) at %s.%s"
+              % (seed, arrival - hold_time, len(earliest), arrival, hold_time, pin[0], pin[1]))
+        problems += compare_hold(seed, report, hold_arrivals(wires, arcs, checks, "max"))
 
     print()
     seed, report, log = runs[0]
