@@ -27,9 +27,9 @@ usb      100 MHz    bridge clock on C25 through the URC PLL with feedback 10 ns
 The lane clocks are core behind a clock gate and are synchronous to core.
 Every flop behind a gate also carries the gate enable, so the pass-through
 ECP5 model of the gate is equivalent to the latch model. root and core are
-related (core is root divided), and the constraints declare core as a
-generated clock of root. tx and tx90 come from one PLL and are related. Every
-other pair is asynchronous.
+related (core is root divided), and no path runs between them, because root
+clocks only the divider. tx and tx90 come from one PLL and are related, and
+tx90 clocks only the TXC output registers. Every other pair is asynchronous.
 
 Clock-domain crossings
 ----------------------
@@ -108,6 +108,13 @@ path crosses there. The status bits read back through ``cdc_sync`` may show
 a mix of old and new values in the cycle they change, and nothing inside the
 FPGA acts on them.
 
+Two synchronizers have logic in front of their first flop, which the
+netlist check notes. The emulator's ready bit in ``u_state_sync`` is the AND
+of the controller's ``core_ok`` and ``init_done`` flops, and the bridge's busy
+bit in ``u_busy_core`` is the OR of nine usb flops. A glitch of that logic
+while its inputs change can be captured as a one-cycle pulse. The busy bit is
+status only, but the ready bit lets the emulator's core side issue requests.
+
 The flush flag of a frame FIFO's core side is taken from the core side's own
 reset synchronizer, which the far side's reset asserts, so it crosses only
 through the FIFO side resets. The register bus, the driver host port and
@@ -155,6 +162,25 @@ figures. The global clock nets carry no delay, so clock skew between the
 flops of one Gray group is not counted. A distributed RAM has no arc from its
 write clock to its output, so the entry rows count from the RAM output. The
 flop model puts no setup time on DI and M and a hold time of about 0.2 ns.
+
+Hold
+~~~~
+
+Hold is timed by nextpnr after routing, within each clock. The post-route
+report lists violations under "N Hold/min time violations" and prints
+nothing about hold when there is none, so ``scripts/pnr_summary.py`` counts a
+seed as clean only when the per-clock "Max frequency" lines of that report
+are there, and fails on a listed violation. The summary also gives the worst
+hold slack that the SDF's minimum delays allow: the earliest arrival at each
+register input from flops on its own clock (clock-to-output, interconnect
+and LUT delays, each at its minimum) less the input's hold time. nextpnr
+takes the maximum interconnect delay for hold, so this figure is the lower
+of the two. Summed with the maximum interconnect delays instead, the same
+arrivals must equal nextpnr's own on every net with one timed endpoint,
+which checks the sums. Clock skew is in neither figure.
+
+Completeness
+~~~~~~~~~~~~
 
 ``make test-cdc-netlist`` runs the same script on the synthesized netlist
 alone and shows that the table is complete. It follows every input pin of a

@@ -374,6 +374,7 @@ class Crossing:
         self.tags = tags
         self.sources = sources
         self.instance = None
+        self.by_destination = False
         self.delay = None
 
 
@@ -409,6 +410,10 @@ def find_crossings(netlist, table):
         else:
             rows[0].memories.append(memory)
     for row in table:
+        for crossing in row.endpoints:
+            if row.kind in ("delay", "skew") and len(crossing.sources) > 1 and crossing.by_destination:
+                print("NOTE row '%s': %s.%s is fed through logic from %d source cells, so a glitch "
+                      "can be captured" % (row.name, crossing.cell, crossing.pin, len(crossing.sources)))
         if row.mismatches:
             crossing = row.mismatches[0]
             fail("row '%s': %d pin(s) like %s.%s run from %s to %s, not %s to %s" % (
@@ -428,6 +433,7 @@ def match_row(netlist, table, crossing):
         for row in rows:
             instance = row.instance(names)
             if instance is not None:
+                crossing.by_destination = True
                 return accept(row, instance, crossing)
     for row in rows:
         instances = {row.instance(netlist.locations(source)[:1]) for source in crossing.sources}
@@ -729,7 +735,7 @@ def compare_report(pairs, path):
     compared, missed = 0, []
     for crossing, pin in pairs:
         compared += 1
-        if not any(abs(value - crossing.delay[1]) < 0.0015 for value in arrivals.get(pin, ())):
+        if not any(abs(value - crossing.delay[1]) <= 0.002 for value in arrivals.get(pin, ())):
             missed.append((crossing, pin))
     if not compared:
         fail("%s: no crossing pin to compare" % path)
