@@ -81,11 +81,14 @@ UNIT_TESTS += test-cdc-netlist test-pnr-checks
 test-cdc-netlist: synth
 	python3 scripts/cdc_check.py netlist doc/clocks_resets.rst $(IMAGE_DIR)/capua.json
 
-# hold and routed crossing delays of one routed seed
+# clocks, hold and routed crossing delays of one routed seed, both reported
+# before either fails
 cdc-check:
-	python3 scripts/pnr_summary.py $(SEED_DIR)
+	status=0; \
+	python3 scripts/pnr_summary.py $(SEED_DIR) || status=1; \
 	python3 scripts/cdc_check.py routed doc/clocks_resets.rst $(IMAGE_DIR)/capua.json \
-	    $(SEED_DIR)/capua.sdf --report $(SEED_DIR)/report.json
+	    $(SEED_DIR)/capua.sdf --report $(SEED_DIR)/report.json | tee $(SEED_DIR)/cdc_check.txt || status=1; \
+	exit $$status
 
 # Both checks on their own cases. The summary must read hold from a real
 # post-route log, and fail on a copy with a violation block inserted and on
