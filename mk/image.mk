@@ -81,13 +81,15 @@ UNIT_TESTS += test-cdc-netlist test-pnr-checks
 test-cdc-netlist: synth
 	python3 scripts/cdc_check.py netlist doc/clocks_resets.rst $(IMAGE_DIR)/capua.json
 
-# clocks, hold and routed crossing delays of one routed seed, both reported
-# before either fails
+# routed crossing delays of the seed in directory $(1)
+CDC_ROUTED = python3 scripts/cdc_check.py routed doc/clocks_resets.rst $(IMAGE_DIR)/capua.json \
+    $(1)/capua.sdf --report $(1)/report.json --pins $(1)/cdc_pins.txt | tee $(1)/cdc_check.txt
+
+# clocks, hold and crossings of one routed seed, both reported before either fails
 cdc-check:
 	status=0; \
 	python3 scripts/pnr_summary.py $(SEED_DIR) || status=1; \
-	python3 scripts/cdc_check.py routed doc/clocks_resets.rst $(IMAGE_DIR)/capua.json \
-	    $(SEED_DIR)/capua.sdf --report $(SEED_DIR)/report.json | tee $(SEED_DIR)/cdc_check.txt || status=1; \
+	$(call CDC_ROUTED,$(SEED_DIR)) || status=1; \
 	exit $$status
 
 # Both checks on their own cases. The summary must read hold from a real

@@ -15,9 +15,7 @@ pnr-all: $(addprefix pnr-seed-,$(RELEASE_SEEDS))
 	python3 scripts/pnr_summary.py $(addprefix $(IMAGE_DIR)/seed_,$(RELEASE_SEEDS)) \
 	    | tee $(IMAGE_DIR)/pnr_summary.txt || status=1; \
 	for seed in $(RELEASE_SEEDS); do \
-	    python3 scripts/cdc_check.py routed doc/clocks_resets.rst $(IMAGE_DIR)/capua.json \
-	        $(IMAGE_DIR)/seed_$$seed/capua.sdf --report $(IMAGE_DIR)/seed_$$seed/report.json \
-	        | tee $(IMAGE_DIR)/seed_$$seed/cdc_check.txt || status=1; \
+	    $(call CDC_ROUTED,$(IMAGE_DIR)/seed_$$seed) || status=1; \
 	done; \
 	exit $$status
 

@@ -754,6 +754,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("sdf", nargs="?")
     parser.add_argument("--report")
+    parser.add_argument("--pins", help="write every measured pin with its sources to this file")
     args = parser.parse_args()
 
     table = read_table(args.doc)
@@ -782,6 +783,14 @@ def main():
             sys.exit(1)
         routed = Routed(netlist, wires, arcs)
         measure(netlist, table, routed)
+        if args.pins:
+            with open(args.pins, "w") as listing:
+                for row in table:
+                    for crossing in row.endpoints:
+                        if crossing.delay is not None:
+                            listing.write("%s\t%s.%s\t%.3f\t%.3f\t%s\n" % (
+                                row.name, crossing.cell, crossing.pin, crossing.delay[0],
+                                crossing.delay[1], " ".join(sorted(crossing.delay[2]))))
         if args.report:
             pairs = [(c, routed.sink_pin(c.cell, c.pin)) for row in table for c in row.endpoints
                      if c.delay is not None and not any(s in routed.memories for s in c.sources)]
