@@ -125,9 +125,10 @@ How the crossings are timed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The constraints bound none of these paths. ``constraints/capua.lpf`` holds
-only clock frequencies, pin locations and I/O settings, which is all that
-nextpnr's LPF reader takes, and nextpnr has no false-path or maximum-delay
-constraint for ECP5. In nextpnr-ecp5 0.11.1 every path is timed in the pair
+only clock frequencies, pin locations and I/O settings. nextpnr's LPF reader
+takes FREQUENCY, PERIOD, LOCATE, IOBUF and SYSCONFIG and skips any other
+command with a warning, so a MAXDELAY or MULTICYCLE line would have no
+effect, and nextpnr has no false-path constraint for ECP5. In nextpnr-ecp5 0.11.1 every path is timed in the pair
 of clock domains of its launching and capturing flops. A clock's Fmax and
 its slack come from the paths that start and end on that clock only. Paths
 between two clocks are kept apart as cross-domain paths: for each pair the
