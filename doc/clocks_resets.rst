@@ -128,19 +128,20 @@ The constraints bound none of these paths. ``constraints/capua.lpf`` holds
 only clock frequencies, pin locations and I/O settings. nextpnr's LPF reader
 takes FREQUENCY, PERIOD, LOCATE, IOBUF and SYSCONFIG and skips any other
 command with a warning, so a MAXDELAY or MULTICYCLE line would have no
-effect, and nextpnr has no false-path constraint for ECP5. In nextpnr-ecp5 0.11.1 every path is timed in the pair
-of clock domains of its launching and capturing flops. A clock's Fmax and
-its slack come from the paths that start and end on that clock only. Paths
-between two clocks are kept apart as cross-domain paths: for each pair the
-post-route report prints the longest one ("Critical path report for
-cross-domain path") and a "Max delay" line with its length, and nothing
-compares that length with a limit. Paths from an input pin or a PLL lock
-output appear the same way under ``<async>``. Only clocks that nextpnr finds
-to come from one common driver through combinational cells are treated as
-related and checked against the faster clock ("Max frequency for A -> B"),
-and the image has no path between two such clocks, so its log holds no line
-of that kind. Hold is checked for paths within one clock and between related
-clocks only, never for a crossing.
+effect, and nextpnr has no false-path constraint for ECP5. In nextpnr-ecp5
+0.11.1 every path is timed in the pair of clock domains of its launching and
+capturing flops. A clock's Fmax and its slack come from the paths that start
+and end on that clock only. Paths between two clocks are kept apart as
+cross-domain paths: for each pair the post-route report prints the longest
+one ("Critical path report for cross-domain path") and a "Max delay" line
+with its length, and nothing compares that length with a limit. Paths from
+an input pin or a PLL lock output appear the same way under ``<async>``.
+Only clocks that nextpnr finds to come from one common driver through
+combinational cells are treated as related, and their paths are checked
+against the lower of the two target frequencies ("Max frequency for A ->
+B"), and the image has no path between two such clocks, so its log holds no
+line of that kind. Hold is checked for paths within one clock and between
+related clocks only, never for a crossing.
 
 The crossings are therefore bounded by ``scripts/cdc_check.py``, outside the
 router. It reads this table, the synthesized netlist and the SDF that the
