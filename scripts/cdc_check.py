@@ -521,16 +521,21 @@ def hold_arrivals(wires, arcs, checks, route):
     """Earliest arrival at every register input from flops on its own clock.
 
     Cell arcs take their minimum, interconnect its minimum or, as nextpnr's
-    own hold analysis does, its maximum (route "max"). A clock is known by the
-    cell that drives the clock pin, which is the global buffer for each clock
-    of the image. Returns {pin: (arrival, hold time)} for pins that such a
-    path reaches."""
+    own hold analysis does, its maximum (route "max"). The launch counts from
+    the clock buffer, so the clock pin's own wire delay is in the arrival; the
+    capture clock pin's wire delay at its maximum is added to the hold time.
+    A clock is known by the cell that drives the clock pin, which is the
+    global buffer for each clock of the image. Returns {pin: (arrival,
+    required)} for pins that such a path reaches."""
     launches, inputs = {}, collections.defaultdict(list)
     for cell, cell_arcs in arcs.items():
         for source, sink, low, high in cell_arcs:
             if source in CLOCK_PINS:
                 clock = wires.get((cell, source))
-                launches[(cell, sink)] = (clock[0][0] if clock else None, low)
+                if clock is None:
+                    launches[(cell, sink)] = (None, low)
+                else:
+                    launches[(cell, sink)] = (clock[0][0], low + (clock[1] if route == "min" else clock[2]))
             else:
                 inputs[(cell, sink)].append((source, low))
     memo = {}
@@ -565,7 +570,7 @@ def hold_arrivals(wires, arcs, checks, route):
             continue
         arrival = at_pin(pin, clock[0][0])
         if arrival is not None:
-            result[pin] = (arrival, hold)
+            result[pin] = (arrival, hold + clock[2])
     return result
 
 

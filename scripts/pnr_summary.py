@@ -163,9 +163,9 @@ def main():
         if not earliest:
             problems.append("seed %s: no register input in the SDF has a path from its own clock" % seed)
             continue
-        pin, (arrival, hold_time) = min(earliest.items(), key=lambda item: item[1][0] - item[1][1])
-        print("hold slack, seed %s: %.3f ns worst over %d register inputs (%.3f ns arrival, %.3f ns hold) at %s.%s"
-              % (seed, arrival - hold_time, len(earliest), arrival, hold_time, pin[0], pin[1]))
+        pin, (arrival, required) = min(earliest.items(), key=lambda item: item[1][0] - item[1][1])
+        print("hold slack, seed %s: %.3f ns worst over %d register inputs (%.3f ns arrival, %.3f ns required)"
+              " at %s.%s" % (seed, arrival - required, len(earliest), arrival, required, pin[0], pin[1]))
         problems += compare_hold(seed, report, hold_arrivals(wires, arcs, checks, "max"))
 
     print()
