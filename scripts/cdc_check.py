@@ -793,8 +793,8 @@ def main():
                 for row in table:
                     for crossing in row.endpoints:
                         if crossing.delay is not None:
-                            listing.write("%s\t%s.%s\t%.3f\t%.3f\t%s\n" % (
-                                row.name, crossing.cell, crossing.pin, crossing.delay[0],
+                            listing.write("%s\t%s\t%s.%s\t%.3f\t%.3f\t%s\n" % (
+                                row.name, crossing.instance, crossing.cell, crossing.pin, crossing.delay[0],
                                 crossing.delay[1], " ".join(sorted(crossing.delay[2]))))
         if args.report:
             pairs = [(c, routed.sink_pin(c.cell, c.pin)) for row in table for c in row.endpoints
