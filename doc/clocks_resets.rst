@@ -146,18 +146,18 @@ related clocks only, never for a crossing.
 The crossings are therefore bounded by ``scripts/cdc_check.py``, outside the
 router. It reads this table, the synthesized netlist and the SDF that the
 routed seed writes. For every destination flop it adds up the routed arcs
-backwards to each source flop of the far domain: the source's clock-to-output
-time, every interconnect delay and every LUT or carry delay, up to the D pin
-(DI or M) or, for a reset, the LSR pin of the first destination flop. The
-destination's setup time is left out, because the capture is asynchronous
-anyway and what the bound protects is the settling time of the second flop
-and the order of the bits. For the same reason the clock insertion of the two
-domains does not enter. The delay of a row is the largest maximum arrival,
-and the bit skew of a Gray group is the latest maximum arrival less the
-earliest minimum arrival among the bits of one instance, taking the SDF's
-minimum delays for the second. Every flop-to-flop figure is compared with the
-arrival at the same pin in nextpnr's detailed timing report and must agree to
-within 2 ps.
+backwards to each source flop of the far domain: the source's
+clock-to-output time, every interconnect delay and every LUT or carry delay,
+up to the D pin (DI or M) or, for a reset, the LSR pin of the first
+destination flop. The destination's setup time is left out, because the
+capture is asynchronous anyway and what the bound protects is the settling
+time of the second flop and the order of the bits. For the same reason the
+clock insertion of the two domains does not enter. The delay of a row is the
+largest maximum arrival, and the bit skew of a Gray group is the latest
+maximum arrival less the earliest minimum arrival among the bits of one
+instance, taking the SDF's minimum delays for the second. Every figure that
+starts at a flop or a pin is compared with the arrivals at the same pin in
+nextpnr's detailed timing report, and must equal one of them to within 2 ps.
 
 Three parts of a path are not in nextpnr's delay model and so not in the
 figures. The global clock nets carry no delay, so clock skew between the
