@@ -397,7 +397,10 @@ def find_crossings(netlist, table):
             examples.setdefault(key, crossing)
         else:
             row.endpoints.append(crossing)
-    for key, count in sorted(unlisted.items()):
+    shown = sorted(unlisted.items())
+    if len(shown) > 30:
+        fail("%d groups of unlisted crossings, the first 30 follow" % len(shown))
+    for key, count in shown[:30]:
         crossing = examples[key]
         fail("unlisted crossing into %s: %d pin(s) like %s.%s from %s (%s)" % (
             crossing.domain, count, crossing.cell, crossing.pin, ", ".join(sorted(crossing.tags)),
