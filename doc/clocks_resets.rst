@@ -170,8 +170,8 @@ Hold
 
 Hold is timed by nextpnr after routing, within each clock. The post-route
 report lists violations under "N Hold/min time violations" and prints
-nothing about hold when there is none, so ``scripts/pnr_summary.py`` counts a
-seed as clean only when the per-clock "Max frequency" lines of that report
+nothing about hold when there is none, so ``scripts/pnr_summary.py`` counts
+a seed as clean only when the per-clock "Max frequency" lines of that report
 are there, and fails on a listed violation. The summary also gives the worst
 hold slack that the SDF's minimum delays allow: the earliest arrival at each
 register input from flops on its own clock (clock-to-output, interconnect
@@ -179,28 +179,35 @@ and LUT delays, each at its minimum) less the input's hold time. nextpnr
 takes the maximum interconnect delay for hold, so this figure is the lower
 of the two. Summed with the maximum interconnect delays instead, the same
 arrivals must equal nextpnr's own on every net with one timed endpoint,
-which checks the sums. Clock skew is in neither figure.
+which checks the sums. Clock skew is in neither figure. ``make
+test-pnr-checks`` runs the summary on an excerpt of the post-route log of
+8d71398, seed 3, which must read as free of hold violations, on the same
+excerpt with one violation inserted in the form that nextpnr prints it,
+which must fail, and on the excerpt cut before its clock lines, which must
+fail too.
 
 Completeness
 ~~~~~~~~~~~~
 
 ``make test-cdc-netlist`` runs the same script on the synthesized netlist
 alone and shows that the table is complete. It follows every input pin of a
-flop, block RAM, distributed RAM and I/O register back through LUTs and carry
-chains to the flops, RAM outputs, pins and PLL lock outputs that launch it,
-and flags each pin reached from a domain other than its own. Only core and
-root, and tx and tx90, count as one domain. Pins of the synchronous
+flop, block RAM, distributed RAM and I/O register back through LUTs and
+carry chains to the flops, RAM outputs, pins and PLL lock outputs that
+launch it, and flags each pin reached from a domain other than its own. Only
+core and root, and tx and tx90, count as one domain. Pins of the synchronous
 interfaces (USB FIFO, SDRAM data and RGMII receive) count as their own
 domain's. A dual-clock block RAM is a crossing in itself. Each flagged pin
-must belong to a row: by the name of its flop, by the RTL names of the flop's
-output net (names that synthesis made up from a neighbouring net, and input
-ports of other instances, are left out), or, for held data, by the names of
-all its source cells. The domains must match the From and To columns, where
-rx, sdram, each, either, any and both stand for several. A row that matches
-nothing fails as well. ``make test-pnr-checks`` shows both modes failing on
-a small design in ``tests/cases/cdc``: on a flop planted on the far clock
-without a synchronizer, on two bounds tightened below the routed figures and
-on a row for a synchronizer that is not built.
+must belong to a row: by the name of its flop, by the RTL names of the
+flop's output net (names that synthesis made up from a neighbouring net, and
+input ports of other instances, are left out), or, for held data, by the
+names of all its source cells. The domains must match the From and To
+columns, where rx, sdram, each, either, any and both stand for several. A
+row that matches nothing fails as well. ``make test-pnr-checks`` shows both
+modes failing on a small design in ``tests/cases/cdc``: on a flop planted on
+the far clock without a synchronizer, on two bounds tightened below the
+routed figures and on a row for a synchronizer that is not built. The
+crossing check and the hold sums must also reject a copy of nextpnr's report
+with every arrival 0.1 ns later.
 
 Resets
 ------
