@@ -182,6 +182,7 @@ class Netlist:
             raise ValueError("%s: %d top modules" % (path, len(tops)))
         module = design["modules"][tops[0]]
         self.cells = module["cells"]
+        self.module_ports = module["ports"]
 
         # An input port of an instance only aliases the net of its driver, so
         # it says nothing about where the driving cell sits.
@@ -590,11 +591,40 @@ class Routed:
         for cell, cell_arcs in arcs.items():
             for source, sink, low, high in cell_arcs:
                 if source in CLOCK_PINS:
-                    self.clocked[(cell, sink)] = (low, high)
+                    self.clocked[(cell, sink)] = (source, low, high)
                 else:
                     self.inputs[(cell, sink)].append((source, low, high))
         self.memo = {}
         self.memories = {name for name, cell in netlist.cells.items() if cell["type"] == "TRELLIS_DPR16X4"}
+
+        # Flops packed into I/O cells change their names, so their domain is
+        # that of their clock buffer, known from the fabric flops it clocks.
+        self.buffers = {}
+        for (cell, port), (source, _, _) in wires.items():
+            domain = netlist.domain_of.get(cell)
+            if port == "CLK" and isinstance(domain, str):
+                self.buffers.setdefault(source[0], domain)
+
+        # output flops packed into I/O cells, by the pad they drive
+        self.pads = {}
+        ports = {}
+        for bit, (driver, port) in netlist.driver.items():
+            if driver == "pad":
+                ports[bit] = port
+        for name, info in netlist.module_ports.items():
+            for index, bit in enumerate(info["bits"]):
+                if isinstance(bit, int):
+                    ports[bit] = name if len(info["bits"]) == 1 else "%s[%d]" % (name, index)
+        for name, cell in netlist.cells.items():
+            if cell["type"] == "$_TBUF_":
+                pad = ports.get(cell["connections"]["Y"][0])
+                driver = netlist.driver.get(cell["connections"]["A"][0])
+                if pad and driver:
+                    self.pads[driver[0]] = pad
+        for bit, pad in ports.items():
+            driver = netlist.driver.get(bit)
+            if driver and driver[0] != "pad":
+                self.pads.setdefault(driver[0], pad)
 
     def source_domain(self, cell, port):
         """Launch tag of a routed cell output, from the netlist cell it came from."""
@@ -608,6 +638,9 @@ class Routed:
             wide = 36 in (int(netlist.cells[cell]["parameters"].get("DATA_WIDTH_A", "0"), 2),
                           int(netlist.cells[cell]["parameters"].get("DATA_WIDTH_B", "0"), 2))
             return domain[1] if wide or port.startswith("DOB") else domain[0]
+        if domain is None and (cell, port) in self.clocked:
+            clock = self.wires.get((cell, self.clocked[(cell, port)][0]))
+            domain = self.buffers.get(clock[0][0]) if clock else None
         return domain
 
     def arrival(self, pin, tags):
@@ -627,34 +660,36 @@ class Routed:
         return result
 
     def start(self, cell, port, tags):
-        """Arrival at a cell output: clock to output at a launch, else through the cell."""
-        if (cell, port) in self.clocked or "$DPRAM_COMB" in cell or cell.endswith("$tr_io"):
-            tag = self.source_domain(cell, port)
-            if tag not in tags:
-                return None
-            if (cell, port) in self.clocked:
-                low, high = self.clocked[(cell, port)]
-            elif cell.endswith("$tr_io"):
-                low, high = 0.0, 0.0
-                for source, arc_low, arc_high in self.inputs.get((cell, port), ()):
-                    low, high = arc_low, arc_high
-            else:
-                # distributed RAM: write-clock-to-output time is not in the model
-                low, high = 0.0, 0.0
-            return (low, high, {cell})
-        best = None
+        """Arrival at a cell output: clock to output at a launch, and through the
+        cell from its inputs unless the output is a flop or a pad."""
+        candidates = []
+        memory = "$DPRAM_COMB" in cell
+        pad = cell.endswith("$tr_io")
+        if (cell, port) in self.clocked or memory or pad:
+            if self.source_domain(cell, port) in tags:
+                if (cell, port) in self.clocked:
+                    low, high = self.clocked[(cell, port)][1:]
+                elif pad:
+                    low, high = 0.0, 0.0
+                    for source, arc_low, arc_high in self.inputs.get((cell, port), ()):
+                        low, high = arc_low, arc_high
+                else:
+                    # distributed RAM: write-clock-to-output time is not in the model
+                    low, high = 0.0, 0.0
+                candidates.append((low, high, {cell}))
+            if not memory:
+                return candidates[0] if candidates else None
         for source, low, high in self.inputs.get((cell, port), ()):
             arrival = self.arrival((cell, source), tags)
-            if arrival is None:
-                continue
-            candidate = (arrival[0] + low, arrival[1] + high, arrival[2])
-            if best is None:
-                best = candidate
-            else:
-                best = (min(best[0], candidate[0]), max(best[1], candidate[1]), best[2] | candidate[2])
-        return best
+            if arrival is not None:
+                candidates.append((arrival[0] + low, arrival[1] + high, arrival[2]))
+        if not candidates:
+            return None
+        return (min(c[0] for c in candidates), max(c[1] for c in candidates),
+                set().union(*(c[2] for c in candidates)))
 
     def sink_pin(self, cell, pin):
+        """The routed pin of a netlist cell's input pin."""
         port = pin.split("[")[0]
         index = re.search(r"\[(\d+)\]", pin)
         candidates = [(cell, port)]
@@ -662,6 +697,18 @@ class Routed:
             candidates.append((cell, "M"))
         if index:
             candidates.insert(0, (cell, "%s%s" % (port, index.group(1))))
+        kind = self.netlist.cells[cell]["type"] if cell in self.netlist.cells else None
+        if kind == "TRELLIS_DPR16X4":
+            # write port of a distributed RAM: the RAMW slice, found by the
+            # output it drives, and the write enable on the first LUT
+            ramw = cell + "$RAMW_SLICE"
+            target = {"DI": "WDO", "WAD": "WADO"}.get(port, "") + (index.group(1) if index else "")
+            candidates = [(ramw, source) for source, sink, _, _ in self.arcs.get(ramw, ()) if sink == target]
+            if port == "WRE":
+                candidates = [(cell + "$DPRAM_COMB0", "WRE")]
+        elif kind == "TRELLIS_FF" and cell in self.pads:
+            io = self.pads[cell] + "$tr_io$IOL"
+            candidates += [(io, {"DI": "TXDATA0"}.get(port, port))]
         for candidate in candidates:
             if candidate in self.wires:
                 return candidate
