@@ -186,6 +186,69 @@ excerpt with one violation inserted in the form that nextpnr prints it,
 which must fail, and on the excerpt cut before its clock lines, which must
 fail too.
 
+Routed figures
+~~~~~~~~~~~~~~
+
+The figures below come from the netlist of 2847196 placed and routed by
+``make pnr SEED=3`` (router1, 5,659 s of routing) and read by
+``scripts/cdc_check.py routed`` as ``make cdc-check SEED=3`` runs it. Each
+figure is the one its bound is about, the bit skew or the delay, worst over
+the instances of the row. The resets have no bound, and their worst delay is
+given for the record.
+
+============================ ===================== ==========
+Crossing                     Routed bound          Seed 3, ns
+============================ ===================== ==========
+TX frame FIFO write pointer  bit skew below 8 ns   0.76
+TX frame FIFO read pointer   bit skew below 20 ns  0.69
+RX frame FIFO write pointer  bit skew below 20 ns  0.57
+RX frame FIFO read pointer   bit skew below 8 ns   0.86
+frame FIFO data              inside the block RAM  -
+FIFO side resets             none                  4.65
+RX, TX counter request       delay below 20 ns     1.12
+RX, TX counter acknowledge   delay below 8 ns      1.14
+RX, TX counter values        delay below 40 ns     2.02
+RXC divided by eight         delay below 20 ns     0.92
+RGMII in-band status, 4 bits delay below 20 ns     1.26
+MDIO input                   delay below 20 ns     4.83
+request log write pointer    bit skew below 7.5 ns 0.32
+request log read pointer     bit skew below 20 ns  0.49
+request log entry (51 bits)  delay below 15 ns     1.70
+completion write pointer     bit skew below 20 ns  0.58
+completion read pointer      bit skew below 7.5 ns 0.62
+completion entry (8 bits)    delay below 40 ns     13.70
+request and read data slots  inside the block RAM  -
+epoch and init done (3 bits) bit skew below 20 ns  0.57
+channel counters (128 bits)  bit skew below 20 ns  1.00
+counter clear                delay below 7.5 ns    1.17
+core and SDRAM alive         none                  7.22
+PC words write pointer       bit skew below 20 ns  0.33
+PC words read pointer        bit skew below 10 ns  0.53
+words from the PC (33 bits)  delay below 40 ns     9.60
+reply words write pointer    bit skew below 10 ns  0.47
+reply words read pointer     bit skew below 20 ns  0.21
+reply and message words      delay below 20 ns     3.11
+soft reset write pointer     bit skew below 10 ns  0.32
+soft reset read pointer      bit skew below 20 ns  0.37
+soft reset requests (6 bits) delay below 20 ns     0.12
+core reset seen on usb       delay below 10 ns     1.78
+domain resets                none                  10.03
+soft reset state, wake-up    delay below 20 ns     3.16
+trigger input                delay below 20 ns     6.12
+============================ ===================== ==========
+
+Every crossing is within its bound. The closest are the completion entry, at
+13.70 ns of 40 ns, whose path runs from the distributed RAM through the
+emulator's response logic, and the trigger input, at 6.12 ns of 20 ns from
+its pad. All 1,152 figures that start at a flop or a pin equal an arrival in
+nextpnr's own report of the seed. nextpnr found no hold violation on this
+seed. The SDF's minimum delays give a worst hold slack of 0.358 ns over
+105,603 register inputs, at a write address of a distributed RAM in the
+fetch slice of lane 2, and the same sums with maximum routing equal
+nextpnr's arrivals on all 30,562 nets with one timed endpoint. Seed 1 of the
+same run was stopped while routing (87,484 arcs left after 4,507 s), so it
+has no figures.
+
 Completeness
 ~~~~~~~~~~~~
 
