@@ -6,6 +6,7 @@ HME_CDC   := rtl/common/cdc_async_fifo.v rtl/common/cdc_pulse.v rtl/common/cdc_r
 HME_TB    := tests/unit/hme/hme_tb.sv tests/unit/hme/sdram_model.sv
 HME_VL    := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -I$(DEFS_DIR) --top-module hme_tb
 HME_FREQ  := 66.7
+HME_SD_FREQ := 177.8
 
 UNIT_TESTS += test-hme test-hme-seeds test-hme-faults
 
@@ -42,11 +43,13 @@ test-hme-seeds: test-hme
 # replay walk never resending, tRCD one cycle short, read capture one cycle
 # early, every core-epoch check removed (requests, picked accesses and
 # completions of an old epoch all kept), no hold after a read pick (the tree
-# output is stale for three cycles), refresh postponed two past the limit, the
+# output is stale for five cycles), refresh postponed two past the limit, the
 # registered burst decision blind to a burst in the cycle before, the
-# registered write reach blind to a write pushed into an empty queue, and
-# due accesses scheduled at slack 0 instead of RUN_SLACK.
-HME_FAULTS := replay trcd capture epoch hold refresh ahead reach hostdue
+# registered write reach blind to a write pushed into an empty queue, due
+# accesses scheduled at slack 0 instead of RUN_SLACK, the bank flags used in
+# the cycle after a command, the row match of cur not set by its own ACTIVE,
+# and a write completion registered ahead from the wrong stage.
+HME_FAULTS := replay trcd capture epoch hold refresh ahead reach hostdue guard match done
 
 test-hme-faults: | $(HME_BUILD)
 	for fault in $(HME_FAULTS); do \
@@ -58,13 +61,16 @@ test-hme-faults: | $(HME_BUILD)
 	        capture) sed -i 's/parameter RD_LAT    = 5/parameter RD_LAT = 4/' $(HME_BUILD)/fault_$$fault/hme_channel.v ;; \
 	        epoch)   sed -i 's/wire cq_hit = cq_valid & (cq_data\[7:6\] == sd_epoch) & e_sent\[cq_id\];/wire cq_hit = cq_valid \& e_sent[cq_id];/' \
 	                     $(HME_BUILD)/fault_$$fault/hme_front.v && \
-	                 sed -i 's/ & (rq_data\[42:41\] == epoch);/;/; s/sel_valid <= (p_record\[AW-2:AW-3\] == epoch);/sel_valid <= 1'"'"'b1;/; s/nxt_stale <= (\(sel\|nxt\)_epoch != epoch);/nxt_stale <= 1'"'"'b0;/; s/assign cq_valid = (read_done | write_done) & (done_tag\[7:6\] == epoch);/assign cq_valid = read_done | write_done;/' \
+	                 sed -i 's/ & (in_epoch == epoch);/;/; s/(nxt_epoch == epoch) &/1'"'"'b1 \&/; s/nxt_stale <= (\(sel\|nxt\)_epoch != epoch);/nxt_stale <= 1'"'"'b0;/; s/ & (done_tag_ahead\[7:6\] == epoch_ahead);/;/; s/ & (tag_direct\[7:6\] == epoch);/;/' \
 	                     $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
-	        hold)    sed -i 's/read_hold <= 2'"'"'d3;/read_hold <= 2'"'"'d0;/' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
-	        refresh) sed -i 's/(ref_quiet || ref_owed >= REF_POSTPONE)/(ref_owed >= REF_POSTPONE + 2)/' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
+	        hold)    sed -i 's/read_hold <= 3'"'"'d5;/read_hold <= 3'"'"'d0;/' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
+	        refresh) sed -i 's/(ref_quiet | (ref_owed >= REF_POSTPONE))/(ref_owed >= REF_POSTPONE + 2)/' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
 	        ahead)   sed -i 's/wire rd_ahead    = ~do_burst & /wire rd_ahead    = /' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
 	        reach)   sed -i 's/(tile_push && wqt_tail == wqt_ack) ? push_reach : head_reach;/head_reach;/' $(HME_BUILD)/fault_$$fault/hme_front.v ;; \
 	        hostdue) sed -i 's/? RUN_SLACK\[6:0\] :/? 7'"'"'d0 :/' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
+	        guard)   sed -i 's/assign cmd_after = ~cmd_q\[2\];/assign cmd_after = 1'"'"'b0;/' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
+	        match)   sed -i 's/cur_match <= cur_sure ? (do_cur_act | cur_match) : nxt_match;/cur_match <= cur_sure ? cur_match : nxt_match;/' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
+	        done)    sed -i 's/write_done_ahead = mark_write\[CAP_LAT-2\];/write_done_ahead = mark_write[CAP_LAT-1];/' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
 	    esac; \
 	    if cmp -s rtl/proto/hme/hme_front.v $(HME_BUILD)/fault_$$fault/hme_front.v && \
 	       cmp -s rtl/proto/hme/hme_sdc.v $(HME_BUILD)/fault_$$fault/hme_sdc.v && \
@@ -77,7 +83,8 @@ test-hme-faults: | $(HME_BUILD)
 	    echo "fault $$fault caught: $$(grep -m1 'ERROR\|FAIL' $(HME_BUILD)/fault_$$fault/tb.log)"; \
 	done
 
-# Core clock checked out of context at HME_FREQ; the SDRAM clock at 133.33 MHz.
+# Core clock checked out of context at HME_FREQ, the SDRAM clock at HME_SD_FREQ
+# (133.33 MHz and a third, for the longer routes of the full image).
 # The I/O cell models stand in for the ECP5 cells, which cannot be packed
 # without pads, so the pad registers are timed as fabric flip-flops here.
 timing-hme: | $(HME_BUILD)
@@ -85,7 +92,7 @@ timing-hme: | $(HME_BUILD)
 	    synth_ecp5 -nowidelut -top hme_channel -json $(HME_BUILD)/hme_channel.json; stat"
 	! grep -qi '^ *[0-9]\+ *MULT18X18D\|conflicting drivers' $(HME_BUILD)/synth.log
 	grep -A40 '=== design hierarchy ===\|=== hme_channel ===' $(HME_BUILD)/synth.log | grep 'LUT4\|TRELLIS_FF\|DP16KD\|DPR16X4\|CCU2C' | tail -n 5
-	printf 'ctx.addClock("clk", $(HME_FREQ))\nctx.addClock("sd_clk", 133.33)\n' > $(HME_BUILD)/clocks.py
+	printf 'ctx.addClock("clk", $(HME_FREQ))\nctx.addClock("sd_clk", $(HME_SD_FREQ))\n' > $(HME_BUILD)/clocks.py
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --pre-pack $(HME_BUILD)/clocks.py \
 	    --json $(HME_BUILD)/hme_channel.json --report $(HME_BUILD)/timing.json -l $(HME_BUILD)/pnr.log
 	grep "TRELLIS_COMB\|TRELLIS_RAMW\|DP16KD" $(HME_BUILD)/pnr.log | tail -n 3

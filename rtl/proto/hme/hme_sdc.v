@@ -22,7 +22,7 @@ module hme_sdc #(
     parameter CAS_LATENCY   = 3,
     parameter RD_LAT        = 5,
     parameter WR_RUN        = 4,
-    parameter SLACK_FIXED   = 7,
+    parameter SLACK_FIXED   = 8,
     parameter RUN_SLACK     = 24,
     parameter REF_SLACK     = 12
 ) (
@@ -86,6 +86,7 @@ module hme_sdc #(
     // initialisation, one-hot
     localparam I_WAIT = 0, I_PRE = 1, I_REF = 2, I_MRS = 3, I_MRD = 4, I_RUN = 5;
     reg [5:0]  init_state;
+    reg        core_alive_q;
     reg [15:0] init_count;
     reg        init_count_zero;
     reg [3:0]  init_refs;
@@ -115,19 +116,19 @@ module hme_sdc #(
 
     // The front holds at most 32 reads and 32 writes with distinct ids, so no
     // queue below can overflow and the intake never waits.
+    // Requests are taken only once the SDRAM is initialised, so no access
+    // exists before run and the pick and command logic need not test it.
     assign rq_ready = run;
 
     always @(posedge clk or negedge queue_rst_n) begin
         if (!queue_rst_n)
             in_valid <= 1'b0;
         else
-            in_valid <= rq_valid & run & (rq_data[42:41] == epoch);
+            in_valid <= rq_valid & run;
     end
 
-    always @(posedge clk) begin
-        if (rq_valid && run)
-            in_data <= rq_data;
-    end
+    always @(posedge clk)
+        in_data <= rq_data;
 
     wire [7:0]  in_slack  = in_data[50:43];
     wire [1:0]  in_epoch  = in_data[42:41];
@@ -148,8 +149,8 @@ module hme_sdc #(
 
     // Slack on arrival: the front's figure less the fixed latency around the
     // access and three quarters of a unit per burst, zero when already due.
-    // It is worked out over two cycles, so the pool and the write queue take
-    // an access one cycle after its record is written.
+    // The cost and the difference take a stage each, so the pool and the
+    // write queue take an access two cycles after its record is written.
     function [4:0] burst_cost;
         input [3:0] beats_less_one;
         reg [4:0] beats;
@@ -159,32 +160,51 @@ module hme_sdc #(
         end
     endfunction
 
+    reg        cost_valid;
+    reg        cost_write;
+    reg  [4:0] cost_slot;
+    reg  [1:0] cost_bank;
+    reg        cost_due;
+    reg  [6:0] cost_half;
+    reg  [4:0] cost_bursts;
+
     reg        add_valid;
     reg        add_write;
     reg  [4:0] add_slot;
     reg  [1:0] add_bank;
-    reg  [7:0] add_left;
     reg        add_due;
+    reg  [6:0] add_units;
 
     // Host requests, replays and requests past their target come in due.
     // They keep RUN_SLACK and never count down, so a tile access that runs
     // out of slack goes ahead of them. At slack 0 they would tie with that
     // access and win, and a burst of them would hold it past its target.
-    wire [6:0] add_units = add_due ? RUN_SLACK[6:0] : add_left[7] ? 7'd0 : add_left[6:0];
+    wire [7:0] cost_left = {1'b0, cost_half} - {3'b000, cost_bursts};
+    wire [6:0] cost_units = cost_due ? RUN_SLACK[6:0] : cost_left[7] ? 7'd0 : cost_left[6:0];
 
+    // A request of an old core epoch is dropped here, a cycle after intake.
     always @(posedge clk or negedge queue_rst_n) begin
-        if (!queue_rst_n)
-            add_valid <= 1'b0;
-        else
-            add_valid <= in_valid;
+        if (!queue_rst_n) begin
+            cost_valid <= 1'b0;
+            add_valid  <= 1'b0;
+        end else begin
+            cost_valid <= in_valid & (in_epoch == epoch);
+            add_valid  <= cost_valid;
+        end
     end
 
     always @(posedge clk) begin
-        add_write <= in_write;
-        add_slot  <= in_id[4:0];
-        add_bank  <= in_bank;
-        add_due   <= in_due;
-        add_left  <= {1'b0, in_slack[7:1]} - {3'b000, burst_cost(in_last[7:4])};
+        cost_write  <= in_write;
+        cost_slot   <= in_id[4:0];
+        cost_bank   <= in_bank;
+        cost_due    <= in_due;
+        cost_half   <= in_slack[7:1];
+        cost_bursts <= burst_cost(in_last[7:4]);
+        add_write   <= cost_write;
+        add_slot    <= cost_slot;
+        add_bank    <= cost_bank;
+        add_due     <= cost_due;
+        add_units   <= cost_units;
     end
 
     (* ram_style = "block", no_rw_check *) reg [AW-1:0] table_mem [0:63];
@@ -209,7 +229,7 @@ module hme_sdc #(
     wire [4:0]  best_id = best[4:0];
     wire [31:0] pool_take = pick_next_read ? (32'd1 << best_id) : 32'd0;
     // The record is read in the cycle of the pick.
-    // An access is picked no earlier than two cycles after its record is
+    // An access is picked no earlier than three cycles after its record is
     // written, so the read never meets that write.
     reg  [AW-1:0] p_record;
     wire [5:0]    p_id_next;
@@ -245,7 +265,8 @@ module hme_sdc #(
         end
     end
 
-    // minimum tree, {absent, aside, slack, id}, two levels per stage
+    // minimum tree, {absent, aside, slack, id}, one compare per stage
+    // Ties go to the lower index.
     function [13:0] lesser;
         input [13:0] a;
         input [13:0] b;
@@ -255,8 +276,10 @@ module hme_sdc #(
     endfunction
 
     wire [13:0] leaf [0:31];
-    reg  [13:0] level1 [0:7];
-    reg  [13:0] level2 [0:1];
+    reg  [13:0] level1 [0:15];
+    reg  [13:0] level2 [0:7];
+    reg  [13:0] level3 [0:3];
+    reg  [13:0] level4 [0:1];
 
     genvar g;
     generate
@@ -268,17 +291,25 @@ module hme_sdc #(
     integer t;
     always @(posedge clk or negedge queue_rst_n) begin
         if (!queue_rst_n) begin
-            for (t = 0; t < 8; t = t + 1)
+            for (t = 0; t < 16; t = t + 1)
                 level1[t] <= 14'h3FFF;
-            level2[0] <= 14'h3FFF;
-            level2[1] <= 14'h3FFF;
+            for (t = 0; t < 8; t = t + 1)
+                level2[t] <= 14'h3FFF;
+            for (t = 0; t < 4; t = t + 1)
+                level3[t] <= 14'h3FFF;
+            level4[0] <= 14'h3FFF;
+            level4[1] <= 14'h3FFF;
             best      <= 14'h3FFF;
         end else begin
+            for (t = 0; t < 16; t = t + 1)
+                level1[t] <= lesser(leaf[2*t], leaf[2*t+1]);
             for (t = 0; t < 8; t = t + 1)
-                level1[t] <= lesser(lesser(leaf[4*t], leaf[4*t+1]), lesser(leaf[4*t+2], leaf[4*t+3]));
-            level2[0] <= lesser(lesser(level1[0], level1[1]), lesser(level1[2], level1[3]));
-            level2[1] <= lesser(lesser(level1[4], level1[5]), lesser(level1[6], level1[7]));
-            best      <= lesser(level2[0], level2[1]);
+                level2[t] <= lesser(level1[2*t], level1[2*t+1]);
+            for (t = 0; t < 4; t = t + 1)
+                level3[t] <= lesser(level2[2*t], level2[2*t+1]);
+            level4[0] <= lesser(level3[0], level3[1]);
+            level4[1] <= lesser(level3[2], level3[3]);
+            best      <= lesser(level4[0], level4[1]);
         end
     end
 
@@ -292,8 +323,12 @@ module hme_sdc #(
     // the aside bit only orders the tree
     wire       unused_aside = best[12];
     /* verilator lint_on UNUSEDSIGNAL */
-    wire [9:0] wq_deadline = wq_head[14:5];
-    wire [9:0] wq_left     = wq_deadline - unit_now;
+    // The head's deadline is registered before its slack is worked out, so
+    // wq_slack follows the head two cycles late. It only steers when write
+    // runs start and end, never which access is picked.
+    reg        wq_due;
+    reg  [9:0] wq_deadline;
+    wire [9:0] wq_left = wq_deadline - unit_now;
     reg  [6:0] wq_slack;
     wire       pick_write;
 
@@ -305,26 +340,31 @@ module hme_sdc #(
     );
 
     // pick
-    // A read pick shows in the tree output three cycles later, so reads are
+    // A read pick shows in the tree output five cycles later, so reads are
     // held that long after one. Writes start a run when the head is due no
     // later than the best read, when no read waits, or when WR_RUN are queued
     // and the reads have RUN_SLACK. A run ends after WR_RUN writes, or
     // earlier for a read under RUN_SLACK, once that read is due first.
     reg        wr_mode;
     reg  [3:0] wr_run;
-    reg  [1:0] read_hold;
+    reg  [2:0] read_hold;
+
+    // The head-against-read compare and the queue count are registered, so
+    // they lag the tree output and the queue by a cycle. They only steer
+    // the order, never what a command may do.
+    reg        write_first;
+    reg        writes_many;
 
     wire       reads_pending = ~best[13];
     wire [6:0] read_slack    = best[11:5];
     wire       read_pressed  = reads_pending & (read_slack < RUN_SLACK);
-    wire       write_first   = wq_slack <= read_slack;
     wire       run_start = ~wq_empty & (~reads_pending | write_first |
-                                        ((wq_count >= WR_RUN) & (read_slack >= RUN_SLACK)));
+                                        (writes_many & (read_slack >= RUN_SLACK)));
     wire       run_end   = wq_empty | (reads_pending & ~write_first &
                                        ((wr_run >= WR_RUN) | read_pressed));
-    wire       pick_free = run & ~p_valid & ~sel_valid;
+    wire       pick_free = ~p_valid & ~sel_valid;
     assign     p_id_next = pick_write ? {1'b1, wq_head[4:0]} : {1'b0, best_id};
-    assign     pick_next_read = pick_free & ~wr_mode & reads_pending & (read_hold == 2'd0);
+    assign     pick_next_read = pick_free & ~wr_mode & reads_pending & (read_hold == 3'd0);
     assign     pick_write = pick_free & wr_mode & ~wq_empty;
 
     always @(posedge clk or negedge queue_rst_n) begin
@@ -332,12 +372,20 @@ module hme_sdc #(
             wr_mode   <= 1'b0;
             wr_run    <= 4'd0;
             wq_slack  <= 7'd0;
-            read_hold <= 2'd0;
+            wq_due    <= 1'b0;
+            wq_deadline <= 10'd0;
+            write_first <= 1'b0;
+            writes_many <= 1'b0;
+            read_hold <= 3'd0;
             last_bank <= 2'd0;
             p_valid   <= 1'b0;
         end else begin
-            wq_slack <= wq_head[15] ? RUN_SLACK[6:0] :
-                        wq_left[9] ? 7'd0 : (|wq_left[8:7]) ? 7'd127 : wq_left[6:0];
+            wq_due      <= wq_head[15];
+            wq_deadline <= wq_head[14:5];
+            wq_slack    <= wq_due ? RUN_SLACK[6:0] :
+                           wq_left[9] ? 7'd0 : (|wq_left[8:7]) ? 7'd127 : wq_left[6:0];
+            write_first <= wq_slack <= read_slack;
+            writes_many <= wq_count >= WR_RUN;
 
             if (!wr_mode && run_start) begin
                 wr_mode <= 1'b1;
@@ -349,8 +397,8 @@ module hme_sdc #(
                 wr_run <= wr_run + 1'b1;
 
             if (pick_next_read)
-                read_hold <= 2'd3;
-            else if (read_hold != 2'd0)
+                read_hold <= 3'd5;
+            else if (read_hold != 3'd0)
                 read_hold <= read_hold - 1'b1;
 
             p_valid <= pick_next_read | pick_write;
@@ -368,7 +416,7 @@ module hme_sdc #(
     reg           cur_valid;
     reg  [AW-1:0] cur;
     reg           cur_match;
-    reg           cur_fresh;
+    reg           cur_live;
     reg  [3:0]    cur_beat;
     reg           cur_last;
     reg  [6:0]    cur_col;
@@ -388,17 +436,58 @@ module hme_sdc #(
     wire [3:0]  cur_lastb = cur[AW-33:AW-36];
     wire [5:0]  cur_id    = cur[5:0];
 
-    // bank state, one flag per timer
+    // bank state
     reg [3:0]  bank_open;
     reg [11:0] bank_row [0:3];
-    reg [3:0]  rcd_count [0:3];
-    reg [3:0]  ras_count [0:3];
-    reg [3:0]  rc_count  [0:3];
-    reg [3:0]  rcd_ok;
-    reg [3:0]  ras_ok;
-    reg [3:0]  rc_ok;
-    reg [1:0]  rrd_count;
-    reg        rrd_ok;
+    // Bank timers are thermometer codes: a command ORs in as many ones as
+    // it needs cycles, every cycle shifts one out, and the timer has run
+    // out when bit 0 is clear. Each bit is then one LUT from the command.
+    localparam RCD_W = (T_RCD > 3) ? T_RCD - 1 : 2;
+    localparam RAS_W = (T_RAS > T_WR + 3) ? ((T_RAS > 4) ? T_RAS - 1 : 3) : T_WR + 2;
+    localparam RC_W  = (T_RC > T_RFC) ? T_RC - 1 : T_RFC - 1;
+    localparam RRD_W = (T_RRD > 3) ? T_RRD - 1 : 2;
+
+    function [15:0] ones;
+        input integer bits;
+        integer i;
+        begin
+            ones = 16'd0;
+            for (i = 0; i < 16; i = i + 1)
+                if (i < bits)
+                    ones[i] = 1'b1;
+        end
+    endfunction
+
+    localparam [15:0] ON_RCD = ones(T_RCD - 1);
+    localparam [15:0] ON_RAS = ones(T_RAS - 1);
+    localparam [15:0] ON_RC  = ones(T_RC - 1);
+    localparam [15:0] ON_RFC = ones(T_RFC - 1);
+    localparam [15:0] ON_MRD = ones(T_MRD - 1);
+    localparam [15:0] ON_RP  = ones(T_RP - 1);
+    localparam [15:0] ON_RRD = ones(T_RRD - 1);
+    localparam [15:0] ON_WRH = ones(T_WR + 2);
+    localparam [15:0] ON_RDH = ones(3);
+
+    reg [RCD_W-1:0] rcd_t [0:3];
+    reg [RAS_W-1:0] ras_t [0:3];
+    reg [RC_W-1:0]  rc_t  [0:3];
+    reg [RRD_W-1:0] rrd_t;
+    wire [3:0] rcd_ok;
+    wire [3:0] ras_ok;
+    wire [3:0] rc_ok;
+    wire [3:0] ras_soon;
+    wire [3:0] rc_soon;
+    wire       rrd_ok = ~rrd_t[0];
+    genvar b;
+    generate
+        for (b = 0; b < 4; b = b + 1) begin : g_bank_ok
+            assign rcd_ok[b]   = ~rcd_t[b][0];
+            assign ras_ok[b]   = ~ras_t[b][0];
+            assign rc_ok[b]    = ~rc_t[b][0];
+            assign ras_soon[b] = ~ras_t[b][1];
+            assign rc_soon[b]  = ~rc_t[b][1];
+        end
+    endgenerate
     reg [3:0]  rd_count;
     reg [3:0]  wr_count;
     reg        rd_ok;
@@ -411,18 +500,31 @@ module hme_sdc #(
     reg [15:0]  wmask;
 
     // command choice
-    wire cb_open   = bank_open[cur_bank];
-    wire cb_rcd_ok = rcd_ok[cur_bank];
-    wire cb_ras_ok = ras_ok[cur_bank];
-    wire cb_rc_ok  = rc_ok[cur_bank];
-    wire nb_open   = bank_open[nxt_bank];
-    wire nb_ras_ok = ras_ok[nxt_bank];
-    wire nb_rc_ok  = rc_ok[nxt_bank];
+    // PRECHARGE and ACTIVE are decided from flags that each access keeps,
+    // worked out a cycle ahead from the bank timers alone. They hold only if
+    // no PRECHARGE, ACTIVE, REFRESH or mode load went out in the cycle
+    // before, so cur and nxt issue none in the cycle after such a command.
+    // tRP, tRCD and tRRD are longer than that cycle, so it costs little.
+    reg  cur_pre_ok;
+    reg  cur_act_ok;
+    reg  nxt_pre_ok;
+    reg  nxt_act_ok;
+    wire cmd_after;
+    wire act_free;
+    reg  [3:0] cur_act_bank;
+    reg  [3:0] cur_pre_bank;
+    reg  [3:0] nxt_act_bank;
+    reg  [3:0] nxt_pre_bank;
 
-    wire cur_live  = run & cur_valid & cur_fresh;
+    wire cb_open   = bank_open[cur_bank];
+    wire nb_open   = bank_open[nxt_bank];
+    wire same_bank = cur_valid & (nxt_bank == cur_bank);
+
     wire cur_ready = cur_match & cb_open;
-    wire do_cur_pre = cur_live & ~cur_match & cb_open & cb_ras_ok;
-    wire do_cur_act = cur_live & ~cb_open & cb_rc_ok & rrd_ok;
+    wire cur_pre_go = cur_live & ~cmd_after & ~cur_match;
+    wire cur_act_go = cur_live & act_free;
+    wire do_cur_pre = cur_pre_go & cur_pre_ok;
+    wire do_cur_act = cur_act_go & cur_act_ok;
     wire cur_cmd    = do_cur_pre | do_cur_act;
 
     // Burst decision, registered a cycle ahead
@@ -431,19 +533,21 @@ module hme_sdc #(
     // only cur itself commands its bank, and an ACTIVE or a PRECHARGE from cur
     // leaves the bank closed or the row unmatched for the next cycle, so the
     // present flags stand in for the next ones. A promote holds cur for a
-    // cycle, so nothing is decided for it ahead.
+    // cycle, so nothing is decided for it ahead. cur_match is exact whenever
+    // cur_sure is set, so no row compare sits in front of these registers.
     reg  burst_go;
     reg  may_cmd_go;
+    reg  cur_sure;
     wire do_burst    = burst_go;
     wire cur_may_cmd = may_cmd_go;
 
-    wire cur_stays   = run & cur_valid & ~(do_burst & cur_last);
-    wire match_ahead = (bank_row[cur_bank] == cur_row) & cb_open;
+    wire cur_stays   = cur_valid & cur_sure & ~(do_burst & cur_last);
+    wire match_ahead = cur_match & cb_open;
     wire rd_ahead    = ~do_burst & (rd_count <= 4'd1);
     wire wr_ahead    = ~do_burst & (wr_count <= 4'd1);
     wire ok_ahead    = cur_write ? wr_ahead : rd_ahead;
     wire wbuf_ahead  = wbuf_valid | wfetch;
-    wire burst_ahead = cur_stays & match_ahead & (rcd_count[cur_bank] <= 4'd1) &
+    wire burst_ahead = cur_stays & match_ahead & ~rcd_t[cur_bank][1] &
                        ok_ahead & (~cur_write | wbuf_ahead);
     wire may_cmd_ahead = cur_stays & ~do_cur_act & (~match_ahead | ok_ahead);
 
@@ -459,16 +563,29 @@ module hme_sdc #(
 
     // The next access may use a slot only where cur cannot command at all:
     // a ready cur waits for its burst spacing, an unready cur owns the slot.
-    wire nxt_live = run & nxt_valid & nxt_fresh & ~nxt_stale & ~ref_due &
-                    ~(cur_valid & (nxt_bank == cur_bank)) & ~cur_may_cmd;
-    wire do_nxt_pre = nxt_live & ~nxt_match & nb_open & nb_ras_ok;
-    wire do_nxt_act = nxt_live & ~nb_open & nb_rc_ok & rrd_ok;
+    // nxt_base holds the terms that do not depend on the command choice,
+    // taken a cycle ahead. It leaves out the hold after an ACTIVE of nxt,
+    // which cmd_after covers.
+    reg  nxt_base;
+    wire ref_due_next;
+    wire nxt_live = nxt_base & ~cur_may_cmd;
+    wire nxt_pre_go = nxt_live & ~cmd_after & ~nxt_match;
+    wire nxt_act_go = nxt_live & act_free;
+    wire do_nxt_pre = nxt_pre_go & nxt_pre_ok;
+    wire do_nxt_act = nxt_act_go & nxt_act_ok;
 
+    // Refresh and initialisation take their bank conditions a cycle ahead
+    // too, under the same hold after a command. A burst holds off the
+    // PRECHARGE of a refresh for a cycle, since it extends tRAS.
+    reg  all_pre_ok;
+    reg  all_idle_ok;
     wire ref_hold   = ref_due & ~cur_valid;
     wire all_ras_ok = &ras_ok;
     wire all_rc_ok  = &rc_ok;
-    wire do_ref_pre = run & ref_hold & (|bank_open) & all_ras_ok;
-    wire do_ref     = run & ref_hold & ~(|bank_open) & all_rc_ok;
+    reg  ref_pre_want;
+    reg  ref_want;
+    wire do_ref_pre = ref_pre_want & ~cmd_after;
+    wire do_ref     = ref_want & ~cmd_after;
 
     // Warm start
     // warm is set once the SDRAM has been initialised and has no reset, so it
@@ -489,25 +606,63 @@ module hme_sdc #(
     end
 
     wire init_pre = init_state[I_PRE];
-    wire init_ref = init_state[I_REF] & all_rc_ok;
-    wire init_mrs = init_state[I_MRS] & all_rc_ok;
+    wire init_ref = init_state[I_REF] & ~cmd_after & all_idle_ok;
+    wire init_mrs = init_state[I_MRS] & ~cmd_after & all_idle_ok;
     wire pre_all  = init_pre | do_ref_pre | warm_pre;
     wire ref_any  = init_ref | do_ref;
 
     wire do_act = do_cur_act | do_nxt_act;
-    wire [3:0] act_bank = (do_cur_act ? (4'b0001 << cur_bank) : 4'b0000) |
-                          (do_nxt_act ? (4'b0001 << nxt_bank) : 4'b0000);
-    wire [3:0] pre_bank = (do_cur_pre ? (4'b0001 << cur_bank) : 4'b0000) |
-                          (do_nxt_pre ? (4'b0001 << nxt_bank) : 4'b0000) |
-                          {4{pre_all}};
+    wire [3:0] act_bank = ({4{cur_act_go}} & cur_act_bank) | ({4{nxt_act_go}} & nxt_act_bank);
+    wire [3:0] pre_bank = ({4{cur_pre_go}} & cur_pre_bank) | ({4{nxt_pre_go}} & nxt_pre_bank) | {4{pre_all}};
 
-    wire promote   = run & nxt_valid & ~nxt_stale & ~cur_valid & ~ref_due;
+    wire promote   = nxt_valid & ~nxt_stale & ~cur_valid & ~ref_due;
     wire nxt_drop  = nxt_valid & nxt_stale;
     wire nxt_open  = ~nxt_valid | promote | nxt_drop;
     wire sel_move  = sel_valid & nxt_open;
 
-    // command register
+    // A burst of cur also holds off a PRECHARGE from nxt to the same bank,
+    // which is possible in the cycle after cur's last burst.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cur_pre_ok <= 1'b0;
+            cur_act_ok <= 1'b0;
+            nxt_pre_ok <= 1'b0;
+            nxt_act_ok <= 1'b0;
+            cur_act_bank <= 4'd0;
+            cur_pre_bank <= 4'd0;
+            nxt_act_bank <= 4'd0;
+            nxt_pre_bank <= 4'd0;
+            all_pre_ok <= 1'b0;
+            all_idle_ok <= 1'b0;
+            ref_pre_want <= 1'b0;
+            ref_want     <= 1'b0;
+        end else begin
+            cur_pre_ok <= cb_open & ras_soon[cur_bank];
+            cur_act_ok <= ~cb_open & rc_soon[cur_bank];
+            nxt_pre_ok <= nb_open & ras_soon[nxt_bank] & ~(do_burst & (cur_bank == nxt_bank));
+            nxt_act_ok <= ~nb_open & rc_soon[nxt_bank];
+            cur_act_bank <= {4{~cb_open}} & rc_soon & (4'b0001 << cur_bank);
+            cur_pre_bank <= {4{cb_open}} & ras_soon & (4'b0001 << cur_bank);
+            nxt_act_bank <= {4{~nb_open}} & rc_soon & (4'b0001 << nxt_bank);
+            nxt_pre_bank <= {4{nb_open & ~(do_burst & (cur_bank == nxt_bank))}} & ras_soon & (4'b0001 << nxt_bank);
+            all_pre_ok <= (|bank_open) & (&ras_soon) & ~do_burst;
+            // A refresh goes out a cycle after its conditions hold. While a
+            // refresh is due and no access is in cur, no ACTIVE can start,
+            // so the conditions still hold unless a command went out.
+            ref_pre_want <= run & ref_hold & ~cmd_after & all_pre_ok;
+            ref_want     <= run & ref_hold & ~cmd_after & all_idle_ok;
+            all_idle_ok <= ~(|bank_open) & (&rc_soon);
+        end
+    end
+
+    // command register, {cs_n, ras_n, cas_n, we_n}
+    wire cmd_pre = pre_all | do_cur_pre | do_nxt_pre;
     reg [3:0]  cmd_q;
+
+    // RAS# low on the command register marks the cycle after a PRECHARGE,
+    // ACTIVE, REFRESH or mode load.
+    assign cmd_after = ~cmd_q[2];
+    assign act_free  = cmd_q[2] & rrd_ok;
     reg [1:0]  ba_q;
     reg [11:0] a_q;
 
@@ -517,7 +672,6 @@ module hme_sdc #(
             ba_q  <= 2'd0;
             a_q   <= 12'd0;
         end else begin
-            cmd_q <= init_state[I_WAIT] ? CMD_INHIBIT : CMD_NOP;
             // The bank and row follow the registered slot owner, not the
             // command itself. cur commands only in a slot that it owns, and
             // nxt never does, so the address differs only under a NOP.
@@ -527,21 +681,17 @@ module hme_sdc #(
             // is open and the row bits are left as they are, which keeps the
             // slot decision of nxt out of the address path.
             a_q[10] <= ~do_burst & (cur_may_cmd ? cur_row[10] & ~cb_open : nxt_row[10] & ~nb_open);
-            if (pre_all) begin
-                cmd_q <= CMD_PRE;
-                a_q   <= 12'h400;
-            end else if (ref_any) begin
-                cmd_q <= CMD_REF;
-            end else if (init_mrs) begin
-                cmd_q <= CMD_MRS;
-                a_q   <= MODE_WORD;
-            end else if (do_burst) begin
-                cmd_q <= cur_write ? CMD_WRITE : CMD_READ;
-            end else if (do_act) begin
-                cmd_q <= CMD_ACT;
-            end else if (do_cur_pre || do_nxt_pre) begin
-                cmd_q <= CMD_PRE;
-            end
+            if (pre_all)
+                a_q <= 12'h400;
+            else if (init_mrs)
+                a_q <= MODE_WORD;
+
+            // At most one command is chosen in a cycle, so each command pin
+            // is an OR of the commands that drive it low.
+            cmd_q <= {init_state[I_WAIT] & ~pre_all,
+                      ~(cmd_pre | ref_any | init_mrs | do_act),
+                      ~(ref_any | init_mrs | do_burst),
+                      ~(cmd_pre | init_mrs | (do_burst & cur_write))};
         end
     end
 
@@ -629,16 +779,20 @@ module hme_sdc #(
             nxt_stale <= 1'b0;
             nxt_match <= 1'b0;
             nxt_fresh <= 1'b0;
+            nxt_base  <= 1'b0;
             cur_valid <= 1'b0;
             cur       <= {AW{1'b0}};
             cur_match <= 1'b0;
-            cur_fresh <= 1'b0;
+            cur_sure  <= 1'b0;
+            cur_live  <= 1'b0;
             cur_beat  <= 4'd0;
             cur_last  <= 1'b0;
             cur_col   <= 7'd0;
         end else begin
+            // An access of an old epoch is dropped from nxt, which keeps the
+            // block RAM output off the compare.
             if (p_valid) begin
-                sel_valid <= (p_record[AW-2:AW-3] == epoch);
+                sel_valid <= 1'b1;
                 sel       <= p_record;
             end else if (sel_move) begin
                 sel_valid <= 1'b0;
@@ -657,7 +811,9 @@ module hme_sdc #(
                 nxt_stale <= (nxt_epoch != epoch);
             end
             nxt_match <= (bank_row[nxt_bank] == nxt_row);
-            nxt_fresh <= ~sel_move & ~act_bank[nxt_bank];
+            nxt_fresh <= ~sel_move & ~do_nxt_act & ~(do_cur_act & (cur_bank == nxt_bank));
+            nxt_base  <= ~ref_due_next & ~sel_move & nxt_valid & ~promote & ~nxt_drop &
+                         (nxt_epoch == epoch) & ~(cur_valid & ~(do_burst & cur_last) & (nxt_bank == cur_bank));
 
             if (promote) begin
                 cur_valid <= 1'b1;
@@ -672,40 +828,43 @@ module hme_sdc #(
                 if (cur_last)
                     cur_valid <= 1'b0;
             end
-            cur_match <= (bank_row[cur_bank] == cur_row);
-            cur_fresh <= ~promote & ~act_bank[cur_bank];
+            // On a promote the match of nxt is carried over, and it is sure
+            // only if nxt was fresh. Otherwise cur waits a cycle more and
+            // takes the match that nxt_match then holds for it. Later only
+            // an ACTIVE of cur itself can change the row of its bank.
+            if (promote) begin
+                cur_match <= do_nxt_act | nxt_match;
+                cur_sure  <= do_nxt_act | nxt_fresh;
+            end else begin
+                cur_match <= cur_sure ? (do_cur_act | cur_match) : nxt_match;
+                cur_sure  <= 1'b1;
+            end
+            // cur_live stands for cur_valid and the hold after a load
+            // or an ACTIVE of cur, taken a cycle ahead.
+            cur_live  <= cur_valid & ~(do_burst & cur_last) & ~promote & ~do_cur_act & cur_sure;
         end
     end
 
     // timers
-    wire [3:0] burst_hold = cur_write ? 4'd3 + T_WR[3:0] : 4'd4;
+    // A burst holds its bank open for its four words, a write for tWR more.
+    wire [RAS_W-1:0] burst_hold = cur_write ? ON_WRH[RAS_W-1:0] : ON_RDH[RAS_W-1:0];
     integer k;
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bank_open <= 4'd0;
-            rcd_ok    <= 4'hF;
-            ras_ok    <= 4'hF;
-            rc_ok     <= 4'hF;
-            rrd_count <= 2'd0;
-            rrd_ok    <= 1'b1;
+            rrd_t     <= {RRD_W{1'b0}};
             rd_count  <= 4'd0;
             wr_count  <= 4'd0;
             rd_ok     <= 1'b1;
             wr_ok     <= 1'b1;
             for (k = 0; k < 4; k = k + 1) begin
-                bank_row[k]  <= 12'd0;
-                rcd_count[k] <= 4'd0;
-                ras_count[k] <= 4'd0;
-                rc_count[k]  <= 4'd0;
+                bank_row[k] <= 12'd0;
+                rcd_t[k]    <= {RCD_W{1'b0}};
+                ras_t[k]    <= {RAS_W{1'b0}};
+                rc_t[k]     <= {RC_W{1'b0}};
             end
         end else begin
-            if (do_act) begin
-                rrd_count <= T_RRD[1:0] - 2'd1;
-                rrd_ok    <= (T_RRD <= 1);
-            end else begin
-                rrd_count <= (rrd_count == 2'd0) ? 2'd0 : rrd_count - 1'b1;
-                rrd_ok    <= (rrd_count <= 2'd1);
-            end
+            rrd_t <= (rrd_t >> 1) | (do_act ? ON_RRD[RRD_W-1:0] : {RRD_W{1'b0}});
 
             // burst spacing: four cycles after any burst, a read-to-write gap
             if (do_burst) begin
@@ -724,41 +883,16 @@ module hme_sdc #(
                 if (act_bank[k]) begin
                     bank_open[k] <= 1'b1;
                     bank_row[k]  <= do_cur_act ? cur_row : nxt_row;
-                    rcd_count[k] <= T_RCD[3:0] - 4'd1;
-                    rcd_ok[k]    <= 1'b0;
-                    ras_count[k] <= T_RAS[3:0] - 4'd1;
-                    ras_ok[k]    <= 1'b0;
-                    rc_count[k]  <= T_RC[3:0] - 4'd1;
-                    rc_ok[k]     <= 1'b0;
-                end else begin
-                    rcd_count[k] <= (rcd_count[k] == 4'd0) ? 4'd0 : rcd_count[k] - 1'b1;
-                    rcd_ok[k]    <= (rcd_count[k] <= 4'd1);
-
-                    // a burst holds its bank open for its four words, a write for tWR more
-                    if (do_burst && cur_bank == k[1:0] && ras_count[k] < burst_hold) begin
-                        ras_count[k] <= burst_hold - 4'd1;
-                        ras_ok[k]    <= 1'b0;
-                    end else begin
-                        ras_count[k] <= (ras_count[k] == 4'd0) ? 4'd0 : ras_count[k] - 1'b1;
-                        ras_ok[k]    <= (ras_count[k] <= 4'd1);
-                    end
-
-                    if (ref_any) begin
-                        rc_count[k] <= T_RFC[3:0] - 4'd1;
-                        rc_ok[k]    <= 1'b0;
-                    end else if (init_mrs) begin
-                        rc_count[k] <= T_MRD[3:0] - 4'd1;
-                        rc_ok[k]    <= 1'b0;
-                    end else if (pre_bank[k] && rc_count[k] < T_RP[3:0]) begin
-                        rc_count[k] <= T_RP[3:0] - 4'd1;
-                        rc_ok[k]    <= 1'b0;
-                    end else begin
-                        rc_count[k] <= (rc_count[k] == 4'd0) ? 4'd0 : rc_count[k] - 1'b1;
-                        rc_ok[k]    <= (rc_count[k] <= 4'd1);
-                    end
                 end
                 if (pre_bank[k])
                     bank_open[k] <= 1'b0;
+                rcd_t[k] <= (rcd_t[k] >> 1) | (act_bank[k] ? ON_RCD[RCD_W-1:0] : {RCD_W{1'b0}});
+                ras_t[k] <= (ras_t[k] >> 1) | (act_bank[k] ? ON_RAS[RAS_W-1:0] : {RAS_W{1'b0}}) |
+                            ((do_burst && cur_bank == k[1:0]) ? burst_hold : {RAS_W{1'b0}});
+                rc_t[k]  <= (rc_t[k] >> 1) | (act_bank[k] ? ON_RC[RC_W-1:0] : {RC_W{1'b0}}) |
+                            (ref_any ? ON_RFC[RC_W-1:0] : {RC_W{1'b0}}) |
+                            (init_mrs ? ON_MRD[RC_W-1:0] : {RC_W{1'b0}}) |
+                            (pre_bank[k] ? ON_RP[RC_W-1:0] : {RC_W{1'b0}});
             end
         end
     end
@@ -771,6 +905,8 @@ module hme_sdc #(
     wire ref_quiet = (~reads_pending | (read_slack >= REF_SLACK)) &
                      (wq_empty | (wq_slack >= REF_SLACK)) & ~p_valid & ~sel_valid & ~nxt_valid;
     wire ref_tick  = run & (refi_count == 11'd0);
+    reg  ref_ask;
+    assign ref_due_next = ~do_ref & (ref_due | ref_ask);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -783,6 +919,7 @@ module hme_sdc #(
             refi_count      <= T_REFI[10:0];
             ref_owed        <= 4'd0;
             ref_due         <= 1'b0;
+            ref_ask         <= 1'b0;
         end else begin
             init_count      <= (init_count == 16'd0) ? 16'd0 : init_count - 1'b1;
             init_count_zero <= (init_count <= 16'd1);
@@ -807,10 +944,8 @@ module hme_sdc #(
             if (run)
                 refi_count <= ref_tick ? T_REFI[10:0] : refi_count - 1'b1;
             ref_owed <= ref_owed + {3'd0, ref_tick} - {3'd0, do_ref};
-            if (do_ref)
-                ref_due <= 1'b0;
-            else if (ref_owed != 4'd0 && (ref_quiet || ref_owed >= REF_POSTPONE))
-                ref_due <= 1'b1;
+            ref_due <= ref_due_next;
+            ref_ask <= (ref_owed != 4'd0) & ~do_ref & (ref_quiet | (ref_owed >= REF_POSTPONE));
         end
     end
 
@@ -877,15 +1012,127 @@ module hme_sdc #(
     assign rm_addr = {cap_info[9:5], cap_info[4:1]};
     assign rm_data = {pad_dq_i, cap_data};
 
-    wire read_done  = cap_end & cap_info[0];
-    wire write_done = mark_write[CAP_LAT-1];
-    wire [7:0] done_tag = read_done ? cap_info[12:5] : mark_info[CAP_LAT-1][12:5];
-    assign cq_valid = (read_done | write_done) & (done_tag[7:6] == epoch);
+    // Completion, registered a cycle ahead
+    // The completion of the next cycle is known now: the capture end is
+    // flagged ahead, the write marks are a shift register and the epoch
+    // steps only on a core reset seen now. The FIFO write side then starts
+    // at a flop, and the completion leaves in the same cycle as before.
+    wire       read_done_ahead  = ~cap_start & cap_busy & (cap_words == 2'd2) & cap_info[0];
+    wire       write_done_ahead = mark_write[CAP_LAT-2];
+    wire [7:0] done_tag_ahead   = read_done_ahead ? cap_info[12:5] : mark_info[CAP_LAT-2][12:5];
+    wire [1:0] epoch_ahead      = (core_alive_q && !core_alive) ? {epoch[0], ~epoch[1]} : epoch;
+    reg        done_valid;
+    reg  [7:0] done_tag;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            done_valid <= 1'b0;
+            done_tag   <= 8'd0;
+        end else begin
+            done_valid <= (read_done_ahead | write_done_ahead) & (done_tag_ahead[7:6] == epoch_ahead);
+            done_tag   <= done_tag_ahead;
+        end
+    end
+
+    assign cq_valid = done_valid;
     assign cq_data  = done_tag;
 
 `ifndef SYNTHESIS
     // direct forms, checked against the registered ones every cycle
-    wire burst_direct = cur_live & cur_ready & cb_rcd_ok &
+    wire read_done_direct  = cap_end & cap_info[0];
+    wire write_done_direct = mark_write[CAP_LAT-1];
+    wire [7:0] tag_direct  = read_done_direct ? cap_info[12:5] : mark_info[CAP_LAT-1][12:5];
+    wire cq_valid_direct   = (read_done_direct | write_done_direct) & (tag_direct[7:6] == epoch);
+    always @(posedge clk or negedge rst_n) begin
+        if (rst_n && (cq_valid != cq_valid_direct || (cq_valid && cq_data != tag_direct)))
+            $fatal(1, "ERROR hme_sdc: registered completion %0d tag %0h, direct %0d %0h",
+                   cq_valid, cq_data, cq_valid_direct, tag_direct);
+    end
+
+    // cur_match is exact while cur_sure is set, and nxt_base is the
+    // direct form less the hold after an ACTIVE of nxt
+    reg loaded;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            loaded <= 1'b0;
+        else
+            loaded <= sel_move;
+    end
+    always @(posedge clk or negedge rst_n) begin
+        if (rst_n && cur_valid && cur_sure && cur_match != (bank_row[cur_bank] == cur_row))
+            $fatal(1, "ERROR hme_sdc: row match of cur %0d, direct %0d", cur_match, bank_row[cur_bank] == cur_row);
+        if (rst_n && run && nxt_base != (nxt_valid & ~loaded & ~nxt_stale & ~same_bank & ~ref_due))
+            $fatal(1, "ERROR hme_sdc: nxt_base %0d, direct %0d", nxt_base,
+                   nxt_valid & ~loaded & ~nxt_stale & ~same_bank & ~ref_due);
+    end
+
+    // one command a cycle, and the pins carry it as the priority form would
+    reg [3:0] cmd_direct;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cmd_direct <= CMD_INHIBIT;
+        end else begin
+            cmd_direct <= init_state[I_WAIT] ? CMD_INHIBIT : CMD_NOP;
+            if (pre_all)
+                cmd_direct <= CMD_PRE;
+            else if (ref_any)
+                cmd_direct <= CMD_REF;
+            else if (init_mrs)
+                cmd_direct <= CMD_MRS;
+            else if (do_burst)
+                cmd_direct <= cur_write ? CMD_WRITE : CMD_READ;
+            else if (do_act)
+                cmd_direct <= CMD_ACT;
+            else if (do_cur_pre || do_nxt_pre)
+                cmd_direct <= CMD_PRE;
+        end
+    end
+    always @(posedge clk or negedge rst_n) begin
+        if (rst_n && ({3'd0, cmd_pre} + {3'd0, ref_any} + {3'd0, init_mrs} + {3'd0, do_burst} + {3'd0, do_act}) > 4'd1)
+            $fatal(1, "ERROR hme_sdc: commands meet, pre %0d ref %0d mrs %0d burst %0d act %0d",
+                   cmd_pre, ref_any, init_mrs, do_burst, do_act);
+        if (rst_n && cmd_q != cmd_direct)
+            $fatal(1, "ERROR hme_sdc: command %b, priority form %b", cmd_q, cmd_direct);
+    end
+
+    // the per-bank copies of the flags, and the free slot for an ACTIVE
+    always @(posedge clk or negedge rst_n) begin
+        if (rst_n && act_free && (cmd_after || !rrd_ok))
+            $fatal(1, "ERROR hme_sdc: ACTIVE slot free after a command or inside tRRD");
+        if (rst_n && cur_live && (cur_act_bank != ({3'd0, cur_act_ok} << cur_bank) ||
+                                  cur_pre_bank != ({3'd0, cur_pre_ok} << cur_bank)))
+            $fatal(1, "ERROR hme_sdc: bank flags of cur disagree");
+        if (rst_n && nxt_live && (nxt_act_bank != ({3'd0, nxt_act_ok} << nxt_bank) ||
+                                  nxt_pre_bank != ({3'd0, nxt_pre_ok} << nxt_bank)))
+            $fatal(1, "ERROR hme_sdc: bank flags of nxt disagree");
+    end
+
+    // so must the refresh and initialisation conditions
+    always @(posedge clk or negedge rst_n) begin
+        if (rst_n && !cmd_after && ((ref_hold || init_state[I_REF] || init_state[I_MRS]) &&
+                                    (all_pre_ok != ((|bank_open) & all_ras_ok) ||
+                                     all_idle_ok != (~(|bank_open) & all_rc_ok))))
+            $fatal(1, "ERROR hme_sdc: refresh flags %0d %0d, direct %0d %0d", all_pre_ok, all_idle_ok,
+                   (|bank_open) & all_ras_ok, ~(|bank_open) & all_rc_ok);
+    end
+
+    // The bank flags of cur and nxt must give the bank timers' own answer
+    // in every cycle that does not follow a command. A PRECHARGE flag only
+    // counts while the row does not match, because a burst of the access
+    // itself extends tRAS without clearing it.
+    wire cur_pre_direct = cb_open & ras_ok[cur_bank];
+    wire cur_act_direct = ~cb_open & rc_ok[cur_bank];
+    wire nxt_pre_direct = nb_open & ras_ok[nxt_bank];
+    wire nxt_act_direct = ~nb_open & rc_ok[nxt_bank];
+    always @(posedge clk or negedge rst_n) begin
+        if (rst_n && !cmd_after && ((cur_live && ((!cur_match && cur_pre_ok != cur_pre_direct) || cur_act_ok != cur_act_direct)) ||
+                                    (nxt_live && ((!nxt_match && nxt_pre_ok != nxt_pre_direct) || nxt_act_ok != nxt_act_direct))))
+            $fatal(1, "ERROR hme_sdc: bank flags cur %0d %0d nxt %0d %0d, direct %0d %0d %0d %0d",
+                   cur_pre_ok, cur_act_ok, nxt_pre_ok, nxt_act_ok,
+                   cur_pre_direct, cur_act_direct, nxt_pre_direct, nxt_act_direct);
+    end
+
+    wire burst_direct = cur_live & cur_ready & rcd_ok[cur_bank] &
                         (cur_write ? (wr_ok & wbuf_valid) : rd_ok);
     wire may_cmd_direct = cur_live & (~cur_ready | (cur_write ? wr_ok : rd_ok));
     wire cap_end_direct = cap_busy & (cap_words == 2'd3);
@@ -910,7 +1157,6 @@ module hme_sdc #(
 `endif
 
     // core reset epoch and readiness
-    reg core_alive_q;
     reg cur_stale;
     reg flight_stale;
     integer f;

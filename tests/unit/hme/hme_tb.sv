@@ -137,7 +137,7 @@ module hme_tb;
     generate
         for (c = 0; c < 2; c = c + 1) begin : g_pick_check
             always @(posedge sd_clk[c]) begin
-                if (g_chan[c].u_ch.u_sdc.pick_next_read &&
+                if (g_chan[c].u_ch.u_sdc.rst_n && g_chan[c].u_ch.u_sdc.pick_next_read &&
                     !g_chan[c].u_ch.u_sdc.pool_valid[g_chan[c].u_ch.u_sdc.best_id])
                     fail($sformatf("channel %0d picked read %0d that is not queued", c,
                                    g_chan[c].u_ch.u_sdc.best_id));
