@@ -109,8 +109,8 @@ While the core waits for the access under way, no completion of an older
 epoch can meet a new request, so removing only those checks changes nothing
 that the unit testbench can see. The planted epoch fault removes every epoch
 check and is caught because the old accesses left in ``sel`` and ``nxt`` are
-then carried out and hold the core side not ready for longer (51 cycles
-against 27 in the committed run).
+then carried out and hold the core side not ready for longer (53 cycles
+against 6 at commit 6fe44d4).
 
 SDRAM controller
 ----------------
@@ -141,27 +141,29 @@ that is not spent waiting and the access's own bursts:
 Part of the round trip                     Core    Units
                                            cycles
 ========================================== ======= ======================
-request crossing and intake                about 4
-sel, nxt and cur with no wait              about 2
+request crossing, intake and arrival       about 5
+tree, sel, nxt and cur with no wait        about 3
 read capture (``RD_LAT`` + 1, four words)  about 4
 completion crossing and the done flag      about 4
-fixed part (``SLACK_FIXED``)               14      7
+fixed part (``SLACK_FIXED``)               16      8
 one burst of four ``sd_clk`` cycles        1.5     3/4, rounded up per
                                                    access
 ========================================== ======= ======================
 
 A 76-byte read with 90 core cycles of slack at the front therefore arrives
-with 45 - 7 - 4 = 34 units. Host requests, replays and requests already past
+with 45 - 8 - 4 = 33 units. The fixed part was 7 units until the arrival,
+the tree and the command decisions were pipelined for timing (commit
+6fe44d4), which added about four ``sd_clk`` cycles. Host requests, replays and requests already past
 their target arrive due. They take ``RUN_SLACK`` (24 units) and keep it, so a
 tile access with less slack left goes ahead of them and one with more waits
 for them.
 
 Reads wait in a pool of 32, one place per read slot, where the slack of
 every read that did not arrive due counts down on each unit tick and stops
-at 0. A minimum tree finds the read
-with the least slack in three registered stages (32 to 8, 8 to 2, 2 to 1),
-so the pool is read three cycles late, and after a read is picked no other
-read is picked for three cycles. The tree key is the slack with two bits
+at 0. A minimum tree finds the read with the least slack in five registered
+stages of one compare each (32 to 16, down to 1), so the pool is read five
+cycles late, and after a read is picked no other read is picked for five
+cycles. Ties go to the lower place. The tree key is the slack with two bits
 above it: the first marks an empty place, the second sets a read aside when
 its bank is the bank of the last picked access and it has ``RUN_SLACK`` (24
 units) or more. Such a read could not be prepared during the access before
@@ -171,7 +173,11 @@ every row stays open and a read that finds its row open is a hit.
 
 Writes wait in one queue in issue order, each with its deadline in units
 or, when it arrived due, a flag that holds it at ``RUN_SLACK``, and the
-slack of the head is compared with the best read. A write run starts
+slack of the head is compared with the best read. The head's deadline, its
+slack, that compare and the test for four queued writes are each
+registered, so the run decisions below follow the queue and the tree by up
+to three cycles. They only choose between reads and writes, never what a
+command may do. A write run starts
 when the head is due no later than the best read, when no read is pending,
 or when four writes (``WR_RUN``) are queued and the best read has
 ``RUN_SLACK``. A run ends when the queue is empty, or when the best read is
@@ -189,19 +195,36 @@ earlier and cannot make a read late.
 An access moves through four registers. The pick is made from the tree
 output and the write-queue head, both registered, the record is read from
 the access table into ``sel``, ``nxt`` holds the access whose bank is
-prepared, and ``cur`` issues its bursts. A burst takes one command slot in four, and the
+prepared, and ``cur`` issues its bursts. An access of an old core epoch is
+dropped when it reaches ``nxt``. A burst takes one command slot in four, and the
 PRECHARGE and ACTIVE for ``nxt`` go into slots where ``cur`` cannot issue, so
 an access to another bank starts right after the last burst of the one
 before. ``cur`` is loaded only when it is empty, so the load does not depend
 on the command choice.
 
-Every command is decided from registered flags: per bank an open flag and
-one flag per timer (tRCD, tRAS with tWR, tRC with tRP), and the row match of
-``nxt`` and ``cur`` against the open row, compared one cycle ahead. An access
-is held for the cycle after it loads and after an ACTIVE to its bank, while
-its row match is not yet valid. The decision goes into a command register
-and from there to the output cells, so the pins follow the decision by two
-cycles, and ``RD_LAT`` is counted from the command register.
+Every command is decided from registered flags, so that a decision is two
+LUT levels deep. Each bank keeps an open flag and three timers (tRCD, tRAS
+with tWR, tRC with tRP, tRFC and tMRD) as thermometer codes: a command ORs in
+one bit per cycle it must wait, every cycle shifts one bit out, and the timer
+has run out when bit 0 is clear. From the timers, ``cur`` and ``nxt`` each
+keep a flag that their bank may take a PRECHARGE and one that it may take an
+ACTIVE, worked out a cycle ahead, and a copy of each per bank for the timer
+updates. These flags leave out what the current cycle's command does to the
+bank, so no PRECHARGE or ACTIVE is issued in the cycle after any PRECHARGE,
+ACTIVE, REFRESH or mode load (RAS# low on the command register). tRP, tRCD
+and tRRD are all longer than that cycle, so the only cost is that an ACTIVE
+of one bank cannot follow a PRECHARGE of another at once. Refresh and the
+initialisation commands take their conditions a cycle ahead in the same way.
+
+The row match of ``nxt`` is compared with the open row one cycle ahead, and
+``nxt`` is held for the cycle after it loads and after an ACTIVE to its bank.
+``cur`` does not compare rows at all. It takes the match of ``nxt`` when it
+is loaded, and after that only its own ACTIVE can change the row of its
+bank, which sets the match. If the match of ``nxt`` was not yet valid at the
+load, ``cur`` waits one cycle more and takes it then. The decision goes into
+a command register, whose four pins are each an OR of the commands that
+drive them low, and from there to the output cells, so the pins follow the
+decision by two cycles, and ``RD_LAT`` is counted from the command register.
 
 Whether ``cur`` bursts, and whether it owns the command slot, is decided a
 cycle ahead into two registers. While ``cur`` stays valid no other access
@@ -209,14 +232,32 @@ commands its bank, and an ACTIVE or PRECHARGE from ``cur`` leaves its bank
 closed or its row unmatched in the next cycle. The flags of this cycle then
 stand for those of the next, and only the burst spacing and the write
 buffer need their next values, which come from the counters and from the
-burst just decided. In simulation both decisions and the last word of a
-read capture, which is flagged a cycle ahead too, are compared every cycle
-with their direct forms, and a mismatch stops the run. The write
-acknowledgement reach of the core side is registered and checked the same
-way. ``make test-hme-faults`` plants one fault in each of the two checks (the
-burst decision blind to the burst before it, and the reach blind to a write
-pushed into an empty queue), and at commit 5054376 both stop the smoke test
-at their check, at 24.9 us and 4.1 us.
+burst just decided. The completion sent to the core side is registered a
+cycle ahead as well: the end of a read capture is flagged early, the write
+marks are a shift register, and the epoch steps only on a core reset seen
+in the cycle before, so the completion leaves in the same cycle as before and
+the FIFO's write side starts at a flop.
+
+In simulation every value taken a cycle ahead is compared each cycle with
+its direct form, and a mismatch stops the run: the burst decision, the slot
+owner, the capture end, the completion, the bank flags of ``cur`` and
+``nxt`` (in every cycle that does not follow a command), their per-bank
+copies, the refresh conditions, the row match of ``cur``, the terms of
+``nxt`` that do not depend on the command, and the command pins against the
+priority form of the decision. A further check stops the run if two commands
+meet in one cycle. The write acknowledgement reach of the core side is
+registered and checked the same way. ``make test-hme-faults`` plants a
+fault in five of these (the burst decision blind to the burst before it,
+the reach blind to a write pushed into an empty queue, the flags used in the
+cycle after a command, the row match of ``cur`` not set by its own ACTIVE,
+and a write completion taken ahead from the wrong stage). Copies with one
+fault each in the other checks (the ACTIVE flag of ``cur`` without its
+timer, MRS with CAS# high, ``nxt_base`` kept through a promote, the per-bank
+copy of ``cur`` taken for the bank of ``nxt``, and an ACTIVE allowed in any
+cycle) each stopped the smoke test at its check, between 3.1 and 5.4 us.
+Removing the load term from ``nxt_base`` instead was not caught, because
+a load happens only when ``nxt`` is empty or leaving, which the other terms
+already cover, so that term is redundant.
 
 A refresh falls due every 2,000 cycles (15.0 us, against 15.625 us for 4,096
 refreshes in 64 ms) and adds one to a count of refreshes owed. While any are
@@ -306,8 +347,10 @@ full-rate top-level runs are the measurement.
 
 ``make test-hme-seeds`` runs the same mix on seeds 1 to 16. With the older
 scheduler, seeds 3 and 8 each released one response late on channel 0. At
-commit 759aabd, and again at commits 5751b64, 5054376 and 517f8c0, every
-seed passes with no late release on either channel.
+commit 759aabd, and again at commits 5751b64, 5054376, 517f8c0 and 6fe44d4,
+every seed passes with no late release on either channel. A version of
+6fe44d4 with ``SLACK_FIXED`` still at 7 units failed seed 3 (a read back
+269 cycles after acceptance, past its target) and seed 16 (one late read).
 
 Two faults showed up while the deadline scheduler was brought up. The first
 version corrupted two beats of a 256-byte read after the core reset test.
@@ -465,11 +508,11 @@ Resources and timing
 
 ``make timing-hme`` synthesizes ``hme_channel`` alone with synth_ecp5
 -nowidelut and places and routes it out of context with nextpnr-ecp5, the
-core clock constrained to 66.7 MHz and ``sd_clk`` to 133.33 MHz. The ECP5 I/O
-cells cannot be packed without pads, so this run uses the I/O cell models and
-times the pad registers as fabric flip-flops. ``sd_clk`` must meet 133.33 MHz
-in the full image, where routing to the pads is longer, so we aim for about
-170 MHz out of context. Synthesis gave, for the first committed design, the
+core clock constrained to 66.7 MHz and ``sd_clk`` to 177.8 MHz, a third
+above the 133.33 MHz it must meet in the full image. The ECP5 I/O cells
+cannot be packed without pads, so this run uses the I/O cell models and
+times the pad registers as fabric flip-flops. Up to commit 517f8c0 the
+target was 133.33 MHz and the runs below were made against it. Synthesis gave, for the first committed design, the
 commit that added the core reset test, commit 759aabd with the deadline
 scheduler, commit 5751b64 with the input stage and the decisions taken a
 cycle ahead, commit 5054376 with the replay walk lookup registered,
@@ -628,6 +671,59 @@ the slack on arrival, from the request word through the burst cost and the
 subtraction into ``add_left`` (7.03 ns, 11 LUT levels), and the worst core
 path runs from the replay ring lookup into the acceptance slot (13.91 ns).
 
+SDRAM side at 177.8 MHz
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The first routed full image (8d71398, seed 3) missed 133.33 MHz on both
+channels, 132.2 MHz on ``sdram0`` and 122.7 MHz on ``sdram1``. The worst
+paths ran from a pool slack counter through two compares into the first
+tree level (7.56 ns) and from ``nxt`` through the ACTIVE choice into the
+command register (8.15 ns, 11 LUT levels), about three quarters of it
+routing. Out of context the same RTL gave 142.17 MHz against 177.8, its
+worst path the slack on arrival (7.03 ns). A path into a register in that
+image needs about 0.8 ns per LUT level, so at 5.62 ns a path can have about
+five levels, and every path of ``hme_sdc`` was brought to that. The
+structure is described above: decisions from flags taken a cycle ahead with
+a one-cycle hold after every PRECHARGE, ACTIVE, REFRESH and mode load,
+thermometer timers, no row compare for ``cur``, five tree stages of one
+compare, the slack on arrival over two stages, and the completion, the
+refresh conditions and the write-queue head slack registered. The tree
+stage was first made four to one, with the six compares of a group side by
+side, which still left three LUT levels after the compare (6.02 ns), so it
+became one compare per stage. Keeping 32 places then costs two more cycles
+of tree latency, and the hold after a read pick grows from three cycles to
+five. In the unit mix a hold of five on the old tree changed busy cycles per
+request by less than 1% (13.0 and 13.1 against 13.1 and 13.2).
+
+At commit 6fe44d4 ``make timing-hme`` and the same netlist with
+``--seed 1`` and ``--seed 2`` gave:
+
+======= ========== ============ ========== ========== ======
+Clock   Target     Default seed Seed 1     Seed 2     Result
+======= ========== ============ ========== ========== ======
+clk     66.7 MHz   70.17 MHz    67.42 MHz  67.63 MHz  pass
+sd_clk  177.8 MHz  181.52 MHz   168.61 MHz 164.85 MHz fail
+======= ========== ============ ========== ========== ======
+
+On seeds 1 and 2 the worst ``sd_clk`` path has no logic at all: it is the
+block RAM clock to output (4.10 to 4.26 ns) and one route into a register,
+from a write slot into the write buffer (1.67 ns, seed 1) and from the
+access table into ``sel`` (1.97 ns, seed 2). yosys maps the block RAMs
+without their output registers, so these paths can only be shortened by
+placement or by an output register in the RAM, which would need the
+DP16KD to be instantiated directly. In the full image these paths have
+3.2 ns of routing in hand at 133.33 MHz. The core side did not change, and
+its worst path on every seed still starts at the send pointer of the tile
+write queue and runs through the send slack and the pick (14.25 to
+14.83 ns of 15.0, about three quarters of it routing).
+
+``make area AREA_TOP=hme_channel`` at commit 6fe44d4 gave 7,713 logic cells
+for ``hme_channel``, 2,441 for ``hme_sdc`` and 5,009 for ``hme_front``,
+against 7,834, 2,562 and 5,009 at 517f8c0. The thermometer timers, the
+registered decisions and the one-compare tree stages take fewer LUTs than
+the counters and two-level stages they replace, and the extra tree stages
+add flip-flops, most of which share slices with the compare LUTs.
+
 We also tried registering the completion output of the controller, which
 shortens the same FIFO path by one more level. That version failed the
 specification's SDRAM reset test on its seed 2, with one byte of channel 1
@@ -657,11 +753,12 @@ Known weaknesses
   deadline first is known to let
   lateness spread once the load cannot be met. That test checks no limit on
   ``LATE`` and passes.
-* ``sd_clk`` passes 133.33 MHz out of context on the three seeds (138.2 to
-  142.2 MHz at 517f8c0) but stays well short of the 160 to 170 MHz we aim
-  for before the pads are added. The core clock meets 66.7 MHz on the three
-  seeds with 5.5% to 7.8% to spare at 517f8c0. Neither has been checked in the full image. The
-  worst paths are given above.
+* ``sd_clk`` meets 177.8 MHz out of context on the default seed only
+  (181.52 MHz at 6fe44d4). On seeds 1 and 2 it reaches 168.61 and
+  164.85 MHz, limited by block RAM clock to output and one route, with no
+  logic on the path. The core clock meets 66.7 MHz on the three seeds with
+  1.1% to 5.2% to spare. Neither has been checked in a routed full image
+  since 8d71398.
 * A tile request that waits in the input stage, because the channel is full,
   the host port has the turn or no jitter value is ready, has its target
   counted from when it leaves the stage, so its round trip at the port is
@@ -689,9 +786,9 @@ Known weaknesses
   that queue entry is picked and, since the freed entry is not marked done,
   sent to the SDRAM as a read. We found this by reading the RTL and have
   not run a case for it.
-* The tree is read three cycles late, so reads are picked at most once in
-  four cycles. A string of one-beat reads may then leave gaps on the bus,
-  which we have not measured.
+* The tree is read five cycles late, so reads are picked at most once in
+  six cycles. A string of one-beat reads to other banks may then leave gaps
+  on the bus.
 * Row hits are not preferred. A read that finds its row open is served
   without PRECHARGE and ACTIVE, but the tree does not look for one.
 * Read target times are 12 bits wide, so ``BASE`` plus ``JITTER`` saturates
