@@ -491,17 +491,19 @@ function automatic bit tx_all_on_wire();
 endfunction
 
 // SDRAM channel counters over the traffic, against the frames moved
-bit [31:0] counters_before [2][4];
+bit [31:0] counters_before [2][5];
 longint    host_requests_before;
 
-task automatic read_channel_counters(output bit [31:0] values [2][4]);
+// BUSY, ACTIVATES, TURNAROUNDS, REQUESTS and BURSTS
+task automatic read_channel_counters(output bit [31:0] values [2][5]);
     for (int channel = 0; channel < 2; channel++)
-        for (int i = 0; i < 4; i++)
-            reg_rd((channel == 0 ? R_HME0 : R_HME1) + (i == 3 ? 16'h054 : 16'h040 + 16'(4 * i)), values[channel][i]);
+        for (int i = 0; i < 5; i++)
+            reg_rd((channel == 0 ? R_HME0 : R_HME1) + (i == 4 ? 16'h05C : i == 3 ? 16'h054 : 16'h040 + 16'(4 * i)),
+                   values[channel][i]);
 endtask
 
 task automatic report_channels();
-    bit [31:0] after [2][4];
+    bit [31:0] after [2][5];
     real frames;
     longint requests;
     longint busy;
@@ -512,13 +514,15 @@ task automatic report_channels();
     requests = 0;
     busy = 0;
     for (int channel = 0; channel < 2; channel++) begin
-        bit [31:0] delta [4];
-        for (int i = 0; i < 4; i++)
+        bit [31:0] delta [5];
+        for (int i = 0; i < 5; i++)
             delta[i] = after[channel][i] - counters_before[channel][i];
         requests += delta[3];
         busy += delta[0];
         note("ref", $sformatf("sdram%0d: busy %0d, activates %0d, turnarounds %0d, requests %0d, per frame moved: busy %0.1f, requests %0.2f",
              channel, delta[0], delta[1], delta[2], delta[3], delta[0] / frames, delta[3] / frames));
+        note("ref", $sformatf("sdram%0d: bursts %0d, data efficiency %0.1f%% (four words a burst over busy cycles)",
+             channel, delta[4], delta[0] == 0 ? 0.0 : 400.0 * delta[4] / delta[0]));
     end
     note("ref", $sformatf("both channels: %0.1f busy cycles per frame moved", busy / frames));
     note("ref", $sformatf("driver host-port requests %0d of %0d, %0.2f per frame moved",

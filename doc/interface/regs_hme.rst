@@ -131,8 +131,8 @@ Registers
 
 Offsets are within the channel's register window (``0x1000`` for channel 0,
 ``0x2000`` for channel 1). Counters are 32 bits, wrap, and are cleared by a
-core reset or by ``CONTROL.CLEAR``. ``BUSY``, ``ACTIVATES``, ``TURNAROUNDS``
-and ``REFRESHES`` count in the SDRAM domain, are cleared by its reset as
+core reset or by ``CONTROL.CLEAR``. ``BUSY``, ``ACTIVATES``, ``TURNAROUNDS``,
+``REFRESHES`` and ``BURSTS`` count in the SDRAM domain, are cleared by its reset as
 well, and are read through a Gray-coded synchronizer, so a read shows a value
 that the counter held no more than three core cycles earlier.
 
@@ -156,6 +156,8 @@ Offset Name        Access Reset        Meaning
 0x050  LATE        RO     0            responses late at their target time
 0x054  REQUESTS    RO     0            requests accepted on both ports
 0x058  REPLAYS     RO     0            requests sent again after SDRAM reset
+0x05C  BURSTS      RO     0            READ and WRITE bursts, four data
+                                       words each
 ====== =========== ====== ============ ========================================
 
 STATUS

@@ -82,15 +82,15 @@ module hme_channel #(
     wire [1:0]   sd_epoch;
     wire         sd_init_done;
     wire         sd_core_ok;
-    wire [127:0] sd_counters_gray;
+    wire [159:0] sd_counters_gray;
     wire [1:0]   core_epoch;
     wire         core_sd_ok;
-    wire [127:0] core_counters_gray;
+    wire [159:0] core_counters_gray;
     cdc_sync #(.WIDTH(3), .STAGES(2)) u_state_sync (
         .clk(clk), .rst_n(link_rst_n),
         .d({sd_epoch, sd_core_ok & sd_init_done}), .q({core_epoch, core_sd_ok})
     );
-    cdc_sync #(.WIDTH(128), .STAGES(2)) u_counter_sync (
+    cdc_sync #(.WIDTH(160), .STAGES(2)) u_counter_sync (
         .clk(clk), .rst_n(rst_n), .d(sd_counters_gray), .q(core_counters_gray)
     );
 

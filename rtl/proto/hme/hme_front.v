@@ -77,7 +77,7 @@ module hme_front #(
     input  wire         sd_alive,
     input  wire         sd_ready,
     input  wire [1:0]   sd_epoch,
-    input  wire [127:0] sd_counters_gray,
+    input  wire [159:0] sd_counters_gray,
     output reg          clear_counters
 );
 
@@ -868,7 +868,8 @@ module hme_front #(
     endfunction
 
     wire [9:0] rb_word = rb_addr[11:2];
-    wire [31:0] counter_gray = sd_counters_gray[rb_word[1:0]*32 +: 32];
+    wire [2:0]  counter_index = (rb_word[4:0] == 5'h17) ? 3'd4 : {1'b0, rb_word[1:0]};
+    wire [31:0] counter_gray = sd_counters_gray[counter_index*32 +: 32];
     wire [31:0] counter_binary = gray_to_binary(counter_gray);
     reg  [31:0] rb_value;
     reg         rb_known;
@@ -895,6 +896,7 @@ module hme_front #(
             5'h14: rb_value = count_late;
             5'h15: rb_value = count_requests;
             5'h16: rb_value = count_replays;
+            5'h17: rb_value = counter_binary;
             default: rb_known = 1'b0;
         endcase
         if (rb_word[9:5] != 5'd0)

@@ -50,7 +50,7 @@ module hme_sdc #(
     output wire [127:0] rm_data,
 
     input  wire         clear_counters,
-    output wire [127:0] counters_gray,
+    output wire [159:0] counters_gray,
 
     // pad side, registered again in the I/O cells by the caller
     output wire         pad_cke,
@@ -1188,8 +1188,8 @@ module hme_sdc #(
     end
 
     // counters
-    reg [31:0] count_busy, count_act, count_turn, count_ref;
-    reg [31:0] gray_busy, gray_act, gray_turn, gray_ref;
+    reg [31:0] count_busy, count_act, count_turn, count_ref, count_burst;
+    reg [31:0] gray_busy, gray_act, gray_turn, gray_ref, gray_burst;
     reg        last_dir_write;
 
     always @(posedge clk or negedge rst_n) begin
@@ -1198,6 +1198,7 @@ module hme_sdc #(
             gray_act       <= 32'd0;
             gray_turn      <= 32'd0;
             gray_ref       <= 32'd0;
+            gray_burst     <= 32'd0;
             last_dir_write <= 1'b0;
         end else begin
             if (do_burst)
@@ -1206,6 +1207,7 @@ module hme_sdc #(
             gray_act  <= count_act  ^ (count_act  >> 1);
             gray_turn <= count_turn ^ (count_turn >> 1);
             gray_ref  <= count_ref  ^ (count_ref  >> 1);
+            gray_burst <= count_burst ^ (count_burst >> 1);
         end
     end
 
@@ -1225,6 +1227,7 @@ module hme_sdc #(
             count_act  <= 32'd0;
             count_turn <= 32'd0;
             count_ref  <= 32'd0;
+            count_burst <= 32'd0;
         end else begin
             if (cur_valid || ref_hold)
                 count_busy <= count_busy + 1'b1;
@@ -1234,9 +1237,11 @@ module hme_sdc #(
                 count_turn <= count_turn + 1'b1;
             if (do_ref)
                 count_ref <= count_ref + 1'b1;
+            if (do_burst)
+                count_burst <= count_burst + 1'b1;
         end
     end
 
-    assign counters_gray = {gray_ref, gray_turn, gray_act, gray_busy};
+    assign counters_gray = {gray_burst, gray_ref, gray_turn, gray_act, gray_busy};
 
 endmodule

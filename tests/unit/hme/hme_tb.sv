@@ -636,19 +636,23 @@ module hme_tb;
         end
         wait_idle(40000);
         for (int ch = 0; ch < 2; ch++) begin
-            int busy, act, turn, late, req, refr;
+            int busy, act, turn, late, req, refr, bursts;
             rb(ch, 0, 12'h040, 0, busy, er);
             rb(ch, 0, 12'h044, 0, act, er);
             rb(ch, 0, 12'h048, 0, turn, er);
             rb(ch, 0, 12'h050, 0, late, er);
             rb(ch, 0, 12'h054, 0, req, er);
             rb(ch, 0, 12'h04C, 0, refr, er);
-            $display("[%0t] channel %0d mix: requests %0d busy %0d activates %0d turnarounds %0d refreshes %0d late %0d",
-                     $time, ch, req, busy, act, turn, refr, late);
+            rb(ch, 0, 12'h05C, 0, bursts, er);
+            $display("[%0t] channel %0d mix: requests %0d busy %0d activates %0d turnarounds %0d refreshes %0d bursts %0d late %0d",
+                     $time, ch, req, busy, act, turn, refr, bursts, late);
             if (late != 0)
                 fail($sformatf("channel %0d released %0d responses late", ch, late));
-            if (act == 0 || busy == 0 || refr == 0)
+            if (act == 0 || busy == 0 || refr == 0 || bursts == 0)
                 fail($sformatf("channel %0d counters did not move", ch));
+            // the words of an access's last burst may follow its busy cycles
+            if (4 * bursts > busy + 3 * req)
+                fail($sformatf("channel %0d counted %0d bursts in %0d busy cycles", ch, bursts, busy));
         end
 
         // A burst of host writes to one bank of channel 0, each to a new
