@@ -48,8 +48,9 @@ test-hme-seeds: test-hme
 # registered write reach blind to a write pushed into an empty queue, due
 # accesses scheduled at slack 0 instead of RUN_SLACK, the bank flags used in
 # the cycle after a command, the row match of cur not set by its own ACTIVE,
-# and a write completion registered ahead from the wrong stage.
-HME_FAULTS := replay trcd capture epoch hold refresh ahead reach hostdue guard match done
+# a write completion registered ahead from the wrong stage, and a read queue
+# entry sent without its generation check.
+HME_FAULTS := replay trcd capture epoch hold refresh ahead reach hostdue guard match done stale
 
 test-hme-faults: | $(HME_BUILD)
 	for fault in $(HME_FAULTS); do \
@@ -71,6 +72,7 @@ test-hme-faults: | $(HME_BUILD)
 	        guard)   sed -i 's/assign cmd_after = ~cmd_q\[2\];/assign cmd_after = 1'"'"'b0;/' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
 	        match)   sed -i 's/cur_match <= cur_sure ? (do_cur_act | cur_match) : nxt_match;/cur_match <= cur_sure ? cur_match : nxt_match;/' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
 	        done)    sed -i 's/write_done_ahead = mark_write\[CAP_LAT-2\];/write_done_ahead = mark_write[CAP_LAT-1];/' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
+	        stale)   sed -i 's/wire rd_live  = e_busy\[rd_id\] & (e_gen\[rd_id\] == rd_head\[5+LW\]) & ~e_done\[rd_id\];/wire rd_live  = ~e_done[rd_id];/' $(HME_BUILD)/fault_$$fault/hme_front.v ;; \
 	    esac; \
 	    if cmp -s rtl/proto/hme/hme_front.v $(HME_BUILD)/fault_$$fault/hme_front.v && \
 	       cmp -s rtl/proto/hme/hme_sdc.v $(HME_BUILD)/fault_$$fault/hme_sdc.v && \

@@ -114,6 +114,11 @@ module hme_front #(
     reg [NE-1:0] e_busy;
     reg [NE-1:0] e_sent;
     reg [NE-1:0] e_done;
+    // Generation of each entry, flipped at every acceptance. A send queue
+    // entry keeps the generation it was written with, so an entry that was
+    // answered and freed before it was sent, or freed and taken again, is
+    // seen as stale when it comes up and is dropped without a send.
+    reg [NE-1:0] e_gen;
     reg [31:0]   e_host;
 
     // per-entry metadata, written at acceptance
@@ -134,16 +139,16 @@ module hme_front #(
     wire ring_full = ring_fill[RING_LOG2];
 
     // tile writes {slot, target}, read at the send and the acknowledgement pointer
-    reg [4+LW:0] wq_tile_send [0:31];
+    reg [5+LW:0] wq_tile_send [0:31];
     reg [4+LW:0] wq_tile_ack  [0:31];
     reg [LW-1:0] wq_tile_after [0:31];
     reg [5:0] wqt_tail, wqt_whole, wqt_send, wqt_ack;
     // host writes, sent at once
-    reg [4:0] wq_host_send [0:31];
+    reg [5:0] wq_host_send [0:31];
     reg [4:0] wq_host_ack  [0:31];
     reg [5:0] wqh_tail, wqh_whole, wqh_send, wqh_ack;
     // reads in issue order {slot, target}, sent at once
-    reg [4+LW:0] rdq [0:31];
+    reg [5+LW:0] rdq [0:31];
     reg [5:0] rdq_tail, rdq_head;
 
     function [4:0] first_set;
@@ -238,6 +243,7 @@ module hme_front #(
     wire slot_avail = q_write ? (|wr_free) : (|rd_free);
     wire [4:0] new_slot = q_write ? first_set(wr_free) : first_set(rd_free);
     wire [5:0] new_id = {q_write, new_slot};
+    wire       new_gen = ~e_gen[new_id];
 
     wire open_new = link_ok & ~replaying & slot_avail & ~ring_full & (sel_host | jit_avail);
     wire q_ready = in_req | open_new;
@@ -304,14 +310,14 @@ module hme_front #(
             ring_pos[new_id]  <= ring_tail[RING_LOG2-1:0];
             ring[ring_tail[RING_LOG2-1:0]] <= new_id;
             if (!q_write)
-                rdq[rdq_tail[4:0]] <= {new_slot, target};
+                rdq[rdq_tail[4:0]] <= {new_gen, new_slot, target};
             if (q_write && !sel_host) begin
-                wq_tile_send[wqt_tail[4:0]] <= {new_slot, target};
+                wq_tile_send[wqt_tail[4:0]] <= {new_gen, new_slot, target};
                 wq_tile_ack[wqt_tail[4:0]]  <= {new_slot, target};
                 wq_tile_after[wqt_tail[4:0]] <= target;
             end
             if (q_write && sel_host) begin
-                wq_host_send[wqh_tail[4:0]] <= new_slot;
+                wq_host_send[wqh_tail[4:0]] <= {new_gen, new_slot};
                 wq_host_ack[wqh_tail[4:0]]  <= new_slot;
             end
         end
@@ -425,7 +431,7 @@ module hme_front #(
     endgenerate
 
     // tile write heads
-    wire [4+LW:0] tw_send_head = wq_tile_send[wqt_send[4:0]];
+    wire [5+LW:0] tw_send_head = wq_tile_send[wqt_send[4:0]];
     wire [4+LW:0] tw_ack_head  = wq_tile_ack[wqt_ack[4:0]];
     wire [5:0]    tw_send_id   = {1'b1, tw_send_head[4+LW:LW]};
     wire [5:0]    tw_ack_id    = {1'b1, tw_ack_head[4+LW:LW]};
@@ -471,8 +477,9 @@ module hme_front #(
     wire walk_live = walk_current & e_sent[walk_id];
     wire walk_step = link_ok & replaying & walk_ready & d_free & ~walk_end;
 
-    wire [5:0] hw_send_id = {1'b1, wq_host_send[wqh_send[4:0]]};
-    wire [4+LW:0] rd_head = rdq[rdq_head[4:0]];
+    wire [5:0] hw_send_head = wq_host_send[wqh_send[4:0]];
+    wire [5:0] hw_send_id = {1'b1, hw_send_head[4:0]};
+    wire [5+LW:0] rd_head = rdq[rdq_head[4:0]];
     wire [5:0] rd_id = {1'b0, rd_head[4+LW:LW]};
     wire rd_ok  = (rdq_head != rdq_tail);
     wire twr_ok = (wqt_send != wqt_whole) & (tw_send_due | tw_send_near);
@@ -487,11 +494,15 @@ module hme_front #(
     wire [5:0] pick_id = pick_walk ? walk_id : pick_rd ? rd_id : pick_twr ? tw_send_id : hw_send_id;
 
     // Requests outside the memory were marked done at acceptance and are
-    // taken off the send queues without going to the SDRAM.
+    // taken off the send queues without going to the SDRAM. While the SDRAM
+    // domain is down such a request can be answered and freed before its
+    // queue entry comes up, and that entry is then stale.
     // A replayed entry was sent before, so it is never one of these. The
     // other heads are looked up in parallel, off the path through the pick.
-    wire pick_send = pick_walk | (pick_rd & ~e_done[rd_id]) | (pick_twr & ~e_done[tw_send_id]) |
-                     (pick_hwr & ~e_done[hw_send_id]);
+    wire rd_live  = e_busy[rd_id] & (e_gen[rd_id] == rd_head[5+LW]) & ~e_done[rd_id];
+    wire twr_live = e_busy[tw_send_id] & (e_gen[tw_send_id] == tw_send_head[5+LW]) & ~e_done[tw_send_id];
+    wire hwr_live = e_busy[hw_send_id] & (e_gen[hw_send_id] == hw_send_head[5]) & ~e_done[hw_send_id];
+    wire pick_send = pick_walk | (pick_rd & rd_live) | (pick_twr & twr_live) | (pick_hwr & hwr_live);
 
     // Slack to the target goes with the request, saturated at 255 cycles.
     // Host requests and replays are due at once.
@@ -781,11 +792,13 @@ module hme_front #(
             e_sent <= {NE{1'b0}};
             e_done <= {NE{1'b0}};
             e_host <= 32'd0;
+            e_gen  <= {NE{1'b0}};
             r_wait <= 32'd0;
             r_due  <= 32'd0;
             r_late <= 32'd0;
         end else begin
             e_busy <= (e_busy | alloc_mask) & ~free_mask;
+            e_gen  <= e_gen ^ alloc_mask;
             e_sent <= (e_sent & ~alloc_mask & ~cq_mask) | send_mask;
             e_done <= ((e_done & ~alloc_mask) | cq_mask | (addr_err ? alloc_mask : {NE{1'b0}})) & ~rel_mask;
             if (q_first && !q_write)

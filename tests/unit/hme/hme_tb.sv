@@ -145,6 +145,19 @@ module hme_tb;
         end
     endgenerate
 
+    // Every request sent to the SDRAM domain belongs to an entry that is
+    // still held.
+    generate
+        for (c = 0; c < 2; c = c + 1) begin : g_send_check
+            always @(posedge clk) begin
+                if (rst_n && g_chan[c].u_ch.u_front.dq_valid && g_chan[c].u_ch.u_front.dq_ready &&
+                    !g_chan[c].u_ch.u_front.e_busy[g_chan[c].u_ch.u_front.d_id])
+                    fail($sformatf("channel %0d sent entry %0d, which holds no request", c,
+                                   g_chan[c].u_ch.u_front.d_id));
+            end
+        end
+    endgenerate
+
     // reference memory, bytes written by the test
     localparam MEM_BYTES = 4 * 1024 * 1024;
     byte unsigned ref_mem [0:MEM_BYTES-1];
@@ -516,6 +529,22 @@ module hme_tb;
         enqueue(TILE, 1, 64'h1_0000_0100, 8);
         enqueue(HOST, 0, 64'hFFFF_FFFF_FFFF_FF00, 4);
         wait_idle(2000);
+
+        // An out-of-range tile read accepted as the SDRAM domain of its
+        // channel goes down is answered at its target time while the domain
+        // is still down. Its queue entry must not be sent once it is back.
+        enqueue(TILE, 0, 64'h0400_0000, 16);
+        while (!(g_chan[0].u_ch.u_front.q_first && g_chan[0].u_ch.u_front.addr_err))
+            @(posedge clk);
+        sd_rst_n[0] <= 1'b0;
+        repeat (600) @(posedge sd_clk[0]);
+        if (outstanding(TILE) != 0)
+            fail("out-of-range read not answered while the SDRAM domain was down");
+        @(posedge sd_clk[0]) sd_rst_n[0] <= 1'b1;
+        wait_ready(4000);
+        random_request(TILE, 0, REGION_A, REGION_A + REGION_SIZE, 16);
+        wait_idle(2000);
+        $display("[%0t] out-of-range read answered while the SDRAM domain was down", $time);
 
         // SDRAM reset of channel 0 with requests outstanding
         reg_write(0, 12'h01C, 200);
