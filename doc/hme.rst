@@ -162,8 +162,12 @@ Reads wait in a pool of 32, one place per read slot, where the slack of
 every read that did not arrive due counts down on each unit tick and stops
 at 0. A minimum tree finds the read with the least slack in five registered
 stages of one compare each (32 to 16, down to 1), so the pool is read five
-cycles late, and after a read is picked no other read is picked for five
-cycles. Ties go to the lower place. The tree key is the slack with two bits
+cycles late. The even and the odd places form the two halves of the tree,
+and its last stage keeps the best read of each half, ordered. After a read
+is picked its half is held for five cycles, while its pick still shows in
+the tree, and in that time the best read of the other half may be picked.
+So two reads can be picked in quick succession. Ties go to the lower place.
+The tree key is the slack with two bits
 above it: the first marks an empty place, the second sets a read aside when
 its bank is the bank of the last picked access and it has ``RUN_SLACK`` (24
 units) or more. Such a read could not be prepared during the access before
@@ -171,21 +175,34 @@ it, so it waits while reads to other banks are pending, and it is never
 held back once it is pressed. Row hits need no rule of their own, because
 every row stays open and a read that finds its row open is a hit.
 
-Writes wait in one queue in issue order, each with its deadline in units
-or, when it arrived due, a flag that holds it at ``RUN_SLACK``, and the
-slack of the head is compared with the best read. The head's deadline, its
-slack, that compare and the test for four queued writes are each
-registered, so the run decisions below follow the queue and the tree by up
-to three cycles. They only choose between reads and writes, never what a
-command may do. A write run starts
-when the head is due no later than the best read, when no read is pending,
+Tile writes wait in one queue in issue order, each with its deadline in
+units, and due writes wait in a second queue in arrival order, held at
+``RUN_SLACK``. In a run the due queue goes first unless its head has more
+slack than the head of the tile queue, and the slack of the first write is
+compared with the best read. The heads' deadlines, their slacks, that
+compare and the test for four queued writes are each registered, so the run
+decisions below follow the queues and the tree by up to three cycles. They
+only choose between reads and writes, never what a command may do. A write
+run starts when the first write is due no later than the best read, when no read is pending,
 or when four writes (``WR_RUN``) are queued and the best read has
-``RUN_SLACK``. A run ends when the queue is empty, or when the best read is
-due before the head and either four writes have gone or the read has less
-than ``RUN_SLACK``. So writes are drained in runs while the reads can wait,
-and a pressed read stops a run after the write under way. Tile writes are
-sent ``LEAD`` (160) core cycles before their target and arrive with about 70
-units, so they usually go in the runs that start when four are queued.
+``RUN_SLACK``. A run ends when the queues are empty, or when the best read
+is due before the first write and either four writes have gone or the read
+has less than ``RUN_SLACK``. So writes are drained in runs while the reads
+can wait, and a pressed read stops a run after the write under way. Tile
+writes are sent ``LEAD`` (160) core cycles before their target and arrive
+with about 70 units, so they usually go in the runs that start when four are
+queued.
+
+A due access that has waited ``HOST_HOLD`` (96) units is overdue. A third
+queue keeps the due reads in arrival order with the unit at which each
+becomes overdue, and when its head is overdue and still in the pool, it is
+picked next, ahead of the tree and of a write run. An overdue due write
+starts a write run, and the run goes on until no due write is overdue. An
+entry whose read was picked from the tree is dropped when it reaches the
+head. The flags of the head are taken a cycle ahead, which holds because no
+pick follows another within two cycles and a pop holds them for a cycle.
+The specification's bound on the wait of a host-side request rests on this
+rule and is derived under "Host-side wait" below.
 
 Note that the tree compares slack saturated at 127 units and the front
 saturates at 255 core cycles, so reads with ``BASE`` plus ``JITTER`` above
@@ -352,6 +369,15 @@ every seed passes with no late release on either channel. A version of
 6fe44d4 with ``SLACK_FIXED`` still at 7 units failed seed 3 (a read back
 269 cycles after acceptance, past its target) and seed 16 (one late read).
 
+The testbench does not compare the data of a read that overlaps a write not
+yet acknowledged, at the read's acceptance or while it is outstanding,
+because the ordering rules of the memory ports let such a read return the
+bytes from before or after the write. Until due writes had a queue of their
+own, no seed of the mix met this case. With that queue, seed 15 had one host
+read that met an unacknowledged host write and returned the bytes from
+before it, and the testbench failed it. The testbench now reports the reads
+it leaves out, one on seed 15 and none on the default seed.
+
 Two faults showed up while the deadline scheduler was brought up. The first
 version corrupted two beats of a 256-byte read after the core reset test.
 The trace showed that the write before it had been sent to the controller
@@ -451,6 +477,51 @@ pass with it. The host side pays for the change in its longest round
 trips. Its mean from acceptance to completion stayed at 17.5 to 18.9 core
 cycles on every seed, but its maximum went from 64 to 108 cycles before to
 65 to 226 after.
+
+Host-side wait
+--------------
+
+Host requests used to keep ``RUN_SLACK`` for as long as they waited, so a
+tile load that always had one access under 24 units held them off without
+limit. They now become overdue after ``HOST_HOLD`` (96 units, 192 core
+cycles) and then go ahead of every tile access, and a host write that finds
+a read or a tile write taking the send register is sent in the next cycle.
+The bound in the specification adds up the worst case of each step, in core
+cycles, for a request whose channel holds no other due request:
+
+=============================================================== ==========
+Step                                                            Core cycles
+=============================================================== ==========
+send: up to 31 reads ahead in the read queue, or one access     34
+ahead of a host write
+request crossing (16-deep FIFO), intake and arrival             8
+held at ``RUN_SLACK`` until overdue                             192
+the accesses in ``sel``, ``nxt`` and ``cur``, 80 ``sd_clk``     90
+cycles each (16 bursts, PRECHARGE and ACTIVE, a turnaround)
+refresh, nine PRECHARGE ALL and REFRESH pairs when eight are    44
+owed (13 ``sd_clk`` cycles each)
+its own access                                                  30
+read capture, completion crossing                               8
+host release engine busy with one 16-beat response              17
+total                                                           423
+=============================================================== ==========
+
+The specification rounds this up to 440. Each due request that the channel
+held at the acceptance can add its own access and its release, 47 cycles,
+which the specification rounds to 50. The wait is counted to the release of
+the response, as ``HOST_WAIT`` counts it.
+
+``make test-hme`` checks the bound in its last case. It sends 300 tile reads
+of 256 bytes to channel 0 with ``BASE`` 20 and ``JITTER`` 0, about three
+times what the channel can carry, so every tile read in the pool is short of
+slack, and among them eight host reads one at a time. Each host read must be
+answered within 440 cycles at the port (plus 16 for the port's own random
+stalls), and ``HOST_WAIT`` must lie between 1 and 440. The working tree after
+commit 6264ec3 gave ``HOST_WAIT`` 268 and 271 cycles at the port. The same
+testbench with the controller of 6264ec3, which held host requests at
+``RUN_SLACK`` for good, gave 1,938 and 1,941 and failed both checks. The
+planted fault ``force`` of ``make test-hme-faults`` takes the overdue pick
+out again.
 
 SDRAM interface timing budget
 -----------------------------
@@ -738,10 +809,11 @@ Known weaknesses
 * The late-release count is 0 for the 64-byte mix on seeds 1 to 16 and for
   the top-level short run on seeds 1 to 16. The top-level full-rate runs
   have not been made.
-* A host request waits while any tile access has less than ``RUN_SLACK``
-  left. Under a tile load that always keeps one access below it, a host
-  request has no bound on its wait. We have not measured the host round
-  trip at line rate, where the reposting agent depends on it.
+* The bound on the host wait (440 + 50 h core cycles) is a sum of worst
+  cases and is far above what the runs show. The unit case measured 268
+  cycles under a threefold tile overload. The full-rate runs have not been
+  checked against it, and the reposting agent, which depends on it, is not
+  in them yet.
 * Under overload the deadline scheduler leaves more responses late than the
   older one did. The core and SDRAM reset test of the specification offers
   random requests of up to 256 bytes on every cycle, several times what a

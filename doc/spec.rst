@@ -239,6 +239,22 @@ its acknowledgement. Every line-rate requirement below holds at this round
 trip, and the full-rate runs use it (``BASE`` 50, ``JITTER`` 150 in units of
 20 ns). The figure is never eased.
 
+Host-side wait
+~~~~~~~~~~~~~~
+
+Host-side requests (the bridge and the reposting agent) have no programmed
+round trip. The emulator serves them as the tile's requests allow, but their
+wait is bounded whatever the tile-side load. While the SDRAM domain is ready
+and no replay is under way, a host-side request is released within
+440 + 50 h core cycles (8.8 us plus 1 us for each h) of the acceptance of its
+first beat, where h is the number of due requests that its channel held at
+that time: host-side requests, and tile-side requests that were already past
+their target when they were sent. A host-side write whose beats do not follow
+one a cycle waits as much longer as they take. ``HOST_WAIT`` in each
+channel's registers keeps the longest such wait since the counters were
+cleared. The parts of the bound are derived in the host-memory emulator
+design note.
+
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
 

@@ -43,14 +43,14 @@ test-hme-seeds: test-hme
 # replay walk never resending, tRCD one cycle short, read capture one cycle
 # early, every core-epoch check removed (requests, picked accesses and
 # completions of an old epoch all kept), no hold after a read pick (the tree
-# output is stale for five cycles), refresh postponed two past the limit, the
+# output is stale for five cycles after a pick from its half), refresh postponed two past the limit, the
 # registered burst decision blind to a burst in the cycle before, the
 # registered write reach blind to a write pushed into an empty queue, due
 # accesses scheduled at slack 0 instead of RUN_SLACK, the bank flags used in
 # the cycle after a command, the row match of cur not set by its own ACTIVE,
-# a write completion registered ahead from the wrong stage, and a read queue
-# entry sent without its generation check.
-HME_FAULTS := replay trcd capture epoch hold refresh ahead reach hostdue guard match done stale
+# a write completion registered ahead from the wrong stage, a read queue
+# entry sent without its generation check, and no overdue due read forced.
+HME_FAULTS := replay trcd capture epoch hold refresh ahead reach hostdue guard match done stale force
 
 test-hme-faults: | $(HME_BUILD)
 	for fault in $(HME_FAULTS); do \
@@ -64,7 +64,7 @@ test-hme-faults: | $(HME_BUILD)
 	                     $(HME_BUILD)/fault_$$fault/hme_front.v && \
 	                 sed -i 's/ & (in_epoch == epoch);/;/; s/(nxt_epoch == epoch) &/1'"'"'b1 \&/; s/nxt_stale <= (\(sel\|nxt\)_epoch != epoch);/nxt_stale <= 1'"'"'b0;/; s/ & (done_tag_ahead\[7:6\] == epoch_ahead);/;/; s/ & (tag_direct\[7:6\] == epoch);/;/' \
 	                     $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
-	        hold)    sed -i 's/read_hold <= 3'"'"'d5;/read_hold <= 3'"'"'d0;/' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
+	        hold)    sed -i 's/localparam READ_HOLD = 5;/localparam READ_HOLD = 0;/' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
 	        refresh) sed -i 's/(ref_quiet | (ref_owed >= REF_POSTPONE))/(ref_owed >= REF_POSTPONE + 2)/' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
 	        ahead)   sed -i 's/wire rd_ahead    = ~do_burst & /wire rd_ahead    = /' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
 	        reach)   sed -i 's/(tile_push && wqt_tail == wqt_ack) ? push_reach : head_reach;/head_reach;/' $(HME_BUILD)/fault_$$fault/hme_front.v ;; \
@@ -72,6 +72,7 @@ test-hme-faults: | $(HME_BUILD)
 	        guard)   sed -i 's/assign cmd_after = ~cmd_q\[2\];/assign cmd_after = 1'"'"'b0;/' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
 	        match)   sed -i 's/cur_match <= cur_sure ? (do_cur_act | cur_match) : nxt_match;/cur_match <= cur_sure ? cur_match : nxt_match;/' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
 	        done)    sed -i 's/write_done_ahead = mark_write\[CAP_LAT-2\];/write_done_ahead = mark_write[CAP_LAT-1];/' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
+	        force)   sed -i 's/            read_force <= ~drq_empty & pool_valid/            read_force <= 1'"'"'b0 \& pool_valid/' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
 	        stale)   sed -i 's/wire rd_live  = e_busy\[rd_id\] & (e_gen\[rd_id\] == rd_head\[5+LW\]) & ~e_done\[rd_id\];/wire rd_live  = ~e_done[rd_id];/' $(HME_BUILD)/fault_$$fault/hme_front.v ;; \
 	    esac; \
 	    if cmp -s rtl/proto/hme/hme_front.v $(HME_BUILD)/fault_$$fault/hme_front.v && \

@@ -95,7 +95,11 @@ access, except that writes go in runs and a read to the bank of the access
 before it may wait for reads to other banks while it has slack. Host-side
 requests are sent as due and are then held at a fixed slack of 24 units of
 two core cycles, so they go ahead of tile-side requests with more slack than
-that and after those with less.
+that and after those with less. A due request that has waited 96 units in
+the SDRAM domain is overdue and goes ahead of every tile-side request, due
+requests in the order they arrived, which bounds the wait of a host-side
+request as the specification states. A host-side write that finds a read or
+a tile-side write sent ahead of it is sent in the next cycle.
 
 A response is counted in ``LATE`` when its data or completion was not back
 from the SDRAM at its target time. Waiting for a busy response port is not
@@ -132,9 +136,11 @@ Registers
 Offsets are within the channel's register window (``0x1000`` for channel 0,
 ``0x2000`` for channel 1). Counters are 32 bits, wrap, and are cleared by a
 core reset or by ``CONTROL.CLEAR``. ``BUSY``, ``ACTIVATES``, ``TURNAROUNDS``,
-``REFRESHES`` and ``BURSTS`` count in the SDRAM domain, are cleared by its reset as
-well, and are read through a Gray-coded synchronizer, so a read shows a value
-that the counter held no more than three core cycles earlier.
+``REFRESHES`` and ``BURSTS`` count in the SDRAM domain, are cleared by its
+reset as well, and are read through a Gray-coded synchronizer, so a read
+shows a value that the counter held no more than three core cycles earlier.
+``HOST_WAIT`` is not a count but the largest wait seen, 16 bits wide, and is
+cleared in the same way as the counters.
 
 ====== =========== ====== ============ ========================================
 Offset Name        Access Reset        Meaning
@@ -158,6 +164,10 @@ Offset Name        Access Reset        Meaning
 0x058  REPLAYS     RO     0            requests sent again after SDRAM reset
 0x05C  BURSTS      RO     0            READ and WRITE bursts, four data
                                        words each
+0x060  HOST_WAIT   RO     0            longest wait of a host-side request,
+                                       acceptance of its first beat to the
+                                       release of its response, core cycles,
+                                       bits 15:0
 ====== =========== ====== ============ ========================================
 
 STATUS

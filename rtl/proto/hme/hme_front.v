@@ -97,6 +97,7 @@ module hme_front #(
     reg [31:0]   count_late;
     reg [31:0]   count_requests;
     reg [31:0]   count_replays;
+    reg [15:0]   host_wait_max;
     reg [6:0]    in_use;
 
     // Reads compare the low TW bits of the cycle count with their target.
@@ -127,7 +128,7 @@ module hme_front #(
     // read never meets a write to the same entry and no bypass is needed.
     (* ram_style = "block", no_rw_check *) reg [32:0] meta_addr [0:NE-1];
     (* ram_style = "block", no_rw_check *) reg [12:0] meta_tile [0:NE-1];
-    (* ram_style = "block", no_rw_check *) reg [12:0] meta_host [0:NE-1];
+    (* ram_style = "block", no_rw_check *) reg [28:0] meta_host [0:NE-1];
     reg [RING_LOG2-1:0] ring_pos [0:NE-1];
 
     // issue ring
@@ -306,7 +307,7 @@ module hme_front #(
         if (q_first) begin
             meta_addr[new_id] <= {local_addr, last_byte[7:0]};
             meta_tile[new_id] <= {q_tag, last_byte[7:4], addr_err};
-            meta_host[new_id] <= {q_tag, last_byte[7:4], addr_err};
+            meta_host[new_id] <= {now, q_tag, last_byte[7:4], addr_err};
             ring_pos[new_id]  <= ring_tail[RING_LOG2-1:0];
             ring[ring_tail[RING_LOG2-1:0]] <= new_id;
             if (!q_write)
@@ -487,9 +488,12 @@ module hme_front #(
 
     wire run_ok    = link_ok & ~replaying & d_free;
     wire pick_walk = walk_step & walk_live;
-    wire pick_rd   = run_ok & rd_ok;
-    wire pick_twr  = run_ok & ~rd_ok & twr_ok;
-    wire pick_hwr  = run_ok & ~rd_ok & ~twr_ok & hwr_ok;
+    // A host write that found the send register taken by a read or a tile
+    // write goes first in the next cycle, so its send wait is bounded.
+    reg  host_turn;
+    wire pick_rd   = run_ok & rd_ok & ~host_turn;
+    wire pick_twr  = run_ok & ~rd_ok & twr_ok & ~host_turn;
+    wire pick_hwr  = run_ok & (host_turn | ~rd_ok & ~twr_ok & hwr_ok);
     wire pick      = pick_walk | pick_rd | pick_twr | pick_hwr;
     wire [5:0] pick_id = pick_walk ? walk_id : pick_rd ? rd_id : pick_twr ? tw_send_id : hw_send_id;
 
@@ -534,6 +538,7 @@ module hme_front #(
             replaying   <= 1'b1;
             replay_ptr  <= {(RING_LOG2+1){1'b0}};
             tw_send_due <= 1'b0;
+            host_turn   <= 1'b0;
             walk_ready   <= 1'b0;
             walk_id      <= 6'd0;
             walk_current <= 1'b0;
@@ -570,6 +575,7 @@ module hme_front #(
             end
             if (pick_hwr)
                 wqh_send <= wqh_send + 1'b1;
+            host_turn <= link_ok & ~replaying & hwr_ok & ~pick_hwr;
             if (pick_rd)
                 rdq_head <= rdq_head + 1'b1;
         end
@@ -603,11 +609,23 @@ module hme_front #(
 
     // The metadata read at the release is the engine's tag, length and
     // error for as long as the engine is busy.
+    reg [15:0] r_host_stamp;
     always @(posedge clk) begin
         if (rel_tile)
             r_meta[0] <= meta_tile[rel_tile_id];
         if (rel_host)
-            r_meta[1] <= meta_host[rel_host_id];
+            {r_host_stamp, r_meta[1]} <= meta_host[rel_host_id];
+    end
+
+    // Worst host wait, from the acceptance of a host request to the release
+    // of its response, taken a cycle after the release.
+    reg        host_released;
+    wire [15:0] host_wait = now - r_host_stamp - 16'd1;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            host_released <= 1'b0;
+        else
+            host_released <= rel_host;
     end
     assign r_tag[0]   = r_meta[0][12:5];
     assign r_tag[1]   = r_meta[1][12:5];
@@ -859,7 +877,10 @@ module hme_front #(
             count_late     <= 32'd0;
             count_requests <= 32'd0;
             count_replays  <= 32'd0;
+            host_wait_max  <= 16'd0;
         end else begin
+            if (host_released && host_wait > host_wait_max)
+                host_wait_max <= host_wait;
             if (late_counted)
                 count_late <= count_late + 1'b1;
             if (q_first)
@@ -910,6 +931,7 @@ module hme_front #(
             5'h15: rb_value = count_requests;
             5'h16: rb_value = count_replays;
             5'h17: rb_value = counter_binary;
+            5'h18: rb_value = {16'd0, host_wait_max};
             default: rb_known = 1'b0;
         endcase
         if (rb_word[9:5] != 5'd0)

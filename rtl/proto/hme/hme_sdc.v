@@ -24,7 +24,8 @@ module hme_sdc #(
     parameter WR_RUN        = 4,
     parameter SLACK_FIXED   = 8,
     parameter RUN_SLACK     = 24,
-    parameter REF_SLACK     = 12
+    parameter REF_SLACK     = 12,
+    parameter HOST_HOLD     = 96
 ) (
     input  wire         clk,
     input  wire         rst_n,
@@ -176,9 +177,10 @@ module hme_sdc #(
     reg  [6:0] add_units;
 
     // Host requests, replays and requests past their target come in due.
-    // They keep RUN_SLACK and never count down, so a tile access that runs
-    // out of slack goes ahead of them. At slack 0 they would tie with that
-    // access and win, and a burst of them would hold it past its target.
+    // They are held at RUN_SLACK, so a tile access that runs short of slack
+    // goes ahead of them, and one with more waits. A due access that has
+    // waited HOST_HOLD units is overdue and goes ahead of every tile access,
+    // which bounds its wait whatever the tile load.
     wire [7:0] cost_left = {1'b0, cost_half} - {3'b000, cost_bursts};
     wire [6:0] cost_units = cost_due ? RUN_SLACK[6:0] : cost_left[7] ? 7'd0 : cost_left[6:0];
 
@@ -224,10 +226,13 @@ module hme_sdc #(
     reg         sel_valid;
     reg         nxt_valid;
     reg  [13:0] best;
+    reg  [5:0]  second;
+    reg         best_odd;
+    wire [4:0]  pick_read_id;
     wire        pick_next_read;
 
     wire [4:0]  best_id = best[4:0];
-    wire [31:0] pool_take = pick_next_read ? (32'd1 << best_id) : 32'd0;
+    wire [31:0] pool_take = pick_next_read ? (32'd1 << pick_read_id) : 32'd0;
     // The record is read in the cycle of the pick.
     // An access is picked no earlier than three cycles after its record is
     // written, so the read never meets that write.
@@ -266,7 +271,8 @@ module hme_sdc #(
     end
 
     // minimum tree, {absent, aside, slack, id}, one compare per stage
-    // Ties go to the lower index.
+    // The even and the odd places form the two halves of the tree, and the
+    // last stage keeps the best of each, ordered. Ties go to the lower index.
     function [13:0] lesser;
         input [13:0] a;
         input [13:0] b;
@@ -284,7 +290,8 @@ module hme_sdc #(
     genvar g;
     generate
         for (g = 0; g < 32; g = g + 1) begin : g_leaf
-            assign leaf[g] = {~pool_valid[g], pool_aside[g], pool_slack[g], g[4:0]};
+            localparam [4:0] PLACE = (g < 16) ? 2 * g : 2 * (g - 16) + 1;
+            assign leaf[g] = {~pool_valid[PLACE], pool_aside[PLACE], pool_slack[PLACE], PLACE};
         end
     endgenerate
 
@@ -300,6 +307,8 @@ module hme_sdc #(
             level4[0] <= 14'h3FFF;
             level4[1] <= 14'h3FFF;
             best      <= 14'h3FFF;
+            second    <= 6'h3F;
+            best_odd  <= 1'b0;
         end else begin
             for (t = 0; t < 16; t = t + 1)
                 level1[t] <= lesser(leaf[2*t], leaf[2*t+1]);
@@ -309,13 +318,16 @@ module hme_sdc #(
                 level3[t] <= lesser(level2[2*t], level2[2*t+1]);
             level4[0] <= lesser(level3[0], level3[1]);
             level4[1] <= lesser(level3[2], level3[3]);
-            best      <= lesser(level4[0], level4[1]);
+            best_odd  <= level4[1][13:5] < level4[0][13:5];
+            best      <= (level4[1][13:5] < level4[0][13:5]) ? level4[1] : level4[0];
+            second    <= (level4[1][13:5] < level4[0][13:5]) ? {level4[0][13], level4[0][4:0]} :
+                                                                   {level4[1][13], level4[1][4:0]};
         end
     end
 
-    // write queue {due, deadline, id}
+    // write queues {deadline, id}
     wire       wq_empty;
-    wire [15:0] wq_head;
+    wire [14:0] wq_head;
     wire [5:0] wq_count;
     /* verilator lint_off UNUSEDSIGNAL */
     // ids are unique, so the queue never fills
@@ -323,31 +335,79 @@ module hme_sdc #(
     // the aside bit only orders the tree
     wire       unused_aside = best[12];
     /* verilator lint_on UNUSEDSIGNAL */
-    // The head's deadline is registered before its slack is worked out, so
-    // wq_slack follows the head two cycles late. It only steers when write
-    // runs start and end, never which access is picked.
-    reg        wq_due;
+    // The heads' deadlines are registered before their slack is worked
+    // out, so the slacks follow the heads two cycles late. They only steer
+    // when write runs start and end and which queue goes first, never
+    // whether a queue holds a write.
     reg  [9:0] wq_deadline;
-    wire [9:0] wq_left = wq_deadline - unit_now;
+    reg  [9:0] dwq_deadline;
+    wire [9:0] wq_left  = wq_deadline - unit_now;
+    wire [9:0] dwq_left = dwq_deadline - unit_now;
     reg  [6:0] wq_slack;
+    reg  [6:0] dwq_slack;
     wire       pick_write;
 
-    hme_fifo #(.WIDTH(16), .DEPTH_LOG2(5)) u_writeq (
+    // Tile writes with slack wait in u_writeq, due writes in u_duewq, so a
+    // due write never queues behind tile writes that are not yet pressed.
+    // Due reads wait in the pool, and u_duerq keeps their order and the
+    // time each becomes overdue. An entry whose read was picked from the
+    // tree is dropped from it when it reaches the head.
+    wire       drq_empty;
+    wire [14:0] drq_head;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire       drq_full;
+    wire [5:0] drq_count;
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg        read_force;
+    reg        drq_stale;
+    wire       drq_pop;
+
+    hme_fifo #(.WIDTH(15), .DEPTH_LOG2(5)) u_duerq (
         .clk(clk), .rst_n(queue_rst_n),
-        .push(add_valid & add_write), .push_data({add_due, unit_now + {3'd0, add_units}, add_slot}),
-        .pop(pick_write), .head(wq_head),
+        .push(add_valid & ~add_write & add_due), .push_data({unit_now + HOST_HOLD[9:0], add_slot}),
+        .pop(drq_pop), .head(drq_head),
+        .empty(drq_empty), .full(drq_full), .count(drq_count)
+    );
+
+    wire       dwq_empty;
+    wire [14:0] dwq_head;
+    wire [5:0] dwq_count;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire       dwq_full;
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg        due_before;
+    wire       take_due = ~dwq_empty & (wq_empty | due_before);
+    wire       pick_due_write = pick_write & take_due;
+
+    hme_fifo #(.WIDTH(15), .DEPTH_LOG2(5)) u_writeq (
+        .clk(clk), .rst_n(queue_rst_n),
+        .push(add_valid & add_write & ~add_due), .push_data({unit_now + {3'd0, add_units}, add_slot}),
+        .pop(pick_write & ~take_due), .head(wq_head),
         .empty(wq_empty), .full(wq_full), .count(wq_count)
     );
 
+    hme_fifo #(.WIDTH(15), .DEPTH_LOG2(5)) u_duewq (
+        .clk(clk), .rst_n(queue_rst_n),
+        .push(add_valid & add_write & add_due), .push_data({unit_now + HOST_HOLD[9:0], add_slot}),
+        .pop(pick_due_write), .head(dwq_head),
+        .empty(dwq_empty), .full(dwq_full), .count(dwq_count)
+    );
+
     // pick
-    // A read pick shows in the tree output five cycles later, so reads are
-    // held that long after one. Writes start a run when the head is due no
-    // later than the best read, when no read waits, or when WR_RUN are queued
-    // and the reads have RUN_SLACK. A run ends after WR_RUN writes, or
-    // earlier for a read under RUN_SLACK, once that read is due first.
+    // A read pick shows in the tree output five cycles later, so the half it
+    // came from is held that long after it. While the half of the best read
+    // is held, the best read of the other half may be picked. Writes start
+    // a run when the first write is due no later than the best read, when
+    // no read waits, or when WR_RUN are queued and the reads have
+    // RUN_SLACK. A run ends after WR_RUN writes, or earlier for a read under
+    // RUN_SLACK, once that read is due first. An overdue due read ends a run
+    // after the write under way, and an overdue due write starts one that
+    // lasts until it has gone.
     reg        wr_mode;
     reg  [3:0] wr_run;
-    reg  [2:0] read_hold;
+    localparam READ_HOLD = 5;
+    reg  [2:0] hold_even;
+    reg  [2:0] hold_odd;
 
     // The head-against-read compare and the queue count are registered, so
     // they lag the tree output and the queue by a cycle. They only steer
@@ -355,37 +415,71 @@ module hme_sdc #(
     reg        write_first;
     reg        writes_many;
 
+    reg        write_overdue;
+
     wire       reads_pending = ~best[13];
     wire [6:0] read_slack    = best[11:5];
     wire       read_pressed  = reads_pending & (read_slack < RUN_SLACK);
-    wire       run_start = ~wq_empty & (~reads_pending | write_first |
-                                        (writes_many & (read_slack >= RUN_SLACK)));
-    wire       run_end   = wq_empty | (reads_pending & ~write_first &
-                                       ((wr_run >= WR_RUN) | read_pressed));
+    reg        drq_popped;
+    wire       use_force     = read_force & ~drq_popped;
+    wire       read_overdue  = use_force;
+    wire       writes_empty  = wq_empty & dwq_empty;
+    wire       run_start = ~writes_empty &
+                           (write_overdue | ~read_overdue & (~reads_pending | write_first |
+                                                             (writes_many & (read_slack >= RUN_SLACK))));
+    wire       run_end   = writes_empty |
+                           (~write_overdue & (read_overdue | (reads_pending & ~write_first &
+                                                              ((wr_run >= WR_RUN) | read_pressed))));
     wire       pick_free = ~p_valid & ~sel_valid;
-    assign     p_id_next = pick_write ? {1'b1, wq_head[4:0]} : {1'b0, best_id};
-    assign     pick_next_read = pick_free & ~wr_mode & reads_pending & (read_hold == 3'd0);
-    assign     pick_write = pick_free & wr_mode & ~wq_empty;
+    assign     p_id_next = pick_write ? {1'b1, take_due ? dwq_head[4:0] : wq_head[4:0]} :
+                                        {1'b0, pick_read_id};
+    wire       best_free   = best_odd ? (hold_odd == 3'd0) : (hold_even == 3'd0);
+    wire       second_free = best_odd ? (hold_even == 3'd0) : (hold_odd == 3'd0);
+    wire       use_best    = reads_pending & best_free;
+    wire       use_second  = ~second[5] & second_free;
+    assign     pick_read_id   = use_force ? drq_head[4:0] : use_best ? best_id : second[4:0];
+    assign     pick_next_read = pick_free & (use_force | ~wr_mode & (use_best | use_second));
+    wire       pick_odd       = use_force ? drq_head[0] : use_best ? best_odd : ~best_odd;
+    assign     pick_write = pick_free & wr_mode & ~writes_empty & ~use_force;
+    assign     drq_pop    = (pick_next_read & use_force) | (drq_stale & ~drq_popped);
+    wire [9:0] drq_left   = drq_head[14:5] - unit_now;
 
     always @(posedge clk or negedge queue_rst_n) begin
         if (!queue_rst_n) begin
             wr_mode   <= 1'b0;
             wr_run    <= 4'd0;
             wq_slack  <= 7'd0;
-            wq_due    <= 1'b0;
-            wq_deadline <= 10'd0;
+            dwq_slack <= 7'd0;
+            wq_deadline  <= 10'd0;
+            dwq_deadline <= 10'd0;
+            due_before    <= 1'b0;
+            write_overdue <= 1'b0;
+            read_force    <= 1'b0;
+            drq_stale     <= 1'b0;
+            drq_popped    <= 1'b0;
             write_first <= 1'b0;
             writes_many <= 1'b0;
-            read_hold <= 3'd0;
+            hold_even <= 3'd0;
+            hold_odd  <= 3'd0;
             last_bank <= 2'd0;
             p_valid   <= 1'b0;
         end else begin
-            wq_due      <= wq_head[15];
-            wq_deadline <= wq_head[14:5];
-            wq_slack    <= wq_due ? RUN_SLACK[6:0] :
-                           wq_left[9] ? 7'd0 : (|wq_left[8:7]) ? 7'd127 : wq_left[6:0];
-            write_first <= wq_slack <= read_slack;
-            writes_many <= wq_count >= WR_RUN;
+            // tile writes stop at 1 unit, due writes count down to 0
+            wq_deadline  <= wq_head[14:5];
+            dwq_deadline <= dwq_head[14:5];
+            wq_slack     <= (wq_left[9] || wq_left == 10'd0) ? 7'd1 : (|wq_left[8:7]) ? 7'd127 : wq_left[6:0];
+            dwq_slack    <= (dwq_left[9] || dwq_left == 10'd0) ? 7'd0 : RUN_SLACK[6:0];
+            due_before    <= dwq_slack <= wq_slack;
+            write_overdue <= ~dwq_empty & (dwq_slack == 7'd0);
+            // The head of the due read queue is looked at a cycle ahead. A
+            // pop changes the head, so the flags stand only if none came
+            // before, and a pick changes the pool, but no pick follows
+            // another within two cycles.
+            read_force <= ~drq_empty & pool_valid[drq_head[4:0]] & (drq_left[9] | (drq_left == 10'd0));
+            drq_stale  <= ~drq_empty & ~pool_valid[drq_head[4:0]];
+            drq_popped <= drq_pop;
+            write_first   <= (take_due ? dwq_slack : wq_slack) <= read_slack;
+            writes_many   <= ({1'b0, wq_count} + {1'b0, dwq_count}) >= WR_RUN;
 
             if (!wr_mode && run_start) begin
                 wr_mode <= 1'b1;
@@ -396,10 +490,14 @@ module hme_sdc #(
             if (pick_write && wr_run != 4'hF)
                 wr_run <= wr_run + 1'b1;
 
-            if (pick_next_read)
-                read_hold <= 3'd5;
-            else if (read_hold != 3'd0)
-                read_hold <= read_hold - 1'b1;
+            if (pick_next_read && !pick_odd)
+                hold_even <= READ_HOLD[2:0];
+            else if (hold_even != 3'd0)
+                hold_even <= hold_even - 1'b1;
+            if (pick_next_read && pick_odd)
+                hold_odd <= READ_HOLD[2:0];
+            else if (hold_odd != 3'd0)
+                hold_odd <= hold_odd - 1'b1;
 
             p_valid <= pick_next_read | pick_write;
             if (p_valid)
@@ -903,7 +1001,8 @@ module hme_sdc #(
     reg [10:0] refi_count;
     reg [3:0]  ref_owed;
     wire ref_quiet = (~reads_pending | (read_slack >= REF_SLACK)) &
-                     (wq_empty | (wq_slack >= REF_SLACK)) & ~p_valid & ~sel_valid & ~nxt_valid;
+                     (wq_empty | (wq_slack >= REF_SLACK)) & (dwq_empty | (dwq_slack >= REF_SLACK)) &
+                     ~p_valid & ~sel_valid & ~nxt_valid;
     wire ref_tick  = run & (refi_count == 11'd0);
     reg  ref_ask;
     assign ref_due_next = ~do_ref & (ref_due | ref_ask);

@@ -138,9 +138,9 @@ module hme_tb;
         for (c = 0; c < 2; c = c + 1) begin : g_pick_check
             always @(posedge sd_clk[c]) begin
                 if (g_chan[c].u_ch.u_sdc.rst_n && g_chan[c].u_ch.u_sdc.pick_next_read &&
-                    !g_chan[c].u_ch.u_sdc.pool_valid[g_chan[c].u_ch.u_sdc.best_id])
+                    !g_chan[c].u_ch.u_sdc.pool_valid[g_chan[c].u_ch.u_sdc.pick_read_id])
                     fail($sformatf("channel %0d picked read %0d that is not queued", c,
-                                   g_chan[c].u_ch.u_sdc.best_id));
+                                   g_chan[c].u_ch.u_sdc.pick_read_id));
             end
         end
     endgenerate
@@ -162,6 +162,13 @@ module hme_tb;
     localparam MEM_BYTES = 4 * 1024 * 1024;
     byte unsigned ref_mem [0:MEM_BYTES-1];
     bit           known   [0:MEM_BYTES-1];
+    // Writes not yet acknowledged, per byte. A read that overlaps one, at its
+    // acceptance or while it is outstanding, may return the bytes from before
+    // or after that write, as the ordering rules of the memory ports allow,
+    // so its data is not compared.
+    byte unsigned pending [0:MEM_BYTES-1];
+    bit           racy    [2][256];
+    int           racy_reads = 0;
 
     function automatic byte unsigned data_byte(input int seed, input longint addr);
         int unsigned h;
@@ -198,6 +205,8 @@ module hme_tb;
     int     ack_order [2][2][$];
 
     bit     check_upper = 0;
+    bit     host_probe = 0;
+    longint host_probe_max = 0;
     int     base_now = 50;
     int     jitter_now = 150;
     longint lat_min = 1 << 30;
@@ -246,7 +255,13 @@ module hme_tb;
             for (longint b = addr; b < addr + len; b++) begin
                 ref_mem[b] = data_byte(r.seed, b);
                 known[b] = 1;
+                pending[b]++;
             end
+            for (int q = 0; q < 2; q++)
+                for (int k = 0; k < 256; k++)
+                    if (ost_active[q][k] && !ost_write[q][k] &&
+                        ost_addr[q][k] < addr + len && addr < ost_addr[q][k] + ost_len[q][k])
+                        racy[q][k] = 1;
         end
         txq[port].push_back(r);
     endtask
@@ -266,6 +281,11 @@ module hme_tb;
                         eager[p] = 0;
                         if (beat_now[p] == 0) begin
                             ost_active[p][r.tag] = 1;
+                            racy[p][r.tag] = 0;
+                            if (!r.write && !is_err(r.addr))
+                                for (longint b = r.addr; b < r.addr + r.len; b++)
+                                    if (pending[b] != 0)
+                                        racy[p][r.tag] = 1;
                             ost_write[p][r.tag] = r.write;
                             ost_addr[p][r.tag] = r.addr;
                             ost_len[p][r.tag] = r.len;
@@ -322,6 +342,8 @@ module hme_tb;
                             fail($sformatf("port %0d tag %0d err %0d expected %0d", p, t, rs_err[p], e));
                         if (ost_beats[p][t] == 0) begin
                             automatic longint lat = cycle - ost_time[p][t];
+                            if (p == HOST && host_probe && lat > host_probe_max)
+                                host_probe_max = lat;
                             if (p == TILE) begin
                                 if (lat < base_now)
                                     fail($sformatf("tag %0d returned after %0d cycles, below base %0d", t, lat, base_now));
@@ -336,6 +358,11 @@ module hme_tb;
                                             break;
                                         end
                             end
+                            if (ost_write[p][t] && !e)
+                                for (longint b = a; b < a + l; b++)
+                                    pending[b]--;
+                            if (!ost_write[p][t] && racy[p][t])
+                                racy_reads++;
                             if (ost_write[p][t]) begin
                                 automatic int ch = channel_of(a);
                                 if (ack_order[p][ch].size() == 0 || ack_order[p][ch][0] != t)
@@ -344,7 +371,7 @@ module hme_tb;
                                     void'(ack_order[p][ch].pop_front());
                             end
                         end
-                        if (!ost_write[p][t] && !e) begin
+                        if (!ost_write[p][t] && !e && !racy[p][t]) begin
                             for (int i = 0; i < 16; i++) begin
                                 automatic longint b = (a & ~64'd15) + 16 * ost_beats[p][t] + i;
                                 if (b >= a && b < a + l && b < MEM_BYTES && known[b] &&
@@ -443,6 +470,8 @@ module hme_tb;
         enqueue(port, write, blk + off, len);
     endtask
 
+    // the specification's bound on the wait of a host request, none held
+    localparam int HOST_BOUND = 440;
     localparam longint REGION_A = 64'h0000_0000;
     localparam longint REGION_B = 64'h0010_0000;
     localparam longint REGION_C = 64'h0020_0000;
@@ -718,9 +747,55 @@ module hme_tb;
                 fail($sformatf("channel 0 released %0d responses late under the host burst", late));
         end
 
+        // Host reads one at a time under a tile load three times what the
+        // channel can carry, with the tile reads short of slack from the
+        // start. Each host read must be answered within the specification's
+        // bound for a host request with no other due request held (HOST_BOUND
+        // core cycles to the release, and a few more to the port here), and
+        // HOST_WAIT must show a wait within it.
+        check_upper = 0;
+        base_now = 20;
+        jitter_now = 0;
+        reg_write(0, 12'h010, 20);
+        reg_write(0, 12'h014, 0);
+        wait_idle(2000);
+        reg_write(0, 12'h008, 1);
+        for (int n = 0; n < 300; n++) begin
+            longint a;
+            a = REGION_A + 256 * ($urandom % 512);
+            if (channel_of(a) != 0)
+                a = a ^ 64'h100;
+            enqueue(TILE, 0, a, 256);
+        end
+        repeat (400) @(posedge clk);
+        host_probe = 1;
+        for (int n = 0; n < 8; n++) begin
+            longint a;
+            a = REGION_C + 256 * ($urandom % 64) + 16 * ($urandom % 16);
+            if (channel_of(a) != 0)
+                a = a ^ 64'h100;
+            enqueue(HOST, 0, a, 16, 200 + n);
+            while (tag_busy[HOST][200 + n])
+                @(posedge clk);
+            repeat (150) @(posedge clk);
+        end
+        host_probe = 0;
+        wait_idle(40000);
+        begin
+            int host_wait;
+            rb(0, 0, 12'h060, 0, host_wait, er);
+            $display("[%0t] channel 0 host wait under tile overload: HOST_WAIT %0d, at the port %0d, bound %0d",
+                     $time, host_wait, host_probe_max, HOST_BOUND);
+            if (host_wait == 0 || host_wait > HOST_BOUND)
+                fail($sformatf("HOST_WAIT %0d outside 1 to %0d", host_wait, HOST_BOUND));
+            if (host_probe_max > HOST_BOUND + 16)
+                fail($sformatf("host read answered after %0d cycles at the port, bound %0d", host_probe_max, HOST_BOUND));
+        end
+
         if (model_errors[0] != 0 || model_errors[1] != 0)
             fail($sformatf("SDRAM model reported %0d and %0d errors", model_errors[0], model_errors[1]));
-        $display("[%0t] %0d responses checked, %0d errors", $time, answered, errors);
+        $display("[%0t] %0d responses checked, %0d errors, %0d reads not compared as they met an unacknowledged write",
+                 $time, answered, errors, racy_reads);
         if (errors != 0) begin
             $display("FAIL");
             $fatal(1);
