@@ -199,10 +199,20 @@ becomes overdue, and when its head is overdue and still in the pool, it is
 picked next, ahead of the tree and of a write run. An overdue due write
 starts a write run, and the run goes on until no due write is overdue. An
 entry whose read was picked from the tree is dropped when it reaches the
-head. The flags of the head are taken a cycle ahead, which holds because no
-pick follows another within two cycles and a pop holds them for a cycle.
-The specification's bound on the wait of a host-side request rests on this
-rule and is derived under "Host-side wait" below.
+head. The head is registered and its flags are worked out from that copy a
+cycle later. This holds because no pick follows another within two cycles
+and a pop holds the flags for the next two. The specification's bound on the
+wait of a host-side request rests on this rule and is derived under
+"Host-side wait" below.
+
+We tried splitting long tile transfers so that they could not hold a
+pressed read. The access in ``cur`` stopped after every fourth burst while a
+read was pressed and went back to the pool or to a park register with the
+beat to resume at. In the mixed-frame run it left 623 and 676 responses late
+against 665 and 682 without it (same testbench, working trees after
+0f451e7), and in the 64-byte run it split most payloads and cut the data
+efficiency from 83.1% to 77.0%, so it was taken out again. Long transfers
+are therefore not the main cause of the late releases in the mixed run.
 
 Note that the tree compares slack saturated at 127 units and the front
 saturates at 255 core cycles, so reads with ``BASE`` plus ``JITTER`` above

@@ -72,7 +72,7 @@ test-hme-faults: | $(HME_BUILD)
 	        guard)   sed -i 's/assign cmd_after = ~cmd_q\[2\];/assign cmd_after = 1'"'"'b0;/' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
 	        match)   sed -i 's/cur_match <= cur_sure ? (do_cur_act | cur_match) : nxt_match;/cur_match <= cur_sure ? cur_match : nxt_match;/' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
 	        done)    sed -i 's/write_done_ahead = mark_write\[CAP_LAT-2\];/write_done_ahead = mark_write[CAP_LAT-1];/' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
-	        force)   sed -i 's/            read_force <= ~drq_empty & pool_valid/            read_force <= 1'"'"'b0 \& pool_valid/' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
+	        force)   sed -i 's/            read_force   <= drq_held & ~drq_popped/            read_force   <= 1'"'"'b0 \& ~drq_popped/' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
 	        stale)   sed -i 's/wire rd_live  = e_busy\[rd_id\] & (e_gen\[rd_id\] == rd_head\[5+LW\]) & ~e_done\[rd_id\];/wire rd_live  = ~e_done[rd_id];/' $(HME_BUILD)/fault_$$fault/hme_front.v ;; \
 	    esac; \
 	    if cmp -s rtl/proto/hme/hme_front.v $(HME_BUILD)/fault_$$fault/hme_front.v && \

@@ -421,6 +421,10 @@ module hme_sdc #(
     wire [6:0] read_slack    = best[11:5];
     wire       read_pressed  = reads_pending & (read_slack < RUN_SLACK);
     reg        drq_popped;
+    reg        drq_held;
+    reg  [9:0] drq_deadline;
+    reg  [4:0] drq_id;
+    reg  [31:0] drq_onehot;
     wire       use_force     = read_force & ~drq_popped;
     wire       read_overdue  = use_force;
     wire       writes_empty  = wq_empty & dwq_empty;
@@ -437,12 +441,12 @@ module hme_sdc #(
     wire       second_free = best_odd ? (hold_even == 3'd0) : (hold_odd == 3'd0);
     wire       use_best    = reads_pending & best_free;
     wire       use_second  = ~second[5] & second_free;
-    assign     pick_read_id   = use_force ? drq_head[4:0] : use_best ? best_id : second[4:0];
+    assign     pick_read_id   = use_force ? drq_id : use_best ? best_id : second[4:0];
     assign     pick_next_read = pick_free & (use_force | ~wr_mode & (use_best | use_second));
-    wire       pick_odd       = use_force ? drq_head[0] : use_best ? best_odd : ~best_odd;
+    wire       pick_odd       = use_force ? drq_id[0] : use_best ? best_odd : ~best_odd;
     assign     pick_write = pick_free & wr_mode & ~writes_empty & ~use_force;
     assign     drq_pop    = (pick_next_read & use_force) | (drq_stale & ~drq_popped);
-    wire [9:0] drq_left   = drq_head[14:5] - unit_now;
+    wire [9:0] drq_left   = drq_deadline - unit_now;
 
     always @(posedge clk or negedge queue_rst_n) begin
         if (!queue_rst_n) begin
@@ -457,6 +461,10 @@ module hme_sdc #(
             read_force    <= 1'b0;
             drq_stale     <= 1'b0;
             drq_popped    <= 1'b0;
+            drq_held      <= 1'b0;
+            drq_deadline  <= 10'd0;
+            drq_id        <= 5'd0;
+            drq_onehot    <= 32'd0;
             write_first <= 1'b0;
             writes_many <= 1'b0;
             hold_even <= 3'd0;
@@ -471,14 +479,20 @@ module hme_sdc #(
             dwq_slack    <= (dwq_left[9] || dwq_left == 10'd0) ? 7'd0 : RUN_SLACK[6:0];
             due_before    <= dwq_slack <= wq_slack;
             write_overdue <= ~dwq_empty & (dwq_slack == 7'd0);
-            // The head of the due read queue is looked at a cycle ahead. A
-            // pop changes the head, so the flags stand only if none came
-            // before, and a pick changes the pool, but no pick follows
-            // another within two cycles.
-            read_force <= ~drq_empty & pool_valid[drq_head[4:0]] & (drq_left[9] | (drq_left == 10'd0));
-            drq_stale  <= ~drq_empty & ~pool_valid[drq_head[4:0]];
-            drq_popped <= drq_pop;
-            write_first   <= (take_due ? dwq_slack : wq_slack) <= read_slack;
+            // The head of the due read queue is registered, and its flags
+            // are worked out from that copy in the next cycle. A pop
+            // changes the head, so the flags stand only if no pop came in
+            // either cycle, and a pick changes the pool, but no pick
+            // follows another within two cycles.
+            drq_held     <= ~drq_empty;
+            drq_deadline <= drq_head[14:5];
+            drq_id       <= drq_head[4:0];
+            drq_onehot   <= 32'd1 << drq_head[4:0];
+            read_force   <= drq_held & ~drq_popped & |(drq_onehot & pool_valid) &
+                            (drq_left[9] | (drq_left == 10'd0));
+            drq_stale    <= drq_held & ~drq_popped & ~|(drq_onehot & pool_valid);
+            drq_popped   <= drq_pop;
+            write_first   <= (~dwq_empty & (dwq_slack <= read_slack)) | (~wq_empty & (wq_slack <= read_slack));
             writes_many   <= ({1'b0, wq_count} + {1'b0, dwq_count}) >= WR_RUN;
 
             if (!wr_mode && run_start) begin
