@@ -77,7 +77,7 @@ module hme_front #(
     input  wire         sd_alive,
     input  wire         sd_ready,
     input  wire [1:0]   sd_epoch,
-    input  wire [127:0] sd_counters_gray,
+    input  wire [159:0] sd_counters_gray,
     output reg          clear_counters
 );
 
@@ -97,6 +97,7 @@ module hme_front #(
     reg [31:0]   count_late;
     reg [31:0]   count_requests;
     reg [31:0]   count_replays;
+    reg [15:0]   host_wait_max;
     reg [6:0]    in_use;
 
     // Reads compare the low TW bits of the cycle count with their target.
@@ -114,6 +115,11 @@ module hme_front #(
     reg [NE-1:0] e_busy;
     reg [NE-1:0] e_sent;
     reg [NE-1:0] e_done;
+    // Generation of each entry, flipped at every acceptance. A send queue
+    // entry keeps the generation it was written with, so an entry that was
+    // answered and freed before it was sent, or freed and taken again, is
+    // seen as stale when it comes up and is dropped without a send.
+    reg [NE-1:0] e_gen;
     reg [31:0]   e_host;
 
     // per-entry metadata, written at acceptance
@@ -122,7 +128,7 @@ module hme_front #(
     // read never meets a write to the same entry and no bypass is needed.
     (* ram_style = "block", no_rw_check *) reg [32:0] meta_addr [0:NE-1];
     (* ram_style = "block", no_rw_check *) reg [12:0] meta_tile [0:NE-1];
-    (* ram_style = "block", no_rw_check *) reg [12:0] meta_host [0:NE-1];
+    (* ram_style = "block", no_rw_check *) reg [28:0] meta_host [0:NE-1];
     reg [RING_LOG2-1:0] ring_pos [0:NE-1];
 
     // issue ring
@@ -134,16 +140,16 @@ module hme_front #(
     wire ring_full = ring_fill[RING_LOG2];
 
     // tile writes {slot, target}, read at the send and the acknowledgement pointer
-    reg [4+LW:0] wq_tile_send [0:31];
+    reg [5+LW:0] wq_tile_send [0:31];
     reg [4+LW:0] wq_tile_ack  [0:31];
     reg [LW-1:0] wq_tile_after [0:31];
     reg [5:0] wqt_tail, wqt_whole, wqt_send, wqt_ack;
     // host writes, sent at once
-    reg [4:0] wq_host_send [0:31];
+    reg [5:0] wq_host_send [0:31];
     reg [4:0] wq_host_ack  [0:31];
     reg [5:0] wqh_tail, wqh_whole, wqh_send, wqh_ack;
     // reads in issue order {slot, target}, sent at once
-    reg [4+LW:0] rdq [0:31];
+    reg [5+LW:0] rdq [0:31];
     reg [5:0] rdq_tail, rdq_head;
 
     function [4:0] first_set;
@@ -238,6 +244,7 @@ module hme_front #(
     wire slot_avail = q_write ? (|wr_free) : (|rd_free);
     wire [4:0] new_slot = q_write ? first_set(wr_free) : first_set(rd_free);
     wire [5:0] new_id = {q_write, new_slot};
+    wire       new_gen = ~e_gen[new_id];
 
     wire open_new = link_ok & ~replaying & slot_avail & ~ring_full & (sel_host | jit_avail);
     wire q_ready = in_req | open_new;
@@ -300,18 +307,18 @@ module hme_front #(
         if (q_first) begin
             meta_addr[new_id] <= {local_addr, last_byte[7:0]};
             meta_tile[new_id] <= {q_tag, last_byte[7:4], addr_err};
-            meta_host[new_id] <= {q_tag, last_byte[7:4], addr_err};
+            meta_host[new_id] <= {now, q_tag, last_byte[7:4], addr_err};
             ring_pos[new_id]  <= ring_tail[RING_LOG2-1:0];
             ring[ring_tail[RING_LOG2-1:0]] <= new_id;
             if (!q_write)
-                rdq[rdq_tail[4:0]] <= {new_slot, target};
+                rdq[rdq_tail[4:0]] <= {new_gen, new_slot, target};
             if (q_write && !sel_host) begin
-                wq_tile_send[wqt_tail[4:0]] <= {new_slot, target};
+                wq_tile_send[wqt_tail[4:0]] <= {new_gen, new_slot, target};
                 wq_tile_ack[wqt_tail[4:0]]  <= {new_slot, target};
                 wq_tile_after[wqt_tail[4:0]] <= target;
             end
             if (q_write && sel_host) begin
-                wq_host_send[wqh_tail[4:0]] <= new_slot;
+                wq_host_send[wqh_tail[4:0]] <= {new_gen, new_slot};
                 wq_host_ack[wqh_tail[4:0]]  <= new_slot;
             end
         end
@@ -425,7 +432,7 @@ module hme_front #(
     endgenerate
 
     // tile write heads
-    wire [4+LW:0] tw_send_head = wq_tile_send[wqt_send[4:0]];
+    wire [5+LW:0] tw_send_head = wq_tile_send[wqt_send[4:0]];
     wire [4+LW:0] tw_ack_head  = wq_tile_ack[wqt_ack[4:0]];
     wire [5:0]    tw_send_id   = {1'b1, tw_send_head[4+LW:LW]};
     wire [5:0]    tw_ack_id    = {1'b1, tw_ack_head[4+LW:LW]};
@@ -471,8 +478,9 @@ module hme_front #(
     wire walk_live = walk_current & e_sent[walk_id];
     wire walk_step = link_ok & replaying & walk_ready & d_free & ~walk_end;
 
-    wire [5:0] hw_send_id = {1'b1, wq_host_send[wqh_send[4:0]]};
-    wire [4+LW:0] rd_head = rdq[rdq_head[4:0]];
+    wire [5:0] hw_send_head = wq_host_send[wqh_send[4:0]];
+    wire [5:0] hw_send_id = {1'b1, hw_send_head[4:0]};
+    wire [5+LW:0] rd_head = rdq[rdq_head[4:0]];
     wire [5:0] rd_id = {1'b0, rd_head[4+LW:LW]};
     wire rd_ok  = (rdq_head != rdq_tail);
     wire twr_ok = (wqt_send != wqt_whole) & (tw_send_due | tw_send_near);
@@ -480,18 +488,25 @@ module hme_front #(
 
     wire run_ok    = link_ok & ~replaying & d_free;
     wire pick_walk = walk_step & walk_live;
-    wire pick_rd   = run_ok & rd_ok;
-    wire pick_twr  = run_ok & ~rd_ok & twr_ok;
-    wire pick_hwr  = run_ok & ~rd_ok & ~twr_ok & hwr_ok;
+    // A host write that found the send register taken by a read or a tile
+    // write goes first in the next cycle, so its send wait is bounded.
+    reg  host_turn;
+    wire pick_rd   = run_ok & rd_ok & ~host_turn;
+    wire pick_twr  = run_ok & ~rd_ok & twr_ok & ~host_turn;
+    wire pick_hwr  = run_ok & (host_turn | ~rd_ok & ~twr_ok & hwr_ok);
     wire pick      = pick_walk | pick_rd | pick_twr | pick_hwr;
     wire [5:0] pick_id = pick_walk ? walk_id : pick_rd ? rd_id : pick_twr ? tw_send_id : hw_send_id;
 
     // Requests outside the memory were marked done at acceptance and are
-    // taken off the send queues without going to the SDRAM.
+    // taken off the send queues without going to the SDRAM. While the SDRAM
+    // domain is down such a request can be answered and freed before its
+    // queue entry comes up, and that entry is then stale.
     // A replayed entry was sent before, so it is never one of these. The
     // other heads are looked up in parallel, off the path through the pick.
-    wire pick_send = pick_walk | (pick_rd & ~e_done[rd_id]) | (pick_twr & ~e_done[tw_send_id]) |
-                     (pick_hwr & ~e_done[hw_send_id]);
+    wire rd_live  = e_busy[rd_id] & (e_gen[rd_id] == rd_head[5+LW]) & ~e_done[rd_id];
+    wire twr_live = e_busy[tw_send_id] & (e_gen[tw_send_id] == tw_send_head[5+LW]) & ~e_done[tw_send_id];
+    wire hwr_live = e_busy[hw_send_id] & (e_gen[hw_send_id] == hw_send_head[5]) & ~e_done[hw_send_id];
+    wire pick_send = pick_walk | (pick_rd & rd_live) | (pick_twr & twr_live) | (pick_hwr & hwr_live);
 
     // Slack to the target goes with the request, saturated at 255 cycles.
     // Host requests and replays are due at once.
@@ -523,6 +538,7 @@ module hme_front #(
             replaying   <= 1'b1;
             replay_ptr  <= {(RING_LOG2+1){1'b0}};
             tw_send_due <= 1'b0;
+            host_turn   <= 1'b0;
             walk_ready   <= 1'b0;
             walk_id      <= 6'd0;
             walk_current <= 1'b0;
@@ -559,6 +575,7 @@ module hme_front #(
             end
             if (pick_hwr)
                 wqh_send <= wqh_send + 1'b1;
+            host_turn <= link_ok & ~replaying & hwr_ok & ~pick_hwr;
             if (pick_rd)
                 rdq_head <= rdq_head + 1'b1;
         end
@@ -592,11 +609,23 @@ module hme_front #(
 
     // The metadata read at the release is the engine's tag, length and
     // error for as long as the engine is busy.
+    reg [15:0] r_host_stamp;
     always @(posedge clk) begin
         if (rel_tile)
             r_meta[0] <= meta_tile[rel_tile_id];
         if (rel_host)
-            r_meta[1] <= meta_host[rel_host_id];
+            {r_host_stamp, r_meta[1]} <= meta_host[rel_host_id];
+    end
+
+    // Worst host wait, from the acceptance of a host request to the release
+    // of its response, taken a cycle after the release.
+    reg        host_released;
+    wire [15:0] host_wait = now - r_host_stamp - 16'd1;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            host_released <= 1'b0;
+        else
+            host_released <= rel_host;
     end
     assign r_tag[0]   = r_meta[0][12:5];
     assign r_tag[1]   = r_meta[1][12:5];
@@ -781,11 +810,13 @@ module hme_front #(
             e_sent <= {NE{1'b0}};
             e_done <= {NE{1'b0}};
             e_host <= 32'd0;
+            e_gen  <= {NE{1'b0}};
             r_wait <= 32'd0;
             r_due  <= 32'd0;
             r_late <= 32'd0;
         end else begin
             e_busy <= (e_busy | alloc_mask) & ~free_mask;
+            e_gen  <= e_gen ^ alloc_mask;
             e_sent <= (e_sent & ~alloc_mask & ~cq_mask) | send_mask;
             e_done <= ((e_done & ~alloc_mask) | cq_mask | (addr_err ? alloc_mask : {NE{1'b0}})) & ~rel_mask;
             if (q_first && !q_write)
@@ -846,7 +877,10 @@ module hme_front #(
             count_late     <= 32'd0;
             count_requests <= 32'd0;
             count_replays  <= 32'd0;
+            host_wait_max  <= 16'd0;
         end else begin
+            if (host_released && host_wait > host_wait_max)
+                host_wait_max <= host_wait;
             if (late_counted)
                 count_late <= count_late + 1'b1;
             if (q_first)
@@ -868,7 +902,8 @@ module hme_front #(
     endfunction
 
     wire [9:0] rb_word = rb_addr[11:2];
-    wire [31:0] counter_gray = sd_counters_gray[rb_word[1:0]*32 +: 32];
+    wire [2:0]  counter_index = (rb_word[4:0] == 5'h17) ? 3'd4 : {1'b0, rb_word[1:0]};
+    wire [31:0] counter_gray = sd_counters_gray[counter_index*32 +: 32];
     wire [31:0] counter_binary = gray_to_binary(counter_gray);
     reg  [31:0] rb_value;
     reg         rb_known;
@@ -895,6 +930,8 @@ module hme_front #(
             5'h14: rb_value = count_late;
             5'h15: rb_value = count_requests;
             5'h16: rb_value = count_replays;
+            5'h17: rb_value = counter_binary;
+            5'h18: rb_value = {16'd0, host_wait_max};
             default: rb_known = 1'b0;
         endcase
         if (rb_word[9:5] != 5'd0)
