@@ -101,11 +101,45 @@ agent. It has exactly the signals and rules of the tile memory port, with no
 added latency. The host-side ports of the two channels are merged by the same
 channel split as the tile side, so a host-side user sees one 64 MB memory.
 
+Three requesters share the host side through ``hb_host_merge``: the driver
+port of ``capua_core``, the bridge and the reposting agent. Each of the
+three ports has the signals and rules of the tile memory port. The merge
+owns the top two bits of the tag:
+
+====== ============ ============================ ====================
+Port   Tags         Tag on the merged port       Responses when
+====== ============ ============================ ====================
+driver 0x00 to 0x7F ``{1'b0, tag[6:0]}``         ``tag[7]`` is 0
+bridge 0x80 to 0xBF ``{2'b10, tag[5:0]}``        ``tag[7:6]`` is 2'b10
+agent  0xC0 to 0xFF ``{2'b11, tag[5:0]}``        ``tag[7:6]`` is 2'b11
+====== ============ ============================ ====================
+
+A driver tag outside 0x00 to 0x7F therefore comes back changed. The testbench
+driver uses all 128 of its tags. The bridge numbers its requests with tags
+0x80 to 0xFF and keeps one outstanding, so the merge records bit 6 of the
+bridge's tag when its request is taken and puts it back on each response
+beat to the bridge. The agent uses 0xC0 to 0xCF, one per queue slot.
+
+The merge takes whole requests: once the first beat of a request is offered
+on the merged port, the beats of that request follow before any other port
+is served, and an offered beat is never withdrawn. When several ports wait,
+they are served in turn (round robin over driver, bridge, agent, starting
+after the port served last). Each response beat goes to the port its tag
+names, in the order the emulator returns it, and ``host_rsp_ready`` is the
+ready of that port. The bridge and the agent accept every response beat at
+once, so only the driver port can hold up responses. A request never
+crosses a 256-byte boundary, a tag has at most one request outstanding, and
+responses to different tags return in any order, exactly as on the tile
+memory port. While the core reset is asserted the merge drives every valid
+and ready low.
+
 Register bus
 ------------
 
-The register bus runs on the core clock. One master, the host bridge, has one
-access outstanding at a time.
+The register bus runs on the core clock. Two masters, the host bridge and the
+reposting agent, share it through ``hb_regbus_arb`` (see the reposting agent
+registers), and each has one access outstanding at a time. The agent only
+writes ``DOORBELL``.
 
 ========== ===== ===== ==================================================
 Signal     Dir   Width Meaning
@@ -347,6 +381,7 @@ Register maps
 .. include:: interface/regs_hme.rst
 .. include:: interface/regs_eth.rst
 .. include:: interface/regs_bridge.rst
+.. include:: interface/regs_agent.rst
 .. include:: interface/regs_trace.rst
 
 USB command protocol

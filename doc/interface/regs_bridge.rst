@@ -5,8 +5,8 @@ The host bridge is in ``rtl/proto/hb``. ``hb_bridge`` runs the USB link
 (see the USB command protocol), masters the register bus and the bridge half
 of the host-side port, forwards interrupts and holds register window 0x5.
 ``hb_regbus`` decodes the register bus into its windows, and
-``hb_host_merge`` merges the bridge and the driver host port in front of the
-host-side split of the emulator.
+``hb_host_merge`` merges the driver host port, the bridge and the reposting
+agent in front of the host-side split of the emulator.
 
 .. code-block:: verilog
 
@@ -75,7 +75,7 @@ host-side split of the emulator.
         output wire [3:0]    led
     );
 
-    module hb_regbus #(parameter [7:0] PRESENT = 8'hBF) (  // windows 0-7 built
+    module hb_regbus #(parameter [7:0] PRESENT = 8'hBF) (  // window w built in bit w
         input  wire          clk,            // core
         input  wire          rst_n,
         input  wire          rb_req,
@@ -101,6 +101,8 @@ host-side split of the emulator.
         input  wire          drv_req_valid,  /* ... drv_rsp_last as in capua_core */
         // bridge host port, tags 0x80 to 0xFF
         input  wire          brg_req_valid,  /* ... brg_rsp_last, same signals */
+        // agent host port, tags 0xC0 to 0xFF
+        input  wire          agt_req_valid,  /* ... agt_rsp_last, same signals */
         // merged port to the host-side split
         output wire          host_req_valid, /* ... host_rsp_last, same signals */
     );
@@ -113,20 +115,18 @@ and returns that window's ``rb_ack``, ``rb_rdata`` and ``rb_err`` in the same
 cycle. ``win_addr`` is ``rb_addr[11:0]``. Windows 8 to 15 and any window
 whose ``PRESENT`` bit is clear complete in the second cycle of the access
 with ``rb_err`` and zero data, and no window sees the request. In the image
-``PRESENT`` is 0xBF, because the reposting agent (window 0x6) is not built
-yet. When a present window has not acknowledged in the 64th cycle of an
-access, the interconnect completes it in that cycle with ``rb_err`` and zero
-data and holds that window's request low until ``rb_req`` falls.
+``PRESENT`` is 0xFF, since every window is built. The parameter's default
+stays 0xBF, the value the bridge's unit test expects. When a present window
+has not acknowledged in the 64th cycle of an access, the interconnect
+completes it in that cycle with ``rb_err`` and zero data and holds that
+window's request low until ``rb_req`` falls.
 
 Host-side merge
 ^^^^^^^^^^^^^^^
 
-The merge takes whole requests from the two ports in turn, keeping the beats
-of a write together, and returns each response beat to the port named by bit
-7 of its tag. The driver port must use tags 0x00 to 0x7F, and the merge
-clears tag bit 7 of every driver request, so a driver tag outside that range
-comes back changed. The bridge keeps one request outstanding and always
-accepts a response at once, so it never holds up the driver's responses.
+The rules of ``hb_host_merge`` are those of the host-side port in this
+specification: whole requests in turn from the driver, the bridge and the
+agent, and responses routed by tag bits 7:6.
 
 Registers
 ^^^^^^^^^

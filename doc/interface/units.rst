@@ -201,12 +201,15 @@ the PLLs and the pads. The top-level testbench instantiates this module.
         input  trig_in, output trig_out, output [3:0] led
     );
 
-The driver host port is where the reposting agent attaches. In the
-top-level testbench it is driven by the driver reference model. Host-side
-tags 0x00 to 0x7F belong to the driver port and 0x80 to 0xFF to the bridge.
+The driver host port is for a driver outside the FPGA logic. In the
+top-level testbench it is driven by the driver reference model, and in the
+image it is tied idle, the reposting agent standing in for the driver.
+Host-side tags 0x00 to 0x7F belong to the driver port, 0x80 to 0xBF to the
+bridge and 0xC0 to 0xFF to the agent.
 
 Prototype unit modules (each in ``rtl/proto/<unit>``) and their owners of
 clock: ``hme_split`` and ``hme_channel`` (core and one SDRAM clock),
 ``eth_port`` (core, tx, tx90 and one rx clock), ``trc_capture`` (core),
-``hb_bridge`` (usb and core) and ``hb_regbus`` (core). Their port lists are
+``hb_bridge`` (usb and core), and ``hb_regbus``, ``hb_regbus_arb``,
+``hb_host_merge`` and ``hb_agent`` (core). Their port lists are
 given in their own sections below.
