@@ -1,6 +1,7 @@
 // Image top level: pads, the four PLLs, the root edge clock, domain resets
 // from the PLL locks and the button, and the prototype core. The driver host
-// port is tied idle because the reposting agent is not built yet.
+// port is tied idle because the reposting agent inside the core stands in for
+// the driver.
 
 module capua_top (
     // board
@@ -203,7 +204,7 @@ module capua_top (
         .usb_oe_n(usb_oe_n), .usb_siwu_n(usb_siwu_n), .usb_rst_n(usb_rst_n),
         .usb_wakeup_n(usb_wakeup_n),
 
-        // reposting agent not built: driver host port idle
+        // driver host port idle
         .drv_req_valid(1'b0), .drv_req_ready(), .drv_req_write(1'b0), .drv_req_addr(64'd0),
         .drv_req_len(9'd0), .drv_req_tag(8'd0), .drv_req_data(128'd0), .drv_req_last(1'b0),
         .drv_rsp_valid(), .drv_rsp_ready(1'b1), .drv_rsp_tag(), .drv_rsp_ack(),

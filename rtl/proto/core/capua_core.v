@@ -127,7 +127,24 @@ module capua_core (
     cdc_reset_sync u_rst_sdram1 (.clk(clk_sdram1), .arst_n(arst_sdram1_n & ~soft_rst[5]), .rst_n(rst_sdram1_n));
     cdc_reset_sync u_rst_usb    (.clk(clk_usb),    .arst_n(arst_usb_n),                   .rst_n(rst_usb_n));
 
-    // register bus
+    // register bus, mastered by the bridge (b) and the reposting agent (a)
+    wire         brb_req;
+    wire         brb_write;
+    wire [15:0]  brb_addr;
+    wire [31:0]  brb_wdata;
+    wire         brb_ack;
+    wire [31:0]  brb_rdata;
+    wire         brb_err;
+    wire         arb_req;
+    wire         arb_write;
+    wire [15:0]  arb_addr;
+    wire [31:0]  arb_wdata;
+    wire         arb_ack;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [31:0]  arb_rdata;      // the agent only writes
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire         arb_err;
+
     wire         rb_req;
     wire         rb_write;
     wire [15:0]  rb_addr;
@@ -135,9 +152,7 @@ module capua_core (
     wire         rb_ack;
     wire [31:0]  rb_rdata;
     wire         rb_err;
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [7:0]   win_req;        // bit 6 unused until the reposting agent is built
-    /* verilator lint_on UNUSEDSIGNAL */
+    wire [7:0]   win_req;
     wire         win_write;
     wire [11:0]  win_addr;
     wire [31:0]  win_wdata;
@@ -145,12 +160,17 @@ module capua_core (
     wire [255:0] win_rdata;
     wire [7:0]   win_err;
 
-    // reposting agent window not built
-    assign win_ack[6]          = 1'b0;
-    assign win_err[6]          = 1'b0;
-    assign win_rdata[6*32 +: 32] = 32'd0;
+    hb_regbus_arb u_regbus_arb (
+        .clk(clk_core), .rst_n(rst_core_n),
+        .m0_req(brb_req), .m0_write(brb_write), .m0_addr(brb_addr), .m0_wdata(brb_wdata),
+        .m0_ack(brb_ack), .m0_rdata(brb_rdata), .m0_err(brb_err),
+        .m1_req(arb_req), .m1_write(arb_write), .m1_addr(arb_addr), .m1_wdata(arb_wdata),
+        .m1_ack(arb_ack), .m1_rdata(arb_rdata), .m1_err(arb_err),
+        .rb_req(rb_req), .rb_write(rb_write), .rb_addr(rb_addr), .rb_wdata(rb_wdata),
+        .rb_ack(rb_ack), .rb_rdata(rb_rdata), .rb_err(rb_err)
+    );
 
-    hb_regbus #(.PRESENT(8'hBF)) u_regbus (
+    hb_regbus #(.PRESENT(8'hFF)) u_regbus (
         .clk(clk_core), .rst_n(rst_core_n),
         .rb_req(rb_req), .rb_write(rb_write), .rb_addr(rb_addr), .rb_wdata(rb_wdata),
         .rb_ack(rb_ack), .rb_rdata(rb_rdata), .rb_err(rb_err),
@@ -219,7 +239,7 @@ module capua_core (
         .trc_valid(trc_valid), .trc_event(trc_event)
     );
 
-    // host side: bridge and driver merged, then split by channel
+    // host side: driver, bridge and agent merged, then split by channel
     wire         br_req_valid;
     wire         br_req_ready;
     wire         br_req_write;
@@ -235,6 +255,22 @@ module capua_core (
     wire         br_rsp_err;
     wire [127:0] br_rsp_data;
     wire         br_rsp_last;
+
+    wire         ag_req_valid;
+    wire         ag_req_ready;
+    wire         ag_req_write;
+    wire [63:0]  ag_req_addr;
+    wire [8:0]   ag_req_len;
+    wire [7:0]   ag_req_tag;
+    wire [127:0] ag_req_data;
+    wire         ag_req_last;
+    wire         ag_rsp_valid;
+    wire         ag_rsp_ready;
+    wire [7:0]   ag_rsp_tag;
+    wire         ag_rsp_ack;
+    wire         ag_rsp_err;
+    wire [127:0] ag_rsp_data;
+    wire         ag_rsp_last;
 
     wire         host_req_valid;
     wire         host_req_ready;
@@ -266,6 +302,12 @@ module capua_core (
         .brg_rsp_valid(br_rsp_valid), .brg_rsp_ready(br_rsp_ready), .brg_rsp_tag(br_rsp_tag),
         .brg_rsp_ack(br_rsp_ack), .brg_rsp_err(br_rsp_err), .brg_rsp_data(br_rsp_data),
         .brg_rsp_last(br_rsp_last),
+        .agt_req_valid(ag_req_valid), .agt_req_ready(ag_req_ready), .agt_req_write(ag_req_write),
+        .agt_req_addr(ag_req_addr), .agt_req_len(ag_req_len), .agt_req_tag(ag_req_tag),
+        .agt_req_data(ag_req_data), .agt_req_last(ag_req_last),
+        .agt_rsp_valid(ag_rsp_valid), .agt_rsp_ready(ag_rsp_ready), .agt_rsp_tag(ag_rsp_tag),
+        .agt_rsp_ack(ag_rsp_ack), .agt_rsp_err(ag_rsp_err), .agt_rsp_data(ag_rsp_data),
+        .agt_rsp_last(ag_rsp_last),
         .host_req_valid(host_req_valid), .host_req_ready(host_req_ready),
         .host_req_write(host_req_write), .host_req_addr(host_req_addr), .host_req_len(host_req_len),
         .host_req_tag(host_req_tag), .host_req_data(host_req_data), .host_req_last(host_req_last),
@@ -429,8 +471,8 @@ module capua_core (
         .usb_txe_n(usb_txe_n), .usb_rxf_n(usb_rxf_n), .usb_wr_n(usb_wr_n), .usb_rd_n(usb_rd_n),
         .usb_oe_n(usb_oe_n), .usb_siwu_n(usb_siwu_n), .usb_rst_n(usb_rst_n),
         .usb_wakeup_n(usb_wakeup_n),
-        .rb_req(rb_req), .rb_write(rb_write), .rb_addr(rb_addr), .rb_wdata(rb_wdata),
-        .rb_ack(rb_ack), .rb_rdata(rb_rdata), .rb_err(rb_err),
+        .rb_req(brb_req), .rb_write(brb_write), .rb_addr(brb_addr), .rb_wdata(brb_wdata),
+        .rb_ack(brb_ack), .rb_rdata(brb_rdata), .rb_err(brb_err),
         .win_req(win_req[5]), .win_write(win_write), .win_addr(win_addr), .win_wdata(win_wdata),
         .win_ack(win_ack[5]), .win_rdata(win_rdata[5*32 +: 32]), .win_err(win_err[5]),
         .hreq_valid(br_req_valid), .hreq_ready(br_req_ready), .hreq_write(br_req_write),
@@ -444,6 +486,22 @@ module capua_core (
         .soft_rst(soft_rst),
         .rst_state({~rst_sdram1_n, ~rst_sdram0_n, ~rst_rx1_n, ~rst_rx0_n, ~rst_tx_n}),
         .led(led)
+    );
+
+    // reposting agent, watching the interrupt messages the bridge takes
+    hb_agent u_agent (
+        .clk(clk_core), .rst_n(rst_core_n),
+        .win_req(win_req[6]), .win_write(win_write), .win_addr(win_addr), .win_wdata(win_wdata),
+        .win_ack(win_ack[6]), .win_rdata(win_rdata[6*32 +: 32]), .win_err(win_err[6]),
+        .rb_req(arb_req), .rb_write(arb_write), .rb_addr(arb_addr), .rb_wdata(arb_wdata),
+        .rb_ack(arb_ack), .rb_err(arb_err),
+        .hreq_valid(ag_req_valid), .hreq_ready(ag_req_ready), .hreq_write(ag_req_write),
+        .hreq_addr(ag_req_addr), .hreq_len(ag_req_len), .hreq_tag(ag_req_tag),
+        .hreq_data(ag_req_data), .hreq_last(ag_req_last),
+        .hrsp_valid(ag_rsp_valid), .hrsp_ready(ag_rsp_ready), .hrsp_tag(ag_rsp_tag),
+        .hrsp_ack(ag_rsp_ack), .hrsp_err(ag_rsp_err), .hrsp_data(ag_rsp_data),
+        .hrsp_last(ag_rsp_last),
+        .irq_valid(irq_valid), .irq_ready(irq_ready), .irq_queue(irq_queue)
     );
 
     // trace capture
