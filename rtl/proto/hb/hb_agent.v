@@ -130,7 +130,7 @@ module hb_agent (
     // per-slot memories, one read address shared by the window and the engine
     wire [3:0] ram_slot = slave_cycle ? slave_slot : cur_slot;
 
-    reg  [3:0]  mem_size     [0:15];
+    reg  [13:0] mem_queue    [0:15];      // size_log2, queue
     reg  [30:0] mem_avail_lo [0:15];
     reg  [15:0] mem_avail_hi [0:15];
     reg  [29:0] mem_used_lo  [0:15];
@@ -139,7 +139,7 @@ module hb_agent (
     reg  [15:0] mem_used_idx  [0:15];
     reg  [38:0] mem_work     [0:15];      // rest, batch, done, chunk, step
 
-    wire [3:0]  rd_size     = mem_size[ram_slot];
+    wire [13:0] rd_queue    = mem_queue[ram_slot];
     wire [30:0] rd_avail_lo = mem_avail_lo[ram_slot];
     wire [15:0] rd_avail_hi = mem_avail_hi[ram_slot];
     wire [29:0] rd_used_lo  = mem_used_lo[ram_slot];
@@ -150,57 +150,68 @@ module hb_agent (
 
     wire cfg_write = slave_cycle && win_write && slot_window && slave_slot_free;
 
-    // counters
-    reg  [31:0] count_reposts;
-    reg  [31:0] count_reads;
-    reg  [31:0] count_writes;
-    reg  [31:0] count_rung;
-    reg  [31:0] count_skipped;
-    reg  [31:0] count_irq;
-    reg  [31:0] count_polls;
-    reg  [31:0] count_stale;
+    // A slot register write lands in its memory a cycle later, from
+    // registers that are zero after reset, so that the clearing sweep needs
+    // no data gating.
+    reg         cw_valid;
+    reg  [3:0]  cw_slot;
+    reg  [2:0]  cw_reg;
+    reg  [31:0] cw_data;
+    wire [3:0]  cw_addr = init_busy ? init_count[3:0] : cw_slot;
 
-    reg  [31:0] read_value;
-    reg         read_error;
-
-    always @(*) begin
-        read_value = 32'd0;
-        read_error = 1'b0;
-        if (slot_window) begin
-            case (slave_reg)
-                3'd0: read_value = {12'd0, rd_size, 6'd0, slot_queue[10*slave_slot +: 10]};
-                3'd1: read_value = {rd_avail_lo, 1'b0};
-                3'd2: read_value = {16'd0, rd_avail_hi};
-                3'd3: read_value = {rd_used_lo, 2'b00};
-                3'd4: read_value = {16'd0, rd_used_hi};
-                3'd5: read_value = {16'd0, rd_avail_idx};
-                3'd6: read_value = {16'd0, rd_used_idx};
-                default: read_value = {20'd0, event_ok[slave_slot],
-                                       waiting[slave_slot] || queued[slave_slot],
-                                       start[slave_slot], pending[slave_slot], 5'd0,
-                                       start[slave_slot] ? ST_DOORBELL : rd_work[2:0]};
-            endcase
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cw_valid <= 1'b0;
+            cw_slot  <= 4'd0;
+            cw_reg   <= 3'd0;
+            cw_data  <= 32'd0;
         end else begin
-            case (win_addr)
-                12'h000: read_value = 32'h4147_0110;
-                12'h004: read_value = {29'd0, ctrl_poll, ctrl_irq, ctrl_run};
-                12'h008: read_value = {8'd0, poll_period};
-                12'h00C: read_value = {12'd0, err_slot, 5'd0, err_step, 2'd0, err_kind,
-                                       2'd0, err_flag, agent_busy};
-                12'h010: read_value = {16'd0, enable};
-                12'h014: read_value = {16'd0, slot_busy};
-                12'h040: read_value = count_reposts;
-                12'h044: read_value = count_reads;
-                12'h048: read_value = count_writes;
-                12'h04C: read_value = count_rung;
-                12'h050: read_value = count_skipped;
-                12'h054: read_value = count_irq;
-                12'h058: read_value = count_polls;
-                12'h05C: read_value = count_stale;
-                default: read_error = 1'b1;
-            endcase
+            cw_valid <= cfg_write;
+            if (cfg_write) begin
+                cw_slot <= slave_slot;
+                cw_reg  <= slave_reg;
+                cw_data <= win_wdata;
+            end
         end
     end
+
+    // Counters live in a LUT RAM. Events gather in small accumulators and
+    // one adder folds them in, a counter a cycle, so a read lags its events
+    // by at most a few cycles.
+    reg  [31:0] mem_count [0:7];
+    reg  [2:0]  fold_index;
+    wire        count_read  = slave_cycle && !slot_window && win_addr[11:5] == 7'h02;
+    wire [2:0]  count_addr  = count_read ? win_addr[4:2] : fold_index;
+    wire [31:0] count_value = mem_count[count_addr];
+
+    // read data as an AND-OR of one-hot selected sources
+    wire [7:0]  slot_sel   = slot_window ? (8'd1 << slave_reg) : 8'd0;
+    wire        global_low = !slot_window && win_addr[11:5] == 7'h00;
+    wire [5:0]  global_sel = (global_low && win_addr[4:2] < 3'd6) ? (6'd1 << win_addr[4:2]) : 6'd0;
+    wire        count_sel  = !slot_window && win_addr[11:5] == 7'h02;
+    wire        read_error = !slot_window && !count_sel && !(global_low && win_addr[4:2] < 3'd6);
+
+    wire [31:0] slot_status = {20'd0, event_ok[slave_slot], waiting[slave_slot] || queued[slave_slot],
+                               start[slave_slot], pending[slave_slot], 5'd0,
+                               start[slave_slot] ? ST_DOORBELL : rd_work[2:0]};
+    wire [31:0] agent_status = {12'd0, err_slot, 5'd0, err_step, 2'd0, err_kind, 2'd0, err_flag, agent_busy};
+
+    wire [31:0] read_value =
+        ({32{slot_sel[0]}}   & {12'd0, rd_queue[13:10], 6'd0, rd_queue[9:0]}) |
+        ({32{slot_sel[1]}}   & {rd_avail_lo, 1'b0}) |
+        ({32{slot_sel[2]}}   & {16'd0, rd_avail_hi}) |
+        ({32{slot_sel[3]}}   & {rd_used_lo, 2'b00}) |
+        ({32{slot_sel[4]}}   & {16'd0, rd_used_hi}) |
+        ({32{slot_sel[5]}}   & {16'd0, rd_avail_idx}) |
+        ({32{slot_sel[6]}}   & {16'd0, rd_used_idx}) |
+        ({32{slot_sel[7]}}   & slot_status) |
+        ({32{global_sel[0]}} & 32'h4147_0110) |
+        ({32{global_sel[1]}} & {29'd0, ctrl_poll, ctrl_irq, ctrl_run}) |
+        ({32{global_sel[2]}} & {8'd0, poll_period}) |
+        ({32{global_sel[3]}} & agent_status) |
+        ({32{global_sel[4]}} & {16'd0, enable}) |
+        ({32{global_sel[5]}} & {16'd0, slot_busy}) |
+        ({32{count_sel}}     & count_value);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -334,6 +345,7 @@ module hb_agent (
 
     // slot state as loaded
     reg  [3:0]  ld_size;
+    reg  [9:0]  ld_queue;
     reg  [47:1] ld_avail;
     reg  [47:2] ld_used;
     reg  [15:0] ld_a;
@@ -389,6 +401,8 @@ module hb_agent (
     wire [6:0]  batch_new  = (rest_in > 16'd64) ? 7'd64 : rest_in[6:0];
     wire [6:0]  done_next  = ld_done + {1'b0, ld_chunk};
     wire [15:0] ring_gap   = ld_a - cur_value - 16'd1;
+    wire [15:0] a_plus_batch = ld_a + {9'd0, ld_batch};
+    wire [15:0] u_plus_batch = ld_u + {9'd0, ld_batch};
     wire        ring       = ring_gap < {9'd0, ld_batch};
 
     reg  [2:0]  nx_step;
@@ -431,8 +445,8 @@ module hb_agent (
                 // an avail idx write that made it to memory still publishes
                 nx_idle = 1'b1;
                 if (ld_step == ST_AVAIL_IDX && !cur_error) begin
-                    nx_a       = ld_a + {9'd0, ld_batch};
-                    nx_u       = ld_u + {9'd0, ld_batch};
+                    nx_a       = a_plus_batch;
+                    nx_u       = u_plus_batch;
                     nx_publish = 1'b1;
                 end
             end else if (cur_error) begin
@@ -471,8 +485,8 @@ module hb_agent (
                         nx_issue = 1'b1;
                     end
                     ST_AVAIL_IDX: begin
-                        nx_a       = ld_a + {9'd0, ld_batch};
-                        nx_u       = ld_u + {9'd0, ld_batch};
+                        nx_a       = a_plus_batch;
+                        nx_u       = u_plus_batch;
                         nx_publish = 1'b1;
                         nx_step    = ST_AVAIL_EVENT;
                         nx_issue   = 1'b1;
@@ -582,7 +596,9 @@ module hb_agent (
     wire [5:0]  write_end  = {3'd0, p_avail_half[2:0]} + step_chunk - 6'd1;   // last halfword
     /* verilator lint_on UNUSEDSIGNAL */
 
-    wire [15:0] two_byte_value = (w_step == ST_AVAIL_IDX) ? (w_a + {9'd0, w_batch}) : w_u;
+    reg  [15:0] p_value;
+    reg         p_two_byte;
+    wire [127:0] issue_data = p_two_byte ? {8{p_value}} : chunk_beat;
 
     wire        chunk_owner_buf = s_owns1;
     assign chunk_row = {issue_buf, (state == E_ISSUE) ? issue_beat[2:0] + 3'd1 : 3'd0};
@@ -614,6 +630,7 @@ module hb_agent (
             cur_value   <= 16'd0;
             rr_next     <= 4'd0;
             ld_size     <= 4'd0;
+            ld_queue    <= 10'd0;
             ld_avail    <= 47'd0;
             ld_used     <= 46'd0;
             ld_a        <= 16'd0;
@@ -643,13 +660,14 @@ module hb_agent (
             p_on_used   <= 1'b0;
             p_chunk     <= 6'd0;
             p_addr      <= 48'd0;
+            p_value     <= 16'd0;
+            p_two_byte  <= 1'b0;
             issue_beat  <= 4'd0;
             issue_last  <= 4'd0;
             issue_step  <= 3'd0;
             hreq_write  <= 1'b0;
             hreq_addr   <= 64'd0;
             hreq_len    <= 9'd0;
-            hreq_data   <= 128'd0;
             event_pop   <= 1'b0;
         end else begin
             event_pop <= 1'b0;
@@ -674,7 +692,8 @@ module hb_agent (
 
                 E_LOAD: begin
                     if (!slave_cycle) begin
-                        ld_size  <= rd_size;
+                        ld_size  <= rd_queue[13:10];
+                        ld_queue <= rd_queue[9:0];
                         ld_avail <= {rd_avail_hi, rd_avail_lo};
                         ld_used  <= {rd_used_hi, rd_used_lo};
                         ld_a     <= rd_avail_idx;
@@ -731,13 +750,15 @@ module hb_agent (
                 end
 
                 E_P3: begin
-                    p_chunk <= chunk_min[5:0];
+                    p_chunk    <= chunk_min[5:0];
+                    p_value    <= (w_step == ST_AVAIL_IDX) ? a_plus_batch : w_u;
+                    p_two_byte <= (w_step != ST_ENTRIES_WR);
                     p_addr  <= (p_on_used ? {ld_used, 2'b00} : {ld_avail, 1'b0}) + {29'd0, p_offset};
                     state   <= E_WB;
                 end
 
                 E_WB: begin
-                    if (!slave_cycle) begin
+                    if (!slave_cycle && !cw_valid) begin
                         if (w_issue) begin
                             hreq_write <= (w_step == ST_ENTRIES_WR) || (w_step == ST_AVAIL_IDX) ||
                                           (w_step == ST_USED_EVENT);
@@ -747,7 +768,6 @@ module hb_agent (
                                 ST_ENTRIES_WR: hreq_len <= {2'd0, ld_chunk, 1'b0};
                                 default:       hreq_len <= 9'd2;
                             endcase
-                            hreq_data  <= (w_step == ST_ENTRIES_WR) ? chunk_beat : {8{two_byte_value}};
                             issue_beat <= 4'd0;
                             issue_last <= (w_step == ST_ENTRIES_WR) ? {1'b0, write_end[5:3]} : 4'd0;
                             issue_step <= w_step;
@@ -760,7 +780,6 @@ module hb_agent (
                 default: begin
                     if (issue_fire) begin
                         issue_beat <= issue_beat + 4'd1;
-                        hreq_data  <= chunk_beat;
                         if (hreq_last)
                             state <= E_IDLE;
                     end
@@ -768,6 +787,15 @@ module hb_agent (
             endcase
         end
     end
+
+    wire        engine_write = (state == E_WB) && !slave_cycle && !cw_valid;
+
+    // request data, loaded for the first beat and after each accepted beat
+    wire load_data = (engine_write && w_issue) || (state == E_ISSUE && issue_fire);
+
+    always @(posedge clk)
+        if (load_data)
+            hreq_data <= issue_data;
 
     // read side of the chunk store follows the issue buffer from E_WB on
     always @(posedge clk or negedge rst_n) begin
@@ -781,45 +809,33 @@ module hb_agent (
     // memory writes: clearing sweep, window and engine
     // ------------------------------------------------------------------
 
-    wire        engine_write = (state == E_WB) && !slave_cycle;
     wire [5:0]  work_chunk   = (w_step == ST_ENTRIES_RD) ? p_chunk : ld_chunk;
 
-    always @(posedge clk) begin
-        if (init_busy) begin
-            mem_size[init_count[3:0]]      <= 4'd0;
-            mem_avail_lo[init_count[3:0]]  <= 31'd0;
-            mem_avail_hi[init_count[3:0]]  <= 16'd0;
-            mem_used_lo[init_count[3:0]]   <= 30'd0;
-            mem_used_hi[init_count[3:0]]   <= 16'd0;
-        end else if (cfg_write) begin
-            if (slave_reg == 3'd0) mem_size[slave_slot]     <= win_wdata[19:16];
-            if (slave_reg == 3'd1) mem_avail_lo[slave_slot] <= win_wdata[31:1];
-            if (slave_reg == 3'd2) mem_avail_hi[slave_slot] <= win_wdata[15:0];
-            if (slave_reg == 3'd3) mem_used_lo[slave_slot]  <= win_wdata[31:2];
-            if (slave_reg == 3'd4) mem_used_hi[slave_slot]  <= win_wdata[15:0];
-        end
-    end
+    wire cw_here = init_busy || cw_valid;
 
     always @(posedge clk) begin
-        if (init_busy) begin
-            mem_avail_idx[init_count[3:0]] <= 16'd0;
-            mem_used_idx[init_count[3:0]]  <= 16'd0;
-        end else if (cfg_write && slave_reg == 3'd5)
-            mem_avail_idx[slave_slot] <= win_wdata[15:0];
-        else if (cfg_write && slave_reg == 3'd6)
-            mem_used_idx[slave_slot] <= win_wdata[15:0];
-        else if (engine_write && w_publish) begin
-            mem_avail_idx[cur_slot] <= w_a;
-            mem_used_idx[cur_slot]  <= w_u;
-        end
+        if (cw_here && (init_busy || cw_reg == 3'd0)) mem_queue[cw_addr]    <= {cw_data[19:16], cw_data[9:0]};
+        if (cw_here && (init_busy || cw_reg == 3'd1)) mem_avail_lo[cw_addr] <= cw_data[31:1];
+        if (cw_here && (init_busy || cw_reg == 3'd2)) mem_avail_hi[cw_addr] <= cw_data[15:0];
+        if (cw_here && (init_busy || cw_reg == 3'd3)) mem_used_lo[cw_addr]  <= cw_data[31:2];
+        if (cw_here && (init_busy || cw_reg == 3'd4)) mem_used_hi[cw_addr]  <= cw_data[15:0];
     end
 
+    // the engine writes only when the window is not writing
+    wire       idx_engine = engine_write && w_publish;
+    wire [3:0] idx_addr   = idx_engine ? cur_slot : cw_addr;
+
     always @(posedge clk) begin
-        if (init_busy)
-            mem_work[init_count[3:0]] <= 39'd0;
-        else if (engine_write)
-            mem_work[cur_slot] <= {w_rest, w_batch, w_done, work_chunk, w_step};
+        if (idx_engine || (cw_here && (init_busy || cw_reg == 3'd5)))
+            mem_avail_idx[idx_addr] <= idx_engine ? w_a : cw_data[15:0];
+        if (idx_engine || (cw_here && (init_busy || cw_reg == 3'd6)))
+            mem_used_idx[idx_addr] <= idx_engine ? w_u : cw_data[15:0];
     end
+
+    // the working values are still zero while the sweep runs
+    always @(posedge clk)
+        if (init_busy || engine_write)
+            mem_work[init_busy ? init_count[3:0] : cur_slot] <= {w_rest, w_batch, w_done, work_chunk, w_step};
 
     // ------------------------------------------------------------------
     // flags, chunks, doorbell, errors and control
@@ -865,14 +881,6 @@ module hb_agent (
             db_busy     <= 1'b0;
             db_queue    <= 10'd0;
             db_slot     <= 4'd0;
-            count_reposts <= 32'd0;
-            count_reads   <= 32'd0;
-            count_writes  <= 32'd0;
-            count_rung    <= 32'd0;
-            count_skipped <= 32'd0;
-            count_irq     <= 32'd0;
-            count_polls   <= 32'd0;
-            count_stale   <= 32'd0;
         end else begin
             if (init_busy)
                 init_count <= init_count + 5'd1;
@@ -890,8 +898,8 @@ module hb_agent (
                     default: ;
                 endcase
             end
-            if (cfg_write && slave_reg == 3'd0)
-                slot_queue[10*slave_slot +: 10] <= win_wdata[9:0];
+            if (cw_valid && cw_reg == 3'd0)
+                slot_queue[10*cw_slot +: 10] <= cw_data[9:0];
 
             // running edges
             running_d <= running;
@@ -933,13 +941,9 @@ module hb_agent (
                 end
                 if (nx_doorbell) begin
                     db_busy  <= 1'b1;
-                    db_queue <= slot_queue[10*cur_slot +: 10];
+                    db_queue <= ld_queue;
                     db_slot  <= cur_slot;
                 end
-                if (nx_publish)
-                    count_reposts <= count_reposts + {25'd0, ld_batch};
-                if (nx_skipped)
-                    count_skipped <= count_skipped + 32'd1;
             end
 
             // chunk read details, known once the request is prepared
@@ -959,11 +963,8 @@ module hb_agent (
                 buf_valid[issue_buf] <= 1'b0;
 
             // doorbell write
-            if (db_busy && rb_ack) begin
+            if (db_busy && rb_ack)
                 db_busy <= 1'b0;
-                if (!rb_err)
-                    count_rung <= count_rung + 32'd1;
-            end
 
             // errors, the first one is kept
             if (engine_error) begin
@@ -979,17 +980,52 @@ module hb_agent (
             end else if (slave_cycle && win_write && win_addr == 12'h00C && win_wdata[1] && !agent_busy)
                 err_flag <= 1'b0;
 
-            // counters
-            if (issue_first && hreq_write)
-                count_writes <= count_writes + 32'd1;
-            if (issue_first && !hreq_write)
-                count_reads <= count_reads + 32'd1;
-            if (|irq_match)
-                count_irq <= count_irq + 32'd1;
-            if (poll_fire)
-                count_polls <= count_polls + 32'd1;
-            if (hrsp_valid && hrsp_last && !rsp_live)
-                count_stale <= count_stale + 32'd1;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // counters
+    // ------------------------------------------------------------------
+
+    wire [6:0]  count_event;
+    assign count_event[0] = issue_first && !hreq_write;
+    assign count_event[1] = issue_first && hreq_write;
+    assign count_event[2] = db_busy && rb_ack && !rb_err;
+    assign count_event[3] = eval_step && nx_skipped;
+    assign count_event[4] = |irq_match;
+    assign count_event[5] = poll_fire;
+    assign count_event[6] = hrsp_valid && hrsp_last && !rsp_live;
+
+    wire [6:0]  repost_event = (eval_step && nx_publish) ? ld_batch : 7'd0;
+
+    reg  [9:0]  gather_reposts;
+    reg  [34:0] gather_events;       // 5 bits a counter, REPOSTS excluded
+    wire        fold = !init_busy && !count_read;
+    wire [2:0]  fold_other = fold_index - 3'd1;
+    wire [31:0] fold_amount = (fold_index == 3'd0) ? {22'd0, gather_reposts} :
+                              {27'd0, gather_events[5*fold_other +: 5]};
+
+    always @(posedge clk) begin
+        if (init_busy)
+            mem_count[init_count[2:0]] <= 32'd0;
+        else if (fold)
+            mem_count[fold_index] <= count_value + fold_amount;
+    end
+
+    always @(posedge clk or negedge rst_n) begin : gather
+        integer k;
+        if (!rst_n) begin
+            fold_index     <= 3'd0;
+            gather_reposts <= 10'd0;
+            gather_events  <= 35'd0;
+        end else begin
+            if (fold)
+                fold_index <= fold_index + 3'd1;
+            gather_reposts <= ((fold && fold_index == 3'd0) ? 10'd0 : gather_reposts) +
+                              {3'd0, repost_event};
+            for (k = 0; k < 7; k = k + 1)
+                gather_events[5*k +: 5] <= ((fold && fold_index != 3'd0 && fold_other == k[2:0]) ? 5'd0 : gather_events[5*k +: 5]) +
+                                           {4'd0, count_event[k]};
         end
     end
 
