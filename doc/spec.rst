@@ -351,6 +351,66 @@ traffic, 610 MB/s, against about 745 MB/s of memory. Their arithmetic:
 MB/s, 9% below 745. The two agree on efficiency: 28.5 data cycles in 40 busy
 cycles is 71%, the requirements' 70%.
 
+Reposting agent
+~~~~~~~~~~~~~~~
+
+The reposting agent stands in for the driver at line rate, and its ports,
+registers and sequence are in the interface specification (section
+"Reposting agent"). It has 16 queue slots, four a lane. Each slot keeps one
+host-side request outstanding, and one engine serves all slots, taking 8 core
+cycles a step plus a cycle for each further beat of a write.
+
+A pass that reposts ``b`` entries in ``k`` chunks makes these host-side
+requests, counted in 32-bit SDRAM words:
+
+==================== ======== ===================
+Request              Count    Words
+==================== ======== ===================
+used idx read        1        1
+used entry reads     k        2b - k
+avail entry writes   k        b/2, plus up to k/2
+avail idx write      1        1
+avail_event read     1        1
+used_event write     1        1
+==================== ======== ===================
+
+That is ``2k + 4`` accesses and about ``2.5b + 4 - k/2`` words. A busy slot
+loops straight into its next pass, so the used idx read that ends one pass
+opens the next. Every step waits for the response of the one before, so a
+pass takes about ``2k + 4`` host-side round trips ``Rh``, and meanwhile one
+busy queue on a lane completes a packet every 33.6 cycles, which the next
+pass reaps: ``b = (2k + 4) Rh / 33.6``. The host-side round trip is not the
+tile's 4 us. It comes from the emulator's host-side port, and in the short
+top-level run it was 108 to 226 core cycles. With one busy queue a lane:
+
+========== ==== ==== ================== =================
+Rh, cycles k    b    Accesses a packet  Words a packet
+========== ==== ==== ================== =================
+100        1    18   0.33               2.69
+150        1    27   0.22               2.63
+226        2    54   0.15               2.56
+========== ==== ==== ================== =================
+
+Against the SDRAM cost table above, the agent's 2 words of used entry and
+0.5 word of avail entry a packet are the table's own figures. Its four index
+accesses a pass are 0.15 accesses a packet at ``Rh`` = 150, which is all of
+the table's row for indices and event fields, so with the tile's own index
+accesses the total is about 2.9 accesses a packet instead of 2.75, about 0.6
+channel cycles more at 4 cycles an access. This has not been measured.
+
+With four busy queues on a lane each queue sees a quarter of the packets,
+``b`` falls to about 7 at ``Rh`` = 150, and the agent costs about 0.9
+accesses and 3 words a packet. Its engine then takes 0.86 steps a packet,
+5.1 M steps a second against its 6.25 M, and batches grow only because steps
+wait for the engine. The full-rate runs therefore put one busy queue on each
+lane. At one queue a lane the engine is 21% busy at ``Rh`` = 150.
+
+A queue's buffers are out of its avail ring while the tile holds them (up to
+16 walks, the mover's and the reorderer's queues) and while the agent has
+not yet republished them (up to about two passes, 2b). At ``Rh`` = 226 that
+is about 16 + 20 + 108 = 144 entries, so the full-rate runs use queues of
+256 entries.
+
 Walk errors
 ~~~~~~~~~~~
 

@@ -74,8 +74,10 @@ Registers
 Offsets are inside window 0x6. Every register is 32 bits, bits not listed
 read as zero and ignore writes, and an offset not listed completes with
 ``rb_err``. A write to a read-only register is ignored without ``rb_err``.
-Every access is acknowledged within four cycles. All registers are reset by
-the core reset.
+Every access is acknowledged in its second cycle. The slot registers and
+counters are held in LUT RAM, which the agent clears in the first 16 cycles
+after the core reset, and an access in those cycles is acknowledged once the
+clearing is done. All registers are reset by the core reset.
 
 ====== ============ ====== =========== ==========================================
 Offset Name         Access Reset       Fields
@@ -101,9 +103,11 @@ Offset Name         Access Reset       Fields
 ====== ============ ====== =========== ==========================================
 
 The counters wrap at 2^32 and are cleared only by the core reset. A request
-counts as issued when its first beat is accepted, ``REPOSTS`` counts at the
-acknowledgement of an avail idx write, and ``DB_RUNG`` at an ``rb_ack``
-without ``rb_err``.
+counts as issued when its first beat is accepted, ``REPOSTS`` counts when the
+acknowledgement of an avail idx write is taken in, and ``DB_RUNG`` at an
+``rb_ack`` without ``rb_err``. The counts are folded into the counter memory
+one counter a cycle, so a read shows every event that happened at least 16
+cycles before it.
 
 Slot ``s`` has eight registers at ``0x100 + 0x20 * s`` (0x100 to 0x2FF):
 
@@ -258,12 +262,15 @@ back.
 
 When a slot stops running (its ``ENABLE`` bit or ``CTRL.RUN`` cleared, or an
 error), it issues no further request and its pending flag is cleared. A
-request outstanding completes and its response is taken and dropped, and
-then ``SLOT_BUSY`` falls. Whatever
-the pass had read or written but not yet published by an avail idx write is
-abandoned, and ``A`` and ``U`` keep their published values, so a new start
-reads those used entries again and writes the same avail entries. A
-doorbell already handed to the master is still written.
+request already offered on the port stays offered until it is taken, as the
+port rules require. A request outstanding completes and its response is
+taken and dropped, and then ``SLOT_BUSY`` falls. The one exception is the
+acknowledgement of an avail idx write: that write is already in host memory,
+so the batch is published (``A``, ``U`` and ``REPOSTS`` advance) even though
+the slot has stopped. Whatever else the pass had read or written without
+publishing it is abandoned, and ``A`` and ``U`` keep their published values,
+so a new start reads those used entries again and writes the same avail
+entries. A doorbell already handed to the master is still written.
 
 An error stops every slot. The agent sets ``STATUS.ERROR`` with the kind,
 the slot and its step, and keeps the first error until it is cleared:
@@ -290,12 +297,14 @@ Register bus arbitration
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
 ``hb_regbus_arb`` puts the bridge and the agent on the one register bus.
-Each master follows the register bus rules, with one access at a time. A
-waiting access is granted when the bus is free, the two masters in turn when
-both wait, and it reaches ``hb_regbus`` in the cycle after the grant. The
-arbiter returns ``rb_ack``, ``rb_rdata`` and ``rb_err`` to the granted
-master only, and keeps ``rb_req`` low for at least one cycle between two
-accesses. The 64-cycle timeout of ``hb_regbus`` counts from the grant.
+Each master follows the register bus rules, with one access at a time. An
+access is passed to ``hb_regbus`` in the cycle it is requested when the bus
+is free, so a master alone sees no added latency. When both wait they take
+turns, and the second waits until the first has its ``rb_ack``. The arbiter
+returns ``rb_ack``, ``rb_rdata`` and ``rb_err`` to the master it passed on
+only, and holds ``rb_req`` low for the cycle after every ``rb_ack``, so that
+``hb_regbus`` sees each access start afresh. The 64-cycle timeout of
+``hb_regbus`` counts from the cycle the access is passed on.
 
 .. code-block:: verilog
 
