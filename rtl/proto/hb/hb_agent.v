@@ -100,7 +100,7 @@ module hb_agent (
     reg  [15:0] buf_wait;
     reg  [15:0] event_ok;
     reg  [15:0] running_d;
-    reg  [47:0] read_offset;     // halfword of a 2-byte read in its beat, 3 bits a slot
+    reg  [2:0]  read_offset [0:15];   // halfword of a 2-byte read in its beat
 
     wire [15:0] running = (ctrl_run && !err_flag) ? enable : 16'd0;
 
@@ -319,8 +319,8 @@ module hb_agent (
     assign hrsp_ready = rst_n;
 
     // finished responses wait here for the engine
-    wire [2:0]  rsp_offset = read_offset[3*rsp_slot +: 3];
-    wire [15:0] rsp_value  = hrsp_data[16*rsp_offset +: 16];
+    wire [2:0]  rsp_offset = read_offset[rsp_slot];
+    wire [15:0] rsp_value  = hrsp_data[{rsp_offset, 4'b0000} +: 16];
     wire        event_push = rsp_live && hrsp_last;
     wire        event_valid;
     wire [20:0] event_data;
@@ -843,6 +843,10 @@ module hb_agent (
 
     wire [15:0] cur_bit     = 16'd1 << cur_slot;
     wire        issue_first = issue_fire && issue_beat == 4'd0;
+
+    always @(posedge clk)
+        if (issue_first)
+            read_offset[cur_slot] <= hreq_addr[3:1];
     wire [15:0] issued_used = (issue_first && issue_step == ST_USED_IDX) ? cur_bit : 16'd0;
     wire [15:0] clear_stop  = (eval_step && (nx_idle || nx_start)) ? cur_bit : 16'd0;
 
@@ -871,7 +875,6 @@ module hb_agent (
             buf_wait    <= 16'd0;
             event_ok    <= 16'd0;
             running_d   <= 16'd0;
-            read_offset <= 48'd0;
             buf_valid   <= 2'b00;
             buf_reading <= 2'b00;
             buf_owner   <= 8'd0;
@@ -898,8 +901,9 @@ module hb_agent (
                     default: ;
                 endcase
             end
-            if (cw_valid && cw_reg == 3'd0)
-                slot_queue[10*cw_slot +: 10] <= cw_data[9:0];
+            for (i = 0; i < 16; i = i + 1)
+                if (cw_valid && cw_reg == 3'd0 && cw_slot == i[3:0])
+                    slot_queue[10*i +: 10] <= cw_data[9:0];
 
             // running edges
             running_d <= running;
@@ -911,10 +915,8 @@ module hb_agent (
             pending <= running & ((pending & ~issued_used) | irq_match | {16{poll_fire}});
 
             // requests and responses
-            if (issue_first) begin
+            if (issue_first)
                 waiting <= waiting | cur_bit;
-                read_offset[3*cur_slot +: 3] <= hreq_addr[3:1];
-            end
             if (event_push)
                 waiting[rsp_slot] <= 1'b0;
             queued <= (queued | (event_push ? (16'd1 << rsp_slot) : 16'd0)) &
@@ -937,7 +939,10 @@ module hb_agent (
                     buf_valid[1] <= 1'b0;
                 if (take_buf) begin
                     buf_valid[new_buf] <= 1'b1;
-                    buf_owner[4*new_buf +: 4] <= cur_slot;
+                    if (new_buf)
+                        buf_owner[7:4] <= cur_slot;
+                    else
+                        buf_owner[3:0] <= cur_slot;
                 end
                 if (nx_doorbell) begin
                     db_busy  <= 1'b1;
@@ -948,9 +953,15 @@ module hb_agent (
 
             // chunk read details, known once the request is prepared
             if (engine_write && w_issue && w_step == ST_ENTRIES_RD) begin
-                buf_first[2*w_buf +: 2] <= p_addr[3:2];
-                buf_h0[3*w_buf +: 3]    <= p_avail_half[2:0];
-                buf_count[6*w_buf +: 6] <= p_chunk;
+                if (w_buf) begin
+                    buf_first[3:2]  <= p_addr[3:2];
+                    buf_h0[5:3]     <= p_avail_half[2:0];
+                    buf_count[11:6] <= p_chunk;
+                end else begin
+                    buf_first[1:0]  <= p_addr[3:2];
+                    buf_h0[2:0]     <= p_avail_half[2:0];
+                    buf_count[5:0]  <= p_chunk;
+                end
             end
 
             if (issue_first && issue_step == ST_ENTRIES_RD)
@@ -1002,8 +1013,15 @@ module hb_agent (
     reg  [34:0] gather_events;       // 5 bits a counter, REPOSTS excluded
     wire        fold = !init_busy && !count_read;
     wire [2:0]  fold_other = fold_index - 3'd1;
-    wire [31:0] fold_amount = (fold_index == 3'd0) ? {22'd0, gather_reposts} :
-                              {27'd0, gather_events[5*fold_other +: 5]};
+    reg  [4:0]  fold_events;
+    always @(*) begin : pick_gather
+        integer k;
+        fold_events = 5'd0;
+        for (k = 0; k < 7; k = k + 1)
+            if (fold_other == k[2:0])
+                fold_events = gather_events[5*k +: 5];
+    end
+    wire [31:0] fold_amount = (fold_index == 3'd0) ? {22'd0, gather_reposts} : {27'd0, fold_events};
 
     always @(posedge clk) begin
         if (init_busy)
