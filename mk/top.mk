@@ -48,3 +48,25 @@ check-pins:
 	        echo "mutant $$n passed: $$expr"; exit 1; fi; \
 	    grep -qF "ERROR: $$expect" $(BUILD)/top/pins/mutant_$$n.log || { echo "mutant $$n: no '$$expect'"; exit 1; }; \
 	    done; echo "$$n planted pin faults caught"; test $$n -ge 17; }
+
+# out-of-context timing of the reposting agent, the host-side merge and the
+# register bus arbiter at 66.7 MHz, with the cell counts of each. The check
+# fails on a unit that misses, e.g. HB_UNITS=hb_regbus_arb HB_FREQ=500.
+HB_OOC   := $(BUILD)/top/ooc
+HB_UNITS ?= hb_agent hb_host_merge hb_regbus_arb
+HB_FREQ  ?= 66.7
+
+.PHONY: hb-timing
+hb-timing:
+	@mkdir -p $(HB_OOC)
+	for top in $(HB_UNITS); do \
+	    yosys -q -l $(HB_OOC)/$$top.synth.log -p "read_verilog -I$(DEFS_DIR) rtl/proto/hb/$$top.v \
+	        rtl/proto/hb/hb_sync_fifo.v; synth_ecp5 -nowidelut -top $$top -json $(HB_OOC)/$$top.json; \
+	        tee -q -o $(HB_OOC)/$$top.stat.txt stat"; \
+	    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq $(HB_FREQ) --placer static \
+	        --json $(HB_OOC)/$$top.json -l $(HB_OOC)/$$top.pnr.log > /dev/null 2>&1; \
+	    echo "$$top: $$(grep 'Max frequency' $(HB_OOC)/$$top.pnr.log | tail -1)"; \
+	done | tee $(HB_OOC)/summary.txt
+	! grep -q FAIL $(HB_OOC)/summary.txt
+	[ $$(grep -c PASS $(HB_OOC)/summary.txt) -eq $(words $(HB_UNITS)) ]
+	grep -E 'LUT4|TRELLIS_DPR16X4|TRELLIS_FF|CCU2C|DP16KD' $(HB_OOC)/*.stat.txt
