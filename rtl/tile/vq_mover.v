@@ -112,8 +112,9 @@ module vq_mover #(
             .rq_tag(rq_tag), .rq_data(rq_data), .rq_last(rq_last),
             .rs_valid(rs_valid), .rs_ready(rs_ready), .rs_tag(rs_tag), .rs_err(rs_err),
             .rs_last(rs_last),
-            .rx_valid(rx_valid), .rx_ready(rx_ready), .rx_data(rx_data), .rx_bytes(rx_bytes),
-            .rx_last(rx_last), .rx_flush(rx_flush), .rx_flush_ack(rx_flush_ack),
+            .port_rx_valid(rx_valid), .port_rx_ready(rx_ready), .port_rx_data(rx_data),
+            .port_rx_bytes(rx_bytes), .port_rx_last(rx_last),
+            .rx_flush(rx_flush), .rx_flush_ack(rx_flush_ack),
             .stop_valid(stop_valid), .stop_queue(stop_queue), .stop_idle(stop_idle),
             .trc_valid(trc_valid), .trc_event(trc_event)
         );

@@ -47,11 +47,11 @@ module vq_mover_rx #(
     input  wire         rs_err,
     input  wire         rs_last,
 
-    input  wire         rx_valid,
-    output wire         rx_ready,
-    input  wire [31:0]  rx_data,
-    input  wire [1:0]   rx_bytes,
-    input  wire         rx_last,
+    input  wire         port_rx_valid,
+    output reg          port_rx_ready,
+    input  wire [31:0]  port_rx_data,
+    input  wire [1:0]   port_rx_bytes,
+    input  wire         port_rx_last,
     input  wire         rx_flush,
     output reg          rx_flush_ack,
 
@@ -130,6 +130,14 @@ module vq_mover_rx #(
     reg          start_pend, done_pend, drop_pend;
     reg  [47:0]  start_event, done_event, drop_event;
 
+    // The frame engine sees the head of a two-beat input register as rx_*.
+    reg          in_head_valid, in_next_valid, in_tail;
+    reg  [34:0]  in_head, in_next;
+    wire         rx_valid = in_head_valid;
+    wire [31:0]  rx_data  = in_head[31:0];
+    wire [1:0]   rx_bytes = in_head[33:32];
+    wire         rx_last  = in_head[34];
+
     // take walks
 
     wire stop_hit  = stop_valid && stop_queue == wk_queue;
@@ -150,26 +158,35 @@ module vq_mover_rx #(
                        ws_pend[walk_slot] == 5'd0 && !start_pend;
 
     // byte move
+    // A move takes at most the four bytes of one source word, so the room
+    // left in the line and in the segment are kept in flops saturated at
+    // four, and the move size needs no carry chain on the destination.
 
-    wire [4:0]  line_room = 5'd16 - {1'b0, dst_addr[3:0]};
-    reg  [4:0]  move_n;
-    always @(*) begin
-        move_n = {2'd0, src_cnt};
-        if (line_room < move_n)
-            move_n = line_room;
-        if ({6'd0, move_n} > dst_left)
-            move_n = dst_left[4:0];
-    end
+    reg  [2:0]  line_room;
+    reg         line_room_all;       // line_room is the whole room to the line end
+    reg  [2:0]  seg_room;
+    reg         seg_room_all;        // seg_room is the whole rest of the segment
+
+    wire [2:0]  room_min = (line_room < seg_room) ? line_room : seg_room;
+    wire [2:0]  move_n3  = (src_cnt < room_min) ? src_cnt : room_min;
+    wire [4:0]  move_n   = {2'd0, move_n3};
+
+    function [3:0] line_room_of(input [3:0] low);
+        line_room_of = (low >= 4'd12) ? {1'b1, 3'd0 - low[2:0]} : {1'b0, 3'd4};
+    endfunction
+
+    function [3:0] seg_room_of(input [10:0] left);
+        seg_room_of = (left <= 11'd4) ? {1'b1, left[2:0]} : {1'b0, 3'd4};
+    endfunction
 
     wire        tag_ok     = chunk_open || (|tag_free);
     wire        src_have   = src_cnt != 3'd0;
     wire        move       = fs == F_RUN && !flush_seen && src_have && dst_valid && tag_ok;
     wire        src_empty  = move && move_n[2:0] == src_cnt;
-    wire        line_full  = move_n == line_room;
-    wire        seg_done   = {6'd0, move_n} == dst_left;
+    wire        line_full  = line_room_all && move_n3 == line_room;
+    wire        seg_done   = seg_room_all && move_n3 == seg_room;
     wire        frame_done = src_empty && src_end;
-    wire [7:0]  next_low   = dst_addr[7:0] + {3'd0, move_n};
-    wire        block_end  = line_full && next_low == 8'd0;
+    wire        block_end  = line_full && dst_addr[7:4] == 4'hf;
     wire        chunk_end  = move && (block_end || seg_done || frame_done);
     wire        line_write = move && (line_full || seg_done || frame_done);
 
@@ -193,8 +210,7 @@ module vq_mover_rx #(
             rot_word[i*8 +: 8] = src_word[rot_from*8 +: 8];
         end
         for (i = 0; i < 16; i = i + 1)
-            line_next[i*8 +: 8] = (i[4:0] >= {1'b0, dst_addr[3:0]} &&
-                                   i[4:0] < {1'b0, dst_addr[3:0]} + move_n) ?
+            line_next[i*8 +: 8] = ({1'b0, i[3:0] - dst_addr[3:0]} < move_n) ?
                                   rot_word[(i % 4)*8 +: 8] : line[i*8 +: 8];
     end
 
@@ -206,10 +222,50 @@ module vq_mover_rx #(
     // source refill, header words first
     wire src_next = fs == F_RUN && (!src_have || src_empty) && !src_end_taken;
     wire rx_take  = src_next && hdr_words == 2'd3 && rx_valid && !flush_seen && !overflow;
-    assign rx_ready = rx_take || (fs == F_DRAIN && !flush_seen);
+    wire rx_ready = rx_take || (fs == F_DRAIN && !flush_seen);
 
     wire drop_frame = (fs != F_IDLE && flush_seen) || overflow;
     wire seg_load   = need_seg && seg_there && seg_ready && !drop_frame;
+
+    // Input register. Port beats land in two beat registers, so rx_ready
+    // towards the port is a flop and the port's beats reach only flops, and
+    // the port's FIFO logic is no longer in the engine's paths. A frame's
+    // beats are taken only after the engine has ended the frame before it,
+    // so the register never holds beats of two frames and a flush drops the
+    // same frames as it would without the register.
+    wire        in_push   = port_rx_valid && port_rx_ready;
+    wire        in_shift  = !in_head_valid || (rx_valid && rx_ready);
+    wire [34:0] in_beat   = {port_rx_last, port_rx_bytes, port_rx_data};
+    wire        frame_end = frame_done || (overflow && src_end_taken) ||
+                            (fs == F_DRAIN && rx_valid && rx_last && !flush_seen);
+    wire        tail_next = (in_tail && !flush_seen && !frame_end) || (in_push && port_rx_last);
+    wire        next_next = !flush_seen && (in_shift ? (in_next_valid && in_push) : (in_next_valid || in_push));
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            in_head_valid <= 1'b0;
+            in_next_valid <= 1'b0;
+            in_tail       <= 1'b0;
+            port_rx_ready <= 1'b0;
+        end else if (clk_en) begin
+            if (flush_seen)
+                in_head_valid <= in_push;
+            else if (in_shift)
+                in_head_valid <= in_next_valid || in_push;
+            in_next_valid <= next_next;
+            in_tail       <= tail_next;
+            port_rx_ready <= !next_next && !tail_next;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (clk_en) begin
+            if (flush_seen || in_shift)
+                in_head <= (!flush_seen && in_next_valid) ? in_next : in_beat;
+            if (in_push)
+                in_next <= in_beat;
+        end
+    end
 
     // write queue and issue
 
@@ -343,6 +399,8 @@ module vq_mover_rx #(
                 dst_addr  <= seg_word[74:11];
                 dst_left  <= seg_word[10:0];
                 dst_index <= dst_index + 7'd1;
+                {line_room_all, line_room} <= line_room_of(seg_word[14:11]);
+                {seg_room_all, seg_room}   <= seg_room_of(seg_word[10:0]);
             end
 
             // next source word
@@ -371,6 +429,8 @@ module vq_mover_rx #(
                 line      <= line_next;
                 dst_addr  <= dst_addr + {59'd0, move_n};
                 dst_left  <= dst_left - {6'd0, move_n};
+                {line_room_all, line_room} <= line_room_of(dst_addr[3:0] + {1'b0, move_n3});
+                {seg_room_all, seg_room}   <= seg_room_of(dst_left - {8'd0, move_n3});
                 if (seg_done)
                     dst_valid <= 1'b0;
                 if (!chunk_open) begin
@@ -537,6 +597,20 @@ module vq_mover_rx #(
 
     assign busy = fs != F_IDLE || discard || taking || !iq_empty || issuing || cp_valid ||
                   trc_valid || start_pend || done_pend || drop_pend || rx_flush_ack || head_ready ||
-                  held_stop;
+                  held_stop || (in_head_valid && walk_held);
+
+`ifndef SYNTHESIS
+    // the saturated room flops against the destination they stand for
+    wire [4:0] check_line = 5'd16 - {1'b0, dst_addr[3:0]};
+    wire       line_wrong = line_room_all != (check_line <= 5'd4) ||
+                            {2'd0, line_room} != (check_line < 5'd4 ? check_line : 5'd4);
+    wire       seg_wrong  = seg_room_all != (dst_left <= 11'd4) ||
+                            {8'd0, seg_room} != (dst_left < 11'd4 ? dst_left : 11'd4);
+
+    always @(posedge clk)
+        if (clk_en && dst_valid && (line_wrong || seg_wrong))
+            $error("vq_mover_rx: room %b%0d and %b%0d for address %h with %0d bytes left",
+                   line_room_all, line_room, seg_room_all, seg_room, dst_addr, dst_left);
+`endif
 
 endmodule
