@@ -8,7 +8,8 @@ CTX_LINT  := verilator --lint-only -Wall -I$(DEFS_DIR)
 
 UNIT_TESTS += test-ctx-wrap test-ctx-ecc test-ctx-regs test-ctx-qcm test-ctx-regs-qcm test-ctx-qcm-starve
 
-.PHONY: lint-ctx test-ctx-wrap test-ctx-ecc test-ctx-regs test-ctx-qcm test-ctx-regs-qcm test-ctx-qcm-starve timing-ctx
+.PHONY: lint-ctx test-ctx-wrap test-ctx-ecc test-ctx-regs test-ctx-qcm test-ctx-regs-qcm test-ctx-qcm-starve timing-ctx \
+        test-ctx-ports
 
 lint: lint-ctx
 full: timing-ctx
@@ -34,27 +35,32 @@ test-ctx-wrap: | $(CTX_BUILD)
 	$(CTX_IV) -o $(CTX_BUILD)/tb_wrap.vvp $(CTX_TB)/tb_wrap.sv $(WRAP_MODEL_SRC)
 	vvp -n $(CTX_BUILD)/tb_wrap.vvp | tee $(CTX_BUILD)/tb_wrap.log
 	grep -q '^PASS' $(CTX_BUILD)/tb_wrap.log
+	! grep -q 'ERROR' $(CTX_BUILD)/tb_wrap.log
 
 test-ctx-ecc: | $(CTX_BUILD)
 	$(CTX_IV) -o $(CTX_BUILD)/tb_ecc.vvp $(CTX_TB)/tb_ecc.sv rtl/tile/vq_ecc_enc.v rtl/tile/vq_ecc_dec.v
 	vvp -n $(CTX_BUILD)/tb_ecc.vvp | tee $(CTX_BUILD)/tb_ecc.log
 	grep -q '^PASS' $(CTX_BUILD)/tb_ecc.log
+	! grep -q 'ERROR' $(CTX_BUILD)/tb_ecc.log
 
 test-ctx-regs: | $(CTX_BUILD)
 	$(CTX_IV) -o $(CTX_BUILD)/tb_regs.vvp $(CTX_TB)/tb_regs.sv rtl/tile/vq_regs.v rtl/wrap/model/vq_sram_1r1w.v
 	vvp -n $(CTX_BUILD)/tb_regs.vvp | tee $(CTX_BUILD)/tb_regs.log
 	grep -q '^PASS' $(CTX_BUILD)/tb_regs.log
+	! grep -q 'ERROR' $(CTX_BUILD)/tb_regs.log
 
 test-ctx-qcm: | $(CTX_BUILD)
 	$(CTX_IV) -o $(CTX_BUILD)/tb_qcm.vvp $(CTX_TB)/tb_qcm.sv rtl/tile/vq_qcm.v rtl/tile/vq_ecc_enc.v \
 	    rtl/tile/vq_ecc_dec.v rtl/wrap/model/vq_sram_1r1w.v
 	vvp -n $(CTX_BUILD)/tb_qcm.vvp | tee $(CTX_BUILD)/tb_qcm.log
 	grep -q '^PASS' $(CTX_BUILD)/tb_qcm.log
+	! grep -q 'ERROR' $(CTX_BUILD)/tb_qcm.log
 
 test-ctx-regs-qcm: | $(CTX_BUILD)
 	$(CTX_IV) -o $(CTX_BUILD)/tb_regs_qcm.vvp $(CTX_TB)/tb_regs_qcm.sv $(CTX_RTL) rtl/wrap/model/vq_sram_1r1w.v
 	vvp -n $(CTX_BUILD)/tb_regs_qcm.vvp | tee $(CTX_BUILD)/tb_regs_qcm.log
 	grep -q '^PASS' $(CTX_BUILD)/tb_regs_qcm.log
+	! grep -q 'ERROR' $(CTX_BUILD)/tb_regs_qcm.log
 
 # out-of-context timing of the context manager and the register block
 timing-ctx: | $(CTX_BUILD)
@@ -65,6 +71,18 @@ timing-ctx: | $(CTX_BUILD)
 	        --json $(CTX_BUILD)/$$top.json --report $(CTX_BUILD)/$$top.timing.json \
 	        -l $(CTX_BUILD)/$$top.pnr.log && \
 	    grep "Max frequency" $(CTX_BUILD)/$$top.pnr.log | tail -1 || exit 1; done
+	python3 scripts/port_flops.py $(CTX_BUILD)/vq_regs.json vq_regs $(CTX_REGS_PORTS)
+
+# Out of context, nextpnr leaves port paths untimed, so the register block's
+# bus answer is checked in its netlist instead: every bit from a flop.
+CTX_REGS_PORTS := --outputs rb_ack,rb_rdata,rb_err
+
+UNIT_TESTS += test-ctx-ports
+
+test-ctx-ports: | $(CTX_BUILD)
+	yosys -q -l $(CTX_BUILD)/ports.synth.log -p "read_verilog -I$(DEFS_DIR) $(CTX_RTL) $(WRAP_ECP5_SRC); \
+	    synth_ecp5 -nowidelut -top vq_regs -json $(CTX_BUILD)/ports_regs.json"
+	python3 scripts/port_flops.py $(CTX_BUILD)/ports_regs.json vq_regs $(CTX_REGS_PORTS)
 
 # arbitration bound, from the pipeline model's starvation counterexample
 test-ctx-qcm-starve: | $(CTX_BUILD)
@@ -72,3 +90,4 @@ test-ctx-qcm-starve: | $(CTX_BUILD)
 	    rtl/tile/vq_ecc_enc.v rtl/tile/vq_ecc_dec.v rtl/wrap/model/vq_sram_1r1w.v
 	vvp -n $(CTX_BUILD)/tb_qcm_starve.vvp | tee $(CTX_BUILD)/tb_qcm_starve.log
 	grep -q '^PASS' $(CTX_BUILD)/tb_qcm_starve.log
+	! grep -q 'ERROR' $(CTX_BUILD)/tb_qcm_starve.log

@@ -54,3 +54,18 @@ lane-timing:
 	done | tee $(LANE_BUILD)/ooc/summary.txt
 	! grep -q FAIL $(LANE_BUILD)/ooc/summary.txt
 	[ $$(grep -c PASS $(LANE_BUILD)/ooc/summary.txt) -eq 4 ]
+	python3 scripts/port_flops.py $(LANE_BUILD)/ooc/mover_rx.json vq_mover $(LANE_RX_PORTS)
+
+# Out of context, nextpnr leaves port paths untimed, so the RX mover's frame
+# stream is checked in its netlist instead: rx_ready from a flop, and the
+# port's beats into flops through at most four LUTs and no carry chain.
+LANE_RX_PORTS := --outputs rx_ready --inputs rx_valid,rx_data,rx_bytes,rx_last --depth 4
+
+.PHONY: test-lane-ports
+test-lane-ports:
+	mkdir -p $(LANE_BUILD)/ports
+	yosys -q -l $(LANE_BUILD)/ports/mover_rx.synth.log -p "read_verilog -I$(DEFS_DIR) -DSYNTHESIS $(LANE_RTL); \
+	    chparam -set LANE 1 vq_mover; synth_ecp5 -nowidelut -top vq_mover -json $(LANE_BUILD)/ports/mover_rx.json"
+	python3 scripts/port_flops.py $(LANE_BUILD)/ports/mover_rx.json vq_mover $(LANE_RX_PORTS)
+
+UNIT_TESTS += test-lane-ports

@@ -10,6 +10,12 @@ then on the driver notifies the queue by writing its number to ``DOORBELL``.
 Offsets below are within the window. Every register is 32 bits, unlisted
 bits read as zero, and an offset not listed completes with ``rb_err``.
 
+The register block takes an access in the first cycle of ``rb_req`` and
+answers two cycles later, with ``rb_ack``, ``rb_rdata`` and ``rb_err`` from
+flops, so an access takes three core cycles. The value read is the value at
+the cycle the access is taken. A doorbell written while the previous one
+still waits for the lane table is taken once that one has gone in.
+
 Access types: RO read only, RW read and write, WO write only (reads zero),
 W1C read, and write one to clear, WC read, and any write clears.
 

@@ -19,7 +19,7 @@ module vq_regs (
     input  wire [11:0]  rb_addr,
     input  wire [31:0]  rb_wdata,
     output reg          rb_ack,
-    output wire [31:0]  rb_rdata,
+    output reg  [31:0]  rb_rdata,
     output reg          rb_err,
 
     output reg          qc_valid,
@@ -185,7 +185,8 @@ module vq_regs (
     // ------------------------------------------------------------------
     // register bus decode
 
-    wire        rb_take  = rb_req && !rb_ack;
+    reg         rb_taken;
+    wire        rb_take  = rb_req && !rb_taken && !rb_ack;
     wire        rb_wr    = rb_take && rb_write;
     wire        wr_setup = rb_wr && (rb_addr == A_QSEL || rb_addr == A_QCMD || rb_addr == A_CONTROL ||
                                      rb_addr == A_INJ_CTRL ||
@@ -257,13 +258,22 @@ module vq_regs (
         endcase
     end
 
+    // The answer leaves two cycles after the access is taken, from flops,
+    // because the read data comes through the counter adder behind a block
+    // RAM output.
+    reg         rb_miss;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            rb_ack <= 1'b0;
-            rb_err <= 1'b0;
+            rb_taken <= 1'b0;
+            rb_miss  <= 1'b0;
+            rb_ack   <= 1'b0;
+            rb_err   <= 1'b0;
         end else begin
-            rb_ack <= rb_do;
-            rb_err <= rb_do && !read_hit;
+            rb_taken <= rb_do;
+            rb_miss  <= rb_do && !read_hit;
+            rb_ack   <= rb_taken;
+            rb_err   <= rb_miss;
         end
     end
 
@@ -1076,7 +1086,12 @@ module vq_regs (
         end
     end
 
-    assign rb_rdata = (read_from_sram ? bus_base : read_q) + {28'd0, read_pending};
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            rb_rdata <= 32'd0;
+        else
+            rb_rdata <= (read_from_sram ? bus_base : read_q) + {28'd0, read_pending};
+    end
 
     // ------------------------------------------------------------------
     // trace source

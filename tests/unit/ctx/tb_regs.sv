@@ -140,11 +140,16 @@ module tb_regs;
         counter_address = (index < 4) ? 12'h120 + 4 * index : (index == 4) ? 12'h108 : 12'h10C;
     endfunction
 
+    // an access is taken in its first cycle
+    reg  rb_req_seen = 1'b0;
+    wire rb_first = rb_req && !rb_req_seen;
+    always @(posedge clk) rb_req_seen <= rb_req;
+
     always @(posedge clk) begin
         for (counter_index = 0; counter_index < 6; counter_index = counter_index + 1) begin
-            if (rb_req && !rb_ack && !rb_write && rb_addr == counter_address(counter_index))
+            if (rb_first && !rb_write && rb_addr == counter_address(counter_index))
                 expect_read = ref_count[counter_index];
-            if (rb_req && !rb_ack && rb_write && rb_addr == counter_address(counter_index))
+            if (rb_first && rb_write && rb_addr == counter_address(counter_index))
                 ref_count[counter_index] = 32'd0;
             else if (counter_index < 4 ? lerr_valid[counter_index] :
                      counter_index == 4 ? ecc_sbe_event : ecc_dbe_event)
