@@ -82,41 +82,29 @@ module vq_memarb #(
     reg          s_valid;
     wire         space = !s_valid;
     wire         serve = grant_valid && space && |(rq_valid & grant);
+    wire         q_pop;
     reg  [QW-1:0] grant_beat;
+    wire [N-1:0]  take = serve ? grant : {N{1'b0}};
 
-    // The select is gated by serve, so the beat is zero in a cycle without a
-    // transfer and the skid entry can be folded into the same OR.
-    wire [N-1:0] take = serve ? grant : {N{1'b0}};
+    // The beat mux is selected by flops: a copy of the grant that is zero
+    // while the skid entry is full, so the skid entry, which is zero when
+    // empty, folds into the same OR. Each half of the beat has its own copy
+    // of the select, the upper one stored inverted so that synthesis does
+    // not merge the two, to halve the load on every select net.
+    localparam QH = QW / 2;
 
-    // Ports are taken in pairs, with a pair enable and one odd select, so that
-    // one LUT covers two ports of a bit. An odd N gets an idle last port.
-    localparam NP = (N + 1) / 2;
-
-    wire [2*NP-1:0] take_all = {{(2*NP-N){1'b0}}, take};
-    wire [NP-1:0]   pair_take;
-    wire            odd_take;
-    reg  [QW-1:0]   port_beat [0:2*NP-1];
-
-    genvar k;
-    generate
-        for (k = 0; k < NP; k = k + 1) begin : g_pair
-            assign pair_take[k] = take_all[2*k] | take_all[2*k+1];
-        end
-    endgenerate
-
-    assign odd_take = |(take_all & {NP{2'b10}});
+    reg  [N-1:0]  select_low, select_high_n;
+    reg  [QW-1:0] port_beat [0:N-1];
 
     always @(*) begin
-        for (i = 0; i < 2*NP; i = i + 1)
-            if (i < N)
-                port_beat[i] = {rq_write[i], rq_addr[i*64 +: 64], rq_len[i*9 +: 9], rq_tag[i*8 +: 8],
-                                rq_data[i*128 +: 128], rq_last[i]};
-            else
-                port_beat[i] = {QW{1'b0}};
+        for (i = 0; i < N; i = i + 1)
+            port_beat[i] = {rq_write[i], rq_addr[i*64 +: 64], rq_len[i*9 +: 9], rq_tag[i*8 +: 8],
+                            rq_data[i*128 +: 128], rq_last[i]};
         grant_beat = {QW{1'b0}};
-        for (i = 0; i < NP; i = i + 1)
-            grant_beat = grant_beat |
-                ({QW{pair_take[i]}} & (odd_take ? port_beat[2*i+1] : port_beat[2*i]));
+        for (i = 0; i < N; i = i + 1) begin
+            grant_beat[QH-1:0]  = grant_beat[QH-1:0]  | ({QH{select_low[i]}} & port_beat[i][QH-1:0]);
+            grant_beat[QW-1:QH] = grant_beat[QW-1:QH] | ({(QW-QH){!select_high_n[i]}} & port_beat[i][QW-1:QH]);
+        end
     end
 
     wire       beat_write = grant_beat[QW-1];
@@ -138,11 +126,15 @@ module vq_memarb #(
 
     reg           q_valid;
     reg  [QW-1:0] q_beat, s_beat;
-    wire          q_pop = q_valid && mreq_ready;
+    assign        q_pop = q_valid && mreq_ready;
 
-    // The skid entry is zero whenever it is empty. It is loaded with the
-    // gated beat, which is zero when it drains into q without a transfer,
-    // so q can take the OR of both.
+    // grant and skid state after this edge, for the beat select
+    wire [N-1:0]  grant_next   = hold_grant ? grant : pick;
+    wire          s_valid_next = serve ? (q_valid && !q_pop) : (s_valid && !q_pop);
+
+    // The skid entry is zero whenever it is empty, because the beat it
+    // loads as it drains into q is selected by a select that is zero while
+    // the entry is full. So q can take the OR of both.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             q_valid     <= 1'b0;
@@ -150,6 +142,8 @@ module vq_memarb #(
             s_beat      <= {QW{1'b0}};
             grant_valid <= 1'b0;
             grant       <= {N{1'b0}};
+            select_low    <= {N{1'b0}};
+            select_high_n <= {N{1'b1}};
             locked      <= 1'b0;
             rr_mask     <= {N{1'b1}};
         end else begin
@@ -171,6 +165,9 @@ module vq_memarb #(
 
             if (serve)
                 locked <= beat_write && !beat_last;
+
+            select_low    <= s_valid_next ? {N{1'b0}} : grant_next;
+            select_high_n <= s_valid_next ? {N{1'b1}} : ~grant_next;
 
             if (!hold_grant) begin
                 grant_valid <= |pick;
