@@ -59,6 +59,25 @@ module vq_qcm #(
 
     assign init_done = !sweep_active;
 
+    // Write data clear. Each code word of a bank clears its write data on a
+    // copy of sweep_active of its own, so that no net reaches all 576 SRAM
+    // data pins. Copy w is w + 1 cycles late, and the bank 1 copies are kept
+    // inverted, which keeps synthesis from merging them. A late copy is
+    // harmless because the first client write comes five cycles after the
+    // first grant, and no grant is made before the sweep ends.
+    reg  [3:0] sweep_tail;
+    reg  [3:0] sweep_tail_n;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sweep_tail   <= 4'hf;
+            sweep_tail_n <= 4'h0;
+        end else begin
+            sweep_tail   <= {sweep_tail[2:0], sweep_active};
+            sweep_tail_n <= {sweep_tail_n[2:0], !sweep_active};
+        end
+    end
+
     // ------------------------------------------------------------------
     // injection arm, taken by the next write of the queue in either bank
 
@@ -156,12 +175,13 @@ module vq_qcm #(
             reg  [287:0] write_code;
             wire         write_enable = sweep_active || st_valid[5];
             wire [8:0]   write_addr   = sweep_active ? sweep_addr : st_index[5];
+            wire [3:0]   word_clear   = (b == 0) ? sweep_tail : ~sweep_tail_n;
 
             for (m = 0; m < 8; m = m + 1) begin : g_sram
                 vq_sram_1r1w #(.WIDTH(36), .DEPTH_LOG2(9)) u_sram (
                     .clk(clk), .ce(1'b1),
                     .we(write_enable), .waddr(write_addr),
-                    .wdata(sweep_active ? 36'd0 : write_code[m*36 +: 36]),
+                    .wdata(word_clear[m/2] ? 36'd0 : write_code[m*36 +: 36]),
                     .re(grant_valid), .raddr(issue_index), .rdata(read_code[m*36 +: 36])
                 );
             end
@@ -282,6 +302,13 @@ module vq_qcm #(
                 st5_sbe   <= st4_sbe;
                 st5_dbe   <= st4_dbe;
             end
+
+`ifndef SYNTHESIS
+            always @(posedge clk)
+                if (st_valid[5] && |word_clear)
+                    $error("vq_qcm: bank %0d writes queue %0d while its write data is cleared",
+                           b, {st_index[5], bank_bit});
+`endif
 
             assign result_valid[b]  = st_valid[5];
             assign result_client[b] = st_client[5];
