@@ -6,10 +6,11 @@ CTX_RTL   := rtl/tile/vq_regs.v rtl/tile/vq_qcm.v rtl/tile/vq_ecc_enc.v rtl/tile
 CTX_IV    := iverilog -g2012 -I$(DEFS_DIR)
 CTX_LINT  := verilator --lint-only -Wall -I$(DEFS_DIR)
 
-UNIT_TESTS += test-ctx-wrap test-ctx-ecc test-ctx-regs test-ctx-qcm test-ctx-regs-qcm test-ctx-qcm-starve
+UNIT_TESTS += test-ctx-wrap test-ctx-ecc test-ctx-regs test-ctx-qcm test-ctx-regs-qcm test-ctx-qcm-starve \
+              test-ctx-tile-stop
 
 .PHONY: lint-ctx test-ctx-wrap test-ctx-ecc test-ctx-regs test-ctx-qcm test-ctx-regs-qcm test-ctx-qcm-starve timing-ctx \
-        test-ctx-ports
+        test-ctx-ports test-ctx-tile-stop
 
 lint: lint-ctx
 full: timing-ctx
@@ -83,6 +84,14 @@ test-ctx-ports: | $(CTX_BUILD)
 	yosys -q -l $(CTX_BUILD)/ports.synth.log -p "read_verilog -I$(DEFS_DIR) $(CTX_RTL) $(WRAP_ECP5_SRC); \
 	    synth_ecp5 -nowidelut -top vq_regs -json $(CTX_BUILD)/ports_regs.json"
 	python3 scripts/port_flops.py $(CTX_BUILD)/ports_regs.json vq_regs $(CTX_REGS_PORTS)
+
+# the whole tile with idle lanes: STOP and device reset with the per-lane
+# stop queue copies
+test-ctx-tile-stop: | $(CTX_BUILD)
+	$(CTX_IV) -o $(CTX_BUILD)/tb_tile_stop.vvp $(CTX_TB)/tb_tile_stop.sv $(TILE_SRC) $(WRAP_MODEL_SRC)
+	vvp -n $(CTX_BUILD)/tb_tile_stop.vvp | tee $(CTX_BUILD)/tb_tile_stop.log
+	grep -q '^PASS' $(CTX_BUILD)/tb_tile_stop.log
+	! grep -q 'ERROR' $(CTX_BUILD)/tb_tile_stop.log
 
 # arbitration bound, from the pipeline model's starvation counterexample
 test-ctx-qcm-starve: | $(CTX_BUILD)

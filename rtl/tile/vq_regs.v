@@ -55,7 +55,7 @@ module vq_regs (
     input  wire [15:0]  lerr_code,
 
     output reg          stop_valid,
-    output wire [9:0]   stop_queue,
+    output reg  [9:0]   stop_queue,
     input  wire [11:0]  stop_idle,
 
     output reg          dev_irq,
@@ -399,8 +399,10 @@ module vq_regs (
     // ------------------------------------------------------------------
     // command sequencer
 
-    assign qc_queue   = seq_queue;
-    assign stop_queue = seq_queue;
+    // stop_queue reaches every lane unit, so it is a register of its own,
+    // loaded as the stop starts, and qc_queue goes to the context manager
+    // only.
+    assign qc_queue = seq_queue;
 
     wire        op_done   = seq_sent && qr_valid;
     wire        all_idle  = &stop_idle;
@@ -411,6 +413,7 @@ module vq_regs (
             seq_cmd        <= 2'd0;
             seq_reset      <= 1'b0;
             seq_queue      <= 10'd0;
+            stop_queue     <= 10'd0;
             seq_word       <= 2'd0;
             seq_sent       <= 1'b0;
             stop_cycles    <= 2'd0;
@@ -533,6 +536,7 @@ module vq_regs (
                         qstate_queue   <= seq_queue;
                         seq_state      <= S_IDLE;
                     end else begin
+                        stop_queue <= seq_queue;
                         seq_state <= S_STOPPING;
                         qc_valid  <= 1'b1;
                         qc_op     <= `QOP_SET_STATE;
@@ -1112,5 +1116,22 @@ module vq_regs (
                 trc_event <= {`EV_QSTATE, qstate_lane, qstate_queue, 14'd0, 13'd0, qstate_value};
         end
     end
+
+`ifndef SYNTHESIS
+    // The tile hands stop_queue to each lane through copies up to two cycles
+    // late, so it must settle four cycles before stop_valid rises.
+    reg  [9:0] stop_queue_seen;
+    reg  [2:0] stop_queue_age;
+
+    always @(posedge clk) begin
+        stop_queue_seen <= stop_queue;
+        if (stop_queue != stop_queue_seen)
+            stop_queue_age <= 3'd0;
+        else if (stop_queue_age != 3'd7)
+            stop_queue_age <= stop_queue_age + 3'd1;
+        if (stop_valid && (stop_queue != stop_queue_seen || stop_queue_age < 3'd4))
+            $error("vq_regs: stop_queue %0d not settled while stop_valid", stop_queue);
+    end
+`endif
 
 endmodule

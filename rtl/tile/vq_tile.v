@@ -148,6 +148,35 @@ module vq_tile (
         .ecc_inj_mask(ecc_inj_mask)
     );
 
+    // stop queue copies
+    // Each lane unit compares stop_queue with every walk it holds, so each
+    // lane gets a copy of its own. Lanes 0 and 1 take it one cycle late and
+    // lanes 2 and 3 two cycles late, and lanes 1 and 3 keep it inverted, so
+    // that synthesis keeps the four copies apart. The register block settles
+    // stop_queue at least four cycles before stop_valid rises.
+    reg  [9:0]  stop_queue_late, stop_queue_late_n, stop_queue_later, stop_queue_later_n;
+    wire [39:0] lane_stop_queue = {~stop_queue_later_n, stop_queue_later, ~stop_queue_late_n, stop_queue_late};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stop_queue_late    <= 10'd0;
+            stop_queue_late_n  <= 10'h3ff;
+            stop_queue_later   <= 10'd0;
+            stop_queue_later_n <= 10'h3ff;
+        end else begin
+            stop_queue_late    <= stop_queue;
+            stop_queue_late_n  <= ~stop_queue;
+            stop_queue_later   <= stop_queue_late;
+            stop_queue_later_n <= stop_queue_late_n;
+        end
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (stop_valid && lane_stop_queue != {4{stop_queue}})
+            $error("vq_tile: a lane's copy of stop_queue differs from %0d while stop_valid", stop_queue);
+`endif
+
     // ------------------------------------------------------------------
     // memory arbiter
 
@@ -271,7 +300,8 @@ module vq_tile (
                 .link_up(link_up[PORT]),
                 .lerr_valid(fetch_lerr_valid[lane]), .lerr_queue(fetch_lerr_queue[lane*10 +: 10]),
                 .lerr_code(fetch_lerr_code[lane*4 +: 4]),
-                .stop_valid(stop_valid), .stop_queue(stop_queue), .stop_idle(stop_idle[lane]),
+                .stop_valid(stop_valid), .stop_queue(lane_stop_queue[lane*10 +: 10]),
+                .stop_idle(stop_idle[lane]),
                 .trc_valid(trc_valid[1 + lane]), .trc_event(trc_event[(1 + lane)*48 +: 48])
             );
 
@@ -295,7 +325,8 @@ module vq_tile (
                 .rx_bytes(lane_rx_bytes), .rx_last(lane_rx_last), .rx_flush(lane_rx_flush),
                 .rx_flush_ack(lane_rx_flush_ack),
                 .link_up(link_up[PORT]),
-                .stop_valid(stop_valid), .stop_queue(stop_queue), .stop_idle(stop_idle[4 + lane]),
+                .stop_valid(stop_valid), .stop_queue(lane_stop_queue[lane*10 +: 10]),
+                .stop_idle(stop_idle[4 + lane]),
                 .trc_valid(trc_valid[5 + lane]), .trc_event(trc_event[(5 + lane)*48 +: 48])
             );
 
@@ -318,7 +349,8 @@ module vq_tile (
                 .irq_queue(cpl_irq_queue[lane*10 +: 10]), .irq_vector(cpl_irq_vector[lane*11 +: 11]),
                 .lerr_valid(cpl_lerr_valid[lane]), .lerr_queue(cpl_lerr_queue[lane*10 +: 10]),
                 .lerr_code(cpl_lerr_code[lane*4 +: 4]),
-                .stop_valid(stop_valid), .stop_queue(stop_queue), .stop_idle(stop_idle[8 + lane]),
+                .stop_valid(stop_valid), .stop_queue(lane_stop_queue[lane*10 +: 10]),
+                .stop_idle(stop_idle[8 + lane]),
                 .trc_valid(trc_valid[9 + lane]), .trc_event(trc_event[(9 + lane)*48 +: 48])
             );
 
