@@ -121,6 +121,20 @@ usb      ``u_rst_usb`` on usb             USB pin side restarts, tile not
                                           affected
 ======== ================================ =====================================
 
+The core reset reaches about 10,500 flops, too many for one net, so it is
+distributed as a tree. The last flop of ``u_rst_core`` is built eight times:
+one copy each for the tile, the two emulator channels, the two Ethernet
+ports, the bridge and trace capture, and one that the register bus
+interconnect, the host merge and the channel splits share. The copies are
+asserted together and released in the same cycle. Inside the tile every unit
+(register block, context manager, memory arbiter, and the fetch slice, mover
+and reorderer of each lane) and the tile's own flops take a copy of their
+own, which is asserted with the tile's ``rst_n`` and released one core cycle
+after it. The tile therefore leaves reset one core cycle after the rest of
+the core domain, and no reset net reaches more than one unit. The largest
+copy, the register block's, resets about 1,160 flops. ``make check-fanout``
+checks in the synthesized image that the copies stay apart.
+
 The full rule for each domain is in the tile specification, section "Domain
 resets". An asynchronous FIFO is held in reset on both sides until both have
 seen the reset, so neither side reads a stale pointer. The core reset also

@@ -85,8 +85,22 @@ test-ctx-ports: | $(CTX_BUILD)
 	    synth_ecp5 -nowidelut -top vq_regs -json $(CTX_BUILD)/ports_regs.json"
 	python3 scripts/port_flops.py $(CTX_BUILD)/ports_regs.json vq_regs $(CTX_REGS_PORTS)
 
-# the whole tile with idle lanes: STOP and device reset with the per-lane
-# stop queue copies
+# Replicated flops of the image: the tile's reset copies must survive
+# synthesis as separate nets, and no reset net of the core or data net of the
+# tile may exceed its limit. Limits are set so that each net that the routing
+# congestion report named first (the core reset, the arbiter's beat select,
+# the register block's queue, the sweep flag) fails in its unreplicated form.
+.PHONY: check-fanout
+ci: check-fanout
+
+FANOUT_RULES := --reset-nets u_core.u_tile.:10 --reset u_core.:1200 --reset u_core.u_tile.:1200 \
+                --data u_core.u_tile.:260
+
+check-fanout: synth
+	python3 scripts/fanout_check.py $(IMAGE_DIR)/capua.json capua_top $(FANOUT_RULES)
+
+# the whole tile with idle lanes: STOP and device reset, the per-lane stop
+# queue copies and the per-unit reset copies
 test-ctx-tile-stop: | $(CTX_BUILD)
 	$(CTX_IV) -o $(CTX_BUILD)/tb_tile_stop.vvp $(CTX_TB)/tb_tile_stop.sv $(TILE_SRC) $(WRAP_MODEL_SRC)
 	vvp -n $(CTX_BUILD)/tb_tile_stop.vvp | tee $(CTX_BUILD)/tb_tile_stop.log

@@ -2,8 +2,9 @@ Module boundaries
 ~~~~~~~~~~~~~~~~~
 
 Vector ports of a unit with several identical clients are flattened, client
-``i`` in bits ``[i*W +: W]``. All tile units run on ``clk`` (core) with the
-synchronized core reset ``rst_n``.
+``i`` in bits ``[i*W +: W]``. All tile units run on ``clk`` (core). Each takes
+its own copy of the tile's ``rst_n``, asserted with it and released one cycle
+after it.
 
 Tile units, all in ``rtl/tile``:
 

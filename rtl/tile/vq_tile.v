@@ -10,7 +10,9 @@
 module vq_tile (
     input  wire          clk_root,
     output wire          clk_core,
-    input  wire          rst_n,
+    /* verilator lint_off SYNCASYNCNET */
+    input  wire          rst_n,          // also the data input of the reset copies
+    /* verilator lint_on SYNCASYNCNET */
     input  wire          scan_en,
 
     input  wire          rb_req,
@@ -75,6 +77,24 @@ module vq_tile (
 
     wire clk = clk_core;
 
+    // reset copies
+    // Every unit gets a reset net of its own, released one cycle after
+    // rst_n, so that no net reaches every flop of the tile. A copy holds
+    // itself once released instead of loading a constant, which keeps
+    // synthesis from merging the copies into one flop.
+    localparam RESETS = 16;   // 0 registers, 1 context manager, 2 arbiter, 3 tile, 4 + 3 * lane + unit
+
+    reg  [RESETS-1:0] unit_rst_n;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            unit_rst_n <= {RESETS{1'b0}};
+        else
+            unit_rst_n <= unit_rst_n | {RESETS{rst_n}};
+    end
+
+    wire tile_rst_n = unit_rst_n[3];
+
     // context clients: 0 registers, 1-4 fetch slices, 5-8 reorderers
     localparam CLIENTS = 9;
 
@@ -120,7 +140,7 @@ module vq_tile (
     // register block and context manager
 
     vq_regs u_regs (
-        .clk(clk), .rst_n(rst_n),
+        .clk(clk), .rst_n(unit_rst_n[0]),
         .rb_req(rb_req), .rb_write(rb_write), .rb_addr(rb_addr), .rb_wdata(rb_wdata),
         .rb_ack(rb_ack), .rb_rdata(rb_rdata), .rb_err(rb_err),
         .qc_valid(qc_valid[0]), .qc_ready(qc_ready[0]), .qc_queue(qc_queue[9:0]),
@@ -139,7 +159,7 @@ module vq_tile (
     );
 
     vq_qcm #(.CLIENTS(CLIENTS)) u_qcm (
-        .clk(clk), .rst_n(rst_n),
+        .clk(clk), .rst_n(unit_rst_n[1]),
         .qc_valid(qc_valid), .qc_ready(qc_ready), .qc_queue(qc_queue), .qc_op(qc_op), .qc_arg(qc_arg),
         .qr_valid(qr_valid), .qr_entry(qr_entry), .qr_sbe(qr_sbe), .qr_dbe(qr_dbe),
         .init_done(init_done),
@@ -157,8 +177,8 @@ module vq_tile (
     reg  [9:0]  stop_queue_late, stop_queue_late_n, stop_queue_later, stop_queue_later_n;
     wire [39:0] lane_stop_queue = {~stop_queue_later_n, stop_queue_later, ~stop_queue_late_n, stop_queue_late};
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk or negedge tile_rst_n) begin
+        if (!tile_rst_n) begin
             stop_queue_late    <= 10'd0;
             stop_queue_late_n  <= 10'h3ff;
             stop_queue_later   <= 10'd0;
@@ -181,7 +201,7 @@ module vq_tile (
     // memory arbiter
 
     vq_memarb #(.N(PORTS)) u_memarb (
-        .clk(clk), .rst_n(rst_n),
+        .clk(clk), .rst_n(unit_rst_n[2]),
         .rq_valid(rq_valid), .rq_ready(rq_ready), .rq_write(rq_write), .rq_addr(rq_addr),
         .rq_len(rq_len), .rq_tag(rq_tag), .rq_data(rq_data), .rq_last(rq_last),
         .rs_valid(rs_valid), .rs_ready(rs_ready), .rs_tag(rs_tag), .rs_ack(rs_ack), .rs_err(rs_err),
@@ -207,8 +227,8 @@ module vq_tile (
     // link_up seen on the ungated clock, for the gate enables
     reg  [1:0]  link_seen;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
+    always @(posedge clk or negedge tile_rst_n) begin
+        if (!tile_rst_n)
             link_seen <= 2'b00;
         else
             link_seen <= link_up;
@@ -281,7 +301,7 @@ module vq_tile (
             vq_clock_gate u_gate (.clk(clk), .en(clk_en), .test_en(scan_en), .gclk(gclk));
 
             vq_fetch #(.LANE(lane)) u_fetch (
-                .clk(gclk), .rst_n(rst_n), .clk_en(clk_en), .busy(fetch_busy),
+                .clk(gclk), .rst_n(unit_rst_n[4 + 3*lane]), .clk_en(clk_en), .busy(fetch_busy),
                 .pd_valid(pd_valid[lane]), .pd_queue(pd_queue[lane*10 +: 10]), .pd_ready(pd_ready[lane]),
                 .rp_valid(rp_valid[lane]), .rp_queue(rp_queue[lane*10 +: 10]),
                 .qc_valid(qc_valid[1 + lane]), .qc_ready(qc_ready[1 + lane]),
@@ -306,7 +326,7 @@ module vq_tile (
             );
 
             vq_mover #(.LANE(lane)) u_mover (
-                .clk(gclk), .rst_n(rst_n), .clk_en(clk_en), .busy(mover_busy),
+                .clk(gclk), .rst_n(unit_rst_n[5 + 3*lane]), .clk_en(clk_en), .busy(mover_busy),
                 .wk_valid(wk_valid), .wk_ready(wk_ready), .wk_queue(wk_queue), .wk_head(wk_head),
                 .wk_seq(wk_seq), .wk_addr(wk_addr), .wk_len(wk_len), .wk_write(wk_write),
                 .wk_last(wk_last), .wk_error(wk_error), .wk_err_code(wk_err_code),
@@ -331,7 +351,7 @@ module vq_tile (
             );
 
             vq_cpl #(.LANE(lane)) u_cpl (
-                .clk(gclk), .rst_n(rst_n), .clk_en(clk_en), .busy(cpl_busy),
+                .clk(gclk), .rst_n(unit_rst_n[6 + 3*lane]), .clk_en(clk_en), .busy(cpl_busy),
                 .cp_valid(cp_valid), .cp_ready(cp_ready), .cp_queue(cp_queue), .cp_head(cp_head),
                 .cp_seq(cp_seq), .cp_len(cp_len), .cp_error(cp_error),
                 .qc_valid(qc_valid[5 + lane]), .qc_ready(qc_ready[5 + lane]),
@@ -376,8 +396,8 @@ module vq_tile (
             wire        fetch_report = fetch_lerr_valid[lane];
             wire        cpl_report   = cpl_lerr_valid[lane];
 
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
+            always @(posedge clk or negedge tile_rst_n) begin
+                if (!tile_rst_n) begin
                     held_valid <= 1'b0;
                     held_queue <= 10'd0;
                     held_code  <= 4'd0;
@@ -409,8 +429,8 @@ module vq_tile (
     assign irq_vector    = cpl_irq_vector[irq_select*11 +: 11];
     assign cpl_irq_ready = irq_ready ? (4'b0001 << irq_select) : 4'b0000;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
+    always @(posedge clk or negedge tile_rst_n) begin
+        if (!tile_rst_n)
             irq_select <= 2'd0;
         else if (!irq_valid || irq_ready)
             irq_select <= irq_select + 2'd1;

@@ -112,6 +112,7 @@ module capua_core (
     // domain resets
     wire [5:0] soft_rst;
     wire       rst_core_n;
+    wire       rst_tile_n, rst_channel0_n, rst_channel1_n, rst_eth0_n, rst_eth1_n, rst_bridge_n, rst_trace_n;
     wire       rst_tx_n;
     wire       rst_rx0_n;
     wire       rst_rx1_n;
@@ -119,7 +120,13 @@ module capua_core (
     wire       rst_sdram1_n;
     wire       rst_usb_n;
 
-    cdc_reset_sync u_rst_core   (.clk(clk_core),   .arst_n(arst_core_n   & ~soft_rst[0]), .rst_n(rst_core_n));
+    // The core reset has one copy per large unit, each its own flop, and
+    // rst_core_n serves the small ones.
+    cdc_reset_sync #(.COPIES(8)) u_rst_core (
+        .clk(clk_core), .arst_n(arst_core_n & ~soft_rst[0]),
+        .rst_n({rst_trace_n, rst_bridge_n, rst_eth1_n, rst_eth0_n, rst_channel1_n, rst_channel0_n,
+                rst_tile_n, rst_core_n})
+    );
     cdc_reset_sync u_rst_tx     (.clk(clk_tx),     .arst_n(arst_tx_n     & ~soft_rst[1]), .rst_n(rst_tx_n));
     cdc_reset_sync u_rst_rx0    (.clk(clk_rx0),    .arst_n(arst_rx0_n    & ~soft_rst[2]), .rst_n(rst_rx0_n));
     cdc_reset_sync u_rst_rx1    (.clk(clk_rx1),    .arst_n(arst_rx1_n    & ~soft_rst[3]), .rst_n(rst_rx1_n));
@@ -201,7 +208,7 @@ module capua_core (
     wire [13*48-1:0] trc_event;
 
     vq_tile u_tile (
-        .clk_root(clk_root), .clk_core(clk_core), .rst_n(rst_core_n), .scan_en(1'b0),
+        .clk_root(clk_root), .clk_core(clk_core), .rst_n(rst_tile_n), .scan_en(1'b0),
         .rb_req(win_req[0]), .rb_write(win_write), .rb_addr(win_addr), .rb_wdata(win_wdata),
         .rb_ack(win_ack[0]), .rb_rdata(win_rdata[0*32 +: 32]), .rb_err(win_err[0]),
         .mreq_valid(mreq_valid), .mreq_ready(mreq_ready), .mreq_write(mreq_write),
@@ -341,7 +348,7 @@ module capua_core (
 
     // SDRAM channels
     hme_channel #(.CHANNEL(0)) u_channel0 (
-        .clk(clk_core), .rst_n(rst_core_n), .sd_clk(clk_sdram0), .sd_rst_n(rst_sdram0_n),
+        .clk(clk_core), .rst_n(rst_channel0_n), .sd_clk(clk_sdram0), .sd_rst_n(rst_sdram0_n),
         .treq_valid(t_req_valid[0]), .treq_ready(t_req_ready[0]), .treq_write(t_req_write),
         .treq_addr(t_req_addr), .treq_len(t_req_len), .treq_tag(t_req_tag),
         .treq_data(t_req_data), .treq_last(t_req_last),
@@ -362,7 +369,7 @@ module capua_core (
     );
 
     hme_channel #(.CHANNEL(1)) u_channel1 (
-        .clk(clk_core), .rst_n(rst_core_n), .sd_clk(clk_sdram1), .sd_rst_n(rst_sdram1_n),
+        .clk(clk_core), .rst_n(rst_channel1_n), .sd_clk(clk_sdram1), .sd_rst_n(rst_sdram1_n),
         .treq_valid(t_req_valid[1]), .treq_ready(t_req_ready[1]), .treq_write(t_req_write),
         .treq_addr(t_req_addr), .treq_len(t_req_len), .treq_tag(t_req_tag),
         .treq_data(t_req_data), .treq_last(t_req_last),
@@ -384,7 +391,7 @@ module capua_core (
 
     // Ethernet ports
     eth_port #(.PORT(0)) u_eth0 (
-        .clk(clk_core), .rst_n(rst_core_n),
+        .clk(clk_core), .rst_n(rst_eth0_n),
         .clk_tx(clk_tx), .clk_tx90(clk_tx90), .rst_tx_n(rst_tx_n),
         .clk_rx(clk_rx0), .rst_rx_n(rst_rx0_n),
         .rgmii_txc(eth0_txc), .rgmii_tx_ctl(eth0_tx_ctl), .rgmii_txd(eth0_txd),
@@ -403,7 +410,7 @@ module capua_core (
     );
 
     eth_port #(.PORT(1)) u_eth1 (
-        .clk(clk_core), .rst_n(rst_core_n),
+        .clk(clk_core), .rst_n(rst_eth1_n),
         .clk_tx(clk_tx), .clk_tx90(clk_tx90), .rst_tx_n(rst_tx_n),
         .clk_rx(clk_rx1), .rst_rx_n(rst_rx1_n),
         .rgmii_txc(eth1_txc), .rgmii_tx_ctl(eth1_tx_ctl), .rgmii_txd(eth1_txd),
@@ -423,7 +430,7 @@ module capua_core (
 
     // host bridge
     hb_bridge u_bridge (
-        .clk_usb(clk_usb), .rst_usb_n(rst_usb_n), .clk(clk_core), .rst_n(rst_core_n),
+        .clk_usb(clk_usb), .rst_usb_n(rst_usb_n), .clk(clk_core), .rst_n(rst_bridge_n),
         .usb_data_o(usb_data_o), .usb_data_oe(usb_data_oe), .usb_data_i(usb_data_i),
         .usb_be_o(usb_be_o), .usb_be_i(usb_be_i),
         .usb_txe_n(usb_txe_n), .usb_rxf_n(usb_rxf_n), .usb_wr_n(usb_wr_n), .usb_rd_n(usb_rd_n),
@@ -448,7 +455,7 @@ module capua_core (
 
     // trace capture
     trc_capture u_trace (
-        .clk(clk_core), .rst_n(rst_core_n),
+        .clk(clk_core), .rst_n(rst_trace_n),
         .src_valid(trc_valid), .src_event(trc_event),
         .trig_in(trig_in), .trig_out(trig_out),
         .rb_req(win_req[7]), .rb_write(win_write), .rb_addr(win_addr), .rb_wdata(win_wdata),

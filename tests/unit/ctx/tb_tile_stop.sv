@@ -1,5 +1,5 @@
 // vq_tile with idle lanes: STOP and device reset through the register bus,
-// with the per-lane copies of stop_queue
+// with the per-lane copies of stop_queue and the per-unit reset copies
 `timescale 1ns/1ps
 `include "capua_defs.vh"
 
@@ -81,10 +81,23 @@ module tb_tile_stop;
                 copy_errors = copy_errors + 1;
         end
 
+    // unit resets released together, one cycle after rst_n
+    integer rst_seen = 0;
+    always @(posedge clk) begin
+        if (rst_n && dut.unit_rst_n !== {16{1'b1}} && dut.unit_rst_n !== 16'd0)
+            $display("ERROR: unit resets released apart: %b", dut.unit_rst_n);
+        if (dut.unit_rst_n === {16{1'b1}})
+            rst_seen = rst_seen + 1;
+    end
+
     integer q, cycles, t0;
     initial begin
         repeat (4) @(posedge clk);
         rst_n <= 1'b1;
+        @(posedge clk);
+        check(dut.unit_rst_n === 16'd0, "unit resets held in the first cycle after rst_n");
+        @(posedge clk);
+        #1 check(dut.unit_rst_n === {16{1'b1}}, "unit resets released one cycle after rst_n");
 
         access(1'b0, 12'h004, 32'd0);
         while (!rb_rdata[0]) access(1'b0, 12'h004, 32'd0);
