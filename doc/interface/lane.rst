@@ -74,24 +74,32 @@ the largest frame, and relies on the fetch slice's ``WERR_TX_BYTES`` token.
 RX (odd lanes)
 """"""""""""""
 
-``wk_ready`` is high for a new walk only while a frame is waiting on ``rx_*``
-and no walk is held. Error tokens and walks of ``stop_queue`` are taken
-without a frame, but also only while no walk is held. The mover keeps up to
-64 device-writable segments of the held walk (lengths above 2,047 are kept as
-2,047, which is more than any header and frame need), skips readable and
-empty segments, and writes the 12-byte header (zero except num_buffers 1 at
-bytes 10 and 11) followed by the frame. A completion has ``cp_len`` 12 plus
+``wk_ready`` is high for a new walk only while the first beat of a frame is
+waiting in the mover and no walk is held. Error tokens and walks of
+``stop_queue`` are taken without a frame, but also only while no walk is
+held. The mover keeps up to 64 device-writable segments of the held walk
+(lengths above 2,047 are kept as 2,047, which is more than any header and
+frame need), skips readable and empty segments, and writes the 12-byte
+header (zero except num_buffers 1 at bytes 10 and 11) followed by the frame. A completion has ``cp_len`` 12 plus
 the frame length and is sent in walk order once every write of the walk has
 been acknowledged.
+
+The frame stream enters the mover through a two-beat input register, so
+``rx_ready`` comes from a flop and the port's beats go only into flops. The
+register takes the beats of a frame only once the mover has ended the frame
+before it (written whole, dropped or drained), so it never holds beats of
+two frames, and a flush drops the same frames as it would without the
+register.
 
 When the frame does not fit, the rest of it is taken from ``rx_*`` and
 dropped, the walk stays held, and the next frame into that walk starts only
 when every write of the dropped one has been acknowledged, so no late write
 lands on the new data. ``rx_flush`` in mid-frame drops the frame the same way
-without taking more beats, and pulses ``rx_flush_ack``. A dropped frame is
-traced with event type 16, which is not yet in the shared event list; we
-propose adding it as ``EV_MOVE_DROP``. A write that returns ``rs_err``
-completes the walk with length 0.
+without taking more beats, and pulses ``rx_flush_ack``. A flush also
+empties the input register, whose beats can only belong to the frame that
+the flush cuts. A dropped frame is traced with event type 16, which is not
+yet in the shared event list; we propose adding it as ``EV_MOVE_DROP``. A
+write that returns ``rs_err`` completes the walk with length 0.
 
 A held walk whose queue is stopped completes with ``cp_error``. A stop of a
 queue whose walk sits behind a held walk of another queue completes only when
@@ -157,21 +165,28 @@ Measured figures
 Rates come from ``make test-lane-mover-tx`` and ``make test-lane-mover-rx``
 (fixed 200-cycle round trip, no back-pressure, 280 frames after warm-up).
 Timing comes from ``make lane-timing`` (synth_ecp5 -nowidelut, nextpnr-ecp5
-out of context at 66.7 MHz, static placer, default seed).
+out of context at 66.7 MHz, static placer, default seed) at be06bff. Out of
+context, nextpnr leaves the paths to and from the unit's ports untimed, so
+``lane-timing`` and ``test-lane-ports`` also check the RX mover's netlist:
+``rx_ready`` comes from a flop, and ``rx_valid``, ``rx_data``, ``rx_bytes``
+and ``rx_last`` reach flops through at most four LUTs and no carry chain.
 
 ============== ======================= ========== ====== ===== ==========
 Unit           64-byte frame interval  Fmax       Cells  FFs   Block RAM
 ============== ======================= ========== ====== ===== ==========
-vq_memarb      \-                      79.7 MHz   3,027  1,010 0
-vq_mover TX    23.1 cycles             91.0 MHz   1,486  725   4
-vq_mover RX    29.3 cycles             73.0 MHz   1,673  908   7
-vq_cpl         \-                      79.7 MHz   2,077  588   4
+vq_memarb      \-                      86.7 MHz   3,027  1,010 0
+vq_mover TX    23.1 cycles             89.0 MHz   1,486  725   4
+vq_mover RX    29.3 cycles             113.9 MHz  1,673  908   7
+vq_cpl         \-                      81.1 MHz   2,077  588   4
 ============== ======================= ========== ====== ===== ==========
 
-Cells are logic cells from ``make area`` (a LUT4 counts one, a CCU2C two
-and a distributed-RAM cell six), at 7244335 for the arbiter and movers and
-at 5332224 for the reorderer. Both movers meet the 33.6-cycle interval of
-one lane, the RX mover with 13% to spare. The RX mover closes with 9%
-margin over 66.7 MHz, on one seed. The reorderer's group throughput under
-many queues has not been measured here, and none of the rates include
-contention at the arbiter (the full-rate top-level runs measure that).
+Cells and FFs are logic cells and flops from ``make area`` (a LUT4 counts
+one, a CCU2C two and a distributed-RAM cell six), at 7244335 for the arbiter
+and movers and at 5332224 for the reorderer, and were not measured again
+after the RX mover's input register and the arbiter's select copies were
+added (the RX mover's own netlist in ``lane-timing`` has 990 flops at
+be06bff). Both movers meet the 33.6-cycle interval of one lane, the RX mover
+with 13% to spare. Every unit closes with at least 21% margin over 66.7 MHz,
+on one seed. The reorderer's group throughput under many queues has not been
+measured here, and none of the rates include contention at the arbiter (the
+full-rate top-level runs measure that).
