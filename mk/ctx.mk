@@ -6,9 +6,11 @@ CTX_RTL   := rtl/tile/vq_regs.v rtl/tile/vq_qcm.v rtl/tile/vq_ecc_enc.v rtl/tile
 CTX_IV    := iverilog -g2012 -I$(DEFS_DIR)
 CTX_LINT  := verilator --lint-only -Wall -I$(DEFS_DIR)
 
-UNIT_TESTS += test-ctx-wrap test-ctx-ecc test-ctx-regs test-ctx-qcm test-ctx-regs-qcm test-ctx-qcm-starve
+UNIT_TESTS += test-ctx-wrap test-ctx-ecc test-ctx-regs test-ctx-qcm test-ctx-regs-qcm test-ctx-qcm-starve \
+              test-ctx-tile-stop
 
-.PHONY: lint-ctx test-ctx-wrap test-ctx-ecc test-ctx-regs test-ctx-qcm test-ctx-regs-qcm test-ctx-qcm-starve timing-ctx
+.PHONY: lint-ctx test-ctx-wrap test-ctx-ecc test-ctx-regs test-ctx-qcm test-ctx-regs-qcm test-ctx-qcm-starve timing-ctx \
+        test-ctx-ports test-ctx-tile-stop
 
 lint: lint-ctx
 full: timing-ctx
@@ -34,27 +36,32 @@ test-ctx-wrap: | $(CTX_BUILD)
 	$(CTX_IV) -o $(CTX_BUILD)/tb_wrap.vvp $(CTX_TB)/tb_wrap.sv $(WRAP_MODEL_SRC)
 	vvp -n $(CTX_BUILD)/tb_wrap.vvp | tee $(CTX_BUILD)/tb_wrap.log
 	grep -q '^PASS' $(CTX_BUILD)/tb_wrap.log
+	! grep -q 'ERROR' $(CTX_BUILD)/tb_wrap.log
 
 test-ctx-ecc: | $(CTX_BUILD)
 	$(CTX_IV) -o $(CTX_BUILD)/tb_ecc.vvp $(CTX_TB)/tb_ecc.sv rtl/tile/vq_ecc_enc.v rtl/tile/vq_ecc_dec.v
 	vvp -n $(CTX_BUILD)/tb_ecc.vvp | tee $(CTX_BUILD)/tb_ecc.log
 	grep -q '^PASS' $(CTX_BUILD)/tb_ecc.log
+	! grep -q 'ERROR' $(CTX_BUILD)/tb_ecc.log
 
 test-ctx-regs: | $(CTX_BUILD)
 	$(CTX_IV) -o $(CTX_BUILD)/tb_regs.vvp $(CTX_TB)/tb_regs.sv rtl/tile/vq_regs.v rtl/wrap/model/vq_sram_1r1w.v
 	vvp -n $(CTX_BUILD)/tb_regs.vvp | tee $(CTX_BUILD)/tb_regs.log
 	grep -q '^PASS' $(CTX_BUILD)/tb_regs.log
+	! grep -q 'ERROR' $(CTX_BUILD)/tb_regs.log
 
 test-ctx-qcm: | $(CTX_BUILD)
 	$(CTX_IV) -o $(CTX_BUILD)/tb_qcm.vvp $(CTX_TB)/tb_qcm.sv rtl/tile/vq_qcm.v rtl/tile/vq_ecc_enc.v \
 	    rtl/tile/vq_ecc_dec.v rtl/wrap/model/vq_sram_1r1w.v
 	vvp -n $(CTX_BUILD)/tb_qcm.vvp | tee $(CTX_BUILD)/tb_qcm.log
 	grep -q '^PASS' $(CTX_BUILD)/tb_qcm.log
+	! grep -q 'ERROR' $(CTX_BUILD)/tb_qcm.log
 
 test-ctx-regs-qcm: | $(CTX_BUILD)
 	$(CTX_IV) -o $(CTX_BUILD)/tb_regs_qcm.vvp $(CTX_TB)/tb_regs_qcm.sv $(CTX_RTL) rtl/wrap/model/vq_sram_1r1w.v
 	vvp -n $(CTX_BUILD)/tb_regs_qcm.vvp | tee $(CTX_BUILD)/tb_regs_qcm.log
 	grep -q '^PASS' $(CTX_BUILD)/tb_regs_qcm.log
+	! grep -q 'ERROR' $(CTX_BUILD)/tb_regs_qcm.log
 
 # out-of-context timing of the context manager and the register block
 timing-ctx: | $(CTX_BUILD)
@@ -65,6 +72,40 @@ timing-ctx: | $(CTX_BUILD)
 	        --json $(CTX_BUILD)/$$top.json --report $(CTX_BUILD)/$$top.timing.json \
 	        -l $(CTX_BUILD)/$$top.pnr.log && \
 	    grep "Max frequency" $(CTX_BUILD)/$$top.pnr.log | tail -1 || exit 1; done
+	python3 scripts/port_flops.py $(CTX_BUILD)/vq_regs.json vq_regs $(CTX_REGS_PORTS)
+
+# Out of context, nextpnr leaves port paths untimed, so the register block's
+# bus answer is checked in its netlist instead: every bit from a flop.
+CTX_REGS_PORTS := --outputs rb_ack,rb_rdata,rb_err
+
+UNIT_TESTS += test-ctx-ports
+
+test-ctx-ports: | $(CTX_BUILD)
+	yosys -q -l $(CTX_BUILD)/ports.synth.log -p "read_verilog -I$(DEFS_DIR) $(CTX_RTL) $(WRAP_ECP5_SRC); \
+	    synth_ecp5 -nowidelut -top vq_regs -json $(CTX_BUILD)/ports_regs.json"
+	python3 scripts/port_flops.py $(CTX_BUILD)/ports_regs.json vq_regs $(CTX_REGS_PORTS)
+
+# Replicated flops of the image: the tile's reset copies must survive
+# synthesis as separate nets, and no reset net of the core or data net of the
+# tile may exceed its limit. Limits are set so that each net that the routing
+# congestion report named first (the core reset, the arbiter's beat select,
+# the register block's queue, the sweep flag) fails in its unreplicated form.
+.PHONY: check-fanout
+ci: check-fanout
+
+FANOUT_RULES := --reset-nets u_core.u_tile.:10 --reset u_core.:1200 --reset u_core.u_tile.:1200 \
+                --data u_core.u_tile.:260
+
+check-fanout: synth
+	python3 scripts/fanout_check.py $(IMAGE_DIR)/capua.json capua_top $(FANOUT_RULES)
+
+# the whole tile with idle lanes: STOP and device reset, the per-lane stop
+# queue copies and the per-unit reset copies
+test-ctx-tile-stop: | $(CTX_BUILD)
+	$(CTX_IV) -o $(CTX_BUILD)/tb_tile_stop.vvp $(CTX_TB)/tb_tile_stop.sv $(TILE_SRC) $(WRAP_MODEL_SRC)
+	vvp -n $(CTX_BUILD)/tb_tile_stop.vvp | tee $(CTX_BUILD)/tb_tile_stop.log
+	grep -q '^PASS' $(CTX_BUILD)/tb_tile_stop.log
+	! grep -q 'ERROR' $(CTX_BUILD)/tb_tile_stop.log
 
 # arbitration bound, from the pipeline model's starvation counterexample
 test-ctx-qcm-starve: | $(CTX_BUILD)
@@ -72,3 +113,4 @@ test-ctx-qcm-starve: | $(CTX_BUILD)
 	    rtl/tile/vq_ecc_enc.v rtl/tile/vq_ecc_dec.v rtl/wrap/model/vq_sram_1r1w.v
 	vvp -n $(CTX_BUILD)/tb_qcm_starve.vvp | tee $(CTX_BUILD)/tb_qcm_starve.log
 	grep -q '^PASS' $(CTX_BUILD)/tb_qcm_starve.log
+	! grep -q 'ERROR' $(CTX_BUILD)/tb_qcm_starve.log
