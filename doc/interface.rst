@@ -249,7 +249,8 @@ QOP_SET_STATE  state becomes ``arg[2:0]``, if ``arg[7]`` is clear or the
 Every operation reads and writes the whole entry. Operations on one queue take
 effect in acceptance order, and the result of each shows every earlier one.
 A client has results returned in its own operation order and must accept a
-result in the cycle it is valid.
+result in the cycle it is valid. An operation is accepted no earlier than the
+cycle after it is first offered.
 
 Context field map
 

@@ -182,7 +182,8 @@ pipeline, and every operation reads and writes the whole entry:
 ====== =================================================================
 Cycle  Step
 ====== =================================================================
-t      issue: arbitration, in-flight check, SRAM read address
+t - 1  in-flight check of every waiting client's queue, registered
+t      issue: arbitration, SRAM read address
 t + 1  SRAM read data (registered in the memory)
 t + 2  correct: syndrome, single-bit correction, double-bit detection
 t + 3  apply the client operation
@@ -200,6 +201,15 @@ the writing cycle out of the table would read the address being written,
 which ``vq_sram_1r1w`` leaves undefined. One queue takes at most one operation
 per six cycles, and a bank one per cycle.
 
+The in-flight check is made one cycle ahead of the issue and registered, so
+that the bank arbitrates from flops. An operation is therefore eligible from
+the cycle after it is first offered, and one client has at most one
+operation accepted every two cycles. An operation that waited in the cycle
+before has not changed, because a client holds its operation until
+``qc_ready``, so the registered check still applies to it. The context
+manager then behaves as it would for a client that offers each operation one
+cycle later.
+
 Each bank arbitrates its eligible clients round robin from a pointer. The
 pointer moves past a client when that client is granted or is not asking for
 the bank, but it stays on a client that asks for the bank and is blocked by
@@ -208,9 +218,11 @@ written. A pointer that simply follows the last grant lets one client starve:
 another client's grant on a different queue of the bank moves the pointer
 past it every time (pipeline model, ``tests/cases/model_qcm_starvation.txt``).
 With the sticky pointer a client waits at most 6 cycles for each client ahead
-of it and 6 for its own queue, so at most 54 cycles with nine clients. The
-pipeline model bounds the wait of three clients (regs, a fetch slice and a
-reorderer, the only clients that touch one queue) at 16 edges.
+of it and 6 for its own queue, so at most 54 cycles with nine clients,
+counted from the second cycle of its operation. The pipeline model bounds the
+wait of three clients (regs, a fetch slice and a reorderer, the only clients
+that touch one queue) at 16 edges, counted the same way, because its clients
+stand for operations from their second cycle.
 
 A single-bit error is corrected, the corrected and updated entry is written
 back, and ``ECC_SBE_COUNT`` counts it. A double-bit error in any data word

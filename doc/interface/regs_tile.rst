@@ -59,8 +59,8 @@ Reason  Name              Cause
 A device reset stops every queue that is not disabled, one after another in
 queue order, each exactly as ``STOP`` does, and then clears ``ERR_CAUSE``,
 ``ERR_QUEUE``, ``ECC_LAST`` and every counter. It leaves the staging
-registers alone. With no queue enabled it takes about 7,200 core cycles,
-seven for each queue, in the same test.
+registers alone. With no queue enabled it takes about 8,200 core cycles,
+eight for each queue, in the same test.
 
 Queue set-up and commands
 ^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -103,6 +103,29 @@ module vq_qcm #(
     end
 
     // ------------------------------------------------------------------
+    // client requests seen a cycle ahead
+    // Each bank compares a client's queue with its pipeline one cycle ahead,
+    // so that the comparison is a flop when the bank arbitrates. A request is
+    // therefore eligible from the cycle after it is first offered. A request
+    // that was offered and not accepted in the cycle before is unchanged,
+    // because a source holds its operation until qc_ready, so the comparison
+    // made then still holds.
+
+    reg  [CLIENTS-1:0]    held;
+    reg  [CLIENTS*10-1:0] queue_seen;
+    wire [CLIENTS-1:0]    asking = qc_valid & held;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            held <= {CLIENTS{1'b0}};
+        else
+            held <= qc_valid & ~qc_ready;
+    end
+
+    always @(posedge clk)
+        queue_seen <= qc_queue;
+
+    // ------------------------------------------------------------------
     // banks
 
     wire [CLIENTS-1:0] grant_bank [0:1];
@@ -136,19 +159,26 @@ module vq_qcm #(
             reg  [8:0]         issue_index;
             reg  [3:0]         issue_op;
             reg  [65:0]        issue_arg;
+            reg  [CLIENTS-1:0] in_flight;   // the client's queue is in stages 1 to 5
             wire               grant_valid = |eligible;
             integer c, s, stage, word_index;
 
-            always @(*) begin
+            // The stages that become 1 to 5 at the next edge are the issue
+            // and stages 1 to 4.
+            always @(posedge clk)
                 for (c = 0; c < CLIENTS; c = c + 1) begin
-                    eligible[c] = qc_valid[c] && qc_queue[c*10] == bank_bit && !sweep_active;
-                    for (s = 1; s <= 5; s = s + 1)
+                    in_flight[c] <= grant_valid && issue_index == qc_queue[c*10+1 +: 9];
+                    for (s = 1; s <= 4; s = s + 1)
                         if (st_valid[s] && st_index[s] == qc_queue[c*10+1 +: 9])
-                            eligible[c] = 1'b0;
+                            in_flight[c] <= 1'b1;
                 end
 
+            always @(*) begin
+                for (c = 0; c < CLIENTS; c = c + 1)
+                    eligible[c] = asking[c] && !in_flight[c] && qc_queue[c*10] == bank_bit && !sweep_active;
+
                 above_last = ~(({{(CLIENTS-1){1'b0}}, 1'b1} << pointer) - 1'b1);
-                pointer_asks = qc_valid[pointer] && qc_queue[pointer*10] == bank_bit;
+                pointer_asks = asking[pointer] && qc_queue[pointer*10] == bank_bit;
                 masked = eligible & above_last;
 
                 // The first client at or above the pointer and the first one
@@ -161,7 +191,7 @@ module vq_qcm #(
                 grant_index = {CW{1'b0}};
                 for (c = 0; c < CLIENTS; c = c + 1)
                     if (grant[c]) begin
-                        issue_index = issue_index | qc_queue[c*10+1 +: 9];
+                        issue_index = issue_index | queue_seen[c*10+1 +: 9];
                         issue_op    = issue_op | qc_op[c*4 +: 4];
                         issue_arg   = issue_arg | qc_arg[c*66 +: 66];
                         grant_index = grant_index | c[CW-1:0];
@@ -304,6 +334,23 @@ module vq_qcm #(
             end
 
 `ifndef SYNTHESIS
+            // the early comparison against the one it replaces
+            reg [CLIENTS-1:0] in_flight_now;
+            always @(*)
+                for (c = 0; c < CLIENTS; c = c + 1) begin
+                    in_flight_now[c] = 1'b0;
+                    for (s = 1; s <= 5; s = s + 1)
+                        if (st_valid[s] && st_index[s] == qc_queue[c*10+1 +: 9])
+                            in_flight_now[c] = 1'b1;
+                end
+
+            always @(posedge clk)
+                for (c = 0; c < CLIENTS; c = c + 1)
+                    if (asking[c] && (in_flight[c] != in_flight_now[c] ||
+                                      queue_seen[c*10 +: 10] != qc_queue[c*10 +: 10]))
+                        $error("vq_qcm: bank %0d sees client %0d's queue %0d a cycle late as %0d, in flight %b for %b",
+                               b, c, qc_queue[c*10 +: 10], queue_seen[c*10 +: 10], in_flight[c], in_flight_now[c]);
+
             always @(posedge clk)
                 if (st_valid[5] && |word_clear)
                     $error("vq_qcm: bank %0d writes queue %0d while its write data is cleared",

@@ -39,7 +39,7 @@ module tb_regs_qcm;
         reset_cycles = ($time - t0) / 10;
         $display("device reset took %0d cycles", reset_cycles);
 
-        if (!rb_rdata[0] || init_cycles > 1030 || reset_cycles > 7300)
+        if (!rb_rdata[0] || init_cycles > 1030 || reset_cycles > 8300)
             $fatal(1, "FAIL tb_regs_qcm: init %0d cycles, reset %0d cycles", init_cycles, reset_cycles);
         $display("PASS tb_regs_qcm");
         $finish;
