@@ -399,9 +399,8 @@ module vq_regs (
     // ------------------------------------------------------------------
     // command sequencer
 
-    // stop_queue reaches every lane unit, so it is a register of its own,
-    // loaded as the stop starts, and qc_queue goes to the context manager
-    // only.
+    // stop_queue reaches every lane unit, so it is a register of its own, a
+    // cycle behind seq_queue, and qc_queue goes to the context manager only.
     assign qc_queue = seq_queue;
 
     wire        op_done   = seq_sent && qr_valid;
@@ -432,6 +431,7 @@ module vq_regs (
             clear_errors   <= 1'b0;
         end else begin
             clear_errors <= 1'b0;
+            stop_queue   <= seq_queue;
 
             if (qc_valid && qc_ready) begin
                 qc_valid <= 1'b0;
@@ -536,7 +536,6 @@ module vq_regs (
                         qstate_queue   <= seq_queue;
                         seq_state      <= S_IDLE;
                     end else begin
-                        stop_queue <= seq_queue;
                         seq_state <= S_STOPPING;
                         qc_valid  <= 1'b1;
                         qc_op     <= `QOP_SET_STATE;
