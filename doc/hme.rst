@@ -56,7 +56,9 @@ discards the values drawn so far.
 
 Reads are sent at once, in issue order. Tile writes wait in an issue-order
 queue that holds each write's slot and a 16-bit target, and the head is sent
-once its target is ``LEAD`` cycles away. Host writes are sent at once. A
+in the cycle after its target comes within ``LEAD`` cycles, from a
+registered flag that keeps the queue read and the compare off the send
+choice. Host writes are sent at once. A
 write is sent only after its last beat has been written into its slot,
 because the controller may fetch any beat of it as soon as it arrives. Every
 request carries its slack, the target time less the cycle count when it is

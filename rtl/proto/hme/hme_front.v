@@ -483,7 +483,9 @@ module hme_front #(
     wire [5+LW:0] rd_head = rdq[rdq_head[4:0]];
     wire [5:0] rd_id = {1'b0, rd_head[4+LW:LW]};
     wire rd_ok  = (rdq_head != rdq_tail);
-    wire twr_ok = (wqt_send != wqt_whole) & (tw_send_due | tw_send_near);
+    // A tile write is sent from the registered near flag, which keeps the
+    // send queue read and the slack compare off the pick.
+    wire twr_ok = (wqt_send != wqt_whole) & tw_send_due;
     wire hwr_ok = (wqh_send != wqh_whole);
 
     wire run_ok    = link_ok & ~replaying & d_free;
@@ -618,14 +620,21 @@ module hme_front #(
     end
 
     // Worst host wait, from the acceptance of a host request to the release
-    // of its response, taken a cycle after the release.
+    // of its response. The wait is taken a cycle after the release and
+    // compared with the largest one a cycle later.
     reg        host_released;
-    wire [15:0] host_wait = now - r_host_stamp - 16'd1;
+    reg        host_measured;
+    reg [15:0] host_wait;
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
+        if (!rst_n) begin
             host_released <= 1'b0;
-        else
+            host_measured <= 1'b0;
+            host_wait     <= 16'd0;
+        end else begin
             host_released <= rel_host;
+            host_measured <= host_released;
+            host_wait     <= now - r_host_stamp - 16'd1;
+        end
     end
     assign r_tag[0]   = r_meta[0][12:5];
     assign r_tag[1]   = r_meta[1][12:5];
@@ -879,7 +888,7 @@ module hme_front #(
             count_replays  <= 32'd0;
             host_wait_max  <= 16'd0;
         end else begin
-            if (host_released && host_wait > host_wait_max)
+            if (host_measured && host_wait > host_wait_max)
                 host_wait_max <= host_wait;
             if (late_counted)
                 count_late <= count_late + 1'b1;

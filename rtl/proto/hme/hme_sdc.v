@@ -223,6 +223,8 @@ module hme_sdc #(
     reg  [31:0] pool_fixed;
     reg  [1:0]  last_bank;
     reg         p_valid;
+    reg         p_read;
+    reg  [5:0]  p_id;
     reg         sel_valid;
     reg         nxt_valid;
     reg  [13:0] best;
@@ -233,13 +235,16 @@ module hme_sdc #(
 
     wire [4:0]  best_id = best[4:0];
     wire [31:0] pool_take = pick_next_read ? (32'd1 << pick_read_id) : 32'd0;
-    // The record is read in the cycle of the pick.
-    // An access is picked no earlier than three cycles after its record is
+    // The record is read in the cycle after the pick, from the registered
+    // entry number, which keeps the pick off the block RAM address. An
+    // access is picked no earlier than three cycles after its record is
     // written, so the read never meets that write.
     reg  [AW-1:0] p_record;
     wire [5:0]    p_id_next;
-    always @(posedge clk)
-        p_record <= table_mem[p_id_next];
+    always @(posedge clk) begin
+        p_id     <= p_id_next;
+        p_record <= table_mem[p_id];
+    end
 
     integer r;
     always @(posedge clk or negedge queue_rst_n) begin
@@ -375,8 +380,15 @@ module hme_sdc #(
     /* verilator lint_off UNUSEDSIGNAL */
     wire       dwq_full;
     /* verilator lint_on UNUSEDSIGNAL */
+    // The head slots of both write queues are registered, and a head is
+    // taken only if its queue held it in the cycle before and did not pop
+    // it. This keeps the queue reads off the table address.
     reg        due_before;
-    wire       take_due = ~dwq_empty & (wq_empty | due_before);
+    reg  [4:0] wq_id;
+    reg  [4:0] dwq_id;
+    reg        wq_id_ok;
+    reg        dwq_id_ok;
+    wire       take_due = dwq_id_ok & (~wq_id_ok | due_before);
     wire       pick_due_write = pick_write & take_due;
 
     hme_fifo #(.WIDTH(15), .DEPTH_LOG2(5)) u_writeq (
@@ -434,8 +446,8 @@ module hme_sdc #(
     wire       run_end   = writes_empty |
                            (~write_overdue & (read_overdue | (reads_pending & ~write_first &
                                                               ((wr_run >= WR_RUN) | read_pressed))));
-    wire       pick_free = ~p_valid & ~sel_valid;
-    assign     p_id_next = pick_write ? {1'b1, take_due ? dwq_head[4:0] : wq_head[4:0]} :
+    wire       pick_free = ~p_valid & ~p_read & ~sel_valid;
+    assign     p_id_next = pick_write ? {1'b1, take_due ? dwq_id : wq_id} :
                                         {1'b0, pick_read_id};
     wire       best_free   = best_odd ? (hold_odd == 3'd0) : (hold_even == 3'd0);
     wire       second_free = best_odd ? (hold_even == 3'd0) : (hold_odd == 3'd0);
@@ -444,7 +456,7 @@ module hme_sdc #(
     assign     pick_read_id   = use_force ? drq_id : use_best ? best_id : second[4:0];
     assign     pick_next_read = pick_free & (use_force | ~wr_mode & (use_best | use_second));
     wire       pick_odd       = use_force ? drq_id[0] : use_best ? best_odd : ~best_odd;
-    assign     pick_write = pick_free & wr_mode & ~writes_empty & ~use_force;
+    assign     pick_write = pick_free & wr_mode & (wq_id_ok | dwq_id_ok) & ~use_force;
     assign     drq_pop    = (pick_next_read & use_force) | (drq_stale & ~drq_popped);
     wire [9:0] drq_left   = drq_deadline - unit_now;
 
@@ -457,6 +469,10 @@ module hme_sdc #(
             wq_deadline  <= 10'd0;
             dwq_deadline <= 10'd0;
             due_before    <= 1'b0;
+            wq_id         <= 5'd0;
+            dwq_id        <= 5'd0;
+            wq_id_ok      <= 1'b0;
+            dwq_id_ok     <= 1'b0;
             write_overdue <= 1'b0;
             read_force    <= 1'b0;
             drq_stale     <= 1'b0;
@@ -471,6 +487,7 @@ module hme_sdc #(
             hold_odd  <= 3'd0;
             last_bank <= 2'd0;
             p_valid   <= 1'b0;
+            p_read    <= 1'b0;
         end else begin
             // tile writes stop at 1 unit, due writes count down to 0
             wq_deadline  <= wq_head[14:5];
@@ -478,6 +495,10 @@ module hme_sdc #(
             wq_slack     <= (wq_left[9] || wq_left == 10'd0) ? 7'd1 : (|wq_left[8:7]) ? 7'd127 : wq_left[6:0];
             dwq_slack    <= (dwq_left[9] || dwq_left == 10'd0) ? 7'd0 : RUN_SLACK[6:0];
             due_before    <= dwq_slack <= wq_slack;
+            wq_id         <= wq_head[4:0];
+            dwq_id        <= dwq_head[4:0];
+            wq_id_ok      <= ~wq_empty & ~(pick_write & ~take_due);
+            dwq_id_ok     <= ~dwq_empty & ~pick_due_write;
             write_overdue <= ~dwq_empty & (dwq_slack == 7'd0);
             // The head of the due read queue is registered, and its flags
             // are worked out from that copy in the next cycle. A pop
@@ -493,7 +514,7 @@ module hme_sdc #(
             drq_stale    <= drq_held & ~drq_popped & ~|(drq_onehot & pool_valid);
             drq_popped   <= drq_pop;
             write_first   <= (~dwq_empty & (dwq_slack <= read_slack)) | (~wq_empty & (wq_slack <= read_slack));
-            writes_many   <= ({1'b0, wq_count} + {1'b0, dwq_count}) >= WR_RUN;
+            writes_many   <= (wq_count >= WR_RUN) | (dwq_count >= WR_RUN);
 
             if (!wr_mode && run_start) begin
                 wr_mode <= 1'b1;
@@ -514,7 +535,8 @@ module hme_sdc #(
                 hold_odd <= hold_odd - 1'b1;
 
             p_valid <= pick_next_read | pick_write;
-            if (p_valid)
+            p_read  <= p_valid;
+            if (p_read)
                 last_bank <= p_record[AW-4:AW-5];
         end
     end
@@ -903,7 +925,7 @@ module hme_sdc #(
         end else begin
             // An access of an old epoch is dropped from nxt, which keeps the
             // block RAM output off the compare.
-            if (p_valid) begin
+            if (p_read) begin
                 sel_valid <= 1'b1;
                 sel       <= p_record;
             end else if (sel_move) begin
@@ -1016,7 +1038,7 @@ module hme_sdc #(
     reg [3:0]  ref_owed;
     wire ref_quiet = (~reads_pending | (read_slack >= REF_SLACK)) &
                      (wq_empty | (wq_slack >= REF_SLACK)) & (dwq_empty | (dwq_slack >= REF_SLACK)) &
-                     ~p_valid & ~sel_valid & ~nxt_valid;
+                     ~p_valid & ~p_read & ~sel_valid & ~nxt_valid;
     wire ref_tick  = run & (refi_count == 11'd0);
     reg  ref_ask;
     assign ref_due_next = ~do_ref & (ref_due | ref_ask);
@@ -1264,7 +1286,7 @@ module hme_sdc #(
 
     // the access table has no bypass, so a picked record must not be written
     always @(posedge clk or negedge rst_n) begin
-        if (rst_n && in_valid && (pick_next_read || pick_write) && in_id == p_id_next)
+        if (rst_n && in_valid && p_valid && in_id == p_id)
             $fatal(1, "ERROR hme_sdc: record %0d picked as it is written", in_id);
     end
 `endif
