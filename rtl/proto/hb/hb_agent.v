@@ -231,6 +231,19 @@ module hb_agent (
     // interrupt snoop and poll timer
     // ------------------------------------------------------------------
 
+    // queue numbers also kept in flops for the parallel match
+    genvar slot;
+    generate
+        for (slot = 0; slot < 16; slot = slot + 1) begin : queue_number
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    slot_queue[10*slot +: 10] <= 10'd0;
+                else if (cw_valid && cw_reg == 3'd0 && cw_slot == slot)
+                    slot_queue[10*slot +: 10] <= cw_data[9:0];
+            end
+        end
+    endgenerate
+
     reg  [15:0] irq_match;
     always @(*) begin
         for (i = 0; i < 16; i = i + 1)
@@ -865,7 +878,6 @@ module hb_agent (
             err_kind    <= 2'd0;
             err_step    <= 3'd0;
             err_slot    <= 4'd0;
-            slot_queue  <= 160'd0;
             pending     <= 16'd0;
             start       <= 16'd0;
             stop_seen   <= 16'hFFFF;
@@ -901,9 +913,6 @@ module hb_agent (
                     default: ;
                 endcase
             end
-            for (i = 0; i < 16; i = i + 1)
-                if (cw_valid && cw_reg == 3'd0 && cw_slot == i[3:0])
-                    slot_queue[10*i +: 10] <= cw_data[9:0];
 
             // running edges
             running_d <= running;
