@@ -43,6 +43,13 @@ Otherwise it rolls the write pointer back and counts the frame once, in the
 first of RX_RUNT, RX_OVERSIZE, RX_FCS_ERR and RX_NOSPACE that applies. Between
 frames the MAC latches the RGMII in-band status once two idle bytes agree.
 
+In the full image the MAC is spread between the RXD pads at the die edge and
+its FIFO RAMs, so the byte, RX_DV and RX_ER pass through one more register
+inside the MAC before any of its logic, and the preamble and SFD compares are
+taken into that register as two flags. Every byte therefore reaches the MAC
+one RXC cycle later than the pad flops deliver it, which delays a frame by
+8 ns and changes nothing else.
+
 Frame FIFO sizing
 -----------------
 

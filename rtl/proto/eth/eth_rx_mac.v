@@ -40,6 +40,30 @@ module eth_rx_mac (
 
     localparam [31:0] CRC_RESIDUE = 32'hDEBB_20E3;
 
+    // One more input register, with the preamble compares taken in it, so
+    // that the MAC can sit away from the pad flops at the die edge.
+    reg  [7:0]  rxd;
+    reg         rx_dv;
+    reg         rx_er;
+    reg         rxd_is_pre;
+    reg         rxd_is_sfd;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rxd        <= 8'd0;
+            rx_dv      <= 1'b0;
+            rx_er      <= 1'b0;
+            rxd_is_pre <= 1'b0;
+            rxd_is_sfd <= 1'b0;
+        end else begin
+            rxd        <= gmii_rxd;
+            rx_dv      <= gmii_rx_dv;
+            rx_er      <= gmii_rx_er;
+            rxd_is_pre <= (gmii_rxd == 8'h55);
+            rxd_is_sfd <= (gmii_rxd == 8'hD5);
+        end
+    end
+
     reg  [1:0]  state;
     reg  [31:0] crc;
     reg  [11:0] length;
@@ -58,7 +82,7 @@ module eth_rx_mac (
     reg  [7:0]  idle_prev;
 
     wire [31:0] crc_next;
-    eth_crc32 u_crc (.crc(crc), .data(gmii_rxd), .next(crc_next));
+    eth_crc32 u_crc (.crc(crc), .data(rxd), .next(crc_next));
 
     // frame end snapshot, so the next preamble cannot disturb the write-out
     reg  [1:0]  end_phase;
@@ -76,7 +100,7 @@ module eth_rx_mac (
     reg         end_flushed;
 
     wire        writing   = ~(too_long | no_space | flushed);
-    wire        byte_out  = (state == S_DATA) && gmii_rx_dv && (delay_fill == 3'd4);
+    wire        byte_out  = (state == S_DATA) && rx_dv && (delay_fill == 3'd4);
     wire        word_full = byte_out && (lane == 2'd3);
     wire        word_push = word_full && hold_valid && writing;
 
@@ -116,28 +140,28 @@ module eth_rx_mac (
                 flushed <= 1'b1;
             if (fifo_valid && !fifo_ready)
                 no_space <= 1'b1;
-            idle_prev <= gmii_rx_dv ? 8'hFF : gmii_rxd;
+            idle_prev <= rx_dv ? 8'hFF : rxd;
 
             case (state)
             S_DISCARD: begin
-                if (!gmii_rx_dv)
+                if (!rx_dv)
                     state <= S_IDLE;
             end
 
             S_IDLE: begin
-                if (gmii_rx_dv)
-                    state <= (gmii_rxd == 8'h55) ? S_PRE : S_DISCARD;
-                else if (!gmii_rx_er && gmii_rxd[3:0] == gmii_rxd[7:4] && gmii_rxd == idle_prev) begin
-                    inband_link   <= gmii_rxd[0];
-                    inband_speed  <= gmii_rxd[2:1];
-                    inband_duplex <= gmii_rxd[3];
+                if (rx_dv)
+                    state <= rxd_is_pre ? S_PRE : S_DISCARD;
+                else if (!rx_er && rxd[3:0] == rxd[7:4] && rxd == idle_prev) begin
+                    inband_link   <= rxd[0];
+                    inband_speed  <= rxd[2:1];
+                    inband_duplex <= rxd[3];
                 end
             end
 
             S_PRE: begin
-                if (!gmii_rx_dv)
+                if (!rx_dv)
                     state <= S_IDLE;
-                else if (gmii_rxd == 8'hD5) begin
+                else if (rxd_is_sfd) begin
                     state      <= S_DATA;
                     crc        <= 32'hFFFF_FFFF;
                     length     <= 12'd0;
@@ -146,30 +170,30 @@ module eth_rx_mac (
                     hold_valid <= 1'b0;
                     vlan_first <= 1'b0;
                     vlan       <= 1'b0;
-                    code_error <= gmii_rx_er;
+                    code_error <= rx_er;
                     too_long   <= 1'b0;
                     no_space   <= 1'b0;
                     flushed    <= ~fifo_up;
-                end else if (gmii_rxd != 8'h55)
+                end else if (!rxd_is_pre)
                     state <= S_DISCARD;
             end
 
             default: begin
-                if (gmii_rx_dv) begin
+                if (rx_dv) begin
                     crc   <= crc_next;
-                    delay <= {gmii_rxd, delay[31:8]};
+                    delay <= {rxd, delay[31:8]};
                     if (delay_fill != 3'd4)
                         delay_fill <= delay_fill + 1'b1;
                     if (length != 12'hFFF)
                         length <= length + 1'b1;
                     if (length == 12'd1522)
                         too_long <= 1'b1;
-                    if (gmii_rx_er)
+                    if (rx_er)
                         code_error <= 1'b1;
                     if (length == 12'd12)
-                        vlan_first <= (gmii_rxd == 8'h81);
+                        vlan_first <= (rxd == 8'h81);
                     if (length == 12'd13)
-                        vlan <= vlan_first && (gmii_rxd == 8'h00);
+                        vlan <= vlan_first && (rxd == 8'h00);
 
                     if (byte_out) begin
                         lane <= lane + 1'b1;
@@ -227,7 +251,7 @@ module eth_rx_mac (
                 fifo_data  <= {4'b0000, hold};
             end
 
-            if (state == S_DATA && !gmii_rx_dv) begin
+            if (state == S_DATA && !rx_dv) begin
                 end_phase      <= 2'd1;
                 end_hold       <= hold;
                 end_hold_valid <= hold_valid;
