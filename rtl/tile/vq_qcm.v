@@ -165,12 +165,14 @@ module vq_qcm #(
 
             // The stages that become 1 to 5 at the next edge are the issue
             // and stages 1 to 4.
+            integer early_client, early_stage;
+
             always @(posedge clk)
-                for (c = 0; c < CLIENTS; c = c + 1) begin
-                    in_flight[c] <= grant_valid && issue_index == qc_queue[c*10+1 +: 9];
-                    for (s = 1; s <= 4; s = s + 1)
-                        if (st_valid[s] && st_index[s] == qc_queue[c*10+1 +: 9])
-                            in_flight[c] <= 1'b1;
+                for (early_client = 0; early_client < CLIENTS; early_client = early_client + 1) begin
+                    in_flight[early_client] <= grant_valid && issue_index == qc_queue[early_client*10+1 +: 9];
+                    for (early_stage = 1; early_stage <= 4; early_stage = early_stage + 1)
+                        if (st_valid[early_stage] && st_index[early_stage] == qc_queue[early_client*10+1 +: 9])
+                            in_flight[early_client] <= 1'b1;
                 end
 
             always @(*) begin
