@@ -161,16 +161,16 @@ module vq_qcm #(
             reg  [65:0]        issue_arg;
             reg  [CLIENTS-1:0] in_flight;   // the client's queue is in stages 1 to 5
             wire               grant_valid = |eligible;
-            integer c, s, stage, word_index;
+            integer c, stage, word_index, client, ahead;
 
             // The stages that become 1 to 5 at the next edge are the issue
             // and stages 1 to 4.
             always @(posedge clk)
-                for (c = 0; c < CLIENTS; c = c + 1) begin
-                    in_flight[c] <= grant_valid && issue_index == qc_queue[c*10+1 +: 9];
-                    for (s = 1; s <= 4; s = s + 1)
-                        if (st_valid[s] && st_index[s] == qc_queue[c*10+1 +: 9])
-                            in_flight[c] <= 1'b1;
+                for (client = 0; client < CLIENTS; client = client + 1) begin
+                    in_flight[client] <= grant_valid && issue_index == qc_queue[client*10+1 +: 9];
+                    for (ahead = 1; ahead <= 4; ahead = ahead + 1)
+                        if (st_valid[ahead] && st_index[ahead] == qc_queue[client*10+1 +: 9])
+                            in_flight[client] <= 1'b1;
                 end
 
             always @(*) begin
@@ -336,20 +336,26 @@ module vq_qcm #(
 `ifndef SYNTHESIS
             // the early comparison against the one it replaces
             reg [CLIENTS-1:0] in_flight_now;
+            integer check_client, check_stage, report_client;
+
             always @(*)
-                for (c = 0; c < CLIENTS; c = c + 1) begin
-                    in_flight_now[c] = 1'b0;
-                    for (s = 1; s <= 5; s = s + 1)
-                        if (st_valid[s] && st_index[s] == qc_queue[c*10+1 +: 9])
-                            in_flight_now[c] = 1'b1;
+                for (check_client = 0; check_client < CLIENTS; check_client = check_client + 1) begin
+                    in_flight_now[check_client] = 1'b0;
+                    for (check_stage = 1; check_stage <= 5; check_stage = check_stage + 1)
+                        if (st_valid[check_stage] &&
+                            st_index[check_stage] == qc_queue[check_client*10+1 +: 9])
+                            in_flight_now[check_client] = 1'b1;
                 end
 
             always @(posedge clk)
-                for (c = 0; c < CLIENTS; c = c + 1)
-                    if (asking[c] && (in_flight[c] != in_flight_now[c] ||
-                                      queue_seen[c*10 +: 10] != qc_queue[c*10 +: 10]))
+                for (report_client = 0; report_client < CLIENTS; report_client = report_client + 1)
+                    if (asking[report_client] &&
+                        (in_flight[report_client] != in_flight_now[report_client] ||
+                         queue_seen[report_client*10 +: 10] != qc_queue[report_client*10 +: 10]))
                         $error("vq_qcm: bank %0d sees client %0d's queue %0d a cycle late as %0d, in flight %b for %b",
-                               b, c, qc_queue[c*10 +: 10], queue_seen[c*10 +: 10], in_flight[c], in_flight_now[c]);
+                               b, report_client, qc_queue[report_client*10 +: 10],
+                               queue_seen[report_client*10 +: 10], in_flight[report_client],
+                               in_flight_now[report_client]);
 
             always @(posedge clk)
                 if (st_valid[5] && |word_clear)
