@@ -266,6 +266,11 @@ task automatic core_reset_case(vq_queue list[$]);
     foreach (phy1.rx_sent[i])
         if (!rx_received.exists(frame_key(phy1.rx_sent[i].data)))
             rx_flushed[frame_key(phy1.rx_sent[i].data)] = 1;
+    // windows before the reset, as a TX frame it cuts ends inside it
+    for (int port = 0; port < 2; port++) begin
+        loss_start[port].push_back(t0 - 2us);
+        loss_end[port].push_back(t0 + 4us);
+    end
     arst_core_n = 0;
     foreach (snoop_open[tag])
         snoop_open[tag] = 0;
