@@ -222,8 +222,9 @@ about 270 core cycles look more urgent than they are. That only moves them
 earlier and cannot make a read late.
 
 An access moves through four registers. The pick is made from the tree
-output and the write-queue head, both registered, the record is read from
-the access table into ``sel``, ``nxt`` holds the access whose bank is
+output and the slots at the heads of the write queues, all registered, the
+record is read from the access table a cycle later, from the registered
+entry number, and goes into ``sel``, ``nxt`` holds the access whose bank is
 prepared, and ``cur`` issues its bursts. An access of an old core epoch is
 dropped when it reaches ``nxt``. A burst takes one command slot in four, and the
 PRECHARGE and ACTIVE for ``nxt`` go into slots where ``cur`` cannot issue, so
@@ -528,12 +529,12 @@ of 256 bytes to channel 0 with ``BASE`` 20 and ``JITTER`` 0, about three
 times what the channel can carry, so every tile read in the pool is short of
 slack, and among them eight host reads one at a time. Each host read must be
 answered within 440 cycles at the port (plus 16 for the port's own random
-stalls), and ``HOST_WAIT`` must lie between 1 and 440. The working tree after
-commit 6264ec3 gave ``HOST_WAIT`` 268 and 271 cycles at the port. The same
-testbench with the controller of 6264ec3, which held host requests at
-``RUN_SLACK`` for good, gave 1,938 and 1,941 and failed both checks. The
+stalls), and ``HOST_WAIT`` must lie between 1 and 440. Commit 0f451e7 gave
+``HOST_WAIT`` 268 and 271 cycles at the port, and commit 56ba1d5 276 and 279.
+The same testbench with the controller of 6264ec3, which held host requests
+at ``RUN_SLACK`` for good, gave 1,938 and 1,941 and failed both checks. The
 planted fault ``force`` of ``make test-hme-faults`` takes the overdue pick
-out again.
+out again and is caught with ``HOST_WAIT`` at 1,343.
 
 SDRAM interface timing budget
 -----------------------------

@@ -457,7 +457,7 @@ module hme_sdc #(
     assign     pick_next_read = pick_free & (use_force | ~wr_mode & (use_best | use_second));
     wire       pick_odd       = use_force ? drq_id[0] : use_best ? best_odd : ~best_odd;
     assign     pick_write = pick_free & wr_mode & (wq_id_ok | dwq_id_ok) & ~use_force;
-    assign     drq_pop    = (pick_next_read & use_force) | (drq_stale & ~drq_popped);
+    assign     drq_pop    = (pick_free & use_force) | (drq_stale & ~drq_popped);
     wire [9:0] drq_left   = drq_deadline - unit_now;
 
     always @(posedge clk or negedge queue_rst_n) begin
