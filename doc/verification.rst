@@ -149,7 +149,10 @@ excused.
 A run fails on any error above, on a used idx that runs past the posted
 chains, on 100 us without a used entry or TX frame while traffic has not
 drained, on traffic that does not drain, and on the time-out of the
-scenario.
+scenario. While a self-looping chain is open the watchdog allows 356 us
+instead, because that walk may hold its lane for 64 round trips of 4 us
+(walk errors in the specification), and the error report of such a chain
+counts as progress. ``+lane_hold_us=0`` restores the plain 100 us.
 
 Scenarios
 ---------
@@ -172,8 +175,9 @@ test-top-short   yes   bring-up, worst-case round trip (BASE 50, JITTER 150),   
                        reset in mid-traffic, one bad-FCS frame per port after
                        it, a second rx0 reset with the port FIFO empty and a
                        frame starting in the first RXC cycle after it, which
-                       must be delivered, then drain, ``LATE`` of both channels
-                       0 and ``RX_NOSPACE`` 0
+                       must be delivered, then the lane hold case (below),
+                       then drain, ``LATE`` of both channels 0 and
+                       ``RX_NOSPACE`` 0
 test-top-dry     yes   cable pull on an idle dry RX queue: eight buffers and    9 (dry queue
                        one doorbell, no frame for 20 us, then the cable is      case)
                        pulled for 20 us and returned, and eight frames must
@@ -235,6 +239,14 @@ The self-loop uses 16-byte descriptors so that 64 of them stay under the
 1,530-byte TX limit, which would otherwise break first. Its 64 dependent reads
 take up to 256 us at the worst-case round trip, so the model waits up to
 400 us for each report.
+
+Once the short run has drained, the lane hold case opens a second
+self-looping chain (queue 16, 64'h0390_0000) on lane 0, waits 20 us so that
+its walk launches first, and then posts one TX chain on queue 0. Nothing
+else moves, so the TX chain completes only after the self-loop's
+``WERR_CHAIN_LONG`` report, and it must complete within 100 us of that report.
+With ``+lane_hold_us=0`` the case fails on the watchdog whenever the hold
+outlasts 100 us.
 
 The first-cycle frame after the second rx0 reset is placed by the testbench.
 It waits for the synchronized rx0 reset inside ``capua_core`` to rise, hands

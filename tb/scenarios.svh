@@ -18,6 +18,14 @@ bit      rx_keep_sending;
 bit      rx_pause [2];
 vq_queue traffic_list[$];
 
+// A self-looping chain holds its lane for up to the chain limit times the
+// worst round trip (64 x 4 us), so the watchdog allows that much more while
+// one is open. It counts from the later of the last progress and watch_from,
+// which the end of such a hold also sets.
+int      lane_hold_us = 256;
+int      bad_walks_open;
+realtime watch_from;
+
 // bring-up
 task automatic release_resets();
     #200ns arst_usb_n = 1;
@@ -156,10 +164,10 @@ task automatic drain(vq_queue list[$], int limit_us);
 endtask
 
 // malformed chain on its own queue: descriptor 0 links to itself
-task automatic self_loop_queue(int id, int lane);
+task automatic self_loop_queue(int id, int lane, longint base = 0);
     vq_queue bad;
     byte unsigned table_bytes[$];
-    bad = new_queue(id, lane, 4, 64'h0300_0000 + 64'h10_0000 * id);
+    bad = new_queue(id, lane, 4, base != 0 ? base : 64'h0300_0000 + 64'h10_0000 * id);
     bad.broken = 1;
     snoop_register(bad);
     setup_queue(bad);
@@ -169,6 +177,7 @@ task automatic self_loop_queue(int id, int lane);
     host.write_bytes(bad.desc_addr, table_bytes);
     host.write16(avail_ring(bad, 0), 16'd0);
     host.write16(bad.avail_addr + 2, 16'd1);
+    bad_walks_open++;
     reg_wr(R_TILE + 16'h080, id);
 endtask
 
@@ -251,6 +260,10 @@ task automatic expect_queue_error(int id, int code);
     bit [31:0] value;
     // the self-loop takes 64 dependent reads of up to 4 us each
     poll_reg(R_TILE + 16'h100, 32'h2, 400, $sformatf("queue %0d error", id));
+    if (code == 1 && bad_walks_open > 0) begin
+        bad_walks_open--;
+        watch_from = $realtime;
+    end
     reg_rd(R_TILE + 16'h104, value);
     if (value[9:0] != 10'(id) || value[19:16] != 4'(code))
         fail("ref", $sformatf("ERR_QUEUE %h, expected queue %0d code %0d", value, id, code));
@@ -440,6 +453,7 @@ task automatic scenario_short();
             send_rx(0, 60, 0);
         end
     join
+    lane_hold_case(list[0]);
 
     drain(list, timeout_us);
     traffic_on = 0;
@@ -703,9 +717,12 @@ task automatic watchdog();
     realtime last;
     forever begin
         #50us;
-        if (traffic_on && $realtime - last_progress > 100us)
+        if (traffic_on && $realtime - (watch_from > last_progress ? watch_from : last_progress) >
+                          (bad_walks_open > 0 ? 100us + lane_hold_us * 1us : 100us))
             if (!drained(traffic_list))
-                fail("ref", "no used entry or TX frame for 100 us");
+                fail("ref", bad_walks_open > 0 ?
+                     $sformatf("no used entry or TX frame for %0d us with a self-looping chain open", 100 + lane_hold_us) :
+                     "no used entry or TX frame for 100 us");
         if ($realtime > timeout_us * 1us) begin
             fail("tb", $sformatf("time-out at %0d us", timeout_us));
             report_state();
@@ -731,6 +748,7 @@ initial begin
     void'($value$plusargs("poll_cycles=%d", poll_cycles));
     void'($value$plusargs("single_desc=%d", single_desc));
     void'($value$plusargs("wrap=%d", wrap_required));
+    void'($value$plusargs("lane_hold_us=%d", lane_hold_us));
     note("tb", $sformatf("scenario %s", scenario));
     case (scenario)
         "short": scenario_short();

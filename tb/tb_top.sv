@@ -165,6 +165,7 @@ module tb_top;
     `include "scenarios.svh"
     `include "trace_readout.svh"
     `include "reset_cases.svh"
+    `include "lane_hold_case.svh"
 
 `ifdef GATE_CHECK
     `include "gate_check.svh"
