@@ -484,6 +484,16 @@ FIFO's block RAM read is the worst tx path (9.1 ns against 8 ns), as
 expected above, and the receive MAC's VLAN flag into the FIFO data register
 is the worst rx path (7.1 ns on port 0, 8.4 ns on port 1).
 
+The fourth full image (netlist 2847196, seed 3) missed rx0 at 121.9 MHz and
+rx1 at 122.5 MHz. Its worst rx path started at the RXD pad flop and went
+through the preamble and SFD compare into the enable of the MAC's length
+counter, with 6.9 of its 8.2 ns in routing. The MAC's input register
+(described under Receive) cuts that path at the MAC. On the RTL of ce02830,
+``make eth-timing`` at seed 1 gives clk_tx 187.9 MHz, clk_rx 193.9 MHz and
+core 175.6 MHz, with 2,212 TRELLIS_COMB and 2,428 FF, and ``test-eth-loop``,
+``test-eth-fifo`` and the 24 planted faults of ``test-eth-faults`` pass. The
+full image with the register has not been placed and routed yet.
+
 After a core reset the MDIO master keeps the line released for 32 MDC
 cycles before its first frame (``MDIO_BUSY`` is set meanwhile), because a
 PHY may still be sending the data of a read the reset cut.
