@@ -125,6 +125,20 @@ module agent_check #(
     bit [15:0] pub_u [SLOTS];
     bit        running [SLOTS];
     bit        lost [SLOTS];           // issued something unexpected, not followed until restarted
+    bit        counts_unknown;         // a slot was lost, so counters and doorbells are not compared
+
+    // The agent acts on a stop a few cycles late, and on an error only once
+    // it has taken in the responses that arrived before the error. Until
+    // then a slot may issue the one request it was preparing, which must
+    // be the request it owed at the stop and is then treated as dropped.
+    bit        grace_valid [SLOTS];
+    longint    grace_until [SLOTS];
+    int        grace_step [SLOTS];
+    bit        grace_write [SLOTS];
+    longint    grace_addr [SLOTS];
+    int        grace_len [SLOTS];
+    byte unsigned grace_data [SLOTS][$];
+    bit        stopping_for_error;
     int        step [SLOTS];
     bit        start_after [SLOTS];    // started while a request was outstanding
     longint    stopped_at [SLOTS];
@@ -193,6 +207,15 @@ module agent_check #(
     string     log_requests [SLOTS][$];
     bit        log_on;
 
+    // +agent_trace=<slot mask> prints the slots' requests and responses
+    int trace_mask;
+    initial void'($value$plusargs("agent_trace=%h", trace_mask));
+
+    function automatic void trace(int s, string what);
+        if (trace_mask[s])
+            note(NAME, $sformatf("slot %0d: %s", s, what));
+    endfunction
+
     function automatic void err(string what);
         fail(NAME, what);
     endfunction
@@ -223,6 +246,17 @@ module agent_check #(
             if (!due[i].optional)
                 return 1;
         return 0;
+    endfunction
+
+    function automatic void trace_busy();
+        for (int s = 0; s < SLOTS; s++)
+            if (slot_busy(s))
+                trace(s, $sformatf("busy at a clear: outstanding %0d, step %0d, start after %0d", out_busy[s], step[s],
+                      start_after[s]));
+        foreach (due[i])
+            if (!due[i].optional)
+                trace(due[i].slot, $sformatf("busy at a clear: doorbell of queue %0d due since %0d", due[i].queue,
+                      due[i].decided));
     endfunction
 
     function automatic bit [31:0] status_value();
@@ -357,6 +391,7 @@ module agent_check #(
 
     function automatic void begin_start(int s);
         doorbell_due d = new();
+        trace(s, "starts");
         d.queue = int'(cfg_queue[s]);
         d.slot = s;
         d.decided = cycle;
@@ -370,6 +405,22 @@ module agent_check #(
     endfunction
 
     function automatic void stop_slot(int s);
+        trace(s, "stops");
+        grace_valid[s] = 0;
+        if (!out_busy[s] && !lost[s] && !start_after[s]) begin
+            bit write;
+            longint addr;
+            int len;
+            byte unsigned data[$];
+            expected(s, write, addr, len, data);
+            grace_valid[s] = 1;
+            grace_until[s] = cycle + (stopping_for_error ? 1024 : 16);
+            grace_step[s] = step[s] == S_IDLE ? S_USED_IDX : step[s];
+            grace_write[s] = write;
+            grace_addr[s] = addr;
+            grace_len[s] = len;
+            grace_data[s] = data;
+        end
         if (out_busy[s])
             out_drop[s] = 1;
         step[s] = S_IDLE;
@@ -411,7 +462,9 @@ module agent_check #(
             err_step = 3'(at_step);
             status_changed();
         end
+        stopping_for_error = 1;
         update_running();
+        stopping_for_error = 0;
     endfunction
 
     function automatic void model_reset();
@@ -515,10 +568,13 @@ module agent_check #(
             end
             12'h008: poll_period = data[23:0];
             12'h00C:
-                if (data[1] && err_flag && !agent_busy()) begin
-                    err_flag = 0;
-                    status_changed();
-                    update_running();
+                if (data[1] && err_flag) begin
+                    if (!agent_busy()) begin
+                        err_flag = 0;
+                        status_changed();
+                        update_running();
+                    end else
+                        trace_busy();
                 end
             12'h010: begin
                 enable = data[15:0];
@@ -549,11 +605,15 @@ module agent_check #(
                 5'h0C: want = cfg_used_lo[s];
                 5'h10: want = {16'd0, cfg_used_hi[s]};
                 5'h14: begin
+                    if (lost[s] || counts_unknown)
+                        return;
                     if (data[31:16] != 0 || !h_a[s].held(data[15:0], t_low, cycle))
                         err($sformatf("slot %0d AVAIL_IDX reads %h, model %h", s, data, pub_a[s]));
                     return;
                 end
                 5'h18: begin
+                    if (lost[s] || counts_unknown)
+                        return;
                     if (data[31:16] != 0 || !h_u[s].held(data[15:0], t_low, cycle))
                         err($sformatf("slot %0d USED_IDX reads %h, model %h", s, data, pub_u[s]));
                     return;
@@ -600,7 +660,7 @@ module agent_check #(
                 which = int'((addr - 12'h040) >> 2);
                 if (which == C_POLLS)
                     ;
-                else if (!h_count[which].held(longint'(data), t_low, cycle))
+                else if (!counts_unknown && !h_count[which].held(longint'(data), t_low, cycle))
                     err($sformatf("counter %h reads %0d, model %0d", addr, data, count[which]));
             end
         endcase
@@ -627,8 +687,14 @@ module agent_check #(
         entry = $sformatf("%s %0h %0d", hreq_write ? "W" : "R", hreq_addr, hreq_len);
 
         // a request first offered after its slot stopped
-        if (!running[s] && (stopped_at[s] < 0 || offer_since > stopped_at[s] + 1))
-            err($sformatf("slot %0d: request %s while the slot is not running", s, entry));
+        if (!running[s]) begin
+            if (grace_valid[s] && offer_since <= grace_until[s] && !out_busy[s]) begin
+                if (hreq_write != grace_write[s] || hreq_addr != 64'(grace_addr[s]) || int'(hreq_len) != grace_len[s])
+                    err($sformatf("slot %0d: request %s just after its stop, expected %s %0h %0d", s, entry,
+                        grace_write[s] ? "W" : "R", grace_addr[s], grace_len[s]));
+            end else
+                err($sformatf("slot %0d: request %s while the slot is not running", s, entry));
+        end
 
         if (running[s] && step[s] == S_IDLE && !lost[s]) begin
             bit pending;
@@ -649,6 +715,7 @@ module agent_check #(
             err($sformatf("slot %0d: %s in step %0d (%s), expected %s %0h %0d; the slot is not followed until it starts again",
                 s, entry, step[s], step_name(step[s]), write ? "W" : "R", addr, len));
             lost[s] = 1;
+            counts_unknown = 1;
         end
         if (hreq_len == 0 || hreq_len > 256 || (hreq_addr & 255) + hreq_len > 256)
             err($sformatf("slot %0d: request %s crosses a 256-byte boundary or has a bad length", s, entry));
@@ -656,10 +723,20 @@ module agent_check #(
             err($sformatf("slot %0d: request %s outside the 64 MB host memory", s, entry));
         if (log_on)
             log_requests[s].push_back(entry);
+        trace(s, $sformatf("%s, model step %0d, running %0d, U %0d, A %0d", entry, step[s], running[s],
+              pub_u[s], pub_a[s]));
 
+        req_expect = {};
+        if (running[s] && !lost[s])
+            req_expect = data;
         out_busy[s] = 1;
         out_drop[s] = !running[s] || lost[s];
         out_step[s] = running[s] && !lost[s] ? step[s] : S_IDLE;
+        if (!running[s] && grace_valid[s]) begin
+            out_step[s] = grace_step[s];
+            req_expect = grace_data[s];
+            grace_valid[s] = 0;
+        end
         out_write[s] = hreq_write;
         out_addr[s] = longint'(hreq_addr);
         out_len[s] = int'(hreq_len);
@@ -671,9 +748,6 @@ module agent_check #(
         req_slot = s;
         req_beat = 0;
         req_beats = hreq_write ? ((int'(hreq_addr & 15) + int'(hreq_len) + 15) / 16) : 1;
-        req_expect = {};
-        if (running[s] && !lost[s])
-            req_expect = data;
     endfunction
 
     function automatic void request_beat();
@@ -710,8 +784,23 @@ module agent_check #(
         was = out_step[s];
         last_done[s] = cycle;
         responses_seen++;
+        if (out_write[s])
+            trace(s, $sformatf("ack of step %0d%s", was, dropped ? ", dropped" : ""));
+        else
+            trace(s, $sformatf("read data %02x%02x of step %0d%s", out_bytes[s].size() > 1 ? out_bytes[s][1] : 0,
+                  out_bytes[s].size() > 0 ? out_bytes[s][0] : 0, was, dropped ? ", dropped" : ""));
 
-        if (out_err[s])
+        // A dropped response raises no error. A dropped acknowledgement of an
+        // avail idx write still publishes its batch, because that avail idx
+        // is in host memory (our reading of the stop rule).
+        if (dropped) begin
+            if (was == S_AVAIL_IDX && !out_err[s] && out_write[s]) begin
+                pub_a[s] = 16'(pub_a[s] + 16'(batch[s]));
+                pub_u[s] = 16'(pub_u[s] + 16'(batch[s]));
+                publish(s);
+                bump(C_REPOSTS, batch[s]);
+            end
+        end else if (out_err[s])
             raise_error(1, s, was);
         else if (hrsp_ack != out_write[s])
             err($sformatf("slot %0d: %s response to a %s", s, hrsp_ack ? "write" : "read",
@@ -812,7 +901,8 @@ module agent_check #(
                 break;
             end
         if (found < 0) begin
-            err($sformatf("doorbell for queue %0d with no decision to ring", rb_wdata[9:0]));
+            if (!counts_unknown)
+                err($sformatf("doorbell for queue %0d with no decision to ring", rb_wdata[9:0]));
             db_slot = -1;
         end else begin
             for (int i = 0; i < found; i++)

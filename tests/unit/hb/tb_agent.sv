@@ -581,32 +581,44 @@ module tb_agent;
         tiles.delete();
     endtask
 
-    // wait until the tile holds every buffer and the agent is quiet
+    // wait until the tile holds every buffer, then until the agent is quiet,
+    // with the poll timer off so that no pass starts
+    bit [2:0] ctrl_now;
+
     task automatic settle(string where, int limit_cycles = 200000);
         int waited;
         int quiet_for;
+        bit all_held;
         foreach (tiles[q])
             tiles[q].frozen = 1;
         waited = 0;
-        quiet_for = 0;
-        while (waited < limit_cycles && quiet_for < 400) begin
-            bit all_held;
+        all_held = 0;
+        while (waited < limit_cycles && !all_held) begin
             @(posedge clk);
             waited++;
             all_held = irq_fifo.size() == 0 && !irq_valid;
             foreach (tiles[q])
                 if (tiles[q].held.size() != tiles[q].buffers)
                     all_held = 0;
-            quiet_for = all_held && chk.quiet() ? quiet_for + 1 : 0;
         end
-        if (quiet_for < 400) begin
+        if (ctrl_now[2])
+            reg_wr(A_CTRL, {29'd0, ctrl_now & 3'b011});
+        quiet_for = 0;
+        while (waited < limit_cycles && quiet_for < 400) begin
+            @(posedge clk);
+            waited++;
+            quiet_for = chk.quiet() ? quiet_for + 1 : 0;
+        end
+        if (!all_held || quiet_for < 400) begin
             foreach (tiles[q])
                 note("tb", $sformatf("queue %0d: %0d of %0d buffers held, used idx %0d, last avail %0d",
                      q, tiles[q].held.size(), tiles[q].buffers, tiles[q].used_idx, tiles[q].last_avail));
-            fail("tb", $sformatf("%s: the tile does not hold every buffer after %0d cycles (lost doorbell or interrupt)",
+            fail("tb", $sformatf("%s: the tile does not hold every buffer or the agent is not quiet after %0d cycles",
                  where, limit_cycles));
         end
         chk.check_settled(where);
+        if (ctrl_now[2])
+            reg_wr(A_CTRL, {29'd0, ctrl_now});
     endtask
 
     task automatic thaw();
@@ -810,6 +822,7 @@ module tb_agent;
         read_counters(count_before);
         start_tiles();
         reg_wr(A_ENABLE, 32'((1 << slots) - 1));
+        ctrl_now = ctrl;
         reg_wr(A_CTRL, {29'd0, ctrl});
 
         fork
@@ -846,6 +859,7 @@ module tb_agent;
         note("tb", $sformatf("%s: %0d entries reposted, %0d doorbells rung, %0d skipped, %0d interrupts seen, %0d polls, %0d host reads, %0d host writes",
              what, count_after[0] - count_before[0], count_after[3] - count_before[3], count_after[4] - count_before[4], count_after[5] - count_before[5],
              count_after[6] - count_before[6], count_after[1] - count_before[1], count_after[2] - count_before[2]));
+        ctrl_now = 0;
         reg_wr(A_CTRL, 0);
         reg_wr(A_ENABLE, 0);
         repeat (100) @(posedge clk);
@@ -1102,7 +1116,10 @@ module tb_agent;
         if (chk.max_new <= 64)
             fail("tb", "no pass found more than 64 entries");
         $display("%0t tb_agent: finished, errors %0d", $time, errors);
-        $display(errors == 0 ? "PASS" : "FAIL");
+        if (errors == 0)
+            $display("PASS");
+        else
+            $display("FAIL");
         $finish;
     end
 
