@@ -3,9 +3,10 @@
 AGENT_BUILD  := $(BUILD)/agent
 AGENT_RTL    ?= rtl/proto/hb/hb_agent.v
 AGENT_DEPS   := rtl/proto/hb/hb_sync_fifo.v
+AGENT_JOBS   ?= 3
 AGENT_TB     := tb/tb_pkg.sv tb/agent_check.sv tests/unit/hb/tb_agent.sv
 AGENT_VFLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -I$(DEFS_DIR) \
-                --x-initial unique --x-assign unique --build-jobs 3 --top-module tb_agent
+                --x-initial unique --x-assign unique --build-jobs $(AGENT_JOBS) --top-module tb_agent
 
 UNIT_TESTS += test-agent
 

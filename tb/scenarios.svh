@@ -729,12 +729,18 @@ initial begin
     void'($value$plusargs("poll_cycles=%d", poll_cycles));
     void'($value$plusargs("single_desc=%d", single_desc));
     void'($value$plusargs("wrap=%d", wrap_required));
+    void'($value$plusargs("agent=%d", agent_mode));
+    void'($value$plusargs("agent_ctrl=%d", agent_ctrl));
+    void'($value$plusargs("agent_poll=%d", agent_poll));
+    void'($value$plusargs("balance_percent=%d", balance_percent));
+    if ($value$plusargs("slot_bytes=%d", slot_bytes) && slot_bytes < 4096)
+        table_offset = slot_bytes - 64;
     note("tb", $sformatf("scenario %s", scenario));
     case (scenario)
         "short": scenario_short();
         "dry": scenario_dry();
         "resets": scenario_resets();
-        "full": scenario_full();
+        "full": if (agent_mode) scenario_full_agent(); else scenario_full();
         default: fail("tb", {"unknown scenario ", scenario});
     endcase
     finish_run();

@@ -64,6 +64,8 @@ always @(posedge clk_core) begin
         end
         if (capture_rx && `TILE.mreq_write && (tag >> 4) >= 4 && (tag >> 4) < 8)
             mover_beats[tag].push_back(`TILE.mreq_data);
+        if (agent_mode && `TILE.mreq_write && (tag >> 4) >= 8 && (tag >> 4) < 12)
+            mover_beats[tag].push_back(`TILE.mreq_data);
     end
 
     if (`TILE.mrsp_valid && `TILE.mrsp_ready && `TILE.mrsp_last) begin
@@ -80,6 +82,9 @@ always @(posedge clk_core) begin
         if (capture_rx && rid >= 4 && rid < 8 && snoop_write[tag] && `TILE.mrsp_ack && !`TILE.mrsp_err)
             keep_mover_write(addr, snoop_len[tag], mover_beats[tag]);
 
+        if (agent_mode && rid >= 8 && rid < 12 && snoop_write[tag] && `TILE.mrsp_ack && !`TILE.mrsp_err)
+            agent_used_entries(addr, snoop_len[tag], mover_beats[tag]);
+
         if (rid >= 8 && rid < 12 && !`TILE.mrsp_err) begin
             // used idx write acknowledged: a group opens
             if (snoop_write[tag] && snoop_len[tag] == 2 && used_idx_queue.exists(addr)) begin
@@ -89,6 +94,8 @@ always @(posedge clk_core) begin
                 value = snoop_halfword(snoop_data[tag], addr);
                 group_old[id].push_back(device_used[id]);
                 group_new[id].push_back(value);
+                if (agent_mode)
+                    agent_group(id, device_used[id], value);
                 device_used[id] = value;
             end
 

@@ -94,6 +94,7 @@ bit           rx_required [longint];    // delivered even inside a loss window
 int           rx_sample = 16;
 int           poll_cycles = 500;
 bit           single_desc;
+bit           agent_mode;      // the reposting agent drives the rings
 longint       rx_readbacks;
 
 int           used_total;
@@ -638,7 +639,7 @@ task automatic lay_chain(vq_queue q, vq_item item, input byte unsigned payload[$
     for (int i = 0; i < (indirect ? 1 : lengths.size()); i++)
         item.descs.push_back(q.free_desc.pop_front());
     item.head = item.descs[0];
-    slot = q.buf_base + longint'(item.head) * SLOT_BYTES;
+    slot = q.buf_base + longint'(item.head) * slot_bytes;
     seg_flags = item.rx ? F_WRITE : 16'h0;
 
     offset = 0;
@@ -660,9 +661,9 @@ task automatic lay_chain(vq_queue q, vq_item item, input byte unsigned payload[$
         foreach (lengths[i])
             put_desc(table_bytes, item.seg_addr[i], lengths[i],
                      seg_flags | (i < lengths.size() - 1 ? F_NEXT : 16'h0), 16'(i + 1));
-        host.post_bytes(slot + TABLE_OFFSET, table_bytes, ops);
+        host.post_bytes(slot + table_offset, table_bytes, ops);
         table_bytes = {};
-        put_desc(table_bytes, slot + TABLE_OFFSET, 16 * lengths.size(), F_INDIRECT, 16'd0);
+        put_desc(table_bytes, slot + table_offset, 16 * lengths.size(), F_INDIRECT, 16'd0);
         host.post_bytes(q.desc_addr + 16 * item.head, table_bytes, ops);
     end else begin
         foreach (lengths[i]) begin
@@ -865,6 +866,10 @@ endtask
 // TX frames seen on the wire
 task automatic check_wire(int port, eth_frame frame);
     longint key;
+    if (agent_mode) begin
+        agent_check_wire(port, frame);
+        return;
+    end
     if (frame.bad_fcs) begin
         if (!in_loss_window(port, frame.t_end - 13us, frame.t_end))
             fail("ref", $sformatf("port %0d: bad TX frame outside a reset or link-loss window", port));
