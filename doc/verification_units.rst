@@ -129,6 +129,101 @@ hme-read-early      tile reads released without waiting for target ``test-spec-h
 hme-range           range check on bits 63:27                      ``test-spec-hme-reset``   write at 0x4100310 answered without ``err``
 =================== ============================================== ========================= ===============================================
 
+Reposting agent
+---------------
+
+``make test-agent`` runs ``hb_agent`` alone under Verilator
+(``tests/unit/hb/tb_agent.sv``), written from the agent's register map and the
+host-side port rules in the interface document, not from its RTL. The agent
+sees a host memory that accepts requests with random back-pressure, answers
+each one after 2 to 60 cycles (one in eight after up to 240), so responses of
+different slots return out of order, and reads or writes the bytes at a random
+cycle between acceptance and response. Behind the memory a tile model plays the
+fetch slice and the reorderer for each queue. It takes avail entries on a
+doorbell, writes avail_event when dry and reads avail idx again, and
+completes buffers in avail order with used entries whose id bits 31:16 and
+length are random. It writes used idx and raises an interrupt message when
+used_event asks for one. The doorbell slave acknowledges after 0 to 6 cycles
+and can answer with ``rb_err``, and a bridge model takes interrupt messages
+with random ready.
+
+``tb/agent_check.sv`` judges the agent from its ports alone. It keeps its own
+copy of every slot from the register writes it sees, and from the responses
+already returned it knows the one request each slot must issue next, down to
+address, length and write data. It fails on any other request, on a second
+request of a slot while one is outstanding, on a request that crosses a
+256-byte block, on a beat withdrawn or changed while it waits, on
+``hrsp_ready`` low, on a pass that starts without an interrupt message, a
+poll expiry or a start since the last used idx read, on a doorbell with no
+decision to ring or written out of decision order, on a decision not carried
+out, on a register read that differs from the model, on an access not
+acknowledged within four cycles, and on a running slot that sits still for
+20,000 cycles. The same checker watches the agent in the line-rate runs.
+
+The ordering rules of the specification are checked as follows: the avail
+idx write must follow the acknowledgement of the batch's last avail entry
+write and carry ``A + b``; the avail_event read must follow the avail idx
+acknowledgement, and the doorbell decision must use its value; the used idx
+read of step 1 must follow the used_event acknowledgement; avail entry
+``(A + j) mod size`` must carry bits 15:0 of the id read at
+``(U + j) mod size``; and used_event must be the published ``U``. The tile
+model checks the same thing from the other side: every avail entry it takes
+must be the next head in used order, and a lost doorbell or interrupt leaves
+it short of buffers when the bench settles.
+
+============================== =========================================================
+Phase                          What it does
+============================== =========================================================
+registers                      reset values of every register, the bits that read as
+                               zero, writes to read-only registers, eight unlisted
+                               offsets (``rb_err``, read data zero)
+example                        the example of the specification (size 256, ``U`` 250,
+                               ``A`` 506, used idx 270): the eleven requests must be
+                               exactly those listed there
+interrupts, 16 slots           sizes 1 to 32,768, ring offsets that cut chunks at the
+                               256-byte blocks, bursts of 100 completions so that a
+                               pass finds more than 64 entries, interrupt messages for
+                               other queues, register reads under load
+interrupts, index wrap         8 slots starting just below 65,535
+poll only                      12 slots, ``POLL_PERIOD`` 300, the tile writes
+                               avail_event anywhere within 90 of its index, so that
+                               both doorbell outcomes occur across the wrap
+interrupts and poll            16 slots, ``POLL_PERIOD`` 2,000
+stop                           a response held in each of steps 1 to 6 while the slot
+                               is disabled (``CTRL.RUN`` cleared in one case):
+                               ``SLOT_BUSY``, ``STATUS.BUSY``, ``SLOT_STATUS``, slot
+                               writes ignored, restart; a start doorbell that waits for
+                               the master shows step 7 and the start bit
+errors                         kind 1 in each step with another slot's response held,
+                               so that the first clear is refused; kind 2; kind 3
+stale responses and reset      two responses with no request, then a core reset in
+                               mid-traffic
+============================== =========================================================
+
+``make test-agent-faults`` plants each fault of ``tests/unit/hb/plant_fault.py``
+in a copy of the agent and requires the bench to report an error that the
+unchanged agent does not report (error lines are compared with their numbers
+blanked), so that it still means something while the unchanged agent fails.
+It builds nine benches, three at a time, and is not part of ``make unit``.
+
+Readings of the specification that the checker takes:
+
+* A slot that stops acts on it a little late. After a register write that
+  stops it, it may still issue the one request it was preparing within 16
+  cycles. After an error it first takes in the responses that arrived before
+  the error, so within 1,024 cycles. That request must be the one the slot
+  owed, and its response is dropped.
+* A dropped acknowledgement of an avail idx write still publishes the batch,
+  because that avail idx is in host memory. A dropped response with
+  ``hrsp_err`` raises no error.
+* The used idx read that follows a used_event write is a step 1 read and
+  clears the pending flag like the first one.
+* ``IRQ_SEEN`` counts a message for the queue of a running slot with
+  ``CTRL.IRQ`` set even when that slot is already pending.
+* Counters and the published indices may trail the port by up to 256 cycles,
+  because the agent takes a response in before it acts on it. At rest they
+  must be exact.
+
 Limits and open points
 ----------------------
 

@@ -12,6 +12,6 @@ pnr-all: $(addprefix pnr-seed-,$(RELEASE_SEEDS))
 	python3 scripts/pnr_summary.py $(addprefix $(IMAGE_DIR)/seed_,$(RELEASE_SEEDS)) \
 	    | tee $(IMAGE_DIR)/pnr_summary.txt
 
-release-sims: test-top-full test-top-wrap test-top-gate test-top-x
+release-sims: test-top-full test-top-wrap test-top-balance test-top-gate test-top-x
 
 full: lint test release-sims model pnr-all bit

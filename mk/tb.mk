@@ -110,9 +110,10 @@ test-top-x: $(TB_DIR)/x/x_check.vvp
 	tail -3 $(TB_DIR)/x.log
 	grep -q '^PASS' $(TB_DIR)/x.log
 
-# release runs: both ports at line rate, 64-byte frames in chains of two and
-# of one descriptor, mixed frames, and one queue a lane through index 65,535
-# to 0. Every run is made before the target fails.
+# release runs: both ports at line rate with the reposting agent, 64-byte
+# frames in chains of two and of one descriptor, mixed frames, and, with the
+# testbench driver, one queue a lane through index 65,535 to 0. Every run is
+# made before the target fails.
 .PHONY: test-top-wrap
 test-top-full: $(TB_DIR)/top/tb_top
 	status=0; \
@@ -126,6 +127,15 @@ tb-run-%: $(TB_DIR)/top/tb_top
 
 test-top-wrap: $(TB_DIR)/top/tb_top
 	$(call tb_run,$<,fullwrap)
+
+# channel balance at 2,048 and 1,792 byte buffer strides
+.PHONY: test-top-balance
+test-top-balance: $(TB_DIR)/top/tb_top
+	status=0; \
+	for run in balance2048 balance1792; do \
+	    $(MAKE) --no-print-directory tb-run-$$run || status=1; \
+	done; \
+	exit $$status
 
 # each domain reset alone in mid-traffic
 .PHONY: test-top-resets

@@ -43,6 +43,11 @@ longint  agent_published;
 // straddle two writes where the ring crosses a 256-byte block
 byte unsigned used_bytes [longint];
 
+// used entries to check, in order
+int      group_queue [$];
+bit [31:0] group_id [$];
+bit [31:0] group_len [$];
+
 function automatic bit in_used_ring(longint addr);
     foreach (queues[id])
         if (addr >= queues[id].used_addr + 4 && addr < queues[id].used_addr + 4 + 8 * queues[id].size)
@@ -67,10 +72,15 @@ function automatic void agent_used_entries(longint addr, int len, bit [127:0] be
     end
 endfunction
 
-// a used idx write acknowledged: the entries below it are due
-function automatic void agent_group(int id, bit [15:0] old_idx, bit [15:0] new_idx);
+// a used idx write issued: the entries below it are due
+bit [15:0] used_written [int];       // used idx as the reorderer last wrote it
+
+function automatic void agent_group(int id, bit [15:0] new_idx);
     vq_queue q;
+    bit [15:0] old_idx;
     q = queues[id];
+    old_idx = used_written.exists(id) ? used_written[id] : 16'd0;
+    used_written[id] = new_idx;
     for (bit [15:0] idx = old_idx; idx != new_idx; idx++) begin
         longint entry_addr;
         bit [63:0] entry;
@@ -512,6 +522,7 @@ always @(posedge clk_core) begin
 end
 
 longint measure_cycles;
+longint packets_before;
 longint sd_beats_before [2];
 bit [31:0] busy_before [2];
 longint host_before;
@@ -532,6 +543,7 @@ task automatic measure_start();
     sd_beats_before[1] = sdram1.reads + sdram1.writes;
     host_before = host.requests;
     frames_before = frames_moved();
+    packets_before = used_total;
     ag_requests = 0;
     ag_words = 0;
     tile_requests = 0;
@@ -552,27 +564,31 @@ task automatic measure_report();
     read_channel_counters(after);
     beats[0] = sdram0.reads + sdram0.writes - sd_beats_before[0];
     beats[1] = sdram1.reads + sdram1.writes - sd_beats_before[1];
-    frames = real'(frames_moved() - frames_before);
+    // per packet, a packet being one used entry the tile wrote; frames at
+    // the ports run ahead of it by what the TX FIFOs take in
+    frames = real'(used_total - packets_before);
     if (frames < 1.0)
         frames = 1.0;
+    note("measure", $sformatf("%0.0f packets (used entries) and %0d frames at the ports over %0d core cycles",
+         frames, frames_moved() - frames_before, measure_cycles));
     for (int c = 0; c < 2; c++) begin
         busy[c] = real'(after[c][0] - counters_before[c][0]);
-        note("measure", $sformatf("sdram%0d: %0.2f busy cycles and %0.2f data beats per frame, efficiency %0.1f%%, %0.2f activates and %0.2f turnarounds per frame, %0.2f requests per frame",
+        note("measure", $sformatf("sdram%0d: %0.2f busy cycles and %0.2f data beats per packet, efficiency %0.1f%%, %0.2f activates and %0.2f turnarounds per packet, %0.2f requests per packet",
              c, busy[c] / frames, beats[c] / frames, 100.0 * beats[c] / (busy[c] > 0 ? busy[c] : 1.0),
              (after[c][1] - counters_before[c][1]) / frames, (after[c][2] - counters_before[c][2]) / frames,
              (after[c][3] - counters_before[c][3]) / frames));
     end
-    note("measure", $sformatf("both channels: %0.2f busy cycles and %0.2f data beats per frame, against 44.8 channel cycles per frame at 64-byte line rate",
+    note("measure", $sformatf("both channels: %0.2f busy cycles and %0.2f data beats per packet, against 44.8 channel cycles per packet at 64-byte line rate",
          (busy[0] + busy[1]) / frames, (beats[0] + beats[1]) / frames));
-    note("measure", $sformatf("requests per frame: tile %0.2f, agent %0.2f, testbench readback %0.2f; %0.0f frames moved",
-         tile_requests / frames, ag_requests / frames, (host.requests - host_before) / frames, frames));
-    note("measure", $sformatf("agent cost per frame: %0.2f words in %0.3f requests, budget 2.75 words in 0.375 requests",
+    note("measure", $sformatf("requests per packet: tile %0.2f, agent %0.2f, testbench readback %0.2f",
+         tile_requests / frames, ag_requests / frames, (host.requests - host_before) / frames));
+    note("measure", $sformatf("agent cost per packet: %0.2f words in %0.3f requests, budget 2.75 words in 0.375 requests",
          ag_words / frames, ag_requests / frames));
     cycles = measure_cycles > 0 ? real'(measure_cycles) : 1.0;
     for (int lane = 0; lane < 4; lane++)
         note("measure", $sformatf("lane %0d: walks in flight %0.2f on average, %0d at most", lane,
              walk_sum[lane] / cycles, walk_max[lane]));
-    note("measure", $sformatf("trace events per frame: %0.2f (doorbell %0.2f, avail idx %0.2f, walk start %0.2f, descriptor %0.2f, walk end %0.2f, move start %0.2f, move done %0.2f, used entry %0.2f, used idx %0.2f, interrupt %0.2f, suppressed %0.2f, avail_event %0.2f, lost %0d)",
+    note("measure", $sformatf("trace events per packet: %0.2f (doorbell %0.2f, avail idx %0.2f, walk start %0.2f, descriptor %0.2f, walk end %0.2f, move start %0.2f, move done %0.2f, used entry %0.2f, used idx %0.2f, interrupt %0.2f, suppressed %0.2f, avail_event %0.2f, lost %0d)",
          trace_events / frames, trace_by_type[1] / frames, trace_by_type[2] / frames, trace_by_type[3] / frames,
          trace_by_type[4] / frames, trace_by_type[5] / frames, trace_by_type[7] / frames, trace_by_type[8] / frames,
          trace_by_type[9] / frames, trace_by_type[10] / frames, trace_by_type[11] / frames, trace_by_type[12] / frames,

@@ -360,8 +360,8 @@ task automatic report_rates(realtime t_start);
     int tx_count [2];
     int rx_count [2];
     seconds = (last_progress - t_start) / 1s;
-    foreach (tx_wire[key])
-        tx_count[queues[int'(key >> 32)].lane / 2]++;
+    for (int port = 0; port < 2; port++)
+        tx_count[port] = tx_wire_time[port].size();
     foreach (rx_received[key])
         rx_count[int'((key >> 40) & 1)]++;
     for (int port = 0; port < 2; port++)

@@ -61,6 +61,13 @@ always @(posedge clk_core) begin
             snoop_len[tag] = int'(`TILE.mreq_len);
             snoop_data[tag] = `TILE.mreq_data;
             mover_beats[tag] = {};
+            // The agent can read a used idx as soon as it is written, which
+            // is up to LEAD cycles before the acknowledgement, so its entries
+            // are taken at the request. They were all acknowledged before.
+            if (agent_mode && (tag >> 4) >= 8 && (tag >> 4) < 12 && `TILE.mreq_write && `TILE.mreq_len == 2 &&
+                used_idx_queue.exists(longint'(`TILE.mreq_addr)))
+                agent_group(used_idx_queue[longint'(`TILE.mreq_addr)],
+                            snoop_halfword(`TILE.mreq_data, longint'(`TILE.mreq_addr)));
         end
         if (capture_rx && `TILE.mreq_write && (tag >> 4) >= 4 && (tag >> 4) < 8)
             mover_beats[tag].push_back(`TILE.mreq_data);
@@ -94,8 +101,6 @@ always @(posedge clk_core) begin
                 value = snoop_halfword(snoop_data[tag], addr);
                 group_old[id].push_back(device_used[id]);
                 group_new[id].push_back(value);
-                if (agent_mode)
-                    agent_group(id, device_used[id], value);
                 device_used[id] = value;
             end
 
