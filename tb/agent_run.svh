@@ -38,6 +38,8 @@ int      tx_used_count [int];
 bit [15:0] used_order [int][$];      // ids as the reorderers wrote them, not yet reposted
 bit [15:0] avail_shadow [int][int];  // avail entries the agent wrote, by ring position
 longint  agent_published;
+longint  readback_words;             // words of the RX readbacks while measuring
+bit      ag_count_on;
 
 // bytes the reorderers wrote into the used rings, by address; an entry can
 // straddle two writes where the ring crosses a 256-byte block
@@ -216,6 +218,8 @@ task automatic agent_readback(int id, vq_item item, byte unsigned want[$]);
         take = left < item.seg_len[i] ? left : item.seg_len[i];
         base = want.size() - left;
         if (take > 0) begin
+            if (ag_count_on)
+                readback_words += (item.seg_addr[i] + take + 3) / 4 - item.seg_addr[i] / 4;
             host.read_bytes(item.seg_addr[i], take, piece);
             foreach (piece[k])
                 if (piece[k] != want[base + k]) begin
@@ -237,7 +241,6 @@ int          ag_len [16];
 bit [127:0]  ag_beats [16][$];
 bit          ag_in_request;
 int          ag_slot;
-bit          ag_count_on;
 longint      ag_requests;
 longint      ag_words;
 longint      ag_requests_by_step [7];
@@ -492,6 +495,7 @@ int     walk_max [4];
 longint trace_events;
 longint trace_by_type [64];
 longint tile_requests;
+longint tile_words;
 bit     measure_on;
 
 always @(posedge clk_core) begin
@@ -514,8 +518,12 @@ always @(posedge clk_core) begin
                 trace_events++;
                 trace_by_type[int'(dut.trc_event[48 * s + 42 +: 6])]++;
             end
-        if (`TILE.mreq_valid && `TILE.mreq_ready && !snoop_in_write)
+        if (`TILE.mreq_valid && `TILE.mreq_ready && !snoop_in_write) begin
+            longint addr;
+            addr = longint'(`TILE.mreq_addr);
             tile_requests++;
+            tile_words += (addr + longint'(`TILE.mreq_len) + 3) / 4 - addr / 4;
+        end
     end
     if (`TILE.mreq_valid && `TILE.mreq_ready)
         snoop_in_write = !`TILE.mreq_last;
@@ -547,6 +555,8 @@ task automatic measure_start();
     ag_requests = 0;
     ag_words = 0;
     tile_requests = 0;
+    tile_words = 0;
+    readback_words = 0;
     trace_events = 0;
     ag_count_on = 1;
     measure_on = 1;
@@ -584,6 +594,9 @@ task automatic measure_report();
          tile_requests / frames, ag_requests / frames, (host.requests - host_before) / frames));
     note("measure", $sformatf("agent cost per packet: %0.2f words in %0.3f requests, budget 2.75 words in 0.375 requests",
          ag_words / frames, ag_requests / frames));
+    note("measure", $sformatf("words requested per packet: tile %0.2f, agent %0.2f, readback %0.2f, so %0.2f of the data beats carry no requested word",
+         tile_words / frames, ag_words / frames, readback_words / frames,
+         (beats[0] + beats[1] - tile_words - ag_words - readback_words) / frames));
     cycles = measure_cycles > 0 ? real'(measure_cycles) : 1.0;
     for (int lane = 0; lane < 4; lane++)
         note("measure", $sformatf("lane %0d: walks in flight %0.2f on average, %0d at most", lane,
@@ -665,10 +678,18 @@ task automatic scenario_full_agent();
             measure_start();
         end
     join
+    // A frame the port dropped never arrives, so RX is done once every frame
+    // arrived or none has been taken for 50 us.
     done = 0;
     while (!done && $realtime - last_progress < 100us) begin
+        realtime last_rx;
         #2us;
-        done = rx_drained();
+        last_rx = 0;
+        for (int port = 0; port < 2; port++)
+            if (rx_taken_at[port].size() > 0 && rx_taken_at[port][$] > last_rx)
+                last_rx = rx_taken_at[port][$];
+        done = phy0.rx_queue.size() == 0 && phy1.rx_queue.size() == 0 &&
+               (rx_drained() || $realtime - last_rx > 50us);
         foreach (list[i])
             if (!list[i].lane[0] && wire_count[list[i].id] < tx_frames)
                 done = 0;
@@ -711,6 +732,6 @@ task automatic scenario_full_agent();
                  q.id, q.irq_expected.size()));
     end
     if (!done)
-        fail("ref", "traffic stopped before every TX queue sent its frames and every RX frame arrived");
+        fail("ref", "traffic stopped before every TX queue sent its frames and the RX frames were taken");
     final_checks();
 endtask
