@@ -269,6 +269,16 @@ of at most two descriptors or one indirect table. A chain of four keeps line
 rate from 105-byte frames up (one frame per 1 us). The mixed-size run averages
 2.5 walks, and the 16 contexts absorb a run of short frames.
 
+These are the walks a lane needs, not the walks it holds. In the agent-driven
+full-rate runs of e7f03af (``make test-top-full``) every queue is kept full,
+so a slice launches a walk whenever a context is free, and finished walks wait
+in avail order for the mover: TX walks behind the wire, RX walks until a frame
+arrives. The slices held 13.8 to 14.3 contexts on average with one descriptor
+(full64one), 14.4 to 14.7 with two (full64) and 16 with the mixed chains
+(fullmix), all 16 at times in each run, while the mover held a walk it had
+been offered in 79 to 87% of cycles in full64one. full64one and fullmix kept
+line rate with that occupancy.
+
 A visit adds two round trips (avail idx, then the entries) before its first
 walk, so one lane with one queue reaches 32 heads per 8 us, 4 Mpps, against
 1.488 Mpps needed.
@@ -308,6 +318,16 @@ per packet at the tile's 8.4 cycles, so 64-byte traffic loads it to at most
 51%. The 8,192-event capture then holds about 960 packets, 160 us at full
 64-byte load.
 
+Measured at the tile's 13 trace sources over the traffic of the e7f03af
+full-rate runs, with one event of each packet-path type per packet: 6.23
+events per packet with one descriptor (full64one), 7.48 with two (full64) and
+9.60 with the mixed chains (fullmix, 3.18 descriptors a walk). The shared
+events came to 0.23 a packet at 64 bytes (used idx 0.11, interrupt decision
+0.11, avail idx 0.03, doorbell and avail_event none), well below the one
+event a packet assumed above, because the slices stay busy and the groups are
+large. At the 64-byte load that is 37% of the capture's two events a cycle
+with one descriptor and 45% with two.
+
 The context port carries about three operations per batch (context read,
 ``QOP_SET_SHADOW``, ``QOP_SET_LAST``) and two per group (context read,
 ``QOP_SET_USED``), plus regs. With batches and groups of one, that is five
@@ -339,8 +359,35 @@ data cycles for row activation, CAS latency, turnarounds and refresh, about
 channel). A controller that opens and closes a row around every access pays
 about 10 cycles per access, 56 in all, so the target needs the bank-aware
 controller to open the next bank during the current burst and drain writes in
-runs. The measured figure comes from the per-channel counters of the
-full-rate 64-byte run, which has not yet run.
+runs.
+
+The full64one run of e7f03af (``make test-top-full``, one descriptor a chain,
+the reposting agent keeping every queue full) measured, per packet over the
+traffic:
+
+================================== =========== ===========
+Figure                             Derived     Measured
+================================== =========== ===========
+words the tile asks for            25.8        23.2
+words the agent asks for           2.75        2.8
+words of the sampled readbacks     0           0.5
+SDRAM data beats, both channels    28.5        33.0
+requests                           2.75        3.0
+busy cycles, both channels         40 or fewer 39.2
+efficiency (beats / busy)          71%         84%
+================================== =========== ===========
+
+The tile asks for 2.6 words a packet fewer than the table counts. One of them
+is the frame, which is 60 bytes in the buffer because its FCS is the port's,
+and the rest was not broken down. The SDRAM moves 6.5 beats a packet more
+than were asked for, and where they go was not traced. A request takes 13
+busy cycles on average, and both channels together stay inside the 44.8
+cycles at 39.2, with 2.42 tile requests, 0.55 agent requests and 0.03
+readbacks a packet. The agent's 0.55 requests a packet are above the 0.375 of
+the table, which assumes used entries read five at a time and avail entries
+written ten at a time. With two descriptors a chain (full64) the tile asks
+for 28.1 words in 4.13 requests a packet, the channels are busy 44.0 cycles a
+packet, at the limit, and the run falls short of line rate.
 
 The requirements quote about 380 MB/s of payload and 230 MB/s of ring
 traffic, 610 MB/s, against about 745 MB/s of memory. Their arithmetic:
@@ -610,5 +657,6 @@ Open points
   the blocked client is never granted in 3,000 cycles, with the sticky
   pointer it waits at most 11 cycles.
 * The moderation layout above is a proposal.
-* The SDRAM cycles per packet, the walk counts and the trace load are derived
-  here and not yet measured. They come from the full-rate runs.
+* The SDRAM cycles per packet, the walks in flight and the trace load were
+  measured in the agent-driven full-rate runs of e7f03af, and the figures are
+  given beside their derivations above.

@@ -188,13 +188,17 @@ test-top-x       no    Icarus four-state run, 40 us after reset with idle       
                        inputs, no unknown on any of the 26 control bits of the  part only)
                        tile's outputs
 test-top-full    no    both ports at line rate in both directions at the        1, 4, 12 (rates
-                       worst-case round trip: 64-byte frames in chains of two   only)
-                       or an indirect table (full64), 64-byte frames in one
-                       descriptor (full64one), and sizes 60 to 1,514 with
-                       chains and indirect tables (fullmix), below. Fails on a
-                       rate under 99% of line rate, on ``RX_NOSPACE`` or
-                       ``LATE`` other than 0, and on every check of the short
-                       run
+                       worst-case round trip, the reposting agent keeping       only)
+                       every queue full: 64-byte frames in one descriptor
+                       (full64one), in chains of two or an indirect table
+                       (full64, rate reported, not bounded), and sizes 60 to
+                       1,514 with chains and indirect tables (fullmix), below.
+                       Fails on a rate under 99% of line rate, on
+                       ``RX_NOSPACE`` or ``LATE`` other than 0, and on every
+                       check of the short run
+test-top-balance no    full64one's traffic at buffer strides of 2,048 and       2
+                       1,792 bytes, fails when the channels' busy counts
+                       differ by more than 10%
 test-top-wrap    no    one queue a lane, 65,800 frames each, until avail and    (testbench)
                        used idx of every queue have passed 65,535, every
                        entry checked
@@ -313,71 +317,120 @@ passed with no gate error, so it is kept on file and not run.
 Line-rate runs
 ~~~~~~~~~~~~~~
 
-``test-top-full`` runs the ``full`` scenario three times, twice with 64-byte
-frames (``full64.args`` and ``full64one.args``) and once with frames of 60
-to 1,514 bytes (``fullmix.args``), and fails at the end if any run failed.
-``test-top-wrap`` runs it with one queue a lane until every index has passed
-65,535 (``fullwrap.args``). Bring-up is that of the short run, with the
-worst-case round trip, and nothing is stalled on purpose. The RX clock of
-port 0 runs 50 ppm fast and that of port 1 50 ppm slow. Each lane has two
-queues of 256 entries (one in the wrap run), and each PHY sends its frames
-back to back with the 12-byte gap.
+``test-top-full`` runs the ``full`` scenario three times with the reposting
+agent driving the rings, and fails at the end if any run failed:
 
-The driver of the short run posts one acknowledged write at a time and
-reads every RX buffer back, which holds RX to about 0.3 Mpps a port, and
-the SDRAM could not carry a second copy of the payload traffic anyway. The
-line-rate driver therefore works differently:
+============== ============================================================
+Run            Traffic
+============== ============================================================
+full64one      64-byte frames, header and frame in one descriptor, the
+               shape that the SDRAM cost per packet in the specification
+               counts
+full64         64-byte frames in chains of two descriptors (header apart),
+               in one chain out of four an indirect table of those two;
+               every check but the rate bound, whose rates are reported
+fullmix        frames of 60 to 1,514 bytes in chains of two to four
+               descriptors or indirect tables of two to four, the shapes of
+               the short run
+============== ============================================================
 
-* Every descriptor of a queue is put into a chain at set-up, and the chains
-  and their TX frames are written once. A 64-byte chain of full64 is the
-  header and the frame in two descriptors, or in one case out of four an
-  indirect table of those two. In full64one the header and frame share one
-  descriptor, which is the shape the SDRAM cost per packet in the
-  specification counts. A mixed chain follows the shapes of the short run.
-  Each TX chain keeps the frame length it was given at set-up.
-* A repost of a TX chain rewrites only the 8 key bytes of its frame (bytes
-  14 to 21), so the frame expected on the wire is known exactly.
-* Host-port writes are posted without waiting, and each step of the
-  publishing order waits for the acknowledgements of the step before: keys,
-  then avail entries, then avail idx, then the avail_event read and the
-  doorbell if the event-index rule asks for it.
-* Used entries are read as one block (two at the ring end). The driver then
-  writes used_event 0 to 16 entries ahead, waits for the acknowledgement
-  and reads used idx again, as before. Between passes it waits for an
-  interrupt or for its poll interval (``+poll_cycles``), 25 us in the
-  64-byte runs, 50 us in the mixed run and 10 us in the wrap run. Shorter
-  intervals give smaller batches and more host-port requests per frame.
+``test-top-balance`` runs full64one's traffic, with RX at 1 Mpps a port, at
+buffer strides of 2,048 and 1,792 bytes (``balance2048.args`` and
+``balance1792.args``), and fails when the two channels' ``BUSY`` counts over
+the traffic differ by more than 10% of the larger. Bring-up is that of the
+short run, with the worst-case round trip (``BASE`` 50, ``JITTER`` 150), and
+nothing is stalled on purpose. The RX clock of port 0 runs 50 ppm fast and
+that of port 1 50 ppm slow. Each lane has two queues of 256 entries, and
+each PHY sends its frames back to back with the 12-byte gap.
 
-RX payload is checked from the tile's own writes. The snoop keeps the bytes
-of every write of the RX movers (requesters 4 to 7) once its acknowledgement
-is seen, by host address. When the used entry is checked, the model takes
-the header and frame from those bytes and checks them exactly as the short
-run checks a buffer read back, and deletes them, so a byte that the mover
-did not write for this frame fails as never written. One RX entry in 16
-(``+rx_sample``) is also read back through the host port and must match the
-bytes the mover wrote, so the emulator's data path is still in the check.
-Every used entry's id and length, every TX frame on the wire and every
-interrupt decision are checked as in the short run.
+The testbench sets the eight queues up in the tile, puts every descriptor of
+a queue into a chain, and writes the tables, the TX frames and a first avail
+ring with every chain posted, once, through the driver port. Each head owns
+a buffer slot at the stride (4 KB unless the run says otherwise). It then
+gives each queue an agent slot over USB, as the lab PC would (ring
+addresses, size, the avail idx it wrote, used idx 0), enables the slots and
+writes ``CTRL`` with ``RUN`` and ``IRQ``. From then on the agent keeps every
+queue full. Its start doorbell is the tile's first notification, and every
+interrupt makes it repost what the tile returned. The testbench writes
+nothing more to host memory apart from the sampled readbacks below. It
+stops the agent (``CTRL`` 0) once every TX queue has sent ``+tx_frames``
+frames and the RX frames have been taken, and the chains that the agent had
+published then drain.
+
+The model knows every TX frame without a write per frame. Each TX chain holds
+one fixed frame, written at set-up, whose key (bytes 14 to 21) names its queue
+and head. The model learns the avail order from the agent's own writes at its
+host-side port: the avail entries it writes, and the avail idx write that
+publishes them. Each queue's frames must reach the wire in that avail order,
+on the queue's port, each equal byte for byte to the buffers of its chain.
+Every TX used entry must be the next head in avail order with length 0, and
+at the end every published chain must be used and every TX used entry's
+frame must be on the wire.
+
+Used entries are taken from the tile memory port, not read back. The model
+keeps the bytes that the reorderers write into the used rings, and when a
+reorderer issues a used idx write it takes the entries below that index,
+which must all have been written. It takes them at the request and not at
+the acknowledgement, because the emulator makes a tile write visible up to
+``LEAD`` cycles (3.2 us) before it acknowledges it, and the agent can read
+the entries and repost them within that time. Every entry must carry the next
+head in avail order, and every head the agent reposts must be the next id in
+used order, so no buffer is posted twice, early or out of order. RX payload
+is checked from the movers' own writes, as the driver-based runs did (the
+snoop keeps the bytes of every acknowledged write of requesters 4 to 7 by
+address, and a byte the mover did not write for this frame fails as never
+written). One RX entry in 16 is also read back through the driver port and
+must match those bytes. The read is issued as soon as the entry is taken,
+because the agent reposts the buffer a few round trips later, and a host-side
+read started then returns well before the tile can refill the buffer. The
+reorderers' event-index decisions are checked as in the short run, with the
+used_event values taken from the agent's writes.
+
+The agent checker (``tb/agent_check.sv``, described with the unit tests of the
+specification) watches the agent's ports throughout the run. Every request of
+each slot must be the one the specification asks for next, so the agent's
+publishing order is checked at its host-side port, and every doorbell
+decision must be carried out, in decision order.
 
 A rate is measured over the middle 80% of a port's frames in one direction,
-from the end of each TX frame at the PHY model, and from the tile's intake
-of the last beat of each RX frame. It is compared with the line rate of the
-same frames, with 24 bytes of FCS, preamble and gap added to each. The run
-fails when any of the four rates is below 99% (``+rate_min_percent``), when
-a port drops a good RX frame for want of FIFO space (``RX_NOSPACE``), when
-either emulator counts a late release (``LATE``), on anything the short run
-fails on, and when the wrap run ends with an index of a queue that never
-passed 65,535. The wrap run feeds RX at 1 Mpps a port and sets the rate
-bound to 0, since its purpose is the wrap and not the rate.
+from the end of each TX frame at the PHY model, and from the tile's intake of
+the last beat of each RX frame. It is compared with the line rate of the same
+frames, with 24 bytes of FCS, preamble and gap added to each. A run fails
+when any of the four rates is below 99% (``+rate_min_percent``, 0 in full64
+and the balance runs), when a port drops a good RX frame for want of FIFO
+space (``RX_NOSPACE``), when either emulator counts a late release
+(``LATE``), when the agent stopped with an error, and on anything the short
+run fails on.
 
-Each run also prints where the tile waits, counted over the RX traffic from
-100 us after its start: for each lane, the cycles with no walk offered to
-the mover, with a walk held by the mover, with a completion held by the
-reorderer and with a request of the slice, mover or reorderer held at the
-arbiter, and the mean number of open tags of each requester. The SDRAM
-counters (``BUSY``, ``ACTIVATES``, ``TURNAROUNDS``, ``REQUESTS``) are read
-before and after the traffic and divided by the frames moved, and the
-driver's own share of the requests is given.
+Each run prints, over the traffic from 100 us after its start, where the tile
+waits (as before: per lane the cycles with no walk offered to the mover, with
+a walk held by the mover or a completion held by the reorderer, requests held
+at the arbiter and the mean open tags per requester) and these figures per
+packet, a packet being one used entry the tile wrote:
+
+* for each channel, ``BUSY`` cycles and SDRAM data beats (read and write data
+  words at the SDRAM model's pins), their ratio as the efficiency,
+  activates, turnarounds and requests;
+* the requests of the tile, of the agent and of the readbacks, and the
+  32-bit words each of them asked for, so that the beats that carry no
+  requested word are known;
+* the agent's words and requests against its share of the specification's
+  budget: the used entry it reads (2 words, 0.2 accesses), the avail entry
+  it writes (0.5 words, 0.1 accesses) and half of the index and event fields
+  (0.25 words, 0.075 accesses), 2.75 words in 0.375 accesses;
+* the walk contexts in use in each fetch slice, mean and maximum;
+* the trace events of the tile's 13 sources, in all and by type;
+* the agent's counters before the stop and at the end.
+
+``test-top-wrap`` still runs with the testbench's own line-rate driver, one
+queue a lane until every index has passed 65,535 (``fullwrap.args``), RX at
+1 Mpps a port and the rate bound at 0. That driver puts every descriptor
+into a chain at set-up and writes the chains once. A repost of a TX chain
+rewrites the 8 key bytes of its frame, and host-port writes are posted and
+waited for as a group, so each step of the publishing order still starts
+after the acknowledgements of the step before. Used entries are read as one
+block, used_event is written 0 to 16 entries ahead, and between passes the
+driver waits for an interrupt or 10 us.
 
 Results
 -------
@@ -423,11 +476,21 @@ test-top-dry     dd71a1e pass: 2.9 s run, 230 us simulated, no error
 test-top-gate    dd71a1e pass: planted fault caught at 145 us, short run
                          with the ECP5 gate passes in 9.4 s
 test-top-x       dd71a1e pass: 1,950 core cycles, no unknown control bit
+test-top-short   e7f03af pass: 12.0 s run, 781 us simulated, no error, with
+                         the reposting agent in the design and its checker
+                         watching it idle
+test-top-resets  e7f03af pass: 17.0 s run, 918 us simulated, no error
+test-top-full    e7f03af fail: all three runs driven by the agent fail on
+                         ``LATE`` and on the agent's used_event rewrite, full64
+                         also on RX drops; full64one and fullmix at line rate
+                         (below)
+test-top-balance e7f03af fail on ``LATE`` and the agent's used_event rewrite,
+                         with the channels 1.8% and 0.7% apart (below)
 ================ ======= =======================================================
 
-The runs of dd71a1e were made in the working tree with the same design and
-testbench files as that commit, not on a clean export, and the 3e1a0c6 run
-is the clean-clone CI run. The short and dry runs gave the same figures on
+The runs of dd71a1e and e7f03af were made in the working tree with the same
+design and testbench files as those commits, not on a clean export, and the
+3e1a0c6 run is the clean-clone CI run. The short and dry runs gave the same figures on
 f988a78, before the gate enable was changed. On 9b30786 the short run (8.5 s) and the dry run (3.0 s)
 still passed. The runs of 9b30786 were made in the working tree with the
 same files as that commit, not on a clean export.
@@ -476,75 +539,92 @@ and passed on that fault.
 Line-rate results
 ~~~~~~~~~~~~~~~~~
 
-The line-rate runs were made in the working tree with the testbench of
-d4f42ce and the inputs of b80cb1c, on the shared machine with three to five
-simulations and one or two full-design builds running at once. Verilator
-ran the full scenario at 50 to 75 us of simulated time a second, and the
-short run at 80 to 110. The short and dry runs on the same build give the
-same log as before the line-rate driver was added, apart from the wall
-time, and pass.
+The agent-driven runs were made on the build of e7f03af (``make
+test-top-full`` and ``make test-top-balance``, each run with its target's
+binary and arguments), on the shared machine with two other simulations or a
+build running beside each. Verilator ran them at 40 to 57 us of simulated
+time a second.
 
 ============ ====== ======= ======= ======= ======= ====== ====== =========
 Run          Wall   Port 0  Port 0  Port 1  Port 1  LATE   RX     Result
              time   TX      RX      TX      RX      0 / 1  drops
 ============ ====== ======= ======= ======= ======= ====== ====== =========
-full64       106 s  80.73%  74.03%  82.12%  73.05%  11,404 1,326  fail
-                                                    10,201 1,374
-full64one    107 s  98.55%  84.49%  99.92%  83.01%  13,260 693    fail
-                                                    10,789 765
-fullmix      357 s  100.00% 99.99%  100.00% 100.01% 710    0      fail
-                                                    736
+full64one    96 s   100.00% 100.72% 100.00% 100.59% 1,757  0      fail
+                                                    1,370
+full64       101 s  92.18%  83.43%  91.19%  83.32%  2,481  750    fail
+                                                    1,330  761
+fullmix      405 s  100.00% 99.99%  100.00% 100.00% 542    0      fail
+                                                    565
+balance2048  59 s   100.00% 67.20%  100.00% 67.20%  280    0      fail
+                                                    130
+balance1792  61 s   100.00% 67.20%  100.00% 67.20%  124    0      fail
+                                                    96
 ============ ====== ======= ======= ======= ======= ====== ====== =========
 
 Rates are the share of line rate over the middle 80% of each port's frames
-in one direction. Line rate is 1.4881 Mpps at 64 bytes, and 0.146 to 0.156
-Mpps for the mixed frames of each port and direction. RX drops are
-``RX_NOSPACE`` of ports 0 and 1, and every dropped frame is also reported as
-never delivered. In fullmix every other check passed: 12,000 frames, every
-used entry, every RX frame compared with the mover's writes, 412 of them
-also read back through the host port, and every interrupt decision (773
-interrupts required and received, 7,552 suppressed).
+in one direction, so the RX clocks' 50 ppm offsets show as rates slightly
+above 100%. The balance runs feed RX at 1 Mpps a port by design. Every run
+fails on ``LATE``, and full64 also on its RX drops, each of which is
+reported again as a frame never delivered. Every run also fails on the agent
+checker, eight times (once a slot, since the checker stops following a slot
+after its first wrong request): the agent writes used_event and reads used
+idx again when a pass finds nothing new, which the specification does not
+do when used_event already holds ``U``. The same fault is found by the
+agent's unit bench and described there. Every other check passed in every
+run: in full64one 24,535 entries reposted by the agent, every used entry,
+every TX frame against its chain and the avail order, every RX frame against
+the mover's writes (702 also read back through the host port), every repost
+against the used order and every interrupt decision (1,207 interrupts
+required and received, 1,537 suppressed). No run lost a
+frame outside ``RX_NOSPACE``.
 
-SDRAM figures of the same runs, over the traffic:
+Per packet over the traffic (a packet being one used entry):
 
-============ ============ ============== ============== ==================
-Run          Busy cycles  Requests per   Driver         Activates per
-             per frame,   frame, both    requests per   request
-             both         channels       frame
-             channels
-============ ============ ============== ============== ==================
-full64       51.1         5.29           1.14           0.78
-full64one    44.0         3.36           0.98           0.74
-fullmix      278.0        12.56          2.16           0.87
-============ ============ ============== ============== ==================
+======================================== ========= ========= =========
+Figure                                   full64one full64    fullmix
+======================================== ========= ========= =========
+busy cycles, channel 0 / 1               19.8 19.4 22.3 21.7 145 145
+SDRAM data beats, both channels          33.0      35.8      256
+efficiency (beats / busy)                84%       81%       88%
+requests: tile / agent / readback        2.42 0.55 4.13 0.54 10.3 4.76
+                                         0.03      0.06      0.16
+words asked for: tile / agent            23.2 2.81 28.1 2.79  219 5.51
+activates per packet, both channels      2.38      3.69      13.2
+walks in flight per lane, mean           13.8-14.3 14.4-14.7 16.0
+trace events per packet                  6.23      7.48      9.60
+======================================== ========= ========= =========
 
-At 64-byte line rate on both ports and both directions the two channels give
-44.8 cycles per frame. Both 64-byte runs need more, so the SDRAM emulator is
-the unit that limits them, and the stall profile agrees. In full64 the fetch
-slices' requests wait at the arbiter in 43 to 47% of cycles and the movers'
-in 21 to 37%, the emulator holds the tile's request in 28%, the TX lanes
-offer the mover no walk in 83% of cycles although about 9 walks are open,
-and the RX lanes hold a walk at the mover in 42% while frames wait in the RX
-FIFO, because the RX movers' writes wait at the arbiter (36% of cycles) and
-for their acknowledgements (7.3 tags open on average). The reorderer is
-never the holdup. Two things add to the specification's figure of 2.75
-requests a packet. The tile itself makes about 4.1 requests a frame in
-full64 (two descriptor reads and two payload accesses, header and frame,
-against one each in the budget) and about 2.4 in full64one. The driver adds
-1.0 to 1.1, mostly the TX key rewrite, against a few tenths for the
-reposting agent in the budget. A request costs 9.7 busy cycles in full64 and
-13.1 in full64one, with an ACTIVE for three requests in four. In full64one
-the TX ports reach 98.6 and 99.9%, but RX stays at 83 to 84%. TX is
-flow-controlled and only slows, while RX frames arrive at line rate and are
-dropped once the 16 KB FIFO is full.
+At 64-byte line rate the two channels give 44.8 cycles a packet. With one
+descriptor a chain the tile, the agent and the readbacks need 39.2, and
+full64one keeps line rate in all four directions. With two descriptors a
+chain the tile makes 4.13 requests a packet instead of 2.42 (two descriptor
+reads and two payload accesses, header and frame, against one each), the
+channels need 44.0 cycles a packet at the rate they reached, and full64 falls
+to 83% on RX and 91 to 92% on TX. TX is flow-controlled and only slows, while
+RX frames arrive at line rate and are dropped once the 16 KB FIFO is full.
+The agent costs 2.8 words a packet in 0.55 requests at 64 bytes, against 2.75
+words in 0.375 requests in the specification's budget, and 4.76 requests a
+packet in fullmix, where the packet rate is a tenth and most passes repost one
+or two entries. The channel balance is 1.8% at a 2,048-byte stride and 0.7% at
+1,792, well inside the 10% of the review.
 
-``LATE`` is not 0 in fullmix either, with each channel busy about 60% of the
-time. A run of 400 mixed frames a port and direction with no host-port
-readback (``+rx_sample=1000000``) still released 99 and 107 responses late,
-so the driver's sampled reads are not the cause. At 1 us ``BASE`` a request
-drawn with little jitter must be served within about 133 channel cycles, and
-a few 256-byte transfers of 64 cycles each ahead of it on the same channel
-use that up. This cause is reasoned from the figures and was not traced.
+Before the agent, the same three runs were driven by the testbench's own
+line-rate driver (testbench of d4f42ce, inputs of b80cb1c), which rewrote each
+TX key with a host-port write and read used entries itself:
+
+============ ================================ ================================
+Run          driver, b80cb1c                  agent, e7f03af
+============ ================================ ================================
+full64one    TX 98.6 / 99.9%, RX 84.5 / 83.0%, TX 100 / 100%, RX 100.7 / 100.6%,
+             44.0 busy cycles a frame, 693 /  39.2 busy cycles a packet, no
+             765 RX drops                     RX drop
+full64       TX 80.7 / 82.1%, RX 74.0 / 73.1%, TX 92.2 / 91.2%, RX 83.4 / 83.3%,
+             51.1 busy cycles a frame         44.0 busy cycles a packet
+fullmix      at line rate, LATE 710 / 736     at line rate, LATE 542 / 565
+============ ================================ ================================
+
+The driver spent 1.0 to 1.1 requests a frame, mostly its TX key rewrite,
+where the agent spends 0.55.
 
 The wrap run (1e353c3, 958 s, 66 ms simulated) put 65,800 frames through
 one queue of each lane. Avail idx and used idx of all four queues passed
@@ -593,15 +673,16 @@ Listed misses
   the port returned its pattern, and traffic resumed 6 us after the
   re-initialisation. The target is therefore not in ``TOP_TESTS``.
 
-* ``test-top-full``, full64 and full64one: below line rate, with ``LATE``
-  and ``RX_NOSPACE`` other than 0 (figures and cause under line-rate
-  results). The SDRAM emulator cannot carry 64-byte line rate on both ports
-  and both directions with this driver: 51.1 and 44.0 busy cycles per frame
-  against 44.8 available. The checks of the tile's behaviour (entries,
-  frames, interrupts) found no fault on the frames that were delivered, and
-  the dropped frames are all counted by ``RX_NOSPACE``.
-* ``test-top-full``, fullmix: every rate at line rate and no frame dropped,
-  but 710 and 736 responses released late.
+* ``test-top-full`` and ``test-top-balance``, every run: the agent rewrites
+  used_event and reads used idx again when a pass finds nothing new (agent
+  checker, eight errors a run), and ``LATE`` is not 0 on either channel
+  (figures under line-rate results).
+* ``test-top-full``, full64: chains of two descriptors need 44.0 busy cycles
+  a packet against 44.8, and the run reaches 91 to 92% on TX and 83% on RX,
+  with 750 and 761 frames dropped for want of FIFO space. Its rate is
+  reported and not bounded, but the drops fail it.
+* ``test-top-full``, full64one and fullmix: at line rate in all four
+  directions with no frame dropped, failing only on the two items above.
 * ``test-top-wrap``: every index wrapped and every entry checked, but
   141,694 and 62,324 responses released late.
 
@@ -640,13 +721,14 @@ The following are not covered, and each is a miss until a scenario runs it:
 * The rate of a good queue beside the malformation queues (finding 10). The
   short run is far below line rate, because the model posts chains one
   acknowledged write at a time.
-* The per-channel busy balance at 2,048 and 1,792 byte strides (finding 2)
-  and the trace rebuild (finding 12) are not checked by this testbench.
-* The line-rate runs do not check the per-channel balance, the trace
-  capture or the good-queue rate beside malformations, and run one seed
-  each. Their driver rewrites each TX key with its own host-port write,
-  which costs about 0.5 requests a frame that a driver without the check
-  would not spend.
+* The trace rebuild (finding 12) is not checked by this testbench. The
+  line-rate runs count the trace sources' events but arm no capture.
+* The line-rate runs do not check the good-queue rate beside malformations,
+  run one seed each, and stop the agent only at their end, so a stop in
+  mid-traffic is tested only in the agent's unit bench.
+* The agent-driven runs still read one RX entry in 16 back through the
+  driver port (0.03 requests a packet at 64 bytes), which a lab PC would
+  not do.
 
 Observations
 ------------

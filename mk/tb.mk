@@ -137,6 +137,36 @@ test-top-balance: $(TB_DIR)/top/tb_top
 	done; \
 	exit $$status
 
+# Faults planted in what the agent-driven model observes, in a copy of the
+# testbench: each run must fail with the message of the check it is aimed at.
+AGENT_CHECK_PATCH  := tests/cases/tb/agent_check_faults.patch
+AGENT_CHECK_FAULTS := entry_missing:published.before.the.entry used_id:used.id.[0-9]*,.expected.head \
+                      readback:through.the.host.port repost_order:out.of.used.order \
+                      wire_bytes:differs.from.its.buffers wire_order:out.of.the.avail.order \
+                      event_history:never.written
+AGENT_CHECK_DIR    := $(TB_DIR)/check_fault
+
+$(AGENT_CHECK_DIR)/tb_top: $(TB_TOP_SRC) $(TB_TOP_INC) $(CORE_SIM_SRC) $(AGENT_CHECK_PATCH)
+	rm -rf $(AGENT_CHECK_DIR) && mkdir -p $(AGENT_CHECK_DIR)
+	cp -r tb $(AGENT_CHECK_DIR)/
+	patch -d $(AGENT_CHECK_DIR) -p1 < $(AGENT_CHECK_PATCH)
+	verilator -I$(AGENT_CHECK_DIR)/tb $(TB_TOP_FLAGS) -Mdir $(AGENT_CHECK_DIR) $(CORE_SIM_SRC) \
+	    $(patsubst tb/%,$(AGENT_CHECK_DIR)/tb/%,$(TB_TOP_SRC)) -o tb_top \
+	    > $(AGENT_CHECK_DIR)/build.log 2>&1 || { tail -30 $(AGENT_CHECK_DIR)/build.log; exit 1; }
+
+.PHONY: test-top-agent-faults
+test-top-agent-faults: $(AGENT_CHECK_DIR)/tb_top
+	for entry in $(AGENT_CHECK_FAULTS); do \
+	    fault=$${entry%%:*}; expect=$$(echo $${entry#*:} | tr . ' '); \
+	    $< $$(cat tests/cases/tb/full64one.args) +tx_frames=600 +rx_frames=1200 +check_fault=$$fault \
+	        > $(AGENT_CHECK_DIR)/$$fault.log 2>&1 || true; \
+	    if grep -q '^PASS' $(AGENT_CHECK_DIR)/$$fault.log; then echo "$$fault: not caught"; exit 1; fi; \
+	    grep -v 'pass started\|is not followed' $(AGENT_CHECK_DIR)/$$fault.log | grep -m1 'ERROR' | grep -q "$$expect" \
+	        || { echo "$$fault: first error is not the expected check"; \
+	             grep -v 'pass started\|is not followed' $(AGENT_CHECK_DIR)/$$fault.log | grep -m1 ERROR; exit 1; }; \
+	    echo "$$fault caught: $$(grep -v 'pass started\|is not followed' $(AGENT_CHECK_DIR)/$$fault.log | grep -m1 ERROR | cut -c1-150)"; \
+	done
+
 # each domain reset alone in mid-traffic
 .PHONY: test-top-resets
 test-top-resets: $(TB_DIR)/top/tb_top
