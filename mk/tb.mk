@@ -31,9 +31,9 @@ TOP_TESTS += test-tb-models
 
 # top-level testbench of capua_core
 TB_TOP_SRC  := tb/tb_pkg.sv tb/models/sdram_model.sv tb/models/rgmii_phy.sv tb/models/usb_fifo.sv \
-               tb/host_port.sv tb/tb_top.sv
+               tb/host_port.sv tb/agent_check.sv tb/tb_top.sv
 TB_TOP_INC  := tb/vq_ref.svh tb/tile_snoop.svh tb/scenarios.svh tb/reset_cases.svh tb/trace_readout.svh \
-               tb/lane_hold_case.svh
+               tb/lane_hold_case.svh tb/agent_run.svh
 TB_TOP_FLAGS := $(TB_VFLAGS) -Wno-lint -Wno-style -Wno-MULTIDRIVEN -I$(DEFS_DIR) -Itb \
                 --x-initial unique --x-assign unique --build-jobs $(TB_JOBS) --top-module tb_top
 
@@ -111,9 +111,10 @@ test-top-x: $(TB_DIR)/x/x_check.vvp
 	tail -3 $(TB_DIR)/x.log
 	grep -q '^PASS' $(TB_DIR)/x.log
 
-# release runs: both ports at line rate, 64-byte frames in chains of two and
-# of one descriptor, mixed frames, and one queue a lane through index 65,535
-# to 0. Every run is made before the target fails.
+# release runs: both ports at line rate with the reposting agent, 64-byte
+# frames in chains of two and of one descriptor, mixed frames, and, with the
+# testbench driver, one queue a lane through index 65,535 to 0. Every run is
+# made before the target fails.
 .PHONY: test-top-wrap
 test-top-full: $(TB_DIR)/top/tb_top
 	status=0; \
@@ -127,6 +128,45 @@ tb-run-%: $(TB_DIR)/top/tb_top
 
 test-top-wrap: $(TB_DIR)/top/tb_top
 	$(call tb_run,$<,fullwrap)
+
+# channel balance at 2,048 and 1,792 byte buffer strides
+.PHONY: test-top-balance
+test-top-balance: $(TB_DIR)/top/tb_top
+	status=0; \
+	for run in balance2048 balance1792; do \
+	    $(MAKE) --no-print-directory tb-run-$$run || status=1; \
+	done; \
+	exit $$status
+
+# Faults planted in what the agent-driven model observes, in a copy of the
+# testbench: each run must fail with the message of the check it is aimed at.
+AGENT_CHECK_PATCH  := tests/cases/tb/agent_check_faults.patch
+AGENT_CHECK_FAULTS := entry_missing:published.before.the.entry used_id:used.id.[0-9]*,.expected.head \
+                      readback:through.the.host.port repost_order:out.of.used.order \
+                      wire_bytes:differs.from.its.buffers wire_order:out.of.the.avail.order \
+                      event_history:never.written
+AGENT_CHECK_DIR    := $(TB_DIR)/check_fault
+
+$(AGENT_CHECK_DIR)/tb_top: $(TB_TOP_SRC) $(TB_TOP_INC) $(CORE_SIM_SRC) $(AGENT_CHECK_PATCH)
+	rm -rf $(AGENT_CHECK_DIR) && mkdir -p $(AGENT_CHECK_DIR)
+	cp -r tb $(AGENT_CHECK_DIR)/
+	patch -d $(AGENT_CHECK_DIR) -p1 < $(AGENT_CHECK_PATCH)
+	verilator -I$(AGENT_CHECK_DIR)/tb $(TB_TOP_FLAGS) -Mdir $(AGENT_CHECK_DIR) $(CORE_SIM_SRC) \
+	    $(patsubst tb/%,$(AGENT_CHECK_DIR)/tb/%,$(TB_TOP_SRC)) -o tb_top \
+	    > $(AGENT_CHECK_DIR)/build.log 2>&1 || { tail -30 $(AGENT_CHECK_DIR)/build.log; exit 1; }
+
+.PHONY: test-top-agent-faults
+test-top-agent-faults: $(AGENT_CHECK_DIR)/tb_top
+	for entry in $(AGENT_CHECK_FAULTS); do \
+	    fault=$${entry%%:*}; expect=$$(echo $${entry#*:} | tr . ' '); \
+	    $< $$(cat tests/cases/tb/full64one.args) +tx_frames=600 +rx_frames=1200 +check_fault=$$fault \
+	        > $(AGENT_CHECK_DIR)/$$fault.log 2>&1 || true; \
+	    if grep -q '^PASS' $(AGENT_CHECK_DIR)/$$fault.log; then echo "$$fault: not caught"; exit 1; fi; \
+	    grep -v 'pass started\|is not followed' $(AGENT_CHECK_DIR)/$$fault.log | grep -m1 'ERROR' | grep -q "$$expect" \
+	        || { echo "$$fault: first error is not the expected check"; \
+	             grep -v 'pass started\|is not followed' $(AGENT_CHECK_DIR)/$$fault.log | grep -m1 ERROR; exit 1; }; \
+	    echo "$$fault caught: $$(grep -v 'pass started\|is not followed' $(AGENT_CHECK_DIR)/$$fault.log | grep -m1 ERROR | cut -c1-150)"; \
+	done
 
 # each domain reset alone in mid-traffic
 .PHONY: test-top-resets

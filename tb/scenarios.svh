@@ -373,8 +373,8 @@ task automatic report_rates(realtime t_start);
     int tx_count [2];
     int rx_count [2];
     seconds = (last_progress - t_start) / 1s;
-    foreach (tx_wire[key])
-        tx_count[queues[int'(key >> 32)].lane / 2]++;
+    for (int port = 0; port < 2; port++)
+        tx_count[port] = tx_wire_time[port].size();
     foreach (rx_received[key])
         rx_count[int'((key >> 40) & 1)]++;
     for (int port = 0; port < 2; port++)
@@ -753,12 +753,18 @@ initial begin
     void'($value$plusargs("single_desc=%d", single_desc));
     void'($value$plusargs("wrap=%d", wrap_required));
     void'($value$plusargs("lane_hold_us=%d", lane_hold_us));
+    void'($value$plusargs("agent=%d", agent_mode));
+    void'($value$plusargs("agent_ctrl=%d", agent_ctrl));
+    void'($value$plusargs("agent_poll=%d", agent_poll));
+    void'($value$plusargs("balance_percent=%d", balance_percent));
+    if ($value$plusargs("slot_bytes=%d", slot_bytes) && slot_bytes < 4096)
+        table_offset = slot_bytes - 64;
     note("tb", $sformatf("scenario %s", scenario));
     case (scenario)
         "short": scenario_short();
         "dry": scenario_dry();
         "resets": scenario_resets();
-        "full": scenario_full();
+        "full": if (agent_mode) scenario_full_agent(); else scenario_full();
         default: fail("tb", {"unknown scenario ", scenario});
     endcase
     finish_run();

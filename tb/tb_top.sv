@@ -166,6 +166,7 @@ module tb_top;
     `include "trace_readout.svh"
     `include "reset_cases.svh"
     `include "lane_hold_case.svh"
+    `include "agent_run.svh"
 
 `ifdef GATE_CHECK
     `include "gate_check.svh"

@@ -61,8 +61,17 @@ always @(posedge clk_core) begin
             snoop_len[tag] = int'(`TILE.mreq_len);
             snoop_data[tag] = `TILE.mreq_data;
             mover_beats[tag] = {};
+            // The agent can read a used idx as soon as it is written, which
+            // is up to LEAD cycles before the acknowledgement, so its entries
+            // are taken at the request. They were all acknowledged before.
+            if (agent_mode && (tag >> 4) >= 8 && (tag >> 4) < 12 && `TILE.mreq_write && `TILE.mreq_len == 2 &&
+                used_idx_queue.exists(longint'(`TILE.mreq_addr)))
+                agent_group(used_idx_queue[longint'(`TILE.mreq_addr)],
+                            snoop_halfword(`TILE.mreq_data, longint'(`TILE.mreq_addr)));
         end
         if (capture_rx && `TILE.mreq_write && (tag >> 4) >= 4 && (tag >> 4) < 8)
+            mover_beats[tag].push_back(`TILE.mreq_data);
+        if (agent_mode && `TILE.mreq_write && (tag >> 4) >= 8 && (tag >> 4) < 12)
             mover_beats[tag].push_back(`TILE.mreq_data);
     end
 
@@ -79,6 +88,9 @@ always @(posedge clk_core) begin
 
         if (capture_rx && rid >= 4 && rid < 8 && snoop_write[tag] && `TILE.mrsp_ack && !`TILE.mrsp_err)
             keep_mover_write(addr, snoop_len[tag], mover_beats[tag]);
+
+        if (agent_mode && rid >= 8 && rid < 12 && snoop_write[tag] && `TILE.mrsp_ack && !`TILE.mrsp_err)
+            agent_used_entries(addr, snoop_len[tag], mover_beats[tag]);
 
         if (rid >= 8 && rid < 12 && !`TILE.mrsp_err) begin
             // used idx write acknowledged: a group opens
