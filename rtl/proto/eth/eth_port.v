@@ -154,10 +154,13 @@ module eth_port #(
             tx_discard        <= 1'b0;
             tx_abort_count    <= 32'd0;
         end else if (!tx_up_sync) begin
+            // A frame that had beats in the FIFO when it was reset is
+            // discarded up to its last beat. The mover may count that frame
+            // as ended and offer its last beat again once the port opens.
             tx_words          <= 9'd0;
             tx_at_last_word   <= 1'b0;
             tx_past_last_word <= 1'b0;
-            tx_discard        <= 1'b0;
+            tx_discard        <= tx_discard | (tx_words != 9'd0);
         end else if (tx_fire) begin
             if (tx_last) begin
                 tx_words          <= 9'd0;

@@ -216,16 +216,68 @@ module tb_eth_loop;
                 tx_abort = tx_last & abort;
                 @(posedge clk);
                 while (!tx_ready && !tx_flush) @(posedge clk);
+                // As the mover does, the waiting beat is still offered after
+                // the acknowledge, and an abort beat ends the dropped frame.
                 if (tx_flush && !tx_ready) begin
                     flushed = 1'b1;
                     repeat (TX_ACK_DELAY) @(posedge clk);
                     #1 tx_flush_ack = 1'b1;
                     @(posedge clk); #1 tx_flush_ack = 1'b0;
+                    @(posedge clk);
+                    while (!tx_ready) @(posedge clk);
+                    if (!tx_last) begin
+                        #1 tx_last = 1'b1;
+                        tx_abort = 1'b1;
+                        tx_bytes = 2'd0;
+                        @(posedge clk);
+                        while (!tx_ready) @(posedge clk);
+                    end
                 end
             end
             #1 tx_valid = 1'b0;
             tx_last = 1'b0;
             tx_abort = 1'b0;
+        end
+    endtask
+
+    // A TX reset while the last beat of a frame waits at the port. The
+    // mover counts a frame whose last beat it has put out as ended, so it
+    // acknowledges the flush and offers the beat again once the port opens.
+    // The beats before it went with the FIFO, so the port must drop it.
+    task automatic send_held_last(input integer len, input integer seed, output reg flushed);
+        integer words, w, k, held;
+        begin
+            words = (len + 3) / 4;
+            flushed = 1'b0;
+            held = -1;
+            @(posedge clk);
+            for (w = 0; w < words; w = w + 1) begin
+                #1;
+                tx_valid = 1'b1;
+                for (k = 0; k < 4; k = k + 1)
+                    tx_data[8*k +: 8] = (4*w + k < len) ? frame_byte(seed, 4*w + k) : 8'hEE;
+                tx_last  = (w == words - 1);
+                tx_bytes = tx_last ? 2'((len - 1) % 4) : 2'd3;
+                if (tx_last) begin
+                    #1 arst_tx_n = 1'b0;
+                    held = 0;
+                end
+                @(posedge clk);
+                while (!tx_ready) begin
+                    if (held >= 0) held = held + 1;
+                    if (held == 10) arst_tx_n = 1'b1;
+                    if (tx_flush && !flushed) begin
+                        flushed = 1'b1;
+                        repeat (TX_ACK_DELAY) @(posedge clk);
+                        #1 tx_flush_ack = 1'b1;
+                        @(posedge clk); #1 tx_flush_ack = 1'b0;
+                    end else
+                        @(posedge clk);
+                end
+            end
+            #1 tx_valid = 1'b0;
+            tx_last = 1'b0;
+            arst_tx_n = 1'b1;
         end
     endtask
 
@@ -538,6 +590,23 @@ module tb_eth_loop;
         join
         run_frame(300, 403);
         run_frame(64, 404);
+        wait_idle(50);
+
+        // TX reset with the last beat of a frame waiting at the port: the
+        // beat is offered again after the acknowledge and must not leave as
+        // a frame of its own (padded to 60 bytes, it would pass every check)
+        wait_idle(20);
+        rb_read(12'h068, value);
+        good_before = wire_good;
+        rx_frames_before = received;
+        send_held_last(120, 405, fl);
+        if (!fl) fail("tx_flush not seen after a TX reset on the last beat");
+        wait_idle(50);
+        if (wire_good != good_before || received != rx_frames_before)
+            fail($sformatf("%0d frames on the wire and %0d received from the tail of a flushed frame",
+                           wire_good - good_before, received - rx_frames_before));
+        expect_reg(12'h068, value + 1, "TX_ABORT after the flushed tail");
+        run_frame(130, 406);
         wait_idle(50);
 
         // RX reset alone mid-frame: rx_flush, the frame is lost, no fragment.
