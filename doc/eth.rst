@@ -185,6 +185,17 @@ closed until the mover pulses the acknowledge, so no beat of the cut frame can
 be joined to the next one. A reset of core alone sets neither flag, because
 the mover is reset with it.
 
+The mover drops a frame that it is still sending when it sees ``tx_flush``,
+but a frame whose last beat it has already put out counts as ended. If the
+reset lands while that last beat waits at the port, the mover offers it again
+once the stream opens, and the beats before it went with the FIFO. Taken
+alone, that beat would leave as a 60-byte padded frame with a good FCS. We
+therefore keep ``tx_discard`` set through the FIFO reset whenever the frame
+had beats in the FIFO, so the rest of that frame is dropped up to its last
+beat and counted in TX_ABORT. The mover's abort beat ends the discard in the
+normal case. Note that a mover which dropped a cut frame without an abort
+beat would lose its next frame this way.
+
 On the MAC side, the receive MAC drops a frame during which its FIFO side was
 in reset and waits for the next SFD. The transmit MAC ends a frame whose FIFO
 side was reset mid-frame with the uninverted CRC register as FCS and TX_ER
@@ -355,12 +366,14 @@ Verification
 ``make test-eth-loop`` runs ``tests/unit/eth/tb_eth_loop.sv`` under Icarus. The
 port's RGMII pins are looped back through a small model that inserts in-band
 status between frames and can flip one bit of a chosen byte, with an MDIO PHY
-model, a TX mover model that stalls at random and drops its frame on
-``tx_flush``, and an RX mover that stalls at random and checks every frame
+model, a TX mover model that stalls at random and, as the mover does, ends
+its frame with an abort beat on ``tx_flush``, and an RX mover that stalls at random and checks every frame
 byte for byte, in order. It covers 24 frame lengths from 1 to 1,514 bytes
 (padding included), 60-byte frames back to back at an 84-byte period and a
 12-byte gap, a bad FCS, an aborted and two oversize TX frames, a TX reset at
-beat 40 of a 1,514-byte frame, a core reset alone while a frame is on the
+beat 40 of a 1,514-byte frame, a TX reset 2 ns after the last beat of a
+120-byte frame is offered (the beat offered again after the acknowledge must
+not reach the wire, and TX_ABORT counts it), a core reset alone while a frame is on the
 wire, an RX reset alone mid-frame, an RXC stop and restart, MDIO write, read
 and BMSR polling, register and stream access in the first cycle after reset,
 and an unlisted register. Four 200-byte frames stored while the RX mover
