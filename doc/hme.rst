@@ -56,9 +56,7 @@ discards the values drawn so far.
 
 Reads are sent at once, in issue order. Tile writes wait in an issue-order
 queue that holds each write's slot and a 16-bit target, and the head is sent
-in the cycle after its target comes within ``LEAD`` cycles, from a
-registered flag that keeps the queue read and the compare off the send
-choice. Host writes are sent at once. A
+once its target is ``LEAD`` cycles away. Host writes are sent at once. A
 write is sent only after its last beat has been written into its slot,
 because the controller may fetch any beat of it as soon as it arrives. Every
 request carries its slack, the target time less the cycle count when it is
@@ -838,12 +836,14 @@ Known weaknesses
   deadline first is known to let
   lateness spread once the load cannot be met. That test checks no limit on
   ``LATE`` and passes.
-* ``sd_clk`` meets 177.8 MHz out of context on the default seed only
-  (181.52 MHz at 6fe44d4). On seeds 1 and 2 it reaches 168.61 and
-  164.85 MHz, limited by block RAM clock to output and one route, with no
-  logic on the path. The core clock meets 66.7 MHz on the three seeds with
-  1.1% to 5.2% to spare. Neither has been checked in a routed full image
-  since 8d71398.
+* ``sd_clk`` does not meet 177.8 MHz out of context. It did on the default
+  seed at 6fe44d4 (181.52 MHz), and the host-wait rules that followed cost
+  part of that: at 56ba1d5 the default seed gave 171.23 MHz, and at ec528c0
+  seed 1 gave 166.72 MHz. The worst paths are the block RAM clock to output
+  into a register (4.26 ns and a route of 1.2 to 2.0 ns, no logic) and the
+  pick into the queues and the pool. The core clock meets 66.7 MHz on every
+  run with 1% to 10% to spare. Neither has been checked in a routed full
+  image since 8d71398.
 * A tile request that waits in the input stage, because the channel is full,
   the host port has the turn or no jitter value is ready, has its target
   counted from when it leaves the stage, so its round trip at the port is
@@ -865,15 +865,12 @@ Known weaknesses
 * The block RAM tables rely on an entry never being read in the cycle it is
   written. This is checked in simulation only, and only on the traffic
   that the tests generate.
-* A tile read whose address is outside the memory is answered at its target
-  time even while the SDRAM domain is down, so its slot can be freed while
-  its entry still waits in the issue-order read queue. After the replay
-  that queue entry is picked and, since the freed entry is not marked done,
-  sent to the SDRAM as a read. We found this by reading the RTL and have
-  not run a case for it.
-* The tree is read five cycles late, so reads are picked at most once in
-  six cycles. A string of one-beat reads to other banks may then leave gaps
-  on the bus.
+* The tree is read five cycles late. A pick holds its half of the tree for
+  five cycles, and picks are at least four cycles apart, so a string of
+  one-beat reads to one half of the pool may leave gaps on the bus.
+* A host read may overtake a host write to the same bytes that has not been
+  acknowledged, as the ordering rules of the memory ports allow. A host-side
+  requester that needs its write seen must wait for the acknowledgement.
 * Row hits are not preferred. A read that finds its row open is served
   without PRECHARGE and ACTIVE, but the tree does not look for one.
 * Read target times are 12 bits wide, so ``BASE`` plus ``JITTER`` saturates

@@ -68,7 +68,7 @@ test-hme-faults: | $(HME_BUILD)
 	        refresh) sed -i 's/(ref_quiet | (ref_owed >= REF_POSTPONE))/(ref_owed >= REF_POSTPONE + 2)/' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
 	        ahead)   sed -i 's/wire rd_ahead    = ~do_burst & /wire rd_ahead    = /' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
 	        reach)   sed -i 's/(tile_push && wqt_tail == wqt_ack) ? push_reach : head_reach;/head_reach;/' $(HME_BUILD)/fault_$$fault/hme_front.v ;; \
-	        hostdue) sed -i 's/? RUN_SLACK\[6:0\] :/? 7'"'"'d0 :/' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
+	        hostdue) sed -i 's/? RUN_SLACK\[6:0\] :/? 7'"'"'d0 :/; s/? 7'"'"'d0 : RUN_SLACK\[6:0\];/? 7'"'"'d0 : 7'"'"'d0;/' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
 	        guard)   sed -i 's/assign cmd_after = ~cmd_q\[2\];/assign cmd_after = 1'"'"'b0;/' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
 	        match)   sed -i 's/cur_match <= cur_sure ? (do_cur_act | cur_match) : nxt_match;/cur_match <= cur_sure ? cur_match : nxt_match;/' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
 	        done)    sed -i 's/write_done_ahead = mark_write\[CAP_LAT-2\];/write_done_ahead = mark_write[CAP_LAT-1];/' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \

@@ -84,10 +84,9 @@ requests have a target time equal to their acceptance cycle.
 
 A read is sent to the SDRAM domain at once, so it returns data as of some
 time between its acceptance and its target time. A tile-side write is sent
-one core cycle after its target time comes within ``LEAD`` core cycles (at
-once when the target time is nearer than that), so it becomes visible to
-other requests between ``LEAD`` cycles before its target time and its target
-time. An acknowledgement is
+``LEAD`` core cycles before its target time (at once when the target time is
+nearer than that), so it becomes visible to other requests between ``LEAD``
+cycles before its target time and its target time. An acknowledgement is
 sent only after the write burst has completed in the SDRAM, so the write is
 then visible to every later read from either port. A write is sent only
 after its last beat has been accepted. The SDRAM controller serves queued

@@ -483,9 +483,7 @@ module hme_front #(
     wire [5+LW:0] rd_head = rdq[rdq_head[4:0]];
     wire [5:0] rd_id = {1'b0, rd_head[4+LW:LW]};
     wire rd_ok  = (rdq_head != rdq_tail);
-    // A tile write is sent from the registered near flag, which keeps the
-    // send queue read and the slack compare off the pick.
-    wire twr_ok = (wqt_send != wqt_whole) & tw_send_due;
+    wire twr_ok = (wqt_send != wqt_whole) & (tw_send_due | tw_send_near);
     wire hwr_ok = (wqh_send != wqh_whole);
 
     wire run_ok    = link_ok & ~replaying & d_free;
