@@ -952,6 +952,8 @@ module agent_check #(
                     due[i].queue, due[i].decided));
     endfunction
 
+    longint clear_end = 0;
+
     always @(posedge clk) begin
         cycle++;
         if (!rst_n) begin
@@ -962,6 +964,9 @@ module agent_check #(
             if (win_ack)
                 err("window acknowledge in reset");
             model_reset();
+            // LUT RAM clearing: the first 16 cycles after reset, an access
+            // then is answered once the clearing is done
+            clear_end = cycle + 18;
         end else begin
             // window accesses
             if (win_req && !win_busy) begin
@@ -971,7 +976,7 @@ module agent_check #(
             if (win_ack) begin
                 if (!win_busy)
                     err("window acknowledge with no access");
-                else if (cycle - win_start > 3)
+                else if (cycle - win_start > 3 && cycle > clear_end)
                     err($sformatf("register %h acknowledged %0d cycles after the request", win_addr, cycle - win_start + 1));
                 if (win_err != !listed(win_addr))
                     err($sformatf("register %h %s: rb_err %0d", win_addr, win_write ? "write" : "read", win_err));

@@ -564,7 +564,7 @@ endtask
 
 // figures per frame moved, against the budget of the specification
 task automatic measure_report();
-    bit [31:0] after [2][4];
+    bit [31:0] after [2][5];
     longint beats [2];
     real frames;
     real busy [2];
@@ -588,6 +588,9 @@ task automatic measure_report();
              (after[c][1] - counters_before[c][1]) / frames, (after[c][2] - counters_before[c][2]) / frames,
              (after[c][3] - counters_before[c][3]) / frames));
     end
+    for (int c = 0; c < 2; c++)
+        note("measure", $sformatf("sdram%0d: data efficiency from the channel's own counters %0.1f%% (four words a burst over busy cycles)",
+             c, 400.0 * (after[c][4] - counters_before[c][4]) / (busy[c] > 0 ? busy[c] : 1.0)));
     note("measure", $sformatf("both channels: %0.2f busy cycles and %0.2f data beats per packet, against 44.8 channel cycles per packet at 64-byte line rate",
          (busy[0] + busy[1]) / frames, (beats[0] + beats[1]) / frames));
     note("measure", $sformatf("requests per packet: tile %0.2f, agent %0.2f, testbench readback %0.2f",

@@ -429,6 +429,7 @@ module hb_agent (
     reg         nx_publish;
     reg         nx_start;       // start of a pass: active, start and stop flags
     reg         nx_event_ok;
+    reg         nx_forget;
     reg         nx_doorbell;
     reg         nx_skipped;
     reg         nx_error;
@@ -447,6 +448,7 @@ module hb_agent (
         nx_publish  = 1'b0;
         nx_start    = 1'b0;
         nx_event_ok = 1'b0;
+        nx_forget   = 1'b0;
         nx_doorbell = 1'b0;
         nx_skipped  = 1'b0;
         nx_error    = 1'b0;
@@ -461,6 +463,7 @@ module hb_agent (
                     nx_a       = a_plus_batch;
                     nx_u       = u_plus_batch;
                     nx_publish = 1'b1;
+                    nx_forget  = 1'b1;
                 end
             end else if (cur_error) begin
                 nx_error    = 1'b1;
@@ -501,6 +504,7 @@ module hb_agent (
                         nx_a       = a_plus_batch;
                         nx_u       = u_plus_batch;
                         nx_publish = 1'b1;
+                        nx_forget  = 1'b1;
                         nx_step    = ST_AVAIL_EVENT;
                         nx_issue   = 1'b1;
                     end
@@ -531,6 +535,7 @@ module hb_agent (
                 nx_idle = 1'b0;
             end else if (s_start) begin
                 nx_start    = 1'b1;
+                nx_forget   = 1'b1;
                 nx_doorbell = 1'b1;
                 nx_step     = ST_USED_IDX;
                 nx_issue    = 1'b1;
@@ -938,7 +943,8 @@ module hb_agent (
                 if (nx_start)
                     active[cur_slot] <= 1'b1;
                 buf_wait[cur_slot] <= park;
-                if (nx_start)
+                // used_event holds U until U moves or the slot starts again
+                if (nx_forget)
                     event_ok[cur_slot] <= 1'b0;
                 if (nx_event_ok)
                     event_ok[cur_slot] <= 1'b1;
