@@ -30,6 +30,8 @@ module rgmii_phy #(
     real     wander_ppm = 0.0;        // peak of the triangular wander
     real     wander_period = 200.0e3; // ns
     bit      cable_pulled = 0;        // RXC stops, link down
+    bit      link_lost = 0;           // RXC runs, in-band and BMSR link down
+    bit      rxc_hold = 0;            // RXC stops, link status untouched
     bit      expect_cut_tx = 0;       // a cut or bad TX frame is allowed
     int      rx_ifg_bytes = 12;
 
@@ -43,7 +45,7 @@ module rgmii_phy #(
     longint  tx_frames_bad;
     int      next_id;
 
-    wire link_up = !cable_pulled && phy_rst_n;
+    wire link_up = !cable_pulled && !link_lost && phy_rst_n;
 
     task automatic send_frame(input eth_frame frame);
         frame.id = next_id++;
@@ -95,6 +97,10 @@ module rgmii_phy #(
                 rxc = 0;
                 wait (!cable_pulled);
             end
+            if (rxc_hold) begin
+                rxc = 0;
+                wait (!rxc_hold);
+            end
 
             if (rx_queue.size() == 0 || !link_up) begin
                 rx_byte(0, 0, idle_status());
@@ -115,7 +121,7 @@ module rgmii_phy #(
             frame.t_start = $realtime;
             cut = 0;
             foreach (wire_bytes[i]) begin
-                if (cable_pulled) begin
+                if (cable_pulled || link_lost || rxc_hold) begin
                     cut = 1;
                     break;
                 end
@@ -130,7 +136,7 @@ module rgmii_phy #(
                 rx_frames_sent++;
             end
 
-            for (int i = 0; i < rx_ifg_bytes && !cable_pulled; i++)
+            for (int i = 0; i < rx_ifg_bytes && !cable_pulled && !rxc_hold; i++)
                 rx_byte(0, 0, idle_status());
         end
     end
