@@ -32,7 +32,7 @@ TOP_TESTS += test-tb-models
 # top-level testbench of capua_core
 TB_TOP_SRC  := tb/tb_pkg.sv tb/models/sdram_model.sv tb/models/rgmii_phy.sv tb/models/usb_fifo.sv \
                tb/host_port.sv tb/tb_top.sv
-TB_TOP_INC  := tb/vq_ref.svh tb/tile_snoop.svh tb/scenarios.svh tb/reset_cases.svh
+TB_TOP_INC  := tb/vq_ref.svh tb/tile_snoop.svh tb/scenarios.svh tb/reset_cases.svh $(wildcard tb/cases*.svh)
 TB_TOP_FLAGS := $(TB_VFLAGS) -Wno-lint -Wno-style -Wno-MULTIDRIVEN -I$(DEFS_DIR) -Itb \
                 --x-initial unique --x-assign unique --build-jobs $(TB_JOBS) --top-module tb_top
 

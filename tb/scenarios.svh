@@ -735,7 +735,7 @@ initial begin
         "dry": scenario_dry();
         "resets": scenario_resets();
         "full": scenario_full();
-        default: fail("tb", {"unknown scenario ", scenario});
+        default: run_case(scenario);
     endcase
     finish_run();
 end

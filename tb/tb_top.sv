@@ -164,6 +164,7 @@ module tb_top;
     `include "tile_snoop.svh"
     `include "scenarios.svh"
     `include "reset_cases.svh"
+    `include "cases.svh"
 
 `ifdef GATE_CHECK
     `include "gate_check.svh"
