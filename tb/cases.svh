@@ -268,6 +268,7 @@ task automatic line_rate_queues(input bit [3:0] lanes, output vq_queue list[$]);
         list.push_back(q);
     end
     note("ref", "queues laid out");
+    publish_check = 1;
     case_t_traffic = $realtime;
     traffic_begin(list);
     start_service(list);

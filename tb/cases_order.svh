@@ -83,6 +83,43 @@ endtask
 // ---------------------------------------------------------------------------
 // one channel stalled
 
+// When a reorderer issues a used idx write for an RX queue, no payload write
+// of a mover into the buffers of the entries it publishes may still be open
+// at the tile memory port: the mover hands a completion over only after its
+// writes are acknowledged. This does not depend on when the driver looks.
+bit      publish_check;
+
+function automatic bit payload_open(longint low, int len);
+    for (int tag = 8'h40; tag < 8'h80; tag++)
+        if (snoop_open[tag] && snoop_write[tag] && snoop_addr[tag] < low + len &&
+            low < snoop_addr[tag] + snoop_len[tag])
+            return 1;
+    return 0;
+endfunction
+
+always @(posedge clk_core)
+    if (publish_check && `TILE.mreq_valid && `TILE.mreq_ready && `TILE.mreq_write &&
+        (`TILE.mreq_tag >> 4) >= 8 && (`TILE.mreq_tag >> 4) < 12 &&
+        used_idx_queue.exists(longint'(`TILE.mreq_addr))) begin
+        vq_queue q;
+        bit [15:0] new_idx;
+        q = queues[used_idx_queue[longint'(`TILE.mreq_addr)]];
+        new_idx = snoop_halfword(`TILE.mreq_data, longint'(`TILE.mreq_addr));
+        if (q.lane[0])
+            for (bit [15:0] i = device_used[q.id]; i != new_idx; i++) begin
+                int position;
+                vq_item item;
+                position = int'(16'(i - q.used_seen));
+                if (position >= q.posted.size())
+                    continue;
+                item = q.posted[position];
+                foreach (item.seg_addr[k])
+                    if (payload_open(item.seg_addr[k], item.seg_len[k]))
+                        fail("tb", $sformatf("queue %0d: used idx %0d written while a payload write to head %0d is open",
+                             q.id, new_idx, item.head));
+            end
+    end
+
 int      stall_rounds = 40;
 bit      stall_host [2];
 
@@ -119,7 +156,8 @@ task automatic stall_host_port(int channel);
 endtask
 
 // 64-byte traffic on every lane with every RX buffer read back through the
-// host port as soon as its used entry is seen. One channel at a time has its
+// host port as soon as its used entry is seen, and the order of payload and
+// used idx writes checked at the tile memory port. One channel at a time has its
 // host port stalled for 2 us, or the tile's writes on it made visible 2 us
 // late (BASE from 1 us to 3 us for 10 us), so a publishing step that did not
 // wait for its acknowledgements would let the driver or the slice read a
