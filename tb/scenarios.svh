@@ -765,7 +765,7 @@ initial begin
         "dry": scenario_dry();
         "resets": scenario_resets();
         "full": if (agent_mode) scenario_full_agent(); else scenario_full();
-        default: fail("tb", {"unknown scenario ", scenario});
+        default: run_case(scenario);
     endcase
     finish_run();
 end

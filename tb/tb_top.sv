@@ -167,6 +167,7 @@ module tb_top;
     `include "reset_cases.svh"
     `include "lane_hold_case.svh"
     `include "agent_run.svh"
+    `include "cases.svh"
 
 `ifdef GATE_CHECK
     `include "gate_check.svh"

@@ -13,8 +13,8 @@ FAULTS = {
         "wire        ring       = ring_gap < {9'd0, ld_batch};",
         "wire        ring       = ring_gap >= {9'd0, ld_batch};")],
     "avail_idx_one_ahead": [(
-        "(w_step == ST_AVAIL_IDX) ? (w_a + {9'd0, w_batch}) : w_u;",
-        "(w_step == ST_AVAIL_IDX) ? (w_a + {9'd0, w_batch} + 16'd1) : w_u;")],
+        "(w_step == ST_AVAIL_IDX) ? a_plus_batch : w_u;",
+        "(w_step == ST_AVAIL_IDX) ? (a_plus_batch + 16'd1) : w_u;")],
     "no_used_idx_reread": [(
         "nx_event_ok = 1'b1;\n                        nx_step     = ST_USED_IDX;\n                        nx_issue    = 1'b1;",
         "nx_event_ok = 1'b1;\n                        nx_idle     = 1'b1;")],
