@@ -84,8 +84,8 @@ Target                      Simulator What it checks
 
 ``make test-spec-faults`` plants each fault of ``tests/unit/spec/plant_fault.py``
 into copies of the RTL under ``build/spectest``, runs the test named beside it
-and fails unless that test prints ``FAIL``. It takes about seven minutes and is
-not part of ``make unit``.
+and fails unless that test prints ``FAIL`` or stops on a simulation check of
+the RTL. It takes about seven minutes and is not part of ``make unit``.
 
 Results
 -------

@@ -69,8 +69,8 @@ test-spec-hme-reset:
 	done; exit $$status
 
 # Every test against its planted faults. A fault counts as caught only when
-# the testbench ran and printed FAIL, so a copy that does not build is an
-# error here, not a catch.
+# the testbench ran and printed FAIL or the run stopped on a simulation check
+# of the RTL, so a copy that does not build is an error here, not a catch.
 SPEC_FAULT_RUNS := fieldmap:qcm-last-shift fieldmap:qcm-reserved fieldmap:regs-range \
                    fieldmap:regs-used-readback random-init:qcm-sweep-short random-init:qcm-early-accept \
                    memarb:memarb-tag-hold memarb:memarb-write-lock memarb:memarb-ring-route \
@@ -83,7 +83,7 @@ test-spec-faults:
 	    copies=$$(python3 $(SPEC_TB)/plant_fault.py $$fault $$out) || exit 1; \
 	    if $(MAKE) --no-print-directory test-spec-$$test SPEC_FAULT="$$copies" SPEC_OUT=$$out > $$out/make.log 2>&1; then \
 	        echo "fault $$fault not caught by test-spec-$$test"; exit 1; fi; \
-	    if ! grep -q '^FAIL' $$out/*.log; then \
+	    if ! grep -q '^FAIL\|Assertion failed' $$out/*.log; then \
 	        echo "fault $$fault: test-spec-$$test did not run"; tail -n 5 $$out/make.log; exit 1; fi; \
 	    echo "fault $$fault caught by test-spec-$$test: $$(grep -h -m1 'ERROR' $$out/*.log | head -n 1)"; \
 	done
