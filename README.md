@@ -33,17 +33,21 @@ uses. It runs, in parallel:
 | Target | What it does |
 |---|---|
 | `make lint` | Verilator lint of all RTL, the core with behavioural models and the top level with the ECP5 models |
-| `make test` | unit tests of every unit, the specification-based unit tests, the testbench model self-test and the short, dry and per-domain reset top-level runs |
+| `make test` | unit tests of every unit (the reposting agent's port checker among them), the specification-based unit tests, the testbench model self-test, the self-tests of the place-and-route summary and the crossing check, the crossing completeness and fanout checks on the synthesized netlist, and the short, dry and per-domain reset top-level runs |
 | `make synth` | `synth_ecp5 -nowidelut` of the whole image |
 | `make pack` | `nextpnr-ecp5 --pack-only` for LFE5U-85F CABGA554 with the pin constraints |
 | `make mutate` | the planted faults of `tests/mutations.tsv`, each of which CI's checks must catch |
 
 Outside CI, `make model` runs the Murphi models (rumur), `make area` reports
 the logic cells of every instance, and `make full` runs the release set: the
-long simulations (line rate and index wrap), the models, place and route on
-four seeds with their summary, and the bitstream. `make pnr SEED=n` places and
-routes one seed (`ROUTER=router2` for the other router). Build outputs go to
-`build/`.
+long simulations (line rate driven by the reposting agent, index wrap, trace
+captures, the directed cases of the design review), the models, place and
+route on four seeds with their summary of clocks, hold and routed crossing
+delays, and the bitstream. `make pnr SEED=n` places and routes one seed
+(`ROUTER=router2` for the other router), and `make cdc-check SEED=n` reports
+its clocks, hold and crossings. Each unit has a timing target that places it
+alone (`lane-timing`, `timing-ctx`, `timing-fetch`, `timing-hme`,
+`eth-timing`, `hb-timing`). Build outputs go to `build/`.
 
 ## Status
 
@@ -54,77 +58,96 @@ CI are recorded under `runs/`.
 
 | What | Evidence |
 |---|---|
-| CI on a clean clone with an empty HOME | `.ci/run` passed at commit dd066bd in 1,010 s with place-and-route jobs beside it; the run at 3e1a0c6 had failed only on a testbench fault of the usb reset case (`runs/2026-12-21-ci`) |
+| CI on a clean clone with an empty HOME | CI_ROW |
 | Murphi models of the virtqueue protocol and of the context pipeline pass | `make model`: 46,818,543 and 12,482,192 states, no error, 109 s and 24 s; 15 broken copies each stop on their expected error (`runs/model`) |
-| Short top-level run with the reference model checking every used entry, payload, index and notification, at the 4 us jittered round trip, with stalls, malformed queues, an rx0 reset and drifting RX clocks | `make test-top-short` passes on the area-reduced design (clean-clone CI at dd066bd, 0 errors, late releases 0); on 517f8c0 it passed on all 16 Verilator seeds, where 4 of 16 had failed on late releases before the emulator fix (`doc/hme.rst`) |
-| Each domain reset alone in mid-traffic at the top level (sdram0, tx, rx1, usb, core), with an access in the first cycle after it | `make test-top-resets`, clean-clone CI at dd066bd, 0 errors; now in CI |
-| Cable pull on an idle dry RX queue, resumed with no new doorbell | `make test-top-dry`, clean-clone CI at dd066bd |
+| Short top-level run with the reference model checking every used entry, payload, index and notification, at the 4 us jittered round trip, with stalls, malformed queues, a self-looping chain beside a good queue, an rx0 reset and drifting RX clocks | `make test-top-short`, in CI (CI_COMMIT) |
+| Each domain reset alone in mid-traffic at the top level (sdram0, tx, rx1, usb, core), with an access in the first cycle after it | `make test-top-resets`, in CI (CI_COMMIT) |
+| Cable pull on an idle dry RX queue, resumed with no new doorbell | `make test-top-dry`, in CI (CI_COMMIT) |
 | Index wrap through 65,535 to 0 at the top level | `make test-top-wrap` (fullwrap, one queue per lane): every avail and used index of the four queues passed 65,535, and all 263,200 used entries were checked without a reference-model error, commit 1e353c3; the run as a whole fails on late releases, see Open |
-| Both clock-gate models, and a planted missing enable caught | `make test-top-gate`, commit dd71a1e (fault caught at 145 us) |
-| No unknown tile control output after reset in a four-state run | `make test-top-x` (Icarus), commit dd71a1e |
-| Unit tests of every unit and specification-based tests by a second hand (field map at maximum widths, random-initial-memory set-up of all 1,024 queues, one outstanding request per tag, SDRAM reset replay, core reset epoch) | `make unit`; `doc/verification_units.rst`; `make test-spec-faults` catches all 13 planted faults, commit 8d71398 |
+| Both clock-gate models, and a planted missing enable caught | `make test-top-gate`, commit dd71a1e (fault caught at 145 us); 6fc4ae1 also passes |
+| No unknown tile control output after reset in a four-state run | `make test-top-x` (Icarus), commit 6fc4ae1 |
+| Triggered trace captures at line rate read out over USB as the PC does, no event lost, every request rebuilt | `make test-top-trace` (c9645bc): four captures in the 64-byte and mixed line-rate runs, LOST 0; 1,157 and 826 requests whole from doorbell to interrupt decision at the start of traffic, 1,112 and 774 rebuilt from their walk start in steady state; the rebuild fails on a capture with one event removed (`make test-trace-rebuild`, 23 bad captures rejected) |
+| The reposting agent keeps every queue full at 64-byte line rate | `make test-top-full` full64one at e7f03af: all four port directions at line rate (TX 100.0%, RX 100.7%), no RX frame dropped, 39.2 SDRAM busy cycles a packet against 44.8; the agent costs 0.55 requests and 2.81 words a packet (`runs/2026-12-21-full-agent`); the run fails on late releases, see Open |
+| Channel balance at 2,048 and 1,792 byte buffer strides (review row 2) | `make test-top-balance` at e7f03af: busy counts 1.8% and 0.7% apart; both runs fail on late releases |
+| Reposting agent unit bench from the specification, every ordering rule checked at the host-side port | `make test-agent`, in CI (6b93f0e: 128,559 requests, 3,021 passes, 0 errors); `make test-agent-faults` catches all 9 faults planted in copies of the agent (c91f0ae) |
+| Hold within every clock of the routed image | nextpnr's post-route hold analysis reports no violation on the 2847196 image, seed 3, and the faba989 image, seed 1 (worst hold slack derived from the SDF 0.358 and 0.359 ns); `scripts/pnr_summary.py` requires the post-route clock lines and fails on a violation block (`runs/2026-12-21-pnr-full-4`, `runs/2026-12-21-pnr-full-5`) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | `make test-cdc-netlist` (in CI) finds no crossing outside the table of `doc/clocks_resets.rst`; `make cdc-check` on the routed 2847196 image, seed 3: every crossing within its bound, the closest 13.70 ns against 40 ns (`runs/2026-12-21-pnr-full-4`); the same on the faba989 image, seed 1, the closest 14.61 ns against 40 ns (`runs/2026-12-21-pnr-full-5`) |
+| Unit tests of every unit and specification-based tests by a second hand (field map at maximum widths, random-initial-memory set-up of all 1,024 queues, one outstanding request per tag, SDRAM reset replay, core reset epoch) | `make unit`; `doc/verification_units.rst`; `make test-spec-faults` catches all 13 planted faults (6fc4ae1) |
+| A queue stop completes without RX traffic, and payload memory errors are reported | the fetch slice discards a stopped queue's walks where they stand (`make test-fetch`, stop done in 2 to 157 cycles with the hand-over blocked, 6fc4ae1); a failed payload read or write completes with `WERR_MEM` and puts the queue in error (`make test-lane-mover-tx`, `test-lane-mover-rx`, `test-lane-cpl`) |
 | Pin plan checked against the Trellis database, every port with LOCATE and IO_TYPE, the LPF regenerated from its generator | `make check-pins` |
-| Planted faults in the design and the constraints are caught by CI's checks | `make mutate` on `tests/mutations.tsv`: all 4 live faults caught at dd066bd (m002 dropped when its line was rewritten, m005 drawn in its place) |
-| Emulator late releases 0 at 1 us base plus up to 3 us jitter over 16 seeds | `make test-hme-seeds`, commit 517f8c0 (`doc/hme.rst`) |
-| Tile units and the emulator's core side timed alone at 66.7 MHz or better (the 50 MHz tile clock plus a third) | fetch 93.3 MHz (58d3b65), context manager 78.9 and registers 80.2 MHz (b923e73), arbiter 79.7, mover TX 91.0 and RX 73.0 MHz (7244335), reorderer 79.7 MHz (5332224), emulator core 71.9 MHz (517f8c0), trace 96.8 MHz (3785eb5); unit records and `runs/2026-12-20-ooc` |
-| Image reduced to 75% of the logic cells | `make pack` at 8d71398: 63,486 of 83,640 TRELLIS_COMB, 195 of 208 DP16KD (82,464 before); per-instance figures in `runs/2026-12-20-area` |
-| Full image placed and routed with the pin constraints and no allow-fail option | `make pnr SEED=3` at 8d71398 routed in 2,875 s after a 24-minute placement (`runs/2026-12-21-pnr-full-3`, with picture and report excerpts); router2 on seeds 1 and 2 did not converge |
+| Planted faults in the design and the constraints are caught by CI's checks | `make mutate` on `tests/mutations.tsv`, in CI (CI_COMMIT) |
+| Emulator late releases 0 at 1 us base plus up to 3 us jitter over 16 seeds of the emulator's own bench | `make test-hme-seeds`, commit 517f8c0 (`doc/hme.rst`) |
+| Units timed alone with a third of margin | tile units at 66.7 MHz: RX mover 113.9, registers 81.8, arbiter 86.7 MHz (aa03b8b), context manager 85.6 MHz (b32035f), fetch 89.6 and reorderer 71.3 to 76.0 MHz (6fc4ae1, c9645bc) (`runs/2026-12-21-tile-fanout`, `doc/interface/lane.rst`); Ethernet port tx 187.9 and rx 193.9 MHz against 166.7, core side 175.6 MHz (`make eth-timing`, ce02830); agent 75.4 MHz (`make hb-timing`, d1d588c); emulator SDRAM side 181.5 MHz on the default seed of `make timing-hme` (6fe44d4) |
 
 ### Open
 
 | What | State |
 |---|---|
-| Full image meets every clock | Not met. The routed image (`runs/2026-12-21-pnr-full-3`, 8d71398, seed 3) closes usb (131.2 MHz) and rx0 (141.3 MHz) and misses core (49.94 against 50 MHz), tx (110.2 against 125), rx1 (118.4 against 125), sdram0 (132.2 against 133.3) and sdram1 (122.7 against 133.3); the critical path of each is in the record. Hold is unchecked and no bitstream was made. The clock-gate enable was changed afterwards (dd71a1e) to use the lanes' own request valids instead of the arbiters' grants; that netlist has not been routed yet. |
-| Full-rate runs at line rate (64-byte and mixed sizes, both ports, both directions) | `make test-top-full` fails, on the RTL before the area work (b80cb1c): 64-byte frames in two-descriptor chains reach 73% to 82% of line rate, in one descriptor 98.6% to 99.9% TX and 83% to 84.5% RX, with RX frames dropped for want of FIFO space; the two SDRAM channels need 51.1 and 44.0 busy cycles per frame against 44.8 available. Mixed sizes reach line rate but report late releases. Cause and figures in `doc/verification.rst`. |
-| Late releases under load | fullmix and fullwrap count late releases with the channels about 60% busy; not traced. |
-| Trace rebuild from a real top-level capture | The rebuild script is tested on its own cases only. |
-| Prototype clocks timed alone with a third of margin | SDRAM controller 138 to 142 MHz against 177 (517f8c0), Ethernet RX 144.6 MHz against 167 (`runs/2026-12-20-ooc`). |
+| Full image meets every clock on the committed seed and one other | Not met. The four-seed run on faba989 (`runs/2026-12-21-pnr-full-5`) routed seed 1 only before this landing: core 51.01, rx0 131.98, rx1 130.04, sdram0 168.61 and usb 122.67 MHz pass; tx 106.41 (a TX FIFO read-side reset flop across the die) and sdram1 133.16 MHz (DQ input flop to a far read-slot block RAM, 10 ps short) miss; seeds 2 to 4 were still routing and are not reported, so no bitstream was packed. Main has three RTL changes made after that netlist (agent, emulator front, TX FIFO reset tail). The 2847196 image, seed 3, closed core (53.44), tx, sdram0 and usb and missed rx0, rx1 and sdram1 (`runs/2026-12-21-pnr-full-4`) |
+| Full-rate runs at line rate with late releases 0 | `make test-top-full` driven by the agent at e7f03af: full64one at line rate in every direction but the emulators released 1,757 and 1,370 responses late; full64 (two descriptors a chain) at 83 to 92%, with 44.0 busy cycles a packet and RX frames dropped; fullmix at line rate with 542 and 565 late releases. The emulator's scheduling changed afterwards (bounded host wait, due reads served first); the runs were not repeated on the merged design. |
+| Emulator SDRAM side alone at 177.8 MHz on every seed | 168.6 and 164.9 MHz on seeds 1 and 2 of `make timing-hme` (6fe44d4), limited by block RAM clock to output; the channel is 7,713 cells against the plan's 2,800 |
+| Directed top-level cases of review rows 4, 5, 7, 9, 10, 14 and 17 | Built (`make test-cases`, `test-cases-release`, `test-cases-faults`, `test-cases-misses`) and in the release set, not in CI; not run on the merged design. `test-cases-misses` keeps the cases that fail on the design: a good queue beside a self-looping chain on the same lane, two malformed queues on one lane, and a link loss reported only over MDIO |
+| Emulator late releases 0 on its own 16-seed bench | `make test-hme-seeds` fails on seed 14 at f4b68e3 (one response late on channel 0; 15 of 16 pass) after the emulator's host-wait and scheduling changes; it left CI as a listed miss in c91f0ae |
 | Line coverage of 90% and the netlist smoke test | Not built. |
-| Reposting agent | Not built; the driver host port is tied idle in `capua_top` and driven by the reference model in the testbench. |
 | Interrupt moderation | Not built; the context keeps 29 bits for it (`doc/spec.rst`). |
 
 ### Known issues
 
-* Routing is slow at 75%: router1 needed 48 minutes and router2 did not
-  converge. The congestion report of router2 names high-fanout nets first:
-  a reset in the bridge, the memory arbiter's beat select, the context
-  manager's client queue inputs and its initialisation flag. The arbiter's
-  twelve 211-bit inputs and the context manager's nine clients meet in one
-  place each.
-* Post-placement timing estimates are far below the routed figures (core
-  35 to 39 MHz estimated, 49.94 MHz routed), so they are no guide.
-* Block RAM is at 93% after the area work, which pulls memories away from
-  their logic.
-* At 64-byte line rate the SDRAM channels are short of time, and the
-  specification's cost per packet assumes one descriptor per chain.
-* Host-side emulator requests are held at a fixed slack of 24 units, so a
-  sustained tile load can hold them off; the worst host round trip in the
-  short run grew from 108 to 226 core cycles. A host request waiting for a
-  free entry also holds the tile input stage while the host has the turn.
+* Routing is slow at 75 to 80% of the logic cells: router1 needs 60 to 95
+  minutes per seed on a shared machine, and seed 1 of the 2847196 netlist
+  still had 87,484 arcs left after 75 minutes. Router2 did not converge on
+  earlier netlists.
+* Block RAM is at 93% (195 of 208), which pulls memories away from their
+  logic.
+* The nets that router2 named (the core reset, the arbiter's beat select,
+  the sweep flag, the register block's queue) are now replicated and `make
+  check-fanout` guards them, but the SDRAM and Ethernet domain resets are
+  still one net each (about 1,040 and 650 to 700 flops). The next core limit
+  is the context manager's client handshake (round robin into `qc_ready`).
+  Unit figures out of context move by 5 to 8% between runs of one netlist.
+* A context operation is accepted no earlier than its second cycle, a
+  register access takes three cycles and a device reset 8,196 cycles; the
+  tile leaves reset one cycle after the rest of the core domain.
+* The reposting agent is 2,389 LUT4, 268 CCU2C and 93 distributed-RAM cells
+  against its 2,000-LUT budget. Its doorbell error (kind 3) cannot occur in
+  the image and is reached only by its unit bench.
+* The emulator's state synchronizers of both channels take `core_ok &
+  init_done` through a gate in front of their first flop, so a glitch can be
+  captured and let the core side issue a request (reported as a note by
+  `cdc_check.py`); the bridge's busy synchronizer has the same shape for a
+  status bit only.
+* The Ethernet frame FIFOs instantiate DP16KD with its output register.
+  Simulation uses a model of that cell, whose behaviour with the read enable
+  low was assumed, not checked against a vendor document; `make
+  eth-netlist` checks the wiring.
+* nextpnr's delay model gives global clock nets no delay, so clock skew is
+  in none of the setup, hold or crossing figures, and its flop model puts 0
+  setup and about 0.2 ns hold on the data input.
+* A queue stop completes within 560 us (200 us on an RX lane), derived in the
+  specification and not measured at the top level; only the fetch slice's
+  part is tested. Walks discarded by a stop leave an `EV_WALK_START` without
+  `EV_WALK_END`, which the trace rebuild does not yet recognise.
+* After a payload memory error, walks of the queue already in the mover still
+  move their payload; the reorderer's own used-ring write errors are reported
+  but do not put the queue in `QS_ERROR`.
+* A self-looping or other long malformed chain holds its own lane for up to
+  the chain limit times the round trip (256 us), so a good queue on the same
+  lane loses rate meanwhile (review row 10 not met). The short run's
+  watchdog allows 356 us while such a chain is open.
+* The fetch slice holds issue and hand-over for the 16-cycle scan that
+  follows a walk error.
+* In a steady-state trace capture at line rate no request is seen from its
+  doorbell, because a head waits longer in its ring than the capture lasts;
+  whole paths come from the capture at the start of traffic.
+* The agent-driven runs still read one RX entry in 16 back through the driver
+  port (0.03 requests a packet), which a lab PC would not do.
+* The TX side of an Ethernet port drops the rest of a frame that had beats
+  in its FIFO when a tx reset hit it, up to the frame's last beat, so it
+  relies on the mover ending a flushed frame with an abort beat; the mover
+  does not itself drop a frame whose last beat still waits when `tx_flush`
+  arrives.
 * The emulator's warm-start PRECHARGE ALL assumes a reset pulse of about
   four SDRAM clocks or more.
-* A tile read with an out-of-range address can be released and freed while
-  the SDRAM domain is down and its read-queue entry still waits; after the
-  replay that entry is sent to the SDRAM as a real read (found by reading
-  hme_front, not run).
-* A self-loop or other long malformed chain holds its own lane for up to the
-  chain limit times the round trip (256 us), so a good queue on the same lane
-  loses rate meanwhile.
-* A queue stopped while its walk waits behind a held RX walk of another queue
-  completes its stop only when a frame arrives or that queue is stopped too.
-* The fetch slice holds issue and hand-over for the 16-cycle scan that
-  follows a walk error; the trace-loss path of the slice and the reorderer's
-  memory-error and double-bit endings are exercised by no test.
-* The register block's bus read data now passes through a 32-bit adder from
-  a block RAM output; it was timed only through a registering wrapper.
-* The ``check`` tasks of tb_regs and tb_qcm pass when a condition is unknown;
-  the counter checks that came with the block RAM counters use ``===``.
-* The short top-level run's pass was sensitive to one-cycle shifts in other
-  units before the emulator fix, through late releases; it passed on 16
-  seeds afterwards.
-* The reorderer's trace events are sent after its context read, before the
-  used entries are written. A memory error seen by the mover completes the
-  buffer with length 0 and is not reported.
-* nextpnr-ecp5 0.11.1 reports no hold analysis, so hold is unchecked.
-* `test-spec-faults`, `test-lane-planted` and `test-eth-faults` take several
-  minutes each and run outside CI.
+* `test-spec-faults`, `test-lane-planted`, `test-eth-faults`,
+  `test-agent-faults` and the directed cases take several minutes each and
+  run outside CI.
