@@ -626,6 +626,36 @@ fullmix      at line rate, LATE 710 / 736     at line rate, LATE 542 / 565
 The driver spent 1.0 to 1.1 requests a frame, mostly its TX key rewrite,
 where the agent spends 0.55.
 
+The checks that came with the agent-driven runs were each seen to fail once.
+``make test-top-agent-faults`` builds a copy of the testbench with
+``tests/cases/tb/agent_check_faults.patch``, which corrupts one thing the
+model observes when ``+check_fault`` names it, and runs full64one's traffic
+(600 TX frames a queue, 1,200 RX frames a port) once per fault. Each run must
+fail, and its first error apart from the agent's known fault must be the
+check aimed at. On e7f03af all seven were caught:
+
+============== ========================================== =====================================================
+Fault          What the copy does                         First error
+============== ========================================== =====================================================
+entry_missing  forgets byte 3 of the 500th used entry     queue 5: used idx 54 published before the entry at 40
+                                                          was written
+used_id        flips bit 0 of the 700th used id           queue 1: used id 90, expected head 91
+readback       flips bit 2 of byte 30 of the 20th RX      queue 5: RX head 72 byte 30 reads 00 through the host
+               buffer expected from a readback            port, the mover wrote 04
+repost_order   flips bit 0 of the 900th head the agent    queue 6: avail entry 365 reposts head 108 out of used
+               publishes                                  order
+wire_bytes     flips a byte of the 1,000th TX frame       port 0: TX frame 00000004000000f3 differs from its
+                                                          buffers
+wire_order     flips bit 0 of the 1,000th TX frame's key  port 0: TX frame 00000004000000f2 out of the avail
+                                                          order of queue 4
+event_history  leaves the agent's used_event writes out   queue 2: used_event read as 1, never written
+============== ========================================== =====================================================
+
+The balance check failed on balance2048 with its bound lowered to 1%
+(``+balance_percent=1``): ``channel busy counts 311987 and 306287 differ by
+more than 1%``. The agent checker's faults are those of the agent's unit
+bench.
+
 The wrap run (1e353c3, 958 s, 66 ms simulated) put 65,800 frames through
 one queue of each lane. Avail idx and used idx of all four queues passed
 65,535 to 0 and ended at 264 (TX) and 406 or 414 (RX avail), and every one of

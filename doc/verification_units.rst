@@ -224,6 +224,50 @@ Readings of the specification that the checker takes:
   because the agent takes a response in before it acts on it. At rest they
   must be exact.
 
+Results of the agent bench, in the working tree of the commit that added this
+section, on the agent of 89b72d4 (record in ``runs/2026-12-21-agent-unit``):
+
+========================== ===================================================
+Target                     Result
+========================== ===================================================
+``test-agent``             fail, 57 errors of two causes: the first register
+                           access after a core reset is acknowledged after 12
+                           cycles (the agent holds accesses while it clears its
+                           slot memories), and a pass that finds nothing new
+                           writes used_event and reads used idx again instead
+                           of going idle (28 times, once a slot and start).
+                           Every other check passed: 129,832 requests, 1,605
+                           passes, 12,447 batches, 25,868 chunks, 11,730
+                           doorbell decisions to ring and 679 to skip, 35 of
+                           them across the index wrap, the example request
+                           for request. 18 s for 31 ms simulated.
+``test-agent-faults``      all 9 planted faults caught
+========================== ===================================================
+
+With the second cause removed in a copy of the agent (the used_event-current
+flag cleared only when a slot starts), the bench passed every phase and
+failed only on the first access after reset.
+
+============================ ==================================================== ==========================================
+Fault                        Change                                               First error the unchanged agent does not show
+============================ ==================================================== ==========================================
+avail_idx_before_entries     a batch's avail idx written before the avail         avail idx write where the avail entries
+                             entries of its last chunk                            write was due
+doorbell_rule_inverted       rings when avail_event does not ask for it           ``DB_SKIPPED`` reads 1, model 0
+avail_idx_one_ahead          avail idx written one above the entries written      avail idx write data
+no_used_idx_reread           goes idle after the used_event write                 the example's requests differ
+chunk_crosses_block          the used entries read may pass a 256-byte block      used entries read of 44 bytes, expected 36
+id_high_half                 avail entries take id bits 31:16                     avail entries write data
+error_clear_while_busy       ``STATUS.ERROR`` cleared while busy                  ``STATUS`` read
+error_does_not_stop          an error does not stop the slots                     a request of a slot that is not running
+irq_without_ctrl_irq         interrupt messages set pending without ``CTRL.IRQ``  a pass with no interrupt, poll or start
+============================ ==================================================== ==========================================
+
+The bench has not run ``hb_regbus_arb`` or the three-way ``hb_host_merge``
+alone. Both carry traffic in the line-rate runs, where the agent checker and
+the driver port's response checks watch them. The first access after reset is
+the only one the bench makes inside the agent's clearing sweep.
+
 Limits and open points
 ----------------------
 

@@ -23,7 +23,7 @@ $(AGENT_BUILD)/obj/tb_agent: $(AGENT_TB) $(AGENT_RTL) $(AGENT_DEPS)
 	$(call agent_build,$(AGENT_BUILD),$(AGENT_RTL))
 
 test-agent: $(AGENT_BUILD)/obj/tb_agent
-	$< +verilator+seed+1 > $(AGENT_BUILD)/tb_agent.log 2>&1 || true
+	$< +verilator+seed+1 +error_limit=1000 > $(AGENT_BUILD)/tb_agent.log 2>&1 || true
 	grep -m 20 -E "ERROR|tb:|tb_agent" $(AGENT_BUILD)/tb_agent.log
 	grep -q '^PASS' $(AGENT_BUILD)/tb_agent.log
 

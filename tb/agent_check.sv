@@ -943,7 +943,7 @@ module agent_check #(
         for (int s = 0; s < SLOTS; s++) begin
             if (out_busy[s])
                 err($sformatf("%s: slot %0d still has a request outstanding", where, s));
-            if (running[s] && step[s] != S_IDLE)
+            if (running[s] && step[s] != S_IDLE && !lost[s])
                 err($sformatf("%s: slot %0d stopped in step %0d (%s)", where, s, step[s], step_name(step[s])));
         end
         foreach (due[i])

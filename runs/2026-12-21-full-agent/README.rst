@@ -64,5 +64,6 @@ new (the agent's unit bench finds the same, see the unit test notes).
 ``LATE`` is the emulator's, under work elsewhere.
 
 What was not checked: one seed each, no capture armed, no stop of the agent
-in mid-traffic. The new model checks were seen to fail with
-``make test-top-agent-faults`` (see the verification document).
+in mid-traffic. Each new check of the model failed once on a planted fault
+(``make test-top-agent-faults``, seven of seven caught on e7f03af), and the
+balance check failed with its bound at 1%.

@@ -14,7 +14,7 @@ run() {
     local dir=$build/$name
     $make --no-print-directory AGENT_BUILD="$dir" AGENT_RTL="$source" AGENT_JOBS=1 "$dir/obj/tb_agent" > "$dir.build" 2>&1 \
         || { echo "$name: does not build"; return 1; }
-    timeout 900 "$dir/obj/tb_agent" +verilator+seed+1 > "$dir.log" 2>&1
+    timeout 900 "$dir/obj/tb_agent" +verilator+seed+1 +error_limit=1000 > "$dir.log" 2>&1
     grep '^[0-9]* ERROR' "$dir.log" | sed -e 's/^[0-9]* //' -e 's/[0-9a-f]*[0-9][0-9a-f]*/N/g' | sort -u > "$dir.errors"
     return 0
 }

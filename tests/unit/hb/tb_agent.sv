@@ -1088,8 +1088,7 @@ module tb_agent;
     endtask
 
     initial begin
-        string only;
-        void'($value$plusargs("only=%s", only));
+        void'($value$plusargs("error_limit=%d", error_limit));
         repeat (5) @(posedge clk);
         #1ns;
         rst_n = 1;
