@@ -327,8 +327,8 @@ full64one      64-byte frames, header and frame in one descriptor, the
                shape that the SDRAM cost per packet in the specification
                counts
 full64         64-byte frames in chains of two descriptors (header apart),
-               in one chain out of four an indirect table of those two;
-               every check but the rate bound, whose rates are reported
+               in one chain out of four an indirect table of those two.
+               Its rates are reported but not bounded
 fullmix        frames of 60 to 1,514 bytes in chains of two to four
                descriptors or indirect tables of two to four, the shapes of
                the short run
@@ -352,7 +352,7 @@ addresses, size, the avail idx it wrote, used idx 0), enables the slots and
 writes ``CTRL`` with ``RUN`` and ``IRQ``. From then on the agent keeps every
 queue full. Its start doorbell is the tile's first notification, and every
 interrupt makes it repost what the tile returned. The testbench writes
-nothing more to host memory apart from the sampled readbacks below. It
+nothing more to host memory and reads only the sampled readbacks below. It
 stops the agent (``CTRL`` 0) once every TX queue has sent ``+tx_frames``
 frames and the RX frames have been taken, and the chains that the agent had
 published then drain.
@@ -408,19 +408,19 @@ a walk held by the mover or a completion held by the reorderer, requests held
 at the arbiter and the mean open tags per requester) and these figures per
 packet, a packet being one used entry the tile wrote:
 
-* for each channel, ``BUSY`` cycles and SDRAM data beats (read and write data
+* For each channel, ``BUSY`` cycles and SDRAM data beats (read and write data
   words at the SDRAM model's pins), their ratio as the efficiency,
-  activates, turnarounds and requests;
-* the requests of the tile, of the agent and of the readbacks, and the
+  activates, turnarounds and requests.
+* The requests of the tile, of the agent and of the readbacks, and the
   32-bit words each of them asked for, so that the beats that carry no
-  requested word are known;
-* the agent's words and requests against its share of the specification's
+  requested word are known.
+* The agent's words and requests against its share of the specification's
   budget: the used entry it reads (2 words, 0.2 accesses), the avail entry
   it writes (0.5 words, 0.1 accesses) and half of the index and event fields
-  (0.25 words, 0.075 accesses), 2.75 words in 0.375 accesses;
-* the walk contexts in use in each fetch slice, mean and maximum;
-* the trace events of the tile's 13 sources, in all and by type;
-* the agent's counters before the stop and at the end.
+  (0.25 words, 0.075 accesses), 2.75 words in 0.375 accesses.
+* The walk contexts in use in each fetch slice, mean and maximum.
+* The trace events of the tile's 13 sources, in all and by type.
+* The agent's counters before the stop and at the end.
 
 ``test-top-wrap`` still runs with the testbench's own line-rate driver, one
 queue a lane until every index has passed 65,535 (``fullwrap.args``), RX at
@@ -482,8 +482,8 @@ test-top-short   e7f03af pass: 12.0 s run, 781 us simulated, no error, with
 test-top-resets  e7f03af pass: 17.0 s run, 918 us simulated, no error
 test-top-full    e7f03af fail: all three runs driven by the agent fail on
                          ``LATE`` and on the agent's used_event rewrite, full64
-                         also on RX drops; full64one and fullmix at line rate
-                         (below)
+                         also on RX drops. full64one and fullmix reach line
+                         rate (below)
 test-top-balance e7f03af fail on ``LATE`` and the agent's used_event rewrite,
                          with the channels 1.8% and 0.7% apart (below)
 ================ ======= =======================================================

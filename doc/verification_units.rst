@@ -224,8 +224,8 @@ Readings of the specification that the checker takes:
   because the agent takes a response in before it acts on it. At rest they
   must be exact.
 
-Results of the agent bench, in the working tree of the commit that added this
-section, on the agent of 89b72d4 (record in ``runs/2026-12-21-agent-unit``):
+Results of the agent bench at 0bd6625, on the agent of 89b72d4, made in the
+working tree (record in ``runs/2026-12-21-agent-unit``):
 
 ========================== ===================================================
 Target                     Result
