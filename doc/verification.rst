@@ -343,8 +343,8 @@ full64one      64-byte frames, header and frame in one descriptor, the
                shape that the SDRAM cost per packet in the specification
                counts
 full64         64-byte frames in chains of two descriptors (header apart),
-               in one chain out of four an indirect table of those two;
-               every check but the rate bound, whose rates are reported
+               in one chain out of four an indirect table of those two.
+               Its rates are reported but not bounded
 fullmix        frames of 60 to 1,514 bytes in chains of two to four
                descriptors or indirect tables of two to four, the shapes of
                the short run
@@ -368,7 +368,7 @@ addresses, size, the avail idx it wrote, used idx 0), enables the slots and
 writes ``CTRL`` with ``RUN`` and ``IRQ``. From then on the agent keeps every
 queue full. Its start doorbell is the tile's first notification, and every
 interrupt makes it repost what the tile returned. The testbench writes
-nothing more to host memory apart from the sampled readbacks below. It
+nothing more to host memory and reads only the sampled readbacks below. It
 stops the agent (``CTRL`` 0) once every TX queue has sent ``+tx_frames``
 frames and the RX frames have been taken, and the chains that the agent had
 published then drain.
@@ -424,19 +424,19 @@ a walk held by the mover or a completion held by the reorderer, requests held
 at the arbiter and the mean open tags per requester) and these figures per
 packet, a packet being one used entry the tile wrote:
 
-* for each channel, ``BUSY`` cycles and SDRAM data beats (read and write data
+* For each channel, ``BUSY`` cycles and SDRAM data beats (read and write data
   words at the SDRAM model's pins), their ratio as the efficiency,
-  activates, turnarounds and requests;
-* the requests of the tile, of the agent and of the readbacks, and the
+  activates, turnarounds and requests.
+* The requests of the tile, of the agent and of the readbacks, and the
   32-bit words each of them asked for, so that the beats that carry no
-  requested word are known;
-* the agent's words and requests against its share of the specification's
+  requested word are known.
+* The agent's words and requests against its share of the specification's
   budget: the used entry it reads (2 words, 0.2 accesses), the avail entry
   it writes (0.5 words, 0.1 accesses) and half of the index and event fields
-  (0.25 words, 0.075 accesses), 2.75 words in 0.375 accesses;
-* the walk contexts in use in each fetch slice, mean and maximum;
-* the trace events of the tile's 13 sources, in all and by type;
-* the agent's counters before the stop and at the end.
+  (0.25 words, 0.075 accesses), 2.75 words in 0.375 accesses.
+* The walk contexts in use in each fetch slice, mean and maximum.
+* The trace events of the tile's 13 sources, in all and by type.
+* The agent's counters before the stop and at the end.
 
 ``test-top-wrap`` still runs with the testbench's own line-rate driver, one
 queue a lane until every index has passed 65,535 (``fullwrap.args``), RX at
@@ -535,8 +535,8 @@ test-top-short   e7f03af pass: 12.0 s run, 781 us simulated, no error, with
 test-top-resets  e7f03af pass: 17.0 s run, 918 us simulated, no error
 test-top-full    e7f03af fail: all three runs driven by the agent fail on
                          ``LATE`` and on the agent's used_event rewrite, full64
-                         also on RX drops; full64one and fullmix at line rate
-                         (below)
+                         also on RX drops. full64one and fullmix reach line
+                         rate (below)
 test-top-balance e7f03af fail on ``LATE`` and the agent's used_event rewrite,
                          with the channels 1.8% and 0.7% apart (below)
 ================ ======= =======================================================
@@ -678,6 +678,36 @@ fullmix      at line rate, LATE 710 / 736     at line rate, LATE 542 / 565
 
 The driver spent 1.0 to 1.1 requests a frame, mostly its TX key rewrite,
 where the agent spends 0.55.
+
+The checks that came with the agent-driven runs were each seen to fail once.
+``make test-top-agent-faults`` builds a copy of the testbench with
+``tests/cases/tb/agent_check_faults.patch``, which corrupts one thing the
+model observes when ``+check_fault`` names it, and runs full64one's traffic
+(600 TX frames a queue, 1,200 RX frames a port) once per fault. Each run must
+fail, and its first error apart from the agent's known fault must be the
+check aimed at. On e7f03af all seven were caught:
+
+============== ========================================== =====================================================
+Fault          What the copy does                         First error
+============== ========================================== =====================================================
+entry_missing  forgets byte 3 of the 500th used entry     queue 5: used idx 54 published before the entry at 40
+                                                          was written
+used_id        flips bit 0 of the 700th used id           queue 1: used id 90, expected head 91
+readback       flips bit 2 of byte 30 of the 20th RX      queue 5: RX head 72 byte 30 reads 00 through the host
+               buffer expected from a readback            port, the mover wrote 04
+repost_order   flips bit 0 of the 900th head the agent    queue 6: avail entry 365 reposts head 108 out of used
+               publishes                                  order
+wire_bytes     flips a byte of the 1,000th TX frame       port 0: TX frame 00000004000000f3 differs from its
+                                                          buffers
+wire_order     flips bit 0 of the 1,000th TX frame's key  port 0: TX frame 00000004000000f2 out of the avail
+                                                          order of queue 4
+event_history  leaves the agent's used_event writes out   queue 2: used_event read as 1, never written
+============== ========================================== =====================================================
+
+The balance check failed on balance2048 with its bound lowered to 1%
+(``+balance_percent=1``): ``channel busy counts 311987 and 306287 differ by
+more than 1%``. The agent checker's faults are those of the agent's unit
+bench.
 
 The wrap run (1e353c3, 958 s, 66 ms simulated) put 65,800 frames through
 one queue of each lane. Avail idx and used idx of all four queues passed
