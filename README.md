@@ -77,7 +77,7 @@ CI are recorded under `runs/`.
 | Pin plan checked against the Trellis database, every port with LOCATE and IO_TYPE, the LPF regenerated from its generator | `make check-pins` |
 | Planted faults in the design and the constraints are caught by CI's checks | `make mutate` on `tests/mutations.tsv`, in CI (CI_COMMIT) |
 | Emulator late releases 0 at 1 us base plus up to 3 us jitter over 16 seeds of the emulator's own bench | `make test-hme-seeds`, commit 517f8c0 (`doc/hme.rst`) |
-| Units timed alone with a third of margin | tile units at 66.7 MHz: RX mover 113.9, registers 81.8, arbiter 86.7 MHz (aa03b8b), context manager 85.6 MHz (b32035f), fetch 89.6 and reorderer 71.3 to 76.0 MHz (6fc4ae1, c9645bc) (`runs/2026-12-21-tile-fanout`, `doc/interface/lane.rst`); Ethernet port tx 187.9 and rx 193.9 MHz against 166.7, core side 175.6 MHz (`make eth-timing`, ce02830); agent 75.4 MHz (`make hb-timing`, d1d588c); emulator SDRAM side 181.5 MHz on the default seed of `make timing-hme` (6fe44d4) |
+| Units timed alone with a third of margin | tile units at 66.7 MHz: RX mover 113.9 and arbiter 86.7 MHz (aa03b8b), context manager 89.1 and registers 78.0 MHz (515b9e0), fetch 89.6 and reorderer 71.3 to 76.0 MHz (6fc4ae1, c9645bc) (`runs/2026-12-21-tile-fanout`, `doc/interface/lane.rst`); Ethernet port tx 194.4 and rx 184.3 MHz against 166.7, core side 168.2 MHz (`make eth-timing`, 7bce93f); agent 75.4 MHz (`make hb-timing`, d1d588c); emulator SDRAM side 181.5 MHz on the default seed of `make timing-hme` (6fe44d4) |
 
 ### Open
 
