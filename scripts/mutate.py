@@ -295,7 +295,7 @@ def main():
     draw_parser.add_argument("--seed", type=int, required=True)
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--jobs", type=int, default=4)
-    run_parser.add_argument("--timeout", type=int, default=1200)
+    run_parser.add_argument("--timeout", type=int, default=2700)
     arguments = parser.parse_args()
     if arguments.command == "draw":
         draw(arguments.count, arguments.kind, arguments.seed)
