@@ -70,8 +70,8 @@ CI are recorded under `runs/`.
 | The reposting agent keeps every queue full at 64-byte line rate | `make test-top-full` full64one at e7f03af: all four port directions at line rate (TX 100.0%, RX 100.7%), no RX frame dropped, 39.2 SDRAM busy cycles a packet against 44.8; the agent costs 0.55 requests and 2.81 words a packet (`runs/2026-12-21-full-agent`); the run fails on late releases, see Open |
 | Channel balance at 2,048 and 1,792 byte buffer strides (review row 2) | `make test-top-balance` at e7f03af: busy counts 1.8% and 0.7% apart; both runs fail on late releases |
 | Reposting agent unit bench from the specification, every ordering rule checked at the host-side port | `make test-agent`, in CI (6b93f0e: 128,559 requests, 3,021 passes, 0 errors); `make test-agent-faults` catches all 9 faults planted in copies of the agent (c91f0ae) |
-| Hold within every clock of the routed image | nextpnr's post-route hold analysis reports no violation on the 2847196 image, seed 3, and the faba989 image, seed 1 (worst hold slack derived from the SDF 0.358 and 0.359 ns); `scripts/pnr_summary.py` requires the post-route clock lines and fails on a violation block (`runs/2026-12-21-pnr-full-4`, `runs/2026-12-21-pnr-full-5`) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | `make test-cdc-netlist` (in CI) finds no crossing outside the table of `doc/clocks_resets.rst`; `make cdc-check` on the routed 2847196 image, seed 3: every crossing within its bound, the closest 13.70 ns against 40 ns (`runs/2026-12-21-pnr-full-4`); the same on the faba989 image, seed 1, the closest 14.61 ns against 40 ns (`runs/2026-12-21-pnr-full-5`) |
+| Hold within every clock of the routed image | nextpnr's post-route hold analysis reports no violation on the 2847196 image, seed 3, and the faba989 image, seeds 1 and 3 (worst hold slack derived from the SDF 0.358, 0.359 and 0.317 ns); `scripts/pnr_summary.py` requires the post-route clock lines and fails on a violation block (`runs/2026-12-21-pnr-full-4`, `runs/2026-12-21-pnr-full-5`) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | `make test-cdc-netlist` (in CI) finds no crossing outside the table of `doc/clocks_resets.rst`; `make cdc-check` on the routed 2847196 image, seed 3: every crossing within its bound, the closest 13.70 ns against 40 ns (`runs/2026-12-21-pnr-full-4`); the same on the faba989 image, seeds 1 and 3, the closest 14.61 ns against 40 ns (`runs/2026-12-21-pnr-full-5`) |
 | Unit tests of every unit and specification-based tests by a second hand (field map at maximum widths, random-initial-memory set-up of all 1,024 queues, one outstanding request per tag, SDRAM reset replay, core reset epoch) | `make unit`; `doc/verification_units.rst`; `make test-spec-faults` catches all 13 planted faults (6fc4ae1) |
 | A queue stop completes without RX traffic, and payload memory errors are reported | the fetch slice discards a stopped queue's walks where they stand (`make test-fetch`, stop done in 2 to 157 cycles with the hand-over blocked, 6fc4ae1); a failed payload read or write completes with `WERR_MEM` and puts the queue in error (`make test-lane-mover-tx`, `test-lane-mover-rx`, `test-lane-cpl`) |
 | Pin plan checked against the Trellis database, every port with LOCATE and IO_TYPE, the LPF regenerated from its generator | `make check-pins` |
@@ -83,7 +83,7 @@ CI are recorded under `runs/`.
 
 | What | State |
 |---|---|
-| Full image meets every clock on the committed seed and one other | Not met. The four-seed run on faba989 (`runs/2026-12-21-pnr-full-5`) routed seed 1 only before this landing: core 51.01, rx0 131.98, rx1 130.04, sdram0 168.61 and usb 122.67 MHz pass; tx 106.41 (a TX FIFO read-side reset flop across the die) and sdram1 133.16 MHz (DQ input flop to a far read-slot block RAM, 10 ps short) miss; seeds 2 to 4 were still routing and are not reported, so no bitstream was packed. Main has three RTL changes made after that netlist (agent, emulator front, TX FIFO reset tail). The 2847196 image, seed 3, closed core (53.44), tx, sdram0 and usb and missed rx0, rx1 and sdram1 (`runs/2026-12-21-pnr-full-4`) |
+| Full image meets every clock on the committed seed and one other | Not met. The four-seed run on faba989 (`runs/2026-12-21-pnr-full-5`) routed seeds 1 and 3: core (51.01, 54.06), rx0, rx1, sdram0 and usb pass on both; tx (106.41, 115.14 MHz: port 1's TX FIFO read-side reset flop across the die) and sdram1 (133.16, 125.94 MHz: DQ input flop straight into a far read-slot block RAM) miss on both; seeds 2 and 4 were stopped unrouted after 100 minutes, so no bitstream was packed. Main has three RTL changes made after that netlist (agent, emulator front, TX FIFO reset tail). |
 | Full-rate runs at line rate with late releases 0 | `make test-top-full` driven by the agent at e7f03af: full64one at line rate in every direction but the emulators released 1,757 and 1,370 responses late; full64 (two descriptors a chain) at 83 to 92%, with 44.0 busy cycles a packet and RX frames dropped; fullmix at line rate with 542 and 565 late releases. The emulator's scheduling changed afterwards (bounded host wait, due reads served first); the runs were not repeated on the merged design. |
 | Emulator SDRAM side alone at 177.8 MHz on every seed | 168.6 and 164.9 MHz on seeds 1 and 2 of `make timing-hme` (6fe44d4), limited by block RAM clock to output; the channel is 7,713 cells against the plan's 2,800 |
 | Directed top-level cases of review rows 4, 5, 7, 9, 10, 14 and 17 | Built (`make test-cases`, `test-cases-release`, `test-cases-faults`, `test-cases-misses`) and in the release set, not in CI; not run on the merged design. `test-cases-misses` keeps the cases that fail on the design: a good queue beside a self-looping chain on the same lane, two malformed queues on one lane, and a link loss reported only over MDIO |
