@@ -77,7 +77,7 @@ CI are recorded under `runs/`.
 | Pin plan checked against the Trellis database, every port with LOCATE and IO_TYPE, the LPF regenerated from its generator | `make check-pins` |
 | Planted faults in the design and the constraints are caught by CI's checks | `make mutate` on `tests/mutations.tsv`, in CI (CI_COMMIT) |
 | Emulator late releases 0 at 1 us base plus up to 3 us jitter over 16 seeds of the emulator's own bench | `make test-hme-seeds`, commit 517f8c0 (`doc/hme.rst`) |
-| Units timed alone with a third of margin | tile units at 66.7 MHz: RX mover 113.9 and arbiter 86.7 MHz (aa03b8b), context manager 89.1 and registers 78.0 MHz (515b9e0), fetch 89.6 and reorderer 71.3 to 76.0 MHz (6fc4ae1, c9645bc) (`runs/2026-12-21-tile-fanout`, `doc/interface/lane.rst`); Ethernet port tx 194.4 and rx 184.3 MHz against 166.7, core side 168.2 MHz (`make eth-timing`, 7bce93f); agent 75.4 MHz (`make hb-timing`, d1d588c); emulator SDRAM side 181.5 MHz on the default seed of `make timing-hme` (6fe44d4) |
+| Units timed alone with a third of margin | tile units at 66.7 MHz: RX mover 113.9 and arbiter 86.7 MHz (aa03b8b), context manager 89.1 and registers 78.0 MHz (515b9e0), fetch 89.6 and reorderer 71.3 to 76.0 MHz (6fc4ae1, c9645bc) (`runs/2026-12-21-tile-fanout`, `doc/interface/lane.rst`); Ethernet port tx 194.4 and rx 184.3 MHz against 166.7, core side 168.2 MHz (`make eth-timing`, 7bce93f); agent 75.4 MHz (`make hb-timing`, d1d588c); emulator core side 70.5 to 73.2 MHz |
 
 ### Open
 
@@ -85,7 +85,7 @@ CI are recorded under `runs/`.
 |---|---|
 | Full image meets every clock on the committed seed and one other | Not met. The four-seed run on faba989 (`runs/2026-12-21-pnr-full-5`) routed seeds 1 and 3: core (51.01, 54.06), rx0, rx1, sdram0 and usb pass on both; tx (106.41, 115.14 MHz: port 1's TX FIFO read-side reset flop across the die) and sdram1 (133.16, 125.94 MHz: DQ input flop straight into a far read-slot block RAM) miss on both; seeds 2 and 4 were stopped unrouted after 100 minutes, so no bitstream was packed. Main has three RTL changes made after that netlist (agent, emulator front, TX FIFO reset tail). |
 | Full-rate runs at line rate with late releases 0 | `make test-top-full` driven by the agent at e7f03af: full64one at line rate in every direction but the emulators released 1,757 and 1,370 responses late; full64 (two descriptors a chain) at 83 to 92%, with 44.0 busy cycles a packet and RX frames dropped; fullmix at line rate with 542 and 565 late releases. The emulator's scheduling changed afterwards (bounded host wait, due reads served first); the runs were not repeated on the merged design. |
-| Emulator SDRAM side alone at 177.8 MHz on every seed | 168.6 and 164.9 MHz on seeds 1 and 2 of `make timing-hme` (6fe44d4), limited by block RAM clock to output; the channel is 7,713 cells against the plan's 2,800 |
+| Emulator SDRAM side alone at 177.8 MHz on every seed | Not met. 181.5 MHz on the default seed of `make timing-hme` at 6fe44d4 but 168.6 and 164.9 MHz on seeds 1 and 2; the host-wait work after it costs 3 to 5% (173 to 177 MHz on three seeds of a later version), limited by block RAM clock to output and the pick logic. The channel is about 8,400 cells against the plan's 2,800, the host-wait rules about 765 of them |
 | Directed top-level cases of review rows 4, 5, 7, 9, 10, 14 and 17 | Built (`make test-cases`, `test-cases-release`, `test-cases-faults`, `test-cases-misses`) and in the release set, not in CI; not run on the merged design. `test-cases-misses` keeps the cases that fail on the design: a good queue beside a self-looping chain on the same lane, two malformed queues on one lane, and a link loss reported only over MDIO |
 | Emulator late releases 0 on its own 16-seed bench | `make test-hme-seeds` fails on seed 14 at f4b68e3 (one response late on channel 0; 15 of 16 pass) after the emulator's host-wait and scheduling changes; it left CI as a listed miss in c91f0ae |
 | Line coverage of 90% and the netlist smoke test | Not built. |
@@ -146,6 +146,12 @@ CI are recorded under `runs/`.
   relies on the mover ending a flushed frame with an abort beat; the mover
   does not itself drop a frame whose last beat still waits when `tx_flush`
   arrives.
+* Host-side emulator requests have a specified wait bound of 440 + 50 h
+  core cycles (h due requests held), read in `HOST_WAIT` and checked in
+  `make test-hme`, but not printed or checked in the line-rate runs. Under
+  64-byte overload the bound raises the tile's late releases.
+* With tile writes sent only from a registered flag the short run stalled at
+  about 550 us; the send condition was put back and the stall was not traced.
 * The emulator's warm-start PRECHARGE ALL assumes a reset pulse of about
   four SDRAM clocks or more.
 * `test-spec-faults`, `test-lane-planted`, `test-eth-faults`,
