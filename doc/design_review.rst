@@ -27,15 +27,18 @@ its result, is in the verification plan.
      - Bank-aware controller (per-bank queues, next bank opened under the
        burst, writes drained in runs). Cycles per packet derived in the
        specification with a target of 40 or fewer.
-     - ``test-top-full`` at 4 us with per-channel counters and ``LATE`` 0.
-       Not run yet.
+     - ``test-top-full`` at 4 us with per-channel counters and ``LATE`` 0,
+       driven by the reposting agent (e7f03af): 39.2 busy cycles a packet
+       at 64 bytes in one descriptor, but ``LATE`` is not 0, so not met yet
+       (``runs/2026-12-21-full-agent``).
    * - 2
      - Channel select on address bit 8 puts every buffer at 2 KB stride on
        channel 0, about 115% of its bandwidth, while channel 1 idles.
      - high
      - Channel is the parity of address bits 25 to 8.
-     - Full-rate runs at 2,048 and 1,792 byte strides with busy counts within
-       10%. Not built yet.
+     - ``test-top-balance``, full-rate runs at 2,048 and 1,792 byte strides:
+       busy counts 1.8% and 0.7% apart (e7f03af); both runs also count late
+       releases.
    * - 3
      - Three 64-bit ring addresses and four indices fill the 256 data bits,
        leaving no room for size, vector, lane, features or state.
@@ -135,8 +138,10 @@ its result, is in the verification plan.
      - high
      - Two halves of 4,096 written in the same cycle, and an event budget in
        the specification.
-     - ``test-trc-capture`` and ``test-trace-rebuild`` (unit level).
-       Full-rate triggered capture with no lost event: not built yet.
+     - ``test-trc-capture`` and ``test-trace-rebuild`` (unit level), and
+       ``test-top-trace`` (c9645bc): triggered captures in the 64-byte and
+       mixed line-rate runs, read out over USB, no lost event, every
+       request rebuilt.
    * - 13
      - The bridge clock on a PCLK pin cannot be deskewed by the URC PLL, so
        at 100 MHz the internal edge comes after the FIFO data may change.
