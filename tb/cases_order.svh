@@ -86,8 +86,11 @@ endtask
 // When a reorderer issues a used idx write for an RX queue, no payload write
 // of a mover into the buffers of the entries it publishes may still be open
 // at the tile memory port: the mover hands a completion over only after its
-// writes are acknowledged. This does not depend on when the driver looks.
-bit      publish_check;
+// writes are acknowledged. The heads come from the reorderer's own writes
+// of the used ring, and a head's buffers lie in its 4 KB slot.
+bit            publish_check;
+byte unsigned  ring_written [longint];
+int            ring_beat [256];
 
 function automatic bit payload_open(longint low, int len);
     for (int tag = 8'h40; tag < 8'h80; tag++)
@@ -97,27 +100,46 @@ function automatic bit payload_open(longint low, int len);
     return 0;
 endfunction
 
+function automatic int ring_head(longint addr);
+    int head;
+    head = 0;
+    for (int b = 0; b < 4; b++) begin
+        if (!ring_written.exists(addr + b))
+            return -1;
+        head |= int'(ring_written[addr + b]) << (8 * b);
+    end
+    return head;
+endfunction
+
 always @(posedge clk_core)
     if (publish_check && `TILE.mreq_valid && `TILE.mreq_ready && `TILE.mreq_write &&
-        (`TILE.mreq_tag >> 4) >= 8 && (`TILE.mreq_tag >> 4) < 12 &&
-        used_idx_queue.exists(longint'(`TILE.mreq_addr))) begin
-        vq_queue q;
-        bit [15:0] new_idx;
-        q = queues[used_idx_queue[longint'(`TILE.mreq_addr)]];
-        new_idx = snoop_halfword(`TILE.mreq_data, longint'(`TILE.mreq_addr));
-        if (q.lane[0])
+        (`TILE.mreq_tag >> 4) >= 8 && (`TILE.mreq_tag >> 4) < 12) begin
+        int tag;
+        longint addr;
+        longint base;
+        tag = int'(`TILE.mreq_tag);
+        addr = longint'(`TILE.mreq_addr);
+        base = (addr & ~longint'(15)) + 16 * ring_beat[tag];
+        for (int b = 0; b < 16; b++)
+            if (base + b >= addr && base + b < addr + `TILE.mreq_len)
+                ring_written[base + b] = `TILE.mreq_data[8 * b +: 8];
+        ring_beat[tag] = `TILE.mreq_last ? 0 : ring_beat[tag] + 1;
+
+        if (used_idx_queue.exists(addr) && queues[used_idx_queue[addr]].lane[0]) begin
+            vq_queue q;
+            bit [15:0] new_idx;
+            q = queues[used_idx_queue[addr]];
+            new_idx = snoop_halfword(`TILE.mreq_data, addr);
             for (bit [15:0] i = device_used[q.id]; i != new_idx; i++) begin
-                int position;
-                vq_item item;
-                position = int'(16'(i - q.used_seen));
-                if (position >= q.posted.size())
-                    continue;
-                item = q.posted[position];
-                foreach (item.seg_addr[k])
-                    if (payload_open(item.seg_addr[k], item.seg_len[k]))
-                        fail("tb", $sformatf("queue %0d: used idx %0d written while a payload write to head %0d is open",
-                             q.id, new_idx, item.head));
+                int head;
+                head = ring_head(q.used_addr + 4 + 8 * (int'(i) % q.size));
+                if (head < 0)
+                    fail("tb", $sformatf("queue %0d: used idx %0d written before used entry %0d", q.id, new_idx, i));
+                else if (payload_open(q.buf_base + longint'(head) * SLOT_BYTES, SLOT_BYTES))
+                    fail("tb", $sformatf("queue %0d: used idx %0d written while a payload write to head %0d is open",
+                         q.id, new_idx, head));
             end
+        end
     end
 
 int      stall_rounds = 40;
