@@ -54,7 +54,9 @@ its result, is in the verification plan.
        before avail idx, mover payload before its completion, reorderer
        entries before used idx), and each write is visible at its own time.
      - Message model (mutants ``ring_agent_ring_ack``, ``ring_mover_ack``,
-       ``ring_cpl_entry_ack``). Channel-stall run of 2 us: not built yet.
+       ``ring_cpl_entry_ack``); ``test-case-stall`` (one channel's host port
+       stalled for 2 us, or one channel's tile writes visible 2 us late, with
+       every RX buffer read back after its used entry).
    * - 5
      - A post races the avail_event write and no doorbell comes, so the
        queue stalls. The used side has the same race with used_event.
@@ -65,8 +67,9 @@ its result, is in the verification plan.
      - Message model (mutants ``ring_slice_reread``, ``ring_agent_reread``,
        ``ring_cpl_old_group``); ``test-fetch`` (a post racing the
        avail_event write); interrupt check at the memory port in
-       ``test-top-short``. Directed window case in the top-level testbench
-       with a 100 us watchdog: not built yet.
+       ``test-top-short``; ``test-case-window`` (posts made while the
+       slice's avail_event write is in flight, no doorbell, 100 us
+       watchdog).
    * - 6
      - Release by target time returns six reads of one frame under one tag
        out of order, and the frame is scrambled.
@@ -82,8 +85,10 @@ its result, is in the verification plan.
      - Request log and tag table on the core side, ready low through reset
        and re-initialisation, replay in issue order, acknowledgement only of
        completed writes.
-     - ``test-spec-hme-reset`` and ``test-hme``. Full-rate SDRAM reset with
-       20 or more outstanding in the top-level testbench: not built yet.
+     - ``test-spec-hme-reset`` and ``test-hme``; ``test-case-memreset``
+       (sdram1, then sdram0, reset alone under 64-byte traffic with 20 or
+       more tile requests open on the channel, each answered once, and a
+       driver read at the port in the first cycle after release).
    * - 8
      - A core reset alone lets a read waiting on the SDRAM side return after
        the reset and match the first new request with the same tag.
@@ -104,7 +109,13 @@ its result, is in the verification plan.
        the first RXC cycle after a second rx0 reset); ``test-top-dry`` (cable
        pull with RX walks held); ``test-eth-loop`` (tx reset at beat 40);
        ``test-top-resets`` (tx and rx1 resets alone in mid-traffic, traffic
-       resumed). RXC stop in mid-traffic at the top level: not built yet.
+       resumed); ``test-case-link`` (cable pull with 16 RX walks held and
+       RXC stop mid-frame, both at line rate beside a running port: walk
+       contexts free within 20 us, traffic back with no host action);
+       ``test-case-memreset`` (a TX frame taken in the first cycle after a
+       tx reset). With the short run's MDIO poll period the port FIFO
+       overflows after a cable pull (``test-case-link-mdio``, listed
+       miss).
    * - 10
      - A descriptor whose next points to itself is read forever, and later
        walks fill the 16 contexts. Out-of-range indices, nested and
@@ -117,9 +128,11 @@ its result, is in the verification plan.
        malformation queues beside the traffic, each reporting its code and
        left in ``QS_ERROR`` with used idx 0). A self-loop holds its own lane
        for up to 256 us at the worst-case round trip, so a good queue on the
-       same lane loses rate meanwhile (listed). Line rate beside the
-       malformations and a double-bit error between walk and completion:
-       not built yet.
+       same lane loses rate meanwhile (listed, ``test-case-malrate-loop``).
+       ``test-case-malrate`` (port 0 at 64-byte line rate both ways beside
+       seven malformations on the same lanes); ``test-case-ecc`` (a
+       double-bit error between a walk and its completion, twice, each
+       recovered by STOP and ENABLE).
    * - 11
      - With the latch model of the clock gate a flop behind a closed gate
        gets no edge, so a missing enable passes every test.
@@ -151,7 +164,8 @@ its result, is in the verification plan.
      - After core reset the manager writes encoded zero to every entry and
        accepts no client until done.
      - ``test-spec-random-init``; pipeline model (mutant ``qcm_init_gate``);
-       ``test-top-x``.
+       ``test-top-x``; ``test-case-allqueues`` (all 1,024 queues enabled and
+       read back from random context SRAM at the top level).
    * - 15
      - An idle dry RX queue loses its link: last_avail_idx moves back, but
        avail_event already lies past the heads and the driver has nothing to
@@ -184,8 +198,9 @@ its result, is in the verification plan.
        units, then disables. Set-up is accepted only after that. A device
        reset stops every queue the same way.
      - ``test-fetch`` (queue stop at the slice) and ``test-ctx-regs-qcm``
-       (device reset). Stop under traffic across all three lane units: not
-       built yet.
+       (device reset); ``test-case-stop`` (STOP of a TX and an RX queue and a
+       device reset under traffic, no tile request into the old memory
+       afterwards, set up again elsewhere).
    * - 18
      - A core reset alone during a frame resets the core side of a FIFO
        while the MAC side keeps a half frame, which it could send with a good

@@ -77,7 +77,9 @@ and RXD with preamble, SFD, FCS and a 12-byte gap, and drives in-band status
 (link, 1000 Mb/s, full duplex) between frames. RX data changes half way
 between RXC edges, as from a PHY with internal clock delay. Its RXC can drift
 (a fixed ppm offset plus a triangular wander) and can stop for a cable pull,
-which also takes the link down. On TX it samples both TXC edges and fails on
+which also takes the link down. Two more outages cut a frame on the RX pins:
+a link loss with RXC running (in-band status and BMSR link bit down), and an
+RXC stop that leaves the link status up. On TX it samples both TXC edges and fails on
 a bad preamble or SFD, a bad FCS, a TX_ER, a fragment below 64 bytes, a frame
 above 1,518 bytes, a gap below 12 bytes or a TXC period off 8 ns. A cut frame
 is accepted only inside a window the scenario declares. The MDIO slave
@@ -203,6 +205,8 @@ test-top-resets  no    each domain reset alone in mid-traffic, both ports       
                        each with an access on that domain's port in the first   core resets)
                        cycle after its reset ends (below). Fails on the
                        sdram0 case, listed under misses
+test-cases       yes   the directed cases of the CI group (window, ecc, stall,  4, 5, 7, 10,
+                       memreset, stop), below                                   17
 ================ ===== ======================================================== ===============
 
 Each malformation queue has 16 entries, one chain and one doorbell. The
@@ -379,6 +383,258 @@ counters (``BUSY``, ``ACTIVATES``, ``TURNAROUNDS``, ``REQUESTS``) are read
 before and after the traffic and divided by the frames moved, and the
 driver's own share of the requests is given.
 
+Directed cases
+~~~~~~~~~~~~~~
+
+The directed cases (``tb/cases*.svh``, targets in ``mk/tb_cases.mk``) run on
+the same binary as the base scenarios, one case per ``+scenario`` name with
+its plusargs in ``tests/cases/tb/<name>.args``. Each brings the design up as
+the short run does, at the worst-case round trip, and, except where a case
+says otherwise, drives its queues with the line-rate driver. Every case ends
+the same way: new TX chains and RX frames stop, the traffic must drain, every
+used entry, frame and interrupt goes through the reference model, and
+``RX_NOSPACE`` must read 0 on both ports. ``LATE`` is printed and not
+checked, because several cases lengthen the round trip on purpose. Wherever
+the line-rate driver runs, the snoop also fails a used idx write of an RX
+queue that a reorderer issues while a mover write into the 4 KB slot of one
+of the heads it publishes is still open (the heads are taken from the
+reorderer's own writes of the used ring).
+
+The heavy driver steps (register accesses, queue set-up, posting and
+reaping) run in one process each and the cases call them by request. The
+simulator copies a timed task into every caller, and with the cases written
+as plain calls the scenario process grew to 274,000 lines of C++, whose
+compile was stopped after 35 minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 9 55 14
+
+   * - Target
+     - Group
+     - What it runs and checks
+     - Review rows
+   * - test-case-link
+     - release
+     - Both ports at line rate both ways, frames of 60 to 1,514 bytes in chains
+       of 2 to 4 and indirect tables, two queues a lane. A cable pull on port 0
+       (RXC running, in-band status and PHY link bit down), then an RXC stop on
+       port 1 (clock held low, link status left up, so only the clock monitor
+       sees it), 300 us each, made when the RX lane holds all 16 walk contexts,
+       the TX lane has walks in flight and a frame is half way through the RX
+       pins. MDIO polled every 20 us.
+     - 9
+   * - test-case-memreset
+     - CI
+     - 64-byte frames, TX at line rate and RX at 1 Mpps a port. sdram1 reset
+       alone, then sdram0, each once 20 or more tile requests are open on its
+       channel, then a tx reset with a frame placed at its release.
+     - 7, 9 (tx first cycle)
+   * - test-case-ecc
+     - CI
+     - 64-byte traffic on every lane beside RX queue 20 on lane 3, which takes
+       a double-bit error twice between a walk and its completion, and is
+       recovered each time.
+     - 10 (ECC)
+   * - test-case-allqueues
+     - release
+     - Every one of the 1,024 queues enabled from random context SRAM, then
+       read back.
+     - 14
+   * - test-case-stop
+     - CI
+     - 64-byte traffic, two queues a lane. STOP of a TX queue and of an RX
+       queue under traffic, then a device reset with walks in every lane, each
+       followed by a new ENABLE.
+     - 17
+   * - test-case-stall
+     - CI
+     - 64-byte traffic on every lane, every RX buffer read back through the
+       host port. 20 stalls of 2 us of one channel's host port and 20 windows
+       in which one channel's tile writes become visible 2 us late.
+     - 4
+   * - test-case-window
+     - CI
+     - One TX queue, 30 chains each posted while the slice's avail_event write
+       is in flight.
+     - 5
+   * - test-case-malrate
+     - release
+     - Port 0 at 64-byte line rate both ways in single-descriptor chains, one
+       good queue a lane, seven malformations on the good queues' lanes.
+     - 10 (rate)
+   * - test-case-malrate-two
+     - misses
+     - The same in two-descriptor chains and indirect tables.
+     - 10 (rate)
+   * - test-case-malrate-loop
+     - misses
+     - test-case-malrate with a self-loop on each lane as well.
+     - 10 (rate)
+   * - test-case-link-mdio
+     - misses
+     - test-case-link with the MDIO poll period of the short run (82 us).
+     - 9
+   * - test-cases-faults
+     - release
+     - Each case above with a planted fault of its own, which it must catch.
+     - (testbench)
+
+``make test-cases`` runs the CI group, ``make test-cases-release`` the
+release group and ``make test-cases-misses`` the cases that fail on the
+design as it is. Each group runs every case before it fails.
+
+Link loss
+^^^^^^^^^
+
+``test-case-link`` waits until the RX lane of the port holds all 16 walk
+contexts, its TX lane has walks in flight and a frame is half way through
+the RX pins, then pulls the cable of port 0 for 300 us: the PHY model keeps
+RXC running and drops the in-band status and the BMSR link bit. After port
+0 is back it stops RXC of port 1 for 300 us in the middle of a frame and
+leaves the link status up, so only the clock monitor can see it. For each
+outage the case checks that:
+
+* ``link_up`` falls within 2 us;
+* every walk context of both lanes of the port is free within 20 us of
+  ``link_up`` falling, and no walk starts while the link stays down;
+* within 150 us of ``link_up`` falling, ``last_avail_idx`` equals used idx
+  in the context of every queue of the port (``READBACK``), so every head
+  taken was completed or given back;
+* ``link_up`` returns within 400 us of the PHY, and new TX and RX used
+  entries and good TX frames follow on the port within 300 us, while the
+  driver only posts, reaps and rings doorbells as the event-index rule asks;
+* the other port keeps 99% of line rate or more in both directions over the
+  outage, counted over the frames that end in it.
+
+The dead port's frames may be lost from 2 us before the pull until 2 us
+after ``link_up`` returns. The other port has no loss window, so the final
+accounting fails on any of its frames missing.
+
+The specification gives no bound of its own for link loss, so the case
+takes its bounds from the specification's figures. A walk takes one round
+trip R (4 us) per dependent read, the chains of this run need at most four
+reads, and a visit in progress stops at its next step, one more R, so every
+context is free within 5 R = 20 us. A TX completion whose frame was cut
+waits for its abort beat until the 16 KB TX FIFO has room, up to 131 us at
+1 Gb/s, and its used entries take up to 2 R more, so the indices must meet
+within 150 us.
+
+The BMSR link bit latches low, so after a pull ``link_up`` returns only at
+the second MDIO poll after the PHY, and the RX FIFO meanwhile takes every
+frame the PHY sends. At mixed sizes 16 KB holds about 130 us of frames.
+``test-case-link`` therefore polls every 1,024 core cycles, and
+``test-case-link-mdio`` runs the same case with the short run's period of
+4,096 cycles (82 us), which overflows the FIFO and is a listed miss.
+
+Domain resets at full rate
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``test-case-memreset`` offers 64-byte frames at line rate on TX and 1 Mpps
+on RX of both ports. The sdram1 domain is reset alone for 2 us as soon as
+20 or more tile requests are open on channel 1, then sdram0 the same way.
+Each reset must keep both ready outputs of its channel low (from 4 core
+cycles after the assertion), a driver read queued during the reset must be
+waiting at the channel's host port in the first core cycle after the
+synchronized reset ends and return its pattern, every tile request open at
+the reset must be answered within 400 us, and a response with no request
+outstanding fails the snoop or the host port. Traffic must then resume on
+both ports within 300 us.
+
+For the tx reset, lane 0's posts are held until the lane is idle, the tx
+domain is reset, and new chains are posted during the reset, so that the
+mover offers the first beat of a new frame to port 0 while it is held. The
+case checks that this beat is taken in the first cycle of ``tx_ready``
+after the release and that its frame reaches the wire whole with the bytes
+posted. Port 1 keeps sending, and its frame on the wire is cut with a bad
+FCS.
+
+Context errors
+^^^^^^^^^^^^^^
+
+``test-case-ecc`` runs 64-byte traffic on one queue per lane beside RX
+queue 20 on lane 3, which takes a double-bit error twice. Each time port 1
+is paused, one buffer is posted to queue 20, and once its head is launched
+and the visit is over the context manager is armed (``INJ_CTRL``, two bits
+of data word 2). In the first round the next operation on the queue is the
+reorderer's context read, which plants the error, and its used idx update
+finds it. In the second round a ``READBACK`` plants it and the reorderer's
+context read finds it. The case checks ``ERR_CAUSE[0]`` within 400 us,
+``ERR_QUEUE`` with the queue and ``WERR_ECC``, ``ECC_DBE_COUNT`` 1,
+``ECC_LAST``, ``dev_irq`` high and ``QSTATE`` ``QS_ERROR``, checks every
+used entry that reached the ring, clears ``ERR_CAUSE`` (``dev_irq`` must
+fall), and then ``STOP`` must leave ``QS_DISABLED``, a new ``ENABLE`` at
+another place in memory must take four frames, and the queue joins the
+traffic to the end of the run. In the first round the group's used entry
+is written before the error is found. In the second round the group ends
+with no used entry, so the frame the mover wrote into the buffer is lost,
+and the case excuses that one frame by its key.
+
+``test-case-allqueues`` fills every word of the 16 context SRAM models
+with random data before the core reset ends (``+ctx_random``), enables all
+1,024 queues through the registers, each with its own addresses, size,
+lane, features and vector, and reads every one back (the seven staging
+registers, ``QSTATE``, ``QAVAILIDX``, ``QUSEDIDX``). No command may fail,
+``ERR_CAUSE`` and both ECC counters must read 0 and ``dev_irq`` must stay
+low. The design as a whole is not started from random state
+(``+verilator+rand+reset+2``): a reset input that starts low never sees an
+edge in two-state simulation, and the emulator's own checks then stop the
+run 4 ns in.
+
+Queue stop and device reset
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``test-case-stop`` runs 64-byte traffic on two queues a lane and stops
+queue 0 (TX), then queue 1 (RX), with ``STOP`` under traffic, and then
+resets the device (``CONTROL[0]``) with walks in every lane. After each
+stop the case checks ``QS_DISABLED``, reads every used entry up to the
+final used idx, requires every interrupt that the event-index rule asked
+for, and fails on any later tile request into the memory of the stopped
+queue. The chains never completed are given up, and a TX frame of one of
+them on the wire fails as never posted. Each queue is then enabled again
+at another place in memory, and traffic must resume on both ports within
+300 us. No RX frame may be lost: frames wait in the port FIFO while the RX
+queues are stopped.
+
+Publishing order
+^^^^^^^^^^^^^^^^
+
+``test-case-stall`` runs 64-byte traffic on one queue per lane and reads
+every RX buffer back through the host port as soon as its used entry is
+seen. Tile writes become visible no earlier than 10 core cycles before
+their target time (``LEAD`` 10), so their visibility is jittered from 1 to
+4 us. In turn for each channel, the host port is stalled for 2 us (ready
+and valid between the host split and the channel held low once the next
+host request is for that channel, which the split's in-order routing turns
+into a stall of that channel), or the channel's ``BASE`` is raised from 1
+to 3 us for 10 us so that its tile writes become visible 2 us after those
+on the other channel. A check on the channel's own acceptance fails if a
+host request passes a stall. The driver polls every 0.5 us and asks for an
+interrupt at every entry, so that it reads a buffer soon after its used
+entry appears.
+
+``test-case-window`` uses one TX queue with ``LEAD`` 10. The snoop marks
+the acceptance of the slice's avail_event write (tag ``0xC2``), and the
+driver posts one chain at once, before that write is visible. Its
+avail_event read then returns the old value and the event-index rule asks
+for no doorbell, so only the slice's read of avail idx after the
+acknowledgement can take the chain. Thirty chains are posted that way, at
+least five must have gone without a doorbell, and every one must complete,
+with the 100 us progress watchdog running.
+
+Good queues beside malformed chains
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``test-case-malrate`` runs port 0 at 64-byte line rate in both directions
+in single-descriptor chains, one good queue on lane 0 and one on lane 1,
+and measures both directions over 150 us, then while seven malformation
+queues (the RX-lane and TX-lane cases of the short run but the self-loop)
+are started one at a time on those lanes and report their errors. Both
+rates must be 99% of line rate or more over both stretches.
+``test-case-malrate-two`` is the same with two-descriptor chains and
+indirect tables, and ``test-case-malrate-loop`` adds a self-loop on each
+lane. Both are listed misses.
+
 Results
 -------
 
@@ -423,6 +679,17 @@ test-top-dry     dd71a1e pass: 2.9 s run, 230 us simulated, no error
 test-top-gate    dd71a1e pass: planted fault caught at 145 us, short run
                          with the ECP5 gate passes in 9.4 s
 test-top-x       dd71a1e pass: 1,950 core cycles, no unknown control bit
+test-cases       4929aa1 pass: window 9.7 s, ecc 33.4 s, stall 24.3 s,
+                         memreset 32.8 s and stop 30.0 s of run time, 130 s
+                         in all, with other simulations and builds running
+test-cases-rel.. 4929aa1 pass: link 62.8 s, allqueues 167.4 s, malrate
+                         22.1 s
+test-cases-mis.. 4929aa1 fail, as listed: malrate-loop, malrate-two and
+                         link-mdio (misses below)
+test-cases-fau.. 4929aa1 pass: all nine planted faults caught, 260 s of
+                         runs
+test-top-short   4929aa1 pass, test-top-resets pass, test-top-dry pass, on
+                         the binary with the directed cases
 ================ ======= =======================================================
 
 The runs of dd71a1e were made in the working tree with the same design and
@@ -472,6 +739,152 @@ arbiter's ``q_valid`` removed, the four-state check failed on an unknown
 ``mreq_valid``. The four-state check as first written declared its vector 3
 bits too narrow, dropped ``mreq_valid``, ``mrsp_ready`` and ``irq_valid``,
 and passed on that fault.
+
+Directed case results
+~~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from the runs of the directed cases listed above,
+on the binary of 4929aa1. The time of each step is read from the log.
+
+Link loss (``test-case-link``). The cable pull came with 16 TX and 16 RX
+walks held and an RX frame on the pins, and the RXC stop with the same.
+
+==================================== ============== ===============
+Figure                               Cable pull,    RXC stop,
+                                     port 0         port 1
+==================================== ============== ===============
+``link_up`` fell after the event     160 ns         720 ns
+walk contexts free after that        8.6 us         12.0 us
+indices met in every context by      23.0 us        37.2 us
+``link_up`` back after the PHY       87.6 us        0.1 us
+traffic of the port back after that  59 us          40 us
+other port TX / RX, share of line    100.00% /      100.00% /
+rate over the outage                 101.17%        110.06%
+==================================== ============== ===============
+
+The RX share above 100% is the tile taking frames from the port FIFO that
+had waited there. No frame of the running port was lost, and
+``RX_NOSPACE`` read 0 on both ports.
+
+SDRAM and tx resets (``test-case-memreset``). The sdram1 reset came with
+30 tile requests open on channel 1 and the sdram0 reset with 35 on channel
+0. Each channel's ready rose 102.2 and 105.4 us after its reset ended,
+after the re-initialisation, every open request was answered 106.1 and
+110.5 us after the release, and traffic was back on both ports 12 and 22
+us later. After the tx reset, the waiting beat was taken in the first
+cycle of ``tx_ready``, 144 ns after the synchronized reset rose, and its
+frame reached the wire whole.
+
+Context errors (``test-case-ecc``). In the first round the reorderer wrote
+the group's used entry and used idx before its ``QOP_SET_USED`` found the
+error, so the frame was delivered. In the second round the reorderer's
+context read found it, the group ended with no used entry, and the frame
+in the buffer was lost, as the rules of the completion reorderer imply.
+Both times ``ERR_QUEUE``, ``ECC_DBE_COUNT``, ``ECC_LAST``, ``dev_irq`` and
+``QSTATE`` read as required, and after ``STOP`` and a new ``ENABLE`` the
+queue took four frames and then ran to the end with the others.
+
+All queues (``test-case-allqueues``). All 1,024 queues were enabled and
+read back from random context SRAM with no failed command, no ECC event
+and ``dev_irq`` low, 7.84 ms simulated.
+
+Queue stop and device reset (``test-case-stop``). ``STOP`` of queue 0 with
+8 walks in its lane completed 3.0 us after the command, and of queue 1 with
+6 walks 27.9 us after it, because the RX walks wait for frames before they
+are handed over as tokens. The device reset with 16, 16, 14 and 16 walks in
+the lanes completed 199.5 us after the write. Traffic was back on both ports
+30, 31 and 32 us after each, no tile request touched the old memory, and no
+RX frame was lost.
+
+Publishing order. ``test-case-stall`` made 20 host-port stalls and 20
+tile-side delays with 398 RX buffers read back through the host port and
+passed. ``test-case-window`` posted 27 of its 30 chains inside the
+avail_event window with no doorbell, and all 31 chains completed.
+
+Good queues beside malformations. With single-descriptor chains
+(``test-case-malrate``), port 0 kept 100.00% of line rate in both
+directions over the 150 us before and over the 191 us in which the seven
+malformation queues ran and reported. The two misses are below.
+
+Checks of the directed cases seen to fail
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make test-cases-faults`` builds a second binary from a copy of the RTL
+under ``build/tb/case_faults`` with the faults of ``tb/gen/case_faults.py``,
+each switched on by its own plusarg, and runs each case of
+``tests/cases/tb/case_faults.tsv`` with its fault. The target fails unless
+every run fails with the error named in the table. Without a switch the
+copy is the design itself. On the binary of 4929aa1, in 260 s:
+
+========= ================================================= ======================================================
+Case      Fault planted                                     First error of the run
+========= ================================================= ======================================================
+window    the slice ends a visit after the avail_event      trial 2: no avail_event write within 100 us
+          acknowledgement without reading avail idx again
+link      the rollback moves last_avail_idx to one past     queue 1: last_avail_idx 28 and used idx 27 differ
+          the oldest held head                              150 us after link_up fell
+link      the slice takes a pending queue, and goes on      port 0: walk started while its link is down (TX 12,
+          with its visit, while the link is down            RX 16 contexts)
+stop      the slice reports ``stop_idle`` with walks of the tile write at 0000000001845000, in the memory of
+          queue still held                                  queue 5 after its stop
+allqueues the context sweep ends after its first entry      ENABLE of queue 2 failed, STATUS 0000004b (reason 4,
+                                                            ``FAIL_ECC``)
+ecc       the context manager reports no double-bit error   queue 20 double-bit error: register 0100 still
+                                                            00000000 after 400 us
+stall     the RX mover hands a completion over before its   queue 3: used idx 1 written while a payload write to
+          payload writes are acknowledged                   head 0 is open
+memreset  the emulator replays nothing after an SDRAM reset 15 tile requests outstanding at the sdram1 reset
+                                                            never answered
+memreset  the emulator's tile-side ready is not held low    channel 1 ready high during the sdram1 reset (85 ns,
+          in an SDRAM reset                                 in the power-on reset)
+========= ================================================= ======================================================
+
+The stall fault first went uncaught. The driver reads every RX buffer back
+as soon as it sees the used entry, but the reorderer's own round trips
+(used entries, then used idx) outlasted the payload writes in every frame,
+so no read found stale data. The case now also checks the order at the
+tile memory port, which does not depend on when the driver looks: when a
+reorderer issues a used idx write, no mover write into the 4 KB slot of a
+head it publishes may be open.
+
+Bounds and thresholds were seen to fail with a bad input on the plusarg
+line:
+
+================================ ==========================================================
+Plusarg                          Error
+================================ ==========================================================
+link ``+link_free_us=0``         port 0 walk contexts free 8.60 us after link_up fell,
+                                 bound 0 us
+link ``+link_settle_us=0``       queue 1: last_avail_idx 27 and used idx 26 differ 0 us
+                                 after link_up fell
+memreset                         sdram1: at most 52 tile requests outstanding in 200 us,
+``+memreset_outstanding=200``    200 wanted
+memreset ``+tx_first_early``     no port 0 TX beat taken in the first cycle of tx_ready
+(release before the beat waits)  after the tx reset
+window ``+window_hits_min=31``   only 27 posts inside the window, 31 wanted
+malrate                          port 0 TX before the malformations at 100.00% of line
+``+rate_min_percent=101``        rate, below 101%
+stall ``+stall_ready_only``      host request taken by channel 1 during its stall (from
+(valid not held at the channel)  268.8 us), after the host port's own ``response for tag
+                                 5f that has no request outstanding`` at 243.8 us
+================================ ==========================================================
+
+The first runs of the cases also failed on two checks through a fault of
+the testbench itself (the RX generator of port 0 was never started): the
+other port's rate check with 0 frames (``too few to measure a rate``) and
+the resume check (``traffic did not resume within 300 us``).
+
+With the double-bit error fault the ecc case also failed on
+``ERR_QUEUE``, ``ECC_DBE_COUNT``, ``ECC_LAST``, ``dev_irq`` and ``QSTATE``,
+and with the stall fault only the check at the tile memory port fired (17
+times), no read-back of the driver.
+
+These checks have not been seen to fail: the driver read waiting at the
+host port in the first cycle after an SDRAM reset, the frame taken in the
+first cycle after the tx reset reaching the wire unaborted, ``dev_irq``
+falling after ``ERR_CAUSE`` is cleared, the read-back comparison of
+``test-case-allqueues``, the state and interrupt checks after a stop, and
+the ``used idx written before used entry`` check.
 
 Line-rate results
 ~~~~~~~~~~~~~~~~~
@@ -605,6 +1018,30 @@ Listed misses
 * ``test-top-wrap``: every index wrapped and every entry checked, but
   141,694 and 62,324 responses released late.
 
+* ``test-case-link-mdio``: after a cable pull the PHY sends frames again at
+  once, but ``link_up`` returns only at the second MDIO poll after the PHY,
+  because the BMSR link bit latches low, 210 us after the PHY with the short
+  run's poll period of 82 us. The RX FIFO takes every frame meanwhile, and at
+  mixed sizes 16 KB holds about 130 us of them, so 11 good frames were
+  dropped (``RX_NOSPACE``), and one that came on the wire 7 us after
+  ``link_up`` rose was never delivered. The specification sizes the FIFO for
+  other stalls and sets no limit on the poll period. A MAC that discards
+  frames while ``link_up`` is low, or a ``link_up`` that does not wait for a
+  latched BMSR reading once RXC and the in-band status are good, would remove
+  the loss. The same case with a poll period of 20 us (``test-case-link``)
+  passes.
+* ``test-case-malrate-two``: with two-descriptor chains and indirect tables
+  at 64 bytes, port 0 RX runs at 95.21% of line rate over the 150 us before
+  any malformation (port 1 idle), and at 82.26% while the seven malformation
+  queues run. TX stays at 100.00%. The RX lane therefore misses line rate in
+  chains of two even alone, and the malformations cost it 13 points more. The
+  cause has not been traced. No frame was dropped, because the port FIFO
+  absorbed the backlog over the run.
+* ``test-case-malrate-loop``: with a self-loop on each lane as well, port 0
+  RX falls to 70.97% over the 616 us in which the malformations run, while
+  TX stays at 100.00%, held up by the TX FIFO. This is the known hold of a
+  lane by a self-loop for up to the chain limit times the round trip.
+
 Figures of the resets run: the sdram0 reset came with 16 tile requests
 outstanding on channel 0. The first TX transfer came 275 core cycles after
 the tx reset ended, and the one cut TX frame had a bad FCS. Traffic resumed
@@ -621,14 +1058,15 @@ The following are not covered, and each is a miss until a scenario runs it:
 * Index wrap is reached only through 65,536 completions of one queue,
   because ``ENABLE`` always starts at index zero, so it runs in
   ``test-top-wrap`` (16 minutes) and not in CI.
-* Random initial memory with all 1,024 queues set up and no error interrupt
-  (finding 14). The testbench is built with ``--x-initial unique``, so
-  ``+verilator+rand+reset+2`` can be given, but the scenario is not written.
-* The double-bit error injected into a context between a walk and its
-  completion (finding 10).
-* A cable pull in mid-traffic with RX walks held (finding 9), and the
-  sdram1 reset alone.
-* A TX frame placed in the first cycle after a tx reset (see above).
+* ``test-case-allqueues`` starts only the context SRAMs random. The whole
+  design from random state is not run, for the reason given with the case.
+* The double-bit error between a walk and its completion is injected on an
+  RX queue only, whose walk waits for a frame. A TX walk completes within a
+  few round trips, too soon for an injection through the registers.
+* The link-loss bounds of ``test-case-link`` are derived from the
+  specification's figures, because the specification states none for link
+  loss.
+* The directed cases print ``LATE`` and do not check it.
 * The reset checks of ``test-top-resets`` have not yet been seen to fail on
   a planted fault in a copy of the RTL, apart from the SDRAM model's tRAS
   check, which caught the miss above. One fault was tried on 9b30786: the
@@ -637,14 +1075,10 @@ The following are not covered, and each is a miss until a scenario runs it:
   ``tx_ready`` is also gated by ``tx_open``, which the flush flag holds low
   through the tx reset, so that fault is masked at the port and the
   ``tx_ready`` check was not exercised.
-* The rate of a good queue beside the malformation queues (finding 10). The
-  short run is far below line rate, because the model posts chains one
-  acknowledged write at a time.
 * The per-channel busy balance at 2,048 and 1,792 byte strides (finding 2)
   and the trace rebuild (finding 12) are not checked by this testbench.
-* The line-rate runs do not check the per-channel balance, the trace
-  capture or the good-queue rate beside malformations, and run one seed
-  each. Their driver rewrites each TX key with its own host-port write,
+* The line-rate runs do not check the per-channel balance or the trace
+  capture, and run one seed each. Their driver rewrites each TX key with its own host-port write,
   which costs about 0.5 requests a frame that a driver without the check
   would not spend.
 
@@ -659,7 +1093,8 @@ any scenario yet.
   later walk of lane 0 for up to 256 us at the worst-case round trip. In the
   first short runs port 0 put its first TX frame on the wire about 160 us
   after port 1. Finding 10 asks that a good queue keep its rate beside a
-  malformation, and on the same lane it does not for that time.
+  malformation, and on the same lane it does not for that time
+  (``test-case-malrate-loop`` measures it).
 * On an RX lane, walks that wait for frames keep their walk contexts. Once
   16 heads of the lane's queues are held, a newly notified queue of that
   lane launches nothing until frames arrive. This is why the RX-lane
