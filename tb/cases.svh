@@ -192,19 +192,40 @@ realtime  case_t_traffic;
 `include "cases_ctx.svh"
 `include "cases_order.svh"
 
+// Each case runs in a process of its own, started by name, so that no one
+// process of the simulator holds every case.
+string    case_name;
+bit       case_done;
+
+`define CASE_PROCESS(NAME, TASK) \
+    initial begin \
+        while (case_name != NAME) \
+            @(posedge clk_core); \
+        TASK(); \
+        case_done = 1; \
+    end
+
+`CASE_PROCESS("link", case_link)
+`CASE_PROCESS("memreset", case_memreset)
+`CASE_PROCESS("ecc", case_ecc)
+`CASE_PROCESS("allqueues", case_all_queues)
+`CASE_PROCESS("stop", case_stop)
+`CASE_PROCESS("stall", case_stall)
+`CASE_PROCESS("window", case_window)
+`CASE_PROCESS("malrate", case_malrate)
+
 task automatic run_case(string name);
-    bring_up();
     case (name)
-        "link": case_link();
-        "memreset": case_memreset();
-        "ecc": case_ecc();
-        "allqueues": case_all_queues();
-        "stop": case_stop();
-        "stall": case_stall();
-        "window": case_window();
-        "malrate": case_malrate();
-        default: fail("tb", {"unknown scenario ", name});
+        "link", "memreset", "ecc", "allqueues", "stop", "stall", "window", "malrate": ;
+        default: begin
+            fail("tb", {"unknown scenario ", name});
+            return;
+        end
     endcase
+    bring_up();
+    case_name = name;
+    while (!case_done)
+        @(posedge clk_core);
     finish_traffic(case_list, 2000);
     if (case_list.size() > 0)
         report_rates(case_t_traffic);
