@@ -114,8 +114,9 @@ its result, is in the verification plan.
        contexts free within 20 us, traffic back with no host action);
        ``test-case-memreset`` (a TX frame taken in the first cycle after a
        tx reset). With the short run's MDIO poll period the port FIFO
-       overflows after a cable pull (``test-case-link-mdio``, listed
-       miss).
+       overflows after a cable pull, and in the same run one RX head stays
+       held past the slice through an RXC stop (``test-case-link-mdio``,
+       listed miss).
    * - 10
      - A descriptor whose next points to itself is read forever, and later
        walks fill the 16 contexts. Out-of-range indices, nested and

@@ -679,16 +679,17 @@ test-top-dry     dd71a1e pass: 2.9 s run, 230 us simulated, no error
 test-top-gate    dd71a1e pass: planted fault caught at 145 us, short run
                          with the ECP5 gate passes in 9.4 s
 test-top-x       dd71a1e pass: 1,950 core cycles, no unknown control bit
-test-cases       4929aa1 pass: window 9.7 s, ecc 33.4 s, stall 24.3 s,
-                         memreset 32.8 s and stop 30.0 s of run time, 130 s
-                         in all, with other simulations and builds running
-test-cases-rel.. 4929aa1 pass: link 62.8 s, allqueues 167.4 s, malrate
-                         22.1 s
-test-cases-mis.. 4929aa1 fail, as listed: malrate-loop, malrate-two and
+test-cases       c69df86 pass: window 12.4 s, ecc 34.1 s, stall 18.6 s,
+                         memreset 34.1 s and stop 31.5 s of run time, 131 s
+                         in all, with other simulations and builds running;
+                         the shared binary built in 577 s
+test-cases-rel.. c69df86 pass: link 62.8 s, allqueues 192.2 s, malrate
+                         25.5 s
+test-cases-mis.. c69df86 fail, as listed: malrate-loop, malrate-two and
                          link-mdio (misses below)
-test-cases-fau.. 4929aa1 pass: all nine planted faults caught, 260 s of
+test-cases-fau.. c69df86 pass: all nine planted faults caught, 238 s of
                          runs
-test-top-short   4929aa1 pass, test-top-resets pass, test-top-dry pass, on
+test-top-short   c69df86 pass, test-top-resets pass, test-top-dry pass, on
                          the binary with the directed cases
 ================ ======= =======================================================
 
@@ -743,8 +744,11 @@ and passed on that fault.
 Directed case results
 ~~~~~~~~~~~~~~~~~~~~~
 
-The figures below come from the runs of the directed cases listed above,
-on the binary of 4929aa1. The time of each step is read from the log.
+The figures below come from the runs of the directed cases on the binary
+of c69df86. The time of each step is read from the log. Each case draws its
+random values in its own process, so moving the cases into processes of
+their own (c69df86) changed the traffic of every case and the figures
+against the earlier runs, with the same results.
 
 Link loss (``test-case-link``). The cable pull came with 16 TX and 16 RX
 walks held and an RX frame on the pins, and the RXC stop with the same.
@@ -754,26 +758,26 @@ Figure                               Cable pull,    RXC stop,
                                      port 0         port 1
 ==================================== ============== ===============
 ``link_up`` fell after the event     160 ns         720 ns
-walk contexts free after that        8.6 us         12.0 us
-indices met in every context by      23.0 us        37.2 us
-``link_up`` back after the PHY       87.6 us        0.1 us
-traffic of the port back after that  59 us          40 us
+walk contexts free after that        6.5 us         11.2 us
+indices met in every context by      26.4 us        25.6 us
+``link_up`` back after the PHY       59.5 us        0.1 us
+traffic of the port back after that  43 us          35 us
 other port TX / RX, share of line    100.00% /      100.00% /
-rate over the outage                 101.17%        110.06%
+rate over the outage                 100.05%        104.74%
 ==================================== ============== ===============
 
-The RX share above 100% is the tile taking frames from the port FIFO that
+An RX share above 100% is the tile taking frames from the port FIFO that
 had waited there. No frame of the running port was lost, and
 ``RX_NOSPACE`` read 0 on both ports.
 
 SDRAM and tx resets (``test-case-memreset``). The sdram1 reset came with
-30 tile requests open on channel 1 and the sdram0 reset with 35 on channel
-0. Each channel's ready rose 102.2 and 105.4 us after its reset ended,
-after the re-initialisation, every open request was answered 106.1 and
-110.5 us after the release, and traffic was back on both ports 12 and 22
-us later. After the tx reset, the waiting beat was taken in the first
-cycle of ``tx_ready``, 144 ns after the synchronized reset rose, and its
-frame reached the wire whole.
+34 tile requests open on channel 1 and the sdram0 reset with 37 on channel
+0. Each channel's ready rose 102.4 and 102.7 us after its reset ended,
+after the re-initialisation, every open request was answered 108.1 us after
+the release, and traffic was back on both ports 24 and 19 us later. After
+the tx reset, the waiting beat was taken in the first cycle of
+``tx_ready``, 144 ns after the synchronized reset rose, and its frame
+reached the wire whole.
 
 Context errors (``test-case-ecc``). In the first round the reorderer wrote
 the group's used entry and used idx before its ``QOP_SET_USED`` found the
@@ -789,21 +793,21 @@ read back from random context SRAM with no failed command, no ECC event
 and ``dev_irq`` low, 7.84 ms simulated.
 
 Queue stop and device reset (``test-case-stop``). ``STOP`` of queue 0 with
-8 walks in its lane completed 3.0 us after the command, and of queue 1 with
-6 walks 27.9 us after it, because the RX walks wait for frames before they
-are handed over as tokens. The device reset with 16, 16, 14 and 16 walks in
-the lanes completed 199.5 us after the write. Traffic was back on both ports
-30, 31 and 32 us after each, no tile request touched the old memory, and no
-RX frame was lost.
+16 walks in its lane completed 23.7 us after the command, and of queue 1
+with 4 walks 19.8 us after it. The device reset with 14, 1, 16 and 11 walks
+in the lanes completed 195.6 us after the write. Traffic was back on both
+ports 46, 19 and 21 us after each, no tile request touched the old memory,
+and no RX frame was lost. The log's own "complete after" figure counts from
+the start of the step, before the driver has stopped, and is larger.
 
 Publishing order. ``test-case-stall`` made 20 host-port stalls and 20
-tile-side delays with 398 RX buffers read back through the host port and
-passed. ``test-case-window`` posted 27 of its 30 chains inside the
+tile-side delays with 390 RX buffers read back through the host port and
+passed. ``test-case-window`` posted 28 of its 30 chains inside the
 avail_event window with no doorbell, and all 31 chains completed.
 
 Good queues beside malformations. With single-descriptor chains
-(``test-case-malrate``), port 0 kept 100.00% of line rate in both
-directions over the 150 us before and over the 191 us in which the seven
+(``test-case-malrate``), port 0 kept 100.00% of line rate on TX and 99.99%
+on RX over the 150 us before and over the 205 us in which the seven
 malformation queues ran and reported. The two misses are below.
 
 Checks of the directed cases seen to fail
@@ -814,26 +818,26 @@ under ``build/tb/case_faults`` with the faults of ``tb/gen/case_faults.py``,
 each switched on by its own plusarg, and runs each case of
 ``tests/cases/tb/case_faults.tsv`` with its fault. The target fails unless
 every run fails with the error named in the table. Without a switch the
-copy is the design itself. On the binary of 4929aa1, in 260 s:
+copy is the design itself. On the binary of c69df86, in 238 s:
 
 ========= ================================================= ======================================================
 Case      Fault planted                                     First error of the run
 ========= ================================================= ======================================================
 window    the slice ends a visit after the avail_event      trial 2: no avail_event write within 100 us
           acknowledgement without reading avail idx again
-link      the rollback moves last_avail_idx to one past     queue 1: last_avail_idx 28 and used idx 27 differ
-          the oldest held head                              150 us after link_up fell
-link      the slice takes a pending queue, and goes on      port 0: walk started while its link is down (TX 12,
+link      the rollback moves last_avail_idx to one past     queue 1: last_avail_idx 1 and used idx 0 differ 150 us
+          the oldest held head                              after link_up fell
+link      the slice takes a pending queue, and goes on      port 0: walk started while its link is down (TX 16,
           with its visit, while the link is down            RX 16 contexts)
-stop      the slice reports ``stop_idle`` with walks of the tile write at 0000000001845000, in the memory of
-          queue still held                                  queue 5 after its stop
+stop      the slice reports ``stop_idle`` with walks of the tile write at 0000000001047000, in the memory of
+          queue still held                                  queue 3 after its stop
 allqueues the context sweep ends after its first entry      ENABLE of queue 2 failed, STATUS 0000004b (reason 4,
                                                             ``FAIL_ECC``)
 ecc       the context manager reports no double-bit error   queue 20 double-bit error: register 0100 still
                                                             00000000 after 400 us
-stall     the RX mover hands a completion over before its   queue 3: used idx 1 written while a payload write to
-          payload writes are acknowledged                   head 0 is open
-memreset  the emulator replays nothing after an SDRAM reset 15 tile requests outstanding at the sdram1 reset
+stall     the RX mover hands a completion over before its   queue 3: used idx 85 written while a payload write to
+          payload writes are acknowledged                   head 15 is open
+memreset  the emulator replays nothing after an SDRAM reset 25 tile requests outstanding at the sdram1 reset
                                                             never answered
 memreset  the emulator's tile-side ready is not held low    channel 1 ready high during the sdram1 reset (85 ns,
           in an SDRAM reset                                 in the power-on reset)
@@ -848,25 +852,24 @@ reorderer issues a used idx write, no mover write into the 4 KB slot of a
 head it publishes may be open.
 
 Bounds and thresholds were seen to fail with a bad input on the plusarg
-line:
+line, on the binary of c69df86:
 
 ================================ ==========================================================
 Plusarg                          Error
 ================================ ==========================================================
-link ``+link_free_us=0``         port 0 walk contexts free 8.60 us after link_up fell,
+link ``+link_free_us=0``         port 0 walk contexts free 6.54 us after link_up fell,
                                  bound 0 us
-link ``+link_settle_us=0``       queue 1: last_avail_idx 27 and used idx 26 differ 0 us
+link ``+link_settle_us=0``       queue 0: last_avail_idx 17 and used idx 0 differ 0 us
                                  after link_up fell
 memreset                         sdram1: at most 52 tile requests outstanding in 200 us,
 ``+memreset_outstanding=200``    200 wanted
 memreset ``+tx_first_early``     no port 0 TX beat taken in the first cycle of tx_ready
 (release before the beat waits)  after the tx reset
-window ``+window_hits_min=31``   only 27 posts inside the window, 31 wanted
+window ``+window_hits_min=31``   only 28 posts inside the window, 31 wanted
 malrate                          port 0 TX before the malformations at 100.00% of line
 ``+rate_min_percent=101``        rate, below 101%
-stall ``+stall_ready_only``      host request taken by channel 1 during its stall (from
-(valid not held at the channel)  268.8 us), after the host port's own ``response for tag
-                                 5f that has no request outstanding`` at 243.8 us
+stall ``+stall_ready_only``      host request taken by channel 0 during its stall
+(valid not held at the channel)
 ================================ ==========================================================
 
 The first runs of the cases also failed on two checks through a fault of
@@ -1020,25 +1023,36 @@ Listed misses
 
 * ``test-case-link-mdio``: after a cable pull the PHY sends frames again at
   once, but ``link_up`` returns only at the second MDIO poll after the PHY,
-  because the BMSR link bit latches low, 210 us after the PHY with the short
+  because the BMSR link bit latches low, 182 us after the PHY with the short
   run's poll period of 82 us. The RX FIFO takes every frame meanwhile, and at
-  mixed sizes 16 KB holds about 130 us of them, so 11 good frames were
-  dropped (``RX_NOSPACE``), and one that came on the wire 7 us after
-  ``link_up`` rose was never delivered. The specification sizes the FIFO for
-  other stalls and sets no limit on the poll period. A MAC that discards
+  mixed sizes 16 KB holds about 130 us of them, so 10 good frames were
+  dropped (``RX_NOSPACE``), and two that came on the wire 9 to 23 us after
+  ``link_up`` rose were never delivered. The specification sizes the FIFO
+  for other stalls and sets no limit on the poll period. A MAC that discards
   frames while ``link_up`` is low, or a ``link_up`` that does not wait for a
-  latched BMSR reading once RXC and the in-band status are good, would remove
-  the loss. The same case with a poll period of 20 us (``test-case-link``)
-  passes.
+  latched BMSR reading once RXC and the in-band status are good, would
+  remove the loss. The same case with a poll period of 20 us
+  (``test-case-link``) passes.
+* ``test-case-link-mdio``, RXC stop of port 1: queue 7 (lane 3) kept one
+  head taken and neither completed nor given back through the 150 us the
+  case allows (``last_avail_idx`` 63, used idx 62), although every walk
+  context of the slice was free 8.4 us after ``link_up`` fell. The head is
+  therefore held past the slice, most likely by the RX mover, which takes a
+  walk's first beat on ``rx_valid`` without looking at ``link_up`` and then
+  keeps it for the next whole frame. After RXC returned the entry completed
+  in order. The architecture frees RX walks that hold buffers with no frame
+  during an outage, and this one was not freed. It was seen in this run
+  only (the same outage in ``test-case-link`` met the indices 25.6 us after
+  ``link_up`` fell), and the cause has not been traced.
 * ``test-case-malrate-two``: with two-descriptor chains and indirect tables
-  at 64 bytes, port 0 RX runs at 95.21% of line rate over the 150 us before
-  any malformation (port 1 idle), and at 82.26% while the seven malformation
-  queues run. TX stays at 100.00%. The RX lane therefore misses line rate in
-  chains of two even alone, and the malformations cost it 13 points more. The
-  cause has not been traced. No frame was dropped, because the port FIFO
-  absorbed the backlog over the run.
+  at 64 bytes, port 0 RX runs at 99.33% of line rate over the 150 us before
+  any malformation (port 1 idle), and at 85.47% over the 209 us in which the
+  seven malformation queues run. TX stays at 100.00%. On the binary of
+  4929aa1, whose random draws differed, the same case gave 95.21% before and
+  82.26% beside. The cause has not been traced. No frame was dropped,
+  because the port FIFO absorbed the backlog.
 * ``test-case-malrate-loop``: with a self-loop on each lane as well, port 0
-  RX falls to 70.97% over the 616 us in which the malformations run, while
+  RX falls to 71.30% over the 612 us in which the malformations run, while
   TX stays at 100.00%, held up by the TX FIFO. This is the known hold of a
   lane by a self-loop for up to the chain limit times the round trip.
 
