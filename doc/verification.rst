@@ -693,6 +693,10 @@ test-top-short   c69df86 pass, test-top-resets pass, test-top-dry pass, on
                          the binary with the directed cases
 ================ ======= =======================================================
 
+The runs of c69df86 were made in the working tree with the same design and
+testbench files as that commit, not on a clean export, with up to three
+simulations and other builds running on the machine at once.
+
 The runs of dd71a1e were made in the working tree with the same design and
 testbench files as that commit, not on a clean export, and the 3e1a0c6 run
 is the clean-clone CI run. The short and dry runs gave the same figures on
