@@ -86,7 +86,7 @@ CI are recorded under `runs/`.
 | Full image meets every clock on the committed seed and one other | Not met. The four-seed run on faba989 (`runs/2026-12-21-pnr-full-5`) routed seeds 1 and 3: core (51.01, 54.06), rx0, rx1, sdram0 and usb pass on both; tx (106.41, 115.14 MHz: port 1's TX FIFO read-side reset flop across the die) and sdram1 (133.16, 125.94 MHz: DQ input flop straight into a far read-slot block RAM) miss on both; seeds 2 and 4 were stopped unrouted after 100 minutes, so no bitstream was packed. Main has three RTL changes made after that netlist (agent, emulator front, TX FIFO reset tail). |
 | Full-rate runs at line rate with late releases 0 | `make test-top-full` driven by the agent at e7f03af: full64one at line rate in every direction but the emulators released 1,757 and 1,370 responses late; full64 (two descriptors a chain) at 83 to 92%, with 44.0 busy cycles a packet and RX frames dropped; fullmix at line rate with 542 and 565 late releases. The emulator's scheduling changed afterwards (bounded host wait, due reads served first); the runs were not repeated on the merged design. |
 | Emulator SDRAM side alone at 177.8 MHz on every seed | Not met. 181.5 MHz on the default seed of `make timing-hme` at 6fe44d4 but 168.6 and 164.9 MHz on seeds 1 and 2; the host-wait work after it costs 3 to 5% (173 to 177 MHz on three seeds of a later version), limited by block RAM clock to output and the pick logic. The channel is about 8,400 cells against the plan's 2,800, the host-wait rules about 765 of them |
-| Directed top-level cases of review rows 4, 5, 7, 9, 10, 14 and 17 | Built (`make test-cases`, `test-cases-release`, `test-cases-faults`, `test-cases-misses`) and in the release set, not in CI; not run on the merged design. `test-cases-misses` keeps the cases that fail on the design: a good queue beside a self-looping chain on the same lane, two malformed queues on one lane, and a link loss reported only over MDIO |
+| Directed top-level cases of review rows 4, 5, 7, 9, 10, 14 and 17 | Built, in the release set and not in CI. On c69df86 (working tree): `make test-cases` (avail_event window, double-bit context error, channel stall, SDRAM resets at full rate with 34 and 37 requests open and a TX frame in the first cycle after a tx reset, queue stop and device reset under traffic) passes, `test-cases-release` (link loss at line rate by cable pull and RXC stop, all 1,024 queues from random context SRAM, a good queue beside malformations) passes, and `test-cases-faults` catches all 9 planted faults; `test-cases-misses` fails as listed: a good queue beside a self-looping chain (RX 71.3%), RX with two-descriptor chains beside malformations (85.5%), and a link loss seen only over MDIO. Not run on the merged design. |
 | Emulator late releases 0 on its own 16-seed bench | `make test-hme-seeds` fails on seed 14 at f4b68e3 (one response late on channel 0; 15 of 16 pass) after the emulator's host-wait and scheduling changes; it left CI as a listed miss in c91f0ae |
 | Line coverage of 90% and the netlist smoke test | Not built. |
 | Interrupt moderation | Not built; the context keeps 29 bits for it (`doc/spec.rst`). |
@@ -152,6 +152,16 @@ CI are recorded under `runs/`.
   64-byte overload the bound raises the tile's late releases.
 * With tile writes sent only from a registered flag the short run stalled at
   about 550 us; the send condition was put back and the stall was not traced.
+* When a link loss is seen only through the PHY's latched BMSR link bit,
+  `link_up` returns at the second MDIO poll (182 us after the PHY at an 82 us
+  poll period) while the PHY is already sending, so the RX FIFO overflows and
+  frames are lost (`test-case-link-mdio`). In the same run one RX head of
+  port 1 stayed held through an RXC stop until RXC returned; not traced. The
+  specification sets no bound on link-loss recovery.
+* A double-bit context error found by the reorderer's context read ends the
+  group with no used entry, so the frame already in that buffer is lost.
+  TX completions on a dead port can wait about 131 us for the TX FIFO to
+  drain.
 * The emulator's warm-start PRECHARGE ALL assumes a reset pulse of about
   four SDRAM clocks or more.
 * `test-spec-faults`, `test-lane-planted`, `test-eth-faults`,
