@@ -58,11 +58,11 @@ CI are recorded under `runs/`.
 
 | What | Evidence |
 |---|---|
-| CI on a clean clone with an empty HOME | CI_ROW |
+| CI on a clean clone with an empty HOME | `.ci/run` passed at 3da034d in 1,812 s (lint, every unit test, the agent's bench, the place-and-route and crossing self-tests, the crossing completeness and fanout checks, short, dry and reset runs with 0 errors, synthesis, pack, and all 4 planted faults caught); later commits change only documents |
 | Murphi models of the virtqueue protocol and of the context pipeline pass | `make model`: 46,818,543 and 12,482,192 states, no error, 109 s and 24 s; 15 broken copies each stop on their expected error (`runs/model`) |
-| Short top-level run with the reference model checking every used entry, payload, index and notification, at the 4 us jittered round trip, with stalls, malformed queues, a self-looping chain beside a good queue, an rx0 reset and drifting RX clocks | `make test-top-short`, in CI (CI_COMMIT) |
-| Each domain reset alone in mid-traffic at the top level (sdram0, tx, rx1, usb, core), with an access in the first cycle after it | `make test-top-resets`, in CI (CI_COMMIT) |
-| Cable pull on an idle dry RX queue, resumed with no new doorbell | `make test-top-dry`, in CI (CI_COMMIT) |
+| Short top-level run with the reference model checking every used entry, payload, index and notification, at the 4 us jittered round trip, with stalls, malformed queues, a self-looping chain beside a good queue, an rx0 reset and drifting RX clocks | `make test-top-short`, in CI (3da034d) |
+| Each domain reset alone in mid-traffic at the top level (sdram0, tx, rx1, usb, core), with an access in the first cycle after it | `make test-top-resets`, in CI (3da034d) |
+| Cable pull on an idle dry RX queue, resumed with no new doorbell | `make test-top-dry`, in CI (3da034d) |
 | Index wrap through 65,535 to 0 at the top level | `make test-top-wrap` (fullwrap, one queue per lane): every avail and used index of the four queues passed 65,535, and all 263,200 used entries were checked without a reference-model error, commit 1e353c3; the run as a whole fails on late releases, see Open |
 | Both clock-gate models, and a planted missing enable caught | `make test-top-gate`, commit dd71a1e (fault caught at 145 us); 6fc4ae1 also passes |
 | No unknown tile control output after reset in a four-state run | `make test-top-x` (Icarus), commit 6fc4ae1 |
@@ -75,7 +75,7 @@ CI are recorded under `runs/`.
 | Unit tests of every unit and specification-based tests by a second hand (field map at maximum widths, random-initial-memory set-up of all 1,024 queues, one outstanding request per tag, SDRAM reset replay, core reset epoch) | `make unit`; `doc/verification_units.rst`; `make test-spec-faults` catches all 13 planted faults (6fc4ae1) |
 | A queue stop completes without RX traffic, and payload memory errors are reported | the fetch slice discards a stopped queue's walks where they stand (`make test-fetch`, stop done in 2 to 157 cycles with the hand-over blocked, 6fc4ae1); a failed payload read or write completes with `WERR_MEM` and puts the queue in error (`make test-lane-mover-tx`, `test-lane-mover-rx`, `test-lane-cpl`) |
 | Pin plan checked against the Trellis database, every port with LOCATE and IO_TYPE, the LPF regenerated from its generator | `make check-pins` |
-| Planted faults in the design and the constraints are caught by CI's checks | `make mutate` on `tests/mutations.tsv`, in CI (CI_COMMIT) |
+| Planted faults in the design and the constraints are caught by CI's checks | `make mutate` on `tests/mutations.tsv`, in CI (3da034d) |
 | Emulator late releases 0 at 1 us base plus up to 3 us jitter over 16 seeds of the emulator's own bench | `make test-hme-seeds`, commit 517f8c0 (`doc/hme.rst`) |
 | Units timed alone with a third of margin | tile units at 66.7 MHz: RX mover 113.9 and arbiter 86.7 MHz (aa03b8b), context manager 89.1 and registers 78.0 MHz (515b9e0), fetch 89.6 and reorderer 71.3 to 76.0 MHz (6fc4ae1, c9645bc) (`runs/2026-12-21-tile-fanout`, `doc/interface/lane.rst`); Ethernet port tx 194.4 and rx 184.3 MHz against 166.7, core side 168.2 MHz (`make eth-timing`, 7bce93f); agent 75.4 MHz (`make hb-timing`, d1d588c); emulator core side 70.5 to 73.2 MHz |
 
@@ -88,6 +88,7 @@ CI are recorded under `runs/`.
 | Emulator SDRAM side alone at 177.8 MHz on every seed | Not met. 181.5 MHz on the default seed of `make timing-hme` at 6fe44d4 but 168.6 and 164.9 MHz on seeds 1 and 2; the host-wait work after it costs 3 to 5% (173 to 177 MHz on three seeds of a later version), limited by block RAM clock to output and the pick logic. The channel is about 8,400 cells against the plan's 2,800, the host-wait rules about 765 of them |
 | Directed top-level cases of review rows 4, 5, 7, 9, 10, 14 and 17 | Built, in the release set and not in CI. On c69df86 (working tree): `make test-cases` (avail_event window, double-bit context error, channel stall, SDRAM resets at full rate with 34 and 37 requests open and a TX frame in the first cycle after a tx reset, queue stop and device reset under traffic) passes, `test-cases-release` (link loss at line rate by cable pull and RXC stop, all 1,024 queues from random context SRAM, a good queue beside malformations) passes, and `test-cases-faults` catches all 9 planted faults; `test-cases-misses` fails as listed: a good queue beside a self-looping chain (RX 71.3%), RX with two-descriptor chains beside malformations (85.5%), and a link loss seen only over MDIO. Not run on the merged design. |
 | Emulator late releases 0 on its own 16-seed bench | `make test-hme-seeds` fails on seed 14 at f4b68e3 (one response late on channel 0; 15 of 16 pass) after the emulator's host-wait and scheduling changes; it left CI as a listed miss in c91f0ae |
+| CI within twenty minutes | Not met: the clean-clone run at 3da034d took 1,812 s, of which 1,706 s compiling the top-level testbench (its largest generated C++ file is 6.3 MB); each planted fault builds its own copy, so `make mutate` allows 2,700 s a fault |
 | Line coverage of 90% and the netlist smoke test | Not built. |
 | Interrupt moderation | Not built; the context keeps 29 bits for it (`doc/spec.rst`). |
 
