@@ -16,7 +16,8 @@ usage: fanout_check.py netlist.json top [--reset-nets p:m] [--reset p:n] [--data
 import argparse
 import json
 import sys
-from collections import defaultdict
+
+from netlist_pins import pin_maps
 
 RESET_NET_FLOPS = 100
 CONTROL_PINS = {"CLK", "CLKA", "CLKB", "WCK", "CE", "LSR"}
@@ -32,18 +33,7 @@ def main():
     args = parser.parse_args()
 
     module = json.load(open(args.netlist))["modules"][args.top]
-    drivers = {}
-    pins = defaultdict(list)
-    for name, cell in module["cells"].items():
-        for pin, bits in cell["connections"].items():
-            direction = cell["port_directions"].get(pin, "input")
-            for bit in bits:
-                if isinstance(bit, str):
-                    continue
-                if direction == "output":
-                    drivers[bit] = (name, cell["type"], pin)
-                else:
-                    pins[bit].append((name, cell["type"], pin))
+    drivers, pins = pin_maps(module)
 
     names = {}
     for name, info in module["netnames"].items():

@@ -10,7 +10,8 @@ usage: port_flops.py netlist.json top [--outputs a,b] [--inputs c,d --depth N]
 import argparse
 import json
 import sys
-from collections import defaultdict
+
+from netlist_pins import pin_maps
 
 FLOP_INPUTS = {"DI", "CE", "LSR", "M"}
 
@@ -26,18 +27,7 @@ def main():
 
     module = json.load(open(args.netlist))["modules"][args.top]
     ports = module["ports"]
-    drivers = {}
-    sinks = defaultdict(list)
-    for name, cell in module["cells"].items():
-        for pin, bits in cell["connections"].items():
-            direction = cell["port_directions"].get(pin, "input")
-            for bit in bits:
-                if isinstance(bit, str):
-                    continue
-                if direction == "output":
-                    drivers[bit] = (name, cell["type"], pin)
-                else:
-                    sinks[bit].append((name, cell["type"], pin))
+    drivers, sinks = pin_maps(module)
     output_bits = {bit for port in ports.values() if port["direction"] == "output"
                    for bit in port["bits"] if not isinstance(bit, str)}
 
