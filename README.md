@@ -58,7 +58,7 @@ CI are recorded under `runs/`.
 
 | What | Evidence |
 |---|---|
-| CI on a clean clone with an empty HOME | `.ci/run` passed at 3da034d in 1,812 s (lint, every unit test, the agent's bench, the place-and-route and crossing self-tests, the crossing completeness and fanout checks, short, dry and reset runs with 0 errors, synthesis, pack, and all 4 planted faults caught); later commits change only documents |
+| CI on a clean clone with an empty HOME | `.ci/run` passed at 3da034d in 1,812 s (lint, every unit test, the agent's bench, the place-and-route and crossing self-tests, the crossing completeness and fanout checks, short, dry and reset runs with 0 errors, synthesis, pack, and all 4 planted faults caught); later commits change documents and, in 1b35c26, move the shared pin-map loop of the two netlist-check scripts into one function, checked with `test-ctx-ports`, `test-lane-ports` and identical script output on three netlists but not through a clean-clone run |
 | Murphi models of the virtqueue protocol and of the context pipeline pass | `make model`: 46,818,543 and 12,482,192 states, no error, 109 s and 24 s; 15 broken copies each stop on their expected error (`runs/model`) |
 | Short top-level run with the reference model checking every used entry, payload, index and notification, at the 4 us jittered round trip, with stalls, malformed queues, a self-looping chain beside a good queue, an rx0 reset and drifting RX clocks | `make test-top-short`, in CI (3da034d) |
 | Each domain reset alone in mid-traffic at the top level (sdram0, tx, rx1, usb, core), with an access in the first cycle after it | `make test-top-resets`, in CI (3da034d) |
