@@ -142,18 +142,21 @@ Part of the round trip                     Core    Units
                                            cycles
 ========================================== ======= ======================
 request crossing, intake and arrival       about 5
-tree, sel, nxt and cur with no wait        about 3
+tree, pick, sel, nxt and cur with no wait  about 4
 read capture (``RD_LAT`` + 1, four words)  about 4
 completion crossing and the done flag      about 4
-fixed part (``SLACK_FIXED``)               16      8
+fixed part (``SLACK_FIXED``)               18      9
 one burst of four ``sd_clk`` cycles        1.5     3/4, rounded up per
                                                    access
 ========================================== ======= ======================
 
 A 76-byte read with 90 core cycles of slack at the front therefore arrives
-with 45 - 8 - 4 = 33 units. The fixed part was 7 units until the arrival,
+with 45 - 9 - 4 = 32 units. The fixed part was 7 units until the arrival,
 the tree and the command decisions were pipelined for timing (commit
-6fe44d4), which added about four ``sd_clk`` cycles. Host requests, replays and requests already past
+6fe44d4), which added about four ``sd_clk`` cycles, and 8 until the table
+read moved to the cycle after the pick and the write-queue heads were
+registered (56ba1d5). With 8 units, commit b10a4d2 released one read late
+on seed 14 of the unit mix. Host requests, replays and requests already past
 their target arrive due. They take ``RUN_SLACK`` (24 units) and keep it, so a
 tile access with less slack left goes ahead of them and one with more waits
 for them.
@@ -868,6 +871,12 @@ Known weaknesses
 * The tree is read five cycles late. A pick holds its half of the tree for
   five cycles, and picks are at least four cycles apart, so a string of
   one-beat reads to one half of the pool may leave gaps on the bus.
+* With tile writes sent only from the registered near flag (commits 56ba1d5
+  and ec528c0), the top-level short run stopped making progress at about
+  550 us. At 573 us both controllers were idle and channel 1 held one
+  completed read that had not been released. Sending from the flag or the
+  live compare, as before, passes the short and reset runs, but the cause
+  of the stall was not found, so another timing may reach it.
 * A host read may overtake a host write to the same bytes that has not been
   acknowledged, as the ordering rules of the memory ports allow. A host-side
   requester that needs its write seen must wait for the acknowledgement.

@@ -22,7 +22,7 @@ module hme_sdc #(
     parameter CAS_LATENCY   = 3,
     parameter RD_LAT        = 5,
     parameter WR_RUN        = 4,
-    parameter SLACK_FIXED   = 8,
+    parameter SLACK_FIXED   = 9,
     parameter RUN_SLACK     = 24,
     parameter REF_SLACK     = 12,
     parameter HOST_HOLD     = 96
