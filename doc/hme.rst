@@ -537,6 +537,63 @@ at ``RUN_SLACK`` for good, gave 1,938 and 1,941 and failed both checks. The
 planted fault ``force`` of ``make test-hme-faults`` takes the overdue pick
 out again and is caught with ``HOST_WAIT`` at 1,343.
 
+Line-rate runs
+--------------
+
+Each channel now counts its bursts (``BURSTS``), and the full-rate report of
+the top-level testbench prints the data efficiency of each channel, four
+words a burst over ``BUSY``. The table gives the runs of ``make
+test-top-full`` (one build, the three runs side by side on the shared
+machine) on commit 1cdbef5, before this work, on commit 6fe44d4 (the timing
+structure) and on commit e231b75. Rates are the share of line rate of port 0
+TX and RX, then port 1 TX and RX. Tile held is the share of cycles in which
+the emulator held a tile request at its port.
+
+========= ======= =========================== ============= ======== =========== ======
+Run       Commit  Rates (%)                   LATE 0 / 1    Busy per Efficiency  Tile
+                                                            frame    0 / 1 (%)   held
+========= ======= =========================== ============= ======== =========== ======
+full64one 1cdbef5 100.0 86.7 100.0 85.7       4,876 / 4,344 43.1     not counted 27.6%
+full64one 6fe44d4 100.0 80.3 100.0 81.2       5,088 / 4,402 43.7     82.8 / 82.5 31.5%
+full64one e231b75 100.0 84.3 100.0 84.1       12,808 / 9,055 43.9    82.9 / 82.9 21.3%
+full64    1cdbef5 83.9 73.6 83.7 73.2         5,289 / 5,456 50.1     not counted 31.9%
+full64    6fe44d4 80.9 69.6 79.9 68.9         7,248 / 4,387 52.3     76.5 / 76.7 35.9%
+full64    e231b75 82.8 71.3 82.3 71.7         18,400 / 7,574 51.9    76.9 / 76.8 31.0%
+fullmix   1cdbef5 100.0 100.0 100.0 100.0     554 / 512     277.3    not counted 0.4%
+fullmix   6fe44d4 100.0 100.0 100.0 100.0     628 / 595     279.9    87.7 / 87.8 0.4%
+fullmix   e231b75 100.0 100.0 100.0 100.0     711 / 664     277.6    87.7 / 87.8 0.5%
+========= ======= =========================== ============= ======== =========== ======
+
+The requirements' figure of 70% data efficiency holds on every run. LATE 0
+does not hold on any of them.
+
+In ``full64one`` each frame moved costs 9.1 bursts, 36.4 data cycles, on
+the two channels, against 28.5 words in the specification's budget. The
+driver's 0.89 host-side requests a frame and the rounding of every access to
+whole bursts make up the difference. At 82.9% that needs 43.9 of the 44.8
+cycles there are, so both channels are busy 98% of the time, and requests
+wait in the queues for much longer than their slack, whatever the order in
+which they are served. ``full64``, with two descriptors a frame, needs 51.9
+cycles and cannot reach line rate at all. In both runs the late releases
+come from the load and not from the scheduler. The reposting agent that will
+replace the driver changes the host-side share of that load.
+
+The bounded host wait made the overloaded runs worse: once a host request
+has waited ``HOST_HOLD`` it goes ahead of every tile access, and with the
+driver's requests at 0.9 a frame, ``full64one`` went from 5,088 and 4,402
+late releases at 6fe44d4 to 14,187 and 7,920 at 0f451e7, where the due
+queues were added. The emulator also holds the tile less (21% against 28 to
+32%), which lets more tile requests in, and RX rises from 80 to 84%.
+
+``fullmix`` keeps the channels busy about 62% of the time, and still about
+0.9% of responses are late. In the build with split transfers described
+above (0f451e7 and the split), a copy of the controller recorded where the
+busy cycles of channel 0 went in ``fullmix``: words on the bus 81%, waiting
+for PRECHARGE and ACTIVE 9%, tRCD 3%, the cycle after a load or an ACTIVE
+5% and refresh 0.5%, with about 17,000 read-to-write turnarounds. Splitting
+did not lower the count of late releases, so the long transfers are not the
+main cause. The late releases in ``fullmix`` were not traced further.
+
 SDRAM interface timing budget
 -----------------------------
 
@@ -809,6 +866,28 @@ registered decisions and the one-compare tree stages take fewer LUTs than
 the counters and two-level stages they replace, and the extra tree stages
 add flip-flops, most of which share slices with the compare LUTs.
 
+The bounded host wait (0f451e7 to e231b75) added the due queues, the
+forced pick, the two candidates of the tree, the generation bits and
+``HOST_WAIT``, and gave back part of that margin. Its first version put the
+due read queue and its overdue compare in front of the pick and the write
+queue heads in front of the table address, and the host wait compare in
+front of its register. Those were registered in a328fd7, 56ba1d5 and
+ec528c0. At commit e231b75 ``make timing-hme`` and the same netlist with
+``--seed 1`` and ``--seed 2`` gave:
+
+======= ========== ============ ========== ========== ======
+Clock   Target     Default seed Seed 1     Seed 2     Result
+======= ========== ============ ========== ========== ======
+clk     66.7 MHz   73.21 MHz    70.47 MHz  71.85 MHz  pass
+sd_clk  177.8 MHz  173.16 MHz   176.30 MHz 177.18 MHz fail
+======= ========== ============ ========== ========== ======
+
+The worst ``sd_clk`` paths are the block RAM clock to output into a register,
+as before, and the pick into the due read queue and the pool (5.8 ns, five
+LUT levels). ``make area AREA_TOP=hme_channel`` at e231b75 gave 8,478 logic
+cells for ``hme_channel``, 2,888 for ``hme_sdc`` and 5,327 for ``hme_front``,
+765 more than at 6fe44d4, almost all of it for the host-wait rules.
+
 We also tried registering the completion output of the controller, which
 shortens the same FIFO path by one more level. That version failed the
 specification's SDRAM reset test on its seed 2, with one byte of channel 1
@@ -820,9 +899,9 @@ this test only reaches with the extra cycle.
 Known weaknesses
 ----------------
 
-* The late-release count is 0 for the 64-byte mix on seeds 1 to 16 and for
-  the top-level short run on seeds 1 to 16. The top-level full-rate runs
-  have not been made.
+* The late-release count is 0 for the 64-byte mix on seeds 1 to 16, but
+  not in any full-rate run (see "Line-rate runs"). The 64-byte runs are
+  overloaded, and the late releases of the mixed run were not traced.
 * The bound on the host wait (440 + 50 h core cycles) is a sum of worst
   cases and is far above what the runs show. The unit case measured 268
   cycles under a threefold tile overload. The full-rate runs have not been
@@ -841,12 +920,14 @@ Known weaknesses
   ``LATE`` and passes.
 * ``sd_clk`` does not meet 177.8 MHz out of context. It did on the default
   seed at 6fe44d4 (181.52 MHz), and the host-wait rules that followed cost
-  part of that: at 56ba1d5 the default seed gave 171.23 MHz, and at ec528c0
-  seed 1 gave 166.72 MHz. The worst paths are the block RAM clock to output
-  into a register (4.26 ns and a route of 1.2 to 2.0 ns, no logic) and the
-  pick into the queues and the pool. The core clock meets 66.7 MHz on every
-  run with 1% to 10% to spare. Neither has been checked in a routed full
+  part of that: at e231b75 the default seed gives 173.16 MHz and seeds 1
+  and 2 give 176.30 and 177.18 MHz. The worst paths are the block RAM clock
+  to output into a register (4.26 ns and a route of 1.2 to 2.0 ns, no
+  logic) and the pick into the queues and the pool. The core clock meets
+  66.7 MHz on the three seeds. Neither has been checked in a routed full
   image since 8d71398.
+* The channel takes 8,478 logic cells (e231b75), against 2,800 LUTs in the
+  plan. The bounded host wait added 765 of them.
 * A tile request that waits in the input stage, because the channel is full,
   the host port has the turn or no jitter value is ready, has its target
   counted from when it leaves the stage, so its round trip at the port is
@@ -862,8 +943,7 @@ Known weaknesses
   cycles after it, against 210 to 232 before.
 * The cause of the failure with the registered completion output, described
   above, is not known.
-* The channel takes 7,818 logic cells, against 5,500 that the image budget
-  now allows it and the 2,800 LUTs of the plan. The largest remaining parts
+* The image budget allows a channel 5,500 logic cells. The largest parts
   are listed under "Resources and timing".
 * The block RAM tables rely on an entry never being read in the cycle it is
   written. This is checked in simulation only, and only on the traffic

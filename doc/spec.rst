@@ -355,8 +355,18 @@ data cycles for row activation, CAS latency, turnarounds and refresh, about
 channel). A controller that opens and closes a row around every access pays
 about 10 cycles per access, 56 in all, so the target needs the bank-aware
 controller to open the next bank during the current burst and drain writes in
-runs. The measured figure comes from the per-channel counters of the
-full-rate 64-byte run, which has not yet run.
+runs.
+
+The full-rate run with one descriptor a frame (``full64one``, the shape
+counted above) measured on commit e231b75, from the channels' own counters,
+9.1 bursts, 36.4 data cycles, 3.3 requests and 43.9 busy cycles on the two
+channels for each frame moved, a data efficiency (four words a burst over
+busy cycles) of 82.9% on each channel. The run moves 28% more data than the
+28.5 words counted here, because its driver adds 0.89 host-side requests a
+frame and every access is rounded up to whole bursts. At 82.9% the channels
+need 43.9 of their 44.8 cycles a frame, so they run full and the run does
+not reach line rate on RX. The measured figures, and the run's other
+results, are in the host-memory emulator design note.
 
 The requirements quote about 380 MB/s of payload and 230 MB/s of ring
 traffic, 610 MB/s, against about 745 MB/s of memory. Their arithmetic:
@@ -626,5 +636,6 @@ Open points
   the blocked client is never granted in 3,000 cycles, with the sticky
   pointer it waits at most 11 cycles.
 * The moderation layout above is a proposal.
-* The SDRAM cycles per packet, the walk counts and the trace load are derived
-  here and not yet measured. They come from the full-rate runs.
+* The walk counts and the trace load are derived here and not yet measured.
+  They come from the full-rate runs. The SDRAM cycles per frame are measured
+  (above).
