@@ -42,10 +42,18 @@ module eth_frame_fifo #(
     localparam AW    = 12;              // depth of eth_fifo_ram
     localparam LANES = (WIDTH + 3) / 4;
 
-    // combined reset, released per side
+    // Combined reset, released per side. Each side's synchronizer ends in two
+    // flops that release in the same cycle: one resets the FIFO's own
+    // flops, the other is the side reset that the user reads as data, so
+    // that the user's copy can sit beside the user (the routed image of
+    // faba989 put one shared flop across the die from the TX MAC).
     wire both_rst_n = wr_rst_n & rd_rst_n;
-    cdc_reset_sync u_wr_rst (.clk(wr_clk), .arst_n(both_rst_n), .rst_n(wr_side_rst_n));
-    cdc_reset_sync u_rd_rst (.clk(rd_clk), .arst_n(both_rst_n), .rst_n(rd_side_rst_n));
+    wire wr_own_rst_n;
+    wire rd_own_rst_n;
+    cdc_reset_sync #(.COPIES(2)) u_wr_rst (.clk(wr_clk), .arst_n(both_rst_n),
+                                           .rst_n({wr_side_rst_n, wr_own_rst_n}));
+    cdc_reset_sync #(.COPIES(2)) u_rd_rst (.clk(rd_clk), .arst_n(both_rst_n),
+                                           .rst_n({rd_side_rst_n, rd_own_rst_n}));
 
     // write side
     reg  [AW:0] wr_ptr;
@@ -78,8 +86,8 @@ module eth_frame_fifo #(
         ram_wdata <= wr_data;
     end
 
-    always @(posedge wr_clk or negedge wr_side_rst_n) begin
-        if (!wr_side_rst_n) begin
+    always @(posedge wr_clk or negedge wr_own_rst_n) begin
+        if (!wr_own_rst_n) begin
             wr_ptr       <= {(AW+1){1'b0}};
             commit_ptr   <= {(AW+1){1'b0}};
             written_ptr  <= {(AW+1){1'b0}};
@@ -158,8 +166,8 @@ module eth_frame_fifo #(
             spare1 <= ram_q[WIDTH-1:0];
     end
 
-    always @(posedge rd_clk or negedge rd_side_rst_n) begin
-        if (!rd_side_rst_n) begin
+    always @(posedge rd_clk or negedge rd_own_rst_n) begin
+        if (!rd_own_rst_n) begin
             issue_ptr   <= {(AW+1){1'b0}};
             issue_gray  <= {(AW+1){1'b0}};
             done_ptr    <= {(AW+1){1'b0}};
@@ -210,10 +218,10 @@ module eth_frame_fifo #(
     // pointer crossings; the read side returns the pointer of words already
     // read out of the RAM
     cdc_sync #(.WIDTH(AW+1), .STAGES(2)) u_pub_to_rd (
-        .clk(rd_clk), .rst_n(rd_side_rst_n), .d(pub_gray), .q(pub_gray_at_rd)
+        .clk(rd_clk), .rst_n(rd_own_rst_n), .d(pub_gray), .q(pub_gray_at_rd)
     );
     cdc_sync #(.WIDTH(AW+1), .STAGES(2)) u_rd_to_wr (
-        .clk(wr_clk), .rst_n(wr_side_rst_n), .d(done_gray), .q(rd_gray_at_wr)
+        .clk(wr_clk), .rst_n(wr_own_rst_n), .d(done_gray), .q(rd_gray_at_wr)
     );
 
     function [AW:0] gray_to_bin(input [AW:0] gray);

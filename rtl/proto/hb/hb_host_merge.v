@@ -2,7 +2,11 @@
 // Whole requests are taken in turn, the beats of a write stay together, and
 // each response beat goes back to the port named by tag bits 7:6. The bridge
 // numbers its requests over 0x80 to 0xFF, so bit 6 of its one outstanding
-// tag is kept here and put back on its responses.
+// tag is kept here and put back on its responses. The merged request leaves
+// from a two-entry register slice, so that no path runs from a port's
+// request through the emulator's ready and back to a port (in the routed
+// image of faba989 the core clock's worst path ran from the agent through
+// this merge and both channel fronts into the agent again).
 
 module hb_host_merge (
     input  wire          clk,
@@ -68,12 +72,12 @@ module hb_host_merge (
     // merged port
     output wire          host_req_valid,
     input  wire          host_req_ready,
-    output reg           host_req_write,
-    output reg  [63:0]   host_req_addr,
-    output reg  [8:0]    host_req_len,
-    output reg  [7:0]    host_req_tag,
-    output reg  [127:0]  host_req_data,
-    output reg           host_req_last,
+    output wire          host_req_write,
+    output wire [63:0]   host_req_addr,
+    output wire [8:0]    host_req_len,
+    output wire [7:0]    host_req_tag,
+    output wire [127:0]  host_req_data,
+    output wire          host_req_last,
     input  wire          host_rsp_valid,
     output wire          host_rsp_ready,
     input  wire [7:0]    host_rsp_tag,
@@ -111,42 +115,83 @@ module hb_host_merge (
         endcase
     end
 
+    // the picked request, into the slice
+    reg          in_write;
+    reg  [63:0]  in_addr;
+    reg  [8:0]   in_len;
+    reg  [7:0]   in_tag;
+    reg  [127:0] in_data;
+    reg          in_last;
+
     always @(*) begin
         case (pick)
             DRV: begin
-                host_req_write = drv_req_write;
-                host_req_addr  = drv_req_addr;
-                host_req_len   = drv_req_len;
-                host_req_tag   = {1'b0, drv_req_tag[6:0]};
-                host_req_data  = drv_req_data;
-                host_req_last  = drv_req_last;
+                in_write = drv_req_write;
+                in_addr  = drv_req_addr;
+                in_len   = drv_req_len;
+                in_tag   = {1'b0, drv_req_tag[6:0]};
+                in_data  = drv_req_data;
+                in_last  = drv_req_last;
             end
             BRG: begin
-                host_req_write = brg_req_write;
-                host_req_addr  = brg_req_addr;
-                host_req_len   = brg_req_len;
-                host_req_tag   = {2'b10, brg_req_tag[5:0]};
-                host_req_data  = brg_req_data;
-                host_req_last  = brg_req_last;
+                in_write = brg_req_write;
+                in_addr  = brg_req_addr;
+                in_len   = brg_req_len;
+                in_tag   = {2'b10, brg_req_tag[5:0]};
+                in_data  = brg_req_data;
+                in_last  = brg_req_last;
             end
             default: begin
-                host_req_write = agt_req_write;
-                host_req_addr  = agt_req_addr;
-                host_req_len   = agt_req_len;
-                host_req_tag   = {2'b11, agt_req_tag[5:0]};
-                host_req_data  = agt_req_data;
-                host_req_last  = agt_req_last;
+                in_write = agt_req_write;
+                in_addr  = agt_req_addr;
+                in_len   = agt_req_len;
+                in_tag   = {2'b11, agt_req_tag[5:0]};
+                in_data  = agt_req_data;
+                in_last  = agt_req_last;
             end
         endcase
     end
 
-    assign host_req_valid = rst_n && pick_valid;
+    // Two-entry register slice: the head drives the merged port, the spare
+    // takes the beat that arrives while the head is held, and the ports see
+    // ready only while the spare is empty, so every output and every ready
+    // of the slice is a flop.
+    localparam SW = 1 + 64 + 9 + 8 + 128 + 1;
+    reg  [SW-1:0] head_q;
+    reg  [SW-1:0] spare_q;
+    reg           head_v;
+    reg           spare_v;
+    wire          slot_ready = rst_n && !spare_v;
+    wire          req_offer  = rst_n && pick_valid;
+    wire          req_fire   = req_offer && slot_ready;
+    wire          out_fire   = head_v && host_req_ready;
+    wire [SW-1:0] in_word    = {in_write, in_addr, in_len, in_tag, in_data, in_last};
 
-    wire req_fire = host_req_valid && host_req_ready;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_v  <= 1'b0;
+            spare_v <= 1'b0;
+        end else if (out_fire || !head_v) begin
+            head_v  <= spare_v | req_fire;
+            spare_v <= 1'b0;
+        end else if (req_fire) begin
+            spare_v <= 1'b1;
+        end
+    end
 
-    assign drv_req_ready = rst_n && (pick == DRV) && host_req_ready;
-    assign brg_req_ready = rst_n && (pick == BRG) && host_req_ready;
-    assign agt_req_ready = rst_n && (pick == AGT) && host_req_ready;
+    always @(posedge clk) begin
+        if (out_fire || !head_v)
+            head_q <= spare_v ? spare_q : in_word;
+        else if (req_fire)
+            spare_q <= in_word;
+    end
+
+    assign host_req_valid = head_v;
+    assign {host_req_write, host_req_addr, host_req_len, host_req_tag, host_req_data, host_req_last} = head_q;
+
+    assign drv_req_ready = slot_ready && (pick == DRV);
+    assign brg_req_ready = slot_ready && (pick == BRG);
+    assign agt_req_ready = slot_ready && (pick == AGT);
 
     // bit 6 of the bridge's outstanding tag
     reg brg_tag6;
@@ -158,10 +203,10 @@ module hb_host_merge (
             last_served <= DRV;
             brg_tag6    <= 1'b0;
         end else begin
-            if (host_req_valid) begin
-                locked <= !(req_fire && host_req_last);
+            if (req_offer) begin
+                locked <= !(req_fire && in_last);
                 owner  <= pick;
-                if (req_fire && host_req_last)
+                if (req_fire && in_last)
                     last_served <= pick;
             end
             if (req_fire && pick == BRG)

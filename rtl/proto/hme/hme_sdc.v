@@ -78,8 +78,9 @@ module hme_sdc #(
     localparam RD_TO_WR = CAS_LATENCY + 4 + 1;
 
     // The command register sits between the decision and the output cell, so
-    // read data reaches the input cell one cycle later than RD_LAT counts.
-    localparam CAP_LAT = RD_LAT + 1;
+    // read data reaches the input cell one cycle later than RD_LAT counts,
+    // and a fabric register after the input cell adds one more cycle.
+    localparam CAP_LAT = RD_LAT + 2;
 
     // access record: write, epoch, bank, row, column beat, beats-1, first byte, last byte, id
     localparam AW = 1 + 2 + 2 + 12 + 7 + 4 + 4 + 4 + 6;
@@ -1085,6 +1086,15 @@ module hme_sdc #(
     end
 
     // read capture and completions, timed from the command register
+
+    // Read data pass one fabric register after the input cell, so that the
+    // block RAM that takes the last word of a burst may sit anywhere: in
+    // the routed image of faba989 the net from the input cell at the top
+    // edge to the read-slot RAM was 6.8 ns on its own. This register is not
+    // reset, like the input cell's data.
+    reg [31:0] dq_in_q;
+    always @(posedge clk)
+        dq_in_q <= pad_dq_i;
     reg [CAP_LAT-1:0] mark_read;
     reg [CAP_LAT-1:0] mark_write;
     reg [12:0]        mark_info [0:CAP_LAT-1];
@@ -1130,13 +1140,13 @@ module hme_sdc #(
                 cap_busy  <= 1'b1;
                 cap_words <= 2'd1;
                 cap_info  <= mark_info[CAP_LAT-1];
-                cap_data[31:0] <= pad_dq_i;
+                cap_data[31:0] <= dq_in_q;
             end else if (cap_busy) begin
                 cap_words <= cap_words + 1'b1;
                 if (cap_words == 2'd1)
-                    cap_data[63:32] <= pad_dq_i;
+                    cap_data[63:32] <= dq_in_q;
                 if (cap_words == 2'd2)
-                    cap_data[95:64] <= pad_dq_i;
+                    cap_data[95:64] <= dq_in_q;
                 if (cap_words == 2'd3)
                     cap_busy <= 1'b0;
             end
@@ -1145,7 +1155,7 @@ module hme_sdc #(
 
     assign rm_en   = cap_end;
     assign rm_addr = {cap_info[9:5], cap_info[4:1]};
-    assign rm_data = {pad_dq_i, cap_data};
+    assign rm_data = {dq_in_q, cap_data};
 
     // Completion, registered a cycle ahead
     // The completion of the next cycle is known now: the capture end is
