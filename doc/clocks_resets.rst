@@ -108,12 +108,11 @@ path crosses there. The status bits read back through ``cdc_sync`` may show
 a mix of old and new values in the cycle they change, and nothing inside the
 FPGA acts on them.
 
-Two synchronizers have logic in front of their first flop, which the
-netlist check notes. The emulator's ready bit in ``u_state_sync`` is the AND
-of the controller's ``core_ok`` and ``init_done`` flops, and the bridge's busy
-bit in ``u_busy_core`` is the OR of nine usb flops. A glitch of that logic
-while its inputs change can be captured as a one-cycle pulse. The busy bit is
-status only, but the ready bit lets the emulator's core side issue requests.
+The emulator's ready bit and the bridge's busy bit are each made by a gate
+from several flops (the controller's ``core_ok`` and ``init_done``, and nine
+usb flops). Both are registered in their own domain before
+``u_state_sync`` and ``u_busy_core``, so that no glitch of the gate can be
+captured as a one-cycle pulse.
 
 The flush flag of a frame FIFO's core side is taken from the core side's own
 reset synchronizer, which the far side's reset asserts, so it crosses only

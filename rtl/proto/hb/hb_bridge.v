@@ -232,8 +232,18 @@ module hb_bridge (
     cdc_sync #(.WIDTH(6), .STAGES(2)) u_soft_core (
         .clk(clk), .rst_n(rst_n), .d(soft_rst_usb), .q(soft_rst_core)
     );
+    // busy is registered before it crosses, so that no gate sits in front
+    // of the synchronizer
+    reg soft_busy_usb;
+    always @(posedge clk_usb or negedge rst_usb_n) begin
+        if (!rst_usb_n)
+            soft_busy_usb <= 1'b0;
+        else
+            soft_busy_usb <= (timer_state != T_IDLE) || soft_req_valid_usb;
+    end
+
     cdc_sync #(.WIDTH(1), .STAGES(2)) u_busy_core (
-        .clk(clk), .rst_n(rst_n), .d(timer_state != T_IDLE || soft_req_valid_usb), .q(soft_busy_core)
+        .clk(clk), .rst_n(rst_n), .d(soft_busy_usb), .q(soft_busy_core)
     );
     cdc_sync #(.WIDTH(5), .STAGES(2)) u_state_core (
         .clk(clk), .rst_n(rst_n), .d(rst_state), .q(rst_state_core)

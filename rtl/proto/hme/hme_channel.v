@@ -86,9 +86,19 @@ module hme_channel #(
     wire [1:0]   core_epoch;
     wire         core_sd_ok;
     wire [159:0] core_counters_gray;
+    // The ready bit is an AND of two controller flops, so it is registered
+    // with the epoch before it crosses, to keep a glitch of the gate out of
+    // the synchronizer.
+    reg [2:0] sd_state_q;
+    always @(posedge sd_clk or negedge sd_rst_n) begin
+        if (!sd_rst_n)
+            sd_state_q <= 3'd0;
+        else
+            sd_state_q <= {sd_epoch, sd_core_ok & sd_init_done};
+    end
+
     cdc_sync #(.WIDTH(3), .STAGES(2)) u_state_sync (
-        .clk(clk), .rst_n(link_rst_n),
-        .d({sd_epoch, sd_core_ok & sd_init_done}), .q({core_epoch, core_sd_ok})
+        .clk(clk), .rst_n(link_rst_n), .d(sd_state_q), .q({core_epoch, core_sd_ok})
     );
     cdc_sync #(.WIDTH(160), .STAGES(2)) u_counter_sync (
         .clk(clk), .rst_n(rst_n), .d(sd_counters_gray), .q(core_counters_gray)
