@@ -647,6 +647,7 @@ task automatic scenario_full_agent();
     bit done;
 
     bring_up();
+    trace_start();
     phy0.ppm = 50.0;
     phy1.ppm = -50.0;
     capture_rx = 1;
@@ -715,6 +716,7 @@ task automatic scenario_full_agent();
     end
     #20us;
     traffic_on = 0;
+    trace_readout();
     report_rates(t_traffic);
     check_line_rates();
     report_profile();
