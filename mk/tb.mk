@@ -34,8 +34,12 @@ TB_TOP_SRC  := tb/tb_pkg.sv tb/models/sdram_model.sv tb/models/rgmii_phy.sv tb/m
                tb/host_port.sv tb/agent_check.sv tb/tb_top.sv
 TB_TOP_INC  := tb/vq_ref.svh tb/tile_snoop.svh tb/scenarios.svh tb/reset_cases.svh tb/trace_readout.svh \
                tb/lane_hold_case.svh tb/agent_run.svh $(wildcard tb/cases*.svh)
+# The model's C++ is compiled at -O1, not the default -Os: the timed
+# processes of the testbench compile in about 60% of the time and the short
+# run is no slower.
 TB_TOP_FLAGS := $(TB_VFLAGS) -Wno-lint -Wno-style -Wno-MULTIDRIVEN -I$(DEFS_DIR) -Itb \
-                --x-initial unique --x-assign unique --build-jobs $(TB_JOBS) --top-module tb_top
+                --x-initial unique --x-assign unique --build-jobs $(TB_JOBS) --top-module tb_top \
+                --output-groups 0 -MAKEFLAGS OPT_FAST=-O1
 
 .PHONY: test-top-short test-top-dry test-top-full test-top-gate test-top-x
 

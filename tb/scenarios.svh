@@ -235,25 +235,22 @@ endtask
 // holds only the last report. The RX lanes go first, and frames keep
 // arriving until they are done, because an RX walk context stays held until
 // a frame fills its buffer and a new head launches only into a free context.
+// The queues come from a table, so that each timed task is called from one
+// place here and the simulator makes one copy of it, not one a queue.
 task automatic malformed_queues();
-    rx_keep_sending = 1;
-    malformed_queue(10, 3, BAD_NESTED);
-    expect_queue_error(10, 4);
-    malformed_queue(13, 1, BAD_IND_NEXT_RANGE);
-    expect_queue_error(13, 2);
-    malformed_queue(15, 3, BAD_HEAD_RANGE);
-    expect_queue_error(15, 8);
-    rx_keep_sending = 0;
-    self_loop_queue(8, 0);
-    expect_queue_error(8, 1);
-    malformed_queue(9, 2, BAD_NEXT_RANGE);
-    expect_queue_error(9, 2);
-    malformed_queue(11, 0, BAD_IND_NEXT);
-    expect_queue_error(11, 5);
-    malformed_queue(12, 2, BAD_IND_LEN);
-    expect_queue_error(12, 6);
-    malformed_queue(14, 0, BAD_TX_BYTES);
-    expect_queue_error(14, 7);
+    int            ids[8]   = '{10, 13, 15, 8, 9, 11, 12, 14};
+    int            lanes[8] = '{3, 1, 3, 0, 2, 0, 2, 0};
+    int            codes[8] = '{4, 2, 8, 1, 2, 5, 6, 7};
+    malformation_t kinds[8] = '{BAD_NESTED, BAD_IND_NEXT_RANGE, BAD_HEAD_RANGE, BAD_NEXT_RANGE,
+                                BAD_NEXT_RANGE, BAD_IND_NEXT, BAD_IND_LEN, BAD_TX_BYTES};
+    foreach (ids[i]) begin
+        rx_keep_sending = lanes[i] % 2;
+        if (codes[i] == 1)
+            self_loop_queue(ids[i], lanes[i]);
+        else
+            malformed_queue(ids[i], lanes[i], kinds[i]);
+        expect_queue_error(ids[i], codes[i]);
+    end
 endtask
 
 task automatic expect_queue_error(int id, int code);
@@ -735,6 +732,8 @@ task automatic watchdog();
     end
 endtask
 
+bit scenario_chosen;
+
 initial begin
     void'($value$plusargs("scenario=%s", scenario));
     void'($value$plusargs("timeout_us=%d", timeout_us));
@@ -760,15 +759,27 @@ initial begin
     if ($value$plusargs("slot_bytes=%d", slot_bytes) && slot_bytes < 4096)
         table_offset = slot_bytes - 64;
     note("tb", $sformatf("scenario %s", scenario));
-    case (scenario)
-        "short": scenario_short();
-        "dry": scenario_dry();
-        "resets": scenario_resets();
-        "full": if (agent_mode) scenario_full_agent(); else scenario_full();
-        default: run_case(scenario);
-    endcase
-    finish_run();
+    scenario_chosen = 1;
 end
+
+// Each scenario runs in a process of its own. The simulator copies every
+// timed task into the process that calls it, and one process holding all
+// scenarios took most of the testbench's compile time.
+`define SCENARIO_PROCESS(CHOSEN, CALL) \
+    initial begin \
+        wait (scenario_chosen); \
+        if (CHOSEN) begin \
+            CALL; \
+            finish_run(); \
+        end \
+    end
+
+`SCENARIO_PROCESS(scenario == "short", scenario_short())
+`SCENARIO_PROCESS(scenario == "dry", scenario_dry())
+`SCENARIO_PROCESS(scenario == "resets", scenario_resets())
+`SCENARIO_PROCESS(scenario == "full" && agent_mode, scenario_full_agent())
+`SCENARIO_PROCESS(scenario == "full" && !agent_mode, scenario_full())
+`SCENARIO_PROCESS(!(scenario inside {"short", "dry", "resets", "full"}), run_case(scenario))
 
 initial watchdog();
 
