@@ -4,7 +4,7 @@ HME_BUILD := $(BUILD)/hme
 HME_RTL   := $(sort $(wildcard rtl/proto/hme/*.v))
 HME_CDC   := rtl/common/cdc_async_fifo.v rtl/common/cdc_pulse.v rtl/common/cdc_reset_sync.v rtl/common/cdc_sync.v
 HME_TB    := tests/unit/hme/hme_tb.sv tests/unit/hme/sdram_model.sv
-HME_VL    := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -I$(DEFS_DIR) --top-module hme_tb
+HME_VL    := verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -I$(DEFS_DIR) --top-module hme_tb
 HME_FREQ  := 66.7
 HME_SD_FREQ := 177.8
 
@@ -51,8 +51,9 @@ test-hme-seeds: test-hme
 # accesses scheduled at slack 0 instead of RUN_SLACK, the bank flags used in
 # the cycle after a command, the row match of cur not set by its own ACTIVE,
 # a write completion registered ahead from the wrong stage, a read queue
-# entry sent without its generation check, and no overdue due read forced.
-HME_FAULTS := replay trcd capture epoch hold refresh ahead reach hostdue guard match done stale force
+# entry sent without its generation check, no overdue due read forced, and
+# no PRECHARGE ALL after a reset of the SDRAM domain alone.
+HME_FAULTS := replay trcd capture epoch hold refresh ahead reach hostdue guard match done stale force warm
 
 test-hme-faults: | $(HME_BUILD)
 	for fault in $(HME_FAULTS); do \
@@ -75,6 +76,7 @@ test-hme-faults: | $(HME_BUILD)
 	        match)   sed -i 's/cur_match <= cur_sure ? (do_cur_act | cur_match) : nxt_match;/cur_match <= cur_sure ? cur_match : nxt_match;/' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
 	        done)    sed -i 's/write_done_ahead = mark_write\[CAP_LAT-2\];/write_done_ahead = mark_write[CAP_LAT-1];/' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
 	        force)   sed -i 's/            read_force   <= drq_held & ~drq_popped/            read_force   <= 1'"'"'b0 \& ~drq_popped/' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
+	        warm)    sed -i 's/wire warm_pre = init_state\[I_WAIT\] & warm & ~warm_closed;/wire warm_pre = 1'"'"'b0;/' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
 	        stale)   sed -i 's/wire rd_live  = e_busy\[rd_id\] & (e_gen\[rd_id\] == rd_head\[5+LW\]) & ~e_done\[rd_id\];/wire rd_live  = ~e_done[rd_id];/' $(HME_BUILD)/fault_$$fault/hme_front.v ;; \
 	    esac; \
 	    if cmp -s rtl/proto/hme/hme_front.v $(HME_BUILD)/fault_$$fault/hme_front.v && \

@@ -126,7 +126,7 @@ module hme_tb;
             );
 
             sdram_model u_mem (
-                .clk(sd_clk[c]), .cke(cke), .cs_n(cs_n), .ras_n(ras_n), .cas_n(cas_n), .we_n(we_n),
+                .clk(sd_clk[c]), .ctrl_rst_n(sd_rst_n[c]), .cke(cke), .cs_n(cs_n), .ras_n(ras_n), .cas_n(cas_n), .we_n(we_n),
                 .ba(ba), .a(a), .dqm(dqm), .dq_in(dq_o), .dq_in_oe(dq_oe), .dq_out(dq_i),
                 .errors(model_errors[c])
             );

@@ -12,9 +12,11 @@ module sdram_model #(
     parameter T_RFC = 9,
     parameter T_MRD = 2,
     parameter T_REFI = 2083,
-    parameter REF_POSTPONE = 8
+    parameter REF_POSTPONE = 8,
+    parameter RESET_CLOSE = 16
 ) (
     input  wire        clk,
+    input  wire        ctrl_rst_n,
     input  wire        cke,
     input  wire        cs_n,
     input  wire        ras_n,
@@ -77,6 +79,30 @@ module sdram_model #(
     end
 
     wire [3:0] command = {cs_n, ras_n, cas_n, we_n};
+
+    // The controller's power-up wait after a reset is as long as tRAS max,
+    // so a bank left open by the reset must be closed well before the wait
+    // ends. The benches shorten the wait, so the model checks the rule
+    // itself: every bank open when the controller's reset ends is
+    // precharged within RESET_CLOSE cycles.
+    reg     ctrl_rst_q = 0;
+    longint t_release = -1;
+    bit     open_at_release [0:3];
+
+    always @(posedge clk) begin
+        ctrl_rst_q <= ctrl_rst_n;
+        if (ctrl_rst_n && !ctrl_rst_q) begin
+            t_release = cycle;
+            for (int b = 0; b < 4; b++)
+                open_at_release[b] = open[b];
+        end
+        if (t_release >= 0 && cycle - t_release > RESET_CLOSE) begin
+            for (int b = 0; b < 4; b++)
+                if (open_at_release[b] && open[b] && t_act[b] < t_release)
+                    fail($sformatf("bank %0d left open %0d cycles after the controller reset", b, cycle - t_release));
+            t_release = -1;
+        end
+    end
 
     always @(posedge clk) begin
         cycle++;
