@@ -271,6 +271,11 @@ task automatic core_reset_case(vq_queue list[$]);
         loss_start[port].push_back(t0 - 2us);
         loss_end[port].push_back(t0 + 4us);
     end
+
+    // Asserted between clock edges: at an edge, the port checker and the
+    // snoop would see the new reset beside the ready and request of the
+    // cycle before it.
+    @(negedge clk_core);
     arst_core_n = 0;
     foreach (snoop_open[tag])
         snoop_open[tag] = 0;
