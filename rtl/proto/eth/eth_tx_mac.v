@@ -13,7 +13,9 @@ module eth_tx_mac (
     input  wire        fifo_up,
     input  wire        fifo_valid,
     output wire        fifo_ready,
-    input  wire [35:0] fifo_data,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [35:0] fifo_data,       // bit 35 is spare
+    /* verilator lint_on UNUSEDSIGNAL */
 
     output reg  [7:0]  gmii_txd,
     output reg         gmii_tx_en,
@@ -40,18 +42,21 @@ module eth_tx_mac (
     reg  [15:0] length;
     reg  [31:0] crc;
     reg         cut;
-    reg  [35:0] word;
+    reg  [34:0] word;
     reg         fifo_lost;
     reg         gap_end;
     reg         word_take;
+    reg         byte_last;
 
     wire [31:0] crc_next;
-    reg  [7:0]  crc_in;
-    eth_crc32 u_crc (.crc(crc), .data(crc_in), .next(crc_next));
 
     wire [1:0] word_bytes = word[34] ? word[33:32] : 2'd3;
-    wire       word_done  = (lane == word_bytes);
-    wire [7:0] data_byte  = word[8*lane +: 8];
+    wire       word_done  = byte_last;
+    wire [7:0] data_byte  = word[7:0];
+
+    // The word shifts down a byte at a time and is cleared after the frame's
+    // last byte, so pad bytes reach the CRC as zeros without a select.
+    eth_crc32 u_crc (.crc(crc), .data(data_byte), .next(crc_next));
 
     // the next word of the frame is missing if the FIFO was reset meanwhile
     wire       next_ok    = fifo_valid && !fifo_lost && fifo_up;
@@ -63,12 +68,6 @@ module eth_tx_mac (
     // the FIFO's whole read pipeline within the same clock.
     assign fifo_ready = fifo_valid && fifo_up && (gap_end || word_take);
 
-    always @* begin
-        crc_in = 8'd0;
-        if (state == S_DATA)
-            crc_in = data_byte;
-    end
-
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state      <= S_GAP;
@@ -77,10 +76,11 @@ module eth_tx_mac (
             length     <= 16'd0;
             crc        <= 32'hFFFF_FFFF;
             cut        <= 1'b0;
-            word       <= 36'd0;
+            word       <= 35'd0;
             fifo_lost  <= 1'b0;
             gap_end    <= 1'b0;
             word_take  <= 1'b0;
+            byte_last  <= 1'b0;
             gmii_txd   <= 8'd0;
             gmii_tx_en <= 1'b0;
             gmii_tx_er <= 1'b0;
@@ -94,10 +94,18 @@ module eth_tx_mac (
             if (!fifo_up)
                 fifo_lost <= 1'b1;
             if (fifo_ready) begin
-                word <= fifo_data;
+                word <= fifo_data[34:0];
                 if (word_start)
                     fifo_lost <= 1'b0;
+            end else if (state == S_DATA) begin
+                word[31:0] <= word[34] && byte_last ? 32'd0 : {8'd0, word[31:8]};
             end
+
+            // last byte of the word, for the lane that comes next
+            if (fifo_ready)
+                byte_last <= fifo_data[34] && fifo_data[33:32] == 2'd0;
+            else if (state == S_DATA)
+                byte_last <= !byte_last && (lane + 2'd1 == word_bytes);
 
             // idle, or the last gap byte; the last byte of a word that is
             // not the frame's last, with its FIFO still whole
@@ -187,6 +195,8 @@ module eth_tx_mac (
     always @(posedge clk or negedge rst_n) begin
         if (rst_n && gap_end != (state == S_IDLE || (state == S_GAP && count == GAP_LAST)))
             $fatal(1, "ERROR eth_tx_mac: gap_end %b in state %0d at gap byte %0d", gap_end, state, count);
+        if (rst_n && state == S_DATA && byte_last != (lane == word_bytes))
+            $fatal(1, "ERROR eth_tx_mac: byte_last %b at lane %0d of a %0d-byte word", byte_last, lane, word_bytes + 1);
         if (rst_n && word_take != (word_next && !fifo_lost))
             $fatal(1, "ERROR eth_tx_mac: word_take %b in state %0d at lane %0d", word_take, state, lane);
     end
