@@ -50,11 +50,19 @@ check-pins:
 	    done; echo "$$n planted pin faults caught"; test $$n -ge 17; }
 
 # out-of-context timing of the reposting agent, the host-side merge and the
-# register bus arbiter at 66.7 MHz, with the cell counts of each. The check
-# fails on a unit that misses, e.g. HB_UNITS=hb_regbus_arb HB_FREQ=500.
+# register bus arbiter at 66.7 MHz, with the cell counts of each, then of the
+# bridge on its two clocks (usb at 133.3 MHz, core at 66.7 MHz). Only figures
+# after routing count. The check fails on a unit that misses, e.g.
+# HB_UNITS=hb_regbus_arb HB_FREQ=500, or HB_USB_FREQ=500 for the bridge.
 HB_OOC   := $(BUILD)/top/ooc
 HB_UNITS ?= hb_agent hb_host_merge hb_regbus_arb
 HB_FREQ  ?= 66.7
+HB_USB_FREQ ?= 133.3
+
+# The bridge's pad registers are the I/O cell models here, timed as fabric
+# flip-flops, because an out-of-context run has no pads for the ECP5 cells.
+HB_BRIDGE_SRC := rtl/proto/hb/hb_bridge.v rtl/proto/hb/hb_cmd.v rtl/proto/hb/hb_usb_fifo.v \
+                 rtl/proto/hb/hb_sync_fifo.v $(COMMON_SRC) $(IO_MODEL_SRC)
 
 .PHONY: hb-timing
 hb-timing:
@@ -65,8 +73,16 @@ hb-timing:
 	        tee -q -o $(HB_OOC)/$$top.stat.txt stat"; \
 	    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq $(HB_FREQ) --placer static \
 	        --json $(HB_OOC)/$$top.json -l $(HB_OOC)/$$top.pnr.log > /dev/null 2>&1; \
-	    echo "$$top: $$(grep 'Max frequency' $(HB_OOC)/$$top.pnr.log | tail -1)"; \
+	    echo "$$top: $$(sed -n '/Routing complete/,$$p' $(HB_OOC)/$$top.pnr.log | grep 'Max frequency' | tail -1)"; \
 	done | tee $(HB_OOC)/summary.txt
+	yosys -q -l $(HB_OOC)/hb_bridge.synth.log -p "read_verilog -I$(DEFS_DIR) $(HB_BRIDGE_SRC); \
+	    synth_ecp5 -nowidelut -top hb_bridge -json $(HB_OOC)/hb_bridge.json; tee -q -o $(HB_OOC)/hb_bridge.stat.txt stat"
+	printf 'ctx.addClock("clk_usb", $(HB_USB_FREQ))\nctx.addClock("clk", $(HB_FREQ))\n' > $(HB_OOC)/hb_bridge.clocks.py
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
+	    --pre-pack $(HB_OOC)/hb_bridge.clocks.py --json $(HB_OOC)/hb_bridge.json \
+	    -l $(HB_OOC)/hb_bridge.pnr.log > /dev/null 2>&1 || true
+	sed -n '/Routing complete/,$$p' $(HB_OOC)/hb_bridge.pnr.log | grep 'Max frequency' | sed 's/^/hb_bridge: /' \
+	    | tee -a $(HB_OOC)/summary.txt
 	! grep -q FAIL $(HB_OOC)/summary.txt
-	[ $$(grep -c PASS $(HB_OOC)/summary.txt) -eq $(words $(HB_UNITS)) ]
+	[ $$(grep -c PASS $(HB_OOC)/summary.txt) -eq $$(($(words $(HB_UNITS)) + 2)) ]
 	grep -E 'LUT4|TRELLIS_DPR16X4|TRELLIS_FF|CCU2C|DP16KD' $(HB_OOC)/*.stat.txt
