@@ -70,9 +70,37 @@ timing-ctx: | $(CTX_BUILD)
 	        synth_ecp5 -nowidelut -top $$top -json $(CTX_BUILD)/$$top.json" && \
 	    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 66.7 --placer static \
 	        --json $(CTX_BUILD)/$$top.json --report $(CTX_BUILD)/$$top.timing.json \
-	        -l $(CTX_BUILD)/$$top.pnr.log && \
+	        --sdf $(CTX_BUILD)/$$top.sdf -l $(CTX_BUILD)/$$top.pnr.log && \
 	    grep "Max frequency" $(CTX_BUILD)/$$top.pnr.log | tail -1 || exit 1; done
 	python3 scripts/port_flops.py $(CTX_BUILD)/vq_regs.json vq_regs $(CTX_REGS_PORTS)
+	python3 scripts/sdf_path.py $(CTX_BUILD)/vq_regs.sdf $(CTX_BUS_PATH)
+
+# The bus read data leave the counter RAM through the read adder into the
+# rb_rdata flops, which synthesis names rb_rdata_TRELLIS_FF_Q*. nextpnr reports
+# only the worst path of a clock, so this one is measured in the routed SDF,
+# against the 66.7 MHz period. Without those flops the check finds no end.
+CTX_BUS_PATH := --from '^u_count_bus\.mem\.' --to '^rb_rdata_TRELLIS_FF_Q(_[0-9]+)?$$' --period 14.99
+
+# the path search on a hand-made SDF: the longer of two RAM paths, a missed
+# period, and no start or no end found
+SDF_CASE := tests/cases/sdf/two_paths.sdf
+
+UNIT_TESTS += test-sdf-path
+.PHONY: test-sdf-path
+
+test-sdf-path: | $(CTX_BUILD)
+	python3 scripts/sdf_path.py $(SDF_CASE) --from '^ram' --to '^out_reg' --period 6 > $(CTX_BUILD)/sdf_pass.log
+	grep -q '^PASS: 2 paths.* longest 5.850 ns' $(CTX_BUILD)/sdf_pass.log
+	grep -q 'far_lut/F' $(CTX_BUILD)/sdf_pass.log
+	status=0; python3 scripts/sdf_path.py $(SDF_CASE) --from '^ram' --to '^out_reg' --period 5 \
+	    > $(CTX_BUILD)/sdf_slow.log || status=$$?; [ $$status -eq 1 ] && grep -q '^FAIL: ' $(CTX_BUILD)/sdf_slow.log
+	! python3 scripts/sdf_path.py $(SDF_CASE) --from '^ram' --to '^other' --period 6 > $(CTX_BUILD)/sdf_end.log 2>&1
+	grep -q 'no checked input matches' $(CTX_BUILD)/sdf_end.log
+	! python3 scripts/sdf_path.py $(SDF_CASE) --from '^nothing' --to '^out_reg' --period 6 > $(CTX_BUILD)/sdf_start.log 2>&1
+	grep -q 'no clocked cell matches' $(CTX_BUILD)/sdf_start.log
+	! python3 scripts/sdf_path.py mk/ctx.mk --from . --to . --period 6 > $(CTX_BUILD)/sdf_other.log 2>&1
+	grep -q 'is not an SDF file' $(CTX_BUILD)/sdf_other.log
+	echo "PASS test-sdf-path"
 
 # Out of context, nextpnr leaves port paths untimed, so the register block's
 # bus answer is checked in its netlist instead: every bit from a flop.
