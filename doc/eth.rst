@@ -23,7 +23,11 @@ to the end of the previous frame and count in TX_ABORT. Once a word is
 visible, the MAC copies it into its own word register and sends
 seven preamble bytes and the SFD, the data padded with
 zeros to 60 bytes, the FCS and a 12-byte gap. Back-to-back 60-byte frames
-therefore leave every 84 byte times, which is line rate.
+therefore leave every 84 byte times, which is line rate. The word register
+shifts down by a byte for every data byte, so the byte on the wire and into
+the CRC is always its low byte, and it is cleared after the frame's last byte,
+so the pad reaches the CRC as zeros without a select on the state. A flop
+loaded with each word marks the word's last byte.
 
 The pointer published to the MAC side is a Gray code, so it may only step by
 one per write clock even when a whole frame is committed at once. It catches
@@ -418,7 +422,7 @@ The tx and rx clocks are constrained at 166.7 MHz and core at 66.7 MHz, a
 third above their own rates, and the target fails on any routed clock below
 that. ``ETH_SEED`` picks the nextpnr seed (1 by default). ``make eth-netlist``
 runs the two-port netlist check described under the frame FIFO pipeline.
-``make test-eth-faults`` plants 24 faults, one at a time, in copies of the RTL
+``make test-eth-faults`` plants 28 faults, one at a time, in copies of the RTL
 and fails unless the unit's testbench (loop, FIFO or trace) catches each one.
 A run stops at its first FAIL, ERROR or FATAL line.
 
@@ -506,6 +510,30 @@ counter, with 6.9 of its 8.2 ns in routing. The MAC's input register
 core 175.6 MHz, with 2,212 TRELLIS_COMB and 2,428 FF, and ``test-eth-loop``,
 ``test-eth-fifo`` and the 24 planted faults of ``test-eth-faults`` pass. The
 full image with the register has not been placed and routed yet.
+
+The transmit MAC later missed 166.7 MHz on seed 1 (``make eth-timing`` at
+84aa91b). Its worst tx path ran from the byte lane counter through the 4:1
+byte select into the CRC update, seven LUTs and 6.25 ns. The shifting word
+register described under Transmit takes the select out of that path, and
+the worst tx path is now the TX FIFO's read issue logic. On d7baa03, which
+also adds three transmit faults to ``test-eth-faults`` (28 of 28 caught), with
+``test-eth-loop``, ``test-eth-fifo`` and ``eth-netlist`` passing:
+
+====== ========================== ========================== ==================
+Seed   clk_tx 84aa91b / d7baa03   clk_rx 84aa91b / d7baa03   core 84aa91b /
+                                                             d7baa03
+====== ========================== ========================== ==================
+1      159.90 (fail) / 201.69     172.00 / 171.03            175.56 / 182.15
+2      178.64 / 207.38            174.70 / 186.50            188.22 / 173.91
+3      194.74 / 220.90            184.77 / 197.75            172.95 / 175.53
+4      192.16 / 239.69            172.98 / 174.28            165.86 / 181.65
+====== ========================== ========================== ==================
+
+Figures are in MHz, against 166.7 MHz for tx and rx and 66.7 MHz for core.
+The receive side did not change and moves only with the placement. Its worst
+path, the RX FIFO's published-pointer step into the Gray register, keeps
+2.6% over its target on seed 1. The trace capture gives 96.8, 92.1, 92.7 and
+95.9 MHz on seeds 1 to 4. The port has 1,398 LUT4 against 1,363 before.
 
 After a core reset the MDIO master keeps the line released for 32 MDC
 cycles before its first frame (``MDIO_BUSY`` is set meanwhile), because a

@@ -243,3 +243,6 @@ The worst path in both runs starts at the walk context's block RAM output
 count carry chains into the address stage. The trace loss path, the
 ``qr_dbe`` path and line-rate throughput at the 4 us round trip were not
 exercised by these runs.
+
+On 84aa91b ``make timing-fetch`` gives 89.61 MHz, with its worst path again
+from the walk context's block RAM output (``runs/2026-12-21-unit-timing``).

@@ -219,3 +219,7 @@ vq_mover TX    88.1 / 89.2 MHz   1,550 / 1,551       725 / 727
 vq_mover RX    76.6 / 77.4 MHz   1,831 / 1,827       908 / 909
 vq_cpl         78.8 / 76.4 MHz   2,162 / 2,261       588 / 614
 ============== ================= =================== ===================
+
+The latest ``make lane-timing``, on 84aa91b, gives 86.41 MHz for the arbiter,
+89.15 and 111.63 MHz for the TX and RX movers and 80.61 MHz for the
+reorderer, every unit above 66.7 MHz (``runs/2026-12-21-unit-timing``).

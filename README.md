@@ -33,7 +33,7 @@ uses. It runs, in parallel:
 | Target | What it does |
 |---|---|
 | `make lint` | Verilator lint of all RTL, the core with behavioural models and the top level with the ECP5 models |
-| `make test` | unit tests of every unit (the reposting agent's port checker among them), the specification-based unit tests, the testbench model self-test, the self-tests of the place-and-route summary and the crossing check, the crossing completeness and fanout checks on the synthesized netlist, and the short, dry and per-domain reset top-level runs |
+| `make test` | unit tests of every unit (the reposting agent's port checker among them), the specification-based unit tests, the testbench model self-test, the self-tests of the place-and-route summary, the crossing check and the routed-path search, the crossing completeness and fanout checks on the synthesized netlist, and the short, dry and per-domain reset top-level runs |
 | `make synth` | `synth_ecp5 -nowidelut` of the whole image |
 | `make pack` | `nextpnr-ecp5 --pack-only` for LFE5U-85F CABGA554 with the pin constraints |
 | `make mutate` | the planted faults of `tests/mutations.tsv`, each of which CI's checks must catch |
@@ -77,7 +77,7 @@ CI are recorded under `runs/`.
 | Pin plan checked against the Trellis database, every port with LOCATE and IO_TYPE, the LPF regenerated from its generator | `make check-pins` |
 | Planted faults in the design and the constraints are caught by CI's checks | `make mutate` on `tests/mutations.tsv`, in CI (3da034d) |
 | Emulator late releases 0 at 1 us base plus up to 3 us jitter over 16 seeds of the emulator's own bench | `make test-hme-seeds`, commit 517f8c0 (`doc/hme.rst`) |
-| Units timed alone with a third of margin | tile units at 66.7 MHz: RX mover 113.9 and arbiter 86.7 MHz (aa03b8b), context manager 89.1 and registers 78.0 MHz (515b9e0), fetch 89.6 and reorderer 71.3 to 76.0 MHz (6fc4ae1, c9645bc) (`runs/2026-12-21-tile-fanout`, `doc/interface/lane.rst`); Ethernet port tx 194.4 and rx 184.3 MHz against 166.7, core side 168.2 MHz (`make eth-timing`, 7bce93f); agent 75.4 MHz (`make hb-timing`, d1d588c); emulator core side 70.5 to 73.2 MHz |
+| Units timed alone with a third of margin | every unit target on 84aa91b and again after the fixes (`runs/2026-12-21-unit-timing`): tile units at 66.7 MHz from 77.99 MHz (registers) to 111.63 MHz (RX mover); Ethernet port on seeds 1 to 4 tx 201.7 to 239.7 and rx 171.0 to 197.8 MHz against 166.7, core side 173.9 to 182.2 MHz (`make eth-timing ETH_SEED=n`, d7baa03, tx was 159.9 MHz on seed 1 before it); bridge usb side 159.8 MHz against 133.3, agent 77.1 MHz (`make hb-timing`, 0e73d64); the register block's bus read from the counter RAM through the read adder 7.59 ns against 15 ns, measured in the routed SDF (`make timing-ctx`, fecc4ea); emulator core side 75.3 MHz |
 
 ### Open
 
@@ -85,7 +85,7 @@ CI are recorded under `runs/`.
 |---|---|
 | Full image meets every clock on the committed seed and one other | Not met. The four-seed run on faba989 (`runs/2026-12-21-pnr-full-5`) routed seeds 1 and 3: core (51.01, 54.06), rx0, rx1, sdram0 and usb pass on both; tx (106.41, 115.14 MHz: port 1's TX FIFO read-side reset flop across the die) and sdram1 (133.16, 125.94 MHz: DQ input flop straight into a far read-slot block RAM) miss on both; seeds 2 and 4 were stopped unrouted after 100 minutes, so no bitstream was packed. Main has three RTL changes made after that netlist (agent, emulator front, TX FIFO reset tail). |
 | Full-rate runs at line rate with late releases 0 | `make test-top-full` driven by the agent at e7f03af: full64one at line rate in every direction but the emulators released 1,757 and 1,370 responses late; full64 (two descriptors a chain) at 83 to 92%, with 44.0 busy cycles a packet and RX frames dropped; fullmix at line rate with 542 and 565 late releases. The emulator's scheduling changed afterwards (bounded host wait, due reads served first); the runs were not repeated on the merged design. |
-| Emulator SDRAM side alone at 177.8 MHz on every seed | Not met. 181.5 MHz on the default seed of `make timing-hme` at 6fe44d4 but 168.6 and 164.9 MHz on seeds 1 and 2; the host-wait work after it costs 3 to 5% (173 to 177 MHz on three seeds of a later version), limited by block RAM clock to output and the pick logic. The channel is about 8,400 cells against the plan's 2,800, the host-wait rules about 765 of them |
+| Emulator SDRAM side alone at 177.8 MHz on every seed | Not met. 176.24 MHz on the default seed of `make timing-hme` at 84aa91b (`runs/2026-12-21-unit-timing`). 181.5 MHz on the default seed of `make timing-hme` at 6fe44d4 but 168.6 and 164.9 MHz on seeds 1 and 2; the host-wait work after it costs 3 to 5% (173 to 177 MHz on three seeds of a later version), limited by block RAM clock to output and the pick logic. The channel is about 8,400 cells against the plan's 2,800, the host-wait rules about 765 of them |
 | Directed top-level cases of review rows 4, 5, 7, 9, 10, 14 and 17 | Built, in the release set and not in CI. On c69df86 (working tree): `make test-cases` (avail_event window, double-bit context error, channel stall, SDRAM resets at full rate with 34 and 37 requests open and a TX frame in the first cycle after a tx reset, queue stop and device reset under traffic) passes, `test-cases-release` (link loss at line rate by cable pull and RXC stop, all 1,024 queues from random context SRAM, a good queue beside malformations) passes, and `test-cases-faults` catches all 9 planted faults; `test-cases-misses` fails as listed: a good queue beside a self-looping chain (RX 71.3%), RX with two-descriptor chains beside malformations (85.5%), and a link loss seen only over MDIO. Not run on the merged design. |
 | Emulator late releases 0 on its own 16-seed bench | `make test-hme-seeds` fails on seed 14 at f4b68e3 (one response late on channel 0; 15 of 16 pass) after the emulator's host-wait and scheduling changes; it left CI as a listed miss in c91f0ae |
 | CI within twenty minutes | Not met: the clean-clone run at 3da034d took 1,812 s, of which 1,706 s compiling the top-level testbench (its largest generated C++ file is 6.3 MB); each planted fault builds its own copy, so `make mutate` allows 2,700 s a fault |
