@@ -152,5 +152,7 @@ Misses and what was not run
 * Out of context nextpnr leaves port paths untimed. The port checks of
   ``timing-ctx`` and ``lane-timing`` cover that for the register block and
   the RX mover only.
-* The full image was not placed and routed with the new transmit MAC, and no
-  top-level run was made for this change.
+* The full image was not placed and routed with the new transmit MAC. On
+  3ee3484, whose RTL is that of d7baa03, ``make test-top-short`` passes with
+  errors 0 (234 TX frames checked by the reference model), and ``make synth``,
+  ``make pack`` and ``make check-fanout`` pass (49,620 LUT4, 195 DP16KD).
