@@ -79,8 +79,8 @@ module hme_sdc #(
 
     // The command register sits between the decision and the output cell, so
     // read data reaches the input cell one cycle later than RD_LAT counts,
-    // and a fabric register after the input cell adds one more cycle.
-    localparam CAP_LAT = RD_LAT + 2;
+    // and two fabric registers after the input cell add two more.
+    localparam CAP_LAT = RD_LAT + 3;
 
     // access record: write, epoch, bank, row, column beat, beats-1, first byte, last byte, id
     localparam AW = 1 + 2 + 2 + 12 + 7 + 4 + 4 + 4 + 6;
@@ -1087,14 +1087,17 @@ module hme_sdc #(
 
     // read capture and completions, timed from the command register
 
-    // Read data pass one fabric register after the input cell, so that the
-    // block RAM that takes the last word of a burst may sit anywhere: in
-    // the routed image of faba989 the net from the input cell at the top
-    // edge to the read-slot RAM was 6.8 ns on its own. This register is not
-    // reset, like the input cell's data.
+    // Read data pass two fabric registers after the input cell, so that the
+    // read-slot RAM and the capture registers may sit anywhere. With one
+    // register, the routed image of 84aa91b placed it by the capture logic
+    // and the net from the input cell was 7.4 to 8.5 ns on seeds 2 and 4.
+    // Neither register is reset, like the input cell's data.
+    reg [31:0] dq_pad_q;
     reg [31:0] dq_in_q;
-    always @(posedge clk)
-        dq_in_q <= pad_dq_i;
+    always @(posedge clk) begin
+        dq_pad_q <= pad_dq_i;
+        dq_in_q  <= dq_pad_q;
+    end
     reg [CAP_LAT-1:0] mark_read;
     reg [CAP_LAT-1:0] mark_write;
     reg [12:0]        mark_info [0:CAP_LAT-1];
