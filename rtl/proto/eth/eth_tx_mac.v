@@ -50,6 +50,20 @@ module eth_tx_mac (
 
     wire [31:0] crc_next;
 
+    // The FIFO's side reset is taken through a flop of our own, asserted
+    // with it and released a clock after it, because the routed image of
+    // 84aa91b placed the FIFO's copy across the die from the MAC (5.0 ns on
+    // that net alone). The FIFO shows no word in its first clock out of
+    // reset, so the later release loses nothing.
+    reg fifo_up_q;
+
+    always @(posedge clk or negedge fifo_up) begin
+        if (!fifo_up)
+            fifo_up_q <= 1'b0;
+        else
+            fifo_up_q <= 1'b1;
+    end
+
     wire [1:0] word_bytes = word[34] ? word[33:32] : 2'd3;
     wire       word_done  = byte_last;
     wire [7:0] data_byte  = word[7:0];
@@ -59,14 +73,14 @@ module eth_tx_mac (
     eth_crc32 u_crc (.crc(crc), .data(data_byte), .next(crc_next));
 
     // the next word of the frame is missing if the FIFO was reset meanwhile
-    wire       next_ok    = fifo_valid && !fifo_lost && fifo_up;
-    wire       word_start = gap_end && fifo_valid && fifo_up;
+    wire       next_ok    = fifo_valid && !fifo_lost && fifo_up_q;
+    wire       word_start = gap_end && fifo_valid && fifo_up_q;
     wire       word_next  = (state == S_DATA) && word_done && !word[34];
 
     // The two moments a word is taken are decided a clock early in gap_end
     // and word_take, so that fifo_ready is one gate from flops. It reaches
     // the FIFO's whole read pipeline within the same clock.
-    assign fifo_ready = fifo_valid && fifo_up && (gap_end || word_take);
+    assign fifo_ready = fifo_valid && fifo_up_q && (gap_end || word_take);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -91,7 +105,7 @@ module eth_tx_mac (
             ev_frame   <= 1'b0;
             ev_cut     <= 1'b0;
             gmii_tx_er <= 1'b0;
-            if (!fifo_up)
+            if (!fifo_up_q)
                 fifo_lost <= 1'b1;
             if (fifo_ready) begin
                 word <= fifo_data[34:0];
@@ -110,7 +124,7 @@ module eth_tx_mac (
             // idle, or the last gap byte; the last byte of a word that is
             // not the frame's last, with its FIFO still whole
             gap_end   <= (gap_end && !word_start) || (state == S_GAP && count == GAP_LAST - 4'd1);
-            word_take <= (state == S_DATA) && (lane == 2'd2) && !word[34] && !fifo_lost && fifo_up;
+            word_take <= (state == S_DATA) && (lane == 2'd2) && !word[34] && !fifo_lost && fifo_up_q;
 
             case (state)
             S_IDLE: begin
@@ -199,6 +213,8 @@ module eth_tx_mac (
             $fatal(1, "ERROR eth_tx_mac: byte_last %b at lane %0d of a %0d-byte word", byte_last, lane, word_bytes + 1);
         if (rst_n && word_take != (word_next && !fifo_lost))
             $fatal(1, "ERROR eth_tx_mac: word_take %b in state %0d at lane %0d", word_take, state, lane);
+        if (rst_n && fifo_up && !fifo_up_q && fifo_valid)
+            $fatal(1, "ERROR eth_tx_mac: FIFO word offered in its first clock out of reset");
     end
 `endif
 

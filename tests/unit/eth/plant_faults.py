@@ -57,6 +57,8 @@ FAULTS = [
      "word[31:0] <= {8'd0, word[31:8]};", "eth"),
     ("tx MAC marks a word's last byte one byte late", "rtl/proto/eth/eth_tx_mac.v",
      "(lane + 2'd1 == word_bytes)", "(lane == word_bytes)", "eth"),
+    ("tx MAC takes the FIFO as up only once it offers a word", "rtl/proto/eth/eth_tx_mac.v",
+     "            fifo_up_q <= 1'b1;", "            fifo_up_q <= fifo_valid;", "eth"),
     ("tail of a flushed tx frame kept", "rtl/proto/eth/eth_port.v",
      "tx_discard        <= tx_discard | (tx_words != 9'd0);",
      "tx_discard        <= 1'b0;", "eth"),
