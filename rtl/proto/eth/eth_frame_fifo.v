@@ -62,6 +62,7 @@ module eth_frame_fifo #(
     reg  [AW:0] pub_ptr;
     reg  [AW:0] pub_gray;
     reg  [AW:0] rd_ptr_at_wr;
+    reg  [AW:0] rd_part_at_wr;
     wire [AW:0] rd_gray_at_wr;
 
     reg             ram_we;
@@ -94,6 +95,7 @@ module eth_frame_fifo #(
             pub_ptr      <= {(AW+1){1'b0}};
             pub_gray     <= {(AW+1){1'b0}};
             rd_ptr_at_wr <= {(AW+1){1'b0}};
+            rd_part_at_wr <= {(AW+1){1'b0}};
             ram_we       <= 1'b0;
             wr_ready     <= 1'b0;
         end else begin
@@ -108,7 +110,8 @@ module eth_frame_fifo #(
             written_ptr  <= commit_ptr;
             pub_ptr      <= pub_next;
             pub_gray     <= pub_next ^ (pub_next >> 1);
-            rd_ptr_at_wr <= gray_to_bin(rd_gray_at_wr);
+            rd_part_at_wr <= gray_part(rd_gray_at_wr);
+            rd_ptr_at_wr  <= part_to_bin(rd_part_at_wr);
         end
     end
 
@@ -224,12 +227,28 @@ module eth_frame_fifo #(
         .clk(wr_clk), .rst_n(wr_own_rst_n), .d(done_gray), .q(rd_gray_at_wr)
     );
 
-    function [AW:0] gray_to_bin(input [AW:0] gray);
+    // The read pointer's Gray code is decoded over two clocks, because
+    // synthesis built the one-clock decode as a chain of 12 LUTs (8.1 ns on
+    // rx0 in the routed image of 84aa91b, seed 2). The first clock takes
+    // each bit's prefix inside its group of four, the second adds the
+    // parities of the groups above. The pointer is a clock older, so the
+    // write side only sees less room.
+    function [AW:0] gray_part(input [AW:0] gray);
         integer k;
         begin
-            gray_to_bin[AW] = gray[AW];
-            for (k = AW - 1; k >= 0; k = k - 1)
-                gray_to_bin[k] = gray_to_bin[k+1] ^ gray[k];
+            for (k = AW; k >= 0; k = k - 1)
+                gray_part[k] = (k % 4 == 3 || k == AW) ? gray[k] : gray_part[k+1] ^ gray[k];
+        end
+    endfunction
+
+    function [AW:0] part_to_bin(input [AW:0] part);
+        integer k, g;
+        begin
+            for (k = 0; k <= AW; k = k + 1) begin
+                part_to_bin[k] = part[k];
+                for (g = k - k % 4 + 4; g <= AW; g = g + 4)
+                    part_to_bin[k] = part_to_bin[k] ^ part[g];
+            end
         end
     endfunction
 
