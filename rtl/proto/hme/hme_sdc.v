@@ -139,7 +139,11 @@ module hme_sdc #(
     wire [24:0] in_addr   = in_data[33:9];
     wire [7:0]  in_last   = in_data[7:0];
     wire        in_write  = in_id[5];
-    wire [1:0]  in_bank   = in_addr[9:8];
+    // The bank is the block number XORed with the next three pairs of
+    // address bits. Buffers at a power-of-two stride of 2 to 32 KB then
+    // spread over the four banks instead of all starting in bank 0, and a
+    // 256-byte block still stays in one row of one bank.
+    wire [1:0]  in_bank   = in_addr[9:8] ^ in_addr[11:10] ^ in_addr[13:12] ^ in_addr[15:14];
     wire [AW-1:0] in_record = {in_write, in_epoch, in_bank, in_addr[24:13],
                                in_addr[12:10], in_addr[7:4], in_last[7:4], in_addr[3:0],
                                in_last[3:0], in_id};

@@ -226,6 +226,15 @@ module hme_tb;
         return ^addr[25:8];
     endfunction
 
+    // The controller's bank is addr[10:9] XORed with addr[12:11], addr[14:13]
+    // and addr[16:15]. This sets addr[10:9] so that the block lands in bank 0.
+    function automatic longint in_bank0(input longint addr);
+        longint a;
+        a = addr;
+        a[10:9] = a[12:11] ^ a[14:13] ^ a[16:15];
+        return a;
+    endfunction
+
     function automatic int free_tag(input int port);
         int t;
         t = $urandom % 256;
@@ -723,7 +732,7 @@ module hme_tb;
         reg_write(0, 12'h008, 1);
         for (int n = 0; n < 28; n++) begin
             longint a;
-            a = REGION_B + 64'h4000 * n;
+            a = in_bank0(REGION_B + 64'h4000 * n);
             if (channel_of(a) != 0)
                 a = a ^ 64'h100;
             enqueue(HOST, 1, a, 64);
