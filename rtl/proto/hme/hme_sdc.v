@@ -562,6 +562,8 @@ module hme_sdc #(
     reg           ref_due;
 
     wire [1:0]  sel_epoch = sel[AW-2:AW-3];
+    wire [1:0]  sel_bank  = sel[AW-4:AW-5];
+    wire [1:0]  p_bank    = p_record[AW-4:AW-5];
     wire [1:0]  nxt_epoch = nxt[AW-2:AW-3];
     wire [1:0]  nxt_bank  = nxt[AW-4:AW-5];
     wire [11:0] nxt_row   = nxt[AW-6:AW-17];
@@ -713,6 +715,18 @@ module hme_sdc #(
     wire do_nxt_pre = nxt_pre_go & nxt_pre_ok;
     wire do_nxt_act = nxt_act_go & nxt_act_ok;
 
+    // Idle bank close
+    // A bank that no access in p, sel, nxt or cur is for is closed in a slot
+    // that neither cur nor nxt can use. Most accesses miss their row, so the
+    // next one to that bank then needs only its ACTIVE, which fits under a
+    // single burst of the access before it. The banks that may close are
+    // worked out a cycle ahead, and the slot from registered flags only.
+    reg  [3:0] idle_bank;
+    reg        idle_any;
+    wire nxt_quiet  = ~nxt_base | (~nxt_act_ok & (nxt_match | ~nxt_pre_ok));
+    wire idle_slot  = idle_any & ~cur_may_cmd & nxt_quiet;
+    wire do_idle_pre = idle_slot & ~cmd_after;
+
     // Refresh and initialisation take their bank conditions a cycle ahead
     // too, under the same hold after a command. A burst holds off the
     // PRECHARGE of a refresh for a cycle, since it extends tRAS.
@@ -752,12 +766,20 @@ module hme_sdc #(
 
     wire do_act = do_cur_act | do_nxt_act;
     wire [3:0] act_bank = ({4{cur_act_go}} & cur_act_bank) | ({4{nxt_act_go}} & nxt_act_bank);
-    wire [3:0] pre_bank = ({4{cur_pre_go}} & cur_pre_bank) | ({4{nxt_pre_go}} & nxt_pre_bank) | {4{pre_all}};
+    wire [3:0] pre_bank = ({4{cur_pre_go}} & cur_pre_bank) | ({4{nxt_pre_go}} & nxt_pre_bank) |
+                          ({4{do_idle_pre}} & idle_bank) | {4{pre_all}};
 
     wire promote   = nxt_valid & ~nxt_stale & ~cur_valid & ~ref_due;
     wire nxt_drop  = nxt_valid & nxt_stale;
     wire nxt_open  = ~nxt_valid | promote | nxt_drop;
     wire sel_move  = sel_valid & nxt_open;
+
+    // A bank may close in the next cycle if it is open past tRAS and tWR
+    // and no access that is picked or on its way to cur is for it. An access
+    // in p_valid has no record yet, so no bank closes behind it.
+    wire [3:0] busy_banks = ({4{cur_valid}} & (4'b0001 << cur_bank)) | ({4{nxt_valid}} & (4'b0001 << nxt_bank)) |
+                            ({4{sel_valid}} & (4'b0001 << sel_bank)) | ({4{p_read}} & (4'b0001 << p_bank));
+    wire [3:0] idle_free  = {4{run & ~p_valid & ~ref_due_next}} & bank_open & ras_soon & ~busy_banks;
 
     // A burst of cur also holds off a PRECHARGE from nxt to the same bank,
     // which is possible in the cycle after cur's last burst.
@@ -775,6 +797,8 @@ module hme_sdc #(
             all_idle_ok <= 1'b0;
             ref_pre_want <= 1'b0;
             ref_want     <= 1'b0;
+            idle_bank    <= 4'd0;
+            idle_any     <= 1'b0;
         end else begin
             cur_pre_ok <= cb_open & ras_soon[cur_bank];
             cur_act_ok <= ~cb_open & rc_soon[cur_bank];
@@ -789,13 +813,16 @@ module hme_sdc #(
             // refresh is due and no access is in cur, no ACTIVE can start,
             // so the conditions still hold unless a command went out.
             ref_pre_want <= run & ref_hold & ~cmd_after & all_pre_ok;
+            // one bank at a time, the lowest that may close
+            idle_bank <= idle_free & ~(idle_free << 1) & ~(idle_free << 2) & ~(idle_free << 3);
+            idle_any  <= |idle_free;
             ref_want     <= run & ref_hold & ~cmd_after & all_idle_ok;
             all_idle_ok <= ~(|bank_open) & (&rc_soon);
         end
     end
 
     // command register, {cs_n, ras_n, cas_n, we_n}
-    wire cmd_pre = pre_all | do_cur_pre | do_nxt_pre;
+    wire cmd_pre = pre_all | do_cur_pre | do_nxt_pre | do_idle_pre;
     reg [3:0]  cmd_q;
 
     // RAS# low on the command register marks the cycle after a PRECHARGE,
@@ -803,6 +830,7 @@ module hme_sdc #(
     assign cmd_after = ~cmd_q[2];
     assign act_free  = cmd_q[2] & rrd_ok;
     reg [1:0]  ba_q;
+    wire [1:0] idle_bank_number = {idle_bank[3] | idle_bank[2], idle_bank[3] | idle_bank[1]};
     reg [11:0] a_q;
 
     always @(posedge clk or negedge rst_n) begin
@@ -814,12 +842,12 @@ module hme_sdc #(
             // The bank and row follow the registered slot owner, not the
             // command itself. cur commands only in a slot that it owns, and
             // nxt never does, so the address differs only under a NOP.
-            ba_q  <= cur_may_cmd ? cur_bank : nxt_bank;
+            ba_q  <= cur_may_cmd ? cur_bank : idle_slot ? idle_bank_number : nxt_bank;
             a_q   <= do_burst ? {3'd0, cur_col, 2'b00} : (cur_may_cmd ? cur_row : nxt_row);
             // A PRECHARGE reads only A10, so A10 is cleared where the bank
             // is open and the row bits are left as they are, which keeps the
             // slot decision of nxt out of the address path.
-            a_q[10] <= ~do_burst & (cur_may_cmd ? cur_row[10] & ~cb_open : nxt_row[10] & ~nb_open);
+            a_q[10] <= ~do_burst & (cur_may_cmd ? cur_row[10] & ~cb_open : ~idle_slot & nxt_row[10] & ~nb_open);
             if (pre_all)
                 a_q <= 12'h400;
             else if (init_mrs)
@@ -1232,7 +1260,7 @@ module hme_sdc #(
                 cmd_direct <= cur_write ? CMD_WRITE : CMD_READ;
             else if (do_act)
                 cmd_direct <= CMD_ACT;
-            else if (do_cur_pre || do_nxt_pre)
+            else if (do_cur_pre || do_nxt_pre || do_idle_pre)
                 cmd_direct <= CMD_PRE;
         end
     end
@@ -1285,6 +1313,15 @@ module hme_sdc #(
                         (cur_write ? (wr_ok & wbuf_valid) : rd_ok);
     wire may_cmd_direct = cur_live & (~cur_ready | (cur_write ? wr_ok : rd_ok));
     wire cap_end_direct = cap_busy & (cap_words == 2'd3);
+    // an idle close meets no other command and closes a bank that is open
+    // past tRAS and tWR and that no picked access is for
+    wire [3:0] idle_direct = bank_open & ras_ok & ~busy_banks;
+    always @(posedge clk or negedge rst_n) begin
+        if (rst_n && do_idle_pre && (cur_cmd || do_burst || do_nxt_pre || do_nxt_act || pre_all || ref_any || init_mrs ||
+                                     (idle_bank & ~idle_direct) != 4'd0 || $countones(idle_bank) != 1))
+            $fatal(1, "ERROR hme_sdc: idle close of banks %b, may close %b", idle_bank, idle_direct);
+    end
+
     // the address takes the slot owner, so a command must come from it
     always @(posedge clk or negedge rst_n) begin
         if (rst_n && ((cur_cmd || do_burst) && !cur_may_cmd || (do_nxt_pre || do_nxt_act) && cur_may_cmd))
