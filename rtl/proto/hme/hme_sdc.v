@@ -25,7 +25,8 @@ module hme_sdc #(
     parameter SLACK_FIXED   = 9,
     parameter RUN_SLACK     = 24,
     parameter REF_SLACK     = 12,
-    parameter HOST_HOLD     = 96
+    parameter HOST_HOLD     = 96,
+    parameter SWAP_MARGIN   = 8
 ) (
     input  wire         clk,
     input  wire         rst_n,
@@ -246,8 +247,11 @@ module hme_sdc #(
     // written, so the read never meets that write.
     reg  [AW-1:0] p_record;
     wire [5:0]    p_id_next;
+    wire [6:0]    p_slack_next;
+    reg  [6:0]    p_slack;
     always @(posedge clk) begin
         p_id     <= p_id_next;
+        p_slack  <= p_slack_next;
         p_record <= table_mem[p_id];
     end
 
@@ -451,7 +455,11 @@ module hme_sdc #(
     wire       run_end   = writes_empty |
                            (~write_overdue & (read_overdue | (reads_pending & ~write_first &
                                                               ((wr_run >= WR_RUN) | read_pressed))));
-    wire       pick_free = ~p_valid & ~p_read & ~sel_valid;
+    // The next access is picked only once nxt is empty or cur is down to its
+    // last two bursts, so that a read that falls short of slack while a long
+    // access runs can still be picked ahead of the access after it.
+    reg        pick_soon;
+    wire       pick_free = ~p_valid & ~p_read & ~sel_valid & pick_soon;
     assign     p_id_next = pick_write ? {1'b1, take_due ? dwq_id : wq_id} :
                                         {1'b0, pick_read_id};
     wire       best_free   = best_odd ? (hold_odd == 3'd0) : (hold_even == 3'd0);
@@ -463,6 +471,11 @@ module hme_sdc #(
     wire       pick_odd       = use_force ? drq_id[0] : use_best ? best_odd : ~best_odd;
     assign     pick_write = pick_free & wr_mode & (wq_id_ok | dwq_id_ok) & ~use_force;
     assign     drq_pop    = (pick_free & use_force) | (drq_stale & ~drq_popped);
+    // Slack of the picked access, as far as the pick knows it. A read taken
+    // from the other half of the tree or by force, and a due write, are
+    // given RUN_SLACK or less, so no access is ever moved back past them.
+    assign     p_slack_next = pick_write ? (take_due ? 7'd0 : wq_slack) :
+                              (use_force | ~use_best) ? RUN_SLACK[6:0] : read_slack;
     wire [9:0] drq_left   = drq_deadline - unit_now;
 
     always @(posedge clk or negedge queue_rst_n) begin
@@ -569,6 +582,8 @@ module hme_sdc #(
     wire [11:0] nxt_row   = nxt[AW-6:AW-17];
     wire [3:0]  nxt_nb1   = nxt[AW-25:AW-28];
     wire        cur_write = cur[AW-1];
+    wire        sel_write = sel[AW-1];
+    wire        nxt_write = nxt[AW-1];
     wire [1:0]  cur_epoch = cur[AW-2:AW-3];
     wire [1:0]  cur_bank  = cur[AW-4:AW-5];
     wire [11:0] cur_row   = cur[AW-6:AW-17];
@@ -774,6 +789,20 @@ module hme_sdc #(
     wire nxt_open  = ~nxt_valid | promote | nxt_drop;
     wire sel_move  = sel_valid & nxt_open;
 
+    // Overtake
+    // A picked access that is SWAP_MARGIN units shorter of slack than the
+    // one in nxt changes places with it while nxt waits, so a long access
+    // that has time in hand does not hold a pressed read for its whole
+    // length. Only an access with more than RUN_SLACK is moved back, and two
+    // writes never change places, which keeps writes in order and bounds the
+    // wait of due requests. The decision is taken a cycle ahead, with one
+    // unit more, since a unit may tick in between.
+    reg  [6:0] sel_slack;
+    reg  [6:0] nxt_slack;
+    reg        swap_q;
+    wire swap     = swap_q & ~nxt_open;
+    wire nxt_load = sel_move | swap;
+
     // A bank may close in the next cycle if it is open past tRAS and tWR
     // and no access that is picked or on its way to cur is for it. An access
     // in p_valid has no record yet, so no bank closes behind it.
@@ -941,6 +970,10 @@ module hme_sdc #(
         if (!rst_n) begin
             sel_valid <= 1'b0;
             sel       <= {AW{1'b0}};
+            sel_slack <= 7'd0;
+            nxt_slack <= 7'd0;
+            swap_q    <= 1'b0;
+            pick_soon <= 1'b1;
             nxt_valid <= 1'b0;
             nxt       <= {AW{1'b0}};
             nxt_stale <= 1'b0;
@@ -961,25 +994,38 @@ module hme_sdc #(
             if (p_read) begin
                 sel_valid <= 1'b1;
                 sel       <= p_record;
+                sel_slack <= p_slack;
+            end else if (swap) begin
+                sel       <= nxt;
+                sel_slack <= nxt_slack;
             end else if (sel_move) begin
                 sel_valid <= 1'b0;
+            end else if (unit_tick && sel_slack != 7'd0) begin
+                sel_slack <= sel_slack - 1'b1;
             end
+            swap_q <= sel_valid & nxt_valid & ~p_read & ~nxt_load & ~nxt_open & ~swap_q &
+                      ~(sel_write & nxt_write) & (nxt_slack > RUN_SLACK + 1) &
+                      ({1'b0, sel_slack} + SWAP_MARGIN < {1'b0, nxt_slack});
+            pick_soon <= ~nxt_valid | ~cur_valid | promote | (cur_nb1 - cur_beat <= 4'd1);
 
             // Row matches are compared from registered state, so each is
             // one cycle old; an access is held for the cycle after it loads
             // and after an ACTIVE to its bank, when the match is not yet valid.
-            if (sel_move) begin
+            if (nxt_load) begin
                 nxt_valid <= 1'b1;
                 nxt       <= sel;
+                nxt_slack <= sel_slack;
                 nxt_stale <= (sel_epoch != epoch);
             end else begin
+                if (unit_tick && nxt_slack != 7'd0)
+                    nxt_slack <= nxt_slack - 1'b1;
                 if (promote || nxt_drop)
                     nxt_valid <= 1'b0;
                 nxt_stale <= (nxt_epoch != epoch);
             end
             nxt_match <= (bank_row[nxt_bank] == nxt_row);
-            nxt_fresh <= ~sel_move & ~do_nxt_act & ~(do_cur_act & (cur_bank == nxt_bank));
-            nxt_base  <= ~ref_due_next & ~sel_move & nxt_valid & ~promote & ~nxt_drop &
+            nxt_fresh <= ~nxt_load & ~do_nxt_act & ~(do_cur_act & (cur_bank == nxt_bank));
+            nxt_base  <= ~ref_due_next & ~nxt_load & nxt_valid & ~promote & ~nxt_drop &
                          (nxt_epoch == epoch) & ~(cur_valid & ~(do_burst & cur_last) & (nxt_bank == cur_bank));
 
             if (promote) begin
@@ -1233,7 +1279,7 @@ module hme_sdc #(
         if (!rst_n)
             loaded <= 1'b0;
         else
-            loaded <= sel_move;
+            loaded <= nxt_load;
     end
     always @(posedge clk or negedge rst_n) begin
         if (rst_n && cur_valid && cur_sure && cur_match != (bank_row[cur_bank] == cur_row))
@@ -1313,6 +1359,14 @@ module hme_sdc #(
                         (cur_write ? (wr_ok & wbuf_valid) : rd_ok);
     wire may_cmd_direct = cur_live & (~cur_ready | (cur_write ? wr_ok : rd_ok));
     wire cap_end_direct = cap_busy & (cap_words == 2'd3);
+    // an overtake never reorders two writes and moves back only an access
+    // with more than RUN_SLACK
+    always @(posedge clk or negedge rst_n) begin
+        if (rst_n && swap && ((sel_write && nxt_write) || nxt_slack <= RUN_SLACK || !sel_valid || !nxt_valid))
+            $fatal(1, "ERROR hme_sdc: overtake of %0d units by %0d units, writes %0d %0d",
+                   nxt_slack, sel_slack, nxt_write, sel_write);
+    end
+
     // an idle close meets no other command and closes a bank that is open
     // past tRAS and tWR and that no picked access is for
     wire [3:0] idle_direct = bank_open & ras_ok & ~busy_banks;
