@@ -91,8 +91,10 @@ sent only after the write burst has completed in the SDRAM, so the write is
 then visible to every later read from either port. A write is sent only
 after its last beat has been accepted. The SDRAM controller serves queued
 accesses in the order of their target times, less the latency left after the
-access, except that writes go in runs and a read to the bank of the access
-before it may wait for reads to other banks while it has slack. Host-side
+access, except that writes go in runs, a read to the bank of the access
+before it may wait for reads to other banks while it has slack, and an
+access picked next may overtake one with 8 units (16 core cycles) more slack
+that has not started. Two writes are never reordered this way. Host-side
 requests are sent as due and are then held at a fixed slack of 24 units of
 two core cycles, so they go ahead of tile-side requests with more slack than
 that and after those with less. A due request that has waited 96 units in
@@ -116,6 +118,13 @@ side the input stage takes up to two beats while the channel is full or busy
 with the host port, and ``treq_ready`` then drops until the first of them
 moves on. ``treq_ready`` is driven from registers and does not depend on any
 tile-side input in the same cycle.
+
+``treq_ready`` is also low while the work queued in the SDRAM domain is above
+``WORK_LIMIT``. Every request sent to the SDRAM domain and not yet completed
+counts its 16-byte bursts plus one, so the default of 48 is, for example,
+eight 64-byte accesses of five bursts or 24 single-burst ones. A request
+held this way is not yet accepted, and its round trip starts only when it
+is. Host-side requests are never held for queued work.
 
 ``treq_ready`` and ``hreq_ready`` are low while the core or SDRAM domain is in
 reset, while the SDRAM is being initialised and while unanswered requests are
@@ -152,6 +161,9 @@ Offset Name        Access Reset        Meaning
 0x014  JITTER      RW     150          jitter range, core cycles, bits 11:0
 0x018  SEED        RW     0x00000001   LFSR seed, loaded on write, 0 loads 1
 0x01C  LEAD        RW     160          write start lead, core cycles, 11:0
+0x020  WORK_LIMIT  RW     48           queued work above which the tile port
+                                       takes no request, bursts plus one per
+                                       access, bits 10:0
 0x040  BUSY        RO     0            SDRAM cycles with an access under way
                                        or a refresh pending
 0x044  ACTIVATES   RO     0            ACTIVE commands issued
@@ -184,7 +196,9 @@ Bits  Name      Meaning
 Reserved bits read as zero and ignore writes. A write to a read-only
 register, or an access to an offset not listed, completes with ``rb_err``.
 ``BASE``, ``JITTER`` and ``LEAD`` apply to requests that the core side takes
-more than one cycle after the write. Writing ``JITTER`` or ``SEED`` reloads
+more than one cycle after the write, and ``WORK_LIMIT`` from the second cycle
+after the write. A limit of 2,047 never holds the port, since the 64 entries
+can queue at most 1,088. Writing ``JITTER`` or ``SEED`` reloads
 the LFSR from ``SEED`` and discards jitter values drawn earlier, so a run is
 repeatable from the seed. Writing ``BASE`` discards the values drawn earlier
 without reloading the LFSR.

@@ -93,6 +93,7 @@ module hme_front #(
     reg [TW-1:0] base_cycles;
     reg [TW-1:0] jitter_range;
     reg [TW-1:0] lead_cycles;
+    reg [10:0]   work_limit;
     reg [31:0]   seed;
     reg [31:0]   count_late;
     reg [31:0]   count_requests;
@@ -253,7 +254,8 @@ module hme_front #(
 
     wire tin_take = tin_valid & ~sel_host & q_ready;
     wire tin_push = treq_valid & treq_ready;
-    assign treq_ready = link_ok & ~replaying & ~skid_valid;
+    reg    work_full;
+    assign treq_ready = link_ok & ~replaying & ~skid_valid & ~work_full;
     assign hreq_ready = sel_host & q_ready;
 
     always @(posedge clk or negedge rst_n) begin
@@ -585,6 +587,52 @@ module hme_front #(
     assign cq_ready = 1'b1;
     wire [5:0] cq_id = cq_data[5:0];
     wire cq_hit = cq_valid & (cq_data[7:6] == sd_epoch) & e_sent[cq_id];
+
+    // Work queued in the SDRAM domain
+    // Each access sent and not yet completed counts its bursts and one more
+    // for its row and turnaround. Above WORK_LIMIT the tile port takes no new
+    // request, because a channel that is offered more than it can carry
+    // would otherwise let every queued access run past its target. An SDRAM
+    // reset drops the queued work, and the replay counts it again.
+    reg  [3:0] work_bursts [0:NE-1];
+    reg  [10:0] work_queued;
+    reg        work_sent;
+    reg        work_done;
+    reg  [3:0] work_sent_bursts;
+    reg  [3:0] work_done_bursts;
+    always @(posedge clk) begin
+        if (q_first)
+            work_bursts[new_id] <= last_byte[7:4];
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            work_sent        <= 1'b0;
+            work_done        <= 1'b0;
+            work_sent_bursts <= 4'd0;
+            work_done_bursts <= 4'd0;
+            work_queued      <= 11'd0;
+            work_full        <= 1'b0;
+        end else begin
+            work_sent        <= d_push;
+            work_done        <= cq_hit;
+            work_sent_bursts <= work_bursts[d_id];
+            work_done_bursts <= work_bursts[cq_id];
+            if (!link_ok)
+                work_queued <= 11'd0;
+            else
+                work_queued <= work_queued + (work_sent ? {7'd0, work_sent_bursts} + 11'd2 : 11'd0)
+                                           - (work_done ? {7'd0, work_done_bursts} + 11'd2 : 11'd0);
+            work_full <= (work_queued > work_limit);
+        end
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk or negedge rst_n) begin
+        if (rst_n && link_ok && work_done && !work_sent && work_queued < {7'd0, work_done_bursts} + 11'd2)
+            $fatal(1, "ERROR hme_front: queued work %0d below a completion of %0d", work_queued, work_done_bursts + 2);
+    end
+`endif
 
     // release engines, port 0 tile, port 1 host
     reg  [1:0]  r_busy;
@@ -930,6 +978,7 @@ module hme_front #(
             5'h05: begin rb_value = {{(32-TW){1'b0}}, jitter_range}; rb_writable = 1'b1; end
             5'h06: begin rb_value = seed;                           rb_writable = 1'b1; end
             5'h07: begin rb_value = {{(32-TW){1'b0}}, lead_cycles};  rb_writable = 1'b1; end
+            5'h08: begin rb_value = {21'd0, work_limit};             rb_writable = 1'b1; end
             5'h10: rb_value = counter_binary;
             5'h11: rb_value = counter_binary;
             5'h12: rb_value = counter_binary;
@@ -967,6 +1016,7 @@ module hme_front #(
             jitter_range   <= 12'd150;
             jitter_mask    <= smear(12'd150);
             lead_cycles    <= 12'd160;
+            work_limit     <= 11'd48;
             seed           <= 32'd1;
             clear_counters <= 1'b0;
             jit_flush      <= 1'b0;
@@ -987,6 +1037,7 @@ module hme_front #(
                     end
                     10'h006: seed <= rb_wdata;
                     10'h007: lead_cycles <= rb_wdata[TW-1:0];
+                    10'h008: work_limit  <= rb_wdata[10:0];
                     default: ;
                 endcase
             end

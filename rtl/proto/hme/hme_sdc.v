@@ -576,7 +576,6 @@ module hme_sdc #(
 
     wire [1:0]  sel_epoch = sel[AW-2:AW-3];
     wire [1:0]  sel_bank  = sel[AW-4:AW-5];
-    wire [1:0]  p_bank    = p_record[AW-4:AW-5];
     wire [1:0]  nxt_epoch = nxt[AW-2:AW-3];
     wire [1:0]  nxt_bank  = nxt[AW-4:AW-5];
     wire [11:0] nxt_row   = nxt[AW-6:AW-17];
@@ -731,7 +730,7 @@ module hme_sdc #(
     wire do_nxt_act = nxt_act_go & nxt_act_ok;
 
     // Idle bank close
-    // A bank that no access in p, sel, nxt or cur is for is closed in a slot
+    // A bank that no access in sel, nxt or cur is for is closed in a slot
     // that neither cur nor nxt can use. Most accesses miss their row, so the
     // next one to that bank then needs only its ACTIVE, which fits under a
     // single burst of the access before it. The banks that may close are
@@ -804,11 +803,12 @@ module hme_sdc #(
     wire nxt_load = sel_move | swap;
 
     // A bank may close in the next cycle if it is open past tRAS and tWR
-    // and no access that is picked or on its way to cur is for it. An access
-    // in p_valid has no record yet, so no bank closes behind it.
+    // and no access in sel, nxt or cur is for it. No bank closes while a
+    // picked record is on its way to sel, because that record comes out of
+    // the access table's block RAM too late to be compared.
     wire [3:0] busy_banks = ({4{cur_valid}} & (4'b0001 << cur_bank)) | ({4{nxt_valid}} & (4'b0001 << nxt_bank)) |
-                            ({4{sel_valid}} & (4'b0001 << sel_bank)) | ({4{p_read}} & (4'b0001 << p_bank));
-    wire [3:0] idle_free  = {4{run & ~p_valid & ~ref_due_next}} & bank_open & ras_soon & ~busy_banks;
+                            ({4{sel_valid}} & (4'b0001 << sel_bank));
+    wire [3:0] idle_free  = {4{run & ~p_valid & ~p_read & ~ref_due_next}} & bank_open & ras_soon & ~busy_banks;
 
     // A burst of cur also holds off a PRECHARGE from nxt to the same bank,
     // which is possible in the cycle after cur's last burst.

@@ -207,6 +207,12 @@ module hme_tb;
     bit     check_upper = 0;
     bit     host_probe = 0;
     longint host_probe_max = 0;
+    // cycles in which channel 0 held a tile request at its port
+    bit     count_held = 0;
+    longint held_cycles = 0;
+    always @(posedge clk)
+        if (count_held && c_req_valid[TILE][0] && !c_req_ready[TILE][0])
+            held_cycles++;
     int     base_now = 50;
     int     jitter_now = 150;
     longint lat_min = 1 << 30;
@@ -522,6 +528,7 @@ module hme_tb;
         reg_expect(1, 12'h000, 32'h484D4501);
         reg_expect(0, 12'h010, 50);
         reg_expect(0, 12'h014, 150);
+        reg_expect(0, 12'h020, 48);
         rb(0, 0, 12'h0FC, 0, rd, er);
         if (!er) fail("unlisted register did not return an error");
         rb(0, 1, 12'h040, 1, rd, er);
@@ -584,7 +591,11 @@ module hme_tb;
         wait_idle(2000);
         $display("[%0t] out-of-range read answered while the SDRAM domain was down", $time);
 
-        // SDRAM reset of channel 0 with requests outstanding
+        // SDRAM reset of channel 0 with requests outstanding. The two reset
+        // cases fill the channels on purpose, so WORK_LIMIT is lifted until
+        // the core reset sets it back.
+        reg_write(0, 12'h020, 2047);
+        reg_write(1, 12'h020, 2047);
         reg_write(0, 12'h01C, 200);
         for (int n = 0; n < 48; n++)
             enqueue(TILE, n % 4 == 0, (n % 4 == 0 ? REGION_B : REGION_A) + 256 * ($urandom % 256), 256);
@@ -799,6 +810,34 @@ module hme_tb;
                 fail($sformatf("HOST_WAIT %0d outside 1 to %0d", host_wait, HOST_BOUND));
             if (host_probe_max > HOST_BOUND + 16)
                 fail($sformatf("host read answered after %0d cycles at the port, bound %0d", host_probe_max, HOST_BOUND));
+        end
+
+        // Tile reads of 64 bytes offered back to back to channel 0 at the
+        // worst-case round trip, about twice what the channel carries. The
+        // port must hold the tile at WORK_LIMIT and release nothing late.
+        reg_write(0, 12'h010, 50);
+        reg_write(0, 12'h014, 150);
+        wait_idle(2000);
+        reg_write(0, 12'h008, 1);
+        held_cycles = 0;
+        count_held = 1;
+        for (int n = 0; n < 600; n++) begin
+            longint a;
+            a = REGION_A + 256 * ($urandom % 512) + 64 * ($urandom % 4);
+            if (channel_of(a) != 0)
+                a = a ^ 64'h100;
+            enqueue(TILE, 0, a, 64);
+        end
+        wait_idle(40000);
+        count_held = 0;
+        begin
+            int late;
+            rb(0, 0, 12'h050, 0, late, er);
+            $display("[%0t] channel 0 tile overload: late %0d, tile port held %0d cycles", $time, late, held_cycles);
+            if (late != 0)
+                fail($sformatf("channel 0 released %0d responses late under a tile overload", late));
+            if (held_cycles == 0)
+                fail("the tile port was never held under a tile overload");
         end
 
         if (model_errors[0] != 0 || model_errors[1] != 0)
