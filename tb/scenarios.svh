@@ -390,6 +390,10 @@ task automatic report_counters();
     note("ref", $sformatf("hme1 LATE %0d", value));
     if (value != 0)
         fail("ref", $sformatf("host-memory emulator 1 released %0d responses late", value));
+    reg_rd(R_HME0 + 16'h060, value);
+    note("ref", $sformatf("hme0 HOST_WAIT %0d core cycles", value));
+    reg_rd(R_HME1 + 16'h060, value);
+    note("ref", $sformatf("hme1 HOST_WAIT %0d core cycles", value));
     reg_rd(R_ETH0 + 16'h054, value);
     if (value != 0)
         fail("ref", $sformatf("port 0 dropped %0d good RX frames for want of FIFO space", value));
