@@ -28,17 +28,18 @@ its result, is in the verification plan.
        burst, writes drained in runs). Cycles per packet derived in the
        specification with a target of 40 or fewer.
      - ``test-top-full`` at 4 us with per-channel counters and ``LATE`` 0,
-       driven by the reposting agent (e7f03af): 39.2 busy cycles a packet
-       at 64 bytes in one descriptor, but ``LATE`` is not 0, so not met yet
-       (``runs/2026-12-21-full-agent``).
+       driven by the reposting agent: full64one on 244e743 at line rate with
+       38.3 busy cycles a packet and ``LATE`` 0 on both channels, the tile
+       port held 24% of cycles; fullmix still 406 / 415 late, so not met
+       for mixed frames (``runs/2026-12-21-full-late``).
    * - 2
      - Channel select on address bit 8 puts every buffer at 2 KB stride on
        channel 0, about 115% of its bandwidth, while channel 1 idles.
      - high
      - Channel is the parity of address bits 25 to 8.
      - ``test-top-balance``, full-rate runs at 2,048 and 1,792 byte strides:
-       busy counts 1.8% and 0.7% apart (e7f03af); both runs also count late
-       releases.
+       busy counts 1.9% and 0.5% apart (244e743); they still count 3 and 3
+       late releases (``runs/2026-12-21-full-late``).
    * - 3
      - Three 64-bit ring addresses and four indices fill the 256 data bits,
        leaving no room for size, vector, lane, features or state.

@@ -54,6 +54,19 @@ channel is full, the host port has the turn or no jitter value is ready,
 gets its target counted from when it leaves the stage. A write to ``BASE``
 discards the values drawn so far.
 
+The core side also keeps the work queued in the SDRAM domain: every access
+sent and not yet completed counts its bursts plus one for its row and
+turnaround, taken from a 64 x 4 table of burst counts written at acceptance.
+While that sum is above ``WORK_LIMIT`` (48, a register), ``treq_ready`` is
+held low, so the tile offers its next request again later instead of having
+it accepted into a queue that cannot meet its target. The flag is a
+register, so ``treq_ready`` still comes from flip-flops only. Host requests
+are never held this way, and an SDRAM reset clears the sum, since the replay
+counts every resent access again. With 64-byte frames at line rate the sum
+stayed below 48 for 90% of the time in steady state (``full64one`` before
+the limit), so the limit acts mostly in overload, such as the start of
+traffic, when the tile fills its TX FIFOs faster than the wire empties them.
+
 Reads are sent at once, in issue order. Tile writes wait in an issue-order
 queue that holds each write's slot and a 16-bit target, and the head is sent
 once its target is ``LEAD`` cycles away. Host writes are sent at once. A
@@ -118,13 +131,22 @@ SDRAM controller
 The channel address ``{addr[25:9], addr[7:0]}`` is mapped so that a 256-byte
 block stays in one row and consecutive blocks go to consecutive banks.
 
-========= ============== ====================================================
-Field     Channel bits   Note
-========= ============== ====================================================
-bank      9:8            block number bits 1:0
-column    12:10, 7:2     eight blocks per 2 KB row
-row       24:13          4,096 rows
-========= ============== ====================================================
+========= ===================== =============================================
+Field     Channel bits          Note
+========= ===================== =============================================
+bank      9:8 ^ 11:10 ^ 13:12   block number bits 1:0, XORed with the next
+          ^ 15:14               three pairs
+column    12:10, 7:2            eight blocks per 2 KB row
+row       24:13                 4,096 rows
+========= ===================== =============================================
+
+The XOR spreads buffers that start on a power-of-two stride over the four
+banks. Without it, the agent-driven runs, which lay buffers 4 KB apart,
+started every payload access in bank 0. For one row the map is still one to
+one, so a sequential stream uses each row of each bank once. Strides of 2 to
+32 KB spread evenly over the banks of each channel. Note that XORing all the
+pairs up to bit 24 would be worse, because the channel is the parity of the
+same bits and the banks of one channel would then fall into two of the four.
 
 The controller uses burst length 4, so one burst carries one 16-byte beat,
 and keeps every row open until another row of the bank is needed (open page).
@@ -214,8 +236,18 @@ read was pressed and went back to the pool or to a park register with the
 beat to resume at. In the mixed-frame run it left 623 and 676 responses late
 against 665 and 682 without it (same testbench, working trees after
 0f451e7), and in the 64-byte run it split most payloads and cut the data
-efficiency from 83.1% to 77.0%, so it was taken out again. Long transfers
-are therefore not the main cause of the late releases in the mixed run.
+efficiency from 83.1% to 77.0%, so it was taken out again.
+
+We tried it once more on top of the late pick and the overtake, with a pick
+made at once for a read under ``RUN_SLACK``, the rest of a cut read parked
+in ``sel`` and resumed at its next beat, and a read for another bank picked
+ahead of the best read when it had at most 8 units more slack. In the
+probed testbench ``fullmix`` then gave 548 and 583 late releases against 410
+and 438 without those changes, and ``full64one`` 19 and 29 against 2 and 2.
+The early pick commits a pressed read to ``sel`` at once, which takes back
+what the late pick gains, and the bank preference hardly ever applied (31.6%
+of accesses followed one to the same bank before, 30.3% after), so all three
+were taken out.
 
 Note that the tree compares slack saturated at 127 units and the front
 saturates at 255 core cycles, so reads with ``BASE`` plus ``JITTER`` above
@@ -232,6 +264,35 @@ PRECHARGE and ACTIVE for ``nxt`` go into slots where ``cur`` cannot issue, so
 an access to another bank starts right after the last burst of the one
 before. ``cur`` is loaded only when it is empty, so the load does not depend
 on the command choice.
+
+The pick waits until ``nxt`` is empty or ``cur`` is down to its last two
+bursts. ``sel`` then stays free while a long access runs, and a read that
+falls short of slack in that time can still be picked ahead of the access
+after it. ``sel`` and ``nxt`` keep the slack of their access, counting down
+with the pool. When the access in ``sel`` has 8 units (``SWAP_MARGIN``) less
+slack than the one in ``nxt``, the two change places, unless both are writes
+or the one in ``nxt`` has ``RUN_SLACK`` or less. So writes stay in issue
+order and a due access is never moved back, which keeps the host-side bound
+below. The swap is decided a cycle ahead and asks for one unit more than
+``RUN_SLACK``, because a unit may tick in between. A simulation check stops
+the run if a swap moves back an access with ``RUN_SLACK`` or less or two
+writes.
+
+Most accesses miss their row, and after a single-burst access ``nxt`` has
+about three cycles, too few for PRECHARGE, tRP and ACTIVE. A bank that no
+access in ``sel``, ``nxt`` or ``cur`` is for is therefore closed as soon as
+it is past tRAS and tWR, in a slot that neither ``cur`` nor ``nxt`` can use,
+so the next access to it needs only its ACTIVE. No bank closes while a
+picked record is on its way to ``sel``, because the record comes from the
+access table's block RAM too late to be compared (a first version that
+compared it ran ``sd_clk`` at 119.9 MHz out of context). The banks that may
+close are registered a cycle ahead and one is closed at a time, and the slot
+is taken from registered flags (``cur`` owns no slot, ``nxt`` wants no
+command), so the idle close adds one term to the PRECHARGE pin and a
+multiplexer input to the bank address. A row left open for a later access
+to the same row is lost this way, which costs little, as only about 20% of
+accesses found their row open. A simulation check stops the run if an idle
+close meets another command or closes a bank that is in use or inside tRAS.
 
 Every command is decided from registered flags, so that a decision is two
 LUT levels deep. Each bank keeps an open flag and three timers (tRCD, tRAS
@@ -592,7 +653,129 @@ busy cycles of channel 0 went in ``fullmix``: words on the bus 81%, waiting
 for PRECHARGE and ACTIVE 9%, tRCD 3%, the cycle after a load or an ACTIVE
 5% and refresh 0.5%, with about 17,000 read-to-write turnarounds. Splitting
 did not lower the count of late releases, so the long transfers are not the
-main cause. The late releases in ``fullmix`` were not traced further.
+main cause. The late releases in ``fullmix`` are traced in the next section.
+
+Late releases in the agent-driven runs
+--------------------------------------
+
+With the reposting agent in place of the driver (84aa91b), ``full64one``
+still released 5,127 and 2,603 responses late. We added prints to a copy of
+the emulator that log every access from acceptance to release (kind, target,
+slack on arrival, pick, bursts, completion) and classify every ``sd_clk``
+cycle of the controller, and ran the testbench with it. The prints do not
+change the design, and the probed run gave the same counts as the plain one.
+
+Every late release was a tile request whose own data or acknowledgement was
+not back at its target (3,738 reads and 1,389 writes on channel 0), as
+``LATE`` counts them. A read held only behind an earlier late read of the
+release groups is not counted, so the group chain does not count one late
+read several times. The late accesses had arrived with a median 52 units of
+slack, waited a median 340 ``sd_clk`` cycles in the pool and were picked at
+0 units, after about 15 tile reads, 5 tile writes and 3 host requests that
+were themselves picked at 0 or 1 unit. So the order was right and the
+channel was short of time. Slack saturation played no part, since ``BASE``
+plus ``JITTER`` is 200 core cycles. Host reads were picked at their held 24
+units, behind the pressed tile accesses, and host writes mostly once they
+were overdue. The cycles of channel 0 went as follows (share of all cycles
+of the run, same probes):
+
+========================================= ======== ==========
+Cycles with                               84aa91b  244e743
+========================================= ======== ==========
+data on the bus                           67.5%    68.7%
+``cur`` waiting for PRECHARGE and ACTIVE  11.4%    8.0%
+``cur`` waiting for tRCD                  7.4%     5.1%
+read to write turnaround                  1.1%     2.4%
+refresh, load hold, other                 0.5%     0.7%
+no access in ``cur`` but work queued      1.4%     2.5%
+idle                                      10.7%    12.7%
+========================================= ======== ==========
+
+Three things made the row time so large. The buffers of the runs are laid
+4 KB apart, so every payload access started in bank 0, which took 53% of
+channel 0's accesses, and 47% of all accesses followed one to the same bank,
+which ``nxt`` cannot prepare. The bank map now XORs the block number with
+three higher pairs of bits (see "SDRAM controller"). Most accesses miss
+their row (1.20 activates for 1.50 requests a packet), and after a
+single-burst access ``nxt`` has about three cycles, so ``cur`` opened 78% of
+the rows itself. The idle close now leaves such banks closed. Together these
+took the data efficiency from 82.5% to 88.0% and the late releases to 2,083
+and 783.
+
+Nearly all of those were then in the first 600 us of traffic (400 to 1,000
+us), when the tile fills its TX FIFOs faster than the wire empties them. The
+channels were asked for about 8% more bursts than in steady state (data on
+the bus 74 to 77% of the cycles against 69 to 72%), and the queued work
+was above 96 units (bursts plus one per access) for half of that time,
+against never in steady state. No order can
+serve an overload, and earliest deadline first spreads the shortfall over
+every queued access. The tile port is therefore held while the queued work
+is above ``WORK_LIMIT`` (see "Core side"). A request that the port holds is
+not yet accepted, so its round trip is not lengthened, and one that is
+accepted finds about 48 units of queued work ahead of it, about 80 core
+cycles of channel time, or a little more, since requests already in the
+input stage and tile writes sent later still add to it, plus whatever falls
+due before it later. That is not a hard bound for a request with only
+``BASE`` to go, and the few late releases left in the balance runs and in
+``full64`` come from such moments. The three of ``balance2048`` on channel 0
+completed 1 to 7 core cycles after their target: one had only ``BASE`` to
+go, and two arrived with 37 and 43 units and waited about 220 ``sd_clk``
+cycles behind seven accesses picked at 0 to 4 units. The limit of 48 was
+chosen from the measured queued work of ``full64one`` before the limit,
+which stayed below 48 for 90% of the steady-state time and for 15% of the
+first 600 us. At 64 the probed run still released 29 and 19 late.
+
+In ``fullmix`` the late reads are different. They arrived with a median 8
+units and waited only one access in the pool, but 256-byte reads with
+little jitter have almost no room. Such a read takes 64 ``sd_clk`` cycles
+on the bus and the fixed part of the round trip about 48, so with ``BASE``
+at 50 core cycles (133 ``sd_clk`` cycles) it can wait about 20 cycles, less
+than one long access that has already started. About 60% of the late reads
+in ``fullmix`` are reads of 192 to 256 bytes with a round trip of 75 core
+cycles or less, and 14% of all such reads were late. The late pick and the
+overtake let a pressed read past an access that has not started and took
+``fullmix`` from 623 and 592 to 513 and 503 (probed testbench), and the
+work limit to 410 and 438. What is left needs the access in ``cur`` to be
+cut for a pressed read, which the first try above did not achieve, or
+shorter tile reads.
+
+The runs of ``make tb-run-full64one``, ``tb-run-fullmix``,
+``tb-run-balance2048``, ``tb-run-balance1792`` and ``tb-run-full64`` on
+84aa91b and 244e743 (``runs/2026-12-21-full-late``) give the figures below.
+Rates are port 0 TX and RX, then port 1 TX and RX, in % of line rate (RX at
+1 Mpps in the balance runs), busy is both channels' cycles per packet,
+efficiency is four words a burst over the channel's busy cycles, and held is
+the share of cycles in which the tile port was held.
+
+=========== ======= ======================= ============== ===== =========== =====
+Run         Commit  Rates (%)               LATE 0 / 1     Busy  Efficiency  Held
+                                                                 0 / 1 (%)
+=========== ======= ======================= ============== ===== =========== =====
+full64one   84aa91b 100.0 101.9 100.0 102.1 5,127 / 2,603  39.90 82.5 / 82.7 3.6%
+full64one   244e743 100.0 100.1 100.0 100.2 0 / 0          38.27 88.1 / 87.5 24.3%
+fullmix     84aa91b 100.0 100.0 100.0 100.0 608 / 644      298.2 85.8 / 86.0 0.4%
+fullmix     244e743 100.0 100.0 100.0 100.0 406 / 415      280.9 90.2 / 90.5 3.6%
+balance2048 84aa91b 100.0 67.2 100.0 67.2   755 / 466      42.35 80.6 / 80.8 1.6%
+balance2048 244e743 100.0 67.2 100.0 67.2   3 / 0          39.96 85.7 / 85.8 4.3%
+balance1792 84aa91b 100.0 67.2 100.0 67.2   309 / 369      41.21 82.7 / 83.0 1.1%
+balance1792 244e743 100.0 67.2 100.0 67.2   0 / 3          39.63 86.0 / 86.4 7.0%
+full64      84aa91b 93.5 83.1 93.7 82.9     14,943 / 9,653 45.14 78.4 / 78.5 19.4%
+full64      244e743 89.7 83.3 89.9 84.5     1 / 1          43.25 84.9 / 84.6 27.6%
+=========== ======= ======================= ============== ===== =========== =====
+
+The fullmix row of 84aa91b comes from the probed testbench. ``HOST_WAIT``,
+which the runs now print, was 188 to 238 core cycles on 244e743, inside the
+specification's 440 for a request with no due request ahead of it. None of
+the changes adds to a step of that bound: a due access is never moved back
+by an overtake, the late pick leaves at most ``nxt`` and the end of ``cur``
+ahead of a forced read instead of ``sel``, ``nxt`` and ``cur``, and the work
+limit holds only the tile port. The idle close takes a slot that no access
+wanted, but the cycle after it can delay a PRECHARGE or ACTIVE by one
+``sd_clk`` cycle, four cycles for the four accesses of the bound, which the
+rounding from 423 to 440 core cycles covers. So the bound stands as derived
+under "Host-side wait". The price of the limit is the held share, 24.3% in
+``full64one`` against 3.6%, and in ``full64``, which is short of line rate
+anyway, TX fell from 93.5 to 89.7%.
 
 SDRAM interface timing budget
 -----------------------------
@@ -899,14 +1082,31 @@ this test only reaches with the extra cycle.
 Known weaknesses
 ----------------
 
-* The late-release count is 0 for the 64-byte mix on seeds 1 to 16, but
-  not in any full-rate run (see "Line-rate runs"). The 64-byte runs are
-  overloaded, and the late releases of the mixed run were not traced.
+* ``LATE`` is 0 in ``full64one`` at 244e743, but ``fullmix`` still releases
+  406 and 415 responses late, the balance runs 3 and 3 and ``full64`` 1
+  and 1 (see "Late releases in the agent-driven runs"). The late reads of
+  ``fullmix`` are mostly 256-byte reads with little jitter, which have about
+  20 ``sd_clk`` cycles to wait and find a long access under way. The next
+  step is to cut the read in ``cur`` for such a read without committing the
+  read to ``sel`` early, or shorter tile reads.
+* ``WORK_LIMIT`` is a measured setting, not a bound. The new overload case of
+  ``make test-hme`` releases one read late on seed 13 of ``make
+  test-hme-seeds``, so that target passes 15 of the 16 seeds (the 64-byte
+  mix has ``LATE`` 0 on all 16).
+* The limit holds the tile port for 24% of the cycles of ``full64one`` and
+  28% of ``full64``, against 4% and 19% before, and ``full64`` lost 4% of
+  its TX rate with it.
+* ``LATE`` counts a response only when its own data or acknowledgement was
+  not back at its target. A read held behind an earlier late read of the
+  release groups, or behind a busy port, leaves after its target without
+  being counted. In ``full64one`` about 7,800 tile reads a channel left more
+  than two cycles after their target that way (probed run, 244e743).
 * The bound on the host wait (440 + 50 h core cycles) is a sum of worst
   cases and is far above what the runs show. The unit case measured 268
-  cycles under a threefold tile overload. The full-rate runs have not been
-  checked against it, and the reposting agent, which depends on it, is not
-  in them yet.
+  cycles under a threefold tile overload, and the agent-driven runs at
+  244e743 print 188 to 238 cycles. A run cannot see h, so 440 is the bound
+  only for a request that met no due request, and the runs print the figure
+  without checking it.
 * Under overload the deadline scheduler leaves more responses late than the
   older one did. The core and SDRAM reset test of the specification offers
   random requests of up to 256 bytes on every cycle, several times what a
@@ -920,14 +1120,18 @@ Known weaknesses
   ``LATE`` and passes.
 * ``sd_clk`` does not meet 177.8 MHz out of context. It did on the default
   seed at 6fe44d4 (181.52 MHz), and the host-wait rules that followed cost
-  part of that: at e231b75 the default seed gives 173.16 MHz and seeds 1
-  and 2 give 176.30 and 177.18 MHz. The worst paths are the block RAM clock
-  to output into a register (4.26 ns and a route of 1.2 to 2.0 ns, no
-  logic) and the pick into the queues and the pool. The core clock meets
-  66.7 MHz on the three seeds. Neither has been checked in a routed full
-  image since 8d71398.
+  part of that: at e231b75 the default seed gives 173.16 MHz and seeds 1 and
+  2 give 176.30 and 177.18 MHz. At 244e743 the default seed gives 172.86 MHz
+  and seeds 2 and 3 give 177.12 and 176.27 MHz (176.24, 167.98 and 169.92 at
+  84aa91b). The worst path on the default seed runs from the pick into the
+  due read queue (5.78 ns, seven LUT levels, three quarters of it routing).
+  The core clock meets 66.7 MHz on the three seeds (68.72, 69.74 and 70.51
+  MHz, against 75.31, 71.37 and 69.31 MHz at 84aa91b). Neither has been
+  checked in a routed full image since 8d71398.
 * The channel takes 8,478 logic cells (e231b75), against 2,800 LUTs in the
-  plan. The bounded host wait added 765 of them.
+  plan. The bounded host wait added 765 of them. The synthesis of ``make
+  timing-hme`` at 244e743 has 6,237 LUT4 and 4,665 flip-flops against 6,008
+  and 4,604 at 84aa91b. ``make area`` was not run on it.
 * A tile request that waits in the input stage, because the channel is full,
   the host port has the turn or no jitter value is ready, has its target
   counted from when it leaves the stage, so its round trip at the port is

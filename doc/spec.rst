@@ -249,7 +249,12 @@ base plus up to 3 us of uniform jitter, 200 core cycles), measured at the
 tile memory port from the acceptance of a request to its last data beat or
 its acknowledgement. Every line-rate requirement below holds at this round
 trip, and the full-rate runs use it (``BASE`` 50, ``JITTER`` 150 in units of
-20 ns). The figure is never eased.
+20 ns). The figure is never eased. Like a host whose memory is busy, the
+emulator may hold a tile request before accepting it, while the work queued
+on its channel is above ``WORK_LIMIT`` (interface specification, section
+"Host-memory emulator"). That wait comes before acceptance and is not part
+of the round trip, so the tile must keep line rate with it, and the
+full-rate runs report the share of cycles in which the port was held.
 
 Host-side wait
 ~~~~~~~~~~~~~~

@@ -8,8 +8,9 @@ HME_VL    := verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -I
 HME_FREQ  := 66.7
 HME_SD_FREQ := 177.8
 
-# test-hme-seeds is a listed miss at f4b68e3 (seed 14 releases one response
-# late on channel 0) and runs outside CI until it passes again
+# test-hme-seeds is a listed miss at 244e743 (seed 13 releases one response
+# late in the tile overload case; the 64-byte mix has none on any seed) and
+# runs outside CI until it passes again
 UNIT_TESTS += test-hme test-hme-faults
 
 .PHONY: lint-hme test-hme test-hme-seeds test-hme-faults timing-hme

@@ -122,9 +122,9 @@ tile-side input in the same cycle.
 ``treq_ready`` is also low while the work queued in the SDRAM domain is above
 ``WORK_LIMIT``. Every request sent to the SDRAM domain and not yet completed
 counts its 16-byte bursts plus one, so the default of 48 is, for example,
-eight 64-byte accesses of five bursts or 24 single-burst ones. A request
-held this way is not yet accepted, and its round trip starts only when it
-is. Host-side requests are never held for queued work.
+eight accesses of five bursts (a 76-byte payload) or 24 single-burst ones. A
+request held this way is not yet accepted, and its round trip starts only when
+it is. Host-side requests are never held for queued work.
 
 ``treq_ready`` and ``hreq_ready`` are low while the core or SDRAM domain is in
 reset, while the SDRAM is being initialised and while unanswered requests are

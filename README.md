@@ -67,8 +67,8 @@ CI are recorded under `runs/`.
 | Both clock-gate models, and a planted missing enable caught | `make test-top-gate`, commit dd71a1e (fault caught at 145 us); 6fc4ae1 also passes |
 | No unknown tile control output after reset in a four-state run | `make test-top-x` (Icarus), commit 6fc4ae1 |
 | Triggered trace captures at line rate read out over USB as the PC does, no event lost, every request rebuilt | `make test-top-trace` (c9645bc): four captures in the 64-byte and mixed line-rate runs, LOST 0; 1,157 and 826 requests whole from doorbell to interrupt decision at the start of traffic, 1,112 and 774 rebuilt from their walk start in steady state; the rebuild fails on a capture with one event removed (`make test-trace-rebuild`, 23 bad captures rejected) |
-| The reposting agent keeps every queue full at 64-byte line rate | `make test-top-full` full64one at e7f03af: all four port directions at line rate (TX 100.0%, RX 100.7%), no RX frame dropped, 39.2 SDRAM busy cycles a packet against 44.8; the agent costs 0.55 requests and 2.81 words a packet (`runs/2026-12-21-full-agent`); the run fails on late releases, see Open |
-| Channel balance at 2,048 and 1,792 byte buffer strides (review row 2) | `make test-top-balance` at e7f03af: busy counts 1.8% and 0.7% apart; both runs fail on late releases |
+| The reposting agent keeps every queue full at 64-byte line rate, with no late release | `make tb-run-full64one` at 244e743: all four port directions at line rate (TX 100.0%, RX 100.1 and 100.2%), no RX frame dropped, `LATE` 0 on both channels, 38.3 SDRAM busy cycles a packet against 44.8, data efficiency 88.1 and 87.5%, the tile port held by the emulator 24.3% of cycles, errors 0 (`runs/2026-12-21-full-late`); the agent's own cost was measured at e7f03af, 0.55 requests and 2.81 words a packet (`runs/2026-12-21-full-agent`) |
+| Channel balance at 2,048 and 1,792 byte buffer strides (review row 2) | `make test-top-balance` at 244e743: busy counts 1.9% and 0.5% apart; both runs still fail on 3 late releases each, see Open |
 | Reposting agent unit bench from the specification, every ordering rule checked at the host-side port | `make test-agent`, in CI (6b93f0e: 128,559 requests, 3,021 passes, 0 errors); `make test-agent-faults` catches all 9 faults planted in copies of the agent (c91f0ae) |
 | Hold within every clock of the routed image | nextpnr's post-route hold analysis reports no violation on the 2847196 image, seed 3, and the faba989 image, seeds 1 and 3 (worst hold slack derived from the SDF 0.358, 0.359 and 0.317 ns); `scripts/pnr_summary.py` requires the post-route clock lines and fails on a violation block (`runs/2026-12-21-pnr-full-4`, `runs/2026-12-21-pnr-full-5`) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | `make test-cdc-netlist` (in CI) finds no crossing outside the table of `doc/clocks_resets.rst`; `make cdc-check` on the routed 2847196 image, seed 3: every crossing within its bound, the closest 13.70 ns against 40 ns (`runs/2026-12-21-pnr-full-4`); the same on the faba989 image, seeds 1 and 3, the closest 14.61 ns against 40 ns (`runs/2026-12-21-pnr-full-5`) |
@@ -77,17 +77,17 @@ CI are recorded under `runs/`.
 | Pin plan checked against the Trellis database, every port with LOCATE and IO_TYPE, the LPF regenerated from its generator | `make check-pins` |
 | Planted faults in the design and the constraints are caught by CI's checks | `make mutate` on `tests/mutations.tsv`, in CI (3da034d) |
 | Emulator late releases 0 at 1 us base plus up to 3 us jitter over 16 seeds of the emulator's own bench | `make test-hme-seeds`, commit 517f8c0 (`doc/hme.rst`) |
-| Units timed alone with a third of margin | tile units at 66.7 MHz: RX mover 113.9 and arbiter 86.7 MHz (aa03b8b), context manager 89.1 and registers 78.0 MHz (515b9e0), fetch 89.6 and reorderer 71.3 to 76.0 MHz (6fc4ae1, c9645bc) (`runs/2026-12-21-tile-fanout`, `doc/interface/lane.rst`); Ethernet port tx 194.4 and rx 184.3 MHz against 166.7, core side 168.2 MHz (`make eth-timing`, 7bce93f); agent 75.4 MHz (`make hb-timing`, d1d588c); emulator core side 70.5 to 73.2 MHz |
+| Units timed alone with a third of margin | tile units at 66.7 MHz: RX mover 113.9 and arbiter 86.7 MHz (aa03b8b), context manager 89.1 and registers 78.0 MHz (515b9e0), fetch 89.6 and reorderer 71.3 to 76.0 MHz (6fc4ae1, c9645bc) (`runs/2026-12-21-tile-fanout`, `doc/interface/lane.rst`); Ethernet port tx 194.4 and rx 184.3 MHz against 166.7, core side 168.2 MHz (`make eth-timing`, 7bce93f); agent 75.4 MHz (`make hb-timing`, d1d588c); emulator core side 70.5 to 73.2 MHz (68.7 to 70.5 MHz on three seeds at 244e743) |
 
 ### Open
 
 | What | State |
 |---|---|
 | Full image meets every clock on the committed seed and one other | Not met. The four-seed run on faba989 (`runs/2026-12-21-pnr-full-5`) routed seeds 1 and 3: core (51.01, 54.06), rx0, rx1, sdram0 and usb pass on both; tx (106.41, 115.14 MHz: port 1's TX FIFO read-side reset flop across the die) and sdram1 (133.16, 125.94 MHz: DQ input flop straight into a far read-slot block RAM) miss on both; seeds 2 and 4 were stopped unrouted after 100 minutes, so no bitstream was packed. Main has three RTL changes made after that netlist (agent, emulator front, TX FIFO reset tail). |
-| Full-rate runs at line rate with late releases 0 | `make test-top-full` driven by the agent at e7f03af: full64one at line rate in every direction but the emulators released 1,757 and 1,370 responses late; full64 (two descriptors a chain) at 83 to 92%, with 44.0 busy cycles a packet and RX frames dropped; fullmix at line rate with 542 and 565 late releases. The emulator's scheduling changed afterwards (bounded host wait, due reads served first); the runs were not repeated on the merged design. |
-| Emulator SDRAM side alone at 177.8 MHz on every seed | Not met. 181.5 MHz on the default seed of `make timing-hme` at 6fe44d4 but 168.6 and 164.9 MHz on seeds 1 and 2; the host-wait work after it costs 3 to 5% (173 to 177 MHz on three seeds of a later version), limited by block RAM clock to output and the pick logic. The channel is about 8,400 cells against the plan's 2,800, the host-wait rules about 765 of them |
-| Directed top-level cases of review rows 4, 5, 7, 9, 10, 14 and 17 | Built, in the release set and not in CI. On c69df86 (working tree): `make test-cases` (avail_event window, double-bit context error, channel stall, SDRAM resets at full rate with 34 and 37 requests open and a TX frame in the first cycle after a tx reset, queue stop and device reset under traffic) passes, `test-cases-release` (link loss at line rate by cable pull and RXC stop, all 1,024 queues from random context SRAM, a good queue beside malformations) passes, and `test-cases-faults` catches all 9 planted faults; `test-cases-misses` fails as listed: a good queue beside a self-looping chain (RX 71.3%), RX with two-descriptor chains beside malformations (85.5%), and a link loss seen only over MDIO. Not run on the merged design. |
-| Emulator late releases 0 on its own 16-seed bench | `make test-hme-seeds` fails on seed 14 at f4b68e3 (one response late on channel 0; 15 of 16 pass) after the emulator's host-wait and scheduling changes; it left CI as a listed miss in c91f0ae |
+| Full-rate runs at line rate with late releases 0 | Met for full64one only. At 244e743 (`runs/2026-12-21-full-late`): fullmix at line rate with 406 and 415 late releases (608 and 644 on 84aa91b), mostly 256-byte reads with little jitter that find a long access under way; balance2048 3 and 0, balance1792 0 and 3 (755 / 466 and 309 / 369 before); full64 (two descriptors a chain) at TX 89.7 and 89.9%, RX 83.3 and 84.5%, 1 and 1 late, 779 and 677 RX frames dropped, the tile port held 27.6% of cycles (TX 93.5% and 14,943 / 9,653 late before). |
+| Emulator SDRAM side alone at 177.8 MHz on every seed | Not met. 181.5 MHz on the default seed of `make timing-hme` at 6fe44d4 but 168.6 and 164.9 MHz on seeds 1 and 2; the host-wait work after it costs 3 to 5% (173 to 177 MHz on three seeds of a later version), limited by block RAM clock to output and the pick logic. At 244e743 172.86, 177.12 and 176.27 MHz on the default seed and seeds 2 and 3 (176.24, 167.98 and 169.92 at 84aa91b), the worst path the pick into the due read queue. The channel is about 8,400 cells against the plan's 2,800, the host-wait rules about 765 of them |
+| Directed top-level cases of review rows 4, 5, 7, 9, 10, 14 and 17 | Built, in the release set and not in CI. On c69df86 (working tree): `make test-cases` (avail_event window, double-bit context error, channel stall, SDRAM resets at full rate with 34 and 37 requests open and a TX frame in the first cycle after a tx reset, queue stop and device reset under traffic) passes, `test-cases-release` (link loss at line rate by cable pull and RXC stop, all 1,024 queues from random context SRAM, a good queue beside malformations) passes, and `test-cases-faults` catches all 9 planted faults; `test-cases-misses` fails as listed: a good queue beside a self-looping chain (RX 71.3%), RX with two-descriptor chains beside malformations (85.5%), and a link loss seen only over MDIO. Not run on the merged design. On 244e743 `make test-cases`: window, ecc, stall and memreset pass (21 and 25 tile requests open at the SDRAM resets), stop fails with used entries out of head order, as it does on a clean copy of 84aa91b, not traced (`runs/2026-12-21-full-late`). |
+| Emulator late releases 0 on its own 16-seed bench | `make test-hme-seeds` at 244e743: the 64-byte mix has no late release on any of the 16 seeds, but the tile overload case added in 244e743 releases one read late on seed 13 (15 of 16 pass); the target left CI as a listed miss in c91f0ae |
 | CI within twenty minutes | Not met: the clean-clone run at 3da034d took 1,812 s, of which 1,706 s compiling the top-level testbench (its largest generated C++ file is 6.3 MB); each planted fault builds its own copy, so `make mutate` allows 2,700 s a fault |
 | Line coverage of 90% and the netlist smoke test | Not built. |
 | Interrupt moderation | Not built; the context keeps 29 bits for it (`doc/spec.rst`). |
