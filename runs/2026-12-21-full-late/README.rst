@@ -50,7 +50,7 @@ Fix
   11:10, 13:12 and 15:14.
 * 13ce587: a bank that no access in ``sel``, ``nxt`` or ``cur`` is for is
   closed in a free command slot.
-* 0dce5f6: the pick waits until ``nxt`` is empty or ``cur`` has two bursts
+* f6254fe: the pick waits until ``nxt`` is empty or ``cur`` has two bursts
   left, and a picked access 8 units shorter of slack overtakes the one in
   ``nxt``.
 * 244e743: the tile port is held while the queued work is above
@@ -148,7 +148,7 @@ What failed or was not run
   among them (243 late releases in the overload case). The simulation
   checks of the idle close and of the overtake each stopped ``make
   test-hme`` once on a planted fault (see the commit messages of 13ce587 and
-  0dce5f6).
+  f6254fe).
 * ``make test-top-short``, ``test-top-resets`` and the directed cases
   ``window``, ``ecc``, ``stall`` and ``memreset`` pass on 244e743 (memreset
   with 21 and 25 tile requests outstanding at the two SDRAM resets).
