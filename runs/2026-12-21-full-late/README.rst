@@ -149,6 +149,14 @@ What failed or was not run
   checks of the idle close and of the overtake each stopped ``make
   test-hme`` once on a planted fault (see the commit messages of 13ce587 and
   f6254fe).
+* ``make test-spec-hme-reset`` failed on 244e743 on both seeds (channel 0
+  held only 4 and 5 requests before its core reset, since the work limit
+  stops the fill it relies on). The test now lifts ``WORK_LIMIT`` before its
+  two reset steps, as the unit bench does, and passes (55 and 61 requests
+  held). Of its planted faults ``hme-replay``, ``hme-read-early`` and
+  ``hme-range`` are caught; ``hme-epoch`` cannot be planted, because the
+  lines it edits are no longer in ``hme_sdc.v``, and that is so on 84aa91b
+  too.
 * ``make test-top-short``, ``test-top-resets`` and the directed cases
   ``window``, ``ecc``, ``stall`` and ``memreset`` pass on 244e743 (memreset
   with 21 and 25 tile requests outstanding at the two SDRAM resets).

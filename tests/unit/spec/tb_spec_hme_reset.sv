@@ -532,7 +532,8 @@ module tb_spec_hme_reset;
     endtask
 
     localparam logic [11:0] R_STATUS = 12'h004, R_BASE = 12'h010, R_JITTER = 12'h014, R_SEED = 12'h018,
-                            R_LATE = 12'h050, R_REQUESTS = 12'h054, R_REPLAYS = 12'h058;
+                            R_LATE = 12'h050, R_REQUESTS = 12'h054, R_REPLAYS = 12'h058,
+                            R_WORK_LIMIT = 12'h020;
 
     // ------------------------------------------------------------------
     // sequence steps
@@ -727,10 +728,13 @@ module tb_spec_hme_reset;
         end
         drain("range", 5000);
 
-        // SDRAM reset of each channel alone at full rate, worst-case round trip
+        // SDRAM reset of each channel alone at full rate, worst-case round trip.
+        // Both reset steps fill the channels on purpose, so the tile port is
+        // not held for queued work from here on.
         for (int c = 0; c < 2; c++) begin
             reg_write(c, R_BASE, 32'd50);
             reg_write(c, R_JITTER, 32'd150);
+            reg_write(c, R_WORK_LIMIT, 32'd2047);
         end
         cur_base = 50;
         for (int victim = 0; victim < 2; victim++)
