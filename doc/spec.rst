@@ -60,8 +60,11 @@ same table. A descriptor with INDIRECT gives a table of length / 16
 descriptors, which is read in requests of up to 256 bytes and walked from
 entry 0. Every buffer descriptor becomes a segment (address, length, write
 flag). Zero-length descriptors stay in the chain as segments. Walks finish in
-any order and are handed to the mover whole and in avail order, each with the
-next sequence number of the lane.
+any order and are handed to the mover whole, each with the next sequence
+number of the lane. The slice hands over the oldest finished walk whose queue
+has no older walk still in the slice, so each queue's walks reach the mover
+in avail order, while a finished walk of one queue passes an unfinished walk
+of another. A slow or malformed chain therefore delays only its own queue.
 
 Descriptor lengths are stored saturated to 2^22 - 1 in the segment store, and
 the chain's byte total saturates at 4,095. Both are below any length a valid
@@ -534,9 +537,12 @@ After a walk error the slice sets the queue to ``QS_ERROR`` (compared with
 ``ERR_CAUSE[1]``, records the queue and code in ``ERR_QUEUE`` and raises
 ``dev_irq``. The token keeps its sequence number and passes through the mover
 and the reorderer with no memory traffic and no used entry. Every later walk
-of the queue becomes a ``WERR_QSTATE`` token, with no further reads, so a bad
-queue holds its lane for at most the chain limit times R, 256 us, and the
-other queues of the lane keep going. The head of a token is never returned.
+of the queue becomes a ``WERR_QSTATE`` token, with no further reads. A bad
+walk holds its own context, and the later walks of its queue behind it, for
+at most the chain limit times R (256 us for a self-looping chain). Finished
+walks of the lane's other queues pass it, so they keep their rate, and the
+lane has 15 contexts for them meanwhile. The head of a token is never
+returned.
 ``STOP`` and a new ``ENABLE`` reset the queue.
 
 An RX frame larger than the writable space of its chain is dropped and

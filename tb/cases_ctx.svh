@@ -414,8 +414,13 @@ task automatic case_malrate();
     capture_rx = 1;
     line_rate_queues(4'b0011, case_list);
     start_rx(2'b01);
-    #300us;
+    #150us;
+    clear_profile();
+    profile_on = 1;
+    #150us;
+    profile_on = 0;
     check_window_rates(0, $realtime - 150us, $realtime, "before the malformations");
+    report_profile();
 
     ids = '{10, 13, 15, 9, 11, 12, 14};
     lanes = '{1, 1, 1, 0, 0, 0, 0};
@@ -429,6 +434,8 @@ task automatic case_malrate();
         kinds = {kinds, BAD_NEXT_RANGE, BAD_NEXT_RANGE};
     end
     t0 = $realtime;
+    clear_profile();
+    profile_on = 1;
     foreach (ids[i]) begin
         bit [31:0] value;
         bit [2:0]  state;
@@ -448,6 +455,8 @@ task automatic case_malrate();
             fail("ref", $sformatf("queue %0d state %0d after its walk error", ids[i], state));
         c_wr(R_TILE + 16'h100, 32'h2);
     end
+    profile_on = 0;
     note("tb", $sformatf("malformations reported from %0.1f to %0.1f us", t0 / 1us, $realtime / 1us));
     check_window_rates(0, t0, $realtime, "beside the malformations");
+    report_profile();
 endtask

@@ -198,6 +198,7 @@ end
 bit          profile_on;
 longint      profile_cycles;
 longint      walk_idle [4];        // no walk offered to the mover
+longint      walk_behind [4];      // of those, a finished walk waits in the slice
 longint      walk_held [4];        // walk offered, mover not ready
 longint      cpl_held [4];         // completion offered, reorderer not ready
 longint      port_held [12];       // request offered, arbiter not ready
@@ -208,6 +209,8 @@ longint      open_sum [16];        // open tags per requester id, summed over cy
 
 `define PROFILE_LANE(n) \
     if (!`TILE.g_lane[n].wk_valid) walk_idle[n]++; \
+    if (!`TILE.g_lane[n].wk_valid && |(`TILE.g_lane[n].u_fetch.active & `TILE.g_lane[n].u_fetch.done)) \
+        walk_behind[n]++; \
     else if (!`TILE.g_lane[n].wk_ready) walk_held[n]++; \
     if (`TILE.g_lane[n].cp_valid && !`TILE.g_lane[n].cp_ready) cpl_held[n]++;
 
@@ -235,6 +238,25 @@ always @(posedge clk_core) begin
     end
 end
 
+function automatic void clear_profile();
+    profile_cycles = 0;
+    mreq_held = 0;
+    foreach (walk_idle[i]) begin
+        walk_idle[i] = 0;
+        walk_behind[i] = 0;
+        walk_held[i] = 0;
+        cpl_held[i] = 0;
+    end
+    foreach (port_held[i])
+        port_held[i] = 0;
+    foreach (rx_held[i]) begin
+        rx_held[i] = 0;
+        tx_idle[i] = 0;
+    end
+    foreach (open_sum[i])
+        open_sum[i] = 0;
+endfunction
+
 function automatic void report_profile();
     real cycles;
     cycles = profile_cycles > 0 ? real'(profile_cycles) : 1.0;
@@ -242,6 +264,8 @@ function automatic void report_profile();
     for (int lane = 0; lane < 4; lane++) begin
         note("profile", $sformatf("lane %0d: no walk offered %0.1f%%, walk held by the mover %0.1f%%, completion held by the reorderer %0.1f%%",
              lane, 100.0 * walk_idle[lane] / cycles, 100.0 * walk_held[lane] / cycles, 100.0 * cpl_held[lane] / cycles));
+        note("profile", $sformatf("lane %0d: no walk offered while a finished walk waits in the slice %0.1f%%",
+             lane, 100.0 * walk_behind[lane] / cycles));
         note("profile", $sformatf("lane %0d: held at the arbiter: fetch %0.1f%%, mover %0.1f%%, reorderer %0.1f%%",
              lane, 100.0 * port_held[lane] / cycles, 100.0 * port_held[4 + lane] / cycles,
              100.0 * port_held[8 + lane] / cycles));

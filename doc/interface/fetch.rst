@@ -6,8 +6,8 @@ queue at a time, reads its context, avail idx and a batch of avail entries,
 and launches every head into one of 16 walk contexts. The walks run side by
 side, one descriptor read outstanding each, and finish in any order. Their
 segments are kept in a 1,024 x 72 segment SRAM (four block RAMs), 64 entries
-per walk context, and finished walks are handed to the mover whole and in
-launch order. This note gives what the ports show that the interface tables
+per walk context, and finished walks are handed to the mover whole, in avail
+order within each queue. This note gives what the ports show that the interface tables
 leave open.
 
 Visits
@@ -105,8 +105,9 @@ been issued on the context port.
 Hand-over
 ^^^^^^^^^
 
-Walks go to the mover in launch order, which is avail order within each
-queue. ``wk_seq`` is 0 for the first walk after reset and one more for each
+Walks go to the mover oldest first among the finished ones, and never ahead
+of an older walk of their own queue, so each queue's walks go in avail order.
+A finished walk passes unfinished walks of other queues. ``wk_seq`` is 0 for the first walk after reset and one more for each
 walk or token handed over, modulo 256. A walk discarded on RX link loss or
 by a queue stop is never handed over and uses no sequence number.
 
@@ -145,8 +146,9 @@ discarded where they stand in the launch order, with no token, no sequence
 number and no ``EV_WALK_END``. A walk of the queue that is offered on
 ``wk_*`` but not yet taken is withdrawn, which is the second exception to the
 stream rules besides RX link loss. A walk whose first beat has been taken is
-sent whole. The discarded walks keep their contexts until they reach the
-head of the launch order, but they no longer count for the stop.
+sent whole. The discarded walks keep their contexts until they have finished
+and are the oldest walk of their queue, but they no longer count for the
+stop.
 
 ``stop_idle`` is registered. It is low in the first two cycles of
 ``stop_valid`` and from the third cycle on is high once the slice holds no
@@ -154,9 +156,8 @@ visit, unaccepted context operation, error report, walk being handed over or
 walk with a read outstanding for the queue. It therefore rises at most one
 round trip and two context operations after ``stop_valid``, whatever the
 mover does. The discard is what bounds it. An RX mover that holds another
-queue's walk takes nothing until a frame arrives, so walks handed over in
-launch order behind that walk would hold the stop for as long as the link
-stays idle.
+queue's walk takes nothing until a frame arrives, so walks handed over
+behind that walk would hold the stop for as long as the link stays idle.
 
 Trace events
 ^^^^^^^^^^^^

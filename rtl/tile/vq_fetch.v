@@ -6,8 +6,10 @@
 // batch of avail entries, and launches every head into a free walk context.
 // The walk pipeline (response register, decode, address) turns each returned
 // descriptor into a segment in the segment SRAM and the next descriptor read,
-// so walks finish in any order. Finished walks are handed to the mover whole
-// and in launch order, each with the next sequence number of the lane.
+// so walks finish in any order. Finished walks are handed to the mover whole,
+// oldest first, each with the next sequence number of the lane. A finished
+// walk passes unfinished walks of other queues, but never an older walk of
+// its own queue.
 module vq_fetch #(
     parameter LANE = 0
 ) (
@@ -109,13 +111,16 @@ module vq_fetch #(
         trace_word = {kind, LANE_ID, queue, seq, index};
     endfunction
 
-    function later_than;
-        input [4:0] a;
-        input [4:0] b;
-        reg   [4:0] diff;
+    // oldest of a set of walk contexts, from the launch age matrix
+    function [4:0] oldest;
+        input [15:0]  set;
+        input [255:0] age;
+        integer k;
         begin
-            diff = a - b;
-            later_than = diff != 5'd0 && !diff[4];
+            oldest = 5'd0;
+            for (k = 15; k >= 0; k = k - 1)
+                if (set[k] && !(|(age[16*k +: 16] & set)))
+                    oldest = {1'b1, k[3:0]};
         end
     endfunction
 
@@ -153,11 +158,20 @@ module vq_fetch #(
     reg  [15:0] stop_match;
     reg [159:0] ctx_queue_v;
     reg   [9:0] queue_mem [0:15];
-    reg   [4:0] snum_mem [0:15];
     reg   [3:0] code_mem [0:15];
-    reg   [3:0] ord_mem [0:15];
-    reg   [4:0] ord_wp;
-    reg   [4:0] ord_rp;
+
+    // launch order: bit 16k+j of older is set when walk j was launched
+    // before walk k. Each queue's walks form a list from its leader (the
+    // oldest) to its tail, linked by next_ctx.
+    reg [255:0] older;
+    reg  [15:0] leader;
+    reg  [15:0] tail;
+    reg  [15:0] has_next;
+    reg  [63:0] next_ctx;
+    reg         ho_pick_ok;
+    reg   [3:0] ho_pick;
+    reg         rb_pick_ok;
+    reg   [3:0] rb_pick;
 
     reg  [15:0] head_mem [0:15];
     reg  [15:0] pos_mem [0:15];
@@ -193,7 +207,7 @@ module vq_fetch #(
     reg         scan_busy;
     reg   [3:0] scan_j;
     reg   [9:0] scan_q;
-    reg   [4:0] scan_snum;
+    reg   [3:0] scan_bad;
 
     reg         rq_valid_r;
     reg         rq_write_r;
@@ -247,7 +261,6 @@ module vq_fetch #(
     reg         rp_valid_r;
     reg   [9:0] rp_queue_r;
     reg   [3:0] rp_gap;
-    reg   [4:0] rb_s;
     reg   [3:0] rb_ctx;
     reg   [9:0] rb_q;
     reg  [15:0] rb_pos;
@@ -510,10 +523,9 @@ module vq_fetch #(
     // segment store and hand-over
 
     wire [71:0] seg_rdata;
-    wire [3:0]  ho_h = ord_mem[ord_rp[3:0]];
-    wire        ord_nonempty = ord_wp != ord_rp;
+    wire [3:0]  ho_h = ho_pick;
     wire        ho_fifo_full;
-    wire        ho_can = !ho_busy && ord_nonempty && done[ho_h] && !err_pend[ho_h] && !scan_hold &&
+    wire        ho_can = !ho_busy && ho_pick_ok && done[ho_h] && !err_pend[ho_h] && !scan_hold &&
                          rs_state != S_RB && rs_state != S_RBOP;
     wire        ho_drop = ho_can && (drop[ho_h] || stop_match[ho_h]);
     wire        ho_start = ho_can && !drop[ho_h] && !stop_match[ho_h] && (IS_TX || link_q) && !ho_fifo_full;
@@ -531,6 +543,26 @@ module vq_fetch #(
     wire        ho_end = ho_busy && wk_fire && (ho_token || ho_k == ho_segs);
     wire        ho_free = ho_drop || ho_end;
     wire [3:0]  ho_free_ctx = ho_busy ? ho_ctx : ho_h;
+
+    // Next walk to hand over, picked a cycle ahead. The pick leaves out the
+    // walk in the hand-over and the one taken this cycle. A picked walk stays
+    // finished, error-free and its queue's leader until it is taken, so the
+    // registered pick is never stale, only possibly not the oldest.
+    wire [15:0] ho_busy_mask = ho_busy ? (16'd1 << ho_ctx) : 16'd0;
+    wire [15:0] ho_take_mask = (ho_start || ho_drop) ? (16'd1 << ho_h) : 16'd0;
+    wire [15:0] ho_ready_set = active & done & ~err_pend & leader & ~ho_busy_mask & ~ho_take_mask;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ho_pick_ok <= 1'b0;
+            ho_pick <= 4'd0;
+            rb_pick_ok <= 1'b0;
+            rb_pick <= 4'd0;
+        end else if (clk_en) begin
+            {ho_pick_ok, ho_pick} <= oldest(ho_ready_set, older);
+            {rb_pick_ok, rb_pick} <= IS_TX ? 5'd0 : oldest(active & ~drop, older);
+        end
+    end
 
     vq_sram_1r1w #(.WIDTH(72), .DEPTH_LOG2(10)) segment_ram (
         .clk(clk), .ce(clk_en),
@@ -675,10 +707,10 @@ module vq_fetch #(
     // from the cycle its error report is taken, and the port that reads its
     // queue for the report and the scan also serves the rollback pass.
     wire        rb_read = !scan_busy && !(|err_pend);
-    wire [3:0]  rb_c = ord_mem[rb_s[3:0]];
+    wire [3:0]  rb_c = rb_pick;
+    wire        rb_live = active[rb_c] && !drop[rb_c];
     wire [3:0]  scan_addr = scan_busy ? scan_j : (rb_read ? rb_c : eis_ctx);
     wire [9:0]  scan_queue_j = queue_mem[scan_addr];
-    wire [4:0]  scan_snum_j = snum_mem[scan_addr];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -687,14 +719,14 @@ module vq_fetch #(
             scan_busy <= 1'b0;
             scan_j <= 4'd0;
             scan_q <= 10'd0;
-            scan_snum <= 5'd0;
+            scan_bad <= 4'd0;
         end else if (clk_en) begin
             if (eis_walk || !scan_busy && drop_req) begin
                 scan_busy <= 1'b1;
                 scan_j <= 4'd0;
                 scan_drop <= !IS_TX && !eis_walk;
                 scan_q <= eis_walk ? scan_queue_j : rb_q;
-                scan_snum <= scan_snum_j;
+                scan_bad <= eis_ctx;
             end
             if (scan_busy) begin
                 scan_j <= scan_j + 4'd1;
@@ -709,6 +741,19 @@ module vq_fetch #(
         end
     end
 
+    // the newest walk of the launching queue, and the walk freed this cycle
+    wire [15:0] same_queue;
+    genvar g;
+    generate
+        for (g = 0; g < 16; g = g + 1) begin : g_same_queue
+            assign same_queue[g] = ctx_queue_v[g*10 +: 10] == cur_q;
+        end
+    endgenerate
+
+    wire [15:0] queue_tail = active & tail & same_queue;
+    wire [15:0] free_now = ho_free ? (16'd1 << ho_free_ctx) : 16'd0;
+    wire [3:0]  free_next = next_ctx[4*ho_free_ctx +: 4];
+
     always @(posedge clk or negedge rst_n) begin : context_flags
         integer k;
         if (!rst_n) begin
@@ -718,11 +763,13 @@ module vq_fetch #(
             poison <= 16'd0;
             drop <= 16'd0;
             err_pend <= 16'd0;
-            ord_wp <= 5'd0;
-            ord_rp <= 5'd0;
+            leader <= 16'd0;
+            tail <= 16'd0;
+            has_next <= 16'd0;
+            older <= 256'd0;
         end else if (clk_en) begin
             if (scan_busy && active[scan_j] && scan_queue_j == scan_q) begin
-                if (!scan_drop && later_than(scan_snum_j, scan_snum))
+                if (!scan_drop && older[{scan_j, scan_bad}])
                     poison[scan_j] <= 1'b1;
                 if (scan_drop)
                     drop[scan_j] <= 1'b1;
@@ -737,7 +784,8 @@ module vq_fetch #(
                 err_pend[a_ctx] <= 1'b1;
             if (ho_free) begin
                 active[ho_free_ctx] <= 1'b0;
-                ord_rp <= ord_rp + 5'd1;
+                if (has_next[ho_free_ctx])
+                    leader[free_next] <= 1'b1;
             end
             // A stopped queue's walks that the mover has not begun to take are
             // discarded where they stand, so the stop never waits for the walks
@@ -753,9 +801,29 @@ module vq_fetch #(
                 poison[free_ctx] <= 1'b0;
                 drop[free_ctx] <= 1'b0;
                 err_pend[free_ctx] <= 1'b0;
-                ord_wp <= ord_wp + 5'd1;
+
+                // A tail freed in this cycle was also its queue's leader.
+                leader[free_ctx] <= !(|(queue_tail & ~free_now));
+                tail[free_ctx] <= 1'b1;
+                has_next[free_ctx] <= 1'b0;
+                for (k = 0; k < 16; k = k + 1) begin
+                    if (queue_tail[k]) begin
+                        tail[k] <= 1'b0;
+                        has_next[k] <= 1'b1;
+                    end
+                    older[{k[3:0], free_ctx}] <= 1'b0;
+                end
+                older[16*free_ctx +: 16] <= active;
             end
         end
+    end
+
+    always @(posedge clk) begin : context_links
+        integer k;
+        if (clk_en && launch_fire)
+            for (k = 0; k < 16; k = k + 1)
+                if (queue_tail[k])
+                    next_ctx[4*k +: 4] <= free_ctx;
     end
 
     always @(posedge clk) begin : context_fields
@@ -771,8 +839,6 @@ module vq_fetch #(
     always @(posedge clk) begin
         if (clk_en && launch_fire) begin
             queue_mem[free_ctx] <= cur_q;
-            snum_mem[free_ctx] <= ord_wp;
-            ord_mem[ord_wp[3:0]] <= free_ctx;
             head_mem[free_ctx] <= launch_head;
             pos_mem[free_ctx] <= launch_pos;
         end
@@ -982,7 +1048,6 @@ module vq_fetch #(
             rp_valid_r <= 1'b0;
             rp_queue_r <= 10'd0;
             rp_gap <= 4'd0;
-            rb_s <= 5'd0;
             rb_ctx <= 4'd0;
             rb_q <= 10'd0;
             rb_pos <= 16'd0;
@@ -1006,7 +1071,6 @@ module vq_fetch #(
             case (rs_state)
                 S_IDLE: begin
                     if (rb_need) begin
-                        rb_s <= ord_rp;
                         rs_state <= S_RB;
                     end else if (pd_valid && pd_ready_w) begin
                         cur_q <= pd_queue;
@@ -1204,15 +1268,16 @@ module vq_fetch #(
                     end
                 end
 
-                // RX link loss: give back every held head, oldest first per queue
+                // RX link loss: give back every held head, the oldest walk
+                // not yet dropped first, then the rest of its queue is
+                // dropped. The registered pick may name a walk dropped in
+                // the cycle before, so it is checked again here.
                 S_RB: begin
                     if (drop_req || !rb_read)
                         rs_state <= S_RB;
-                    else if (link_q || rb_s == ord_wp)
+                    else if (link_q || !rb_pick_ok)
                         rs_state <= S_IDLE;
-                    else if (drop[rb_c])
-                        rb_s <= rb_s + 5'd1;
-                    else begin
+                    else if (rb_live) begin
                         rb_ctx <= rb_c;
                         rb_q <= scan_queue_j;
                         rb_pos <= pos_mem[rb_c];
@@ -1225,7 +1290,6 @@ module vq_fetch #(
                         rp_valid_r <= 1'b1;
                         rp_queue_r <= rb_q;
                         rp_gap <= RP_GAP;
-                        rb_s <= rb_s + 5'd1;
                         rs_state <= S_RB;
                     end
                 end
