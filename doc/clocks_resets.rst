@@ -48,7 +48,9 @@ Crossing                     From      To     Method                            
 ============================ ========= ====== ============================================== =============================================== =============================
 TX frame FIFO write pointer  core      tx     Gray, two flops                                ``u_core.u_eth?.u_tx_fifo.u_pub_to_rd``         bit skew below 8 ns
 TX frame FIFO read pointer   tx        core   Gray, two flops                                ``u_core.u_eth?.u_tx_fifo.u_rd_to_wr``          bit skew below 20 ns
-RX frame FIFO write pointer  rx        core   Gray, two flops                                ``u_core.u_eth?.u_rx_fifo.u_pub_to_rd``         bit skew below 20 ns
+RX frame FIFO commit point   rx        core   held from request to acknowledge               ``u_core.u_eth?.u_rx_fifo.g_hand.hand_ptr``     delay below 40 ns
+RX frame FIFO commit request rx        core   ``cdc_sync`` of the request toggle             ``u_core.u_eth?.u_rx_fifo.g_hand.u_req``        delay below 20 ns
+RX frame FIFO commit ack     core      rx     ``cdc_sync`` of the request copy               ``u_core.u_eth?.u_rx_fifo.g_hand.u_ack``        delay below 8 ns
 RX frame FIFO read pointer   core      rx     Gray, two flops                                ``u_core.u_eth?.u_rx_fifo.u_rd_to_wr``          bit skew below 8 ns
 frame FIFO data              either    either block RAM, written before its pointer moves    ``u_core.u_eth?.u_?x_fifo.g_lane*``             inside the block RAM
 FIFO side resets             any       both   ``cdc_reset_sync`` a side                      ``u_core.u_eth?.u_?x_fifo.u_??_rst``,           none, asserted asynchronously
@@ -60,6 +62,7 @@ RX, TX counter values        rx, tx    core   shadow held from request to acknow
 RXC divided by eight         rx        core   ``cdc_sync``                                   ``u_core.u_eth?.u_rxc_beat``                    delay below 20 ns
 RGMII in-band status, 4 bits rx        core   ``cdc_sync``, taken when two samples agree     ``u_core.u_eth?.u_inband``                      delay below 20 ns
 MDIO input                   pad       core   ``cdc_sync``                                   ``u_core.u_eth?.u_mdio.u_mdio_sync``            delay below 20 ns
+BMSR shows link down         core      rx     ``cdc_sync``                                   ``u_core.u_eth?.u_mgmt_rx``                     delay below 8 ns
 request log write pointer    core      sdram  ``cdc_async_fifo``, 16 deep                    ``u_core.u_channel?.u_request_fifo.u_wr2rd``    bit skew below 7.5 ns
 request log read pointer     sdram     core   ``cdc_async_fifo``                             ``u_core.u_channel?.u_request_fifo.u_rd2wr``    bit skew below 20 ns
 request log entry (51 bits)  core      sdram  distributed RAM, written with the pointer      ``u_core.u_channel?.u_request_fifo.storage``    delay below 15 ns

@@ -78,6 +78,23 @@ maximum frames queued, so up to eight frames' reads can be outstanding.
 
 An RX frame that does not fit is dropped whole and counted in RX_NOSPACE.
 
+The RX FIFO publishes whole frames in a different way from the TX FIFO. A
+stepped Gray pointer takes one write clock per word to catch up with a
+commit, up to 380 RXC cycles (3 us) for a maximum frame, and an RXC that
+stops inside that time leaves the first part of the frame visible on core.
+The mover starts such a frame and then holds its walk, and the queue's head,
+until RXC returns, which broke the link-loss rule that every head taken is
+completed or given back during the outage. The RX FIFO (``WHOLE_FRAMES``)
+therefore hands its commit point over whole: the write side holds it in a
+register, toggles a request through two flops, and the core side takes the
+held value when it sees the toggle and returns it as the acknowledgement. A
+new commit point is sent once the last one is acknowledged, so several
+frames can go in one handover. A frame is visible on core about 60 to 150 ns
+after its commit, against up to 3 us for a stepped pointer at maximum frames.
+``make test-eth-fifo`` stops the write clock two cycles after a 200-word
+commit and requires that none or all of the frame is read. A copy with the
+stepped pointer read 1 of the 200 words.
+
 Frame FIFO pipeline
 -------------------
 
@@ -214,6 +231,20 @@ core and declares the clock lost after 32 core cycles (640 ns) without an
 edge. The divide by eight keeps the toggle below half the core rate, so it
 cannot alias to a still signal. Each fall of ``link_up`` counts in LINK_DOWN.
 
+The PHY's BMSR link bit latches low, so after a cable pull the first poll
+after the PHY's return still reads the link down, and ``link_up`` comes back
+only one poll period later (up to two periods after the PHY). The PHY passes
+frames meanwhile. At first those frames filled the RX FIFO, which the tile
+does not drain while ``link_up`` is low, and at the short run's poll period
+of 82 us the FIFO overflowed and frames that came after ``link_up`` had risen
+were still dropped for want of space. The receive MAC now drops every frame
+that starts while a poll has shown the link down and counts it in
+RX_LINK_DROP. The port's core side registers ``POLL_EN & known & ~link`` and
+the MAC takes it through two flops into RXC (``u_mgmt_rx``). ``known`` is set
+by the first poll after POLL_EN is set, so the frames that arrive before any
+poll, or while the in-band status is not yet latched after an RX reset, are
+kept as before.
+
 Clock crossings
 ---------------
 
@@ -222,7 +253,10 @@ Signal                         From      To        Method
 ============================== ========= ========= ===========================
 TX FIFO write pointer          core      tx        Gray code, 2 flops
 TX FIFO read pointer           tx        core      Gray code, 2 flops, words read out
-RX FIFO write pointer          rx        core      Gray code, 2 flops
+RX FIFO commit point           rx        core      held from request to acknowledge
+RX FIFO commit request         rx        core      toggle, 2 flops
+RX FIFO commit acknowledge     core      rx        toggle, 2 flops
+BMSR shows link down           core      rx        2 flops
 RX FIFO read pointer           core      rx        Gray code, 2 flops, words read out
 FIFO side resets               any       both      ``cdc_reset_sync`` per side
 FIFO core-side reset (flush)   core      core      2 flops, fall detected

@@ -18,13 +18,19 @@ $(ETH_BUILD):
 ETH_FIFO_SRC := rtl/proto/eth/eth_frame_fifo.v rtl/proto/eth/model/eth_fifo_ram.v \
                 rtl/common/cdc_reset_sync.v rtl/common/cdc_sync.v
 
+# The RX port FIFO hands over whole commit points (WHOLE_FRAMES), so it is
+# also run that way with the RX clocks.
 test-eth-fifo: | $(ETH_BUILD)
 	iverilog -g2012 -I$(DEFS_DIR) -o $(ETH_BUILD)/tb_eth_fifo.vvp -s tb_eth_fifo \
 	    tests/unit/eth/tb_eth_fifo.sv $(ETH_FIFO_SRC)
+	iverilog -g2012 -I$(DEFS_DIR) -P tb_eth_fifo.WHOLE_FRAMES=1 -o $(ETH_BUILD)/tb_eth_fifo_whole.vvp \
+	    -s tb_eth_fifo tests/unit/eth/tb_eth_fifo.sv $(ETH_FIFO_SRC)
 	vvp -n $(ETH_BUILD)/tb_eth_fifo.vvp +wr_half=10000 +rd_half=4000 | tee $(ETH_BUILD)/tb_eth_fifo_tx.log
 	vvp -n $(ETH_BUILD)/tb_eth_fifo.vvp +wr_half=4000 +rd_half=10000 | tee $(ETH_BUILD)/tb_eth_fifo_rx.log
+	vvp -n $(ETH_BUILD)/tb_eth_fifo_whole.vvp +wr_half=4000 +rd_half=10000 | tee $(ETH_BUILD)/tb_eth_fifo_whole.log
 	grep -q '^PASS tb_eth_fifo' $(ETH_BUILD)/tb_eth_fifo_tx.log
 	grep -q '^PASS tb_eth_fifo' $(ETH_BUILD)/tb_eth_fifo_rx.log
+	grep -q '^PASS tb_eth_fifo' $(ETH_BUILD)/tb_eth_fifo_whole.log
 
 test-eth-loop: | $(ETH_BUILD)
 	iverilog -g2012 -I$(DEFS_DIR) -o $(ETH_BUILD)/tb_eth_loop.vvp -s tb_eth_loop \

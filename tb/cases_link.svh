@@ -29,6 +29,19 @@ function automatic void phy_link(int port, bit stop_clock, bit down);
     end
 endfunction
 
+// Good frames the PHY started between two times. The MAC must drop, and
+// count in RX_LINK_DROP, every frame that starts while link_up is low.
+function automatic int phy_frames_started(int port, realtime t0, realtime t1);
+    eth_frame sent[$];
+    int count;
+    sent = port == 0 ? phy0.rx_sent : phy1.rx_sent;
+    count = 0;
+    foreach (sent[i])
+        if (!sent[i].bad_fcs && sent[i].t_start > t0 && sent[i].t_start < t1)
+            count++;
+    return count;
+endfunction
+
 // TX and RX used entries and good TX frames of one port
 function automatic void port_progress(int port, output int tx_used_n, output int rx_used_n,
                                       output longint wire_n);
@@ -56,6 +69,10 @@ task automatic link_outage(int port, bit stop_clock);
     int        held_rx;
     int        tx0, rx0, tx1, rx1;
     longint    wire0, wire1;
+    bit [31:0] down_drops0;
+    bit [31:0] down_drops1;
+    int        down_inner;
+    int        down_outer;
     realtime   t_start;
     realtime   t_cut;
     realtime   t_fall;
@@ -82,6 +99,7 @@ task automatic link_outage(int port, bit stop_clock);
     if (held_rx < 16 || held_tx == 0 || !phy_rx_busy(port))
         fail("tb", $sformatf("port %0d %s: wanted 16 RX walks, a TX walk and a frame on the wire", port, what));
 
+    c_rd((port == 0 ? R_ETH0 : R_ETH1) + 16'h058, down_drops0);
     t_cut = $realtime;
     window = loss_start[port].size();
     loss_start[port].push_back(t_cut - 2us);
@@ -136,6 +154,19 @@ task automatic link_outage(int port, bit stop_clock);
         fail("tb", $sformatf("port %0d link_up still low 400 us after the %s ended", port, what));
     loss_end[port][window] = t_up + 2us;
     note("tb", $sformatf("port %0d link_up rose %0.1f us after the %s ended", port, (t_up - t_back) / 1us, what));
+
+    // Every frame started while link_up was low is dropped at the MAC and
+    // counted. The margin of 1 us covers the synchronizer and frames on the
+    // wire as link_up changes.
+    #5us;
+    c_rd((port == 0 ? R_ETH0 : R_ETH1) + 16'h058, down_drops1);
+    down_inner = phy_frames_started(port, t_fall + 1us, t_up - 1us);
+    down_outer = phy_frames_started(port, t_cut - 1us, t_up + 1us);
+    note("tb", $sformatf("port %0d RX_LINK_DROP +%0d over the %s, %0d to %0d frames started while link_up was low",
+         port, down_drops1 - down_drops0, what, down_inner, down_outer));
+    if (down_drops1 - down_drops0 < down_inner || down_drops1 - down_drops0 > down_outer)
+        fail("tb", $sformatf("port %0d: RX_LINK_DROP +%0d over the %s, expected %0d to %0d",
+             port, down_drops1 - down_drops0, what, down_inner, down_outer));
 
     // the port's traffic comes back with nothing done by the driver
     port_progress(port, tx0, rx0, wire0);

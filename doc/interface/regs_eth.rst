@@ -81,6 +81,8 @@ Offset Name         Access Meaning
 0x050  RX_OVERSIZE  R    frames dropped for exceeding 1,518 bytes (1,522 with
                          a VLAN tag)
 0x054  RX_NOSPACE   R    good frames dropped because the RX FIFO was full
+0x058  RX_LINK_DROP R    frames dropped because the last BMSR poll showed the
+                         link down, below
 0x060  TX_FRAMES    R    frames sent whole with a good FCS
 0x064  TX_BYTES     R    bytes of those frames, padding and FCS included
 0x068  TX_ABORT     R    frames discarded at the TX FIFO, by ``tx_abort`` or
@@ -125,6 +127,21 @@ Bit   Name          Meaning
 1000 Mb/s (or INBAND_IGNORE is set) and, with POLL_EN set, the last BMSR read
 showed link. The clock monitor declares RXC lost after 32 core cycles
 without an edge of RXC divided by eight.
+
+While POLL_EN is set and a BMSR poll has shown the link down, the receive MAC
+drops every frame whose SFD it sees, writes none of it to the RX FIFO and
+counts it in RX_LINK_DROP and in no other receive counter. The drop ends with
+the first poll that shows the link up, which is also when ``link_up`` can
+rise again. The BMSR link bit latches low, so after a pull the poll that
+follows the PHY's return still reads it low, and the frames the PHY passes
+until the next poll (one poll period, up to two after the PHY) are counted
+here instead of filling the RX FIFO. The state is taken into the RX clock
+domain through two flops, so a frame that starts within about 40 ns of a
+poll's result may fall on either side. Frames that arrive while ``link_up``
+is low for another reason (RXC lost, in-band status down, or no poll since
+POLL_EN was set) are kept in the RX FIFO as before. A pull therefore loses
+the frames the PHY passes while BMSR shows the link down, and nothing after
+``link_up`` has risen.
 
 The counters wrap at 2^32 and are never cleared by software. Receive counters
 and TX_FRAMES, TX_BYTES and TX_CUT are kept in the MAC clock domains and copied

@@ -1,9 +1,12 @@
 // Dual-clock frame FIFO in block RAM. The write side publishes its pointer
 // only on commit, so the read side sees whole frames, and a rollback returns
-// the write pointer to the last commit. The published pointer moves one step
-// per write clock towards the commit point, so its Gray code changes one bit
-// at a time even when a whole frame is committed at once. Both sides are
-// held in reset until both have seen a reset on either side.
+// the write pointer to the last commit. By default the published pointer
+// moves one step per write clock towards the commit point, so its Gray code
+// changes one bit at a time even when a whole frame is committed at once.
+// With WHOLE_FRAMES the commit point is handed over whole instead, held from
+// a request toggle to its acknowledgement, so the read side never sees part
+// of a frame even when the write clock stops. Both sides are held in reset
+// until both have seen a reset on either side.
 //
 // Every block-RAM control and address pin is driven straight from a flop,
 // and the RAM output goes through the block's own output register, because
@@ -13,7 +16,8 @@
 // logic of the FIFO on its valid, data or ready.
 
 module eth_frame_fifo #(
-    parameter WIDTH = 36
+    parameter WIDTH = 36,
+    parameter WHOLE_FRAMES = 0
 ) (
     input  wire             wr_clk,
     input  wire             wr_rst_n,
@@ -59,8 +63,6 @@ module eth_frame_fifo #(
     reg  [AW:0] wr_ptr;
     reg  [AW:0] commit_ptr;
     reg  [AW:0] written_ptr;
-    reg  [AW:0] pub_ptr;
-    reg  [AW:0] pub_gray;
     reg  [AW:0] rd_ptr_at_wr;
     wire [AW:0] rd_gray_at_wr;
 
@@ -76,10 +78,6 @@ module eth_frame_fifo #(
     wire wr_fire = wr_valid & wr_ready;
     wire [AW:0] wr_ptr_step = wr_ptr + {{AW{1'b0}}, wr_fire};
 
-    // The published pointer follows written_ptr, the commit point a cycle
-    // late, so it moves only after the last word of a frame is in the RAM.
-    wire [AW:0] pub_next = pub_ptr + {{AW{1'b0}}, (pub_ptr != written_ptr)};
-
     // write stage
     always @(posedge wr_clk) begin
         ram_waddr <= wr_ptr[AW-1:0];
@@ -91,8 +89,6 @@ module eth_frame_fifo #(
             wr_ptr       <= {(AW+1){1'b0}};
             commit_ptr   <= {(AW+1){1'b0}};
             written_ptr  <= {(AW+1){1'b0}};
-            pub_ptr      <= {(AW+1){1'b0}};
-            pub_gray     <= {(AW+1){1'b0}};
             rd_ptr_at_wr <= {(AW+1){1'b0}};
             ram_we       <= 1'b0;
             wr_ready     <= 1'b0;
@@ -106,8 +102,6 @@ module eth_frame_fifo #(
             if (wr_commit && !wr_rollback)
                 commit_ptr <= wr_ptr_step;
             written_ptr  <= commit_ptr;
-            pub_ptr      <= pub_next;
-            pub_gray     <= pub_next ^ (pub_next >> 1);
             rd_ptr_at_wr <= gray_to_bin(rd_gray_at_wr);
         end
     end
@@ -128,7 +122,7 @@ module eth_frame_fifo #(
     reg  [WIDTH-1:0] spare1;
     reg              head_valid;
     reg  [WIDTH-1:0] head_data;
-    wire [AW:0]      pub_gray_at_rd;
+    wire             words_ready;
 
     // Words issued and not yet popped are counted in owned. Four fill the
     // pipeline at one word per clock, and the head, two spares and a word
@@ -136,7 +130,6 @@ module eth_frame_fifo #(
     // stalls. While rd_open is low the head cannot take a word, so only
     // three are issued. rd_open may fall only while the read side is in
     // reset, when nothing is owned.
-    wire words_ready = (issue_gray != pub_gray_at_rd);
     wire pop         = head_valid & rd_ready;
     wire issue_room  = rd_open ? (owned != 3'd4) | pop : (owned < 3'd3);
     wire issue       = words_ready & issue_room;
@@ -215,11 +208,74 @@ module eth_frame_fifo #(
         end
     endgenerate
 
-    // pointer crossings; the read side returns the pointer of words already
-    // read out of the RAM
-    cdc_sync #(.WIDTH(AW+1), .STAGES(2)) u_pub_to_rd (
-        .clk(rd_clk), .rst_n(rd_own_rst_n), .d(pub_gray), .q(pub_gray_at_rd)
-    );
+    // Publication of the commit point. written_ptr follows the commit point a
+    // cycle late, so it moves only after the last word of a frame is in the
+    // RAM.
+    generate
+        if (WHOLE_FRAMES) begin : g_hand
+            reg  [AW:0] hand_ptr;
+            reg         hand_req;
+            wire        hand_ack_at_wr;
+            reg  [AW:0] hand_at_rd;
+            reg         hand_ack;
+            wire        hand_req_at_rd;
+
+            // a new commit point is sent once the last one is acknowledged
+            always @(posedge wr_clk or negedge wr_own_rst_n) begin
+                if (!wr_own_rst_n) begin
+                    hand_ptr <= {(AW+1){1'b0}};
+                    hand_req <= 1'b0;
+                end else if (hand_req == hand_ack_at_wr && hand_ptr != written_ptr) begin
+                    hand_ptr <= written_ptr;
+                    hand_req <= ~hand_req;
+                end
+            end
+
+            // hand_ptr is still from the request toggle until the acknowledgement
+            always @(posedge rd_clk or negedge rd_own_rst_n) begin
+                if (!rd_own_rst_n) begin
+                    hand_at_rd <= {(AW+1){1'b0}};
+                    hand_ack   <= 1'b0;
+                end else if (hand_req_at_rd != hand_ack) begin
+                    hand_at_rd <= hand_ptr;
+                    hand_ack   <= hand_req_at_rd;
+                end
+            end
+
+            cdc_sync #(.WIDTH(1), .STAGES(2)) u_req (
+                .clk(rd_clk), .rst_n(rd_own_rst_n), .d(hand_req), .q(hand_req_at_rd)
+            );
+            cdc_sync #(.WIDTH(1), .STAGES(2)) u_ack (
+                .clk(wr_clk), .rst_n(wr_own_rst_n), .d(hand_ack), .q(hand_ack_at_wr)
+            );
+
+            assign words_ready = (issue_ptr != hand_at_rd);
+            wire unused_gray = &{1'b0, issue_gray};
+        end else begin : g_gray
+            reg  [AW:0] pub_ptr;
+            reg  [AW:0] pub_gray;
+            wire [AW:0] pub_gray_at_rd;
+            wire [AW:0] pub_next = pub_ptr + {{AW{1'b0}}, (pub_ptr != written_ptr)};
+
+            always @(posedge wr_clk or negedge wr_own_rst_n) begin
+                if (!wr_own_rst_n) begin
+                    pub_ptr  <= {(AW+1){1'b0}};
+                    pub_gray <= {(AW+1){1'b0}};
+                end else begin
+                    pub_ptr  <= pub_next;
+                    pub_gray <= pub_next ^ (pub_next >> 1);
+                end
+            end
+
+            cdc_sync #(.WIDTH(AW+1), .STAGES(2)) u_pub_to_rd (
+                .clk(rd_clk), .rst_n(rd_own_rst_n), .d(pub_gray), .q(pub_gray_at_rd)
+            );
+
+            assign words_ready = (issue_gray != pub_gray_at_rd);
+        end
+    endgenerate
+
+    // the read side returns the pointer of words already read out of the RAM
     cdc_sync #(.WIDTH(AW+1), .STAGES(2)) u_rd_to_wr (
         .clk(wr_clk), .rst_n(wr_own_rst_n), .d(done_gray), .q(rd_gray_at_wr)
     );

@@ -1,6 +1,6 @@
 // Clause 22 management master. One transaction at a time, started by a
 // register write or by the poll timer, which reads BMSR and keeps its link
-// bit. MDIO changes on the falling edge of MDC and is sampled on the rising
+// bit. link_known says that a poll has read the bit since polling started. MDIO changes on the falling edge of MDC and is sampled on the rising
 // edge, through a synchronizer, so MDC must stay well below the core clock.
 
 module eth_mdio (
@@ -22,6 +22,7 @@ module eth_mdio (
     output reg         busy,
     output reg  [15:0] read_data,
     output reg         link,
+    output reg         link_known,
 
     output reg         mdc,
     output reg         mdio_o,
@@ -74,6 +75,17 @@ module eth_mdio (
 
     wire start_cmd  = !busy && cmd_valid;
     wire start_poll = !busy && !cmd_valid && poll_due;
+    wire poll_done  = busy && half_count == half_period && mdc && bit_index == 6'd63 &&
+                      !is_write && is_poll;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            link_known <= 1'b0;
+        else if (!poll_en)
+            link_known <= 1'b0;
+        else if (poll_done)
+            link_known <= 1'b1;
+    end
 
     // After a reset the line stays released for 32 MDC cycles before the
     // first frame, so a PHY still sending the data of a read cut by the

@@ -273,15 +273,28 @@ module eth_port #(
     wire        rx_ev_runt;
     wire        rx_ev_oversize;
     wire        rx_ev_nospace;
+    wire        rx_ev_link_down;
+
+    // The MAC drops every frame while the last BMSR poll showed the link
+    // down. The PHY's link bit latches low, so after a pull it reads down
+    // once more while the PHY already passes frames, which would otherwise
+    // fill the RX FIFO with frames the tile takes only once link_up is back.
+    wire        rx_mgmt_down;
+    reg         mgmt_down;
+    cdc_sync #(.WIDTH(1), .STAGES(2)) u_mgmt_rx (
+        .clk(clk_rx), .rst_n(rst_rx_n), .d(mgmt_down), .q(rx_mgmt_down)
+    );
 
     eth_rx_mac u_rx_mac (
         .clk(clk_rx), .rst_n(rst_rx_n),
         .gmii_rxd(gmii_rxd), .gmii_rx_dv(gmii_rx_dv), .gmii_rx_er(gmii_rx_er),
+        .link_ok(~rx_mgmt_down),
         .fifo_up(rxf_wr_up), .fifo_valid(rxf_wr_valid), .fifo_ready(rxf_wr_ready),
         .fifo_data(rxf_wr_data), .fifo_commit(rxf_commit), .fifo_rollback(rxf_rollback),
         .inband_link(inband_link), .inband_speed(inband_speed), .inband_duplex(inband_duplex),
         .ev_good(rx_ev_good), .ev_bytes(rx_ev_bytes), .ev_fcs(rx_ev_fcs),
-        .ev_runt(rx_ev_runt), .ev_oversize(rx_ev_oversize), .ev_nospace(rx_ev_nospace)
+        .ev_runt(rx_ev_runt), .ev_oversize(rx_ev_oversize), .ev_nospace(rx_ev_nospace),
+        .ev_link_down(rx_ev_link_down)
     );
 
     // ------------------------------------------------------------------
@@ -297,7 +310,10 @@ module eth_port #(
 
     wire        rx_open;
 
-    eth_frame_fifo #(.WIDTH(36)) u_rx_fifo (
+    // The RX FIFO hands over whole commit points, because an RXC that stops
+    // while a stepped pointer catches up would leave part of a frame visible
+    // to the mover, which then keeps its walk until RXC returns.
+    eth_frame_fifo #(.WIDTH(36), .WHOLE_FRAMES(1)) u_rx_fifo (
         .wr_clk(clk_rx), .wr_rst_n(rst_rx_n), .wr_side_rst_n(rxf_wr_up),
         .wr_open(1'b1), .wr_valid(rxf_wr_valid), .wr_ready(rxf_wr_ready), .wr_data(rxf_wr_data),
         .wr_commit(rxf_commit), .wr_rollback(rxf_rollback),
@@ -390,6 +406,7 @@ module eth_port #(
     wire        mdio_busy;
     wire [15:0] mdio_read_data;
     wire        mdio_link;
+    wire        mdio_link_known;
     reg         mdio_start;
     reg  [26:0] mdio_cmd;
 
@@ -398,7 +415,7 @@ module eth_port #(
         .cmd_valid(mdio_start), .cmd_write(mdio_cmd[26]), .cmd_phy(mdio_cmd[25:21]),
         .cmd_reg(mdio_cmd[20:16]), .cmd_data(mdio_cmd[15:0]),
         .poll_en(ctrl_poll_en), .poll_phy(poll_phy), .poll_period(poll_period),
-        .busy(mdio_busy), .read_data(mdio_read_data), .link(mdio_link),
+        .busy(mdio_busy), .read_data(mdio_read_data), .link(mdio_link), .link_known(mdio_link_known),
         .mdc(mdc), .mdio_o(mdio_o), .mdio_oe(mdio_oe), .mdio_i(mdio_i)
     );
 
@@ -414,8 +431,10 @@ module eth_port #(
         if (!rst_n) begin
             link_state      <= 1'b0;
             link_down_count <= 32'd0;
+            mgmt_down       <= 1'b0;
         end else begin
             link_state <= link_now;
+            mgmt_down  <= ctrl_poll_en & mdio_link_known & ~mdio_link;
             if (link_state && !link_now)
                 link_down_count <= link_down_count + 1'b1;
         end
@@ -426,13 +445,13 @@ module eth_port #(
     // ------------------------------------------------------------------
     // counters from the MAC domains
 
-    wire [6*32-1:0] rx_counts;
+    wire [7*32-1:0] rx_counts;
     wire [3*32-1:0] tx_counts;
 
-    eth_stat_sync #(.COUNT(6)) u_rx_stats (
+    eth_stat_sync #(.COUNT(7)) u_rx_stats (
         .src_clk(clk_rx), .src_rst_n(rst_rx_n),
-        .src_inc({rx_ev_nospace, rx_ev_oversize, rx_ev_runt, rx_ev_fcs, rx_ev_good, rx_ev_good}),
-        .src_amount({16'd1, 16'd1, 16'd1, 16'd1, rx_ev_bytes, 16'd1}),
+        .src_inc({rx_ev_link_down, rx_ev_nospace, rx_ev_oversize, rx_ev_runt, rx_ev_fcs, rx_ev_good, rx_ev_good}),
+        .src_amount({16'd1, 16'd1, 16'd1, 16'd1, 16'd1, rx_ev_bytes, 16'd1}),
         .dst_clk(clk), .dst_rst_n(rst_n), .dst_value(rx_counts)
     );
 
@@ -471,6 +490,7 @@ module eth_port #(
         12'h04C: read_value = rx_counts[3*32 +: 32];
         12'h050: read_value = rx_counts[4*32 +: 32];
         12'h054: read_value = rx_counts[5*32 +: 32];
+        12'h058: read_value = rx_counts[6*32 +: 32];
         12'h060: read_value = tx_counts[0*32 +: 32];
         12'h064: read_value = tx_counts[1*32 +: 32];
         12'h068: read_value = tx_abort_count;

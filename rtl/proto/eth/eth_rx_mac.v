@@ -3,6 +3,8 @@
 // advance, and is packed into 32-bit words. One packed word is held back so
 // the final word can carry the last flag. The frame is committed to the RX
 // FIFO at its end only if it is whole and good, and rolled back otherwise.
+// A frame whose SFD comes while link_ok is low (the PHY's management status
+// shows the link down) is not written at all and is counted on its own.
 // Between frames the in-band status on RXD is latched once two idle bytes
 // agree, so the byte right after a frame is never taken as status.
 
@@ -13,6 +15,8 @@ module eth_rx_mac (
     input  wire [7:0]  gmii_rxd,
     input  wire        gmii_rx_dv,
     input  wire        gmii_rx_er,
+
+    input  wire        link_ok,
 
     input  wire        fifo_up,
     output reg         fifo_valid,
@@ -30,7 +34,8 @@ module eth_rx_mac (
     output reg         ev_fcs,
     output reg         ev_runt,
     output reg         ev_oversize,
-    output reg         ev_nospace
+    output reg         ev_nospace,
+    output reg         ev_link_down
 );
 
     localparam S_DISCARD = 2'd0;
@@ -79,6 +84,7 @@ module eth_rx_mac (
     reg         too_long;
     reg         no_space;
     reg         flushed;
+    reg         link_drop;
     reg  [7:0]  idle_prev;
 
     wire [31:0] crc_next;
@@ -98,8 +104,9 @@ module eth_rx_mac (
     reg         end_good;
     reg         end_drop;
     reg         end_flushed;
+    reg         end_link_drop;
 
-    wire        writing   = ~(too_long | no_space | flushed);
+    wire        writing   = ~(too_long | no_space | flushed | link_drop);
     wire        byte_out  = (state == S_DATA) && rx_dv && (delay_fill == 3'd4);
     wire        word_full = byte_out && (lane == 2'd3);
     wire        word_push = word_full && hold_valid && writing;
@@ -131,6 +138,7 @@ module eth_rx_mac (
             too_long       <= 1'b0;
             no_space       <= 1'b0;
             flushed        <= 1'b0;
+            link_drop      <= 1'b0;
             idle_prev      <= 8'd0;
             inband_link    <= 1'b0;
             inband_speed   <= 2'd0;
@@ -174,6 +182,7 @@ module eth_rx_mac (
                     too_long   <= 1'b0;
                     no_space   <= 1'b0;
                     flushed    <= ~fifo_up;
+                    link_drop  <= ~link_ok;
                 end else if (!rxd_is_pre)
                     state <= S_DISCARD;
             end
@@ -226,6 +235,7 @@ module eth_rx_mac (
             end_good       <= 1'b0;
             end_drop       <= 1'b0;
             end_flushed    <= 1'b0;
+            end_link_drop  <= 1'b0;
             fifo_valid     <= 1'b0;
             fifo_data      <= 36'd0;
             fifo_commit    <= 1'b0;
@@ -236,6 +246,7 @@ module eth_rx_mac (
             ev_runt        <= 1'b0;
             ev_oversize    <= 1'b0;
             ev_nospace     <= 1'b0;
+            ev_link_down   <= 1'b0;
         end else begin
             fifo_valid    <= 1'b0;
             fifo_commit   <= 1'b0;
@@ -245,6 +256,7 @@ module eth_rx_mac (
             ev_runt       <= 1'b0;
             ev_oversize   <= 1'b0;
             ev_nospace    <= 1'b0;
+            ev_link_down  <= 1'b0;
 
             if (word_push) begin
                 fifo_valid <= 1'b1;
@@ -263,8 +275,9 @@ module eth_rx_mac (
                 end_runt       <= frame_runt;
                 end_long       <= frame_long;
                 end_good       <= frame_fcs_ok && !code_error && !frame_runt && !frame_long;
-                end_drop       <= too_long | no_space | flushed | (fifo_valid & ~fifo_ready);
+                end_drop       <= too_long | no_space | flushed | link_drop | (fifo_valid & ~fifo_ready);
                 end_flushed    <= flushed;
+                end_link_drop  <= link_drop;
             end else if (end_phase != 2'd0) begin
                 end_phase <= end_phase + 1'b1;
                 if (!fifo_up)
@@ -287,12 +300,13 @@ module eth_rx_mac (
                     fifo_commit <= 1'b1;
                 else
                     fifo_rollback <= 1'b1;
-                ev_good     <= end_good && !drop_now;
-                ev_bytes    <= {4'd0, end_length};
-                ev_runt     <= end_runt;
-                ev_oversize <= !end_runt && end_long;
-                ev_fcs      <= !end_runt && !end_long && (!end_fcs_ok || end_error);
-                ev_nospace  <= end_good && drop_now && !end_flushed && fifo_up;
+                ev_good      <= end_good && !drop_now;
+                ev_bytes     <= {4'd0, end_length};
+                ev_runt      <= !end_link_drop && end_runt;
+                ev_oversize  <= !end_link_drop && !end_runt && end_long;
+                ev_fcs       <= !end_link_drop && !end_runt && !end_long && (!end_fcs_ok || end_error);
+                ev_nospace   <= !end_link_drop && end_good && drop_now && !end_flushed && fifo_up;
+                ev_link_down <= end_link_drop;
             end
         end
     end

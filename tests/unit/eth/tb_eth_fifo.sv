@@ -1,9 +1,12 @@
 // eth_frame_fifo alone: order and integrity under random commits, rollbacks
-// and stalls, read latency and rate, the registered ready, rd_open and resets
+// and stalls, read latency and rate, the registered ready, rd_open and resets,
+// and with WHOLE_FRAMES a write clock stopped just after a commit
 
 `timescale 1ns/1ps
 
-module tb_eth_fifo;
+module tb_eth_fifo #(
+    parameter WHOLE_FRAMES = 0
+);
 
     // clock periods in ps, from the command line
     integer wr_half = 10_000;
@@ -15,7 +18,8 @@ module tb_eth_fifo;
 
     reg wr_clk = 1'b0;
     reg rd_clk = 1'b0;
-    always #(wr_half * 1ps) wr_clk = ~wr_clk;
+    reg wr_clk_stop = 1'b0;
+    always #(wr_half * 1ps) if (!wr_clk_stop) wr_clk = ~wr_clk;
     initial begin
         #(3ns);
         forever #(rd_half * 1ps) rd_clk = ~rd_clk;
@@ -35,7 +39,7 @@ module tb_eth_fifo;
     reg         rd_ready = 1'b0;
     wire [35:0] rd_data;
 
-    eth_frame_fifo #(.WIDTH(36)) dut (
+    eth_frame_fifo #(.WIDTH(36), .WHOLE_FRAMES(WHOLE_FRAMES)) dut (
         .wr_clk(wr_clk), .wr_rst_n(wr_rst_n), .wr_side_rst_n(wr_side_rst_n),
         .wr_open(1'b1), .wr_valid(wr_valid), .wr_ready(wr_ready), .wr_data(wr_data),
         .wr_commit(wr_commit), .wr_rollback(wr_rollback),
@@ -211,6 +215,23 @@ module tb_eth_fifo;
             fail($sformatf("%0d words popped, expected 300", pop_cycle.size()));
         else if (pop_cycle[299] - pop_cycle[0] != 299)
             fail($sformatf("300 words took %0d read clocks, expected 300", pop_cycle[299] - pop_cycle[0] + 1));
+
+        // Write clock stopped two cycles after a commit, as an RXC that
+        // stops: the read side must see the frame whole or not at all.
+        if (WHOLE_FRAMES) begin
+            rd_mode = 2;
+            popped_before = popped;
+            write_frame(frame, 200, 1'b0, 0);
+            frame = frame + 1;
+            repeat (2) @(posedge wr_clk);
+            wr_clk_stop = 1'b1;
+            repeat (2000) @(posedge rd_clk);
+            if (popped != popped_before && popped != popped_before + 200)
+                fail($sformatf("%0d of 200 words of a frame read with the write clock stopped",
+                               popped - popped_before));
+            wr_clk_stop = 1'b0;
+            wait_drained(2000);
+        end
 
         // random frames, rollbacks and stalls on both sides
         rd_mode = 0;
