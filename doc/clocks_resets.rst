@@ -46,7 +46,7 @@ that the routed image must meet.
 ============================ ========= ====== ============================================== =============================================== =============================
 Crossing                     From      To     Method                                         Cells                                           Routed bound
 ============================ ========= ====== ============================================== =============================================== =============================
-TX frame FIFO write pointer  core      tx     Gray, two flops                                ``u_core.u_eth?.u_tx_fifo.u_pub_to_rd``         bit skew below 8 ns
+TX frame FIFO write pointer  core      tx     Gray, two flops                                ``u_core.u_eth?.u_tx_fifo.g_gray.u_pub_to_rd``  bit skew below 8 ns
 TX frame FIFO read pointer   tx        core   Gray, two flops                                ``u_core.u_eth?.u_tx_fifo.u_rd_to_wr``          bit skew below 20 ns
 RX frame FIFO commit point   rx        core   held from request to acknowledge               ``u_core.u_eth?.u_rx_fifo.g_hand.hand_ptr``     delay below 40 ns
 RX frame FIFO commit request rx        core   ``cdc_sync`` of the request toggle             ``u_core.u_eth?.u_rx_fifo.g_hand.u_req``        delay below 20 ns

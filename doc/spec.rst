@@ -312,7 +312,23 @@ line rate with that occupancy.
 
 A visit adds two round trips (avail idx, then the entries) before its first
 walk, so one lane with one queue reaches 32 heads per 8 us, 4 Mpps, against
-1.488 Mpps needed.
+1.488 Mpps needed. That rate is not enough by itself, because the ring
+engine launches nothing between two batches, and the walks in flight must
+cover that gap as well as their own walk time. A batch after the first of
+a visit costs one context operation and one R (the entry read), and a new
+visit two context operations and at least two R (context, avail idx,
+entries), up to four R for a queue that goes dry (the avail_event write and
+the avail idx read after it). With two reads a walk, a gap of one R already
+asks for 1.488 Mpps x 12 us = 17.9 walks at the worst-case R, more than the
+16 contexts. A visit therefore goes on past its budget of 32 heads when no
+other queue of the lane is pending, and with jittered round trips (1 to
+4 us) one queue with two-descriptor chains then keeps line rate. Visits of
+other queues still stop the launches of the lane for two to four R each, so
+a queue with two-descriptor chains beside other busy queues of its lane
+falls short of line rate (``test-case-malrate-two``, a listed miss with its
+figures in the verification document). Line rate there needs the ring
+engine to fetch the next batch while it launches the current one, which it
+does not do.
 
 Tags per requester are the low four bits of the tag, 16 per requester id:
 

@@ -1,8 +1,8 @@
 # directed top-level cases of the design review, on the shared testbench binary
 
 CASES_QUICK   := window ecc stall memreset stop
-CASES_RELEASE := link allqueues malrate
-CASES_MISSES  := malrate-loop malrate-two link-mdio
+CASES_RELEASE := link link-mdio allqueues malrate malrate-loop
+CASES_MISSES  := malrate-two
 
 .PHONY: test-cases test-cases-release test-cases-misses test-cases-faults
 

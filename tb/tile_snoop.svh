@@ -199,8 +199,11 @@ bit          profile_on;
 longint      profile_cycles;
 longint      walk_idle [4];        // no walk offered to the mover
 longint      walk_behind [4];      // of those, a finished walk waits in the slice
+longint      launch_idle [4];      // a walk context free, the ring engine not launching
 longint      walk_held [4];        // walk offered, mover not ready
 longint      cpl_held [4];         // completion offered, reorderer not ready
+longint      rx_slots_full [2];    // RX mover: every walk slot in use
+longint      rx_tags_full [2];     // RX mover: every write tag open
 longint      port_held [12];       // request offered, arbiter not ready
 longint      mreq_held;            // tile request offered, emulator not ready
 longint      rx_held [2];          // RX beat offered, tile not ready
@@ -209,9 +212,10 @@ longint      open_sum [16];        // open tags per requester id, summed over cy
 
 `define PROFILE_LANE(n) \
     if (!`TILE.g_lane[n].wk_valid) walk_idle[n]++; \
+    else if (!`TILE.g_lane[n].wk_ready) walk_held[n]++; \
     if (!`TILE.g_lane[n].wk_valid && |(`TILE.g_lane[n].u_fetch.active & `TILE.g_lane[n].u_fetch.done)) \
         walk_behind[n]++; \
-    else if (!`TILE.g_lane[n].wk_ready) walk_held[n]++; \
+    if (`TILE.g_lane[n].u_fetch.have_free && `TILE.g_lane[n].u_fetch.rs_state != 5'd11) launch_idle[n]++; \
     if (`TILE.g_lane[n].cp_valid && !`TILE.g_lane[n].cp_ready) cpl_held[n]++;
 
 always @(posedge clk_core) begin
@@ -221,6 +225,10 @@ always @(posedge clk_core) begin
         `PROFILE_LANE(1)
         `PROFILE_LANE(2)
         `PROFILE_LANE(3)
+        if (`TILE.g_lane[1].u_mover.g_rx.rx.ws_full) rx_slots_full[0]++;
+        if (`TILE.g_lane[3].u_mover.g_rx.rx.ws_full) rx_slots_full[1]++;
+        if (`TILE.g_lane[1].u_mover.g_rx.rx.tag_free == 16'd0) rx_tags_full[0]++;
+        if (`TILE.g_lane[3].u_mover.g_rx.rx.tag_free == 16'd0) rx_tags_full[1]++;
         for (int i = 0; i < 12; i++)
             if (`TILE.rq_valid[i] && !`TILE.rq_ready[i])
                 port_held[i]++;
@@ -244,6 +252,7 @@ function automatic void clear_profile();
     foreach (walk_idle[i]) begin
         walk_idle[i] = 0;
         walk_behind[i] = 0;
+        launch_idle[i] = 0;
         walk_held[i] = 0;
         cpl_held[i] = 0;
     end
@@ -252,6 +261,8 @@ function automatic void clear_profile();
     foreach (rx_held[i]) begin
         rx_held[i] = 0;
         tx_idle[i] = 0;
+        rx_slots_full[i] = 0;
+        rx_tags_full[i] = 0;
     end
     foreach (open_sum[i])
         open_sum[i] = 0;
@@ -266,6 +277,8 @@ function automatic void report_profile();
              lane, 100.0 * walk_idle[lane] / cycles, 100.0 * walk_held[lane] / cycles, 100.0 * cpl_held[lane] / cycles));
         note("profile", $sformatf("lane %0d: no walk offered while a finished walk waits in the slice %0.1f%%",
              lane, 100.0 * walk_behind[lane] / cycles));
+        note("profile", $sformatf("lane %0d: a walk context free while the ring engine is not launching %0.1f%%",
+             lane, 100.0 * launch_idle[lane] / cycles));
         note("profile", $sformatf("lane %0d: held at the arbiter: fetch %0.1f%%, mover %0.1f%%, reorderer %0.1f%%",
              lane, 100.0 * port_held[lane] / cycles, 100.0 * port_held[4 + lane] / cycles,
              100.0 * port_held[8 + lane] / cycles));
@@ -273,6 +286,9 @@ function automatic void report_profile();
              lane, open_sum[lane] / cycles, open_sum[12 + lane] / cycles, open_sum[4 + lane] / cycles,
              open_sum[8 + lane] / cycles));
     end
+    for (int lane = 1; lane < 4; lane += 2)
+        note("profile", $sformatf("lane %0d: RX mover with every walk slot in use %0.1f%%, every write tag open %0.1f%%",
+             lane, 100.0 * rx_slots_full[lane / 2] / cycles, 100.0 * rx_tags_full[lane / 2] / cycles));
     note("profile", $sformatf("tile request held by the emulator %0.1f%%", 100.0 * mreq_held / cycles));
     for (int p = 0; p < 2; p++)
         note("profile", $sformatf("port %0d: RX beat held by the tile %0.1f%%, TX ready with no beat %0.1f%%",

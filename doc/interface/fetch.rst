@@ -28,9 +28,13 @@ read reports a double-bit error. Otherwise a visit runs as follows:
    negotiated, write avail_event, wait for its acknowledgement and read avail
    idx once more. The visit continues if it moved and ends if it did not.
 
-A visit takes at most 32 heads. If it ends on that budget, the queue is set
-pending again with ``rp_valid``, so every pending queue of the lane gets its
-turn. Two ``rp_valid`` pulses are always at least nine cycles apart.
+A visit takes at most 32 heads while another queue of the lane is pending.
+If it ends on that budget, the queue is set pending again with
+``rp_valid``, so every pending queue of the lane gets its turn. With no
+other queue pending (``pd_valid`` low when the 32nd head's last_avail_idx is
+written) the visit starts a new budget and goes on with its next batch,
+because ending it would only add a context read and an avail idx read before
+that batch. Two ``rp_valid`` pulses are always at least nine cycles apart.
 
 One avail entry read never crosses a 256-byte boundary or the end of the
 ring, so a batch is the smallest of the heads waiting, 32, the entries left

@@ -1232,16 +1232,20 @@ module vq_fetch #(
                         rs_state <= S_LAST;
                 end
 
+                // A visit that has used its budget ends and the queue goes
+                // back into the pending set, unless no other queue of the
+                // lane is pending. Ending it then would only add a context
+                // read and an avail idx read before the next batch.
                 S_LAST: begin
                     if (bat_i == 7'd0)
                         rs_state <= S_CLOSE;
                     else if (ring_qc_take) begin
                         cur_last <= last_new;
-                        budget <= budget - bat_i;
+                        budget <= (budget == bat_i && !pd_valid) ? VISIT_MAX : budget - bat_i;
                         bat_i <= 7'd0;
                         if (abort_now)
                             rs_state <= S_CLOSE;
-                        else if (budget == bat_i) begin
+                        else if (budget == bat_i && pd_valid) begin
                             close_rp <= 1'b1;
                             rs_state <= S_CLOSE;
                         end else if (cur_avail != last_new)
