@@ -116,10 +116,11 @@ its result, is in the verification plan.
        RXC stop mid-frame, both at line rate beside a running port: walk
        contexts free within 20 us, traffic back with no host action);
        ``test-case-memreset`` (a TX frame taken in the first cycle after a
-       tx reset). With the short run's MDIO poll period the port FIFO
-       overflows after a cable pull, and in the same run one RX head stays
-       held past the slice through an RXC stop (``test-case-link-mdio``,
-       listed miss).
+       tx reset); ``test-case-link-mdio`` (the same outages with the short
+       run's MDIO poll period, where the MAC drops and counts the frames
+       that arrive while BMSR shows the link down); ``test-eth-fifo`` (a
+       write clock stopped just after a commit leaves none or all of the
+       frame visible, so no RX head is kept past an RXC stop).
    * - 10
      - A descriptor whose next points to itself is read forever, and later
        walks fill the 16 contexts. Out-of-range indices, nested and
@@ -130,11 +131,12 @@ its result, is in the verification plan.
        memory traffic.
      - ``test-fetch`` and ``test-fetch-faults``; ``test-top-short`` (eight
        malformation queues beside the traffic, each reporting its code and
-       left in ``QS_ERROR`` with used idx 0). A self-loop holds its own lane
-       for up to 256 us at the worst-case round trip, so a good queue on the
-       same lane loses rate meanwhile (listed, ``test-case-malrate-loop``).
-       ``test-case-malrate`` (port 0 at 64-byte line rate both ways beside
-       seven malformations on the same lanes); ``test-case-ecc`` (a
+       left in ``QS_ERROR`` with used idx 0). A self-loop holds its own
+       context and queue for up to 256 us at the worst-case round trip, and
+       finished walks of other queues pass it at the hand-over.
+       ``test-case-malrate`` and ``test-case-malrate-loop`` (port 0 at
+       64-byte line rate both ways beside seven malformations on the same
+       lanes, and beside a self-loop on each lane as well); ``test-case-ecc`` (a
        double-bit error between a walk and its completion, twice, each
        recovered by STOP and ENABLE).
    * - 11

@@ -574,11 +574,11 @@ compile was stopped after 35 minutes.
      - The same in two-descriptor chains and indirect tables.
      - 10 (rate)
    * - test-case-malrate-loop
-     - misses
+     - release
      - test-case-malrate with a self-loop on each lane as well.
      - 10 (rate)
    * - test-case-link-mdio
-     - misses
+     - release
      - test-case-link with the MDIO poll period of the short run (82 us).
      - 9
    * - test-cases-faults
@@ -610,6 +610,10 @@ outage the case checks that:
 * ``link_up`` returns within 400 us of the PHY, and new TX and RX used
   entries and good TX frames follow on the port within 300 us, while the
   driver only posts, reaps and rings doorbells as the event-index rule asks;
+* ``RX_LINK_DROP`` of the port rose by at least the number of good frames
+  the PHY started more than 1 us after ``link_up`` fell and more than 1 us
+  before it rose, and by no more than those started from 1 us before the
+  event to 1 us after ``link_up`` rose;
 * the other port keeps 99% of line rate or more in both directions over the
   outage, counted over the frames that end in it.
 
@@ -627,11 +631,15 @@ waits for its abort beat until the 16 KB TX FIFO has room, up to 131 us at
 within 150 us.
 
 The BMSR link bit latches low, so after a pull ``link_up`` returns only at
-the second MDIO poll after the PHY, and the RX FIFO meanwhile takes every
-frame the PHY sends. At mixed sizes 16 KB holds about 130 us of frames.
-``test-case-link`` therefore polls every 1,024 core cycles, and
+the second MDIO poll after the PHY, while the PHY already sends. The receive
+MAC drops the frames that start while a poll shows the link down and counts
+them in ``RX_LINK_DROP`` (interface specification, Ethernet port
+registers), so they neither fill the RX FIFO nor reach the tile late.
+``test-case-link`` polls every 1,024 core cycles (20 us), and
 ``test-case-link-mdio`` runs the same case with the short run's period of
-4,096 cycles (82 us), which overflows the FIFO and is a listed miss.
+4,096 cycles (82 us), in which ``link_up`` comes back about 110 us after the
+PHY. Before the MAC dropped these frames the RX FIFO overflowed in that
+time, and the case was a listed miss.
 
 Domain resets at full rate
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -739,7 +747,11 @@ are started one at a time on those lanes and report their errors. Both
 rates must be 99% of line rate or more over both stretches.
 ``test-case-malrate-two`` is the same with two-descriptor chains and
 indirect tables, and ``test-case-malrate-loop`` adds a self-loop on each
-lane. Both are listed misses.
+lane. The slice hands a finished walk over ahead of an unfinished walk of
+another queue, so the self-loop holds only its own queue, and
+``test-case-malrate-loop`` passes since 47dd82e. ``test-case-malrate-two``
+is a listed miss, because the good queue falls short of line rate even
+before the malformations start (below).
 
 Results
 -------
@@ -807,7 +819,36 @@ test-cases-fau.. c69df86 pass: all nine planted faults caught, 238 s of
                          runs
 test-top-short   c69df86 pass, test-top-resets pass, test-top-dry pass, on
                          the binary with the directed cases
+test-cases       84aa91b fail: window 6.3 s, ecc 14.6 s and stall 10.9 s pass,
+                         memreset (14.0 s) and stop (6.5 s) fail (listed
+                         misses); 52.7 s of wall time for the group
+test-cases-rel.. 84aa91b fail: link fails (27.2 s, an RX head held through the
+                         RXC stop and port 0 RX at 98.93% during it),
+                         allqueues passes (95.0 s), malrate passes (100.00%
+                         and 100.01% RX)
+test-cases-mis.. 84aa91b fail: malrate-loop (RX 73.12% beside) and
+                         malrate-two (94.19% before, 80.39% beside) fail,
+                         link-mdio passes (30.3 s), its FIFO did not overflow
+                         with this run's draws
+test-cases-fau.. 84aa91b fail: the window, link rollback and link take faults
+                         are caught, the stop row fails on the design itself
+                         and ends the target (302 s with the build)
+test-cases       12fe95e fail: window 5.1 s, ecc 17.4 s and stall 11.8 s pass,
+                         memreset (16.3 s) and stop (8.3 s) fail as on 84aa91b
+test-cases-rel.. 12fe95e pass: link 28.8 s, link-mdio 28.3 s, allqueues 93.0 s,
+                         malrate 10.6 s, malrate-loop 18.6 s
+test-cases-mis.. 12fe95e fail, as listed: malrate-two (105.18% before, 90.15%
+                         beside), 9.0 s
+test-top-short   12fe95e pass (12.4 s), test-top-resets pass (10.1 s),
+                         test-top-dry pass (2.2 s)
 ================ ======= =======================================================
+
+The runs of 84aa91b and 12fe95e were made in the working tree with the same
+design and testbench files as those commits, three simulations at a time on
+the shared machine, each case with its own args file as its target runs it.
+The malrate case of 84aa91b was run from a debug build of the same RTL,
+because the group run was stopped after the testbench had changed under it.
+``runs/2026-12-21-directed-misses`` has the causes and fixes.
 
 The runs of c69df86 were made in the working tree with the same design and
 testbench files as that commit, not on a clean export, with up to three
@@ -927,7 +968,36 @@ avail_event window with no doorbell, and all 31 chains completed.
 Good queues beside malformations. With single-descriptor chains
 (``test-case-malrate``), port 0 kept 100.00% of line rate on TX and 99.99%
 on RX over the 150 us before and over the 205 us in which the seven
-malformation queues ran and reported. The two misses are below.
+malformation queues ran and reported. On that binary malrate-two and
+malrate-loop failed.
+
+Link loss on 12fe95e (``test-case-link`` and ``test-case-link-mdio``, the
+second with the 82 us MDIO poll period). Each outage came with 16 TX and 16
+RX walks held and an RX frame on the pins.
+
+==================================== ========== ========== ========== ==========
+Figure                               link,      link,      mdio,      mdio,
+                                     pull       RXC stop   pull       RXC stop
+==================================== ========== ========== ========== ==========
+``link_up`` fell after the event     160 ns     720 ns     160 ns     720 ns
+walk contexts free after that        13.8 us    6.8 us     13.8 us    5.3 us
+indices met in every context by      48.3 us    87.4 us    48.3 us    53.3 us
+``link_up`` back after the PHY       49.8 us    0.1 us     111.3 us   0.1 us
+``RX_LINK_DROP`` over the outage     +7 (7, 7)  +0 (0, 1)  +15 (15,   +0 (0, 0)
+(bounds)                                                   15)
+traffic of the port back after that  65 us      39 us      54 us      53 us
+other port RX, share of line rate    99.59%     100.25%    99.20%     101.25%
+==================================== ========== ========== ========== ==========
+
+The other port's TX kept 100.00% in every outage, and ``RX_NOSPACE`` read 0
+on both ports. The indices are read back one queue after another over the
+bridge, so the figure is the time of the last queue's read.
+
+Good queues beside malformations on 12fe95e. ``test-case-malrate-loop``
+kept 100.00% of line rate in both directions over the 596 us in which the
+malformations, the two self-loops among them, ran and reported, and
+``test-case-malrate`` 100.00% in both. ``test-case-malrate-two`` is listed
+below.
 
 Checks of the directed cases seen to fail
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -958,9 +1028,18 @@ stall     the RX mover hands a completion over before its   queue 3: used idx 85
           payload writes are acknowledged                   head 15 is open
 memreset  the emulator replays nothing after an SDRAM reset 25 tile requests outstanding at the sdram1 reset
                                                             never answered
+link      the MAC keeps the frames that start while BMSR    port 0: RX_LINK_DROP +0 over the cable pull, expected
+          shows the link down (added with 88aad2a)          7 to 7
 memreset  the emulator's tile-side ready is not held low    channel 1 ready high during the sdram1 reset (85 ns,
           in an SDRAM reset                                 in the power-on reset)
 ========= ================================================= ======================================================
+
+On 12fe95e ``make test-cases-faults`` stops at its stop row, because the
+stop case fails on the design itself (``queue 4: used id 15, expected head
+112``) before the planted fault can show. The rows were therefore also run
+one by one with the target's command line: every other row, the new link
+row among them, failed with its expected error (168 s of runs, three at a
+time).
 
 The stall fault first went uncaught. The driver reads every RX buffer back
 as soon as it sees the used entry, but the reorderer's own round trips
@@ -1257,40 +1336,39 @@ Listed misses
 * ``test-top-wrap``: every index wrapped and every entry checked, but
   141,694 and 62,324 responses released late.
 
-* ``test-case-link-mdio``: after a cable pull the PHY sends frames again at
-  once, but ``link_up`` returns only at the second MDIO poll after the PHY,
-  because the BMSR link bit latches low, 182 us after the PHY with the short
-  run's poll period of 82 us. The RX FIFO takes every frame meanwhile, and at
-  mixed sizes 16 KB holds about 130 us of them, so 10 good frames were
-  dropped (``RX_NOSPACE``), and two that came on the wire 9 to 23 us after
-  ``link_up`` rose were never delivered. The specification sizes the FIFO
-  for other stalls and sets no limit on the poll period. A MAC that discards
-  frames while ``link_up`` is low, or a ``link_up`` that does not wait for a
-  latched BMSR reading once RXC and the in-band status are good, would
-  remove the loss. The same case with a poll period of 20 us
-  (``test-case-link``) passes.
-* ``test-case-link-mdio``, RXC stop of port 1: queue 7 (lane 3) kept one
-  head taken and neither completed nor given back through the 150 us the
-  case allows (``last_avail_idx`` 63, used idx 62), although every walk
-  context of the slice was free 8.4 us after ``link_up`` fell. The head is
-  therefore held past the slice, most likely by the RX mover, which takes a
-  walk's first beat on ``rx_valid`` without looking at ``link_up`` and then
-  keeps it for the next whole frame. After RXC returned the entry completed
-  in order. The architecture frees RX walks that hold buffers with no frame
-  during an outage, and this one was not freed. It was seen in this run
-  only (the same outage in ``test-case-link`` met the indices 25.6 us after
-  ``link_up`` fell), and the cause has not been traced.
 * ``test-case-malrate-two``: with two-descriptor chains and indirect tables
-  at 64 bytes, port 0 RX runs at 99.33% of line rate over the 150 us before
-  any malformation (port 1 idle), and at 85.47% over the 209 us in which the
-  seven malformation queues run. TX stays at 100.00%. On the binary of
-  4929aa1, whose random draws differed, the same case gave 95.21% before and
-  82.26% beside. The cause has not been traced. No frame was dropped,
-  because the port FIFO absorbed the backlog.
-* ``test-case-malrate-loop``: with a self-loop on each lane as well, port 0
-  RX falls to 71.30% over the 612 us in which the malformations run, while
-  TX stays at 100.00%, held up by the TX FIFO. This is the known hold of a
-  lane by a self-loop for up to the chain limit times the round trip.
+  at 64 bytes, the good RX queue of port 0 reaches 105.18% of line rate over
+  the 150 us before the malformations (the port FIFO emptying after the
+  start) and 90.15% over the 211 us in which the seven malformation queues
+  run (12fe95e). TX stays at 100.00%, and no frame is dropped. The ring
+  engine of the slice launches nothing while it reads a context, avail idx
+  or a batch of entries, and each visit of a malformation queue costs the
+  lane two to four round trips of such reads. At two reads a walk the 16
+  contexts do not cover that gap: the lane profile shows a walk context
+  free while the ring engine is not launching in 31.2% of the cycles beside
+  the malformations, against 26.3% before them. Before 12fe95e the queue's
+  own visits closed every 32 heads, and it ran at 91.64% before the
+  malformations too. The cause is in the design, and the specification
+  says that fetching the next batch while the current one launches would
+  remove it.
+* ``test-case-stop`` (CI group), since the merged design of 84aa91b: after
+  ``STOP`` of queue 0 under traffic and its new ``ENABLE`` elsewhere in
+  memory, the used ring of queue 4, the other TX queue of lane 0, carries
+  the wrong heads (``queue 4: used id 15, expected head 112`` at 433.1 us on
+  84aa91b, and the same ids at 458.6 us on 12fe95e, until the error limit).
+  The ids look like heads of the renewed queue 0. The case passed on
+  c69df86, whose tile predates the merged reorderer, mover and register
+  block changes. Not traced.
+* ``test-case-memreset`` (CI group), since 84aa91b: ``sdram1: refresh rate:
+  9 refreshes owed (tREFI 15625 ns)`` at 530.6 us, after the sdram1 reset,
+  and the same on sdram0 at 686.8 us on 12fe95e. Every other check of the
+  case passes. The SDRAM model counts refreshes from the end of the first
+  initialisation, and the channel's re-initialisation after a reset of its
+  domain alone adds about 100 us without one. Whether the model or the
+  controller should change has not been decided.
+* ``test-cases-faults``: the stop row cannot be judged while the case fails
+  on the design itself, and the target stops at it, so the rows after it
+  were run one by one (below).
 
 Figures of the resets run: the sdram0 reset came with 16 tile requests
 outstanding on channel 0. The first TX transfer came 275 core cycles after
@@ -1346,13 +1424,12 @@ Observations
 These came out of the first runs on the whole design and are not checked by
 any scenario yet.
 
-* A malformed chain holds up its lane. Walks are handed over in launch
-  order, so the 64 dependent reads of the self-loop walk hold back every
-  later walk of lane 0 for up to 256 us at the worst-case round trip. In the
-  first short runs port 0 put its first TX frame on the wire about 160 us
-  after port 1. Finding 10 asks that a good queue keep its rate beside a
-  malformation, and on the same lane it does not for that time
-  (``test-case-malrate-loop`` measures it).
+* A malformed chain held up its lane while walks were handed over in
+  launch order: the 64 dependent reads of the self-loop walk held back every
+  later walk of lane 0 for up to 256 us at the worst-case round trip, and in
+  the first short runs port 0 put its first TX frame on the wire about
+  160 us after port 1. Since 47dd82e finished walks of other queues pass it
+  (``test-case-malrate-loop``).
 * On an RX lane, walks that wait for frames keep their walk contexts. Once
   16 heads of the lane's queues are held, a newly notified queue of that
   lane launches nothing until frames arrive. This is why the RX-lane

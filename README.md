@@ -77,7 +77,7 @@ CI are recorded under `runs/`.
 | Pin plan checked against the Trellis database, every port with LOCATE and IO_TYPE, the LPF regenerated from its generator | `make check-pins` |
 | Planted faults in the design and the constraints are caught by CI's checks | `make mutate` on `tests/mutations.tsv`, in CI (3da034d) |
 | Emulator late releases 0 at 1 us base plus up to 3 us jitter over 16 seeds of the emulator's own bench | `make test-hme-seeds`, commit 517f8c0 (`doc/hme.rst`) |
-| Units timed alone with a third of margin | tile units at 66.7 MHz: RX mover 113.9 and arbiter 86.7 MHz (aa03b8b), context manager 89.1 and registers 78.0 MHz (515b9e0), fetch 89.6 and reorderer 71.3 to 76.0 MHz (6fc4ae1, c9645bc) (`runs/2026-12-21-tile-fanout`, `doc/interface/lane.rst`); Ethernet port tx 194.4 and rx 184.3 MHz against 166.7, core side 168.2 MHz (`make eth-timing`, 7bce93f); agent 75.4 MHz (`make hb-timing`, d1d588c); emulator core side 70.5 to 73.2 MHz |
+| Units timed alone with a third of margin | tile units at 66.7 MHz: RX mover 113.9 and arbiter 86.7 MHz (aa03b8b), context manager 89.1 and registers 78.0 MHz (515b9e0), reorderer 71.3 to 76.0 MHz (6fc4ae1, c9645bc), fetch 75.9 MHz (12fe95e, lane 0) (`runs/2026-12-21-tile-fanout`, `runs/2026-12-21-directed-misses`, `doc/interface/lane.rst`); Ethernet port tx 183.2 and rx 207.7 MHz against 166.7, core side 170.0 MHz (`make eth-timing`, 88aad2a); agent 75.4 MHz (`make hb-timing`, d1d588c); emulator core side 70.5 to 73.2 MHz |
 
 ### Open
 
@@ -86,7 +86,7 @@ CI are recorded under `runs/`.
 | Full image meets every clock on the committed seed and one other | Not met. The four-seed run on faba989 (`runs/2026-12-21-pnr-full-5`) routed seeds 1 and 3: core (51.01, 54.06), rx0, rx1, sdram0 and usb pass on both; tx (106.41, 115.14 MHz: port 1's TX FIFO read-side reset flop across the die) and sdram1 (133.16, 125.94 MHz: DQ input flop straight into a far read-slot block RAM) miss on both; seeds 2 and 4 were stopped unrouted after 100 minutes, so no bitstream was packed. Main has three RTL changes made after that netlist (agent, emulator front, TX FIFO reset tail). |
 | Full-rate runs at line rate with late releases 0 | `make test-top-full` driven by the agent at e7f03af: full64one at line rate in every direction but the emulators released 1,757 and 1,370 responses late; full64 (two descriptors a chain) at 83 to 92%, with 44.0 busy cycles a packet and RX frames dropped; fullmix at line rate with 542 and 565 late releases. The emulator's scheduling changed afterwards (bounded host wait, due reads served first); the runs were not repeated on the merged design. |
 | Emulator SDRAM side alone at 177.8 MHz on every seed | Not met. 181.5 MHz on the default seed of `make timing-hme` at 6fe44d4 but 168.6 and 164.9 MHz on seeds 1 and 2; the host-wait work after it costs 3 to 5% (173 to 177 MHz on three seeds of a later version), limited by block RAM clock to output and the pick logic. The channel is about 8,400 cells against the plan's 2,800, the host-wait rules about 765 of them |
-| Directed top-level cases of review rows 4, 5, 7, 9, 10, 14 and 17 | Built, in the release set and not in CI. On c69df86 (working tree): `make test-cases` (avail_event window, double-bit context error, channel stall, SDRAM resets at full rate with 34 and 37 requests open and a TX frame in the first cycle after a tx reset, queue stop and device reset under traffic) passes, `test-cases-release` (link loss at line rate by cable pull and RXC stop, all 1,024 queues from random context SRAM, a good queue beside malformations) passes, and `test-cases-faults` catches all 9 planted faults; `test-cases-misses` fails as listed: a good queue beside a self-looping chain (RX 71.3%), RX with two-descriptor chains beside malformations (85.5%), and a link loss seen only over MDIO. Not run on the merged design. |
+| Directed top-level cases of review rows 4, 5, 7, 9, 10, 14 and 17 | Built, in the release set and not in CI. On 12fe95e (working tree, `runs/2026-12-21-directed-misses`): `make test-cases-release` passes (link loss by cable pull and RXC stop at line rate with MDIO polled every 20 and 82 us, all 1,024 queues from random context SRAM, a good queue beside malformations with and without a self-loop on its lane); `make test-cases` fails on two of its five cases since the merged design of 84aa91b: the queue stop case (queue 4's used ring carries the wrong heads after queue 0 is stopped and enabled again) and the SDRAM reset case (the SDRAM model counts 9 refreshes owed after a channel's re-initialisation), while the window, ECC and stall cases pass; `test-cases-misses` fails as listed on RX with two-descriptor chains beside malformations (90.15%, the ring engine launches nothing during other queues' visits); every planted case fault but the stop case's is caught. |
 | Emulator late releases 0 on its own 16-seed bench | `make test-hme-seeds` fails on seed 14 at f4b68e3 (one response late on channel 0; 15 of 16 pass) after the emulator's host-wait and scheduling changes; it left CI as a listed miss in c91f0ae |
 | CI within twenty minutes | Not met: the clean-clone run at 3da034d took 1,812 s, of which 1,706 s compiling the top-level testbench (its largest generated C++ file is 6.3 MB); each planted fault builds its own copy, so `make mutate` allows 2,700 s a fault |
 | Line coverage of 90% and the netlist smoke test | Not built. |
@@ -131,10 +131,16 @@ CI are recorded under `runs/`.
 * After a payload memory error, walks of the queue already in the mover still
   move their payload; the reorderer's own used-ring write errors are reported
   but do not put the queue in `QS_ERROR`.
-* A self-looping or other long malformed chain holds its own lane for up to
-  the chain limit times the round trip (256 us), so a good queue on the same
-  lane loses rate meanwhile (review row 10 not met). The short run's
-  watchdog allows 356 us while such a chain is open.
+* A self-looping or other long malformed chain holds its own context and
+  queue for up to the chain limit times the round trip (256 us); finished
+  walks of the lane's other queues pass it. The short run's watchdog still
+  allows 356 us while such a chain is open.
+* The ring engine of a fetch slice launches nothing while it reads a
+  context, avail idx or a batch of entries, so each visit of another queue
+  stops a lane's launches for two to four round trips, and a queue with
+  two-descriptor chains beside busy queues of its lane falls short of line
+  rate (`test-case-malrate-two`, 90.15%). The hand-over's age matrix made
+  each fetch slice about 1,200 LUT4 larger (3,189 at 12fe95e).
 * The fetch slice holds issue and hand-over for the 16-cycle scan that
   follows a walk error.
 * In a steady-state trace capture at line rate no request is seen from its
@@ -154,11 +160,15 @@ CI are recorded under `runs/`.
 * With tile writes sent only from a registered flag the short run stalled at
   about 550 us; the send condition was put back and the stall was not traced.
 * When a link loss is seen only through the PHY's latched BMSR link bit,
-  `link_up` returns at the second MDIO poll (182 us after the PHY at an 82 us
-  poll period) while the PHY is already sending, so the RX FIFO overflows and
-  frames are lost (`test-case-link-mdio`). In the same run one RX head of
-  port 1 stayed held through an RXC stop until RXC returned; not traced. The
-  specification sets no bound on link-loss recovery.
+  `link_up` returns one MDIO poll period after the PHY, up to two (111 us at
+  an 82 us period); the frames of that time are dropped and counted in
+  `RX_LINK_DROP`. The specification sets no bound on link-loss recovery.
+* Since 84aa91b `test-case-stop` fails: after queue 0 is stopped under
+  traffic and enabled again elsewhere, queue 4's used ring (the other TX
+  queue of lane 0) carries heads that look like queue 0's; not traced.
+  `test-case-memreset` fails on the SDRAM model's refresh count after a
+  channel's re-initialisation (9 owed against 8 allowed). The quick group
+  therefore stays out of CI.
 * A double-bit context error found by the reorderer's context read ends the
   group with no used entry, so the frame already in that buffer is lost.
   TX completions on a dead port can wait about 131 us for the TX FIFO to
