@@ -1487,8 +1487,12 @@ module vq_fetch #(
             stop_q_prev <= 10'd0;
             stop_idle_r <= 1'b0;
         end else if (clk_en) begin
+            // A context launched in this cycle still shows its old queue in
+            // ctx_queue_v, and a match from it would drop the new walk. The
+            // launching queue is never the stopped one, so it is masked.
             for (k = 0; k < 16; k = k + 1)
-                stop_match[k] <= stop_valid && ctx_queue_v[k*10 +: 10] == stop_queue;
+                stop_match[k] <= stop_valid && ctx_queue_v[k*10 +: 10] == stop_queue &&
+                                 !(launch_fire && free_ctx == k[3:0]);
             stop_q_prev <= stop_queue;
             if (!stop_valid || stop_queue != stop_q_prev)
                 stop_age <= 2'd0;
