@@ -292,6 +292,7 @@ endtask
 longint  retired_low[$];
 longint  retired_high[$];
 int      retired_id[$];
+bit      stop_quiet [1024];
 
 always @(posedge clk_core)
     if (`TILE.mreq_valid && `TILE.mreq_ready && !snoop_open[`TILE.mreq_tag])
@@ -304,7 +305,25 @@ function automatic void retire_memory(vq_queue q);
     retired_low.push_back(q.desc_addr);
     retired_high.push_back(q.buf_base + longint'(q.size) * SLOT_BYTES);
     retired_id.push_back(q.id);
+    stop_quiet[q.id] = 1;
 endfunction
+
+// From the end of a queue's stop until the register block writes its new
+// context, no lane unit may change the queue's context. A slice may still
+// read it, for a doorbell that was pending, and then drops the queue.
+function automatic void check_quiet(int client, bit [9:0] queue, bit [3:0] op);
+    if (client == 0) begin
+        if (op == `QOP_WRITE_WORD)
+            stop_quiet[queue] = 0;
+    end else if (stop_quiet[queue] && op != `QOP_READ)
+        fail("tb", $sformatf("context operation %0d on queue %0d from lane client %0d after its stop",
+             op, queue, client));
+endfunction
+
+always @(posedge clk_core)
+    for (int c = 0; c < 9; c++)
+        if (`TILE.qc_valid[c] && `TILE.qc_ready[c])
+            check_quiet(c, `TILE.qc_queue[c*10 +: 10], `TILE.qc_op[c*4 +: 4]);
 
 // after a stop: entries up to the final used idx checked, every required
 // interrupt arrived, the rest of the posted chains given up

@@ -31,6 +31,12 @@ FAULTS = {
     "fault_dbe": ("rtl/tile/vq_qcm.v",
                   "st3_dbe   <= |word_dbe;",
                   "st3_dbe   <= |word_dbe && !fault_dbe;"),
+    "fault_stop_mover": ("rtl/tile/vq_mover_rx.v",
+                         "assign stop_idle = !stop_busy;",
+                         "assign stop_idle = !stop_busy || fault_stop_mover;"),
+    "fault_stop_cpl": ("rtl/tile/vq_cpl.v",
+                       "assign stop_idle = !stop_busy;",
+                       "assign stop_idle = !stop_busy || fault_stop_cpl;"),
     "fault_mover_ack": ("rtl/tile/vq_mover_rx.v",
                         "wire cpl_go = ws_used[head_slot] && ws_closed[head_slot] && ws_pend[head_slot] == 5'd0 &&",
                         "wire cpl_go = ws_used[head_slot] && ws_closed[head_slot] &&\n"
