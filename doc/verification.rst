@@ -704,8 +704,10 @@ resets the device (``CONTROL[0]``) with walks in every lane. After each
 stop the case checks ``QS_DISABLED``, reads every used entry up to the
 final used idx, requires every interrupt that the event-index rule asked
 for, and fails on any later tile request into the memory of the stopped
-queue. The chains never completed are given up, and a TX frame of one of
-them on the wire fails as never posted. Each queue is then enabled again
+queue. From the end of each stop until the queue's new context is written,
+it also fails any context operation but a read that a slice or reorderer
+issues on the queue. The chains never completed are given up, and a TX frame
+of one of them on the wire fails as never posted. Each queue is then enabled again
 at another place in memory, and traffic must resume on both ports within
 300 us. No RX frame may be lost: frames wait in the port FIFO while the RX
 queues are stopped.
@@ -841,9 +843,20 @@ test-cases-mis.. 12fe95e fail, as listed: malrate-two (105.18% before, 90.15%
                          beside), 9.0 s
 test-top-short   12fe95e pass (12.4 s), test-top-resets pass (10.1 s),
                          test-top-dry pass (2.2 s)
+test-cases       b510ab6 fail: window 8.9 s, ecc 23.4 s, stall 15.1 s and stop
+                         20.9 s pass, memreset (20.7 s) fails (listed miss)
+test-cases-rel.. b510ab6 pass: link 36.6 s, link-mdio 35.1 s, allqueues
+                         112.7 s, malrate 13.4 s, malrate-loop 19.2 s
+test-cases-mis.. b510ab6 fail, as listed: malrate-two (105.18% before, 90.15%
+                         beside), 10.5 s
+test-cases-fau.. b510ab6 fail on the fault_stop row, which the stop case no
+                         longer catches (listed miss); the other twelve rows,
+                         run one by one, are caught (214 s of runs)
+test-top-short   b510ab6 pass (14.7 s), test-top-resets pass (13.8 s),
+                         test-top-dry pass (3.6 s)
 ================ ======= =======================================================
 
-The runs of 84aa91b and 12fe95e were made in the working tree with the same
+The runs of 84aa91b, 12fe95e and b510ab6 were made in the working tree with the same
 design and testbench files as those commits, three simulations at a time on
 the shared machine, each case with its own args file as its target runs it.
 The malrate case of 84aa91b was run from a debug build of the same RTL,
@@ -999,6 +1012,17 @@ malformations, the two self-loops among them, ran and reported, and
 ``test-case-malrate`` 100.00% in both. ``test-case-malrate-two`` is listed
 below.
 
+Queue stop on b510ab6 (``test-case-stop``). On 84aa91b and 12fe95e the case
+failed: during the stop of queue 0 the slice launched queue 4's heads at
+positions 64 to 79 into the walk contexts queue 0 had just freed and dropped
+them as queue 0's, because its registered queue match still showed the
+contexts' old queue in the cycle after the launch, so queue 4's used ring
+got the heads of positions 80 on. 6a6e031 leaves the launching context out
+of the match. The stops of queue 0 and queue 1 completed 33.4 and 50.8 us
+after the command and the device reset 253.3 us after it (counted from the
+start of each step), traffic came back on both ports within 30 us each
+time, and no lane unit touched a stopped queue's memory or context.
+
 Checks of the directed cases seen to fail
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1030,16 +1054,22 @@ memreset  the emulator replays nothing after an SDRAM reset 25 tile requests out
                                                             never answered
 link      the MAC keeps the frames that start while BMSR    port 0: RX_LINK_DROP +0 over the cable pull, expected
           shows the link down (added with 88aad2a)          7 to 7
+stop      the RX mover reports ``stop_idle`` with a walk    tile read at 000000000085bc00, in the memory of queue 1
+          of the queue held (added with b510ab6)            after its stop
+stop      the reorderer reports ``stop_idle`` with a group  context operation 4 on queue 0 from lane client 5 after
+          of the queue open (added with b510ab6)            its stop
 memreset  the emulator's tile-side ready is not held low    channel 1 ready high during the sdram1 reset (85 ns,
           in an SDRAM reset                                 in the power-on reset)
 ========= ================================================= ======================================================
 
-On 12fe95e ``make test-cases-faults`` stops at its stop row, because the
-stop case fails on the design itself (``queue 4: used id 15, expected head
-112``) before the planted fault can show. The rows were therefore also run
-one by one with the target's command line: every other row, the new link
-row among them, failed with its expected error (168 s of runs, three at a
-time).
+On 12fe95e ``make test-cases-faults`` stopped at its stop row, because the
+stop case failed on the design itself (``queue 4: used id 15, expected head
+112``) before the planted fault could show, and the rows were run one by
+one with the target's command line: every other row failed with its
+expected error (168 s of runs, three at a time). On b510ab6 the stop case
+passes, the ``fault_stop`` row is not caught (listed miss), and the other
+twelve rows, run one by one, fail with their expected errors in 214 s of
+runs.
 
 The stall fault first went uncaught. The driver reads every RX buffer back
 as soon as it sees the used entry, but the reorderer's own round trips
@@ -1351,14 +1381,6 @@ Listed misses
   malformations too. The cause is in the design, and the specification
   says that fetching the next batch while the current one launches would
   remove it.
-* ``test-case-stop`` (CI group), since the merged design of 84aa91b: after
-  ``STOP`` of queue 0 under traffic and its new ``ENABLE`` elsewhere in
-  memory, the used ring of queue 4, the other TX queue of lane 0, carries
-  the wrong heads (``queue 4: used id 15, expected head 112`` at 433.1 us on
-  84aa91b, and the same ids at 458.6 us on 12fe95e, until the error limit).
-  The ids look like heads of the renewed queue 0. The case passed on
-  c69df86, whose tile predates the merged reorderer, mover and register
-  block changes. Not traced.
 * ``test-case-memreset`` (CI group), since 84aa91b: ``sdram1: refresh rate:
   9 refreshes owed (tREFI 15625 ns)`` at 530.6 us, after the sdram1 reset,
   and the same on sdram0 at 686.8 us on 12fe95e. Every other check of the
@@ -1366,9 +1388,15 @@ Listed misses
   initialisation, and the channel's re-initialisation after a reset of its
   domain alone adds about 100 us without one. Whether the model or the
   controller should change has not been decided.
-* ``test-cases-faults``: the stop row cannot be judged while the case fails
-  on the design itself, and the target stops at it, so the rows after it
-  were run one by one (below).
+* ``test-cases-faults``, row ``fault_stop`` (the slice reports
+  ``stop_idle`` with walks of the queue still held): not caught since
+  12fe95e. In this case the slice's part of every stop ends before the
+  mover's and the reorderer's, so with the fault each stop completes at the
+  same time as without it (33.4, 50.8 and 253.3 us). The row stays, and the
+  target fails on it. The same fault is caught by ``test-fetch-faults``
+  (``stop_idle_early``), and the stop case catches the same rule broken in
+  the RX mover and in the reorderer (rows ``fault_stop_mover`` and
+  ``fault_stop_cpl``).
 
 Figures of the resets run: the sdram0 reset came with 16 tile requests
 outstanding on channel 0. The first TX transfer came 275 core cycles after

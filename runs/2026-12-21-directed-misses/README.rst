@@ -6,21 +6,21 @@ emulator, agent, frame FIFO and tile changes. We ran every group on 84aa91b
 first (``make test-cases``, ``test-cases-release``, ``test-cases-misses``
 and ``test-cases-faults``, in the working tree of that commit, three
 simulations at a time on the shared machine), traced the three misses and
-fixed what was in the design. The later figures come from the binary of
-12fe95e, each case run with its own args file as ``test-case-<name>`` runs
-it.
+fixed what was in the design, and then the stop case that had broken on
+the merged design. The later figures come from the binary of b510ab6, each
+case run with its own args file as ``test-case-<name>`` runs it.
 
 Results
 -------
 
 ========================= ======================================== ============================================
-Case                      84aa91b                                  12fe95e
+Case                      84aa91b                                  b510ab6
 ========================= ======================================== ============================================
 test-case-window          pass                                     pass
 test-case-ecc             pass                                     pass
 test-case-stall           pass                                     pass
 test-case-memreset        fail: sdram1 refresh rate, 9 owed        fail: the same on sdram1 and sdram0
-test-case-stop            fail: queue 4 used id 15, expected 112   fail: the same ids
+test-case-stop            fail: queue 4 used id 15, expected 112   pass
 test-case-link            fail: queue 3 head held 150 us after     pass, RX_LINK_DROP +7 over the pull
                           link_up fell (RXC stop), port 0 RX
                           98.93% during it
@@ -88,6 +88,21 @@ the launches for two to four round trips, and the queue reached 90.15%, with
 a walk context free while the ring engine was not launching in 31.2% of the
 cycles. This stays a listed miss.
 
+Queue stop (``stop``)
+---------------------
+
+A debug run printed lane 0's launches, hand-overs and completions through the
+stop of queue 0. The slice launched queue 4's heads at positions 64 to 79
+into the 16 contexts queue 0 had just freed, handed none of them over and
+went on at position 80. Its stop match is registered from the contexts'
+queue numbers, which a launch updates at the same edge, so in the cycle
+after each launch the new walk still matched queue 0 and was dropped as a
+walk of the stopped queue. 6a6e031 leaves the launching context out of the
+match. The case now also fails a context change on a stopped queue by a lane
+unit, and catches that rule broken in the RX mover and in the reorderer. A
+fetch slice that reports ``stop_idle`` too early is no longer caught by it,
+because the slice's part of every stop in the case ends first.
+
 Unit figures
 ------------
 
@@ -100,6 +115,7 @@ vq_fetch            LUT4      FF        Fmax
 84aa91b             1,982     1,431     89.61 MHz
 47dd82e             3,193     1,762     77.27 MHz
 12fe95e             3,189     1,762     75.92 MHz
+6a6e031             3,154     1,762     74.08 MHz
 =================== ========= ========= =========
 
 ``make eth-timing`` on 88aad2a: tx 183.18, rx 207.68 and core 169.95 MHz
@@ -114,7 +130,9 @@ Not run
 
 No place and route of the full image was made with these changes, and
 ``make test-top-gate``, ``test-top-x``, ``test-top-full`` and the trace runs
-were not repeated. The slice grew by about 1,200 LUT4 a lane, most of it
+were not repeated. The SDRAM reset case still fails on the SDRAM model's
+refresh count after a channel's re-initialisation, which was not looked
+into further. The slice grew by about 1,200 LUT4 a lane, most of it
 the launch-age matrix and its two oldest-first picks, inside the plan's
 4,500 per fetch slice but 4,800 more in the tile. A lighter pick (round
 robin among the leaders of the per-queue lists) would drop the age matrix

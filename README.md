@@ -86,7 +86,7 @@ CI are recorded under `runs/`.
 | Full image meets every clock on the committed seed and one other | Not met. The four-seed run on faba989 (`runs/2026-12-21-pnr-full-5`) routed seeds 1 and 3: core (51.01, 54.06), rx0, rx1, sdram0 and usb pass on both; tx (106.41, 115.14 MHz: port 1's TX FIFO read-side reset flop across the die) and sdram1 (133.16, 125.94 MHz: DQ input flop straight into a far read-slot block RAM) miss on both; seeds 2 and 4 were stopped unrouted after 100 minutes, so no bitstream was packed. Main has three RTL changes made after that netlist (agent, emulator front, TX FIFO reset tail). |
 | Full-rate runs at line rate with late releases 0 | `make test-top-full` driven by the agent at e7f03af: full64one at line rate in every direction but the emulators released 1,757 and 1,370 responses late; full64 (two descriptors a chain) at 83 to 92%, with 44.0 busy cycles a packet and RX frames dropped; fullmix at line rate with 542 and 565 late releases. The emulator's scheduling changed afterwards (bounded host wait, due reads served first); the runs were not repeated on the merged design. |
 | Emulator SDRAM side alone at 177.8 MHz on every seed | Not met. 181.5 MHz on the default seed of `make timing-hme` at 6fe44d4 but 168.6 and 164.9 MHz on seeds 1 and 2; the host-wait work after it costs 3 to 5% (173 to 177 MHz on three seeds of a later version), limited by block RAM clock to output and the pick logic. The channel is about 8,400 cells against the plan's 2,800, the host-wait rules about 765 of them |
-| Directed top-level cases of review rows 4, 5, 7, 9, 10, 14 and 17 | Built, in the release set and not in CI. On 12fe95e (working tree, `runs/2026-12-21-directed-misses`): `make test-cases-release` passes (link loss by cable pull and RXC stop at line rate with MDIO polled every 20 and 82 us, all 1,024 queues from random context SRAM, a good queue beside malformations with and without a self-loop on its lane); `make test-cases` fails on two of its five cases since the merged design of 84aa91b: the queue stop case (queue 4's used ring carries the wrong heads after queue 0 is stopped and enabled again) and the SDRAM reset case (the SDRAM model counts 9 refreshes owed after a channel's re-initialisation), while the window, ECC and stall cases pass; `test-cases-misses` fails as listed on RX with two-descriptor chains beside malformations (90.15%, the ring engine launches nothing during other queues' visits); every planted case fault but the stop case's is caught. |
+| Directed top-level cases of review rows 4, 5, 7, 9, 10, 14 and 17 | Built, in the release set and not in CI. On b510ab6 (working tree, `runs/2026-12-21-directed-misses`): `make test-cases-release` passes (link loss by cable pull and RXC stop at line rate with MDIO polled every 20 and 82 us, all 1,024 queues from random context SRAM, a good queue beside malformations with and without a self-loop on its lane); `make test-cases` passes the window, ECC, stall and queue stop cases and fails the SDRAM reset case (the SDRAM model counts 9 refreshes owed after a channel's re-initialisation, since the merged design of 84aa91b), so it stays out of CI; `test-cases-misses` fails as listed on RX with two-descriptor chains beside malformations (90.15%, the ring engine launches nothing during other queues' visits); `test-cases-faults` fails on its `fault_stop` row, which the stop case no longer catches, and the other twelve planted faults are caught. |
 | Emulator late releases 0 on its own 16-seed bench | `make test-hme-seeds` fails on seed 14 at f4b68e3 (one response late on channel 0; 15 of 16 pass) after the emulator's host-wait and scheduling changes; it left CI as a listed miss in c91f0ae |
 | CI within twenty minutes | Not met: the clean-clone run at 3da034d took 1,812 s, of which 1,706 s compiling the top-level testbench (its largest generated C++ file is 6.3 MB); each planted fault builds its own copy, so `make mutate` allows 2,700 s a fault |
 | Line coverage of 90% and the netlist smoke test | Not built. |
@@ -163,12 +163,12 @@ CI are recorded under `runs/`.
   `link_up` returns one MDIO poll period after the PHY, up to two (111 us at
   an 82 us period); the frames of that time are dropped and counted in
   `RX_LINK_DROP`. The specification sets no bound on link-loss recovery.
-* Since 84aa91b `test-case-stop` fails: after queue 0 is stopped under
-  traffic and enabled again elsewhere, queue 4's used ring (the other TX
-  queue of lane 0) carries heads that look like queue 0's; not traced.
-  `test-case-memreset` fails on the SDRAM model's refresh count after a
-  channel's re-initialisation (9 owed against 8 allowed). The quick group
-  therefore stays out of CI.
+* Since 84aa91b `test-case-memreset` fails on the SDRAM model's refresh
+  count after a channel's re-initialisation (9 owed against the 8 it
+  allows), so the quick group of directed cases stays out of CI.
+* The stop case no longer catches a fetch slice that reports `stop_idle`
+  too early (planted fault `fault_stop`), because the slice's part of every
+  stop in it ends first; `test-fetch-faults` catches that fault.
 * A double-bit context error found by the reorderer's context read ends the
   group with no used entry, so the frame already in that buffer is lost.
   TX completions on a dead port can wait about 131 us for the TX FIFO to
