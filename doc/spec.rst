@@ -686,6 +686,15 @@ rollback). Without the new pending bit an idle queue whose driver has nothing
 more to post is never taken again, because its avail_event already lies past
 the rolled-back heads.
 
+The RX FIFO shows the tile whole frames only, also when RXC stops in the
+middle of publishing one, so the RX mover never starts a frame that the
+outage cut and never keeps a walk through it. While the port's BMSR poll
+shows the link down, the receive MAC drops every frame the PHY passes and
+counts it in ``RX_LINK_DROP`` (interface specification, Ethernet port
+registers). The PHY's link bit latches low, so after a pull this covers the
+frames of the poll period or two before ``link_up`` returns, and a pull
+loses no frame that arrives after ``link_up`` has risen.
+
 When the link returns the slices take their pending queues again and read
 from the indices in the contexts. No host reset is needed.
 
