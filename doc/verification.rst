@@ -854,6 +854,11 @@ test-cases-fau.. b510ab6 fail on the fault_stop row, which the stop case no
                          run one by one, are caught (214 s of runs)
 test-top-short   b510ab6 pass (14.7 s), test-top-resets pass (13.8 s),
                          test-top-dry pass (3.6 s)
+test-top-gate    6658a4c pass: the planted fault is caught at 145.6 us, and
+                         the short run with the ECP5 gate passes with no gate
+                         error (11.7 s), after the fault patches were made
+                         again for the changed vq_fetch.v
+test-top-x       6658a4c pass: 1,950 core cycles, no unknown control bit
 ================ ======= =======================================================
 
 The runs of 84aa91b, 12fe95e and b510ab6 were made in the working tree with the same

@@ -129,8 +129,9 @@ Not run
 -------
 
 No place and route of the full image was made with these changes, and
-``make test-top-gate``, ``test-top-x``, ``test-top-full`` and the trace runs
-were not repeated. The SDRAM reset case still fails on the SDRAM model's
+``make test-top-full``, the trace runs and the agent's benches were not
+repeated. ``make test-top-gate`` and ``test-top-x`` pass on 6658a4c, after
+the gate fault patches were made again for the changed ``vq_fetch.v``. The SDRAM reset case still fails on the SDRAM model's
 refresh count after a channel's re-initialisation, which was not looked
 into further. The slice grew by about 1,200 LUT4 a lane, most of it
 the launch-age matrix and its two oldest-first picks, inside the plan's
