@@ -1390,9 +1390,13 @@ Listed misses
   9 refreshes owed (tREFI 15625 ns)`` at 530.6 us, after the sdram1 reset,
   and the same on sdram0 at 686.8 us on 12fe95e. Every other check of the
   case passes. The SDRAM model counts refreshes from the end of the first
-  initialisation, and the channel's re-initialisation after a reset of its
-  domain alone adds about 100 us without one. Whether the model or the
-  controller should change has not been decided.
+  initialisation and allows 8 to be owed. The controller starts again from
+  its power-up wait after a reset of its domain alone, about 100 us without
+  a refresh, and the error came 83.5 us into that wait (sdram1 reset at
+  431.5 us), so three or four refreshes were already owed under the load of
+  the case when the reset came. Whether the warm start should skip the
+  power-up wait, or the model's limit is the right one for this device, has
+  not been decided.
 * ``test-cases-faults``, row ``fault_stop`` (the slice reports
   ``stop_idle`` with walks of the queue still held): not caught since
   12fe95e. In this case the slice's part of every stop ends before the
