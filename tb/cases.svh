@@ -191,6 +191,7 @@ realtime  case_t_traffic;
 `include "cases_reset.svh"
 `include "cases_ctx.svh"
 `include "cases_order.svh"
+`include "cases_usb.svh"
 
 // Each case runs in a process of its own, started by name, so that no one
 // process of the simulator holds every case.
@@ -213,10 +214,11 @@ bit       case_done;
 `CASE_PROCESS("stall", case_stall)
 `CASE_PROCESS("window", case_window)
 `CASE_PROCESS("malrate", case_malrate)
+`CASE_PROCESS("usb", case_usb)
 
 task automatic run_case(string name);
     case (name)
-        "link", "memreset", "ecc", "allqueues", "stop", "stall", "window", "malrate": ;
+        "link", "memreset", "ecc", "allqueues", "stop", "stall", "window", "malrate", "usb": ;
         default: begin
             fail("tb", {"unknown scenario ", name});
             return;

@@ -38,6 +38,7 @@ module usb_fifo #(
 
     // downstream words and their commands
     bit [31:0] down_queue[$];
+    bit [3:0]  down_be[$];
     int        txe_stall_left;
     int        rxf_stall_left;
     bit        oe_n_prev = 1;
@@ -105,6 +106,7 @@ module usb_fifo #(
                 fail(NAME, "RD_N low with OE_N high");
             if (down_moved) begin
                 void'(down_queue.pop_front());
+                void'(down_be.pop_front());
                 words_down++;
             end
 
@@ -133,7 +135,7 @@ module usb_fifo #(
 
         // DATA and BE follow OE_N and the head of the queue
         data_i <= #(t_co * 1.0ns) (down_queue.size() > 0 ? down_queue[0] : 32'($urandom));
-        be_i <= #(t_co * 1.0ns) 4'hF;
+        be_i <= #(t_co * 1.0ns) (down_be.size() > 0 ? down_be[0] : 4'hF);
     end
 
     task automatic take_word(input bit [31:0] word);
@@ -198,8 +200,11 @@ module usb_fifo #(
         reply_ready[seq] = 0;
         expect_seq.push_back(seq);
         down_queue.push_back({8'hA5, op, group, count, seq});
-        foreach (args[i])
+        down_be.push_back(4'hF);
+        foreach (args[i]) begin
             down_queue.push_back(args[i]);
+            down_be.push_back(4'hF);
+        end
         wait_cycles = 0;
         while (!reply_ready[seq]) begin
             @(posedge clk);
@@ -212,6 +217,39 @@ module usb_fifo #(
         end
         if (reply_header[seq][23:20] != op)
             fail(NAME, $sformatf("reply header %h to op %0d", reply_header[seq], op));
+        status = reply_status[seq];
+        words = reply_words[seq];
+    endtask
+
+    // Malformed input: words sent as given, each with its own BE. A reply
+    // expected from them is announced first with expect_reply and collected
+    // with await_reply.
+    function automatic void send_raw(bit [31:0] words[$], bit [3:0] bes[$]);
+        foreach (words[i]) begin
+            down_queue.push_back(words[i]);
+            down_be.push_back(i < bes.size() ? bes[i] : 4'hF);
+        end
+    endfunction
+
+    function automatic void expect_reply(bit [7:0] seq);
+        reply_ready[seq] = 0;
+        expect_seq.push_back(seq);
+    endfunction
+
+    task automatic await_reply(input bit [7:0] seq, output bit [31:0] header, output bit [31:0] status,
+                               output bit [31:0] words[$]);
+        int wait_cycles;
+        wait_cycles = 0;
+        while (!reply_ready[seq]) begin
+            @(posedge clk);
+            wait_cycles++;
+            if (wait_cycles == 200000) begin
+                fail(NAME, $sformatf("no reply with seq %h in 2 ms", seq));
+                status = 32'hFFFF_FFFF;
+                return;
+            end
+        end
+        header = reply_header[seq];
         status = reply_status[seq];
         words = reply_words[seq];
     endtask

@@ -1,0 +1,193 @@
+// USB command path: bridge registers, host-memory commands, malformed input
+// and a soft reset, each checked against the USB command protocol
+
+localparam longint USB_MEM = 64'h0070_0000;
+
+function automatic void usb_expect_code(bit [31:0] status, bit [7:0] code, string what);
+    if (status[31:24] != 8'h5B || status[23:16] != code)
+        fail("tb", $sformatf("usb %s: status word %h, expected code %02h", what, status, code));
+endfunction
+
+// data words of a memory command: word k holds the bytes at (addr & ~3) + 4k
+function automatic void usb_pack(longint addr, byte unsigned data[$], byte unsigned pad, ref bit [31:0] words[$]);
+    int lead;
+    int count;
+    lead = int'(addr & 3);
+    count = (lead + data.size() + 3) / 4;
+    for (int k = 0; k < count; k++) begin
+        bit [31:0] word;
+        for (int b = 0; b < 4; b++) begin
+            int index;
+            index = 4 * k + b - lead;
+            word[8 * b +: 8] = (index >= 0 && index < data.size()) ? data[index] : pad;
+        end
+        words.push_back(word);
+    end
+endfunction
+
+task automatic usb_mem_write(input longint addr, input byte unsigned data[$], input byte unsigned pad,
+                             output bit [31:0] status, output int replied);
+    bit [31:0] args[$];
+    bit [31:0] words[$];
+    args = '{addr[31:0], addr[63:32]};
+    usb_pack(addr, data, pad, args);
+    usb.command(4'd4, 4'd0, 8'(data.size() - 1), args, status, words);
+    replied = words.size();
+endtask
+
+task automatic usb_mem_read(input longint addr, input int len, output bit [31:0] status,
+                            output bit [31:0] words[$]);
+    usb.command(4'd3, 4'd0, 8'(len - 1), '{addr[31:0], addr[63:32]}, status, words);
+endtask
+
+// An invalid word where a header is due: an error reply with the word's low
+// byte as seq, then every word is dropped until a RESYNC header.
+task automatic usb_bad_input(input bit [31:0] sent[$], input bit [3:0] bes[$], input bit [7:0] seq,
+                             input bit [7:0] code, input string what);
+    bit [31:0] header;
+    bit [31:0] status;
+    bit [31:0] words[$];
+    usb.expect_reply(seq);
+    usb.send_raw(sent, bes);
+    usb.await_reply(seq, header, status, words);
+    if (header[31:24] != 8'h5A || header[23:20] != 4'd14 || header[16:8] != 9'd0 || header[7:0] != seq)
+        fail("tb", $sformatf("usb %s: reply header %h, expected an error reply with seq %02h", what, header, seq));
+    if (status[7:0] != seq)
+        fail("tb", $sformatf("usb %s: status word %h, expected seq %02h", what, status, seq));
+    usb_expect_code(status, code, what);
+
+    usb.expect_reply(8'hA5);
+    usb.send_raw('{32'hA5F0_5AA5}, '{4'hF});
+    usb.await_reply(8'hA5, header, status, words);
+    if (header[23:20] != 4'd15)
+        fail("tb", $sformatf("usb %s: RESYNC answered with header %h", what, header));
+    usb_expect_code(status, 8'h00, {what, ", RESYNC"});
+endtask
+
+task automatic case_usb();
+    bit [31:0] value;
+    bit [31:0] status;
+    bit [31:0] words[$];
+    bit [7:0]  code;
+    bit [31:0] errors_before;
+    bit [31:0] discarded_before;
+    byte unsigned data[$];
+    byte unsigned fill[$];
+    byte unsigned back[$];
+    int replied;
+    realtime t_start;
+
+    // bridge registers
+    expect_reg_value(R_BRIDGE + 16'h004, 32'h0000_0003, "CTRL after reset");
+    c_wr(R_BRIDGE + 16'h014, 32'hC0DE_5A11);
+    expect_reg_value(R_BRIDGE + 16'h014, 32'hC0DE_5A11, "SCRATCH");
+    c_wr(R_BRIDGE + 16'h010, 32'hFFFF_FFF5);
+    expect_reg_value(R_BRIDGE + 16'h010, 32'h0000_0005, "LED");
+    if (led != 4'h5)
+        fail("tb", $sformatf("LED pins %h after LED was written 5", led));
+    c_wr(R_BRIDGE + 16'h004, 32'h0);
+    expect_reg_value(R_BRIDGE + 16'h004, 32'h0, "CTRL cleared");
+    c_wr(R_BRIDGE + 16'h004, 32'h3);
+    c_wr(R_BRIDGE + 16'h000, 32'h0);
+    expect_reg_value(R_BRIDGE + 16'h000, 32'h4842_0100, "ID after a write");
+    c_rd(R_BRIDGE + 16'h024, errors_before);
+    c_rd(R_BRIDGE + 16'h028, discarded_before);
+
+    // an offset outside the register table ends in rb_err
+    usb.reg_read_status(R_BRIDGE + 16'h018, value, code);
+    if (code != 8'h01 || value != 0)
+        fail("tb", $sformatf("usb read of bridge offset 018: code %02h, value %h, expected REG_ERR and 0", code, value));
+
+    // A 37-byte write at an odd address. The padding bytes of its first and
+    // last word must be ignored, and the same range read over USB must come
+    // back with zero padding.
+    for (int i = 0; i < 48; i++)
+        fill.push_back(8'hEE);
+    host.write_bytes(USB_MEM, fill);
+    for (int i = 0; i < 37; i++)
+        data.push_back(8'(8'h31 + 7 * i));
+    usb_mem_write(USB_MEM + 3, data, 8'h99, status, replied);
+    usb_expect_code(status, 8'h00, "MEM_WRITE");
+    if (replied != 0)
+        fail("tb", $sformatf("usb MEM_WRITE reply with %0d data words", replied));
+    host.read_bytes(USB_MEM, 48, back);
+    for (int i = 0; i < 48; i++) begin
+        byte unsigned expected;
+        expected = (i >= 3 && i < 40) ? data[i - 3] : 8'hEE;
+        if (back[i] != expected) begin
+            fail("tb", $sformatf("usb MEM_WRITE: byte %0d reads %02h through the driver port, expected %02h",
+                 i, back[i], expected));
+            break;
+        end
+    end
+    usb_mem_read(USB_MEM + 3, 37, status, words);
+    usb_expect_code(status, 8'h00, "MEM_READ");
+    if (words.size() != 10)
+        fail("tb", $sformatf("usb MEM_READ of 37 bytes at offset 3: %0d data words, expected 10", words.size()));
+    else
+        for (int i = 0; i < 40; i++) begin
+            byte unsigned expected;
+            byte unsigned seen;
+            expected = i >= 3 ? data[i - 3] : 8'h00;
+            seen = words[i / 4][8 * (i % 4) +: 8];
+            if (seen != expected) begin
+                fail("tb", $sformatf("usb MEM_READ: byte %0d is %02h, expected %02h", i, seen, expected));
+                break;
+            end
+        end
+
+    // argument errors are consumed whole and keep the bridge in step
+    host.write_bytes(USB_MEM + 16'h0F0, fill[0:31]);
+    usb_mem_read(USB_MEM + 16'h0F0, 32, status, words);
+    usb_expect_code(status, 8'h04, "MEM_READ across 256 bytes");
+    if (words.size() != 0)
+        fail("tb", $sformatf("usb MEM_READ rejected with BAD_ARG carries %0d data words", words.size()));
+    usb_mem_write(USB_MEM + 16'h0F0, data[0:31], 8'h00, status, replied);
+    usb_expect_code(status, 8'h04, "MEM_WRITE across 256 bytes");
+    host.read_bytes(USB_MEM + 16'h0F0, 32, back);
+    foreach (back[i])
+        if (back[i] != 8'hEE) begin
+            fail("tb", $sformatf("usb MEM_WRITE rejected with BAD_ARG changed byte %0d to %02h", i, back[i]));
+            break;
+        end
+
+    // outside the 64 MB of emulated memory
+    usb_mem_read(64'h0400_0000, 16, status, words);
+    usb_expect_code(status, 8'h02, "MEM_READ outside memory");
+    if (words.size() != 4 || words.sum() with (int'(item != 0)) != 0)
+        fail("tb", $sformatf("usb MEM_READ outside memory: %0d data words, expected 4 zero words", words.size()));
+    usb_mem_write(64'h0400_0100, data[0:7], 8'h00, status, replied);
+    usb_expect_code(status, 8'h02, "MEM_WRITE outside memory");
+
+    usb.command(4'd0, 4'd0, 8'd0, '{}, status, words);
+    usb_expect_code(status, 8'h00, "NOP");
+
+    // invalid headers and a bad byte enable, each followed by two dropped words
+    usb_bad_input('{32'h1234_5678, 32'h0, 32'h0}, '{4'hF, 4'hF, 4'hF}, 8'h78, 8'h10, "bad sync");
+    usb_bad_input('{32'hA550_0061, 32'h0, 32'h0}, '{4'hF, 4'hF, 4'hF}, 8'h61, 8'h10, "op 5");
+    usb_bad_input('{32'hA520_0162, 32'h0, 32'h0}, '{4'hF, 4'hF, 4'hF}, 8'h62, 8'h10, "REG_WRITE with a count");
+    usb_bad_input('{32'hA501_0063, 32'h0, 32'h0}, '{4'hF, 4'hF, 4'hF}, 8'h63, 8'h10, "NOP with a group");
+    usb_bad_input('{32'hA5F0_0064, 32'h0, 32'h0}, '{4'hF, 4'hF, 4'hF}, 8'h64, 8'h10, "inexact RESYNC");
+    usb_bad_input('{32'hA520_0065, 32'h0000_5014, 32'h1111_1111, 32'h0}, '{4'hF, 4'h3, 4'hF, 4'hF},
+                  8'h14, 8'h11, "BE 3 on an address word");
+    expect_reg_value(R_BRIDGE + 16'h014, 32'hC0DE_5A11, "SCRATCH after the abandoned write");
+    expect_reg_value(R_BRIDGE + 16'h024, errors_before + 11, "ERR_COUNT");
+    expect_reg_value(R_BRIDGE + 16'h028, discarded_before + 12, "DISCARDED");
+
+    // soft reset of the tx domain: held for 10.24 us, then released
+    c_wr(R_BRIDGE + 16'h00C, 32'h2);
+    t_start = $realtime;
+    do
+        c_rd(R_BRIDGE + 16'h008, value);
+    while (!value[8] && $realtime - t_start < 20us);
+    if (!value[8] || !value[16])
+        fail("tb", $sformatf("soft tx reset: STATUS %h, IN_RESET tx and SOFT_BUSY never seen", value));
+    expect_reg_value(R_BRIDGE + 16'h00C, 32'h2, "SOFT_RESET while held");
+    do
+        c_rd(R_BRIDGE + 16'h008, value);
+    while ((value[8] || value[16]) && $realtime - t_start < 60us);
+    if (value[8] || value[16])
+        fail("tb", $sformatf("soft tx reset: STATUS %h 60 us after the write", value));
+    expect_reg_value(R_BRIDGE + 16'h00C, 32'h0, "SOFT_RESET after the release");
+    note("tb", $sformatf("usb: soft tx reset over after %0.1f us", ($realtime - t_start) / 1us));
+endtask
