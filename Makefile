@@ -19,7 +19,7 @@ unit: $(UNIT_TESTS)
 
 test: unit $(TOP_TESTS)
 
-ci: lint test synth pack mutate
+ci: lint test synth pack mutate coverage
 
 clean:
 	rm -rf $(BUILD)/*
