@@ -162,6 +162,24 @@ task automatic case_usb();
     usb.command(4'd0, 4'd0, 8'd0, '{}, status, words);
     usb_expect_code(status, 8'h00, "NOP");
 
+    // register reads of several accesses, without and with a wrap group
+    usb.command(4'd1, 4'd0, 8'd3, '{32'h0000_5000}, status, words);
+    usb_expect_code(status, 8'h00, "REG_READ of four");
+    if (words.size() != 4 || words[0] != 32'h4842_0100 || words[1] != 32'h3 || words[3] != 32'h0)
+        fail("tb", $sformatf("usb REG_READ of four at 5000: %p", words));
+    usb.command(4'd1, 4'd1, 8'd2, '{32'h0000_5014}, status, words);
+    usb_expect_code(status, 8'h00, "REG_READ with group 1");
+    if (words.size() != 3 || words.sum() with (int'(item != 32'hC0DE_5A11)) != 0)
+        fail("tb", $sformatf("usb REG_READ of SCRATCH three times: %p", words));
+
+    // register address words out of range or misaligned
+    usb.command(4'd1, 4'd0, 8'd0, '{32'h0001_5000}, status, words);
+    usb_expect_code(status, 8'h04, "REG_READ with address bit 16");
+    if (words.size() != 0)
+        fail("tb", $sformatf("usb REG_READ rejected with BAD_ARG carries %0d data words", words.size()));
+    usb.command(4'd2, 4'd0, 8'd0, '{32'h0000_5016, 32'h2222_2222}, status, words);
+    usb_expect_code(status, 8'h04, "REG_WRITE to a misaligned address");
+
     // invalid headers and a bad byte enable, each followed by two dropped words
     usb_bad_input('{32'h1234_5678, 32'h0, 32'h0}, '{4'hF, 4'hF, 4'hF}, 8'h78, 8'h10, "bad sync");
     usb_bad_input('{32'hA550_0061, 32'h0, 32'h0}, '{4'hF, 4'hF, 4'hF}, 8'h61, 8'h10, "op 5");
@@ -171,8 +189,19 @@ task automatic case_usb();
     usb_bad_input('{32'hA520_0065, 32'h0000_5014, 32'h1111_1111, 32'h0}, '{4'hF, 4'h3, 4'hF, 4'hF},
                   8'h14, 8'h11, "BE 3 on an address word");
     expect_reg_value(R_BRIDGE + 16'h014, 32'hC0DE_5A11, "SCRATCH after the abandoned write");
-    expect_reg_value(R_BRIDGE + 16'h024, errors_before + 11, "ERR_COUNT");
-    expect_reg_value(R_BRIDGE + 16'h028, discarded_before + 12, "DISCARDED");
+    host.write_bytes(USB_MEM + 16'h100, fill[0:7]);
+    usb_bad_input('{32'hA530_0F66, 32'(USB_MEM), 32'h0, 32'h0, 32'h0}, '{4'hF, 4'hF, 4'hE, 4'hF, 4'hF},
+                  8'h00, 8'h11, "BE E on the high address word");
+    usb_bad_input('{32'hA540_0767, 32'(USB_MEM + 16'h100), 32'h0, 32'h1234_5688, 32'h0, 32'h0},
+                  '{4'hF, 4'hF, 4'hF, 4'h7, 4'hF, 4'hF}, 8'h88, 8'h11, "BE 7 on a data word");
+    host.read_bytes(USB_MEM + 16'h100, 8, back);
+    foreach (back[i])
+        if (back[i] != 8'hEE) begin
+            fail("tb", $sformatf("usb MEM_WRITE abandoned on a bad BE changed byte %0d to %02h", i, back[i]));
+            break;
+        end
+    expect_reg_value(R_BRIDGE + 16'h024, errors_before + 15, "ERR_COUNT");
+    expect_reg_value(R_BRIDGE + 16'h028, discarded_before + 16, "DISCARDED");
 
     // soft reset of the tx domain: held for 10.24 us, then released
     c_wr(R_BRIDGE + 16'h00C, 32'h2);
