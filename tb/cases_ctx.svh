@@ -210,17 +210,24 @@ endtask
 // SRAM powers up, before the core reset ends. Randomising the whole design
 // at once is not done, because a reset whose input starts low never sees an
 // edge in two-state simulation and the emulator's own checks then stop.
+// A synthesized netlist keeps no SRAM array to fill.
+`ifndef NETLIST
 `define CTX_FILL(b, m) \
     for (int i = 0; i < 512; i++) \
         `TILE.u_qcm.g_bank[b].g_sram[m].u_sram.mem[i] = 36'({$urandom, $urandom});
+`endif
 
 initial
     if ($test$plusargs("ctx_random")) begin
+`ifndef NETLIST
         #2ps;
         `CTX_FILL(0, 0) `CTX_FILL(0, 1) `CTX_FILL(0, 2) `CTX_FILL(0, 3)
         `CTX_FILL(0, 4) `CTX_FILL(0, 5) `CTX_FILL(0, 6) `CTX_FILL(0, 7)
         `CTX_FILL(1, 0) `CTX_FILL(1, 1) `CTX_FILL(1, 2) `CTX_FILL(1, 3)
         `CTX_FILL(1, 4) `CTX_FILL(1, 5) `CTX_FILL(1, 6) `CTX_FILL(1, 7)
+`else
+        fail("tb", "+ctx_random needs the RTL context SRAM arrays");
+`endif
     end
 
 localparam longint ALLQ_BASE = 64'h0100_0000;
