@@ -218,7 +218,7 @@ test-top-resets  no    each domain reset alone in mid-traffic, both ports       
                        cycle after its reset ends (below). Fails on the
                        sdram0 case, listed under misses
 test-cases       yes   the directed cases of the CI group (window, ecc, stall,  4, 5, 7, 10,
-                       memreset, stop), below                                   17
+                       memreset, stop, usb), below                              17
 ================ ===== ======================================================== ===============
 
 Each malformation queue has 16 entries, one chain and one doorbell. The
@@ -564,6 +564,11 @@ compile was stopped after 35 minutes.
      - One TX queue, 30 chains each posted while the slice's avail_event write
        is in flight.
      - 5
+   * - test-case-usb
+     - CI
+     - No traffic. Bridge registers, host-memory commands over USB, malformed
+       commands and a soft tx reset from the bridge.
+     - (testbench)
    * - test-case-malrate
      - release
      - Port 0 at 64-byte line rate both ways in single-descriptor chains, one
@@ -740,6 +745,248 @@ rates must be 99% of line rate or more over both stretches.
 ``test-case-malrate-two`` is the same with two-descriptor chains and
 indirect tables, and ``test-case-malrate-loop`` adds a self-loop on each
 lane. Both are listed misses.
+
+USB command path
+^^^^^^^^^^^^^^^^
+
+``test-case-usb`` drives the bridge as the lab PC would, with no queue
+enabled, and checks every reply against the USB command protocol. It
+writes ``SCRATCH``, ``LED`` (the pins must follow) and ``CTRL`` and reads
+them back, writes the read-only ``ID``, and reads an offset outside the
+bridge table, which must end in ``REG_ERR`` with a zero word. A 37-byte
+``MEM_WRITE`` at an address 3 bytes into a word carries padding bytes of
+0x99 in its first and last data word. Read back through the driver port,
+the bytes around it must keep their earlier value, and a ``MEM_READ`` of
+the same range must return 10 words with the padding read as zero. A read
+and a write across a 256-byte boundary must end in ``BAD_ARG`` without data
+words and without a change in memory, and a read and a write at 64 MB, past
+the emulated memory, in ``MEM_ERR``, the read with 4 zero words.
+
+Five invalid headers (wrong sync byte, op 5, a ``REG_WRITE`` with a count, a
+``NOP`` with a group, and an op 15 header that is not exactly 0xA5F05AA5)
+and one ``REG_WRITE`` whose address word arrives with BE 0x3 are each
+followed by two more words. Each must give an error reply (op 14, no data
+words) with ``BAD_HEADER`` or ``BAD_BE`` and the low byte of the offending
+word as ``seq``, the two words must be dropped, and a RESYNC header must
+then get its own reply. The abandoned write must leave ``SCRATCH`` as it
+was, and ``ERR_COUNT`` and ``DISCARDED`` must have grown by exactly 11 and
+12 over the case. Last, a write of 0x2 to ``SOFT_RESET`` must show the tx
+domain in ``STATUS.IN_RESET`` with ``SOFT_BUSY``, read back as 0x2 while
+held, and clear both within 60 us (10.8 us in the run of d80e30f). Its
+planted fault (``fault_usb_pad``) leaves the read padding below the
+address uncleared, and the case stops on ``usb MEM_READ: byte 0 is ee,
+expected 00``.
+
+The USB model takes raw words with a byte enable each for this case
+(``send_raw``), and a reply announced before them (``expect_reply``,
+``await_reply``). Every other command still goes out with BE 0xF.
+
+Line coverage
+-------------
+
+``make coverage`` (``mk/tb_coverage.mk``) builds the top-level testbench a
+second time with Verilator's ``--coverage-line`` in ``build/cov`` and runs
+the scenarios below on it. A run must pass before its coverage file is
+merged. ``verilator_coverage`` merges the files into one lcov file
+(``build/cov/coverage.info``) and writes an annotated copy of every source
+to ``build/cov/annotate``, where a line that never ran is marked
+``%000000``. ``scripts/coverage_report.py`` then prints the lines, hits and
+excluded lines of each file and the total, and writes the line numbers that
+never ran to ``build/cov/missed.txt``. The target is part of ``make ci`` and
+``make full``.
+
+Verilator puts a line coverage point on each statement of an ``always`` or
+``initial`` block, a function or a task. A line with a point counts, and it
+is hit when any point on it ran. Continuous assignments and instances carry
+no point, so they are neither hit nor missed.
+
+The report fails when the total is below 90%, when a counted file has no
+data, when the data names an RTL file that is not counted, and when an
+exclusion does not match its source, removes no point or removes a line
+that ran. ``test-coverage-report``, run at the end of the target, feeds it
+the same data with a bound of 99.9%, with the record of ``vq_fetch.v``
+removed and with a planted exclusion of two lines of ``cdc_sync.v`` that
+run, and each must fail with its own message.
+
+Counted files
+~~~~~~~~~~~~~
+
+The counted files are exactly the simulation sources of the testbench
+(``CORE_SIM_SRC`` in ``mk/sources.mk``).
+
+=================================================== ======= =========================================
+Files                                               Counted Reason
+=================================================== ======= =========================================
+``rtl/common``, ``rtl/tile``, ``rtl/proto/*/*.v``   yes     simulated by the testbench
+``rtl/wrap/model``, ``rtl/io/model``,               yes     the behavioural models that the testbench
+``rtl/proto/eth/model``                                     simulates in place of ECP5 cells
+``rtl/top`` (``capua_top``, ``capua_pll``)          no      PLLs and pads, outside ``capua_core``,
+                                                            which is what the testbench drives
+``rtl/wrap/ecp5``, ``rtl/io/ecp5``,                 no      ECP5 cell instances, simulated only in
+``rtl/proto/eth/ecp5``                                      ``test-top-gate`` (the clock gate) and
+                                                            the netlist smoke test
+=================================================== ======= =========================================
+
+Two counted files hold only instances and continuous assignments
+(``capua_core.v``, ``vq_mover.v``) and are listed as structural. The report
+fails if either gains procedural code or line data. The lines below cannot
+run in simulation and are excluded, each by a row of
+``tests/cases/coverage/exclusions.tsv``. A function row names the function,
+and the report finds its lines in the source.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 8 40
+
+   * - File
+     - Lines
+     - Count
+     - Reason
+   * - ``vq_ecc_enc.v``
+     - functions ``data_column`` and ``row_mask``
+     - 20
+     - constant functions, evaluated at elaboration for the H-matrix masks
+   * - ``vq_ecc_dec.v``
+     - functions ``column`` and ``single_table``
+     - 21
+     - constant functions, evaluated at elaboration for the correction
+       columns and the single-error syndromes
+   * - ``vq_clock_div.v`` (model)
+     - the reset branch
+     - 2
+     - the tile ties the divider's reset high
+
+Runs
+~~~~
+
+======================= ===================================================================
+Run                     Why it is in the set
+======================= ===================================================================
+short, dry, resets      the top-level runs of CI
+window, ecc, stall,     the CI group of directed cases, which reach the walk errors, the
+memreset, usb           ECC path, the publishing order, the emulator's SDRAM resets and
+                        the USB command path
+agent_short             a run driven by the reposting agent at about a third of line
+                        rate (``tests/cases/tb/agent_short.args``), with every check of
+                        the agent-driven runs. The line-rate agent runs fail on ``LATE``
+                        (listed misses), so none of them can count
+======================= ===================================================================
+
+``test-case-stop`` belongs to the CI group but is not in the set, because
+it fails on the merged design (below).
+
+Results
+~~~~~~~
+
+``make -j2 coverage TB_JOBS=2`` on 68ca03b gave 94.8%, 4,882 of the 5,148
+counted lines, with 43 lines excluded. The coverage build took 134 to
+231 s beside other builds on the shared machine, and the nine runs 62 s at
+two jobs (memreset 20.7 s, ecc 20.3 s, the rest under 17 s), so the target
+takes about four minutes from a clean build directory. It runs in CI, where
+its build proceeds beside the other builds.
+
+=================== ====== ====== =====
+Directory           Lines  Hit    Cover
+=================== ====== ====== =====
+``rtl/tile``        2,324  2,173  93.5%
+``rtl/proto/hme``   976    968    99.2%
+``rtl/proto/hb``    971    937    96.5%
+``rtl/proto/eth``   576    546    94.8%
+``rtl/proto/trc``   210    168    80.0%
+``rtl/common``      43     42     97.7%
+``rtl/io/model``    35     35     100%
+``rtl/wrap/model``  13     13     100%
+total               5,148  4,882  94.8%
+=================== ====== ====== =====
+
+The files below 92% are ``trc_capture.v`` (80.0%, the trigger and readout
+paths that only the trace captures of the release runs reach),
+``cdc_pulse.v`` (88.9%, the toggle of the emulator's counter-clear pulse,
+which no run sends), ``eth_tx_mac.v`` (90.3%), ``vq_mover_rx.v`` (91.3%),
+``vq_regs.v`` (91.7%, mostly the failed ``ENABLE`` reasons, the device
+reset sequence and the lane counter reads) and ``vq_tile.v`` (91.8%). Every
+line never run is listed in ``build/cov/missed.txt``. The three CI runs
+alone reach 85.9%, and the eight runs without ``agent_short`` 90.6%.
+``test-case-usb`` lifts ``hb_cmd.v`` from 54.3% to 98.1% and
+``hb_bridge.v`` from 59.2% to 96.1%, and ``agent_short`` lifts
+``hb_agent.v`` from 51.6% to 94.4%.
+
+Netlist smoke test
+------------------
+
+``make test-netlist-smoke`` (``mk/tb_netlist.mk``) runs the short scenario
+on the synthesized netlist of ``capua_core``, the part of the image that the
+testbench drives. Yosys reads the sources of the image without ``rtl/top``,
+so the core comes with its ECP5 wrappers: the pass-through clock gate, the
+context SRAM and the frame FIFO RAM in block RAM, and the I/O registers. It
+flattens the core, keeps the nets that the testbench probes, and runs
+``synth_ecp5 -nowidelut`` as the image does. ``write_verilog -noattr``
+writes the netlist to ``build/netlist/capua_core.v``.
+
+The testbench reads about ninety signals inside the core by hierarchical
+name, such as the tile memory port for the event-index snoop, the agent's
+ports and the synchronized domain resets. ``scripts/netlist_probes.py keep``
+finds them in the testbench sources and writes a ``setattr -set keep 1`` for
+each, so that each one survives synthesis under its flattened name
+(``\u_tile.mreq_valid``). ``scripts/netlist_probes.py scopes`` then appends
+named generate blocks to the netlist's ``capua_core`` that carry every probe
+under its RTL path (``u_tile.mreq_valid``, ``u_tile.g_lane[2].u_fetch.active``),
+and it fails when a probe has no net in the netlist. The kept nets exist in
+the design anyway, so the logic is the same, although the LUT mapping around
+them can differ a little from the image's. The random fill of the context
+SRAM arrays (``+ctx_random``) has no array to write in a netlist, so under
+``NETLIST`` it fails the run instead.
+
+Verilator builds the netlist with ``cells_sim.v`` of the installed yosys,
+read in place, for LUT4, CCU2C, TRELLIS_FF and TRELLIS_DPR16X4. Four cells
+of the netlist have no model there: ``cells_sim.v`` declares DP16KD only as
+a blackbox, and CLKDIVF, IDDRX1F and ODDRX1F are missing. ``tb/models/ecp5_cells.v``
+supplies them. The three small cells behave as the project's behavioural
+models of the wrappers that use them. The DP16KD model follows the port
+convention of yosys's ECP5 memory mapping (``brams_16kd.txt`` and
+``brams_map_16kd.v`` of the installed yosys): widths 4, 9 and 18 on both
+ports and 36 with A writing and B reading, 9-bit byte enables on the low
+address bits, the three write modes, NOREG and OUTREG, and RST clearing the
+read data. It stops the run on any other setting or on initial contents.
+The model is our reading of that convention and not a vendor model, so the
+test shows that the synthesized logic works with block RAMs that behave as
+yosys assumes. It cannot find a mapping that yosys gets wrong for the
+silicon. Every flop starts at its set or reset value, as after
+configuration, and every cell is free of delay, so the run checks logic
+and not timing.
+
+One bit of the tile's memory response data (``mrsp_data[9]``, at the LUT of
+the emulator's tile-side split that drives it) passes through an XOR with a
+switch that ``+netlist_fault`` sets. The target runs the short scenario
+twice on the same binary. The plain run must pass, and the run with the
+switch set must fail on a check of the reference model.
+
+Results
+~~~~~~~
+
+``make test-netlist-smoke TB_JOBS=3`` on 3560965 passed. The figures below
+are from the shared machine with other builds running.
+
+=============================== ================================================
+Step                            Result
+=============================== ================================================
+synthesis of ``capua_core``     757 s: 49,709 LUT4, 34,997 TRELLIS_FF, 4,542
+                                CCU2C, 1,425 TRELLIS_DPR16X4, 195 DP16KD
+testbench build on the netlist  746 s
+short run                       pass, errors 0, 991 us simulated in 88.5 s
+                                (11.7 us a second, about a ninth of the RTL
+                                run's speed), TX 115 and 120 frames and RX 91
+                                and 121 frames on ports 0 and 1, ``LATE`` 0
+short run, ``+netlist_fault``   fail as required, 51 errors in 76.7 s, the
+                                first ``port 1: TX frame with key
+                                0000000002000000 that was never posted``
+=============================== ================================================
+
+The first build used the blackbox DP16KD of ``cells_sim.v``, and its short
+run timed out at 1,500 us with the first host-memory request unanswered,
+because every block RAM read zero (``runs/2026-12-21-netlist-smoke``). The
+target takes about 30 minutes, so it is in the release set (``make full``)
+and not in CI.
 
 Results
 -------
@@ -1291,6 +1538,13 @@ Listed misses
   RX falls to 71.30% over the 612 us in which the malformations run, while
   TX stays at 100.00%, held up by the TX FIFO. This is the known hold of a
   lane by a self-loop for up to the chain limit times the round trip.
+
+* ``test-case-stop`` on 68ca03b, and on 84aa91b before it: after the
+  ``STOP`` of queue 0 (TX, lane 0), queue 4 on the same lane returns its
+  used entries out of avail order (``queue 4: used id 18, expected head
+  116`` at 411 us, 50 such errors before the error limit), in the plain and
+  in the coverage build. Not traced. The case is therefore left out of the
+  coverage runs.
 
 Figures of the resets run: the sdram0 reset came with 16 tile requests
 outstanding on channel 0. The first TX transfer came 275 core cycles after

@@ -37,13 +37,15 @@ uses. It runs, in parallel:
 | `make synth` | `synth_ecp5 -nowidelut` of the whole image |
 | `make pack` | `nextpnr-ecp5 --pack-only` for LFE5U-85F CABGA554 with the pin constraints |
 | `make mutate` | the planted faults of `tests/mutations.tsv`, each of which CI's checks must catch |
+| `make coverage` | line coverage of the simulated RTL by the top-level testbench, which must reach 90% |
 
 Outside CI, `make model` runs the Murphi models (rumur), `make area` reports
 the logic cells of every instance, and `make full` runs the release set: the
 long simulations (line rate driven by the reposting agent, index wrap, trace
-captures, the directed cases of the design review), the models, place and
-route on four seeds with their summary of clocks, hold and routed crossing
-delays, and the bitstream. `make pnr SEED=n` places and routes one seed
+captures, the directed cases of the design review), line coverage, the
+short run on the synthesized core netlist (`make test-netlist-smoke`), the
+models, place and route on four seeds with their summary of clocks, hold and
+routed crossing delays, and the bitstream. `make pnr SEED=n` places and routes one seed
 (`ROUTER=router2` for the other router), and `make cdc-check SEED=n` reports
 its clocks, hold and crossings. Each unit has a timing target that places it
 alone (`lane-timing`, `timing-ctx`, `timing-fetch`, `timing-hme`,
@@ -77,6 +79,8 @@ CI are recorded under `runs/`.
 | Pin plan checked against the Trellis database, every port with LOCATE and IO_TYPE, the LPF regenerated from its generator | `make check-pins` |
 | Planted faults in the design and the constraints are caught by CI's checks | `make mutate` on `tests/mutations.tsv`, in CI (3da034d) |
 | Emulator late releases 0 at 1 us base plus up to 3 us jitter over 16 seeds of the emulator's own bench | `make test-hme-seeds`, commit 517f8c0 (`doc/hme.rst`) |
+| Line coverage of 90% of the simulated RTL | `make coverage` at 68ca03b: 94.8% (4,882 of 5,148 lines, 43 lines excluded with their reason), over the CI runs, the CI group of directed cases and a low-rate agent run; fails below 90% and on a file without data (`doc/verification.rst`); in CI |
+| Smoke test on the synthesized netlist | `make test-netlist-smoke` at 3560965: the short run passes on the `synth_ecp5` netlist of `capua_core` (errors 0, 991 us simulated in 88.5 s) with yosys's cell models and the project's models of the DP16KD, CLKDIVF, IDDRX1F and ODDRX1F cells, which yosys's `cells_sim.v` does not model, and fails with one netlist bit inverted (`runs/2026-12-21-netlist-smoke`); about 30 minutes, in the release set |
 | Units timed alone with a third of margin | tile units at 66.7 MHz: RX mover 113.9 and arbiter 86.7 MHz (aa03b8b), context manager 89.1 and registers 78.0 MHz (515b9e0), fetch 89.6 and reorderer 71.3 to 76.0 MHz (6fc4ae1, c9645bc) (`runs/2026-12-21-tile-fanout`, `doc/interface/lane.rst`); Ethernet port tx 194.4 and rx 184.3 MHz against 166.7, core side 168.2 MHz (`make eth-timing`, 7bce93f); agent 75.4 MHz (`make hb-timing`, d1d588c); emulator core side 70.5 to 73.2 MHz |
 
 ### Open
@@ -88,8 +92,9 @@ CI are recorded under `runs/`.
 | Emulator SDRAM side alone at 177.8 MHz on every seed | Not met. 181.5 MHz on the default seed of `make timing-hme` at 6fe44d4 but 168.6 and 164.9 MHz on seeds 1 and 2; the host-wait work after it costs 3 to 5% (173 to 177 MHz on three seeds of a later version), limited by block RAM clock to output and the pick logic. The channel is about 8,400 cells against the plan's 2,800, the host-wait rules about 765 of them |
 | Directed top-level cases of review rows 4, 5, 7, 9, 10, 14 and 17 | Built, in the release set and not in CI. On c69df86 (working tree): `make test-cases` (avail_event window, double-bit context error, channel stall, SDRAM resets at full rate with 34 and 37 requests open and a TX frame in the first cycle after a tx reset, queue stop and device reset under traffic) passes, `test-cases-release` (link loss at line rate by cable pull and RXC stop, all 1,024 queues from random context SRAM, a good queue beside malformations) passes, and `test-cases-faults` catches all 9 planted faults; `test-cases-misses` fails as listed: a good queue beside a self-looping chain (RX 71.3%), RX with two-descriptor chains beside malformations (85.5%), and a link loss seen only over MDIO. Not run on the merged design. |
 | Emulator late releases 0 on its own 16-seed bench | `make test-hme-seeds` fails on seed 14 at f4b68e3 (one response late on channel 0; 15 of 16 pass) after the emulator's host-wait and scheduling changes; it left CI as a listed miss in c91f0ae |
-| CI within twenty minutes | Not met: the clean-clone run at 3da034d took 1,812 s, of which 1,706 s compiling the top-level testbench (its largest generated C++ file is 6.3 MB); each planted fault builds its own copy, so `make mutate` allows 2,700 s a fault |
-| Line coverage of 90% and the netlist smoke test | Not built. |
+| CI within twenty minutes | Not met: the clean-clone run at 3da034d took 1,812 s, of which 1,706 s compiling the top-level testbench (its largest generated C++ file is 6.3 MB); each planted fault builds its own copy, so `make mutate` allows 2,700 s a fault. `make coverage`, in CI since 80fc504 and not yet run in a clean-clone CI run, builds one more, instrumented copy (134 to 231 s on the shared machine) and runs for about a minute |
+| Directed case `test-case-stop` | Fails on 68ca03b and on 84aa91b: after the STOP of queue 0, queue 4 on the same lane returns used ids out of avail order (`queue 4: used id 18, expected head 116`, 50 such errors). Not traced; the case is left out of the coverage runs. |
+| Reposting agent unit bench on other seeds | `make test-agent` passes on its CI seed 1, but seeds 2 and 3 fail (11 and 7 errors, passes started with no interrupt or poll, a head posted while the tile holds it), and seed 1 fails under `--coverage-line` (2 doorbell-order errors), so the bench's outcome depends on its random draws. Not traced. |
 | Interrupt moderation | Not built; the context keeps 29 bits for it (`doc/spec.rst`). |
 
 ### Known issues
