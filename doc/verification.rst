@@ -875,15 +875,22 @@ agent_short             a run driven by the reposting agent at about a third of 
 ``test-case-stop`` belongs to the CI group but is not in the set, because
 it fails on the merged design (below).
 
+The coverage build draws different random numbers from the plain build for
+the same seed, because the counters change the order in which the
+simulator evaluates processes, so a coverage run is not the plain run of the
+same name cycle for cycle. The short run, for example, ends at 850 us in
+the coverage build and at 986 us in the plain one. ``test-case-memreset``
+passes in the coverage build but fails in the plain build (below).
+
 Results
 ~~~~~~~
 
-``make -j2 coverage TB_JOBS=2`` on 68ca03b gave 94.8%, 4,882 of the 5,148
-counted lines, with 43 lines excluded. The coverage build took 134 to
-231 s beside other builds on the shared machine, and the nine runs 62 s at
-two jobs (memreset 20.7 s, ecc 20.3 s, the rest under 17 s), so the target
-takes about four minutes from a clean build directory. It runs in CI, where
-its build proceeds beside the other builds.
+``make -j2 coverage TB_JOBS=2`` on 583b7bb gave 94.8%, 4,886 of the 5,152
+counted lines, with 43 lines excluded, in 4 min 48 s from an empty
+``build/cov``: 230 s for the coverage build beside other builds on the shared
+machine, then the nine runs at two jobs (memreset 22.0 s, ecc 18.0 s, the
+rest under 15 s). It runs in CI, where its build proceeds beside the other
+builds.
 
 =================== ====== ====== =====
 Directory           Lines  Hit    Cover
@@ -891,25 +898,26 @@ Directory           Lines  Hit    Cover
 ``rtl/tile``        2,324  2,173  93.5%
 ``rtl/proto/hme``   976    968    99.2%
 ``rtl/proto/hb``    971    937    96.5%
-``rtl/proto/eth``   576    546    94.8%
+``rtl/proto/eth``   580    550    94.8%
 ``rtl/proto/trc``   210    168    80.0%
 ``rtl/common``      43     42     97.7%
 ``rtl/io/model``    35     35     100%
 ``rtl/wrap/model``  13     13     100%
-total               5,148  4,882  94.8%
+total               5,152  4,886  94.8%
 =================== ====== ====== =====
 
 The files below 92% are ``trc_capture.v`` (80.0%, the trigger and readout
 paths that only the trace captures of the release runs reach),
 ``cdc_pulse.v`` (88.9%, the toggle of the emulator's counter-clear pulse,
-which no run sends), ``eth_tx_mac.v`` (90.3%), ``vq_mover_rx.v`` (91.3%),
+which no run sends), ``eth_tx_mac.v`` (90.7%), ``vq_mover_rx.v`` (91.3%),
 ``vq_regs.v`` (91.7%, mostly the failed ``ENABLE`` reasons, the device
 reset sequence and the lane counter reads) and ``vq_tile.v`` (91.8%). Every
 line never run is listed in ``build/cov/missed.txt``. The three CI runs
 alone reach 85.9%, and the eight runs without ``agent_short`` 90.6%.
 ``test-case-usb`` lifts ``hb_cmd.v`` from 54.3% to 98.1% and
 ``hb_bridge.v`` from 59.2% to 96.1%, and ``agent_short`` lifts
-``hb_agent.v`` from 51.6% to 94.4%.
+``hb_agent.v`` from 51.6% to 94.4%. On 68ca03b, before the TX MAC change
+merged from main, the figure was 94.8% of 5,148 lines.
 
 Netlist smoke test
 ------------------
@@ -933,7 +941,9 @@ named generate blocks to the netlist's ``capua_core`` that carry every probe
 under its RTL path (``u_tile.mreq_valid``, ``u_tile.g_lane[2].u_fetch.active``),
 and it fails when a probe has no net in the netlist. The kept nets exist in
 the design anyway, so the logic is the same, although the LUT mapping around
-them can differ a little from the image's. The random fill of the context
+them can differ a little. On 84aa91b the same synthesis without the kept
+nets gave 49,646 LUT4, 34,984 TRELLIS_FF, 4,553 CCU2C and 1,423
+TRELLIS_DPR16X4, against 49,709, 34,997, 4,542 and 1,425 with them. The random fill of the context
 SRAM arrays (``+ctx_random``) has no array to write in a netlist, so under
 ``NETLIST`` it fails the run instead.
 
@@ -1539,11 +1549,21 @@ Listed misses
   TX stays at 100.00%, held up by the TX FIFO. This is the known hold of a
   lane by a self-loop for up to the chain limit times the round trip.
 
-* ``test-case-stop`` on 68ca03b, and on 84aa91b before it: after the
-  ``STOP`` of queue 0 (TX, lane 0), queue 4 on the same lane returns its
-  used entries out of avail order (``queue 4: used id 18, expected head
-  116`` at 411 us, 50 such errors before the error limit), in the plain and
-  in the coverage build. Not traced. The case is therefore left out of the
+* ``test-case-memreset`` in the plain build, on 2ca94ed and on a clean
+  export of 84aa91b alike: ``sdram1: refresh rate: 9 refreshes owed (tREFI
+  15625 ns)`` at 530.6 us, 97 us after an sdram1 reset made with 41 tile requests
+  outstanding. The SDRAM model's refresh check fails, every other check
+  passes. The coverage build's run, with other random draws, passes. Not
+  traced.
+* ``test-cases-faults`` on 2ca94ed stops at its ``stop`` row, because
+  ``test-case-stop`` fails (next item) before the planted fault's own
+  message, so the rows after it are not reached by the target. The ``usb``
+  row was run by hand on the same binary and caught its fault.
+* ``test-case-stop`` on 2ca94ed and on a clean export of 84aa91b: after
+  the ``STOP`` of queue 0 (TX, lane 0), queue 4 on the same lane returns
+  its used entries out of avail order (``queue 4: used id 15, expected head
+  112`` at 433.1 us in the plain build, 63 errors, and ``used id 18,
+  expected head 116`` at 411.1 us in the coverage build). Not traced. The case is therefore left out of the
   coverage runs.
 
 Figures of the resets run: the sdram0 reset came with 16 tile requests
