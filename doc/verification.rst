@@ -762,18 +762,24 @@ and a write across a 256-byte boundary must end in ``BAD_ARG`` without data
 words and without a change in memory, and a read and a write at 64 MB, past
 the emulated memory, in ``MEM_ERR``, the read with 4 zero words.
 
+It then reads four registers in one ``REG_READ`` and ``SCRATCH`` three
+times with a wrap group of 1, and sends a register address with bit 16 set
+and a misaligned one, which must end in ``BAD_ARG`` without data words.
+
 Five invalid headers (wrong sync byte, op 5, a ``REG_WRITE`` with a count, a
 ``NOP`` with a group, and an op 15 header that is not exactly 0xA5F05AA5)
-and one ``REG_WRITE`` whose address word arrives with BE 0x3 are each
-followed by two more words. Each must give an error reply (op 14, no data
-words) with ``BAD_HEADER`` or ``BAD_BE`` and the low byte of the offending
-word as ``seq``, the two words must be dropped, and a RESYNC header must
-then get its own reply. The abandoned write must leave ``SCRATCH`` as it
-was, and ``ERR_COUNT`` and ``DISCARDED`` must have grown by exactly 11 and
-12 over the case. Last, a write of 0x2 to ``SOFT_RESET`` must show the tx
-domain in ``STATUS.IN_RESET`` with ``SOFT_BUSY``, read back as 0x2 while
-held, and clear both within 60 us (10.8 us in the run of d80e30f). Its
-planted fault (``fault_usb_pad``) leaves the read padding below the
+and three commands with a bad byte enable (on the address word of a
+``REG_WRITE``, on the high address word of a ``MEM_READ`` and on a data word
+of a ``MEM_WRITE``) are each followed by two more words. Each must give an
+error reply (op 14, no data words) with ``BAD_HEADER`` or ``BAD_BE`` and the
+low byte of the offending word as ``seq``, the two words must be dropped,
+and a RESYNC header must then get its own reply. The abandoned write must
+leave ``SCRATCH`` as it was and the abandoned ``MEM_WRITE`` its bytes in
+memory, and ``ERR_COUNT`` and ``DISCARDED`` must have grown by exactly 15
+and 16 over the case. Last, a write of 0x2 to ``SOFT_RESET`` must show the
+tx domain in ``STATUS.IN_RESET`` with ``SOFT_BUSY``, read back as 0x2 while
+held, and clear both within 60 us (10.8 us in the coverage run of 583b7bb).
+Its planted fault (``fault_usb_pad``) leaves the read padding below the
 address uncleared, and the case stops on ``usb MEM_READ: byte 0 is ee,
 expected 00``.
 
@@ -875,11 +881,11 @@ agent_short             a run driven by the reposting agent at about a third of 
 ``test-case-stop`` belongs to the CI group but is not in the set, because
 it fails on the merged design (below).
 
-The coverage build draws different random numbers from the plain build for
-the same seed, because the counters change the order in which the
-simulator evaluates processes, so a coverage run is not the plain run of the
-same name cycle for cycle. The short run, for example, ends at 850 us in
-the coverage build and at 986 us in the plain one. ``test-case-memreset``
+A coverage run does not repeat the plain run of the same name cycle for
+cycle, although the seed is the same. The short run, for example, ends at
+850 us in the coverage build and at 986 us in the plain one, most likely
+because the counters change the order in which the simulator evaluates
+processes and with it the order of the random draws. ``test-case-memreset``
 passes in the coverage build but fails in the plain build (below).
 
 Results
@@ -938,32 +944,33 @@ finds them in the testbench sources and writes a ``setattr -set keep 1`` for
 each, so that each one survives synthesis under its flattened name
 (``\u_tile.mreq_valid``). ``scripts/netlist_probes.py scopes`` then appends
 named generate blocks to the netlist's ``capua_core`` that carry every probe
-under its RTL path (``u_tile.mreq_valid``, ``u_tile.g_lane[2].u_fetch.active``),
-and it fails when a probe has no net in the netlist. The kept nets exist in
-the design anyway, so the logic is the same, although the LUT mapping around
-them can differ a little. On 84aa91b the same synthesis without the kept
-nets gave 49,646 LUT4, 34,984 TRELLIS_FF, 4,553 CCU2C and 1,423
-TRELLIS_DPR16X4, against 49,709, 34,997, 4,542 and 1,425 with them. The random fill of the context
-SRAM arrays (``+ctx_random``) has no array to write in a netlist, so under
-``NETLIST`` it fails the run instead.
+under its RTL path (``u_tile.mreq_valid``,
+``u_tile.g_lane[2].u_fetch.active``), and it fails when a probe has no net
+in the netlist. The kept nets exist in the design anyway, so the logic is
+the same, although the LUT mapping around them can differ a little. On
+84aa91b the same synthesis without the kept nets gave 49,646 LUT4, 34,984
+TRELLIS_FF, 4,553 CCU2C and 1,423 TRELLIS_DPR16X4, against 49,709, 34,997,
+4,542 and 1,425 with them. The random fill of the context SRAM arrays
+(``+ctx_random``) has no array to write in a netlist, so under ``NETLIST``
+it fails the run instead.
 
 Verilator builds the netlist with ``cells_sim.v`` of the installed yosys,
 read in place, for LUT4, CCU2C, TRELLIS_FF and TRELLIS_DPR16X4. Four cells
 of the netlist have no model there: ``cells_sim.v`` declares DP16KD only as
-a blackbox, and CLKDIVF, IDDRX1F and ODDRX1F are missing. ``tb/models/ecp5_cells.v``
-supplies them. The three small cells behave as the project's behavioural
-models of the wrappers that use them. The DP16KD model follows the port
-convention of yosys's ECP5 memory mapping (``brams_16kd.txt`` and
-``brams_map_16kd.v`` of the installed yosys): widths 4, 9 and 18 on both
-ports and 36 with A writing and B reading, 9-bit byte enables on the low
-address bits, the three write modes, NOREG and OUTREG, and RST clearing the
-read data. It stops the run on any other setting or on initial contents.
-The model is our reading of that convention and not a vendor model, so the
-test shows that the synthesized logic works with block RAMs that behave as
-yosys assumes. It cannot find a mapping that yosys gets wrong for the
-silicon. Every flop starts at its set or reset value, as after
-configuration, and every cell is free of delay, so the run checks logic
-and not timing.
+a blackbox, and CLKDIVF, IDDRX1F and ODDRX1F are missing.
+``tb/models/ecp5_cells.v`` supplies them. The three small cells behave as
+the project's behavioural models of the wrappers that use them. The DP16KD
+model follows the port convention of yosys's ECP5 memory mapping
+(``brams_16kd.txt`` and ``brams_map_16kd.v`` of the installed yosys): widths
+4, 9 and 18 on both ports and 36 with A writing and B reading, 9-bit byte
+enables on the low address bits, the three write modes, NOREG and OUTREG,
+and RST clearing the read data. It stops the run on any other setting or on
+initial contents. The model is our reading of that convention and not a
+vendor model, so the test shows that the synthesized logic works with block
+RAMs that behave as yosys assumes. It cannot find a mapping that yosys gets
+wrong for the silicon. Every flop starts at its set or reset value, as after
+configuration, and every cell is free of delay, so the run checks logic and
+not timing.
 
 One bit of the tile's memory response data (``mrsp_data[9]``, at the LUT of
 the emulator's tile-side split that drives it) passes through an XOR with a
@@ -974,29 +981,31 @@ switch set must fail on a check of the reference model.
 Results
 ~~~~~~~
 
-``make test-netlist-smoke TB_JOBS=3`` on 3560965 passed. The figures below
-are from the shared machine with other builds running.
+``make test-netlist-smoke TB_JOBS=3`` on 9e5b7b1, with the TX MAC change
+merged from main, passed. The figures below are from the shared machine
+with other builds running.
 
 =============================== ================================================
 Step                            Result
 =============================== ================================================
-synthesis of ``capua_core``     757 s: 49,709 LUT4, 34,997 TRELLIS_FF, 4,542
+synthesis of ``capua_core``     715 s: 49,645 LUT4, 34,999 TRELLIS_FF, 4,548
                                 CCU2C, 1,425 TRELLIS_DPR16X4, 195 DP16KD
-testbench build on the netlist  746 s
-short run                       pass, errors 0, 991 us simulated in 88.5 s
+testbench build on the netlist  760 s
+short run                       pass, errors 0, 991 us simulated in 84.9 s
                                 (11.7 us a second, about a ninth of the RTL
                                 run's speed), TX 115 and 120 frames and RX 91
                                 and 121 frames on ports 0 and 1, ``LATE`` 0
-short run, ``+netlist_fault``   fail as required, 51 errors in 76.7 s, the
+short run, ``+netlist_fault``   fail as required, 51 errors in 91.5 s, the
                                 first ``port 1: TX frame with key
                                 0000000002000000 that was never posted``
 =============================== ================================================
 
-The first build used the blackbox DP16KD of ``cells_sim.v``, and its short
-run timed out at 1,500 us with the first host-memory request unanswered,
-because every block RAM read zero (``runs/2026-12-21-netlist-smoke``). The
-target takes about 30 minutes, so it is in the release set (``make full``)
-and not in CI.
+On 3560965, before that merge, it passed the same way (757 s, 746 s,
+88.5 s). The first build used the blackbox DP16KD of ``cells_sim.v``, and
+its short run timed out at 1,500 us with the first host-memory request
+unanswered, because every block RAM read zero
+(``runs/2026-12-21-netlist-smoke``). The target takes about 30 minutes, so
+it is in the release set (``make full``) and not in CI.
 
 Results
 -------
