@@ -66,3 +66,9 @@ Not checked here: timing (every cell is free of delay), the DP16KD settings
 that the netlist does not use, and whether yosys's port convention for
 DP16KD matches the silicon. The netlist is of ``capua_core`` alone, without
 the PLLs and pads of ``capua_top``.
+
+After main was merged (TX MAC change), the target was run again on 9e5b7b1
+and passed the same way: synthesis 715 s (49,645 LUT4, 34,999 TRELLIS_FF,
+4,548 CCU2C), testbench build 760 s, short run 84.9 s with errors 0 and the
+same frame counts, and the planted run stopped on the same first error
+after 91.5 s.
