@@ -895,8 +895,9 @@ Results
 counted lines, with 43 lines excluded, in 4 min 48 s from an empty
 ``build/cov``: 230 s for the coverage build beside other builds on the shared
 machine, then the nine runs at two jobs (memreset 22.0 s, ecc 18.0 s, the
-rest under 15 s). It runs in CI, where its build proceeds beside the other
-builds.
+rest under 15 s). On a clean export of 5d91b4a (``git archive``), ``make -j3
+coverage TB_JOBS=3`` gave the same 94.8% in 3 min 47 s, 184 s of it the
+build. It runs in CI, where its build proceeds beside the other builds.
 
 =================== ====== ====== =====
 Directory           Lines  Hit    Cover
