@@ -1,6 +1,6 @@
 # directed top-level cases of the design review, on the shared testbench binary
 
-CASES_QUICK   := window ecc stall memreset stop usb
+CASES_QUICK   := window ecc stall memreset stop usb regs
 CASES_RELEASE := link allqueues malrate
 CASES_MISSES  := malrate-loop malrate-two link-mdio
 
@@ -50,6 +50,6 @@ test-cases-faults: $(TB_DIR)/case_faults/tb_top
 	    if grep -q '^PASS' $$log; then echo "$$run: $$fault not caught"; exit 1; fi; \
 	    grep -m1 -F "$$expect" $$log || { echo "$$run: $$fault failed without '$$expect'"; \
 	        grep -m3 ERROR $$log; exit 1; }; \
-	    done; echo "$$count planted faults caught"; test $$count -ge 10; }
+	    done; echo "$$count planted faults caught"; test $$count -ge 11; }
 
 release-sims: test-cases test-cases-release test-cases-faults

@@ -192,6 +192,7 @@ realtime  case_t_traffic;
 `include "cases_ctx.svh"
 `include "cases_order.svh"
 `include "cases_usb.svh"
+`include "cases_regs.svh"
 
 // Each case runs in a process of its own, started by name, so that no one
 // process of the simulator holds every case.
@@ -215,10 +216,11 @@ bit       case_done;
 `CASE_PROCESS("window", case_window)
 `CASE_PROCESS("malrate", case_malrate)
 `CASE_PROCESS("usb", case_usb)
+`CASE_PROCESS("regs", case_regs)
 
 task automatic run_case(string name);
     case (name)
-        "link", "memreset", "ecc", "allqueues", "stop", "stall", "window", "malrate", "usb": ;
+        "link", "memreset", "ecc", "allqueues", "stop", "stall", "window", "malrate", "usb", "regs": ;
         default: begin
             fail("tb", {"unknown scenario ", name});
             return;
