@@ -218,7 +218,7 @@ test-top-resets  no    each domain reset alone in mid-traffic, both ports       
                        cycle after its reset ends (below). Fails on the
                        sdram0 case, listed under misses
 test-cases       yes   the directed cases of the CI group (window, ecc, stall,  4, 5, 7, 10,
-                       memreset, stop, usb), below                              17
+                       memreset, stop, usb, regs), below                        17
 ================ ===== ======================================================== ===============
 
 Each malformation queue has 16 entries, one chain and one doorbell. The
@@ -569,6 +569,11 @@ compile was stopped after 35 minutes.
      - No traffic. Bridge registers, host-memory commands over USB, malformed
        commands and a soft tx reset from the bridge.
      - (testbench)
+   * - test-case-regs
+     - CI
+     - No traffic. Refused and accepted ``ENABLE``, ``READBACK``, lane
+       counters, a write dropped while busy and a device reset.
+     - (testbench)
    * - test-case-malrate
      - release
      - Port 0 at 64-byte line rate both ways in single-descriptor chains, one
@@ -787,6 +792,28 @@ The USB model takes raw words with a byte enable each for this case
 (``send_raw``), and a reply announced before them (``expect_reply``,
 ``await_reply``). Every other command still goes out with BE 0xF.
 
+Register block
+^^^^^^^^^^^^^^
+
+``test-case-regs`` sets queue 20 up on lane 0 through the registers, with
+no traffic, and checks the tile register map. ``ENABLE`` must be refused
+with reason 1 for a descriptor table and for an avail ring at 2^48, and
+with reason 2 for a descriptor table 8 bytes off, an avail ring 1 byte off
+and a used ring 2 bytes off, and ``READBACK`` must then find the queue
+disabled with zero indices. A good ``ENABLE`` must give ``QS_ENABLED``, the
+staging registers must read back the ring addresses after ``READBACK``, and
+a second ``ENABLE`` must be refused with reason 3. With every lane counter
+cleared by a write, one doorbell on the dry queue must leave ``DB_COUNT0``
+and ``TAKE_COUNT0`` at exactly 1, the other lanes' counters and every
+``LERR_COUNT`` at 0, and a write must clear ``DB_COUNT0`` again. A second
+doorbell follows, then a device reset, and a ``QSEL`` write during the reset
+must be dropped: ``STATUS`` must show busy and dropped, ``QSEL`` must keep
+its value, and a write of one must clear dropped. After the reset the lane
+counters and ``ERR_CAUSE`` must read 0, the queue must be disabled, and a
+new ``ENABLE`` must succeed. Its planted fault (``fault_regs_align``) drops
+the used-ring alignment check, and the case stops on ``regs used ring 2
+bytes off: STATUS 00000001, expected cmd_fail 1 and reason 2``.
+
 Line coverage
 -------------
 
@@ -870,8 +897,8 @@ Run                     Why it is in the set
 ======================= ===================================================================
 short, dry, resets      the top-level runs of CI
 window, ecc, stall,     the CI group of directed cases, which reach the walk errors, the
-memreset, usb           ECC path, the publishing order, the emulator's SDRAM resets and
-                        the USB command path
+memreset, usb, regs     ECC path, the publishing order, the emulator's SDRAM resets, the
+                        USB command path and the register block
 agent_short             a run driven by the reposting agent at about a third of line
                         rate (``tests/cases/tb/agent_short.args``), with every check of
                         the agent-driven runs. The line-rate agent runs fail on ``LATE``
@@ -891,18 +918,18 @@ passes in the coverage build but fails in the plain build (below).
 Results
 ~~~~~~~
 
-``make -j2 coverage TB_JOBS=2`` on 583b7bb gave 94.8%, 4,886 of the 5,152
-counted lines, with 43 lines excluded, in 4 min 48 s from an empty
-``build/cov``: 230 s for the coverage build beside other builds on the shared
-machine, then the nine runs at two jobs (memreset 22.0 s, ecc 18.0 s, the
-rest under 15 s). On a clean export of 5d91b4a (``git archive``), ``make -j3
-coverage TB_JOBS=3`` gave the same 94.8% in 3 min 47 s, 184 s of it the
-build. It runs in CI, where its build proceeds beside the other builds.
+``make -j3 coverage TB_JOBS=3`` on 79abe0d gave 95.5%, 4,920 of the 5,152
+counted lines, with 43 lines excluded. The coverage build took 167 s beside
+other builds on the shared machine and the ten runs 38 s at three jobs
+(memreset 19.4 s, ecc 18.1 s, the rest under 12 s). On a clean export of
+5d91b4a (``git archive``), before the register case, ``make -j3 coverage
+TB_JOBS=3`` gave 94.8% in 3 min 47 s, 184 s of it the build. The target runs
+in CI, where its build proceeds beside the other builds.
 
 =================== ====== ====== =====
 Directory           Lines  Hit    Cover
 =================== ====== ====== =====
-``rtl/tile``        2,324  2,173  93.5%
+``rtl/tile``        2,324  2,207  95.0%
 ``rtl/proto/hme``   976    968    99.2%
 ``rtl/proto/hb``    971    937    96.5%
 ``rtl/proto/eth``   580    550    94.8%
@@ -910,21 +937,20 @@ Directory           Lines  Hit    Cover
 ``rtl/common``      43     42     97.7%
 ``rtl/io/model``    35     35     100%
 ``rtl/wrap/model``  13     13     100%
-total               5,152  4,886  94.8%
+total               5,152  4,920  95.5%
 =================== ====== ====== =====
 
 The files below 92% are ``trc_capture.v`` (80.0%, the trigger and readout
 paths that only the trace captures of the release runs reach),
 ``cdc_pulse.v`` (88.9%, the toggle of the emulator's counter-clear pulse,
-which no run sends), ``eth_tx_mac.v`` (90.7%), ``vq_mover_rx.v`` (91.3%),
-``vq_regs.v`` (91.7%, mostly the failed ``ENABLE`` reasons, the device
-reset sequence and the lane counter reads) and ``vq_tile.v`` (91.8%). Every
-line never run is listed in ``build/cov/missed.txt``. The three CI runs
-alone reach 85.9%, and the eight runs without ``agent_short`` 90.6%.
+which no run sends), ``eth_tx_mac.v`` (90.7%), ``vq_mover_rx.v`` (91.3%)
+and ``vq_tile.v`` (91.8%). Every line never run is listed in
+``build/cov/missed.txt``. The three CI runs alone reach 85.9%.
 ``test-case-usb`` lifts ``hb_cmd.v`` from 54.3% to 98.1% and
-``hb_bridge.v`` from 59.2% to 96.1%, and ``agent_short`` lifts
-``hb_agent.v`` from 51.6% to 94.4%. On 68ca03b, before the TX MAC change
-merged from main, the figure was 94.8% of 5,148 lines.
+``hb_bridge.v`` from 59.2% to 96.1%, ``agent_short`` lifts ``hb_agent.v``
+from 51.6% to 94.4%, and ``test-case-regs`` lifts ``vq_regs.v`` from 91.7%
+to 98.0%. Without the register case the figure was 94.8% on 583b7bb, and on
+68ca03b, before the TX MAC change merged from main, 94.8% of 5,148 lines.
 
 Netlist smoke test
 ------------------
@@ -1568,7 +1594,8 @@ Listed misses
 * ``test-cases-faults`` on 2ca94ed stops at its ``stop`` row, because
   ``test-case-stop`` fails (next item) before the planted fault's own
   message, so the rows after it are not reached by the target. The ``usb``
-  row was run by hand on the same binary and caught its fault.
+  and ``regs`` rows were run by hand on the binary of 79abe0d and caught
+  their faults, and both cases pass on it without a fault.
 * ``test-case-stop`` on 2ca94ed and on a clean export of 84aa91b: after
   the ``STOP`` of queue 0 (TX, lane 0), queue 4 on the same lane returns
   its used entries out of avail order (``queue 4: used id 15, expected head
