@@ -218,7 +218,7 @@ test-top-resets  no    each domain reset alone in mid-traffic, both ports       
                        cycle after its reset ends (below). Fails on the
                        sdram0 case, listed under misses
 test-cases       yes   the directed cases of the CI group (window, ecc, stall,  4, 5, 7, 10,
-                       memreset, stop), below                                   17
+                       memreset, stop, usb, regs), below                        17
 ================ ===== ======================================================== ===============
 
 Each malformation queue has 16 entries, one chain and one doorbell. The
@@ -564,6 +564,16 @@ compile was stopped after 35 minutes.
      - One TX queue, 30 chains each posted while the slice's avail_event write
        is in flight.
      - 5
+   * - test-case-usb
+     - CI
+     - No traffic. Bridge registers, host-memory commands over USB, malformed
+       commands and a soft tx reset from the bridge.
+     - (testbench)
+   * - test-case-regs
+     - CI
+     - No traffic. Refused and accepted ``ENABLE``, ``READBACK``, lane
+       counters, a write dropped while busy and a device reset.
+     - (testbench)
    * - test-case-malrate
      - release
      - Port 0 at 64-byte line rate both ways in single-descriptor chains, one
@@ -754,6 +764,289 @@ another queue, so the self-loop holds only its own queue, and
 ``test-case-malrate-loop`` passes since 47dd82e. ``test-case-malrate-two``
 is a listed miss, because the good queue falls short of line rate even
 before the malformations start (below).
+
+USB command path
+^^^^^^^^^^^^^^^^
+
+``test-case-usb`` drives the bridge as the lab PC would, with no queue
+enabled, and checks every reply against the USB command protocol. It
+writes ``SCRATCH``, ``LED`` (the pins must follow) and ``CTRL`` and reads
+them back, writes the read-only ``ID``, and reads an offset outside the
+bridge table, which must end in ``REG_ERR`` with a zero word. A 37-byte
+``MEM_WRITE`` at an address 3 bytes into a word carries padding bytes of
+0x99 in its first and last data word. Read back through the driver port,
+the bytes around it must keep their earlier value, and a ``MEM_READ`` of
+the same range must return 10 words with the padding read as zero. A read
+and a write across a 256-byte boundary must end in ``BAD_ARG`` without data
+words and without a change in memory, and a read and a write at 64 MB, past
+the emulated memory, in ``MEM_ERR``, the read with 4 zero words.
+
+It then reads four registers in one ``REG_READ`` and ``SCRATCH`` three
+times with a wrap group of 1, and sends a register address with bit 16 set
+and a misaligned one, which must end in ``BAD_ARG`` without data words.
+
+Five invalid headers (wrong sync byte, op 5, a ``REG_WRITE`` with a count, a
+``NOP`` with a group, and an op 15 header that is not exactly 0xA5F05AA5)
+and three commands with a bad byte enable (on the address word of a
+``REG_WRITE``, on the high address word of a ``MEM_READ`` and on a data word
+of a ``MEM_WRITE``) are each followed by two more words. Each must give an
+error reply (op 14, no data words) with ``BAD_HEADER`` or ``BAD_BE`` and the
+low byte of the offending word as ``seq``, the two words must be dropped,
+and a RESYNC header must then get its own reply. The abandoned write must
+leave ``SCRATCH`` as it was and the abandoned ``MEM_WRITE`` its bytes in
+memory, and ``ERR_COUNT`` and ``DISCARDED`` must have grown by exactly 15
+and 16 over the case. Last, a write of 0x2 to ``SOFT_RESET`` must show the
+tx domain in ``STATUS.IN_RESET`` with ``SOFT_BUSY``, read back as 0x2 while
+held, and clear both within 60 us (10.8 us in the coverage run of 583b7bb).
+Its planted fault (``fault_usb_pad``) leaves the read padding below the
+address uncleared, and the case stops on ``usb MEM_READ: byte 0 is ee,
+expected 00``.
+
+The USB model takes raw words with a byte enable each for this case
+(``send_raw``), and a reply announced before them (``expect_reply``,
+``await_reply``). Every other command still goes out with BE 0xF.
+
+Register block
+^^^^^^^^^^^^^^
+
+``test-case-regs`` sets queue 20 up on lane 0 through the registers, with
+no traffic, and checks the tile register map. ``ENABLE`` must be refused
+with reason 1 for a descriptor table and for an avail ring at 2^48, and
+with reason 2 for a descriptor table 8 bytes off, an avail ring 1 byte off
+and a used ring 2 bytes off, and ``READBACK`` must then find the queue
+disabled with zero indices. A good ``ENABLE`` must give ``QS_ENABLED``, the
+staging registers must read back the ring addresses after ``READBACK``, and
+a second ``ENABLE`` must be refused with reason 3. With every lane counter
+cleared by a write, one doorbell on the dry queue must leave ``DB_COUNT0``
+and ``TAKE_COUNT0`` at exactly 1, the other lanes' counters and every
+``LERR_COUNT`` at 0, and a write must clear ``DB_COUNT0`` again. A second
+doorbell follows, then a device reset, and a ``QSEL`` write during the reset
+must be dropped: ``STATUS`` must show busy and dropped, ``QSEL`` must keep
+its value, and a write of one must clear dropped. After the reset the lane
+counters and ``ERR_CAUSE`` must read 0, the queue must be disabled, and a
+new ``ENABLE`` must succeed. Its planted fault (``fault_regs_align``) drops
+the used-ring alignment check, and the case stops on ``regs used ring 2
+bytes off: STATUS 00000001, expected cmd_fail 1 and reason 2``.
+
+Line coverage
+-------------
+
+``make coverage`` (``mk/tb_coverage.mk``) builds the top-level testbench a
+second time with Verilator's ``--coverage-line`` in ``build/cov`` and runs
+the scenarios below on it. A run must pass before its coverage file is
+merged. ``verilator_coverage`` merges the files into one lcov file
+(``build/cov/coverage.info``) and writes an annotated copy of every source
+to ``build/cov/annotate``, where a line that never ran is marked
+``%000000``. ``scripts/coverage_report.py`` then prints the lines, hits and
+excluded lines of each file and the total, and writes the line numbers that
+never ran to ``build/cov/missed.txt``. The target is part of ``make ci`` and
+``make full``.
+
+Verilator puts a line coverage point on each statement of an ``always`` or
+``initial`` block, a function or a task. A line with a point counts, and it
+is hit when any point on it ran. Continuous assignments and instances carry
+no point, so they are neither hit nor missed.
+
+The report fails when the total is below 90%, when a counted file has no
+data, when the data names an RTL file that is not counted, and when an
+exclusion does not match its source, removes no point or removes a line
+that ran. ``test-coverage-report``, run at the end of the target, feeds it
+the same data with a bound of 99.9%, with the record of ``vq_fetch.v``
+removed and with a planted exclusion of two lines of ``cdc_sync.v`` that
+run, and each must fail with its own message.
+
+Counted files
+~~~~~~~~~~~~~
+
+The counted files are exactly the simulation sources of the testbench
+(``CORE_SIM_SRC`` in ``mk/sources.mk``).
+
+=================================================== ======= =========================================
+Files                                               Counted Reason
+=================================================== ======= =========================================
+``rtl/common``, ``rtl/tile``, ``rtl/proto/*/*.v``   yes     simulated by the testbench
+``rtl/wrap/model``, ``rtl/io/model``,               yes     the behavioural models that the testbench
+``rtl/proto/eth/model``                                     simulates in place of ECP5 cells
+``rtl/top`` (``capua_top``, ``capua_pll``)          no      PLLs and pads, outside ``capua_core``,
+                                                            which is what the testbench drives
+``rtl/wrap/ecp5``, ``rtl/io/ecp5``,                 no      ECP5 cell instances, simulated only in
+``rtl/proto/eth/ecp5``                                      ``test-top-gate`` (the clock gate) and
+                                                            the netlist smoke test
+=================================================== ======= =========================================
+
+Two counted files hold only instances and continuous assignments
+(``capua_core.v``, ``vq_mover.v``) and are listed as structural. The report
+fails if either gains procedural code or line data. The lines below cannot
+run in simulation and are excluded, each by a row of
+``tests/cases/coverage/exclusions.tsv``. A function row names the function,
+and the report finds its lines in the source.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 8 40
+
+   * - File
+     - Lines
+     - Count
+     - Reason
+   * - ``vq_ecc_enc.v``
+     - functions ``data_column`` and ``row_mask``
+     - 20
+     - constant functions, evaluated at elaboration for the H-matrix masks
+   * - ``vq_ecc_dec.v``
+     - functions ``column`` and ``single_table``
+     - 21
+     - constant functions, evaluated at elaboration for the correction
+       columns and the single-error syndromes
+   * - ``vq_clock_div.v`` (model)
+     - the reset branch
+     - 2
+     - the tile ties the divider's reset high
+
+Runs
+~~~~
+
+======================= ===================================================================
+Run                     Why it is in the set
+======================= ===================================================================
+short, dry, resets      the top-level runs of CI
+window, ecc, stall,     the CI group of directed cases, which reach the walk errors, the
+memreset, usb, regs     ECC path, the publishing order, the emulator's SDRAM resets, the
+                        USB command path and the register block
+agent_short             a run driven by the reposting agent at about a third of line
+                        rate (``tests/cases/tb/agent_short.args``), with every check of
+                        the agent-driven runs. The line-rate agent runs fail on ``LATE``
+                        (listed misses), so none of them can count
+======================= ===================================================================
+
+``test-case-stop`` belongs to the CI group but is not in the set, because
+it fails on the merged design (below).
+
+A coverage run does not repeat the plain run of the same name cycle for
+cycle, although the seed is the same. The short run, for example, ends at
+850 us in the coverage build and at 986 us in the plain one, most likely
+because the counters change the order in which the simulator evaluates
+processes and with it the order of the random draws. ``test-case-memreset``
+passes in the coverage build but fails in the plain build (below).
+
+Results
+~~~~~~~
+
+``make -j3 coverage TB_JOBS=3`` on 79abe0d gave 95.5%, 4,920 of the 5,152
+counted lines, with 43 lines excluded. The coverage build took 167 s beside
+other builds on the shared machine and the ten runs 38 s at three jobs
+(memreset 19.4 s, ecc 18.1 s, the rest under 12 s). On a clean export of
+5d91b4a (``git archive``), before the register case, ``make -j3 coverage
+TB_JOBS=3`` gave 94.8% in 3 min 47 s, 184 s of it the build. The target runs
+in CI, where its build proceeds beside the other builds.
+
+=================== ====== ====== =====
+Directory           Lines  Hit    Cover
+=================== ====== ====== =====
+``rtl/tile``        2,324  2,207  95.0%
+``rtl/proto/hme``   976    968    99.2%
+``rtl/proto/hb``    971    937    96.5%
+``rtl/proto/eth``   580    550    94.8%
+``rtl/proto/trc``   210    168    80.0%
+``rtl/common``      43     42     97.7%
+``rtl/io/model``    35     35     100%
+``rtl/wrap/model``  13     13     100%
+total               5,152  4,920  95.5%
+=================== ====== ====== =====
+
+The files below 92% are ``trc_capture.v`` (80.0%, the trigger and readout
+paths that only the trace captures of the release runs reach),
+``cdc_pulse.v`` (88.9%, the toggle of the emulator's counter-clear pulse,
+which no run sends), ``eth_tx_mac.v`` (90.7%), ``vq_mover_rx.v`` (91.3%)
+and ``vq_tile.v`` (91.8%). Every line never run is listed in
+``build/cov/missed.txt``. The three CI runs alone reach 85.9%.
+``test-case-usb`` lifts ``hb_cmd.v`` from 54.3% to 98.1% and
+``hb_bridge.v`` from 59.2% to 96.1%, ``agent_short`` lifts ``hb_agent.v``
+from 51.6% to 94.4%, and ``test-case-regs`` lifts ``vq_regs.v`` from 91.7%
+to 98.0%. Without the register case the figure was 94.8% on 583b7bb, and on
+68ca03b, before the TX MAC change merged from main, 94.8% of 5,148 lines.
+
+Netlist smoke test
+------------------
+
+``make test-netlist-smoke`` (``mk/tb_netlist.mk``) runs the short scenario
+on the synthesized netlist of ``capua_core``, the part of the image that the
+testbench drives. Yosys reads the sources of the image without ``rtl/top``,
+so the core comes with its ECP5 wrappers: the pass-through clock gate, the
+context SRAM and the frame FIFO RAM in block RAM, and the I/O registers. It
+flattens the core, keeps the nets that the testbench probes, and runs
+``synth_ecp5 -nowidelut`` as the image does. ``write_verilog -noattr``
+writes the netlist to ``build/netlist/capua_core.v``.
+
+The testbench reads about ninety signals inside the core by hierarchical
+name, such as the tile memory port for the event-index snoop, the agent's
+ports and the synchronized domain resets. ``scripts/netlist_probes.py keep``
+finds them in the testbench sources and writes a ``setattr -set keep 1`` for
+each, so that each one survives synthesis under its flattened name
+(``\u_tile.mreq_valid``). ``scripts/netlist_probes.py scopes`` then appends
+named generate blocks to the netlist's ``capua_core`` that carry every probe
+under its RTL path (``u_tile.mreq_valid``,
+``u_tile.g_lane[2].u_fetch.active``), and it fails when a probe has no net
+in the netlist. The kept nets exist in the design anyway, so the logic is
+the same, although the LUT mapping around them can differ a little. On
+84aa91b the same synthesis without the kept nets gave 49,646 LUT4, 34,984
+TRELLIS_FF, 4,553 CCU2C and 1,423 TRELLIS_DPR16X4, against 49,709, 34,997,
+4,542 and 1,425 with them. The random fill of the context SRAM arrays
+(``+ctx_random``) has no array to write in a netlist, so under ``NETLIST``
+it fails the run instead.
+
+Verilator builds the netlist with ``cells_sim.v`` of the installed yosys,
+read in place, for LUT4, CCU2C, TRELLIS_FF and TRELLIS_DPR16X4. Four cells
+of the netlist have no model there: ``cells_sim.v`` declares DP16KD only as
+a blackbox, and CLKDIVF, IDDRX1F and ODDRX1F are missing.
+``tb/models/ecp5_cells.v`` supplies them. The three small cells behave as
+the project's behavioural models of the wrappers that use them. The DP16KD
+model follows the port convention of yosys's ECP5 memory mapping
+(``brams_16kd.txt`` and ``brams_map_16kd.v`` of the installed yosys): widths
+4, 9 and 18 on both ports and 36 with A writing and B reading, 9-bit byte
+enables on the low address bits, the three write modes, NOREG and OUTREG,
+and RST clearing the read data. It stops the run on any other setting or on
+initial contents. The model is our reading of that convention and not a
+vendor model, so the test shows that the synthesized logic works with block
+RAMs that behave as yosys assumes. It cannot find a mapping that yosys gets
+wrong for the silicon. Every flop starts at its set or reset value, as after
+configuration, and every cell is free of delay, so the run checks logic and
+not timing.
+
+One bit of the tile's memory response data (``mrsp_data[9]``, at the LUT of
+the emulator's tile-side split that drives it) passes through an XOR with a
+switch that ``+netlist_fault`` sets. The target runs the short scenario
+twice on the same binary. The plain run must pass, and the run with the
+switch set must fail on a check of the reference model.
+
+Results
+~~~~~~~
+
+``make test-netlist-smoke TB_JOBS=3`` on 9e5b7b1, with the TX MAC change
+merged from main, passed. The figures below are from the shared machine
+with other builds running.
+
+=============================== ================================================
+Step                            Result
+=============================== ================================================
+synthesis of ``capua_core``     715 s: 49,645 LUT4, 34,999 TRELLIS_FF, 4,548
+                                CCU2C, 1,425 TRELLIS_DPR16X4, 195 DP16KD
+testbench build on the netlist  760 s
+short run                       pass, errors 0, 991 us simulated in 84.9 s
+                                (11.7 us a second, about a ninth of the RTL
+                                run's speed), TX 115 and 120 frames and RX 91
+                                and 121 frames on ports 0 and 1, ``LATE`` 0
+short run, ``+netlist_fault``   fail as required, 51 errors in 91.5 s, the
+                                first ``port 1: TX frame with key
+                                0000000002000000 that was never posted``
+=============================== ================================================
+
+On 3560965, before that merge, it passed the same way (757 s, 746 s,
+88.5 s). The first build used the blackbox DP16KD of ``cells_sim.v``, and
+its short run timed out at 1,500 us with the first host-memory request
+unanswered, because every block RAM read zero
+(``runs/2026-12-21-netlist-smoke``). The target takes about 30 minutes, so
+it is in the release set (``make full``) and not in CI.
 
 Results
 -------
@@ -1406,6 +1699,24 @@ Listed misses
   (``stop_idle_early``), and the stop case catches the same rule broken in
   the RX mover and in the reorderer (rows ``fault_stop_mover`` and
   ``fault_stop_cpl``).
+
+* ``test-case-memreset`` in the plain build, on 2ca94ed and on a clean
+  export of 84aa91b alike: ``sdram1: refresh rate: 9 refreshes owed (tREFI
+  15625 ns)`` at 530.6 us, 97 us after an sdram1 reset made with 41 tile requests
+  outstanding. The SDRAM model's refresh check fails, every other check
+  passes. The coverage build's run, with other random draws, passes. Not
+  traced.
+* ``test-cases-faults`` on 2ca94ed stops at its ``stop`` row, because
+  ``test-case-stop`` fails (next item) before the planted fault's own
+  message, so the rows after it are not reached by the target. The ``usb``
+  and ``regs`` rows were run by hand on the binary of 79abe0d and caught
+  their faults, and both cases pass on it without a fault.
+* ``test-case-stop`` on 2ca94ed and on a clean export of 84aa91b: after
+  the ``STOP`` of queue 0 (TX, lane 0), queue 4 on the same lane returns
+  its used entries out of avail order (``queue 4: used id 15, expected head
+  112`` at 433.1 us in the plain build, 63 errors, and ``used id 18,
+  expected head 116`` at 411.1 us in the coverage build). Not traced. The case is therefore left out of the
+  coverage runs.
 
 Figures of the resets run: the sdram0 reset came with 16 tile requests
 outstanding on channel 0. The first TX transfer came 275 core cycles after
