@@ -259,6 +259,16 @@ on its channel is above ``WORK_LIMIT`` (interface specification, section
 of the round trip, so the tile must keep line rate with it, and the
 full-rate runs report the share of cycles in which the port was held.
 
+The 200 cycles run from the cycle in which the first beat of a request is
+accepted to the cycle in which the last beat of its response is taken. The
+limit names the last beat, so a long read gets no allowance for its beats: a
+256-byte read accepted in cycle t must deliver its sixteenth beat by t + 200,
+and its first beat therefore by t + 185. A cycle in which the tile holds a
+response beat counts as well. The limit does not apply to a request that is
+outstanding while the core domain, or the SDRAM domain of its channel, is in
+reset, initialising or replaying, nor to one accepted while ``BASE`` plus
+``JITTER`` is programmed above 200.
+
 Host-side wait
 ~~~~~~~~~~~~~~
 

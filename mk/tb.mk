@@ -32,7 +32,7 @@ TOP_TESTS += test-tb-models
 # top-level testbench of capua_core
 TB_TOP_SRC  := tb/tb_pkg.sv tb/models/sdram_model.sv tb/models/rgmii_phy.sv tb/models/usb_fifo.sv \
                tb/host_port.sv tb/agent_check.sv tb/tb_top.sv
-TB_TOP_INC  := tb/vq_ref.svh tb/tile_snoop.svh tb/scenarios.svh tb/reset_cases.svh tb/trace_readout.svh \
+TB_TOP_INC  := tb/vq_ref.svh tb/tile_snoop.svh tb/round_trip.svh tb/scenarios.svh tb/reset_cases.svh tb/trace_readout.svh \
                tb/lane_hold_case.svh tb/agent_run.svh $(wildcard tb/cases*.svh)
 # The model's C++ is compiled at -O1, not the default -Os: the timed
 # processes of the testbench compile in about 60% of the time and the short
@@ -50,19 +50,22 @@ $(TB_DIR)/top/tb_top: $(TB_TOP_SRC) $(TB_TOP_INC) $(CORE_SIM_SRC)
 	    > $(TB_DIR)/top.build.log 2>&1 || { tail -30 $(TB_DIR)/top.build.log; exit 1; }
 	cat $(TB_DIR)/top.build.time
 
-# one scenario run, logged under the third argument or the scenario name:
+# one scenario run, logged under the third argument or the scenario name,
+# with the plusargs of the fourth ahead of the file's, which they override:
 # the log must end in PASS. grep -m limits the error lines, because a pipe
 # into head fails the recipe under pipefail when grep has more to print.
 define tb_run
 	/usr/bin/time -f "$(or $(3),$(2)) run %e s" -o $(TB_DIR)/$(or $(3),$(2)).time \
-	    $(1) $$(cat tests/cases/tb/$(2).args) > $(TB_DIR)/$(or $(3),$(2)).log 2>&1 || true
+	    $(1) $(4) $$(cat tests/cases/tb/$(2).args) > $(TB_DIR)/$(or $(3),$(2)).log 2>&1 || true
 	cat $(TB_DIR)/$(or $(3),$(2)).time
 	grep -m 20 -E "ERROR|tb: scenario" $(TB_DIR)/$(or $(3),$(2)).log
 	tail -1 $(TB_DIR)/$(or $(3),$(2)).log | grep -q . ; grep -q '^PASS' $(TB_DIR)/$(or $(3),$(2)).log
 endef
 
+# The short and reset runs exceed the specification's round trip on main,
+# so CI reports it there and test-top-round-trip fails on it.
 test-top-short: $(TB_DIR)/top/tb_top
-	$(call tb_run,$<,short)
+	$(call tb_run,$<,short,,+round_trip_enforce=0)
 
 TOP_TESTS += test-top-short
 
@@ -101,7 +104,7 @@ test-top-gate: $(TB_DIR)/gate/tb_top $(TB_DIR)/gate_fault/tb_top
 	$(TB_DIR)/gate_fault/tb_top $$(cat tests/cases/tb/short.args) > $(TB_DIR)/gate_fault.log 2>&1 || true
 	grep -q 'ERROR gate:' $(TB_DIR)/gate_fault.log || { echo "gate checker missed the planted fault"; exit 1; }
 	grep -m1 'ERROR gate:' $(TB_DIR)/gate_fault.log
-	$(call tb_run,$(TB_DIR)/gate/tb_top,short,gate_short)
+	$(call tb_run,$(TB_DIR)/gate/tb_top,short,gate_short,+round_trip_enforce=0)
 	! grep -q 'ERROR gate:' $(TB_DIR)/gate_short.log
 
 # four-state run under Icarus
@@ -175,6 +178,33 @@ test-top-agent-faults: $(AGENT_CHECK_DIR)/tb_top
 # each domain reset alone in mid-traffic
 .PHONY: test-top-resets
 test-top-resets: $(TB_DIR)/top/tb_top
-	$(call tb_run,$<,resets)
+	$(call tb_run,$<,resets,,+round_trip_enforce=0)
 
 TOP_TESTS += test-top-resets
+
+# The specification's round trip held in the CI runs. Its checks must each
+# fail the dry run: with the bound tightened to 150 cycles, with targets
+# taken 8 cycles late, with channel 1's targets missed and with no request
+# seen at the port.
+.PHONY: test-top-round-trip test-top-round-trip-bound
+test-top-round-trip: $(TB_DIR)/top/tb_top
+	status=0; \
+	for run in short dry resets; do \
+	    $(MAKE) --no-print-directory tb-run-$$run || status=1; \
+	done; \
+	exit $$status
+
+test-top-round-trip-bound: $(TB_DIR)/top/tb_top
+	$< +round_trip_bound=150 $$(cat tests/cases/tb/dry.args) > $(TB_DIR)/dry_bound.log 2>&1 || true
+	! grep -q '^PASS' $(TB_DIR)/dry_bound.log
+	grep -m2 'ERROR round trip: channel [01]: .* over the bound of 150' $(TB_DIR)/dry_bound.log
+	for entry in target_late:released.before.their.target target_missing:no.target.or.release.seen \
+	             no_request:no.tile.request.was.measured; do \
+	    fault=$${entry%%:*}; expect=$$(echo $${entry#*:} | tr . ' '); \
+	    $< +round_trip_fault=$$fault $$(cat tests/cases/tb/dry.args) > $(TB_DIR)/dry_$$fault.log 2>&1 || true; \
+	    if grep -q '^PASS' $(TB_DIR)/dry_$$fault.log; then echo "round trip fault $$fault not caught"; exit 1; fi; \
+	    grep -m1 "ERROR round trip: .*$$expect" $(TB_DIR)/dry_$$fault.log \
+	        || { echo "round trip fault $$fault failed without '$$expect'"; exit 1; }; \
+	done
+
+TOP_TESTS += test-top-round-trip-bound

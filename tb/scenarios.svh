@@ -788,6 +788,7 @@ end
 initial watchdog();
 
 task automatic finish_run();
+    report_round_trip();
     $display("%0t tb: scenario %s finished, errors %0d", $time, scenario, errors);
     if (errors == 0)
         $display("PASS");

@@ -162,6 +162,7 @@ module tb_top;
 
     `include "vq_ref.svh"
     `include "tile_snoop.svh"
+    `include "round_trip.svh"
     `include "scenarios.svh"
     `include "trace_readout.svh"
     `include "reset_cases.svh"
