@@ -767,17 +767,48 @@ module hme_tb;
                 fail($sformatf("channel 0 released %0d responses late under the host burst", late));
         end
 
+        // Tile reads of 64 bytes offered back to back to channel 0 at the
+        // worst-case round trip, about twice what the channel carries. The
+        // port must hold the tile at WORK_LIMIT and release nothing late.
+        reg_write(0, 12'h010, 50);
+        reg_write(0, 12'h014, 150);
+        wait_idle(2000);
+        reg_write(0, 12'h008, 1);
+        held_cycles = 0;
+        count_held = 1;
+        for (int n = 0; n < 600; n++) begin
+            longint a;
+            a = REGION_A + 256 * ($urandom % 512) + 64 * ($urandom % 4);
+            if (channel_of(a) != 0)
+                a = a ^ 64'h100;
+            enqueue(TILE, 0, a, 64);
+        end
+        wait_idle(40000);
+        count_held = 0;
+        begin
+            int late;
+            rb(0, 0, 12'h050, 0, late, er);
+            $display("[%0t] channel 0 tile overload: late %0d, tile port held %0d cycles", $time, late, held_cycles);
+            if (late != 0)
+                fail($sformatf("channel 0 released %0d responses late under a tile overload", late));
+            if (held_cycles == 0)
+                fail("the tile port was never held under a tile overload");
+        end
+
         // Host reads one at a time under a tile load three times what the
         // channel can carry, with the tile reads short of slack from the
         // start. Each host read must be answered within the specification's
         // bound for a host request with no other due request held (HOST_BOUND
         // core cycles to the release, and a few more to the port here), and
-        // HOST_WAIT must show a wait within it.
+        // HOST_WAIT must show a wait within it. WORK_LIMIT is lifted, so
+        // that the tile reads pile up in the SDRAM domain as they would
+        // without it.
         check_upper = 0;
         base_now = 20;
         jitter_now = 0;
         reg_write(0, 12'h010, 20);
         reg_write(0, 12'h014, 0);
+        reg_write(0, 12'h020, 2047);
         wait_idle(2000);
         reg_write(0, 12'h008, 1);
         for (int n = 0; n < 300; n++) begin
@@ -810,34 +841,6 @@ module hme_tb;
                 fail($sformatf("HOST_WAIT %0d outside 1 to %0d", host_wait, HOST_BOUND));
             if (host_probe_max > HOST_BOUND + 16)
                 fail($sformatf("host read answered after %0d cycles at the port, bound %0d", host_probe_max, HOST_BOUND));
-        end
-
-        // Tile reads of 64 bytes offered back to back to channel 0 at the
-        // worst-case round trip, about twice what the channel carries. The
-        // port must hold the tile at WORK_LIMIT and release nothing late.
-        reg_write(0, 12'h010, 50);
-        reg_write(0, 12'h014, 150);
-        wait_idle(2000);
-        reg_write(0, 12'h008, 1);
-        held_cycles = 0;
-        count_held = 1;
-        for (int n = 0; n < 600; n++) begin
-            longint a;
-            a = REGION_A + 256 * ($urandom % 512) + 64 * ($urandom % 4);
-            if (channel_of(a) != 0)
-                a = a ^ 64'h100;
-            enqueue(TILE, 0, a, 64);
-        end
-        wait_idle(40000);
-        count_held = 0;
-        begin
-            int late;
-            rb(0, 0, 12'h050, 0, late, er);
-            $display("[%0t] channel 0 tile overload: late %0d, tile port held %0d cycles", $time, late, held_cycles);
-            if (late != 0)
-                fail($sformatf("channel 0 released %0d responses late under a tile overload", late));
-            if (held_cycles == 0)
-                fail("the tile port was never held under a tile overload");
         end
 
         if (model_errors[0] != 0 || model_errors[1] != 0)
