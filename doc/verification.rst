@@ -859,6 +859,11 @@ test-top-gate    6658a4c pass: the planted fault is caught at 145.6 us, and
                          error (11.7 s), after the fault patches were made
                          again for the changed vq_fetch.v
 test-top-x       6658a4c pass: 1,950 core cycles, no unknown control bit
+test (make)      6658a4c pass: every unit test and planted unit fault, the
+                 RTL     synthesized netlist's crossing check (every crossing
+                         listed), the model self-test and the short, dry and
+                         reset runs, 1,606 s with TB_JOBS=3 in the working
+                         tree (not a clean-clone CI run)
 ================ ======= =======================================================
 
 The runs of 84aa91b, 12fe95e and b510ab6 were made in the working tree with the same
