@@ -366,15 +366,19 @@ cycles with command inhibit, precharges all banks, issues eight refreshes and
 loads the mode register (``0x032``: burst length 4, sequential, CAS latency
 3, burst writes).
 
-A reset of the SDRAM domain alone can cut traffic with rows open, and the
-power-up wait that follows is as long as tRAS max (100 us). The controller
-therefore keeps a flag with no reset that is set once the SDRAM has been
-initialised, and when it is set, a PRECHARGE ALL goes out in the first cycle
-after the release, before the wait. The reset lasts at least the two cycles
-of its synchronizer, and command inhibit is shown from its first edge, so
-the PRECHARGE cannot fall inside tRAS or tWR of a command issued before it
-unless a reset pulse is shorter than about four cycles. The first start after
-power-up is unchanged.
+A reset of the SDRAM domain alone can cut traffic with rows open, and it
+leaves an SDRAM that kept its contents and mode register but got no refresh
+meanwhile. The controller therefore keeps a flag with no reset that is set
+once the SDRAM has been initialised. When it is set, a PRECHARGE ALL goes out
+in the first cycle after the release and the power-up wait is skipped, so
+the eight initial refreshes follow at once and catch up the ones owed. With
+the 100 us wait kept, a reset under load left nine refreshes owed 83 us into
+the wait (``test-case-memreset`` on 84aa91b), past the eight that may be
+postponed. The reset lasts at least the two cycles of its synchronizer, and
+command inhibit is shown from its first edge, so the PRECHARGE cannot fall
+inside tRAS or tWR of a command issued before it unless a reset pulse is
+shorter than about four cycles. The first start after power-up is
+unchanged.
 
 Timing parameters, all assumed for a 166 MHz-grade 8M x 32 part and rounded
 up to whole 7.5 ns cycles:

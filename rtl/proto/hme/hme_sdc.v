@@ -758,8 +758,11 @@ module hme_sdc #(
     // warm is set once the SDRAM has been initialised and has no reset, so it
     // survives a reset of this domain alone. The rows left open by the
     // traffic that the reset cut are then closed in the first cycle after
-    // the release, because the power-up wait that follows is as long as
-    // tRAS max. A first start is unchanged.
+    // the release, and the power-up wait is skipped: the SDRAM kept its
+    // contents and mode but got no refresh meanwhile, and a 100 us wait on
+    // top of the refreshes already owed ran past the eight that may be
+    // postponed. The initial refreshes that follow catch up. A first start
+    // is unchanged.
     reg  warm;
     reg  warm_closed;
     wire warm_pre = init_state[I_WAIT] & warm & ~warm_closed;
@@ -1137,7 +1140,7 @@ module hme_sdc #(
         end else begin
             init_count      <= (init_count == 16'd0) ? 16'd0 : init_count - 1'b1;
             init_count_zero <= (init_count <= 16'd1);
-            if (init_state[I_WAIT] && init_count_zero)
+            if (init_state[I_WAIT] && (init_count_zero || warm_closed))
                 init_state <= 6'b000010;
             if (warm_pre)
                 warm_closed <= 1'b1;

@@ -813,8 +813,11 @@ module tb_spec_hme_reset;
             waited++;
         end
         first_accept = out_time[HOST][first_tag];
-        // initialisation alone is INIT_WAIT sd_clk cycles, 3 us or 150 core cycles
-        if (first_accept < 0 || first_accept - release_cycle < 150)
+        // A reset of the SDRAM domain alone is a warm start with no power-up
+        // wait: PRECHARGE ALL, tRP, eight refreshes of tRFC and the mode
+        // register load, at least 3 + 8 x 9 + 2 = 77 sd_clk cycles, or 29
+        // core cycles.
+        if (first_accept < 0 || first_accept - release_cycle < 29)
             error($sformatf("channel %0d accepted the first request %0d cycles after its SDRAM reset",
                             victim, first_accept - release_cycle));
         gen_on[HOST] = 1'b1;
