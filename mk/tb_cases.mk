@@ -21,6 +21,8 @@ endef
 test-cases: $(TB_DIR)/top/tb_top
 	$(call cases_group,$(CASES_QUICK))
 
+TOP_TESTS += test-cases
+
 test-cases-release: $(TB_DIR)/top/tb_top
 	$(call cases_group,$(CASES_RELEASE))
 
