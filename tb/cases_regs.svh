@@ -2,8 +2,9 @@
 // dropped while busy and a device reset, each checked against the tile
 // register map
 
-localparam longint REGS_MEM = 64'h0060_0000;
-localparam int     REGS_QUEUE = 20;
+localparam longint   REGS_MEM = 64'h0060_0000;
+localparam int       REGS_QUEUE = 20;
+localparam bit [2:0] REGS_DISABLED = 3'd0, REGS_ENABLED = 3'd1;
 
 task automatic regs_stage(input longint desc, input longint avail, input longint used);
     c_wr(R_TILE + 16'h010, REGS_QUEUE);
@@ -55,11 +56,11 @@ task automatic case_regs();
     regs_enable(DESC + 8, AVAIL, USED, 4'd2, "descriptor table 8 bytes off");
     regs_enable(DESC, AVAIL + 1, USED, 4'd2, "avail ring 1 byte off");
     regs_enable(DESC, AVAIL, USED + 2, 4'd2, "used ring 2 bytes off");
-    regs_expect_state(`QS_DISABLED, "after the refusals");
+    regs_expect_state(REGS_DISABLED, "after the refusals");
 
     // a good set-up, then a second ENABLE
     regs_enable(DESC, AVAIL, USED, 4'd0, "ENABLE");
-    regs_expect_state(`QS_ENABLED, "after ENABLE");
+    regs_expect_state(REGS_ENABLED, "after ENABLE");
     expect_reg_value(R_TILE + 16'h020, 32'(DESC), "QDESC_LO after READBACK");
     expect_reg_value(R_TILE + 16'h028, 32'(AVAIL), "QAVAIL_LO after READBACK");
     expect_reg_value(R_TILE + 16'h030, 32'(USED), "QUSED_LO after READBACK");
@@ -101,9 +102,9 @@ task automatic case_regs();
     expect_reg_value(R_TILE + 16'h180, 32'h0, "DB_COUNT0 after the device reset");
     expect_reg_value(R_TILE + 16'h190, 32'h0, "TAKE_COUNT0 after the device reset");
     expect_reg_value(R_TILE + 16'h100, 32'h0, "ERR_CAUSE after the device reset");
-    regs_expect_state(`QS_DISABLED, "after the device reset");
+    regs_expect_state(REGS_DISABLED, "after the device reset");
 
     // the queue can be set up again
     regs_enable(DESC, AVAIL, USED, 4'd0, "ENABLE after the device reset");
-    regs_expect_state(`QS_ENABLED, "after the new ENABLE");
+    regs_expect_state(REGS_ENABLED, "after the new ENABLE");
 endtask
