@@ -1028,7 +1028,11 @@ short run, ``+netlist_fault``   fail as required, 51 errors in 91.5 s, the
 =============================== ================================================
 
 On 3560965, before that merge, it passed the same way (757 s, 746 s,
-88.5 s). The first build used the blackbox DP16KD of ``cells_sim.v``, and
+88.5 s), and on d70a33a, with the register case, too (testbench build
+801 s, short run 89.1 s, planted run 72.8 s). On 79abe0d the testbench did
+not compile for the netlist, because the register case used the RTL's
+``QS_`` macros, which only the RTL sources define. d70a33a uses the register
+map's values instead. The first build used the blackbox DP16KD of ``cells_sim.v``, and
 its short run timed out at 1,500 us with the first host-memory request
 unanswered, because every block RAM read zero
 (``runs/2026-12-21-netlist-smoke``). The target takes about 30 minutes, so

@@ -72,3 +72,15 @@ and passed the same way: synthesis 715 s (49,645 LUT4, 34,999 TRELLIS_FF,
 4,548 CCU2C), testbench build 760 s, short run 84.9 s with errors 0 and the
 same frame counts, and the planted run stopped on the same first error
 after 91.5 s.
+
+The testbench build for the netlist then failed on 79abe0d:
+
+::
+
+    %Error: tb/cases_regs.svh:58:23: Define or directive not defined: '`QS_DISABLED'
+
+The new register case named the queue states by the RTL's macros, which the
+RTL build gets from the sources compiled ahead of the testbench and the
+netlist build does not. d70a33a gives the case the register map's values,
+and the target passed on it: testbench build 801 s, short run 89.1 s with
+errors 0, planted run caught in 72.8 s.
