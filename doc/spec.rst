@@ -60,8 +60,11 @@ same table. A descriptor with INDIRECT gives a table of length / 16
 descriptors, which is read in requests of up to 256 bytes and walked from
 entry 0. Every buffer descriptor becomes a segment (address, length, write
 flag). Zero-length descriptors stay in the chain as segments. Walks finish in
-any order and are handed to the mover whole and in avail order, each with the
-next sequence number of the lane.
+any order and are handed to the mover whole, each with the next sequence
+number of the lane. The slice hands over the oldest finished walk whose queue
+has no older walk still in the slice, so each queue's walks reach the mover
+in avail order, while a finished walk of one queue passes an unfinished walk
+of another. A slow or malformed chain therefore delays only its own queue.
 
 Descriptor lengths are stored saturated to 2^22 - 1 in the segment store, and
 the chain's byte total saturates at 4,095. Both are below any length a valid
@@ -249,7 +252,12 @@ base plus up to 3 us of uniform jitter, 200 core cycles), measured at the
 tile memory port from the acceptance of a request to its last data beat or
 its acknowledgement. Every line-rate requirement below holds at this round
 trip, and the full-rate runs use it (``BASE`` 50, ``JITTER`` 150 in units of
-20 ns). The figure is never eased.
+20 ns). The figure is never eased. Like a host whose memory is busy, the
+emulator may hold a tile request before accepting it, while the work queued
+on its channel is above ``WORK_LIMIT`` (interface specification, section
+"Host-memory emulator"). That wait comes before acceptance and is not part
+of the round trip, so the tile must keep line rate with it, and the
+full-rate runs report the share of cycles in which the port was held.
 
 Host-side wait
 ~~~~~~~~~~~~~~
@@ -309,7 +317,23 @@ line rate with that occupancy.
 
 A visit adds two round trips (avail idx, then the entries) before its first
 walk, so one lane with one queue reaches 32 heads per 8 us, 4 Mpps, against
-1.488 Mpps needed.
+1.488 Mpps needed. That rate is not enough by itself, because the ring
+engine launches nothing between two batches, and the walks in flight must
+cover that gap as well as their own walk time. A batch after the first of
+a visit costs one context operation and one R (the entry read), and a new
+visit two context operations and at least two R (context, avail idx,
+entries), up to four R for a queue that goes dry (the avail_event write and
+the avail idx read after it). With two reads a walk, a gap of one R already
+asks for 1.488 Mpps x 12 us = 17.9 walks at the worst-case R, more than the
+16 contexts. A visit therefore goes on past its budget of 32 heads when no
+other queue of the lane is pending, and with jittered round trips (1 to
+4 us) one queue with two-descriptor chains then keeps line rate. Visits of
+other queues still stop the launches of the lane for two to four R each, so
+a queue with two-descriptor chains beside other busy queues of its lane
+falls short of line rate (``test-case-malrate-two``, a listed miss with its
+figures in the verification document). Line rate there needs the ring
+engine to fetch the next batch while it launches the current one, which it
+does not do.
 
 Tags per requester are the low four bits of the tag, 16 per requester id:
 
@@ -534,9 +558,12 @@ After a walk error the slice sets the queue to ``QS_ERROR`` (compared with
 ``ERR_CAUSE[1]``, records the queue and code in ``ERR_QUEUE`` and raises
 ``dev_irq``. The token keeps its sequence number and passes through the mover
 and the reorderer with no memory traffic and no used entry. Every later walk
-of the queue becomes a ``WERR_QSTATE`` token, with no further reads, so a bad
-queue holds its lane for at most the chain limit times R, 256 us, and the
-other queues of the lane keep going. The head of a token is never returned.
+of the queue becomes a ``WERR_QSTATE`` token, with no further reads. A bad
+walk holds its own context, and the later walks of its queue behind it, for
+at most the chain limit times R (256 us for a self-looping chain). Finished
+walks of the lane's other queues pass it, so they keep their rate, and the
+lane has 15 contexts for them meanwhile. The head of a token is never
+returned.
 ``STOP`` and a new ``ENABLE`` reset the queue.
 
 An RX frame larger than the writable space of its chain is dropped and
@@ -663,6 +690,15 @@ head is lost or taken twice (the message model checks this at every
 rollback). Without the new pending bit an idle queue whose driver has nothing
 more to post is never taken again, because its avail_event already lies past
 the rolled-back heads.
+
+The RX FIFO shows the tile whole frames only, also when RXC stops in the
+middle of publishing one, so the RX mover never starts a frame that the
+outage cut and never keeps a walk through it. While the port's BMSR poll
+shows the link down, the receive MAC drops every frame the PHY passes and
+counts it in ``RX_LINK_DROP`` (interface specification, Ethernet port
+registers). The PHY's link bit latches low, so after a pull this covers the
+frames of the poll period or two before ``link_up`` returns, and a pull
+loses no frame that arrives after ``link_up`` has risen.
 
 When the link returns the slices take their pending queues again and read
 from the indices in the contexts. No host reset is needed.

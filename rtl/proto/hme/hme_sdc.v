@@ -25,7 +25,8 @@ module hme_sdc #(
     parameter SLACK_FIXED   = 9,
     parameter RUN_SLACK     = 24,
     parameter REF_SLACK     = 12,
-    parameter HOST_HOLD     = 96
+    parameter HOST_HOLD     = 96,
+    parameter SWAP_MARGIN   = 8
 ) (
     input  wire         clk,
     input  wire         rst_n,
@@ -79,8 +80,8 @@ module hme_sdc #(
 
     // The command register sits between the decision and the output cell, so
     // read data reaches the input cell one cycle later than RD_LAT counts,
-    // and a fabric register after the input cell adds one more cycle.
-    localparam CAP_LAT = RD_LAT + 2;
+    // and two fabric registers after the input cell add two more.
+    localparam CAP_LAT = RD_LAT + 3;
 
     // access record: write, epoch, bank, row, column beat, beats-1, first byte, last byte, id
     localparam AW = 1 + 2 + 2 + 12 + 7 + 4 + 4 + 4 + 6;
@@ -139,7 +140,11 @@ module hme_sdc #(
     wire [24:0] in_addr   = in_data[33:9];
     wire [7:0]  in_last   = in_data[7:0];
     wire        in_write  = in_id[5];
-    wire [1:0]  in_bank   = in_addr[9:8];
+    // The bank is the block number XORed with the next three pairs of
+    // address bits. Buffers at a power-of-two stride of 2 to 32 KB then
+    // spread over the four banks instead of all starting in bank 0, and a
+    // 256-byte block still stays in one row of one bank.
+    wire [1:0]  in_bank   = in_addr[9:8] ^ in_addr[11:10] ^ in_addr[13:12] ^ in_addr[15:14];
     wire [AW-1:0] in_record = {in_write, in_epoch, in_bank, in_addr[24:13],
                                in_addr[12:10], in_addr[7:4], in_last[7:4], in_addr[3:0],
                                in_last[3:0], in_id};
@@ -242,8 +247,11 @@ module hme_sdc #(
     // written, so the read never meets that write.
     reg  [AW-1:0] p_record;
     wire [5:0]    p_id_next;
+    wire [6:0]    p_slack_next;
+    reg  [6:0]    p_slack;
     always @(posedge clk) begin
         p_id     <= p_id_next;
+        p_slack  <= p_slack_next;
         p_record <= table_mem[p_id];
     end
 
@@ -447,7 +455,11 @@ module hme_sdc #(
     wire       run_end   = writes_empty |
                            (~write_overdue & (read_overdue | (reads_pending & ~write_first &
                                                               ((wr_run >= WR_RUN) | read_pressed))));
-    wire       pick_free = ~p_valid & ~p_read & ~sel_valid;
+    // The next access is picked only once nxt is empty or cur is down to its
+    // last two bursts, so that a read that falls short of slack while a long
+    // access runs can still be picked ahead of the access after it.
+    reg        pick_soon;
+    wire       pick_free = ~p_valid & ~p_read & ~sel_valid & pick_soon;
     assign     p_id_next = pick_write ? {1'b1, take_due ? dwq_id : wq_id} :
                                         {1'b0, pick_read_id};
     wire       best_free   = best_odd ? (hold_odd == 3'd0) : (hold_even == 3'd0);
@@ -459,6 +471,11 @@ module hme_sdc #(
     wire       pick_odd       = use_force ? drq_id[0] : use_best ? best_odd : ~best_odd;
     assign     pick_write = pick_free & wr_mode & (wq_id_ok | dwq_id_ok) & ~use_force;
     assign     drq_pop    = (pick_free & use_force) | (drq_stale & ~drq_popped);
+    // Slack of the picked access, as far as the pick knows it. A read taken
+    // from the other half of the tree or by force, and a due write, are
+    // given RUN_SLACK or less, so no access is ever moved back past them.
+    assign     p_slack_next = pick_write ? (take_due ? 7'd0 : wq_slack) :
+                              (use_force | ~use_best) ? RUN_SLACK[6:0] : read_slack;
     wire [9:0] drq_left   = drq_deadline - unit_now;
 
     always @(posedge clk or negedge queue_rst_n) begin
@@ -558,11 +575,14 @@ module hme_sdc #(
     reg           ref_due;
 
     wire [1:0]  sel_epoch = sel[AW-2:AW-3];
+    wire [1:0]  sel_bank  = sel[AW-4:AW-5];
     wire [1:0]  nxt_epoch = nxt[AW-2:AW-3];
     wire [1:0]  nxt_bank  = nxt[AW-4:AW-5];
     wire [11:0] nxt_row   = nxt[AW-6:AW-17];
     wire [3:0]  nxt_nb1   = nxt[AW-25:AW-28];
     wire        cur_write = cur[AW-1];
+    wire        sel_write = sel[AW-1];
+    wire        nxt_write = nxt[AW-1];
     wire [1:0]  cur_epoch = cur[AW-2:AW-3];
     wire [1:0]  cur_bank  = cur[AW-4:AW-5];
     wire [11:0] cur_row   = cur[AW-6:AW-17];
@@ -709,6 +729,18 @@ module hme_sdc #(
     wire do_nxt_pre = nxt_pre_go & nxt_pre_ok;
     wire do_nxt_act = nxt_act_go & nxt_act_ok;
 
+    // Idle bank close
+    // A bank that no access in sel, nxt or cur is for is closed in a slot
+    // that neither cur nor nxt can use. Most accesses miss their row, so the
+    // next one to that bank then needs only its ACTIVE, which fits under a
+    // single burst of the access before it. The banks that may close are
+    // worked out a cycle ahead, and the slot from registered flags only.
+    reg  [3:0] idle_bank;
+    reg        idle_any;
+    wire nxt_quiet  = ~nxt_base | (~nxt_act_ok & (nxt_match | ~nxt_pre_ok));
+    wire idle_slot  = idle_any & ~cur_may_cmd & nxt_quiet;
+    wire do_idle_pre = idle_slot & ~cmd_after;
+
     // Refresh and initialisation take their bank conditions a cycle ahead
     // too, under the same hold after a command. A burst holds off the
     // PRECHARGE of a refresh for a cycle, since it extends tRAS.
@@ -748,12 +780,35 @@ module hme_sdc #(
 
     wire do_act = do_cur_act | do_nxt_act;
     wire [3:0] act_bank = ({4{cur_act_go}} & cur_act_bank) | ({4{nxt_act_go}} & nxt_act_bank);
-    wire [3:0] pre_bank = ({4{cur_pre_go}} & cur_pre_bank) | ({4{nxt_pre_go}} & nxt_pre_bank) | {4{pre_all}};
+    wire [3:0] pre_bank = ({4{cur_pre_go}} & cur_pre_bank) | ({4{nxt_pre_go}} & nxt_pre_bank) |
+                          ({4{do_idle_pre}} & idle_bank) | {4{pre_all}};
 
     wire promote   = nxt_valid & ~nxt_stale & ~cur_valid & ~ref_due;
     wire nxt_drop  = nxt_valid & nxt_stale;
     wire nxt_open  = ~nxt_valid | promote | nxt_drop;
     wire sel_move  = sel_valid & nxt_open;
+
+    // Overtake
+    // A picked access that is SWAP_MARGIN units shorter of slack than the
+    // one in nxt changes places with it while nxt waits, so a long access
+    // that has time in hand does not hold a pressed read for its whole
+    // length. Only an access with more than RUN_SLACK is moved back, and two
+    // writes never change places, which keeps writes in order and bounds the
+    // wait of due requests. The decision is taken a cycle ahead, with one
+    // unit more, since a unit may tick in between.
+    reg  [6:0] sel_slack;
+    reg  [6:0] nxt_slack;
+    reg        swap_q;
+    wire swap     = swap_q & ~nxt_open;
+    wire nxt_load = sel_move | swap;
+
+    // A bank may close in the next cycle if it is open past tRAS and tWR
+    // and no access in sel, nxt or cur is for it. No bank closes while a
+    // picked record is on its way to sel, because that record comes out of
+    // the access table's block RAM too late to be compared.
+    wire [3:0] busy_banks = ({4{cur_valid}} & (4'b0001 << cur_bank)) | ({4{nxt_valid}} & (4'b0001 << nxt_bank)) |
+                            ({4{sel_valid}} & (4'b0001 << sel_bank));
+    wire [3:0] idle_free  = {4{run & ~p_valid & ~p_read & ~ref_due_next}} & bank_open & ras_soon & ~busy_banks;
 
     // A burst of cur also holds off a PRECHARGE from nxt to the same bank,
     // which is possible in the cycle after cur's last burst.
@@ -771,6 +826,8 @@ module hme_sdc #(
             all_idle_ok <= 1'b0;
             ref_pre_want <= 1'b0;
             ref_want     <= 1'b0;
+            idle_bank    <= 4'd0;
+            idle_any     <= 1'b0;
         end else begin
             cur_pre_ok <= cb_open & ras_soon[cur_bank];
             cur_act_ok <= ~cb_open & rc_soon[cur_bank];
@@ -785,13 +842,16 @@ module hme_sdc #(
             // refresh is due and no access is in cur, no ACTIVE can start,
             // so the conditions still hold unless a command went out.
             ref_pre_want <= run & ref_hold & ~cmd_after & all_pre_ok;
+            // one bank at a time, the lowest that may close
+            idle_bank <= idle_free & ~(idle_free << 1) & ~(idle_free << 2) & ~(idle_free << 3);
+            idle_any  <= |idle_free;
             ref_want     <= run & ref_hold & ~cmd_after & all_idle_ok;
             all_idle_ok <= ~(|bank_open) & (&rc_soon);
         end
     end
 
     // command register, {cs_n, ras_n, cas_n, we_n}
-    wire cmd_pre = pre_all | do_cur_pre | do_nxt_pre;
+    wire cmd_pre = pre_all | do_cur_pre | do_nxt_pre | do_idle_pre;
     reg [3:0]  cmd_q;
 
     // RAS# low on the command register marks the cycle after a PRECHARGE,
@@ -799,6 +859,7 @@ module hme_sdc #(
     assign cmd_after = ~cmd_q[2];
     assign act_free  = cmd_q[2] & rrd_ok;
     reg [1:0]  ba_q;
+    wire [1:0] idle_bank_number = {idle_bank[3] | idle_bank[2], idle_bank[3] | idle_bank[1]};
     reg [11:0] a_q;
 
     always @(posedge clk or negedge rst_n) begin
@@ -810,12 +871,12 @@ module hme_sdc #(
             // The bank and row follow the registered slot owner, not the
             // command itself. cur commands only in a slot that it owns, and
             // nxt never does, so the address differs only under a NOP.
-            ba_q  <= cur_may_cmd ? cur_bank : nxt_bank;
+            ba_q  <= cur_may_cmd ? cur_bank : idle_slot ? idle_bank_number : nxt_bank;
             a_q   <= do_burst ? {3'd0, cur_col, 2'b00} : (cur_may_cmd ? cur_row : nxt_row);
             // A PRECHARGE reads only A10, so A10 is cleared where the bank
             // is open and the row bits are left as they are, which keeps the
             // slot decision of nxt out of the address path.
-            a_q[10] <= ~do_burst & (cur_may_cmd ? cur_row[10] & ~cb_open : nxt_row[10] & ~nb_open);
+            a_q[10] <= ~do_burst & (cur_may_cmd ? cur_row[10] & ~cb_open : ~idle_slot & nxt_row[10] & ~nb_open);
             if (pre_all)
                 a_q <= 12'h400;
             else if (init_mrs)
@@ -909,6 +970,10 @@ module hme_sdc #(
         if (!rst_n) begin
             sel_valid <= 1'b0;
             sel       <= {AW{1'b0}};
+            sel_slack <= 7'd0;
+            nxt_slack <= 7'd0;
+            swap_q    <= 1'b0;
+            pick_soon <= 1'b1;
             nxt_valid <= 1'b0;
             nxt       <= {AW{1'b0}};
             nxt_stale <= 1'b0;
@@ -929,25 +994,38 @@ module hme_sdc #(
             if (p_read) begin
                 sel_valid <= 1'b1;
                 sel       <= p_record;
+                sel_slack <= p_slack;
+            end else if (swap) begin
+                sel       <= nxt;
+                sel_slack <= nxt_slack;
             end else if (sel_move) begin
                 sel_valid <= 1'b0;
+            end else if (unit_tick && sel_slack != 7'd0) begin
+                sel_slack <= sel_slack - 1'b1;
             end
+            swap_q <= sel_valid & nxt_valid & ~p_read & ~nxt_load & ~nxt_open & ~swap_q &
+                      ~(sel_write & nxt_write) & (nxt_slack > RUN_SLACK + 1) &
+                      ({1'b0, sel_slack} + SWAP_MARGIN < {1'b0, nxt_slack});
+            pick_soon <= ~nxt_valid | ~cur_valid | promote | (cur_nb1 - cur_beat <= 4'd1);
 
             // Row matches are compared from registered state, so each is
             // one cycle old; an access is held for the cycle after it loads
             // and after an ACTIVE to its bank, when the match is not yet valid.
-            if (sel_move) begin
+            if (nxt_load) begin
                 nxt_valid <= 1'b1;
                 nxt       <= sel;
+                nxt_slack <= sel_slack;
                 nxt_stale <= (sel_epoch != epoch);
             end else begin
+                if (unit_tick && nxt_slack != 7'd0)
+                    nxt_slack <= nxt_slack - 1'b1;
                 if (promote || nxt_drop)
                     nxt_valid <= 1'b0;
                 nxt_stale <= (nxt_epoch != epoch);
             end
             nxt_match <= (bank_row[nxt_bank] == nxt_row);
-            nxt_fresh <= ~sel_move & ~do_nxt_act & ~(do_cur_act & (cur_bank == nxt_bank));
-            nxt_base  <= ~ref_due_next & ~sel_move & nxt_valid & ~promote & ~nxt_drop &
+            nxt_fresh <= ~nxt_load & ~do_nxt_act & ~(do_cur_act & (cur_bank == nxt_bank));
+            nxt_base  <= ~ref_due_next & ~nxt_load & nxt_valid & ~promote & ~nxt_drop &
                          (nxt_epoch == epoch) & ~(cur_valid & ~(do_burst & cur_last) & (nxt_bank == cur_bank));
 
             if (promote) begin
@@ -1087,14 +1165,17 @@ module hme_sdc #(
 
     // read capture and completions, timed from the command register
 
-    // Read data pass one fabric register after the input cell, so that the
-    // block RAM that takes the last word of a burst may sit anywhere: in
-    // the routed image of faba989 the net from the input cell at the top
-    // edge to the read-slot RAM was 6.8 ns on its own. This register is not
-    // reset, like the input cell's data.
+    // Read data pass two fabric registers after the input cell, so that the
+    // read-slot RAM and the capture registers may sit anywhere. With one
+    // register, the routed image of 84aa91b placed it by the capture logic
+    // and the net from the input cell was 7.4 to 8.5 ns on seeds 2 and 4.
+    // Neither register is reset, like the input cell's data.
+    reg [31:0] dq_pad_q;
     reg [31:0] dq_in_q;
-    always @(posedge clk)
-        dq_in_q <= pad_dq_i;
+    always @(posedge clk) begin
+        dq_pad_q <= pad_dq_i;
+        dq_in_q  <= dq_pad_q;
+    end
     reg [CAP_LAT-1:0] mark_read;
     reg [CAP_LAT-1:0] mark_write;
     reg [12:0]        mark_info [0:CAP_LAT-1];
@@ -1201,7 +1282,7 @@ module hme_sdc #(
         if (!rst_n)
             loaded <= 1'b0;
         else
-            loaded <= sel_move;
+            loaded <= nxt_load;
     end
     always @(posedge clk or negedge rst_n) begin
         if (rst_n && cur_valid && cur_sure && cur_match != (bank_row[cur_bank] == cur_row))
@@ -1228,7 +1309,7 @@ module hme_sdc #(
                 cmd_direct <= cur_write ? CMD_WRITE : CMD_READ;
             else if (do_act)
                 cmd_direct <= CMD_ACT;
-            else if (do_cur_pre || do_nxt_pre)
+            else if (do_cur_pre || do_nxt_pre || do_idle_pre)
                 cmd_direct <= CMD_PRE;
         end
     end
@@ -1281,6 +1362,23 @@ module hme_sdc #(
                         (cur_write ? (wr_ok & wbuf_valid) : rd_ok);
     wire may_cmd_direct = cur_live & (~cur_ready | (cur_write ? wr_ok : rd_ok));
     wire cap_end_direct = cap_busy & (cap_words == 2'd3);
+    // an overtake never reorders two writes and moves back only an access
+    // with more than RUN_SLACK
+    always @(posedge clk or negedge rst_n) begin
+        if (rst_n && swap && ((sel_write && nxt_write) || nxt_slack <= RUN_SLACK || !sel_valid || !nxt_valid))
+            $fatal(1, "ERROR hme_sdc: overtake of %0d units by %0d units, writes %0d %0d",
+                   nxt_slack, sel_slack, nxt_write, sel_write);
+    end
+
+    // an idle close meets no other command and closes a bank that is open
+    // past tRAS and tWR and that no picked access is for
+    wire [3:0] idle_direct = bank_open & ras_ok & ~busy_banks;
+    always @(posedge clk or negedge rst_n) begin
+        if (rst_n && do_idle_pre && (cur_cmd || do_burst || do_nxt_pre || do_nxt_act || pre_all || ref_any || init_mrs ||
+                                     (idle_bank & ~idle_direct) != 4'd0 || $countones(idle_bank) != 1))
+            $fatal(1, "ERROR hme_sdc: idle close of banks %b, may close %b", idle_bank, idle_direct);
+    end
+
     // the address takes the slot owner, so a command must come from it
     always @(posedge clk or negedge rst_n) begin
         if (rst_n && ((cur_cmd || do_burst) && !cur_may_cmd || (do_nxt_pre || do_nxt_act) && cur_may_cmd))

@@ -69,8 +69,8 @@ CI are recorded under `runs/`.
 | Both clock-gate models, and a planted missing enable caught | `make test-top-gate`, commit dd71a1e (fault caught at 145 us); 6fc4ae1 also passes |
 | No unknown tile control output after reset in a four-state run | `make test-top-x` (Icarus), commit 6fc4ae1 |
 | Triggered trace captures at line rate read out over USB as the PC does, no event lost, every request rebuilt | `make test-top-trace` (c9645bc): four captures in the 64-byte and mixed line-rate runs, LOST 0; 1,157 and 826 requests whole from doorbell to interrupt decision at the start of traffic, 1,112 and 774 rebuilt from their walk start in steady state; the rebuild fails on a capture with one event removed (`make test-trace-rebuild`, 23 bad captures rejected) |
-| The reposting agent keeps every queue full at 64-byte line rate | `make test-top-full` full64one at e7f03af: all four port directions at line rate (TX 100.0%, RX 100.7%), no RX frame dropped, 39.2 SDRAM busy cycles a packet against 44.8; the agent costs 0.55 requests and 2.81 words a packet (`runs/2026-12-21-full-agent`); the run fails on late releases, see Open |
-| Channel balance at 2,048 and 1,792 byte buffer strides (review row 2) | `make test-top-balance` at e7f03af: busy counts 1.8% and 0.7% apart; both runs fail on late releases |
+| The reposting agent keeps every queue full at 64-byte line rate, with no late release | `make tb-run-full64one` at 244e743: all four port directions at line rate (TX 100.0%, RX 100.1 and 100.2%), no RX frame dropped, `LATE` 0 on both channels, 38.3 SDRAM busy cycles a packet against 44.8, data efficiency 88.1 and 87.5%, the tile port held by the emulator 24.3% of cycles, errors 0 (`runs/2026-12-21-full-late`); the agent's own cost was measured at e7f03af, 0.55 requests and 2.81 words a packet (`runs/2026-12-21-full-agent`) |
+| Channel balance at 2,048 and 1,792 byte buffer strides (review row 2) | `make test-top-balance` at 244e743: busy counts 1.9% and 0.5% apart; both runs still fail on 3 late releases each, see Open |
 | Reposting agent unit bench from the specification, every ordering rule checked at the host-side port | `make test-agent`, in CI (6b93f0e: 128,559 requests, 3,021 passes, 0 errors); `make test-agent-faults` catches all 9 faults planted in copies of the agent (c91f0ae) |
 | Hold within every clock of the routed image | nextpnr's post-route hold analysis reports no violation on the 2847196 image, seed 3, and the faba989 image, seeds 1 and 3 (worst hold slack derived from the SDF 0.358, 0.359 and 0.317 ns); `scripts/pnr_summary.py` requires the post-route clock lines and fails on a violation block (`runs/2026-12-21-pnr-full-4`, `runs/2026-12-21-pnr-full-5`) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | `make test-cdc-netlist` (in CI) finds no crossing outside the table of `doc/clocks_resets.rst`; `make cdc-check` on the routed 2847196 image, seed 3: every crossing within its bound, the closest 13.70 ns against 40 ns (`runs/2026-12-21-pnr-full-4`); the same on the faba989 image, seeds 1 and 3, the closest 14.61 ns against 40 ns (`runs/2026-12-21-pnr-full-5`) |
@@ -88,10 +88,10 @@ CI are recorded under `runs/`.
 | What | State |
 |---|---|
 | Full image meets every clock on the committed seed and one other | Not met. The four-seed run on faba989 (`runs/2026-12-21-pnr-full-5`) routed seeds 1 and 3: core (51.01, 54.06), rx0, rx1, sdram0 and usb pass on both; tx (106.41, 115.14 MHz: port 1's TX FIFO read-side reset flop across the die) and sdram1 (133.16, 125.94 MHz: DQ input flop straight into a far read-slot block RAM) miss on both; seeds 2 and 4 were stopped unrouted after 100 minutes, so no bitstream was packed. Main has three RTL changes made after that netlist (agent, emulator front, TX FIFO reset tail). |
-| Full-rate runs at line rate with late releases 0 | `make test-top-full` driven by the agent at e7f03af: full64one at line rate in every direction but the emulators released 1,757 and 1,370 responses late; full64 (two descriptors a chain) at 83 to 92%, with 44.0 busy cycles a packet and RX frames dropped; fullmix at line rate with 542 and 565 late releases. The emulator's scheduling changed afterwards (bounded host wait, due reads served first); the runs were not repeated on the merged design. |
-| Emulator SDRAM side alone at 177.8 MHz on every seed | Not met. 176.24 MHz on the default seed of `make timing-hme` at 84aa91b (`runs/2026-12-21-unit-timing`). 181.5 MHz on the default seed of `make timing-hme` at 6fe44d4 but 168.6 and 164.9 MHz on seeds 1 and 2; the host-wait work after it costs 3 to 5% (173 to 177 MHz on three seeds of a later version), limited by block RAM clock to output and the pick logic. The channel is about 8,400 cells against the plan's 2,800, the host-wait rules about 765 of them |
-| Directed top-level cases of review rows 4, 5, 7, 9, 10, 14 and 17 | Built, in the release set and not in CI. On c69df86 (working tree): `make test-cases` (avail_event window, double-bit context error, channel stall, SDRAM resets at full rate with 34 and 37 requests open and a TX frame in the first cycle after a tx reset, queue stop and device reset under traffic) passes, `test-cases-release` (link loss at line rate by cable pull and RXC stop, all 1,024 queues from random context SRAM, a good queue beside malformations) passes, and `test-cases-faults` catches all 9 planted faults; `test-cases-misses` fails as listed: a good queue beside a self-looping chain (RX 71.3%), RX with two-descriptor chains beside malformations (85.5%), and a link loss seen only over MDIO. Not run on the merged design. |
-| Emulator late releases 0 on its own 16-seed bench | `make test-hme-seeds` fails on seed 14 at f4b68e3 (one response late on channel 0; 15 of 16 pass) after the emulator's host-wait and scheduling changes; it left CI as a listed miss in c91f0ae |
+| Full-rate runs at line rate with late releases 0 | Met for full64one only. At 244e743 (`runs/2026-12-21-full-late`): fullmix at line rate with 406 and 415 late releases (608 and 644 on 84aa91b), mostly 256-byte reads with little jitter that find a long access under way; balance2048 3 and 0, balance1792 0 and 3 (755 / 466 and 309 / 369 before); full64 (two descriptors a chain) at TX 89.7 and 89.9%, RX 83.3 and 84.5%, 1 and 1 late, 779 and 677 RX frames dropped, the tile port held 27.6% of cycles (TX 93.5% and 14,943 / 9,653 late before). |
+| Emulator SDRAM side alone at 177.8 MHz on every seed | Not met. 181.5 MHz on the default seed of `make timing-hme` at 6fe44d4 but 168.6 and 164.9 MHz on seeds 1 and 2; the host-wait work after it costs 3 to 5% (173 to 177 MHz on three seeds of a later version), limited by block RAM clock to output and the pick logic. At 244e743 172.86, 177.12 and 176.27 MHz on the default seed and seeds 2 and 3 (176.24, 167.98 and 169.92 at 84aa91b), the worst path the pick into the due read queue. The channel is about 8,400 cells against the plan's 2,800, the host-wait rules about 765 of them |
+| Directed top-level cases of review rows 4, 5, 7, 9, 10, 14 and 17 | Built, in the release set and not in CI. On b510ab6 (working tree, `runs/2026-12-21-directed-misses`): `make test-cases-release` passes (link loss by cable pull and RXC stop at line rate with MDIO polled every 20 and 82 us, all 1,024 queues from random context SRAM, a good queue beside malformations with and without a self-loop on its lane); `make test-cases` passes the window, ECC, stall and queue stop cases and fails the SDRAM reset case (the SDRAM model counts 9 refreshes owed after a channel's re-initialisation, since the merged design of 84aa91b), so it stays out of CI; `test-cases-misses` fails as listed on RX with two-descriptor chains beside malformations (90.15%, the ring engine launches nothing during other queues' visits); `test-cases-faults` fails on its `fault_stop` row, which the stop case no longer catches, and the other twelve planted faults are caught. |
+| Emulator late releases 0 on its own 16-seed bench | `make test-hme-seeds` at 244e743: the 64-byte mix has no late release on any of the 16 seeds, but the tile overload case added in 244e743 releases one read late on seed 13 (15 of 16 pass); the target left CI as a listed miss in c91f0ae |
 | CI within twenty minutes | Not met: the clean-clone run at 3da034d took 1,812 s, of which 1,706 s compiling the top-level testbench (its largest generated C++ file is 6.3 MB); each planted fault builds its own copy, so `make mutate` allows 2,700 s a fault. `make coverage`, in CI since 80fc504 and not yet run in a clean-clone CI run, builds one more, instrumented copy (134 to 231 s on the shared machine) and runs for about a minute |
 | Directed case `test-case-memreset` in the plain build | Fails on 2ca94ed and on a clean export of 84aa91b alike: `sdram1: refresh rate: 9 refreshes owed` 97 us after the sdram1 reset with 41 requests outstanding; passes in the coverage build, whose random draws differ. Not traced. |
 | Directed case `test-case-stop` | Fails on 2ca94ed and on a clean export of 84aa91b: after the STOP of queue 0, queue 4 on the same lane returns used ids out of avail order (`queue 4: used id 15, expected head 112`, 63 errors). Not traced; the case is left out of the coverage runs. |
@@ -137,10 +137,16 @@ CI are recorded under `runs/`.
 * After a payload memory error, walks of the queue already in the mover still
   move their payload; the reorderer's own used-ring write errors are reported
   but do not put the queue in `QS_ERROR`.
-* A self-looping or other long malformed chain holds its own lane for up to
-  the chain limit times the round trip (256 us), so a good queue on the same
-  lane loses rate meanwhile (review row 10 not met). The short run's
-  watchdog allows 356 us while such a chain is open.
+* A self-looping or other long malformed chain holds its own context and
+  queue for up to the chain limit times the round trip (256 us); finished
+  walks of the lane's other queues pass it. The short run's watchdog still
+  allows 356 us while such a chain is open.
+* The ring engine of a fetch slice launches nothing while it reads a
+  context, avail idx or a batch of entries, so each visit of another queue
+  stops a lane's launches for two to four round trips, and a queue with
+  two-descriptor chains beside busy queues of its lane falls short of line
+  rate (`test-case-malrate-two`, 90.15%). The hand-over's age matrix made
+  each fetch slice about 1,200 LUT4 larger (3,189 at 12fe95e).
 * The fetch slice holds issue and hand-over for the 16-cycle scan that
   follows a walk error.
 * In a steady-state trace capture at line rate no request is seen from its
@@ -160,11 +166,15 @@ CI are recorded under `runs/`.
 * With tile writes sent only from a registered flag the short run stalled at
   about 550 us; the send condition was put back and the stall was not traced.
 * When a link loss is seen only through the PHY's latched BMSR link bit,
-  `link_up` returns at the second MDIO poll (182 us after the PHY at an 82 us
-  poll period) while the PHY is already sending, so the RX FIFO overflows and
-  frames are lost (`test-case-link-mdio`). In the same run one RX head of
-  port 1 stayed held through an RXC stop until RXC returned; not traced. The
-  specification sets no bound on link-loss recovery.
+  `link_up` returns one MDIO poll period after the PHY, up to two (111 us at
+  an 82 us period); the frames of that time are dropped and counted in
+  `RX_LINK_DROP`. The specification sets no bound on link-loss recovery.
+* Since 84aa91b `test-case-memreset` fails on the SDRAM model's refresh
+  count after a channel's re-initialisation (9 owed against the 8 it
+  allows), so the quick group of directed cases stays out of CI.
+* The stop case no longer catches a fetch slice that reports `stop_idle`
+  too early (planted fault `fault_stop`), because the slice's part of every
+  stop in it ends first; `test-fetch-faults` catches that fault.
 * A double-bit context error found by the reorderer's context read ends the
   group with no used entry, so the frame already in that buffer is lost.
   TX completions on a dead port can wait about 131 us for the TX FIFO to
