@@ -2,7 +2,7 @@
 
 COV_DIR   := $(BUILD)/cov
 COV_MIN   ?= 90
-COV_RUNS  := short dry resets window ecc stall memreset usb regs agent_short
+COV_RUNS  := short dry resets window ecc stall memreset stop usb regs agent_short
 COV_EXCL  := tests/cases/coverage/exclusions.tsv
 
 .PHONY: coverage test-coverage-report
