@@ -1042,7 +1042,11 @@ short run, ``+netlist_fault``   fail as required, 51 errors in 91.5 s, the
 =============================== ================================================
 
 On 3560965, before that merge, it passed the same way (757 s, 746 s,
-88.5 s). The first build used the blackbox DP16KD of ``cells_sim.v``, and
+88.5 s), and on d70a33a, with the register case, too (testbench build
+801 s, short run 89.1 s, planted run 72.8 s). On 79abe0d the testbench did
+not compile for the netlist, because the register case used the RTL's
+``QS_`` macros, which only the RTL sources define. d70a33a uses the register
+map's values instead. The first build used the blackbox DP16KD of ``cells_sim.v``, and
 its short run timed out at 1,500 us with the first host-memory request
 unanswered, because every block RAM read zero
 (``runs/2026-12-21-netlist-smoke``). The target takes about 30 minutes, so
@@ -1152,6 +1156,11 @@ test-top-gate    6658a4c pass: the planted fault is caught at 145.6 us, and
                          error (11.7 s), after the fault patches were made
                          again for the changed vq_fetch.v
 test-top-x       6658a4c pass: 1,950 core cycles, no unknown control bit
+test (make)      6658a4c pass: every unit test and planted unit fault, the
+                 RTL     synthesized netlist's crossing check (every crossing
+                         listed), the model self-test and the short, dry and
+                         reset runs, 1,606 s with TB_JOBS=3 in the working
+                         tree (not a clean-clone CI run)
 ================ ======= =======================================================
 
 The runs of 84aa91b, 12fe95e and b510ab6 were made in the working tree with the same
