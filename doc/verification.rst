@@ -452,6 +452,49 @@ after the acknowledgements of the step before. Used entries are read as one
 block, used_event is written 0 to 16 entries ahead, and between passes the
 driver waits for an interrupt or 10 us.
 
+Round trip at the tile memory port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every run times each tile request at the tile memory port
+(``tb/round_trip.svh``) and fails when one takes longer than the
+specification's 200 core cycles. A request is timed from the cycle in which
+its first beat is accepted to the cycle in which its last response beat is
+taken, so a read of 16 beats must begin 15 cycles sooner than a read of one.
+At the end of the run the report gives, for each channel, the number of
+reads and writes, the maximum and the 99.9th percentile (nearest rank) of the
+first read beat, the last read beat and the acknowledgement, the count over
+the bound, and the worst read and the worst write with their history.
+
+The emulator's side comes from hierarchical references into each channel's
+``hme_front``: the target that a request gets when the front accepts it, and
+the cycle in which the front releases its response. From these the report
+counts the responses released after their target (later than the least delay
+seen for their kind, which is one cycle for a read and none for a write), how
+many of them ``LATE`` counted, and the responses whose first beat reached the
+port more than the three cycles of the output path after their release. It
+also prints the request with the latest target. A response released before
+its target, or one whose target or release was never seen, fails the run.
+The netlist build has no emulator internals and times the port alone.
+
+A request is not held to the bound when it is outstanding while the core
+domain, or the SDRAM domain of its channel, is in reset, initialising or
+replaying (``arst_*_n`` low, or the front's ``link_ok`` low or
+``replaying`` high), nor when it is accepted while its channel's ``BASE``
+plus ``JITTER`` is above 200, as in the stall case. The report counts both
+kinds. A request still open at the end and already past the bound counts
+against it.
+
+The CI runs exceed the bound on the design as it is (see the results), so
+``test-top-short``, ``test-top-resets`` and ``test-cases`` pass
+``+round_trip_enforce=0``, which keeps the report and turns the failure into
+a note. The gate run, the coverage runs and the netlist smoke run do the
+same. ``test-top-round-trip``, in the release set, runs the same scenarios
+and cases with the bound. ``test-top-round-trip-bound``, in CI, checks the
+check on the dry run, which must fail with the bound tightened to 150 cycles
+(``+round_trip_bound=150``), with channel 0's targets taken 8 cycles late,
+with channel 1's targets dropped and with no acceptance seen
+(``+round_trip_fault``).
+
 Trace captures
 ~~~~~~~~~~~~~~
 

@@ -192,6 +192,9 @@ test-top-round-trip: $(TB_DIR)/top/tb_top
 	for run in short dry resets; do \
 	    $(MAKE) --no-print-directory tb-run-$$run || status=1; \
 	done; \
+	for run in $(CASES_QUICK); do \
+	    $(MAKE) --no-print-directory test-case-$$run || status=1; \
+	done; \
 	exit $$status
 
 test-top-round-trip-bound: $(TB_DIR)/top/tb_top

@@ -7,19 +7,21 @@ CASES_MISSES  := malrate-two
 .PHONY: test-cases test-cases-release test-cases-misses test-cases-faults
 
 test-case-%: $(TB_DIR)/top/tb_top
-	$(call tb_run,$<,$*,case_$*)
+	$(call tb_run,$<,$*,case_$*,$(CASE_ARGS))
 
-# every case is run before the target fails
+# every case is run before the target fails, with the make arguments in $(2)
 define cases_group
 	status=0; \
 	for run in $(1); do \
-	    $(MAKE) --no-print-directory test-case-$$run || status=1; \
+	    $(MAKE) --no-print-directory test-case-$$run $(2) || status=1; \
 	done; \
 	exit $$status
 endef
 
+# The quick cases exceed the specification's round trip on the design as it
+# is, so CI reports it and test-top-round-trip fails on it.
 test-cases: $(TB_DIR)/top/tb_top
-	$(call cases_group,$(CASES_QUICK))
+	$(call cases_group,$(CASES_QUICK),CASE_ARGS=+round_trip_enforce=0)
 
 TOP_TESTS += test-cases
 

@@ -16,6 +16,14 @@
 
 localparam int RT_HIST = 4096;
 
+// Earliest release after the target and the emulator's output path. A
+// read's target compare is registered, so it leaves a cycle after its
+// target; a write's reach is registered a cycle ahead and it can leave at
+// its target. A released response reaches the port three cycles later.
+localparam int RT_RELEASE_READ = 1;
+localparam int RT_RELEASE_WRITE = 0;
+localparam int RT_OUTPUT_PATH = 3;
+
 int          round_trip_bound = 200;
 bit          round_trip_enforce = 1;
 // faults planted in the measurement itself, to see its checks fail
@@ -26,6 +34,7 @@ longint      rt_cycle;
 // open request, by tag
 bit          rt_open [256];
 bit          rt_exempt [256];
+bit          rt_programmed [256];
 bit          rt_write [256];
 bit          rt_targeted [256];
 bit          rt_released [256];
@@ -68,7 +77,10 @@ longint      rt_target_over [2][2];
 
 longint      rt_excluded_reset [2];
 longint      rt_excluded_programmed [2];
+int          rt_programmed_open [2];
 longint      rt_untargeted;
+longint      rt_port_accepts;
+longint      rt_opened;
 
 initial begin
     void'($value$plusargs("round_trip_bound=%d", round_trip_bound));
@@ -152,6 +164,8 @@ function automatic void rt_close(int tag);
     channel = rt_channel[tag];
     cycles = int'(rt_cycle - rt_accept[tag]);
     rt_open[tag] = 0;
+    if (rt_programmed[tag])
+        rt_programmed_open[channel]--;
     if (rt_exempt[tag])
         return;
     kind = rt_write[tag] ? 1 : 0;
@@ -214,6 +228,8 @@ always @(posedge clk_core) begin
                 if (!rt_exempt[tag])
                     rt_excluded_reset[rt_channel[tag]]++;
             end
+        rt_programmed_open[0] = 0;
+        rt_programmed_open[1] = 0;
     end else begin
         if (!front_ok[0] || !front_ok[1])
             foreach (rt_open[tag])
@@ -223,6 +239,8 @@ always @(posedge clk_core) begin
                 end
 
         // acceptance at the tile port
+        if (`TILE.mreq_valid && `TILE.mreq_ready)
+            rt_port_accepts++;
         if (`TILE.mreq_valid && `TILE.mreq_ready && round_trip_fault != "no_request") begin
             int tag;
             tag = int'(`TILE.mreq_tag);
@@ -230,7 +248,9 @@ always @(posedge clk_core) begin
                 int channel;
                 channel = int'(^`TILE.mreq_addr[25:8]);
                 rt_open[tag] = 1;
+                rt_opened++;
                 rt_exempt[tag] = 0;
+                rt_programmed[tag] = 0;
                 rt_targeted[tag] = 0;
                 rt_released[tag] = 0;
                 rt_late[tag] = 0;
@@ -244,8 +264,17 @@ always @(posedge clk_core) begin
                 rt_accept[tag] = rt_cycle;
                 rt_accept_time[tag] = $realtime;
 `ifdef RT_TARGETS
+                // A request under a round trip programmed above 200 cycles
+                // is exempt, and so is one accepted while such a request is
+                // open on its channel, because writes are acknowledged in
+                // issue order behind it. The second kind does not extend the
+                // window, which closes when the last of the first kind does.
                 if ((channel == 0 ? `RT_FRONT0.base_cycles + `RT_FRONT0.jitter_range :
                                     `RT_FRONT1.base_cycles + `RT_FRONT1.jitter_range) > 200) begin
+                    rt_programmed[tag] = 1;
+                    rt_programmed_open[channel]++;
+                end
+                if (rt_programmed[tag] || rt_programmed_open[channel] > 0) begin
                     rt_exempt[tag] = 1;
                     rt_excluded_programmed[channel]++;
                 end
@@ -318,7 +347,6 @@ end
 
 function automatic void report_round_trip();
     longint open_over;
-    longint measured;
     string kind_name [2];
     kind_name[0] = "reads";
     kind_name[1] = "writes";
@@ -332,17 +360,15 @@ function automatic void report_round_trip();
                 note("round trip", $sformatf("open at the end and past the bound: %s", rt_describe(tag, rt_cycle)));
         end
 
-    measured = 0;
     for (int c = 0; c < 2; c++) begin
         for (int k = 0; k < 2; k++) begin
             foreach (rt_release_delay[c][k][i])
-                if (rt_release_delay[c][k][i] > rt_release_min[c][k])
+                if (rt_release_delay[c][k][i] > (k == 0 ? RT_RELEASE_READ : RT_RELEASE_WRITE))
                     rt_release_after[c][k]++;
             foreach (rt_port_delay[c][k][i])
-                if (rt_port_delay[c][k][i] > rt_port_min[c][k])
+                if (rt_port_delay[c][k][i] > RT_OUTPUT_PATH)
                     rt_port_after[c][k]++;
         end
-        measured += rt_count[c][1] + rt_count[c][2];
         note("round trip", $sformatf("channel %0d reads: %0d, first beat max %0d, 99.9%% %0d, over %0d: %0d",
              c, rt_count[c][0], rt_max[c][0], rt_percentile(c, 0, 0.999), round_trip_bound, rt_over[c][0]));
         note("round trip", $sformatf("channel %0d reads: %0d, last beat max %0d, 99.9%% %0d, over %0d: %0d",
@@ -352,23 +378,27 @@ function automatic void report_round_trip();
         for (int k = 0; k < 2; k++) begin
             note("round trip", $sformatf("channel %0d %s: target max +%0d, over %0d: %0d", c, kind_name[k],
                  rt_target_max[c][k], round_trip_bound, rt_target_over[c][k]));
-            note("round trip", $sformatf("channel %0d %s: released after their target: %0d (release %0d or more cycles after the target, the least seen %0d), %0d of them counted in LATE, %0d before the target",
-                 c, kind_name[k], rt_release_after[c][k], rt_release_min[c][k] + 1,
+            note("round trip", $sformatf("channel %0d %s: released after their target: %0d (more than %0d cycles after it, the least seen %0d), %0d counted in LATE, %0d before the target",
+                 c, kind_name[k], rt_release_after[c][k], k == 0 ? RT_RELEASE_READ : RT_RELEASE_WRITE,
                  rt_release_min[c][k] == (1 << 30) ? 0 : rt_release_min[c][k],
                  rt_release_late[c][k], rt_release_early[c][k]));
-            note("round trip", $sformatf("channel %0d %s: first beat later than %0d cycles after the release: %0d",
-                 c, kind_name[k], rt_port_min[c][k] == (1 << 30) ? 0 : rt_port_min[c][k], rt_port_after[c][k]));
+            note("round trip", $sformatf("channel %0d %s: first beat more than %0d cycles after the release: %0d (the least seen %0d)",
+                 c, kind_name[k], RT_OUTPUT_PATH, rt_port_after[c][k],
+                 rt_port_min[c][k] == (1 << 30) ? 0 : rt_port_min[c][k]));
             if (rt_worst_text[c][k] != "")
                 note("round trip", $sformatf("channel %0d worst of the %s: %s", c, kind_name[k], rt_worst_text[c][k]));
             if (rt_target_text[c][k] != "")
                 note("round trip", $sformatf("channel %0d latest target of the %s: %s", c, kind_name[k], rt_target_text[c][k]));
         end
-        note("round trip", $sformatf("channel %0d: %0d requests open across a domain reset and %0d with BASE plus JITTER above 200, not held to the bound",
+        note("round trip", $sformatf("channel %0d: %0d requests open across a domain reset and %0d under or behind BASE plus JITTER above 200, not held to the bound",
              c, rt_excluded_reset[c], rt_excluded_programmed[c]));
     end
 
-    if (measured == 0)
-        fail("round trip", "no tile request was measured");
+    if (rt_port_accepts == 0)
+        note("round trip", "no tile request in this run");
+    else if (rt_opened == 0)
+        fail("round trip", $sformatf("%0d request beats accepted at the tile port, and no tile request was measured",
+                                     rt_port_accepts));
     for (int c = 0; c < 2; c++)
         for (int k = 0; k < 2; k++)
             if (rt_release_early[c][k] != 0)
