@@ -267,7 +267,8 @@ and its first beat therefore by t + 185. A cycle in which the tile holds a
 response beat counts as well. The limit does not apply to a request that is
 outstanding while the core domain, or the SDRAM domain of its channel, is in
 reset, initialising or replaying, nor to one accepted while ``BASE`` plus
-``JITTER`` is programmed above 200.
+``JITTER`` is programmed above 200 or while a request accepted so is still
+outstanding on its channel.
 
 Host-side wait
 ~~~~~~~~~~~~~~

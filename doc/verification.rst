@@ -480,8 +480,9 @@ A request is not held to the bound when it is outstanding while the core
 domain, or the SDRAM domain of its channel, is in reset, initialising or
 replaying (``arst_*_n`` low, or the front's ``link_ok`` low or
 ``replaying`` high), nor when it is accepted while its channel's ``BASE``
-plus ``JITTER`` is above 200, as in the stall case. The report counts both
-kinds. A request still open at the end and already past the bound counts
+plus ``JITTER`` is above 200, as in the stall case, or while a request
+accepted so is still open on that channel, because writes are acknowledged
+in issue order behind it. The report counts both kinds. A request still open at the end and already past the bound counts
 against it.
 
 The CI runs exceed the bound on the design as it is (see the results), so
@@ -1620,6 +1621,83 @@ write failed at 630 us with ``queue 5: 1 of the 72 bytes of RX head 211 were
 never written by the mover``. The 64-byte runs fail the rate check on the
 design as it is, which is the listed miss below.
 
+Round trip results
+~~~~~~~~~~~~~~~~~~
+
+Every run was made on the build of 6d04894 with ``make tb-run-<name>`` (the
+agent-driven runs, short, dry and resets) or ``make test-case-<name>``, and
+the record is ``runs/2026-12-21-round-trip``. Reads are timed to their last
+beat and writes to their acknowledgement, in core cycles, and "over" counts
+the requests above 200.
+
+======= =========== ======= ====== ======== ========== ======= ======== ==========
+Commit  Run         Channel Reads  Read max Reads over Writes  Ack max  Writes
+                                                                        over
+======= =========== ======= ====== ======== ========== ======= ======== ==========
+6d04894 short       0       931    207      32         339     205      13
+6d04894 short       1       852    217      39         392     207      9
+6d04894 dry         0       10     200      0          14      198      0
+6d04894 dry         1       32     195      0          8       185      0
+6d04894 resets      0       812    208      30         392     204      12
+6d04894 resets      1       743    206      24         446     205      21
+6d04894 full64one   0       14,702 237      664        11,359  212      280
+6d04894 full64one   1       15,305 229      689        10,543  211      293
+6d04894 fullmix     0       40,756 262      3,247      28,673  245      1,453
+6d04894 fullmix     1       44,159 276      3,503      25,940  257      1,260
+6d04894 balance2048 0       7,488  245      371        5,986   214      152
+6d04894 balance2048 1       8,339  258      410        4,941   211      121
+6d04894 balance1792 0       7,241  231      322        6,346   209      168
+6d04894 balance1792 1       8,060  226      337        5,300   207      150
+6d04894 full64      0       34,334 243      1,681      16,230  216      503
+6d04894 full64      1       36,094 233      1,734      15,420  224      518
+6d04894 window      0       181    206      7          32      204      1
+6d04894 window      1       47     202      1          62      207      1
+6d04894 ecc         0       1,590  210      54         1,080   204      33
+6d04894 ecc         1       1,918  208      62         690     206      23
+6d04894 stall       0       2,240  316      119        499     230      91
+6d04894 stall       1       2,187  269      108        586     232      112
+6d04894 memreset    0       4,156  229      229        1,529   211      64
+6d04894 memreset    1       4,395  231      241        1,440   207      51
+6d04894 stop        0       3,776  233      235        1,158   209      29
+6d04894 stop        1       3,744  236      196        1,069   212      37
+6d04894 regs        1       4      181      0          2       161      0
+======= =========== ======= ====== ======== ========== ======= ======== ==========
+
+The usb case has no tile request, and regs none on channel 0. The 99.9th
+percentile of the last read beat is 217 to 218 in full64one, 239 and 241 in
+fullmix and 214 to 231 in the balance runs. In resets 16 requests on
+channel 0 were open across the sdram0 reset and were not held to the bound,
+in memreset 23 and 21, and in the stall case 841 and 894 requests were
+accepted under or behind its 3 us ``BASE``.
+
+The emulator's side of the same runs, channel 0 and channel 1:
+
+=========== ================= ================= ============== ==========
+Run         Reads released    Writes released   Targets above  Late at
+            after target      after target      200            release
+=========== ================= ================= ============== ==========
+short       162 / 153         148 / 192         0+0 / 3+1      0 / 0
+resets      141 / 114         195 / 223         1+0 / 1+1      0 / 0
+full64one   3,990 / 4,011     6,173 / 5,584     18+11 / 17+8   1 / 0
+fullmix     11,381 / 12,526   15,607 / 13,809   48+25 / 39+16  501 / 414
+balance2048 1,812 / 1,862     2,635 / 1,890     3+3 / 9+1      1 / 0
+balance1792 1,392 / 1,480     2,774 / 2,084     2+2 / 7+2      0 / 0
+full64      13,643 / 14,771   11,027 / 10,421   51+12 / 53+9   0 / 0
+=========== ================= ================= ============== ==========
+
+Targets above 200 are given as reads plus writes. The late flags that the
+measurement reads at each release add up to ``LATE`` where the run reads it
+(fullmix: 421 reads and 80 writes on channel 0, 339 and 75 on channel 1).
+
+Even an idle channel cannot meet the bound at the largest draw. A read leaves
+one cycle after its target and its first beat reaches the port three cycles
+later, so a read of n beats with its target at +200 ends at +203 + n, and a
+write at +203. The target is also counted from the emulator's own acceptance
+after its input stage (up to +230 in balance2048), and responses leave late
+behind their release group, a busy response engine or the other channel's
+response. Every run with traffic but dry therefore fails on the bound, and
+the runs are listed as misses.
+
 Trace results
 ~~~~~~~~~~~~~
 
@@ -1691,6 +1769,18 @@ not run against a planted fault.
 
 Listed misses
 -------------
+
+* Round trip at the tile memory port: every run with traffic but dry exceeds
+  the specification's 200 cycles (6d04894, figures under round trip
+  results, worst 276 cycles in fullmix). The emulator's target marks the
+  release and not the last beat at the port, it is counted after the input
+  stage, and responses queue after it. ``test-top-round-trip`` fails on
+  short, resets, window, ecc, stall, memreset and stop, which CI runs with
+  ``+round_trip_enforce=0``.
+* full64one, full64, balance2048 and balance1792 end in their time-out on
+  340dd46 (and on 4b6349d, with an unmodified testbench): every RX frame is
+  taken, but only 2,882 and 3,087 TX frames of 6,000 a port are sent in
+  full64one. Not traced.
 
 * ``test-top-resets``, sdram0 case: ``tRAS max exceeded on sdram0 bank 3``
   at 342 us and on bank 2 at 345 us, for an sdram0 reset at 246 us. The
