@@ -145,6 +145,8 @@ endfunction
 function automatic int rt_percentile(int channel, int kind, real fraction);
     longint rank;
     longint seen;
+    if (rt_count[channel][kind] == 0)
+        return 0;
     rank = longint'($ceil(fraction * real'(rt_count[channel][kind])));
     if (rank < 1)
         rank = 1;
