@@ -110,6 +110,12 @@ What failed or was not run
   time-out is not from this work. It was not traced. The round trip figures
   of those runs cover their traffic up to the time-out.
 * fullmix also fails on ``LATE`` 501 and 414.
+* ``make -j3 coverage TB_JOBS=3`` passes on f827547 with the runs'
+  new argument (96.0%, 5,065 of 5,277 lines, build 170 s), and the CI group
+  of top-level runs (``make -k test-top-short test-top-dry test-top-resets
+  test-cases test-top-round-trip-bound``) passes there. ``make
+  test-top-gate`` passes too (planted gate fault caught at 145.6 us, the
+  short run with the pass-through gate reports the bound and passes).
 * Not run: the release cases (``test-cases-release``), the wrap run, the
-  trace runs, the coverage, netlist smoke and gate targets with the new
-  argument, and ``make ci``.
+  trace runs, the netlist smoke test with the new argument, and ``make ci``
+  on a clean clone.
