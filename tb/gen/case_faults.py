@@ -42,8 +42,8 @@ FAULTS = {
                         "wire cpl_go = ws_used[head_slot] && ws_closed[head_slot] &&\n"
                         "                  (ws_pend[head_slot] == 5'd0 || fault_mover_ack) &&"),
     "fault_ready": ("rtl/proto/hme/hme_front.v",
-                    "assign treq_ready = link_ok & ~replaying & ~skid_valid;",
-                    "assign treq_ready = (link_ok & ~replaying | fault_ready) & ~skid_valid;"),
+                    "assign treq_ready = link_ok & ~replaying & ~skid_valid & ~work_full;",
+                    "assign treq_ready = (link_ok & ~replaying | fault_ready) & ~skid_valid & ~work_full;"),
     "fault_usb_pad": ("rtl/proto/hb/hb_cmd.v",
                       "(index == 9'd0 && b < arg0[1:0]) ||",
                       "(index == 9'd0 && b < arg0[1:0] && !fault_usb_pad) ||"),
