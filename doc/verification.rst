@@ -911,16 +911,13 @@ Run                     Why it is in the set
 ======================= ===================================================================
 short, dry, resets      the top-level runs of CI
 window, ecc, stall,     the CI group of directed cases, which reach the walk errors, the
-memreset, usb, regs     ECC path, the publishing order, the emulator's SDRAM resets, the
-                        USB command path and the register block
+memreset, stop, usb,    ECC path, the publishing order, the emulator's SDRAM resets, queue
+regs                    stop and device reset, the USB command path and the register block
 agent_short             a run driven by the reposting agent at about a third of line
                         rate (``tests/cases/tb/agent_short.args``), with every check of
                         the agent-driven runs. The line-rate agent runs fail on ``LATE``
                         (listed misses), so none of them can count
 ======================= ===================================================================
-
-``test-case-stop`` belongs to the CI group but is not in the set, because
-it fails on the merged design (below).
 
 A coverage run does not repeat the plain run of the same name cycle for
 cycle, although the seed is the same. The short run, for example, ends at
@@ -932,39 +929,40 @@ passes in the coverage build but fails in the plain build (below).
 Results
 ~~~~~~~
 
-``make -j3 coverage TB_JOBS=3`` on 79abe0d gave 95.5%, 4,920 of the 5,152
-counted lines, with 43 lines excluded. The coverage build took 167 s beside
-other builds on the shared machine and the ten runs 38 s at three jobs
-(memreset 19.4 s, ecc 18.1 s, the rest under 12 s). On a clean export of
-5d91b4a (``git archive``), before the register case, ``make -j3 coverage
-TB_JOBS=3`` gave 94.8% in 3 min 47 s, 184 s of it the build. The target runs
-in CI, where its build proceeds beside the other builds.
+``make -j2 coverage TB_JOBS=2`` on 8e5f5dc, after main was merged again,
+gave 96.0%, 5,065 of the 5,277 counted lines, with 43 lines excluded. The
+coverage build took 226 s beside other builds on the shared machine and the
+eleven runs 75 s at two jobs (memreset 38.2 s, stop 20.0 s, ecc 18.1 s, the
+rest under 16 s). On a clean export of 5d91b4a (``git archive``), before the
+register case, ``make -j3 coverage TB_JOBS=3`` gave 94.8% in 3 min 47 s,
+184 s of it the build. The target runs in CI, where its build proceeds
+beside the other builds.
 
 =================== ====== ====== =====
 Directory           Lines  Hit    Cover
 =================== ====== ====== =====
-``rtl/tile``        2,324  2,207  95.0%
-``rtl/proto/hme``   976    968    99.2%
-``rtl/proto/hb``    971    937    96.5%
-``rtl/proto/eth``   580    550    94.8%
+``rtl/tile``        2,348  2,249  95.8%
+``rtl/proto/hme``   1,030  1,021  99.1%
+``rtl/proto/hb``    971    940    96.8%
+``rtl/proto/eth``   627    597    95.2%
 ``rtl/proto/trc``   210    168    80.0%
 ``rtl/common``      43     42     97.7%
 ``rtl/io/model``    35     35     100%
 ``rtl/wrap/model``  13     13     100%
-total               5,152  4,920  95.5%
+total               5,277  5,065  96.0%
 =================== ====== ====== =====
 
 The files below 92% are ``trc_capture.v`` (80.0%, the trigger and readout
 paths that only the trace captures of the release runs reach),
 ``cdc_pulse.v`` (88.9%, the toggle of the emulator's counter-clear pulse,
-which no run sends), ``eth_tx_mac.v`` (90.7%), ``vq_mover_rx.v`` (91.3%)
-and ``vq_tile.v`` (91.8%). Every line never run is listed in
-``build/cov/missed.txt``. The three CI runs alone reach 85.9%.
-``test-case-usb`` lifts ``hb_cmd.v`` from 54.3% to 98.1% and
-``hb_bridge.v`` from 59.2% to 96.1%, ``agent_short`` lifts ``hb_agent.v``
-from 51.6% to 94.4%, and ``test-case-regs`` lifts ``vq_regs.v`` from 91.7%
-to 98.0%. Without the register case the figure was 94.8% on 583b7bb, and on
-68ca03b, before the TX MAC change merged from main, 94.8% of 5,148 lines.
+which no run sends), ``eth_tx_mac.v`` (91.2%) and ``vq_tile.v`` (91.8%).
+Every line never run is listed in ``build/cov/missed.txt``.
+On 583b7bb and 79abe0d, ``test-case-usb`` lifted ``hb_cmd.v`` from 54.3%
+to 98.1% and ``hb_bridge.v`` from 59.2% to 96.1%, ``agent_short`` lifted
+``hb_agent.v`` from 51.6% to 94.4%, and ``test-case-regs`` lifted
+``vq_regs.v`` from 91.7% to 98.0%. Earlier totals: 95.5% of 5,152 lines on 79abe0d, 94.8% on
+583b7bb without the register case, and 94.8% of 5,148 lines on 68ca03b. The
+three CI runs alone reached 85.9% on 583b7bb.
 
 Netlist smoke test
 ------------------
@@ -1709,23 +1707,10 @@ Listed misses
   the RX mover and in the reorderer (rows ``fault_stop_mover`` and
   ``fault_stop_cpl``).
 
-* ``test-case-memreset`` in the plain build, on 2ca94ed and on a clean
-  export of 84aa91b alike: ``sdram1: refresh rate: 9 refreshes owed (tREFI
-  15625 ns)`` at 530.6 us, 97 us after an sdram1 reset made with 41 tile requests
-  outstanding. The SDRAM model's refresh check fails, every other check
-  passes. The coverage build's run, with other random draws, passes. Not
-  traced.
-* ``test-cases-faults`` on 2ca94ed stops at its ``stop`` row, because
-  ``test-case-stop`` fails (next item) before the planted fault's own
-  message, so the rows after it are not reached by the target. The ``usb``
-  and ``regs`` rows were run by hand on the binary of 79abe0d and caught
-  their faults, and both cases pass on it without a fault.
-* ``test-case-stop`` on 2ca94ed and on a clean export of 84aa91b: after
-  the ``STOP`` of queue 0 (TX, lane 0), queue 4 on the same lane returns
-  its used entries out of avail order (``queue 4: used id 15, expected head
-  112`` at 433.1 us in the plain build, 63 errors, and ``used id 18,
-  expected head 116`` at 411.1 us in the coverage build). Not traced. The case is therefore left out of the
-  coverage runs.
+* ``test-cases-faults`` stops at its ``fault_stop`` row (above), so the
+  ``usb`` and ``regs`` rows after it are not reached by the target. They
+  were run by hand on the binary of 79abe0d and caught their faults, and
+  both cases pass on it without a fault.
 
 Figures of the resets run: the sdram0 reset came with 16 tile requests
 outstanding on channel 0. The first TX transfer came 275 core cycles after

@@ -79,7 +79,7 @@ CI are recorded under `runs/`.
 | Pin plan checked against the Trellis database, every port with LOCATE and IO_TYPE, the LPF regenerated from its generator | `make check-pins` |
 | Planted faults in the design and the constraints are caught by CI's checks | `make mutate` on `tests/mutations.tsv`, in CI (3da034d) |
 | Emulator late releases 0 at 1 us base plus up to 3 us jitter over 16 seeds of the emulator's own bench | `make test-hme-seeds`, commit 517f8c0 (`doc/hme.rst`) |
-| Line coverage of 90% of the simulated RTL | `make coverage` at 79abe0d: 95.5% (4,920 of 5,152 lines, 43 lines excluded with their reason), over the CI runs, the CI group of directed cases (with the new `usb` and `regs` cases) and a low-rate agent run; fails below 90% and on a file without data (`doc/verification.rst`); in CI |
+| Line coverage of 90% of the simulated RTL | `make coverage` at 8e5f5dc: 96.0% (5,065 of 5,277 lines, 43 lines excluded with their reason), over the CI runs, the CI group of directed cases (with the new `usb` and `regs` cases) and a low-rate agent run; fails below 90% and on a file without data (`doc/verification.rst`); in CI |
 | Smoke test on the synthesized netlist | `make test-netlist-smoke` at 9e5b7b1 and d70a33a: the short run passes on the `synth_ecp5` netlist of `capua_core` (errors 0, 991 us simulated in 84.9 and 89.1 s) with yosys's cell models and the project's models of the DP16KD, CLKDIVF, IDDRX1F and ODDRX1F cells, which yosys's `cells_sim.v` does not model, and fails with one netlist bit inverted (`runs/2026-12-21-netlist-smoke`); about 30 minutes, in the release set |
 | Units timed alone with a third of margin | every unit target on 84aa91b and again after the fixes (`runs/2026-12-21-unit-timing`): tile units at 66.7 MHz from 77.99 MHz (registers) to 111.63 MHz (RX mover); Ethernet port on seeds 1 to 4 tx 201.7 to 239.7 and rx 171.0 to 197.8 MHz against 166.7, core side 173.9 to 182.2 MHz (`make eth-timing ETH_SEED=n`, d7baa03, tx was 159.9 MHz on seed 1 before it); bridge usb side 159.8 MHz against 133.3, agent 77.1 MHz (`make hb-timing`, 0e73d64); the register block's bus read from the counter RAM through the read adder 7.59 ns against 15 ns, measured in the routed SDF (`make timing-ctx`, fecc4ea); emulator core side 75.3 MHz |
 
@@ -93,9 +93,7 @@ CI are recorded under `runs/`.
 | Directed top-level cases of review rows 4, 5, 7, 9, 10, 14 and 17 | Built, in the release set and not in CI. On b510ab6 (working tree, `runs/2026-12-21-directed-misses`): `make test-cases-release` passes (link loss by cable pull and RXC stop at line rate with MDIO polled every 20 and 82 us, all 1,024 queues from random context SRAM, a good queue beside malformations with and without a self-loop on its lane); `make test-cases` passes the window, ECC, stall and queue stop cases and fails the SDRAM reset case (the SDRAM model counts 9 refreshes owed after a channel's re-initialisation, since the merged design of 84aa91b), so it stays out of CI; `test-cases-misses` fails as listed on RX with two-descriptor chains beside malformations (90.15%, the ring engine launches nothing during other queues' visits); `test-cases-faults` fails on its `fault_stop` row, which the stop case no longer catches, and the other twelve planted faults are caught. |
 | Emulator late releases 0 on its own 16-seed bench | `make test-hme-seeds` at 244e743: the 64-byte mix has no late release on any of the 16 seeds, but the tile overload case added in 244e743 releases one read late on seed 13 (15 of 16 pass); the target left CI as a listed miss in c91f0ae |
 | CI within twenty minutes | Not met: the clean-clone run at 3da034d took 1,812 s, of which 1,706 s compiling the top-level testbench (its largest generated C++ file is 6.3 MB); each planted fault builds its own copy, so `make mutate` allows 2,700 s a fault. `make coverage`, in CI since 80fc504 and not yet run in a clean-clone CI run, builds one more, instrumented copy (134 to 231 s on the shared machine) and runs for about a minute |
-| Directed case `test-case-memreset` in the plain build | Fails on 2ca94ed and on a clean export of 84aa91b alike: `sdram1: refresh rate: 9 refreshes owed` 97 us after the sdram1 reset with 41 requests outstanding; passes in the coverage build, whose random draws differ. Not traced. |
-| Directed case `test-case-stop` | Fails on 2ca94ed and on a clean export of 84aa91b: after the STOP of queue 0, queue 4 on the same lane returns used ids out of avail order (`queue 4: used id 15, expected head 112`, 63 errors). Not traced; the case is left out of the coverage runs. |
-| Reposting agent unit bench on other seeds | `make test-agent` passes on its CI seed 1, but seeds 2 and 3 fail (11 and 7 errors, passes started with no interrupt or poll, a head posted while the tile holds it), and seed 1 fails under `--coverage-line` (2 doorbell-order errors), so the bench's outcome depends on its random draws. Not traced. |
+| Reposting agent unit bench on other seeds | On the agent of 84aa91b `make test-agent` passes on its CI seed 1, but seeds 2 and 3 fail (11 and 7 errors, passes started with no interrupt or poll, a head posted while the tile holds it), and seed 1 fails under `--coverage-line` (2 doorbell-order errors), so the bench's outcome depends on its random draws. Not traced. |
 | Interrupt moderation | Not built; the context keeps 29 bits for it (`doc/spec.rst`). |
 
 ### Known issues
