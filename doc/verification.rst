@@ -915,8 +915,8 @@ memreset, stop, usb,    ECC path, the publishing order, the emulator's SDRAM res
 regs                    stop and device reset, the USB command path and the register block
 agent_short             a run driven by the reposting agent at about a third of line
                         rate (``tests/cases/tb/agent_short.args``), with every check of
-                        the agent-driven runs. The line-rate agent runs fail on ``LATE``
-                        (listed misses), so none of them can count
+                        the agent-driven runs, in 8 s. When the set was chosen every
+                        line-rate agent run failed on ``LATE``, so none could count
 ======================= ===================================================================
 
 A coverage run does not repeat the plain run of the same name cycle for
