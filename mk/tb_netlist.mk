@@ -39,11 +39,13 @@ $(NETLIST_DIR)/smoke/capua_core.v: $(NETLIST_DIR)/capua_core.v scripts/netlist_p
 	@mkdir -p $(@D)
 	python3 scripts/netlist_probes.py scopes --fault '$(NETLIST_FAULT)' $< $@ $(NETLIST_TB)
 
-# testbench on the netlist in directory $(1)
+# Testbench on the netlist in directory $(1). The testbench uses the shared
+# constants, which the RTL build reads with the RTL sources, so they are
+# given here ahead of it.
 define netlist_tb
 	/usr/bin/time -f "netlist testbench build %e s" -o $(1)/build.time \
 	    verilator $(TB_TOP_FLAGS) -Wno-MODDUP -Wno-SPECIFYIGN -DNETLIST -I$(NETLIST_LIB) \
-	    -Mdir $(1)/obj $(NETLIST_CELLS) $(1)/capua_core.v $(TB_TOP_SRC) -o tb_top \
+	    -Mdir $(1)/obj $(NETLIST_CELLS) $(DEFS_DIR)/capua_defs.vh $(1)/capua_core.v $(TB_TOP_SRC) -o tb_top \
 	    > $(1)/build.log 2>&1 || { tail -30 $(1)/build.log; exit 1; }
 	cat $(1)/build.time
 endef
@@ -57,7 +59,8 @@ define netlist_run
 	grep -m 10 -E "ERROR|tb: scenario" $(1)/$(2).log
 endef
 
-$(NETLIST_DIR)/smoke/obj/tb_top: $(NETLIST_DIR)/smoke/capua_core.v $(NETLIST_CELLS) $(NETLIST_TB)
+$(NETLIST_DIR)/smoke/obj/tb_top: $(NETLIST_DIR)/smoke/capua_core.v $(NETLIST_CELLS) $(NETLIST_TB) \
+                                 $(DEFS_DIR)/capua_defs.vh
 	$(call netlist_tb,$(NETLIST_DIR)/smoke)
 
 # The clean run must pass, and the run with the planted fault must fail on
