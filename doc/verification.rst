@@ -976,7 +976,7 @@ flattens the core, keeps the nets that the testbench probes, and runs
 ``synth_ecp5 -nowidelut`` as the image does. ``write_verilog -noattr``
 writes the netlist to ``build/netlist/capua_core.v``.
 
-The testbench reads about ninety signals inside the core by hierarchical
+The testbench reads about a hundred signals inside the core by hierarchical
 name, such as the tile memory port for the event-index snoop, the agent's
 ports and the synchronized domain resets. ``scripts/netlist_probes.py keep``
 finds them in the testbench sources and writes a ``setattr -set keep 1`` for
@@ -985,13 +985,18 @@ each, so that each one survives synthesis under its flattened name
 named generate blocks to the netlist's ``capua_core`` that carry every probe
 under its RTL path (``u_tile.mreq_valid``,
 ``u_tile.g_lane[2].u_fetch.active``), and it fails when a probe has no net
-in the netlist. The kept nets exist in the design anyway, so the logic is
-the same, although the LUT mapping around them can differ a little. On
-84aa91b the same synthesis without the kept nets gave 49,646 LUT4, 34,984
-TRELLIS_FF, 4,553 CCU2C and 1,423 TRELLIS_DPR16X4, against 49,709, 34,997,
-4,542 and 1,425 with them. The random fill of the context SRAM arrays
-(``+ctx_random``) has no array to write in a netlist, so under ``NETLIST``
-it fails the run instead.
+in the netlist. A scope that only some iterations of a generate loop hold,
+such as the RX branch of the movers on lanes 1 and 3, is rebuilt under a
+generate ``if`` on those indices. The kept nets exist in the design anyway,
+so the logic is the same, although the LUT mapping around them can differ a
+little. On 84aa91b the same synthesis without the kept nets gave 49,646
+LUT4, 34,984 TRELLIS_FF, 4,553 CCU2C and 1,423 TRELLIS_DPR16X4, against
+49,709, 34,997, 4,542 and 1,425 with them. The random fill of the context
+SRAM arrays (``+ctx_random``) has no array to write in a netlist, so under
+``NETLIST`` it fails the run instead. The testbench also uses the shared
+constants of ``rtl/include/capua_defs.vh``, which the RTL build reads with
+the RTL sources, so the netlist build reads that file ahead of the
+testbench.
 
 Verilator builds the netlist with ``cells_sim.v`` of the installed yosys,
 read in place, for LUT4, CCU2C, TRELLIS_FF and TRELLIS_DPR16X4. Four cells
@@ -1020,33 +1025,37 @@ switch set must fail on a check of the reference model.
 Results
 ~~~~~~~
 
-``make test-netlist-smoke TB_JOBS=3`` on 9e5b7b1, with the TX MAC change
-merged from main, passed. The figures below are from the shared machine
-with other builds running.
+``make test-netlist-smoke TB_JOBS=3`` on d8ef86f, the design merged from
+main again, passed. The figures below are from the shared machine with
+other builds running.
 
 =============================== ================================================
 Step                            Result
 =============================== ================================================
-synthesis of ``capua_core``     715 s: 49,645 LUT4, 34,999 TRELLIS_FF, 4,548
-                                CCU2C, 1,425 TRELLIS_DPR16X4, 195 DP16KD
-testbench build on the netlist  760 s
-short run                       pass, errors 0, 991 us simulated in 84.9 s
-                                (11.7 us a second, about a ninth of the RTL
-                                run's speed), TX 115 and 120 frames and RX 91
-                                and 121 frames on ports 0 and 1, ``LATE`` 0
-short run, ``+netlist_fault``   fail as required, 51 errors in 91.5 s, the
-                                first ``port 1: TX frame with key
+synthesis of ``capua_core``     818 s: 55,387 LUT4, 36,799 TRELLIS_FF, 4,605
+                                CCU2C, 1,417 TRELLIS_DPR16X4, 195 DP16KD, with
+                                103 probed paths kept
+testbench build on the netlist  746 s
+short run                       pass, errors 0, 894 us simulated in 121.2 s,
+                                TX 115 and 120 frames and RX 85 and 121
+                                frames on ports 0 and 1, ``LATE`` 0
+short run, ``+netlist_fault``   fail as required, 51 errors in 78.2 s, the
+                                first ``port 0: TX frame with key
                                 0000000002000000 that was never posted``
 =============================== ================================================
 
-On 3560965, before that merge, it passed the same way (757 s, 746 s,
-88.5 s), and on d70a33a, with the register case, too (testbench build
-801 s, short run 89.1 s, planted run 72.8 s). On 79abe0d the testbench did
-not compile for the netlist, because the register case used the RTL's
-``QS_`` macros, which only the RTL sources define. d70a33a uses the register
-map's values instead. The first build used the blackbox DP16KD of ``cells_sim.v``, and
-its short run timed out at 1,500 us with the first host-memory request
-unanswered, because every block RAM read zero
+The netlist runs at a ninth to a thirteenth of the RTL's speed: 11.7 us of
+simulated time a second on 9e5b7b1 and 7.4 on d8ef86f, against about 98 for
+the plain RTL build of 2ca94ed. Earlier passes: 3560965
+(synthesis 757 s, build 746 s, short run 88.5 s), 9e5b7b1 after the first
+merge of main (715 s, 760 s, 84.9 s) and d70a33a with the register case
+(build 801 s, 89.1 s). Three runs failed on the way, each on a check of
+the flow and each fixed: the first build used the blackbox DP16KD of
+``cells_sim.v`` and timed out at 1,500 us with the first host-memory
+request unanswered, because every block RAM read zero; on 79abe0d and on
+858d500 the testbench did not compile for the netlist, because it used RTL
+macros (``QS_``, then ``QOP_``) that only the RTL sources define; and on
+858d500 the probe scopes stopped on a net that only lanes 1 and 3 hold
 (``runs/2026-12-21-netlist-smoke``). The target takes about 30 minutes, so
 it is in the release set (``make full``) and not in CI.
 

@@ -84,3 +84,21 @@ RTL build gets from the sources compiled ahead of the testbench and the
 netlist build does not. d70a33a gives the case the register map's values,
 and the target passed on it: testbench build 801 s, short run 89.1 s with
 errors 0, planted run caught in 72.8 s.
+
+After the second merge of main, on 858d500, the target stopped twice before
+any run. First the probe scopes:
+
+::
+
+    netlist_probes: net ws_full: no netlist net for indices [(0,), (2,)]
+
+The merged testbench probes the RX mover of lanes 1 and 3, a branch that
+lanes 0 and 2 do not have, and the scope builder wanted a net in every
+iteration. It now rebuilds such a scope under a generate ``if`` on the
+indices that hold it. Then the compile, on ``Define or directive not
+defined: '`QOP_WRITE_WORD'`` in a case that uses the shared constants, which
+the netlist build now reads ahead of the testbench. On d8ef86f the target
+passed: synthesis 818 s (55,387 LUT4, 36,799 TRELLIS_FF), testbench build
+746 s, short run 121.2 s with errors 0, and the planted run stopped on
+``port 0: TX frame with key 0000000002000000 that was never posted`` after
+78.2 s.

@@ -80,7 +80,7 @@ CI are recorded under `runs/`.
 | Planted faults in the design and the constraints are caught by CI's checks | `make mutate` on `tests/mutations.tsv`, in CI (3da034d) |
 | Emulator late releases 0 at 1 us base plus up to 3 us jitter over 16 seeds of the emulator's own bench | `make test-hme-seeds`, commit 517f8c0 (`doc/hme.rst`) |
 | Line coverage of 90% of the simulated RTL | `make coverage` at 8e5f5dc: 96.0% (5,065 of 5,277 lines, 43 lines excluded with their reason), over the CI runs, the CI group of directed cases (with the new `usb` and `regs` cases) and a low-rate agent run; fails below 90% and on a file without data (`doc/verification.rst`); in CI |
-| Smoke test on the synthesized netlist | `make test-netlist-smoke` at 9e5b7b1 and d70a33a: the short run passes on the `synth_ecp5` netlist of `capua_core` (errors 0, 991 us simulated in 84.9 and 89.1 s) with yosys's cell models and the project's models of the DP16KD, CLKDIVF, IDDRX1F and ODDRX1F cells, which yosys's `cells_sim.v` does not model, and fails with one netlist bit inverted (`runs/2026-12-21-netlist-smoke`); about 30 minutes, in the release set |
+| Smoke test on the synthesized netlist | `make test-netlist-smoke` at d8ef86f: the short run passes on the `synth_ecp5` netlist of `capua_core` (errors 0, 894 us simulated in 121 s) with yosys's cell models and the project's models of the DP16KD, CLKDIVF, IDDRX1F and ODDRX1F cells, which yosys's `cells_sim.v` does not model, and fails with one netlist bit inverted (`runs/2026-12-21-netlist-smoke`); about 30 minutes, in the release set |
 | Units timed alone with a third of margin | every unit target on 84aa91b and again after the fixes (`runs/2026-12-21-unit-timing`): tile units at 66.7 MHz from 77.99 MHz (registers) to 111.63 MHz (RX mover); Ethernet port on seeds 1 to 4 tx 201.7 to 239.7 and rx 171.0 to 197.8 MHz against 166.7, core side 173.9 to 182.2 MHz (`make eth-timing ETH_SEED=n`, d7baa03, tx was 159.9 MHz on seed 1 before it); bridge usb side 159.8 MHz against 133.3, agent 77.1 MHz (`make hb-timing`, 0e73d64); the register block's bus read from the counter RAM through the read adder 7.59 ns against 15 ns, measured in the routed SDF (`make timing-ctx`, fecc4ea); emulator core side 75.3 MHz |
 
 ### Open
