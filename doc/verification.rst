@@ -1172,9 +1172,9 @@ test-case-usb    296fc9d pass (1.7 s), and test-case-regs pass (3.9 s), in the
                          plain build (154 s), beside test-top-short (10.5 s),
                          test-top-dry (2.6 s) and test-top-resets (9.4 s),
                          all passing
-coverage         8e5f5dc pass: 96.0% of 5,277 lines (line coverage, below)
+coverage         8e5f5dc pass: 96.0% of 5,277 lines (line coverage, above)
 test-netlist-sm. d8ef86f pass, the planted fault caught (netlist smoke test,
-                         below)
+                         above)
 ================ ======= =======================================================
 
 The runs of 84aa91b, 12fe95e and b510ab6 were made in the working tree with the same
