@@ -911,16 +911,13 @@ Run                     Why it is in the set
 ======================= ===================================================================
 short, dry, resets      the top-level runs of CI
 window, ecc, stall,     the CI group of directed cases, which reach the walk errors, the
-memreset, usb, regs     ECC path, the publishing order, the emulator's SDRAM resets, the
-                        USB command path and the register block
+memreset, stop, usb,    ECC path, the publishing order, the emulator's SDRAM resets, queue
+regs                    stop and device reset, the USB command path and the register block
 agent_short             a run driven by the reposting agent at about a third of line
                         rate (``tests/cases/tb/agent_short.args``), with every check of
-                        the agent-driven runs. The line-rate agent runs fail on ``LATE``
-                        (listed misses), so none of them can count
+                        the agent-driven runs, in 8 s. When the set was chosen every
+                        line-rate agent run failed on ``LATE``, so none could count
 ======================= ===================================================================
-
-``test-case-stop`` belongs to the CI group but is not in the set, because
-it fails on the merged design (below).
 
 A coverage run does not repeat the plain run of the same name cycle for
 cycle, although the seed is the same. The short run, for example, ends at
@@ -932,39 +929,40 @@ passes in the coverage build but fails in the plain build (below).
 Results
 ~~~~~~~
 
-``make -j3 coverage TB_JOBS=3`` on 79abe0d gave 95.5%, 4,920 of the 5,152
-counted lines, with 43 lines excluded. The coverage build took 167 s beside
-other builds on the shared machine and the ten runs 38 s at three jobs
-(memreset 19.4 s, ecc 18.1 s, the rest under 12 s). On a clean export of
-5d91b4a (``git archive``), before the register case, ``make -j3 coverage
-TB_JOBS=3`` gave 94.8% in 3 min 47 s, 184 s of it the build. The target runs
-in CI, where its build proceeds beside the other builds.
+``make -j2 coverage TB_JOBS=2`` on 8e5f5dc, after main was merged again,
+gave 96.0%, 5,065 of the 5,277 counted lines, with 43 lines excluded. The
+coverage build took 226 s beside other builds on the shared machine and the
+eleven runs 75 s at two jobs (memreset 38.2 s, stop 20.0 s, ecc 18.1 s, the
+rest under 16 s). On a clean export of 5d91b4a (``git archive``), before the
+register case, ``make -j3 coverage TB_JOBS=3`` gave 94.8% in 3 min 47 s,
+184 s of it the build. The target runs in CI, where its build proceeds
+beside the other builds.
 
 =================== ====== ====== =====
 Directory           Lines  Hit    Cover
 =================== ====== ====== =====
-``rtl/tile``        2,324  2,207  95.0%
-``rtl/proto/hme``   976    968    99.2%
-``rtl/proto/hb``    971    937    96.5%
-``rtl/proto/eth``   580    550    94.8%
+``rtl/tile``        2,348  2,249  95.8%
+``rtl/proto/hme``   1,030  1,021  99.1%
+``rtl/proto/hb``    971    940    96.8%
+``rtl/proto/eth``   627    597    95.2%
 ``rtl/proto/trc``   210    168    80.0%
 ``rtl/common``      43     42     97.7%
 ``rtl/io/model``    35     35     100%
 ``rtl/wrap/model``  13     13     100%
-total               5,152  4,920  95.5%
+total               5,277  5,065  96.0%
 =================== ====== ====== =====
 
 The files below 92% are ``trc_capture.v`` (80.0%, the trigger and readout
 paths that only the trace captures of the release runs reach),
 ``cdc_pulse.v`` (88.9%, the toggle of the emulator's counter-clear pulse,
-which no run sends), ``eth_tx_mac.v`` (90.7%), ``vq_mover_rx.v`` (91.3%)
-and ``vq_tile.v`` (91.8%). Every line never run is listed in
-``build/cov/missed.txt``. The three CI runs alone reach 85.9%.
-``test-case-usb`` lifts ``hb_cmd.v`` from 54.3% to 98.1% and
-``hb_bridge.v`` from 59.2% to 96.1%, ``agent_short`` lifts ``hb_agent.v``
-from 51.6% to 94.4%, and ``test-case-regs`` lifts ``vq_regs.v`` from 91.7%
-to 98.0%. Without the register case the figure was 94.8% on 583b7bb, and on
-68ca03b, before the TX MAC change merged from main, 94.8% of 5,148 lines.
+which no run sends), ``eth_tx_mac.v`` (91.2%) and ``vq_tile.v`` (91.8%).
+Every line never run is listed in ``build/cov/missed.txt``.
+On 583b7bb and 79abe0d, ``test-case-usb`` lifted ``hb_cmd.v`` from 54.3%
+to 98.1% and ``hb_bridge.v`` from 59.2% to 96.1%, ``agent_short`` lifted
+``hb_agent.v`` from 51.6% to 94.4%, and ``test-case-regs`` lifted
+``vq_regs.v`` from 91.7% to 98.0%. Earlier totals: 95.5% of 5,152 lines on 79abe0d, 94.8% on
+583b7bb without the register case, and 94.8% of 5,148 lines on 68ca03b. The
+three CI runs alone reached 85.9% on 583b7bb.
 
 Netlist smoke test
 ------------------
@@ -978,7 +976,7 @@ flattens the core, keeps the nets that the testbench probes, and runs
 ``synth_ecp5 -nowidelut`` as the image does. ``write_verilog -noattr``
 writes the netlist to ``build/netlist/capua_core.v``.
 
-The testbench reads about ninety signals inside the core by hierarchical
+The testbench reads about a hundred signals inside the core by hierarchical
 name, such as the tile memory port for the event-index snoop, the agent's
 ports and the synchronized domain resets. ``scripts/netlist_probes.py keep``
 finds them in the testbench sources and writes a ``setattr -set keep 1`` for
@@ -987,13 +985,18 @@ each, so that each one survives synthesis under its flattened name
 named generate blocks to the netlist's ``capua_core`` that carry every probe
 under its RTL path (``u_tile.mreq_valid``,
 ``u_tile.g_lane[2].u_fetch.active``), and it fails when a probe has no net
-in the netlist. The kept nets exist in the design anyway, so the logic is
-the same, although the LUT mapping around them can differ a little. On
-84aa91b the same synthesis without the kept nets gave 49,646 LUT4, 34,984
-TRELLIS_FF, 4,553 CCU2C and 1,423 TRELLIS_DPR16X4, against 49,709, 34,997,
-4,542 and 1,425 with them. The random fill of the context SRAM arrays
-(``+ctx_random``) has no array to write in a netlist, so under ``NETLIST``
-it fails the run instead.
+in the netlist. A scope that only some iterations of a generate loop hold,
+such as the RX branch of the movers on lanes 1 and 3, is rebuilt under a
+generate ``if`` on those indices. The kept nets exist in the design anyway,
+so the logic is the same, although the LUT mapping around them can differ a
+little. On 84aa91b the same synthesis without the kept nets gave 49,646
+LUT4, 34,984 TRELLIS_FF, 4,553 CCU2C and 1,423 TRELLIS_DPR16X4, against
+49,709, 34,997, 4,542 and 1,425 with them. The random fill of the context
+SRAM arrays (``+ctx_random``) has no array to write in a netlist, so under
+``NETLIST`` it fails the run instead. The testbench also uses the shared
+constants of ``rtl/include/capua_defs.vh``, which the RTL build reads with
+the RTL sources, so the netlist build reads that file ahead of the
+testbench.
 
 Verilator builds the netlist with ``cells_sim.v`` of the installed yosys,
 read in place, for LUT4, CCU2C, TRELLIS_FF and TRELLIS_DPR16X4. Four cells
@@ -1022,33 +1025,37 @@ switch set must fail on a check of the reference model.
 Results
 ~~~~~~~
 
-``make test-netlist-smoke TB_JOBS=3`` on 9e5b7b1, with the TX MAC change
-merged from main, passed. The figures below are from the shared machine
-with other builds running.
+``make test-netlist-smoke TB_JOBS=3`` on d8ef86f, the design merged from
+main again, passed. The figures below are from the shared machine with
+other builds running.
 
 =============================== ================================================
 Step                            Result
 =============================== ================================================
-synthesis of ``capua_core``     715 s: 49,645 LUT4, 34,999 TRELLIS_FF, 4,548
-                                CCU2C, 1,425 TRELLIS_DPR16X4, 195 DP16KD
-testbench build on the netlist  760 s
-short run                       pass, errors 0, 991 us simulated in 84.9 s
-                                (11.7 us a second, about a ninth of the RTL
-                                run's speed), TX 115 and 120 frames and RX 91
-                                and 121 frames on ports 0 and 1, ``LATE`` 0
-short run, ``+netlist_fault``   fail as required, 51 errors in 91.5 s, the
-                                first ``port 1: TX frame with key
+synthesis of ``capua_core``     818 s: 55,387 LUT4, 36,799 TRELLIS_FF, 4,605
+                                CCU2C, 1,417 TRELLIS_DPR16X4, 195 DP16KD, with
+                                103 probed paths kept
+testbench build on the netlist  746 s
+short run                       pass, errors 0, 894 us simulated in 121.2 s,
+                                TX 115 and 120 frames and RX 85 and 121
+                                frames on ports 0 and 1, ``LATE`` 0
+short run, ``+netlist_fault``   fail as required, 51 errors in 78.2 s, the
+                                first ``port 0: TX frame with key
                                 0000000002000000 that was never posted``
 =============================== ================================================
 
-On 3560965, before that merge, it passed the same way (757 s, 746 s,
-88.5 s), and on d70a33a, with the register case, too (testbench build
-801 s, short run 89.1 s, planted run 72.8 s). On 79abe0d the testbench did
-not compile for the netlist, because the register case used the RTL's
-``QS_`` macros, which only the RTL sources define. d70a33a uses the register
-map's values instead. The first build used the blackbox DP16KD of ``cells_sim.v``, and
-its short run timed out at 1,500 us with the first host-memory request
-unanswered, because every block RAM read zero
+The netlist runs at a ninth to a thirteenth of the RTL's speed: 11.7 us of
+simulated time a second on 9e5b7b1 and 7.4 on d8ef86f, against about 98 for
+the plain RTL build of 2ca94ed. Earlier passes: 3560965
+(synthesis 757 s, build 746 s, short run 88.5 s), 9e5b7b1 after the first
+merge of main (715 s, 760 s, 84.9 s) and d70a33a with the register case
+(build 801 s, 89.1 s). Three runs failed on the way, each on a check of
+the flow and each fixed: the first build used the blackbox DP16KD of
+``cells_sim.v`` and timed out at 1,500 us with the first host-memory
+request unanswered, because every block RAM read zero; on 79abe0d and on
+858d500 the testbench did not compile for the netlist, because it used RTL
+macros (``QS_``, then ``QOP_``) that only the RTL sources define; and on
+858d500 the probe scopes stopped on a net that only lanes 1 and 3 hold
 (``runs/2026-12-21-netlist-smoke``). The target takes about 30 minutes, so
 it is in the release set (``make full``) and not in CI.
 
@@ -1161,6 +1168,13 @@ test (make)      6658a4c pass: every unit test and planted unit fault, the
                          listed), the model self-test and the short, dry and
                          reset runs, 1,606 s with TB_JOBS=3 in the working
                          tree (not a clean-clone CI run)
+test-case-usb    296fc9d pass (1.7 s), and test-case-regs pass (3.9 s), in the
+                         plain build (154 s), beside test-top-short (10.5 s),
+                         test-top-dry (2.6 s) and test-top-resets (9.4 s),
+                         all passing
+coverage         8e5f5dc pass: 96.0% of 5,277 lines (line coverage, above)
+test-netlist-sm. d8ef86f pass, the planted fault caught (netlist smoke test,
+                         above)
 ================ ======= =======================================================
 
 The runs of 84aa91b, 12fe95e and b510ab6 were made in the working tree with the same
@@ -1709,23 +1723,10 @@ Listed misses
   the RX mover and in the reorderer (rows ``fault_stop_mover`` and
   ``fault_stop_cpl``).
 
-* ``test-case-memreset`` in the plain build, on 2ca94ed and on a clean
-  export of 84aa91b alike: ``sdram1: refresh rate: 9 refreshes owed (tREFI
-  15625 ns)`` at 530.6 us, 97 us after an sdram1 reset made with 41 tile requests
-  outstanding. The SDRAM model's refresh check fails, every other check
-  passes. The coverage build's run, with other random draws, passes. Not
-  traced.
-* ``test-cases-faults`` on 2ca94ed stops at its ``stop`` row, because
-  ``test-case-stop`` fails (next item) before the planted fault's own
-  message, so the rows after it are not reached by the target. The ``usb``
-  and ``regs`` rows were run by hand on the binary of 79abe0d and caught
-  their faults, and both cases pass on it without a fault.
-* ``test-case-stop`` on 2ca94ed and on a clean export of 84aa91b: after
-  the ``STOP`` of queue 0 (TX, lane 0), queue 4 on the same lane returns
-  its used entries out of avail order (``queue 4: used id 15, expected head
-  112`` at 433.1 us in the plain build, 63 errors, and ``used id 18,
-  expected head 116`` at 411.1 us in the coverage build). Not traced. The case is therefore left out of the
-  coverage runs.
+* ``test-cases-faults`` stops at its ``fault_stop`` row (above), so the
+  ``usb`` and ``regs`` rows after it are not reached by the target. They
+  were run by hand on the binary of 79abe0d and caught their faults, and
+  both cases pass on it without a fault.
 
 Figures of the resets run: the sdram0 reset came with 16 tile requests
 outstanding on channel 0. The first TX transfer came 275 core cycles after
