@@ -521,17 +521,53 @@ class Rebuild:
         for request in self.requests:
             if request.seq is not None and request.rank is not None:
                 by_lane.setdefault((request.lane, request.rank), []).append(request)
-        launch = {}
+
+        # each queue's walks in launch order, which is avail order, and in
+        # hand-over order; across queues the slice may hand over in any order
+        launched = {}
+        handed = {}
         for request in self.requests:
             if request.at(START) is not None:
-                launch.setdefault(request.lane, []).append(request)
-        for items in launch.values():
+                launched.setdefault((request.lane, request.queue), []).append(request)
+            if request.at(END) is not None and request.rank is not None:
+                handed.setdefault((request.lane, request.queue), []).append(request)
+        for items in launched.values():
             items.sort(key=lambda r: r.at(START).order)
+        for items in handed.values():
+            items.sort(key=lambda r: r.rank)
+        self.check_handover(handed)
 
         def near(request, offset):
             """The request of the lane `offset` walks from this one."""
             found = by_lane.get((request.lane, request.rank + offset), []) if request.rank is not None else []
             return found[0] if len(found) == 1 else None
+
+        def queue_before(request):
+            """The request of the same queue handed over last before this one."""
+            items = handed.get((request.lane, request.queue), [])
+            if request not in items:
+                return None
+            position = items.index(request)
+            return items[position - 1] if position > 0 else None
+
+        def queue_after(request):
+            """The walk of the same queue launched next after this one."""
+            items = launched.get((request.lane, request.queue), [])
+            position = items.index(request)
+            return items[position + 1] if position + 1 < len(items) else None
+
+        def move_start_cut(request):
+            """A TX walk's move start comes at its first segment, before its walk
+            end, so a walk end early in the capture can have its move start
+            before the window. That is a loss only when the capture holds the
+            move start of an earlier walk of the lane, since the mover starts
+            walks in hand-over order."""
+            if request.at(START) is not None or request.at(DESC) is not None:
+                return False
+            starts = self.capture.of(EV_MOVE_START, request.lane)
+            if not starts or starts[0].order > request.at(END).order:
+                return True
+            return not 0 < ((request.seq - starts[0].seq) & 0xFF) < 128
 
         verdicts = []
         for request in self.requests:
@@ -544,29 +580,35 @@ class Rebuild:
             if not found:
                 continue
             first, last = steps.index(found[0]), steps.index(found[-1])
+            cut_move_start = (found[0] == END and MSTART in steps and MSTART not in request.steps
+                              and move_start_cut(request))
             for step in steps[first:last + 1]:
-                if step not in request.steps:
+                if step not in request.steps and not (step == MSTART and cut_move_start):
                     problems.append(f"no {STEP_NAMES[step]} between its {STEP_NAMES[found[0]]} and its "
                                     f"{STEP_NAMES[found[-1]]}")
 
             # a missing step at an edge is a loss when a neighbour that comes
             # before (or after) it in the same ordered stream has that step
             prefix = steps[:first]
-            if prefix and request.seq is not None:
+            if START in prefix and request.seq is not None:
+                before = queue_before(request)
+                if before is not None and before.at(START) is not None:
+                    problems.append(f"no walk start, although sequence {before.seq} of its queue, handed over "
+                                    "before it, has one")
+            if prefix and request.seq is not None and not problems:
                 before = near(request, -1)
                 if before is not None and not before.token:
-                    for step, label in ((START, "walk start"), (END, "walk end"), (MSTART, "move start"),
-                                        (MDONE, "move done")):
+                    for step, label in ((END, "walk end"), (MSTART, "move start"), (MDONE, "move done")):
                         if step in prefix and before.at(step) is not None:
                             problems.append(f"no {label}, although sequence {before.seq} before it has one")
                             break
             suffix = steps[last + 1:]
             if suffix:
                 if END in suffix and request.at(START) is not None:
-                    items = launch[request.lane]
-                    position = items.index(request)
-                    if position + 1 < len(items) and items[position + 1].at(END) is not None:
-                        problems.append("no walk end, although the walk launched after it has one")
+                    later = queue_after(request)
+                    if later is not None and later.at(END) is not None:
+                        problems.append(f"no walk end, although avail {later.position} of its queue, launched "
+                                        "after it, has one")
                 if request.seq is not None and (MSTART in suffix or MDONE in suffix):
                     after = near(request, 1)
                     if after is not None and after.at(MDONE) is not None:
@@ -582,9 +624,9 @@ class Rebuild:
 
             if problems:
                 verdict = "broken"
-            elif first > 0 and last < len(steps) - 1:
+            elif (first > 0 or cut_move_start) and last < len(steps) - 1:
                 verdict = "cut at both edges"
-            elif first > 0:
+            elif first > 0 or cut_move_start:
                 verdict = "cut at the start"
             elif last < len(steps) - 1:
                 verdict = "cut at the end"
@@ -592,6 +634,27 @@ class Rebuild:
                 verdict = "error token" if request.token else "whole"
             verdicts.append((request, verdict, problems))
         return verdicts
+
+    def check_handover(self, handed):
+        """Each queue's walks are handed over in avail order, and its used
+        entries follow its sequence numbers."""
+        for (lane, queue), items in sorted(handed.items()):
+            known = [r for r in items if r.position is not None]
+            for previous, request in zip(known, known[1:]):
+                if not after16(request.position, previous.position):
+                    self.problems.append(f"lane {lane} queue {queue}: avail {request.position} handed over as "
+                                         f"sequence {request.seq} at line {request.at(END).line}, after avail "
+                                         f"{previous.position} (sequence {previous.seq})")
+        entries = {}
+        for request in self.requests:
+            if request.at(ENTRY) is not None and request.rank is not None:
+                entries.setdefault((request.lane, request.queue), []).append(request)
+        for (lane, queue), items in sorted(entries.items()):
+            items.sort(key=lambda r: r.at(ENTRY).order)
+            for previous, request in zip(items, items[1:]):
+                if request.rank <= previous.rank:
+                    self.problems.append(f"lane {lane} queue {queue}: used entry of sequence {request.seq} at "
+                                         f"line {request.at(ENTRY).line} follows sequence {previous.seq}")
 
     def run(self):
         self.from_walks()

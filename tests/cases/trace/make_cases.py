@@ -2,8 +2,9 @@
 """Write the trace rebuild test captures in this directory.
 
 The made-up captures follow requests on three lanes the way the tile traces
-them: a doorbell after ENABLE, avail idx reads, walks launched and handed
-over in order, moves, and groups of used entries written and acknowledged
+them: a doorbell after ENABLE, avail idx reads, walks launched in avail
+order and handed over oldest finished first but never ahead of an older walk
+of their own queue, moves in hand-over order, and groups of used entries written and acknowledged
 before their used idx write and interrupt decision. They include an error
 token, an RX walk given back by a rollback, and index, sequence and
 timestamp wraps, and the window cuts requests at both ends. Each bad capture
@@ -28,22 +29,26 @@ def word(time, kind, lane, queue, seq, index):
     return ((time & 0xFFFFFF) << 48) | (EV[kind] << 42) | (lane << 40) | (queue << 30) | (seq << 16) | index
 
 
-def lane_events(rng, lane, queues, start_time, start_index, start_seq, span, error_at=None, held_at=None):
-    """Events of one lane as (time, kind, lane, queue, seq, index)."""
+def lane_events(rng, lane, queues, start_time, start_index, start_seq, span, error_at=None, held_at=None,
+                slow=0.0):
+    """Events of one lane as (time, kind, lane, queue, seq, index).
+
+    A share `slow` of the walks takes up to 500 cycles longer, so a finished
+    walk of one queue passes them at the hand-over when another queue is
+    waiting behind them.
+    """
     out = []
     position = {q: start_index for q in queues}
-    used = {q: start_index for q in queues}
     shown = {q: start_index for q in queues}
-    free_after = {q: start_time for q in queues}     # a group may start after the last decision
-    seq = start_seq
-    context = 0
     time = start_time
-    last_end = last_done = start_time
 
     for n, q in enumerate(queues):
         out.append((start_time - 400 + n, "QSTATE", lane, q, 0, 1))
         out.append((start_time - 300 + 7 * n, "DOORBELL", lane, q, 0, 0))
 
+    # batches of walks launched from avail idx reads
+    batches = []
+    walks = []
     batch_number = 0
     while time < start_time + span:
         queue = queues[batch_number % len(queues)]
@@ -54,55 +59,86 @@ def lane_events(rng, lane, queues, start_time, start_index, start_seq, span, err
             out.append((time, "AVAIL_IDX", lane, queue, 0, shown[queue]))
         elif ((shown[queue] - position[queue]) & 0xFFFF) < count:
             count = (shown[queue] - position[queue]) & 0xFFFF
-        walks = []
+        batch = []
         for n in range(count):
             launch = time + 20 + 9 * n
-            head = rng.randrange(0, 256)
-            out.append((launch, "WALK_START", lane, queue, context, position[queue]))
-            out.append((launch + 180 + rng.randrange(0, 60), "DESC", lane, queue, context, head))
-            error = error_at == (batch_number, n)
-            if error:
-                out.append((launch + 250, "WALK_ERROR", lane, queue, context, 2))
-            if held_at == (batch_number, n):
+            walk = dict(queue=queue, position=position[queue], launch=launch, head=rng.randrange(0, 256),
+                        desc=launch + 180 + rng.randrange(0, 60), error=error_at == (batch_number, n),
+                        finish=launch + 300 + rng.randrange(0, 40), held=held_at == (batch_number, n))
+            if rng.random() < slow:
+                walk["finish"] += rng.randrange(100, 500)
+            walks.append(walk)
+            if walk["held"]:
                 # an RX walk held at link loss and given back: never handed over
-                out.append((launch + 700, "ROLLBACK", lane, queue, context, position[queue]))
-                out.append((launch + 701, "AVAIL_EVENT", lane, queue, 0, position[queue]))
-                context = (context + 1) & 0xF
+                walk["free"] = launch + 700
                 time = launch + 710
                 break
-            end = max(last_end + 2, launch + 300 + rng.randrange(0, 40))
-            last_end = end
-            out.append((end, "WALK_END", lane, queue, (context << 8) | seq, head))
-            done = max(last_done + 20, end + 200 + rng.randrange(0, 40))
-            last_done = done
-            if not error:
-                out.append((end + 3, "MOVE_START", lane, queue, seq, head))
-            out.append((done, "MOVE_DONE", lane, queue, seq, head))
-            if not error:
-                walks.append((done, seq))
+            batch.append(walk)
             position[queue] = (position[queue] + 1) & 0xFFFF
-            seq = (seq + 1) & 0xFF
-            context = (context + 1) & 0xF
-
-        # one group per batch: entries acknowledged, used idx, decision
-        if walks:
-            group_time = max(walks[-1][0] + 300, free_after[queue] + 40)
-            for n, (_, walk_seq) in enumerate(walks):
-                out.append((group_time + n, "USED_ENTRY", lane, queue, walk_seq, used[queue]))
-                used[queue] = (used[queue] + 1) & 0xFFFF
-            out.append((group_time + 240, "USED_IDX", lane, queue, len(walks), used[queue]))
-            kind = "IRQ_SENT" if batch_number % 3 else "IRQ_SUPPR"
-            out.append((group_time + 470, kind, lane, queue, len(walks), used[queue]))
-            free_after[queue] = group_time + 470
+        batches.append((queue, batch))
         time += rng.randrange(150, 400)
         batch_number += 1
+
+    # hand-over: the oldest finished walk whose queue has no older walk waiting
+    waiting = [w for w in walks if not w["held"]]
+    seq = start_seq
+    last_end = start_time
+    while waiting:
+        leaders = [w for w in waiting if not any(v["queue"] == w["queue"] and v["launch"] < w["launch"]
+                                                 for v in waiting)]
+        now = max(last_end + 2, min(w["finish"] for w in leaders))
+        walk = min((w for w in leaders if w["finish"] <= now), key=lambda w: w["launch"])
+        walk["end"] = walk["free"] = last_end = now
+        walk["seq"] = seq
+        seq = (seq + 1) & 0xFF
+        waiting.remove(walk)
+
+    # walk contexts: the lowest one free at launch
+    busy = {}
+    for walk in walks:
+        walk["context"] = min(c for c in range(16) if busy.get(c, 0) < walk["launch"])
+        busy[walk["context"]] = walk["free"]
+        context = walk["context"]
+        out.append((walk["launch"], "WALK_START", lane, walk["queue"], context, walk["position"]))
+        out.append((walk["desc"], "DESC", lane, walk["queue"], context, walk["head"]))
+        if walk["error"]:
+            out.append((walk["launch"] + 250, "WALK_ERROR", lane, walk["queue"], context, 2))
+        if walk["held"]:
+            out.append((walk["free"], "ROLLBACK", lane, walk["queue"], context, walk["position"]))
+            out.append((walk["free"] + 1, "AVAIL_EVENT", lane, walk["queue"], 0, walk["position"]))
+
+    # the mover takes the walks in hand-over order
+    last_done = start_time
+    for walk in sorted((w for w in walks if not w["held"]), key=lambda w: w["end"]):
+        queue, head, seq = walk["queue"], walk["head"], walk["seq"]
+        out.append((walk["end"], "WALK_END", lane, queue, (walk["context"] << 8) | seq, head))
+        walk["done"] = last_done = max(last_done + 20, walk["end"] + 200 + rng.randrange(0, 40))
+        if not walk["error"]:
+            out.append((walk["end"] + 3, "MOVE_START", lane, queue, seq, head))
+        out.append((walk["done"], "MOVE_DONE", lane, queue, seq, head))
+
+    # one group per batch: entries acknowledged, used idx, decision
+    used = {q: start_index for q in queues}
+    free_after = {q: start_time for q in queues}
+    for batch_number, (queue, batch) in enumerate(batches):
+        group = [w for w in batch if not w["error"]]
+        if not group:
+            continue
+        group_time = max(max(w["done"] for w in group) + 300, free_after[queue] + 40)
+        for n, walk in enumerate(group):
+            out.append((group_time + n, "USED_ENTRY", lane, queue, walk["seq"], used[queue]))
+            used[queue] = (used[queue] + 1) & 0xFFFF
+        out.append((group_time + 240, "USED_IDX", lane, queue, len(group), used[queue]))
+        kind = "IRQ_SENT" if batch_number % 3 else "IRQ_SUPPR"
+        out.append((group_time + 470, kind, lane, queue, len(group), used[queue]))
+        free_after[queue] = group_time + 470
     return out
 
 
 def tile(seed, start_time, start_index, span):
     rng = random.Random(seed)
     events = []
-    events += lane_events(rng, 0, (5, 9), start_time, start_index, rng.randrange(200, 256), span)
+    events += lane_events(rng, 0, (5, 9), start_time, start_index, rng.randrange(200, 256), span, slow=0.3)
     events += lane_events(rng, 1, (6,), start_time, start_index, rng.randrange(200, 256), span, held_at=(20, 0))
     events += lane_events(rng, 2, (700,), start_time, start_index, rng.randrange(200, 256), span, error_at=(15, 0))
     return sorted(events, key=lambda e: e[0])
@@ -193,32 +229,38 @@ def synthetic():
     write("unreadable_unknown_type.txt", good[:50], "an event type that no unit emits", ["%018x" % ((1 << 48) | (40 << 42))])
 
 
-def request(lane, queue, position, context, seq, head, time, steps, slot=None):
-    """One single-descriptor request from its walk start, keeping only `steps`."""
+def request(lane, queue, position, context, seq, head, time, steps, slot=None, walk=400):
+    """One single-descriptor request from its walk start, keeping only `steps`.
+
+    `walk` is the time from walk start to walk end, which sets the hand-over.
+    """
     slot = position if slot is None else slot
+    end = time + walk
     all_steps = [
         ("START", (time, "WALK_START", lane, queue, context, position)),
         ("DESC", (time + 200, "DESC", lane, queue, context, head)),
-        ("END", (time + 400, "WALK_END", lane, queue, (context << 8) | seq, head)),
-        ("MSTART", (time + 402, "MOVE_START", lane, queue, seq, head)),
-        ("MDONE", (time + 600, "MOVE_DONE", lane, queue, seq, head)),
-        ("ENTRY", (time + 900, "USED_ENTRY", lane, queue, seq, slot)),
-        ("UIDX", (time + 1100, "USED_IDX", lane, queue, 1, slot + 1)),
-        ("DECIDE", (time + 1300, "IRQ_SENT", lane, queue, 1, slot + 1)),
+        ("END", (end, "WALK_END", lane, queue, (context << 8) | seq, head)),
+        ("MSTART", (end + 2, "MOVE_START", lane, queue, seq, head)),
+        ("MDONE", (end + 200, "MOVE_DONE", lane, queue, seq, head)),
+        ("ENTRY", (end + 500, "USED_ENTRY", lane, queue, seq, slot)),
+        ("UIDX", (end + 700, "USED_IDX", lane, queue, 1, slot + 1)),
+        ("DECIDE", (end + 900, "IRQ_SENT", lane, queue, 1, slot + 1)),
     ]
     return [event for name, event in all_steps if name in steps]
 
 
 def edges():
-    """Small captures in which only a neighbour shows that a step at a request's edge was lost."""
+    """Small captures of two or three requests: a step lost at a request's edge
+    that only a neighbour shows, and the hand-over order across and inside
+    queues."""
     full = ("START", "DESC", "END", "MSTART", "MDONE", "ENTRY", "UIDX", "DECIDE")
     cases = {
-        "bad_edge_walk_start.txt": ("a walk start lost, the walk before it has one",
+        "bad_edge_walk_start.txt": ("a walk start lost, the walk of the queue handed over before it has one",
                                     request(0, 5, 20, 0, 10, 7, 1000, full)
-                                    + request(0, 6, 40, 1, 11, 8, 1040, full[1:])),
-        "bad_edge_walk_end.txt": ("a walk end lost at the end, the walk launched after it has one",
+                                    + request(0, 5, 21, 1, 11, 8, 1450, full[1:])),
+        "bad_edge_walk_end.txt": ("a walk end lost at the end, the walk of the queue launched after it has one",
                                   request(0, 5, 20, 0, 10, 7, 1000, ("START", "DESC"))
-                                  + request(0, 6, 40, 1, 11, 8, 1040, full)),
+                                  + request(0, 5, 21, 1, 11, 8, 1040, full)),
         "bad_edge_move_done.txt": ("a move done lost at the end, the next walk has one",
                                    request(0, 5, 20, 0, 10, 7, 1000, full[:4])
                                    + request(0, 6, 40, 1, 11, 8, 1040, full)),
@@ -229,6 +271,32 @@ def edges():
         "bad_decision_value.txt": ("an interrupt decision for another used idx",
                                    request(0, 5, 20, 0, 10, 7, 1000, full[:7])
                                    + [(2300, "IRQ_SENT", 0, 5, 1, 30)]),
+        # the same two walks, of two queues and then of one
+        "good_cross_queue.txt": ("a walk handed over ahead of an older walk of another queue",
+                                 request(0, 5, 20, 0, 11, 7, 1000, full, walk=800)
+                                 + request(0, 6, 20, 1, 10, 8, 1040, full, walk=300)),
+        "bad_queue_order.txt": ("a walk handed over ahead of an older walk of its own queue",
+                                request(0, 5, 20, 0, 11, 7, 1000, full, slot=21, walk=800)
+                                + request(0, 5, 21, 1, 10, 8, 1040, full, slot=20, walk=300)),
+        "bad_entry_order.txt": ("used entries of one queue out of its hand-over order",
+                                request(0, 5, 20, 0, 10, 7, 1000, full[:5])
+                                + request(0, 5, 21, 1, 11, 8, 1040, full[:5])
+                                + [(2000, "USED_ENTRY", 0, 5, 11, 20), (2001, "USED_ENTRY", 0, 5, 10, 21),
+                                   (2200, "USED_IDX", 0, 5, 2, 22), (2400, "IRQ_SENT", 0, 5, 2, 22)]),
+        # a TX walk's move start comes before its walk end, and can fall before the window
+        "good_edge_move_start.txt": ("a move start before the window, ahead of its walk end",
+                                     request(0, 5, 20, 0, 10, 7, 600, full[2:3] + full[4:])
+                                     + request(0, 5, 21, 1, 11, 8, 1040, full)),
+        "bad_edge_move_start.txt": ("a move start lost, the walk handed over before it has one",
+                                    request(0, 5, 20, 0, 10, 7, 1000, full)
+                                    + request(0, 6, 40, 1, 11, 8, 1040, full[2:3] + full[4:])),
+        # the walk before the window and the unfinished walk are of another queue
+        "good_cross_queue_edges.txt": ("walks of other queues launched before the window or still walking "
+                                       "at its end",
+                                       request(0, 5, 20, 0, 10, 7, 1000, full)
+                                       + request(0, 6, 40, 1, 11, 8, 1040, full[1:])
+                                       + request(1, 7, 20, 0, 10, 7, 1000, ("START", "DESC"))
+                                       + request(1, 8, 40, 1, 11, 8, 1040, full)),
     }
     for name, (note, events) in cases.items():
         write(name, sorted(events, key=lambda e: e[0]), note)

@@ -3,7 +3,8 @@
 
 The dump itself must pass first. Each fault removes one event of a request
 rebuilt from its walk start (or whole) nearest the middle of the capture,
-or breaks the capture in another way, and runs scripts/trace_rebuild.py on
+hands two walks of one queue over out of avail order, exchanges two used
+entries of one queue, or breaks the capture in another way, and runs scripts/trace_rebuild.py on
 the copy in a fresh process. Exit status 1 when the clean dump fails, a
 fault is not caught or a fault finds no request to plant it in.
 """
@@ -24,6 +25,40 @@ def run(path):
     result = subprocess.run([sys.executable, REBUILD, "--quiet", path], capture_output=True, text=True)
     reasons = [line for line in result.stdout.splitlines() if line.startswith(("broken:", "lost:", "FAIL"))]
     return result.returncode, reasons
+
+
+def with_fields(text, context=None, seq=None, index=None):
+    """A dump line with its walk context (seq bits 11:8), sequence number
+    (seq bits 7:0) or index replaced."""
+    word = int(text, 16)
+    if context is not None:
+        word = (word & ~(0xF << 24)) | (context << 24)
+    if seq is not None:
+        word = (word & ~(0xFF << 16)) | (seq << 16)
+    if index is not None:
+        word = (word & ~0xFFFF) | index
+    return f"{word:018x}"
+
+
+def queue_pair(capture, requests, middle):
+    """Two walks of one queue launched one after the other, both started
+    before either was handed over, with neither walk context started again
+    between the two hand-overs, nearest the middle of the capture."""
+    launched = {}
+    for request in requests:
+        launched.setdefault((request.lane, request.queue), []).append(request)
+    pairs = []
+    for items in launched.values():
+        items.sort(key=lambda r: r.at(tr.START).order)
+        for first, second in zip(items, items[1:]):
+            low, high = first.at(tr.END), second.at(tr.END)
+            if second.at(tr.START).order > low.order or high.order < low.order:
+                continue
+            restarted = [e for e in capture.of(tr.EV_WALK_START, first.lane)
+                         if low.order < e.order < high.order and e.seq & 0xF in (first.context, second.context)]
+            if not restarted:
+                pairs.append((first, second))
+    return min(pairs, key=lambda p: abs(p[0].at(tr.END).order - middle), default=None)
 
 
 def main():
@@ -127,10 +162,44 @@ def main():
             check(f"used idx {used_idx.index} of lane {request.lane} queue {request.queue} stamped before "
                   f"its last entry", copy)
 
+        # two walks of one queue handed over in the wrong order, every later
+        # step following the swapped sequence numbers
+        pair = queue_pair(capture, from_walk, middle)
+        if pair is None:
+            print("MISSED: no two walks of one queue to hand over out of avail order")
+            failures += 1
+        else:
+            first, second = pair
+            copy = list(lines)
+            for one, other in ((first, second), (second, first)):
+                end = one.at(tr.END)
+                copy[end.line - 1] = with_fields(copy[end.line - 1], context=other.context, index=other.head)
+                for step in (tr.MSTART, tr.MDONE):
+                    event = one.at(step)
+                    copy[event.line - 1] = with_fields(copy[event.line - 1], index=other.head)
+            check(f"avail {first.position} and {first.position + 1} of lane {first.lane} queue {first.queue} "
+                  "handed over in the wrong order", copy)
+
+        # two used entries of one queue written out of hand-over order
+        entries = [(r, s) for r in from_walk for s in from_walk if r.lane == s.lane and r.queue == s.queue
+                   and s.at(tr.ENTRY).order > r.at(tr.ENTRY).order
+                   and s.at(tr.ENTRY).index == ((r.at(tr.ENTRY).index + 1) & 0xFFFF)]
+        if not entries:
+            print("MISSED: no two used entries of one queue to exchange")
+            failures += 1
+        else:
+            first, second = min(entries, key=lambda p: abs(p[0].at(tr.ENTRY).order - middle))
+            copy = list(lines)
+            for one, other in ((first, second), (second, first)):
+                entry = one.at(tr.ENTRY)
+                copy[entry.line - 1] = with_fields(copy[entry.line - 1], seq=other.seq)
+            check(f"used entries {first.slot} and {second.slot} of lane {first.lane} queue {first.queue} "
+                  "exchanged", copy)
+
     if failures:
         print(f"FAIL: {failures} faults not caught")
         return 1
-    print(f"PASS: {len(faults) + 3} faults caught")
+    print(f"PASS: {len(faults) + 5} faults caught")
     return 0
 
 
