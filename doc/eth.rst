@@ -360,9 +360,11 @@ Step Event                 Linked by
 ==== ===================== ====================================================
 
 A request is whole when every step is in the capture, in this order. Each
-step must be stamped no earlier than the one before it, except that a fetch
-slice event may be stamped up to 64 cycles late, because the slice holds its
-events in its own queues for up to 32 cycles. The used entry must come before
+step must be stamped no earlier than the one before it, with two
+exceptions. A fetch slice event may be stamped up to 64 cycles late, because
+the slice holds its events in its own queues for up to 32 cycles. A TX
+walk's move start is sent when the mover takes its first segment and its walk
+end when it takes the last, so for a chain the move start comes first. The used entry must come before
 the used idx write that covers it, and that write before its decision. An
 error token (``EV_WALK_ERROR`` before its walk end) ends at its move done,
 and a walk given back by ``EV_ROLLBACK`` ends there.
@@ -373,6 +375,16 @@ A queue is taken only once a doorbell has made it pending, so after an
 ``ENABLE`` the first read must have a doorbell before it. Later doorbells are
 linked when present but are not required, because the driver skips them
 under VIRTIO_F_EVENT_IDX.
+
+The fetch slice hands over the oldest finished walk that has no older walk
+of its own queue left in the slice. Sequence numbers therefore follow avail
+order within a queue, but a walk can pass older walks of other queues on its
+lane. The rebuild checks exactly that order. Each queue's walk ends, taken in
+sequence order, must name its walks in avail order, and its used entries
+must carry its sequence numbers in the same order. Across queues any order
+is accepted. For example, if queue 5 launches avail 20 and queue 6 then
+launches avail 40, queue 6's walk may take sequence 10 and queue 5's
+sequence 11, but two walks of queue 5 handed over that way break the rebuild.
 
 A request whose first steps or last steps are outside the capture is counted
 and named as cut at the start or at the end. Any other gap breaks the
@@ -386,6 +398,13 @@ when the neighbouring request in the same stream has that step:
   at the position an ``EV_ROLLBACK`` writes;
 * the groups of a queue: used entries at consecutive ring indexes, then one
   used idx write equal to the next index, then one decision for that value.
+
+For a missing walk start the neighbour is the walk of the same queue handed
+over before it, and for a missing walk end the walk of the same queue
+launched after it, because a walk of another queue may be launched before
+the window and handed over inside it. A walk end with no move start is cut
+at the start unless the capture holds the move start of an earlier walk of
+the lane, since the mover starts walks in sequence order.
 
 An ``EV_LOST``, a ``# lost`` header other than 0 or a broken request fails
 the rebuild, and so does a capture with no request rebuilt from its walk
@@ -439,15 +458,18 @@ sequence gap must be covered by an ``EV_LOST`` naming the source and the
 marker counts must add up to LOST, a match trigger and a pin trigger.
 
 ``make test-trace-rebuild`` runs the script on the captures in
-``tests/cases/trace``, written by ``make_cases.py`` there. The three made-up
-good captures and the first 2,500 events of a real capture must pass. Each
-of the 23 bad captures must fail with its own verdict (exit status 1 and a
-``FAIL`` line, so a crash does not count), and each of the two unreadable
-ones with exit status 2. ``tests/unit/trc/rebuild_faults.py`` then plants
-faults one at a time in a made-up capture and in the real one: each path
-step removed from the request nearest the middle, an ``EV_LOST`` inserted, a
-``# lost 1`` header and a used idx write stamped before its last entry, and
-the rebuild must reject every copy.
+``tests/cases/trace``, written by ``make_cases.py`` there. The made-up
+captures hand walks over by the slice's rule, and on lane 0 some walks are
+slow enough to be passed by the other queue's. The six made-up good
+captures and the first 2,500 events of a real capture must pass. Each of the
+26 bad captures must fail with its own verdict (exit status 1 and a ``FAIL``
+line, so a crash does not count), and each of the two unreadable ones with
+exit status 2. ``tests/unit/trc/rebuild_faults.py`` then plants faults one
+at a time in a made-up capture and in the real one: each path step removed
+from the request nearest the middle, an ``EV_LOST`` inserted, a ``# lost 1``
+header, a used idx write stamped before its last entry, two walks of one
+queue handed over out of avail order, and two used entries of one queue
+exchanged. The rebuild must reject every copy.
 
 ``make eth-timing`` places and routes ``eth_port`` and ``trc_capture`` out of
 context with the I/O cell models in the fabric, because an out-of-context run
@@ -466,7 +488,7 @@ Results
 The figures come from the targets above, run on the RTL and tests of commit
 356d9df. The routed figures are from nextpnr seeds 1 and 2
 (``make eth-timing ETH_SEED=2``), except the ``test-trace-rebuild`` row,
-which is from 69a4264.
+which is from 05e8e85.
 
 ======================= ========================================================
 Run                     Result
@@ -477,9 +499,9 @@ Run                     Result
                         beats in 200 core cycles
 ``test-trc-capture``    pass; the overload run stored 734 of 3,200 events and
                         marked the other 2,466 in 192 ``EV_LOST`` events
-``test-trace-rebuild``  4 good captures pass (one cut from a real capture), 23
+``test-trace-rebuild``  7 good captures pass (one cut from a real capture), 26
                         bad ones rejected with their verdicts, 2 unreadable
-                        ones with exit status 2, 13 of 13 planted faults caught
+                        ones with exit status 2, 15 of 15 planted faults caught
                         in each of two captures
 ``test-eth-faults``     24 of 24 faults caught
 ``eth-netlist``         pass: 36 DP16KD read through their output registers,

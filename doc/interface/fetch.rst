@@ -181,9 +181,11 @@ EV_ROLLBACK    walk context of the oldest held walk  last_avail_idx written
 EV_LOST        0                                     events dropped
 ============== ===================================== ==========================
 
-``EV_WALK_END`` is emitted when a walk or token starts its hand-over, so the
-trace rebuild links a walk start to its sequence number through the walk
-context. ``EV_AVAIL_EVENT`` is emitted at the write acknowledgement. The ring
+``EV_WALK_END`` is emitted once the last beat of a walk or token has been
+taken, so a withdrawn walk leaves none, and it carries the sequence number of
+that hand-over. The trace rebuild links a walk start to its sequence number
+through the walk context. A TX walk's ``EV_MOVE_START`` comes at its first
+beat and therefore before its ``EV_WALK_END``. ``EV_AVAIL_EVENT`` is emitted at the write acknowledgement. The ring
 position is the free-running 16-bit avail index of the head, not the slot.
 
 Events wait in three eight-entry queues (decode, ring engine, hand-over) that
