@@ -158,7 +158,9 @@ its result, is in the verification plan.
      - ``test-trc-capture`` and ``test-trace-rebuild`` (unit level), and
        ``test-top-trace`` (c9645bc): triggered captures in the 64-byte and
        mixed line-rate runs, read out over USB, no lost event, every
-       request rebuilt.
+       request rebuilt. With the slice's new hand-over order the rebuild
+       checks avail order within each queue (05e8e85). On 340dd46 the
+       64-byte run times out before its second readout.
    * - 13
      - The bridge clock on a PCLK pin cannot be deskewed by the URC PLL, so
        at 100 MHz the internal edge comes after the FIFO data may change.

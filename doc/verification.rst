@@ -1580,6 +1580,43 @@ design as it is, which is the listed miss below.
 Trace results
 ~~~~~~~~~~~~~
 
+``make test-top-trace`` on 05e8e85, with the RTL of 340dd46, fails because
+the full64one_trace run times out (listed below), so its second capture is
+never read out. Every capture that was read out passes the rebuild with no
+broken request, and every planted fault is caught. The second 64-byte
+capture below comes from the same run with the time-out raised
+(``build/tb/top/tb_top`` with ``tests/cases/tb/full64one_trace.args`` and
+``+timeout_us=40000``), which finished at 25.2 ms and whose first capture is
+identical to the target's. The rebuild before 05e8e85 broke 1, 3 and 39
+requests of the three captures of the target, because it expected the
+launch order of the lane at the hand-over. The last row counts the walks
+launched one after the other on a lane and handed over in reverse, which the
+slice now allows across queues.
+
+========================== ========== ========== ========== ==========
+Figure                     full64one  full64one  fullmix    fullmix
+                           capture 1  capture 2  capture 1  capture 2
+========================== ========== ========== ========== ==========
+events                     8,136      7,682      8,136      8,192
+core cycles covered        24,373     16,225     89,068     65,401
+walks (walk ends)          1,308      1,190      787        810
+events per walk            6.22       6.46       10.34      10.11
+requests in the capture    1,352      1,332      851        889
+whole, doorbell to         1,159      49         768        1
+interrupt decision
+from walk start to         1,159      1,038      768        728
+interrupt decision
+cut at the start           0          1,133      0          806
+cut at the end             193        70         83         12
+cut at both edges          0          80         0          70
+broken                     0          0          0          0
+planted faults caught      15 of 15   13 of 13   15 of 15   13 of 13
+walks passed at hand-over  7          11         24         25
+========================== ========== ========== ========== ==========
+
+The figures that follow are those of c9645bc, before the slice's new
+hand-over order.
+
 ``make test-top-trace`` on c9645bc passes. Every capture was read out
 whole over USB with LOST 0 and no ``EV_LOST``, and the rebuild found no
 broken request.
@@ -1637,7 +1674,9 @@ The checks were seen to fail. The rebuild rejects every bad capture of
 ``tests/cases/trace`` and every fault that ``rebuild_faults.py`` plants in
 the four captures above (each path step removed from the request nearest the
 middle, an ``EV_LOST`` inserted, a LOST register of 1, a used idx write
-stamped before its last entry). Before the reorderer change of 8a0939e,
+stamped before its last entry, and from 05e8e85 two walks of one queue
+handed over out of avail order and two used entries of one queue
+exchanged). Before the reorderer change of 8a0939e,
 ``tb_cpl`` fails on its first used entry event, which then came before the
 entry's write was acknowledged. The full64one_trace run with the second
 capture's MATCH_EN set only at 4.52 ms (``+trace_fill_us=1400``), after the
@@ -1672,6 +1711,16 @@ Listed misses
   directions with no frame dropped, failing only on the two items above.
 * ``test-top-wrap``: every index wrapped and every entry checked, but
   141,694 and 62,324 responses released late.
+* ``test-top-trace``, full64one_trace, on 340dd46: ``ERROR tb: time-out at
+  12000 us`` with 2,977 of 6,000 TX frames sent on port 0, so the second
+  capture is not read out and the target fails on ``no dump``. Run to
+  completion with ``+timeout_us=40000``, TX reaches 17.39% and 17.69% of
+  line rate (RX 100.00% and 100.05%, ``LATE`` 0). The lane profile shows the
+  completion held by the reorderer in 98.1% and 96.9% of the cycles on the
+  TX lanes, against 3.0% and 3.6% on the RX lanes, with an interrupt for
+  every 1.4 TX entries on average, and the agent costs 3.31 requests a packet against
+  the 0.55 measured at e7f03af. Not traced further. On 244e743 the
+  full64one input, without the captures, ran TX at 100.0%.
 
 * ``test-case-malrate-two``: with two-descriptor chains and indirect tables
   at 64 bytes, the good RX queue of port 0 reaches 105.18% of line rate over
