@@ -111,7 +111,10 @@ Hand-over
 
 Walks go to the mover oldest first among the finished ones, and never ahead
 of an older walk of their own queue, so each queue's walks go in avail order.
-A finished walk passes unfinished walks of other queues. ``wk_seq`` is 0 for the first walk after reset and one more for each
+A finished walk passes unfinished walks of other queues. The walk after the
+one just handed over competes for the next hand-over at once, so two queues
+whose walks are all finished send them in launch order and never alternate
+one walk at a time. ``wk_seq`` is 0 for the first walk after reset and one more for each
 walk or token handed over, modulo 256. A walk discarded on RX link loss or
 by a queue stop is never handed over and uses no sequence number.
 
@@ -221,9 +224,11 @@ traffic. In the first the queue's walks are finished and one is offered, in
 the second five walks of the queue (chains of three at a 200-cycle round
 trip, some still walking) wait behind another queue's offered walk. Each
 stop must raise ``stop_idle`` within 300 cycles (R plus 2 us), not while a
-read of the queue is outstanding, and hand over no walk of the queue. It also
+read of the queue is outstanding, and hand over no walk of the queue. In a
+last case two queues each have four walks finished behind the blocked sink,
+and when it opens the walks must leave in launch order. It also
 checks that no output moves while ``clk_en`` is low and that no control
-output is unknown after reset. ``make test-fetch-faults`` plants eleven
+output is unknown after reset. ``make test-fetch-faults`` plants thirteen
 faults in copies of the RTL and fails unless the smoke testbench catches
 each one. ``make timing-fetch`` places and routes the slice out of context
 for the LFE5U-85F at speed grade 8 against 66.7 MHz.

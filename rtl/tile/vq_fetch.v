@@ -550,7 +550,15 @@ module vq_fetch #(
     // registered pick is never stale, only possibly not the oldest.
     wire [15:0] ho_busy_mask = ho_busy ? (16'd1 << ho_ctx) : 16'd0;
     wire [15:0] ho_take_mask = (ho_start || ho_drop) ? (16'd1 << ho_h) : 16'd0;
-    wire [15:0] ho_ready_set = active & done & ~err_pend & leader & ~ho_busy_mask & ~ho_take_mask;
+
+    // The walk after one freed in this cycle is its queue's leader from the
+    // next edge, but the pick made now starts the next hand-over, so it
+    // counts as leader already. Without it two backed-up queues alternate
+    // one walk at a time and split the reorderer's groups into single entries.
+    wire [15:0] ho_next_mask = (ho_free && has_next[ho_free_ctx]) ?
+                               (16'd1 << next_ctx[4*ho_free_ctx +: 4]) : 16'd0;
+    wire [15:0] ho_ready_set = active & done & ~err_pend & (leader | ho_next_mask) &
+                               ~ho_busy_mask & ~ho_take_mask;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -822,6 +822,8 @@ module tb_vq_fetch;
     localparam [15:0] F_IND = 16'd4;
 
     integer k;
+    integer j;
+    integer first_ho;
     integer seed;
     integer err_q [0:31];
     integer err_code [0:31];
@@ -1104,6 +1106,42 @@ module tb_vq_fetch;
             fail("walk of the stopped queue handed over");
         check_good(28);
         $display("stop behind a held walk: stop_idle after %0d cycles", stop_cycles);
+
+        // ---- two queues with finished walks held at a blocked hand-over
+        // Every walk of both queues is finished when the sink opens, so
+        // the walks must leave in launch order, the first queue's four
+        // before the second queue's four, and never alternating.
+        for (k = 0; k < 2; k = k + 1) begin
+            setup_queue(30 + k, 4, 0, 1, 0);
+            for (j = 0; j < 4; j = j + 1) begin
+                desc(30 + k, j, 64'h6E000 + 64'h1000 * k + 64'h100 * j, 20, IS_TX ? 16'd0 : F_WRITE, 0);
+                post(30 + k, j);
+            end
+        end
+        sink_block = 1'b1;
+        @(negedge clk);
+        first_ho = ho_n;
+        for (k = 0; k < 2; k = k + 1) begin
+            doorbell(30 + k);
+            j = 0;
+            while (walk_starts[30 + k] < 4 && j < 20000) begin
+                @(negedge clk);
+                j = j + 1;
+            end
+            repeat (400) @(negedge clk);
+        end
+        sink_block = 1'b0;
+        run_quiet(100000);
+        check_good(30);
+        check_good(31);
+        if (ho_n - first_ho != 8)
+            fail("not every held walk of the two queues handed over");
+        for (k = 0; k < 8 && first_ho + k < ho_n; k = k + 1)
+            if (ho_list[(first_ho + k) % 1024][33:24] != (k < 4 ? 30 : 31)) begin
+                $display("  hand-over %0d of the two queues is of queue %0d", k, ho_list[(first_ho + k) % 1024][33:24]);
+                fail("finished walks not handed over oldest first");
+            end
+        $display("two held queues: %0d walks handed oldest first", ho_n - first_ho);
 
         // ---- trace against hand-over
         if (we_n != ho_n)

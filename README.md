@@ -88,7 +88,7 @@ CI are recorded under `runs/`.
 | What | State |
 |---|---|
 | Full image meets every clock on the committed seed and one other | Not met. The four-seed run on faba989 (`runs/2026-12-21-pnr-full-5`) routed seeds 1 and 3: core (51.01, 54.06), rx0, rx1, sdram0 and usb pass on both; tx (106.41, 115.14 MHz: port 1's TX FIFO read-side reset flop across the die) and sdram1 (133.16, 125.94 MHz: DQ input flop straight into a far read-slot block RAM) miss on both; seeds 2 and 4 were stopped unrouted after 100 minutes, so no bitstream was packed. Main has three RTL changes made after that netlist (agent, emulator front, TX FIFO reset tail). |
-| Full-rate runs at line rate with late releases 0 | Met for full64one only. At 244e743 (`runs/2026-12-21-full-late`): fullmix at line rate with 406 and 415 late releases (608 and 644 on 84aa91b), mostly 256-byte reads with little jitter that find a long access under way; balance2048 3 and 0, balance1792 0 and 3 (755 / 466 and 309 / 369 before); full64 (two descriptors a chain) at TX 89.7 and 89.9%, RX 83.3 and 84.5%, 1 and 1 late, 779 and 677 RX frames dropped, the tile port held 27.6% of cycles (TX 93.5% and 14,943 / 9,653 late before). |
+| Full-rate runs at line rate with late releases 0 | Not met. full64one reaches line rate again with the hand-over fix of `runs/2026-12-21-full-stall` but releases 6 and 3 responses late; a tree of f278a86 with the fetch slice of a3b749a gives 10 and 2, so the late releases are not from the fetch slice, and they were not traced. Earlier, met for full64one only. At 244e743 (`runs/2026-12-21-full-late`): fullmix at line rate with 406 and 415 late releases (608 and 644 on 84aa91b), mostly 256-byte reads with little jitter that find a long access under way; balance2048 3 and 0, balance1792 0 and 3 (755 / 466 and 309 / 369 before); full64 (two descriptors a chain) at TX 89.7 and 89.9%, RX 83.3 and 84.5%, 1 and 1 late, 779 and 677 RX frames dropped, the tile port held 27.6% of cycles (TX 93.5% and 14,943 / 9,653 late before). |
 | Emulator SDRAM side alone at 177.8 MHz on every seed | Not met. 181.5 MHz on the default seed of `make timing-hme` at 6fe44d4 but 168.6 and 164.9 MHz on seeds 1 and 2; the host-wait work after it costs 3 to 5% (173 to 177 MHz on three seeds of a later version), limited by block RAM clock to output and the pick logic. At 244e743 172.86, 177.12 and 176.27 MHz on the default seed and seeds 2 and 3 (176.24, 167.98 and 169.92 at 84aa91b), the worst path the pick into the due read queue. The channel is about 8,400 cells against the plan's 2,800, the host-wait rules about 765 of them |
 | Directed top-level cases of review rows 4, 5, 7, 9, 10, 14 and 17 | Built, in the release set and not in CI. On b510ab6 (working tree, `runs/2026-12-21-directed-misses`): `make test-cases-release` passes (link loss by cable pull and RXC stop at line rate with MDIO polled every 20 and 82 us, all 1,024 queues from random context SRAM, a good queue beside malformations with and without a self-loop on its lane); `make test-cases` passes the window, ECC, stall and queue stop cases and fails the SDRAM reset case (the SDRAM model counts 9 refreshes owed after a channel's re-initialisation, since the merged design of 84aa91b), so it stays out of CI; `test-cases-misses` fails as listed on RX with two-descriptor chains beside malformations (90.15%, the ring engine launches nothing during other queues' visits); `test-cases-faults` fails on its `fault_stop` row, which the stop case no longer catches, and the other twelve planted faults are caught. |
 | Emulator late releases 0 on its own 16-seed bench | `make test-hme-seeds` at 244e743: the 64-byte mix has no late release on any of the 16 seeds, but the tile overload case added in 244e743 releases one read late on seed 13 (15 of 16 pass); the target left CI as a listed miss in c91f0ae |
