@@ -82,3 +82,10 @@ late releases came with the merge as well, and they were not traced here.
 The reorderer's own weakness remains. A completion stream that alternates
 queues keeps every group at one entry, because only the newest group is
 open for joining.
+
+``make test-cases`` fails on ``test-case-memreset`` both before and after.
+On ed786b6 it reports 229 reads and 64 writes of channel 0 and 241 reads
+and 51 writes of channel 1 over the 200-cycle round-trip bound. With the
+fix it reports ``channel 0 ready high during the sdram0 reset`` twice, 99 ns
+after the reset began, and no round-trip error. Neither was traced. The
+other six cases of the group pass with the fix.

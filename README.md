@@ -93,7 +93,7 @@ CI are recorded under `runs/`.
 | Directed top-level cases of review rows 4, 5, 7, 9, 10, 14 and 17 | Built, in the release set and not in CI. On b510ab6 (working tree, `runs/2026-12-21-directed-misses`): `make test-cases-release` passes (link loss by cable pull and RXC stop at line rate with MDIO polled every 20 and 82 us, all 1,024 queues from random context SRAM, a good queue beside malformations with and without a self-loop on its lane); `make test-cases` passes the window, ECC, stall and queue stop cases and fails the SDRAM reset case (the SDRAM model counts 9 refreshes owed after a channel's re-initialisation, since the merged design of 84aa91b), so it stays out of CI; `test-cases-misses` fails as listed on RX with two-descriptor chains beside malformations (90.15%, the ring engine launches nothing during other queues' visits); `test-cases-faults` fails on its `fault_stop` row, which the stop case no longer catches, and the other twelve planted faults are caught. |
 | Emulator late releases 0 on its own 16-seed bench | `make test-hme-seeds` at 244e743: the 64-byte mix has no late release on any of the 16 seeds, but the tile overload case added in 244e743 releases one read late on seed 13 (15 of 16 pass); the target left CI as a listed miss in c91f0ae |
 | CI within twenty minutes | Not met: the clean-clone run at 3da034d took 1,812 s, of which 1,706 s compiling the top-level testbench (its largest generated C++ file is 6.3 MB); each planted fault builds its own copy, so `make mutate` allows 2,700 s a fault. `make coverage`, in CI since 80fc504 and not yet run in a clean-clone CI run, builds one more, instrumented copy (134 to 231 s on the shared machine) and runs for about a minute |
-| Directed case `test-case-memreset` in the plain build | Fails on 2ca94ed and on a clean export of 84aa91b alike: `sdram1: refresh rate: 9 refreshes owed` 97 us after the sdram1 reset with 41 requests outstanding; passes in the coverage build, whose random draws differ. Not traced. |
+| Directed case `test-case-memreset` in the plain build | Fails on 2ca94ed and on a clean export of 84aa91b alike: `sdram1: refresh rate: 9 refreshes owed` 97 us after the sdram1 reset with 41 requests outstanding; passes in the coverage build, whose random draws differ. Not traced. On ed786b6 it fails again (229 reads and 64 writes of channel 0 and 241 reads and 51 writes of channel 1 over the 200-cycle round-trip bound), and with the hand-over fix of `runs/2026-12-21-full-stall` on `channel 0 ready high during the sdram0 reset`, 99 ns into the reset. Not traced. |
 | Directed case `test-case-stop` | Fails on 2ca94ed and on a clean export of 84aa91b: after the STOP of queue 0, queue 4 on the same lane returns used ids out of avail order (`queue 4: used id 15, expected head 112`, 63 errors). Not traced; the case is left out of the coverage runs. |
 | Reposting agent unit bench on other seeds | `make test-agent` passes on its CI seed 1, but seeds 2 and 3 fail (11 and 7 errors, passes started with no interrupt or poll, a head posted while the tile holds it), and seed 1 fails under `--coverage-line` (2 doorbell-order errors), so the bench's outcome depends on its random draws. Not traced. |
 | Interrupt moderation | Not built; the context keeps 29 bits for it (`doc/spec.rst`). |
