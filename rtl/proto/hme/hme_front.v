@@ -248,7 +248,9 @@ module hme_front #(
     wire       new_gen = ~e_gen[new_id];
 
     wire open_new = link_ok & ~replaying & slot_avail & ~ring_full & (sel_host | jit_avail);
-    wire q_ready = in_req | open_new;
+    // The later beats of a write already accepted also wait while the
+    // SDRAM domain is down, so that no port takes a transfer through a reset.
+    wire q_ready = (in_req & link_ok) | open_new;
     wire q_fire  = q_valid & q_ready;
     wire q_first = q_fire & ~in_req;
 
