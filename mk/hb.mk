@@ -10,7 +10,7 @@ AGENT_VFLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -I$(DEFS_DIR) 
 
 UNIT_TESTS += test-agent
 
-.PHONY: test-agent test-agent-faults
+.PHONY: test-agent test-agent-seeds test-agent-faults
 
 # build a bench from the testbench files and the agent source given as $(2)
 define agent_build
@@ -26,6 +26,19 @@ test-agent: $(AGENT_BUILD)/obj/tb_agent
 	$< +verilator+seed+1 +error_limit=1000 > $(AGENT_BUILD)/tb_agent.log 2>&1 || true
 	grep -m 20 -E "ERROR|tb:|tb_agent" $(AGENT_BUILD)/tb_agent.log
 	grep -q '^PASS' $(AGENT_BUILD)/tb_agent.log
+
+# the bench on seeds 1 to 16, three at a time
+AGENT_SEEDS ?= $(shell seq 1 16)
+
+test-agent-seeds: $(AGENT_BUILD)/obj/tb_agent
+	mkdir -p $(AGENT_BUILD)/seeds
+	printf '%s\n' $(AGENT_SEEDS) | xargs -P $(AGENT_JOBS) -I{} sh -c \
+	    'timeout 900 $< +verilator+seed+{} +error_limit=1000 > $(AGENT_BUILD)/seeds/seed_{}.log 2>&1' || true
+	status=0; for seed in $(AGENT_SEEDS); do \
+	    log=$(AGENT_BUILD)/seeds/seed_$$seed.log; \
+	    echo "seed $$seed: $$(grep -h '^PASS\|^FAIL' $$log || echo 'no verdict'), $$(grep -c ' ERROR ' $$log) errors $$(grep -m 1 ' ERROR ' $$log | cut -c 1-150)"; \
+	    grep -q '^PASS' $$log || status=1; \
+	done; exit $$status
 
 # Each planted fault, in a copy of the agent, must turn the bench from PASS to FAIL.
 test-agent-faults:

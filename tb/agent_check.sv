@@ -105,6 +105,7 @@ module agent_check #(
     bit [3:0]  err_slot;
     longint    poll_origin;        // cycle at which RUN and POLL both became set, -1 while off
     longint    polls_before;       // expiries of earlier poll periods
+    longint    poll_last;          // last expiry before the timer was last switched off, -1 if none
 
     // counters, in register order from 0x040
     history    h_count [8];
@@ -288,6 +289,8 @@ module agent_check #(
     function automatic bit poll_between(longint t_low, longint t_high);
         longint period;
         longint k;
+        if (poll_last >= t_low - 2 && poll_last <= t_high + 2)
+            return 1;
         if (poll_origin < 0)
             return 0;
         period = longint'(poll_period) + 1;
@@ -479,6 +482,7 @@ module agent_check #(
         err_slot = 0;
         poll_origin = -1;
         polls_before = 0;
+        poll_last = -1;
         status_changed();
         for (int i = 0; i < 8; i++) begin
             count[i] = 0;
@@ -560,6 +564,14 @@ module agent_check #(
                 ctrl_irq = data[1];
                 ctrl_poll = data[2];
                 if (was_polling && !(ctrl_run && ctrl_poll)) begin
+                    // A flag set by the last expiry stays set after the
+                    // timer stops, until the slot's next used idx read.
+                    longint period;
+                    longint k;
+                    period = longint'(poll_period) + 1;
+                    k = (cycle - poll_origin) / period;
+                    if (k >= 1)
+                        poll_last = poll_origin + k * period;
                     polls_before = polls_at(cycle);
                     poll_origin = -1;
                 end else if (!was_polling && ctrl_run && ctrl_poll)
@@ -701,7 +713,7 @@ module agent_check #(
             if (start_after[s])
                 err($sformatf("slot %0d: request %s before its outstanding response returned", s, entry));
             pending = last_event[s] >= last_clear[s] - 1 && last_event[s] >= 0 && last_event[s] <= offer_since;
-            if (ctrl_poll && poll_between(last_clear[s], offer_since))
+            if (poll_between(last_clear[s], offer_since))
                 pending = 1;
             if (!pending)
                 err($sformatf("slot %0d: pass started (%s) with no interrupt, poll or start since the last one", s, entry));

@@ -30,6 +30,16 @@ FAULTS = {
     "error_does_not_stop": [(
         "wire [15:0] running = (ctrl_run && !err_flag) ? enable : 16'd0;",
         "wire [15:0] running = ctrl_run ? enable : 16'd0;")],
+    # the pending flag survives the used idx read, so passes follow one another
+    "flag_not_cleared": [(
+        "pending <= running & ((pending & ~issued_used) | irq_match | {16{poll_fire}});",
+        "pending <= running & (pending | irq_match | {16{poll_fire}});")],
+    # the poll timer keeps firing after CTRL.POLL is cleared
+    "poll_after_poll_off": [(
+        "wire        poll_fire = ctrl_run && ctrl_poll && (poll_count == poll_period);",
+        "wire        poll_fire = ctrl_run && (poll_count == poll_period);"), (
+        "else if (!(ctrl_run && ctrl_poll) || poll_fire)",
+        "else if (!ctrl_run || poll_fire)")],
     "irq_without_ctrl_irq": [(
         "irq_match[i] = irq_valid && irq_ready && ctrl_irq && running[i] &&",
         "irq_match[i] = irq_valid && irq_ready && running[i] &&")],

@@ -716,8 +716,13 @@ module tb_agent;
         t.last_avail = 506;
         t.used_idx = 270;
         t.frozen = 1;
+
+        // distinct heads, since a head returns only once while it is out
+        for (int i = 0; i < 256; i++)
+            heads.push_back(i);
+        heads.shuffle();
+        heads = heads[0:19];
         for (int i = 0; i < 20; i++) begin
-            heads.push_back(urand_range(0, 255));
             put32(t.used + 4 + 8 * ((250 + i) % 256), {16'hBEEF, 16'(heads[i])});
             put32(t.used + 8 + 8 * ((250 + i) % 256), 32'd64);
             t.expect_heads.push_back(heads[i]);
