@@ -395,6 +395,11 @@ module agent_check #(
     function automatic void begin_start(int s);
         doorbell_due d = new();
         trace(s, "starts");
+        // A doorbell this slot dropped at its stop is never written once it
+        // runs again, and it must not take the place of the start doorbell.
+        for (int i = due.size() - 1; i >= 0; i--)
+            if (due[i].slot == s && due[i].optional)
+                due.delete(i);
         d.queue = int'(cfg_queue[s]);
         d.slot = s;
         d.decided = cycle;

@@ -260,6 +260,13 @@ is the first notification. It counts in ``DB_RUNG`` and in no other counter.
 A slot that still has a request outstanding starts once the response is
 back.
 
+The start doorbell is decided when the slot starts (for a slot with a
+request outstanding, when that response is back), and it keeps the decision
+order of step 4. It is therefore written after every doorbell decided from
+an avail_event read that returned before the start, and before every one
+decided from a read that returns after it. Slots that start in the same cycle
+ring in any order.
+
 When a slot stops running (its ``ENABLE`` bit or ``CTRL.RUN`` cleared, or an
 error), it issues no further request and its pending flag is cleared. A
 request already offered on the port stays offered until it is taken, as the

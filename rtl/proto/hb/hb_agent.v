@@ -381,6 +381,28 @@ module hb_agent (
                       (running & ~active & pending) |
                       (running & active & buf_wait & {16{free_chunk}}));
 
+    // Doorbells must be handed over in decision order, and a start decides
+    // its doorbell when the slot starts. Each start therefore notes how
+    // many responses had been queued by then, and once the engine has taken
+    // that many it goes ahead of every later response.
+    reg  [4:0]  pushed;
+    reg  [4:0]  taken;
+    reg  [79:0] start_mark;       // 5 bits a slot
+    reg  [15:0] ahead_clear;
+    wire [15:0] start_due   = running & start & ~waiting & ~queued & ahead_clear;
+    wire        start_first = |start_due;
+
+    // Slots that start together ring in any order, so a fixed priority
+    // will do here and keeps the round robin below off this path.
+    reg  [3:0]  start_pick;
+    always @(*) begin : pick_start
+        integer k;
+        start_pick = 4'd0;
+        for (k = 15; k >= 0; k = k - 1)
+            if (start_due[k])
+                start_pick = k[3:0];
+    end
+
     reg  [3:0]  rr_next;
     reg  [3:0]  go_pick;
     reg         go_found;
@@ -692,7 +714,12 @@ module hb_agent (
 
             case (state)
                 E_IDLE: begin
-                    if (!init_busy && event_valid && !event_pop) begin
+                    if (!init_busy && start_first) begin
+                        cur_slot  <= start_pick;
+                        cur_event <= 1'b0;
+                        cur_error <= 1'b0;
+                        state     <= E_LOAD;
+                    end else if (!init_busy && event_valid && !event_pop) begin
                         cur_slot  <= event_data[20:17];
                         cur_event <= 1'b1;
                         cur_error <= event_data[16];
@@ -867,6 +894,29 @@ module hb_agent (
             read_offset[cur_slot] <= hreq_addr[3:1];
     wire [15:0] issued_used = (issue_first && issue_step == ST_USED_IDX) ? cur_bit : 16'd0;
     wire [15:0] clear_stop  = (eval_step && (nx_idle || nx_start)) ? cur_bit : 16'd0;
+
+    // responses queued and taken, and where each start stands among them
+    wire [15:0] start_new = running & ~running_d;
+
+    always @(posedge clk or negedge rst_n) begin : start_order
+        integer k;
+        if (!rst_n) begin
+            pushed      <= 5'd0;
+            taken       <= 5'd0;
+            start_mark  <= 80'd0;
+            ahead_clear <= 16'd0;
+        end else begin
+            if (event_push)
+                pushed <= pushed + 5'd1;
+            if (event_pop)
+                taken <= taken + 5'd1;
+            for (k = 0; k < 16; k = k + 1) begin
+                if (start_new[k])
+                    start_mark[5*k +: 5] <= pushed;
+                ahead_clear[k] <= !start_new[k] && (ahead_clear[k] || taken == start_mark[5*k +: 5]);
+            end
+        end
+    end
 
     wire        engine_error = eval_step && nx_error && !err_flag;
     wire        db_error     = db_busy && rb_ack && rb_err && !err_flag && !engine_error;

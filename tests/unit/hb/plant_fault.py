@@ -30,6 +30,10 @@ FAULTS = {
     "error_does_not_stop": [(
         "wire [15:0] running = (ctrl_run && !err_flag) ? enable : 16'd0;",
         "wire [15:0] running = ctrl_run ? enable : 16'd0;")],
+    # a start waits behind every response, so later decisions overtake its doorbell
+    "start_behind_responses": [(
+        "wire        start_first = |start_due;",
+        "wire        start_first = 1'b0;")],
     # the pending flag survives the used idx read, so passes follow one another
     "flag_not_cleared": [(
         "pending <= running & ((pending & ~issued_used) | irq_match | {16{poll_fire}});",
