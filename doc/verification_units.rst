@@ -204,7 +204,7 @@ stale responses and reset      two responses with no request, then a core reset 
 in a copy of the agent and requires the bench to report an error that the
 unchanged agent does not report (error lines are compared with their numbers
 blanked), so that it still means something while the unchanged agent fails.
-It builds nine benches, three at a time, and is not part of ``make unit``.
+It builds twelve benches, three at a time, and is not part of ``make unit``.
 
 Readings of the specification that the checker takes:
 
@@ -223,30 +223,58 @@ Readings of the specification that the checker takes:
 * Counters and the published indices may trail the port by up to 256 cycles,
   because the agent takes a response in before it acts on it. At rest they
   must be exact.
+* A flag set by a poll expiry stays set when ``CTRL.POLL`` is cleared, until
+  the slot's next used idx read, so a pass may start after the timer has
+  stopped. The checker keeps the time of the last expiry before each stop of
+  the timer and accepts exactly that one.
+* The start doorbell is decided when the slot starts (or, for a slot with a
+  request outstanding, when its response returns), and it takes its place
+  in the decision order like any other.
+* A doorbell that a slot dropped at its stop is never written once the slot
+  runs again, so its decision is forgotten at the restart and cannot take the
+  place of the start doorbell.
 
-Results of the agent bench at 0bd6625, on the agent of 89b72d4, made in the
-working tree (record in ``runs/2026-12-21-agent-unit``):
+``make test-agent-seeds`` runs the bench on seeds 1 to 16, three at a time,
+and fails if any seed fails. The bench used to pass on seed 1 only by its
+draws. On main at f5ba1a1 it failed on 13 of the 16 seeds, and the seed-1
+build with ``--coverage-line`` failed too, with three first errors:
+
+======================================== ============================== ===================================================
+First error                              Seeds                          Cause and fix
+======================================== ============================== ===================================================
+head posted while the tile holds it      3, 5, 6, 7, 10, 11, 15, 16     the example case drew its 20 heads at random, so
+                                                                        two were equal on about half the seeds; the
+                                                                        heads are now distinct
+pass started with no interrupt, poll or  2, 4, 13 (later on 3 and 7)    the checker forgot a poll expiry once
+start                                                                   ``CTRL.POLL`` was cleared (see the readings
+                                                                        above)
+doorbell written before an earlier       12, 14, coverage build         agent fault: responses had priority over starts
+decision                                 (later on 5, 6, 11, 15, 16)    in the engine, so a start doorbell waited behind
+                                                                        other slots' passes (370 cycles on seed 5) and
+                                                                        their later decisions rang first; each start now
+                                                                        notes the responses queued before it and goes
+                                                                        ahead of every later one
+======================================== ============================== ===================================================
+
+With the bench fixed and the old agent, only the doorbell order was left,
+on 10 of 16 seeds. A fourth cause showed once the agent's timing changed
+(seed 2 in the stop case): the checker matched the restarted slot's start
+doorbell to a decision the slot had dropped at its stop.
+
+Results at 2348fd4 (``make test-agent-seeds``, the
+seed-1 bench built with ``--coverage-line``, ``make test-agent-faults``):
 
 ========================== ===================================================
 Target                     Result
 ========================== ===================================================
-``test-agent``             fail, 57 errors of two causes: the first register
-                           access after a core reset is acknowledged after 12
-                           cycles (the agent holds accesses while it clears its
-                           slot memories), and a pass that finds nothing new
-                           writes used_event and reads used idx again instead
-                           of going idle (28 times, once a slot and start).
-                           Every other check passed: 129,832 requests, 1,605
-                           passes, 12,447 batches, 25,868 chunks, 11,730
-                           doorbell decisions to ring and 679 to skip, 35 of
-                           them across the index wrap, the example request
-                           for request. 18 s for 31 ms simulated.
-``test-agent-faults``      all 9 planted faults caught
+``test-agent-seeds``       pass on all 16 seeds, 2,094,763 requests and
+                           48,529 passes judged; seed 1: 131,600 requests,
+                           3,084 passes, 13,495 doorbell decisions to ring
+                           and 3,069 to skip, 69 near the index wrap, 12 s
+                           for 31 ms simulated
+coverage build, seed 1     pass (2 doorbell-order errors before)
+``test-agent-faults``      all 12 planted faults caught
 ========================== ===================================================
-
-With the second cause removed in a copy of the agent (the used_event-current
-flag cleared only when a slot starts), the bench passed every phase and
-failed only on the first access after reset.
 
 ============================ ==================================================== ==========================================
 Fault                        Change                                               First error the unchanged agent does not show
@@ -256,12 +284,21 @@ avail_idx_before_entries     a batch's avail idx written before the avail       
 doorbell_rule_inverted       rings when avail_event does not ask for it           ``DB_SKIPPED`` reads 1, model 0
 avail_idx_one_ahead          avail idx written one above the entries written      avail idx write data
 no_used_idx_reread           goes idle after the used_event write                 the example's requests differ
-chunk_crosses_block          the used entries read may pass a 256-byte block      used entries read of 44 bytes, expected 36
+chunk_crosses_block          the used entries read may pass a 256-byte block      used entries read of 52 bytes, expected 44
 id_high_half                 avail entries take id bits 31:16                     avail entries write data
 error_clear_while_busy       ``STATUS.ERROR`` cleared while busy                  ``STATUS`` read
 error_does_not_stop          an error does not stop the slots                     a request of a slot that is not running
+start_behind_responses       a start waits behind every response                  a doorbell written before an earlier
+                                                                                  decision
+flag_not_cleared             the pending flag survives the used idx read          a pass with no interrupt, poll or start
+poll_after_poll_off          the poll timer fires without ``CTRL.POLL``           a pass with no interrupt, poll or start
 irq_without_ctrl_irq         interrupt messages set pending without ``CTRL.IRQ``  a pass with no interrupt, poll or start
 ============================ ==================================================== ==========================================
+
+The checker still lets a slot that stopped write a doorbell it had not
+handed over, for up to 2,000 cycles after the stop. It cannot see the
+hand-over, and after an error the agent goes on for up to 1,024 cycles
+taking in responses, so a register stop gets the same allowance.
 
 The bench has not run ``hb_regbus_arb`` or the three-way ``hb_host_merge``
 alone. Both carry traffic in the line-rate runs, where the agent checker and

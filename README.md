@@ -71,7 +71,7 @@ CI are recorded under `runs/`.
 | Triggered trace captures at line rate read out over USB as the PC does, no event lost, every request rebuilt | `make test-top-trace` (c9645bc): four captures in the 64-byte and mixed line-rate runs, LOST 0; 1,157 and 826 requests whole from doorbell to interrupt decision at the start of traffic, 1,112 and 774 rebuilt from their walk start in steady state; the rebuild fails on a capture with one event removed (`make test-trace-rebuild`, 23 bad captures rejected) |
 | The reposting agent keeps every queue full at 64-byte line rate, with no late release | `make tb-run-full64one` at 244e743: all four port directions at line rate (TX 100.0%, RX 100.1 and 100.2%), no RX frame dropped, `LATE` 0 on both channels, 38.3 SDRAM busy cycles a packet against 44.8, data efficiency 88.1 and 87.5%, the tile port held by the emulator 24.3% of cycles, errors 0 (`runs/2026-12-21-full-late`); the agent's own cost was measured at e7f03af, 0.55 requests and 2.81 words a packet (`runs/2026-12-21-full-agent`) |
 | Channel balance at 2,048 and 1,792 byte buffer strides (review row 2) | `make test-top-balance` at 244e743: busy counts 1.9% and 0.5% apart; both runs still fail on 3 late releases each, see Open |
-| Reposting agent unit bench from the specification, every ordering rule checked at the host-side port | `make test-agent`, in CI (6b93f0e: 128,559 requests, 3,021 passes, 0 errors); `make test-agent-faults` catches all 9 faults planted in copies of the agent (c91f0ae) |
+| Reposting agent unit bench from the specification, every ordering rule checked at the host-side port | `make test-agent`, in CI; `make test-agent-seeds` passes on seeds 1 to 16 and the bench built with `--coverage-line` passes on seed 1 (2348fd4: 2,094,763 requests and 48,529 passes judged over the 16 seeds); `make test-agent-faults` catches all 12 faults planted in copies of the agent (2348fd4) |
 | Hold within every clock of the routed image | nextpnr's post-route hold analysis reports no violation on the 2847196 image, seed 3, and the faba989 image, seeds 1 and 3 (worst hold slack derived from the SDF 0.358, 0.359 and 0.317 ns); `scripts/pnr_summary.py` requires the post-route clock lines and fails on a violation block (`runs/2026-12-21-pnr-full-4`, `runs/2026-12-21-pnr-full-5`) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | `make test-cdc-netlist` (in CI) finds no crossing outside the table of `doc/clocks_resets.rst`; `make cdc-check` on the routed 2847196 image, seed 3: every crossing within its bound, the closest 13.70 ns against 40 ns (`runs/2026-12-21-pnr-full-4`); the same on the faba989 image, seeds 1 and 3, the closest 14.61 ns against 40 ns (`runs/2026-12-21-pnr-full-5`) |
 | Unit tests of every unit and specification-based tests by a second hand (field map at maximum widths, random-initial-memory set-up of all 1,024 queues, one outstanding request per tag, SDRAM reset replay, core reset epoch) | `make unit`; `doc/verification_units.rst`; `make test-spec-faults` catches all 13 planted faults (6fc4ae1) |
@@ -95,7 +95,6 @@ CI are recorded under `runs/`.
 | CI within twenty minutes | Not met: the clean-clone run at 3da034d took 1,812 s, of which 1,706 s compiling the top-level testbench (its largest generated C++ file is 6.3 MB); each planted fault builds its own copy, so `make mutate` allows 2,700 s a fault. `make coverage`, in CI since 80fc504 and not yet run in a clean-clone CI run, builds one more, instrumented copy (134 to 231 s on the shared machine) and runs for about a minute |
 | Directed case `test-case-memreset` in the plain build | Fails on 2ca94ed and on a clean export of 84aa91b alike: `sdram1: refresh rate: 9 refreshes owed` 97 us after the sdram1 reset with 41 requests outstanding; passes in the coverage build, whose random draws differ. Not traced. |
 | Directed case `test-case-stop` | Fails on 2ca94ed and on a clean export of 84aa91b: after the STOP of queue 0, queue 4 on the same lane returns used ids out of avail order (`queue 4: used id 15, expected head 112`, 63 errors). Not traced; the case is left out of the coverage runs. |
-| Reposting agent unit bench on other seeds | `make test-agent` passes on its CI seed 1, but seeds 2 and 3 fail (11 and 7 errors, passes started with no interrupt or poll, a head posted while the tile holds it), and seed 1 fails under `--coverage-line` (2 doorbell-order errors), so the bench's outcome depends on its random draws. Not traced. |
 | Interrupt moderation | Not built; the context keeps 29 bits for it (`doc/spec.rst`). |
 
 ### Known issues
@@ -115,8 +114,9 @@ CI are recorded under `runs/`.
 * A context operation is accepted no earlier than its second cycle, a
   register access takes three cycles and a device reset 8,196 cycles; the
   tile leaves reset one cycle after the rest of the core domain.
-* The reposting agent is 2,389 LUT4, 268 CCU2C and 93 distributed-RAM cells
-  against its 2,000-LUT budget. Its doorbell error (kind 3) cannot occur in
+* The reposting agent is 2,544 LUT4, 274 CCU2C and 93 distributed-RAM cells
+  against its 2,000-LUT budget (2348fd4; the start ordering added 165 LUT4).
+  Alone it makes 75.48 MHz against 66.7 (77.08 before that change). Its doorbell error (kind 3) cannot occur in
   the image and is reached only by its unit bench.
 * The emulator's state synchronizers of both channels take `core_ok &
   init_done` through a gate in front of their first flop, so a glitch can be
