@@ -71,7 +71,7 @@ CI are recorded under `runs/`.
 | Triggered trace captures at line rate read out over USB as the PC does, no event lost, every request rebuilt | `make test-top-trace` (c9645bc): four captures in the 64-byte and mixed line-rate runs, LOST 0; 1,157 and 826 requests whole from doorbell to interrupt decision at the start of traffic, 1,112 and 774 rebuilt from their walk start in steady state; the rebuild fails on a capture with one event removed (`make test-trace-rebuild`, 23 bad captures rejected); with the fetch slice's new hand-over order the rebuild of 05e8e85 passes the three captures that 340dd46 reads out (1,159 and 768 whole, 728 from walk start in steady state, none broken) and rejects every planted fault, 26 bad captures rejected, but the 64-byte run times out, see Open |
 | The reposting agent keeps every queue full at 64-byte line rate, with no late release | `make tb-run-full64one` at 244e743: all four port directions at line rate (TX 100.0%, RX 100.1 and 100.2%), no RX frame dropped, `LATE` 0 on both channels, 38.3 SDRAM busy cycles a packet against 44.8, data efficiency 88.1 and 87.5%, the tile port held by the emulator 24.3% of cycles, errors 0 (`runs/2026-12-21-full-late`); the agent's own cost was measured at e7f03af, 0.55 requests and 2.81 words a packet (`runs/2026-12-21-full-agent`) |
 | Channel balance at 2,048 and 1,792 byte buffer strides (review row 2) | `make test-top-balance` at 244e743: busy counts 1.9% and 0.5% apart; both runs still fail on 3 late releases each, see Open |
-| Reposting agent unit bench from the specification, every ordering rule checked at the host-side port | `make test-agent`, in CI (6b93f0e: 128,559 requests, 3,021 passes, 0 errors); `make test-agent-faults` catches all 9 faults planted in copies of the agent (c91f0ae) |
+| Reposting agent unit bench from the specification, every ordering rule checked at the host-side port | `make test-agent`, in CI; `make test-agent-seeds` passes on seeds 1 to 16 and the bench built with `--coverage-line` passes on seed 1 (2348fd4: 2,094,763 requests and 48,529 passes judged over the 16 seeds); `make test-agent-faults` catches all 12 faults planted in copies of the agent (2348fd4) |
 | Hold within every clock of the routed image | nextpnr's post-route hold analysis reports no violation on the 2847196 image, seed 3, and the faba989 image, seeds 1 and 3 (worst hold slack derived from the SDF 0.358, 0.359 and 0.317 ns); `scripts/pnr_summary.py` requires the post-route clock lines and fails on a violation block (`runs/2026-12-21-pnr-full-4`, `runs/2026-12-21-pnr-full-5`) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | `make test-cdc-netlist` (in CI) finds no crossing outside the table of `doc/clocks_resets.rst`; `make cdc-check` on the routed 2847196 image, seed 3: every crossing within its bound, the closest 13.70 ns against 40 ns (`runs/2026-12-21-pnr-full-4`); the same on the faba989 image, seeds 1 and 3, the closest 14.61 ns against 40 ns (`runs/2026-12-21-pnr-full-5`) |
 | Unit tests of every unit and specification-based tests by a second hand (field map at maximum widths, random-initial-memory set-up of all 1,024 queues, one outstanding request per tag, SDRAM reset replay, core reset epoch) | `make unit`; `doc/verification_units.rst`; `make test-spec-faults` catches all 13 planted faults (6fc4ae1) |
@@ -91,12 +91,14 @@ CI are recorded under `runs/`.
 | Full-rate runs at line rate with late releases 0 | Met for full64one only. At 244e743 (`runs/2026-12-21-full-late`): fullmix at line rate with 406 and 415 late releases (608 and 644 on 84aa91b), mostly 256-byte reads with little jitter that find a long access under way; balance2048 3 and 0, balance1792 0 and 3 (755 / 466 and 309 / 369 before); full64 (two descriptors a chain) at TX 89.7 and 89.9%, RX 83.3 and 84.5%, 1 and 1 late, 779 and 677 RX frames dropped, the tile port held 27.6% of cycles (TX 93.5% and 14,943 / 9,653 late before). |
 | Round trip at the tile memory port within the specification's 200 core cycles | Not met. Every top-level run times each tile request since 41cf88b, and at 6d04894 only dry stays inside it (worst read and acknowledgement 200 and 198 cycles); short reaches 217 and 207, resets 208 and 205, full64one 237 and 212, fullmix 276 and 257, the quick directed cases up to 316 (stall) (`runs/2026-12-21-round-trip`). The emulator's target marks the release, not the last beat at the port, so a read of n beats ends at +203 + n at the largest draw, the target is counted after the input stage, and responses queue after it. CI's short, resets and quick cases report the figures with `+round_trip_enforce=0`, and `make test-top-round-trip` (release set) fails on them |
 | Agent-driven 64-byte runs complete | Not met on 340dd46: full64one, full64, balance2048 and balance1792 end in their time-out with every RX frame taken, full64one with 2,882 and 3,087 of 6,000 TX frames a port; an unmodified export of 4b6349d gives the same full64one log. Not traced |
+| Agent-driven 64-byte run in one descriptor (`make tb-run-full64one`) on main | Fails at f5ba1a1: time-out at 8,000 us with the TX queues at 1,431 to 1,549 used entries (TX good 2,882 and 3,087 frames at the PHYs); 2348fd4 gives a log identical line for line. On clean exports, 919e009 completes at 4,998 us (LATE 5,527 and 3,055, before the late-release work), a3b749a completes at 4,993 us with LATE 7 and 1, and f278a86 and 247df37 time out as f5ba1a1 does, so the time-out comes with the fetch-slice and Ethernet-port changes merged in f278a86 (47dd82e, 88aad2a, 12fe95e, 6a6e031). Not traced further. |
 | Emulator SDRAM side alone at 177.8 MHz on every seed | Not met. 181.5 MHz on the default seed of `make timing-hme` at 6fe44d4 but 168.6 and 164.9 MHz on seeds 1 and 2; the host-wait work after it costs 3 to 5% (173 to 177 MHz on three seeds of a later version), limited by block RAM clock to output and the pick logic. At 244e743 172.86, 177.12 and 176.27 MHz on the default seed and seeds 2 and 3 (176.24, 167.98 and 169.92 at 84aa91b), the worst path the pick into the due read queue. The channel is about 8,400 cells against the plan's 2,800, the host-wait rules about 765 of them |
 | Directed top-level cases of review rows 4, 5, 7, 9, 10, 14 and 17 | Built, in the release set and not in CI. On b510ab6 (working tree, `runs/2026-12-21-directed-misses`): `make test-cases-release` passes (link loss by cable pull and RXC stop at line rate with MDIO polled every 20 and 82 us, all 1,024 queues from random context SRAM, a good queue beside malformations with and without a self-loop on its lane); `make test-cases` passes the window, ECC, stall and queue stop cases and fails the SDRAM reset case (the SDRAM model counts 9 refreshes owed after a channel's re-initialisation, since the merged design of 84aa91b), so it stays out of CI; `test-cases-misses` fails as listed on RX with two-descriptor chains beside malformations (90.15%, the ring engine launches nothing during other queues' visits); `test-cases-faults` fails on its `fault_stop` row, which the stop case no longer catches, and the other twelve planted faults are caught. |
 | Emulator late releases 0 on its own 16-seed bench | `make test-hme-seeds` at 244e743: the 64-byte mix has no late release on any of the 16 seeds, but the tile overload case added in 244e743 releases one read late on seed 13 (15 of 16 pass); the target left CI as a listed miss in c91f0ae |
 | CI within twenty minutes | Not met: the clean-clone run at 3da034d took 1,812 s, of which 1,706 s compiling the top-level testbench (its largest generated C++ file is 6.3 MB); each planted fault builds its own copy, so `make mutate` allows 2,700 s a fault. `make coverage`, in CI since 80fc504 and not yet run in a clean-clone CI run, builds one more, instrumented copy (134 to 231 s on the shared machine) and runs for about a minute |
-| Reposting agent unit bench on other seeds | On the agent of 84aa91b `make test-agent` passes on its CI seed 1, but seeds 2 and 3 fail (11 and 7 errors, passes started with no interrupt or poll, a head posted while the tile holds it), and seed 1 fails under `--coverage-line` (2 doorbell-order errors), so the bench's outcome depends on its random draws. Not traced. |
 | `make test-top-trace` on 340dd46 | Fails: full64one_trace times out at 12,000 us with 2,977 of 6,000 TX frames sent on port 0, so its second capture is never read out. Run to its end (`+timeout_us=40000`), TX reaches 17.39% and 17.69% of line rate with the TX lanes' completions held by the reorderer 98.1% and 96.9% of cycles; its second capture passes the rebuild (49 whole, 1,038 from walk start, none broken, 13 of 13 faults caught). Not traced (verification notes, listed misses) |
+| Directed case `test-case-memreset` in the plain build | Fails on 2ca94ed and on a clean export of 84aa91b alike: `sdram1: refresh rate: 9 refreshes owed` 97 us after the sdram1 reset with 41 requests outstanding; passes in the coverage build, whose random draws differ. Not traced. |
+| Directed case `test-case-stop` | Fails on 2ca94ed and on a clean export of 84aa91b: after the STOP of queue 0, queue 4 on the same lane returns used ids out of avail order (`queue 4: used id 15, expected head 112`, 63 errors). Not traced; the case is left out of the coverage runs. |
 | Interrupt moderation | Not built; the context keeps 29 bits for it (`doc/spec.rst`). |
 
 ### Known issues
@@ -116,8 +118,9 @@ CI are recorded under `runs/`.
 * A context operation is accepted no earlier than its second cycle, a
   register access takes three cycles and a device reset 8,196 cycles; the
   tile leaves reset one cycle after the rest of the core domain.
-* The reposting agent is 2,389 LUT4, 268 CCU2C and 93 distributed-RAM cells
-  against its 2,000-LUT budget. Its doorbell error (kind 3) cannot occur in
+* The reposting agent is 2,544 LUT4, 274 CCU2C and 93 distributed-RAM cells
+  against its 2,000-LUT budget (2348fd4; the start ordering added 165 LUT4).
+  Alone it makes 75.48 MHz against 66.7 (77.08 before that change). Its doorbell error (kind 3) cannot occur in
   the image and is reached only by its unit bench.
 * The emulator's state synchronizers of both channels take `core_ok &
   init_done` through a gate in front of their first flop, so a glitch can be
