@@ -60,7 +60,8 @@ its result, is in the verification plan.
      - Message model (mutants ``ring_agent_ring_ack``, ``ring_mover_ack``,
        ``ring_cpl_entry_ack``); ``test-case-stall`` (one channel's host port
        stalled for 2 us, or one channel's tile writes visible 2 us late, with
-       every RX buffer read back after its used entry).
+       every RX buffer read back after its used entry; passes on 4b6349d and,
+       in CI since 72abd3c, on every later commit).
    * - 5
      - A post races the avail_event write and no doorbell comes, so the
        queue stalls. The used side has the same race with used_event.
@@ -73,7 +74,7 @@ its result, is in the verification plan.
        avail_event write); interrupt check at the memory port in
        ``test-top-short``; ``test-case-window`` (posts made while the
        slice's avail_event write is in flight, no doorbell, 100 us
-       watchdog).
+       watchdog; passes on 4b6349d and in CI since 72abd3c).
    * - 6
      - Release by target time returns six reads of one frame under one tag
        out of order, and the frame is scrambled.
@@ -92,7 +93,9 @@ its result, is in the verification plan.
      - ``test-spec-hme-reset`` and ``test-hme``; ``test-case-memreset``
        (sdram1, then sdram0, reset alone under 64-byte traffic with 20 or
        more tile requests open on the channel, each answered once, and a
-       driver read at the port in the first cycle after release).
+       driver read at the port in the first cycle after release; passes on
+       2e0022d, after the warm start of 52497b8 and the host port's hold of
+       2e0022d, and in CI since 72abd3c).
    * - 8
      - A core reset alone lets a read waiting on the SDRAM side return after
        the reset and match the first new request with the same tag.
@@ -121,7 +124,8 @@ its result, is in the verification plan.
        run's MDIO poll period, where the MAC drops and counts the frames
        that arrive while BMSR shows the link down); ``test-eth-fifo`` (a
        write clock stopped just after a commit leaves none or all of the
-       frame visible, so no RX head is kept past an RXC stop).
+       frame visible, so no RX head is kept past an RXC stop). The link and
+       link-mdio cases pass on 340dd46 (51.5 and 47.2 s).
    * - 10
      - A descriptor whose next points to itself is read forever, and later
        walks fill the 16 contexts. Out-of-range indices, nested and
@@ -176,7 +180,8 @@ its result, is in the verification plan.
        accepts no client until done.
      - ``test-spec-random-init``; pipeline model (mutant ``qcm_init_gate``);
        ``test-top-x``; ``test-case-allqueues`` (all 1,024 queues enabled and
-       read back from random context SRAM at the top level).
+       read back from random context SRAM at the top level; passes on
+       340dd46, 92.9 s).
    * - 15
      - An idle dry RX queue loses its link: last_avail_idx moves back, but
        avail_event already lies past the heads and the driver has nothing to

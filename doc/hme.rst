@@ -614,20 +614,20 @@ structure) and on commit e231b75. Rates are the share of line rate of port 0
 TX and RX, then port 1 TX and RX. Tile held is the share of cycles in which
 the emulator held a tile request at its port.
 
-========= ======= =========================== ============= ======== =========== ======
-Run       Commit  Rates (%)                   LATE 0 / 1    Busy per Efficiency  Tile
-                                                            frame    0 / 1 (%)   held
-========= ======= =========================== ============= ======== =========== ======
-full64one 1cdbef5 100.0 86.7 100.0 85.7       4,876 / 4,344 43.1     not counted 27.6%
-full64one 6fe44d4 100.0 80.3 100.0 81.2       5,088 / 4,402 43.7     82.8 / 82.5 31.5%
-full64one e231b75 100.0 84.3 100.0 84.1       12,808 / 9,055 43.9    82.9 / 82.9 21.3%
-full64    1cdbef5 83.9 73.6 83.7 73.2         5,289 / 5,456 50.1     not counted 31.9%
-full64    6fe44d4 80.9 69.6 79.9 68.9         7,248 / 4,387 52.3     76.5 / 76.7 35.9%
-full64    e231b75 82.8 71.3 82.3 71.7         18,400 / 7,574 51.9    76.9 / 76.8 31.0%
-fullmix   1cdbef5 100.0 100.0 100.0 100.0     554 / 512     277.3    not counted 0.4%
-fullmix   6fe44d4 100.0 100.0 100.0 100.0     628 / 595     279.9    87.7 / 87.8 0.4%
-fullmix   e231b75 100.0 100.0 100.0 100.0     711 / 664     277.6    87.7 / 87.8 0.5%
-========= ======= =========================== ============= ======== =========== ======
+========= ======= =========================== =============== ======== =========== ======
+Run       Commit  Rates (%)                   LATE 0 / 1      Busy per Efficiency  Tile
+                                                              frame    0 / 1 (%)   held
+========= ======= =========================== =============== ======== =========== ======
+full64one 1cdbef5 100.0 86.7 100.0 85.7       4,876 / 4,344   43.1     not counted 27.6%
+full64one 6fe44d4 100.0 80.3 100.0 81.2       5,088 / 4,402   43.7     82.8 / 82.5 31.5%
+full64one e231b75 100.0 84.3 100.0 84.1       12,808 / 9,055  43.9     82.9 / 82.9 21.3%
+full64    1cdbef5 83.9 73.6 83.7 73.2         5,289 / 5,456   50.1     not counted 31.9%
+full64    6fe44d4 80.9 69.6 79.9 68.9         7,248 / 4,387   52.3     76.5 / 76.7 35.9%
+full64    e231b75 82.8 71.3 82.3 71.7         18,400 / 7,574  51.9     76.9 / 76.8 31.0%
+fullmix   1cdbef5 100.0 100.0 100.0 100.0     554 / 512       277.3    not counted 0.4%
+fullmix   6fe44d4 100.0 100.0 100.0 100.0     628 / 595       279.9    87.7 / 87.8 0.4%
+fullmix   e231b75 100.0 100.0 100.0 100.0     711 / 664       277.6    87.7 / 87.8 0.5%
+========= ======= =========================== =============== ======== =========== ======
 
 The requirements' figure of 70% data efficiency holds on every run. LATE 0
 does not hold on any of them.

@@ -1558,16 +1558,16 @@ Before the agent, the same three runs were driven by the testbench's own
 line-rate driver (testbench of d4f42ce, inputs of b80cb1c), which rewrote each
 TX key with a host-port write and read used entries itself:
 
-============ ================================ ================================
-Run          driver, b80cb1c                  agent, e7f03af
-============ ================================ ================================
-full64one    TX 98.6 / 99.9%, RX 84.5 / 83.0%, TX 100 / 100%, RX 100.7 / 100.6%,
-             44.0 busy cycles a frame, 693 /  39.2 busy cycles a packet, no
-             765 RX drops                     RX drop
-full64       TX 80.7 / 82.1%, RX 74.0 / 73.1%, TX 92.2 / 91.2%, RX 83.4 / 83.3%,
-             51.1 busy cycles a frame         44.0 busy cycles a packet
-fullmix      at line rate, LATE 710 / 736     at line rate, LATE 542 / 565
-============ ================================ ================================
+============ =================================== ===================================
+Run          driver, b80cb1c                     agent, e7f03af
+============ =================================== ===================================
+full64one    TX 98.6 / 99.9%, RX 84.5 / 83.0%,   TX 100 / 100%, RX 100.7 / 100.6%,
+             44.0 busy cycles a frame, 693 /     39.2 busy cycles a packet, no
+             765 RX drops                        RX drop
+full64       TX 80.7 / 82.1%, RX 74.0 / 73.1%,   TX 92.2 / 91.2%, RX 83.4 / 83.3%,
+             51.1 busy cycles a frame            44.0 busy cycles a packet
+fullmix      at line rate, LATE 710 / 736        at line rate, LATE 542 / 565
+============ =================================== ===================================
 
 The driver spent 1.0 to 1.1 requests a frame, mostly its TX key rewrite,
 where the agent spends 0.55.

@@ -58,38 +58,38 @@ An access to an offset not in the table completes with ``rb_err``. A write
 to a read-only register is ignored and completes without ``rb_err``.
 Registers are reset by the core reset only.
 
-====== ============ ==== =====================================================
+====== ============ ====== =====================================================
 Offset Name         Access Meaning
-====== ============ ==== =====================================================
-0x000  ID           R    ``0x4554_0100 + PORT``
-0x004  CTRL         RW   control, below
-0x008  STATUS       R    link and flush state, below
-0x00C  MDIO_DIV     RW   bits 7:0, MDC half period in core cycles minus one,
-                         reset value 9 (2.5 MHz)
-0x010  MDIO_CMD     W    bits 15:0 write data, 20:16 register, 25:21 PHY
-                         address, 26 set for a write and clear for a read.
-                         A write starts one clause 22 transaction and is
-                         ignored while ``MDIO_DATA.busy`` is set
-0x014  MDIO_DATA    R    bits 15:0 data of the last read, bit 31 busy
-0x018  MDIO_POLL    RW   bits 4:0 PHY address polled, bits 31:16 poll period
-                         in units of 1,024 core cycles (reset value 0x0100,
-                         about 5.2 ms). Reset value of the address is ``PORT``
-0x040  RX_FRAMES    R    good frames written to the RX FIFO
-0x044  RX_BYTES     R    bytes of those frames, FCS included
-0x048  RX_FCS_ERR   R    frames dropped for a bad FCS or an RGMII receive error
-0x04C  RX_RUNT      R    frames dropped for being shorter than 64 bytes
-0x050  RX_OVERSIZE  R    frames dropped for exceeding 1,518 bytes (1,522 with
-                         a VLAN tag)
-0x054  RX_NOSPACE   R    good frames dropped because the RX FIFO was full
-0x058  RX_LINK_DROP R    frames dropped because the last BMSR poll showed the
-                         link down, below
-0x060  TX_FRAMES    R    frames sent whole with a good FCS
-0x064  TX_BYTES     R    bytes of those frames, padding and FCS included
-0x068  TX_ABORT     R    frames discarded at the TX FIFO, by ``tx_abort`` or
-                         for exceeding 1,518 bytes without FCS
-0x06C  TX_CUT       R    frames cut by a TX FIFO reset and ended with a bad FCS
-0x070  LINK_DOWN    R    falling edges of ``link_up``
-====== ============ ==== =====================================================
+====== ============ ====== =====================================================
+0x000  ID           R      ``0x4554_0100 + PORT``
+0x004  CTRL         RW     control, below
+0x008  STATUS       R      link and flush state, below
+0x00C  MDIO_DIV     RW     bits 7:0, MDC half period in core cycles minus one,
+                           reset value 9 (2.5 MHz)
+0x010  MDIO_CMD     W      bits 15:0 write data, 20:16 register, 25:21 PHY
+                           address, 26 set for a write and clear for a read.
+                           A write starts one clause 22 transaction and is
+                           ignored while ``MDIO_DATA.busy`` is set
+0x014  MDIO_DATA    R      bits 15:0 data of the last read, bit 31 busy
+0x018  MDIO_POLL    RW     bits 4:0 PHY address polled, bits 31:16 poll period
+                           in units of 1,024 core cycles (reset value 0x0100,
+                           about 5.2 ms). Reset value of the address is ``PORT``
+0x040  RX_FRAMES    R      good frames written to the RX FIFO
+0x044  RX_BYTES     R      bytes of those frames, FCS included
+0x048  RX_FCS_ERR   R      frames dropped for a bad FCS or an RGMII receive error
+0x04C  RX_RUNT      R      frames dropped for being shorter than 64 bytes
+0x050  RX_OVERSIZE  R      frames dropped for exceeding 1,518 bytes (1,522 with
+                           a VLAN tag)
+0x054  RX_NOSPACE   R      good frames dropped because the RX FIFO was full
+0x058  RX_LINK_DROP R      frames dropped because the last BMSR poll showed the
+                           link down, below
+0x060  TX_FRAMES    R      frames sent whole with a good FCS
+0x064  TX_BYTES     R      bytes of those frames, padding and FCS included
+0x068  TX_ABORT     R      frames discarded at the TX FIFO, by ``tx_abort`` or
+                           for exceeding 1,518 bytes without FCS
+0x06C  TX_CUT       R      frames cut by a TX FIFO reset and ended with a bad FCS
+0x070  LINK_DOWN    R      falling edges of ``link_up``
+====== ============ ====== =====================================================
 
 Byte counts are bytes after the SFD. Lengths are frame lengths with FCS,
 so the 1,518-byte limit on TX applies to the stream without FCS plus its 4

@@ -54,19 +54,19 @@ Cause
 The units came out larger than their estimates. From their out-of-context
 syntheses (LUT4 only, carry cells not counted):
 
-======================== ========== =========
-Unit                     LUT4 built Plan LUTs
-======================== ========== =========
-Queue-context manager    8,796      3,500
-Register block           2,657      (none)
-Memory arbiter           3,271      (none)
-Reorderer, each of 4     2,905      2,500
-Emulator channel, each   6,324      2,800
-Trace capture            4,311      2,000
+======================== =========== =========
+Unit                     LUT4 built  Plan LUTs
+======================== =========== =========
+Queue-context manager    8,796       3,500
+Register block           2,657       (none)
+Memory arbiter           3,271       (none)
+Reorderer, each of 4     2,905       2,500
+Emulator channel, each   6,324       2,800
+Trace capture            4,311       2,000
 Fetch slice, each of 4   about 4,200 4,500
 Mover, each of 4         1,400-1,550 1,800
-Ethernet port, each      1,302      2,200
-======================== ========== =========
+Ethernet port, each      1,302       2,200
+======================== =========== =========
 
 The context manager's per-client result multiplexers, the emulator's
 release and scheduling logic and the unplanned arbiter and register block
