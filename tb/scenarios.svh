@@ -380,15 +380,20 @@ task automatic report_rates(realtime t_start);
              tx_count[port] / seconds / 1.0e6, rx_count[port] / seconds / 1.0e6));
 endtask
 
+// The coverage runs report late releases without failing on them, because
+// their build does not run cycle for cycle as the plain one does, and the
+// plain runs hold the check.
 task automatic report_counters();
     bit [31:0] value;
+    int late_enforce = 1;
+    void'($value$plusargs("late_enforce=%d", late_enforce));
     reg_rd(R_HME0 + 16'h050, value);
     note("ref", $sformatf("hme0 LATE %0d", value));
-    if (value != 0)
+    if (value != 0 && late_enforce != 0)
         fail("ref", $sformatf("host-memory emulator 0 released %0d responses late", value));
     reg_rd(R_HME1 + 16'h050, value);
     note("ref", $sformatf("hme1 LATE %0d", value));
-    if (value != 0)
+    if (value != 0 && late_enforce != 0)
         fail("ref", $sformatf("host-memory emulator 1 released %0d responses late", value));
     reg_rd(R_HME0 + 16'h060, value);
     note("ref", $sformatf("hme0 HOST_WAIT %0d core cycles", value));
