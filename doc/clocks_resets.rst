@@ -303,10 +303,10 @@ usb      ``u_rst_usb`` on usb             USB pin side restarts, tile not
 ======== ================================ =====================================
 
 The core reset reaches about 10,500 flops, too many for one net, so it is
-distributed as a tree. The last flop of ``u_rst_core`` is built eight times:
+distributed as a tree. The last flop of ``u_rst_core`` is built nine times:
 one copy each for the tile, the two emulator channels, the two Ethernet
-ports, the bridge and trace capture, and one that the register bus
-interconnect, the host merge and the channel splits share. The copies are
+ports, the bridge, trace capture and the reposting agent, and one that the
+register bus interconnect, the host merge and the channel splits share. The copies are
 asserted together and released in the same cycle. Inside the tile every unit
 (register block, context manager, memory arbiter, and the fetch slice, mover
 and reorderer of each lane) and the tile's own flops take a copy of their

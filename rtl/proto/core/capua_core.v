@@ -113,6 +113,7 @@ module capua_core (
     wire [5:0] soft_rst;
     wire       rst_core_n;
     wire       rst_tile_n, rst_channel0_n, rst_channel1_n, rst_eth0_n, rst_eth1_n, rst_bridge_n, rst_trace_n;
+    wire       rst_agent_n;
     wire       rst_tx_n;
     wire       rst_rx0_n;
     wire       rst_rx1_n;
@@ -122,10 +123,10 @@ module capua_core (
 
     // The core reset has one copy per large unit, each its own flop, and
     // rst_core_n serves the small ones.
-    cdc_reset_sync #(.COPIES(8)) u_rst_core (
+    cdc_reset_sync #(.COPIES(9)) u_rst_core (
         .clk(clk_core), .arst_n(arst_core_n & ~soft_rst[0]),
-        .rst_n({rst_trace_n, rst_bridge_n, rst_eth1_n, rst_eth0_n, rst_channel1_n, rst_channel0_n,
-                rst_tile_n, rst_core_n})
+        .rst_n({rst_agent_n, rst_trace_n, rst_bridge_n, rst_eth1_n, rst_eth0_n, rst_channel1_n,
+                rst_channel0_n, rst_tile_n, rst_core_n})
     );
     cdc_reset_sync u_rst_tx     (.clk(clk_tx),     .arst_n(arst_tx_n     & ~soft_rst[1]), .rst_n(rst_tx_n));
     cdc_reset_sync u_rst_rx0    (.clk(clk_rx0),    .arst_n(arst_rx0_n    & ~soft_rst[2]), .rst_n(rst_rx0_n));
@@ -497,7 +498,7 @@ module capua_core (
 
     // reposting agent, watching the interrupt messages the bridge takes
     hb_agent u_agent (
-        .clk(clk_core), .rst_n(rst_core_n),
+        .clk(clk_core), .rst_n(rst_agent_n),
         .win_req(win_req[6]), .win_write(win_write), .win_addr(win_addr), .win_wdata(win_wdata),
         .win_ack(win_ack[6]), .win_rdata(win_rdata[6*32 +: 32]), .win_err(win_err[6]),
         .rb_req(arb_req), .rb_write(arb_write), .rb_addr(arb_addr), .rb_wdata(arb_wdata),
