@@ -31,15 +31,18 @@ its result, is in the verification plan.
        driven by the reposting agent: full64one on 244e743 at line rate with
        38.3 busy cycles a packet and ``LATE`` 0 on both channels, the tile
        port held 24% of cycles; fullmix still 406 / 415 late, so not met
-       for mixed frames (``runs/2026-12-21-full-late``).
+       for mixed frames (``runs/2026-12-21-full-late``). On e26560c
+       (``make tb-run-full64one``, ``tb-run-fullmix``) full64one is at line
+       rate with 38.2 busy cycles a packet but 6 / 3 late, and fullmix at
+       line rate with 443 / 423 late, so not met.
    * - 2
      - Channel select on address bit 8 puts every buffer at 2 KB stride on
        channel 0, about 115% of its bandwidth, while channel 1 idles.
      - high
      - Channel is the parity of address bits 25 to 8.
      - ``test-top-balance``, full-rate runs at 2,048 and 1,792 byte strides:
-       busy counts 1.9% and 0.5% apart (244e743); they still count 3 and 3
-       late releases (``runs/2026-12-21-full-late``).
+       busy counts 1.9% and 0.5% apart (244e743), 2.2% and 0.6% on e26560c;
+       they still count 2 and 3 late releases (``runs/2026-12-21-full-late``).
    * - 3
      - Three 64-bit ring addresses and four indices fill the 256 data bits,
        leaving no room for size, vector, lane, features or state.
@@ -164,7 +167,9 @@ its result, is in the verification plan.
        mixed line-rate runs, read out over USB, no lost event, every
        request rebuilt. With the slice's new hand-over order the rebuild
        checks avail order within each queue (05e8e85). On 340dd46 the
-       64-byte run times out before its second readout.
+       64-byte run times out before its second readout. On e26560c, after
+       the hand-over fix, the first 64-byte capture reads ``LOST`` 1 at the
+       start of traffic, with one request broken, so not met (``make test-top-trace``: the other three captures pass with ``LOST`` 0, none broken, and reject every planted fault).
    * - 13
      - The bridge clock on a PCLK pin cannot be deskewed by the URC PLL, so
        at 100 MHz the internal edge comes after the FIFO data may change.
