@@ -7,7 +7,7 @@ the reports named: two fabric registers after the SDRAM DQ input cells
 (560743c), the TX MAC's own flop for the FIFO's side reset (b251b57) and the
 RX FIFO's Gray decode over two clocks (0c9802e). This run placed and routed
 two netlists side by side from about 13:50, on a machine that also ran a
-clean-clone CI run, three to five simulations and the helpers' builds (load
+clean-clone CI run, three to five simulations and other builds (load
 average 15 to 25), with ``make pnr-all`` (``--placer static``, router1, no
 allow-fail option):
 
