@@ -341,11 +341,14 @@ module hb_agent (
     /* verilator lint_off UNUSEDSIGNAL */
     wire        event_full;
     /* verilator lint_on UNUSEDSIGNAL */
+    wire [4:0]  pushed;
+    wire [4:0]  taken;
 
     hb_sync_fifo #(.WIDTH(21), .DEPTH_LOG2(4)) u_events (
         .clk(clk), .rst_n(rst_n),
         .wr_valid(event_push), .wr_data({rsp_slot, hrsp_err, rsp_value}), .full(event_full),
-        .rd_valid(event_valid), .rd_ready(event_pop), .rd_data(event_data)
+        .rd_valid(event_valid), .rd_ready(event_pop), .rd_data(event_data),
+        .wr_ptr(pushed), .rd_ptr(taken)
     );
 
     // ------------------------------------------------------------------
@@ -383,10 +386,9 @@ module hb_agent (
 
     // Doorbells must be handed over in decision order, and a start decides
     // its doorbell when the slot starts. Each start therefore notes how
-    // many responses had been queued by then, and once the engine has taken
-    // that many it goes ahead of every later response.
-    reg  [4:0]  pushed;
-    reg  [4:0]  taken;
+    // many responses had been queued by then (the event FIFO's write
+    // pointer), and once the engine has taken that many it goes ahead of
+    // every later response.
     reg  [79:0] start_mark;       // 5 bits a slot
     reg  [15:0] ahead_clear;
     wire [15:0] start_due   = running & start & ~waiting & ~queued & ahead_clear;
@@ -901,15 +903,9 @@ module hb_agent (
     always @(posedge clk or negedge rst_n) begin : start_order
         integer k;
         if (!rst_n) begin
-            pushed      <= 5'd0;
-            taken       <= 5'd0;
             start_mark  <= 80'd0;
             ahead_clear <= 16'd0;
         end else begin
-            if (event_push)
-                pushed <= pushed + 5'd1;
-            if (event_pop)
-                taken <= taken + 5'd1;
             for (k = 0; k < 16; k = k + 1) begin
                 if (start_new[k])
                     start_mark[5*k +: 5] <= pushed;

@@ -254,11 +254,14 @@ module hb_cmd (
     assign ev_irq_sent = irq_pop;
     assign ev_irq_drop = irq_take && !irq_fwd;
 
+    /* verilator lint_off PINCONNECTEMPTY */
     hb_sync_fifo #(.WIDTH(21), .DEPTH_LOG2(4)) u_irq_fifo (
         .clk(clk), .rst_n(rst_n),
         .wr_valid(irq_take && irq_fwd), .wr_data({irq_vector, irq_queue}), .full(irq_fifo_full),
-        .rd_valid(irq_fifo_valid), .rd_ready(irq_pop), .rd_data(irq_fifo_data)
+        .rd_valid(irq_fifo_valid), .rd_ready(irq_pop), .rd_data(irq_fifo_data),
+        .wr_ptr(), .rd_ptr()
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -11,12 +11,12 @@ module hb_sync_fifo #(
     output wire             full,
     output wire             rd_valid,
     input  wire             rd_ready,
-    output wire [WIDTH-1:0] rd_data
+    output wire [WIDTH-1:0] rd_data,
+    output reg  [DEPTH_LOG2:0] wr_ptr,   // words written, modulo twice the depth
+    output reg  [DEPTH_LOG2:0] rd_ptr    // words read, the same
 );
 
     reg [WIDTH-1:0]      storage [0:(1<<DEPTH_LOG2)-1];
-    reg [DEPTH_LOG2:0]   wr_ptr;
-    reg [DEPTH_LOG2:0]   rd_ptr;
 
     assign full     = (wr_ptr[DEPTH_LOG2] != rd_ptr[DEPTH_LOG2]) &&
                       (wr_ptr[DEPTH_LOG2-1:0] == rd_ptr[DEPTH_LOG2-1:0]);
