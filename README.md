@@ -60,8 +60,8 @@ CI are recorded under `runs/`.
 
 | What | Evidence |
 |---|---|
-| CI on a clean clone with an empty HOME | `.ci/run` on a clean clone of e271575 with an empty HOME passed in 1,041 s (lint, every unit test, the place-and-route, crossing and round-trip checks' self-tests, the crossing completeness and fanout checks, short, dry, reset and the seven quick directed runs with no error but the round trip figures they report, line coverage 96.2% of 5,306 lines, synthesis, pack, and all 4 planted faults caught), on the shared machine with two place-and-route seeds running; the run of e26560c before it failed on the coverage build's short run and on the fanout check, both fixed in 42a2502 and e271575; later commits change documents and run records only |
-| CI within twenty minutes | the clean-clone run of e271575 took 1,041 s (e26560c 1,088 s) on the shared machine with two place-and-route seeds running beside it; the plain and coverage top-level testbench builds took 231 and 251 s |
+| CI on a clean clone with an empty HOME | `.ci/run` on a clean clone of ee5d918 with an empty HOME passed in 1,028 s, and the run of e271575 before it in 1,041 s (lint, every unit test, the place-and-route, crossing and round-trip checks' self-tests, the crossing completeness and fanout checks, short, dry, reset and the seven quick directed runs with no error but the round trip figures they report, line coverage 96.2% of 5,306 lines, synthesis, pack, and all 4 planted faults caught), on the shared machine with two place-and-route seeds running; the run of e26560c before it failed on the coverage build's short run and on the fanout check, both fixed in 42a2502 and e271575; ee5d918 takes the agent's start order from its event FIFO's pointers instead of two counters of its own |
+| CI within twenty minutes | the clean-clone run of ee5d918 took 1,028 s, that of e271575 1,041 s (e26560c 1,088 s) on the shared machine with two place-and-route seeds running beside it; the plain and coverage top-level testbench builds took 231 and 251 s |
 | Murphi models of the virtqueue protocol and of the context pipeline pass | `make model`: 46,818,543 and 12,482,192 states, no error, 109 s and 24 s; 15 broken copies each stop on their expected error (`runs/model`) |
 | Short top-level run with the reference model checking every used entry, payload, index and notification, with stalls, malformed queues, a self-looping chain beside a good queue, an rx0 reset and drifting RX clocks | `make test-top-short`, in CI (e271575); the round trip figures it prints exceed the specification's bound, see Open |
 | Each domain reset alone in mid-traffic at the top level (sdram0, tx, rx1, usb, core), with an access in the first cycle after it | `make test-top-resets`, in CI (e271575); it failed from 941d1f5 on a race of the testbench at the core reset's edge, fixed in 84aa91b |
