@@ -203,7 +203,6 @@ Crossing                     Routed bound          Seed 3, ns
 ============================ ===================== ==========
 TX frame FIFO write pointer  bit skew below 8 ns   0.76
 TX frame FIFO read pointer   bit skew below 20 ns  0.69
-RX frame FIFO write pointer  bit skew below 20 ns  0.57
 RX frame FIFO read pointer   bit skew below 8 ns   0.86
 frame FIFO data              inside the block RAM  -
 FIFO side resets             none                  4.65

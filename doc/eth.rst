@@ -272,8 +272,10 @@ MDIO input                     pad       core      2 flops
 ============================== ========= ========= ===========================
 
 The Gray pointers and the counter shadows are multi-bit, so their routed
-skew must stay below one period of the receiving clock (8 ns into tx and rx,
-15 ns into core at 66.7 MHz). This is not yet checked in the routed image.
+skew must stay below one period of the receiving clock. The clock and reset
+plan gives each its routed bound (a Gray pointer's bit skew below 8 ns into
+tx and rx and below 20 ns into core), and ``make cdc-check`` checks every
+routed seed against them.
 
 RGMII timing budget
 -------------------

@@ -788,7 +788,8 @@ Commands, address, DQM and write data leave from output registers in the I/O
 cells, and read data is captured by input registers in the I/O cells, all on
 ``sd_clk``. The SDRAM clock pin is driven by the top level from a PLL output
 that lags ``sd_clk`` by φ. Figures marked (a) are assumed, since neither the
-board nor the exact SDRAM part is fixed.
+board nor the exact SDRAM part is fixed. They are the only assumed figures of
+the SDRAM interface, and the pin plan's SDRAM checks use them too.
 
 =========================================== =========
 Figure                                      Value
@@ -810,17 +811,17 @@ is sampled at the SDRAM φ later, so setup needs φ >= tIS + skew = 2.0 ns and
 hold needs 7.5 - φ >= tIH + skew, or φ <= 6.2 ns. Write data follows the same
 rule.
 
-Read data for a READ sampled at time φ leaves the SDRAM at φ + 22.5 + 5.4 ns
-after the launch edge plus the clock's output delay, and reaches the input
-register 4.0 + 0.5 + 1.0 ns later, so it is valid at the register from
-φ + 33.4 ns to φ + 38.0 ns (the next word's tOH). The capture edge 37.5 ns
-after the launch edge needs φ + 33.4 + 0.5 <= 37.5 and φ + 38.0 >= 37.5 +
-0.5, so 0 <= φ <= 3.6 ns. Together with the command window, φ is between 2.0
-and 3.6 ns, and we use 2.8 ns (135 degrees at 133.33 MHz), which leaves 0.8
-ns on each side. The capture edge is five edges after the launch edge, so
-``RD_LAT`` is 6 in the image. The unit test and the top-level testbench use
-zero-delay SDRAM models, in which the first word arrives one cycle earlier,
-and run with ``RD_LAT`` = 5.
+At CAS latency 3 the SDRAM drives the first word of a READ sampled at time φ
+from tAC after its second clock edge after the READ until tOH after the
+third, that is from φ + 15.0 + 5.4 ns to φ + 22.5 + 2.5 ns after the launch
+edge plus the clock's output delay. The word reaches the input register
+4.0 + 0.5 + 1.0 ns later, so it is valid at the register from φ + 25.9 ns to
+φ + 30.5 ns. The capture edge 30 ns after the launch edge needs
+φ + 25.9 + 0.5 <= 30 and φ + 30.5 >= 30 + 0.5, so 0 <= φ <= 3.6 ns. Together
+with the command window, φ is between 2.0 and 3.6 ns, and we use 2.81 ns
+(135 degrees at 133.33 MHz), which leaves about 0.8 ns on each side. The
+capture edge is four edges after the launch edge, so ``RD_LAT`` is 5 in the
+image. The unit test and the top-level testbench run with the same value.
 
 Reset behaviour at the pins
 ---------------------------

@@ -372,6 +372,30 @@ seq      29:16   walk context or sequence number, by type
 index    15:0    ring index, descriptor index or count, by type
 ======== ======= =============================================================
 
+The event types are these:
+
+==== ===================
+Type Event
+==== ===================
+1    ``EV_DOORBELL``
+2    ``EV_AVAIL_IDX``
+3    ``EV_WALK_START``
+4    ``EV_DESC``
+5    ``EV_WALK_END``
+6    ``EV_WALK_ERROR``
+7    ``EV_MOVE_START``
+8    ``EV_MOVE_DONE``
+9    ``EV_USED_ENTRY``
+10   ``EV_USED_IDX``
+11   ``EV_IRQ_SENT``
+12   ``EV_IRQ_SUPPR``
+13   ``EV_AVAIL_EVENT``
+14   ``EV_ROLLBACK``
+15   ``EV_QSTATE``
+16   ``EV_MOVE_DROP``
+63   ``EV_LOST``
+==== ===================
+
 Unit ports
 ----------
 

@@ -92,9 +92,10 @@ Used-ring groups
 ~~~~~~~~~~~~~~~~
 
 The reorderer receives completions in walk order. Completions of one queue
-that arrive back to back form a group, which never crosses a 256-byte
-boundary or the ring end. For a group the reorderer writes the used entries,
-waits for every acknowledgement, writes used idx, waits for its
+that arrive back to back form a group of up to 32. The used entry writes of a
+group are split at 256-byte boundaries and at the ring end, and the group is
+published with one used idx write. For a group the reorderer writes the used
+entries, waits for every acknowledgement, writes used idx, waits for its
 acknowledgement, records the new used idx in the context, and only then reads
 used_event and decides on the interrupt. A used entry is therefore visible in
 host memory before its interrupt, whatever order reads and acknowledgements
@@ -559,10 +560,9 @@ Code                    No.  Rule broken
 ``WERR_ECC``            9    the context read found a double-bit error
 ======================= ==== ==================================================
 
-Codes 11 and 12 are the fetch slice's own and are not yet in
-``capua_defs.vh``. The queue size bounds only the main table and the heads
-read from the avail ring. Inside an indirect table, next is compared with the
-table's own length / 16.
+The queue size bounds only the main table and the heads read from the avail
+ring. Inside an indirect table, next is compared with the table's own length /
+16.
 
 After a walk error the slice sets the queue to ``QS_ERROR`` (compared with
 ``QS_ENABLED``) and reports the code on ``lerr_*``, which sets
@@ -577,8 +577,11 @@ lane has 15 contexts for them meanwhile. The head of a token is never
 returned.
 ``STOP`` and a new ``ENABLE`` reset the queue.
 
-An RX frame larger than the writable space of its chain is dropped and
-counted, and the buffer is kept for the next frame. A TX chain larger than
+An RX frame larger than the writable space of its chain is dropped and traced
+as ``EV_MOVE_DROP``, and the buffer is kept for the next frame. No register
+counts such frames. Walks reach the RX mover in hand-over order, so every
+frame that does not fit the lane's oldest held walk is dropped until one
+fits, whatever the lane's other queues have posted. A TX chain larger than
 12 + 1,518 bytes is a ``WERR_TX_BYTES`` token.
 
 Payload memory errors

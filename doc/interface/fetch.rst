@@ -64,8 +64,7 @@ Walk rules
 ^^^^^^^^^^
 
 A descriptor read is decoded against these rules, in this order, and the
-first one broken ends the walk in an error token. Codes 11 and 12 are added
-by the slice and are not in ``capua_defs.vh``.
+first one broken ends the walk in an error token.
 
 ======================= ==== ==================================================
 Code                    No.  Rule broken

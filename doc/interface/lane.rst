@@ -96,13 +96,11 @@ When the frame does not fit, the rest of it is taken from ``rx_*`` and
 dropped, the walk stays held, and the next frame into that walk starts only
 when every write of the dropped one has been acknowledged, so no late write
 lands on the new data. ``rx_flush`` in mid-frame drops the frame the same way
-without taking more beats, and pulses ``rx_flush_ack``. A flush also
-empties the input register, whose beats can only belong to the frame that
-the flush cuts. A dropped frame is traced with event type 16, which is not
-yet in the shared event list; we propose adding it as ``EV_MOVE_DROP``. A
-walk with a write acknowledged with ``rs_err`` completes with ``cp_error``,
-``cp_err_code`` ``WERR_MEM`` and ``cp_len`` 0, once all its writes are
-acknowledged.
+without taking more beats, and pulses ``rx_flush_ack``. A flush also empties
+the input register, whose beats can only belong to the frame that the flush
+cuts. A dropped frame is traced as ``EV_MOVE_DROP``. A walk with a write
+acknowledged with ``rs_err`` completes with ``cp_error``, ``cp_err_code``
+``WERR_MEM`` and ``cp_len`` 0, once all its writes are acknowledged.
 
 A held walk whose queue is stopped completes with ``cp_error`` and
 ``WERR_NONE``. Walks of a stopped queue behind a held walk of another queue
@@ -154,7 +152,7 @@ A group then runs these steps, in this order:
    vector even when it is 0x7FF.
 
 An ``rs_err`` on any of these accesses ends the group with ``WERR_MEM``, and
-no used idx write or interrupt follows.
+no used idx write or interrupt follows. The queue keeps its state.
 
 =============== ============================== ===============================
 Event           ``seq``                        ``index``

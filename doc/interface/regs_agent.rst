@@ -129,14 +129,16 @@ Offset Name         Access Reset       Fields
 A write to the first seven registers of a slot whose ``ENABLE`` or
 ``SLOT_BUSY`` bit is set is ignored, without ``rb_err``. The driver sets a
 slot up while it is disabled: ring addresses and size as given to the tile,
-and in ``AVAIL_IDX`` and ``USED_IDX`` the indices it has already written
-to host memory (the avail idx after the buffers it posted, and usually 0 for
-the used idx). Every queue of a slot must have ``VIRTIO_F_EVENT_IDX``
-negotiated, because the agent always follows avail_event and writes
-used_event. The address bits below the ring alignment (avail 2, used 4 bytes) read
-as zero and are not used. The queue size is ``2^size_log2``, at most 32,768.
-While a slot runs, ``AVAIL_IDX`` and ``USED_IDX`` read the values it last
-published, so after a stop the driver can carry on from them.
+and in ``AVAIL_IDX`` and ``USED_IDX`` the indices it has already written to
+host memory (the avail idx after the buffers it posted, and usually 0 for the
+used idx). Every queue of a slot must have ``VIRTIO_F_EVENT_IDX`` negotiated,
+because the agent always follows avail_event and writes used_event. The
+address bits below the ring alignment (avail 2, used 4 bytes) read as zero and
+are not used. The queue size is ``2^size_log2``, at most 32,768. While a slot
+runs, ``AVAIL_IDX`` and ``USED_IDX`` read the values it last published, so
+after a stop the driver can carry on from them. A driver that carries on rings
+the queue's doorbell once, because the batch published last may have had no
+doorbell decision.
 
 A slot runs while ``CTRL.RUN`` and its ``ENABLE`` bit are set and
 ``STATUS.ERROR`` is clear.

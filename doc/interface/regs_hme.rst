@@ -64,9 +64,9 @@ fans it out to the 32 tristate controls. ``sd_dq_i`` is captured by an input
 register in the I/O cell, so the top level connects the pad directly.
 ``RD_LAT`` counts ``sd_clk`` cycles from the cycle in which
 a READ is presented to the command output cells to the cycle in which the
-first word leaves the input cell. It is 5 with a zero-delay SDRAM model and 6 in the image, where
-the SDRAM clock lags ``sd_clk`` by about 2.8 ns, as derived in the
-host-memory emulator design note.
+first word leaves the input cell. It is 5 in the image, where the SDRAM
+clock lags ``sd_clk`` by 2.81 ns, as derived in the host-memory emulator
+design note, and the testbenches use the same value.
 
 Behaviour at the ports
 ^^^^^^^^^^^^^^^^^^^^^^

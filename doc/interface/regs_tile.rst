@@ -80,7 +80,9 @@ Offset Name      Access Reset       Fields
 0x038  QCFG      RW     0x07FF0000  [3:0] size_log2, [5:4] lane,
                                     [8] feat_event_idx, [9] feat_indirect,
                                     [26:16] msi_vector
-0x040  QSTATE    RO     0x00000000  [2:0] state (``QS_*``)
+0x040  QSTATE    RO     0x00000000  [2:0] state: 0 ``QS_DISABLED``,
+                                    1 ``QS_ENABLED``, 2 ``QS_STOPPING``,
+                                    3 ``QS_ERROR``
 0x044  QAVAILIDX RO     0x00000000  [15:0] last_avail_idx,
                                     [31:16] shadow avail idx
 0x048  QUSEDIDX  RO     0x00000000  [15:0] used idx, [31:16] signalled used idx

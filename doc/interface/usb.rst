@@ -107,9 +107,10 @@ Replies
 ^^^^^^^
 
 Every command gets exactly one reply: a reply header, its data words and a
-status word. The reply is sent once the command is complete. For a memory
-write that is after its acknowledgement, so the data is then visible to every
-later read.
+status word. In the reply to a REG_READ the header leaves first, and each data
+word leaves as its register access completes. Every other reply is sent once
+the command is complete. For a memory write that is after its acknowledgement,
+so the data is then visible to every later read.
 
 Reply header
 
