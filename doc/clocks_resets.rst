@@ -86,6 +86,7 @@ soft reset write pointer     core      usb    ``cdc_async_fifo``, 4 deep        
 soft reset read pointer      usb       core   ``cdc_async_fifo``                             ``u_core.u_bridge.u_soft_fifo.u_rd2wr``         bit skew below 20 ns
 soft reset requests (6 bits) core      usb    distributed RAM, written with the pointer      ``u_core.u_bridge.u_soft_fifo.storage``         delay below 20 ns
 core reset seen on usb       core      usb    ``cdc_sync``                                   ``u_core.u_bridge.u_core_rst_usb``              delay below 10 ns
+usb reset seen on core       usb       core   ``cdc_reset_sync``, then ``cdc_sync``          ``u_core.u_bridge.u_usb_rst_core``              none, asserted asynchronously
 domain resets                usb, pad  each   asynchronous reset input of ``cdc_reset_sync`` ``u_core.u_rst_*``                              none, asserted asynchronously
 soft reset state, wake-up    usb, each core   ``cdc_sync``, status only                      ``u_core.u_bridge.u_soft_core``,                delay below 20 ns
                                                                                              ``u_core.u_bridge.u_busy_core``,

@@ -201,8 +201,12 @@ Resets
 
 The command path of the bridge runs in the core domain. A core reset drops
 every word held in the bridge in either direction and any command in
-progress, without a reply. A reset of another domain does not touch the
-bridge. A soft reset written to the bridge SOFT_RESET register is held off until
+progress, without a reply. A usb reset alone drops the words held in
+either direction too. A command that was still arriving is dropped with
+them, without effect or reply, and the first word read after the reset is
+taken as a header. A command that had all its words runs to its end, and
+part of its reply can be lost. A reset of any other domain does not touch
+the bridge. A soft reset written to the bridge SOFT_RESET register is held off until
 the reply to that write has been taken by the controller, so the PC always
 sees the reply first. The PC waits for the reply before it sends the next
 command, and words it sends while the core domain is in reset wait in the

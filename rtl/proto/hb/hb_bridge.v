@@ -82,6 +82,17 @@ module hb_bridge (
         .clk(clk_usb), .rst_n(rst_usb_n), .d(rst_n), .q(core_rst_n_usb)
     );
 
+    // usb reset seen on the core clock
+    wire usb_rst_n_core;
+    wire usb_alive;
+    cdc_reset_sync u_usb_rst_core (.clk(clk), .arst_n(rst_usb_n), .rst_n(usb_rst_n_core));
+
+    // The reset synchronizer's output falls asynchronously, so it passes
+    // through two more flops before the command engine samples it.
+    cdc_sync #(.WIDTH(1), .STAGES(2)) u_usb_alive (
+        .clk(clk), .rst_n(rst_n), .d(usb_rst_n_core), .q(usb_alive)
+    );
+
     // pin interface
     wire        pin_dn_valid;
     wire        pin_dn_ready;
@@ -138,7 +149,7 @@ module hb_bridge (
     wire        ev_stale;
 
     hb_cmd u_cmd (
-        .clk(clk), .rst_n(rst_n),
+        .clk(clk), .rst_n(rst_n), .usb_alive(usb_alive),
         .dn_valid(cmd_dn_valid), .dn_ready(cmd_dn_ready), .dn_data(cmd_dn_data),
         .up_valid(cmd_up_valid), .up_ready(cmd_up_ready), .up_data(cmd_up_data),
         .rb_req(rb_req), .rb_write(rb_write), .rb_addr(rb_addr), .rb_wdata(rb_wdata),

@@ -11,6 +11,7 @@
 module hb_cmd (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         usb_alive,      // usb side out of reset, on clk
 
     // words from the PC, bit 32 marks bad byte enables
     input  wire         dn_valid,
@@ -126,8 +127,8 @@ module hb_cmd (
     wire        word_be = dn_data[32];
     wire        pop     = dn_valid && dn_ready;
 
-    assign dn_ready = rst_n && (state == S_HEAD || state == S_ARG0 ||
-                                state == S_ARG1 || state == S_WDATA);
+    wire receiving  = (state == S_ARG0 || state == S_ARG1 || state == S_WDATA);
+    assign dn_ready = rst_n && usb_alive && (state == S_HEAD || receiving);
 
     // header checks
     wire [3:0] word_op    = word[23:20];
@@ -498,6 +499,12 @@ module hb_cmd (
 
                 default: state <= S_HEAD;
             endcase
+
+            // A usb reset has emptied the word FIFO, so the rest of a command
+            // being received will never come. It is dropped without a reply,
+            // and the first word after the reset is taken as a header.
+            if (!usb_alive && receiving)
+                state <= S_HEAD;
         end
     end
 
