@@ -95,7 +95,9 @@ context, and fails with reason 3 unless the state is ``QS_DISABLED``. It then
 writes data words 0, 1 and 2 with the staging values and zero indices, and
 word 3 last, with the state ``QS_ENABLED`` and the moderation field zero. The
 queue is bound to the lane in ``QCFG`` and starts to accept doorbells when
-``busy`` falls.
+``busy`` falls. If any of these context operations finds a double-bit error,
+``ENABLE`` ends there with reason 4 and leaves the queue in ``QS_ERROR``
+without binding it, so its doorbells are ignored.
 
 ``STOP`` reads the context and finishes at once if the state is
 ``QS_DISABLED``. Otherwise it stops accepting doorbells for the queue, sets
@@ -105,7 +107,8 @@ in one cycle, sampled from the third cycle of ``stop_valid`` on, so a lane
 unit must pull its ``stop_idle`` low within two cycles if it holds work of
 the queue. It then sets the state to ``QS_DISABLED`` and drops
 ``stop_valid``. Both state writes are unconditional, so ``STOP`` also
-retires a queue in ``QS_ERROR``. ``busy`` falls within 560 us of the
+retires a queue in ``QS_ERROR``, and the ``QS_DISABLED`` write is sent again
+when it finds a double-bit error. ``busy`` falls within 560 us of the
 ``QCMD`` write, and within 200 us for a queue on an RX lane, whether or not
 frames arrive. This is the stop bound of the tile specification (section
 "Queue stop and device reset"), which derives it and states what it

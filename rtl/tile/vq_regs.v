@@ -514,8 +514,15 @@ module vq_regs (
                     endcase
                 end
 
+                // A double-bit error found by a word write leaves the entry
+                // in QS_ERROR, so ENABLE ends there and the queue stays out
+                // of the lane table.
                 S_WORD: if (op_done) begin
-                    if (seq_word == 2'd3) begin
+                    if (qr_dbe) begin
+                        cmd_fail    <= 1'b1;
+                        fail_reason <= FAIL_ECC;
+                        seq_state   <= S_IDLE;
+                    end else if (seq_word == 2'd3) begin
                         tbl_req     <= 1'b1;
                         tbl_set     <= 1'b1;
                         seq_state   <= S_TABLE;
@@ -564,7 +571,12 @@ module vq_regs (
                     end
                 end
 
-                S_DISABLE: if (op_done) begin
+                // The state is not written when the read finds a double-bit
+                // error. The entry is then back in QS_ERROR with fresh check
+                // bits, so the write is sent again.
+                S_DISABLE: if (op_done && qr_dbe) begin
+                    qc_valid <= 1'b1;
+                end else if (op_done) begin
                     stop_valid     <= 1'b0;
                     qstate_pending <= 1'b1;
                     qstate_value   <= `QS_DISABLED;
