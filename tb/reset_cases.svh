@@ -355,6 +355,7 @@ endtask
 task automatic scenario_resets();
     vq_queue list[$];
     realtime t_traffic;
+    realtime t_traffic_end;
     int open_tags;
 
     bring_up();
@@ -403,8 +404,22 @@ task automatic scenario_resets();
 
     drain(list, timeout_us);
     traffic_on = 0;
-    foreach (snoop_open[tag])
-        open_tags += snoop_open[tag];
+
+    // A doorbell from the driver's last pass can start a visit after the
+    // queues stop, so the requests still open are given 50 us to be
+    // answered once every service loop has ended. A lost one stays open.
+    t_traffic_end = $realtime;
+    foreach (list[i])
+        while (list[i].running && $realtime - t_traffic_end < 50us)
+            #100ns;
+    t_traffic_end = $realtime;
+    do begin
+        open_tags = 0;
+        foreach (snoop_open[tag])
+            open_tags += snoop_open[tag];
+        if (open_tags > 0)
+            #100ns;
+    end while (open_tags > 0 && $realtime - t_traffic_end < 50us);
     if (open_tags > 0)
         fail("tb", $sformatf("%0d tile requests never answered at the end", open_tags));
     report_rates(t_traffic);
