@@ -73,7 +73,8 @@ Offset Name         Access Meaning
 0x014  MDIO_DATA    R      bits 15:0 data of the last read, bit 31 busy
 0x018  MDIO_POLL    RW     bits 4:0 PHY address polled, bits 31:16 poll period
                            in units of 1,024 core cycles (reset value 0x0100,
-                           about 5.2 ms). Reset value of the address is ``PORT``
+                           about 5.2 ms). A period of 0 acts as 1.
+                           Reset value of the address is ``PORT``
 0x040  RX_FRAMES    R      good frames written to the RX FIFO
 0x044  RX_BYTES     R      bytes of those frames, FCS included
 0x048  RX_FCS_ERR   R      frames dropped for a bad FCS or an RGMII receive error

@@ -53,7 +53,7 @@ module eth_mdio (
                 ticks    <= 16'd0;
                 poll_due <= 1'b0;
             end else if (prescale == 10'h3FF) begin
-                if (ticks >= poll_period) begin
+                if (ticks + 16'd1 >= poll_period) begin
                     ticks    <= 16'd0;
                     poll_due <= 1'b1;
                 end else
