@@ -150,8 +150,9 @@ A group then runs these steps, in this order:
 5. used_event (2 bytes at ``avail_addr + 4 + 2 * size``) with
    VIRTIO_F_EVENT_IDX, or the avail flags otherwise. An interrupt is sent when
    (new - event - 1) mod 2^16 < (new - old) mod 2^16, or when
-   VIRTQ_AVAIL_F_NO_INTERRUPT is clear. The message carries the context's
-   vector even when it is 0x7FF.
+   VIRTQ_AVAIL_F_NO_INTERRUPT is clear. A queue whose vector is 0x7FF gets
+   no message whatever the test says, and its decision is traced as
+   ``EV_IRQ_SUPPR``.
 
 An ``rs_err`` on any of these accesses ends the group with ``WERR_MEM``, and
 no used idx write or interrupt follows.

@@ -234,6 +234,7 @@ module vq_cpl #(
     wire        ctx_ok       = !qr_dbe && (ctx_state == `QS_ENABLED || ctx_state == `QS_STOPPING);
     wire [3:0]  ctx_size     = qr_entry[`CTX_SIZE_HI:`CTX_SIZE_LO];
     wire        ctx_evidx    = qr_entry[`CTX_F_EVIDX];
+    wire        ctx_no_vector = qr_entry[`CTX_VEC_HI:`CTX_VEC_LO] == 11'h7FF;
     wire unused_ctx = &{1'b0, qr_sbe, qr_entry[`CTX_DESC_HI:`CTX_DESC_LO], qr_entry[`CTX_LANE_HI:`CTX_LANE_LO],
                         qr_entry[`CTX_F_INDIRECT], qr_entry[63], qr_entry[`CTX_LAST_HI:`CTX_LAST_LO],
                         qr_entry[127], qr_entry[191:190], qr_entry[`CTX_SHADOW_HI:`CTX_SHADOW_LO],
@@ -253,7 +254,7 @@ module vq_cpl #(
     // reader, because a copy costs less than a four-way select of the bits.
     reg  [134:0] grp_engine [0:G-1];    // used ring, event address, size, old, new, entries
     reg  [32:0]  grp_out    [0:G-1];    // old, vector, entries
-    reg  [25:0]  grp_rsp    [0:G-1];    // new, event-index flag, event halfword, entries
+    reg  [26:0]  grp_rsp    [0:G-1];    // no vector, new, event-index flag, event halfword, entries
     reg  [15:0]  grp_ctx    [0:G-1];    // new
 
     always @(posedge clk)
@@ -261,7 +262,7 @@ module vq_cpl #(
             grp_engine[rf_head[1:0]] <= {qr_entry[`CTX_USED_HI:`CTX_USED_LO], ctx_event, ctx_size,
                                          ctx_used_idx, ctx_new, ctx_n};
             grp_out[rf_head[1:0]]    <= {ctx_used_idx, qr_entry[`CTX_VEC_HI:`CTX_VEC_LO], ctx_n};
-            grp_rsp[rf_head[1:0]]    <= {ctx_new, ctx_evidx, ctx_event[2:0], ctx_n};
+            grp_rsp[rf_head[1:0]]    <= {ctx_no_vector, ctx_new, ctx_evidx, ctx_event[2:0], ctx_n};
             grp_ctx[rf_head[1:0]]    <= ctx_new;
         end
 
@@ -364,7 +365,8 @@ module vq_cpl #(
     wire        rsp_evidx;
     wire [2:0]  rsp_half;
     wire [5:0]  rsp_n;
-    assign {rsp_new, rsp_evidx, rsp_half, rsp_n} = grp_rsp[rsp_slot];
+    wire        rsp_no_vector;
+    assign {rsp_no_vector, rsp_new, rsp_evidx, rsp_half, rsp_n} = grp_rsp[rsp_slot];
     reg  [15:0] ev_value;
     reg         ev_valid;
     reg  [1:0]  ev_slot;
@@ -646,13 +648,16 @@ module vq_cpl #(
                     if (rs_err)
                         ph[rsp_slot] <= P_BAD;
                     else begin
-                        // new - old is the group size
+                        // New - old is the group size. A queue with vector
+                        // 0x7FF takes the flags path with interrupts off, so
+                        // it gets no message and its decision is traced as
+                        // suppressed.
                         ev_valid <= 1'b1;
                         ev_slot  <= rsp_slot;
-                        ev_flags <= !rsp_evidx;
+                        ev_flags <= !rsp_evidx || rsp_no_vector;
                         ev_ahead <= rsp_new - ev_value - 16'd1;
                         ev_span  <= {10'd0, rsp_n};
-                        ev_no_irq <= ev_value[0];
+                        ev_no_irq <= ev_value[0] || rsp_no_vector;
                     end
                 end
             end
