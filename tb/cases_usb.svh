@@ -1,5 +1,6 @@
-// USB command path: bridge registers, host-memory commands, malformed input
-// and a soft reset, each checked against the USB command protocol
+// USB command path: bridge registers, host-memory commands, malformed input,
+// a soft reset and usb resets that cut commands, each checked against the
+// USB command protocol
 
 localparam longint USB_MEM = 64'h0070_0000;
 
@@ -219,4 +220,142 @@ task automatic case_usb();
         fail("tb", $sformatf("soft tx reset: STATUS %h 60 us after the write", value));
     expect_reg_value(R_BRIDGE + 16'h00C, 32'h0, "SOFT_RESET after the release");
     note("tb", $sformatf("usb: soft tx reset over after %0.1f us", ($realtime - t_start) / 1us));
+
+    usb_reset_cuts();
+endtask
+
+// ---------------------------------------------------------------------------
+// usb reset in the middle of a command
+
+// The replies logged since a point, as header and status pairs
+function automatic string usb_replies_since(int logged);
+    string text;
+    text = "";
+    for (int i = logged; i < usb.reply_log_header.size(); i++)
+        text = {text, $sformatf(" %h/%h", usb.reply_log_header[i], usb.reply_log_status[i])};
+    return usb.reply_log_header.size() > logged ? text : " none";
+endfunction
+
+// RESYNC headers until one is answered, as the PC recovers from an error.
+// Used only after a failure, so that the cuts that follow still run.
+task automatic usb_resync();
+    int logged;
+    bit answered;
+    logged = usb.reply_log_header.size();
+    usb.replies_unpaired = 1;
+    for (int n = 0; n < 68 && !answered; n++) begin
+        usb.send_raw('{32'hA5F0_5AA5}, '{4'hF});
+        #2us;
+        for (int i = logged; i < usb.reply_log_header.size(); i++)
+            if (usb.reply_log_header[i] == 32'h5AF0_00A5)
+                answered = 1;
+    end
+    #5us;
+    usb.expect_seq.delete();
+    usb.replies_unpaired = 0;
+    note("tb", $sformatf("usb RESYNC %s, replies:%s", string'(answered ? "answered" : "never answered"),
+         usb_replies_since(logged)));
+endtask
+
+// The bridge takes the first words of a command, cut words after its
+// header, and the usb domain alone is reset for 100 ns while the core runs.
+// The PC then sends the command whole, queued either during the reset, so
+// that its header waits in the controller for the first cycle after it, or
+// once the reset is over. The cut command must have no reply, and the
+// repeat exactly one reply, OK, with its own seq.
+task automatic usb_cut_command(input string what, input bit [3:0] op, input bit [7:0] count,
+                               input bit [31:0] args[$], input int cut, input bit [31:0] cut_data[$],
+                               input bit queue_in_reset);
+    bit [7:0]  seq;
+    bit [31:0] words[$];
+    bit [31:0] whole[$];
+    int        logged;
+    realtime   t_start;
+
+    seq = usb.next_seq;
+    usb.next_seq = seq + 8'd1;
+    words = '{{8'hA5, op, 4'd0, count, seq ^ 8'h80}};
+    for (int i = 0; i < cut; i++)
+        words.push_back(i < cut - cut_data.size() ? args[i] : cut_data[i - (cut - cut_data.size())]);
+    whole = '{{8'hA5, op, 4'd0, count, seq}};
+    foreach (args[i])
+        whole.push_back(args[i]);
+    logged = usb.reply_log_header.size();
+
+    // the cut words through the controller and the crossing
+    usb.send_raw(words, '{});
+    t_start = $realtime;
+    while (usb.down_queue.size() > 0 && $realtime - t_start < 20us)
+        @(posedge clk_usb);
+    if (usb.down_queue.size() > 0)
+        fail("tb", $sformatf("usb %s: the bridge left %0d words in the controller", what, usb.down_queue.size()));
+    #1us;
+
+    arst_usb_n = 0;
+    #50ns;
+    usb.expect_reply(seq);
+    if (queue_in_reset)
+        usb.send_raw(whole, '{});
+    #50ns;
+    arst_usb_n = 1;
+    if (!queue_in_reset) begin
+        @(posedge dut.rst_usb_n);
+        usb.send_raw(whole, '{});
+    end
+
+    t_start = $realtime;
+    while (!usb.reply_ready[seq] && $realtime - t_start < 50us)
+        @(posedge clk_usb);
+    #5us;
+    if (usb.reply_log_header.size() != logged + 1 ||
+        usb.reply_log_header[logged] != {8'h5A, op, 12'd0, seq} ||
+        usb.reply_log_status[logged] != {8'h5B, 16'd0, seq}) begin
+        fail("tb", $sformatf("usb %s: replies%s, expected only %h/%h for the repeat", what,
+             usb_replies_since(logged), {8'h5A, op, 12'd0, seq}, {8'h5B, 16'd0, seq}));
+        usb_resync();
+    end else
+        note("tb", $sformatf("usb %s: one reply, OK to the repeat", what));
+endtask
+
+// A REG_WRITE of SCRATCH cut after its header and after its address word,
+// and a MEM_WRITE of 32 bytes cut after three of its eight data words.
+task automatic usb_reset_cuts();
+    localparam longint ADDR = USB_MEM + 16'h200;
+    bit [31:0] errors_before;
+    bit [31:0] discarded_before;
+    bit [31:0] args[$];
+    bit [31:0] cut_data[$];
+    byte unsigned fill[$];
+    byte unsigned data[$];
+    byte unsigned back[$];
+
+    usb.rxf_stall_percent = 0;
+    c_wr(R_BRIDGE + 16'h014, 32'h5C4A_7C00);
+    c_rd(R_BRIDGE + 16'h024, errors_before);
+    c_rd(R_BRIDGE + 16'h028, discarded_before);
+
+    usb_cut_command("REG_WRITE cut after its header", 4'd2, 8'd0, '{32'h0000_5014, 32'hCAFE_0001}, 0, '{}, 1);
+    expect_reg_value(R_BRIDGE + 16'h014, 32'hCAFE_0001, "SCRATCH after the REG_WRITE cut after its header");
+    usb_cut_command("REG_WRITE cut after its address", 4'd2, 8'd0, '{32'h0000_5014, 32'hCAFE_0002}, 1, '{}, 0);
+    expect_reg_value(R_BRIDGE + 16'h014, 32'hCAFE_0002, "SCRATCH after the REG_WRITE cut after its address");
+
+    for (int i = 0; i < 64; i++)
+        fill.push_back(8'hEE);
+    host.write_bytes(ADDR - 16, fill);
+    for (int i = 0; i < 32; i++)
+        data.push_back(8'(8'h40 + 3 * i));
+    args = '{32'(ADDR), 32'(ADDR >> 32)};
+    usb_pack(ADDR, data, 8'h00, args);
+    cut_data = '{32'h1111_1111, 32'h2222_2222, 32'h3333_3333};
+    usb_cut_command("MEM_WRITE cut inside its data", 4'd4, 8'd31, args, 5, cut_data, 1);
+    host.read_bytes(ADDR - 16, 64, back);
+    foreach (back[i])
+        if (back[i] != (i >= 16 && i < 48 ? data[i - 16] : 8'hEE)) begin
+            fail("tb", $sformatf("usb MEM_WRITE cut inside its data: byte %0d from the write reads %02h, expected %02h",
+                 i - 16, back[i], i >= 16 && i < 48 ? data[i - 16] : 8'hEE));
+            break;
+        end
+
+    expect_reg_value(R_BRIDGE + 16'h024, errors_before, "ERR_COUNT after the cut commands");
+    expect_reg_value(R_BRIDGE + 16'h028, discarded_before, "DISCARDED after the cut commands");
 endtask

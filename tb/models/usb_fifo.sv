@@ -50,6 +50,9 @@ module usb_fifo #(
     bit [31:0] reply_header [256];
     bit [31:0] reply_status [256];
     bit [31:0] reply_words [256][$];
+    bit [31:0] reply_log_header[$];    // every reply, expected or not
+    bit [31:0] reply_log_status[$];
+    bit        replies_unpaired = 0;   // log replies without matching them to commands
 
     // messages
     bit [9:0]  irq_queue[$];
@@ -168,7 +171,10 @@ module usb_fifo #(
                     fail(NAME, $sformatf("status word %h", word));
                 if (word[7:0] != parse_header[7:0])
                     fail(NAME, $sformatf("status seq %h after header %h", word, parse_header));
-                finish_reply(parse_header, word, parse_data);
+                reply_log_header.push_back(parse_header);
+                reply_log_status.push_back(word);
+                if (!replies_unpaired)
+                    finish_reply(parse_header, word, parse_data);
                 parse = EXPECT_HEADER;
             end
         endcase
