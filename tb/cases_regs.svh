@@ -1,6 +1,6 @@
 // tile register block: ENABLE refusals, READBACK, lane counters, a write
-// dropped while busy and a device reset, each checked against the tile
-// register map
+// dropped while busy, a device reset and an ENABLE that finds a double-bit
+// error, each checked against the tile register map
 
 localparam longint   REGS_MEM = 64'h0060_0000;
 localparam int       REGS_QUEUE = 20;
@@ -107,4 +107,130 @@ task automatic case_regs();
     // the queue can be set up again
     regs_enable(DESC, AVAIL, USED, 4'd0, "ENABLE after the device reset");
     regs_expect_state(REGS_ENABLED, "after the new ENABLE");
+
+    regs_enable_dbe();
+endtask
+
+// ---------------------------------------------------------------------------
+// double-bit error found by ENABLE
+
+localparam int     REGS_DBE_QUEUE = 21;
+localparam longint REGS_DBE_BASE = 64'h0061_0000;
+
+function automatic bit [31:0] regs_config(vq_queue q);
+    return {5'd0, 11'(q.vector), 6'd0, 1'b1, 1'b1, 2'd0, 2'(q.lane), 4'($clog2(q.size))};
+endfunction
+
+// Queue 21 is set up once and stopped, so its context holds known values.
+// ENABLE with new staging values then takes a double-bit error planted in
+// data word 0 (bits 3 and 4, descriptor address bits 7 and 8) by its own
+// context read. The entry must stay as read, in QS_ERROR, with fail reason
+// 4 and no lane table entry. STOP and a new ENABLE then bring the queue
+// back, and four TX chains must complete through it.
+task automatic regs_enable_dbe();
+    localparam longint STAGED = REGS_MEM + 64'h1000;
+    vq_queue   old;
+    vq_queue   q;
+    bit [31:0] status;
+    bit [31:0] value;
+    byte unsigned zeros[$];
+    realtime   t_start;
+
+    old = new_queue(REGS_DBE_QUEUE, 0, 3, REGS_DBE_BASE);
+    snoop_register(old);
+    c_setup(old);
+    c_command(REGS_DBE_QUEUE, 2, status);
+    regs_expect_queue_state(REGS_DBE_QUEUE, REGS_DISABLED, "after its first STOP");
+
+    // new staging values: other rings, lane 2, vector 9
+    for (int i = 0; i < 256; i++)
+        zeros.push_back(8'h00);
+    host.write_bytes(STAGED + 16'h400, zeros);
+    host.write_bytes(STAGED + 16'h800, zeros);
+    c_wr(R_TILE + 16'h010, REGS_DBE_QUEUE);
+    c_wr(R_TILE + 16'h020, 32'(STAGED));
+    c_wr(R_TILE + 16'h024, 32'h0);
+    c_wr(R_TILE + 16'h028, 32'(STAGED + 16'h400));
+    c_wr(R_TILE + 16'h02C, 32'h0);
+    c_wr(R_TILE + 16'h030, 32'(STAGED + 16'h800));
+    c_wr(R_TILE + 16'h034, 32'h0);
+    c_wr(R_TILE + 16'h038, {5'd0, 11'd9, 6'd0, 1'b1, 1'b1, 2'd0, 2'd2, 4'd3});
+
+    c_wr(R_TILE + 16'h100, 32'h7);
+    c_wr(R_TILE + 16'h10C, 32'h0);
+    c_wr(R_TILE + 16'h144, 32'h0000_0018);
+    c_wr(R_TILE + 16'h148, 32'h0);
+    c_wr(R_TILE + 16'h14C, 32'h0);
+    c_wr(R_TILE + 16'h140, 32'h8000_0000 | REGS_DBE_QUEUE);
+    c_command(REGS_DBE_QUEUE, 1, status);
+    if (!status[3] || status[7:4] != 4'd4)
+        fail("tb", $sformatf("regs ENABLE over a double-bit error: STATUS %h, expected cmd_fail 1 and reason 4",
+             status));
+    expect_reg_value(R_TILE + 16'h10C, 32'd1, "ECC_DBE_COUNT after the ENABLE");
+    expect_reg_value(R_TILE + 16'h110, 32'h0001_0000 | REGS_DBE_QUEUE, "ECC_LAST after the ENABLE");
+    expect_reg_value(R_TILE + 16'h104, 32'h0009_0000 | REGS_DBE_QUEUE, "ERR_QUEUE after the ENABLE");
+    c_rd(R_TILE + 16'h100, value);
+    if (!value[0] || !dut.dev_irq)
+        fail("tb", $sformatf("regs ENABLE over a double-bit error: ERR_CAUSE %h, dev_irq %0d", value, dut.dev_irq));
+
+    // The entry as read: word 0 keeps the two flipped bits, because a
+    // double-bit error is not corrected, and words 1 to 3 their old values.
+    c_command(REGS_DBE_QUEUE, 3, status);
+    if (status[3])
+        fail("tb", $sformatf("regs READBACK after the failed ENABLE: STATUS %h", status));
+    expect_reg_value(R_TILE + 16'h040, 32'd3, "QSTATE after the failed ENABLE");
+    expect_reg_value(R_TILE + 16'h020, 32'(old.desc_addr ^ 64'h180), "QDESC_LO after the failed ENABLE");
+    expect_reg_value(R_TILE + 16'h024, 32'(old.desc_addr >> 32), "QDESC_HI after the failed ENABLE");
+    expect_reg_value(R_TILE + 16'h028, 32'(old.avail_addr), "QAVAIL_LO after the failed ENABLE");
+    expect_reg_value(R_TILE + 16'h02C, 32'(old.avail_addr >> 32), "QAVAIL_HI after the failed ENABLE");
+    expect_reg_value(R_TILE + 16'h030, 32'(old.used_addr), "QUSED_LO after the failed ENABLE");
+    expect_reg_value(R_TILE + 16'h034, 32'(old.used_addr >> 32), "QUSED_HI after the failed ENABLE");
+    expect_reg_value(R_TILE + 16'h038, regs_config(old), "QCFG after the failed ENABLE");
+    expect_reg_value(R_TILE + 16'h044, 32'h0, "QAVAILIDX after the failed ENABLE");
+    expect_reg_value(R_TILE + 16'h048, 32'h0, "QUSEDIDX after the failed ENABLE");
+
+    // no lane takes a doorbell for the queue
+    for (int lane = 0; lane < 4; lane++) begin
+        c_wr(R_TILE + 16'h180 + 16'(4 * lane), 32'h0);
+        c_wr(R_TILE + 16'h190 + 16'(4 * lane), 32'h0);
+    end
+    c_wr(R_TILE + 16'h080, REGS_DBE_QUEUE);
+    #30us;
+    for (int lane = 0; lane < 4; lane++) begin
+        expect_reg_value(R_TILE + 16'h180 + 16'(4 * lane), 32'h0,
+                         $sformatf("DB_COUNT%0d after a doorbell on the failed queue", lane));
+        expect_reg_value(R_TILE + 16'h190 + 16'(4 * lane), 32'h0,
+                         $sformatf("TAKE_COUNT%0d after a doorbell on the failed queue", lane));
+    end
+
+    // recovery
+    c_wr(R_TILE + 16'h100, 32'h7);
+    c_wr(R_TILE + 16'h10C, 32'h0);
+    c_command(REGS_DBE_QUEUE, 2, status);
+    if (status[3])
+        fail("tb", $sformatf("regs STOP of the queue in error: STATUS %h", status));
+    regs_expect_queue_state(REGS_DBE_QUEUE, REGS_DISABLED, "after the STOP that follows the error");
+    if (dut.dev_irq)
+        fail("tb", "regs: dev_irq high after ERR_CAUSE was cleared");
+    renew_queue(old, REGS_DBE_BASE + 64'h0001_0000, q);
+    post_some(q, 4);
+    t_start = $realtime;
+    while (q.used_count < 4 && $realtime - t_start < 200us) begin
+        int reaped;
+        #5us;
+        c_reap(q, reaped);
+    end
+    if (q.used_count != 4)
+        fail("tb", $sformatf("regs queue %0d: %0d of 4 TX chains completed after its recovery", q.id, q.used_count));
+    else
+        note("tb", $sformatf("regs queue %0d: 4 TX chains completed after its recovery", q.id));
+endtask
+
+task automatic regs_expect_queue_state(input int id, input bit [2:0] expected, input string what);
+    bit [2:0]  state;
+    bit [15:0] last_avail;
+    bit [15:0] used_idx;
+    c_readback(id, state, last_avail, used_idx);
+    if (state != expected)
+        fail("tb", $sformatf("regs queue %0d %s: state %0d, expected %0d", id, what, state, expected));
 endtask
