@@ -1,6 +1,7 @@
 // tile register block: ENABLE refusals, READBACK, lane counters, a write
-// dropped while busy, a device reset and an ENABLE that finds a double-bit
-// error, each checked against the tile register map
+// dropped while busy, a device reset, an ENABLE that finds a double-bit
+// error and a queue with vector 0x7FF, each checked against the tile
+// register map
 
 localparam longint   REGS_MEM = 64'h0060_0000;
 localparam int       REGS_QUEUE = 20;
@@ -109,6 +110,7 @@ task automatic case_regs();
     regs_expect_state(REGS_ENABLED, "after the new ENABLE");
 
     regs_enable_dbe();
+    regs_no_vector();
 endtask
 
 // ---------------------------------------------------------------------------
@@ -233,4 +235,62 @@ task automatic regs_expect_queue_state(input int id, input bit [2:0] expected, i
     c_readback(id, state, last_avail, used_idx);
     if (state != expected)
         fail("tb", $sformatf("regs queue %0d %s: state %0d, expected %0d", id, what, state, expected));
+endtask
+
+// ---------------------------------------------------------------------------
+// a queue with vector 0x7FF
+
+localparam int REGS_QUIET_QUEUE = 22;
+localparam int REGS_LOUD_QUEUE = 23;
+
+// interrupt decisions of the reorderer that the snoop has seen for a queue
+function automatic int regs_decisions(vq_queue q);
+    return q.irq_suppressed + q.irq_no_vector + q.irq_expected.size() + q.irq_received;
+endfunction
+
+// Two TX queues on lane 0, both with VIRTIO_F_EVENT_IDX and used_event 0,
+// one with vector 0x7FF and one with a vector of its own. One chain posted
+// on each must complete and ask for an interrupt by the event-index rule.
+// The queue with vector 0x7FF must get no message at the tile's port or at
+// the PC, and the other exactly one.
+task automatic regs_no_vector();
+    vq_queue   quiet;
+    vq_queue   loud;
+    realtime   t_start;
+    int        reaped;
+
+    quiet = new_queue(REGS_QUIET_QUEUE, 0, 3, 64'h0063_0000);
+    quiet.vector = 11'h7FF;
+    snoop_register(quiet);
+    c_setup(quiet);
+    loud = new_queue(REGS_LOUD_QUEUE, 0, 3, 64'h0064_0000);
+    snoop_register(loud);
+    c_setup(loud);
+
+    // The driver writes used_event when it reaps, so it waits until the
+    // reorderers have read used_event 0 and made their decisions.
+    post_some(quiet, 1);
+    post_some(loud, 1);
+    t_start = $realtime;
+    while ((regs_decisions(quiet) < 1 || regs_decisions(loud) < 1) && $realtime - t_start < 200us)
+        #1us;
+    #20us;
+    c_reap(quiet, reaped);
+    c_reap(loud, reaped);
+
+    note("tb", $sformatf("regs queues %0d and %0d: used %0d and %0d, tile interrupts %0d and %0d, at the PC %0d and %0d",
+         quiet.id, loud.id, quiet.used_count, loud.used_count, tile_irq_count[quiet.id], tile_irq_count[loud.id],
+         quiet.irq_received, loud.irq_received));
+    if (quiet.used_count != 1 || loud.used_count != 1)
+        fail("tb", $sformatf("regs: %0d and %0d used entries on queues %0d and %0d, expected 1 each",
+             quiet.used_count, loud.used_count, quiet.id, loud.id));
+    if (quiet.irq_no_vector != 1)
+        fail("tb", $sformatf("regs queue %0d: %0d completions asked for an interrupt, expected 1",
+             quiet.id, quiet.irq_no_vector));
+    if (tile_irq_count[quiet.id] != 0 || quiet.irq_received != 0)
+        fail("tb", $sformatf("regs queue %0d with vector 0x7FF: %0d interrupt messages at the tile, %0d at the PC",
+             quiet.id, tile_irq_count[quiet.id], quiet.irq_received));
+    if (tile_irq_count[loud.id] != 1 || loud.irq_received != 1)
+        fail("tb", $sformatf("regs queue %0d with vector %0d: %0d interrupt messages at the tile, %0d at the PC, expected 1",
+             loud.id, loud.vector, tile_irq_count[loud.id], loud.irq_received));
 endtask

@@ -3,8 +3,9 @@
 // A used idx write by a reorderer opens a group (old, new) once it is
 // acknowledged. The reorderer's following used_event read closes the oldest
 // open group of that queue, and the rule decides whether an interrupt
-// message must follow. Interrupt messages from the USB side are matched
-// against these decisions, so a spurious or a missing one is an error.
+// message must follow. A queue with vector 0x7FF takes none. Interrupt
+// messages from the USB side are matched against these decisions, so a
+// spurious or a missing one is an error.
 
 bit          snoop_write [256];
 longint      snoop_addr [256];
@@ -121,18 +122,30 @@ always @(posedge clk_core) begin
                     new_idx = group_new[id].pop_front();
                     if (event_idx != 0 && !(event_idx inside {q.event_history}))
                         fail("snoop", $sformatf("queue %0d: used_event read as %0d, never written", id, event_idx));
-                    if (notify_needed(new_idx, event_idx, old_idx)) begin
-                        q.irq_expected.push_back(new_idx);
-                        irq_sent_total++;
-                    end else begin
+                    if (!notify_needed(new_idx, event_idx, old_idx)) begin
                         q.irq_suppressed++;
                         irq_suppressed_total++;
+                    end else if (q.vector == 11'h7FF)
+                        q.irq_no_vector++;
+                    else begin
+                        q.irq_expected.push_back(new_idx);
+                        irq_sent_total++;
                     end
                 end
             end
         end
     end
 end
+
+// interrupt messages at the tile's port, counted by queue
+longint      tile_irq_count [1024];
+
+always @(posedge clk_core)
+    if (`TILE.irq_valid && `TILE.irq_ready) begin
+        tile_irq_count[int'(`TILE.irq_queue)]++;
+        if (`TILE.irq_vector == 11'h7FF)
+            fail("snoop", $sformatf("queue %0d: interrupt message with vector 0x7FF", `TILE.irq_queue));
+    end
 
 // interrupt messages from the bridge
 initial begin

@@ -53,6 +53,7 @@ class vq_queue;
     int           irq_expected[$];
     int           irq_received;
     int           irq_suppressed;
+    int           irq_no_vector;   // notifications that vector 0x7FF sends nowhere
     bit           irq_flag;
     bit           stop;
     bit           running;
