@@ -1,6 +1,6 @@
 # directed top-level cases of the design review, on the shared testbench binary
 
-CASES_QUICK   := window ecc stall memreset stop usb regs
+CASES_QUICK   := window ecc stall memreset stop usb regs mdio
 CASES_RELEASE := link link-mdio allqueues malrate malrate-loop
 CASES_MISSES  := malrate-two
 

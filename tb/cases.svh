@@ -217,10 +217,11 @@ bit       case_done;
 `CASE_PROCESS("malrate", case_malrate)
 `CASE_PROCESS("usb", case_usb)
 `CASE_PROCESS("regs", case_regs)
+`CASE_PROCESS("mdio", case_mdio)
 
 task automatic run_case(string name);
     case (name)
-        "link", "memreset", "ecc", "allqueues", "stop", "stall", "window", "malrate", "usb", "regs": ;
+        "link", "memreset", "ecc", "allqueues", "stop", "stall", "window", "malrate", "usb", "regs", "mdio": ;
         default: begin
             fail("tb", {"unknown scenario ", name});
             return;

@@ -207,3 +207,56 @@ task automatic case_link();
         #100us;
     end
 endtask
+
+// ---------------------------------------------------------------------------
+// MDIO poll period
+
+// Intervals between consecutive BMSR reads of one port, in core cycles. The
+// read that follows the MDIO_POLL write may still have been timed by the
+// old period, so the intervals start at the read after it.
+task automatic expect_poll_period(int port, int first, int period, realtime core_period);
+    realtime times[$];
+    times = port == 0 ? phy0.bmsr_read_time : phy1.bmsr_read_time;
+    if (times.size() < first + 5) begin
+        fail("tb", $sformatf("port %0d: %0d BMSR reads after MDIO_POLL was written, 5 needed",
+             port, times.size() - first));
+        return;
+    end
+    for (int k = first + 2; k < first + 5; k++) begin
+        real cycles;
+        cycles = (times[k] - times[k - 1]) / core_period;
+        note("tb", $sformatf("port %0d: BMSR reads at %0.2f and %0.2f us, %0.1f core cycles apart",
+             port, times[k - 1] / 1us, times[k] / 1us, cycles));
+        if (cycles < period * 1024 - 0.01 || cycles > period * 1024 + 0.01)
+            fail("tb", $sformatf("port %0d: BMSR reads %0.1f core cycles apart, MDIO_POLL period %0d asks for %0d",
+                 port, cycles, period, period * 1024));
+    end
+endtask
+
+// Port 0 polls every 8 units and port 1 every 4, both running at once. Each
+// BMSR read is timed at the PHY model's MDC edge that ends its header.
+task automatic case_mdio();
+    realtime core_period;
+    realtime t_start;
+    int first [2];
+
+    @(posedge clk_core);
+    t_start = $realtime;
+    @(posedge clk_core);
+    core_period = $realtime - t_start;
+
+    c_wr(R_ETH0 + 16'h018, {16'd8, 16'd0});
+    c_wr(R_ETH1 + 16'h018, {16'd4, 16'd1});
+    first = '{phy0.bmsr_read_time.size(), phy1.bmsr_read_time.size()};
+    t_start = $realtime;
+    while ((phy0.bmsr_read_time.size() < first[0] + 5 || phy1.bmsr_read_time.size() < first[1] + 5) &&
+           $realtime - t_start < 1200us)
+        #1us;
+    expect_poll_period(0, first[0], 8, core_period);
+    expect_poll_period(1, first[1], 4, core_period);
+
+    // links still up on both ports
+    expect_reg_value(R_ETH0 + 16'h018, {16'd8, 16'd0}, "port 0 MDIO_POLL");
+    c_poll(R_ETH0 + 16'h008, 32'h1, 10, "port 0 link");
+    c_poll(R_ETH1 + 16'h008, 32'h1, 10, "port 1 link");
+endtask

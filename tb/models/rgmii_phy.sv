@@ -239,6 +239,7 @@ module rgmii_phy #(
     realtime     t_mdc_rise;
     realtime     t_mdc_fall;
     longint      mdio_reads;
+    realtime     bmsr_read_time[$];    // MDC edge that ends the header of each BMSR read
 
     initial begin
         foreach (regs[i])
@@ -329,6 +330,8 @@ module rgmii_phy #(
             if (mdio_bit == 14) begin
                 mdio_data = read_reg(register);
                 mdio_reads++;
+                if (register == 1)
+                    bmsr_read_time.push_back($realtime);
             end else if (mdio_bit == 15) begin
                 phy_drive <= #20ns 1;
                 phy_value <= #20ns 0;
