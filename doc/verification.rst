@@ -130,10 +130,12 @@ The event-index rule is checked at the tile memory port (``tb/tile_snoop.svh``).
 An acknowledged used idx write of a reorderer opens a group (old, new), and
 the reorderer's used_event read closes the oldest open group of that queue.
 An interrupt is required when (new - event - 1) mod 2^16 < (new - old) mod
-2^16. Each interrupt message from the bridge must match a required one of its
-queue and carry the queue's vector, so a spurious interrupt fails at once and
-a missing one fails at the end of the run. The used_event value read must be
-one the driver wrote.
+2^16. A queue with vector 0x7FF takes no message, so for such a queue the
+decision is only counted. Each interrupt message from the bridge must match a
+required one of its queue and carry the queue's vector, so a spurious
+interrupt fails at once and a missing one fails at the end of the run. Any
+message at the tile's own ``irq_*`` port with vector 0x7FF also fails at
+once. The used_event value read must be one the driver wrote.
 
 Frames may be lost only where the specification lets a port lose them.
 Every RX frame sent whole must be delivered, except a frame on the wire
@@ -218,7 +220,7 @@ test-top-resets  no    each domain reset alone in mid-traffic, both ports       
                        cycle after its reset ends (below). Fails on the
                        sdram0 case, listed under misses
 test-cases       yes   the directed cases of the CI group (window, ecc, stall,  4, 5, 7, 10,
-                       memreset, stop, usb, regs), below                        17
+                       memreset, stop, usb, regs, mdio), below                  17
 ================ ===== ======================================================== ===============
 
 Each malformation queue has 16 entries, one chain and one doorbell. The
@@ -611,12 +613,18 @@ compile was stopped after 35 minutes.
    * - test-case-usb
      - CI
      - No traffic. Bridge registers, host-memory commands over USB, malformed
-       commands and a soft tx reset from the bridge.
+       commands, a soft tx reset from the bridge, and three commands cut by a
+       usb reset alone and sent again.
      - (testbench)
    * - test-case-regs
      - CI
      - No traffic. Refused and accepted ``ENABLE``, ``READBACK``, lane
-       counters, a write dropped while busy and a device reset.
+       counters, a write dropped while busy, a device reset, an ``ENABLE``
+       that finds a double-bit error, and a queue with vector 0x7FF.
+     - (testbench)
+   * - test-case-mdio
+     - CI
+     - No traffic. The MDIO poll period of both ports, 8 and 4 units.
      - (testbench)
    * - test-case-malrate
      - release
@@ -846,9 +854,24 @@ Its planted fault (``fault_usb_pad``) leaves the read padding below the
 address uncleared, and the case stops on ``usb MEM_READ: byte 0 is ee,
 expected 00``.
 
+The case ends with three commands cut by a reset of the usb domain alone.
+A ``REG_WRITE`` of ``SCRATCH`` is cut once after its header and once after
+its address word, and a 32-byte ``MEM_WRITE`` after three of its eight data
+words. In each, the bridge takes the words sent, then ``arst_usb_n`` is low
+for 100 ns while the core runs, and the PC sends the command again whole,
+queued during the reset for the two cuts after a header or data word and
+after the reset for the cut after the address. The specification says that
+commands in flight are lost and the PC repeats them, so the only reply seen
+must be one OK reply with the repeat's ``seq``, ``SCRATCH`` must hold the
+repeat's data, the 32 bytes must be the repeat's with the 16 bytes either
+side unchanged, and ``ERR_COUNT`` and ``DISCARDED`` must not grow. After a
+failure the case sends RESYNC headers until one is answered, so that the
+later cuts still run.
+
 The USB model takes raw words with a byte enable each for this case
 (``send_raw``), and a reply announced before them (``expect_reply``,
-``await_reply``). Every other command still goes out with BE 0xF.
+``await_reply``). Every other command still goes out with BE 0xF. The model
+also logs every reply, matched to a command or not.
 
 Register block
 ^^^^^^^^^^^^^^
@@ -871,6 +894,37 @@ counters and ``ERR_CAUSE`` must read 0, the queue must be disabled, and a
 new ``ENABLE`` must succeed. Its planted fault (``fault_regs_align``) drops
 the used-ring alignment check, and the case stops on ``regs used ring 2
 bytes off: STATUS 00000001, expected cmd_fail 1 and reason 2``.
+
+Queue 21 is then set up and stopped, so that its context holds known
+values, and the staging registers are loaded with other rings, lane 2 and
+vector 9. With ``INJ_MASK0`` 0x18 and ``INJ_CTRL`` 0x80000015, the context
+read of the next ``ENABLE`` plants two flipped bits in data word 0, and its
+first word write finds them. ``ENABLE`` must fail with reason 4,
+``ECC_DBE_COUNT``, ``ECC_LAST``, ``ERR_QUEUE`` (``WERR_ECC``),
+``ERR_CAUSE[0]`` and ``dev_irq`` must record the error, and ``READBACK``
+must show ``QS_ERROR`` with the entry as read. That is the old rings,
+``QCFG`` and zero indices, with the descriptor address still carrying the
+two flipped bits (bits 7 and 8 of the address), because a double-bit error
+is not corrected. A doorbell must then leave every ``DB_COUNT`` and
+``TAKE_COUNT`` at 0. ``STOP`` and a new ``ENABLE`` must bring the queue
+back, and four TX chains posted on it must complete.
+
+Last, queues 22 and 23 are set up on lane 0 with ``VIRTIO_F_EVENT_IDX`` and
+used_event 0, queue 22 with vector 0x7FF. One chain is posted on each, and
+the driver reaps only after both reorderers have read used_event, because
+its own used_event write would suppress the interrupt. The event-index rule
+must ask for an interrupt on both, queue 22 must get no message at the
+tile's ``irq_*`` port or at the PC, and queue 23 exactly one at each.
+
+MDIO poll period
+^^^^^^^^^^^^^^^^
+
+``test-case-mdio`` writes ``MDIO_POLL`` with a period of 8 units on port 0
+and 4 units on port 1, both polling at once. The PHY model records the MDC
+edge that ends the header of every BMSR read. The read after the write may
+still have been timed by the old period, so the case measures the three
+intervals after it on each port, which must be exactly 8,192 and 4,096 core
+cycles, and the link must still read up on both ports afterwards.
 
 Line coverage
 -------------
