@@ -255,8 +255,9 @@ task automatic case_mdio();
     expect_poll_period(0, first[0], 8, core_period);
     expect_poll_period(1, first[1], 4, core_period);
 
-    // links still up on both ports
     expect_reg_value(R_ETH0 + 16'h018, {16'd8, 16'd0}, "port 0 MDIO_POLL");
+
+    // links still up on both ports
     c_poll(R_ETH0 + 16'h008, 32'h1, 10, "port 0 link");
     c_poll(R_ETH1 + 16'h008, 32'h1, 10, "port 1 link");
 endtask

@@ -175,8 +175,9 @@ task automatic regs_enable_dbe();
     if (!value[0] || !dut.dev_irq)
         fail("tb", $sformatf("regs ENABLE over a double-bit error: ERR_CAUSE %h, dev_irq %0d", value, dut.dev_irq));
 
-    // The entry as read: word 0 keeps the two flipped bits, because a
-    // double-bit error is not corrected, and words 1 to 3 their old values.
+    // The entry as read, in QS_ERROR. Word 0 keeps the two flipped bits,
+    // because a double-bit error is not corrected, and the rings, QCFG and
+    // indices are the old ones.
     c_command(REGS_DBE_QUEUE, 3, status);
     if (status[3])
         fail("tb", $sformatf("regs READBACK after the failed ENABLE: STATUS %h", status));

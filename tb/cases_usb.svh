@@ -257,12 +257,13 @@ task automatic usb_resync();
          usb_replies_since(logged)));
 endtask
 
-// The bridge takes the first words of a command, cut words after its
-// header, and the usb domain alone is reset for 100 ns while the core runs.
-// The PC then sends the command whole, queued either during the reset, so
-// that its header waits in the controller for the first cycle after it, or
-// once the reset is over. The cut command must have no reply, and the
-// repeat exactly one reply, OK, with its own seq.
+// The bridge takes the header of a command and the first cut words after
+// it, and the usb domain alone is reset for 100 ns while the core runs. The
+// PC then sends the command whole, queued either during the reset, so that
+// its header waits in the controller for the first cycle after it, or once
+// the reset is over. The cut command must have no reply, and the repeat
+// exactly one reply, OK, with its own seq. The cut command carries the
+// repeat's seq with bit 7 inverted, so that a reply to it stands out.
 task automatic usb_cut_command(input string what, input bit [3:0] op, input bit [7:0] count,
                                input bit [31:0] args[$], input int cut, input bit [31:0] cut_data[$],
                                input bit queue_in_reset);
@@ -351,7 +352,7 @@ task automatic usb_reset_cuts();
     host.read_bytes(ADDR - 16, 64, back);
     foreach (back[i])
         if (back[i] != (i >= 16 && i < 48 ? data[i - 16] : 8'hEE)) begin
-            fail("tb", $sformatf("usb MEM_WRITE cut inside its data: byte %0d from the write reads %02h, expected %02h",
+            fail("tb", $sformatf("usb MEM_WRITE cut inside its data: the byte at offset %0d reads %02h, expected %02h",
                  i - 16, back[i], i >= 16 && i < 48 ? data[i - 16] : 8'hEE));
             break;
         end
