@@ -95,7 +95,10 @@ the advance itself only needs an OR of the 32 due-and-leaving flags.
 
 The issue ring (128 entry numbers) keeps issue order for replay. When the
 SDRAM domain is in reset or not initialised, ``ready`` is held low on both
-ports, and once the controller is back the ring is walked from its oldest
+ports. The core side sees the SDRAM reset through a two-flop synchronizer,
+so ``ready`` falls two or three core cycles after the reset is asserted, and
+a request taken in those cycles is replayed like every other. Once the
+controller is back the ring is walked from its oldest
 live entry and every entry that was sent and has no completion is sent
 again. Write data is still in its slot, so a write is replayed whole. The
 walk reads the ring entry and its position a cycle before it uses them, so
@@ -116,6 +119,20 @@ slot that the new core is filling or fill a read slot. That takes at most one
 access of 16 bursts and the capture, about 27 core cycles, and the testbench
 allows 48 from the release to the first acceptance. The controller is not
 reset by a core reset, so refresh and the SDRAM contents are kept.
+
+The core reset reaches the controller through ``u_core_alive`` and two more
+flops, and the controller empties the intake, the read pool, the write and
+due queues and the pick flags synchronously while ``core_alive`` is low. It
+never clears them asynchronously. Such a clear lands anywhere in the
+``sd_clk`` period, so ``p_read`` could fall while ``sel`` takes a picked
+record, and ``sel`` would start an access from parts of two records. The
+minimum tree and the registered queue heads are not flushed and empty
+themselves within five cycles. The flush lasts at least seven cycles and
+holds the pick off throughout, and a simulation check in the controller
+stops the run if anything is left when it ends. The planted fault ``flush``
+of ``make test-hme-faults`` leaves the read pool out of the flush, and that
+check catches it. The epoch has no reset, so a
+reset of the SDRAM domain alone leaves it equal to the core side's copy.
 
 Note that the completion checks of the epoch are a second line of defence.
 While the core waits for the access under way, no completion of an older

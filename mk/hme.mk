@@ -53,9 +53,10 @@ test-hme-seeds: test-hme
 # the cycle after a command, the row match of cur not set by its own ACTIVE,
 # a write completion registered ahead from the wrong stage, a read queue
 # entry sent without its generation check, no overdue due read forced, and
-# no PRECHARGE ALL after a reset of the SDRAM domain alone, and the tile port
-# never held at WORK_LIMIT.
-HME_FAULTS := replay trcd capture epoch hold refresh ahead reach hostdue guard match done stale force warm admit
+# no PRECHARGE ALL after a reset of the SDRAM domain alone, the tile port
+# never held at WORK_LIMIT, and the read pool left out of the core reset
+# flush.
+HME_FAULTS := replay trcd capture epoch hold refresh ahead reach hostdue guard match done stale force warm admit flush
 
 test-hme-faults: | $(HME_BUILD)
 	for fault in $(HME_FAULTS); do \
@@ -79,6 +80,7 @@ test-hme-faults: | $(HME_BUILD)
 	        done)    sed -i 's/write_done_ahead = mark_write\[CAP_LAT-2\];/write_done_ahead = mark_write[CAP_LAT-1];/' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
 	        force)   sed -i 's/            read_force   <= drq_held & ~drq_popped/            read_force   <= 1'"'"'b0 \& ~drq_popped/' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
 	        admit)   sed -i 's/work_full <= (work_queued > work_limit);/work_full <= 1'"'"'b0;/' $(HME_BUILD)/fault_$$fault/hme_front.v ;; \
+	        flush)   sed -i 's/~pool_take \& {32{~flush}};/~pool_take;/' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
 	        warm)    sed -i 's/wire warm_pre = init_state\[I_WAIT\] & warm & ~warm_closed;/wire warm_pre = 1'"'"'b0;/' $(HME_BUILD)/fault_$$fault/hme_sdc.v ;; \
 	        stale)   sed -i 's/wire rd_live  = e_busy\[rd_id\] & (e_gen\[rd_id\] == rd_head\[5+LW\]) & ~e_done\[rd_id\];/wire rd_live  = ~e_done[rd_id];/' $(HME_BUILD)/fault_$$fault/hme_front.v ;; \
 	    esac; \

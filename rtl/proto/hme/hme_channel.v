@@ -11,7 +11,9 @@ module hme_channel #(
     input  wire         clk,
     input  wire         rst_n,
     input  wire         sd_clk,
-    input  wire         sd_rst_n,
+    /* verilator lint_off SYNCASYNCNET */
+    input  wire         sd_rst_n,       // also sampled on the core clock
+    /* verilator lint_on SYNCASYNCNET */
 
     input  wire         treq_valid,
     output wire         treq_ready,
@@ -67,16 +69,20 @@ module hme_channel #(
 );
 
     // resets seen across the domains
+    // Each side takes the other's reset as data, through a synchronizer, and
+    // no reset of one domain clears a flop of the other. core_alive_sd is the
+    // core reset asserted asynchronously on sd_clk and is only read through
+    // u_core_alive_sync.
     wire sd_alive;
     wire core_alive_sd;
     wire core_alive;
-    cdc_reset_sync u_sd_alive   (.clk(clk),    .arst_n(sd_rst_n), .rst_n(sd_alive));
-    cdc_reset_sync u_core_alive (.clk(sd_clk), .arst_n(rst_n),    .rst_n(core_alive_sd));
+    cdc_sync #(.WIDTH(1), .STAGES(2)) u_sd_alive (
+        .clk(clk), .rst_n(rst_n), .d(sd_rst_n), .q(sd_alive)
+    );
+    cdc_reset_sync u_core_alive (.clk(sd_clk), .arst_n(rst_n), .rst_n(core_alive_sd));
     cdc_sync #(.WIDTH(1), .STAGES(2)) u_core_alive_sync (
         .clk(sd_clk), .rst_n(sd_rst_n), .d(core_alive_sd), .q(core_alive)
     );
-    wire queue_rst_n = sd_rst_n & core_alive_sd;
-    wire link_rst_n  = rst_n & sd_alive;
 
     // SDRAM domain state into the core domain
     wire [1:0]   sd_epoch;
@@ -88,17 +94,23 @@ module hme_channel #(
     wire [159:0] core_counters_gray;
     // The ready bit is an AND of two controller flops, so it is registered
     // with the epoch before it crosses, to keep a glitch of the gate out of
-    // the synchronizer.
-    reg [2:0] sd_state_q;
+    // the synchronizer. The epoch copy has no reset, like the epoch.
+    reg       sd_ok_q;
+    reg [1:0] sd_epoch_q;
     always @(posedge sd_clk or negedge sd_rst_n) begin
         if (!sd_rst_n)
-            sd_state_q <= 3'd0;
+            sd_ok_q <= 1'b0;
         else
-            sd_state_q <= {sd_epoch, sd_core_ok & sd_init_done};
+            sd_ok_q <= sd_core_ok & sd_init_done;
     end
+    always @(posedge sd_clk)
+        sd_epoch_q <= sd_epoch;
+
+    // power-up value of the epoch copy
+    initial sd_epoch_q = 2'd0;
 
     cdc_sync #(.WIDTH(3), .STAGES(2)) u_state_sync (
-        .clk(clk), .rst_n(link_rst_n), .d(sd_state_q), .q({core_epoch, core_sd_ok})
+        .clk(clk), .rst_n(rst_n), .d({sd_epoch_q, sd_ok_q}), .q({core_epoch, core_sd_ok})
     );
     cdc_sync #(.WIDTH(160), .STAGES(2)) u_counter_sync (
         .clk(clk), .rst_n(rst_n), .d(sd_counters_gray), .q(core_counters_gray)
@@ -190,7 +202,7 @@ module hme_channel #(
     wire [31:0] pad_dq_i;
 
     hme_sdc #(.INIT_WAIT(INIT_WAIT), .RD_LAT(RD_LAT)) u_sdc (
-        .clk(sd_clk), .rst_n(sd_rst_n), .queue_rst_n(queue_rst_n), .core_alive(core_alive),
+        .clk(sd_clk), .rst_n(sd_rst_n), .core_alive(core_alive),
         .epoch(sd_epoch), .init_done(sd_init_done), .core_ok(sd_core_ok),
         .rq_valid(dq_valid_sd), .rq_ready(dq_ready_sd), .rq_data(dq_data_sd),
         .cq_valid(cq_valid_sd), .cq_data(cq_data_sd),

@@ -1,4 +1,5 @@
-// small single-clock FIFO, head shown combinationally, empty flag registered
+// small single-clock FIFO, head shown combinationally, empty flag registered,
+// with a synchronous clear
 
 module hme_fifo #(
     parameter WIDTH = 8,
@@ -6,6 +7,7 @@ module hme_fifo #(
 ) (
     input  wire             clk,
     input  wire             rst_n,
+    input  wire             clear,
     input  wire             push,
     input  wire [WIDTH-1:0] push_data,
     input  wire             pop,
@@ -30,6 +32,10 @@ module hme_fifo #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            wr_ptr <= {(DEPTH_LOG2+1){1'b0}};
+            rd_ptr <= {(DEPTH_LOG2+1){1'b0}};
+            empty  <= 1'b1;
+        end else if (clear) begin
             wr_ptr <= {(DEPTH_LOG2+1){1'b0}};
             rd_ptr <= {(DEPTH_LOG2+1){1'b0}};
             empty  <= 1'b1;

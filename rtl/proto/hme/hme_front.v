@@ -773,13 +773,13 @@ module hme_front #(
     wire [138:0] oq_in = {m_info[10:3], m_info[2], m_info[1], rm_data, m_info[0]};
 
     hme_fifo #(.WIDTH(139), .DEPTH_LOG2(2)) u_oq_tile (
-        .clk(clk), .rst_n(rst_n),
+        .clk(clk), .rst_n(rst_n), .clear(1'b0),
         .push(m_valid & ~m_port), .push_data(oq_in),
         .pop(trsp_valid & trsp_ready), .head(oq_head[0]),
         .empty(oq_empty[0]), .full(oq_full[0]), .count(oq_count[0])
     );
     hme_fifo #(.WIDTH(139), .DEPTH_LOG2(2)) u_oq_host (
-        .clk(clk), .rst_n(rst_n),
+        .clk(clk), .rst_n(rst_n), .clear(1'b0),
         .push(m_valid & m_port), .push_data(oq_in),
         .pop(hrsp_valid & hrsp_ready), .head(oq_head[1]),
         .empty(oq_empty[1]), .full(oq_full[1]), .count(oq_count[1])

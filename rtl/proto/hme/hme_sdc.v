@@ -30,7 +30,6 @@ module hme_sdc #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
-    input  wire         queue_rst_n,
     input  wire         core_alive,
     output reg  [1:0]   epoch,
     output reg          init_done,
@@ -123,11 +122,23 @@ module hme_sdc #(
     // exists before run and the pick and command logic need not test it.
     assign rq_ready = run;
 
-    always @(posedge clk or negedge queue_rst_n) begin
-        if (!queue_rst_n)
+    // Core reset flush
+    // A core reset empties the intake, the read pool, the write and due
+    // queues and the pick flags through core_alive, which is synchronized to
+    // this clock. They must not be cleared asynchronously, because such a
+    // clear lands anywhere in the clock period: p_read could fall while sel
+    // takes a picked record, and sel would keep part of it. The registered
+    // heads, flags and tree behind the queues are left to settle, which takes
+    // them five cycles. The flush holds the pick off for at least seven, as
+    // the core reset lasts two core cycles, core_alive is low for six sd_clk
+    // cycles of it at the least and the flush waits one more for core_alive_q.
+    wire flush = ~(core_alive & core_alive_q);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
             in_valid <= 1'b0;
         else
-            in_valid <= rq_valid & run;
+            in_valid <= rq_valid & run & ~flush;
     end
 
     always @(posedge clk)
@@ -191,13 +202,13 @@ module hme_sdc #(
     wire [6:0] cost_units = cost_due ? RUN_SLACK[6:0] : cost_left[7] ? 7'd0 : cost_left[6:0];
 
     // A request of an old core epoch is dropped here, a cycle after intake.
-    always @(posedge clk or negedge queue_rst_n) begin
-        if (!queue_rst_n) begin
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             cost_valid <= 1'b0;
             add_valid  <= 1'b0;
         end else begin
-            cost_valid <= in_valid & (in_epoch == epoch);
-            add_valid  <= cost_valid;
+            cost_valid <= in_valid & ~flush & (in_epoch == epoch);
+            add_valid  <= cost_valid & ~flush;
         end
     end
 
@@ -256,12 +267,13 @@ module hme_sdc #(
     end
 
     integer r;
-    always @(posedge clk or negedge queue_rst_n) begin
-        if (!queue_rst_n) begin
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             pool_valid <= 32'd0;
             pool_aside <= 32'd0;
         end else begin
-            pool_valid <= (pool_valid | ((add_valid && !add_write) ? (32'd1 << add_slot) : 32'd0)) & ~pool_take;
+            pool_valid <= (pool_valid | ((add_valid && !add_write) ? (32'd1 << add_slot) : 32'd0)) &
+                          ~pool_take & {32{~flush}};
             // A read to the bank of the last pick cannot be prepared under
             // it, so it waits while another bank has work and it has slack.
             // Only reads with RUN_SLACK or more are set aside, so the tree
@@ -310,8 +322,8 @@ module hme_sdc #(
     endgenerate
 
     integer t;
-    always @(posedge clk or negedge queue_rst_n) begin
-        if (!queue_rst_n) begin
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             for (t = 0; t < 16; t = t + 1)
                 level1[t] <= 14'h3FFF;
             for (t = 0; t < 8; t = t + 1)
@@ -377,7 +389,7 @@ module hme_sdc #(
     wire       drq_pop;
 
     hme_fifo #(.WIDTH(15), .DEPTH_LOG2(5)) u_duerq (
-        .clk(clk), .rst_n(queue_rst_n),
+        .clk(clk), .rst_n(rst_n), .clear(flush),
         .push(add_valid & ~add_write & add_due), .push_data({unit_now + HOST_HOLD[9:0], add_slot}),
         .pop(drq_pop), .head(drq_head),
         .empty(drq_empty), .full(drq_full), .count(drq_count)
@@ -401,14 +413,14 @@ module hme_sdc #(
     wire       pick_due_write = pick_write & take_due;
 
     hme_fifo #(.WIDTH(15), .DEPTH_LOG2(5)) u_writeq (
-        .clk(clk), .rst_n(queue_rst_n),
+        .clk(clk), .rst_n(rst_n), .clear(flush),
         .push(add_valid & add_write & ~add_due), .push_data({unit_now + {3'd0, add_units}, add_slot}),
         .pop(pick_write & ~take_due), .head(wq_head),
         .empty(wq_empty), .full(wq_full), .count(wq_count)
     );
 
     hme_fifo #(.WIDTH(15), .DEPTH_LOG2(5)) u_duewq (
-        .clk(clk), .rst_n(queue_rst_n),
+        .clk(clk), .rst_n(rst_n), .clear(flush),
         .push(add_valid & add_write & add_due), .push_data({unit_now + HOST_HOLD[9:0], add_slot}),
         .pop(pick_due_write), .head(dwq_head),
         .empty(dwq_empty), .full(dwq_full), .count(dwq_count)
@@ -478,8 +490,8 @@ module hme_sdc #(
                               (use_force | ~use_best) ? RUN_SLACK[6:0] : read_slack;
     wire [9:0] drq_left   = drq_deadline - unit_now;
 
-    always @(posedge clk or negedge queue_rst_n) begin
-        if (!queue_rst_n) begin
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             wr_mode   <= 1'b0;
             wr_run    <= 4'd0;
             wq_slack  <= 7'd0;
@@ -552,8 +564,8 @@ module hme_sdc #(
             else if (hold_odd != 3'd0)
                 hold_odd <= hold_odd - 1'b1;
 
-            p_valid <= pick_next_read | pick_write;
-            p_read  <= p_valid;
+            p_valid <= (pick_next_read | pick_write) & ~flush;
+            p_read  <= p_valid & ~flush;
             if (p_read)
                 last_bank <= p_record[AW-4:AW-5];
         end
@@ -1009,7 +1021,7 @@ module hme_sdc #(
             swap_q <= sel_valid & nxt_valid & ~p_read & ~nxt_load & ~nxt_open & ~swap_q &
                       ~(sel_write & nxt_write) & (nxt_slack > RUN_SLACK + 1) &
                       ({1'b0, sel_slack} + SWAP_MARGIN < {1'b0, nxt_slack});
-            pick_soon <= ~nxt_valid | ~cur_valid | promote | (cur_nb1 - cur_beat <= 4'd1);
+            pick_soon <= (~nxt_valid | ~cur_valid | promote | (cur_nb1 - cur_beat <= 4'd1)) & ~flush;
 
             // Row matches are compared from registered state, so each is
             // one cycle old; an access is held for the cycle after it loads
@@ -1395,6 +1407,22 @@ module hme_sdc #(
                    burst_go, may_cmd_go, cap_end, burst_direct, may_cmd_direct, cap_end_direct);
     end
 
+    // a flush leaves the intake, pool, queues and pick idle
+    reg flush_q;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            flush_q <= 1'b0;
+        else
+            flush_q <= flush;
+    end
+    always @(posedge clk or negedge rst_n) begin
+        if (rst_n && flush_q && !flush &&
+                (in_valid || cost_valid || add_valid || pool_valid != 32'd0 || !best[13] || !second[5] ||
+                 !wq_empty || !dwq_empty || !drq_empty || wq_id_ok || dwq_id_ok || read_force ||
+                 drq_held || wr_mode || p_valid || p_read))
+            $fatal(1, "ERROR hme_sdc: intake, pool or pick still busy at the end of a core reset flush");
+    end
+
     // the access table has no bypass, so a picked record must not be written
     always @(posedge clk or negedge rst_n) begin
         if (rst_n && in_valid && p_valid && in_id == p_id)
@@ -1413,17 +1441,25 @@ module hme_sdc #(
             flight_old = flight_old | ((mark_read[f] | mark_write[f]) & (mark_info[f][12:11] != epoch));
     end
 
+    // The epoch has no reset. A reset of this domain alone then leaves it
+    // where the core side's copy is, so that copy never passes through a
+    // mix of old and new bits while completions still reach the core.
+    always @(posedge clk) begin
+        if (core_alive_q && !core_alive)
+            epoch <= {epoch[0], ~epoch[1]};
+    end
+
+    // power-up value of the epoch
+    initial epoch = 2'd0;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             core_alive_q <= 1'b0;
-            epoch        <= 2'd0;
             core_ok      <= 1'b0;
             cur_stale    <= 1'b0;
             flight_stale <= 1'b0;
         end else begin
             core_alive_q <= core_alive;
-            if (core_alive_q && !core_alive)
-                epoch <= {epoch[0], ~epoch[1]};
             cur_stale    <= cur_valid & (cur_epoch != epoch);
             flight_stale <= flight_old;
             // Only an access already under way is waited for, because it still

@@ -133,6 +133,17 @@ module hme_tb;
         end
     endgenerate
 
+    // read queue entries of channel 0 that come up after their request
+    // was answered and freed
+    int stale_entries = 0;
+    always @(posedge clk) begin
+        if (rst_n && g_chan[0].u_ch.u_front.pick_rd &&
+            !(g_chan[0].u_ch.u_front.e_busy[g_chan[0].u_ch.u_front.rd_id] &&
+              g_chan[0].u_ch.u_front.e_gen[g_chan[0].u_ch.u_front.rd_id] ==
+                  g_chan[0].u_ch.u_front.rd_head[5+16]))
+            stale_entries++;
+    end
+
     // The controller picks a read only while it is in the pool.
     generate
         for (c = 0; c < 2; c = c + 1) begin : g_pick_check
@@ -578,9 +589,12 @@ module hme_tb;
         // An out-of-range tile read accepted as the SDRAM domain of its
         // channel goes down is answered at its target time while the domain
         // is still down. Its queue entry must not be sent once it is back.
+        // The reset reaches the core side through a two-flop synchronizer,
+        // so it is asserted in the cycle in which the read is offered to the
+        // channel, which then accepts it and queues it before it stops.
+        eager[TILE] = 1;
         enqueue(TILE, 0, 64'h0400_0000, 16);
-        while (!(g_chan[0].u_ch.u_front.q_first && g_chan[0].u_ch.u_front.addr_err))
-            @(posedge clk);
+        do @(negedge clk); while (!c_req_valid[TILE][0]);
         sd_rst_n[0] <= 1'b0;
         repeat (600) @(posedge sd_clk[0]);
         if (outstanding(TILE) != 0)
@@ -589,7 +603,10 @@ module hme_tb;
         wait_ready(4000);
         random_request(TILE, 0, REGION_A, REGION_A + REGION_SIZE, 16);
         wait_idle(2000);
-        $display("[%0t] out-of-range read answered while the SDRAM domain was down", $time);
+        if (stale_entries == 0)
+            fail("no stale read queue entry met after the SDRAM reset");
+        $display("[%0t] out-of-range read answered while the SDRAM domain was down, %0d stale entry dropped",
+                 $time, stale_entries);
 
         // SDRAM reset of channel 0 with requests outstanding. The two reset
         // cases fill the channels on purpose, so WORK_LIMIT is lifted until
