@@ -326,3 +326,84 @@ the epoch.
 The clock divider is never reset by the core reset, because that reset is
 released on the divided clock. The clock gates have no reset: their enable is
 low while the lane units are in reset.
+
+Reset-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+A reset asserts asynchronously, so a flop that it clears can change at any
+point in the clock period of a register that the same reset leaves running.
+If that register loads from the flop in the same period, it can take a value
+that is part old and part cleared, or go metastable. Zero-delay simulation
+clears every load at once and never shows this. ``make test-rdc-netlist``
+finds every such path in the synthesized image with ``scripts/rdc_check.py``,
+and each one must have a row in the table below that says why it is safe.
+
+The check first works out what can assert each asynchronous clear. It follows
+the LSR input of every flop back through the LUTs, taking the polarity of each
+LUT into account, to the button (``btn_n``), the PLL lock outputs and the
+flops that launch a reset themselves, which in the image are the bridge's
+soft reset flops (``soft_rst_usb``). A flop that takes its clear value only
+from its own clear stands for the sources of that clear. This covers the
+stages of ``cdc_reset_sync`` and the copies of its output, so every copy of
+one reset has the same sources. The usb reset clears ``soft_rst_usb`` to
+zero, which releases the domains behind it, so the usb reset is not counted
+as a source of those domains. The sources of one clear make up its reset
+domain. The image has thirteen of them: one for each domain, and the unions
+made by the FIFO side resets and by ``queue_rst_n`` and ``link_rst_n`` of the
+emulator.
+
+A finding is a register that loads, through LUTs, carries or the read path
+of a distributed RAM, from a flop whose clear has a source that does not
+also reset the register. Data, clock enable and address inputs all count,
+and so does a synchronous reset. Two kinds of register load:
+
+* a flop with an asynchronous clear, whose domain is that of its clear;
+* a write port of a block or distributed RAM. A RAM has no reset, and its
+  contents matter only to the registers that read them. Its domain is
+  therefore the resets common to every flop with a clear that loads its read
+  data, or, where there is none, the resets common to the sources of its write
+  enables.
+
+Registers without an asynchronous clear are not checked. Whatever one of them
+takes while a clear lands is passed on a cycle later, and the check does not
+follow it there. The script prints how many such registers load from a
+cleared flop (13,681 in the netlist of 46f579e).
+
+Each finding is printed as the loading register, the source register and the
+source's reset sources that the loader lacks, as in this line from the
+check's own test design::
+
+    UNLISTED stage_valid <- pick (btn_a_n) 1 pin(s)
+
+Registers go by their RTL name without bit or element indices. A flop whose
+output lost its RTL name in synthesis is named by its instance and the one
+register that its always block assigns, or by the block's file and line when
+the block assigns several (``u_core.u_channel0.u_sdc.(hme_sdc.v:972)``). Its
+instance is the one whose names surround the flop, or the common parent of
+the candidates when the names cannot tell them apart
+(``u_core.(eth_tx_mac.v:85)``).
+
+A row covers a finding when a pattern in its Loader column matches the
+loader, a pattern in its Source column matches the source, and every extra
+reset source of the finding matches a pattern in its Extra resets column. As
+in the crossing table, ``*`` and ``?`` match within one level of the
+hierarchy. A Loader or Source pattern also covers every register below the
+instance that it names. Each finding is credited to the first row that covers
+it. The check fails on a finding that no row covers, on a row that covers
+none, on a netlist cell or net that it cannot classify, and on a missing
+netlist or table.
+
+``make test-rdc-checks`` runs the check on a small design with two resets in
+``tests/cases/rdc``, which copies the emulator's queue reset. It must pass
+with its own table, and it must fail when the access stage is left on one
+reset (``PLANT_MIXED``), on a table that keeps a row for that path, on a file
+without the table, on a netlist of generic yosys cells and on a missing
+netlist.
+
+======================================= ================================== ================================= ====================================
+Loader                                  Source                             Extra resets                      Reason
+======================================= ================================== ================================= ====================================
+``u_core.u_channel?.u_core_alive_sync`` ``u_core.u_channel?.u_core_alive`` ``root_locked``,                  two-flop synchronizer of the one-bit
+                                                                           ``u_core.u_bridge.soft_rst_usb*`` core alive flag, and the controller
+                                                                                                             uses only its output
+======================================= ================================== ================================= ====================================

@@ -144,3 +144,42 @@ test-pnr-checks:
 	    $(CDC_TEST)/seed_2/capua.sdf --report $(CDC_TEST)/seed_2/report.json > $(CDC_TEST)/shifted_cdc.txt
 	grep -q 'ns here, .* in the report' $(CDC_TEST)/shifted_cdc.txt
 	echo "PASS test-pnr-checks"
+
+# reset-domain crossings of the synthesized image against the table in the clock plan
+.PHONY: test-rdc-netlist test-rdc-checks
+UNIT_TESTS += test-rdc-netlist test-rdc-checks
+
+test-rdc-netlist: synth
+	python3 scripts/rdc_check.py doc/clocks_resets.rst $(IMAGE_DIR)/capua.json
+
+# The check must pass a small two-reset design with its table, then fail on it
+# with a stage left on one reset, on a table with a row that nothing matches,
+# on a file without the table, on a netlist of generic cells and on a missing
+# netlist.
+RDC_CASES := tests/cases/rdc
+RDC_TEST  := $(BUILD)/rdc-test
+RDC_SMALL := $(COMMON_SRC) $(RDC_CASES)/rdc_small.v
+
+test-rdc-checks:
+	@mkdir -p $(RDC_TEST)
+	rm -f $(RDC_TEST)/*.json
+	yosys -q -l $(RDC_TEST)/small.log -p "read_verilog $(RDC_SMALL); \
+	    synth_ecp5 -nowidelut -top rdc_small -json $(RDC_TEST)/small.json"
+	yosys -q -l $(RDC_TEST)/planted.log -p "read_verilog -DPLANT_MIXED $(RDC_SMALL); \
+	    synth_ecp5 -nowidelut -top rdc_small -json $(RDC_TEST)/planted.json"
+	yosys -q -l $(RDC_TEST)/generic.log -p "read_verilog $(RDC_SMALL); \
+	    synth -top rdc_small; write_json $(RDC_TEST)/generic.json"
+	python3 scripts/rdc_check.py $(RDC_CASES)/small_resets.rst $(RDC_TEST)/small.json > $(RDC_TEST)/small.txt
+	grep -q '^rdc_check: 11 finding(s), every one listed' $(RDC_TEST)/small.txt
+	! python3 scripts/rdc_check.py $(RDC_CASES)/small_resets.rst $(RDC_TEST)/planted.json > $(RDC_TEST)/planted.txt
+	grep -q '^UNLISTED stage_valid <- pick (btn_a_n) 1 pin(s)$$' $(RDC_TEST)/planted.txt
+	grep -q '^FAIL 3 of 14 finding(s) are not in the table' $(RDC_TEST)/planted.txt
+	! python3 scripts/rdc_check.py $(RDC_CASES)/small_stale.rst $(RDC_TEST)/small.json > $(RDC_TEST)/stale.txt
+	grep -q "^FAIL row 'stage_valid': no finding matches it" $(RDC_TEST)/stale.txt
+	! python3 scripts/rdc_check.py $(RDC_CASES)/small_resets.rst $(RDC_TEST)/generic.json > $(RDC_TEST)/generic.txt
+	grep -q '^FAIL netlist: cell .* of type \$$_.* is not modelled' $(RDC_TEST)/generic.txt
+	! python3 scripts/rdc_check.py $(RDC_CASES)/rdc_small.v $(RDC_TEST)/small.json > $(RDC_TEST)/notable.txt
+	grep -q '^FAIL .*: no reset-domain crossing table' $(RDC_TEST)/notable.txt
+	! python3 scripts/rdc_check.py $(RDC_CASES)/small_resets.rst $(RDC_TEST)/missing.json > $(RDC_TEST)/missing.txt
+	grep -q '^FAIL netlist: .*No such file' $(RDC_TEST)/missing.txt
+	echo "PASS test-rdc-checks"

@@ -33,7 +33,7 @@ uses. It runs, in parallel:
 | Target | What it does |
 |---|---|
 | `make lint` | Verilator lint of all RTL, the core with behavioural models and the top level with the ECP5 models |
-| `make test` | unit tests of every unit (the reposting agent's port checker among them), the specification-based unit tests, the testbench model self-test, the self-tests of the place-and-route summary, the crossing check and the routed-path search, the crossing completeness and fanout checks on the synthesized netlist, the short, dry and per-domain reset top-level runs, the quick directed cases of the design review (window, ecc, stall, memreset, stop, usb, regs) and the round trip check's own test |
+| `make test` | unit tests of every unit (the reposting agent's port checker among them), the specification-based unit tests, the testbench model self-test, the self-tests of the place-and-route summary, the crossing check and the routed-path search, the crossing completeness, reset-domain crossing and fanout checks on the synthesized netlist and the reset-domain check's own test, the short, dry and per-domain reset top-level runs, the quick directed cases of the design review (window, ecc, stall, memreset, stop, usb, regs) and the round trip check's own test |
 | `make synth` | `synth_ecp5 -nowidelut` of the whole image |
 | `make pack` | `nextpnr-ecp5 --pack-only` for LFE5U-85F CABGA554 with the pin constraints |
 | `make mutate` | the planted faults of `tests/mutations.tsv`, each of which CI's checks must catch |
@@ -100,6 +100,7 @@ CI are recorded under `runs/`.
 | Planted fault `fault_stop` of the directed cases | `make test-cases-faults` stops on it: the stop case no longer catches a slice that reports `stop_idle` too early, because the slice's part of every stop in it ends first; `test-fetch-faults` catches the same fault |
 | 64-byte frames in chains of two descriptors | Run without the rate bound: `make tb-run-full64` at e26560c: TX 90.41 and 92.21%, RX 82.90 and 82.26% of line rate, 43.38 busy cycles a packet against 44.8, `LATE` 0 and 0, 755 RX frames dropped on port 0 for want of FIFO space; the arithmetic of its memory cost against the 745 MB/s is in the specification |
 | Interrupt moderation | Not built; the context keeps 29 bits for it (`doc/spec.rst`). |
+| Every reset-domain crossing of the image listed with its reason | Not met. `make test-rdc-netlist` on the netlist of 46f579e prints 604 findings (226 loading register groups), of which the table in `doc/clocks_resets.rst` lists 2, the core alive synchronizers of the two emulator channels. The others include the emulator's access stages (`sel`, `sel_valid`, `nxt`, `cur` and their flags), command flags and refresh state loading from `p_read`, `p_valid` and the request pools, which the core reset clears through `queue_rst_n`; the users on both sides of every `cdc_async_fifo`, whose pointers either side's reset clears; the TX movers and MACs, and the RX fetch slices, movers and completion reorderers, taking flags of the frame FIFOs that the far side's reset clears; the emulator's core side and the memory arbiter loading `u_state_sync` and `u_sd_alive`, which the SDRAM reset clears; the write slots, written from the core side and read by the SDRAM side; and the first stages of the status synchronizers |
 
 ### Known issues
 
@@ -123,6 +124,13 @@ CI are recorded under `runs/`.
   above `WORK_LIMIT` (48, a measured choice, not a derived bound): 23.8% of
   cycles in full64one and 27.6% in full64. The wait before acceptance is
   not part of the round trip.
+* The reset-domain check follows paths through logic only. Registers
+  without an asynchronous clear are not checked (13,681 of them load from a
+  cleared flop in the netlist of 46f579e), so what one of them takes while a
+  clear lands is not followed to the registers that load from it a cycle
+  later. A flop whose RTL name synthesis dropped is named after the line of
+  its always block, so a table row that names one must follow edits above
+  that line.
 * `LATE` counts a response whose data or completion was not back at its
   target. A response released after its target because the port was busy or
   an earlier read of its release group was late is not counted (about 4,000
