@@ -490,12 +490,15 @@ def loader_pins(netlist):
                     if isinstance(bit, int):
                         yield cell, "%s[%d]" % (port, index), bit, port == "WRE"
         elif kind == "DP16KD":
+            # in the 36-bit mode the write port takes its upper data on DIB
+            wide = 36 in (int(info["parameters"].get("DATA_WIDTH_A", "0"), 2),
+                          int(info["parameters"].get("DATA_WIDTH_B", "0"), 2))
             for side in "AB":
                 if not [b for b in connections.get("WE" + side, []) if b != "0"]:
                     continue
+                pattern = r"(AD|WE|CE|CS|OCE|RST)%s|DI%s" % (side, "" if wide else side)
                 for port, bits in connections.items():
-                    if info["port_directions"].get(port) == "input" \
-                            and re.match(r"(AD|DI|WE|CE|CS|OCE|RST)%s" % side, port):
+                    if info["port_directions"].get(port) == "input" and re.match(pattern, port):
                         for bit in bits:
                             if isinstance(bit, int):
                                 yield cell, port, bit, port.startswith(("WE", "CE", "CS"))

@@ -1,9 +1,9 @@
 // Two-reset design for the reset-domain check's own tests. The b side keeps
 // a pick flag and a request pool under a queue reset that either reset
 // asserts, as the SDRAM controller does, an access stage under the same
-// reset and a status register of the last request under the b reset alone.
-// PLANT_MIXED leaves the stage on the b reset alone, which the check must
-// report.
+// reset, and a status register and a block RAM history of the requests that
+// the b reset alone clears. PLANT_MIXED leaves the stage on the b reset
+// alone, which the check must report.
 
 module rdc_small (
     input  wire       clk_a,
@@ -12,7 +12,8 @@ module rdc_small (
     input  wire       btn_b_n,
     output wire [2:0] led,
     output wire [7:0] data,
-    output wire [7:0] seen
+    output wire [7:0] seen,
+    output wire [7:0] past
 );
 
     // domain resets
@@ -95,7 +96,33 @@ module rdc_small (
             last_request <= request;
     end
 
+    // history of picks, status only; the pool goes to the upper half of the
+    // word so that it reaches the block RAM's port B data pins
+    reg  [35:0] history [0:511];
+    reg  [8:0]  history_at;
+    reg  [35:0] history_q;
+    always @(posedge clk_b) begin
+        if (pick)
+            history[history_at] <= {pool, 28'd0};
+        history_q <= history[~history_at];
+    end
+    always @(posedge clk_b or negedge rst_b_n) begin
+        if (!rst_b_n)
+            history_at <= 9'd0;
+        else
+            history_at <= history_at + 1'b1;
+    end
+
+    reg [7:0] history_seen;
+    always @(posedge clk_b or negedge rst_b_n) begin
+        if (!rst_b_n)
+            history_seen <= 8'd0;
+        else
+            history_seen <= history_q[35:28];
+    end
+
     assign led  = {stage_valid, a_alive, request_ready};
+    assign past = history_seen;
     assign seen = last_request;
     assign data = stage;
 
