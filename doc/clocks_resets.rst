@@ -331,7 +331,7 @@ Reset-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A reset asserts asynchronously, so a flop that it clears can change at any
-point in the clock period of a register that the same reset leaves running.
+point in the clock period of a register that the reset leaves running.
 If that register loads from the flop in the same period, it can take a value
 that is part old and part cleared, or go metastable. Zero-delay simulation
 clears every load at once and never shows this. ``make test-rdc-netlist``
@@ -354,8 +354,8 @@ emulator.
 
 A finding is a register that loads, through LUTs, carries or the read path
 of a distributed RAM, from a flop whose clear has a source that does not
-also reset the register. Data, clock enable and address inputs all count,
-and so does a synchronous reset. Two kinds of register load:
+also reset the register. Data, clock enable and address inputs all count.
+Two kinds of register are checked as loaders:
 
 * a flop with an asynchronous clear, whose domain is that of its clear;
 * a write port of a block or distributed RAM. A RAM has no reset, and its
@@ -398,7 +398,9 @@ netlist or table.
 with its own table, and it must fail when the access stage is left on one
 reset (``PLANT_MIXED``), on a table that keeps a row for that path, on a file
 without the table, on a netlist of generic yosys cells and on a missing
-netlist.
+netlist. Its block RAM is written in the 36-bit mode, in which the upper half
+of the word enters on port B, and the check must list the source that reaches
+only that half.
 
 ======================================= ================================== ================================= ====================================
 Loader                                  Source                             Extra resets                      Reason
