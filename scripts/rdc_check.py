@@ -392,19 +392,14 @@ class Netlist:
                                 following.append(user)
             frontier = following
 
-        levels = {c: c.split(".") for c in candidates}
-        score = collections.Counter({c: 0 for c in candidates})
+        # a name adds one to a candidate for every level of hierarchy they share
+        prefixes = collections.Counter()
         for name in names:
-            if MADE_UP.search(name):
-                continue
-            parts = name.split(".")[:-1]
-            for candidate, path_levels in levels.items():
-                depth = 0
-                for mine, theirs in zip(path_levels, parts):
-                    if mine != theirs:
-                        break
-                    depth += 1
-                score[candidate] += depth
+            if not MADE_UP.search(name):
+                parts = tuple(name.split(".")[:-1])
+                prefixes.update(parts[:depth] for depth in range(1, len(parts) + 1))
+        levels = {c: tuple(c.split(".")) for c in candidates}
+        score = {c: sum(prefixes[path[:depth]] for depth in range(1, len(path) + 1)) for c, path in levels.items()}
         best = max(score.values())
         tied = [c for c in candidates if score[c] == best]
         if len(tied) == 1:
