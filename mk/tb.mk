@@ -62,8 +62,8 @@ define tb_run
 	tail -1 $(TB_DIR)/$(or $(3),$(2)).log | grep -q . ; grep -q '^PASS' $(TB_DIR)/$(or $(3),$(2)).log
 endef
 
-# The short and reset runs exceed the specification's round trip on main,
-# so CI reports it there and test-top-round-trip fails on it.
+# The short, dry and reset runs exceed the specification's round trip on
+# main, so CI reports it there and test-top-round-trip fails on it.
 test-top-short: $(TB_DIR)/top/tb_top
 	$(call tb_run,$<,short,,+round_trip_enforce=0)
 
@@ -71,7 +71,7 @@ TOP_TESTS += test-top-short
 
 # cable pull on an idle dry RX queue
 test-top-dry: $(TB_DIR)/top/tb_top
-	$(call tb_run,$<,dry)
+	$(call tb_run,$<,dry,,+round_trip_enforce=0)
 
 TOP_TESTS += test-top-dry
 

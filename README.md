@@ -93,7 +93,7 @@ CI are recorded under `runs/`.
 | Full image meets every clock on the committed seed and one other | Not met. Sixth run, netlist of 84aa91b: seed 1 meets every clock and its bitstream packs, and seeds 2 to 4 each miss one to three clocks: tx 119.13 and 121.92 MHz (seeds 2, 3), rx0 123.32 (seed 2), sdram1 110.79 and 126.39 (seeds 2, 4) (`runs/2026-12-21-pnr-full-6`). Seventh run, with the fixes for those paths (netlist of 0c9802e): seed 2 gains rx0 and rx1 (156.13, 154.01 MHz) but misses tx 112.98, sdram0 120.03 and sdram1 125.00 MHz, each on one long net (6.7 to 7.6 ns of routing); seed 3 of 0c9802e and seeds 3 and 4 of 4b6349d (90% of the logic cells) meet every clock but tx: 113.74, 123.55 and 112.21 MHz, on port 1's MAC state flop feeding itself through 7.5 to 8.0 ns of routing or, on seed 3 of 4b6349d, by 0.09 ns on the MAC's ready into its FIFO; seeds 1 and 2 of 4b6349d were stopped unrouted after about 7,000 s (`runs/2026-12-21-pnr-full-7`). Main's netlist after them was not routed. The next fixes are a placement region or a local copy of the state for the TX MAC, a register slice between each TX FIFO and its MAC, placement regions for each SDRAM controller and Ethernet MAC beside its pins, and a smaller hand-over in the fetch slice |
 | Full-rate runs with late releases 0 | Not met. On e26560c: full64one 6 and 3 late releases, fullmix 443 and 423, balance2048 2 and 0, balance1792 3 and 0, full64 0 and 0 (`make tb-run-<run>`), fullwrap 1 and 7 (340dd46). At 244e743 full64one had 0 and 0 (`runs/2026-12-21-full-late`); a3b749a, with the second DQ register of 560743c, gave 7 and 1, and raising `SLACK_FIXED` to 10 for that cycle gave 4 and 3, so the cause of the few left in full64one is not settled. In fullmix most late reads are 192 to 256 bytes with little jitter that find a long access or a write under way |
 | Trace captures at line rate with no event lost and every request rebuilt (review row 12) | Not met on e26560c (`make test-top-trace`): the first capture of full64one, at the start of traffic, reads `LOST` 1 and one request is broken (1,189 whole, 170 cut at the end); 1,038 of its 1,189 requests sent an interrupt, where the reorderer's one open group leaves groups of one entry. The other three captures pass with `LOST` 0 and none broken (full64one steady state 1,140 from walk start; fullmix 805 whole and 769 from walk start), all are read out over USB as the PC does, and the rebuild rejects every planted fault (15 and 13 of them). On c9645bc all four captures passed with `LOST` 0 |
-| Round trip at the tile memory port within the specification's 200 core cycles | Not met. Every top-level run times each tile request since 41cf88b, and at 6d04894 only dry stays inside it (worst read and acknowledgement 200 and 198 cycles); short reaches 217 and 207, resets 208 and 205, full64one 237 and 212, fullmix 276 and 257, the quick directed cases up to 316 (stall) (`runs/2026-12-21-round-trip`). The emulator's target marks the release, not the last beat at the port, so a read of n beats ends at +203 + n at the largest draw, the target is counted after the input stage, and responses queue after it. CI's short, resets and quick cases print the figures with `+round_trip_enforce=0`, and `make test-top-round-trip` (release set) fails on them. The next fix is a target that leaves room for the port latency and the beats, counted from acceptance at the port |
+| Round trip at the tile memory port within the specification's 200 core cycles | Not met. Every top-level run times each tile request since 41cf88b, and at 6d04894 only dry stays inside it (worst read and acknowledgement 200 and 198 cycles), and since the MDIO poll period was corrected in 9f86973 dry reaches 175 and 201; short reaches 217 and 207, resets 208 and 205, full64one 237 and 212, fullmix 276 and 257, the quick directed cases up to 316 (stall) (`runs/2026-12-21-round-trip`). The emulator's target marks the release, not the last beat at the port, so a read of n beats ends at +203 + n at the largest draw, the target is counted after the input stage, and responses queue after it. CI's short, dry, resets and quick cases print the figures with `+round_trip_enforce=0`, and `make test-top-round-trip` (release set) fails on them. The next fix is a target that leaves room for the port latency and the beats, counted from acceptance at the port |
 | Emulator SDRAM side alone at 177.8 MHz on every seed | Not met. `make timing-hme` at 244e743: 172.86, 177.12 and 176.27 MHz on the default seed and seeds 2 and 3 (176.24, 167.98 and 169.92 at 84aa91b), the worst path the pick into the due read queue (5.78 ns, 4.31 of it routing). The channel is 6,237 LUT4 against the plan's 2,800 |
 | Emulator late releases 0 on its own 16-seed bench | `make test-hme-seeds` on 2e0022d: 14 of 16; the 64-byte mix has no late release on any seed, but the tile overload case releases one read late on seeds 12 and 13. Out of CI |
 | Good queue beside malformations with two-descriptor chains (row 10) | `make test-cases-misses` (malrate-two): RX at 90.15% beside the seven malformation queues (b510ab6), because the ring engine launches nothing while it reads another queue's context, avail idx or entries |
