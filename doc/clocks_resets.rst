@@ -104,8 +104,10 @@ the same write edge that moves the pointer, and the read side uses it two
 receiving edges after the pointer has arrived at the earliest, so its path
 from the distributed RAM only has to be shorter than two receiving periods.
 The counter shadows are held from the request toggle until the acknowledge
-comes back and are taken two receiving edges after the request arrives, so
-the same bound applies to them. The frame FIFOs and the emulator's slot
+comes back. They are taken twice, on consecutive receiving edges after the
+request arrives, and used only when both copies agree, because a reset of the
+MAC domain clears a shadow at any point of the receiving period. The same
+bound applies to them. The frame FIFOs and the emulator's slot
 memories cross inside a dual-clock block RAM, which is written a write cycle
 or more before the pointer or entry that hands the data over, so no routed
 path crosses there. The status bits read back through ``cdc_sync`` may show
@@ -402,10 +404,62 @@ netlist. Its block RAM is written in the 36-bit mode, in which the upper half
 of the word enters on port B, and the check must list the source that reaches
 only that half.
 
-======================================= ================================== ================================= ====================================
-Loader                                  Source                             Extra resets                      Reason
-======================================= ================================== ================================= ====================================
-``u_core.u_channel?.u_core_alive_sync`` ``u_core.u_channel?.u_core_alive`` ``root_locked``,                  two-flop synchronizer of the one-bit
-                                                                           ``u_core.u_bridge.soft_rst_usb*`` core alive flag, and the controller
-                                                                                                             uses only its output
-======================================= ================================== ================================= ====================================
+================================================== ========================================== ================================== ========================================
+Loader                                             Source                                     Extra resets                       Reason
+================================================== ========================================== ================================== ========================================
+``u_core.u_channel?.u_core_alive_sync``            ``u_core.u_channel?.u_core_alive``         ``root_locked``,                   two-flop synchronizer of the one-bit
+                                                                                              ``u_core.u_bridge.soft_rst_usb*``  core alive flag, and the controller uses
+                                                                                                                                 only its output
+``u_core.u_bridge.u_busy_core``                    ``u_core.u_bridge.soft_busy_usb``          ``btn_n``, ``root_locked``,        first stage of a two-flop synchronizer,
+                                                                                              ``usb_locked``, ``sdram?_locked``, whose source changes at any point of its
+                                                                                              ``u_core.u_bridge.soft_rst_usb*``  clock period anyway, and only the last
+                                                                                                                                 stage is used
+``u_core.u_bridge.u_core_rst_usb``                 ``u_core.u_rst_core.chain``                ``btn_n``, ``root_locked``,        first stage of a two-flop synchronizer,
+                                                                                              ``usb_locked``, ``sdram?_locked``, as above
+                                                                                              ``u_core.u_bridge.soft_rst_usb*``
+``u_core.u_bridge.u_soft_core``                    ``u_core.u_bridge.soft_rst_usb``           ``btn_n``, ``root_locked``,        first stage of a two-flop synchronizer,
+                                                                                              ``usb_locked``, ``sdram?_locked``, as above
+                                                                                              ``u_core.u_bridge.soft_rst_usb*``
+``u_core.u_bridge.u_state_core``                   ``u_core.u_rst_*.chain``                   ``btn_n``, ``root_locked``,        first stage of a two-flop synchronizer,
+                                                                                              ``usb_locked``, ``sdram?_locked``, as above
+                                                                                              ``u_core.u_bridge.soft_rst_usb*``
+``u_core.u_bridge.u_usb_alive``                    ``u_core.u_bridge.u_usb_rst_core``         ``btn_n``, ``root_locked``,        first stage of a two-flop synchronizer,
+                                                                                              ``usb_locked``, ``sdram?_locked``, as above
+                                                                                              ``u_core.u_bridge.soft_rst_usb*``
+``u_core.u_channel?.u_sd_alive``                   ``u_core.u_rst_sdram?.chain``              ``btn_n``, ``root_locked``,        first stage of a two-flop synchronizer,
+                                                                                              ``usb_locked``, ``sdram?_locked``, as above
+                                                                                              ``u_core.u_bridge.soft_rst_usb*``
+``u_core.u_channel?.u_state_sync``                 ``u_core.u_channel?.sd_ok_q``              ``btn_n``, ``root_locked``,        first stage of a two-flop synchronizer,
+                                                                                              ``usb_locked``, ``sdram?_locked``, as above
+                                                                                              ``u_core.u_bridge.soft_rst_usb*``
+``u_core.u_channel?.u_clear.u_sync``               ``u_core.u_channel?.u_clear.src_toggle``   ``btn_n``, ``root_locked``,        first stage of a two-flop synchronizer,
+                                                                                              ``usb_locked``, ``sdram?_locked``, as above
+                                                                                              ``u_core.u_bridge.soft_rst_usb*``
+``u_core.u_channel?.u_counter_sync.sync_stage``    ``u_core.u_channel?.u_sdc.gray_*``         ``btn_n``, ``root_locked``,        first stage of a two-flop synchronizer,
+                                                                                              ``usb_locked``, ``sdram?_locked``, as above, and the counters cross in Gray
+                                                                                              ``u_core.u_bridge.soft_rst_usb*``  code
+``u_core.u_eth?.u_inband``                         ``u_core.u_eth?.u_rx_mac.inband_duplex``   ``btn_n``, ``root_locked``,        first stage of a two-flop synchronizer,
+                                                                                              ``usb_locked``, ``sdram?_locked``, as above
+                                                                                              ``u_core.u_bridge.soft_rst_usb*``
+``u_core.u_eth?.u_mgmt_rx``                        ``u_core.u_eth?.mgmt_down``                ``btn_n``, ``root_locked``,        first stage of a two-flop synchronizer,
+                                                                                              ``usb_locked``, ``sdram?_locked``, as above
+                                                                                              ``u_core.u_bridge.soft_rst_usb*``
+``u_core.u_eth?.u_rxc_beat``                       ``u_core.u_eth?.rxc_divider``              ``btn_n``, ``root_locked``,        first stage of a two-flop synchronizer,
+                                                                                              ``usb_locked``, ``sdram?_locked``, as above
+                                                                                              ``u_core.u_bridge.soft_rst_usb*``
+``u_core.u_eth?.u_?x_stats.u_ack.sync_stage``      ``u_core.u_eth?.u_?x_stats.ack``           ``btn_n``, ``root_locked``,        first stage of a two-flop synchronizer,
+                                                                                              ``usb_locked``, ``sdram?_locked``, as above
+                                                                                              ``u_core.u_bridge.soft_rst_usb*``
+``u_core.u_eth?.u_?x_stats.first``                 ``u_core.u_eth?.u_?x_stats.shadow``        ``btn_n``, ``root_locked``,        the statistics shadow is taken twice, a
+                                                                                              ``usb_locked``, ``sdram?_locked``, clock apart, and used only when both
+                                                                                              ``u_core.u_bridge.soft_rst_usb*``  copies agree, so a copy that a MAC reset
+                                                                                                                                 cut is dropped and taken again
+``u_core.u_eth?.u_?x_stats.second``                ``u_core.u_eth?.u_?x_stats.shadow``        ``btn_n``, ``root_locked``,        second copy of the shadow, as above
+                                                                                              ``usb_locked``, ``sdram?_locked``,
+                                                                                              ``u_core.u_bridge.soft_rst_usb*``
+``u_core.u_channel?.u_write_slots``                ``u_core.u_channel?.u_front``,             ``btn_n``, ``root_locked``,        only the write enable is cleared by the
+                                                   ``u_core.u_host_merge``,                   ``usb_locked``, ``sdram?_locked``, core reset, and address and data are
+                                                   ``u_core.u_channel?.u_sd_alive``,          ``u_core.u_bridge.soft_rst_usb*``  registered without reset, so a cut write
+                                                   ``u_core.u_channel?.u_state_sync``                                            lands only in its own slot, which no
+                                                                                                                                 access reads before the request is sent
+================================================== ========================================== ================================== ========================================

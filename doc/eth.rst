@@ -264,8 +264,8 @@ BMSR shows link down           core      rx        2 flops
 RX FIFO read pointer           core      rx        Gray code, 2 flops, words read out
 FIFO side resets               any       both      ``cdc_reset_sync`` per side
 FIFO core-side reset (flush)   core      core      2 flops, fall detected
-RX counters                    rx        core      req/ack loop, shadow held
-TX counters                    tx        core      req/ack loop, shadow held
+RX counters                    rx        core      req/ack loop, shadow taken twice
+TX counters                    tx        core      req/ack loop, shadow taken twice
 RXC divided by eight           rx        core      2 flops
 in-band status (4 bits)        rx        core      2 flops, taken when stable
 MDIO input                     pad       core      2 flops

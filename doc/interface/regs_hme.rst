@@ -148,6 +148,8 @@ core reset or by ``CONTROL.CLEAR``. ``BUSY``, ``ACTIVATES``, ``TURNAROUNDS``,
 ``REFRESHES`` and ``BURSTS`` count in the SDRAM domain, are cleared by its
 reset as well, and are read through a Gray-coded synchronizer, so a read
 shows a value that the counter held no more than three core cycles earlier.
+A clear or an SDRAM reset returns them to zero in one step, and a read in the
+three core cycles after it can show a mix of the old count and zero.
 ``HOST_WAIT`` is not a count but the largest wait seen, 16 bits wide, and is
 cleared in the same way as the counters.
 

@@ -48,15 +48,40 @@ module eth_stat_sync #(
         .clk(src_clk), .rst_n(src_rst_n), .d(ack), .q(ack_at_src)
     );
 
-    // shadow is held from the req flip until ack returns, so it is sampled
-    // here without its own synchronizer
+    // A reset of the source domain clears shadow at any point of the dst_clk
+    // period, even while it is being taken. The shadow is therefore taken
+    // twice, a clock apart, and used only when both copies agree, so a copy
+    // that the reset cut is never used. Otherwise the shadow is still from
+    // the req flip until ack returns, and needs no synchronizer of its own.
+    reg [COUNT*32-1:0] first;
+    reg [COUNT*32-1:0] second;
+    reg [1:0]          phase;
+
     always @(posedge dst_clk or negedge dst_rst_n) begin
         if (!dst_rst_n) begin
             ack       <= 1'b0;
+            phase     <= 2'd0;
+            first     <= {(COUNT*32){1'b0}};
+            second    <= {(COUNT*32){1'b0}};
             dst_value <= {(COUNT*32){1'b0}};
-        end else if (req_at_dst != ack) begin
-            ack       <= req_at_dst;
-            dst_value <= shadow;
+        end else begin
+            case (phase)
+                2'd0: if (req_at_dst != ack) begin
+                    first <= shadow;
+                    phase <= 2'd1;
+                end
+                2'd1: begin
+                    second <= shadow;
+                    phase  <= 2'd2;
+                end
+                default: begin
+                    if (first == second) begin
+                        dst_value <= first;
+                        ack       <= req_at_dst;
+                    end
+                    phase <= 2'd0;
+                end
+            endcase
         end
     end
 

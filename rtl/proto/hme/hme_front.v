@@ -303,9 +303,31 @@ module hme_front #(
 
     wire [4:0] slot_now = in_req ? in_slot : new_slot;
 
-    assign wm_en   = q_fire & q_write;
-    assign wm_addr = {slot_now, in_req ? in_beat : 4'd0};
-    assign wm_data = q_data;
+    // Write slot port
+    // The slots are read on sd_clk, so a core reset must not move the write
+    // address under a write. Address and data are registered without reset,
+    // and a reset can only cut the enable of a write into its own slot, which
+    // has not been sent. A write is sent a cycle after its last beat, when the
+    // registered write of that beat lands.
+    reg         wm_en_q;
+    reg [8:0]   wm_addr_q;
+    reg [127:0] wm_data_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            wm_en_q <= 1'b0;
+        else
+            wm_en_q <= q_fire & q_write;
+    end
+
+    always @(posedge clk) begin
+        wm_addr_q <= {slot_now, in_req ? in_beat : 4'd0};
+        wm_data_q <= q_data;
+    end
+
+    assign wm_en   = wm_en_q;
+    assign wm_addr = wm_addr_q;
+    assign wm_data = wm_data_q;
 
     always @(posedge clk) begin
         if (q_first) begin
