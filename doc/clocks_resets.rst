@@ -450,6 +450,9 @@ Loader                                             Source                       
 ``u_core.u_eth?.u_?x_stats.u_ack.sync_stage``      ``u_core.u_eth?.u_?x_stats.ack``           ``btn_n``, ``root_locked``,        first stage of a two-flop synchronizer,
                                                                                               ``usb_locked``, ``sdram?_locked``, as above
                                                                                               ``u_core.u_bridge.soft_rst_usb*``
+``u_core.u_eth?.u_?x_stats.u_req.sync_stage``      ``u_core.u_eth?.u_?x_stats.req``           ``btn_n``, ``root_locked``,        first stage of a two-flop synchronizer,
+                                                                                              ``usb_locked``, ``sdram?_locked``, as above
+                                                                                              ``u_core.u_bridge.soft_rst_usb*``
 ``u_core.u_eth?.u_?x_stats.first``                 ``u_core.u_eth?.u_?x_stats.shadow``        ``btn_n``, ``root_locked``,        the statistics shadow is taken twice, a
                                                                                               ``usb_locked``, ``sdram?_locked``, clock apart, and used only when both
                                                                                               ``u_core.u_bridge.soft_rst_usb*``  copies agree, so a copy that a MAC reset

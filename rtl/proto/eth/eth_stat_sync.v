@@ -56,24 +56,34 @@ module eth_stat_sync #(
     reg [COUNT*32-1:0] first;
     reg [COUNT*32-1:0] second;
     reg [1:0]          phase;
+    wire               take_first  = (phase == 2'd0) && (req_at_dst != ack);
+    wire               take_second = (phase == 2'd1);
+
+    always @(posedge dst_clk or negedge dst_rst_n) begin
+        if (!dst_rst_n)
+            first <= {(COUNT*32){1'b0}};
+        else if (take_first)
+            first <= shadow;
+    end
+
+    always @(posedge dst_clk or negedge dst_rst_n) begin
+        if (!dst_rst_n)
+            second <= {(COUNT*32){1'b0}};
+        else if (take_second)
+            second <= shadow;
+    end
 
     always @(posedge dst_clk or negedge dst_rst_n) begin
         if (!dst_rst_n) begin
             ack       <= 1'b0;
             phase     <= 2'd0;
-            first     <= {(COUNT*32){1'b0}};
-            second    <= {(COUNT*32){1'b0}};
             dst_value <= {(COUNT*32){1'b0}};
         end else begin
             case (phase)
-                2'd0: if (req_at_dst != ack) begin
-                    first <= shadow;
+                2'd0: if (take_first)
                     phase <= 2'd1;
-                end
-                2'd1: begin
-                    second <= shadow;
-                    phase  <= 2'd2;
-                end
+                2'd1:
+                    phase <= 2'd2;
                 default: begin
                     if (first == second) begin
                         dst_value <= first;
