@@ -74,8 +74,8 @@ request and read data slots  either    either block RAM, written before the entr
 epoch and init done (3 bits) sdram     core   ``cdc_sync``, epoch Gray                       ``u_core.u_channel?.u_state_sync``              bit skew below 20 ns
 channel counters (128 bits)  sdram     core   ``cdc_sync``, each Gray                        ``u_core.u_channel?.u_counter_sync``            bit skew below 20 ns
 counter clear                core      sdram  ``cdc_pulse``                                  ``u_core.u_channel?.u_clear``                   delay below 7.5 ns
-core and SDRAM alive         either    either ``cdc_reset_sync``                             ``u_core.u_channel?.u_sd_alive``,               none, asserted asynchronously
-                                                                                             ``u_core.u_channel?.u_core_alive``
+core alive                   core      sdram  ``cdc_reset_sync``                             ``u_core.u_channel?.u_core_alive``              none, asserted asynchronously
+SDRAM alive                  sdram     core   ``cdc_sync`` of the SDRAM reset                ``u_core.u_channel?.u_sd_alive``                delay below 20 ns
 PC words write pointer       usb       core   ``cdc_async_fifo``, 16 deep                    ``u_core.u_bridge.u_dn_fifo.u_wr2rd``           bit skew below 20 ns
 PC words read pointer        core      usb    ``cdc_async_fifo``                             ``u_core.u_bridge.u_dn_fifo.u_rd2wr``           bit skew below 10 ns
 words from the PC (33 bits)  usb       core   distributed RAM, written with the pointer      ``u_core.u_bridge.u_dn_fifo.storage``           delay below 40 ns
@@ -225,7 +225,7 @@ request and read data slots  inside the block RAM  -
 epoch and init done (3 bits) bit skew below 20 ns  0.57
 channel counters (128 bits)  bit skew below 20 ns  1.00
 counter clear                delay below 7.5 ns    1.17
-core and SDRAM alive         none                  7.22
+core alive                   none                  7.22
 PC words write pointer       bit skew below 20 ns  0.33
 PC words read pointer        bit skew below 10 ns  0.53
 words from the PC (33 bits)  delay below 40 ns     9.60
