@@ -1,6 +1,7 @@
 // eth_frame_fifo alone: order and integrity under random commits, rollbacks
 // and stalls, read latency and rate, the registered ready, rd_open and resets,
-// and with WHOLE_FRAMES a write clock stopped just after a commit
+// and with WHOLE_FRAMES a write clock stopped just after a commit, then
+// random resets of either side or both in the middle of frames
 
 `timescale 1ns/1ps
 
@@ -63,6 +64,8 @@ module tb_eth_fifo #(
         word_of = {4'hA ^ 4'(frame), 16'(frame), 16'(position * 7 + frame)};
     endfunction
 
+    reg reset_phase = 1'b0;
+
     // scoreboard of committed words, in order
     reg [35:0] expected [$];
     integer    popped = 0;
@@ -74,7 +77,7 @@ module tb_eth_fifo #(
 
     always @(posedge rd_clk) begin
         rd_cycle <= rd_cycle + 1;
-        if (rd_valid && rd_ready) begin
+        if (rd_valid && rd_ready && !reset_phase) begin
             if (expected.size() == 0)
                 fail($sformatf("popped %h with nothing committed", rd_data));
             else begin
@@ -162,6 +165,315 @@ module tb_eth_fifo #(
             if (head_at < 0 && rd_valid) head_at = rd_cycle;
         end
     end
+
+
+    // Random resets. The side that is not reset learns of the other side's
+    // reset through a synchronizer, so it may go on for this many of its own
+    // clocks after the assertion, and frames committed within that window
+    // may be lost.
+    localparam integer OTHER_SIDE_CLOCKS = 6;
+
+    integer reset_count = 100;
+    integer min_frames = 200;
+    initial begin
+        if ($value$plusargs("resets=%d", reset_count)) ;
+        if ($value$plusargs("min_frames=%d", min_frames)) ;
+    end
+
+    // A reset-phase word is {last, 3'b101, frame, position}, so a word of
+    // another frame, a repeat or a gap inside a frame is seen at once.
+    function automatic [35:0] reset_word(input integer frame_number, input integer position,
+                                         input bit last);
+        reset_word = {last, 3'b101, 16'(frame_number), 16'(position)};
+    endfunction
+
+    localparam [1:0] F_OPEN = 2'd0, F_COMMITTED = 2'd1, F_ROLLED = 2'd2, F_CUT = 2'd3;
+
+    reg  [1:0] frame_state  [0:65535];
+    integer    frame_length [0:65535];
+    longint    commit_time  [0:65535];
+
+    longint last_assert = -1_000_000_000;
+    integer next_frame = 0;
+    integer last_committed = -1;
+    integer mark_frames [$];
+    longint mark_deadline [$];
+    integer stale_frames = 0;
+
+    integer wr_resets = 0;
+    integer rd_resets = 0;
+    integer both_resets = 0;
+    integer cut_writing = 0;
+    integer cut_reading = 0;
+    integer frames_committed = 0;
+    integer frames_rolled = 0;
+    integer frames_read = 0;
+    integer reset_words = 0;
+
+    always @(negedge wr_rst_n or negedge rd_rst_n) begin
+        if (reset_phase) begin
+            last_assert = now_ps();
+            mark_frames.push_back(next_frame);
+            mark_deadline.push_back(now_ps() + OTHER_SIDE_CLOCKS * 2 * rd_half);
+        end
+    end
+
+    // times in ps; every clock edge falls on an even ps and every reset edge on an odd one
+    function automatic longint now_ps();
+        now_ps = longint'($realtime * 1000.0 + 0.5);
+    endfunction
+
+    function automatic longint odd_delay(input longint delay);
+        longint at;
+        begin
+            at = now_ps() + (delay < 1 ? 1 : delay);
+            odd_delay = (at % 2 == 1) ? at - now_ps() : at + 1 - now_ps();
+        end
+    endfunction
+
+    function automatic bit frame_may_be_lost(input integer f);
+        frame_may_be_lost = (commit_time[f] <= last_assert + OTHER_SIDE_CLOCKS * 2 * wr_half);
+    endfunction
+
+    // clocks of each side into the other side's reset
+    integer wr_clocks_since_rd = 0;
+    integer rd_clocks_since_wr = 0;
+    always @(negedge rd_rst_n) wr_clocks_since_rd = 0;
+    always @(negedge wr_rst_n) rd_clocks_since_wr = 0;
+
+    always @(negedge wr_rst_n) begin
+        #1;
+        if (reset_phase && !wr_rst_n && wr_ready !== 1'b0) fail("wr_ready high just after wr_rst_n was asserted");
+    end
+    always @(negedge rd_rst_n) begin
+        #1;
+        if (reset_phase && !rd_rst_n && rd_valid !== 1'b0) fail("rd_valid high just after rd_rst_n was asserted");
+    end
+
+    // reset-phase writer: frames with random stalls, commits and rollbacks
+    bit     writer_run = 1'b0;
+    bit     writing = 1'b0;
+    bit     wr_side_fell = 1'b0;
+    integer wr_frame;
+    integer wr_position;
+    bit     wr_roll;
+
+    always @(negedge wr_side_rst_n) wr_side_fell = 1'b1;
+
+    always @(posedge wr_clk) begin
+        if (reset_phase) begin
+            wr_clocks_since_rd = wr_clocks_since_rd + 1;
+            if (!wr_rst_n && wr_ready !== 1'b0)
+                fail("wr_ready high in write-side reset");
+            if (!rd_rst_n && wr_clocks_since_rd > OTHER_SIDE_CLOCKS && wr_ready !== 1'b0)
+                fail($sformatf("wr_ready high %0d write clocks into a read-side reset", wr_clocks_since_rd));
+
+            if (writing && wr_valid && wr_ready === 1'b1) begin
+                if (wr_position == frame_length[wr_frame] - 1) begin
+                    writing = 1'b0;
+                    if (wr_roll) begin
+                        frame_state[wr_frame] = F_ROLLED;
+                        frames_rolled = frames_rolled + 1;
+                    end else begin
+                        frame_state[wr_frame] = F_COMMITTED;
+                        commit_time[wr_frame] = now_ps();
+                        last_committed = wr_frame;
+                        frames_committed = frames_committed + 1;
+                    end
+                end else
+                    wr_position = wr_position + 1;
+            end
+
+            // the FIFO's side reset tells the writer to drop its frame, as the MACs do
+            if (wr_side_fell || wr_side_rst_n !== 1'b1) begin
+                if (writing) begin
+                    frame_state[wr_frame] = F_CUT;
+                    cut_writing = cut_writing + 1;
+                end
+                writing = 1'b0;
+                wr_side_fell = 1'b0;
+            end
+
+            #1;
+            if (!writing && writer_run && wr_side_rst_n === 1'b1 && ($urandom % 4 == 0)) begin
+                wr_frame = next_frame;
+                next_frame = next_frame + 1;
+                frame_length[wr_frame] = 1 + (($urandom % 8 == 0) ? $urandom % 600 : $urandom % 60);
+                frame_state[wr_frame] = F_OPEN;
+                wr_roll = ($urandom % 5 == 0);
+                wr_position = 0;
+                writing = 1'b1;
+            end
+            wr_valid    = writing && ($urandom % 4 != 0);
+            wr_data     = writing ? reset_word(wr_frame, wr_position,
+                                               wr_position == frame_length[wr_frame] - 1) : 36'd0;
+            wr_commit   = wr_valid && (wr_position == frame_length[wr_frame] - 1) && !wr_roll;
+            wr_rollback = wr_valid && (wr_position == frame_length[wr_frame] - 1) && wr_roll;
+        end
+    end
+
+    // reset-phase reader: whole committed frames, in order, each at most once
+    bit     rd_in_frame = 1'b0;
+    bit     rd_may_cut = 1'b0;
+    integer rd_frame = -1;
+    integer rd_position;
+    integer rd_last_frame = -1;
+    integer rd_last_whole = -1;
+    integer f;
+    integer skipped;
+
+    always @(negedge wr_rst_n or negedge rd_rst_n) rd_may_cut = 1'b1;
+
+    always @(posedge rd_clk) begin
+        if (reset_phase) begin
+            rd_clocks_since_wr = rd_clocks_since_wr + 1;
+            while (mark_deadline.size() != 0 && mark_deadline[0] < now_ps()) begin
+                stale_frames = mark_frames[0];
+                void'(mark_deadline.pop_front());
+                void'(mark_frames.pop_front());
+            end
+            if (!rd_rst_n && rd_valid !== 1'b0)
+                fail("rd_valid high in read-side reset");
+            if (!wr_rst_n && rd_clocks_since_wr > OTHER_SIDE_CLOCKS && rd_valid !== 1'b0)
+                fail($sformatf("rd_valid high %0d read clocks into a write-side reset", rd_clocks_since_wr));
+
+            if (rd_valid === 1'b1 && rd_ready) begin
+                reset_words = reset_words + 1;
+                f = rd_data[31:16];
+                if ($isunknown(rd_data) || rd_data[34:32] != 3'b101 || f >= next_frame)
+                    fail($sformatf("word %h was never written", rd_data));
+                else if (rd_in_frame && f == rd_frame && rd_data[15:0] == rd_position + 1) begin
+                    rd_position = rd_position + 1;
+                end else if (rd_in_frame && !rd_may_cut)
+                    fail($sformatf("word %h inside frame %0d after position %0d", rd_data, rd_frame, rd_position));
+                else begin
+                    // start of a frame
+                    if (rd_in_frame) cut_reading = cut_reading + 1;
+                    rd_may_cut = 1'b0;
+                    if (rd_data[15:0] != 0)
+                        fail($sformatf("frame %0d read from position %0d", f, rd_data[15:0]));
+                    if (f <= rd_last_frame)
+                        fail($sformatf("frame %0d read after frame %0d", f, rd_last_frame));
+                    skipped = 0;
+                    for (integer g = rd_last_frame + 1; g < f; g = g + 1)
+                        if (frame_state[g] == F_COMMITTED && !frame_may_be_lost(g)) skipped = skipped + 1;
+                    if (skipped != 0)
+                        fail($sformatf("%0d committed frames before frame %0d lost outside a reset", skipped, f));
+                    rd_frame = f;
+                    rd_position = 0;
+                    rd_in_frame = 1'b1;
+                    if (f > rd_last_frame) rd_last_frame = f;
+                end
+                if (f < next_frame) begin
+                    case (frame_state[f])
+                        F_ROLLED:    fail($sformatf("word of rolled-back frame %0d read", f));
+                        F_CUT:       fail($sformatf("word of frame %0d, cut by a reset, read", f));
+                        F_OPEN:      fail($sformatf("word of frame %0d read before its commit", f));
+                        default: ;
+                    endcase
+                    if (f < stale_frames)
+                        fail($sformatf("frame %0d, written before a reset, read more than %0d read clocks after it",
+                                       f, OTHER_SIDE_CLOCKS));
+                    if (rd_in_frame && rd_data[35] != (rd_position == frame_length[f] - 1))
+                        fail($sformatf("frame %0d: last flag %0d at position %0d of %0d", f, rd_data[35],
+                                       rd_position, frame_length[f]));
+                    if (rd_data[35]) begin
+                        rd_in_frame = 1'b0;
+                        rd_last_whole = f;
+                        frames_read = frames_read + 1;
+                    end
+                end
+            end
+        end
+    end
+
+    task automatic reset_pulse(input bit write_side, input integer start, input integer length);
+        begin
+            #(odd_delay(start) * 1ps);
+            if (write_side) wr_rst_n = 1'b0; else rd_rst_n = 1'b0;
+            #(odd_delay(length) * 1ps);
+            if (write_side) wr_rst_n = 1'b1; else rd_rst_n = 1'b1;
+        end
+    endtask
+
+    function automatic integer pulse_length();
+        integer min_half;
+        begin
+            min_half = (wr_half < rd_half) ? wr_half : rd_half;
+            case ($urandom % 4)
+                0: pulse_length = 1 + $urandom % (min_half / 8);
+                1: pulse_length = 1 + $urandom % (4 * min_half);
+                2: pulse_length = 1 + $urandom % (40 * min_half);
+                default: pulse_length = 1 + $urandom % (400 * min_half);
+            endcase
+        end
+    endfunction
+
+    // Every frame committed once both sides are out of reset must arrive.
+    task automatic drain_check(input string where);
+        integer t;
+        begin
+            writer_run = 1'b0;
+            wait (!writing);
+            rd_mode = 2;
+            t = 0;
+            while (t < 40000 && last_committed > rd_last_whole && !frame_may_be_lost(last_committed)) begin
+                @(posedge rd_clk);
+                t = t + 1;
+            end
+            if (last_committed > rd_last_whole && !frame_may_be_lost(last_committed))
+                fail($sformatf("%s: frame %0d committed out of reset but not read (last whole frame %0d)",
+                               where, last_committed, rd_last_whole));
+            rd_mode = 0;
+            writer_run = 1'b1;
+        end
+    endtask
+
+    task automatic reset_cases();
+        integer r;
+        integer kind;
+        integer first;
+        begin
+            rd_mode = 2;
+            wait_drained(40000);
+            reset_phase = 1'b1;
+            rd_mode = 0;
+            writer_run = 1'b1;
+            for (r = 0; r < reset_count; r = r + 1) begin
+                #(odd_delay(64'($urandom % 12000) * 1000) * 1ps);
+                kind = $urandom % 5;
+                first = pulse_length();
+                case (kind)
+                    0, 1: begin
+                        reset_pulse(1'b1, 0, first);
+                        wr_resets = wr_resets + 1;
+                    end
+                    2, 3: begin
+                        reset_pulse(1'b0, 0, first);
+                        rd_resets = rd_resets + 1;
+                    end
+                    default: begin
+                        fork
+                            reset_pulse(1'b1, $urandom % (first + 2), pulse_length());
+                            reset_pulse(1'b0, $urandom % (first + 2), pulse_length());
+                        join
+                        both_resets = both_resets + 1;
+                    end
+                endcase
+                if (r % 25 == 24) drain_check($sformatf("after reset %0d", r + 1));
+            end
+            #(2us);
+            drain_check("at the end");
+            writer_run = 1'b0;
+            if (frames_read < min_frames)
+                fail($sformatf("only %0d whole frames read across the resets, at least %0d needed",
+                               frames_read, min_frames));
+            $display("tb_eth_fifo: resets %0d write side, %0d read side, %0d both; frames %0d committed, %0d rolled back, %0d cut while written, %0d cut while read, %0d read whole (%0d words)",
+                     wr_resets, rd_resets, both_resets, frames_committed, frames_rolled, cut_writing,
+                     cut_reading, frames_read, reset_words);
+            reset_phase = 1'b0;
+        end
+    endtask
 
     integer i;
     integer frame = 0;
@@ -291,6 +603,8 @@ module tb_eth_fifo #(
         wait_drained(2000);
         if (popped != popped_before + 25) fail("frame after the reset");
 
+        reset_cases();
+
         if (errors == 0)
             $display("PASS tb_eth_fifo: %0d words read in order", popped);
         else
@@ -299,7 +613,7 @@ module tb_eth_fifo #(
     end
 
     initial begin
-        #(20ms);
+        #(200ms);
         $display("FAIL tb_eth_fifo: time-out");
         $finish;
     end
