@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Plant each fault of a fault table in a copy of the dual-clock FIFO RTL and
 require its reset testbench to fail. Exit status 1 if a fault survives, no
-longer applies or does not build, or if the unchanged copy fails."""
+longer applies or does not build, or if the unchanged copy fails. A fault
+listed as equivalent, with its reason, may survive."""
 
 import os
 import shutil
@@ -65,6 +66,7 @@ def main():
         rows = [dict(zip(header, line.rstrip("\n").split("\t"))) for line in f if line.strip()]
 
     bad = 0
+    equivalent = 0
 
     # unchanged copy first, so that a fault counts only against a passing testbench
     for testbench in ("cdc", "eth"):
@@ -95,6 +97,9 @@ def main():
         verdict, line = run_bench(row["testbench"], root, work)
         if verdict == "fail":
             print("%s caught   %s: %s" % (row["id"], row["fault"], line))
+        elif verdict == "pass" and row["status"] == "equivalent":
+            equivalent += 1
+            print("%s survived %s, listed as equivalent: %s" % (row["id"], row["fault"], row["note"]))
         else:
             print("%s %-8s %s %s" % (row["id"], "SURVIVED" if verdict == "pass" else verdict,
                                      row["fault"], line))
@@ -103,7 +108,7 @@ def main():
     if bad:
         print("FAIL test-fifo-faults: %d of %d faults not caught" % (bad, len(rows)))
         return 1
-    print("PASS test-fifo-faults: %d faults caught" % len(rows))
+    print("PASS test-fifo-faults: %d faults caught, %d listed as equivalent" % (len(rows) - equivalent, equivalent))
     return 0
 
 
