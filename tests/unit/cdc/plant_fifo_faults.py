@@ -39,7 +39,7 @@ def run_bench(testbench, root, work):
         for args in runs:
             try:
                 ran = subprocess.run(["vvp", "-n", image] + args, capture_output=True, text=True,
-                                     timeout=600)
+                                     timeout=300)
             except subprocess.TimeoutExpired:
                 return "fail", "%s %s: simulator time-out" % (top, " ".join(args))
             verdicts = [l for l in ran.stdout.splitlines() if l.startswith(("PASS " + top, "FAIL " + top))]

@@ -613,7 +613,7 @@ module tb_eth_fifo #(
     end
 
     initial begin
-        #(200ms);
+        #(5ms);
         $display("FAIL tb_eth_fifo: time-out");
         $finish;
     end
