@@ -7,6 +7,8 @@ UNIT_TESTS += test-cdc-fifo
 
 .PHONY: test-cdc-fifo test-fifo-faults
 
+full: test-fifo-faults
+
 $(CDC_BUILD):
 	mkdir -p $@
 
@@ -23,6 +25,6 @@ test-cdc-fifo: | $(CDC_BUILD)
 	    grep -q '^PASS tb_cdc_fifo' $(CDC_BUILD)/tb_cdc_fifo_$$seed.log; \
 	done
 
-# each fault of tests/unit/cdc/fifo_faults.tsv must make its testbench fail
+# each fault of tests/unit/cdc/fifo_faults.tsv must make its testbench fail (several minutes)
 test-fifo-faults: | $(CDC_BUILD)
 	python3 tests/unit/cdc/plant_fifo_faults.py tests/unit/cdc/fifo_faults.tsv $(CDC_BUILD)/faults
