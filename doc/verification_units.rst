@@ -335,3 +335,103 @@ Limits and open points
 * In Verilator 5.046, ``pop_front`` and ``delete(index)`` on an element of an
   unpacked array of queues return nothing or empty the whole queue, so the
   arbiter testbench keeps its per-port FIFOs as rings.
+
+Dual-clock FIFO resets
+----------------------
+
+``test-cdc-fifo`` and the reset cases of ``test-eth-fifo`` check the rules of
+the specification ("Domain resets") and of the Ethernet port note ("Resets and
+flush") on ``cdc_async_fifo`` and ``eth_frame_fifo``. They were written from
+those documents, and the reset cases look only at the FIFO ports. A reset of
+either side empties the FIFO, and the other side learns of it through a
+synchronizer, so the testbenches let the side that is not reset go on for
+``OTHER_SIDE_CLOCKS`` (6) of its own clocks after the assertion. Within that
+window a word written before the reset may still be read, and a word written
+after it may be lost. Every reset edge falls on an odd picosecond and every
+clock edge on an even one, so that no reset edge meets a clock edge.
+
+=========================== ========= ==========================================================
+Target                      Simulator What it checks
+=========================== ========= ==========================================================
+``test-cdc-fifo``           Icarus    A 16-deep, 32-bit FIFO in six runs with write and read half
+                                      periods of 4 and 4, 4 and 12, 12 and 4, 5 and 7.3, 9.1 and
+                                      4, and 4 and 11.5 ns, random valid and ready at rates that
+                                      change every 200 clocks. Each run applies 600 resets of
+                                      the write side, the read side or both (overlapping, in
+                                      either order), from pulses of under an eighth of the
+                                      shorter half period to 800 half periods. ``wr_ready`` and
+                                      ``rd_valid`` must be low 1 ps after their own reset is
+                                      asserted and at every clock in it, and low in the other
+                                      side's reset from its seventh clock until release. Every
+                                      word read was written, in order and at most once, and no
+                                      word written before a reset is read more than 6 read
+                                      clocks after its assertion. Once both sides have been out
+                                      of reset for more than 6 clocks each, a word that may not
+                                      be lost must be read within 8 read clocks with
+                                      ``rd_ready`` high. A final drain must read every such
+                                      word, and at least 10,000 words must be read.
+``test-eth-fifo``           Icarus    After the directed cases, in the default and
+(reset cases)                         ``WHOLE_FRAMES`` builds, 100 resets as above while frames
+                                      of 1 to 600 words are written with stalls, one in five of
+                                      them rolled back. Like the MACs, the writer drops its frame
+                                      when ``wr_side_rst_n`` falls. The read side must see only
+                                      whole committed frames, in order and each at most once,
+                                      never a rolled-back frame or one cut by a reset, and no
+                                      frame written before a reset later than 6 read clocks
+                                      after its assertion. Ready and valid are checked in reset
+                                      as above. Every 25 resets and at the end the writer
+                                      pauses, and the last frame committed outside the window
+                                      must be read whole within 40,000 read clocks. At least 200
+                                      whole frames must be read across the resets.
+=========================== ========= ==========================================================
+
+``make test-fifo-faults`` plants each fault of ``tests/unit/cdc/fifo_faults.tsv``
+into a copy of ``rtl/`` under ``build/cdc/faults``, runs the testbench named
+beside it with the runs of its unit target and fails unless that testbench
+prints ``FAIL`` or stops. The unchanged copy must pass first. It runs in
+``make full``, not in ``make unit``, because it takes about six minutes. Two
+faults are equivalent in the present RTL and stay in the table with the reason.
+
+Both targets pass at commit 844e1d8 on main's FIFO RTL, in 75 seconds
+together, which the reset cases lengthen by about 30 seconds.
+
+============================ ==========================================================
+Run at commit 844e1d8        Figures
+============================ ==========================================================
+``test-cdc-fifo``            six runs pass, 14,282 to 33,479 words read a run, 227 to
+                             265 resets of each side alone and 104 to 127 of both, 208
+                             to 229 of them runt pulses, 0.88 to 1.08 ms simulated
+``test-eth-fifo`` 10 and 4   pass, 100 resets (41 write side, 35 read side, 24 both),
+                             342 frames committed, 75 rolled back, 99 cut while written,
+                             32 cut while read, 289 read whole
+``test-eth-fifo`` 4 and 10   pass, 100 resets (40, 40, 20), 876 committed, 233 rolled
+                             back, 100 and 83 cut, 456 read whole
+``WHOLE_FRAMES``, 4 and 10   pass, 100 resets (43, 32, 25), 673 committed, 161 rolled
+                             back, 96 and 76 cut, 298 read whole
+============================ ==========================================================
+
+Planted faults, ``make test-fifo-faults`` at commit 844e1d8, in 6 minutes. The
+runs named are write and read half periods in ns.
+
+===== ============================================== ================= ====================================================
+Fault Change                                         Caught in         First failing check
+===== ============================================== ================= ====================================================
+f01   word FIFO read side not reset by a write reset 4 and 4           ``rd_valid`` high 7 read clocks into a write reset
+f02   word FIFO write side not reset by a read reset 4 and 4           ``wr_ready`` high 7 write clocks into a read reset
+f03   ``wr_ready`` not gated by the side reset       4 and 4           ``wr_ready`` high just after ``wr_rst_n`` asserted
+f04   ``rd_valid`` not gated by the side reset       equivalent        ``rd_empty`` is already set in reset
+f05   read side's write pointer copy not reset       equivalent        the copy settles before the read side releases
+f06   frame FIFO read side not reset by write reset  10 and 4          ``rd_valid`` high after the write-side reset
+f07   frame FIFO write side not reset by read reset  10 and 4          ``wr_ready`` high 7 write clocks into a read reset
+f08   ``wr_ready`` flop reset to 1                   10 and 4          ``wr_ready`` high 7 write clocks into a read reset
+f09   rollback ignored                               10 and 4          rolled-back words popped by the directed cases
+f10   head kept valid through a read reset           10 and 4          committed words never read (directed cases)
+f11   ``WHOLE_FRAMES`` commit copy not reset         ``WHOLE_FRAMES``  committed words never read (directed cases)
+f12   commit point kept through a write reset        10 and 4          committed words never read (directed cases)
+f13   word FIFO write pointer kept through a reset   4 and 4           ``wr_ready`` unknown out of reset
+f14   word FIFO read address kept through a reset    4 and 4           unknown word read
+===== ============================================== ================= ====================================================
+
+Fault f06 is first caught by the directed write-side reset. With that case
+taken out of a copy of the testbench, the reset cases catch it as a frame
+written before a reset and read after the window.
