@@ -389,7 +389,7 @@ Target                      Simulator What it checks
 into a copy of ``rtl/`` under ``build/cdc/faults``, runs the testbench named
 beside it with the runs of its unit target and fails unless that testbench
 prints ``FAIL`` or stops. The unchanged copy must pass first. It runs in
-``make full``, not in ``make unit``, because it takes about six minutes. Two
+``make full``, not in ``make unit``, because it takes about seven minutes. Two
 faults are equivalent in the present RTL and stay in the table with the reason.
 
 Both targets pass at commit 844e1d8 on main's FIFO RTL, in 75 seconds
@@ -410,8 +410,8 @@ Run at commit 844e1d8        Figures
                              back, 96 and 76 cut, 298 read whole
 ============================ ==========================================================
 
-Planted faults, ``make test-fifo-faults`` at commit 844e1d8, in 6 minutes. The
-runs named are write and read half periods in ns.
+Planted faults, ``make test-fifo-faults`` at commit e7bc783, in about 7 minutes.
+The runs named are write and read half periods in ns.
 
 ===== ============================================== ================= ====================================================
 Fault Change                                         Caught in         First failing check
@@ -430,6 +430,9 @@ f11   ``WHOLE_FRAMES`` commit copy not reset         ``WHOLE_FRAMES``  committed
 f12   commit point kept through a write reset        10 and 4          committed words never read (directed cases)
 f13   word FIFO write pointer kept through a reset   4 and 4           ``wr_ready`` unknown out of reset
 f14   word FIFO read address kept through a reset    4 and 4           unknown word read
+f15   word FIFO write pointer synchronizer 12 deep   4 and 4           word not read within 8 read clocks
+f16   word FIFO stores its data plus one             4 and 4           word lost outside a reset
+f17   word FIFO read address repeats once in 16      4 and 4           word read after itself
 ===== ============================================== ================= ====================================================
 
 Fault f06 is first caught by the directed write-side reset. With that case
