@@ -347,9 +347,11 @@ module tb_eth_fifo #(
                 end else if (rd_in_frame && !rd_may_cut)
                     fail($sformatf("word %h inside frame %0d after position %0d", rd_data, rd_frame, rd_position));
                 else begin
-                    // start of a frame
+                    // start of a frame; a frame that starts inside a reset's
+                    // window may itself be cut when the far side closes
                     if (rd_in_frame) cut_reading = cut_reading + 1;
-                    rd_may_cut = 1'b0;
+                    if (now_ps() > last_assert + OTHER_SIDE_CLOCKS * 2 * rd_half)
+                        rd_may_cut = 1'b0;
                     if (rd_data[15:0] != 0)
                         fail($sformatf("frame %0d read from position %0d", f, rd_data[15:0]));
                     if (f <= rd_last_frame)
@@ -583,14 +585,17 @@ module tb_eth_fifo #(
         rd_mode = 0;
         wait_drained(40000);
 
-        // a write-side reset empties both sides and closes the read side at once
+        // a write-side reset empties both sides and closes the read side
+        // within the window that its synchronizer takes
         rd_mode = 1;
         write_frame(frame, 30, 1'b0, 0);
         frame = frame + 1;
         repeat (40) @(posedge rd_clk);
         if (!rd_valid) fail("no word at the head before the reset");
         #1 wr_rst_n = 1'b0;
-        #1 if (rd_valid) fail("rd_valid still high after the write-side reset was asserted");
+        repeat (OTHER_SIDE_CLOCKS) @(posedge rd_clk);
+        #1 if (rd_valid) fail($sformatf("rd_valid still high %0d read clocks after the write-side reset was asserted",
+                                         OTHER_SIDE_CLOCKS));
         expected.delete();
         #(30ns) wr_rst_n = 1'b1;
         wait (rd_side_rst_n && wr_side_rst_n);
