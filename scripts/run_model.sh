@@ -64,9 +64,11 @@ mutant() {
 
 RING=model/vq_ring.m
 QCM=model/vq_qcm.m
+FIFO_RESET=model/fifo_reset.m
 
 check vq_ring "$RING"
 check vq_qcm "$QCM"
+check fifo_reset "$FIFO_RESET"
 
 # ring rules, each run without link loss unless the rule is about it
 noloss='s/LINK_LOSSES    : 1/LINK_LOSSES    : 0/'
