@@ -1,49 +1,50 @@
 -- Reset handshake between the two sides of a dual-clock FIFO, one clock
 -- edge per step, with each side's reset asserted and released at any step.
+--
+-- Each side keeps a chain alive[0..2] that says the peer is out of reset.
+-- Only alive[0] is cleared by the peer's reset, and it is set again only
+-- once the chain behind it is low, so a pulse of any length is caught. The
+-- side clears its pointers while alive[2] is low. Its flag done, cleared
+-- by either reset, is set on an edge that sees the whole chain low, so it
+-- tells the peer that this side has cleared since the peer's last reset
+-- and has no earlier high of alive left in flight. A side is open while
+-- alive[2] and the peer's done (through two flops) are high, and its
+-- pointer synchronizer is held clear while it is not open.
 
 const
-  PTR_STAGES     : 4;      -- pointer synchronizer, stages
-  LAG            : 1;      -- extra edges a synchronizer may take for a change
-  RESETS         : 2;      -- resets of each side after the first
-  UP_WAITS_ACK   : true;   -- up is set only once the peer's ack is seen
-  OPEN_WAITS_ACK : true;   -- open only while the peer's ack is seen low
-  PROBE          : false;  -- after a reset, an ack already high is made to fall first
-  HOLD           : 0;      -- earlier edges that must also see the peer ready
-  CLEAR_PIPE     : true;   -- pointer synchronizer cleared with the side
+  PTR_STAGES  : 4;     -- pointer synchronizer, stages
+  ALIVE_DEPTH : 3;     -- stages of the alive chain
+  RESETS      : 2;     -- resets of each side after the first
+  WAIT_DONE   : true;  -- open only once the peer's done is seen
 
 type
   Side  : 0..1;
   Epoch : 0..RESETS;
   Stage : 0..PTR_STAGES-1;
+  Link  : 0..ALIVE_DEPTH-1;
 
   -- a pointer: zero, two values one Gray step apart, or a mix of bits
   PVal  : enum { PZ, P1, P2, PG };
-  Phase : enum { FRESH, PROBING, DOWN, UP };
   Entry : record v : PVal; ep : Epoch; end;
 
   SideState : record
-    rst       : boolean;
-    partial   : boolean;   -- the reset has cleared one of up and ack so far
-    skew_seen : 0..1;      -- peer edges since the partial clear
-    left      : 0..RESETS;
-    phase     : Phase;
-    fill      : 0..2;      -- edges since the reset, until the synchronizers hold samples
-    up        : boolean;
-    ack       : boolean;
-    up_moved  : boolean;   -- up changed since the peer's last edge
-    ack_moved : boolean;
-    up_s      : array [0..1] of boolean;
-    held      : 0..HOLD;    -- edges the peer was seen up and not acking
-    ack_s     : array [0..1] of boolean;
-    up_lag    : 0..LAG;
-    ack_lag   : 0..LAG;
-    ptr       : PVal;
-    unsettled : 0..2;      -- samples of ptr by the peer that may be a mix
-    pipe      : array [Stage] of Entry;
+    rst        : boolean;
+    far_due    : boolean;  -- the reset has yet to reach the peer's alive[0] and this done
+    skew_seen  : 0..1;     -- peer edges since the reset reached only part of its loads
+    left       : 0..RESETS;
+
+    alive      : array [Link] of boolean;
+    alive_hit  : boolean;  -- alive[0] was cleared since this side's last edge
+    done       : boolean;
+    done_moved : boolean;  -- changed since the peer's last edge
+    done_s     : array [0..1] of boolean;  -- the peer's done
+    ptr        : PVal;
+    unsettled  : 0..2;     -- samples of ptr by the peer that may be a mix
+    pipe       : array [Stage] of Entry;
 
     -- ghosts
-    epoch        : Epoch;  -- resets of this side so far
-    window       : boolean; -- the peer was reset and this side has not seen it down
+    epoch        : Epoch;   -- resets of this side so far
+    window       : boolean; -- the peer was reset and this side has not seen it
     peer_cleared : boolean; -- the peer has cleared since this side's last reset
   end;
 
@@ -52,14 +53,12 @@ var
 
 function is_clear(i : Side) : boolean;
 begin
-  return s[i].rst | s[i].phase != UP | s[i].ack;
+  return s[i].rst | !s[i].alive[ALIVE_DEPTH-1];
 end;
 
 function is_open(i : Side) : boolean;
 begin
-  return !s[i].rst & s[i].phase = UP & !s[i].ack & s[i].up_s[1]
-         & s[i].held = HOLD
-         & (!OPEN_WAITS_ACK | !s[i].ack_s[1]);
+  return !s[i].rst & s[i].alive[ALIVE_DEPTH-1] & (!WAIT_DONE | s[i].done_s[1]);
 end;
 
 procedure clear_pipe(i : Side);
@@ -78,28 +77,39 @@ begin
   s[i].ptr := PZ;
 end;
 
+-- the reset's loads on the peer's side: its alive[0] and this side's done
+procedure far_clear(i : Side);
+var j : Side;
+begin
+  j := 1 - i;
+  if s[j].alive[0] then
+    s[j].alive_hit := true;
+  end;
+  s[j].alive[0] := false;
+  s[i].done_moved := s[i].done_moved | s[i].done;
+  s[i].done := false;
+  s[j].done_moved := s[j].done_moved | s[j].done;
+  s[j].done := false;
+  s[i].far_due := false;
+end;
+
 startstate
 begin
   for i : Side do
-    s[i].rst          := true;
-    s[i].partial      := false;
-    s[i].skew_seen    := 0;
-    s[i].left         := RESETS;
-    s[i].phase        := FRESH;
-    s[i].fill         := 0;
-    s[i].up           := false;
-    s[i].ack          := false;
-    s[i].up_moved     := false;
-    s[i].ack_moved    := false;
-    s[i].up_s[0]      := false;
-    s[i].up_s[1]      := false;
-    s[i].held         := 0;
-    s[i].ack_s[0]     := false;
-    s[i].ack_s[1]     := false;
-    s[i].up_lag       := 0;
-    s[i].ack_lag      := 0;
-    s[i].ptr          := PZ;
-    s[i].unsettled    := 0;
+    s[i].rst        := true;
+    s[i].far_due    := false;
+    s[i].skew_seen  := 0;
+    s[i].left       := RESETS;
+    for k : Link do
+      s[i].alive[k] := false;
+    end;
+    s[i].alive_hit  := false;
+    s[i].done       := false;
+    s[i].done_moved := false;
+    s[i].done_s[0]  := false;
+    s[i].done_s[1]  := false;
+    s[i].ptr        := PZ;
+    s[i].unsettled  := 0;
     clear_pipe(i);
     s[i].epoch        := 0;
     s[i].window       := false;
@@ -109,11 +119,12 @@ end;
 
 ruleset i : Side do
 
-  -- The reset clears the pointer at once, and the peer sees its bits as a
-  -- mix for up to two samples. It reaches up and ack in either order, with
-  -- at most one peer edge in between, because the skew of the reset net is
-  -- below every clock period.
-  ruleset up_first : boolean do
+  -- The reset clears this side's flops at once, and the peer sees the
+  -- pointer bits as a mix for up to two samples. It reaches the peer's
+  -- alive[0] and the two done flags before or after that, with at most
+  -- one peer edge in between, because the skew of the reset net is below
+  -- every clock period.
+  ruleset far_first : boolean do
     rule "reset asserted"
       !s[i].rst & s[i].left > 0
     ==>
@@ -121,27 +132,20 @@ ruleset i : Side do
     begin
       j := 1 - i;
       s[i].rst       := true;
-      s[i].partial   := true;
       s[i].skew_seen := 0;
       s[i].left      := s[i].left - 1;
-      s[i].phase     := FRESH;
-      s[i].fill      := 0;
-      if up_first then
-        s[i].up_moved := s[i].up_moved | s[i].up;
-        s[i].up := false;
-      else
-        s[i].ack_moved := s[i].ack_moved | s[i].ack;
-        s[i].ack := false;
+      for k : Link do
+        s[i].alive[k] := false;
       end;
-      s[i].up_s[0]  := false;
-      s[i].up_s[1]  := false;
-      s[i].held     := 0;
-      s[i].ack_s[0] := false;
-      s[i].ack_s[1] := false;
-      s[i].up_lag   := 0;
-      s[i].ack_lag  := 0;
+      s[i].alive_hit := false;
+      s[i].done_s[0] := false;
+      s[i].done_s[1] := false;
       zero_ptr(i);
       clear_pipe(i);
+      s[i].far_due := true;
+      if far_first then
+        far_clear(i);
+      end;
       s[i].epoch        := s[i].epoch + 1;
       s[i].peer_cleared := false;
       s[j].window       := true;
@@ -149,20 +153,16 @@ ruleset i : Side do
     end;
   end;
 
-  rule "reset reaches the rest"
-    s[i].partial
+  rule "reset reaches the peer"
+    s[i].far_due
   ==>
   begin
-    s[i].partial   := false;
-    s[i].up_moved  := s[i].up_moved | s[i].up;
-    s[i].ack_moved := s[i].ack_moved | s[i].ack;
-    s[i].up        := false;
-    s[i].ack       := false;
+    far_clear(i);
   end;
 
   -- the clock may be stopped through the whole reset
   rule "reset released"
-    s[i].rst & !s[i].partial
+    s[i].rst & !s[i].far_due
   ==>
   begin
     s[i].rst := false;
@@ -179,68 +179,54 @@ ruleset i : Side do
     end;
   end;
 
-  -- one clock edge of side i; keep_up and keep_ack pick a late capture
-  ruleset keep_up : boolean; keep_ack : boolean do
+  ruleset late_alive : boolean; late_done : boolean do
     rule "clock edge"
-      !s[i].rst & !(s[1-i].partial & s[1-i].skew_seen = 1)
+      !s[i].rst & !(s[1-i].far_due & s[1-i].skew_seen = 1)
     ==>
     var j : Side;
         clear_now : boolean;
-        new_up : boolean;
-        new_phase : Phase;
-        new_ack : boolean;
+        closed : boolean;
+        peer_held : boolean;
+        chain_low : boolean;
+        top_alive : boolean;
+        second_low : boolean;
     begin
       j := 1 - i;
-      if s[j].partial then
+      if s[j].far_due then
         s[j].skew_seen := 1;
       end;
       clear_now := is_clear(i);
-      new_ack := !s[i].up_s[1];
-      new_phase := s[i].phase;
-      switch s[i].phase
-      case FRESH:
-        if s[i].fill < 2 then
-          s[i].fill := s[i].fill + 1;
-        elsif s[i].ack_s[1] & PROBE then
-          new_phase := PROBING;
-        elsif s[i].ack_s[1] | !UP_WAITS_ACK then
-          new_phase := UP;
-        else
-          new_phase := DOWN;
-        end;
-      case PROBING:
-        if !s[i].ack_s[1] then
-          new_phase := DOWN;
-        end;
-      case DOWN:
-        if s[i].ack_s[1] | !UP_WAITS_ACK then
-          new_phase := UP;
-        end;
-      else
-      end;
-      new_up := (new_phase = PROBING | new_phase = UP);
-
-      -- synchronizers of the peer's up and ack
-      if !(s[i].up_s[1] & !s[i].ack_s[1]) then
-        s[i].held := 0;
-      elsif s[i].held < HOLD then
-        s[i].held := s[i].held + 1;
-      end;
-      s[i].up_s[1] := s[i].up_s[0];
-      if s[j].up_moved & keep_up & s[i].up_lag < LAG then
-        s[i].up_lag := s[i].up_lag + 1;
-      else
-        s[i].up_s[0] := s[j].up;
-        s[i].up_lag  := 0;
+      closed := !is_open(i);
+      peer_held := s[j].rst & !s[j].far_due;
+      top_alive := s[i].alive[ALIVE_DEPTH-1];
+      chain_low := true;
+      for k : Link do
+        chain_low := chain_low & !s[i].alive[k];
       end;
 
-      s[i].ack_s[1] := s[i].ack_s[0];
-      if s[j].ack_moved & keep_ack & s[i].ack_lag < LAG then
-        s[i].ack_lag := s[i].ack_lag + 1;
-      else
-        s[i].ack_s[0] := s[j].ack;
-        s[i].ack_lag  := 0;
+      -- alive chain; alive[1] may still catch the value alive[0] had before
+      -- its clear, and alive[0] is set again only once the chain behind it
+      -- is low
+      second_low := !s[i].alive[1];
+      for k := ALIVE_DEPTH-1 to 2 by -1 do
+        s[i].alive[k] := s[i].alive[k-1];
       end;
+      if s[i].alive_hit & late_alive then
+        s[i].alive[1] := true;
+      else
+        s[i].alive[1] := s[i].alive[0];
+      end;
+      s[i].alive_hit := false;
+      s[i].alive[0] := !peer_held & (s[i].alive[0] | (second_low & !top_alive));
+
+      -- the peer's done
+      s[i].done_s[1] := s[i].done_s[0];
+      if s[j].done_moved & late_done then
+        s[i].done_s[0] := !s[j].done;
+      else
+        s[i].done_s[0] := s[j].done;
+      end;
+      s[j].done_moved := false;
 
       -- pointer synchronizer
       for k := PTR_STAGES-1 to 1 by -1 do
@@ -258,25 +244,21 @@ ruleset i : Side do
         s[i].pipe[0].ep := s[j].epoch;
       end;
 
-      -- synchronous clear
+      -- synchronous clear; done is held low while the peer's reset is on it
+      if closed then
+        clear_pipe(i);
+      end;
       if clear_now then
         zero_ptr(i);
-        if CLEAR_PIPE then
-          clear_pipe(i);
-        end;
         s[j].peer_cleared := true;
+        if !s[i].done & !peer_held & chain_low then
+          s[i].done := true;
+          s[i].done_moved := true;
+        end;
       end;
-      if !s[i].up_s[1] then
+      if !s[i].alive[ALIVE_DEPTH-1] then
         s[i].window := false;
       end;
-
-      s[j].up_moved  := false;
-      s[j].ack_moved := false;
-      s[i].up_moved  := s[i].up_moved | (s[i].up != new_up);
-      s[i].ack_moved := s[i].ack_moved | (s[i].ack != new_ack);
-      s[i].phase := new_phase;
-      s[i].up    := new_up;
-      s[i].ack   := new_ack;
     end;
   end;
 
@@ -293,9 +275,6 @@ invariant "pointer of an old session used"
       -> (s[i].pipe[PTR_STAGES-1].v = PZ | s[i].pipe[PTR_STAGES-1].ep = s[1-i].epoch)
   end;
 
--- The peer may still be held clear while this side opens (it can see
--- the ack of the peer's last incarnation fall), which is safe only while
--- the peer's pointer is already zero.
 invariant "open while the peer clears a pointer"
   forall i : Side do
     (is_open(i) & !s[i].window) -> !(is_clear(1-i) & s[1-i].ptr != PZ)

@@ -90,6 +90,13 @@ mutant qcm_fixed_prio   "$QCM" 's/ARBITER      : 2/ARBITER      : 0/' 'client st
 mutant qcm_init_gate    "$QCM" 's/INIT_GATE    : true/INIT_GATE    : false/' 'read of an entry before the sweep wrote it'
 mutant qcm_wait_bound   "$QCM" 's/WAIT_MAX : 17;/WAIT_MAX : 16;/' 'client starved'
 
+# FIFO reset handshake rules
+mutant fifo_ptr_stages "$FIFO_RESET" 's/PTR_STAGES  : 4;/PTR_STAGES  : 3;/' 'garbage pointer used'
+mutant fifo_wait_done  "$FIFO_RESET" 's/WAIT_DONE   : true;/WAIT_DONE   : false;/' 'opened before the peer cleared'
+mutant fifo_sticky     "$FIFO_RESET" 's/(s\[i\]\.alive\[0\] | (second_low \& !top_alive))/true/' 'garbage pointer used'
+mutant fifo_chain_low  "$FIFO_RESET" 's/!peer_held \& chain_low then/!peer_held then/' 'open while the peer clears a pointer'
+mutant fifo_hold_pipe  "$FIFO_RESET" 's/^      if closed then$/      if false then/' 'garbage pointer used'
+
 if [ "$failed" -ne 0 ]; then
     echo "model: FAILED" | tee -a "$summary"
     exit 1
