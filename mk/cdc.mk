@@ -1,7 +1,7 @@
 # Dual-clock word FIFO: reset testbench, and planted faults in both dual-clock FIFOs
 
 CDC_BUILD    := $(BUILD)/cdc
-CDC_FIFO_SRC := rtl/common/cdc_async_fifo.v rtl/common/cdc_reset_sync.v rtl/common/cdc_sync.v
+CDC_FIFO_SRC := rtl/common/cdc_async_fifo.v rtl/common/cdc_reset_sync.v rtl/common/cdc_reset_peer.v rtl/common/cdc_ptr_sync.v rtl/common/cdc_sync.v
 
 UNIT_TESTS += test-cdc-fifo
 

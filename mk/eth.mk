@@ -16,7 +16,7 @@ $(ETH_BUILD):
 
 # the frame FIFO with a slow writer and a fast reader (TX), then the reverse (RX)
 ETH_FIFO_SRC := rtl/proto/eth/eth_frame_fifo.v rtl/proto/eth/model/eth_fifo_ram.v \
-                rtl/common/cdc_reset_sync.v rtl/common/cdc_sync.v
+                rtl/common/cdc_reset_sync.v rtl/common/cdc_reset_peer.v rtl/common/cdc_ptr_sync.v rtl/common/cdc_sync.v
 
 # The RX port FIFO hands over whole commit points (WHOLE_FRAMES), so it is
 # also run that way with the RX clocks.

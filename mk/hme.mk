@@ -2,7 +2,7 @@
 
 HME_BUILD := $(BUILD)/hme
 HME_RTL   := $(sort $(wildcard rtl/proto/hme/*.v))
-HME_CDC   := rtl/common/cdc_async_fifo.v rtl/common/cdc_pulse.v rtl/common/cdc_reset_sync.v rtl/common/cdc_sync.v
+HME_CDC   := rtl/common/cdc_async_fifo.v rtl/common/cdc_pulse.v rtl/common/cdc_reset_sync.v rtl/common/cdc_reset_peer.v rtl/common/cdc_ptr_sync.v rtl/common/cdc_sync.v
 HME_TB    := tests/unit/hme/hme_tb.sv tests/unit/hme/sdram_model.sv
 HME_VL    := verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -I$(DEFS_DIR) --top-module hme_tb
 HME_FREQ  := 66.7

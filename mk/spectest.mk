@@ -54,7 +54,7 @@ test-spec-memarb:
 	done; exit $$status
 
 SPEC_HME := $(sort $(wildcard rtl/proto/hme/*.v)) rtl/common/cdc_async_fifo.v rtl/common/cdc_pulse.v \
-            rtl/common/cdc_reset_sync.v rtl/common/cdc_sync.v $(IO_MODEL_SRC)
+            rtl/common/cdc_reset_sync.v rtl/common/cdc_reset_peer.v rtl/common/cdc_ptr_sync.v rtl/common/cdc_sync.v $(IO_MODEL_SRC)
 SPEC_HME_SEEDS := 1 2
 
 test-spec-hme-reset:

@@ -38,6 +38,7 @@ type
     done       : boolean;
     done_moved : boolean;  -- changed since the peer's last edge
     done_s     : array [0..1] of boolean;  -- the peer's done
+    done_held  : boolean;  -- the peer's done has been seen since this side last cleared
     ptr        : PVal;
     unsettled  : 0..2;     -- samples of ptr by the peer that may be a mix
     pipe       : array [Stage] of Entry;
@@ -58,7 +59,7 @@ end;
 
 function is_open(i : Side) : boolean;
 begin
-  return !s[i].rst & s[i].alive[ALIVE_DEPTH-1] & (!WAIT_DONE | s[i].done_s[1]);
+  return !s[i].rst & s[i].alive[ALIVE_DEPTH-1] & (!WAIT_DONE | s[i].done_held);
 end;
 
 procedure clear_pipe(i : Side);
@@ -108,6 +109,7 @@ begin
     s[i].done_moved := false;
     s[i].done_s[0]  := false;
     s[i].done_s[1]  := false;
+    s[i].done_held  := false;
     s[i].ptr        := PZ;
     s[i].unsettled  := 0;
     clear_pipe(i);
@@ -140,6 +142,7 @@ ruleset i : Side do
       s[i].alive_hit := false;
       s[i].done_s[0] := false;
       s[i].done_s[1] := false;
+      s[i].done_held := false;
       zero_ptr(i);
       clear_pipe(i);
       s[i].far_due := true;
@@ -219,7 +222,8 @@ ruleset i : Side do
       s[i].alive_hit := false;
       s[i].alive[0] := !peer_held & (s[i].alive[0] | (second_low & !top_alive));
 
-      -- the peer's done
+      -- the peer's done, held until the side clears
+      s[i].done_held := !clear_now & (s[i].done_held | s[i].done_s[1]);
       s[i].done_s[1] := s[i].done_s[0];
       if s[j].done_moved & late_done then
         s[i].done_s[0] := !s[j].done;

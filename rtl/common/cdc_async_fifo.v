@@ -1,8 +1,13 @@
-// Dual-clock FIFO with Gray-coded pointers. A reset on either side resets
-// both sides: the two domain resets are combined and each side releases
-// through its own synchronizer, so neither side can see a stale pointer
-// from before the other side's reset. While a side is in reset, full and
-// empty are held asserted, so no transfer is accepted.
+// Dual-clock FIFO with Gray-coded pointers. Each side is reset only by its
+// own domain reset, and learns of the other side's reset through
+// cdc_reset_peer, which clears it synchronously and holds it closed until
+// both sides have cleared. A reset of either side therefore empties the
+// FIFO, and neither side accepts or offers a word while it is closed.
+//
+// A write goes through a register stage: the entry is written from an
+// address and data register that have no reset, and the pointer moves one
+// clock later, so a write that the own reset cuts short lands only in a slot
+// that was never published.
 
 module cdc_async_fifo #(
     parameter WIDTH = 32,
@@ -23,12 +28,29 @@ module cdc_async_fifo #(
 
     localparam AW = DEPTH_LOG2;
 
-    // combined reset, released per side
-    wire both_rst_n = wr_rst_n & rd_rst_n;
+    // The far reset clears the far pointer at once, and we may sample a mix
+    // of old and zero bits for two clocks, while alive in our cdc_reset_peer
+    // falls by the third clock if the reset reaches both within one of our
+    // periods. Four stages bring the first mixed value to the compare no
+    // earlier than open falls.
+    localparam PTR_STAGES = 4;
+
+    // side resets and handshake
     wire wr_side_rst_n;
     wire rd_side_rst_n;
-    cdc_reset_sync u_wr_rst (.clk(wr_clk), .arst_n(both_rst_n), .rst_n(wr_side_rst_n));
-    cdc_reset_sync u_rd_rst (.clk(rd_clk), .arst_n(both_rst_n), .rst_n(rd_side_rst_n));
+    cdc_reset_sync u_wr_rst (.clk(wr_clk), .arst_n(wr_rst_n), .rst_n(wr_side_rst_n));
+    cdc_reset_sync u_rd_rst (.clk(rd_clk), .arst_n(rd_rst_n), .rst_n(rd_side_rst_n));
+
+    wire wr_done, wr_clear, wr_open;
+    wire rd_done, rd_clear, rd_open;
+    cdc_reset_peer u_wr_peer (
+        .clk(wr_clk), .rst_n(wr_side_rst_n), .peer_rst_n(rd_rst_n), .peer_done(rd_done),
+        .done(wr_done), .clear(wr_clear), .open(wr_open)
+    );
+    cdc_reset_peer u_rd_peer (
+        .clk(rd_clk), .rst_n(rd_side_rst_n), .peer_rst_n(wr_rst_n), .peer_done(wr_done),
+        .done(rd_done), .clear(rd_clear), .open(rd_open)
+    );
 
     reg [WIDTH-1:0] storage [0:(1<<AW)-1];
     reg [AW:0] wr_bin;
@@ -39,34 +61,48 @@ module cdc_async_fifo #(
     // write side
     wire [AW:0] rd_gray_at_wr;
     wire [AW:0] wr_bin_next = wr_bin + 1'b1;
-    wire        wr_full = (wr_gray == {~rd_gray_at_wr[AW:AW-1], rd_gray_at_wr[AW-2:0]});
-    assign wr_ready = wr_side_rst_n & ~wr_full;
+    wire        wr_full = (gray(wr_bin) == {~rd_gray_at_wr[AW:AW-1], rd_gray_at_wr[AW-2:0]});
+    assign wr_ready = wr_open & ~wr_full;
     wire wr_fire = wr_valid & wr_ready;
 
+    // write stage
+    reg [AW-1:0]  write_addr;
+    reg [WIDTH-1:0] write_data;
+    reg           write_en;
+
     always @(posedge wr_clk) begin
-        if (wr_fire)
-            storage[wr_bin[AW-1:0]] <= wr_data;
+        write_addr <= wr_bin[AW-1:0];
+        write_data <= wr_data;
+        if (write_en)
+            storage[write_addr] <= write_data;
     end
 
     always @(posedge wr_clk or negedge wr_side_rst_n) begin
         if (!wr_side_rst_n) begin
-            wr_bin  <= {(AW+1){1'b0}};
-            wr_gray <= {(AW+1){1'b0}};
-        end else if (wr_fire) begin
-            wr_bin  <= wr_bin_next;
-            wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
+            write_en <= 1'b0;
+            wr_bin   <= {(AW+1){1'b0}};
+            wr_gray  <= {(AW+1){1'b0}};
+        end else if (wr_clear) begin
+            write_en <= 1'b0;
+            wr_bin   <= {(AW+1){1'b0}};
+            wr_gray  <= {(AW+1){1'b0}};
+        end else begin
+            write_en <= wr_fire;
+            if (wr_fire)
+                wr_bin <= wr_bin_next;
+            wr_gray <= gray(wr_bin);
         end
     end
 
-    cdc_sync #(.WIDTH(AW+1), .STAGES(2)) u_rd2wr (
-        .clk(wr_clk), .rst_n(wr_side_rst_n), .d(rd_gray), .q(rd_gray_at_wr)
+    cdc_ptr_sync #(.WIDTH(AW+1), .STAGES(PTR_STAGES)) u_rd2wr (
+        .clk(wr_clk), .rst_n(wr_side_rst_n), .hold(~wr_open), .d(rd_gray), .q(rd_gray_at_wr)
     );
 
     // read side
     wire [AW:0] wr_gray_at_rd;
     wire [AW:0] rd_bin_next = rd_bin + 1'b1;
     wire        rd_empty = (rd_gray == wr_gray_at_rd);
-    assign rd_valid = rd_side_rst_n & ~rd_empty;
+    assign rd_valid = rd_open & ~rd_empty;
     assign rd_data  = storage[rd_bin[AW-1:0]];
     wire rd_fire = rd_valid & rd_ready;
 
@@ -74,14 +110,21 @@ module cdc_async_fifo #(
         if (!rd_side_rst_n) begin
             rd_bin  <= {(AW+1){1'b0}};
             rd_gray <= {(AW+1){1'b0}};
+        end else if (rd_clear) begin
+            rd_bin  <= {(AW+1){1'b0}};
+            rd_gray <= {(AW+1){1'b0}};
         end else if (rd_fire) begin
             rd_bin  <= rd_bin_next;
-            rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
+            rd_gray <= gray(rd_bin_next);
         end
     end
 
-    cdc_sync #(.WIDTH(AW+1), .STAGES(2)) u_wr2rd (
-        .clk(rd_clk), .rst_n(rd_side_rst_n), .d(wr_gray), .q(wr_gray_at_rd)
+    cdc_ptr_sync #(.WIDTH(AW+1), .STAGES(PTR_STAGES)) u_wr2rd (
+        .clk(rd_clk), .rst_n(rd_side_rst_n), .hold(~rd_open), .d(wr_gray), .q(wr_gray_at_rd)
     );
+
+    function [AW:0] gray(input [AW:0] bin);
+        gray = bin ^ (bin >> 1);
+    endfunction
 
 endmodule

@@ -5,8 +5,9 @@
 // changes one bit at a time even when a whole frame is committed at once.
 // With WHOLE_FRAMES the commit point is handed over whole instead, held from
 // a request toggle to its acknowledgement, so the read side never sees part
-// of a frame even when the write clock stops. Both sides are held in reset
-// until both have seen a reset on either side.
+// of a frame even when the write clock stops. Each side is reset only by
+// its own domain, and cdc_reset_peer clears it synchronously when the other
+// side is reset and keeps it closed until both sides have cleared.
 //
 // Every block-RAM control and address pin is driven straight from a flop,
 // and the RAM output goes through the block's own output register, because
@@ -21,10 +22,8 @@ module eth_frame_fifo #(
 ) (
     input  wire             wr_clk,
     input  wire             wr_rst_n,
-    // the side resets are also read as data by the MACs and the flush flags
-    /* verilator lint_off SYNCASYNCNET */
-    output wire             wr_side_rst_n,
-    /* verilator lint_on SYNCASYNCNET */
+    // high while the side is open, read by the MACs and the flush flags
+    output reg              wr_side_rst_n,
     input  wire             wr_open,
     input  wire             wr_valid,
     output reg              wr_ready,
@@ -34,9 +33,7 @@ module eth_frame_fifo #(
 
     input  wire             rd_clk,
     input  wire             rd_rst_n,
-    /* verilator lint_off SYNCASYNCNET */
-    output wire             rd_side_rst_n,
-    /* verilator lint_on SYNCASYNCNET */
+    output reg              rd_side_rst_n,
     input  wire             rd_open,
     output wire             rd_valid,
     input  wire             rd_ready,
@@ -46,18 +43,37 @@ module eth_frame_fifo #(
     localparam AW    = 12;              // depth of eth_fifo_ram
     localparam LANES = (WIDTH + 3) / 4;
 
-    // Combined reset, released per side. Each side's synchronizer ends in two
-    // flops that release in the same cycle: one resets the FIFO's own
-    // flops, the other is the side reset that the user reads as data, so
-    // that the user's copy can sit beside the user (the routed image of
-    // faba989 put one shared flop across the die from the TX MAC).
-    wire both_rst_n = wr_rst_n & rd_rst_n;
+    // side resets and handshake
     wire wr_own_rst_n;
     wire rd_own_rst_n;
-    cdc_reset_sync #(.COPIES(2)) u_wr_rst (.clk(wr_clk), .arst_n(both_rst_n),
-                                           .rst_n({wr_side_rst_n, wr_own_rst_n}));
-    cdc_reset_sync #(.COPIES(2)) u_rd_rst (.clk(rd_clk), .arst_n(both_rst_n),
-                                           .rst_n({rd_side_rst_n, rd_own_rst_n}));
+    cdc_reset_sync u_wr_rst (.clk(wr_clk), .arst_n(wr_rst_n), .rst_n(wr_own_rst_n));
+    cdc_reset_sync u_rd_rst (.clk(rd_clk), .arst_n(rd_rst_n), .rst_n(rd_own_rst_n));
+
+    wire wr_done, wr_clear, wr_up;
+    wire rd_done, rd_clear, rd_up;
+    cdc_reset_peer u_wr_peer (
+        .clk(wr_clk), .rst_n(wr_own_rst_n), .peer_rst_n(rd_rst_n), .peer_done(rd_done),
+        .done(wr_done), .clear(wr_clear), .open(wr_up)
+    );
+    cdc_reset_peer u_rd_peer (
+        .clk(rd_clk), .rst_n(rd_own_rst_n), .peer_rst_n(wr_rst_n), .peer_done(wr_done),
+        .done(rd_done), .clear(rd_clear), .open(rd_up)
+    );
+
+    // a registered copy for the user, so that it can sit beside the user
+    always @(posedge wr_clk or negedge wr_own_rst_n) begin
+        if (!wr_own_rst_n)
+            wr_side_rst_n <= 1'b0;
+        else
+            wr_side_rst_n <= wr_up;
+    end
+
+    always @(posedge rd_clk or negedge rd_own_rst_n) begin
+        if (!rd_own_rst_n)
+            rd_side_rst_n <= 1'b0;
+        else
+            rd_side_rst_n <= rd_up;
+    end
 
     // write side
     reg  [AW:0] wr_ptr;
@@ -94,9 +110,17 @@ module eth_frame_fifo #(
             rd_part_at_wr <= {(AW+1){1'b0}};
             ram_we       <= 1'b0;
             wr_ready     <= 1'b0;
+        end else if (wr_clear) begin
+            wr_ptr       <= {(AW+1){1'b0}};
+            commit_ptr   <= {(AW+1){1'b0}};
+            written_ptr  <= {(AW+1){1'b0}};
+            rd_ptr_at_wr <= {(AW+1){1'b0}};
+            rd_part_at_wr <= {(AW+1){1'b0}};
+            ram_we       <= 1'b0;
+            wr_ready     <= 1'b0;
         end else begin
             ram_we   <= wr_fire;
-            wr_ready <= wr_open & wr_room;
+            wr_ready <= wr_open & wr_room & wr_up;
             if (wr_rollback)
                 wr_ptr <= commit_ptr;
             else
@@ -104,8 +128,9 @@ module eth_frame_fifo #(
             if (wr_commit && !wr_rollback)
                 commit_ptr <= wr_ptr_step;
             written_ptr  <= commit_ptr;
-            rd_part_at_wr <= gray_part(rd_gray_at_wr);
-            rd_ptr_at_wr  <= part_to_bin(rd_part_at_wr);
+            // the returned pointer is held at zero while the side is closed
+            rd_part_at_wr <= wr_up ? gray_part(rd_gray_at_wr) : {(AW+1){1'b0}};
+            rd_ptr_at_wr  <= wr_up ? part_to_bin(rd_part_at_wr) : {(AW+1){1'b0}};
         end
     end
 
@@ -135,7 +160,7 @@ module eth_frame_fifo #(
     // reset, when nothing is owned.
     wire pop         = head_valid & rd_ready;
     wire issue_room  = rd_open ? (owned != 3'd4) | pop : (owned < 3'd3);
-    wire issue       = words_ready & issue_room;
+    wire issue       = words_ready & issue_room & rd_up;
     wire [AW:0] issue_next = issue_ptr + 1'b1;
     wire [AW:0] done_next  = done_ptr + 1'b1;
 
@@ -143,7 +168,7 @@ module eth_frame_fifo #(
     // move on when the array took a new one (array_new), and may stay
     // otherwise.
     wire       from_spare   = (spare_count != 2'd0);
-    wire       head_load    = rd_open & (~head_valid | pop) & (from_spare | out_valid);
+    wire       head_load    = rd_open & rd_up & (~head_valid | pop) & (from_spare | out_valid);
     wire [1:0] spare_left   = spare_count - {1'b0, head_load & from_spare};
     wire       out_to_head  = head_load & ~from_spare;
     wire       out_to_spare = out_valid & ~out_to_head & (spare_left != 2'd2);
@@ -164,6 +189,17 @@ module eth_frame_fifo #(
 
     always @(posedge rd_clk or negedge rd_own_rst_n) begin
         if (!rd_own_rst_n) begin
+            issue_ptr   <= {(AW+1){1'b0}};
+            issue_gray  <= {(AW+1){1'b0}};
+            done_ptr    <= {(AW+1){1'b0}};
+            done_gray   <= {(AW+1){1'b0}};
+            ram_re      <= 1'b0;
+            array_new   <= 1'b0;
+            out_valid   <= 1'b0;
+            owned       <= 3'd0;
+            spare_count <= 2'd0;
+            head_valid  <= 1'b0;
+        end else if (rd_clear) begin
             issue_ptr   <= {(AW+1){1'b0}};
             issue_gray  <= {(AW+1){1'b0}};
             done_ptr    <= {(AW+1){1'b0}};
@@ -228,6 +264,9 @@ module eth_frame_fifo #(
                 if (!wr_own_rst_n) begin
                     hand_ptr <= {(AW+1){1'b0}};
                     hand_req <= 1'b0;
+                end else if (wr_clear) begin
+                    hand_ptr <= {(AW+1){1'b0}};
+                    hand_req <= 1'b0;
                 end else if (hand_req == hand_ack_at_wr && hand_ptr != written_ptr) begin
                     hand_ptr <= written_ptr;
                     hand_req <= ~hand_req;
@@ -239,17 +278,20 @@ module eth_frame_fifo #(
                 if (!rd_own_rst_n) begin
                     hand_at_rd <= {(AW+1){1'b0}};
                     hand_ack   <= 1'b0;
+                end else if (!rd_up) begin
+                    hand_at_rd <= {(AW+1){1'b0}};
+                    hand_ack   <= 1'b0;
                 end else if (hand_req_at_rd != hand_ack) begin
                     hand_at_rd <= hand_ptr;
                     hand_ack   <= hand_req_at_rd;
                 end
             end
 
-            cdc_sync #(.WIDTH(1), .STAGES(2)) u_req (
-                .clk(rd_clk), .rst_n(rd_own_rst_n), .d(hand_req), .q(hand_req_at_rd)
+            cdc_ptr_sync #(.WIDTH(1), .STAGES(2)) u_req (
+                .clk(rd_clk), .rst_n(rd_own_rst_n), .hold(~rd_up), .d(hand_req), .q(hand_req_at_rd)
             );
-            cdc_sync #(.WIDTH(1), .STAGES(2)) u_ack (
-                .clk(wr_clk), .rst_n(wr_own_rst_n), .d(hand_ack), .q(hand_ack_at_wr)
+            cdc_ptr_sync #(.WIDTH(1), .STAGES(2)) u_ack (
+                .clk(wr_clk), .rst_n(wr_own_rst_n), .hold(~wr_up), .d(hand_ack), .q(hand_ack_at_wr)
             );
 
             assign words_ready = (issue_ptr != hand_at_rd);
@@ -264,14 +306,17 @@ module eth_frame_fifo #(
                 if (!wr_own_rst_n) begin
                     pub_ptr  <= {(AW+1){1'b0}};
                     pub_gray <= {(AW+1){1'b0}};
+                end else if (wr_clear) begin
+                    pub_ptr  <= {(AW+1){1'b0}};
+                    pub_gray <= {(AW+1){1'b0}};
                 end else begin
                     pub_ptr  <= pub_next;
                     pub_gray <= pub_next ^ (pub_next >> 1);
                 end
             end
 
-            cdc_sync #(.WIDTH(AW+1), .STAGES(2)) u_pub_to_rd (
-                .clk(rd_clk), .rst_n(rd_own_rst_n), .d(pub_gray), .q(pub_gray_at_rd)
+            cdc_ptr_sync #(.WIDTH(AW+1), .STAGES(2)) u_pub_to_rd (
+                .clk(rd_clk), .rst_n(rd_own_rst_n), .hold(~rd_up), .d(pub_gray), .q(pub_gray_at_rd)
             );
 
             assign words_ready = (issue_gray != pub_gray_at_rd);
@@ -279,8 +324,8 @@ module eth_frame_fifo #(
     endgenerate
 
     // the read side returns the pointer of words already read out of the RAM
-    cdc_sync #(.WIDTH(AW+1), .STAGES(2)) u_rd_to_wr (
-        .clk(wr_clk), .rst_n(wr_own_rst_n), .d(done_gray), .q(rd_gray_at_wr)
+    cdc_ptr_sync #(.WIDTH(AW+1), .STAGES(2)) u_rd_to_wr (
+        .clk(wr_clk), .rst_n(wr_own_rst_n), .hold(~wr_up), .d(done_gray), .q(rd_gray_at_wr)
     );
 
     // The read pointer's Gray code is decoded over two clocks, because

@@ -74,12 +74,10 @@ module eth_port #(
     // ------------------------------------------------------------------
     // TX FIFO, core to clk_tx
 
-    // the FIFO side resets are also read as data, to raise the flush flags
-    // and to make the RX MAC drop a cut frame
-    /* verilator lint_off SYNCASYNCNET */
+    // the FIFO sides' up flags raise the flush flags and make the MACs drop
+    // a cut frame
     wire        txf_wr_up;
     wire        txf_rd_up;
-    /* verilator lint_on SYNCASYNCNET */
     reg         txf_wr_valid;
     reg         txf_commit;
     reg         txf_rollback;
@@ -98,13 +96,10 @@ module eth_port #(
         .rd_open(1'b1), .rd_valid(txf_rd_valid), .rd_ready(txf_rd_ready), .rd_data(txf_rd_data)
     );
 
-    // flush flag, set when the core side of the FIFO goes back into reset
-    wire tx_up_sync;
+    // flush flag, set when the core side of the FIFO closes for a reset
+    wire tx_up_sync = txf_wr_up;
     reg  tx_up_prev;
     reg  tx_flush_flag;
-    cdc_sync #(.WIDTH(1), .STAGES(2)) u_tx_up (
-        .clk(clk), .rst_n(rst_n), .d(txf_wr_up), .q(tx_up_sync)
-    );
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -123,7 +118,7 @@ module eth_port #(
 
     // TX writer, store and forward with an oversize guard. tx_ready is the
     // FIFO's registered ready, which follows tx_open a cycle late. That is
-    // safe because tx_open falls only after the FIFO reset has cleared it.
+    // safe because tx_open falls only after the FIFO has cleared it.
     reg  [8:0] tx_words;
     reg        tx_at_last_word;
     reg        tx_past_last_word;
@@ -256,9 +251,7 @@ module eth_port #(
         end
     end
 
-    /* verilator lint_off SYNCASYNCNET */
     wire        rxf_wr_up;
-    /* verilator lint_on SYNCASYNCNET */
     wire        rxf_wr_valid;
     wire        rxf_wr_ready;
     wire [35:0] rxf_wr_data;
@@ -300,9 +293,7 @@ module eth_port #(
     // ------------------------------------------------------------------
     // RX FIFO, clk_rx to core
 
-    /* verilator lint_off SYNCASYNCNET */
     wire        rxf_rd_up;
-    /* verilator lint_on SYNCASYNCNET */
     // bit 35 is spare in the RX direction
     /* verilator lint_off UNUSEDSIGNAL */
     wire [35:0] rxf_rd_data;
@@ -321,12 +312,9 @@ module eth_port #(
         .rd_open(rx_open), .rd_valid(rx_valid), .rd_ready(rx_ready), .rd_data(rxf_rd_data)
     );
 
-    wire rx_up_sync;
+    wire rx_up_sync = rxf_rd_up;
     reg  rx_up_prev;
     reg  rx_flush_flag;
-    cdc_sync #(.WIDTH(1), .STAGES(2)) u_rx_up (
-        .clk(clk), .rst_n(rst_n), .d(rxf_rd_up), .q(rx_up_sync)
-    );
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -342,8 +330,8 @@ module eth_port #(
     end
 
     // The head register of the FIFO loads only while the stream is open, and
-    // it is cleared by the FIFO reset before rx_open can fall, so rx_valid is
-    // the FIFO's own head flag.
+    // it is cleared by the FIFO before rx_open can fall, so rx_valid is the
+    // FIFO's own head flag.
     assign rx_flush = rx_flush_flag;
     assign rx_open  = rx_up_sync & rx_up_prev & ~rx_flush_flag;
     assign rx_data  = rxf_rd_data[31:0];

@@ -50,18 +50,17 @@ module eth_tx_mac (
 
     wire [31:0] crc_next;
 
-    // The FIFO's side reset is taken through a flop of our own, asserted
-    // with it and released a clock after it, because the routed image of
-    // 84aa91b placed the FIFO's copy across the die from the MAC (5.0 ns on
-    // that net alone). The FIFO shows no word in its first clock out of
-    // reset, so the later release loses nothing.
+    // The FIFO's up flag is taken through a flop of our own, because the
+    // routed image of 84aa91b placed the FIFO's copy across the die from the
+    // MAC (5.0 ns on that net alone). The FIFO shows no word in its first
+    // clock up, so the later copy loses nothing.
     reg fifo_up_q;
 
-    always @(posedge clk or negedge fifo_up) begin
-        if (!fifo_up)
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
             fifo_up_q <= 1'b0;
         else
-            fifo_up_q <= 1'b1;
+            fifo_up_q <= fifo_up;
     end
 
     wire [1:0] word_bytes = word[34] ? word[33:32] : 2'd3;
