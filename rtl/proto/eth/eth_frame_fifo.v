@@ -259,18 +259,26 @@ module eth_frame_fifo #(
             reg         hand_ack;
             wire        hand_req_at_rd;
 
-            // a new commit point is sent once the last one is acknowledged
+            // A new commit point is sent once the last one is acknowledged.
+            // The clear leaves hand_ptr alone, because the read side loads it
+            // only on a request toggle and the first one after a clear
+            // carries the new commit point.
+            wire hand_send = hand_req == hand_ack_at_wr && hand_ptr != written_ptr && !wr_clear;
+
             always @(posedge wr_clk or negedge wr_own_rst_n) begin
-                if (!wr_own_rst_n) begin
+                if (!wr_own_rst_n)
                     hand_ptr <= {(AW+1){1'b0}};
-                    hand_req <= 1'b0;
-                end else if (wr_clear) begin
-                    hand_ptr <= {(AW+1){1'b0}};
-                    hand_req <= 1'b0;
-                end else if (hand_req == hand_ack_at_wr && hand_ptr != written_ptr) begin
+                else if (hand_send)
                     hand_ptr <= written_ptr;
+            end
+
+            always @(posedge wr_clk or negedge wr_own_rst_n) begin
+                if (!wr_own_rst_n)
+                    hand_req <= 1'b0;
+                else if (wr_clear)
+                    hand_req <= 1'b0;
+                else if (hand_send)
                     hand_req <= ~hand_req;
-                end
             end
 
             // hand_ptr is still from the request toggle until the acknowledgement
