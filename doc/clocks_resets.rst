@@ -37,63 +37,67 @@ Clock-domain crossings
 The cells are in ``rtl/common``: ``cdc_sync`` (flop chain per bit, two
 stages), ``cdc_pulse`` (toggle through ``cdc_sync``), ``cdc_reset_sync``
 (asynchronous assertion, release through three flops) and
-``cdc_async_fifo`` (Gray pointers through two flops, entries in distributed
-RAM, both sides held in reset until both have seen a reset). The table lists
+``cdc_async_fifo`` (Gray pointers through four flops, entries in distributed
+RAM written from a register stage) and ``cdc_reset_peer`` (the reset
+handshake of both dual-clock FIFOs, described under Resets). The table lists
 every crossing of the image. The Cells column gives the instances (or, for
 held data, the source register) that carry it, and the last column the bound
 that the routed image must meet.
 
-============================ ========= ====== ============================================== =============================================== =============================
-Crossing                     From      To     Method                                         Cells                                           Routed bound
-============================ ========= ====== ============================================== =============================================== =============================
-TX frame FIFO write pointer  core      tx     Gray, two flops                                ``u_core.u_eth?.u_tx_fifo.g_gray.u_pub_to_rd``  bit skew below 8 ns
-TX frame FIFO read pointer   tx        core   Gray, two flops                                ``u_core.u_eth?.u_tx_fifo.u_rd_to_wr``          bit skew below 20 ns
-RX frame FIFO commit point   rx        core   held from request to acknowledge               ``u_core.u_eth?.u_rx_fifo.g_hand.hand_ptr``     delay below 40 ns
-RX frame FIFO commit request rx        core   ``cdc_sync`` of the request toggle             ``u_core.u_eth?.u_rx_fifo.g_hand.u_req``        delay below 20 ns
-RX frame FIFO commit ack     core      rx     ``cdc_sync`` of the request copy               ``u_core.u_eth?.u_rx_fifo.g_hand.u_ack``        delay below 8 ns
-RX frame FIFO read pointer   core      rx     Gray, two flops                                ``u_core.u_eth?.u_rx_fifo.u_rd_to_wr``          bit skew below 8 ns
-frame FIFO data              either    either block RAM, written before its pointer moves    ``u_core.u_eth?.u_?x_fifo.g_lane*``             inside the block RAM
-FIFO side resets             any       both   ``cdc_reset_sync`` a side                      ``u_core.u_eth?.u_?x_fifo.u_??_rst``,           none, asserted asynchronously
-                                                                                             ``u_core.u_channel?.u_*_fifo.u_??_rst``,
-                                                                                             ``u_core.u_bridge.u_*_fifo.u_??_rst``
-RX, TX counter request       rx, tx    core   ``cdc_sync`` of the request toggle             ``u_core.u_eth?.u_?x_stats.u_req``              delay below 20 ns
-RX, TX counter acknowledge   core      rx, tx ``cdc_sync`` of the request copy               ``u_core.u_eth?.u_?x_stats.u_ack``              delay below 8 ns
-RX, TX counter values        rx, tx    core   shadow held from request to acknowledge        ``u_core.u_eth?.u_?x_stats.shadow``             delay below 40 ns
-RXC divided by eight         rx        core   ``cdc_sync``                                   ``u_core.u_eth?.u_rxc_beat``                    delay below 20 ns
-RGMII in-band status, 4 bits rx        core   ``cdc_sync``, taken when two samples agree     ``u_core.u_eth?.u_inband``                      delay below 20 ns
-MDIO input                   pad       core   ``cdc_sync``                                   ``u_core.u_eth?.u_mdio.u_mdio_sync``            delay below 20 ns
-BMSR shows link down         core      rx     ``cdc_sync``                                   ``u_core.u_eth?.u_mgmt_rx``                     delay below 8 ns
-request log write pointer    core      sdram  ``cdc_async_fifo``, 16 deep                    ``u_core.u_channel?.u_request_fifo.u_wr2rd``    bit skew below 7.5 ns
-request log read pointer     sdram     core   ``cdc_async_fifo``                             ``u_core.u_channel?.u_request_fifo.u_rd2wr``    bit skew below 20 ns
-request log entry (51 bits)  core      sdram  distributed RAM, written with the pointer      ``u_core.u_channel?.u_request_fifo.storage``    delay below 15 ns
-completion write pointer     sdram     core   ``cdc_async_fifo``, 64 deep                    ``u_core.u_channel?.u_completion_fifo.u_wr2rd`` bit skew below 20 ns
-completion read pointer      core      sdram  ``cdc_async_fifo``                             ``u_core.u_channel?.u_completion_fifo.u_rd2wr`` bit skew below 7.5 ns
-completion entry (8 bits)    sdram     core   distributed RAM, written with the pointer      ``u_core.u_channel?.u_completion_fifo.storage`` delay below 40 ns
-request and read data slots  either    either block RAM, written before the entry            ``u_core.u_channel?.u_write_slots``,            inside the block RAM
+============================ ========= ====== ============================================== ======================================================= =============================
+Crossing                     From      To     Method                                         Cells                                                   Routed bound
+============================ ========= ====== ============================================== ======================================================= =============================
+TX frame FIFO write pointer  core      tx     Gray, two flops                                ``u_core.u_eth?.u_tx_fifo.g_gray.u_pub_to_rd``          bit skew below 8 ns
+TX frame FIFO read pointer   tx        core   Gray, two flops                                ``u_core.u_eth?.u_tx_fifo.u_rd_to_wr``                  bit skew below 20 ns
+RX frame FIFO commit point   rx        core   held from request to acknowledge               ``u_core.u_eth?.u_rx_fifo.g_hand.hand_ptr``             delay below 40 ns
+RX frame FIFO commit request rx        core   ``cdc_sync`` of the request toggle             ``u_core.u_eth?.u_rx_fifo.g_hand.u_req``                delay below 20 ns
+RX frame FIFO commit ack     core      rx     ``cdc_sync`` of the request copy               ``u_core.u_eth?.u_rx_fifo.g_hand.u_ack``                delay below 8 ns
+RX frame FIFO read pointer   core      rx     Gray, two flops                                ``u_core.u_eth?.u_rx_fifo.u_rd_to_wr``                  bit skew below 8 ns
+frame FIFO data              either    either block RAM, written before its pointer moves    ``u_core.u_eth?.u_?x_fifo.g_lane*``                     inside the block RAM
+FIFO peer cleared            any       both   ``cdc_sync`` of the peer's ``done``            ``u_core.u_eth?.u_?x_fifo.u_??_peer.u_peer_done``,      delay below 7.5 ns
+                                                                                             ``u_core.u_channel?.u_*_fifo.u_??_peer.u_peer_done``,
+                                                                                             ``u_core.u_bridge.u_*_fifo.u_??_peer.u_peer_done``
+FIFO peer reset              any       both   clear of ``alive_first`` and ``done``          ``u_core.u_eth?.u_?x_fifo.u_??_peer``,                  none, asserted asynchronously
+                                                                                             ``u_core.u_channel?.u_*_fifo.u_??_peer``,
+                                                                                             ``u_core.u_bridge.u_*_fifo.u_??_peer``
+RX, TX counter request       rx, tx    core   ``cdc_sync`` of the request toggle             ``u_core.u_eth?.u_?x_stats.u_req``                      delay below 20 ns
+RX, TX counter acknowledge   core      rx, tx ``cdc_sync`` of the request copy               ``u_core.u_eth?.u_?x_stats.u_ack``                      delay below 8 ns
+RX, TX counter values        rx, tx    core   shadow held from request to acknowledge        ``u_core.u_eth?.u_?x_stats.shadow``                     delay below 40 ns
+RXC divided by eight         rx        core   ``cdc_sync``                                   ``u_core.u_eth?.u_rxc_beat``                            delay below 20 ns
+RGMII in-band status, 4 bits rx        core   ``cdc_sync``, taken when two samples agree     ``u_core.u_eth?.u_inband``                              delay below 20 ns
+MDIO input                   pad       core   ``cdc_sync``                                   ``u_core.u_eth?.u_mdio.u_mdio_sync``                    delay below 20 ns
+BMSR shows link down         core      rx     ``cdc_sync``                                   ``u_core.u_eth?.u_mgmt_rx``                             delay below 8 ns
+request log write pointer    core      sdram  ``cdc_async_fifo``, 16 deep                    ``u_core.u_channel?.u_request_fifo.u_wr2rd``            bit skew below 7.5 ns
+request log read pointer     sdram     core   ``cdc_async_fifo``                             ``u_core.u_channel?.u_request_fifo.u_rd2wr``            bit skew below 20 ns
+request log entry (51 bits)  core      sdram  distributed RAM, written with the pointer      ``u_core.u_channel?.u_request_fifo.storage``            delay below 15 ns
+completion write pointer     sdram     core   ``cdc_async_fifo``, 64 deep                    ``u_core.u_channel?.u_completion_fifo.u_wr2rd``         bit skew below 20 ns
+completion read pointer      core      sdram  ``cdc_async_fifo``                             ``u_core.u_channel?.u_completion_fifo.u_rd2wr``         bit skew below 7.5 ns
+completion entry (8 bits)    sdram     core   distributed RAM, written with the pointer      ``u_core.u_channel?.u_completion_fifo.storage``         delay below 40 ns
+request and read data slots  either    either block RAM, written before the entry            ``u_core.u_channel?.u_write_slots``,                    inside the block RAM
                                                                                              ``u_core.u_channel?.u_read_slots``
-epoch and init done (3 bits) sdram     core   ``cdc_sync``, epoch Gray                       ``u_core.u_channel?.u_state_sync``              bit skew below 20 ns
-channel counters (128 bits)  sdram     core   ``cdc_sync``, each Gray                        ``u_core.u_channel?.u_counter_sync``            bit skew below 20 ns
-counter clear                core      sdram  ``cdc_pulse``                                  ``u_core.u_channel?.u_clear``                   delay below 7.5 ns
-core and SDRAM alive         either    either ``cdc_reset_sync``                             ``u_core.u_channel?.u_sd_alive``,               none, asserted asynchronously
+epoch and init done (3 bits) sdram     core   ``cdc_sync``, epoch Gray                       ``u_core.u_channel?.u_state_sync``                      bit skew below 20 ns
+channel counters (128 bits)  sdram     core   ``cdc_sync``, each Gray                        ``u_core.u_channel?.u_counter_sync``                    bit skew below 20 ns
+counter clear                core      sdram  ``cdc_pulse``                                  ``u_core.u_channel?.u_clear``                           delay below 7.5 ns
+core and SDRAM alive         either    either ``cdc_reset_sync``                             ``u_core.u_channel?.u_sd_alive``,                       none, asserted asynchronously
                                                                                              ``u_core.u_channel?.u_core_alive``
-PC words write pointer       usb       core   ``cdc_async_fifo``, 16 deep                    ``u_core.u_bridge.u_dn_fifo.u_wr2rd``           bit skew below 20 ns
-PC words read pointer        core      usb    ``cdc_async_fifo``                             ``u_core.u_bridge.u_dn_fifo.u_rd2wr``           bit skew below 10 ns
-words from the PC (33 bits)  usb       core   distributed RAM, written with the pointer      ``u_core.u_bridge.u_dn_fifo.storage``           delay below 40 ns
-reply words write pointer    core      usb    ``cdc_async_fifo``, 16 deep                    ``u_core.u_bridge.u_up_fifo.u_wr2rd``           bit skew below 10 ns
-reply words read pointer     usb       core   ``cdc_async_fifo``                             ``u_core.u_bridge.u_up_fifo.u_rd2wr``           bit skew below 20 ns
-reply and message words      core      usb    distributed RAM, written with the pointer      ``u_core.u_bridge.u_up_fifo.storage``           delay below 20 ns
-soft reset write pointer     core      usb    ``cdc_async_fifo``, 4 deep                     ``u_core.u_bridge.u_soft_fifo.u_wr2rd``         bit skew below 10 ns
-soft reset read pointer      usb       core   ``cdc_async_fifo``                             ``u_core.u_bridge.u_soft_fifo.u_rd2wr``         bit skew below 20 ns
-soft reset requests (6 bits) core      usb    distributed RAM, written with the pointer      ``u_core.u_bridge.u_soft_fifo.storage``         delay below 20 ns
-core reset seen on usb       core      usb    ``cdc_sync``                                   ``u_core.u_bridge.u_core_rst_usb``              delay below 10 ns
-usb reset seen on core       usb       core   ``cdc_reset_sync``, then ``cdc_sync``          ``u_core.u_bridge.u_usb_rst_core``              none, asserted asynchronously
-domain resets                usb, pad  each   asynchronous reset input of ``cdc_reset_sync`` ``u_core.u_rst_*``                              none, asserted asynchronously
-soft reset state, wake-up    usb, each core   ``cdc_sync``, status only                      ``u_core.u_bridge.u_soft_core``,                delay below 20 ns
+PC words write pointer       usb       core   ``cdc_async_fifo``, 16 deep                    ``u_core.u_bridge.u_dn_fifo.u_wr2rd``                   bit skew below 20 ns
+PC words read pointer        core      usb    ``cdc_async_fifo``                             ``u_core.u_bridge.u_dn_fifo.u_rd2wr``                   bit skew below 10 ns
+words from the PC (33 bits)  usb       core   distributed RAM, written with the pointer      ``u_core.u_bridge.u_dn_fifo.storage``                   delay below 40 ns
+reply words write pointer    core      usb    ``cdc_async_fifo``, 16 deep                    ``u_core.u_bridge.u_up_fifo.u_wr2rd``                   bit skew below 10 ns
+reply words read pointer     usb       core   ``cdc_async_fifo``                             ``u_core.u_bridge.u_up_fifo.u_rd2wr``                   bit skew below 20 ns
+reply and message words      core      usb    distributed RAM, written with the pointer      ``u_core.u_bridge.u_up_fifo.storage``                   delay below 20 ns
+soft reset write pointer     core      usb    ``cdc_async_fifo``, 4 deep                     ``u_core.u_bridge.u_soft_fifo.u_wr2rd``                 bit skew below 10 ns
+soft reset read pointer      usb       core   ``cdc_async_fifo``                             ``u_core.u_bridge.u_soft_fifo.u_rd2wr``                 bit skew below 20 ns
+soft reset requests (6 bits) core      usb    distributed RAM, written with the pointer      ``u_core.u_bridge.u_soft_fifo.storage``                 delay below 20 ns
+core reset seen on usb       core      usb    ``cdc_sync``                                   ``u_core.u_bridge.u_core_rst_usb``                      delay below 10 ns
+usb reset seen on core       usb       core   ``cdc_reset_sync``, then ``cdc_sync``          ``u_core.u_bridge.u_usb_rst_core``                      none, asserted asynchronously
+domain resets                usb, pad  each   asynchronous reset input of ``cdc_reset_sync`` ``u_core.u_rst_*``                                      none, asserted asynchronously
+soft reset state, wake-up    usb, each core   ``cdc_sync``, status only                      ``u_core.u_bridge.u_soft_core``,                        delay below 20 ns
                                                                                              ``u_core.u_bridge.u_busy_core``,
                                                                                              ``u_core.u_bridge.u_state_core``,
                                                                                              ``u_core.u_bridge.u_wake_core``
-trigger input                pad       core   ``cdc_sync``                                   ``u_core.u_trace.u_trig_in``                    delay below 20 ns
-============================ ========= ====== ============================================== =============================================== =============================
+trigger input                pad       core   ``cdc_sync``                                   ``u_core.u_trace.u_trig_in``                            delay below 20 ns
+============================ ========= ====== ============================================== ======================================================= =============================
 
 A Gray pointer or Gray counter tolerates one bit arriving a cycle late, not
 two bits arriving in different cycles out of order, so its bits must arrive
@@ -118,9 +122,8 @@ usb flops). Both are registered in their own domain before
 ``u_state_sync`` and ``u_busy_core``, so that no glitch of the gate can be
 captured as a one-cycle pulse.
 
-The flush flag of a frame FIFO's core side is taken from the core side's own
-reset synchronizer, which the far side's reset asserts, so it crosses only
-through the FIFO side resets. The register bus, the driver host port and
+The flush flag of a frame FIFO's core side is taken from that side's up flag,
+a core flop, so it crosses only through the FIFO reset handshake. The register bus, the driver host port and
 every tile port run on core, the host bridge's core side and the emulator's
 core side included, so they have no crossing of their own.
 
@@ -317,11 +320,54 @@ copy, the register block's, resets about 1,160 flops. ``make check-fanout``
 checks in the synthesized image that the copies stay apart.
 
 The full rule for each domain is in the tile specification, section "Domain
-resets". An asynchronous FIFO is held in reset on both sides until both have
-seen the reset, so neither side reads a stale pointer. The core reset also
+resets". A dual-clock FIFO is emptied by a reset of either side through the
+handshake below, so neither side reads a stale pointer. The core reset also
 reaches the usb side through ``cdc_sync`` to flush the bridge's pin
 interface, and reaches the SDRAM side through ``cdc_reset_sync`` to advance
 the epoch.
+
+FIFO reset handshake
+~~~~~~~~~~~~~~~~~~~~
+
+Each side of ``cdc_async_fifo`` and ``eth_frame_fifo`` is cleared
+asynchronously by its own domain reset only. The other side's reset reaches
+it as data through ``cdc_reset_peer``, one instance per side
+(``u_wr_peer``, ``u_rd_peer``). The far reset clears just two flops of the
+side: ``alive_first``, the first stage of a three-flop chain that tells the
+side that its peer is out of reset, and ``done``. The side clears its
+pointers and pipeline synchronously while the last flop of the chain
+(``alive``) is low. ``alive_first`` is set again only once the two flops
+behind it are low, so a reset pulse of any length reaches ``alive`` even if
+the second flop catches the clear a clock late. ``done`` is set on a clock
+that sees the whole chain low, and so tells the peer that this side has
+cleared since the peer's last reset with no older high still in the chain.
+The peer takes it through two flops and holds it until its own chain falls.
+A side is open while ``alive`` and the held ``done`` of its peer are both
+high, and its pointer synchronizer is held at zero while it is closed. Both
+sides are therefore empty with zero pointers before either opens again,
+whatever the clock ratio, and a clock may stop while its own domain is in
+reset.
+
+A closing side still sees the far pointer for up to three of its clocks
+after the far reset. The far reset clears that pointer at once, and its bits
+can be sampled as a mix of old and zero values for two clocks. The far reset
+must reach the far pointer and this side's ``alive_first`` within one period
+of this side's clock, so ``alive`` falls at the third clock at the latest. In
+``cdc_async_fifo`` the pointer passes four flops, so the first mixed value
+reaches the compare no earlier than ``alive`` falls and open gates it. In
+``eth_frame_fifo`` the mixed value needs two more clocks through the Gray
+decode (write side) or the read pipeline (read side) before it could reach
+``wr_ready`` or the head, and the synchronous clear lands first.
+
+``model/fifo_reset.m`` checks this handshake for two resets of each side
+after the first, one clock edge per step, with a late capture of every
+change and the reset skew above (``make model``). It finds no side open on
+a mixed pointer, on a pointer from before the peer's reset once that reset
+is seen, or before the peer has cleared, and no side open while its peer
+clears a pointer that is not zero, and both sides always open again. Each of
+five rules taken out of the model (four pointer flops, waiting for the
+peer's ``done``, the refill rule of ``alive_first``, the full-chain rule of
+``done``, holding the pointer synchronizer) gives a counterexample.
 
 The clock divider is never reset by the core reset, because that reset is
 released on the divided clock. The clock gates have no reset: their enable is
@@ -349,8 +395,8 @@ one reset has the same sources. The usb reset clears ``soft_rst_usb`` to
 zero, which releases the domains behind it, so the usb reset is not counted
 as a source of those domains. The sources of one clear make up its reset
 domain. The image has thirteen of them: one for each domain, and the unions
-made by the FIFO side resets and by ``queue_rst_n`` and ``link_rst_n`` of the
-emulator.
+made by the peer clears of the FIFO reset handshake (``alive_first`` and
+``done``) and by ``queue_rst_n`` and ``link_rst_n`` of the emulator.
 
 A finding is a register that loads, through LUTs, carries or the read path
 of a distributed RAM, from a flop whose clear has a source that does not
@@ -402,10 +448,35 @@ netlist. Its block RAM is written in the 36-bit mode, in which the upper half
 of the word enters on port B, and the check must list the source that reaches
 only that half.
 
-======================================= ================================== ================================= ====================================
-Loader                                  Source                             Extra resets                      Reason
-======================================= ================================== ================================= ====================================
-``u_core.u_channel?.u_core_alive_sync`` ``u_core.u_channel?.u_core_alive`` ``root_locked``,                  two-flop synchronizer of the one-bit
-                                                                           ``u_core.u_bridge.soft_rst_usb*`` core alive flag, and the controller
-                                                                                                             uses only its output
-======================================= ================================== ================================= ====================================
+========================================================================== ============================================================= ================================= ==============================================
+Loader                                                                     Source                                                        Extra resets                      Reason
+========================================================================== ============================================================= ================================= ==============================================
+``u_core.u_channel?.u_core_alive_sync``                                    ``u_core.u_channel?.u_core_alive``                            ``root_locked``,                  two-flop synchronizer of the one-bit core
+                                                                                                                                         ``u_core.u_bridge.soft_rst_usb*`` alive flag, and the controller uses only its
+                                                                                                                                                                           output
+``u_core.*.u_*_fifo.u_??_peer.alive_second``                               ``u_core.*.u_*_fifo.u_??_peer.alive_first``                   ``root_locked``, ``usb_locked``,  second flop of a FIFO's peer-reset
+                                                                                                                                         ``sdram?_locked``,                synchronizer, whose first flop the far reset
+                                                                                                                                         ``u_core.u_bridge.soft_rst_usb*`` clears by design
+``u_core.*.u_*_fifo.u_??_peer.u_peer_done``                                ``u_core.*.u_*_fifo.u_??_peer.done``                          ``root_locked``, ``usb_locked``,  first flop of the two-flop synchronizer of the
+                                                                                                                                         ``sdram?_locked``,                peer's done flag, which comes from another
+                                                                                                                                         ``u_core.u_bridge.soft_rst_usb*`` clock in any case
+``u_core.*.u_*_fifo.*.sync_stage``, ``u_core.*.u_*_fifo.g_*.*.sync_stage`` ``u_core.*.u_*_fifo``                                         ``root_locked``, ``usb_locked``,  first flop of a FIFO's Gray pointer or toggle
+                                                                                                                                         ``sdram?_locked``,                synchronizer, which loads from another clock
+                                                                                                                                         ``u_core.u_bridge.soft_rst_usb*`` in any case; a far reset can leave a mix of
+                                                                                                                                                                           bits in it, which the side never acts on
+                                                                                                                                                                           because the handshake closes and clears it
+                                                                                                                                                                           first
+``u_core.u_eth?.u_rx_fifo.(eth_frame_fifo.v:285)``                         ``u_core.u_eth?.u_rx_fifo.hand_ptr``                          ``root_locked``, ``usb_locked``,  commit point held from request to acknowledge
+                                                                                                                                         ``sdram?_locked``,                and loaded two read clocks after the request;
+                                                                                                                                         ``u_core.u_bridge.soft_rst_usb*`` a far reset that cuts it leaves a value that
+                                                                                                                                                                           the read side clears before any word reaches
+                                                                                                                                                                           the head
+``u_core.*.u_*_fifo.storage``                                              ``u_core.*.u_*_fifo.write_en``                                ``root_locked``, ``usb_locked``,  write enable of a FIFO's distributed RAM,
+                                                                                                                                         ``sdram?_locked``,                whose address and data come from registers
+                                                                                                                                         ``u_core.u_bridge.soft_rst_usb*`` without reset; a write that the own reset cuts
+                                                                                                                                                                           can only land in a slot that is not yet
+                                                                                                                                                                           published
+``u_core.u_channel?.u_completion_fifo.storage``                            ``u_core.u_channel?.u_completion_fifo.(cdc_async_fifo.v:80)`` ``root_locked``, ``usb_locked``,  the same write enable, named by its block
+                                                                                                                                         ``sdram?_locked``,                because synthesis dropped its name in this
+                                                                                                                                         ``u_core.u_bridge.soft_rst_usb*`` FIFO
+========================================================================== ============================================================= ================================= ==============================================

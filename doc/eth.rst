@@ -177,10 +177,10 @@ The stream is closed without a gate because the FIFO takes an open input on
 each of its user sides. The RX FIFO loads its head only while ``rx_open`` is
 high (the side is up and no flush is pending), and reads only three words
 ahead meanwhile, because the head cannot take one. The TX FIFO's registered
-ready includes ``tx_open``, a cycle late. Both open terms fall only two cycles
-after the FIFO reset has already cleared the head and the ready flop, so the
-stream closes at once as before. After the mover's acknowledge the stream
-opens one core cycle later than it used to.
+ready includes ``tx_open``, a cycle late. Both open terms follow the FIFO
+side's registered up flag, which falls in the same cycle as the FIFO clears
+the head and the ready flop, so the stream still closes without a gate. After the mover's acknowledge the stream opens
+one core cycle later than it used to.
 
 The inputs from the tile still reach the port's logic within the cycle:
 ``rx_ready`` pops the head and decides the next read, and a TX beat moves the
@@ -198,13 +198,18 @@ cycle.
 Resets and flush
 ----------------
 
-Each FIFO holds both of its sides in reset until both have seen a reset on
-either side. A reset of the far side therefore also resets the core side,
-which closes the stream (``tx_ready`` or ``rx_valid`` low) at once. Two cycles
-later the sticky ``tx_flush`` or ``rx_flush`` is set, and the stream stays
-closed until the mover pulses the acknowledge, so no beat of the cut frame can
-be joined to the next one. A reset of core alone sets neither flag, because
-the mover is reset with it.
+Each side of a FIFO is reset only by its own domain. The far side's reset
+reaches it through the FIFO's reset handshake (the clock and reset plan
+describes it), which clears the side synchronously within three of its clocks
+and keeps it closed until both sides have cleared. While the core side is
+closed its registered up flag is low, which closes the stream (``tx_ready``
+or ``rx_valid`` low), and the fall of that flag sets the sticky ``tx_flush``
+or ``rx_flush`` a cycle later. The stream stays closed until the mover pulses
+the acknowledge, so no beat of the cut frame can be joined to the next one.
+Until the core side has seen the far reset, which takes up to three core
+cycles, it can still pass words that were written before it, and these
+belong to the frame that the flush then cuts. A reset of core alone sets
+neither flag, because the mover is reset with it.
 
 The mover drops a frame that it is still sending when it sees ``tx_flush``,
 but a frame whose last beat it has already put out counts as ended. If the
@@ -218,8 +223,8 @@ normal case. Note that a mover which dropped a cut frame without an abort
 beat would lose its next frame this way.
 
 On the MAC side, the receive MAC drops a frame during which its FIFO side was
-in reset and waits for the next SFD. The transmit MAC ends a frame whose FIFO
-side was reset mid-frame with the uninverted CRC register as FCS and TX_ER
+closed and waits for the next SFD. The transmit MAC ends a frame whose FIFO
+side was closed mid-frame with the uninverted CRC register as FCS and TX_ER
 asserted, counts it in TX_CUT, and continues with the next whole frame. A
 reset of the TX domain itself stops TX_CTL at once, so the PHY sees a frame
 cut short, which a receiver drops for its FCS. TXC keeps running through a TX
@@ -262,8 +267,8 @@ RX FIFO commit request         rx        core      toggle, 2 flops
 RX FIFO commit acknowledge     core      rx        toggle, 2 flops
 BMSR shows link down           core      rx        2 flops
 RX FIFO read pointer           core      rx        Gray code, 2 flops, words read out
-FIFO side resets               any       both      ``cdc_reset_sync`` per side
-FIFO core-side reset (flush)   core      core      2 flops, fall detected
+FIFO peer reset                any       both      clears a synchronizer first stage
+FIFO peer cleared              any       both      flag, 2 flops
 RX counters                    rx        core      req/ack loop, shadow held
 TX counters                    tx        core      req/ack loop, shadow held
 RXC divided by eight           rx        core      2 flops

@@ -87,3 +87,41 @@ A run of ``make model`` was also made with rumur taken off the path (it
 stops with "rumur not found") and with a 5 s limit (every full run reports
 "past the 5 s limit"), so neither case passes silently. What each model
 leaves out is listed in the specification.
+
+FIFO reset handshake
+--------------------
+
+``model/fifo_reset.m`` was added later and run alone through the check and
+mutant steps of ``scripts/run_model.sh`` (the same build flags, all threads
+of the shared machine), not as the whole target. vq_ring and vq_qcm were
+not run again with it.
+
+============ ============ ============== ====== ===========================
+Model        States       Rules fired    Time   Verdict
+============ ============ ============== ====== ===========================
+fifo_reset   630,969      6,415,276      20 s   no error, liveness proved
+============ ============ ============== ====== ===========================
+
+::
+
+    CAUGHT fifo_ptr_stages: 'garbage pointer used' after 21 steps
+    CAUGHT fifo_wait_done: 'opened before the peer cleared' after 10 steps
+    CAUGHT fifo_sticky: 'garbage pointer used' after 19 steps
+    CAUGHT fifo_chain_low: 'open while the peer clears a pointer' after 26 steps
+    CAUGHT fifo_hold_pipe: 'garbage pointer used' after 27 steps
+
+The first model checked an up and ack handshake (up set once the peer's ack
+is seen, ack the inverse of the peer's up, a side open while up, not ack, the
+peer's up and not the peer's ack). It failed after 159,381 states. A side
+that is reset twice in quick succession loses its memory of the first
+handshake, and the peer can still be answering it, so the reset side takes
+an ack of its earlier incarnation, and then that ack's fall, as the answer to
+its new one. It opens while the peer, which only now sees the reset, clears a
+pointer that is not zero. Opening only after the peer has looked ready for
+three clocks, and a probe that first makes a stale ack fall, failed the same
+way. The handshake now in the RTL carries no such answer: the peer's reset
+clears a flop of this side directly, and that flop is a synchronizer first
+stage. Holding the peer's ``done`` once seen was added after the model showed
+a side opening on a sample of ``done`` from before the peer's last reset,
+which is safe, and then closing on the dip after it without clearing. A side
+now closes only when it clears.
