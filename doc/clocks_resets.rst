@@ -470,7 +470,7 @@ Loader                                                                     Sourc
                                                                                                                                          ``u_core.u_bridge.soft_rst_usb*`` bits in it, which the side never acts on
                                                                                                                                                                            because the handshake closes and clears it
                                                                                                                                                                            first
-``u_core.u_eth?.u_rx_fifo.(eth_frame_fifo.v:285)``                         ``u_core.u_eth?.u_rx_fifo.hand_ptr``                          ``btn_n``, ``root_locked``,       commit point held from request to acknowledge
+``u_core.u_eth?.u_rx_fifo.hand_at_rd``                                     ``u_core.u_eth?.u_rx_fifo.hand_ptr``                          ``btn_n``, ``root_locked``,       commit point held from request to acknowledge
                                                                                                                                          ``usb_locked``,                   and loaded two read clocks after the request.
                                                                                                                                          ``sdram?_locked``,                A far reset that cuts it leaves a value that
                                                                                                                                          ``u_core.u_bridge.soft_rst_usb*`` the read side clears before any word reaches

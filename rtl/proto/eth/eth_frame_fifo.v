@@ -252,10 +252,12 @@ module eth_frame_fifo #(
     // RAM.
     generate
         if (WHOLE_FRAMES) begin : g_hand
-            reg  [AW:0] hand_ptr;
+            // The two commit-point registers keep their names through
+            // synthesis, because the crossing checks find them by name.
+            (* keep *) reg [AW:0] hand_ptr;
             reg         hand_req;
             wire        hand_ack_at_wr;
-            reg  [AW:0] hand_at_rd;
+            (* keep *) reg [AW:0] hand_at_rd;
             reg         hand_ack;
             wire        hand_req_at_rd;
 
