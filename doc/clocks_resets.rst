@@ -415,7 +415,7 @@ Two kinds of register are checked as loaders:
 Registers without an asynchronous clear are not checked. Whatever one of them
 takes while a clear lands is passed on a cycle later, and the check does not
 follow it there. The script prints how many such registers load from a
-cleared flop (13,681 in the netlist of 46f579e).
+cleared flop (14,110 in the netlist of bc5e1ec).
 
 Each finding is printed as the loading register, the source register and the
 source's reset sources that the loader lacks, as in this line from the
@@ -470,7 +470,7 @@ Loader                                                                     Sourc
                                                                                                                                          ``u_core.u_bridge.soft_rst_usb*`` bits in it, which the side never acts on
                                                                                                                                                                            because the handshake closes and clears it
                                                                                                                                                                            first
-``u_core.u_eth?.u_rx_fifo.hand_at_rd``                                     ``u_core.u_eth?.u_rx_fifo.hand_ptr``                          ``btn_n``, ``root_locked``,       commit point held from request to acknowledge
+``u_core.u_eth?.u_rx_fifo.g_hand.hand_at_rd``                              ``u_core.u_eth?.u_rx_fifo.g_hand.hand_ptr``                   ``btn_n``, ``root_locked``,       commit point held from request to acknowledge
                                                                                                                                          ``usb_locked``,                   and loaded two read clocks after the request.
                                                                                                                                          ``sdram?_locked``,                A far reset that cuts it leaves a value that
                                                                                                                                          ``u_core.u_bridge.soft_rst_usb*`` the read side clears before any word reaches

@@ -762,7 +762,8 @@ Protocol models
 ---------------
 
 Two Murphi models were checked with Rumur before the RTL of the reorderer and
-the context manager was written (``make model``, outside CI, 300 s per run).
+the context manager was written, and a third checks the reset handshake of the
+dual-clock FIFOs (``make model``, outside CI, 300 s per run).
 The figures of the last run are in ``runs/model``.
 
 Message model of one queue
@@ -861,6 +862,27 @@ update always shows), the nine clients of the tile, and the 512-entry sweep
 Taking out the writing stage from the table, the table itself, the sweep
 gate or the sticky pointer (plain round robin, or fixed priority) each made
 the model stop, and a wait bound of 16 fails where 17 passes.
+
+Reset handshake of the dual-clock FIFOs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``model/fifo_reset.m`` has the two sides of one dual-clock FIFO, one clock
+edge per step, with the handshake of ``cdc_reset_peer`` and the pointer
+synchronizers of ``cdc_async_fifo``. Each synchronizer may take one more edge
+to pass a change, a reset may land at any step on either side, a side's clock
+may stop while it is in reset, and a far reset can show a mix of old and zero
+pointer bits. It checks that no side uses such a mix or a pointer from before
+the peer's last reset, that no side is open while the peer clears a pointer
+that is not zero, and that both sides always open again. The last run, with
+two resets of each side after power-up: 630,969 states, no error, 20 s
+(``runs/model``).
+
+What the writer had to decide: an up and acknowledge handshake, which the
+model showed unsafe when a side is reset twice in quick succession and takes
+an acknowledge of its earlier self, so the peer's reset now clears a
+synchronizer first stage of this side directly. It leaves out the frame
+FIFO, whose pointers pass two flops and whose read pipeline gives the clear
+its time, and three or more resets of a side.
 
 Open points
 -----------

@@ -66,7 +66,7 @@ CI are recorded under `runs/`.
 | Short top-level run with the reference model checking every used entry, payload, index and notification, with stalls, malformed queues, a self-looping chain beside a good queue, an rx0 reset and drifting RX clocks | `make test-top-short`, in CI (e271575); the round trip figures it prints exceed the specification's bound, see Open |
 | Each domain reset alone in mid-traffic at the top level (sdram0, tx, rx1, usb, core), with an access in the first cycle after it | `make test-top-resets`, in CI (e271575); it failed from 941d1f5 on a race of the testbench at the core reset's edge, fixed in 84aa91b |
 | Cable pull on an idle dry RX queue, resumed with no new doorbell | `make test-top-dry`, in CI (e271575) |
-| Directed cases of the design review in CI: avail_event window (row 5), double-bit context error, channel stall (row 4), SDRAM resets at full rate (row 7), queue stop and device reset under traffic (row 17), bridge and register map cases | `make test-cases`, in CI since 72abd3c; memreset passes since the warm start of 52497b8 and the host port's hold of 2e0022d |
+| Directed cases of the design review in CI: avail_event window (row 5), double-bit context error, channel stall (row 4), SDRAM resets at full rate (row 7), queue stop and device reset under traffic (row 17), bridge and register map cases, among them a usb reset alone cutting a REG_WRITE after its header and after its address and a MEM_WRITE inside its data (no reply, no effect, the repeat runs once), ENABLE over a double-bit error in data word 0 (fails with reason 4, queue left in `QS_ERROR`, no lane entry, STOP and ENABLE recover it), a queue with vector 0x7FF and `VIRTIO_F_EVENT_IDX` (no interrupt message at the tile or the PC) and the MDIO poll period (8,192 and 4,096 core cycles for 8 and 4 units) | `make test-cases`, in CI since 72abd3c; the usb, regs and mdio checks failed on 705d37e and pass since the mends of c20e564, 5889eb1, 6e5c064 and 9f86973 |
 | Directed release cases: link loss at line rate by cable pull and RXC stop, with MDIO polled every 20 and 82 us (row 9), all 1,024 queues from random context SRAM (row 14), a good queue beside malformations with and without a self-loop on its lane (row 10) | `make test-cases-release`: on e26560c the link, link-mdio, allqueues, malrate and malrate-loop cases have no error but the round trip bound (allqueues passes outright; a good queue at 100.00% of line rate both ways before and beside the malformations, with and without a self-loop); their round trip figures fail them, see Open |
 | The reposting agent keeps every queue full at 64-byte line rate | `make tb-run-full64one` at e26560c: all four port directions at line rate (TX 100.00 and 100.00%, RX 100.24 and 100.42%), no RX frame dropped, 38.24 SDRAM busy cycles a packet against 44.8, data efficiency 88.1 and 87.6%, the tile port held by the emulator 23.8% of cycles, the agent's cost 0.69 requests and 2.91 words a packet; the run fails on 6 and 3 late releases and on the round trip, see Open (at 244e743 it had `LATE` 0, `runs/2026-12-21-full-late`) |
 | Mixed frame sizes at line rate | `make tb-run-fullmix` at e26560c: all four port directions at line rate (100.00, 100.03, 100.00 and 100.00%), data efficiency 90.3 and 90.4%; the run fails on 443 and 423 late releases, see Open |
@@ -78,6 +78,8 @@ CI are recorded under `runs/`.
 | Routed image meets every clock on the committed seed, hold included, and the bitstream packs | `runs/2026-12-21-pnr-full-6` (84aa91b netlist, seed 1): core 53.51, tx 131.70, rx0 138.54, rx1 128.44, sdram0 155.67, sdram1 153.68, usb 130.84 MHz, no hold violation, `make bit SEED=1` packs; the other seeds are under Open |
 | Hold within every clock of the routed image | nextpnr's post-route hold analysis reports no violation on all four seeds of the 84aa91b image (worst hold slack derived from the SDF 0.317 to 0.359 ns, agreeing with `report.json` on all 34,463 single-endpoint nets); `scripts/pnr_summary.py` requires the post-route clock lines and fails on a violation block (`runs/2026-12-21-pnr-full-6`); seeds 2 and 3 of the 0c9802e image and seeds 3 and 4 of the 4b6349d image also have none (0.317 to 0.359 ns, `runs/2026-12-21-pnr-full-7`) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | `make test-cdc-netlist` (in CI) finds no crossing outside the table of `doc/clocks_resets.rst`; `make cdc-check` on all four seeds of the 84aa91b image: every crossing within its bound, the closest an emulator completion entry at 13.50 to 14.67 ns against 40 ns, and nextpnr's report agrees with the SDF sums on all 1,231 crossing pins (`runs/2026-12-21-pnr-full-6`); the four routed seeds of the seventh run the same (closest 12.88 ns against 40 ns), with nextpnr's report agreeing on all 1,231 and 1,301 crossing pins of the two netlists (`runs/2026-12-21-pnr-full-7`) |
+| Every reset-domain crossing of the image listed with its reason | `make test-rdc-netlist` (in CI) on the netlist of bc5e1ec: 130 findings, every one listed in `doc/clocks_resets.rst`, against 604 with 2 listed on 46f579e. The emulator's core reset empties its SDRAM-side queues synchronously (907f52c), its write slots take a registered write port (3a109fb), the port statistics are taken twice and used only when both copies agree (29028ad), and both dual-clock FIFOs reset each side by its own domain alone and learn of the far reset through a handshake (394b63f); the rows left are synchronizer first stages, the handshake's own flops and the RAM write enables. `make test-rdc-checks` passes and fails on its planted cases |
+| Reset handshake of the dual-clock FIFOs model-checked and tested | `make model`'s `fifo_reset`: 630,969 states, no error, 20 s, five broken copies caught (`runs/model`); `make test-cdc-fifo` (in CI) passes six clock ratios with 227 to 265 resets of each side and 104 to 127 of both a run; `make test-eth-fifo` with random resets of either side mid-frame; `make test-fifo-faults` (release set) |
 | Unit tests of every unit and specification-based tests by a second hand | `make unit`; `doc/verification_units.rst`; `make test-spec-faults` catches its planted faults but `hme-epoch`, whose lines are gone from `hme_sdc.v` |
 | A queue stop completes without RX traffic, and payload memory errors are reported | `make test-fetch` (stop done in 2 to 157 cycles with the hand-over blocked); a failed payload read or write completes with `WERR_MEM` and puts the queue in error (`make test-lane-mover-tx`, `test-lane-mover-rx`, `test-lane-cpl`) |
 | Pin plan checked against the Trellis database, every port with LOCATE and IO_TYPE, the LPF regenerated from its generator | `make check-pins` |
@@ -94,13 +96,12 @@ CI are recorded under `runs/`.
 | Full-rate runs with late releases 0 | Not met. On e26560c: full64one 6 and 3 late releases, fullmix 443 and 423, balance2048 2 and 0, balance1792 3 and 0, full64 0 and 0 (`make tb-run-<run>`), fullwrap 1 and 7 (340dd46). At 244e743 full64one had 0 and 0 (`runs/2026-12-21-full-late`); a3b749a, with the second DQ register of 560743c, gave 7 and 1, and raising `SLACK_FIXED` to 10 for that cycle gave 4 and 3, so the cause of the few left in full64one is not settled. In fullmix most late reads are 192 to 256 bytes with little jitter that find a long access or a write under way |
 | Trace captures at line rate with no event lost and every request rebuilt (review row 12) | Not met on e26560c (`make test-top-trace`): the first capture of full64one, at the start of traffic, reads `LOST` 1 and one request is broken (1,189 whole, 170 cut at the end); 1,038 of its 1,189 requests sent an interrupt, where the reorderer's one open group leaves groups of one entry. The other three captures pass with `LOST` 0 and none broken (full64one steady state 1,140 from walk start; fullmix 805 whole and 769 from walk start), all are read out over USB as the PC does, and the rebuild rejects every planted fault (15 and 13 of them). On c9645bc all four captures passed with `LOST` 0 |
 | Round trip at the tile memory port within the specification's 200 core cycles | Not met. Every top-level run times each tile request since 41cf88b, and at 6d04894 only dry stays inside it (worst read and acknowledgement 200 and 198 cycles), and since the MDIO poll period was corrected in 9f86973 dry reaches 175 and 201; short reaches 217 and 207, resets 208 and 205, full64one 237 and 212, fullmix 276 and 257, the quick directed cases up to 316 (stall) (`runs/2026-12-21-round-trip`). The emulator's target marks the release, not the last beat at the port, so a read of n beats ends at +203 + n at the largest draw, the target is counted after the input stage, and responses queue after it. CI's short, dry, resets and quick cases print the figures with `+round_trip_enforce=0`, and `make test-top-round-trip` (release set) fails on them. The next fix is a target that leaves room for the port latency and the beats, counted from acceptance at the port |
-| Emulator SDRAM side alone at 177.8 MHz on every seed | Not met. `make timing-hme` at 244e743: 172.86, 177.12 and 176.27 MHz on the default seed and seeds 2 and 3 (176.24, 167.98 and 169.92 at 84aa91b), the worst path the pick into the due read queue (5.78 ns, 4.31 of it routing). The channel is 6,237 LUT4 against the plan's 2,800 |
+| Emulator SDRAM side alone at 177.8 MHz on every seed | Not met. `make timing-hme` and seeds 2 to 4 out of context: 154.80, 154.85, 157.88 and 164.28 MHz at 61f3864, and 151.95, 162.68, 156.81 and 162.21 MHz at 46f579e, before the core reset flush of 907f52c (172.86 to 177.12 at 244e743); the worst paths are the refresh decision into the idle-bank choice (6.46 ns, 4.80 of it routing) and the next pick id. The core side is at 68.3 to 72.7 MHz against 66.7 |
 | Emulator late releases 0 on its own 16-seed bench | `make test-hme-seeds` on 2e0022d: 14 of 16; the 64-byte mix has no late release on any seed, but the tile overload case releases one read late on seeds 12 and 13. Out of CI |
 | Good queue beside malformations with two-descriptor chains (row 10) | `make test-cases-misses` (malrate-two): RX at 90.15% beside the seven malformation queues (b510ab6), because the ring engine launches nothing while it reads another queue's context, avail idx or entries |
 | Planted fault `fault_stop` of the directed cases | `make test-cases-faults` stops on it: the stop case no longer catches a slice that reports `stop_idle` too early, because the slice's part of every stop in it ends first; `test-fetch-faults` catches the same fault |
 | 64-byte frames in chains of two descriptors | Run without the rate bound: `make tb-run-full64` at e26560c: TX 90.41 and 92.21%, RX 82.90 and 82.26% of line rate, 43.38 busy cycles a packet against 44.8, `LATE` 0 and 0, 755 RX frames dropped on port 0 for want of FIFO space; the arithmetic of its memory cost against the 745 MB/s is in the specification |
 | Interrupt moderation | Not built; the context keeps 29 bits for it (`doc/spec.rst`). |
-| Every reset-domain crossing of the image listed with its reason | Not met. `make test-rdc-netlist` on the netlist of 46f579e prints 604 findings (226 loading register groups), of which the table in `doc/clocks_resets.rst` lists 2, the core alive synchronizers of the two emulator channels. The others include the emulator's access stages (`sel`, `sel_valid`, `nxt`, `cur` and their flags), command flags and refresh state loading from `p_read`, `p_valid` and the request pools, which the core reset clears through `queue_rst_n`; the users on both sides of every `cdc_async_fifo`, whose pointers either side's reset clears; the TX movers and MACs, and the RX fetch slices, movers and completion reorderers, taking flags of the frame FIFOs that the far side's reset clears; the emulator's core side and the memory arbiter loading `u_state_sync` and `u_sd_alive`, which the SDRAM reset clears; the write slots, written from the core side and read by the SDRAM side; and the first stages of the status synchronizers |
 
 ### Known issues
 
@@ -125,12 +126,42 @@ CI are recorded under `runs/`.
   cycles in full64one and 27.6% in full64. The wait before acceptance is
   not part of the round trip.
 * The reset-domain check follows paths through logic only. Registers
-  without an asynchronous clear are not checked (13,681 of them load from a
-  cleared flop in the netlist of 46f579e), so what one of them takes while a
+  without an asynchronous clear are not checked (14,110 of them load from a
+  cleared flop in the netlist of bc5e1ec), so what one of them takes while a
   clear lands is not followed to the registers that load from it a cycle
   later. A flop whose RTL name synthesis dropped is named after the line of
   its always block, so a table row that names one must follow edits above
   that line.
+* The FIFO reset handshake assumes that a far reset reaches the far
+  pointer flops and this side's `alive_first` within one period of this
+  side's clock. No routed run checks it: the "FIFO peer reset" crossing has
+  no bound. For up to three of its clocks after a far reset a side can still
+  pass old words or accept writes that the clear then drops, within the
+  synchronizer window that the specification allows. `cdc_reset_peer` puts an
+  AND gate on an asynchronous clear (own reset and far reset), and its `done`
+  flag can go metastable at the far release, where only its own hold path and
+  the peer's synchronizer read it. The frame FIFO's two-stage pointer timing
+  is argued, not model-checked, and the model was not run with three resets
+  of a side.
+* The emulator's request and completion FIFOs carry four-flop pointer
+  synchronizers and a write stage since 394b63f, which adds about 82.5 ns to
+  the host round trip (35 ns on the request, 47.5 ns on the completion).
+* The SDRAM-side counters of the emulator return to zero in one step on a
+  clear or an SDRAM reset, so a read in the three core cycles after either
+  can show a mix of the old count and zero (`doc/interface/regs_hme.rst`).
+* Cases not tested: a usb reset cutting a REG_READ or a MEM_READ, MDIO_POLL
+  periods of 0 and 1, a queue with vector 0x7FF without
+  `VIRTIO_F_EVENT_IDX`, and a double-bit error in data words 1 to 3 during
+  ENABLE. The mdio case is not in the coverage runs.
+* The FIFO benches' planted faults f09 to f12 are caught first by the
+  frame FIFO bench's older directed cases, so its reset cases are not shown
+  to catch them alone. Its delivery check looks only at the last committed
+  frame, its reset cases take no seed, and it does not check the flush flags.
+  Neither FIFO bench places an access in the first cycle after a reset ends
+  on purpose.
+* The Ethernet loop bench starts its TX reset four beats before a held last
+  beat, because the port may take beats in the first clocks of a TX reset;
+  a reset that lands on the last beat itself is no longer a directed case.
 * `LATE` counts a response whose data or completion was not back at its
   target. A response released after its target because the port was busy or
   an earlier read of its release group was late is not counted (about 4,000
