@@ -46,7 +46,7 @@ module rdc_small (
     cdc_async_fifo #(.WIDTH(8), .DEPTH_LOG2(4)) u_request_fifo (
         .wr_clk(clk_a), .wr_rst_n(rst_a_n), .wr_valid(count_a[1]), .wr_ready(request_ready),
         .wr_data(count_a),
-        .rd_clk(clk_b), .rd_rst_n(rst_b_n), .rd_valid(request_valid), .rd_ready(~pick),
+        .rd_clk(clk_b), .rd_rst_n(rst_b_n), .rd_valid(request_valid), .rd_ready(1'b1),
         .rd_data(request)
     );
 
