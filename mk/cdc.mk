@@ -27,4 +27,4 @@ test-cdc-fifo: | $(CDC_BUILD)
 
 # each fault of tests/unit/cdc/fifo_faults.tsv must make its testbench fail (several minutes)
 test-fifo-faults: | $(CDC_BUILD)
-	python3 tests/unit/cdc/plant_fifo_faults.py tests/unit/cdc/fifo_faults.tsv $(CDC_BUILD)/faults
+	python3 tests/unit/cdc/plant_fifo_faults.py --jobs 3 tests/unit/cdc/fifo_faults.tsv $(CDC_BUILD)/faults

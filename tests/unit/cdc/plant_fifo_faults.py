@@ -2,16 +2,21 @@
 """Plant each fault of a fault table in a copy of the dual-clock FIFO RTL and
 require its reset testbench to fail. Exit status 1 if a fault survives, no
 longer applies or does not build, or if the unchanged copy fails. A fault
-listed as equivalent, with its reason, may survive."""
+listed as equivalent, with its reason, may survive. A fault listed as gone
+is not planted, and its text must be absent from the file."""
 
+import argparse
+import concurrent.futures
 import os
 import shutil
 import subprocess
 import sys
 
-CDC_SRC = ["rtl/common/cdc_async_fifo.v", "rtl/common/cdc_reset_sync.v", "rtl/common/cdc_sync.v"]
+CDC_SRC = ["rtl/common/cdc_async_fifo.v", "rtl/common/cdc_reset_sync.v", "rtl/common/cdc_reset_peer.v",
+           "rtl/common/cdc_ptr_sync.v", "rtl/common/cdc_sync.v"]
 ETH_SRC = ["rtl/proto/eth/eth_frame_fifo.v", "rtl/proto/eth/model/eth_fifo_ram.v",
-           "rtl/common/cdc_reset_sync.v", "rtl/common/cdc_sync.v"]
+           "rtl/common/cdc_reset_sync.v", "rtl/common/cdc_reset_peer.v", "rtl/common/cdc_ptr_sync.v",
+           "rtl/common/cdc_sync.v"]
 
 # (top, testbench, sources, compile options, runs), the same runs as the unit targets
 CDC_RUNS = [["+wr_half=%d" % w, "+rd_half=%d" % r, "+seed=%d" % s]
@@ -30,7 +35,7 @@ BUILDS["eth"] = BUILDS["eth_default"] + BUILDS["eth_whole"]
 def run_bench(testbench, root, work):
     """Return (verdict, line): 'pass', 'fail' or 'error' with the deciding line."""
     for index, (top, bench, sources, options, runs) in enumerate(BUILDS[testbench]):
-        image = os.path.join(work, "%s_%d.vvp" % (top, index))
+        image = os.path.join(root, "%s_%d.vvp" % (top, index))
         compile_cmd = ["iverilog", "-g2012", "-I", os.path.join(root, "rtl/include")] + options + \
                       ["-o", image, "-s", top, bench] + [os.path.join(root, s) for s in sources]
         built = subprocess.run(compile_cmd, capture_output=True, text=True)
@@ -58,57 +63,106 @@ def copy_rtl(destination):
     shutil.copytree("rtl", os.path.join(destination, "rtl"))
 
 
+def find_original(row, text):
+    """Return the offset of the row's original text, or an error line. The
+    occurrence column reads "n of m" where the text occurs m times and the
+    n-th is changed, and is empty where the text must occur exactly once."""
+    original = row["original"].replace("\\n", "\n")
+    found = text.count(original)
+    wanted, total = 1, 1
+    if row.get("occurrence"):
+        wanted, total = (int(word) for word in row["occurrence"].split(" of "))
+    if found != total:
+        return None, "text found %d times in %s, expected %d" % (found, row["file"], total)
+    offset = -1
+    for _ in range(wanted):
+        offset = text.index(original, offset + 1)
+    return offset, ""
+
+
+def plant(row, work):
+    """Return (verdict, line) for one row: caught, survived, equivalent, gone or error."""
+    root = os.path.join(work, row["id"])
+    copy_rtl(root)
+    path = os.path.join(root, row["file"])
+    original = row["original"].replace("\\n", "\n")
+    faulty = row["faulty"].replace("\\n", "\n")
+    with open(path) as f:
+        text = f.read()
+
+    if row["status"] == "gone":
+        if original in text:
+            return "error", "listed as gone but its text is still in %s" % row["file"]
+        return "gone", row["note"]
+
+    offset, line = find_original(row, text)
+    if offset is None:
+        return "error", line
+    with open(path, "w") as f:
+        f.write(text[:offset] + faulty + text[offset + len(original):])
+
+    verdict, line = run_bench(row["testbench"], root, root)
+    if verdict == "fail":
+        return "caught", line
+    if verdict == "pass" and row["status"] == "equivalent":
+        return "equivalent", row["note"]
+    if verdict == "pass":
+        return "survived", ""
+    return "error", line
+
+
 def main():
-    table, work = sys.argv[1], sys.argv[2]
-    os.makedirs(work, exist_ok=True)
-    with open(table) as f:
+    parser = argparse.ArgumentParser()
+    parser.add_argument("table")
+    parser.add_argument("work")
+    parser.add_argument("--jobs", type=int, default=1)
+    parser.add_argument("--only", nargs="*", help="row ids to run, for a partial run")
+    args = parser.parse_args()
+    os.makedirs(args.work, exist_ok=True)
+    with open(args.table) as f:
         header = f.readline().rstrip("\n").split("\t")
         rows = [dict(zip(header, line.rstrip("\n").split("\t"))) for line in f if line.strip()]
-
-    bad = 0
-    equivalent = 0
+    for row in rows:
+        if row["status"] not in ("live", "equivalent", "gone"):
+            print("%s error: unknown status %r" % (row["id"], row["status"]))
+            return 1
+    if args.only:
+        rows = [row for row in rows if row["id"] in args.only]
 
     # unchanged copy first, so that a fault counts only against a passing testbench
+    bad = 0
+    root = os.path.join(args.work, "clean")
+    copy_rtl(root)
     for testbench in ("cdc", "eth"):
-        root = os.path.join(work, "clean")
-        copy_rtl(root)
-        verdict, line = run_bench(testbench, root, work)
-        print("clean %-9s %s %s" % (testbench, verdict, line))
+        verdict, line = run_bench(testbench, root, root)
+        print("clean %-9s %s %s" % (testbench, verdict, line), flush=True)
         if verdict != "pass":
             bad += 1
     if bad:
         print("FAIL test-fifo-faults: the unchanged RTL does not pass")
         return 1
 
-    for row in rows:
-        root = os.path.join(work, row["id"])
-        copy_rtl(root)
-        path = os.path.join(root, row["file"])
-        original = row["original"].replace("\\n", "\n")
-        faulty = row["faulty"].replace("\\n", "\n")
-        with open(path) as f:
-            text = f.read()
-        if text.count(original) != 1:
-            print("%s error: text found %d times in %s" % (row["id"], text.count(original), row["file"]))
-            bad += 1
-            continue
-        with open(path, "w") as f:
-            f.write(text.replace(original, faulty))
-        verdict, line = run_bench(row["testbench"], root, work)
-        if verdict == "fail":
-            print("%s caught   %s: %s" % (row["id"], row["fault"], line))
-        elif verdict == "pass" and row["status"] == "equivalent":
-            equivalent += 1
-            print("%s survived %s, listed as equivalent: %s" % (row["id"], row["fault"], row["note"]))
-        else:
-            print("%s %-8s %s %s" % (row["id"], "SURVIVED" if verdict == "pass" else verdict,
-                                     row["fault"], line))
-            bad += 1
+    counts = {"caught": 0, "equivalent": 0, "gone": 0, "survived": 0, "error": 0}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        results = [pool.submit(plant, row, args.work) for row in rows]
+        for row, result in zip(rows, results):
+            verdict, line = result.result()
+            counts[verdict] += 1
+            if verdict == "caught":
+                print("%s caught     %s: %s" % (row["id"], row["fault"], line), flush=True)
+            elif verdict == "equivalent":
+                print("%s equivalent %s: %s" % (row["id"], row["fault"], line), flush=True)
+            elif verdict == "gone":
+                print("%s gone       %s: %s" % (row["id"], row["fault"], line), flush=True)
+            else:
+                print("%s %-10s %s %s" % (row["id"], verdict.upper(), row["fault"], line), flush=True)
 
-    if bad:
-        print("FAIL test-fifo-faults: %d of %d faults not caught" % (bad, len(rows)))
+    summary = "%d caught, %d listed as equivalent, %d gone, %d survived, %d errors, of %d rows" % (
+        counts["caught"], counts["equivalent"], counts["gone"], counts["survived"], counts["error"], len(rows))
+    if counts["survived"] or counts["error"]:
+        print("FAIL test-fifo-faults: " + summary)
         return 1
-    print("PASS test-fifo-faults: %d faults caught, %d listed as equivalent" % (len(rows) - equivalent, equivalent))
+    print("PASS test-fifo-faults: " + summary)
     return 0
 
 
