@@ -46,7 +46,8 @@ def run_bench(testbench, root, work):
                 ran = subprocess.run(["vvp", "-n", image] + args, capture_output=True, text=True,
                                      timeout=300)
             except subprocess.TimeoutExpired:
-                return "fail", "%s %s: simulator time-out" % (top, " ".join(args))
+                # a hang decides nothing, so it is not counted as a catch
+                return "error", "%s %s: simulator time-out after 300 s" % (top, " ".join(args))
             verdicts = [l for l in ran.stdout.splitlines() if l.startswith(("PASS " + top, "FAIL " + top))]
             if ran.returncode != 0 or len(verdicts) != 1:
                 return "fail", "%s %s: exit status %d, %d verdict lines" % (
