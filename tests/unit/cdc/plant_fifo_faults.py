@@ -117,7 +117,7 @@ def main():
     parser.add_argument("table")
     parser.add_argument("work")
     parser.add_argument("--jobs", type=int, default=1)
-    parser.add_argument("--only", nargs="*", help="row ids to run, for a partial run")
+    parser.add_argument("--only", help="comma-separated row ids to run, for a partial run")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
     with open(args.table) as f:
@@ -128,7 +128,7 @@ def main():
             print("%s error: unknown status %r" % (row["id"], row["status"]))
             return 1
     if args.only:
-        rows = [row for row in rows if row["id"] in args.only]
+        rows = [row for row in rows if row["id"] in args.only.split(",")]
 
     # unchanged copy first, so that a fault counts only against a passing testbench
     bad = 0
