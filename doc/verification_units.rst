@@ -386,11 +386,18 @@ Target                      Simulator What it checks
 =========================== ========= ==========================================================
 
 ``make test-fifo-faults`` plants each fault of ``tests/unit/cdc/fifo_faults.tsv``
-into a copy of ``rtl/`` under ``build/cdc/faults``, runs the testbench named
-beside it with the runs of its unit target and fails unless that testbench
-prints ``FAIL`` or stops. The unchanged copy must pass first. It runs in
-``make full``, not in ``make unit``, because it takes about seven minutes. Two
-faults are equivalent in the present RTL and stay in the table with the reason.
+into its own copy of ``rtl/`` under ``build/cdc/faults``, runs the testbench
+named beside it with the runs of its unit target and counts the fault as
+caught if that testbench prints ``FAIL`` or stops. The unchanged copy must
+pass first. A row gives the text that its fault replaces, which must occur
+exactly once in the file, or as often as the row's occurrence column says
+("1 of 2" changes the first of two). A row whose text has left the RTL stays
+in the table with status ``gone`` and a note naming the change, and the
+runner checks that the text is really absent. A surviving fault fails the
+target unless its row is marked ``equivalent`` with the reason, and so do a
+text that is not found as stated, a build error and a simulator hang of
+300 s. Three faults run at a time. The target runs in ``make full``, not in
+``make unit``, because it takes about ten minutes.
 
 Both targets pass at commit 844e1d8 on main's FIFO RTL, in 75 seconds
 together, which the reset cases lengthen by about 30 seconds.
@@ -410,31 +417,114 @@ Run at commit 844e1d8        Figures
                              back, 96 and 76 cut, 298 read whole
 ============================ ==========================================================
 
-Planted faults, ``make test-fifo-faults`` at commit e7bc783, in about 7 minutes.
-The runs named are write and read half periods in ns.
+Planted faults, ``make test-fifo-faults`` at commit dc38b03, in 10 min 14 s
+with three jobs. It fails: of the 75 rows, 43 are caught, 11 are equivalent,
+10 are gone and 11 survive. The runs named are the write and read half
+periods in ns of the first failing run, and "whole" marks the
+``WHOLE_FRAMES`` build. The full reason for each equivalent or surviving
+row is in its note in the table file.
 
-===== ============================================== ================= ====================================================
-Fault Change                                         Caught in         First failing check
-===== ============================================== ================= ====================================================
-f01   word FIFO read side not reset by a write reset 4 and 4           ``rd_valid`` high 7 read clocks into a write reset
-f02   word FIFO write side not reset by a read reset 4 and 4           ``wr_ready`` high 7 write clocks into a read reset
-f03   ``wr_ready`` not gated by the side reset       4 and 4           ``wr_ready`` high just after ``wr_rst_n`` asserted
-f04   ``rd_valid`` not gated by the side reset       equivalent        ``rd_empty`` is already set in reset
-f05   read side's write pointer copy not reset       equivalent        the copy settles before the read side releases
-f06   frame FIFO read side not reset by write reset  10 and 4          ``rd_valid`` high after the write-side reset
-f07   frame FIFO write side not reset by read reset  10 and 4          ``wr_ready`` high 7 write clocks into a read reset
-f08   ``wr_ready`` flop reset to 1                   10 and 4          ``wr_ready`` high 7 write clocks into a read reset
-f09   rollback ignored                               10 and 4          rolled-back words popped by the directed cases
-f10   head kept valid through a read reset           10 and 4          committed words never read (directed cases)
-f11   ``WHOLE_FRAMES`` commit copy not reset         ``WHOLE_FRAMES``  committed words never read (directed cases)
-f12   commit point kept through a write reset        10 and 4          committed words never read (directed cases)
-f13   word FIFO write pointer kept through a reset   4 and 4           ``wr_ready`` unknown out of reset
-f14   word FIFO read address kept through a reset    4 and 4           unknown word read
-f15   word FIFO write pointer synchronizer 12 deep   4 and 4           word not read within 8 read clocks
-f16   word FIFO stores its data plus one             4 and 4           word lost outside a reset
-f17   word FIFO read address repeats once in 16      4 and 4           word read after itself
-===== ============================================== ================= ====================================================
+===== ======================================================================= ======================= =====================================================================
+Fault Change                                                                  Result                  First failing check, or reason
+===== ======================================================================= ======================= =====================================================================
+f01   read side not emptied by a write-side reset                             gone                    gone in 394b63f, own reset only
+f02   write side not reset by a read-side reset                               gone                    gone in 394b63f, own reset only
+f03   write side accepts while in reset                                       gone                    gone in 394b63f, gated by open
+f04   read side offers while in reset                                         gone                    gone in 394b63f, gated by open
+f05   write pointer copy on the read side kept through a reset                gone                    gone in 394b63f, held cdc_ptr_sync
+f06   frame FIFO read side not emptied by a write-side reset                  gone                    gone in 394b63f, own reset only
+f07   frame FIFO write side not reset by a read-side reset                    gone                    gone in 394b63f, own reset only
+f08   frame FIFO write side accepts while in reset                            caught, 10 and 4        wr_ready high just after wr_rst_n asserted
+f09   frame FIFO rollback ignored                                             caught, 10 and 4        popped e00040004, expected f00050005
+f10   frame FIFO head kept valid through a read-side reset                    caught, 10 and 4        frame 8 read from position 6
+f11   whole-frame commit point kept on the read side through a reset          equivalent              the clear zeroes it before the side opens
+f12   frame FIFO commit point kept on the write side through a reset          equivalent              the clear zeroes it before the side opens
+f13   write pointer kept through a reset                                      gone                    gone in 394b63f, realigned (f51)
+f14   read address kept through a reset                                       equivalent              the clear zeroes it before the side opens
+f15   write pointer reaches the read side 10 clocks late                      gone                    gone in 394b63f, cdc_ptr_sync (f52)
+f16   word stored with its data changed                                       gone                    gone in 394b63f, write stage (f53)
+f17   read address held once in sixteen reads                                 caught, 4 and 4         word 5 read after word 5
+f18   word FIFO write side ignores the read reset                             caught, 4 and 4         wr_ready high 7 write clocks into a read-side reset
+f19   word FIFO read side ignores the write reset                             caught, 4 and 4         rd_valid high 7 read clocks into a write-side reset
+f20   frame FIFO write side ignores the read reset                            caught, 10 and 4        word 1009b009b was never written
+f21   frame FIFO read side ignores the write reset                            caught, 10 and 4        rd_valid still high 6 read clocks after the write-side reset asserted
+f22   side opens without the peer's done, word FIFO                           caught, 12 and 4        word 275 written before a reset, read too late
+f23   side opens without the peer's done, frame FIFO                          caught, 10 and 4        frame 23 read after frame 26
+f24   word FIFO read side opens without the write side's done                 caught, 12 and 4        word 568 written before a reset, read too late
+f25   frame FIFO write side opens without the read side's done                survives                needs a mixed capture of the returned pointer
+f26   done raised before the side has cleared, word FIFO                      caught, 12 and 4        word 568 written before a reset, read too late
+f27   peer's done not held until the side clears, word FIFO                   survives                needs a late capture of done
+f28   peer's done not held until the side clears, frame FIFO                  survives                as f27
+f29   alive_first refilled at once, word FIFO                                 caught, 4 and 4         word 831 not read within 8 read clocks
+f30   alive_first refilled at once, frame FIFO                                caught, 10 and 4        frame 381 committed out of reset but not read
+f31   word FIFO read pointer copy not held while the write side is closed     equivalent              a stale copy can only stall the writer
+f32   word FIFO write pointer copy not held while the read side is closed     caught, 12 and 4        word 32 read after word 39
+f33   pointer synchronizer never held, word FIFO                              caught, 12 and 4        word 32 read after word 39
+f34   frame FIFO published pointer not held while the read side is closed     survives                needs a late or mixed capture of the pointer
+f35   frame FIFO returned pointer not held while the write side is closed     equivalent              a stale copy can only stall the writer
+f36   whole-frame request toggle not held while the read side is closed       survives                as f34, for the request toggle
+f37   frame FIFO issues reads while closed                                    equivalent              nothing to issue while closed
+f38   frame FIFO loads its head while closed                                  equivalent              nothing to load while closed
+f39   frame FIFO write side accepts while closed                              survives                as f25
+f40   word FIFO write stage takes the live pointer for its address            caught, 4 and 4         unknown word read
+f41   frame FIFO write stage takes the live pointer for its address           caught, 10 and 4        popped xxxxxxxxx, expected a00000000
+f42   word FIFO read side runs through its own reset                          caught, 4 and 4         rd_valid high just after rd_rst_n asserted
+f43   frame FIFO read side runs through its own reset                         caught, 10 and 4        word of frame 1, cut by a reset, read
+f44   word FIFO read side accepts a pop while closed                          equivalent              the FIFO is empty while closed
+f45   word FIFO read address kept through a clear                             caught, 4 and 4         word 94 written before a reset, read too late
+f46   word FIFO write pointer kept through a clear                            caught, 4 and 4         word 276 written before a reset, read too late
+f47   frame FIFO head kept valid through a clear                              caught, 10 and 4        rd_valid still high 6 read clocks after the write-side reset asserted
+f48   frame FIFO commit point kept through a clear                            caught, 10 and 4        word 1009b009b was never written
+f49   frame FIFO write side accepts during a clear                            caught, 10 and 4        wr_ready high 7 write clocks into a read-side reset
+f50   word FIFO pointer synchronizers two stages deep                         survives                needs a mixed capture of the far pointer
+f51   word FIFO write pointer kept through a reset                            equivalent              the clear zeroes it before the peer sees done
+f52   word FIFO write pointer reaches the read side 8 clocks late             caught, 4 and 4         word 65 not read within 8 read clocks
+f53   word stored with its data changed                                       caught, 4 and 4         words 0 to 0 lost outside a reset
+f54   frame FIFO read side opens without the write side's done                caught, 10 and 4        frame 324 read after frame 324
+f55   peer's done kept through the side's clear, word FIFO                    equivalent              peer pointers already zero from its own reset
+f56   peer's done kept through the side's clear, frame FIFO                   equivalent              as f55
+f57   frame FIFO reads a fourth word ahead while rd_open is low               caught, 10 and 4        word in the RAM output register overwritten
+f58   frame FIFO loads its head while rd_open is low                          caught, 10 and 4        rd_valid while rd_open is low
+f59   pointer synchronizer frozen instead of cleared while closed, word FIFO  caught, 4 and 4         word 95 written before a reset, read too late
+f60   pointer synchronizer frozen instead of cleared while closed, frame FIFO survives                as f34
+f61   frame FIFO write side accepts without room                              caught, 10 and 4        4200 words accepted into an undrained FIFO, expected 4100
+f62   word FIFO read side pops an empty FIFO                                  caught, 4 and 4         words 0 to 1 lost outside a reset
+f63   whole-frame commit point kept on the read side while it is down         caught, whole, 4 and 10 words left after the reset
+f64   frame FIFO commit point one word short                                  caught, 10 and 4        a committed word never read
+f65   word FIFO read pointer crosses in binary                                caught, 4 and 4         words 59 to 74 lost outside a reset
+f66   word FIFO write pointer crosses in binary                               caught, 4 and 4         word 55 read after word 78
+f67   word FIFO full compare inverts only the top bit                         caught, 4 and 4         words 63 to 78 lost outside a reset
+f68   frame FIFO returned pointer decoded only within groups of four          caught, 10 and 4        testbench time-out at 5 ms
+f69   word FIFO pointer synchronizers one stage deep                          caught, 4 and 4         word 675 read after word 690
+f70   done raised with a high still in the chain, word FIFO                   survives                needs alive_second to catch the clear late
+f71   alive chain one flop short, frame FIFO                                  survives                needs a metastable alive_first
+f72   frame FIFO published pointer crosses in binary                          caught, 10 and 4        popped xxxxxxxxx with nothing committed
+f73   done not cleared by the peer's reset, frame FIFO                        survives                harmful window reached rarely (see f54)
+f74   alive_second ignores alive_first, word FIFO                             caught, 4 and 4         rd_valid high 7 read clocks into a write-side reset
+f75   side never cleared by the handshake, frame FIFO                         caught, 10 and 4        rd_valid still high 6 read clocks after the write-side reset asserted
+===== ======================================================================= ======================= =====================================================================
 
-Fault f06 is first caught by the directed write-side reset. With that case
-taken out of a copy of the testbench, the reset cases catch it as a frame
-written before a reset and read after the window.
+The equivalent rows fall into three groups. f11, f12, f14 and f51 keep a
+register through the side's own reset, but the clear zeroes it in the two or
+more clocks after that reset, before the side opens or the peer sees its
+``done``. f37, f38 and f44 drop a gate that a closed side does not need,
+because after the clear its pointers are zero and its copy of the far
+pointer is held at zero, and f55 and f56 let a side open after a peer reset
+without the peer's new ``done``, when the peer's pointers are already zero
+from its own reset. f31 and f35 leave the write side's copy of the read
+pointer unheld, which only decides room in a FIFO that is empty when the
+side opens, so a stale copy can only stall the writer.
+
+Ten of the survivors share one cause. The testbenches run in Icarus with
+zero delay, so every flop on a crossing samples its source cleanly on the
+clock edge. The rules that f25, f27, f28, f34, f36, f39, f50, f60, f70 and
+f71 take out guard against a far pointer or flag that is captured a clock
+late or with mixed bits, or against a metastable ``alive_first``, and none of
+that happens in these benches. ``model/fifo_reset.m`` does model late capture
+and mixed pointers, and the clock and reset plan (section "FIFO reset
+handshake") records a counterexample for each of its rules taken out, but
+that checks the model and not this RTL. f25 and f39 also pass a hand run of
+the frame FIFO testbench at 4 and 16 ns half periods. The eleventh, f73,
+is a coverage gap: both sides then open without the peer's new ``done``,
+which f54 shows is harmful on the read side, but the reset cases reach that
+window rarely (f54 is first caught at frame 324 of the 10 and 4 run).
