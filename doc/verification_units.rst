@@ -417,9 +417,9 @@ Run at commit 844e1d8        Figures
                              back, 96 and 76 cut, 298 read whole
 ============================ ==========================================================
 
-Planted faults, ``make test-fifo-faults`` at commit dc38b03, in 10 min 14 s
-with three jobs. It fails: of the 75 rows, 43 are caught, 11 are equivalent,
-10 are gone and 11 survive. The runs named are the write and read half
+Planted faults, ``make test-fifo-faults`` at commit 0fdd5b5, in 8 min 5 s
+with three jobs. It fails: of the 75 rows, 43 are caught, 9 are equivalent,
+10 are gone and 13 survive. The runs named are the write and read half
 periods in ns of the first failing run, and "whole" marks the
 ``WHOLE_FRAMES`` build. The full reason for each equivalent or surviving
 row is in its note in the table file.
@@ -481,8 +481,8 @@ f51   word FIFO write pointer kept through a reset                            eq
 f52   word FIFO write pointer reaches the read side 8 clocks late             caught, 4 and 4         word 65 not read within 8 read clocks
 f53   word stored with its data changed                                       caught, 4 and 4         words 0 to 0 lost outside a reset
 f54   frame FIFO read side opens without the write side's done                caught, 10 and 4        frame 324 read after frame 324
-f55   peer's done kept through the side's clear, word FIFO                    equivalent              peer pointers already zero from its own reset
-f56   peer's done kept through the side's clear, frame FIFO                   equivalent              as f55
+f55   peer's done kept through the side's clear, word FIFO                    survives                needs a late capture of done (model trace)
+f56   peer's done kept through the side's clear, frame FIFO                   survives                as f55
 f57   frame FIFO reads a fourth word ahead while rd_open is low               caught, 10 and 4        word in the RAM output register overwritten
 f58   frame FIFO loads its head while rd_open is low                          caught, 10 and 4        rd_valid while rd_open is low
 f59   pointer synchronizer frozen instead of cleared while closed, word FIFO  caught, 4 and 4         word 95 written before a reset, read too late
@@ -509,22 +509,26 @@ register through the side's own reset, but the clear zeroes it in the two or
 more clocks after that reset, before the side opens or the peer sees its
 ``done``. f37, f38 and f44 drop a gate that a closed side does not need,
 because after the clear its pointers are zero and its copy of the far
-pointer is held at zero, and f55 and f56 let a side open after a peer reset
-without the peer's new ``done``, when the peer's pointers are already zero
-from its own reset. f31 and f35 leave the write side's copy of the read
+pointer is held at zero. f31 and f35 leave the write side's copy of the read
 pointer unheld, which only decides room in a FIFO that is empty when the
-side opens, so a stale copy can only stall the writer.
+side opens, so a stale copy can only stall the writer. These reasons were
+worked out by hand from the RTL and were not checked by a tool.
 
-Ten of the survivors share one cause. The testbenches run in Icarus with
+Twelve of the survivors share one cause. The testbenches run in Icarus with
 zero delay, so every flop on a crossing samples its source cleanly on the
-clock edge. The rules that f25, f27, f28, f34, f36, f39, f50, f60, f70 and
-f71 take out guard against a far pointer or flag that is captured a clock
-late or with mixed bits, or against a metastable ``alive_first``, and none of
-that happens in these benches. ``model/fifo_reset.m`` does model late capture
-and mixed pointers, and the clock and reset plan (section "FIFO reset
+clock edge. The rules that f25, f27, f28, f34, f36, f39, f50, f55, f56, f60,
+f70 and f71 take out guard against a far pointer or flag that is captured a
+clock late or with mixed bits, against a far reset that arrives late, or
+against a metastable ``alive_first``, and none of that happens in these
+benches. ``model/fifo_reset.m`` does model late capture, reset skew and
+mixed pointers, and the clock and reset plan (section "FIFO reset
 handshake") records a counterexample for each of its rules taken out, but
-that checks the model and not this RTL. f25 and f39 also pass a hand run of
-the frame FIFO testbench at 4 and 16 ns half periods. The eleventh, f73,
-is a coverage gap: both sides then open without the peer's new ``done``,
-which f54 shows is harmful on the read side, but the reset cases reach that
-window rarely (f54 is first caught at frame 324 of the 10 and 4 run).
+that checks the model and not this RTL. For f55 we made the same change in a
+copy of the model, which stops in 2,337 states on "opened before the peer
+cleared": the peer's reset reaches the side late, and a ``done`` from before
+it is captured late and held through the clear. f25 and f39 also pass a hand
+run of the frame FIFO testbench at 4 and 16 ns half periods. The thirteenth,
+f73, is a coverage gap. Both sides then open without the peer's new
+``done``, which f54 shows is harmful on the read side, but the reset cases
+reach that window rarely (f54 is first caught at frame 324 of the 10 and 4
+run).

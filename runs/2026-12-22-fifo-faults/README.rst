@@ -22,19 +22,26 @@ a7b04fe, full             53         27        0         10        16
 341c134, f64 to f72       9          7         0         0         2
 39bcb5d, f73 and f74      2          1         0         0         1
 dc38b03, full             75         43        11        10        11
+0fdd5b5, full             75         43        9         10        13
 ========================= ========== ========= ========= ========= =======
 
-The last full run took 10 min 14 s and ends with::
+Between the last two runs, f55 and f56 went back from equivalent to live.
+The same change made in a copy of ``model/fifo_reset.m`` stops in 2,337
+states on "opened before the peer cleared", with the peer's reset reaching
+the side late and an old ``done`` captured late and held through the clear.
+
+The last full run took 8 min 5 s and ends with::
 
     f75 caught     side never cleared by the handshake, frame FIFO: tb_eth_fifo +wr_half=10000 +rd_half=4000: FAIL 240600000: rd_valid still high 6 read clocks after the write-side reset was asserted
-    FAIL test-fifo-faults: 43 caught, 11 listed as equivalent, 10 gone, 11 survived, 0 errors, of 75 rows
+    FAIL test-fifo-faults: 43 caught, 9 listed as equivalent, 10 gone, 13 survived, 0 errors, of 75 rows
 
-The target still fails. Ten survivors remove a rule that only matters
-when a crossing is captured a clock late or with mixed bits, or when
-``alive_first`` goes metastable, and the zero-delay Icarus benches
-never produce any of these. The eleventh (f73) is a coverage gap of the
-frame FIFO reset cases. The reasons are in the table file and in the unit
-verification notes (section "Dual-clock FIFO resets"). A hand run of f25
-and f39 at 4 and 16 ns half periods also passed. No bench was changed,
+The target still fails. Twelve survivors remove a rule that only matters
+when a crossing is captured a clock late or with mixed bits, when a far
+reset arrives late, or when ``alive_first`` goes metastable, and the
+zero-delay Icarus benches never produce any of these. The thirteenth (f73)
+is a coverage gap of the frame FIFO reset cases. The nine equivalences were
+argued by hand from the RTL. The reasons are in the table file and in the
+unit verification notes (section "Dual-clock FIFO resets"). A hand run of
+f25 and f39 at 4 and 16 ns half periods also passed. No bench was changed,
 and the unit targets themselves were not rerun beyond the unchanged copy
 that each fault run checks first.
