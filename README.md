@@ -100,6 +100,7 @@ CI are recorded under `runs/`.
 | Emulator late releases 0 on its own 16-seed bench | `make test-hme-seeds` on 2e0022d: 14 of 16; the 64-byte mix has no late release on any seed, but the tile overload case releases one read late on seeds 12 and 13. Out of CI |
 | Good queue beside malformations with two-descriptor chains (row 10) | `make test-cases-misses` (malrate-two): RX at 90.15% beside the seven malformation queues (b510ab6), because the ring engine launches nothing while it reads another queue's context, avail idx or entries |
 | Planted fault `fault_stop` of the directed cases | `make test-cases-faults` stops on it: the stop case no longer catches a slice that reports `stop_idle` too early, because the slice's part of every stop in it ends first; `test-fetch-faults` catches the same fault |
+| FIFO benches catch every planted fault of `tests/unit/cdc/fifo_faults.tsv` | Not met. `make test-fifo-faults` (release set) at 0fdd5b5: 43 of 75 rows caught, 9 equivalent (argued by hand), 10 gone with the old FIFO lines, 13 survive (`runs/2026-12-22-fifo-faults`). Twelve of the survivors remove a rule that guards against a late or mixed capture, a late far reset or metastability, which zero-delay simulation never produces (two pointer stages instead of four survive, one is caught); only the Murphi model checks those rules. f73 opens a side before the peer has cleared in a window that the frame FIFO's reset cases reach rarely |
 | 64-byte frames in chains of two descriptors | Run without the rate bound: `make tb-run-full64` at e26560c: TX 90.41 and 92.21%, RX 82.90 and 82.26% of line rate, 43.38 busy cycles a packet against 44.8, `LATE` 0 and 0, 755 RX frames dropped on port 0 for want of FIFO space; the arithmetic of its memory cost against the 745 MB/s is in the specification |
 | Interrupt moderation | Not built; the context keeps 29 bits for it (`doc/spec.rst`). |
 
