@@ -119,6 +119,8 @@ module capua_core (
     wire       rst_rx1_n;
     wire       rst_sdram0_n;
     wire       rst_sdram1_n;
+    wire       rst_sdram0_copy_n;
+    wire       rst_sdram1_copy_n;
     wire       rst_usb_n;
 
     // The core reset has one copy per large unit, each its own flop, and
@@ -131,8 +133,10 @@ module capua_core (
     cdc_reset_sync u_rst_tx     (.clk(clk_tx),     .arst_n(arst_tx_n     & ~soft_rst[1]), .rst_n(rst_tx_n));
     cdc_reset_sync u_rst_rx0    (.clk(clk_rx0),    .arst_n(arst_rx0_n    & ~soft_rst[2]), .rst_n(rst_rx0_n));
     cdc_reset_sync u_rst_rx1    (.clk(clk_rx1),    .arst_n(arst_rx1_n    & ~soft_rst[3]), .rst_n(rst_rx1_n));
-    cdc_reset_sync u_rst_sdram0 (.clk(clk_sdram0), .arst_n(arst_sdram0_n & ~soft_rst[4]), .rst_n(rst_sdram0_n));
-    cdc_reset_sync u_rst_sdram1 (.clk(clk_sdram1), .arst_n(arst_sdram1_n & ~soft_rst[5]), .rst_n(rst_sdram1_n));
+    cdc_reset_sync #(.COPIES(2)) u_rst_sdram0 (.clk(clk_sdram0), .arst_n(arst_sdram0_n & ~soft_rst[4]),
+                                               .rst_n({rst_sdram0_copy_n, rst_sdram0_n}));
+    cdc_reset_sync #(.COPIES(2)) u_rst_sdram1 (.clk(clk_sdram1), .arst_n(arst_sdram1_n & ~soft_rst[5]),
+                                               .rst_n({rst_sdram1_copy_n, rst_sdram1_n}));
     cdc_reset_sync u_rst_usb    (.clk(clk_usb),    .arst_n(arst_usb_n),                   .rst_n(rst_usb_n));
 
     // register bus, mastered by the bridge (b) and the reposting agent (a)
@@ -392,6 +396,7 @@ module capua_core (
     // SDRAM channels
     hme_channel #(.CHANNEL(0)) u_channel0 (
         .clk(clk_core), .rst_n(rst_channel0_n), .sd_clk(clk_sdram0), .sd_rst_n(rst_sdram0_n),
+        .sd_rst_copy_n(rst_sdram0_copy_n),
         .treq_valid(t_req_valid[0]), .treq_ready(t_req_ready[0]), .treq_write(t_req_write),
         .treq_addr(t_req_addr), .treq_len(t_req_len), .treq_tag(t_req_tag),
         .treq_data(t_req_data), .treq_last(t_req_last),
@@ -413,6 +418,7 @@ module capua_core (
 
     hme_channel #(.CHANNEL(1)) u_channel1 (
         .clk(clk_core), .rst_n(rst_channel1_n), .sd_clk(clk_sdram1), .sd_rst_n(rst_sdram1_n),
+        .sd_rst_copy_n(rst_sdram1_copy_n),
         .treq_valid(t_req_valid[1]), .treq_ready(t_req_ready[1]), .treq_write(t_req_write),
         .treq_addr(t_req_addr), .treq_len(t_req_len), .treq_tag(t_req_tag),
         .treq_data(t_req_data), .treq_last(t_req_last),

@@ -14,6 +14,7 @@ module hme_channel #(
     /* verilator lint_off SYNCASYNCNET */
     input  wire         sd_rst_n,       // also sampled on the core clock
     /* verilator lint_on SYNCASYNCNET */
+    input  wire         sd_rst_copy_n,
 
     input  wire         treq_valid,
     output wire         treq_ready,
@@ -202,7 +203,7 @@ module hme_channel #(
     wire [31:0] pad_dq_i;
 
     hme_sdc #(.INIT_WAIT(INIT_WAIT), .RD_LAT(RD_LAT)) u_sdc (
-        .clk(sd_clk), .rst_n(sd_rst_n), .core_alive(core_alive),
+        .clk(sd_clk), .rst_n(sd_rst_n), .rst_copy_n(sd_rst_copy_n), .core_alive(core_alive),
         .epoch(sd_epoch), .init_done(sd_init_done), .core_ok(sd_core_ok),
         .rq_valid(dq_valid_sd), .rq_ready(dq_ready_sd), .rq_data(dq_data_sd),
         .cq_valid(cq_valid_sd), .cq_data(cq_data_sd),

@@ -30,6 +30,9 @@ module hme_sdc #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
+    // A second copy of rst_n from the same synchronizer, for the intake,
+    // pools and queues, because one net would reach about 1,500 flops.
+    input  wire         rst_copy_n,
     input  wire         core_alive,
     output reg  [1:0]   epoch,
     output reg          init_done,
@@ -134,8 +137,8 @@ module hme_sdc #(
     // cycles of it at the least and the flush waits one more for core_alive_q.
     wire flush = ~(core_alive & core_alive_q);
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
+    always @(posedge clk or negedge rst_copy_n) begin
+        if (!rst_copy_n)
             in_valid <= 1'b0;
         else
             in_valid <= rq_valid & run & ~flush;
@@ -202,8 +205,8 @@ module hme_sdc #(
     wire [6:0] cost_units = cost_due ? RUN_SLACK[6:0] : cost_left[7] ? 7'd0 : cost_left[6:0];
 
     // A request of an old core epoch is dropped here, a cycle after intake.
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk or negedge rst_copy_n) begin
+        if (!rst_copy_n) begin
             cost_valid <= 1'b0;
             add_valid  <= 1'b0;
         end else begin
@@ -267,8 +270,8 @@ module hme_sdc #(
     end
 
     integer r;
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk or negedge rst_copy_n) begin
+        if (!rst_copy_n) begin
             pool_valid <= 32'd0;
             pool_aside <= 32'd0;
         end else begin
@@ -322,8 +325,8 @@ module hme_sdc #(
     endgenerate
 
     integer t;
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk or negedge rst_copy_n) begin
+        if (!rst_copy_n) begin
             for (t = 0; t < 16; t = t + 1)
                 level1[t] <= 14'h3FFF;
             for (t = 0; t < 8; t = t + 1)
@@ -389,7 +392,7 @@ module hme_sdc #(
     wire       drq_pop;
 
     hme_fifo #(.WIDTH(15), .DEPTH_LOG2(5)) u_duerq (
-        .clk(clk), .rst_n(rst_n), .clear(flush),
+        .clk(clk), .rst_n(rst_copy_n), .clear(flush),
         .push(add_valid & ~add_write & add_due), .push_data({unit_now + HOST_HOLD[9:0], add_slot}),
         .pop(drq_pop), .head(drq_head),
         .empty(drq_empty), .full(drq_full), .count(drq_count)
@@ -413,14 +416,14 @@ module hme_sdc #(
     wire       pick_due_write = pick_write & take_due;
 
     hme_fifo #(.WIDTH(15), .DEPTH_LOG2(5)) u_writeq (
-        .clk(clk), .rst_n(rst_n), .clear(flush),
+        .clk(clk), .rst_n(rst_copy_n), .clear(flush),
         .push(add_valid & add_write & ~add_due), .push_data({unit_now + {3'd0, add_units}, add_slot}),
         .pop(pick_write & ~take_due), .head(wq_head),
         .empty(wq_empty), .full(wq_full), .count(wq_count)
     );
 
     hme_fifo #(.WIDTH(15), .DEPTH_LOG2(5)) u_duewq (
-        .clk(clk), .rst_n(rst_n), .clear(flush),
+        .clk(clk), .rst_n(rst_copy_n), .clear(flush),
         .push(add_valid & add_write & add_due), .push_data({unit_now + HOST_HOLD[9:0], add_slot}),
         .pop(pick_due_write), .head(dwq_head),
         .empty(dwq_empty), .full(dwq_full), .count(dwq_count)
@@ -490,8 +493,8 @@ module hme_sdc #(
                               (use_force | ~use_best) ? RUN_SLACK[6:0] : read_slack;
     wire [9:0] drq_left   = drq_deadline - unit_now;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk or negedge rst_copy_n) begin
+        if (!rst_copy_n) begin
             wr_mode   <= 1'b0;
             wr_run    <= 4'd0;
             wq_slack  <= 7'd0;

@@ -106,7 +106,7 @@ module hme_tb;
             wire [31:0] dq_o, dq_i;
 
             hme_channel #(.CHANNEL(c), .INIT_WAIT(INIT_WAIT)) u_ch (
-                .clk(clk), .rst_n(rst_n), .sd_clk(sd_clk[c]), .sd_rst_n(sd_rst_n[c]),
+                .clk(clk), .rst_n(rst_n), .sd_clk(sd_clk[c]), .sd_rst_n(sd_rst_n[c]), .sd_rst_copy_n(sd_rst_n[c]),
                 .treq_valid(c_req_valid[TILE][c]), .treq_ready(c_req_ready[TILE][c]),
                 .treq_write(c_req_write[TILE]), .treq_addr(c_req_addr[TILE]), .treq_len(c_req_len[TILE]),
                 .treq_tag(c_req_tag[TILE]), .treq_data(c_req_data[TILE]), .treq_last(c_req_last[TILE]),

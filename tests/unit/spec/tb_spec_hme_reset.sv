@@ -87,7 +87,7 @@ module tb_spec_hme_reset;
         wire [31:0] sd_dq_o, sd_dq_i;
 
         hme_channel #(.CHANNEL(c), .INIT_WAIT(INIT_WAIT), .RD_LAT(5)) u_channel (
-            .clk(clk), .rst_n(rst_n), .sd_clk(sd_clk), .sd_rst_n(sd_rst_n[c]),
+            .clk(clk), .rst_n(rst_n), .sd_clk(sd_clk), .sd_rst_n(sd_rst_n[c]), .sd_rst_copy_n(sd_rst_n[c]),
             .treq_valid(sp_req_valid[TILE][c]), .treq_ready(sp_req_ready[TILE][c]),
             .treq_write(sp_req_write[TILE]), .treq_addr(sp_req_addr[TILE]), .treq_len(sp_req_len[TILE]),
             .treq_tag(sp_req_tag[TILE]), .treq_data(sp_req_data[TILE]), .treq_last(sp_req_last[TILE]),
