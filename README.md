@@ -92,7 +92,7 @@ CI are recorded under `runs/`.
 
 | What | State |
 |---|---|
-| Full image meets every clock on the committed seed and one other | Not met. Sixth run, netlist of 84aa91b: seed 1 meets every clock and its bitstream packs, and seeds 2 to 4 each miss one to three clocks: tx 119.13 and 121.92 MHz (seeds 2, 3), rx0 123.32 (seed 2), sdram1 110.79 and 126.39 (seeds 2, 4) (`runs/2026-12-21-pnr-full-6`). Seventh run, with the fixes for those paths (netlist of 0c9802e): seed 2 gains rx0 and rx1 (156.13, 154.01 MHz) but misses tx 112.98, sdram0 120.03 and sdram1 125.00 MHz, each on one long net (6.7 to 7.6 ns of routing); seed 3 of 0c9802e and seeds 3 and 4 of 4b6349d (90% of the logic cells) meet every clock but tx: 113.74, 123.55 and 112.21 MHz, on port 1's MAC state flop feeding itself through 7.5 to 8.0 ns of routing or, on seed 3 of 4b6349d, by 0.09 ns on the MAC's ready into its FIFO; seeds 1 and 2 of 4b6349d were stopped unrouted after about 7,000 s (`runs/2026-12-21-pnr-full-7`). Main's netlist after them was not routed. The next fixes are a placement region or a local copy of the state for the TX MAC, a register slice between each TX FIFO and its MAC, placement regions for each SDRAM controller and Ethernet MAC beside its pins, and a smaller hand-over in the fetch slice |
+| Full image meets every clock on the committed seed and one other | Not met. Eighth run, after the five mends and the reset-domain mends: the netlists of bc5e1ec and 5aedd18 fill 93% of the logic cells (78,327 and 78,115 of 83,640, against 90% at 4b6349d), and no seed of either finished routing within the session (bc5e1ec stopped after 7,000 to 7,240 s of router1 with 56,839 to 127,758 arcs still overused; 5aedd18 at 2,700 to 3,080 s with 94,936 to 245,053), so there are no routed clock, hold or crossing figures and no bitstream for main (`runs/2026-12-22-pnr-full-8`). The last routed figures are those of the sixth and seventh runs: on 84aa91b seed 1 met every clock and its bitstream packed, seeds 2 to 4 missed tx, rx0 or sdram1 (`runs/2026-12-21-pnr-full-6`); on 0c9802e and 4b6349d every routed seed missed tx (112.21 to 123.55 MHz against 125) (`runs/2026-12-21-pnr-full-7`). The next fix is a smaller image (the fetch slice's hand-over matrix is about 4,700 LUT4), then placement regions for each SDRAM controller and Ethernet MAC beside its pins |
 | Full-rate runs with late releases 0 | Not met. On e26560c: full64one 6 and 3 late releases, fullmix 443 and 423, balance2048 2 and 0, balance1792 3 and 0, full64 0 and 0 (`make tb-run-<run>`), fullwrap 1 and 7 (340dd46). At 244e743 full64one had 0 and 0 (`runs/2026-12-21-full-late`); a3b749a, with the second DQ register of 560743c, gave 7 and 1, and raising `SLACK_FIXED` to 10 for that cycle gave 4 and 3, so the cause of the few left in full64one is not settled. In fullmix most late reads are 192 to 256 bytes with little jitter that find a long access or a write under way |
 | Trace captures at line rate with no event lost and every request rebuilt (review row 12) | Not met on e26560c (`make test-top-trace`): the first capture of full64one, at the start of traffic, reads `LOST` 1 and one request is broken (1,189 whole, 170 cut at the end); 1,038 of its 1,189 requests sent an interrupt, where the reorderer's one open group leaves groups of one entry. The other three captures pass with `LOST` 0 and none broken (full64one steady state 1,140 from walk start; fullmix 805 whole and 769 from walk start), all are read out over USB as the PC does, and the rebuild rejects every planted fault (15 and 13 of them). On c9645bc all four captures passed with `LOST` 0 |
 | Round trip at the tile memory port within the specification's 200 core cycles | Not met. Every top-level run times each tile request since 41cf88b, and at 6d04894 only dry stays inside it (worst read and acknowledgement 200 and 198 cycles), and since the MDIO poll period was corrected in 9f86973 dry reaches 175 and 201; short reaches 217 and 207, resets 208 and 205, full64one 237 and 212, fullmix 276 and 257, the quick directed cases up to 316 (stall) (`runs/2026-12-21-round-trip`). The emulator's target marks the release, not the last beat at the port, so a read of n beats ends at +203 + n at the largest draw, the target is counted after the input stage, and responses queue after it. CI's short, dry, resets and quick cases print the figures with `+round_trip_enforce=0`, and `make test-top-round-trip` (release set) fails on them. The next fix is a target that leaves room for the port latency and the beats, counted from acceptance at the port |
@@ -111,8 +111,10 @@ CI are recorded under `runs/`.
   not converge on earlier netlists.
 * Block RAM is at 93% (195 of 208) against the requirements' 152, which
   pulls memories away from their logic.
-* The SDRAM and Ethernet domain resets are still one net each (about 1,040
-  and 650 to 700 flops). Unit figures out of context move by 5 to 8% between
+* The Ethernet domain resets are still one net each (650 to 700 flops); the
+  SDRAM domain reset has two copies since 5aedd18. The worst reset net of
+  the core drives 1,194 pins against `make check-fanout`'s limit of 1,200 on
+  the netlist of 5aedd18. Unit figures out of context move by 5 to 8% between
   runs of one netlist.
 * A context operation is accepted no earlier than its second cycle, a
   register access takes three cycles and a device reset 8,196 cycles; the
