@@ -29,8 +29,7 @@ No seed finished routing. Both netlists fill 93% of the logic cells, against
               DP16KD           195 /    208    93%
 
 The bc5e1ec seeds were stopped at 09:41, after 7,000 to 7,240 s of
-router1, and the 5aedd18 seeds were still routing when this record was
-written. The last progress line of each (arcs with and without overuse, and
+router1, and the 5aedd18 seeds at 10:08, after 4,338 to 4,701 s. The last progress line of each (arcs with and without overuse, and
 router time)::
 
     netlist  seed  overused  routed  router1 s
@@ -38,10 +37,10 @@ router time)::
     bc5e1ec  2     127,758   456,160 7,177
     bc5e1ec  3     56,839    649,057 7,000
     bc5e1ec  4     57,352    639,149 7,115
-    5aedd18  1     94,936    442,167 2,699
-    5aedd18  2     139,948   403,441 2,983
-    5aedd18  3     245,053   175,852 2,833
-    5aedd18  4     181,156   282,680 3,076
+    5aedd18  1     75,409    511,975 4,338
+    5aedd18  2     117,279   474,500 4,628
+    5aedd18  3     238,283   189,067 4,537
+    5aedd18  4     148,331   368,920 4,701
 
 Seeds 3 and 4 of bc5e1ec cleared about 1,000 overused arcs each 130 s in
 their last hour, so they needed at least two more hours at that load. The

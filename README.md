@@ -92,7 +92,7 @@ CI are recorded under `runs/`.
 
 | What | State |
 |---|---|
-| Full image meets every clock on the committed seed and one other | Not met. Eighth run, after the five mends and the reset-domain mends: the netlists of bc5e1ec and 5aedd18 fill 93% of the logic cells (78,327 and 78,115 of 83,640, against 90% at 4b6349d), and no seed of either finished routing within the session (bc5e1ec stopped after 7,000 to 7,240 s of router1 with 56,839 to 127,758 arcs still overused; 5aedd18 at 2,700 to 3,080 s with 94,936 to 245,053), so there are no routed clock, hold or crossing figures and no bitstream for main (`runs/2026-12-22-pnr-full-8`). The last routed figures are those of the sixth and seventh runs: on 84aa91b seed 1 met every clock and its bitstream packed, seeds 2 to 4 missed tx, rx0 or sdram1 (`runs/2026-12-21-pnr-full-6`); on 0c9802e and 4b6349d every routed seed missed tx (112.21 to 123.55 MHz against 125) (`runs/2026-12-21-pnr-full-7`). The next fix is a smaller image (the fetch slice's hand-over matrix is about 4,700 LUT4), then placement regions for each SDRAM controller and Ethernet MAC beside its pins |
+| Full image meets every clock on the committed seed and one other | Not met. Eighth run, after the five mends and the reset-domain mends: the netlists of bc5e1ec and 5aedd18 fill 93% of the logic cells (78,327 and 78,115 of 83,640, against 90% at 4b6349d), and no seed of either finished routing within the session (bc5e1ec stopped after 7,000 to 7,240 s of router1 with 56,839 to 127,758 arcs still overused; 5aedd18 stopped after 4,338 to 4,701 s with 75,409 to 238,283), so there are no routed clock, hold or crossing figures and no bitstream for main (`runs/2026-12-22-pnr-full-8`). The last routed figures are those of the sixth and seventh runs: on 84aa91b seed 1 met every clock and its bitstream packed, seeds 2 to 4 missed tx, rx0 or sdram1 (`runs/2026-12-21-pnr-full-6`); on 0c9802e and 4b6349d every routed seed missed tx (112.21 to 123.55 MHz against 125) (`runs/2026-12-21-pnr-full-7`). The next fix is a smaller image (the fetch slice's hand-over matrix is about 4,700 LUT4), then placement regions for each SDRAM controller and Ethernet MAC beside its pins |
 | Full-rate runs with late releases 0 | Not met. On e26560c: full64one 6 and 3 late releases, fullmix 443 and 423, balance2048 2 and 0, balance1792 3 and 0, full64 0 and 0 (`make tb-run-<run>`), fullwrap 1 and 7 (340dd46). At 244e743 full64one had 0 and 0 (`runs/2026-12-21-full-late`); a3b749a, with the second DQ register of 560743c, gave 7 and 1, and raising `SLACK_FIXED` to 10 for that cycle gave 4 and 3, so the cause of the few left in full64one is not settled. In fullmix most late reads are 192 to 256 bytes with little jitter that find a long access or a write under way |
 | Trace captures at line rate with no event lost and every request rebuilt (review row 12) | Not met on e26560c (`make test-top-trace`): the first capture of full64one, at the start of traffic, reads `LOST` 1 and one request is broken (1,189 whole, 170 cut at the end); 1,038 of its 1,189 requests sent an interrupt, where the reorderer's one open group leaves groups of one entry. The other three captures pass with `LOST` 0 and none broken (full64one steady state 1,140 from walk start; fullmix 805 whole and 769 from walk start), all are read out over USB as the PC does, and the rebuild rejects every planted fault (15 and 13 of them). On c9645bc all four captures passed with `LOST` 0 |
 | Round trip at the tile memory port within the specification's 200 core cycles | Not met. Every top-level run times each tile request since 41cf88b, and at 6d04894 only dry stays inside it (worst read and acknowledgement 200 and 198 cycles), and since the MDIO poll period was corrected in 9f86973 dry reaches 175 and 201; short reaches 217 and 207, resets 208 and 205, full64one 237 and 212, fullmix 276 and 257, the quick directed cases up to 316 (stall) (`runs/2026-12-21-round-trip`). The emulator's target marks the release, not the last beat at the port, so a read of n beats ends at +203 + n at the largest draw, the target is counted after the input stage, and responses queue after it. CI's short, dry, resets and quick cases print the figures with `+round_trip_enforce=0`, and `make test-top-round-trip` (release set) fails on them. The next fix is a target that leaves room for the port latency and the beats, counted from acceptance at the port |
