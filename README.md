@@ -60,8 +60,7 @@ CI are recorded under `runs/`.
 
 | What | Evidence |
 |---|---|
-| CI on a clean clone with an empty HOME | `.ci/run` on a clean clone of ee5d918 with an empty HOME passed in 1,028 s, and the run of e271575 before it in 1,041 s (lint, every unit test, the place-and-route, crossing and round-trip checks' self-tests, the crossing completeness and fanout checks, short, dry, reset and the seven quick directed runs with no error but the round trip figures they report, line coverage 96.2% of 5,306 lines, synthesis, pack, and all 4 planted faults caught), on the shared machine with two place-and-route seeds running; the run of e26560c before it failed on the coverage build's short run and on the fanout check, both fixed in 42a2502 and e271575; ee5d918 takes the agent's start order from its event FIFO's pointers instead of two counters of its own |
-| CI within twenty minutes | the clean-clone run of ee5d918 took 1,028 s, that of e271575 1,041 s (e26560c 1,088 s) on the shared machine with two place-and-route seeds running beside it; the plain and coverage top-level testbench builds took 231 and 251 s |
+| CI on a clean clone with an empty HOME | `.ci/run` on a clean clone of 5aedd18 with an empty HOME passed in 1,800 s (lint, every unit test with the new FIFO benches, the crossing, reset-domain (130 findings, every one listed) and fanout checks, short, dry, reset and the eight quick directed runs with no error but the round trip figures they report, line coverage 96.0% of 5,432 lines, synthesis, pack, and all 4 planted faults caught), on the shared machine with eight place-and-route seeds and a netlist smoke build running; the run of e4c705d before it failed on `make check-fanout` (the SDRAM reset net at 1,714 pins after 907f52c), fixed in 5aedd18 |
 | Murphi models of the virtqueue protocol and of the context pipeline pass | `make model`: 46,818,543 and 12,482,192 states, no error, 109 s and 24 s; 15 broken copies each stop on their expected error (`runs/model`) |
 | Short top-level run with the reference model checking every used entry, payload, index and notification, with stalls, malformed queues, a self-looping chain beside a good queue, an rx0 reset and drifting RX clocks | `make test-top-short`, in CI (e271575); the round trip figures it prints exceed the specification's bound, see Open |
 | Each domain reset alone in mid-traffic at the top level (sdram0, tx, rx1, usb, core), with an access in the first cycle after it | `make test-top-resets`, in CI (e271575); it failed from 941d1f5 on a race of the testbench at the core reset's edge, fixed in 84aa91b |
@@ -85,7 +84,7 @@ CI are recorded under `runs/`.
 | Pin plan checked against the Trellis database, every port with LOCATE and IO_TYPE, the LPF regenerated from its generator | `make check-pins` |
 | Planted faults in the design and the constraints are caught by CI's checks | `make mutate` on `tests/mutations.tsv`, in CI (e271575) |
 | Line coverage of 90% of the simulated RTL | `make coverage`, in CI: 96.0% (5,065 of 5,277 lines, 43 lines excluded with their reason) at 8e5f5dc, 95.7% on 4b6349d; fails below 90% and on a file without data (`doc/verification.rst`) |
-| Smoke test on the synthesized netlist | `make test-netlist-smoke` at d8ef86f: the short run passes on the `synth_ecp5` netlist of `capua_core` (errors 0) with yosys's cell models and the project's models of the DP16KD, CLKDIVF, IDDRX1F and ODDRX1F cells, and fails with one netlist bit inverted (`runs/2026-12-21-netlist-smoke`); about 30 minutes, in the release set |
+| Smoke test on the synthesized netlist | `make test-netlist-smoke` at d8ef86f: the short run passes on the `synth_ecp5` netlist of `capua_core` (errors 0) with yosys's cell models and the project's models of the DP16KD, CLKDIVF, IDDRX1F and ODDRX1F cells, and fails with one netlist bit inverted (`runs/2026-12-21-netlist-smoke`); about 30 minutes, in the release set; not rerun on main's netlist: its run on 5aedd18 was stopped while still building |
 | Units timed alone with a third of margin | `runs/2026-12-21-unit-timing` (84aa91b and the fixes after it): tile units 77.99 MHz (registers) to 111.63 MHz (RX mover) against 66.7, the fetch slice 69.46 MHz after the hand-over fix of 2d12613; Ethernet port on seeds 1 to 4 tx 201.7 to 239.7 and rx 171.0 to 197.8 MHz against 166.7 (d7baa03); bridge usb side 159.8 MHz against 133.3 and agent 75.5 MHz (2348fd4); the register block's bus read 7.59 ns against 15 ns in the routed SDF (fecc4ea); emulator core side 68.7 to 70.5 MHz (244e743) |
 
 ### Open
@@ -93,6 +92,7 @@ CI are recorded under `runs/`.
 | What | State |
 |---|---|
 | Full image meets every clock on the committed seed and one other | Not met. Eighth run, after the five mends and the reset-domain mends: the netlists of bc5e1ec and 5aedd18 fill 93% of the logic cells (78,327 and 78,115 of 83,640, against 90% at 4b6349d), and no seed of either finished routing within the session (bc5e1ec stopped after 7,000 to 7,240 s of router1 with 56,839 to 127,758 arcs still overused; 5aedd18 stopped after 4,338 to 4,701 s with 75,409 to 238,283), so there are no routed clock, hold or crossing figures and no bitstream for main (`runs/2026-12-22-pnr-full-8`). The last routed figures are those of the sixth and seventh runs: on 84aa91b seed 1 met every clock and its bitstream packed, seeds 2 to 4 missed tx, rx0 or sdram1 (`runs/2026-12-21-pnr-full-6`); on 0c9802e and 4b6349d every routed seed missed tx (112.21 to 123.55 MHz against 125) (`runs/2026-12-21-pnr-full-7`). The next fix is a smaller image (the fetch slice's hand-over matrix is about 4,700 LUT4), then placement regions for each SDRAM controller and Ethernet MAC beside its pins |
+| CI within twenty minutes | Not met on the last run: the clean-clone run of 5aedd18 took 1,800 s beside eight place-and-route seeds (its plain top-level build took 531 s); ee5d918 took 1,028 s and e271575 1,041 s beside two seeds |
 | Full-rate runs with late releases 0 | Not met. On e26560c: full64one 6 and 3 late releases, fullmix 443 and 423, balance2048 2 and 0, balance1792 3 and 0, full64 0 and 0 (`make tb-run-<run>`), fullwrap 1 and 7 (340dd46). At 244e743 full64one had 0 and 0 (`runs/2026-12-21-full-late`); a3b749a, with the second DQ register of 560743c, gave 7 and 1, and raising `SLACK_FIXED` to 10 for that cycle gave 4 and 3, so the cause of the few left in full64one is not settled. In fullmix most late reads are 192 to 256 bytes with little jitter that find a long access or a write under way |
 | Trace captures at line rate with no event lost and every request rebuilt (review row 12) | Not met on e26560c (`make test-top-trace`): the first capture of full64one, at the start of traffic, reads `LOST` 1 and one request is broken (1,189 whole, 170 cut at the end); 1,038 of its 1,189 requests sent an interrupt, where the reorderer's one open group leaves groups of one entry. The other three captures pass with `LOST` 0 and none broken (full64one steady state 1,140 from walk start; fullmix 805 whole and 769 from walk start), all are read out over USB as the PC does, and the rebuild rejects every planted fault (15 and 13 of them). On c9645bc all four captures passed with `LOST` 0 |
 | Round trip at the tile memory port within the specification's 200 core cycles | Not met. Every top-level run times each tile request since 41cf88b, and at 6d04894 only dry stays inside it (worst read and acknowledgement 200 and 198 cycles), and since the MDIO poll period was corrected in 9f86973 dry reaches 175 and 201; short reaches 217 and 207, resets 208 and 205, full64one 237 and 212, fullmix 276 and 257, the quick directed cases up to 316 (stall) (`runs/2026-12-21-round-trip`). The emulator's target marks the release, not the last beat at the port, so a read of n beats ends at +203 + n at the largest draw, the target is counted after the input stage, and responses queue after it. CI's short, dry, resets and quick cases print the figures with `+round_trip_enforce=0`, and `make test-top-round-trip` (release set) fails on them. The next fix is a target that leaves room for the port latency and the beats, counted from acceptance at the port |
