@@ -398,7 +398,7 @@ zero, which releases the domains behind it, so the usb reset is not counted
 as a source of those domains. The sources of one clear make up its reset
 domain. The image has thirteen of them: one for each domain, and the unions
 made by the peer clears of the FIFO reset handshake (``alive_first`` and
-``done``) and by ``queue_rst_n`` and ``link_rst_n`` of the emulator.
+``done``).
 
 A finding is a register that loads, through LUTs, carries or the read path
 of a distributed RAM, from a flop whose clear has a source that does not

@@ -191,6 +191,15 @@ module tb_eth_loop;
     reg stall_tx = 1'b1;
     localparam TX_ACK_DELAY = 40;
 
+    // mover's acknowledge of tx_flush, a while after the flag
+    task automatic acknowledge_tx_flush;
+        begin
+            repeat (TX_ACK_DELAY) @(posedge clk);
+            #1 tx_flush_ack = 1'b1;
+            @(posedge clk); #1 tx_flush_ack = 1'b0;
+        end
+    endtask
+
     task automatic send_frame(input integer len, input integer seed, input reg abort,
                               input reg expect_rx, output reg flushed);
         integer words, w, k;
@@ -220,9 +229,7 @@ module tb_eth_loop;
                 // the acknowledge, and an abort beat ends the dropped frame.
                 if (tx_flush && !tx_ready) begin
                     flushed = 1'b1;
-                    repeat (TX_ACK_DELAY) @(posedge clk);
-                    #1 tx_flush_ack = 1'b1;
-                    @(posedge clk); #1 tx_flush_ack = 1'b0;
+                    acknowledge_tx_flush();
                     @(posedge clk);
                     while (!tx_ready) @(posedge clk);
                     if (!tx_last) begin
@@ -272,9 +279,7 @@ module tb_eth_loop;
                     if (held == 12) arst_tx_n = 1'b1;
                     if (tx_flush && !flushed) begin
                         flushed = 1'b1;
-                        repeat (TX_ACK_DELAY) @(posedge clk);
-                        #1 tx_flush_ack = 1'b1;
-                        @(posedge clk); #1 tx_flush_ack = 1'b0;
+                        acknowledge_tx_flush();
                     end else
                         @(posedge clk);
                 end
@@ -291,9 +296,7 @@ module tb_eth_loop;
             while (!flushed && waited < 16) begin
                 if (tx_flush) begin
                     flushed = 1'b1;
-                    repeat (TX_ACK_DELAY) @(posedge clk);
-                    #1 tx_flush_ack = 1'b1;
-                    @(posedge clk); #1 tx_flush_ack = 1'b0;
+                    acknowledge_tx_flush();
                 end else begin
                     @(posedge clk);
                     waited = waited + 1;
