@@ -774,7 +774,6 @@ module vq_fetch #(
             leader <= 16'd0;
             tail <= 16'd0;
             has_next <= 16'd0;
-            older <= 256'd0;
         end else if (clk_en) begin
             if (scan_busy && active[scan_j] && scan_queue_j == scan_q) begin
                 if (!scan_drop && older[{scan_j, scan_bad}])
@@ -819,12 +818,26 @@ module vq_fetch #(
                         tail[k] <= 1'b0;
                         has_next[k] <= 1'b1;
                     end
-                    older[{k[3:0], free_ctx}] <= 1'b0;
                 end
-                older[16*free_ctx +: 16] <= active;
             end
         end
     end
+
+    // launch age rows and columns
+    wire [15:0] launch_sel = launch_fire ? (16'd1 << free_ctx) : 16'd0;
+
+    generate
+        for (g = 0; g < 256; g = g + 1) begin : g_older
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    older[g] <= 1'b0;
+                else if (clk_en && launch_sel[g / 16])
+                    older[g] <= active[g % 16];
+                else if (clk_en && launch_sel[g % 16])
+                    older[g] <= 1'b0;
+            end
+        end
+    endgenerate
 
     always @(posedge clk) begin : context_links
         integer k;
