@@ -485,7 +485,7 @@ The tx and rx clocks are constrained at 166.7 MHz and core at 66.7 MHz, a
 third above their own rates, and the target fails on any routed clock below
 that. ``ETH_SEED`` picks the nextpnr seed (1 by default). ``make eth-netlist``
 runs the two-port netlist check described under the frame FIFO pipeline.
-``make test-eth-faults`` plants 28 faults, one at a time, in copies of the RTL
+``make test-eth-faults`` plants 29 faults, one at a time, in copies of the RTL
 and fails unless the unit's testbench (loop, FIFO or trace) catches each one.
 A run stops at its first FAIL, ERROR or FATAL line.
 
@@ -495,7 +495,9 @@ Results
 The figures come from the targets above, run on the RTL and tests of commit
 356d9df. The routed figures are from nextpnr seeds 1 and 2
 (``make eth-timing ETH_SEED=2``), except the ``test-trace-rebuild`` row,
-which is from 05e8e85.
+which is from 05e8e85, and the ``test-eth-faults`` row, which is from the
+commit that moved three plants to the lines of the reworked frame FIFO and
+TX MAC.
 
 ======================= ========================================================
 Run                     Result
@@ -510,7 +512,7 @@ Run                     Result
                         bad ones rejected with their verdicts, 2 unreadable
                         ones with exit status 2, 15 of 15 planted faults caught
                         in each of two captures
-``test-eth-faults``     24 of 24 faults caught
+``test-eth-faults``     29 of 29 faults caught
 ``eth-netlist``         pass: 36 DP16KD read through their output registers,
                         all 1,512 control and address pins from flops or
                         constants, 72 RAM enables reset by their own port's
