@@ -53,23 +53,19 @@ module eth_stat_sync #(
     // twice, a clock apart, and used only when both copies agree, so a copy
     // that the reset cut is never used. Otherwise the shadow is still from
     // the req flip until ack returns, and needs no synchronizer of its own.
+    // The two copies have no reset, because phase starts at 0 and both are
+    // taken anew before they are compared. This keeps them off the port's
+    // core reset net, which would otherwise reach more than 1,200 pins.
     reg [COUNT*32-1:0] first;
     reg [COUNT*32-1:0] second;
     reg [1:0]          phase;
     wire               take_first  = (phase == 2'd0) && (req_at_dst != ack);
     wire               take_second = (phase == 2'd1);
 
-    always @(posedge dst_clk or negedge dst_rst_n) begin
-        if (!dst_rst_n)
-            first <= {(COUNT*32){1'b0}};
-        else if (take_first)
+    always @(posedge dst_clk) begin
+        if (take_first)
             first <= shadow;
-    end
-
-    always @(posedge dst_clk or negedge dst_rst_n) begin
-        if (!dst_rst_n)
-            second <= {(COUNT*32){1'b0}};
-        else if (take_second)
+        if (take_second)
             second <= shadow;
     end
 
