@@ -269,6 +269,22 @@ module hme_sdc #(
         p_record <= table_mem[p_id];
     end
 
+    // Slack counts down through gates, not a subtract, because a subtract
+    // gave each of the 32 pool entries a carry chain of its own. The callers
+    // hold a slack of zero.
+    function [6:0] count_down;
+        input [6:0] v;
+        integer k;
+        reg borrow;
+        begin
+            borrow = 1'b1;
+            for (k = 0; k < 7; k = k + 1) begin
+                count_down[k] = v[k] ^ borrow;
+                borrow = borrow & ~v[k];
+            end
+        end
+    endfunction
+
     integer r;
     always @(posedge clk or negedge rst_copy_n) begin
         if (!rst_copy_n) begin
@@ -294,7 +310,7 @@ module hme_sdc #(
                 pool_bank[n]  <= add_bank;
                 pool_fixed[n] <= add_due;
             end else if (unit_tick && pool_slack[n] != 7'd0 && !pool_fixed[n]) begin
-                pool_slack[n] <= pool_slack[n] - 1'b1;
+                pool_slack[n] <= count_down(pool_slack[n]);
             end
         end
     end
@@ -961,8 +977,10 @@ module hme_sdc #(
                 wmask_shift <= wmask[15:4];
                 wwords      <= write_issue ? 2'd3 : 2'd0;
             end else begin
-                wshift      <= {32'd0, wshift[95:32]};
-                wmask_shift <= {4'd0, wmask_shift[11:4]};
+                // The top word is held rather than cleared, which saves a
+                // LUT a bit. It never reaches dq_q before the next load.
+                wshift      <= {wshift[95:64], wshift[95:32]};
+                wmask_shift <= {wmask_shift[11:8], wmask_shift[11:4]};
                 wwords      <= wwords - 1'b1;
             end
 
@@ -1019,7 +1037,7 @@ module hme_sdc #(
             end else if (sel_move) begin
                 sel_valid <= 1'b0;
             end else if (unit_tick && sel_slack != 7'd0) begin
-                sel_slack <= sel_slack - 1'b1;
+                sel_slack <= count_down(sel_slack);
             end
             swap_q <= sel_valid & nxt_valid & ~p_read & ~nxt_load & ~nxt_open & ~swap_q &
                       ~(sel_write & nxt_write) & (nxt_slack > RUN_SLACK + 1) &
@@ -1036,7 +1054,7 @@ module hme_sdc #(
                 nxt_stale <= (sel_epoch != epoch);
             end else begin
                 if (unit_tick && nxt_slack != 7'd0)
-                    nxt_slack <= nxt_slack - 1'b1;
+                    nxt_slack <= count_down(nxt_slack);
                 if (promote || nxt_drop)
                     nxt_valid <= 1'b0;
                 nxt_stale <= (nxt_epoch != epoch);
