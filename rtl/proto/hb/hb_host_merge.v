@@ -116,47 +116,25 @@ module hb_host_merge (
     end
 
     // the picked request, into the slice
-    reg          in_write;
-    reg  [63:0]  in_addr;
-    reg  [8:0]   in_len;
-    reg  [7:0]   in_tag;
-    reg  [127:0] in_data;
-    reg          in_last;
+    localparam SW = 1 + 64 + 9 + 8 + 128 + 1;
+    wire [SW-1:0] drv_word = {drv_req_write, drv_req_addr, drv_req_len, 1'b0, drv_req_tag[6:0],
+                              drv_req_data, drv_req_last};
+    wire [SW-1:0] brg_word = {brg_req_write, brg_req_addr, brg_req_len, 2'b10, brg_req_tag[5:0],
+                              brg_req_data, brg_req_last};
+    wire [SW-1:0] agt_word = {agt_req_write, agt_req_addr, agt_req_len, 2'b11, agt_req_tag[5:0],
+                              agt_req_data, agt_req_last};
 
-    always @(*) begin
-        case (pick)
-            DRV: begin
-                in_write = drv_req_write;
-                in_addr  = drv_req_addr;
-                in_len   = drv_req_len;
-                in_tag   = {1'b0, drv_req_tag[6:0]};
-                in_data  = drv_req_data;
-                in_last  = drv_req_last;
-            end
-            BRG: begin
-                in_write = brg_req_write;
-                in_addr  = brg_req_addr;
-                in_len   = brg_req_len;
-                in_tag   = {2'b10, brg_req_tag[5:0]};
-                in_data  = brg_req_data;
-                in_last  = brg_req_last;
-            end
-            default: begin
-                in_write = agt_req_write;
-                in_addr  = agt_req_addr;
-                in_len   = agt_req_len;
-                in_tag   = {2'b11, agt_req_tag[5:0]};
-                in_data  = agt_req_data;
-                in_last  = agt_req_last;
-            end
-        endcase
-    end
+    // The first level of the mux is kept as its own net. Left alone, the
+    // mapper folds parts of the pick into every bit and spends three LUTs a
+    // bit on this 3:1 mux instead of two (210 LUTs over the slice).
+    (* keep *) wire [SW-1:0] drv_or_brg = pick[0] ? brg_word : drv_word;
+    wire [SW-1:0] in_word = pick[1] ? agt_word : drv_or_brg;
+    wire          in_last = in_word[0];
 
     // Two-entry register slice: the head drives the merged port, the spare
     // takes the beat that arrives while the head is held, and the ports see
     // ready only while the spare is empty, so every output and every ready
     // of the slice is a flop.
-    localparam SW = 1 + 64 + 9 + 8 + 128 + 1;
     reg  [SW-1:0] head_q;
     reg  [SW-1:0] spare_q;
     reg           head_v;
@@ -165,7 +143,6 @@ module hb_host_merge (
     wire          req_offer  = rst_n && pick_valid;
     wire          req_fire   = req_offer && slot_ready;
     wire          out_fire   = head_v && host_req_ready;
-    wire [SW-1:0] in_word    = {in_write, in_addr, in_len, in_tag, in_data, in_last};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
