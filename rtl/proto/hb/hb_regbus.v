@@ -38,7 +38,6 @@ module hb_regbus #(
     wire [7:0]  select    = present ? (8'd1 << window[2:0]) : 8'd0;
     wire        slave_ack = |(win_ack & select);
     wire        slave_err = |(win_err & select);
-    wire [31:0] slave_data = win_rdata[32*window[2:0] +: 32];
 
     wire absent_ack  = live && !present && (wait_count == 6'd1);
     wire timeout_ack = live && present && !slave_ack && (wait_count == 6'd63);
@@ -51,7 +50,19 @@ module hb_regbus #(
 
     assign rb_ack   = pass_ack || absent_ack || timeout_ack;
     assign rb_err   = pass_ack ? slave_err : (absent_ack || timeout_ack);
-    assign rb_rdata = pass_ack ? slave_data : 32'd0;
+
+    // Read data as an AND-OR over the windows, each gated by its own ack.
+    // The select is one-hot, so this is the addressed window's data under
+    // pass_ack and zero otherwise, in fewer LUTs than the indexed mux.
+    wire [7:0] data_enable = (live && present) ? (win_ack & select) : 8'd0;
+    reg  [31:0] read_data;
+    integer w;
+    always @(*) begin
+        read_data = 32'd0;
+        for (w = 0; w < 8; w = w + 1)
+            read_data = read_data | ({32{data_enable[w]}} & win_rdata[32*w +: 32]);
+    end
+    assign rb_rdata = read_data;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
