@@ -405,22 +405,23 @@ module hb_agent (
                 start_pick = k[3:0];
     end
 
+    // Round robin from rr_next. The flags are rotated down by rr_next, the
+    // lowest set bit is found, and rr_next is added back.
     reg  [3:0]  rr_next;
-    reg  [3:0]  go_pick;
-    reg         go_found;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [31:0] go_twice   = {go, go} >> rr_next;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [15:0] go_rotated = go_twice[15:0];
+    wire        go_found   = |go;
+    reg  [3:0]  go_offset;
     always @(*) begin : pick_slot
         integer k;
-        reg [3:0] candidate;
-        go_pick  = 4'd0;
-        go_found = 1'b0;
-        for (k = 15; k >= 0; k = k - 1) begin
-            candidate = rr_next + k[3:0];
-            if (go[candidate]) begin
-                go_pick  = candidate;
-                go_found = 1'b1;
-            end
-        end
+        go_offset = 4'd0;
+        for (k = 15; k >= 0; k = k - 1)
+            if (go_rotated[k])
+                go_offset = k[3:0];
     end
+    wire [3:0]  go_pick = rr_next + go_offset;
 
     // decision for the loaded slot
     wire        s_stop     = stop_now[cur_slot];
