@@ -415,7 +415,10 @@ Two kinds of register are checked as loaders:
 Registers without an asynchronous clear are not checked. Whatever one of them
 takes while a clear lands is passed on a cycle later, and the check does not
 follow it there. The script prints how many such registers load from a
-cleared flop (14,110 in the netlist of bc5e1ec).
+cleared flop (14,110 in the netlist of bc5e1ec). The two copies of each
+port's statistics shadow are among them. A MAC reset can cut either copy,
+and the core side uses them only when they agree, so a cut copy is dropped
+and the shadow is taken again.
 
 Each finding is printed as the loading register, the source register and the
 source's reset sources that the loader lacks, as in this line from the
@@ -537,14 +540,6 @@ Loader                                                                     Sourc
                                                                                                                                          ``u_core.u_bridge.soft_rst_usb*``
 ``u_core.u_eth?.u_?x_stats.u_req.sync_stage``                              ``u_core.u_eth?.u_?x_stats.req``                              ``btn_n``, ``root_locked``,       first stage of a two-flop synchronizer, as
                                                                                                                                          ``usb_locked``,                   above
-                                                                                                                                         ``sdram?_locked``,
-                                                                                                                                         ``u_core.u_bridge.soft_rst_usb*``
-``u_core.u_eth?.u_?x_stats.first``                                         ``u_core.u_eth?.u_?x_stats.shadow``                           ``btn_n``, ``root_locked``,       the statistics shadow is taken twice, a clock
-                                                                                                                                         ``usb_locked``,                   apart, and used only when both copies agree,
-                                                                                                                                         ``sdram?_locked``,                so a copy that a MAC reset cut is dropped and
-                                                                                                                                         ``u_core.u_bridge.soft_rst_usb*`` taken again
-``u_core.u_eth?.u_?x_stats.second``                                        ``u_core.u_eth?.u_?x_stats.shadow``                           ``btn_n``, ``root_locked``,       second copy of the shadow, as above
-                                                                                                                                         ``usb_locked``,
                                                                                                                                          ``sdram?_locked``,
                                                                                                                                          ``u_core.u_bridge.soft_rst_usb*``
 ``u_core.u_channel?.u_write_slots``                                        ``u_core.u_channel?.u_front``,                                ``btn_n``, ``root_locked``,       only the write enable is cleared by the core
