@@ -1071,7 +1071,7 @@ testbench drives. Yosys reads the sources of the image without ``rtl/top``,
 so the core comes with its ECP5 wrappers: the pass-through clock gate, the
 context SRAM and the frame FIFO RAM in block RAM, and the I/O registers. It
 flattens the core, keeps the nets that the testbench probes, and runs
-``synth_ecp5 -nowidelut -cmp2softlogic`` as the image does. ``write_verilog -noattr``
+``synth_ecp5 -nowidelut`` as the image does. ``write_verilog -noattr``
 writes the netlist to ``build/netlist/capua_core.v``.
 
 The testbench reads about a hundred signals inside the core by hierarchical

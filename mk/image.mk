@@ -13,7 +13,7 @@ SEED      ?= 1
 
 # synthesis
 SYNTH_SCRIPT = read_verilog -I$(DEFS_DIR) $(IMAGE_SRC); \
-               synth_ecp5 -nowidelut -cmp2softlogic -top capua_top -json $(IMAGE_DIR)/capua.json; \
+               synth_ecp5 -nowidelut -top capua_top -json $(IMAGE_DIR)/capua.json; \
                tee -q -o $(IMAGE_DIR)/utilisation.txt stat
 SYNTH_HASH = $(shell { cat $(IMAGE_SRC) $(wildcard $(DEFS_DIR)/*.vh); \
                        echo '$(SYNTH_SCRIPT)'; yosys -V; } | sha256sum | cut -c1-16)
@@ -65,7 +65,7 @@ AREA_TOP ?= capua_top
 AREA_DIR := $(BUILD)/area/$(AREA_TOP)
 AREA_DEPTH ?= 3
 AREA_SCRIPT = read_verilog -I$(DEFS_DIR) $(IMAGE_SRC); \
-              synth_ecp5 -nowidelut -cmp2softlogic -noflatten -top $(AREA_TOP); \
+              synth_ecp5 -nowidelut -noflatten -top $(AREA_TOP); \
               tee -q -o $(AREA_DIR)/stat.txt stat
 
 .PHONY: area

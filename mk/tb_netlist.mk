@@ -24,7 +24,7 @@ $(NETLIST_DIR)/capua_core.v: $(NETLIST_SRC) $(NETLIST_DIR)/keep.ys
 	/usr/bin/time -f "netlist synthesis %e s" -o $(NETLIST_DIR)/synth.time \
 	    yosys -q -l $(NETLIST_DIR)/synth.log -p "read_verilog -I$(DEFS_DIR) $(NETLIST_SRC); \
 	        hierarchy -top capua_core; proc; flatten; script $(NETLIST_DIR)/keep.ys; \
-	        synth_ecp5 -nowidelut -cmp2softlogic -top capua_core; \
+	        synth_ecp5 -nowidelut -top capua_core; \
 	        tee -q -o $(NETLIST_DIR)/utilisation.txt stat; \
 	        write_verilog -noattr $@"
 	cat $(NETLIST_DIR)/synth.time

@@ -34,7 +34,7 @@ uses. It runs, in parallel:
 |---|---|
 | `make lint` | Verilator lint of all RTL, the core with behavioural models and the top level with the ECP5 models |
 | `make test` | unit tests of every unit (the reposting agent's port checker among them), the specification-based unit tests, the testbench model self-test, the self-tests of the place-and-route summary, the crossing check and the routed-path search, the crossing completeness, reset-domain crossing and fanout checks on the synthesized netlist and the reset-domain check's own test, the short, dry and per-domain reset top-level runs, the quick directed cases of the design review (window, ecc, stall, memreset, stop, usb, regs, mdio) and the round trip check's own test |
-| `make synth` | `synth_ecp5 -nowidelut -cmp2softlogic` of the whole image |
+| `make synth` | `synth_ecp5 -nowidelut` of the whole image |
 | `make pack` | `nextpnr-ecp5 --pack-only` for LFE5U-85F CABGA554 with the pin constraints |
 | `make mutate` | the planted faults of `tests/mutations.tsv`, each of which CI's checks must catch |
 | `make coverage` | line coverage of the simulated RTL by the top-level testbench, which must reach 90% |
