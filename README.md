@@ -60,7 +60,7 @@ CI are recorded under `runs/`.
 
 | What | Evidence |
 |---|---|
-| CI on a clean clone with an empty HOME | `.ci/run` on a clean clone of 5aedd18 with an empty HOME passed in 1,800 s (lint, every unit test with the new FIFO benches, the crossing, reset-domain (130 findings, every one listed) and fanout checks, short, dry, reset and the eight quick directed runs with no error but the round trip figures they report, line coverage 96.0% of 5,432 lines, synthesis, pack, and all 4 planted faults caught), on the shared machine with eight place-and-route seeds and a netlist smoke build running; the run of e4c705d before it failed on `make check-fanout` (the SDRAM reset net at 1,714 pins after 907f52c), fixed in 5aedd18 |
+| CI on a clean clone with an empty HOME | `.ci/run` on clean clones with an empty HOME passed on a2b72df in 1,085 s and on 60b1e8a in 1,300 s (lint, every unit test, the crossing, reset-domain and fanout checks, short, dry, reset and the eight quick directed runs, line coverage, synthesis, pack and the planted faults), both beside five or six place-and-route seeds |
 | Murphi models of the virtqueue protocol and of the context pipeline pass | `make model`: 46,818,543 and 12,482,192 states, no error, 109 s and 24 s; 15 broken copies each stop on their expected error (`runs/model`) |
 | Short top-level run with the reference model checking every used entry, payload, index and notification, with stalls, malformed queues, a self-looping chain beside a good queue, an rx0 reset and drifting RX clocks | `make test-top-short`, in CI (e271575); the round trip figures it prints exceed the specification's bound, see Open |
 | Each domain reset alone in mid-traffic at the top level (sdram0, tx, rx1, usb, core), with an access in the first cycle after it | `make test-top-resets`, in CI (e271575); it failed from 941d1f5 on a race of the testbench at the core reset's edge, fixed in 84aa91b |
@@ -92,7 +92,7 @@ CI are recorded under `runs/`.
 | What | State |
 |---|---|
 | Full image meets every clock on the committed seed and one other | Not met. Ninth run (`runs/2026-12-22-pnr-full-9`): the logic was cut without moving a cycle (about 900 cells) and the netlist of a2b72df packed into 91% of the logic cells (76,805 of 83,640, against 93% at 5aedd18); seeds 1 to 5 were still in router1 when the session landed (20,623 to 56,448 arcs overused after 6,140 to 6,250 s, seed 2 clearing about 540 a minute), seed 6 was stopped. That netlist was made with `-cmp2softlogic`, which failed the netlist smoke test and was taken out again in 60b1e8a, whose netlist was not placed. So there are no routed clock, hold or crossing figures and no bitstream for main. The last routed figures are those of the sixth and seventh runs: on 84aa91b seed 1 met every clock and its bitstream packed, seeds 2 to 4 missed tx, rx0 or sdram1 (`runs/2026-12-21-pnr-full-6`); on 0c9802e and 4b6349d every routed seed missed tx (112.21 to 123.55 MHz against 125) (`runs/2026-12-21-pnr-full-7`). Further cuts need architecture changes (fewer emulator entries or their state in RAM, a shared result path in the context manager); a register slice between the TX FIFO and the MAC is the named fix for tx |
-| CI within twenty minutes | Not met on the last run: the clean-clone run of 5aedd18 took 1,800 s beside eight place-and-route seeds (its plain top-level build took 531 s); ee5d918 took 1,028 s and e271575 1,041 s beside two seeds |
+| CI within twenty minutes | Met on a2b72df (1,085 s), missed on 60b1e8a (1,300 s), both on a machine running five or six place-and-route seeds |
 | Full-rate runs with late releases 0 | Not met. On e26560c: full64one 6 and 3 late releases, fullmix 443 and 423, balance2048 2 and 0, balance1792 3 and 0, full64 0 and 0 (`make tb-run-<run>`), fullwrap 1 and 7 (340dd46). At 244e743 full64one had 0 and 0 (`runs/2026-12-21-full-late`); a3b749a, with the second DQ register of 560743c, gave 7 and 1, and raising `SLACK_FIXED` to 10 for that cycle gave 4 and 3, so the cause of the few left in full64one is not settled. In fullmix most late reads are 192 to 256 bytes with little jitter that find a long access or a write under way |
 | Trace captures at line rate with no event lost and every request rebuilt (review row 12) | Not met on e26560c (`make test-top-trace`): the first capture of full64one, at the start of traffic, reads `LOST` 1 and one request is broken (1,189 whole, 170 cut at the end); 1,038 of its 1,189 requests sent an interrupt, where the reorderer's one open group leaves groups of one entry. The other three captures pass with `LOST` 0 and none broken (full64one steady state 1,140 from walk start; fullmix 805 whole and 769 from walk start), all are read out over USB as the PC does, and the rebuild rejects every planted fault (15 and 13 of them). On c9645bc all four captures passed with `LOST` 0 |
 | Round trip at the tile memory port within the specification's 200 core cycles | Not met. Every top-level run times each tile request since 41cf88b, and at 6d04894 only dry stays inside it (worst read and acknowledgement 200 and 198 cycles), and since the MDIO poll period was corrected in 9f86973 dry reaches 175 and 201; short reaches 217 and 207, resets 208 and 205, full64one 237 and 212, fullmix 276 and 257, the quick directed cases up to 316 (stall) (`runs/2026-12-21-round-trip`). The emulator's target marks the release, not the last beat at the port, so a read of n beats ends at +203 + n at the largest draw, the target is counted after the input stage, and responses queue after it. CI's short, dry, resets and quick cases print the figures with `+round_trip_enforce=0`, and `make test-top-round-trip` (release set) fails on them. The next fix is a target that leaves room for the port latency and the beats, counted from acceptance at the port |
