@@ -77,7 +77,7 @@ CI are recorded under `runs/`.
 | Routed image meets every clock on the committed seed, hold included, and the bitstream packs (an earlier netlist; main is not routed, see Open) | `runs/2026-12-21-pnr-full-6` (84aa91b netlist, seed 1): core 53.51, tx 131.70, rx0 138.54, rx1 128.44, sdram0 155.67, sdram1 153.68, usb 130.84 MHz, no hold violation, `make bit SEED=1` packs; the other seeds are under Open |
 | Hold within every clock of the routed image (earlier netlists; main is not routed) | nextpnr's post-route hold analysis reports no violation on all four seeds of the 84aa91b image (worst hold slack derived from the SDF 0.317 to 0.359 ns, agreeing with `report.json` on all 34,463 single-endpoint nets); `scripts/pnr_summary.py` requires the post-route clock lines and fails on a violation block (`runs/2026-12-21-pnr-full-6`); seeds 2 and 3 of the 0c9802e image and seeds 3 and 4 of the 4b6349d image also have none (0.317 to 0.359 ns, `runs/2026-12-21-pnr-full-7`) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | `make test-cdc-netlist` (in CI) finds no crossing outside the table of `doc/clocks_resets.rst` on the netlist of 5aedd18; the routed bounds were checked on earlier netlists only, main is not routed: `make cdc-check` on all four seeds of the 84aa91b image: every crossing within its bound, the closest an emulator completion entry at 13.50 to 14.67 ns against 40 ns, and nextpnr's report agrees with the SDF sums on all 1,231 crossing pins (`runs/2026-12-21-pnr-full-6`); the four routed seeds of the seventh run the same (closest 12.88 ns against 40 ns), with nextpnr's report agreeing on all 1,231 and 1,301 crossing pins of the two netlists (`runs/2026-12-21-pnr-full-7`) |
-| Every reset-domain crossing of the image listed with its reason | `make test-rdc-netlist` (in CI) on the netlist of a2b72df: 122 findings, every one listed in `doc/clocks_resets.rst` (130 on bc5e1ec, before the statistics copies lost their reset), against 604 with 2 listed on 46f579e. The emulator's core reset empties its SDRAM-side queues synchronously (907f52c), its write slots take a registered write port (3a109fb), the port statistics are taken twice and used only when both copies agree (29028ad), and both dual-clock FIFOs reset each side by its own domain alone and learn of the far reset through a handshake (394b63f); the rows left are synchronizer first stages, the handshake's own flops and the RAM write enables. `make test-rdc-checks` passes and fails on its planted cases |
+| Every reset-domain crossing of the image listed with its reason | `make test-rdc-netlist` (in CI) on the netlists of a2b72df and of 60b1e8a (its clean-clone CI run): 122 findings, every one listed in `doc/clocks_resets.rst` (130 on bc5e1ec, before the statistics copies lost their reset), against 604 with 2 listed on 46f579e. The emulator's core reset empties its SDRAM-side queues synchronously (907f52c), its write slots take a registered write port (3a109fb), the port statistics are taken twice and used only when both copies agree (29028ad), and both dual-clock FIFOs reset each side by its own domain alone and learn of the far reset through a handshake (394b63f); the rows left are synchronizer first stages, the handshake's own flops and the RAM write enables. `make test-rdc-checks` passes and fails on its planted cases |
 | Reset handshake of the dual-clock FIFOs model-checked and tested | `make model`'s `fifo_reset`: 630,969 states, no error, 20 s, five broken copies caught (`runs/model`); `make test-cdc-fifo` (in CI) passes six clock ratios with 227 to 265 resets of each side and 104 to 127 of both a run; `make test-eth-fifo` with random resets of either side mid-frame; `make test-fifo-faults` (release set) |
 | Unit tests of every unit and specification-based tests by a second hand | `make unit`; `doc/verification_units.rst`; `make test-spec-faults` catches its planted faults but `hme-epoch`, whose lines are gone from `hme_sdc.v` |
 | A queue stop completes without RX traffic, and payload memory errors are reported | `make test-fetch` (stop done in 2 to 157 cycles with the hand-over blocked); a failed payload read or write completes with `WERR_MEM` and puts the queue in error (`make test-lane-mover-tx`, `test-lane-mover-rx`, `test-lane-cpl`) |
@@ -114,7 +114,8 @@ CI are recorded under `runs/`.
 * The Ethernet domain resets are still one net each (650 to 700 flops); the
   SDRAM domain reset has two copies since 5aedd18. The worst reset net of
   the core drives 1,194 pins against `make check-fanout`'s limit of 1,200 on
-  the netlist of a2b72df, where the port statistics copies no longer take
+  the netlists of a2b72df and of 60b1e8a (its clean-clone CI run), where the
+  port statistics copies no longer take
   the core reset. Which reset net is worst moves with synthesis: with
   `-cmp2softlogic` the port 0 core reset lost its second inverter and
   reached 1,310 pins. Unit figures out of context move by 5 to 8% between
