@@ -96,6 +96,17 @@ module eth_port #(
         .rd_open(1'b1), .rd_valid(txf_rd_valid), .rd_ready(txf_rd_ready), .rd_data(txf_rd_data)
     );
 
+    // register slice to the MAC
+    wire        tx_word_valid;
+    wire        tx_word_ready;
+    wire [35:0] tx_word;
+
+    eth_tx_slice #(.WIDTH(36)) u_tx_slice (
+        .clk(clk_tx), .rst_n(rst_tx_n), .up(txf_rd_up),
+        .in_valid(txf_rd_valid), .in_ready(txf_rd_ready), .in_data(txf_rd_data),
+        .out_valid(tx_word_valid), .out_ready(tx_word_ready), .out_data(tx_word)
+    );
+
     // flush flag, set when the core side of the FIFO closes for a reset
     wire tx_up_sync = txf_wr_up;
     reg  tx_up_prev;
@@ -187,8 +198,8 @@ module eth_port #(
 
     eth_tx_mac u_tx_mac (
         .clk(clk_tx), .rst_n(rst_tx_n),
-        .fifo_up(txf_rd_up), .fifo_valid(txf_rd_valid), .fifo_ready(txf_rd_ready),
-        .fifo_data(txf_rd_data),
+        .fifo_up(txf_rd_up), .fifo_valid(tx_word_valid), .fifo_ready(tx_word_ready),
+        .fifo_data(tx_word),
         .gmii_txd(gmii_txd), .gmii_tx_en(gmii_tx_en), .gmii_tx_er(gmii_tx_er),
         .ev_frame(tx_ev_frame), .ev_bytes(tx_ev_bytes), .ev_cut(tx_ev_cut)
     );
