@@ -4,9 +4,9 @@ ETH_BUILD   := $(BUILD)/eth
 ETH_SIM_SRC := $(sort $(wildcard rtl/proto/eth/*.v rtl/proto/eth/model/*.v)) $(COMMON_SRC) $(IO_MODEL_SRC)
 TRC_SIM_SRC := $(sort $(wildcard rtl/proto/trc/*.v)) $(COMMON_SRC)
 
-UNIT_TESTS += test-eth-fifo test-eth-loop test-trc-capture test-trace-rebuild
+UNIT_TESTS += test-eth-fifo test-eth-loop test-eth-slice test-trc-capture test-trace-rebuild
 
-.PHONY: test-eth-fifo test-eth-loop test-trc-capture test-trace-rebuild eth-lint eth-timing test-eth-faults eth-netlist
+.PHONY: test-eth-fifo test-eth-loop test-eth-slice test-trc-capture test-trace-rebuild eth-lint eth-timing test-eth-faults eth-netlist
 
 lint: eth-lint
 full: eth-timing eth-netlist test-eth-faults
@@ -37,6 +37,12 @@ test-eth-loop: | $(ETH_BUILD)
 	    tests/unit/eth/tb_eth_loop.sv $(ETH_SIM_SRC)
 	vvp -n $(ETH_BUILD)/tb_eth_loop.vvp | tee $(ETH_BUILD)/tb_eth_loop.log
 	grep -q '^PASS tb_eth_loop' $(ETH_BUILD)/tb_eth_loop.log
+
+test-eth-slice: | $(ETH_BUILD)
+	iverilog -g2012 -I$(DEFS_DIR) -o $(ETH_BUILD)/tb_eth_tx_slice.vvp -s tb_eth_tx_slice \
+	    tests/unit/eth/tb_eth_tx_slice.sv rtl/proto/eth/eth_tx_slice.v
+	vvp -n $(ETH_BUILD)/tb_eth_tx_slice.vvp | tee $(ETH_BUILD)/tb_eth_tx_slice.log
+	grep -q '^PASS tb_eth_tx_slice' $(ETH_BUILD)/tb_eth_tx_slice.log
 
 test-trc-capture: | $(ETH_BUILD)
 	iverilog -g2012 -I$(DEFS_DIR) -o $(ETH_BUILD)/tb_trc_capture.vvp -s tb_trc_capture \

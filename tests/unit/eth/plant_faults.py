@@ -79,6 +79,27 @@ FAULTS = [
     ("second event kept with one POST slot left", "rtl/proto/trc/trc_capture.v",
      "wire        room_two   = (post_left[13:1] != 13'd0);",
      "wire        room_two   = room_one;", "trc"),
+    ("tx slice loses the skid word after one stalled edge", "rtl/proto/eth/eth_tx_slice.v",
+     "wire skid_next = ~out_free & (skid_valid | in_fire);",
+     "wire skid_next = ~out_free & in_fire;", "slice"),
+    ("tx slice ready follows out_ready between edges", "rtl/proto/eth/eth_tx_slice.v",
+     "    wire skid_next = ~out_free & (skid_valid | in_fire);\n",
+     "    wire skid_next = ~out_free & (skid_valid | in_fire);\n"
+     "    always @(out_ready) in_ready = ~skid_valid | out_ready;\n", "slice"),
+    ("tx slice keeps the skid word while up is low", "rtl/proto/eth/eth_tx_slice.v",
+     "end else if (!up) begin\n            out_valid  <= 1'b0;\n            skid_valid <= 1'b0;\n",
+     "end else if (!up) begin\n            out_valid  <= 1'b0;\n", "slice"),
+    ("tx slice ignores up", "rtl/proto/eth/eth_tx_slice.v",
+     "end else if (!up) begin", "end else if (1'b0) begin", "slice"),
+    ("tx slice reloads out_data while stalled", "rtl/proto/eth/eth_tx_slice.v",
+     "        if (out_free)\n            out_data <=", "        if (1'b1)\n            out_data <=", "slice"),
+    ("tx slice overwrites a held skid word", "rtl/proto/eth/eth_tx_slice.v",
+     "        if (in_ready)\n            skid_data <= in_data;",
+     "        if (1'b1)\n            skid_data <= in_data;", "slice"),
+    ("tx slice ready one edge stale, taking a third word", "rtl/proto/eth/eth_tx_slice.v",
+     "in_ready   <= ~skid_next;", "in_ready   <= ~skid_valid;", "slice"),
+    ("tx slice reset synchronous", "rtl/proto/eth/eth_tx_slice.v",
+     "always @(posedge clk or negedge rst_n)", "always @(posedge clk)", "slice"),
 ]
 
 BENCHES = {
@@ -88,6 +109,8 @@ BENCHES = {
              ["rtl/proto/eth", "rtl/proto/eth/model", "rtl/common"]),
     "trc": ("tests/unit/trc/tb_trc_capture.sv", "tb_trc_capture",
             ["rtl/proto/trc", "rtl/common"]),
+    "slice": ("tests/unit/eth/tb_eth_tx_slice.sv", "tb_eth_tx_slice",
+              ["rtl/proto/eth", "rtl/proto/eth/model", "rtl/common", "rtl/io/model"]),
 }
 
 
