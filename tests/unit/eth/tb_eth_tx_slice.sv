@@ -252,7 +252,8 @@ module tb_eth_tx_slice #(
         begin
             repeat (4) tick(1'b0, noise(), 1'b1, 1'b1);
             if (held.size() != 0 || out_valid)
-                fail($sformatf("%s: %0d word(s) still held after a drain", phase, held.size()));
+                fail($sformatf("%s: out_valid %b with %0d word(s) held after a drain",
+                               phase, out_valid, held.size()));
         end
     endtask
 
