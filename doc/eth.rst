@@ -466,6 +466,15 @@ write-side reset that drops ``rd_valid`` at once. Every cycle it checks that
 the word in the RAM output register is never overwritten and that the owned
 count matches the words held.
 
+``make test-eth-slice`` runs ``tests/unit/eth/tb_eth_tx_slice.sv``, the TX
+register slice alone, written from its interface rules. It checks one word
+a clock with both sides ready, a capacity of exactly two words with the MAC
+stalled, a stalled word that never changes, the ready, valid and data
+outputs unchanged between clock edges while every input combination is
+applied, both words dropped after an edge with ``up`` low, and the outputs
+low within 0.25 ns of a reset. A scoreboard then follows at least 100,000
+random words with stalls on both sides, random ``up`` drops and resets.
+
 ``make test-trc-capture`` runs ``tests/unit/trc/tb_trc_capture.sv``: two
 sources every cycle for 600 cycles with no loss, PRE and POST around a
 register trigger, an overload of eight sources every cycle in which every
@@ -493,8 +502,8 @@ The tx and rx clocks are constrained at 166.7 MHz and core at 66.7 MHz, a
 third above their own rates, and the target fails on any routed clock below
 that. ``ETH_SEED`` picks the nextpnr seed (1 by default). ``make eth-netlist``
 runs the two-port netlist check described under the frame FIFO pipeline.
-``make test-eth-faults`` plants 29 faults, one at a time, in copies of the RTL
-and fails unless the unit's testbench (loop, FIFO or trace) catches each one.
+``make test-eth-faults`` plants 37 faults, one at a time, in copies of the RTL
+and fails unless the unit's testbench (loop, FIFO, slice or trace) catches each one.
 A run stops at its first FAIL, ERROR or FATAL line.
 
 Results
@@ -611,6 +620,26 @@ path, the RX FIFO's published-pointer step into the Gray register, keeps
 After a core reset the MDIO master keeps the line released for 32 MDC
 cycles before its first frame (``MDIO_BUSY`` is set meanwhile), because a
 PHY may still be sending the data of a read the reset cut.
+
+The TX register slice (3fc21ed) was added after the seventh full image
+missed tx on the MAC's state flop and on its ready into the FIFO's spare
+registers (``runs/2026-12-21-pnr-full-7``). On 45744d8 ``test-eth-slice``
+passes with 100,394 words taken, 100,144 delivered and 250 dropped by 784
+edges with ``up`` low, ``test-eth-loop`` passes with 45 frames, and
+``test-eth-faults`` catches 37 of 37 faults, the eight slice faults among
+them. ``make eth-timing`` on 3fc21ed, with the same clocks as above:
+
+====== ========== ========== ==========
+Seed   clk_tx     clk_rx     core
+====== ========== ========== ==========
+1      194.48     210.79     135.03
+2      181.82     218.91     147.49
+3      205.38     228.94     147.17
+4      184.54     219.11     143.45
+====== ========== ========== ==========
+
+The port then has 2,871 LUT4 and 3,275 FF in 3,029 TRELLIS_COMB, with the
+frame FIFOs' reset handshakes and the statistics copies added since d7baa03.
 
 Not covered by these runs: the full image with this change (its place and
 route is a separate run), the DDR I/O cells, TXC and the clock-to-pad timing
