@@ -60,7 +60,7 @@ CI are recorded under `runs/`.
 
 | What | Evidence |
 |---|---|
-| CI on a clean clone with an empty HOME | `.ci/run` on clean clones with an empty HOME passed on a2b72df in 1,085 s and on 60b1e8a in 1,300 s (lint, every unit test, the crossing, reset-domain and fanout checks, short, dry, reset and the eight quick directed runs, line coverage, synthesis, pack and the planted faults), both beside five or six place-and-route seeds |
+| CI on a clean clone with an empty HOME, within twenty minutes | `.ci/run` on a clean clone with an empty HOME passed on 9bf1cf9 in 774 s beside six place-and-route seeds (lint, every unit test, the crossing, reset-domain and fanout checks, short, dry, reset and the eight quick directed runs, line coverage, synthesis, pack and the planted faults); earlier on a2b72df in 1,085 s and on 60b1e8a in 1,300 s, over the twenty minutes |
 | Murphi models of the virtqueue protocol and of the context pipeline pass | `make model`: 46,818,543 and 12,482,192 states, no error, 109 s and 24 s; 15 broken copies each stop on their expected error (`runs/model`) |
 | Short top-level run with the reference model checking every used entry, payload, index and notification, with stalls, malformed queues, a self-looping chain beside a good queue, an rx0 reset and drifting RX clocks | `make test-top-short`, in CI (e271575); the round trip figures it prints exceed the specification's bound, see Open |
 | Each domain reset alone in mid-traffic at the top level (sdram0, tx, rx1, usb, core), with an access in the first cycle after it | `make test-top-resets`, in CI (e271575); it failed from 941d1f5 on a race of the testbench at the core reset's edge, fixed in 84aa91b |
@@ -76,23 +76,22 @@ CI are recorded under `runs/`.
 | Reposting agent unit bench from the specification, every ordering rule checked at the host-side port | `make test-agent`, in CI; `make test-agent-seeds` passes on seeds 1 to 16 and the bench built with `--coverage-line` passes on seed 1 (2348fd4: 2,094,763 requests and 48,529 passes judged); `make test-agent-faults` catches all 12 planted faults (2348fd4) |
 | Routed image meets every clock on the committed seed, hold included, and the bitstream packs (an earlier netlist; main is not routed, see Open) | `runs/2026-12-21-pnr-full-6` (84aa91b netlist, seed 1): core 53.51, tx 131.70, rx0 138.54, rx1 128.44, sdram0 155.67, sdram1 153.68, usb 130.84 MHz, no hold violation, `make bit SEED=1` packs; the other seeds are under Open |
 | Hold within every clock of the routed image (earlier netlists; main is not routed) | nextpnr's post-route hold analysis reports no violation on all four seeds of the 84aa91b image (worst hold slack derived from the SDF 0.317 to 0.359 ns, agreeing with `report.json` on all 34,463 single-endpoint nets); `scripts/pnr_summary.py` requires the post-route clock lines and fails on a violation block (`runs/2026-12-21-pnr-full-6`); seeds 2 and 3 of the 0c9802e image and seeds 3 and 4 of the 4b6349d image also have none (0.317 to 0.359 ns, `runs/2026-12-21-pnr-full-7`) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | `make test-cdc-netlist` (in CI) finds no crossing outside the table of `doc/clocks_resets.rst` on the netlist of 5aedd18; the routed bounds were checked on earlier netlists only, main is not routed: `make cdc-check` on all four seeds of the 84aa91b image: every crossing within its bound, the closest an emulator completion entry at 13.50 to 14.67 ns against 40 ns, and nextpnr's report agrees with the SDF sums on all 1,231 crossing pins (`runs/2026-12-21-pnr-full-6`); the four routed seeds of the seventh run the same (closest 12.88 ns against 40 ns), with nextpnr's report agreeing on all 1,231 and 1,301 crossing pins of the two netlists (`runs/2026-12-21-pnr-full-7`) |
-| Every reset-domain crossing of the image listed with its reason | `make test-rdc-netlist` (in CI) on the netlists of a2b72df and of 60b1e8a (its clean-clone CI run): 122 findings, every one listed in `doc/clocks_resets.rst` (130 on bc5e1ec, before the statistics copies lost their reset), against 604 with 2 listed on 46f579e. The emulator's core reset empties its SDRAM-side queues synchronously (907f52c), its write slots take a registered write port (3a109fb), the port statistics are taken twice and used only when both copies agree (29028ad), and both dual-clock FIFOs reset each side by its own domain alone and learn of the far reset through a handshake (394b63f); the rows left are synchronizer first stages, the handshake's own flops and the RAM write enables. `make test-rdc-checks` passes and fails on its planted cases |
+| Every clock crossing listed, synchronized and bounded in the routed delays | `make test-cdc-netlist` (in CI) finds no crossing outside the table of `doc/clocks_resets.rst` on the netlist of 9bf1cf9 (its clean-clone CI run) and of 5aedd18; the routed bounds were checked on earlier netlists only, main is not routed: `make cdc-check` on all four seeds of the 84aa91b image: every crossing within its bound, the closest an emulator completion entry at 13.50 to 14.67 ns against 40 ns, and nextpnr's report agrees with the SDF sums on all 1,231 crossing pins (`runs/2026-12-21-pnr-full-6`); the four routed seeds of the seventh run the same (closest 12.88 ns against 40 ns), with nextpnr's report agreeing on all 1,231 and 1,301 crossing pins of the two netlists (`runs/2026-12-21-pnr-full-7`) |
+| Every reset-domain crossing of the image listed with its reason | `make test-rdc-netlist` (in CI) on the netlists of a2b72df, of 60b1e8a and of 9bf1cf9 (their clean-clone CI runs): 122 findings, every one listed in `doc/clocks_resets.rst` (130 on bc5e1ec, before the statistics copies lost their reset), against 604 with 2 listed on 46f579e. The emulator's core reset empties its SDRAM-side queues synchronously (907f52c), its write slots take a registered write port (3a109fb), the port statistics are taken twice and used only when both copies agree (29028ad), and both dual-clock FIFOs reset each side by its own domain alone and learn of the far reset through a handshake (394b63f); the rows left are synchronizer first stages, the handshake's own flops and the RAM write enables. `make test-rdc-checks` passes and fails on its planted cases |
 | Reset handshake of the dual-clock FIFOs model-checked and tested | `make model`'s `fifo_reset`: 630,969 states, no error, 20 s, five broken copies caught (`runs/model`); `make test-cdc-fifo` (in CI) passes six clock ratios with 227 to 265 resets of each side and 104 to 127 of both a run; `make test-eth-fifo` with random resets of either side mid-frame; `make test-fifo-faults` (release set) |
 | Unit tests of every unit and specification-based tests by a second hand | `make unit`; `doc/verification_units.rst`; `make test-spec-faults` catches its planted faults but `hme-epoch`, whose lines are gone from `hme_sdc.v` |
 | A queue stop completes without RX traffic, and payload memory errors are reported | `make test-fetch` (stop done in 2 to 157 cycles with the hand-over blocked); a failed payload read or write completes with `WERR_MEM` and puts the queue in error (`make test-lane-mover-tx`, `test-lane-mover-rx`, `test-lane-cpl`) |
 | Pin plan checked against the Trellis database, every port with LOCATE and IO_TYPE, the LPF regenerated from its generator | `make check-pins` |
 | Planted faults in the design and the constraints are caught by CI's checks | `make mutate` on `tests/mutations.tsv`, in CI (e271575) |
-| Line coverage of 90% of the simulated RTL | `make coverage`, in CI: 96.0% (5,065 of 5,277 lines, 43 lines excluded with their reason) at 8e5f5dc, 95.7% on 4b6349d; fails below 90% and on a file without data (`doc/verification.rst`) |
-| Smoke test on the synthesized netlist | `make test-netlist-smoke` passes on d60b092 and on the sources of 60b1e8a (run on a2b72df with `-cmp2softlogic` taken out, which is the tree of 60b1e8a): the short run on the `synth_ecp5` netlist of `capua_core` has errors 0 with yosys's cell models and the project's models of the DP16KD, CLKDIVF, IDDRX1F and ODDRX1F cells, and the run with one netlist bit inverted fails (`runs/2026-12-21-netlist-smoke` describes the test); about 30 minutes, in the release set. On a2b72df's netlist with `-cmp2softlogic` it failed with 34 errors, see Known issues |
-| Units timed alone with a third of margin | `runs/2026-12-21-unit-timing` (84aa91b and the fixes after it): tile units 77.99 MHz (registers) to 111.63 MHz (RX mover) against 66.7, the fetch slice 69.46 MHz after the hand-over fix of 2d12613; Ethernet port on seeds 1 to 4 tx 201.7 to 239.7 and rx 171.0 to 197.8 MHz against 166.7 (d7baa03); bridge usb side 159.8 MHz against 133.3 and agent 75.5 MHz (2348fd4); the register block's bus read 7.59 ns against 15 ns in the routed SDF (fecc4ea); emulator core side 68.7 to 70.5 MHz (244e743) |
+| Line coverage of 90% of the simulated RTL | `make coverage`, in CI: 96.0% of 5,439 lines in the clean-clone CI run of 9bf1cf9, 96.0% (5,065 of 5,277 lines, 43 lines excluded with their reason) at 8e5f5dc; fails below 90% and on a file without data (`doc/verification.rst`) |
+| Smoke test on the synthesized netlist | `make test-netlist-smoke` passes on the RTL of 3fc21ed, which main's RTL has not changed since, and on d60b092 and the sources of 60b1e8a: the short run on the `synth_ecp5` netlist of `capua_core` has errors 0 with yosys's cell models and the project's models of the DP16KD, CLKDIVF, IDDRX1F and ODDRX1F cells, and the run with one netlist bit inverted fails (`runs/2026-12-21-netlist-smoke` describes the test); about 30 minutes, in the release set. On a2b72df's netlist with `-cmp2softlogic` it failed with 34 errors, see Known issues |
+| Units timed alone with a third of margin | `runs/2026-12-21-unit-timing` (84aa91b and the fixes after it): tile units 77.99 MHz (registers) to 111.63 MHz (RX mover) against 66.7, the fetch slice 69.46 MHz after the hand-over fix of 2d12613; Ethernet port on seeds 1 to 4 with the TX register slice tx 181.8 to 205.4 and rx 210.8 to 228.9 MHz against 166.7 (3fc21ed, `doc/eth.rst`); bridge usb side 159.8 MHz against 133.3 and agent 75.5 MHz (2348fd4); the register block's bus read 7.59 ns against 15 ns in the routed SDF (fecc4ea); emulator core side 68.7 to 70.5 MHz (244e743) |
 
 ### Open
 
 | What | State |
 |---|---|
 | Full image meets every clock on the committed seed and one other | Not met. Ninth run (`runs/2026-12-22-pnr-full-9`): the logic was cut without moving a cycle (about 900 cells) and the netlist of a2b72df packed into 91% of the logic cells (76,805 of 83,640, against 93% at 5aedd18); seeds 1 to 5 were still in router1 when the session landed (20,623 to 56,448 arcs overused after 6,140 to 6,250 s, seed 2 clearing about 540 a minute), seed 6 was stopped. That netlist was made with `-cmp2softlogic`, which failed the netlist smoke test and was taken out again in 60b1e8a, whose netlist was not placed. So there are no routed clock, hold or crossing figures and no bitstream for main. The last routed figures are those of the sixth and seventh runs: on 84aa91b seed 1 met every clock and its bitstream packed, seeds 2 to 4 missed tx, rx0 or sdram1 (`runs/2026-12-21-pnr-full-6`); on 0c9802e and 4b6349d every routed seed missed tx (112.21 to 123.55 MHz against 125) (`runs/2026-12-21-pnr-full-7`). Further cuts need architecture changes (fewer emulator entries or their state in RAM, a shared result path in the context manager); a register slice between the TX FIFO and the MAC is the named fix for tx |
-| CI within twenty minutes | Met on a2b72df (1,085 s), missed on 60b1e8a (1,300 s), both on a machine running five or six place-and-route seeds |
 | Full-rate runs with late releases 0 | Not met. On e26560c: full64one 6 and 3 late releases, fullmix 443 and 423, balance2048 2 and 0, balance1792 3 and 0, full64 0 and 0 (`make tb-run-<run>`), fullwrap 1 and 7 (340dd46). At 244e743 full64one had 0 and 0 (`runs/2026-12-21-full-late`); a3b749a, with the second DQ register of 560743c, gave 7 and 1, and raising `SLACK_FIXED` to 10 for that cycle gave 4 and 3, so the cause of the few left in full64one is not settled. In fullmix most late reads are 192 to 256 bytes with little jitter that find a long access or a write under way |
 | Trace captures at line rate with no event lost and every request rebuilt (review row 12) | Not met on e26560c (`make test-top-trace`): the first capture of full64one, at the start of traffic, reads `LOST` 1 and one request is broken (1,189 whole, 170 cut at the end); 1,038 of its 1,189 requests sent an interrupt, where the reorderer's one open group leaves groups of one entry. The other three captures pass with `LOST` 0 and none broken (full64one steady state 1,140 from walk start; fullmix 805 whole and 769 from walk start), all are read out over USB as the PC does, and the rebuild rejects every planted fault (15 and 13 of them). On c9645bc all four captures passed with `LOST` 0 |
 | Round trip at the tile memory port within the specification's 200 core cycles | Not met. Every top-level run times each tile request since 41cf88b, and at 6d04894 only dry stays inside it (worst read and acknowledgement 200 and 198 cycles), and since the MDIO poll period was corrected in 9f86973 dry reaches 175 and 201; short reaches 217 and 207, resets 208 and 205, full64one 237 and 212, fullmix 276 and 257, the quick directed cases up to 316 (stall) (`runs/2026-12-21-round-trip`). The emulator's target marks the release, not the last beat at the port, so a read of n beats ends at +203 + n at the largest draw, the target is counted after the input stage, and responses queue after it. CI's short, dry, resets and quick cases print the figures with `+round_trip_enforce=0`, and `make test-top-round-trip` (release set) fails on them. The next fix is a target that leaves room for the port latency and the beats, counted from acceptance at the port |
@@ -114,7 +113,8 @@ CI are recorded under `runs/`.
 * The Ethernet domain resets are still one net each (650 to 700 flops); the
   SDRAM domain reset has two copies since 5aedd18. The worst reset net of
   the core drives 1,194 pins against `make check-fanout`'s limit of 1,200 on
-  the netlists of a2b72df and of 60b1e8a (its clean-clone CI run), where the
+  the netlists of a2b72df, of 60b1e8a and of 9bf1cf9 (their clean-clone CI
+  runs), where the
   port statistics copies no longer take
   the core reset. Which reset net is worst moves with synthesis: with
   `-cmp2softlogic` the port 0 core reset lost its second inverter and
