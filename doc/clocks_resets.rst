@@ -296,7 +296,7 @@ Domain   Synchronizer                     Alone, in short
 core     ``u_rst_core`` on core           tile and context sweep restart, FIFOs
                                           flush both sides, emulator drops the
                                           old epoch
-tx       ``u_rst_tx`` on tx               TX FIFOs flush, frame in the mover
+tx       ``u_rst_tx`` on tx, two copies   TX FIFOs flush, frame in the mover
                                           dropped with length 0, frame on the
                                           wire cut with a bad FCS
 rx0, rx1 ``u_rst_rx0``, ``u_rst_rx1``     RX FIFO flushes, frame in the mover
@@ -320,6 +320,12 @@ after it. The tile therefore leaves reset one core cycle after the rest of
 the core domain, and no reset net reaches more than one unit. The largest
 copy, the register block's, resets about 1,160 flops. ``make check-fanout``
 checks in the synthesized image that the copies stay apart.
+
+The tx reset is built twice in the same way, one copy for each port, because
+in the routed image one net across both ports' MACs, FIFOs and pads set the
+worst tx path. The RGMII pad registers take no reset. The TX pins follow the
+MAC's reset one TX clock later, so a frame on the wire is still cut, and the
+RX MAC's input register is reset behind the RX pads.
 
 The full rule for each domain is in the tile specification, section "Domain
 resets". A dual-clock FIFO is emptied by a reset of either side through the

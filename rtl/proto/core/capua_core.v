@@ -115,6 +115,7 @@ module capua_core (
     wire       rst_tile_n, rst_channel0_n, rst_channel1_n, rst_eth0_n, rst_eth1_n, rst_bridge_n, rst_trace_n;
     wire       rst_agent_n;
     wire       rst_tx_n;
+    wire       rst_tx1_n;
     wire       rst_rx0_n;
     wire       rst_rx1_n;
     wire       rst_sdram0_n;
@@ -130,7 +131,8 @@ module capua_core (
         .rst_n({rst_agent_n, rst_trace_n, rst_bridge_n, rst_eth1_n, rst_eth0_n, rst_channel1_n,
                 rst_channel0_n, rst_tile_n, rst_core_n})
     );
-    cdc_reset_sync u_rst_tx     (.clk(clk_tx),     .arst_n(arst_tx_n     & ~soft_rst[1]), .rst_n(rst_tx_n));
+    cdc_reset_sync #(.COPIES(2)) u_rst_tx (.clk(clk_tx), .arst_n(arst_tx_n & ~soft_rst[1]),
+                                           .rst_n({rst_tx1_n, rst_tx_n}));
     cdc_reset_sync u_rst_rx0    (.clk(clk_rx0),    .arst_n(arst_rx0_n    & ~soft_rst[2]), .rst_n(rst_rx0_n));
     cdc_reset_sync u_rst_rx1    (.clk(clk_rx1),    .arst_n(arst_rx1_n    & ~soft_rst[3]), .rst_n(rst_rx1_n));
     cdc_reset_sync #(.COPIES(2)) u_rst_sdram0 (.clk(clk_sdram0), .arst_n(arst_sdram0_n & ~soft_rst[4]),
@@ -460,7 +462,7 @@ module capua_core (
 
     eth_port #(.PORT(1)) u_eth1 (
         .clk(clk_core), .rst_n(rst_eth1_n),
-        .clk_tx(clk_tx), .clk_tx90(clk_tx90), .rst_tx_n(rst_tx_n),
+        .clk_tx(clk_tx), .clk_tx90(clk_tx90), .rst_tx_n(rst_tx1_n),
         .clk_rx(clk_rx1), .rst_rx_n(rst_rx1_n),
         .rgmii_txc(eth1_txc), .rgmii_tx_ctl(eth1_tx_ctl), .rgmii_txd(eth1_txd),
         .rgmii_rx_ctl(eth1_rx_ctl), .rgmii_rxd(eth1_rxd),

@@ -204,18 +204,22 @@ module eth_port #(
         .ev_frame(tx_ev_frame), .ev_bytes(tx_ev_bytes), .ev_cut(tx_ev_cut)
     );
 
+    // The RGMII pad registers take no reset. The TX pins follow the MAC's
+    // reset one clock later, and the RX MAC's input register is reset behind
+    // them. A reset net out to the pads was the worst tx and rx path of the
+    // routed image.
     genvar b;
     generate
         for (b = 0; b < 4; b = b + 1) begin : g_txd
             pio_ddr_out u_txd (
-                .clk(clk_tx), .rst(~rst_tx_n),
+                .clk(clk_tx), .rst(1'b0),
                 .d_rise(gmii_txd[b]), .d_fall(gmii_txd[b+4]), .q(rgmii_txd[b])
             );
         end
     endgenerate
 
     pio_ddr_out u_tx_ctl (
-        .clk(clk_tx), .rst(~rst_tx_n),
+        .clk(clk_tx), .rst(1'b0),
         .d_rise(gmii_tx_en), .d_fall(gmii_tx_en ^ gmii_tx_er), .q(rgmii_tx_ctl)
     );
 
@@ -235,14 +239,14 @@ module eth_port #(
     generate
         for (b = 0; b < 4; b = b + 1) begin : g_rxd
             pio_ddr_in u_rxd (
-                .clk(clk_rx), .rst(~rst_rx_n), .d(rgmii_rxd[b]),
+                .clk(clk_rx), .rst(1'b0), .d(rgmii_rxd[b]),
                 .q_rise(rxd_rise[b]), .q_fall(rxd_fall[b])
             );
         end
     endgenerate
 
     pio_ddr_in u_rx_ctl (
-        .clk(clk_rx), .rst(~rst_rx_n), .d(rgmii_rx_ctl),
+        .clk(clk_rx), .rst(1'b0), .d(rgmii_rx_ctl),
         .q_rise(rx_ctl_rise), .q_fall(rx_ctl_fall)
     );
 
