@@ -72,11 +72,11 @@ CI are recorded under `runs/`.
 | Channel balance at 2,048 and 1,792 byte buffer strides (review row 2) | `make test-top-balance` at e26560c: busy counts 2.2% and 0.6% apart; the runs fail on 2 and 0, and 3 and 0 late releases |
 | Index wrap through 65,535 to 0 at the top level | `make test-top-wrap` on 340dd46: every avail and used index of the four queues passed 65,535 and every used entry was checked; the run as a whole fails on 1 and 7 late releases, see Open |
 | Both clock-gate models, and a planted missing enable caught | `make test-top-gate` on 340dd46 (fault caught at 145.6 us, the short run with the gate checker errors 0) |
-| No unknown tile control output after reset in a four-state run | `make test-top-x` (Icarus) on 340dd46: 1,950 core cycles, errors 0 |
+| No unknown tile control output after reset in a four-state run | `make test-top-x` (Icarus) on d05b4a8 and on 340dd46: 1,950 core cycles, errors 0 |
 | Reposting agent unit bench from the specification, every ordering rule checked at the host-side port | `make test-agent`, in CI; `make test-agent-seeds` passes on seeds 1 to 16 and the bench built with `--coverage-line` passes on seed 1 (2348fd4: 2,094,763 requests and 48,529 passes judged); `make test-agent-faults` catches all 12 planted faults (2348fd4) |
-| Routed image meets every clock on the committed seed, hold included, and the bitstream packs (an earlier netlist; main is not routed, see Open) | `runs/2026-12-21-pnr-full-6` (84aa91b netlist, seed 1): core 53.51, tx 131.70, rx0 138.54, rx1 128.44, sdram0 155.67, sdram1 153.68, usb 130.84 MHz, no hold violation, `make bit SEED=1` packs; the other seeds are under Open |
-| Hold within every clock of the routed image (earlier netlists; main is not routed) | nextpnr's post-route hold analysis reports no violation on all four seeds of the 84aa91b image (worst hold slack derived from the SDF 0.317 to 0.359 ns, agreeing with `report.json` on all 34,463 single-endpoint nets); `scripts/pnr_summary.py` requires the post-route clock lines and fails on a violation block (`runs/2026-12-21-pnr-full-6`); seeds 2 and 3 of the 0c9802e image and seeds 3 and 4 of the 4b6349d image also have none (0.317 to 0.359 ns, `runs/2026-12-21-pnr-full-7`) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | `make test-cdc-netlist` (in CI) finds no crossing outside the table of `doc/clocks_resets.rst` on the netlist of 9bf1cf9 (its clean-clone CI run) and of 5aedd18; the routed bounds were checked on earlier netlists only, main is not routed: `make cdc-check` on all four seeds of the 84aa91b image: every crossing within its bound, the closest an emulator completion entry at 13.50 to 14.67 ns against 40 ns, and nextpnr's report agrees with the SDF sums on all 1,231 crossing pins (`runs/2026-12-21-pnr-full-6`); the four routed seeds of the seventh run the same (closest 12.88 ns against 40 ns), with nextpnr's report agreeing on all 1,231 and 1,301 crossing pins of the two netlists (`runs/2026-12-21-pnr-full-7`) |
+| Routed image meets every clock, hold included, and the bitstream packs (on netlists before main's; main's netlist of d05b4a8 is in the eleventh run, see Open) | `runs/2026-12-22-pnr-full-10`: the netlist of f61d0af (RTL of 60b1e8a) on seed 2: core 53.54, tx 145.26, rx0 173.07, rx1 145.29, sdram0 147.30, sdram1 144.38, usb 111.57 MHz; the TX-slice netlist of 9bf1cf9 on seed 3: core 52.96, tx 142.25, rx0 151.79, rx1 142.88, sdram0 143.51, sdram1 143.91, usb 119.09 MHz; no hold violation on either, `make bit` packs both. Earlier, the 84aa91b netlist on seed 1 (`runs/2026-12-21-pnr-full-6`) |
+| Hold within every clock of the routed image (netlists before main's) | nextpnr's post-route hold analysis reports no violation on every routed seed of the tenth run (seed 2 of f61d0af, seeds 1 to 3 of 9bf1cf9; worst hold slack from the SDF 0.317 to 0.359 ns, agreeing with `report.json` on all 36,863 and 37,011 single-endpoint nets, `runs/2026-12-22-pnr-full-10`), and on the routed seeds of the sixth and seventh runs; `scripts/pnr_summary.py` requires the post-route clock lines and fails on a violation block |
+| Every clock crossing listed, synchronized and bounded in the routed delays | `make test-cdc-netlist` (in CI) finds no crossing outside the table of `doc/clocks_resets.rst` on the netlist of 9bf1cf9 (its clean-clone CI run) and of 5aedd18; the routed bounds were checked on netlists before main's: `make cdc-check` on every routed seed of the tenth run (seed 2 of f61d0af, seeds 1 to 3 of 9bf1cf9): every crossing within its bound, the closest an emulator completion entry at 13.85 to 14.23 ns against 40 ns, nextpnr's report agreeing on all 1,935 crossing pins (`runs/2026-12-22-pnr-full-10`); `make cdc-check` on all four seeds of the 84aa91b image: every crossing within its bound, the closest an emulator completion entry at 13.50 to 14.67 ns against 40 ns, and nextpnr's report agrees with the SDF sums on all 1,231 crossing pins (`runs/2026-12-21-pnr-full-6`); the four routed seeds of the seventh run the same (closest 12.88 ns against 40 ns), with nextpnr's report agreeing on all 1,231 and 1,301 crossing pins of the two netlists (`runs/2026-12-21-pnr-full-7`) |
 | Every reset-domain crossing of the image listed with its reason | `make test-rdc-netlist` (in CI) on the netlists of a2b72df, of 60b1e8a and of 9bf1cf9 (their clean-clone CI runs): 122 findings, every one listed in `doc/clocks_resets.rst` (130 on bc5e1ec, before the statistics copies lost their reset), against 604 with 2 listed on 46f579e. The emulator's core reset empties its SDRAM-side queues synchronously (907f52c), its write slots take a registered write port (3a109fb), the port statistics are taken twice and used only when both copies agree (29028ad), and both dual-clock FIFOs reset each side by its own domain alone and learn of the far reset through a handshake (394b63f); the rows left are synchronizer first stages, the handshake's own flops and the RAM write enables. `make test-rdc-checks` passes and fails on its planted cases |
 | Reset handshake of the dual-clock FIFOs model-checked and tested | `make model`'s `fifo_reset`: 630,969 states, no error, 20 s, five broken copies caught (`runs/model`); `make test-cdc-fifo` (in CI) passes six clock ratios with 227 to 265 resets of each side and 104 to 127 of both a run; `make test-eth-fifo` with random resets of either side mid-frame; `make test-fifo-faults` (release set) |
 | Unit tests of every unit and specification-based tests by a second hand | `make unit`; `doc/verification_units.rst`; `make test-spec-faults` catches its planted faults but `hme-epoch`, whose lines are gone from `hme_sdc.v` |
@@ -84,14 +84,14 @@ CI are recorded under `runs/`.
 | Pin plan checked against the Trellis database, every port with LOCATE and IO_TYPE, the LPF regenerated from its generator | `make check-pins` |
 | Planted faults in the design and the constraints are caught by CI's checks | `make mutate` on `tests/mutations.tsv`, in CI (e271575) |
 | Line coverage of 90% of the simulated RTL | `make coverage`, in CI: 96.0% of 5,439 lines in the clean-clone CI run of 9bf1cf9, 96.0% (5,065 of 5,277 lines, 43 lines excluded with their reason) at 8e5f5dc; fails below 90% and on a file without data (`doc/verification.rst`) |
-| Smoke test on the synthesized netlist | `make test-netlist-smoke` passes on the RTL of 3fc21ed, which main's RTL has not changed since, and on d60b092 and the sources of 60b1e8a: the short run on the `synth_ecp5` netlist of `capua_core` has errors 0 with yosys's cell models and the project's models of the DP16KD, CLKDIVF, IDDRX1F and ODDRX1F cells, and the run with one netlist bit inverted fails (`runs/2026-12-21-netlist-smoke` describes the test); about 30 minutes, in the release set. On a2b72df's netlist with `-cmp2softlogic` it failed with 34 errors, see Known issues |
+| Smoke test on the synthesized netlist | `make test-netlist-smoke` passes on d05b4a8, on 3fc21ed (the TX slice), on d60b092 and on the sources of 60b1e8a: the short run on the `synth_ecp5` netlist of `capua_core` has errors 0 with yosys's cell models and the project's models of the DP16KD, CLKDIVF, IDDRX1F and ODDRX1F cells, and the run with one netlist bit inverted fails (`runs/2026-12-21-netlist-smoke` describes the test); about 30 minutes, in the release set. On a2b72df's netlist with `-cmp2softlogic` it failed with 34 errors, see Known issues |
 | Units timed alone with a third of margin | `runs/2026-12-21-unit-timing` (84aa91b and the fixes after it): tile units 77.99 MHz (registers) to 111.63 MHz (RX mover) against 66.7, the fetch slice 69.46 MHz after the hand-over fix of 2d12613; Ethernet port on seeds 1 to 4 with the TX register slice tx 181.8 to 205.4 and rx 210.8 to 228.9 MHz against 166.7 (3fc21ed, `doc/eth.rst`); bridge usb side 159.8 MHz against 133.3 and agent 75.5 MHz (2348fd4); the register block's bus read 7.59 ns against 15 ns in the routed SDF (fecc4ea); emulator core side 68.7 to 70.5 MHz (244e743) |
 
 ### Open
 
 | What | State |
 |---|---|
-| Full image meets every clock on the committed seed and one other | Not met. Ninth run (`runs/2026-12-22-pnr-full-9`): the logic was cut without moving a cycle (about 900 cells) and the netlist of a2b72df packed into 91% of the logic cells (76,805 of 83,640, against 93% at 5aedd18); seeds 1 to 5 were still in router1 when the session landed (20,623 to 56,448 arcs overused after 6,140 to 6,250 s, seed 2 clearing about 540 a minute), seed 6 was stopped. That netlist was made with `-cmp2softlogic`, which failed the netlist smoke test and was taken out again in 60b1e8a, whose netlist was not placed. So there are no routed clock, hold or crossing figures and no bitstream for main. The last routed figures are those of the sixth and seventh runs: on 84aa91b seed 1 met every clock and its bitstream packed, seeds 2 to 4 missed tx, rx0 or sdram1 (`runs/2026-12-21-pnr-full-6`); on 0c9802e and 4b6349d every routed seed missed tx (112.21 to 123.55 MHz against 125) (`runs/2026-12-21-pnr-full-7`). Further cuts need architecture changes (fewer emulator entries or their state in RAM, a shared result path in the context manager); a register slice between the TX FIFO and the MAC is the named fix for tx |
+| Full image meets every clock on the committed seed and one other | Not met yet for main. Tenth run (`runs/2026-12-22-pnr-full-10`, router1 7,078 to 10,614 s a seed at 92% of the logic cells): the netlist of f61d0af met every clock on seed 2 (seed 1 stopped); the netlist of 9bf1cf9, with the TX register slice between the frame FIFO and the MAC (3fc21ed), met every clock on seed 3, missed tx by 0.03 ns on seed 1 (124.61 MHz, the tx reset net to a TXD pad register) and core, sdram0 and sdram1 on seed 2 (49.72, 117.18 and 131.91 MHz); seed 4 was stopped. The tx reset net was the worst tx path on seeds 1 and 2, and the rx resets the worst rx paths, all out to the pads, so d05b4a8 builds the tx reset once per port and takes the reset off the RGMII pad registers. Its netlist (main's) is being placed and routed on seeds 1 to 4 in the eleventh run, with no routed figure yet |
 | Full-rate runs with late releases 0 | Not met. On e26560c: full64one 6 and 3 late releases, fullmix 443 and 423, balance2048 2 and 0, balance1792 3 and 0, full64 0 and 0 (`make tb-run-<run>`), fullwrap 1 and 7 (340dd46). At 244e743 full64one had 0 and 0 (`runs/2026-12-21-full-late`); a3b749a, with the second DQ register of 560743c, gave 7 and 1, and raising `SLACK_FIXED` to 10 for that cycle gave 4 and 3, so the cause of the few left in full64one is not settled. In fullmix most late reads are 192 to 256 bytes with little jitter that find a long access or a write under way |
 | Trace captures at line rate with no event lost and every request rebuilt (review row 12) | Not met on e26560c (`make test-top-trace`): the first capture of full64one, at the start of traffic, reads `LOST` 1 and one request is broken (1,189 whole, 170 cut at the end); 1,038 of its 1,189 requests sent an interrupt, where the reorderer's one open group leaves groups of one entry. The other three captures pass with `LOST` 0 and none broken (full64one steady state 1,140 from walk start; fullmix 805 whole and 769 from walk start), all are read out over USB as the PC does, and the rebuild rejects every planted fault (15 and 13 of them). On c9645bc all four captures passed with `LOST` 0 |
 | Round trip at the tile memory port within the specification's 200 core cycles | Not met. Every top-level run times each tile request since 41cf88b, and at 6d04894 only dry stays inside it (worst read and acknowledgement 200 and 198 cycles), and since the MDIO poll period was corrected in 9f86973 dry reaches 175 and 201; short reaches 217 and 207, resets 208 and 205, full64one 237 and 212, fullmix 276 and 257, the quick directed cases up to 316 (stall) (`runs/2026-12-21-round-trip`). The emulator's target marks the release, not the last beat at the port, so a read of n beats ends at +203 + n at the largest draw, the target is counted after the input stage, and responses queue after it. CI's short, dry, resets and quick cases print the figures with `+round_trip_enforce=0`, and `make test-top-round-trip` (release set) fails on them. The next fix is a target that leaves room for the port latency and the beats, counted from acceptance at the port |
@@ -105,13 +105,14 @@ CI are recorded under `runs/`.
 
 ### Known issues
 
-* Routing is slow at 84 to 90% of the logic cells: router1 needed 3,500 to
-  5,700 s per seed of the 84aa91b netlist on a shared machine. Router2 did
+* Routing is slow at 84 to 92% of the logic cells: router1 needed 3,500 to
+  5,700 s per seed of the 84aa91b netlist (84%) and 7,078 to 10,614 s per
+  seed at 92% (`runs/2026-12-22-pnr-full-10`), on a shared machine. Router2 did
   not converge on earlier netlists.
 * Block RAM is at 93% (195 of 208) against the requirements' 152, which
   pulls memories away from their logic.
-* The Ethernet domain resets are still one net each (650 to 700 flops); the
-  SDRAM domain reset has two copies since 5aedd18. The worst reset net of
+* The rx domain resets are one net each; the tx reset has one copy per
+  port since d05b4a8 and the SDRAM domain reset two copies since 5aedd18. The worst reset net of
   the core drives 1,194 pins against `make check-fanout`'s limit of 1,200 on
   the netlists of a2b72df, of 60b1e8a and of 9bf1cf9 (their clean-clone CI
   runs), where the
