@@ -321,9 +321,8 @@ the core domain, and no reset net reaches more than one unit. The largest
 copy, the register block's, resets about 1,160 flops. ``make check-fanout``
 checks in the synthesized image that the copies stay apart.
 
-The tx reset is built twice in the same way, one copy for each port, because
-in the routed image one net across both ports' MACs, FIFOs and pads set the
-worst tx path. The RGMII pad registers take no reset. The TX pins follow the
+The tx reset is built twice in the same way, one copy for each port, so that
+each port's TX logic has a reset net of its own that stays near it. The RGMII pad registers take no reset. The TX pins follow the
 MAC's reset one TX clock later, so a frame on the wire is still cut, and the
 RX MAC's input register is reset behind the RX pads.
 

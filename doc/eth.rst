@@ -30,8 +30,8 @@ so the pad reaches the CRC as zeros without a select on the state. A flop
 loaded with each word marks the word's last byte.
 
 In the full image the FIFO's output stage sits by its block RAMs and the MAC
-by the TXD pads, and routed seeds missed the TX clock on nets between the
-two. Words therefore pass through a register slice (``eth_tx_slice``) of two
+by the TXD pads, too far apart for a handshake through logic within one TX
+clock. Words therefore pass through a register slice (``eth_tx_slice``) of two
 words beside the MAC: the FIFO sees a ready that is a flop, and the MAC's
 ready reaches only the slice. The slice moves a word per clock, drops both
 words while the FIFO's read side is closed, and delays a frame by one TX
