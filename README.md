@@ -60,7 +60,7 @@ CI are recorded under `runs/`.
 
 | What | Evidence |
 |---|---|
-| CI on a clean clone with an empty HOME, within twenty minutes | `.ci/run` on a clean clone with an empty HOME passed on 9bf1cf9 in 774 s beside six place-and-route seeds (lint, every unit test, the crossing, reset-domain and fanout checks, short, dry, reset and the eight quick directed runs, line coverage, synthesis, pack and the planted faults); earlier on a2b72df in 1,085 s and on 60b1e8a in 1,300 s, over the twenty minutes |
+| CI on a clean clone with an empty HOME, within twenty minutes | `.ci/run` on a clean clone with an empty HOME passed on 6cefb63 in 653 s beside four place-and-route seeds and on 9bf1cf9 in 774 s beside six (lint, every unit test, the crossing, reset-domain and fanout checks, short, dry, reset and the eight quick directed runs, line coverage, synthesis, pack and the planted faults); earlier on a2b72df in 1,085 s and on 60b1e8a in 1,300 s, over the twenty minutes |
 | Murphi models of the virtqueue protocol and of the context pipeline pass | `make model`: 46,818,543 and 12,482,192 states, no error, 109 s and 24 s; 15 broken copies each stop on their expected error (`runs/model`) |
 | Short top-level run with the reference model checking every used entry, payload, index and notification, with stalls, malformed queues, a self-looping chain beside a good queue, an rx0 reset and drifting RX clocks | `make test-top-short`, in CI (e271575); the round trip figures it prints exceed the specification's bound, see Open |
 | Each domain reset alone in mid-traffic at the top level (sdram0, tx, rx1, usb, core), with an access in the first cycle after it | `make test-top-resets`, in CI (e271575); it failed from 941d1f5 on a race of the testbench at the core reset's edge, fixed in 84aa91b |
@@ -76,14 +76,14 @@ CI are recorded under `runs/`.
 | Reposting agent unit bench from the specification, every ordering rule checked at the host-side port | `make test-agent`, in CI; `make test-agent-seeds` passes on seeds 1 to 16 and the bench built with `--coverage-line` passes on seed 1 (2348fd4: 2,094,763 requests and 48,529 passes judged); `make test-agent-faults` catches all 12 planted faults (2348fd4) |
 | Routed image meets every clock, hold included, and the bitstream packs (on netlists before main's; main's netlist of d05b4a8 is in the eleventh run, see Open) | `runs/2026-12-22-pnr-full-10`: the netlist of f61d0af (RTL of 60b1e8a) on seed 2: core 53.54, tx 145.26, rx0 173.07, rx1 145.29, sdram0 147.30, sdram1 144.38, usb 111.57 MHz; the TX-slice netlist of 9bf1cf9 on seed 3: core 52.96, tx 142.25, rx0 151.79, rx1 142.88, sdram0 143.51, sdram1 143.91, usb 119.09 MHz; no hold violation on either, `make bit` packs both. Earlier, the 84aa91b netlist on seed 1 (`runs/2026-12-21-pnr-full-6`) |
 | Hold within every clock of the routed image (netlists before main's) | nextpnr's post-route hold analysis reports no violation on every routed seed of the tenth run (seed 2 of f61d0af, seeds 1 to 3 of 9bf1cf9; worst hold slack from the SDF 0.317 to 0.359 ns, agreeing with `report.json` on all 36,863 and 37,011 single-endpoint nets, `runs/2026-12-22-pnr-full-10`), and on the routed seeds of the sixth and seventh runs; `scripts/pnr_summary.py` requires the post-route clock lines and fails on a violation block |
-| Every clock crossing listed, synchronized and bounded in the routed delays | `make test-cdc-netlist` (in CI) finds no crossing outside the table of `doc/clocks_resets.rst` on the netlist of 9bf1cf9 (its clean-clone CI run) and of 5aedd18; the routed bounds were checked on netlists before main's: `make cdc-check` on every routed seed of the tenth run (seed 2 of f61d0af, seeds 1 to 3 of 9bf1cf9): every crossing within its bound, the closest an emulator completion entry at 13.85 to 14.23 ns against 40 ns, nextpnr's report agreeing on all 1,935 crossing pins (`runs/2026-12-22-pnr-full-10`); `make cdc-check` on all four seeds of the 84aa91b image: every crossing within its bound, the closest an emulator completion entry at 13.50 to 14.67 ns against 40 ns, and nextpnr's report agrees with the SDF sums on all 1,231 crossing pins (`runs/2026-12-21-pnr-full-6`); the four routed seeds of the seventh run the same (closest 12.88 ns against 40 ns), with nextpnr's report agreeing on all 1,231 and 1,301 crossing pins of the two netlists (`runs/2026-12-21-pnr-full-7`) |
-| Every reset-domain crossing of the image listed with its reason | `make test-rdc-netlist` (in CI) on the netlists of a2b72df, of 60b1e8a and of 9bf1cf9 (their clean-clone CI runs): 122 findings, every one listed in `doc/clocks_resets.rst` (130 on bc5e1ec, before the statistics copies lost their reset), against 604 with 2 listed on 46f579e. The emulator's core reset empties its SDRAM-side queues synchronously (907f52c), its write slots take a registered write port (3a109fb), the port statistics are taken twice and used only when both copies agree (29028ad), and both dual-clock FIFOs reset each side by its own domain alone and learn of the far reset through a handshake (394b63f); the rows left are synchronizer first stages, the handshake's own flops and the RAM write enables. `make test-rdc-checks` passes and fails on its planted cases |
+| Every clock crossing listed, synchronized and bounded in the routed delays | `make test-cdc-netlist` (in CI) finds no crossing outside the table of `doc/clocks_resets.rst` on the netlists of 6cefb63 and 9bf1cf9 (their clean-clone CI runs) and of 5aedd18; the routed bounds were checked on netlists before main's: `make cdc-check` on every routed seed of the tenth run (seed 2 of f61d0af, seeds 1 to 3 of 9bf1cf9): every crossing within its bound, the closest an emulator completion entry at 13.85 to 14.23 ns against 40 ns, nextpnr's report agreeing on all 1,935 crossing pins (`runs/2026-12-22-pnr-full-10`); `make cdc-check` on all four seeds of the 84aa91b image: every crossing within its bound, the closest an emulator completion entry at 13.50 to 14.67 ns against 40 ns, and nextpnr's report agrees with the SDF sums on all 1,231 crossing pins (`runs/2026-12-21-pnr-full-6`); the four routed seeds of the seventh run the same (closest 12.88 ns against 40 ns), with nextpnr's report agreeing on all 1,231 and 1,301 crossing pins of the two netlists (`runs/2026-12-21-pnr-full-7`) |
+| Every reset-domain crossing of the image listed with its reason | `make test-rdc-netlist` (in CI) on the netlists of a2b72df, 60b1e8a, 9bf1cf9 and 6cefb63 (their clean-clone CI runs): 122 findings, every one listed in `doc/clocks_resets.rst` (130 on bc5e1ec, before the statistics copies lost their reset), against 604 with 2 listed on 46f579e. The emulator's core reset empties its SDRAM-side queues synchronously (907f52c), its write slots take a registered write port (3a109fb), the port statistics are taken twice and used only when both copies agree (29028ad), and both dual-clock FIFOs reset each side by its own domain alone and learn of the far reset through a handshake (394b63f); the rows left are synchronizer first stages, the handshake's own flops and the RAM write enables. `make test-rdc-checks` passes and fails on its planted cases |
 | Reset handshake of the dual-clock FIFOs model-checked and tested | `make model`'s `fifo_reset`: 630,969 states, no error, 20 s, five broken copies caught (`runs/model`); `make test-cdc-fifo` (in CI) passes six clock ratios with 227 to 265 resets of each side and 104 to 127 of both a run; `make test-eth-fifo` with random resets of either side mid-frame; `make test-fifo-faults` (release set) |
 | Unit tests of every unit and specification-based tests by a second hand | `make unit`; `doc/verification_units.rst`; `make test-spec-faults` catches its planted faults but `hme-epoch`, whose lines are gone from `hme_sdc.v` |
 | A queue stop completes without RX traffic, and payload memory errors are reported | `make test-fetch` (stop done in 2 to 157 cycles with the hand-over blocked); a failed payload read or write completes with `WERR_MEM` and puts the queue in error (`make test-lane-mover-tx`, `test-lane-mover-rx`, `test-lane-cpl`) |
 | Pin plan checked against the Trellis database, every port with LOCATE and IO_TYPE, the LPF regenerated from its generator | `make check-pins` |
 | Planted faults in the design and the constraints are caught by CI's checks | `make mutate` on `tests/mutations.tsv`, in CI (e271575) |
-| Line coverage of 90% of the simulated RTL | `make coverage`, in CI: 96.0% of 5,439 lines in the clean-clone CI run of 9bf1cf9, 96.0% (5,065 of 5,277 lines, 43 lines excluded with their reason) at 8e5f5dc; fails below 90% and on a file without data (`doc/verification.rst`) |
+| Line coverage of 90% of the simulated RTL | `make coverage`, in CI: 95.9% of 5,439 lines in the clean-clone CI run of 6cefb63, 96.0% in that of 9bf1cf9, 96.0% (5,065 of 5,277 lines, 43 lines excluded with their reason) at 8e5f5dc; fails below 90% and on a file without data (`doc/verification.rst`) |
 | Smoke test on the synthesized netlist | `make test-netlist-smoke` passes on d05b4a8, on 3fc21ed (the TX slice), on d60b092 and on the sources of 60b1e8a: the short run on the `synth_ecp5` netlist of `capua_core` has errors 0 with yosys's cell models and the project's models of the DP16KD, CLKDIVF, IDDRX1F and ODDRX1F cells, and the run with one netlist bit inverted fails (`runs/2026-12-21-netlist-smoke` describes the test); about 30 minutes, in the release set. On a2b72df's netlist with `-cmp2softlogic` it failed with 34 errors, see Known issues |
 | Units timed alone with a third of margin | `runs/2026-12-21-unit-timing` (84aa91b and the fixes after it): tile units 77.99 MHz (registers) to 111.63 MHz (RX mover) against 66.7, the fetch slice 69.46 MHz after the hand-over fix of 2d12613; Ethernet port on seeds 1 to 4 with the TX register slice tx 181.8 to 205.4 and rx 210.8 to 228.9 MHz against 166.7 (3fc21ed, `doc/eth.rst`); bridge usb side 159.8 MHz against 133.3 and agent 75.5 MHz (2348fd4); the register block's bus read 7.59 ns against 15 ns in the routed SDF (fecc4ea); emulator core side 68.7 to 70.5 MHz (244e743) |
 
@@ -114,7 +114,7 @@ CI are recorded under `runs/`.
 * The rx domain resets are one net each; the tx reset has one copy per
   port since d05b4a8 and the SDRAM domain reset two copies since 5aedd18. The worst reset net of
   the core drives 1,194 pins against `make check-fanout`'s limit of 1,200 on
-  the netlists of a2b72df, of 60b1e8a and of 9bf1cf9 (their clean-clone CI
+  the netlists of a2b72df, 60b1e8a, 9bf1cf9 and 6cefb63 (their clean-clone CI
   runs), where the
   port statistics copies no longer take
   the core reset. Which reset net is worst moves with synthesis: with
