@@ -197,64 +197,70 @@ fail too.
 Routed figures
 ~~~~~~~~~~~~~~
 
-The figures below come from the netlist of 2847196 placed and routed by
-``make pnr SEED=3`` (router1, 5,659 s of routing) and read by
-``scripts/cdc_check.py routed`` as ``make cdc-check SEED=3`` runs it. Each
+The figures below come from the netlist of d05b4a8 placed and routed by
+``make pnr SEED=1`` (router1, 7,391 s of routing) and read by
+``scripts/cdc_check.py routed`` as ``make cdc-check SEED=1`` runs it. Each
 figure is the one its bound is about, the bit skew or the delay, worst over
 the instances of the row. The resets have no bound, and their worst delay is
-given for the record.
+given for the record. The table is generated from the seed's
+``cdc_check.txt`` by ``scripts/cdc_table.py``.
 
 ============================ ===================== ==========
-Crossing                     Routed bound          Seed 3, ns
+Crossing                     Routed bound          Seed 1, ns
 ============================ ===================== ==========
-TX frame FIFO write pointer  bit skew below 8 ns   0.76
-TX frame FIFO read pointer   bit skew below 20 ns  0.69
-RX frame FIFO read pointer   bit skew below 8 ns   0.86
+TX frame FIFO write pointer  bit skew below 8 ns   0.73
+TX frame FIFO read pointer   bit skew below 20 ns  0.89
+RX frame FIFO commit point   delay below 40 ns     1.56
+RX frame FIFO commit request delay below 20 ns     1.25
+RX frame FIFO commit ack     delay below 8 ns      1.42
+RX frame FIFO read pointer   bit skew below 8 ns   0.66
 frame FIFO data              inside the block RAM  -
-FIFO side resets             none                  4.65
-RX, TX counter request       delay below 20 ns     1.12
-RX, TX counter acknowledge   delay below 8 ns      1.14
-RX, TX counter values        delay below 40 ns     2.02
-RXC divided by eight         delay below 20 ns     0.92
-RGMII in-band status, 4 bits delay below 20 ns     1.26
-MDIO input                   delay below 20 ns     4.83
-request log write pointer    bit skew below 7.5 ns 0.32
-request log read pointer     bit skew below 20 ns  0.49
-request log entry (51 bits)  delay below 15 ns     1.70
-completion write pointer     bit skew below 20 ns  0.58
-completion read pointer      bit skew below 7.5 ns 0.62
-completion entry (8 bits)    delay below 40 ns     13.70
+FIFO peer cleared            delay below 7.5 ns    1.63
+FIFO peer reset              none                  3.17
+RX, TX counter request       delay below 20 ns     1.52
+RX, TX counter acknowledge   delay below 8 ns      1.38
+RX, TX counter values        delay below 40 ns     2.56
+RXC divided by eight         delay below 20 ns     1.55
+RGMII in-band status, 4 bits delay below 20 ns     1.68
+MDIO input                   delay below 20 ns     4.34
+BMSR shows link down         delay below 8 ns      1.45
+request log write pointer    bit skew below 7.5 ns 0.75
+request log read pointer     bit skew below 20 ns  0.75
+request log entry (51 bits)  delay below 15 ns     0.12
+completion write pointer     bit skew below 20 ns  0.56
+completion read pointer      bit skew below 7.5 ns 1.08
+completion entry (8 bits)    delay below 40 ns     13.24
 request and read data slots  inside the block RAM  -
-epoch and init done (3 bits) bit skew below 20 ns  0.57
-channel counters (128 bits)  bit skew below 20 ns  1.00
-counter clear                delay below 7.5 ns    1.17
-core alive                   none                  7.22
-PC words write pointer       bit skew below 20 ns  0.33
-PC words read pointer        bit skew below 10 ns  0.53
-words from the PC (33 bits)  delay below 40 ns     9.60
-reply words write pointer    bit skew below 10 ns  0.47
-reply words read pointer     bit skew below 20 ns  0.21
-reply and message words      delay below 20 ns     3.11
-soft reset write pointer     bit skew below 10 ns  0.32
-soft reset read pointer      bit skew below 20 ns  0.37
+epoch and init done (3 bits) bit skew below 20 ns  0.39
+channel counters (128 bits)  bit skew below 20 ns  1.22
+counter clear                delay below 7.5 ns    0.98
+core alive                   none                  2.73
+SDRAM alive                  delay below 20 ns     2.70
+PC words write pointer       bit skew below 20 ns  0.51
+PC words read pointer        bit skew below 10 ns  0.45
+words from the PC (33 bits)  delay below 40 ns     9.26
+reply words write pointer    bit skew below 10 ns  0.80
+reply words read pointer     bit skew below 20 ns  0.60
+reply and message words      delay below 20 ns     2.84
+soft reset write pointer     bit skew below 10 ns  0.36
+soft reset read pointer      bit skew below 20 ns  0.44
 soft reset requests (6 bits) delay below 20 ns     0.12
-core reset seen on usb       delay below 10 ns     1.78
-domain resets                none                  10.03
-soft reset state, wake-up    delay below 20 ns     3.16
-trigger input                delay below 20 ns     6.12
+core reset seen on usb       delay below 10 ns     2.29
+usb reset seen on core       none                  2.38
+domain resets                none                  9.92
+soft reset state, wake-up    delay below 20 ns     3.23
+trigger input                delay below 20 ns     6.23
 ============================ ===================== ==========
 
 Every crossing is within its bound. The closest are the completion entry, at
-13.70 ns of 40 ns, whose path runs from the distributed RAM through the
-emulator's response logic, and the trigger input, at 6.12 ns of 20 ns from
-its pad. All 1,152 figures that start at a flop or a pin equal an arrival in
+13.24 ns of 40 ns, whose path runs from the distributed RAM through the
+emulator's response logic, and the words from the PC, at 9.26 ns of 40 ns.
+All 1,936 figures that start at a flop or a pin equal an arrival in
 nextpnr's own report of the seed. nextpnr found no hold violation on this
-seed. The SDF's minimum delays give a worst hold slack of 0.358 ns over
-105,603 register inputs, at a write address of a distributed RAM in the
-fetch slice of lane 2, and the same sums with maximum routing equal
-nextpnr's arrivals on all 30,562 nets with one timed endpoint. Seed 1 of the
-same run was stopped while routing (87,484 arcs left after 4,507 s), so it
-has no figures.
+seed. The SDF's minimum delays give a worst hold slack of 0.359 ns over
+125,259 register inputs, and the same sums with maximum routing equal
+nextpnr's arrivals on all 37,010 nets with one timed endpoint. The other
+seeds are in ``runs/2026-12-23-pnr-full-11``.
 
 Completeness
 ~~~~~~~~~~~~
