@@ -57,8 +57,27 @@ at (5,52) by the pads and its length counter at (58,80), and the net between
 them takes 3.98 ns. The usb miss is a flop of the bridge's FIFO reset
 handshake feeding the logic in front of the USB output-enable pad register,
 8.09 ns of routing; the same path was 8.96 to 9.34 ns on the seeds of the
-tenth run. Seeds 2 and 4 were still in router1 when this record was written
-(59,827 and 17,920 arcs overused after about 8,050 s).
+tenth run. Seed 4 routed later, after 10,561 s of router1, and misses the same two
+clocks on the same paths (``make cdc-check SEED=4``)::
+
+    Clock  Target MHz  seed 4
+    core   50.00       58.03
+    tx     125.00      129.35
+    rx0    125.00      186.08
+    rx1    125.00      123.89 FAIL
+    sdram0 133.33      145.31
+    sdram1 133.33      142.05
+    usb    100.00      96.32 FAIL
+    hold   violations  0
+
+      rx1     8.07 ns (6.96 routing)  u_core.u_eth1.u_rx_mac.lane -> u_core.u_eth1.u_rx_mac.frame_long
+      usb    10.38 ns (8.01 routing)  u_core.u_bridge.u_up_fifo.u_rd_peer.u_peer_done.sync_stage[1] -> u_core.u_bridge.u_pins.u_oe_out.d
+
+    report.json: 1936 of 1936 crossing pins have the same arrival in nextpnr's own report
+    cdc_check: every crossing listed and within its bound
+
+Seed 2 was still in router1 when the session ended its runs (about 59,700
+arcs overused after 8,250 s), so it has no routed figures.
 
 What the run decided
 --------------------
@@ -68,9 +87,9 @@ What the run decided
   synchronizer (7.23 ns). tx is at 145.20 and 138.27 MHz, against 124.61 and
   128.67 MHz for the same seeds of the slice netlist.
 * Main's netlist meets every clock, hold and every crossing bound on the
-  committed seed. The requirement of a second seed out of three is met only
-  if seed 2 or 4 routes clean; seed 3 misses rx1 and usb on nets that cross
-  the die.
+  committed seed. The second seed out of three is not met: seeds 3 and 4
+  both miss rx1 and usb on the same two paths, which cross the die, and
+  seed 2 did not finish routing.
 * The paths that remain are spread by placement at 92% of the logic cells,
   the RX MAC between its pads and its FIFO, and the USB pad registers'
   input logic. The next fixes named by these reports are an RX register

@@ -60,7 +60,7 @@ CI are recorded under `runs/`.
 
 | What | Evidence |
 |---|---|
-| CI on a clean clone with an empty HOME, within twenty minutes | `.ci/run` on a clean clone with an empty HOME passed on 6cefb63 in 653 s beside four place-and-route seeds and on 9bf1cf9 in 774 s beside six (lint, every unit test, the crossing, reset-domain and fanout checks, short, dry, reset and the eight quick directed runs, line coverage, synthesis, pack and the planted faults); earlier on a2b72df in 1,085 s and on 60b1e8a in 1,300 s, over the twenty minutes |
+| CI on a clean clone with an empty HOME, within twenty minutes | `.ci/run` on a clean clone with an empty HOME passed on 93b05c1 in 673 s, on 6cefb63 in 653 s beside four place-and-route seeds and on 9bf1cf9 in 774 s beside six (lint, every unit test, the crossing, reset-domain and fanout checks, short, dry, reset and the eight quick directed runs, line coverage, synthesis, pack and the planted faults); earlier on a2b72df in 1,085 s and on 60b1e8a in 1,300 s, over the twenty minutes |
 | Murphi models of the virtqueue protocol and of the context pipeline pass | `make model`: 46,818,543 and 12,482,192 states, no error, 109 s and 24 s; 15 broken copies each stop on their expected error (`runs/model`) |
 | Short top-level run with the reference model checking every used entry, payload, index and notification, with stalls, malformed queues, a self-looping chain beside a good queue, an rx0 reset and drifting RX clocks | `make test-top-short`, in CI (e271575); the round trip figures it prints exceed the specification's bound, see Open |
 | Each domain reset alone in mid-traffic at the top level (sdram0, tx, rx1, usb, core), with an access in the first cycle after it | `make test-top-resets`, in CI (e271575); it failed from 941d1f5 on a race of the testbench at the core reset's edge, fixed in 84aa91b |
@@ -75,7 +75,7 @@ CI are recorded under `runs/`.
 | No unknown tile control output after reset in a four-state run | `make test-top-x` (Icarus) on d05b4a8 and on 340dd46: 1,950 core cycles, errors 0 |
 | Reposting agent unit bench from the specification, every ordering rule checked at the host-side port | `make test-agent`, in CI; `make test-agent-seeds` passes on seeds 1 to 16 and the bench built with `--coverage-line` passes on seed 1 (2348fd4: 2,094,763 requests and 48,529 passes judged); `make test-agent-faults` catches all 12 planted faults (2348fd4) |
 | Routed image meets every clock on the committed seed, hold included, and the bitstream packs | `runs/2026-12-23-pnr-full-11`: main's netlist (d05b4a8) on seed 1: core 53.98, tx 145.20, rx0 183.62, rx1 160.80, sdram0 152.14, sdram1 145.79, usb 109.40 MHz, no hold violation (worst hold slack 0.359 ns), `make bit SEED=1` packs. Earlier netlists: f61d0af on seed 2 and the TX-slice netlist of 9bf1cf9 on seed 3 also met every clock and packed (`runs/2026-12-22-pnr-full-10`) |
-| Hold within every clock of the routed image | nextpnr's post-route hold analysis reports no violation on both routed seeds of main's netlist (d05b4a8, seeds 1 and 3; worst hold slack from the SDF 0.359 ns, agreeing with `report.json` on all 37,010 single-endpoint nets, `runs/2026-12-23-pnr-full-11`), and on every routed seed of the tenth run (0.317 to 0.359 ns, `runs/2026-12-22-pnr-full-10`); `scripts/pnr_summary.py` requires the post-route clock lines and fails on a violation block |
+| Hold within every clock of the routed image | nextpnr's post-route hold analysis reports no violation on the three routed seeds of main's netlist (d05b4a8, seeds 1, 3 and 4; worst hold slack from the SDF 0.359 ns, agreeing with `report.json` on all 37,010 single-endpoint nets, `runs/2026-12-23-pnr-full-11`), and on every routed seed of the tenth run (0.317 to 0.359 ns, `runs/2026-12-22-pnr-full-10`); `scripts/pnr_summary.py` requires the post-route clock lines and fails on a violation block |
 | Every clock crossing listed, synchronized and bounded in the routed delays | `make test-cdc-netlist` (in CI) finds no crossing outside the table of `doc/clocks_resets.rst` on the netlists of 6cefb63 and 9bf1cf9 (their clean-clone CI runs) and of 5aedd18; `make cdc-check` on both routed seeds of main's netlist (d05b4a8, seeds 1 and 3): every crossing within its bound, the closest an emulator completion entry at 13.24 and 14.02 ns against 40 ns, nextpnr's report agreeing on all 1,936 crossing pins (`runs/2026-12-23-pnr-full-11`, the clock plan's routed-figures table gives seed 1); on every routed seed of the tenth run (seed 2 of f61d0af, seeds 1 to 3 of 9bf1cf9): every crossing within its bound, the closest an emulator completion entry at 13.85 to 14.23 ns against 40 ns, nextpnr's report agreeing on all 1,935 crossing pins (`runs/2026-12-22-pnr-full-10`); `make cdc-check` on all four seeds of the 84aa91b image: every crossing within its bound, the closest an emulator completion entry at 13.50 to 14.67 ns against 40 ns, and nextpnr's report agrees with the SDF sums on all 1,231 crossing pins (`runs/2026-12-21-pnr-full-6`); the four routed seeds of the seventh run the same (closest 12.88 ns against 40 ns), with nextpnr's report agreeing on all 1,231 and 1,301 crossing pins of the two netlists (`runs/2026-12-21-pnr-full-7`) |
 | Every reset-domain crossing of the image listed with its reason | `make test-rdc-netlist` (in CI) on the netlists of a2b72df, 60b1e8a, 9bf1cf9 and 6cefb63 (their clean-clone CI runs): 122 findings, every one listed in `doc/clocks_resets.rst` (130 on bc5e1ec, before the statistics copies lost their reset), against 604 with 2 listed on 46f579e. The emulator's core reset empties its SDRAM-side queues synchronously (907f52c), its write slots take a registered write port (3a109fb), the port statistics are taken twice and used only when both copies agree (29028ad), and both dual-clock FIFOs reset each side by its own domain alone and learn of the far reset through a handshake (394b63f); the rows left are synchronizer first stages, the handshake's own flops and the RAM write enables. `make test-rdc-checks` passes and fails on its planted cases |
 | Reset handshake of the dual-clock FIFOs model-checked and tested | `make model`'s `fifo_reset`: 630,969 states, no error, 20 s, five broken copies caught (`runs/model`); `make test-cdc-fifo` (in CI) passes six clock ratios with 227 to 265 resets of each side and 104 to 127 of both a run; `make test-eth-fifo` with random resets of either side mid-frame; `make test-fifo-faults` (release set) |
@@ -91,7 +91,7 @@ CI are recorded under `runs/`.
 
 | What | State |
 |---|---|
-| Full image meets every clock on the committed seed and one other | Half met. Eleventh run (`runs/2026-12-23-pnr-full-11`, main's netlist of d05b4a8, 92% of the logic cells): the committed seed 1 meets every clock with hold and every crossing bound, and its bitstream packs; seed 3 misses rx1 (117.26 MHz, the port 1 RX MAC split between its pads and its FIFO, 7.41 ns of routing) and usb (95.56 MHz, 8.09 ns of routing into the USB output-enable logic); seeds 2 and 4 were still in router1 at landing (59,827 and 17,920 arcs overused after about 8,050 s), so no second seed has met every clock yet. The TX register slice (3fc21ed) and the per-port tx reset without pad resets (d05b4a8) removed the tx misses of the seventh and tenth runs. The next fixes that the reports name are an RX register stage between the MAC and its FIFO and a register before the USB output-enable logic |
+| Full image meets every clock on the committed seed and one other | Not met for the second seed. Eleventh run (`runs/2026-12-23-pnr-full-11`, main's netlist of d05b4a8, 92% of the logic cells): the committed seed 1 meets every clock with hold and every crossing bound, and its bitstream packs; seed 3 misses rx1 (117.26 MHz, the port 1 RX MAC split between its pads and its FIFO, 7.41 ns of routing) and usb (95.56 MHz, 8.09 ns of routing into the USB output-enable logic); seed 4 misses the same two clocks on the same paths (rx1 123.89, usb 96.32 MHz); seed 2 did not finish routing in the session (about 59,700 arcs overused after 8,250 s), so no second seed meets every clock. The TX register slice (3fc21ed) and the per-port tx reset without pad resets (d05b4a8) removed the tx misses of the seventh and tenth runs. The next fixes that the reports name are an RX register stage between the MAC and its FIFO and a register before the USB output-enable logic |
 | Full-rate runs with late releases 0 | Not met. On e26560c: full64one 6 and 3 late releases, fullmix 443 and 423, balance2048 2 and 0, balance1792 3 and 0, full64 0 and 0 (`make tb-run-<run>`), fullwrap 1 and 7 (340dd46). At 244e743 full64one had 0 and 0 (`runs/2026-12-21-full-late`); a3b749a, with the second DQ register of 560743c, gave 7 and 1, and raising `SLACK_FIXED` to 10 for that cycle gave 4 and 3, so the cause of the few left in full64one is not settled. In fullmix most late reads are 192 to 256 bytes with little jitter that find a long access or a write under way |
 | Trace captures at line rate with no event lost and every request rebuilt (review row 12) | Not met on e26560c (`make test-top-trace`): the first capture of full64one, at the start of traffic, reads `LOST` 1 and one request is broken (1,189 whole, 170 cut at the end); 1,038 of its 1,189 requests sent an interrupt, where the reorderer's one open group leaves groups of one entry. The other three captures pass with `LOST` 0 and none broken (full64one steady state 1,140 from walk start; fullmix 805 whole and 769 from walk start), all are read out over USB as the PC does, and the rebuild rejects every planted fault (15 and 13 of them). On c9645bc all four captures passed with `LOST` 0 |
 | Round trip at the tile memory port within the specification's 200 core cycles | Not met. Every top-level run times each tile request since 41cf88b, and at 6d04894 only dry stays inside it (worst read and acknowledgement 200 and 198 cycles), and since the MDIO poll period was corrected in 9f86973 dry reaches 175 and 201; short reaches 217 and 207, resets 208 and 205, full64one 237 and 212, fullmix 276 and 257, the quick directed cases up to 316 (stall) (`runs/2026-12-21-round-trip`). The emulator's target marks the release, not the last beat at the port, so a read of n beats ends at +203 + n at the largest draw, the target is counted after the input stage, and responses queue after it. CI's short, dry, resets and quick cases print the figures with `+round_trip_enforce=0`, and `make test-top-round-trip` (release set) fails on them. The next fix is a target that leaves room for the port latency and the beats, counted from acceptance at the port |
