@@ -76,7 +76,7 @@ CI are recorded under `runs/`.
 | Reposting agent unit bench from the specification, every ordering rule checked at the host-side port | `make test-agent`, in CI; `make test-agent-seeds` passes on seeds 1 to 16 and the bench built with `--coverage-line` passes on seed 1 (2348fd4: 2,094,763 requests and 48,529 passes judged); `make test-agent-faults` catches all 12 planted faults (2348fd4) |
 | Routed image meets every clock on the committed seed, hold included, and the bitstream packs | `runs/2026-12-23-pnr-full-11`: main's netlist (d05b4a8) on seed 1: core 53.98, tx 145.20, rx0 183.62, rx1 160.80, sdram0 152.14, sdram1 145.79, usb 109.40 MHz, no hold violation (worst hold slack 0.359 ns), `make bit SEED=1` packs. Earlier netlists: f61d0af on seed 2 and the TX-slice netlist of 9bf1cf9 on seed 3 also met every clock and packed (`runs/2026-12-22-pnr-full-10`) |
 | Hold within every clock of the routed image | nextpnr's post-route hold analysis reports no violation on the three routed seeds of main's netlist (d05b4a8, seeds 1, 3 and 4; worst hold slack from the SDF 0.359 ns, agreeing with `report.json` on all 37,010 single-endpoint nets, `runs/2026-12-23-pnr-full-11`), and on every routed seed of the tenth run (0.317 to 0.359 ns, `runs/2026-12-22-pnr-full-10`); `scripts/pnr_summary.py` requires the post-route clock lines and fails on a violation block |
-| Every clock crossing listed, synchronized and bounded in the routed delays | `make test-cdc-netlist` (in CI) finds no crossing outside the table of `doc/clocks_resets.rst` on the netlists of 6cefb63 and 9bf1cf9 (their clean-clone CI runs) and of 5aedd18; `make cdc-check` on both routed seeds of main's netlist (d05b4a8, seeds 1 and 3): every crossing within its bound, the closest an emulator completion entry at 13.24 and 14.02 ns against 40 ns, nextpnr's report agreeing on all 1,936 crossing pins (`runs/2026-12-23-pnr-full-11`, the clock plan's routed-figures table gives seed 1); on every routed seed of the tenth run (seed 2 of f61d0af, seeds 1 to 3 of 9bf1cf9): every crossing within its bound, the closest an emulator completion entry at 13.85 to 14.23 ns against 40 ns, nextpnr's report agreeing on all 1,935 crossing pins (`runs/2026-12-22-pnr-full-10`); `make cdc-check` on all four seeds of the 84aa91b image: every crossing within its bound, the closest an emulator completion entry at 13.50 to 14.67 ns against 40 ns, and nextpnr's report agrees with the SDF sums on all 1,231 crossing pins (`runs/2026-12-21-pnr-full-6`); the four routed seeds of the seventh run the same (closest 12.88 ns against 40 ns), with nextpnr's report agreeing on all 1,231 and 1,301 crossing pins of the two netlists (`runs/2026-12-21-pnr-full-7`) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | `make test-cdc-netlist` (in CI) finds no crossing outside the table of `doc/clocks_resets.rst` on the netlists of 6cefb63 and 9bf1cf9 (their clean-clone CI runs) and of 5aedd18; `make cdc-check` on the three routed seeds of main's netlist (d05b4a8, seeds 1, 3 and 4): every crossing within its bound, the closest an emulator completion entry at 13.24, 14.02 and 14.93 ns against 40 ns, nextpnr's report agreeing on all 1,936 crossing pins (`runs/2026-12-23-pnr-full-11`, the clock plan's routed-figures table gives seed 1); on every routed seed of the tenth run (seed 2 of f61d0af, seeds 1 to 3 of 9bf1cf9): every crossing within its bound, the closest an emulator completion entry at 13.85 to 14.23 ns against 40 ns, nextpnr's report agreeing on all 1,935 crossing pins (`runs/2026-12-22-pnr-full-10`); `make cdc-check` on all four seeds of the 84aa91b image: every crossing within its bound, the closest an emulator completion entry at 13.50 to 14.67 ns against 40 ns, and nextpnr's report agrees with the SDF sums on all 1,231 crossing pins (`runs/2026-12-21-pnr-full-6`); the four routed seeds of the seventh run the same (closest 12.88 ns against 40 ns), with nextpnr's report agreeing on all 1,231 and 1,301 crossing pins of the two netlists (`runs/2026-12-21-pnr-full-7`) |
 | Every reset-domain crossing of the image listed with its reason | `make test-rdc-netlist` (in CI) on the netlists of a2b72df, 60b1e8a, 9bf1cf9 and 6cefb63 (their clean-clone CI runs): 122 findings, every one listed in `doc/clocks_resets.rst` (130 on bc5e1ec, before the statistics copies lost their reset), against 604 with 2 listed on 46f579e. The emulator's core reset empties its SDRAM-side queues synchronously (907f52c), its write slots take a registered write port (3a109fb), the port statistics are taken twice and used only when both copies agree (29028ad), and both dual-clock FIFOs reset each side by its own domain alone and learn of the far reset through a handshake (394b63f); the rows left are synchronizer first stages, the handshake's own flops and the RAM write enables. `make test-rdc-checks` passes and fails on its planted cases |
 | Reset handshake of the dual-clock FIFOs model-checked and tested | `make model`'s `fifo_reset`: 630,969 states, no error, 20 s, five broken copies caught (`runs/model`); `make test-cdc-fifo` (in CI) passes six clock ratios with 227 to 265 resets of each side and 104 to 127 of both a run; `make test-eth-fifo` with random resets of either side mid-frame; `make test-fifo-faults` (release set) |
 | Unit tests of every unit and specification-based tests by a second hand | `make unit`; `doc/verification_units.rst`; `make test-spec-faults` catches its planted faults but `hme-epoch`, whose lines are gone from `hme_sdc.v` |
