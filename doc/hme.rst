@@ -831,12 +831,14 @@ rule.
 At CAS latency 3 the SDRAM drives the first word of a READ sampled at time φ
 from tAC after its second clock edge after the READ until tOH after the
 third, that is from φ + 15.0 + 5.4 ns to φ + 22.5 + 2.5 ns after the launch
-edge plus the clock's output delay. The word reaches the input register
-4.0 + 0.5 + 1.0 ns later, so it is valid at the register from φ + 25.9 ns to
-φ + 30.5 ns. The capture edge 30 ns after the launch edge needs
-φ + 25.9 + 0.5 <= 30 and φ + 30.5 >= 30 + 0.5, so 0 <= φ <= 3.6 ns. Together
-with the command window, φ is between 2.0 and 3.6 ns, and we use 2.81 ns
-(135 degrees at 133.33 MHz), which leaves about 0.8 ns on each side. The
+edge plus the clock's output delay and one board trace out to the SDRAM.
+The word reaches the input register 4.0 + 0.5 + 1.0 ns later, crossing the
+board a second time, so it is valid at the register from φ + 26.4 ns
+(4.0 + 0.5 + 15.0 + 5.4 + 0.5 + 1.0) to φ + 31.0 ns. The capture edge 30 ns
+after the launch edge needs φ + 26.4 + 0.5 <= 30 and φ + 31.0 >= 30 + 0.5,
+so φ <= 3.1 ns. Together with the command window, φ is between 2.0 and
+3.1 ns, and we use 2.81 ns (135 degrees at 133.33 MHz), which leaves 0.81 ns
+below and 0.29 ns above. The
 capture edge is four edges after the launch edge, so ``RD_LAT`` is 5 in the
 image. The unit test and the top-level testbench run with the same value.
 
