@@ -12,6 +12,8 @@ int      queue_log2 = 6;
 int      queues_per_lane = 2;
 int      event_ahead = 3;
 int      rate_min_percent = 99;
+real     rate_bound [5];          // port 0 TX, port 0 RX, port 1 TX, port 1 RX, sum
+bit      rate_bound_given [5];
 bit      wrap_required;
 bit      traffic_done;
 bit      rx_keep_sending;
@@ -471,15 +473,15 @@ endtask
 
 // Rate over the middle 80% of one port's frames in one direction, against
 // the line rate of those same frames with 24 bytes of FCS, preamble and gap.
-function automatic void check_line_rate(string what, realtime times[$], int lengths[$]);
+function automatic bit check_line_rate(string what, realtime times[$], int lengths[$], output real percent);
     int first;
     int last;
     real ideal_ns;
     real achieved_ns;
-    real percent;
+    percent = 0.0;
     if (times.size() < 100) begin
         fail("ref", $sformatf("%s: %0d frames, too few to measure a rate", what, times.size()));
-        return;
+        return 0;
     end
     first = times.size() / 10;
     last = times.size() - 1 - times.size() / 10;
@@ -493,16 +495,48 @@ function automatic void check_line_rate(string what, realtime times[$], int leng
          (last - first) / achieved_ns * 1.0e3, (last - first) / ideal_ns * 1.0e3, percent));
     if (percent < rate_min_percent)
         fail("ref", $sformatf("%s at %0.2f%% of line rate, below %0d%%", what, percent, rate_min_percent));
+    return 1;
+endfunction
+
+// One line for each bound given, which test-top-full64-rate reads back. A
+// bound on a rate that could not be measured is not met.
+function automatic void check_rate_bound(string what, bit measured, real percent, real bound);
+    if (!measured) begin
+        note("ref", $sformatf("line-rate bound, %s: not measured against %0.2f%%, not met", what, bound));
+        fail("ref", $sformatf("%s: bound of %0.2f%% given, but the rate could not be measured", what, bound));
+    end else if (percent < bound) begin
+        note("ref", $sformatf("line-rate bound, %s: %0.2f%% against %0.2f%%, not met", what, percent, bound));
+        fail("ref", $sformatf("%s at %0.2f%% of line rate, below its bound of %0.2f%%", what, percent, bound));
+    end else
+        note("ref", $sformatf("line-rate bound, %s: %0.2f%% against %0.2f%%, met", what, percent, bound));
 endfunction
 
 function automatic void check_line_rates();
+    real percent [4];
+    bit measured [4];
+    real sum;
+    bit all_measured;
     for (int port = 0; port < 2; port++) begin
         int lengths[$];
-        check_line_rate($sformatf("port %0d TX", port), tx_wire_time[port], tx_wire_length[port]);
+        measured[2 * port] = check_line_rate($sformatf("port %0d TX", port), tx_wire_time[port],
+                                             tx_wire_length[port], percent[2 * port]);
         foreach (rx_taken_key[port][i])
             lengths.push_back(rx_expect.exists(rx_taken_key[port][i]) ? rx_expect[rx_taken_key[port][i]].size() : 0);
-        check_line_rate($sformatf("port %0d RX", port), rx_taken_at[port], lengths);
+        measured[2 * port + 1] = check_line_rate($sformatf("port %0d RX", port), rx_taken_at[port], lengths,
+                                                 percent[2 * port + 1]);
     end
+
+    // bounds given as plusargs
+    sum = 0.0;
+    all_measured = 1;
+    for (int i = 0; i < 4; i++) begin
+        sum += percent[i];
+        all_measured &= measured[i];
+        if (rate_bound_given[i])
+            check_rate_bound($sformatf("port %0d %s", i / 2, i % 2 ? "RX" : "TX"), measured[i], percent[i], rate_bound[i]);
+    end
+    if (rate_bound_given[4])
+        check_rate_bound("four directions", all_measured, sum, rate_bound[4]);
 endfunction
 
 // a TX frame can still be in the port FIFO after its used entry
@@ -756,6 +790,11 @@ initial begin
     void'($value$plusargs("queues_per_lane=%d", queues_per_lane));
     void'($value$plusargs("event_ahead=%d", event_ahead));
     void'($value$plusargs("rate_min_percent=%d", rate_min_percent));
+    rate_bound_given[0] = $value$plusargs("rate_bound_tx0=%f", rate_bound[0]);
+    rate_bound_given[1] = $value$plusargs("rate_bound_rx0=%f", rate_bound[1]);
+    rate_bound_given[2] = $value$plusargs("rate_bound_tx1=%f", rate_bound[2]);
+    rate_bound_given[3] = $value$plusargs("rate_bound_rx1=%f", rate_bound[3]);
+    rate_bound_given[4] = $value$plusargs("rate_bound_sum=%f", rate_bound[4]);
     void'($value$plusargs("rx_sample=%d", rx_sample));
     void'($value$plusargs("poll_cycles=%d", poll_cycles));
     void'($value$plusargs("single_desc=%d", single_desc));
