@@ -133,6 +133,54 @@ test-top-full: $(TB_DIR)/top/tb_top
 tb-run-%: $(TB_DIR)/top/tb_top
 	$(call tb_run,$<,$*)
 
+# The full64 run fails on other listed misses, so its PASS line cannot show
+# the rate. This target lets the run fail and then reads the five bound lines
+# of full64.args from its own log, which is removed first so that a run that
+# never starts cannot pass on an old log. RATE_ARGS go ahead of the file's
+# plusargs and override them.
+.PHONY: test-top-full64-rate test-rate-bound-check
+RATE_ARGS ?=
+
+tb-run-full64-rate: $(TB_DIR)/top/tb_top
+	$(call tb_run,$<,full64,full64_rate,$(RATE_ARGS))
+
+test-top-full64-rate: $(TB_DIR)/top/tb_top
+	rm -f $(TB_DIR)/full64_rate.log
+	$(MAKE) --no-print-directory tb-run-full64-rate || true
+	python3 scripts/rate_bound_check.py $(TB_DIR)/full64_rate.log
+
+# The log reader on its own cases: every good log must pass, every bad one
+# must fail with exit status 1 and its own FAIL line, and an empty or missing
+# log with exit status 2.
+RATE_CASES := tests/cases/tb/rate_bound
+RATE_BAD   := below:port+0+TX:+89.51%+is+below called_met:port+0+RX:+called+met cut:line+9+not+understood \
+              missing_rx1:port+1+RX:+no+bound+line missing_sum:four+directions:+no+bound+line \
+              not_measured:port+1+RX:+not+measured one_below:port+1+TX:+87.79%+is+below \
+              repeated:port+0+TX:+second+bound+line timeout:port+0+TX:+no+bound+line \
+              unparsed:line+8+not+understood zero_bound:port+1+TX:+bound+0.00%+is+not+above+zero
+
+test-rate-bound-check:
+	mkdir -p $(TB_DIR)
+	for f in $(RATE_CASES)/good_*.txt; do \
+	    python3 scripts/rate_bound_check.py $$f > $(TB_DIR)/rate_case.txt \
+	        || { cat $(TB_DIR)/rate_case.txt; echo "FAIL good log $$f rejected"; exit 1; }; \
+	    echo "$$f: $$(tail -1 $(TB_DIR)/rate_case.txt)"; \
+	done
+	test "$$(ls $(RATE_CASES)/bad_*.txt | wc -l)" = $(words $(RATE_BAD))
+	for entry in $(RATE_BAD); do \
+	    f=$(RATE_CASES)/bad_$${entry%%:*}.txt; expect=$$(echo $${entry#*:} | tr + ' '); \
+	    status=0; python3 scripts/rate_bound_check.py $$f > $(TB_DIR)/rate_case.txt || status=$$?; \
+	    if [ $$status -ne 1 ] || ! grep -q "^FAIL $$expect" $(TB_DIR)/rate_case.txt; then \
+	        cat $(TB_DIR)/rate_case.txt; echo "FAIL bad log $$f: exit status $$status, no '$$expect'"; exit 1; fi; \
+	    echo "$$f: $$(grep -m1 "^FAIL $$expect" $(TB_DIR)/rate_case.txt)"; \
+	done
+	for f in $(RATE_CASES)/empty.txt $(RATE_CASES)/no_such.txt; do \
+	    status=0; python3 scripts/rate_bound_check.py $$f > /dev/null 2>&1 || status=$$?; \
+	    [ $$status -eq 2 ] || { echo "FAIL unreadable log $$f: exit status $$status"; exit 1; }; \
+	done
+
+TOP_TESTS += test-rate-bound-check
+
 test-top-wrap: $(TB_DIR)/top/tb_top
 	$(call tb_run,$<,fullwrap)
 
