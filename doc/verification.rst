@@ -199,7 +199,7 @@ test-top-full    no    both ports at line rate in both directions at the        
                        worst-case round trip, the reposting agent keeping       only)
                        every queue full: 64-byte frames in one descriptor
                        (full64one), in chains of two or an indirect table
-                       (full64, rate reported, not bounded), and sizes 60 to
+                       (full64, bounded at lower rates, below), and sizes 60 to
                        1,514 with chains and indirect tables (fullmix), below.
                        Fails on a rate under 99% of line rate, on
                        ``RX_NOSPACE`` or ``LATE`` other than 0, and on every
@@ -350,7 +350,7 @@ full64one      64-byte frames, header and frame in one descriptor, the
                counts
 full64         64-byte frames in chains of two descriptors (header apart),
                in one chain out of four an indirect table of those two.
-               Its rates are reported but not bounded
+               Its rates are held only to the bounds below
 fullmix        frames of 60 to 1,514 bytes in chains of two to four
                descriptors or indirect tables of two to four, the shapes of
                the short run
@@ -423,6 +423,30 @@ and the balance runs), when a port drops a good RX frame for want of FIFO
 space (``RX_NOSPACE``), when either emulator counts a late release
 (``LATE``), when the agent stopped with an error, and on anything the short
 run fails on.
+
+A run can also be given a lower bound in percent for each direction
+(``+rate_bound_tx0``, ``+rate_bound_rx0``, ``+rate_bound_tx1``,
+``+rate_bound_rx1``) and for the sum of the four rates
+(``+rate_bound_sum``). For each bound given the testbench prints one line
+such as ``ref: line-rate bound, port 0 TX: 89.51% against 90.41%, not met``
+and fails the run when the rate is below it. A bound on a direction with too
+few frames to measure prints ``not measured`` and fails too, and the sum
+counts as unmeasured unless all four rates are measured. full64 carries the
+figures of its listed miss as bounds: TX 90.41 and 92.21%, RX 82.90 and
+82.26% and a sum of 347.78%. Because full64 also fails on ``RX_NOSPACE``,
+``LATE`` and the round trip, its result cannot show the bounds, so
+``make test-top-full64-rate`` runs it, lets it fail and passes only if the
+log holds exactly one line for each of the five bounds, each met
+(``scripts/rate_bound_check.py``). A missing, repeated or unreadable line
+fails it, as does a run that crashes or times out before the lines. The log
+is removed before the run, and ``RATE_ARGS`` puts plusargs ahead of the
+file's, which override it. The target takes about 80 s and is not in CI.
+``test-rate-bound-check`` (in CI) runs the log reader on the logs in
+``tests/cases/tb/rate_bound``. The two with every bound met must pass. The
+eleven bad ones (bounds below, not measured, missing, repeated, cut short or
+unreadable, a line called met under its bound, a bound of zero, a run timed
+out before the lines) must each fail with their own message, and an empty or
+missing log with exit status 2.
 
 Each run prints, over the traffic from 100 us after its start, where the tile
 waits (as before: per lane the cycles with no walk offered to the mover, with
@@ -1688,6 +1712,16 @@ A second copy whose snoop leaves out the last byte of the 1,000th RX mover
 write failed at 630 us with ``queue 5: 1 of the 72 bytes of RX head 211 were
 never written by the mover``. The 64-byte runs fail the rate check on the
 design as it is, which is the listed miss below.
+
+The full64 bounds were first run on the design of 8c51996 with ``make
+test-top-full64-rate`` (seed 11), recorded in ``runs/2026-12-23-full64-rate``.
+All five lines read ``not met`` and the target failed. The same run passed
+with every bound loosened (80% a direction, 320% for the sum, through
+``RATE_ARGS``), and failed on port 0 TX alone with that bound raised to 99%.
+The reader failed that passing log with its port 1 RX line taken out, and
+with the log cut before the rate lines. A run of the full64 inputs with 300
+TX frames a queue and 50 RX frames a port printed ``not measured`` for both
+RX bounds and the sum, and failed on them.
 
 Round trip results
 ~~~~~~~~~~~~~~~~~~
