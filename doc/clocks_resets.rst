@@ -38,7 +38,7 @@ The cells are in ``rtl/common``: ``cdc_sync`` (flop chain per bit, two
 stages), ``cdc_pulse`` (toggle through ``cdc_sync``), ``cdc_reset_sync``
 (asynchronous assertion, release through three flops) and
 ``cdc_async_fifo`` (Gray pointers through four flops, entries in distributed
-RAM written from a register stage) and ``cdc_reset_peer`` (the reset
+RAM written at a copy of the write pointer without reset) and ``cdc_reset_peer`` (the reset
 handshake of both dual-clock FIFOs, described under Resets). The table lists
 every crossing of the image. The Cells column gives the instances (or, for
 held data, the source register) that carry it, and the last column the bound
@@ -489,14 +489,18 @@ Loader                                                                     Sourc
                                                                                                                                          ``sdram?_locked``,                A far reset that cuts it leaves a value that
                                                                                                                                          ``u_core.u_bridge.soft_rst_usb*`` the read side clears before any word reaches
                                                                                                                                                                            the head
-``u_core.*.u_*_fifo.storage``                                              ``u_core.*.u_*_fifo.write_en``                                ``btn_n``, ``root_locked``,       write enable of a FIFO distributed RAM, whose
-                                                                                                                                         ``usb_locked``,                   address and data come from registers without
-                                                                                                                                         ``sdram?_locked``,                reset, so a write that the own reset cuts can
-                                                                                                                                         ``u_core.u_bridge.soft_rst_usb*`` only land in a slot that is not yet published
-``u_core.u_channel?.u_completion_fifo.storage``                            ``u_core.u_channel?.u_completion_fifo.(cdc_async_fifo.v:80)`` ``btn_n``, ``root_locked``,       the same write enable, named by its block
-                                                                                                                                         ``usb_locked``,                   because synthesis dropped its name in this
-                                                                                                                                         ``sdram?_locked``,                FIFO
-                                                                                                                                         ``u_core.u_bridge.soft_rst_usb*``
+``u_core.*.u_*_fifo.storage``                                              ``u_core.*.u_*_fifo.u_wr_peer``,                              ``btn_n``, ``root_locked``,       write enable of a FIFO distributed RAM, from
+                                                                           ``u_core.*.u_*_fifo.u_rd2wr``,                                ``usb_locked``,                   the open flag, the full compare and the write
+                                                                           ``u_core.*.u_*_fifo.(cdc_async_fifo.v:78)``                   ``sdram?_locked``,                pointer. The address is a copy of the pointer
+                                                                                                                                         ``u_core.u_bridge.soft_rst_usb*`` without reset, so a write that the own reset
+                                                                                                                                                                           cuts lands only in the entry after the
+                                                                                                                                                                           published ones, whose pointer that reset
+                                                                                                                                                                           clears
+``u_core.*.u_*_fifo.storage``                                              ``u_core.u_bridge.u_pins``, ``u_core.u_bridge.u_cmd``,        ``btn_n``, ``root_locked``,       write data and valid of a FIFO entry, from the
+                                                                           ``u_core.u_bridge.u_core_rst_usb``,                           ``usb_locked``,                   writer's own domain, so the same rule holds
+                                                                           ``u_core.u_bridge.soft_issue``, ``u_core.u_rst_core``,        ``sdram?_locked``,
+                                                                           ``u_core.u_channel?.u_sdc.done_tag``,                         ``u_core.u_bridge.soft_rst_usb*``
+                                                                           ``u_core.u_channel?.u_sdc.(hme_sdc.v:1289)``
 ``u_core.u_bridge.u_busy_core``                                            ``u_core.u_bridge.soft_busy_usb``                             ``btn_n``, ``root_locked``,       first stage of a two-flop synchronizer, whose
                                                                                                                                          ``usb_locked``,                   source changes at any point of its clock
                                                                                                                                          ``sdram?_locked``,                period anyway, and only the last stage is used

@@ -18,7 +18,7 @@ its slot as the beats arrive, and the controller writes read data into the
 read slot. Only the entry number, address and length cross to the SDRAM
 domain, through a 16-deep ``cdc_async_fifo``, and only the entry number comes
 back, through a 64-deep one. The slot is always written before the FIFO entry
-that hands it over, so the two-flop pointer synchronizer orders the data too.
+that hands it over, so the pointer synchronizer orders the data too.
 
 The per-entry metadata is kept in three more block RAMs of 64 entries. One
 holds the channel address and last byte and is read when the entry is
@@ -57,7 +57,7 @@ discards the values drawn so far.
 The core side also keeps the work queued in the SDRAM domain: every access
 sent and not yet completed counts its bursts plus one for its row and
 turnaround, taken from a 64 x 4 table of burst counts written at acceptance.
-While that sum is above ``WORK_LIMIT`` (48, a register), ``treq_ready`` is
+While that sum is above ``WORK_LIMIT`` (50, a register), ``treq_ready`` is
 held low, so the tile offers its next request again later instead of having
 it accepted into a queue that cannot meet its target. The flag is a
 register, so ``treq_ready`` still comes from flip-flops only. Host requests
@@ -180,10 +180,10 @@ that is not spent waiting and the access's own bursts:
 Part of the round trip                     Core    Units
                                            cycles
 ========================================== ======= ======================
-request crossing, intake and arrival       about 5
+request crossing, intake and arrival       about 6
 tree, pick, sel, nxt and cur with no wait  about 4
 read capture (``RD_LAT`` + 1, four words)  about 4
-completion crossing and the done flag      about 4
+completion crossing and the done flag      about 6
 fixed part (``SLACK_FIXED``)               18      9
 one burst of four ``sd_clk`` cycles        1.5     3/4, rounded up per
                                                    access
@@ -195,7 +195,12 @@ the tree and the command decisions were pipelined for timing (commit
 6fe44d4), which added about four ``sd_clk`` cycles, and 8 until the table
 read moved to the cycle after the pick and the write-queue heads were
 registered (56ba1d5). With 8 units, commit b10a4d2 released one read late
-on seed 14 of the unit mix. Host requests, replays and requests already past
+on seed 14 of the unit mix. The four-flop pointer synchronizers of the two
+FIFOs add two ``sd_clk`` cycles to the request crossing and two core cycles
+to the completion crossing, so the parts now come to about 20 core cycles.
+A fixed part of 10 units lowered the rate of the 64-byte runs and did not
+lower the late releases (``runs/2026-12-23-fifo-latency``), so it stays
+at 9. Host requests, replays and requests already past
 their target arrive due. They take ``RUN_SLACK`` (24 units) and keep it, so a
 tile access with less slack left goes ahead of them and one with more waits
 for them.
@@ -744,7 +749,13 @@ go, and two arrived with 37 and 43 units and waited about 220 ``sd_clk``
 cycles behind seven accesses picked at 0 to 4 units. The limit of 48 was
 chosen from the measured queued work of ``full64one`` before the limit,
 which stayed below 48 for 90% of the steady-state time and for 15% of the
-first 600 us. At 64 the probed run still released 29 and 19 late.
+first 600 us. At 64 the probed run still released 29 and 19 late. Those
+figures were taken with two-flop pointer synchronizers in the channel's
+FIFOs. The sum also counts an access while it crosses, and the four-flop
+ones hold each access 55 ns (2.75 core cycles) longer there. At 64-byte
+line rate a channel takes about 0.85 units a core cycle (4.7 bursts and 2.5
+accesses a packet, 0.119 packets a core cycle), so about two more units sit
+in the crossings, and the default is 50.
 
 In ``fullmix`` the late reads are different. They arrived with a median 8
 units and waited only one access in the pool, but 256-byte reads with

@@ -439,7 +439,7 @@ f09   frame FIFO rollback ignored                                             ca
 f10   frame FIFO head kept valid through a read-side reset                    caught, 10 and 4        frame 8 read from position 6
 f11   whole-frame commit point kept on the read side through a reset          equivalent              the clear zeroes it before the side opens
 f12   frame FIFO commit point kept on the write side through a reset          equivalent              the clear zeroes it before the side opens
-f13   write pointer kept through a reset                                      gone                    gone in 394b63f, realigned (f51)
+f13   write pointer kept through a reset                                      survives                needs a mixed capture of its clear after a short reset
 f14   read address kept through a reset                                       equivalent              the clear zeroes it before the side opens
 f15   write pointer reaches the read side 10 clocks late                      gone                    gone in 394b63f, cdc_ptr_sync (f52)
 f16   word stored with its data changed                                       gone                    gone in 394b63f, write stage (f53)
@@ -466,20 +466,20 @@ f36   whole-frame request toggle not held while the read side is closed       su
 f37   frame FIFO issues reads while closed                                    equivalent              nothing to issue while closed
 f38   frame FIFO loads its head while closed                                  equivalent              nothing to load while closed
 f39   frame FIFO write side accepts while closed                              survives                as f25
-f40   word FIFO write stage takes the live pointer for its address            caught, 4 and 4         unknown word read
+f40   word FIFO write stage takes the live pointer for its address            gone                    gone with the write stage (f77)
 f41   frame FIFO write stage takes the live pointer for its address           caught, 10 and 4        popped xxxxxxxxx, expected a00000000
 f42   word FIFO read side runs through its own reset                          caught, 4 and 4         rd_valid high just after rd_rst_n asserted
 f43   frame FIFO read side runs through its own reset                         caught, 10 and 4        word of frame 1, cut by a reset, read
 f44   word FIFO read side accepts a pop while closed                          equivalent              the FIFO is empty while closed
 f45   word FIFO read address kept through a clear                             caught, 4 and 4         word 94 written before a reset, read too late
-f46   word FIFO write pointer kept through a clear                            caught, 4 and 4         word 276 written before a reset, read too late
+f46   word FIFO write pointer kept through a clear                            gone                    gone with the write stage (f79)
 f47   frame FIFO head kept valid through a clear                              caught, 10 and 4        rd_valid still high 6 read clocks after the write-side reset asserted
 f48   frame FIFO commit point kept through a clear                            caught, 10 and 4        word 1009b009b was never written
 f49   frame FIFO write side accepts during a clear                            caught, 10 and 4        wr_ready high 7 write clocks into a read-side reset
 f50   word FIFO pointer synchronizers two stages deep                         survives                needs a mixed capture of the far pointer
-f51   word FIFO write pointer kept through a reset                            equivalent              the clear zeroes it before the peer sees done
+f51   word FIFO write pointer kept through a reset                            gone                    gone with the write stage (f13)
 f52   word FIFO write pointer reaches the read side 8 clocks late             caught, 4 and 4         word 65 not read within 8 read clocks
-f53   word stored with its data changed                                       caught, 4 and 4         words 0 to 0 lost outside a reset
+f53   word stored with its data changed                                       gone                    gone with the write stage (f76)
 f54   frame FIFO read side opens without the write side's done                caught, 10 and 4        frame 324 read after frame 324
 f55   peer's done kept through the side's clear, word FIFO                    survives                needs a late capture of done (model trace)
 f56   peer's done kept through the side's clear, frame FIFO                   survives                as f55
@@ -492,7 +492,7 @@ f62   word FIFO read side pops an empty FIFO                                  ca
 f63   whole-frame commit point kept on the read side while it is down         caught, whole, 4 and 10 words left after the reset
 f64   frame FIFO commit point one word short                                  caught, 10 and 4        a committed word never read
 f65   word FIFO read pointer crosses in binary                                caught, 4 and 4         words 59 to 74 lost outside a reset
-f66   word FIFO write pointer crosses in binary                               caught, 4 and 4         word 55 read after word 78
+f66   word FIFO write pointer crosses in binary                               gone                    gone with the write stage (f78)
 f67   word FIFO full compare inverts only the top bit                         caught, 4 and 4         words 63 to 78 lost outside a reset
 f68   frame FIFO returned pointer decoded only within groups of four          caught, 10 and 4        testbench time-out at 5 ms
 f69   word FIFO pointer synchronizers one stage deep                          caught, 4 and 4         word 675 read after word 690
@@ -502,9 +502,15 @@ f72   frame FIFO published pointer crosses in binary                          ca
 f73   done not cleared by the peer's reset, frame FIFO                        survives                harmful window reached rarely (see f54)
 f74   alive_second ignores alive_first, word FIFO                             caught, 4 and 4         rd_valid high 7 read clocks into a write-side reset
 f75   side never cleared by the handshake, frame FIFO                         caught, 10 and 4        rd_valid still high 6 read clocks after the write-side reset asserted
+f76   word stored with its data changed                                       caught, 4 and 4         words 0 to 0 lost outside a reset
+f77   word FIFO entry written at the live pointer                             survives                needs a write on the edge of the own reset
+f78   word FIFO write pointer crosses in binary                               caught, 4 and 4         word 71 read after word 79
+f79   word FIFO write pointer kept through a clear                            caught, 4 and 4         word 278 read after word 278
+f80   word FIFO entry address one write behind                                caught, 4 and 4         words 2 to 2 lost outside a reset
+f81   word FIFO write address kept through a reset                            equivalent              the clear zeroes it before the side opens
 ===== ======================================================================= ======================= =====================================================================
 
-The equivalent rows fall into three groups. f11, f12, f14 and f51 keep a
+The equivalent rows fall into three groups. f11, f12, f14 and f81 keep a
 register through the side's own reset, but the clear zeroes it in the two or
 more clocks after that reset, before the side opens or the peer sees its
 ``done``. f37, f38 and f44 drop a gate that a closed side does not need,
@@ -514,12 +520,12 @@ pointer unheld, which only decides room in a FIFO that is empty when the
 side opens, so a stale copy can only stall the writer. These reasons were
 worked out by hand from the RTL and were not checked by a tool.
 
-Twelve of the survivors share one cause. The testbenches run in Icarus with
+Fourteen of the survivors share one cause. The testbenches run in Icarus with
 zero delay, so every flop on a crossing samples its source cleanly on the
-clock edge. The rules that f25, f27, f28, f34, f36, f39, f50, f55, f56, f60,
-f70 and f71 take out guard against a far pointer or flag that is captured a
-clock late or with mixed bits, against a far reset that arrives late, or
-against a metastable ``alive_first``, and none of that happens in these
+clock edge. The rules that f13, f25, f27, f28, f34, f36, f39, f50, f55, f56,
+f60, f70, f71 and f77 take out guard against a far pointer or flag that is
+captured a clock late or with mixed bits, against a far reset that arrives
+late or lands on a write, or against a metastable ``alive_first``, and none of that happens in these
 benches. ``model/fifo_reset.m`` does model late capture, reset skew and
 mixed pointers, and the clock and reset plan (section "FIFO reset
 handshake") records a counterexample for each of its rules taken out, but
@@ -527,7 +533,7 @@ that checks the model and not this RTL. For f55 we made the same change in a
 copy of the model, which stops in 2,337 states on "opened before the peer
 cleared": the peer's reset reaches the side late, and a ``done`` from before
 it is captured late and held through the clear. f25 and f39 also pass a hand
-run of the frame FIFO testbench at 4 and 16 ns half periods. The thirteenth,
+run of the frame FIFO testbench at 4 and 16 ns half periods. The fifteenth,
 f73, is a coverage gap. Both sides then open without the peer's new
 ``done``, which f54 shows is harmful on the read side, but the reset cases
 reach that window rarely (f54 is first caught at frame 324 of the 10 and 4

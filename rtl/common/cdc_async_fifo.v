@@ -4,10 +4,10 @@
 // both sides have cleared. A reset of either side therefore empties the
 // FIFO, and neither side accepts or offers a word while it is closed.
 //
-// A write goes through a register stage: the entry is written from an
-// address and data register that have no reset, and the pointer moves one
-// clock later, so a write that the own reset cuts short lands only in a slot
-// that was never published.
+// An entry is written at a copy of the write pointer that has no reset, and
+// the published pointer moves on the same edge. A write that the own reset
+// cuts short therefore lands in the entry after the published ones, because
+// the reset has cleared the published pointer by then.
 
 module cdc_async_fifo #(
     parameter WIDTH = 32,
@@ -65,32 +65,23 @@ module cdc_async_fifo #(
     assign wr_ready = wr_open & ~wr_full;
     wire wr_fire = wr_valid & wr_ready;
 
-    // write stage
-    reg [AW-1:0]  write_addr;
-    reg [WIDTH-1:0] write_data;
-    reg           write_en;
+    // entry write
+    reg  [AW-1:0] write_addr;
+    wire [AW:0]   wr_bin_d = wr_clear ? {(AW+1){1'b0}} : wr_fire ? wr_bin_next : wr_bin;
 
     always @(posedge wr_clk) begin
-        write_addr <= wr_bin[AW-1:0];
-        write_data <= wr_data;
-        if (write_en)
-            storage[write_addr] <= write_data;
+        write_addr <= wr_bin_d[AW-1:0];
+        if (wr_fire)
+            storage[write_addr] <= wr_data;
     end
 
     always @(posedge wr_clk or negedge wr_side_rst_n) begin
         if (!wr_side_rst_n) begin
-            write_en <= 1'b0;
-            wr_bin   <= {(AW+1){1'b0}};
-            wr_gray  <= {(AW+1){1'b0}};
-        end else if (wr_clear) begin
-            write_en <= 1'b0;
-            wr_bin   <= {(AW+1){1'b0}};
-            wr_gray  <= {(AW+1){1'b0}};
+            wr_bin  <= {(AW+1){1'b0}};
+            wr_gray <= {(AW+1){1'b0}};
         end else begin
-            write_en <= wr_fire;
-            if (wr_fire)
-                wr_bin <= wr_bin_next;
-            wr_gray <= gray(wr_bin);
+            wr_bin  <= wr_bin_d;
+            wr_gray <= gray(wr_bin_d);
         end
     end
 

@@ -1040,7 +1040,7 @@ module hme_front #(
             jitter_range   <= 12'd150;
             jitter_mask    <= smear(12'd150);
             lead_cycles    <= 12'd160;
-            work_limit     <= 11'd48;
+            work_limit     <= 11'd51;
             seed           <= 32'd1;
             clear_counters <= 1'b0;
             jit_flush      <= 1'b0;

@@ -539,7 +539,7 @@ module hme_tb;
         reg_expect(1, 12'h000, 32'h484D4501);
         reg_expect(0, 12'h010, 50);
         reg_expect(0, 12'h014, 150);
-        reg_expect(0, 12'h020, 48);
+        reg_expect(0, 12'h020, 51);
         rb(0, 0, 12'h0FC, 0, rd, er);
         if (!er) fail("unlisted register did not return an error");
         rb(0, 1, 12'h040, 1, rd, er);
