@@ -57,7 +57,7 @@ discards the values drawn so far.
 The core side also keeps the work queued in the SDRAM domain: every access
 sent and not yet completed counts its bursts plus one for its row and
 turnaround, taken from a 64 x 4 table of burst counts written at acceptance.
-While that sum is above ``WORK_LIMIT`` (50, a register), ``treq_ready`` is
+While that sum is above ``WORK_LIMIT`` (51, a register), ``treq_ready`` is
 held low, so the tile offers its next request again later instead of having
 it accepted into a queue that cannot meet its target. The flag is a
 register, so ``treq_ready`` still comes from flip-flops only. Host requests
@@ -198,8 +198,8 @@ registered (56ba1d5). With 8 units, commit b10a4d2 released one read late
 on seed 14 of the unit mix. The four-flop pointer synchronizers of the two
 FIFOs add two ``sd_clk`` cycles to the request crossing and two core cycles
 to the completion crossing, so the parts now come to about 20 core cycles.
-A fixed part of 10 units lowered the rate of the 64-byte runs and did not
-lower the late releases (``runs/2026-12-23-fifo-latency``), so it stays
+A fixed part of 10 or 11 units lowered the rate of the 64-byte runs with
+about as many late releases (``runs/2026-12-23-fifo-latency``), so it stays
 at 9. Host requests, replays and requests already past
 their target arrive due. They take ``RUN_SLACK`` (24 units) and keep it, so a
 tile access with less slack left goes ahead of them and one with more waits
@@ -754,8 +754,10 @@ figures were taken with two-flop pointer synchronizers in the channel's
 FIFOs. The sum also counts an access while it crosses, and the four-flop
 ones hold each access 55 ns (2.75 core cycles) longer there. At 64-byte
 line rate a channel takes about 0.85 units a core cycle (4.7 bursts and 2.5
-accesses a packet, 0.119 packets a core cycle), so about two more units sit
-in the crossings, and the default is 50.
+accesses a packet, 0.119 packets a core cycle), so about 2.4 more units sit
+in the crossings. Of 50 and 51, 51 gave the higher rate in the 64-byte runs
+with as many late releases (``runs/2026-12-23-fifo-latency``), and it is the
+default.
 
 In ``fullmix`` the late reads are different. They arrived with a median 8
 units and waited only one access in the pool, but 256-byte reads with

@@ -121,7 +121,7 @@ tile-side input in the same cycle.
 
 ``treq_ready`` is also low while the work queued in the SDRAM domain is above
 ``WORK_LIMIT``. Every request sent to the SDRAM domain and not yet completed
-counts its 16-byte bursts plus one, so the default of 50 is, for example,
+counts its 16-byte bursts plus one, so the default of 51 is, for example,
 eight accesses of five bursts (a 76-byte payload) and one single-burst
 access, or 25 single-burst ones. A
 request held this way is not yet accepted, and its round trip starts only when
@@ -164,7 +164,7 @@ Offset Name        Access Reset        Meaning
 0x014  JITTER      RW     150          jitter range, core cycles, bits 11:0
 0x018  SEED        RW     0x00000001   LFSR seed, loaded on write, 0 loads 1
 0x01C  LEAD        RW     160          write start lead, core cycles, 11:0
-0x020  WORK_LIMIT  RW     50           queued work above which the tile port
+0x020  WORK_LIMIT  RW     51           queued work above which the tile port
                                        takes no request, bursts plus one per
                                        access, bits 10:0
 0x040  BUSY        RO     0            SDRAM cycles with an access under way
