@@ -417,9 +417,9 @@ Run at commit 844e1d8        Figures
                              back, 96 and 76 cut, 298 read whole
 ============================ ==========================================================
 
-Planted faults, ``make test-fifo-faults`` at commit 0fdd5b5, in 8 min 5 s
-with three jobs. It fails: of the 75 rows, 43 are caught, 9 are equivalent,
-10 are gone and 13 survive. The runs named are the write and read half
+Planted faults, ``make test-fifo-faults`` at commit e970cef, in 4 min 47 s
+with three jobs. It fails: of the 81 rows, 43 are caught, 9 are equivalent,
+14 are gone and 15 survive. The runs named are the write and read half
 periods in ns of the first failing run, and "whole" marks the
 ``WHOLE_FRAMES`` build. The full reason for each equivalent or surviving
 row is in its note in the table file.

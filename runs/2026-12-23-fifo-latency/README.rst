@@ -35,7 +35,8 @@ has reported itself closed, would have allowed two stages on the read
 side. Murphi found a counterexample to it: after a runt reset of the write
 side, the read side can still open on a late sample of the old ``done``,
 and the later clear of the held pointer then reaches an open side as a
-mixed value. That design was dropped.
+mixed value. That design was dropped, and its copy of the model is not
+committed.
 
 Change
 ------

@@ -33,7 +33,7 @@ uses. It runs, in parallel:
 | Target | What it does |
 |---|---|
 | `make lint` | Verilator lint of all RTL, the core with behavioural models and the top level with the ECP5 models |
-| `make test` | unit tests of every unit (the reposting agent's port checker among them), the specification-based unit tests, the testbench model self-test, the self-tests of the place-and-route summary, the crossing check and the routed-path search, the crossing completeness, reset-domain crossing and fanout checks on the synthesized netlist and the reset-domain check's own test, the short, dry and per-domain reset top-level runs, the quick directed cases of the design review (window, ecc, stall, memreset, stop, usb, regs, mdio) and the round trip check's own test |
+| `make test` | unit tests of every unit (the reposting agent's port checker among them), the specification-based unit tests, the testbench model self-test, the self-tests of the place-and-route summary, the crossing check and the routed-path search, the crossing completeness, reset-domain crossing and fanout checks on the synthesized netlist and the reset-domain check's own test, the short, dry and per-domain reset top-level runs, the quick directed cases of the design review (window, ecc, stall, memreset, stop, usb, regs, mdio), the round trip check's own test and the line-rate bound reader's own test |
 | `make synth` | `synth_ecp5 -nowidelut` of the whole image |
 | `make pack` | `nextpnr-ecp5 --pack-only` for LFE5U-85F CABGA554 with the pin constraints |
 | `make mutate` | the planted faults of `tests/mutations.tsv`, each of which CI's checks must catch |
@@ -67,17 +67,17 @@ CI are recorded under `runs/`.
 | Cable pull on an idle dry RX queue, resumed with no new doorbell | `make test-top-dry`, in CI (e271575) |
 | Directed cases of the design review in CI: avail_event window (row 5), double-bit context error, channel stall (row 4), SDRAM resets at full rate (row 7), queue stop and device reset under traffic (row 17), bridge and register map cases, among them a usb reset alone cutting a REG_WRITE after its header and after its address and a MEM_WRITE inside its data (no reply, no effect, the repeat runs once), ENABLE over a double-bit error in data word 0 (fails with reason 4, queue left in `QS_ERROR`, no lane entry, STOP and ENABLE recover it), a queue with vector 0x7FF and `VIRTIO_F_EVENT_IDX` (no interrupt message at the tile or the PC) and the MDIO poll period (8,192 and 4,096 core cycles for 8 and 4 units) | `make test-cases`, in CI since 72abd3c; the usb, regs and mdio checks failed on 705d37e and pass since the mends of c20e564, 5889eb1, 6e5c064 and 9f86973 |
 | Directed release cases: link loss at line rate by cable pull and RXC stop, with MDIO polled every 20 and 82 us (row 9), all 1,024 queues from random context SRAM (row 14), a good queue beside malformations with and without a self-loop on its lane (row 10) | `make test-cases-release`: on e26560c the link, link-mdio, allqueues, malrate and malrate-loop cases have no error but the round trip bound (allqueues passes outright; a good queue at 100.00% of line rate both ways before and beside the malformations, with and without a self-loop); their round trip figures fail them, see Open |
-| The reposting agent keeps every queue full at 64-byte line rate | `make tb-run-full64one` at e26560c: all four port directions at line rate (TX 100.00 and 100.00%, RX 100.24 and 100.42%), no RX frame dropped, 38.24 SDRAM busy cycles a packet against 44.8, data efficiency 88.1 and 87.6%, the tile port held by the emulator 23.8% of cycles, the agent's cost 0.69 requests and 2.91 words a packet; the run fails on 6 and 3 late releases and on the round trip, see Open (at 244e743 it had `LATE` 0, `runs/2026-12-21-full-late`) |
-| Mixed frame sizes at line rate | `make tb-run-fullmix` at e26560c: all four port directions at line rate (100.00, 100.03, 100.00 and 100.00%), data efficiency 90.3 and 90.4%; the run fails on 443 and 423 late releases, see Open |
-| Channel balance at 2,048 and 1,792 byte buffer strides (review row 2) | `make test-top-balance` at e26560c: busy counts 2.2% and 0.6% apart; the runs fail on 2 and 0, and 3 and 0 late releases |
-| Index wrap through 65,535 to 0 at the top level | `make test-top-wrap` on 340dd46: every avail and used index of the four queues passed 65,535 and every used entry was checked; the run as a whole fails on 1 and 7 late releases, see Open |
+| The reposting agent keeps every queue full at 64-byte line rate | `make tb-run-full64one` at 4a1cad4: all four port directions at line rate (TX 100.00 and 100.00%, RX 100.15 and 100.00%), no RX frame dropped, 38.35 SDRAM busy cycles a packet against 44.8, data efficiency 87.7 and 87.4%, the tile port held by the emulator 24.3% of cycles (27.7% on 8c51996), the agent's cost 0.69 requests and 2.91 words a packet; the run fails on 6 and 10 late releases, on the round trip and on the agent checker's `DB_SKIPPED` count (see Open and Known issues; at 244e743 it had `LATE` 0, `runs/2026-12-21-full-late`) |
+| Mixed frame sizes at line rate | `make tb-run-fullmix` at 4a1cad4: all four port directions at line rate (100.00, 100.02, 100.00 and 100.02%), data efficiency 90.2 and 90.5%; the run fails on 537 and 664 late releases, see Open |
+| Channel balance at 2,048 and 1,792 byte buffer strides (review row 2) | `make test-top-balance` at 4a1cad4: busy counts 2.0% and 0.6% apart; the runs fail on 5 and 0, and 4 and 2 late releases |
+| Index wrap through 65,535 to 0 at the top level | `make test-top-wrap` at 4a1cad4: every avail and used index of the four queues passed 65,535 and every used entry was checked; the run as a whole fails on 9 and 7 late releases and on the round trip, see Open |
 | Both clock-gate models, and a planted missing enable caught | `make test-top-gate` on 340dd46 (fault caught at 145.6 us, the short run with the gate checker errors 0) |
-| No unknown tile control output after reset in a four-state run | `make test-top-x` (Icarus) on d05b4a8 and on 340dd46: 1,950 core cycles, errors 0 |
+| No unknown tile control output after reset in a four-state run | `make test-top-x` (Icarus) on 4a1cad4, on d05b4a8 and on 340dd46: 1,950 core cycles, errors 0 |
 | Reposting agent unit bench from the specification, every ordering rule checked at the host-side port | `make test-agent`, in CI; `make test-agent-seeds` passes on seeds 1 to 16 and the bench built with `--coverage-line` passes on seed 1 (2348fd4: 2,094,763 requests and 48,529 passes judged); `make test-agent-faults` catches all 12 planted faults (2348fd4) |
-| Routed image meets every clock on the committed seed, hold included, and the bitstream packs | `runs/2026-12-23-pnr-full-11`: main's netlist (d05b4a8) on seed 1: core 53.98, tx 145.20, rx0 183.62, rx1 160.80, sdram0 152.14, sdram1 145.79, usb 109.40 MHz, no hold violation (worst hold slack 0.359 ns), `make bit SEED=1` packs. Earlier netlists: f61d0af on seed 2 and the TX-slice netlist of 9bf1cf9 on seed 3 also met every clock and packed (`runs/2026-12-22-pnr-full-10`) |
-| Hold within every clock of the routed image | nextpnr's post-route hold analysis reports no violation on the three routed seeds of main's netlist (d05b4a8, seeds 1, 3 and 4; worst hold slack from the SDF 0.359 ns, agreeing with `report.json` on all 37,010 single-endpoint nets, `runs/2026-12-23-pnr-full-11`), and on every routed seed of the tenth run (0.317 to 0.359 ns, `runs/2026-12-22-pnr-full-10`); `scripts/pnr_summary.py` requires the post-route clock lines and fails on a violation block |
-| Every clock crossing listed, synchronized and bounded in the routed delays | `make test-cdc-netlist` (in CI) finds no crossing outside the table of `doc/clocks_resets.rst` on the netlists of 6cefb63 and 9bf1cf9 (their clean-clone CI runs) and of 5aedd18; `make cdc-check` on the three routed seeds of main's netlist (d05b4a8, seeds 1, 3 and 4): every crossing within its bound, the closest an emulator completion entry at 13.24, 14.02 and 14.93 ns against 40 ns, nextpnr's report agreeing on all 1,936 crossing pins (`runs/2026-12-23-pnr-full-11`, the clock plan's routed-figures table gives seed 1); on every routed seed of the tenth run (seed 2 of f61d0af, seeds 1 to 3 of 9bf1cf9): every crossing within its bound, the closest an emulator completion entry at 13.85 to 14.23 ns against 40 ns, nextpnr's report agreeing on all 1,935 crossing pins (`runs/2026-12-22-pnr-full-10`); `make cdc-check` on all four seeds of the 84aa91b image: every crossing within its bound, the closest an emulator completion entry at 13.50 to 14.67 ns against 40 ns, and nextpnr's report agrees with the SDF sums on all 1,231 crossing pins (`runs/2026-12-21-pnr-full-6`); the four routed seeds of the seventh run the same (closest 12.88 ns against 40 ns), with nextpnr's report agreeing on all 1,231 and 1,301 crossing pins of the two netlists (`runs/2026-12-21-pnr-full-7`) |
-| Every reset-domain crossing of the image listed with its reason | `make test-rdc-netlist` (in CI) on the netlists of a2b72df, 60b1e8a, 9bf1cf9 and 6cefb63 (their clean-clone CI runs): 122 findings, every one listed in `doc/clocks_resets.rst` (130 on bc5e1ec, before the statistics copies lost their reset), against 604 with 2 listed on 46f579e. The emulator's core reset empties its SDRAM-side queues synchronously (907f52c), its write slots take a registered write port (3a109fb), the port statistics are taken twice and used only when both copies agree (29028ad), and both dual-clock FIFOs reset each side by its own domain alone and learn of the far reset through a handshake (394b63f); the rows left are synchronizer first stages, the handshake's own flops and the RAM write enables. `make test-rdc-checks` passes and fails on its planted cases |
+| Routed image meets every clock on the committed seed, hold included, and the bitstream packs | `runs/2026-12-23-pnr-full-11`: the netlist of d05b4a8 on seed 1: core 53.98, tx 145.20, rx0 183.62, rx1 160.80, sdram0 152.14, sdram1 145.79, usb 109.40 MHz, no hold violation (worst hold slack 0.359 ns), `make bit SEED=1` packs. Earlier netlists: f61d0af on seed 2 and the TX-slice netlist of 9bf1cf9 on seed 3 also met every clock and packed (`runs/2026-12-22-pnr-full-10`) |
+| Hold within every clock of the routed image | nextpnr's post-route hold analysis reports no violation on the three routed seeds of the netlist of d05b4a8 (seeds 1, 3 and 4; worst hold slack from the SDF 0.359 ns, agreeing with `report.json` on all 37,010 single-endpoint nets, `runs/2026-12-23-pnr-full-11`), and on every routed seed of the tenth run (0.317 to 0.359 ns, `runs/2026-12-22-pnr-full-10`); `scripts/pnr_summary.py` requires the post-route clock lines and fails on a violation block |
+| Every clock crossing listed, synchronized and bounded in the routed delays | `make test-cdc-netlist` (in CI) finds no crossing outside the table of `doc/clocks_resets.rst` on the netlist of 4a1cad4 and on those of 6cefb63 and 9bf1cf9 (their clean-clone CI runs) and of 5aedd18; `make cdc-check` on the three routed seeds of d05b4a8's netlist (seeds 1, 3 and 4): every crossing within its bound, the closest an emulator completion entry at 13.24, 14.02 and 14.93 ns against 40 ns, nextpnr's report agreeing on all 1,936 crossing pins (`runs/2026-12-23-pnr-full-11`, the clock plan's routed-figures table gives seed 1); on every routed seed of the tenth run (seed 2 of f61d0af, seeds 1 to 3 of 9bf1cf9): every crossing within its bound, the closest an emulator completion entry at 13.85 to 14.23 ns against 40 ns, nextpnr's report agreeing on all 1,935 crossing pins (`runs/2026-12-22-pnr-full-10`); `make cdc-check` on all four seeds of the 84aa91b image: every crossing within its bound, the closest an emulator completion entry at 13.50 to 14.67 ns against 40 ns, and nextpnr's report agrees with the SDF sums on all 1,231 crossing pins (`runs/2026-12-21-pnr-full-6`); the four routed seeds of the seventh run the same (closest 12.88 ns against 40 ns), with nextpnr's report agreeing on all 1,231 and 1,301 crossing pins of the two netlists (`runs/2026-12-21-pnr-full-7`) |
+| Every reset-domain crossing of the image listed with its reason | `make test-rdc-netlist` (in CI) on the netlist of 4a1cad4: 152 findings, every one listed, the 30 more than before being the FIFO RAM write ports, which now take enable and data straight from the writer's logic into an entry not yet published (e970cef); on the netlists of a2b72df, 60b1e8a, 9bf1cf9 and 6cefb63 (their clean-clone CI runs): 122 findings, every one listed in `doc/clocks_resets.rst` (130 on bc5e1ec, before the statistics copies lost their reset), against 604 with 2 listed on 46f579e. The emulator's core reset empties its SDRAM-side queues synchronously (907f52c), its write slots take a registered write port (3a109fb), the port statistics are taken twice and used only when both copies agree (29028ad), and both dual-clock FIFOs reset each side by its own domain alone and learn of the far reset through a handshake (394b63f); the rows left are synchronizer first stages, the handshake's own flops and the RAM write ports. `make test-rdc-checks` passes and fails on its planted cases |
 | Reset handshake of the dual-clock FIFOs model-checked and tested | `make model`'s `fifo_reset`: 630,969 states, no error, 20 s, five broken copies caught (`runs/model`); `make test-cdc-fifo` (in CI) passes six clock ratios with 227 to 265 resets of each side and 104 to 127 of both a run; `make test-eth-fifo` with random resets of either side mid-frame; `make test-fifo-faults` (release set) |
 | Unit tests of every unit and specification-based tests by a second hand | `make unit`; `doc/verification_units.rst`; `make test-spec-faults` catches its planted faults but `hme-epoch`, whose lines are gone from `hme_sdc.v` |
 | A queue stop completes without RX traffic, and payload memory errors are reported | `make test-fetch` (stop done in 2 to 157 cycles with the hand-over blocked); a failed payload read or write completes with `WERR_MEM` and puts the queue in error (`make test-lane-mover-tx`, `test-lane-mover-rx`, `test-lane-cpl`) |
@@ -91,16 +91,16 @@ CI are recorded under `runs/`.
 
 | What | State |
 |---|---|
-| Full image meets every clock on the committed seed and one other | Not met for the second seed. Eleventh run (`runs/2026-12-23-pnr-full-11`, main's netlist of d05b4a8, 92% of the logic cells): the committed seed 1 meets every clock with hold and every crossing bound, and its bitstream packs; seed 3 misses rx1 (117.26 MHz, the port 1 RX MAC split between its pads and its FIFO, 7.41 ns of routing) and usb (95.56 MHz, 8.09 ns of routing into the USB output-enable logic); seed 4 misses the same two clocks on the same paths (rx1 123.89, usb 96.32 MHz); seed 2 did not finish routing in the session (about 59,700 arcs overused after 8,250 s), so no second seed meets every clock. The TX register slice (3fc21ed) and the per-port tx reset without pad resets (d05b4a8) removed the tx misses of the seventh and tenth runs. The next fixes that the reports name are an RX register stage between the MAC and its FIFO and a register before the USB output-enable logic |
-| Full-rate runs with late releases 0 | Not met. On e26560c: full64one 6 and 3 late releases, fullmix 443 and 423, balance2048 2 and 0, balance1792 3 and 0, full64 0 and 0 (`make tb-run-<run>`), fullwrap 1 and 7 (340dd46). At 244e743 full64one had 0 and 0 (`runs/2026-12-21-full-late`); a3b749a, with the second DQ register of 560743c, gave 7 and 1, and raising `SLACK_FIXED` to 10 for that cycle gave 4 and 3, so the cause of the few left in full64one is not settled. In fullmix most late reads are 192 to 256 bytes with little jitter that find a long access or a write under way |
+| Full image meets every clock on the committed seed and one other | Not met. Main's netlist of 4a1cad4 (the FIFO write and `WORK_LIMIT` changes) has no routed result here yet. On the netlist of d05b4a8, the second seed was not met: eleventh run (`runs/2026-12-23-pnr-full-11`, the netlist of d05b4a8, 92% of the logic cells): the committed seed 1 meets every clock with hold and every crossing bound, and its bitstream packs; seed 3 misses rx1 (117.26 MHz, the port 1 RX MAC split between its pads and its FIFO, 7.41 ns of routing) and usb (95.56 MHz, 8.09 ns of routing into the USB output-enable logic); seed 4 misses the same two clocks on the same paths (rx1 123.89, usb 96.32 MHz); seed 2 did not finish routing in the session (about 59,700 arcs overused after 8,250 s), so no second seed meets every clock. The TX register slice (3fc21ed) and the per-port tx reset without pad resets (d05b4a8) removed the tx misses of the seventh and tenth runs. The next fixes that the reports name are an RX register stage between the MAC and its FIFO and a register before the USB output-enable logic |
+| Full-rate runs with late releases 0 | Not met. On 4a1cad4: full64one 6 and 10 late releases, fullmix 537 and 664, balance2048 5 and 0, balance1792 4 and 2, full64 1 and 0, fullwrap 9 and 7 (`make tb-run-<run>`); on 8c51996 8 and 8, 647 and 620, 1 and 3, 3 and 2, 2 and 0. At 244e743 full64one had 0 and 0 (`runs/2026-12-21-full-late`); a3b749a, with the second DQ register of 560743c, gave 7 and 1, and raising `SLACK_FIXED` to 10 for that cycle gave 4 and 3, so the cause of the few left in full64one is not settled. In fullmix most late reads are 192 to 256 bytes with little jitter that find a long access or a write under way |
 | Trace captures at line rate with no event lost and every request rebuilt (review row 12) | Not met on e26560c (`make test-top-trace`): the first capture of full64one, at the start of traffic, reads `LOST` 1 and one request is broken (1,189 whole, 170 cut at the end); 1,038 of its 1,189 requests sent an interrupt, where the reorderer's one open group leaves groups of one entry. The other three captures pass with `LOST` 0 and none broken (full64one steady state 1,140 from walk start; fullmix 805 whole and 769 from walk start), all are read out over USB as the PC does, and the rebuild rejects every planted fault (15 and 13 of them). On c9645bc all four captures passed with `LOST` 0 |
-| Round trip at the tile memory port within the specification's 200 core cycles | Not met. Every top-level run times each tile request since 41cf88b, and at 6d04894 only dry stays inside it (worst read and acknowledgement 200 and 198 cycles), and since the MDIO poll period was corrected in 9f86973 dry reaches 175 and 201; short reaches 217 and 207, resets 208 and 205, full64one 237 and 212, fullmix 276 and 257, the quick directed cases up to 316 (stall) (`runs/2026-12-21-round-trip`). The emulator's target marks the release, not the last beat at the port, so a read of n beats ends at +203 + n at the largest draw, the target is counted after the input stage, and responses queue after it. CI's short, dry, resets and quick cases print the figures with `+round_trip_enforce=0`, and `make test-top-round-trip` (release set) fails on them. The next fix is a target that leaves room for the port latency and the beats, counted from acceptance at the port |
+| Round trip at the tile memory port within the specification's 200 core cycles | Not met. Every top-level run times each tile request since 41cf88b, and at 6d04894 only dry stays inside it (worst read and acknowledgement 200 and 198 cycles), and on 4a1cad4 dry reaches 204 and 203, short 211 and 208, resets 214 and 207, full64one 246 and 220, fullmix 309 and 252, the quick directed cases up to 308 (stall), against 204 and 203, 210 and 205, 213 and 206, 244 and 216, 283 and 244 and 316 on 8c51996 (`runs/2026-12-21-round-trip` describes the figures). The emulator's target marks the release, not the last beat at the port, so a read of n beats ends at +203 + n at the largest draw, the target is counted after the input stage, and responses queue after it. CI's short, dry, resets and quick cases print the figures with `+round_trip_enforce=0`, and `make test-top-round-trip` (release set) fails on them. The next fix is a target that leaves room for the port latency and the beats, counted from acceptance at the port |
 | Emulator SDRAM side alone at 177.8 MHz on every seed | Not met. `make timing-hme` and seeds 2 to 4 out of context: 154.80, 154.85, 157.88 and 164.28 MHz at 61f3864, and 151.95, 162.68, 156.81 and 162.21 MHz at 46f579e, before the core reset flush of 907f52c (172.86 to 177.12 at 244e743); the worst paths are the refresh decision into the idle-bank choice (6.46 ns, 4.80 of it routing) and the next pick id. The core side is at 68.3 to 72.7 MHz against 66.7 |
 | Emulator late releases 0 on its own 16-seed bench | `make test-hme-seeds` on d60b092 and on 56f1a7e: 15 of 16, seed 16 releases one read late in the channel 1 mix (on 2e0022d seeds 12 and 13 failed instead). Out of CI |
 | Good queue beside malformations with two-descriptor chains (row 10) | `make test-cases-misses` (malrate-two): RX at 90.15% beside the seven malformation queues (b510ab6), because the ring engine launches nothing while it reads another queue's context, avail idx or entries |
 | Planted fault `fault_stop` of the directed cases | `make test-cases-faults` stops on it: the stop case no longer catches a slice that reports `stop_idle` too early, because the slice's part of every stop in it ends first; `test-fetch-faults` catches the same fault |
-| FIFO benches catch every planted fault of `tests/unit/cdc/fifo_faults.tsv` | Not met. `make test-fifo-faults` (release set) at 0fdd5b5: 43 of 75 rows caught, 9 equivalent (argued by hand), 10 gone with the old FIFO lines, 13 survive (`runs/2026-12-22-fifo-faults`). Twelve of the survivors remove a rule that guards against a late or mixed capture, a late far reset or metastability, which zero-delay simulation never produces (two pointer stages instead of four survive, one is caught); only the Murphi model checks those rules. f73 opens a side before the peer has cleared in a window that the frame FIFO's reset cases reach rarely |
-| 64-byte frames in chains of two descriptors | Run without the rate bound: `make tb-run-full64` at e26560c: TX 90.41 and 92.21%, RX 82.90 and 82.26% of line rate, 43.38 busy cycles a packet against 44.8, `LATE` 0 and 0, 755 RX frames dropped on port 0 for want of FIFO space; the arithmetic of its memory cost against the 745 MB/s is in the specification |
+| FIFO benches catch every planted fault of `tests/unit/cdc/fifo_faults.tsv` | Not met. `make test-fifo-faults` (release set) at e970cef: 43 of 81 rows caught, 9 equivalent (argued by hand), 14 gone with old FIFO lines, 15 survive (`doc/verification_units.rst`; at 0fdd5b5 43 of 75, 13 surviving, `runs/2026-12-22-fifo-faults`). Fourteen of the survivors remove a rule that guards against a late or mixed capture, a late far reset, a reset landing on a write or metastability, which zero-delay simulation never produces (two pointer stages instead of four survive, one is caught); only the Murphi model checks those rules. f73 opens a side before the peer has cleared in a window that the frame FIFO's reset cases reach rarely |
+| 64-byte frames in chains of two descriptors | Not met. The run is bounded at its figures of e26560c (TX 90.41 and 92.21%, RX 82.90 and 82.26% of line rate, 347.78% together), and `make test-top-full64-rate` (release set) fails at 4a1cad4 on port 1 TX: TX 90.50 and 90.24%, RX 84.17 and 83.56%, 348.47% together, four of the five bounds met; 8c51996 missed all five (340.93%, `runs/2026-12-23-full64-rate`). Over six seeds the sum averages 347.23% at 4a1cad4, 344.24% on 8c51996 and 346.84% with the FIFO of 46f579e, and no design measured reaches 92.21% on port 1 TX on average (`runs/2026-12-23-fifo-latency`). 43.46 busy cycles a packet against 44.8, `LATE` 1 and 0, 705 and 743 RX frames dropped for want of FIFO space; the arithmetic of its memory cost against the 745 MB/s is in the specification |
 | Interrupt moderation | Not built; the context keeps 29 bits for it (`doc/spec.rst`). |
 
 ### Known issues
@@ -141,8 +141,8 @@ CI are recorded under `runs/`.
   a doorbell it had not handed over for up to 2,000 cycles after the stop.
   `make test-agent-seeds` runs outside CI.
 * The emulator holds the tile port while the work queued on a channel is
-  above `WORK_LIMIT` (48, a measured choice, not a derived bound): 23.8% of
-  cycles in full64one and 27.6% in full64. The wait before acceptance is
+  above `WORK_LIMIT` (51, a measured choice, not a derived bound): 24.3% of
+  cycles in full64one and 26.8% in full64 (4a1cad4). The wait before acceptance is
   not part of the round trip.
 * The reset-domain check follows paths through logic only. Registers
   without an asynchronous clear are not checked (14,110 of them load from a
@@ -163,8 +163,17 @@ CI are recorded under `runs/`.
   is argued, not model-checked, and the model was not run with three resets
   of a side.
 * The emulator's request and completion FIFOs carry four-flop pointer
-  synchronizers and a write stage since 394b63f, which adds about 82.5 ns to
-  the host round trip (35 ns on the request, 47.5 ns on the completion).
+  synchronizers since 394b63f, which add 55 ns to the host round trip over
+  two-flop ones (two `sd_clk` cycles on the request, two core cycles on the
+  completion), and the work in them counts towards `WORK_LIMIT`
+  (`runs/2026-12-23-fifo-latency`).
+* full64one and full64 at 4a1cad4 end on `ERROR agent: counter 050 reads
+  2577, model 2578` (`DB_SKIPPED`). The agent checker counts a skipped
+  doorbell when the avail_event response arrives and the agent when its
+  engine evaluates it, so a stop between the two is counted by the checker
+  only (`runs/2026-12-21-full-late`). The interface specification's stop rule
+  does not say which is meant, and 8c51996's runs of the same seeds did not
+  hit it.
 * The SDRAM-side counters of the emulator return to zero in one step on a
   clear or an SDRAM reset, so a read in the three core cycles after either
   can show a mix of the old count and zero (`doc/interface/regs_hme.rst`).
