@@ -170,11 +170,11 @@ test-rdc-checks:
 	yosys -q -l $(RDC_TEST)/generic.log -p "read_verilog $(RDC_SMALL); \
 	    synth -top rdc_small; write_json $(RDC_TEST)/generic.json"
 	python3 scripts/rdc_check.py $(RDC_CASES)/small_resets.rst $(RDC_TEST)/small.json > $(RDC_TEST)/small.txt
-	grep -q '^rdc_check: 11 finding(s), every one listed' $(RDC_TEST)/small.txt
+	grep -q '^rdc_check: 15 finding(s), every one listed' $(RDC_TEST)/small.txt
 	grep -q '^listed   history <- pool (btn_a_n) 8 pin(s)$$' $(RDC_TEST)/small.txt
 	! python3 scripts/rdc_check.py $(RDC_CASES)/small_resets.rst $(RDC_TEST)/planted.json > $(RDC_TEST)/planted.txt
 	grep -q '^UNLISTED stage_valid <- pick (btn_a_n) 1 pin(s)$$' $(RDC_TEST)/planted.txt
-	grep -q '^FAIL 3 of 14 finding(s) are not in the table' $(RDC_TEST)/planted.txt
+	grep -q '^FAIL 3 of 18 finding(s) are not in the table' $(RDC_TEST)/planted.txt
 	! python3 scripts/rdc_check.py $(RDC_CASES)/small_stale.rst $(RDC_TEST)/small.json > $(RDC_TEST)/stale.txt
 	grep -q "^FAIL row 'stage_valid': no finding matches it" $(RDC_TEST)/stale.txt
 	! python3 scripts/rdc_check.py $(RDC_CASES)/small_resets.rst $(RDC_TEST)/generic.json > $(RDC_TEST)/generic.txt
