@@ -60,7 +60,7 @@ CI are recorded under `runs/`.
 
 | What | Evidence |
 |---|---|
-| CI on a clean clone with an empty HOME, within twenty minutes | `.ci/run` on a clean clone with an empty HOME passed on 93b05c1 in 673 s, on 6cefb63 in 653 s beside four place-and-route seeds and on 9bf1cf9 in 774 s beside six (lint, every unit test, the crossing, reset-domain and fanout checks, short, dry, reset and the eight quick directed runs, line coverage, synthesis, pack and the planted faults); earlier on a2b72df in 1,085 s and on 60b1e8a in 1,300 s, over the twenty minutes |
+| CI on a clean clone with an empty HOME, within twenty minutes | `.ci/run` on a clean clone with an empty HOME passed on 10f6d05 in 975 s beside six place-and-route seeds, on 93b05c1 in 673 s, on 6cefb63 in 653 s beside four place-and-route seeds and on 9bf1cf9 in 774 s beside six (lint, every unit test, the crossing, reset-domain and fanout checks, short, dry, reset and the eight quick directed runs, line coverage, synthesis, pack and the planted faults); earlier on a2b72df in 1,085 s and on 60b1e8a in 1,300 s, over the twenty minutes |
 | Murphi models of the virtqueue protocol and of the context pipeline pass | `make model`: 46,818,543 and 12,482,192 states, no error, 109 s and 24 s; 15 broken copies each stop on their expected error (`runs/model`) |
 | Short top-level run with the reference model checking every used entry, payload, index and notification, with stalls, malformed queues, a self-looping chain beside a good queue, an rx0 reset and drifting RX clocks | `make test-top-short`, in CI (e271575); the round trip figures it prints exceed the specification's bound, see Open |
 | Each domain reset alone in mid-traffic at the top level (sdram0, tx, rx1, usb, core), with an access in the first cycle after it | `make test-top-resets`, in CI (e271575); it failed from 941d1f5 on a race of the testbench at the core reset's edge, fixed in 84aa91b |
@@ -83,8 +83,8 @@ CI are recorded under `runs/`.
 | A queue stop completes without RX traffic, and payload memory errors are reported | `make test-fetch` (stop done in 2 to 157 cycles with the hand-over blocked); a failed payload read or write completes with `WERR_MEM` and puts the queue in error (`make test-lane-mover-tx`, `test-lane-mover-rx`, `test-lane-cpl`) |
 | Pin plan checked against the Trellis database, every port with LOCATE and IO_TYPE, the LPF regenerated from its generator | `make check-pins` |
 | Planted faults in the design and the constraints are caught by CI's checks | `make mutate` on `tests/mutations.tsv`, in CI (e271575) |
-| Line coverage of 90% of the simulated RTL | `make coverage`, in CI: 95.9% of 5,439 lines in the clean-clone CI run of 6cefb63, 96.0% in that of 9bf1cf9, 96.0% (5,065 of 5,277 lines, 43 lines excluded with their reason) at 8e5f5dc; fails below 90% and on a file without data (`doc/verification.rst`) |
-| Smoke test on the synthesized netlist | `make test-netlist-smoke` passes on d05b4a8, on 3fc21ed (the TX slice), on d60b092 and on the sources of 60b1e8a: the short run on the `synth_ecp5` netlist of `capua_core` has errors 0 with yosys's cell models and the project's models of the DP16KD, CLKDIVF, IDDRX1F and ODDRX1F cells, and the run with one netlist bit inverted fails (`runs/2026-12-21-netlist-smoke` describes the test); about 30 minutes, in the release set. On a2b72df's netlist with `-cmp2softlogic` it failed with 34 errors, see Known issues |
+| Line coverage of 90% of the simulated RTL | `make coverage`, in CI: 95.7% of 5,432 lines in the clean-clone CI run of 10f6d05, 95.9% of 5,439 lines in that of 6cefb63, 96.0% in that of 9bf1cf9, 96.0% (5,065 of 5,277 lines, 43 lines excluded with their reason) at 8e5f5dc; fails below 90% and on a file without data (`doc/verification.rst`) |
+| Smoke test on the synthesized netlist | `make test-netlist-smoke` passes on 4a1cad4, on d05b4a8, on 3fc21ed (the TX slice), on d60b092 and on the sources of 60b1e8a: the short run on the `synth_ecp5` netlist of `capua_core` has errors 0 with yosys's cell models and the project's models of the DP16KD, CLKDIVF, IDDRX1F and ODDRX1F cells, and the run with one netlist bit inverted fails (`runs/2026-12-21-netlist-smoke` describes the test); about 30 minutes, in the release set. On a2b72df's netlist with `-cmp2softlogic` it failed with 34 errors, see Known issues |
 | Units timed alone with a third of margin | `runs/2026-12-21-unit-timing` (84aa91b and the fixes after it): tile units 77.99 MHz (registers) to 111.63 MHz (RX mover) against 66.7, the fetch slice 69.46 MHz after the hand-over fix of 2d12613; Ethernet port on seeds 1 to 4 with the TX register slice tx 181.8 to 205.4 and rx 210.8 to 228.9 MHz against 166.7 (3fc21ed, `doc/eth.rst`); bridge usb side 159.8 MHz against 133.3 and agent 75.5 MHz (2348fd4); the register block's bus read 7.59 ns against 15 ns in the routed SDF (fecc4ea); emulator core side 68.7 to 70.5 MHz (244e743) |
 
 ### Open
