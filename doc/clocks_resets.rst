@@ -197,8 +197,8 @@ fail too.
 Routed figures
 ~~~~~~~~~~~~~~
 
-The figures below come from the netlist of d05b4a8 placed and routed by
-``make pnr SEED=1`` (router1, 7,391 s of routing) and read by
+The figures below come from the netlist of 4a1cad4 placed and routed by
+``make pnr SEED=1`` (router1, 12,551 s of routing) and read by
 ``scripts/cdc_check.py routed`` as ``make cdc-check SEED=1`` runs it. Each
 figure is the one its bound is about, the bit skew or the delay, worst over
 the instances of the row. The resets have no bound, and their worst delay is
@@ -208,59 +208,59 @@ given for the record. The table is generated from the seed's
 ============================ ===================== ==========
 Crossing                     Routed bound          Seed 1, ns
 ============================ ===================== ==========
-TX frame FIFO write pointer  bit skew below 8 ns   0.73
-TX frame FIFO read pointer   bit skew below 20 ns  0.89
-RX frame FIFO commit point   delay below 40 ns     1.56
-RX frame FIFO commit request delay below 20 ns     1.25
-RX frame FIFO commit ack     delay below 8 ns      1.42
-RX frame FIFO read pointer   bit skew below 8 ns   0.66
+TX frame FIFO write pointer  bit skew below 8 ns   0.70
+TX frame FIFO read pointer   bit skew below 20 ns  0.95
+RX frame FIFO commit point   delay below 40 ns     1.55
+RX frame FIFO commit request delay below 20 ns     1.40
+RX frame FIFO commit ack     delay below 8 ns      1.41
+RX frame FIFO read pointer   bit skew below 8 ns   0.76
 frame FIFO data              inside the block RAM  -
-FIFO peer cleared            delay below 7.5 ns    1.63
-FIFO peer reset              none                  3.17
-RX, TX counter request       delay below 20 ns     1.52
-RX, TX counter acknowledge   delay below 8 ns      1.38
-RX, TX counter values        delay below 40 ns     2.56
-RXC divided by eight         delay below 20 ns     1.55
-RGMII in-band status, 4 bits delay below 20 ns     1.68
-MDIO input                   delay below 20 ns     4.34
-BMSR shows link down         delay below 8 ns      1.45
-request log write pointer    bit skew below 7.5 ns 0.75
-request log read pointer     bit skew below 20 ns  0.75
+FIFO peer cleared            delay below 7.5 ns    1.75
+FIFO peer reset              none                  3.24
+RX, TX counter request       delay below 20 ns     1.44
+RX, TX counter acknowledge   delay below 8 ns      1.11
+RX, TX counter values        delay below 40 ns     2.00
+RXC divided by eight         delay below 20 ns     1.25
+RGMII in-band status, 4 bits delay below 20 ns     1.36
+MDIO input                   delay below 20 ns     7.67
+BMSR shows link down         delay below 8 ns      1.35
+request log write pointer    bit skew below 7.5 ns 0.56
+request log read pointer     bit skew below 20 ns  0.76
 request log entry (51 bits)  delay below 15 ns     0.12
-completion write pointer     bit skew below 20 ns  0.56
-completion read pointer      bit skew below 7.5 ns 1.08
-completion entry (8 bits)    delay below 40 ns     13.24
+completion write pointer     bit skew below 20 ns  0.85
+completion read pointer      bit skew below 7.5 ns 0.72
+completion entry (8 bits)    delay below 40 ns     15.64
 request and read data slots  inside the block RAM  -
-epoch and init done (3 bits) bit skew below 20 ns  0.39
-channel counters (128 bits)  bit skew below 20 ns  1.22
-counter clear                delay below 7.5 ns    0.98
-core alive                   none                  2.73
-SDRAM alive                  delay below 20 ns     2.70
-PC words write pointer       bit skew below 20 ns  0.51
-PC words read pointer        bit skew below 10 ns  0.45
-words from the PC (33 bits)  delay below 40 ns     9.26
-reply words write pointer    bit skew below 10 ns  0.80
-reply words read pointer     bit skew below 20 ns  0.60
-reply and message words      delay below 20 ns     2.84
-soft reset write pointer     bit skew below 10 ns  0.36
-soft reset read pointer      bit skew below 20 ns  0.44
+epoch and init done (3 bits) bit skew below 20 ns  0.35
+channel counters (128 bits)  bit skew below 20 ns  1.25
+counter clear                delay below 7.5 ns    0.94
+core alive                   none                  3.21
+SDRAM alive                  delay below 20 ns     2.86
+PC words write pointer       bit skew below 20 ns  0.70
+PC words read pointer        bit skew below 10 ns  0.76
+words from the PC (33 bits)  delay below 40 ns     9.13
+reply words write pointer    bit skew below 10 ns  0.87
+reply words read pointer     bit skew below 20 ns  1.06
+reply and message words      delay below 20 ns     3.63
+soft reset write pointer     bit skew below 10 ns  0.64
+soft reset read pointer      bit skew below 20 ns  0.29
 soft reset requests (6 bits) delay below 20 ns     0.12
-core reset seen on usb       delay below 10 ns     2.29
-usb reset seen on core       none                  2.38
-domain resets                none                  9.92
-soft reset state, wake-up    delay below 20 ns     3.23
-trigger input                delay below 20 ns     6.23
+core reset seen on usb       delay below 10 ns     1.78
+usb reset seen on core       none                  2.11
+domain resets                none                  12.08
+soft reset state, wake-up    delay below 20 ns     2.55
+trigger input                delay below 20 ns     5.31
 ============================ ===================== ==========
 
 Every crossing is within its bound. The closest are the completion entry, at
-13.24 ns of 40 ns, whose path runs from the distributed RAM through the
-emulator's response logic, and the words from the PC, at 9.26 ns of 40 ns.
+15.64 ns of 40 ns, whose path runs from the distributed RAM through the
+emulator's response logic, and the words from the PC, at 9.13 ns of 40 ns.
 All 1,936 figures that start at a flop or a pin equal an arrival in
 nextpnr's own report of the seed. nextpnr found no hold violation on this
 seed. The SDF's minimum delays give a worst hold slack of 0.359 ns over
-125,259 register inputs, and the same sums with maximum routing equal
-nextpnr's arrivals on all 37,010 nets with one timed endpoint. The other
-seeds are in ``runs/2026-12-23-pnr-full-11``.
+124,997 register inputs, and the same sums with maximum routing equal
+nextpnr's arrivals on all 36,765 nets with one timed endpoint. The other
+seeds are in ``runs/2026-12-23-pnr-full-12``.
 
 Completeness
 ~~~~~~~~~~~~

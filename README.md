@@ -74,9 +74,10 @@ CI are recorded under `runs/`.
 | Both clock-gate models, and a planted missing enable caught | `make test-top-gate` on 340dd46 (fault caught at 145.6 us, the short run with the gate checker errors 0) |
 | No unknown tile control output after reset in a four-state run | `make test-top-x` (Icarus) on 4a1cad4, on d05b4a8 and on 340dd46: 1,950 core cycles, errors 0 |
 | Reposting agent unit bench from the specification, every ordering rule checked at the host-side port | `make test-agent`, in CI; `make test-agent-seeds` passes on seeds 1 to 16 and the bench built with `--coverage-line` passes on seed 1 (2348fd4: 2,094,763 requests and 48,529 passes judged); `make test-agent-faults` catches all 12 planted faults (2348fd4) |
-| Routed image meets every clock on the committed seed, hold included, and the bitstream packs | `runs/2026-12-23-pnr-full-11`: the netlist of d05b4a8 on seed 1: core 53.98, tx 145.20, rx0 183.62, rx1 160.80, sdram0 152.14, sdram1 145.79, usb 109.40 MHz, no hold violation (worst hold slack 0.359 ns), `make bit SEED=1` packs. Earlier netlists: f61d0af on seed 2 and the TX-slice netlist of 9bf1cf9 on seed 3 also met every clock and packed (`runs/2026-12-22-pnr-full-10`) |
-| Hold within every clock of the routed image | nextpnr's post-route hold analysis reports no violation on the three routed seeds of the netlist of d05b4a8 (seeds 1, 3 and 4; worst hold slack from the SDF 0.359 ns, agreeing with `report.json` on all 37,010 single-endpoint nets, `runs/2026-12-23-pnr-full-11`), and on every routed seed of the tenth run (0.317 to 0.359 ns, `runs/2026-12-22-pnr-full-10`); `scripts/pnr_summary.py` requires the post-route clock lines and fails on a violation block |
-| Every clock crossing listed, synchronized and bounded in the routed delays | `make test-cdc-netlist` (in CI) finds no crossing outside the table of `doc/clocks_resets.rst` on the netlist of 4a1cad4 and on those of 6cefb63 and 9bf1cf9 (their clean-clone CI runs) and of 5aedd18; `make cdc-check` on the three routed seeds of d05b4a8's netlist (seeds 1, 3 and 4): every crossing within its bound, the closest an emulator completion entry at 13.24, 14.02 and 14.93 ns against 40 ns, nextpnr's report agreeing on all 1,936 crossing pins (`runs/2026-12-23-pnr-full-11`, the clock plan's routed-figures table gives seed 1); on every routed seed of the tenth run (seed 2 of f61d0af, seeds 1 to 3 of 9bf1cf9): every crossing within its bound, the closest an emulator completion entry at 13.85 to 14.23 ns against 40 ns, nextpnr's report agreeing on all 1,935 crossing pins (`runs/2026-12-22-pnr-full-10`); `make cdc-check` on all four seeds of the 84aa91b image: every crossing within its bound, the closest an emulator completion entry at 13.50 to 14.67 ns against 40 ns, and nextpnr's report agrees with the SDF sums on all 1,231 crossing pins (`runs/2026-12-21-pnr-full-6`); the four routed seeds of the seventh run the same (closest 12.88 ns against 40 ns), with nextpnr's report agreeing on all 1,231 and 1,301 crossing pins of the two netlists (`runs/2026-12-21-pnr-full-7`) |
+| Full image meets every clock on the committed seed and one other | Twelfth run (`runs/2026-12-23-pnr-full-12`, main's netlist of 4a1cad4, 92% of the logic cells): the committed seed 1 and seeds 2 and 5 meet every clock with hold and every crossing bound, and `make bit` packs seeds 1 and 2; seed 3 misses tx (119.98 MHz, the port 1 tx reset copy to a TX FIFO reset synchronizer, 7.47 ns of routing), seed 6 misses sdram1 (119.35 MHz, 7.08 ns of routing into a completion FIFO handshake), and seed 4 had not finished routing when the record was written. On the netlist of d05b4a8 only the committed seed met every clock (`runs/2026-12-23-pnr-full-11`) |
+| Routed image meets every clock on the committed seed, hold included, and the bitstream packs | `runs/2026-12-23-pnr-full-12`: main's netlist (4a1cad4) on seed 1: core 54.98, tx 132.10, rx0 172.68, rx1 147.80, sdram0 148.85, sdram1 140.43, usb 104.13 MHz, no hold violation (worst hold slack 0.359 ns), `make bit SEED=1` packs. Earlier netlists: d05b4a8 on seed 1 (`runs/2026-12-23-pnr-full-11`), f61d0af on seed 2 and the TX-slice netlist of 9bf1cf9 on seed 3 (`runs/2026-12-22-pnr-full-10`) also met every clock and packed |
+| Hold within every clock of the routed image | nextpnr's post-route hold analysis reports no violation on the five routed seeds of main's netlist (4a1cad4, seeds 1, 2, 3, 5 and 6; worst hold slack from the SDF 0.359 ns, 0.317 ns on seed 6, agreeing with `report.json` on all 36,765 single-endpoint nets, `runs/2026-12-23-pnr-full-12`), on the three routed seeds of the netlist of d05b4a8 (seeds 1, 3 and 4; worst hold slack from the SDF 0.359 ns, agreeing with `report.json` on all 37,010 single-endpoint nets, `runs/2026-12-23-pnr-full-11`), and on every routed seed of the tenth run (0.317 to 0.359 ns, `runs/2026-12-22-pnr-full-10`); `scripts/pnr_summary.py` requires the post-route clock lines and fails on a violation block |
+| Every clock crossing listed, synchronized and bounded in the routed delays | `make test-cdc-netlist` (in CI) finds no crossing outside the table of `doc/clocks_resets.rst` on the netlist of 4a1cad4 and on those of 6cefb63 and 9bf1cf9 (their clean-clone CI runs) and of 5aedd18; `make cdc-check` on the five routed seeds of main's netlist (4a1cad4, seeds 1, 2, 3, 5 and 6): every crossing within its bound, the closest an emulator completion entry at 12.46 to 15.64 ns against 40 ns, nextpnr's report agreeing on all 1,936 crossing pins (`runs/2026-12-23-pnr-full-12`, the clock plan's routed-figures table gives seed 1); on the three routed seeds of d05b4a8's netlist (seeds 1, 3 and 4): every crossing within its bound, the closest an emulator completion entry at 13.24, 14.02 and 14.93 ns against 40 ns, nextpnr's report agreeing on all 1,936 crossing pins (`runs/2026-12-23-pnr-full-11`); on every routed seed of the tenth run (seed 2 of f61d0af, seeds 1 to 3 of 9bf1cf9): every crossing within its bound, the closest an emulator completion entry at 13.85 to 14.23 ns against 40 ns, nextpnr's report agreeing on all 1,935 crossing pins (`runs/2026-12-22-pnr-full-10`); `make cdc-check` on all four seeds of the 84aa91b image: every crossing within its bound, the closest an emulator completion entry at 13.50 to 14.67 ns against 40 ns, and nextpnr's report agrees with the SDF sums on all 1,231 crossing pins (`runs/2026-12-21-pnr-full-6`); the four routed seeds of the seventh run the same (closest 12.88 ns against 40 ns), with nextpnr's report agreeing on all 1,231 and 1,301 crossing pins of the two netlists (`runs/2026-12-21-pnr-full-7`) |
 | Every reset-domain crossing of the image listed with its reason | `make test-rdc-netlist` (in CI) on the netlist of 4a1cad4: 152 findings, every one listed, the 30 more than before being the FIFO RAM write ports, which now take enable and data straight from the writer's logic into an entry not yet published (e970cef); on the netlists of a2b72df, 60b1e8a, 9bf1cf9 and 6cefb63 (their clean-clone CI runs): 122 findings, every one listed in `doc/clocks_resets.rst` (130 on bc5e1ec, before the statistics copies lost their reset), against 604 with 2 listed on 46f579e. The emulator's core reset empties its SDRAM-side queues synchronously (907f52c), its write slots take a registered write port (3a109fb), the port statistics are taken twice and used only when both copies agree (29028ad), and both dual-clock FIFOs reset each side by its own domain alone and learn of the far reset through a handshake (394b63f); the rows left are synchronizer first stages, the handshake's own flops and the RAM write ports. `make test-rdc-checks` passes and fails on its planted cases |
 | Reset handshake of the dual-clock FIFOs model-checked and tested | `make model`'s `fifo_reset`: 630,969 states, no error, 20 s, five broken copies caught (`runs/model`); `make test-cdc-fifo` (in CI) passes six clock ratios with 227 to 265 resets of each side and 104 to 127 of both a run; `make test-eth-fifo` with random resets of either side mid-frame; `make test-fifo-faults` (release set) |
 | Unit tests of every unit and specification-based tests by a second hand | `make unit`; `doc/verification_units.rst`; `make test-spec-faults` catches its planted faults but `hme-epoch`, whose lines are gone from `hme_sdc.v` |
@@ -91,7 +92,6 @@ CI are recorded under `runs/`.
 
 | What | State |
 |---|---|
-| Full image meets every clock on the committed seed and one other | Not met. Main's netlist of 4a1cad4 (the FIFO write and `WORK_LIMIT` changes) has no routed result here yet. On the netlist of d05b4a8, the second seed was not met: eleventh run (`runs/2026-12-23-pnr-full-11`, the netlist of d05b4a8, 92% of the logic cells): the committed seed 1 meets every clock with hold and every crossing bound, and its bitstream packs; seed 3 misses rx1 (117.26 MHz, the port 1 RX MAC split between its pads and its FIFO, 7.41 ns of routing) and usb (95.56 MHz, 8.09 ns of routing into the USB output-enable logic); seed 4 misses the same two clocks on the same paths (rx1 123.89, usb 96.32 MHz); seed 2 did not finish routing in the session (about 59,700 arcs overused after 8,250 s), so no second seed meets every clock. The TX register slice (3fc21ed) and the per-port tx reset without pad resets (d05b4a8) removed the tx misses of the seventh and tenth runs. The next fixes that the reports name are an RX register stage between the MAC and its FIFO and a register before the USB output-enable logic |
 | Full-rate runs with late releases 0 | Not met. On 4a1cad4: full64one 6 and 10 late releases, fullmix 537 and 664, balance2048 5 and 0, balance1792 4 and 2, full64 1 and 0, fullwrap 9 and 7 (`make tb-run-<run>`); on 8c51996 8 and 8, 647 and 620, 1 and 3, 3 and 2, 2 and 0. At 244e743 full64one had 0 and 0 (`runs/2026-12-21-full-late`); a3b749a, with the second DQ register of 560743c, gave 7 and 1, and raising `SLACK_FIXED` to 10 for that cycle gave 4 and 3, so the cause of the few left in full64one is not settled. In fullmix most late reads are 192 to 256 bytes with little jitter that find a long access or a write under way |
 | Trace captures at line rate with no event lost and every request rebuilt (review row 12) | Not met on e26560c (`make test-top-trace`): the first capture of full64one, at the start of traffic, reads `LOST` 1 and one request is broken (1,189 whole, 170 cut at the end); 1,038 of its 1,189 requests sent an interrupt, where the reorderer's one open group leaves groups of one entry. The other three captures pass with `LOST` 0 and none broken (full64one steady state 1,140 from walk start; fullmix 805 whole and 769 from walk start), all are read out over USB as the PC does, and the rebuild rejects every planted fault (15 and 13 of them). On c9645bc all four captures passed with `LOST` 0 |
 | Round trip at the tile memory port within the specification's 200 core cycles | Not met. Every top-level run times each tile request since 41cf88b, and at 6d04894 only dry stays inside it (worst read and acknowledgement 200 and 198 cycles), and on 4a1cad4 dry reaches 204 and 203, short 211 and 208, resets 214 and 207, full64one 246 and 220, fullmix 309 and 252, the quick directed cases up to 308 (stall), against 204 and 203, 210 and 205, 213 and 206, 244 and 216, 283 and 244 and 316 on 8c51996 (`runs/2026-12-21-round-trip` describes the figures). The emulator's target marks the release, not the last beat at the port, so a read of n beats ends at +203 + n at the largest draw, the target is counted after the input stage, and responses queue after it. CI's short, dry, resets and quick cases print the figures with `+round_trip_enforce=0`, and `make test-top-round-trip` (release set) fails on them. The next fix is a target that leaves room for the port latency and the beats, counted from acceptance at the port |
@@ -106,9 +106,16 @@ CI are recorded under `runs/`.
 ### Known issues
 
 * Routing is slow at 84 to 92% of the logic cells: router1 needed 3,500 to
-  5,700 s per seed of the 84aa91b netlist (84%) and 7,078 to 10,614 s per
-  seed at 92% (`runs/2026-12-22-pnr-full-10`), on a shared machine. Router2 did
-  not converge on earlier netlists.
+  5,700 s per seed of the 84aa91b netlist (84%) and 7,078 to 12,551 s per
+  seed at 92% (`runs/2026-12-22-pnr-full-10`, `runs/2026-12-23-pnr-full-12`,
+  six seeds side by side), on a shared machine. Router2 did not converge on
+  earlier netlists.
+* Timing paths left close to their clocks on main's netlist (4a1cad4): the
+  core clock at 50.66 MHz on seed 2, usb paths of 8.94 to 9.80 ns from the
+  bridge's FIFO flags into its soft reset and USB output-enable logic (7.11
+  to 8.15 ns of routing), a tx reset copy to a TX FIFO reset synchronizer
+  that misses tx on seed 3 and an sdram1 path into a completion FIFO
+  handshake that misses on seed 6 (`runs/2026-12-23-pnr-full-12`).
 * Block RAM is at 93% (195 of 208) against the requirements' 152, which
   pulls memories away from their logic.
 * The rx domain resets are one net each; the tx reset has one copy per
