@@ -77,7 +77,7 @@ CI are recorded under `runs/`.
 | Full image meets every clock on the committed seed and one other | Twelfth run (`runs/2026-12-23-pnr-full-12`, main's netlist of 4a1cad4, 92% of the logic cells): the committed seed 1 and seeds 2 and 5 meet every clock with hold and every crossing bound, and `make bit` packs seeds 1 and 2; seed 3 misses tx (119.98 MHz, the port 1 tx reset copy to a TX FIFO reset synchronizer, 7.47 ns of routing), seed 6 misses sdram1 (119.35 MHz, 7.08 ns of routing into a completion FIFO handshake), and seed 4 had not finished routing when the record was written. On the netlist of d05b4a8 only the committed seed met every clock (`runs/2026-12-23-pnr-full-11`) |
 | Routed image meets every clock on the committed seed, hold included, and the bitstream packs | `runs/2026-12-23-pnr-full-12`: main's netlist (4a1cad4) on seed 1: core 54.98, tx 132.10, rx0 172.68, rx1 147.80, sdram0 148.85, sdram1 140.43, usb 104.13 MHz, no hold violation (worst hold slack 0.359 ns), `make bit SEED=1` packs. Earlier netlists: d05b4a8 on seed 1 (`runs/2026-12-23-pnr-full-11`), f61d0af on seed 2 and the TX-slice netlist of 9bf1cf9 on seed 3 (`runs/2026-12-22-pnr-full-10`) also met every clock and packed |
 | Hold within every clock of the routed image | nextpnr's post-route hold analysis reports no violation on the five routed seeds of main's netlist (4a1cad4, seeds 1, 2, 3, 5 and 6; worst hold slack from the SDF 0.359 ns, 0.317 ns on seed 6, agreeing with `report.json` on all 36,765 single-endpoint nets, `runs/2026-12-23-pnr-full-12`), on the three routed seeds of the netlist of d05b4a8 (seeds 1, 3 and 4; worst hold slack from the SDF 0.359 ns, agreeing with `report.json` on all 37,010 single-endpoint nets, `runs/2026-12-23-pnr-full-11`), and on every routed seed of the tenth run (0.317 to 0.359 ns, `runs/2026-12-22-pnr-full-10`); `scripts/pnr_summary.py` requires the post-route clock lines and fails on a violation block |
-| Every clock crossing listed, synchronized and bounded in the routed delays | `make test-cdc-netlist` (in CI) finds no crossing outside the table of `doc/clocks_resets.rst` on the netlist of 4a1cad4 and on those of 6cefb63 and 9bf1cf9 (their clean-clone CI runs) and of 5aedd18; `make cdc-check` on the five routed seeds of main's netlist (4a1cad4, seeds 1, 2, 3, 5 and 6): every crossing within its bound, the closest an emulator completion entry at 12.46 to 15.64 ns against 40 ns, nextpnr's report agreeing on all 1,936 crossing pins (`runs/2026-12-23-pnr-full-12`, the clock plan's routed-figures table gives seed 1); on the three routed seeds of d05b4a8's netlist (seeds 1, 3 and 4): every crossing within its bound, the closest an emulator completion entry at 13.24, 14.02 and 14.93 ns against 40 ns, nextpnr's report agreeing on all 1,936 crossing pins (`runs/2026-12-23-pnr-full-11`); on every routed seed of the tenth run (seed 2 of f61d0af, seeds 1 to 3 of 9bf1cf9): every crossing within its bound, the closest an emulator completion entry at 13.85 to 14.23 ns against 40 ns, nextpnr's report agreeing on all 1,935 crossing pins (`runs/2026-12-22-pnr-full-10`); `make cdc-check` on all four seeds of the 84aa91b image: every crossing within its bound, the closest an emulator completion entry at 13.50 to 14.67 ns against 40 ns, and nextpnr's report agrees with the SDF sums on all 1,231 crossing pins (`runs/2026-12-21-pnr-full-6`); the four routed seeds of the seventh run the same (closest 12.88 ns against 40 ns), with nextpnr's report agreeing on all 1,231 and 1,301 crossing pins of the two netlists (`runs/2026-12-21-pnr-full-7`) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | `make test-cdc-netlist` (in CI) finds no crossing outside the table of `doc/clocks_resets.rst` on the netlist of 4a1cad4 and on those of 6cefb63 and 9bf1cf9 (their clean-clone CI runs) and of 5aedd18; `make cdc-check` on the five routed seeds of main's netlist (4a1cad4, seeds 1, 2, 3, 5 and 6): every crossing within its bound, the closest an emulator completion entry at 14.03 to 15.64 ns against 40 ns, nextpnr's report agreeing on all 1,936 crossing pins (`runs/2026-12-23-pnr-full-12`, the clock plan's routed-figures table gives seed 1); on the three routed seeds of d05b4a8's netlist (seeds 1, 3 and 4): every crossing within its bound, the closest an emulator completion entry at 13.24, 14.02 and 14.93 ns against 40 ns, nextpnr's report agreeing on all 1,936 crossing pins (`runs/2026-12-23-pnr-full-11`); on every routed seed of the tenth run (seed 2 of f61d0af, seeds 1 to 3 of 9bf1cf9): every crossing within its bound, the closest an emulator completion entry at 13.85 to 14.23 ns against 40 ns, nextpnr's report agreeing on all 1,935 crossing pins (`runs/2026-12-22-pnr-full-10`); `make cdc-check` on all four seeds of the 84aa91b image: every crossing within its bound, the closest an emulator completion entry at 13.50 to 14.67 ns against 40 ns, and nextpnr's report agrees with the SDF sums on all 1,231 crossing pins (`runs/2026-12-21-pnr-full-6`); the four routed seeds of the seventh run the same (closest 12.88 ns against 40 ns), with nextpnr's report agreeing on all 1,231 and 1,301 crossing pins of the two netlists (`runs/2026-12-21-pnr-full-7`) |
 | Every reset-domain crossing of the image listed with its reason | `make test-rdc-netlist` (in CI) on the netlist of 4a1cad4: 152 findings, every one listed, the 30 more than before being the FIFO RAM write ports, which now take enable and data straight from the writer's logic into an entry not yet published (e970cef); on the netlists of a2b72df, 60b1e8a, 9bf1cf9 and 6cefb63 (their clean-clone CI runs): 122 findings, every one listed in `doc/clocks_resets.rst` (130 on bc5e1ec, before the statistics copies lost their reset), against 604 with 2 listed on 46f579e. The emulator's core reset empties its SDRAM-side queues synchronously (907f52c), its write slots take a registered write port (3a109fb), the port statistics are taken twice and used only when both copies agree (29028ad), and both dual-clock FIFOs reset each side by its own domain alone and learn of the far reset through a handshake (394b63f); the rows left are synchronizer first stages, the handshake's own flops and the RAM write ports. `make test-rdc-checks` passes and fails on its planted cases |
 | Reset handshake of the dual-clock FIFOs model-checked and tested | `make model`'s `fifo_reset`: 630,969 states, no error, 20 s, five broken copies caught (`runs/model`); `make test-cdc-fifo` (in CI) passes six clock ratios with 227 to 265 resets of each side and 104 to 127 of both a run; `make test-eth-fifo` with random resets of either side mid-frame; `make test-fifo-faults` (release set) |
 | Unit tests of every unit and specification-based tests by a second hand | `make unit`; `doc/verification_units.rst`; `make test-spec-faults` catches its planted faults but `hme-epoch`, whose lines are gone from `hme_sdc.v` |
