@@ -448,6 +448,24 @@ unreadable, a line called met under its bound, a bound of zero, a run timed
 out before the lines) must each fail with their own message, and an empty or
 missing log with exit status 2.
 
+One draw of full64 says little about the design. Between Verilator seeds the
+sum of the four rates has a standard deviation of about 1.6 points and a TX
+rate one of 0.75 to 0.94 points, and the bounds above are the one draw of
+e26560c of 36 that meets all five. ``make test-top-full64-draws`` (release
+set) therefore runs the full64 arguments on seeds 11 to 46, twelve at a
+time, with only the seed changed, and keeps each log as
+``draws/s<seed>.log``. ``scripts/rate_draws_check.py`` reads the four rates
+of every log and compares the means with the same seeds' draws at e26560c,
+which ``tests/cases/tb/full64_draws_e26560c.tsv`` holds. A mean that lies
+more than three standard errors of the difference below the reference mean
+fails, for each direction and for the sum. A log without one rate line for
+each direction, a rate line it cannot read, a seed missing or not in the
+reference fail too. The target takes about five minutes on 12 cores.
+``test-rate-draws-check`` (in CI) runs the reader on
+``tests/cases/tb/rate_draws``: the good set must pass, the seven bad sets
+and the cut reference must each fail with their own message, and a missing
+log must end with exit status 2.
+
 Each run prints, over the traffic from 100 us after its start, where the tile
 waits (as before: per lane the cycles with no walk offered to the mover, with
 a walk held by the mover or a completion held by the reorderer, requests held
@@ -1722,6 +1740,11 @@ The reader failed that passing log with its port 1 RX line taken out, and
 with the log cut before the rate lines. A run of the full64 inputs with 300
 TX frames a queue and 50 RX frames a port printed ``not measured`` for both
 RX bounds and the sum, and failed on them.
+
+The 36 draws were first run on e26560c, 8c51996 and 1b6387a
+(``runs/2026-12-23-full64-draws``). The draws of 8c51996, before the
+emulator FIFO mend, fail the draws check on both TX directions, port 1 RX
+and the sum, and those of 1b6387a pass all five.
 
 Round trip results
 ~~~~~~~~~~~~~~~~~~

@@ -19,6 +19,6 @@ pnr-all: $(addprefix pnr-seed-,$(RELEASE_SEEDS))
 	done; \
 	exit $$status
 
-release-sims: test-top-full test-top-wrap test-top-balance test-top-gate test-top-x test-top-round-trip
+release-sims: test-top-full test-top-full64-draws test-top-wrap test-top-balance test-top-gate test-top-x test-top-round-trip
 
 full: lint test release-sims model pnr-all bit

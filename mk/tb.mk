@@ -181,6 +181,53 @@ test-rate-bound-check:
 
 TOP_TESTS += test-rate-bound-check
 
+# The full64 rate over 36 draws (Verilator seeds 11 to 46) against the same
+# draws of the testbench at e26560c, whose seed 11 gave the five bounds
+# above. Each draw runs the full64 arguments with its own seed, and its log
+# is kept under draws/s<seed>.log whether the run passes or not.
+.PHONY: test-top-full64-draws test-rate-draws-check
+DRAW_SEEDS ?= $(shell seq 11 46)
+DRAW_JOBS  ?= 12
+DRAW_REF   := tests/cases/tb/full64_draws_e26560c.tsv
+
+test-top-full64-draws: $(TB_DIR)/top/tb_top
+	rm -rf $(TB_DIR)/draws
+	mkdir -p $(TB_DIR)/draws
+	for seed in $(DRAW_SEEDS); do echo $$seed; done | xargs -P $(DRAW_JOBS) -I@ sh -c \
+	    '$< $$(sed "s/+verilator+seed+[0-9]*/+verilator+seed+@/" tests/cases/tb/full64.args) \
+	        > $(TB_DIR)/draws/s@.log 2>&1 || true'
+	python3 scripts/rate_draws_check.py $(DRAW_REF) $(patsubst %,$(TB_DIR)/draws/s%.log,$(DRAW_SEEDS))
+
+# the draws reader on its own cases
+DRAW_CASES := tests/cases/tb/rate_draws
+DRAW_BAD   := low_sum:sum:+mean low_tx1:port+1+TX:+mean missing:no+log+of+reference+seeds \
+              extra:extra+logs+of+seeds unparsed:seed+12:+line+2+not+understood \
+              no_rx0:seed+13:+no+port+0+RX+rate twice:seed+11:+second+port+0+TX
+
+test-rate-draws-check:
+	mkdir -p $(TB_DIR)
+	python3 scripts/rate_draws_check.py $(DRAW_CASES)/reference.tsv $(DRAW_CASES)/good/s*.log \
+	    > $(TB_DIR)/draw_case.txt || { cat $(TB_DIR)/draw_case.txt; echo "FAIL good draws rejected"; exit 1; }
+	tail -1 $(TB_DIR)/draw_case.txt
+	test "$$(ls -d $(DRAW_CASES)/bad_* | wc -l)" = $(words $(DRAW_BAD))
+	for entry in $(DRAW_BAD); do \
+	    dir=$(DRAW_CASES)/bad_$${entry%%:*}; expect=$$(echo $${entry#*:} | tr + ' '); \
+	    status=0; python3 scripts/rate_draws_check.py $(DRAW_CASES)/reference.tsv $$dir/s*.log \
+	        > $(TB_DIR)/draw_case.txt || status=$$?; \
+	    if [ $$status -ne 1 ] || ! grep -q "^FAIL $$expect" $(TB_DIR)/draw_case.txt; then \
+	        cat $(TB_DIR)/draw_case.txt; echo "FAIL bad draws $$dir: exit status $$status, no '$$expect'"; exit 1; fi; \
+	    echo "$$dir: $$(grep -m1 "^FAIL $$expect" $(TB_DIR)/draw_case.txt)"; \
+	done
+	status=0; python3 scripts/rate_draws_check.py $(DRAW_CASES)/reference.tsv $(DRAW_CASES)/good/s11.log \
+	    $(DRAW_CASES)/no_such/s12.log > /dev/null 2>&1 || status=$$?; \
+	[ $$status -eq 2 ] || { echo "FAIL missing log: exit status $$status"; exit 1; }
+	status=0; python3 scripts/rate_draws_check.py $(DRAW_CASES)/reference_cut.tsv $(DRAW_CASES)/good/s*.log \
+	    > $(TB_DIR)/draw_case.txt || status=$$?; \
+	[ $$status -eq 1 ] && grep -q "^FAIL reference line 4 not understood" $(TB_DIR)/draw_case.txt \
+	    || { cat $(TB_DIR)/draw_case.txt; echo "FAIL cut reference: exit status $$status"; exit 1; }
+
+TOP_TESTS += test-rate-draws-check
+
 test-top-wrap: $(TB_DIR)/top/tb_top
 	$(call tb_run,$<,fullwrap)
 

@@ -33,7 +33,7 @@ uses. It runs, in parallel:
 | Target | What it does |
 |---|---|
 | `make lint` | Verilator lint of all RTL, the core with behavioural models and the top level with the ECP5 models |
-| `make test` | unit tests of every unit (the reposting agent's port checker among them), the specification-based unit tests, the testbench model self-test, the self-tests of the place-and-route summary, the crossing check and the routed-path search, the crossing completeness, reset-domain crossing and fanout checks on the synthesized netlist and the reset-domain check's own test, the short, dry and per-domain reset top-level runs, the quick directed cases of the design review (window, ecc, stall, memreset, stop, usb, regs, mdio), the round trip check's own test and the line-rate bound reader's own test |
+| `make test` | unit tests of every unit (the reposting agent's port checker among them), the specification-based unit tests, the testbench model self-test, the self-tests of the place-and-route summary, the crossing check and the routed-path search, the crossing completeness, reset-domain crossing and fanout checks on the synthesized netlist and the reset-domain check's own test, the short, dry and per-domain reset top-level runs, the quick directed cases of the design review (window, ecc, stall, memreset, stop, usb, regs, mdio), the round trip check's own test and the own tests of the line-rate bound and draws readers |
 | `make synth` | `synth_ecp5 -nowidelut` of the whole image |
 | `make pack` | `nextpnr-ecp5 --pack-only` for LFE5U-85F CABGA554 with the pin constraints |
 | `make mutate` | the planted faults of `tests/mutations.tsv`, each of which CI's checks must catch |
@@ -41,8 +41,9 @@ uses. It runs, in parallel:
 
 Outside CI, `make model` runs the Murphi models (rumur), `make area` reports
 the logic cells of every instance, and `make full` runs the release set: the
-long simulations (line rate driven by the reposting agent, index wrap, trace
-captures, the directed cases of the design review), line coverage, the
+long simulations (line rate driven by the reposting agent, the 64-byte
+two-descriptor rate over 36 draws against those of e26560c, index wrap,
+trace captures, the directed cases of the design review), line coverage, the
 short run on the synthesized core netlist (`make test-netlist-smoke`), the
 models, place and route on four seeds with their summary of clocks, hold and
 routed crossing delays, and the bitstream. `make pnr SEED=n` places and routes one seed
@@ -74,6 +75,7 @@ CI are recorded under `runs/`.
 | Both clock-gate models, and a planted missing enable caught | `make test-top-gate` on 340dd46 (fault caught at 145.6 us, the short run with the gate checker errors 0) |
 | No unknown tile control output after reset in a four-state run | `make test-top-x` (Icarus) on 4a1cad4, on d05b4a8 and on 340dd46: 1,950 core cycles, errors 0 |
 | Reposting agent unit bench from the specification, every ordering rule checked at the host-side port | `make test-agent`, in CI; `make test-agent-seeds` passes on seeds 1 to 16 and the bench built with `--coverage-line` passes on seed 1 (2348fd4: 2,094,763 requests and 48,529 passes judged); `make test-agent-faults` catches all 12 planted faults (2348fd4) |
+| The 64-byte two-descriptor rate not below that of e26560c, where its stated figures come from | `make test-top-full64-draws` (release set) at 1b6387a: over 36 draws the means are TX 90.85 and 90.85%, RX 83.08 and 83.04%, 347.81% together, against 90.74, 90.70, 82.87, 82.95 and 347.27% for the same draws at e26560c, every one within three standard errors (all at or above); the draws of 8c51996, before the emulator FIFO mend, fail it on both TX directions, port 1 RX and the sum (344.83%) (`runs/2026-12-23-full64-draws`) |
 | Full image meets every clock on the committed seed and one other | Twelfth run (`runs/2026-12-23-pnr-full-12`, main's netlist of 4a1cad4, 92% of the logic cells): the committed seed 1 and seeds 2 and 5 meet every clock with hold and every crossing bound, and `make bit` packs seeds 1 and 2; seed 3 misses tx (119.98 MHz, the port 1 tx reset copy to a TX FIFO reset synchronizer, 7.47 ns of routing), seed 6 misses sdram1 (119.35 MHz, 7.08 ns of routing into a completion FIFO handshake), and seed 4 had not finished routing when the record was written. On the netlist of d05b4a8 only the committed seed met every clock (`runs/2026-12-23-pnr-full-11`) |
 | Routed image meets every clock on the committed seed, hold included, and the bitstream packs | `runs/2026-12-23-pnr-full-12`: main's netlist (4a1cad4) on seed 1: core 54.98, tx 132.10, rx0 172.68, rx1 147.80, sdram0 148.85, sdram1 140.43, usb 104.13 MHz, no hold violation (worst hold slack 0.359 ns), `make bit SEED=1` packs. Earlier netlists: d05b4a8 on seed 1 (`runs/2026-12-23-pnr-full-11`), f61d0af on seed 2 and the TX-slice netlist of 9bf1cf9 on seed 3 (`runs/2026-12-22-pnr-full-10`) also met every clock and packed |
 | Hold within every clock of the routed image | nextpnr's post-route hold analysis reports no violation on the five routed seeds of main's netlist (4a1cad4, seeds 1, 2, 3, 5 and 6; worst hold slack from the SDF 0.359 ns, 0.317 ns on seed 6, agreeing with `report.json` on all 36,765 single-endpoint nets, `runs/2026-12-23-pnr-full-12`), on the three routed seeds of the netlist of d05b4a8 (seeds 1, 3 and 4; worst hold slack from the SDF 0.359 ns, agreeing with `report.json` on all 37,010 single-endpoint nets, `runs/2026-12-23-pnr-full-11`), and on every routed seed of the tenth run (0.317 to 0.359 ns, `runs/2026-12-22-pnr-full-10`); `scripts/pnr_summary.py` requires the post-route clock lines and fails on a violation block |
@@ -92,7 +94,7 @@ CI are recorded under `runs/`.
 
 | What | State |
 |---|---|
-| Full-rate runs with late releases 0 | Not met. On 4a1cad4: full64one 6 and 10 late releases, fullmix 537 and 664, balance2048 5 and 0, balance1792 4 and 2, full64 1 and 0, fullwrap 9 and 7 (`make tb-run-<run>`); on 8c51996 8 and 8, 647 and 620, 1 and 3, 3 and 2, 2 and 0. At 244e743 full64one had 0 and 0 (`runs/2026-12-21-full-late`); a3b749a, with the second DQ register of 560743c, gave 7 and 1, and raising `SLACK_FIXED` to 10 for that cycle gave 4 and 3, so the cause of the few left in full64one is not settled. In fullmix most late reads are 192 to 256 bytes with little jitter that find a long access or a write under way |
+| Full-rate runs with late releases 0 | Not met. On 4a1cad4: full64one 6 and 10 late releases, fullmix 537 and 664, balance2048 5 and 0, balance1792 4 and 2, full64 1 and 0, fullwrap 9 and 7 (`make tb-run-<run>`), and 73 over the 36 full64 draws of 1b6387a against 23 for the same draws at e26560c and 90 at 8c51996 (`runs/2026-12-23-full64-draws`); on 8c51996 8 and 8, 647 and 620, 1 and 3, 3 and 2, 2 and 0. At 244e743 full64one had 0 and 0 (`runs/2026-12-21-full-late`); a3b749a, with the second DQ register of 560743c, gave 7 and 1, and raising `SLACK_FIXED` to 10 for that cycle gave 4 and 3, so the cause of the few left in full64one is not settled. In fullmix most late reads are 192 to 256 bytes with little jitter that find a long access or a write under way |
 | Trace captures at line rate with no event lost and every request rebuilt (review row 12) | Not met on e26560c (`make test-top-trace`): the first capture of full64one, at the start of traffic, reads `LOST` 1 and one request is broken (1,189 whole, 170 cut at the end); 1,038 of its 1,189 requests sent an interrupt, where the reorderer's one open group leaves groups of one entry. The other three captures pass with `LOST` 0 and none broken (full64one steady state 1,140 from walk start; fullmix 805 whole and 769 from walk start), all are read out over USB as the PC does, and the rebuild rejects every planted fault (15 and 13 of them). On c9645bc all four captures passed with `LOST` 0 |
 | Round trip at the tile memory port within the specification's 200 core cycles | Not met. Every top-level run times each tile request since 41cf88b, and at 6d04894 only dry stays inside it (worst read and acknowledgement 200 and 198 cycles), and on 4a1cad4 dry reaches 204 and 203, short 211 and 208, resets 214 and 207, full64one 246 and 220, fullmix 309 and 252, the quick directed cases up to 308 (stall), against 204 and 203, 210 and 205, 213 and 206, 244 and 216, 283 and 244 and 316 on 8c51996 (`runs/2026-12-21-round-trip` describes the figures). The emulator's target marks the release, not the last beat at the port, so a read of n beats ends at +203 + n at the largest draw, the target is counted after the input stage, and responses queue after it. CI's short, dry, resets and quick cases print the figures with `+round_trip_enforce=0`, and `make test-top-round-trip` (release set) fails on them. The next fix is a target that leaves room for the port latency and the beats, counted from acceptance at the port |
 | Emulator SDRAM side alone at 177.8 MHz on every seed | Not met. `make timing-hme` and seeds 2 to 4 out of context: 154.80, 154.85, 157.88 and 164.28 MHz at 61f3864, and 151.95, 162.68, 156.81 and 162.21 MHz at 46f579e, before the core reset flush of 907f52c (172.86 to 177.12 at 244e743); the worst paths are the refresh decision into the idle-bank choice (6.46 ns, 4.80 of it routing) and the next pick id. The core side is at 68.3 to 72.7 MHz against 66.7 |
@@ -100,7 +102,7 @@ CI are recorded under `runs/`.
 | Good queue beside malformations with two-descriptor chains (row 10) | `make test-cases-misses` (malrate-two): RX at 90.15% beside the seven malformation queues (b510ab6), because the ring engine launches nothing while it reads another queue's context, avail idx or entries |
 | Planted fault `fault_stop` of the directed cases | `make test-cases-faults` stops on it: the stop case no longer catches a slice that reports `stop_idle` too early, because the slice's part of every stop in it ends first; `test-fetch-faults` catches the same fault |
 | FIFO benches catch every planted fault of `tests/unit/cdc/fifo_faults.tsv` | Not met. `make test-fifo-faults` (release set) at e970cef: 43 of 81 rows caught, 9 equivalent (argued by hand), 14 gone with old FIFO lines, 15 survive (`doc/verification_units.rst`; at 0fdd5b5 43 of 75, 13 surviving, `runs/2026-12-22-fifo-faults`). Fourteen of the survivors remove a rule that guards against a late or mixed capture, a late far reset, a reset landing on a write or metastability, which zero-delay simulation never produces (two pointer stages instead of four survive, one is caught); only the Murphi model checks those rules. f73 opens a side before the peer has cleared in a window that the frame FIFO's reset cases reach rarely |
-| 64-byte frames in chains of two descriptors | Not met. The run is bounded at its figures of e26560c (TX 90.41 and 92.21%, RX 82.90 and 82.26% of line rate, 347.78% together), and `make test-top-full64-rate` (outside CI; `make test-top-full` runs the same run) fails at 4a1cad4 on port 1 TX: TX 90.50 and 90.24%, RX 84.17 and 83.56%, 348.47% together, four of the five bounds met; 8c51996 missed all five (340.93%, `runs/2026-12-23-full64-rate`). Over six seeds the sum averages 347.23% at 4a1cad4, 344.24% on 8c51996 and 346.84% with the FIFO of 46f579e, and no design measured reaches 92.21% on port 1 TX on average (`runs/2026-12-23-fifo-latency`). 43.46 busy cycles a packet against 44.8, `LATE` 1 and 0, 705 and 743 RX frames dropped for want of FIFO space; the arithmetic of its memory cost against the 745 MB/s is in the specification |
+| 64-byte frames in chains of two descriptors | Not met, as a listed miss of the requirements' line rate. Over the 36 draws of `make test-top-full64-draws` (seeds 11 to 46) 1b6387a, whose RTL is that of 4a1cad4, averages TX 90.85 and 90.85%, RX 83.08 and 83.04% of line rate, 347.81% together (`runs/2026-12-23-full64-draws`). The committed draw (seed 11) is bounded at the figures that seed gave at e26560c (TX 90.41 and 92.21%, RX 82.90 and 82.26%, 347.78% together), and `make test-top-full64-rate` (outside CI and the release set; `make test-top-full` runs the same run) fails at 4a1cad4 on port 1 TX: TX 90.50 and 90.24%, RX 84.17 and 83.56%, 348.47% together, four of the five bounds met; 8c51996 missed all five (340.93%, `runs/2026-12-23-full64-rate`). Those figures were the best of e26560c's own 36 draws, the only one to meet all five, and its port 1 TX the highest of them (`runs/2026-12-23-full64-draws`). On seed 11 at 4a1cad4: 43.46 busy cycles a packet against 44.8, `LATE` 1 and 0, 705 and 743 RX frames dropped for want of FIFO space; the arithmetic of its memory cost against the 745 MB/s is in the specification |
 | Interrupt moderation | Not built; the context keeps 29 bits for it (`doc/spec.rst`). |
 
 ### Known issues
@@ -173,7 +175,9 @@ CI are recorded under `runs/`.
   synchronizers since 394b63f, which add 55 ns to the host round trip over
   two-flop ones (two `sd_clk` cycles on the request, two core cycles on the
   completion), and the work in them counts towards `WORK_LIMIT`
-  (`runs/2026-12-23-fifo-latency`).
+  (`runs/2026-12-23-fifo-latency`). The 64-byte two-descriptor rate is back
+  to that of e26560c, but its late releases are not: 73 over 36 full64
+  draws against 23 (`runs/2026-12-23-full64-draws`).
 * full64one and full64 at 4a1cad4 end on `ERROR agent: counter 050 reads
   2577, model 2578` (`DB_SKIPPED`). The agent checker counts a skipped
   doorbell when the avail_event response arrives and the agent when its
