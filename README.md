@@ -102,7 +102,7 @@ CI are recorded under `runs/`.
 | Good queue beside malformations with two-descriptor chains (row 10) | `make test-cases-misses` (malrate-two): RX at 90.15% beside the seven malformation queues (b510ab6), because the ring engine launches nothing while it reads another queue's context, avail idx or entries |
 | Planted fault `fault_stop` of the directed cases | `make test-cases-faults` stops on it: the stop case no longer catches a slice that reports `stop_idle` too early, because the slice's part of every stop in it ends first; `test-fetch-faults` catches the same fault |
 | FIFO benches catch every planted fault of `tests/unit/cdc/fifo_faults.tsv` | Not met. `make test-fifo-faults` (release set) at e970cef: 43 of 81 rows caught, 9 equivalent (argued by hand), 14 gone with old FIFO lines, 15 survive (`doc/verification_units.rst`; at 0fdd5b5 43 of 75, 13 surviving, `runs/2026-12-22-fifo-faults`). Fourteen of the survivors remove a rule that guards against a late or mixed capture, a late far reset, a reset landing on a write or metastability, which zero-delay simulation never produces (two pointer stages instead of four survive, one is caught); only the Murphi model checks those rules. f73 opens a side before the peer has cleared in a window that the frame FIFO's reset cases reach rarely |
-| 64-byte frames in chains of two descriptors | Not met, as a listed miss of the requirements' line rate. Over the 36 draws of `make test-top-full64-draws` (seeds 11 to 46) 1b6387a, whose RTL is that of 4a1cad4, averages TX 90.85 and 90.85%, RX 83.08 and 83.04% of line rate, 347.81% together (`runs/2026-12-23-full64-draws`). The committed draw (seed 11) is bounded at the figures that seed gave at e26560c (TX 90.41 and 92.21%, RX 82.90 and 82.26%, 347.78% together), and `make test-top-full64-rate` (outside CI and the release set; `make test-top-full` runs the same run) fails at 4a1cad4 on port 1 TX: TX 90.50 and 90.24%, RX 84.17 and 83.56%, 348.47% together, four of the five bounds met; 8c51996 missed all five (340.93%, `runs/2026-12-23-full64-rate`). Those figures were the best of e26560c's own 36 draws, the only one to meet all five, and its port 1 TX the highest of them (`runs/2026-12-23-full64-draws`). On seed 11 at 4a1cad4: 43.46 busy cycles a packet against 44.8, `LATE` 1 and 0, 705 and 743 RX frames dropped for want of FIFO space; the arithmetic of its memory cost against the 745 MB/s is in the specification |
+| 64-byte frames in chains of two descriptors | Not met, as a listed miss of the requirements' line rate. Over the 36 draws of `make test-top-full64-draws` (seeds 11 to 46) 1b6387a, whose RTL is that of 4a1cad4, averages TX 90.85 and 90.85%, RX 83.08 and 83.04% of line rate, 347.81% together (`runs/2026-12-23-full64-draws`). The committed draw (seed 11) is bounded at the figures that seed gave at e26560c (TX 90.41 and 92.21%, RX 82.90 and 82.26%, 347.78% together), and `make test-top-full64-rate` (outside CI and the release set; `make test-top-full` runs the same run) fails at 4a1cad4 on port 1 TX: TX 90.50 and 90.24%, RX 84.17 and 83.56%, 348.47% together, four of the five bounds met; 8c51996 missed all five (340.93%, `runs/2026-12-23-full64-rate`). That draw is the only one of e26560c's own 36 to meet all five bounds, and its port 1 TX is the highest of them (`runs/2026-12-23-full64-draws`). On seed 11 at 4a1cad4: 43.46 busy cycles a packet against 44.8, `LATE` 1 and 0, 705 and 743 RX frames dropped for want of FIFO space; the arithmetic of its memory cost against the 745 MB/s is in the specification |
 | Interrupt moderation | Not built; the context keeps 29 bits for it (`doc/spec.rst`). |
 
 ### Known issues
