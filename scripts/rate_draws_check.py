@@ -19,6 +19,7 @@ import sys
 
 DIRECTIONS = ["port 0 TX", "port 0 RX", "port 1 TX", "port 1 RX"]
 NAMES = DIRECTIONS + ["sum"]
+HEADER = ["seed"] + [name.replace(" ", "_") for name in DIRECTIONS]
 TOLERANCE = 3.0
 
 RATE = re.compile(r"^\d+ ref: (?P<name>port [01] [TR]X): frames \d+ to \d+ of \d+, "
@@ -74,7 +75,7 @@ def read_reference(path, faults):
         if line.startswith("#") or not line.strip():
             continue
         fields = line.split()
-        if fields == ["seed"] + [name.replace(" ", "_") for name in DIRECTIONS]:
+        if fields == HEADER:
             continue
         try:
             seed = int(fields[0])
@@ -131,23 +132,23 @@ def main():
             for fault in faults:
                 print(f"FAIL {fault}", file=sys.stderr)
             return 1
-        print("seed " + " ".join(name.replace(" ", "_") for name in DIRECTIONS))
+        print(" ".join(HEADER))
         for seed in sorted(logs):
             print(f"{seed} " + " ".join(f"{rate:.2f}" for rate in logs[seed]))
         return 0
 
-    if set(logs) != set(reference):
-        missing = sorted(set(reference) - set(logs))
-        extra = sorted(set(logs) - set(reference))
-        if missing:
-            faults.append(f"no log of reference seeds {missing}")
-        if extra:
-            faults.append(f"extra logs of seeds {extra}, which the reference does not hold")
+    missing = sorted(set(reference) - set(logs))
+    extra = sorted(set(logs) - set(reference))
+    if missing:
+        faults.append(f"no log of reference seeds {missing}")
+    if extra:
+        faults.append(f"extra logs of seeds {extra}, which the reference does not hold")
     if len(reference) < 2:
         faults.append(f"reference holds {len(reference)} draws, at least 2 are needed")
 
-    seeds = sorted(seed for seed in reference if logs.get(seed) is not None)
-    if len(seeds) >= 2 and not faults:
+    # Without a fault every reference seed has a log with all four rates.
+    if not faults:
+        seeds = sorted(reference)
         ours = statistics([logs[seed] for seed in seeds])
         theirs = statistics([reference[seed] for seed in seeds])
         print(f"{len(seeds)} draws, seeds {seeds[0]} to {seeds[-1]}")
