@@ -61,7 +61,7 @@ CI are recorded under `runs/`.
 
 | What | Evidence |
 |---|---|
-| CI on a clean clone with an empty HOME, within twenty minutes | `.ci/run` on a clean clone with an empty HOME passed on 575eca9 in 485 s (coverage 95.7% of 5,432 lines), on 14dc2e6 in 662 s beside one place-and-route seed, on 10f6d05 in 975 s beside six, on 93b05c1 in 673 s, on 6cefb63 in 653 s beside four place-and-route seeds and on 9bf1cf9 in 774 s beside six (lint, every unit test, the crossing, reset-domain and fanout checks, short, dry, reset and the eight quick directed runs, line coverage, synthesis, pack and the planted faults); earlier on a2b72df in 1,085 s and on 60b1e8a in 1,300 s, over the twenty minutes |
+| CI on a clean clone with an empty HOME, within twenty minutes | `.ci/run` on a clean clone with an empty HOME passed on 395549e in 507 s and on 575eca9 in 485 s (coverage 95.7% of 5,432 lines each), on 14dc2e6 in 662 s beside one place-and-route seed, on 10f6d05 in 975 s beside six, on 93b05c1 in 673 s, on 6cefb63 in 653 s beside four place-and-route seeds and on 9bf1cf9 in 774 s beside six (lint, every unit test, the crossing, reset-domain and fanout checks, short, dry, reset and the eight quick directed runs, line coverage, synthesis, pack and the planted faults); earlier on a2b72df in 1,085 s and on 60b1e8a in 1,300 s, over the twenty minutes |
 | Murphi models of the virtqueue protocol and of the context pipeline pass | `make model`: 46,818,543 and 12,482,192 states, no error, 109 s and 24 s; 15 broken copies each stop on their expected error (`runs/model`) |
 | Short top-level run with the reference model checking every used entry, payload, index and notification, with stalls, malformed queues, a self-looping chain beside a good queue, an rx0 reset and drifting RX clocks | `make test-top-short`, in CI (e271575); the round trip figures it prints exceed the specification's bound, see Open |
 | Each domain reset alone in mid-traffic at the top level (sdram0, tx, rx1, usb, core), with an access in the first cycle after it | `make test-top-resets`, in CI (e271575); it failed from 941d1f5 on a race of the testbench at the core reset's edge, fixed in 84aa91b |
